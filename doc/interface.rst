@@ -1,0 +1,679 @@
+CES desynchronizer interface
+============================
+
+This manual gives everything that is seen at the ports of ``desync_top``
+and ``desync_part`` and in the register map. It is complete enough to
+verify the block from. The architecture, pipeline and floorplan are in the
+specification.
+
+All multi-byte fields are big-endian: byte 0 of a 64-bit word is bits
+63:56. All buses are active high and all resets active low. A transfer on
+a valid/ready interface takes place in a cycle in which both are high.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 130 MHz in ``func``, 25 MHz in ``shift``.
+   * - ``aclk``
+     - in
+     - AXI4-Lite clock, ``clk`` divided by 2 in the chip's clock unit
+       (65 MHz), rising edges aligned with rising edges of ``clk``. 25 MHz
+       in ``shift``.
+   * - ``ref_clk``
+     - in
+     - Timing reference, 19.44 MHz, asynchronous to ``clk``.
+   * - ``rst_n``
+     - in
+     - Core reset. Asserted asynchronously, released through a
+       synchronizer in ``clk``.
+   * - ``aresetn``
+     - in
+     - AXI4-Lite reset, in ``aclk``.
+   * - ``ref_rst_n``
+     - in
+     - Timing reference reset, in ``ref_clk``.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What must be cleared within it
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Two synchronizer stages, two distribution stages to the
+       partitions, the egress merge's ready path (three registers) and the
+       core side of an AXI4-Lite transfer.
+   * - ``aresetn``
+     - 8 ``aclk`` cycles
+     - Two synchronizer stages, the AXI4-Lite channel registers and the
+       request side of a transfer into ``clk``. The core side finishes or
+       drops a transfer within 12 ``clk`` cycles.
+   * - ``ref_rst_n``
+     - 4 ``ref_clk`` cycles
+     - Two synchronizer stages in ``ref_clk`` and the reference counter.
+
+A pulse shorter than its minimum is not supported. The three resets may be
+asserted and released in any order and at any time.
+
+What each reset does alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n``
+   Clears the parser, the grant tracker's entry counts (every map entry
+   becomes invalid), the distributor, the egress merge, the status
+   counters and every partition: queues become empty, the partition
+   registers return to their reset values, and the loop state and tap
+   rows are cleared. ``xgem_ready``, ``bmap_ready`` and ``egr_valid`` are
+   low while ``rst_n`` is asserted. After release, the top writes all 256
+   flow-table rows as invalid and each partition clears its 64 state and
+   tap rows. ``xgem_ready`` and ``bmap_ready`` rise only when both are
+   done (``STATUS.core_ready``). Software must then reload the flow table.
+   An AXI4-Lite access to a core-side resource while the core is in reset
+   or initializing completes with SLVERR and has no effect. The AXI4-Lite
+   channels and the reference counter are not disturbed.
+``aresetn``
+   Clears the AXI4-Lite slave. While asserted, no channel accepts a
+   transfer (``axil_awready``, ``axil_wready``, ``axil_arready`` low) and
+   ``axil_bvalid`` and ``axil_rvalid`` are low. A transfer into ``clk``
+   that had been passed to the core before the reset is completed by the
+   core, and its response is dropped. One that had not been passed is
+   lost. The core keeps running.
+``ref_rst_n``
+   Restarts the reference counter at 0. The ``clk`` side learns of the
+   reset through a two-stage synchronizer before any disturbed count can
+   pass the three-stage Gray-code synchronizer, holds the last count, and
+   marks timestamps invalid (``STATUS.ref_valid`` low) until 16 ``clk``
+   cycles after the counter has been seen running again. Bursts that start
+   while timestamps are invalid carry ``in_ts_valid`` = 0, and a map whose
+   first entry arrives then is stored with an invalid frame base.
+
+XGEM ingress
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``xgem_data[63:0]``
+     - in
+     - Upstream burst data, 8 bytes a word.
+   * - ``xgem_valid``
+     - in
+     - Word present.
+   * - ``xgem_ready``
+     - out
+     - Registered. High in every cycle after initialization, except the
+       single cycle that each flow-table access by AXI4-Lite takes.
+   * - ``xgem_sob``
+     - in
+     - First word of a burst.
+   * - ``xgem_eob``
+     - in
+     - Last word of a burst (may coincide with ``xgem_sob``).
+   * - ``xgem_alloc[7:0]``
+     - in
+     - With ``xgem_sob``: index of the burst's allocation in its
+       bandwidth map, as the MAC granted it.
+   * - ``xgem_frame``
+     - in
+     - With ``xgem_sob``: parity of the downstream frame number whose
+       map granted the burst.
+
+A burst is a sequence of XGEM frames, each 4-byte aligned, the first at
+byte 0 of the ``xgem_sob`` word. A frame is an 8-byte header followed by
+PLI bytes of payload, padded to a multiple of 4 bytes. A header can
+therefore start at byte 0 or byte 4 of a word, and straddle two words.
+Frames fill the burst. Bytes after the last whole frame in the ``xgem_eob``
+word are ignored.
+
+XGEM header (64 bits, first byte in 63:56):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:50
+     - PLI, payload length in bytes
+   * - 49:48
+     - Key index (not used)
+   * - 47:32
+     - XGEM Port-ID
+   * - 31:14
+     - Options (not used)
+   * - 13
+     - LF, last fragment
+   * - 12:0
+     - HEC
+
+HEC check: bits 12:1 must equal the remainder of the 51 bits 63:13,
+multiplied by x^12, divided by g(x) = x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1
+(bit 63 is the highest power), and the 64 header bits must have even
+parity. A header that fails either check is counted in ``HEC_ERR``, and the
+rest of the burst is discarded, because its PLI cannot be trusted.
+
+Flow-table lookup: the row at index Port-ID[7:0] hits when its ``valid``
+bit is set and its ``port_id`` equals the header's Port-ID. A frame that
+misses is skipped by its PLI and counted in ``UNKNOWN_PORT``. A frame that
+hits is a CES packet for the row's tributary, and is checked further:
+LF must be 1 and PLI must be 16 + 8n with n from 1 to 8. A frame that fails
+is skipped and counted in ``LEN_ERR``.
+
+CES packet payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload bytes
+     - Field
+   * - 0 to 3
+     - Control word: bits 15:0 sequence number, the rest not used
+   * - 4 to 7
+     - RTP version, flags, payload type and sequence number (not used)
+   * - 8 to 11
+     - RTP timestamp, in units of 1/77.76 MHz (a quarter of a
+       ``ref_clk`` period)
+   * - 12 to 15
+     - SSRC (not used)
+   * - 16 to PLI-1
+     - TDM payload, n 64-bit words
+
+TDM word k of the packet is payload bytes 16+8k to 23+8k, in that order
+from bit 63 down, whatever the header's position in the words.
+
+A frame that runs past ``xgem_eob`` is truncated. If it is a CES packet
+whose TDM payload had started, the partition receives an abort and
+discards the packet; in every case it is counted in ``LEN_ERR``.
+
+Bandwidth map
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``bmap_data[63:0]``
+     - in
+     - One allocation entry.
+   * - ``bmap_valid``
+     - in
+     - Entry present.
+   * - ``bmap_ready``
+     - out
+     - Registered. Low during reset and initialization and while the
+       tracker's four-entry input queue is full.
+   * - ``bmap_sof``
+     - in
+     - First entry of a frame's map.
+
+Allocation entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - Frame parity of the downstream frame that carries this map
+   * - 62
+     - Not used
+   * - 61:48
+     - Alloc-ID
+   * - 47:32
+     - Not used
+   * - 31:16
+     - Grant size, in 4-byte words
+   * - 15:0
+     - Start time, in 4-byte upstream words from the start of the ranged
+       frame (one word is a quarter of a ``ref_clk`` period)
+
+Entries are numbered from 0 at ``bmap_sof`` and stored in the grant SRAM at
+row {frame parity, index}. When an entry with ``bmap_sof`` is stored, the
+tracker sets the frame's entry count to 1 and its frame base to the
+synchronized reference count plus ``MAP_DELAY``. Each entry stores
+timestamp = (frame base x 4 + start time) mod 2^32. An entry beyond the
+256th of its map, or before the first ``bmap_sof`` after reset, is dropped
+and counted in ``BMAP_DROP``.
+
+At ``xgem_sob`` the tracker reads row {``xgem_frame``, ``xgem_alloc``}. The
+burst's arrival timestamp is the row's timestamp, valid when
+``xgem_alloc`` is below that frame's entry count and the frame base was
+taken with ``STATUS.ref_valid`` set. A burst without a valid timestamp is
+counted in ``MAP_MISS``; its packets are delivered with
+``in_ts_valid`` = 0.
+
+Egress
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``egr_data[31:0]``
+     - out
+     - One 32-bit word of a tributary's TDM stream, registered.
+   * - ``egr_trib[7:0]``
+     - out
+     - Tributary number: partition in bits 7:6, local number in 5:0.
+   * - ``egr_valid``
+     - out
+     - Registered.
+   * - ``egr_ready``
+     - in
+     - Mapper ready. May be held low for any time; no word is lost or
+       repeated.
+
+The merge serves the four partitions round-robin. Words of one tributary
+leave in order. A word that the pacer must play from an empty queue, or
+for a packet lost in the network, is 0xFFFFFFFF.
+
+AXI4-Lite
+---------
+
+All five channels, 16-bit address, 32-bit data, in ``aclk``:
+``axil_awaddr[15:0]``, ``axil_awprot[2:0]``, ``axil_awvalid``,
+``axil_awready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_wvalid``,
+``axil_wready``, ``axil_bresp[1:0]``, ``axil_bvalid``, ``axil_bready``,
+``axil_araddr[15:0]``, ``axil_arprot[2:0]``, ``axil_arvalid``,
+``axil_arready``, ``axil_rdata[31:0]``, ``axil_rresp[1:0]``, ``axil_rvalid``,
+``axil_rready``.
+
+One access is handled at a time, and reads and writes are served in the
+order their address phases complete (a read wins a tie). ``axil_awprot``,
+``axil_arprot`` and ``axil_wstrb`` are ignored: every write writes all 32
+bits. Address bits 1:0 are ignored. A response is OKAY unless stated.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x44534E43
+     - Block identifier. Served in ``aclk``, also during a core reset.
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 ``core_ready``: the core is out of reset and initialized.
+       Bit 1 ``ref_valid``: timestamps are valid. Served in ``aclk``.
+   * - 0x0008
+     - ``MAP_DELAY``
+     - RW
+     - 0x00000980
+     - Reference ticks from a map's first entry to the start of its
+       ranged frame.
+   * - 0x0010
+     - ``HEC_ERR``
+     - RO
+     - 0
+     - Headers that failed the HEC check.
+   * - 0x0014
+     - ``UNKNOWN_PORT``
+     - RO
+     - 0
+     - Frames that missed the flow table.
+   * - 0x0018
+     - ``LEN_ERR``
+     - RO
+     - 0
+     - CES frames with a bad length or fragment bit, or truncated.
+   * - 0x001C
+     - ``MAP_MISS``
+     - RO
+     - 0
+     - Bursts without a valid timestamp.
+   * - 0x0020
+     - ``BMAP_DROP``
+     - RO
+     - 0
+     - Map entries dropped.
+   * - 0x0400 + 4i
+     - ``FLOW[i]``, i = 0 to 255
+     - RW
+     - invalid
+     - Flow-table row i: bit 31 ``valid``, bits 23:8 ``port_id``, bits
+       7:0 ``trib``. Other bits are written and read back as zero.
+   * - 0x1000 + 0x400p + 4a
+     - partition p, register a
+     - as below
+     -
+     - p = 0 to 3, a = 0 to 255.
+
+Counters are 32 bits, wrap, and are cleared only by ``rst_n``. Every other
+address in 0x0000 to 0x1FFF and above reads zero and ignores writes, with
+OKAY. Every register except ``ID`` and ``STATUS`` lies in ``clk``, so an
+access to it is a transfer into the core, which answers SLVERR with no
+effect while ``STATUS.core_ready`` is low.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - a
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x01
+     - ``FILL_TARGET``
+     - RW
+     - 16
+     - Bits 5:0: target queue fill in 32-bit words.
+   * - 0x02
+     - ``FILL_SHIFT``
+     - RW
+     - 4
+     - Bits 2:0: weight of the fill error, as a left shift.
+   * - 0x03
+     - ``LAT_TARGET``
+     - RW
+     - 0
+     - Expected arrival minus RTP timestamp.
+   * - 0x04
+     - ``KP``
+     - RW
+     - 4
+     - Bits 4:0: proportional gain, as a right shift.
+   * - 0x05
+     - ``KI``
+     - RW
+     - 10
+     - Bits 4:0: integral gain, as a right shift.
+   * - 0x06
+     - ``NOM_E1``
+     - RW
+     - 0x1021C6C
+     - Bits 27:0: nominal NCO increment of an E1 tributary.
+   * - 0x07
+     - ``NOM_T1``
+     - RW
+     - 0x0C2976D
+     - Bits 27:0: nominal NCO increment of a T1 tributary.
+   * - 0x08
+     - ``TYPE_LO``
+     - RW
+     - 0
+     - Bit t: tributary t is T1 (t = 0 to 31).
+   * - 0x09
+     - ``TYPE_HI``
+     - RW
+     - 0
+     - Bit t: tributary 32 + t is T1.
+   * - 0x10 + i
+     - ``COEF[i]``
+     - RW
+     - 0x1000
+     - Bits 15:0: prefilter coefficient i, signed, Q15 (i = 0 to
+       TAPS - 1; higher i read zero).
+   * - 0x20
+     - ``SNAP_SEL``
+     - RW
+     - 0
+     - Write: bits 5:0 select a tributary and arm the snapshot. Read:
+       bits 5:0 the selection, bit 31 ``done``.
+   * - 0x21, 0x22
+     - ``SNAP_S0_A`` low, high
+     - RO
+     - 0
+     - S0 row written back at the first captured visit.
+   * - 0x23, 0x24
+     - ``SNAP_S1_A`` low, high
+     - RO
+     - 0
+     - S1 row written back at the first captured visit.
+   * - 0x25
+     - ``SNAP_CYCLE_A``
+     - RO
+     - 0
+     - Core cycle counter at that write.
+   * - 0x26
+     - ``SNAP_ROUND_A``
+     - RO
+     - 0
+     - Visit number of that visit (visits of the tributary since the
+       clear).
+   * - 0x27 to 0x2C
+     - ``SNAP_*_B``
+     - RO
+     - 0
+     - The same for the second captured visit.
+   * - 0x30
+     - ``OVERFLOW``
+     - RO
+     - 0
+     - Packets dropped because the queue could not hold them.
+   * - 0x31
+     - ``UNDERFLOW``
+     - RO
+     - 0
+     - Words played from an empty queue.
+   * - 0x32
+     - ``SEQ_GAP``
+     - RO
+     - 0
+     - Packets found missing by their sequence number.
+   * - 0x33
+     - ``ABORTED``
+     - RO
+     - 0
+     - Packets aborted by a truncated frame.
+
+Other addresses read zero and ignore writes. Reset values are those after
+``rst_n``.
+
+Partition ports
+---------------
+
+Every partition input is registered at the boundary, and every output comes
+from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - ``rst_n`` is the top's synchronized reset, taken synchronously.
+   * - ``in_valid``
+     - in
+     - A word of the partition's ingress stream.
+   * - ``in_sop``, ``in_eop``
+     - in
+     - First and last TDM word of a packet.
+   * - ``in_err``
+     - in
+     - With ``in_eop``: the packet is aborted. Such a cycle carries no
+       data.
+   * - ``in_trib[5:0]``
+     - in
+     - Local tributary number.
+   * - ``in_len[3:0]``
+     - in
+     - With ``in_sop``: TDM words in the packet, 1 to 8.
+   * - ``in_seq[15:0]``
+     - in
+     - With ``in_sop``: control-word sequence number.
+   * - ``in_rtp_ts[31:0]``
+     - in
+     - With ``in_sop``: RTP timestamp.
+   * - ``in_arr_ts[31:0]``, ``in_ts_valid``
+     - in
+     - With ``in_sop``: the burst's arrival timestamp and its validity.
+   * - ``in_data[63:0]``
+     - in
+     - TDM word.
+   * - ``out_valid``, ``out_data[31:0]``, ``out_trib[5:0]``
+     - out
+     - Egress word, local tributary number.
+   * - ``out_ready``
+     - in
+     - From the merge, registered there.
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
+     - in
+     - Register access from the top, one cycle each.
+   * - ``mon_valid``, ``mon_rdata[31:0]``
+     - out
+     - Read data, exactly 3 cycles after a read's ``cfg_valid`` at the
+       port.
+   * - ``mon_ready``
+     - out
+     - The partition's state clear after reset is done.
+   * - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in, out
+     - Scan. ``scan_out`` is tied low until the chains are stitched.
+
+The top's scan ports are ``scan_en``, ``test_mode``, ``scan_in[114:0]`` and
+``scan_out[114:0]``: bits 24p to 24p+23 are partition p's chains, bits 96
+to 111 the top's ``clk`` chains, 112 and 113 its ``aclk`` chains and 114
+its ``ref_clk`` chain. In ``shift`` every clock port carries the tester
+clock, and ``test_mode`` holds every reset synchronizer's output at its
+port's value so that the tester controls the resets.
+
+Partition behaviour
+-------------------
+
+Queues
+~~~~~~
+
+Each tributary has a 16-word queue of 64-bit words, with a write pointer,
+a read pointer (both 5 bits with wrap) and a half-word bit that says
+whether the low half of the word at the read pointer is next. The fill in
+32-bit words is 2 x (write - read) - half.
+
+At ``in_sop`` the partition compares ``in_seq`` with the tributary's
+expected number. For the tributary's first packet after reset the gap is
+0. Otherwise gap = (``in_seq`` - expected) mod 256 from the low 8 bits. A
+gap of 1 to 7 means as many packets were lost: that many times ``in_len``
+slots are marked as filler ahead of the packet, and ``SEQ_GAP`` counts the
+gap. A gap of 8 or more is taken as a restart and inserts nothing. The
+packet, with its filler, is accepted if it fits in the free slots;
+otherwise it is dropped and counted in ``OVERFLOW``. The expected number
+becomes ``in_seq`` + 1 in every case but an abort.
+
+The packet's words are written from the write pointer on, word k of the
+queue in payload bank k mod 2. At ``in_eop`` without ``in_err`` the write
+pointer is advanced past the packet and its filler, and the phase detector
+takes the packet's timestamps. An abort (``in_eop`` with ``in_err``)
+leaves the write pointer, the expected number and the filler marks as they
+were before the packet, and counts ``ABORTED``.
+
+Loop
+~~~~
+
+The sequencer visits local tributary t in every second cycle, t = 0 to 63
+in turn, so each tributary is visited every 128 cycles. At visit n of
+tributary t (n counts from 0 after the clear) the following is computed,
+with all arithmetic in two's complement, ``>>>`` an arithmetic right
+shift, and sat\ :sub:`w` saturation to w bits signed:
+
+1. Sample: x = sat16((fill - ``FILL_TARGET``) << ``FILL_SHIFT`` + d), where
+   fill is taken at the visit, and d is the tributary's latency deviation
+   (0 until its first committed packet with a valid timestamp). At each
+   such packet d becomes sat16(arr_ts - rtp_ts - ``LAT_TARGET``), the
+   difference taken mod 2^32 and read as signed.
+2. Taps: the tap row read from T holds the last TAPS samples, tap 0 the
+   newest. The new row is x followed by taps 0 to TAPS - 2. It is written
+   back and used by the filter. Row bits 16j+15:16j hold tap j (T0 taps 0
+   to 3, T1 taps 4 to 7, T2 taps 8 and 9).
+3. Prefilter: y = sat32((sum over j of ``COEF[j]`` x tap j) >>> 15).
+4. PI filter: I' = sat32(I + (y >>> ``KI``)); offset = sat32((y >>> ``KP``)
+   + I').
+5. NCO: F = min(max(nominal + offset, 0), 2^28 - 1), where nominal is
+   ``NOM_T1`` or ``NOM_E1`` by the tributary's type. The phase is advanced
+   by F mod 2^28, and its carry adds one credit (saturating at 255).
+6. Pacer: if the credit is then above 0 and the pacer can take a request,
+   one credit is spent and one 32-bit word of the tributary is released.
+
+S0 row: bits 63:32 y, bits 31:0 I'. S1 row: bits 63:56 credit, 55:28 F,
+27:0 phase. Both are written back 11 cycles after the visit's read. The
+clear after reset writes zero to every S0, S1 and T row.
+
+The pacer plays released words in order. It reads the queue's next half
+word, or plays 0xFFFFFFFF if the queue is empty (counted in
+``UNDERFLOW``) or the slot is marked as filler. While ``out_ready`` holds
+the output back, the pacer stops taking requests, and credits build up in
+S1.
+
+Snapshot
+~~~~~~~~
+
+A write to ``SNAP_SEL`` clears ``done`` and arms the capture. The S0 and S1
+rows that the loop writes back at the selected tributary's next two visits
+are captured with the core cycle counter (a free-running 32-bit count from
+0 at the end of the partition's reset) and the visit number, and ``done``
+is set. The captured values are held until the next write to
+``SNAP_SEL``. A write to ``SNAP_SEL`` in the cycle of a write-back of the
+selected tributary captures from the following visit.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Flow-table lookup and AXI4-Lite access to the same row
+     - The access takes the SRAM in a cycle freed by lowering
+       ``xgem_ready`` for one cycle. A header accepted before that cycle
+       is looked up in the old row, one accepted after it in the new row.
+   * - Ingress write and pacer read of one payload bank
+     - The write goes first. The read waits for the next cycle in which
+       its bank is not written, which comes within one cycle, because
+       writes of one packet alternate banks and packets are separated by
+       at least two cycles without a write.
+   * - A write to a partition register and the loop reading it
+     - The loop reads each setting in the cycle it needs it. A visit that
+       reads a setting in or after the cycle the write reaches the
+       register uses the new value. Which visit first does is free.
+   * - Map entry write and burst lookup in the grant SRAM
+     - The lookup goes first; the entry waits in the input queue. A
+       lookup of a row being written in that cycle reads the old row.
+   * - Snapshot request and capture
+     - As under Snapshot. A read of the snapshot registers before
+       ``done`` returns the previous values or zero.
+   * - A transfer and ``rst_n``
+     - An ingress, map or egress transfer is never accepted while the
+       core is in reset. A core-side register access in progress when
+       ``rst_n`` is asserted completes with SLVERR; whether its write took
+       effect is free, since the reset clears the register.
+   * - A transfer and ``aresetn``
+     - As under What each reset does alone.
+   * - A transfer and ``ref_rst_n``
+     - No effect on transfers; timestamps become invalid.
+   * - Egress merge arbitration
+     - Round-robin over the partitions with a word waiting, starting after
+       the last one served. Each merge input holds four words and raises
+       its ready only while all four entries are free and no word is on
+       its way, so no word is lost with ``egr_ready`` held low.
