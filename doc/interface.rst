@@ -197,7 +197,9 @@ from bit 63 down, whatever the header's position in the words.
 
 A frame that runs past ``xgem_eob`` is truncated. If it is a CES packet
 whose TDM payload had started, the partition receives an abort and
-discards the packet; in every case it is counted in ``LEN_ERR``.
+discards the packet; in every case it is counted in ``LEN_ERR``. The TDM
+payload has started when at least one whole TDM word lies inside the burst.
+A header with fewer than 8 bytes left in the burst is ignored.
 
 Bandwidth map
 -------------
@@ -244,7 +246,8 @@ Allocation entry:
        frame (one word is a quarter of a ``ref_clk`` period)
 
 Entries are numbered from 0 at ``bmap_sof`` and stored in the grant SRAM at
-row {frame parity, index}. When an entry with ``bmap_sof`` is stored, the
+row {frame parity, index}, where the parity is taken from the ``bmap_sof``
+entry and bit 63 of later entries is ignored. When an entry with ``bmap_sof`` is stored, the
 tracker sets the frame's entry count to 1 and its frame base to the
 synchronized reference count plus ``MAP_DELAY``. Each entry stores
 timestamp = (frame base x 4 + start time) mod 2^32. An entry beyond the
@@ -253,9 +256,9 @@ and counted in ``BMAP_DROP``.
 
 At ``xgem_sob`` the tracker reads row {``xgem_frame``, ``xgem_alloc``}. The
 burst's arrival timestamp is the row's timestamp, valid when
-``xgem_alloc`` is below that frame's entry count and the frame base was
-taken with ``STATUS.ref_valid`` set. A burst without a valid timestamp is
-counted in ``MAP_MISS``; its packets are delivered with
+``xgem_alloc`` is below that frame's entry count, the frame base was
+taken with ``STATUS.ref_valid`` set, and ``STATUS.ref_valid`` is set at
+the lookup. A burst without a valid timestamp is counted in ``MAP_MISS``; its packets are delivered with
 ``in_ts_valid`` = 0.
 
 Egress
@@ -578,8 +581,10 @@ gap of 1 to 7 means as many packets were lost: that many times ``in_len``
 slots are marked as filler ahead of the packet, and ``SEQ_GAP`` counts the
 gap. A gap of 8 or more is taken as a restart and inserts nothing. The
 packet, with its filler, is accepted if it fits in the free slots;
-otherwise it is dropped and counted in ``OVERFLOW``. The expected number
-becomes ``in_seq`` + 1 in every case but an abort.
+otherwise it is dropped and counted in ``OVERFLOW``. ``SEQ_GAP`` and
+``OVERFLOW`` are counted at ``in_sop``, even if the packet is later
+aborted. The expected number becomes ``in_seq`` + 1 in every case but an
+abort, a dropped packet included.
 
 The packet's words are written from the write pointer on, word k of the
 queue in payload bank k mod 2. At ``in_eop`` without ``in_err`` the write
@@ -597,15 +602,16 @@ tributary t (n counts from 0 after the clear) the following is computed,
 with all arithmetic in two's complement, ``>>>`` an arithmetic right
 shift, and sat\ :sub:`w` saturation to w bits signed:
 
-1. Sample: x = sat16((fill - ``FILL_TARGET``) << ``FILL_SHIFT`` + d), where
+1. Sample: x = sat16(((fill - ``FILL_TARGET``) << ``FILL_SHIFT``) + d), where
    fill is taken at the visit, and d is the tributary's latency deviation
    (0 until its first committed packet with a valid timestamp). At each
    such packet d becomes sat16(arr_ts - rtp_ts - ``LAT_TARGET``), the
    difference taken mod 2^32 and read as signed.
 2. Taps: the tap row read from T holds the last TAPS samples, tap 0 the
    newest. The new row is x followed by taps 0 to TAPS - 2. It is written
-   back and used by the filter. Row bits 16j+15:16j hold tap j (T0 taps 0
-   to 3, T1 taps 4 to 7, T2 taps 8 and 9).
+   back and used by the filter. Row bits 16(j mod 4)+15:16(j mod 4) hold tap
+   j (T0 taps 0 to 3, T1 taps 4 to 7, T2 taps 8 and 9). Positions at or
+   beyond TAPS are written as zero.
 3. Prefilter: y = sat32((sum over j of ``COEF[j]`` x tap j) >>> 15).
 4. PI filter: I' = sat32(I + (y >>> ``KI``)); offset = sat32((y >>> ``KP``)
    + I').

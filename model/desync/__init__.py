@@ -1,0 +1,5 @@
+from .grant import GrantTracker, map_entry
+from .loop import LoopState, latency_deviation, prefilter, sample, saturate, signed, step
+from .partition import FILLER_WORD, Partition, Settings, TributaryQueue
+from .xgem import Frame, FlowRow, Packet, XgemParser, add_hec, build_burst, ces_payload, hec_ok, hec_remainder, make_header
+from .top import DesyncTop
