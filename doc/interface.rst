@@ -25,8 +25,9 @@ Clocks and resets
    * - ``aclk``
      - in
      - AXI4-Lite clock, ``clk`` divided by 2 in the chip's clock unit
-       (65 MHz), rising edges aligned with rising edges of ``clk``. 25 MHz
-       in ``shift``.
+       (65 MHz). Each rising edge of ``aclk`` follows a rising edge of
+       ``clk`` by the offset that the integration notes permit. 25 MHz in
+       ``shift``.
    * - ``ref_clk``
      - in
      - Timing reference, 19.44 MHz, asynchronous to ``clk``.

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The specification was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries, corners and modes, the clock and power plans, and the
+design's own hazards. Each finding below was shown with a failing case. The
+fixes are in the specification and the interface manual.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Egress ready passes three registers on its way back (merge ready,
+       partition input, partition output). With ``egr_ready`` low and a
+       partition streaming, three words arrive after ready falls, so a
+       two-word buffer drops one and can repeat one on release.
+     - serious
+     - Each merge input holds four words and takes every valid word. The
+       ready rule was corrected again, see case 1 below.
+     - ``+test=egress``
+   * - 2
+     - The snapshot was rewritten every 128 cycles, while software reads
+       a 64-bit field in two accesses of at least four ``clk`` cycles, so
+       a phase crossing a 32-bit boundary reads torn.
+     - serious
+     - Capture on request. A write to ``SNAP_SEL`` arms it, ``done`` is
+       set, and the values are held until the next request.
+     - ``+test=snapshot``, ``+test=workload``, captured rows checked
+       against the reference model
+   * - 3
+     - A loop interval taken from a round counter reads 128 even when every
+       write-back is lost, so the figure cannot fail.
+     - serious
+     - The snapshot records the core cycle counter at two consecutive S0
+       and S1 write-backs. The testbench sweeps tributaries of every
+       partition and reports the largest interval.
+     - ``FIGURE loop_interval_cycles`` from ``+test=workload`` against
+       its sign-off goal
+   * - 4
+     - ``in_*`` carried no RTP timestamp, so the phase detector could not
+       form the latency deviation.
+     - minor
+     - 32-bit ``in_rtp_ts``, valid with ``in_sop``.
+     - ``+test=workload`` against the reference model
+   * - 5
+     - ``ref_rst_n`` in mid-traffic clears the Gray counter in one step. A
+       ``clk`` sample during the clear can read a count that is neither
+       old nor new, an error near 2^31 ticks in every timestamp.
+     - serious
+     - The ``clk`` side sees the reset through a synchronizer one stage
+       shorter than the Gray path, holds the last count and marks
+       timestamps invalid until the counter runs again.
+     - ``+test=reset_ref``, ``+test=reset_all``
+   * - 6
+     - ``aresetn`` falling just before the ``clk`` edge that takes an
+       AXI4-Lite write into the core clears valid, address and data at
+       different times, and a half write lands. A status read during a
+       core reset has the same fault.
+     - serious
+     - A register that feeds another clock domain is reset synchronously
+       in its own domain, assertion included.
+     - ``+test=reset_xfer``, ``+test=reset_axi``, ``+test=reset_core``
+   * - 7
+     - In ``shift`` the ``ref_clk`` chain's flops are clocked about 3 ns
+       before the ``clk`` registers. Timed against ``clk``, its
+       ``scan_out`` misses hold by about 2.75 ns.
+     - serious
+     - Each chain's scan ports are timed against the mean arrival of its
+       own clock.
+     - ``signoff run`` timing in ``shift`` at both corners
+   * - 8
+     - Padding was planned for cells with six or more signal pins, but the
+       rule counts all pins and may only be tightened. ``sg13g2_nand3_1``,
+       ``mux2_1``, ``o21ai_1``, ``dfrbpq_1`` and ``slgcp_1`` were left
+       out.
+     - serious
+     - Padding on the 34 masters whose LEF has six or more pins, supply
+       pins included. Utilization excludes padding, and the placed
+       density is derived in the specification.
+     - Compliance script, unpadded listed cells zero on both routed
+       databases
+   * - 9
+     - ``aclk`` defined as ``clk`` divided by 2 in every mode is 80 ns in
+       ``shift``, where the tester clock is 40 ns.
+     - minor
+     - ``aclk`` is 40 ns in ``shift``.
+     - ``signoff run --early`` in ``shift``
+   * - 10
+     - Rows repeat every 3.78 um and reserved Metal5 tracks every 2.1 um,
+       so at least one rail in five lies within 0.41 um of a reserved
+       track. A straight via stack then lands in the track, or the rail
+       floats if the track is blocked.
+     - serious
+     - Those stacks are stepped sideways with a short Metal4 jog, with
+       the landing between reserved tracks.
+     - Compliance script, shapes in reserved tracks zero, and the
+       sign-off grid check, on both levels
+   * - 11
+     - A 512x64 read keeps about 0.4 ns at the slow corner. An SRAM clocked
+       0.3 ns after its capture flops, as gated and free branches often
+       differ, fails setup.
+     - serious
+     - Each 512x64 and its capture flops hang on one ungated sub-tree,
+       with the SRAM clocked about 0.2 ns earlier. A project script checks
+       the order.
+     - Slow-corner timing of every 512x64 read path after clock tree
+       synthesis, and the clock-order script
+   * - 12
+     - The reason given for turning the SRAMs was that a 512x64 (784.48
+       um) is wider than a partition (about 790 um), which it is not.
+     - minor
+     - The reason is now that a flat SRAM would be a strip across the
+       whole partition and cut it on Metal1 to Metal4.
+     - None needed, no design change
+
+The SRAM schedule for TAPS of 4 to 10, the 11-cycle latency, the SRAM
+count, the area and outline sums, the insertion estimate, the registered
+paths across the die and the port budgets were recomputed and found sound.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - #
+     - Failing case
+     - What the design does now
+     - Covered by
+   * - 1
+     - After a long stall, a merge input that raises ready with three
+       entries free still receives the words already on their way and
+       overflows by one.
+     - Each merge input raises ready only while all four entries are free
+       and no word is on its way.
+     - ``+test=egress``
+   * - 2
+     - Bursts were paired with grants in order, so one ONU that stays
+       silent in its grant shifts the timestamps of every later burst.
+     - The MAC gives each burst its allocation index and frame parity on
+       ``xgem_alloc`` and ``xgem_frame``. The tracker looks the entry up
+       by index, and a burst with no matching entry gets an invalid
+       timestamp.
+     - ``+test=grants``
+   * - 3
+     - Sequence numbers were unused, so a CES packet lost in the network
+       was taken for a clock error.
+     - The sequence number is carried on ``in_seq``. Each tributary keeps
+       its expected number, and filler is played for missing packets.
+     - ``+test=buffers``
+   * - 4
+     - The flow table was undefined after power-up or a core reset, and an
+       asynchronous reset near a table write could corrupt a row.
+     - All 256 rows are cleared before ingress opens, and no register that
+       drives SRAM pins has an asynchronous reset.
+     - ``+test=reset_core``, ``+test=flowtable``
+   * - 5
+     - The offset between ``aclk`` and ``clk`` at the pins was not bounded,
+       so the synchronous crossings were timed for an offset the chip does
+       not promise.
+     - The permitted offset is stated in the integration notes and
+       applied as early and late source latency on ``aclk`` at both
+       corners.
+     - ``signoff run`` timing of the top in ``func`` at both corners

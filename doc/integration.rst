@@ -1,0 +1,193 @@
+Integration notes
+=================
+
+The CES desynchronizer is placed once in the chip as the hardened block
+``desync_top``. It contains four copies of the hardened partition
+``desync_part`` and 26 SRAMs, and is delivered as one macro with its own
+power grid up to TopMetal1. The ports and registers are defined in the
+interface manual, and the design, floorplan and clocking in the
+specification.
+
+Hand-off views
+--------------
+
+``make`` builds every view from a clean checkout. The same set is built for
+``desync_part``, whose views are used inside the top and are handed over
+for reference only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - Full layout, SRAMs and partitions merged
+   * - LEF
+     - Abstract with the outline, pins, supply straps on TopMetal1 and
+       blockages
+   * - Liberty
+     - One model per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+       and fast (1.32 V, -40 C for the cells, -55 C for the SRAMs)
+   * - Netlist
+     - Verilog of the routed block, with the partitions as instances
+   * - SPEF
+     - Extracted parasitics of the routed top, one file per corner, and of
+       the partition
+   * - SDC
+     - One file per mode, ``func`` and ``shift``
+
+Ports and placement
+-------------------
+
+The outline is a rectangle at 1.6:1 and at most 7 mm2. Its size is fixed at
+RTL freeze from the synthesized area, and the LEF carries it from then on.
+The ports sit on the edges below, within the south band of the block
+except for the corner group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``clk``, ``aclk``, ``ref_clk``, ``rst_n``, ``aresetn``,
+       ``ref_rst_n``
+     - Southwest corner, beside the chip's clock unit
+   * - ``xgem_*``, ``bmap_*``
+     - West
+   * - ``egr_*``
+     - East
+   * - ``axil_*``
+     - South, middle
+   * - ``scan_en``, ``test_mode``, ``scan_in[*]``, ``scan_out[*]``
+     - South, west part
+
+The input and output delays at each port are those of the specification
+(Sizes and margins). Inside the block each partition
+has all its pins on its south edge, ordered west to east: scan, ``in_*``,
+``clk`` and ``rst_n`` at the middle, ``cfg_*`` and ``mon_*``, then
+``out_*``.
+
+Clocks
+------
+
+Both core clocks enter at the southwest corner. ``aclk`` is ``clk`` divided
+by 2 in the chip's clock unit and is timed as synchronous to ``clk``, so the
+offset between them at the pins must be bounded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Value
+   * - ``aclk`` rising edge at its pin, after the matching ``clk`` edge
+     - 0.0 to 0.5 ns, at every corner
+   * - Insertion delay from the corner pins to any register
+     - at most 5.1 ns
+   * - Skew across the registers of both levels
+     - at most 0.7 ns
+   * - ``ref_clk``
+     - asynchronous, no phase relation required
+
+The offset is applied in the block's constraints as early and late source
+latency on ``aclk`` at both corners. A chip clock unit that cannot keep
+``aclk`` within it needs the block's timing to be rerun with the wider
+range. In ``shift`` every clock port carries the 25 MHz tester clock,
+because the clock unit bypasses its divider in test mode.
+
+Resets
+------
+
+The three resets are active low, asserted asynchronously and released
+inside the block through synchronizers in their own clocks. Their minimum
+lengths, and what each does alone, are in the interface manual (Minimum
+reset lengths, What each reset does alone). They may be asserted and
+released in any order. In test mode each reset port drives its domain
+directly.
+
+After ``rst_n`` the block initializes its tables and sets
+``STATUS.core_ready``. Software must then reload the flow table.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps. The chip is expected to
+lay its TopMetal2 straps over them at a pitch of 100 um in both
+directions. This is the assumption behind the IR-drop analysis, whose feed
+points are the crossings of those TopMetal2 straps with the block's
+TopMetal1 straps, never whole straps.
+
+The block's limit of 2% static IR drop per rail is shared between its levels,
+1% to the partitions and 1% to the top, because the drops of the two levels
+add. The drop from the chip's supply to the feed points is the chip's own.
+
+TopMetal2 is left entirely to the chip, and nothing of the block is drawn
+on it. The chip's straps over the block must keep the PDK's TM2.bR rule:
+5 um between TopMetal2 lines where one is wider than 5 um and the two run
+side by side for more than 50 um.
+
+Metal5 reservation
+------------------
+
+One Metal5 track in five is kept empty across the whole outline, counted
+from the block's origin, which is every 2.1 um in y. These tracks are left
+for the chip's feedthroughs. The block must be placed with its origin on
+the chip's Metal5 track grid at a multiple of 2.1 um in y, so that the
+reserved tracks fall on the tracks the chip routes.
+
+Scan
+----
+
+The scan ports and their chains are listed in the interface manual
+(Partition ports). Every chain holds flops of one clock domain and is
+stitched to at most 380 flops, within the limit of 400.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Domain
+   * - 0 to 95
+     - 24 per partition
+     - ``clk``
+   * - 96 to 111
+     - 16
+     - ``clk``
+   * - 112, 113
+     - 2
+     - ``aclk``
+   * - 114
+     - 1
+     - ``ref_clk``
+
+``scan_en`` and ``test_mode`` are common to all chains. Each chain's ports
+are timed against the mean arrival of its own clock, because the
+``ref_clk`` flops at the corner are clocked about 3 ns before the ``clk``
+registers. No lockup latches are needed between chains.
+
+Estimated figures
+-----------------
+
+The following figures are estimates until the named step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Source now
+     - Fixed at
+   * - Outline
+     - Planned cell counts
+     - RTL freeze, from the synthesized area
+   * - TAPS (8)
+     - Planned area
+     - RTL freeze, lowered within 4 to 10 if the area requires it
+   * - Clock insertion
+     - Segment estimate
+     - Clock tree of the routed block
+   * - Chain lengths
+     - Flop estimate
+     - Scan stitching
+   * - IR drop
+     - Assumed TopMetal2 feed points
+     - Confirmed by the chip's grid

@@ -1,0 +1,836 @@
+CES desynchronizer specification
+================================
+
+The desynchronizer recovers the service clocks of up to 256 E1 and T1
+circuit-emulation tributaries that reach the OLT from 64 ONUs on one
+XGS-PON upstream port. It takes XGEM bursts and the bandwidth map from the
+PON MAC, finds the CES packets by their Port-ID, gives every burst the
+timestamp of its grant in the ranged frame, and stores the TDM payload in
+per-tributary queues. A phase-locked loop per tributary compares the queue
+fill and the packet delay with their targets, filters the error and drives
+a numerically controlled oscillator (NCO), whose carries release the payload
+towards the PDH mapper one 32-bit word at a time.
+
+The block is one top level, ``desync_top``, and four copies of one hardened
+partition, ``desync_part`` (instances ``u_part0`` to ``u_part3``, west to
+east). Each partition serves 16 ONUs and 64 tributaries. The partition is
+instantiated with no parameter override and knows only local tributary
+numbers (0 to 63). What is seen at the ports and in the registers is defined
+in the interface manual, which this document does not repeat.
+
+Data flow
+---------
+
+Ingress words enter on ``xgem_*`` at the west edge. The parser realigns the
+4-byte aligned XGEM frames, checks each header, looks up the Port-ID in the
+flow table and extracts the control word and RTP timestamp of each CES
+packet. At the first word of a burst it asks the grant tracker for the
+timestamp of the burst's allocation, which the tracker reads from the grant
+SRAM by ``xgem_frame`` and ``xgem_alloc``. The tagged TDM words then pass to
+the distributor, which sends each word to the partition given by bits 7:6 of
+its tributary number and strips those bits.
+
+Inside a partition, the payload buffer writes each word into the queue of
+its tributary, inserts filler for packets that the sequence number shows to
+be missing, and hands the packet's timestamps to the phase detector when the
+packet is committed. The loop sequencer visits the tributaries in turn. At
+each visit the phase detector forms a sample from the queue fill and the
+latency deviation, the prefilter smooths it over the last TAPS samples, and
+the loop filter updates the PI state and the NCO. Each NCO carry releases
+one word to the playout pacer, which reads it from the queue and sends it on
+``out_*``. The egress merge collects the four partitions' words round-robin,
+restores the partition number and drives ``egr_*`` at the east edge.
+
+Software reaches the block through AXI4-Lite in ``aclk``. ``axil_regs``
+serves ``ID`` and ``STATUS`` itself and passes every other access to
+``core_regs`` in ``clk``, which owns the counters and ``MAP_DELAY``, reads
+and writes the flow table and forwards partition accesses on ``cfg_*``.
+``ref_counter`` counts ``ref_clk`` and passes the count into ``clk`` in Gray
+code for the grant tracker.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 54 20
+
+   * - Level
+     - Unit
+     - Function
+     - Memory
+   * - top
+     - ``xgem_parser``
+     - Realignment of headers that straddle two words, HEC and parity check,
+       flow-table lookup, CES control word and RTP timestamp, tagging with
+       tributary, sequence number and arrival timestamp, flow-table clear
+       after reset
+     - flow table
+   * - top
+     - ``grant_tracker``
+     - Four-entry map input queue, entry timestamps for the current and
+       next frame, lookup by frame parity and allocation index
+     - grant map
+   * - top
+     - ``distributor``
+     - Registered routing of the tagged stream to ``in_*`` of one partition
+     -
+   * - top
+     - ``egress_merge``
+     - Four 4-word input buffers, registered ready to each partition,
+       round-robin onto ``egr_*``
+     -
+   * - top
+     - ``axil_regs``
+     - AXI4-Lite slave in ``aclk``, ``ID`` and ``STATUS``, request side of
+       transfers into ``clk``
+     -
+   * - top
+     - ``core_regs``
+     - Core side of transfers, counters, ``MAP_DELAY``, flow-table access,
+       ``cfg_*`` and ``mon_*``, SLVERR while the core is not ready
+     -
+   * - top
+     - ``ref_counter``
+     - 32-bit count in ``ref_clk``, Gray code, synchronizer into ``clk``,
+       reference-reset detection and ``ref_valid``
+     -
+   * - partition
+     - ``payload_buffer``
+     - Queue pointers, expected sequence numbers, filler marks, packet
+       accept, commit and abort, bank arbitration with the pacer
+     - P0, P1
+   * - partition
+     - ``phase_detector``
+     - Latency deviation per tributary at commit, sample at each visit
+     -
+   * - partition
+     - ``prefilter``
+     - Tap row shift, registered multipliers, pipelined adder tree
+     - T0, T1 (T2)
+   * - partition
+     - ``loop_filter``
+     - Scaling, PI filter, NCO frequency, phase and credit, release
+     - S0, S1
+   * - partition
+     - ``loop_sequencer``
+     - Visit schedule, SRAM ports of the loop, clear after reset
+     -
+   * - partition
+     - ``playout_pacer``
+     - Release requests, payload reads, filler and underflow words,
+       ``out_*``
+     -
+   * - partition
+     - ``loop_snapshot``
+     - Capture of two write-backs of one tributary with the cycle counter
+     -
+   * - partition
+     - ``part_regs``
+     - Partition registers, event counters, read data on ``mon_*``
+     -
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper.
+The SRAM wrappers tie ``A_DLY`` to 1, tie off the BIST ports and capture
+``A_DOUT`` in a register with no logic ahead of it.
+
+Memories
+--------
+
+All memories are single-port SRAMs of the PDK. Sizes are as drawn in the
+LEF, width by height before rotation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 28 16 32
+
+   * - Memory
+     - Level
+     - Macro
+     - Size (um)
+     - Contents
+   * - flow table
+     - top
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - Row Port-ID[7:0]: ``valid``, ``port_id``, ``trib``
+   * - grant map
+     - top
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - Row {frame parity, entry index}: entry timestamp
+   * - P0, P1
+     - partition
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - Payload. Word k of a tributary's 16-word queue is in bank k mod 2,
+       row {tributary, k[3:1]}
+   * - T0, T1, T2
+     - partition
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - Tap history, one row per tributary, four 16-bit taps a row
+   * - S0
+     - partition
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - Loop state, y and I'
+   * - S1
+     - partition
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - NCO state, credit, F and phase
+
+The number of tap SRAMs follows TAPS, the one sizing parameter (planned 8,
+accepted 4 to 10). Throughput and loop latency do not change with it. The
+area figures are estimates from the planned cell counts (see Sizes and
+margins) with about 0.012 mm2 of cells per tap, and are replaced by the
+synthesized area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Tap SRAMs in a partition
+     - SRAMs in the block
+     - Adder-tree registers
+     - Partition core (mm2)
+     - Outline (mm2)
+   * - 4
+     - T0
+     - 22
+     - two levels and one aligning register
+     - 1.20
+     - 6.19
+   * - 5 to 8
+     - T0, T1
+     - 26
+     - three levels
+     - 1.34 at 8
+     - 6.72 at 8
+   * - 9, 10
+     - T0, T1, T2
+     - 30
+     - three levels, the last with three inputs
+     - 1.41, 1.43
+     - 7.01, 7.09
+
+At the planned cell counts a TAPS above 8 does not fit the 7 mm2 cap,
+because T2 adds a fourth column to every partition. If synthesis gives more
+area than planned, TAPS is lowered within its range before the outline
+grows.
+
+Loop pipeline and SRAM schedule
+-------------------------------
+
+The sequencer starts a visit in every second cycle, for local tributaries 0
+to 63 in turn. The cycle in which it presents the read address of a visit
+is cycle 0 of that visit, and is always even. T, S0 and S1 are each read
+and written once per visit through their single port, so reads take the
+even cycles and writes the odd ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Work, registered at the end of the cycle
+     - Access of this visit
+   * - 0
+     - Read address of T, S0 and S1, ``visit_trib`` to the phase detector
+     - read T, S0, S1
+   * - 1
+     - SRAM access, ``A_DOUT`` captured at the macros
+     -
+   * - 2
+     - Sample x from the phase detector. New tap row formed by wiring (x,
+       then taps 0 to TAPS - 2) into the T write register. Multiplier
+       stage 1, partial products compressed to two rows.
+     -
+   * - 3
+     - Multiplier stage 2, final addition of each product
+     - write T
+   * - 4 to 6
+     - Adder tree, one level a cycle
+     -
+   * - 7
+     - y = sat32(sum >>> 15)
+     -
+   * - 8
+     - Integrator I'
+     -
+   * - 9
+     - PI output, offset
+     -
+   * - 10
+     - NCO frequency F, phase, carry, credit and release, S0 and S1
+       write registers
+     -
+   * - 11
+     - Write-back of S0 and S1
+     - write S0, S1
+
+A write at an even cycle would meet the read of a later visit on the same
+port, so every write-back must come an odd number of cycles after its read.
+The loop-stability model allows at most 12 cycles from the state read to
+the NCO write-back, so the latency is 11. T is written back at cycle 3, S0
+and S1 at cycle 11. Once the pipeline is full, each of T, S0 and S1 reads
+for one visit in every even cycle and writes for an earlier visit in every
+odd cycle. The next visit of the same tributary is 128 cycles later, long
+after both write-backs, so no bypass is needed.
+
+Every read takes two cycles, address edge and capture edge. The 512x64
+leaves little of the period after its clock-to-output time (see Sizes and
+margins), so every ``A_DOUT`` bit of every SRAM goes straight into the
+wrapper's register at the macro, and no logic is placed ahead of it.
+
+The latency is the same for every TAPS. Eight products need three adder
+levels, which fill cycles 4 to 6. Nine or ten products would need a fourth
+two-input level, which would move the write-back to cycle 12. That cycle is
+even and the next odd one exceeds the limit, so the third level adds three
+inputs instead (10 products become 5, then 2 and an aligned leftover, then 1).
+With TAPS of 4 the third level is a register that only sign-extends.
+
+Prefilter
+---------
+
+The prefilter follows the FIR structure of "Declarative programming
+language simplifies hardware design" (sections 4 to 6.2), which builds the
+filter from three parts: a bank of tap delay registers, one registered
+multiplier per tap, and a pipelined adder tree. The tree adds neighbouring
+pairs, extends each level by one sign bit so that no sum can overflow, and
+passes an odd leftover on through a register, sign-extended in the same
+way, so that all inputs of the next level are aligned in time.
+
+The filter here is shared by 64 tributaries, so the tap delay bank is
+replaced by the tap row in T. One row holds the history of one tributary,
+and the shift of the delay bank becomes wiring between the read row and
+the written row. The new sample enters at tap 0, every tap moves up by one
+and tap TAPS - 1 drops out. The multipliers take the read taps and the
+``COEF`` registers, and the adder tree runs as in the article.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Width (bits, signed)
+   * - Tap, coefficient (Q15)
+     - 16, 16
+   * - Product
+     - 32
+   * - Adder tree, levels 1, 2, 3
+     - 33, 34, 35 (36 with a three-input level)
+   * - y after the shift by 15
+     - 32, saturated
+
+Each multiplier has two register stages, compression to two rows and then
+the final addition, so that the multiply fits the period without adding a
+cycle to the loop. The padded flops of the multipliers raise the local
+density, so each prefilter half (taps 0 to 3 and taps 4 to 7) is spread
+between its T column and the S pair.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rate
+   * - Loop visits in a partition
+     - one every second cycle
+   * - Visits of one tributary
+     - one every 128 cycles (0.985 us)
+   * - Ingress
+     - one 64-bit word per cycle (8.32 Gbit/s)
+   * - Payload writes
+     - at most one per cycle in one partition
+   * - Releases of one tributary
+     - at most one 32-bit word per visit, nominally 64,000 words/s (E1) or
+       48,250 words/s (T1)
+   * - Releases of one partition
+     - up to 4.1 million words/s with 64 E1 tributaries, one every 31.7
+       cycles on average
+   * - Egress
+     - up to 16.4 million words/s, one every 7.9 cycles on average
+
+The nominal NCO increments are set so that the carry rate at 130 MHz / 128
+matches the tributary rate, 0.0630 of the visits for an E1. A release can
+therefore never be due more than once per visit.
+
+A payload read by the pacer waits for a cycle in which its bank is not
+written. Consecutive writes of one packet alternate banks, and ingress
+leaves at least two cycles without a write between packets (the XGEM header
+and the CES and RTP fields of the next frame), so the wait is bounded as
+stated in the interface manual (Requests that meet). The pacer's request
+FIFO absorbs that wait, and the loop releases a word only while the pacer
+reports room for at least 8 more.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its synchronizer and released
+through two stages in its own clock. Two rules hold in every unit:
+
+- A register that feeds another clock domain is reset synchronously in its
+  own domain, assertion included. An asynchronous clear inside the other
+  domain's capture window could pass a half-cleared word, so the two cycles
+  of assertion delay are accepted.
+- A register that drives an SRAM's address, enable, write or data pins has
+  a synchronous reset or none, to avoid a wrong SRAM write from a reset edge
+  near a clock edge.
+
+The partition has no asynchronous reset. Its ``rst_n`` is the top's
+synchronized core reset, sent through two register stages, and is taken
+synchronously. In ``shift``, ``test_mode`` passes each reset port straight
+through its synchronizer so that the tester controls the resets.
+
+What each reset does at the ports, and its minimum length, are in the
+interface manual (Minimum reset lengths, What each reset does alone). The
+table below gives the work inside the block and why each minimum is as
+long as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Work inside the block
+     - Reason for the minimum length
+   * - ``rst_n``
+     - Clears the top's core units and, two stages later, every partition.
+       After release the parser writes the 256 flow-table rows invalid,
+       one a cycle, and each sequencer writes zero to its 64 rows of T, S0
+       and S1. ``core_ready`` is set when all are done, about 260 cycles
+       after release.
+     - The pulse must reach every partition register through the
+       synchronizer and both distribution stages, empty the egress merge's
+       three-register ready path so that no word is taken twice, and
+       outlast the core side of an AXI4-Lite transfer, which must end with
+       SLVERR rather than a half write.
+   * - ``aresetn``
+     - Clears the AXI4-Lite slave and the request side of the transfer into
+       ``clk``. The core keeps running.
+     - After the two synchronizer stages, the request side must stay in
+       reset until the core has finished or dropped a transfer already
+       passed to it, so that no request is seen twice.
+   * - ``ref_rst_n``
+     - Restarts the counter at 0. The ``clk`` side sees the reset through
+       a two-stage synchronizer, one stage shorter than the Gray path, so it
+       holds the last count before a disturbed count can arrive, and keeps
+       ``ref_valid`` low until the counter runs again.
+     - Two synchronizer stages and the counter and Gray registers. The
+       pulse is many ``clk`` cycles long, so the short synchronizer always
+       sees it.
+
+The three resets may meet in any order. Each one only clears registers of
+its own domain, and every crossing is built so that the other side sees
+either the old or the new value.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Relation
+   * - ``clk``
+     - 130 MHz (7.692 ns)
+     - 25 MHz (40 ns)
+     - reference
+   * - ``aclk``
+     - 65 MHz, generated from the ``aclk`` port as ``clk`` divided by 2
+     - 40 ns
+     - synchronous, rising edges with rising edges of ``clk``
+   * - ``ref_clk``
+     - 19.44 MHz (51.44 ns)
+     - 40 ns
+     - asynchronous
+
+``aclk`` comes from the chip's clock unit, so the paths between ``aclk`` and
+``clk`` are timed as ordinary synchronous paths with no exception. The
+offset that the chip may leave between the two at the pins is given in the
+integration notes and is applied as early and late source latency on
+``aclk`` at both corners. Its late value shortens ``aclk`` to ``clk`` paths
+and adds to the hold requirement of ``clk`` to ``aclk`` paths, which the
+hold repair covers.
+
+The only asynchronous crossing is the ``ref_clk`` count. It crosses in Gray
+code through a three-stage synchronizer and is bounded by ``set_max_delay``
+of one ``clk`` period, so that every bit arrives within one capture cycle
+and the code stays valid. The reference-reset synchronizer uses the same
+bound.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the southwest corner. Its trunk runs east along the north
+edge of the south band to the middle of the die, where it splits into
+balanced branches to the four partition clock pins and to the top's own
+sub-trees. Trunk buffers are placed by script. From the corner to the
+middle and on to ``u_part0`` or ``u_part3`` the trunk is about 3.2 mm long.
+Each partition builds its own tree from the clock pin in the middle of its
+south edge. The top's registers are balanced to the partitions' insertion,
+because the skew target covers the registers of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Estimate (ns)
+   * - Corner pin to partition clock pin
+     - 2.0
+   * - Partition pin to register
+     - 1.8
+   * - Insertion
+     - 3.8, which leaves 1.3 of the insertion target (integration notes,
+       Clocks)
+
+``aclk`` runs beside the ``clk`` trunk to ``axil_regs`` and is balanced to
+``clk``. ``ref_clk`` drives only ``ref_counter`` at the corner. Because the
+``ref_clk`` flops are clocked about 3 ns before the ``clk`` registers, each
+scan chain's ports are timed against the mean arrival of its own clock.
+
+Clock gating is used for register banks that load rarely or every second
+cycle (per-tributary arrays, settings, snapshot, half-rate pipeline stages).
+The gate is ``sg13g2_slgcp_1`` behind a wrapper, its test enable driven by
+``scan_en``. The constraints limit clock-path slew with
+``set_max_transition -clock_path``, and a project script reads the slew at
+every clock-tree pin of the final layout at each corner and mode.
+
+SRAM read capture
+~~~~~~~~~~~~~~~~~
+
+The 512x64 read leaves little slack (see Sizes and margins). Each 512x64
+(P0, P1 and the grant map) and its 64 capture flops therefore hang on one
+ungated sub-tree, with the SRAM's clock pin about 0.2 ns earlier than its
+capture flops. Were the SRAM clocked 0.3 ns after its flops instead, as a
+gated and a free branch easily differ, the read would keep only 0.10 ns for
+the wire and the derate on the unshared clock path. A project script checks
+that no capture flop is clocked ahead of its SRAM.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.6:1. The four partitions stand in a row
+along the north edge, ``u_part0`` at the west, 20 um apart. The top's logic
+and SRAMs fill the south band below them. Data enters at the west end of
+the band, goes through the parser and grant tracker there, through the
+distributor in the middle of the band, north into the partitions, back
+south to the egress merge at the east end and out on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Placement
+   * - ``u_part0`` to ``u_part3``
+     - x = 30 + 810 i um, bottom edge on the 2.1 um grid at about 340 um
+   * - Flow table, grant map
+     - Along the south edge at the west end, mirrored so that their pins
+       face north
+   * - ``xgem_parser``, ``grant_tracker``
+     - West end of the band
+   * - ``distributor``
+     - Middle of the band, below the partitions' ``in_*`` pins
+   * - ``egress_merge``
+     - East end of the band
+   * - ``axil_regs``, ``core_regs``
+     - Middle of the south edge, above the AXI4-Lite ports
+   * - ``ref_counter``
+     - Southwest corner, beside the clock entry
+
+The top's ports are on the edges listed in the integration notes. The 64-bit
+ingress and the egress merge both cross the whole width, so every path
+between the top and a partition runs from a register to a register, and
+the partitions register all their pins.
+
+Partition
+~~~~~~~~~
+
+A 512x64 or 64x64 is 784.48 um wide, nearly the partition's width. Laid
+flat it would be a strip across the whole partition and would cut it in two
+on Metal1 to Metal4. The partition's SRAMs are therefore turned by 90
+degrees into columns 784.48 um high, in two tiers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tier
+     - West edge
+     - Middle
+     - East edge
+   * - North
+     - T0 (64.36 um)
+     - Prefilter taps 0 to 3, S0 and S1 back to back, last adder level, PI
+       and NCO, prefilter taps 4 to 7
+     - T1 (64.36 um), T2 beside it when TAPS > 8
+   * - South
+     - P0 (191.34 um)
+     - Boundary registers, ingress, buffer control, phase detector,
+       pacer and registers
+     - P1 (191.34 um)
+
+The SRAM pins face inward. Signals cross the columns east to west on
+Metal5. Two risks of the turned SRAMs are tried first on the first placed
+partition: pin access from the side on Metal2, and the SRAM power pins on
+Metal4, which now run horizontally and are reached from TopMetal1 through
+Metal5.
+
+All partition pins are on the south edge, ordered west to east as below, so
+that each group faces the top unit it connects to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 50
+   * - ``in_*``
+     - 159
+   * - ``clk``, ``rst_n`` (middle of the edge)
+     - 2
+   * - ``cfg_*``, ``mon_*``
+     - 76
+   * - ``out_*``
+     - 40
+
+The 327 pins lie about 2.4 um apart on average.
+
+Chip rules and power
+--------------------
+
+Each chip rule is set up by script from the installed PDK, and a compliance
+script reports each one as a count on the routed databases of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Rule
+     - Implementation
+   * - Clock trunks, root to the last buffer level, on Metal4 and Metal5
+       only, at double width and double spacing
+     - Non-default rule and layer range on the trunk nets
+   * - One site of padding on each side of every cell with six or more
+       pins
+     - ``set_placement_padding`` on the 34 masters whose LEF has six or
+       more pins, supply pins included (scan flops, plain flops, clock gates
+       and three-input gates among them)
+   * - One Metal5 track in five kept empty across the outline
+     - Routing blockages on every fifth Metal5 track from the die origin,
+       every 2.1 um in y. Partitions are placed on a 2.1 um grid in y so
+       that their blocked tracks line up with the top's.
+
+Nothing is drawn on TopMetal2 at either level. Partitions route signals on
+Metal1 to Metal5, the top up to TopMetal1.
+
+Both levels have Metal1 rails, Metal5 straps and TopMetal1 straps. Rows
+repeat every 3.78 um and reserved tracks every 2.1 um, so at least one rail
+in five lies within 0.41 um of a reserved track and cannot take a straight
+via stack to Metal5. Those stacks are stepped sideways with a short Metal4
+jog, and Metal5 straps and via landings sit between reserved tracks. The
+partition's TopMetal1 straps are its power pins, and the top's TopMetal1
+straps continue them. The static IR-drop limit of 2% per rail is shared, 1%
+to the partition and 1% to the top, because the drops of the two levels add.
+The feed points for the analysis are described in the integration notes.
+
+Scan
+----
+
+Every flop is a ``sg13g2_sdfrbpq_1`` in a chain. Flops are swapped after the
+floorplan and stitched by location after global placement. ``scan_en`` gets
+a buffer tree. A chain holds flops of one clock domain only, so no lockup
+latch is needed, and is stitched to at most 380 flops, which leaves 20 of
+the 400 allowed for ECO flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Domain
+     - Capacity at 380
+   * - partition
+     - 24
+     - ``clk``
+     - 9,120
+   * - top
+     - 16
+     - ``clk``
+     - 6,080
+   * - top
+     - 2
+     - ``aclk``
+     - 760
+   * - top
+     - 1
+     - ``ref_clk``
+     - 380
+
+The partitions' chains are their own ports and run straight to the top's
+scan ports. The port map is in the interface manual (Partition ports).
+Chains are balanced within each domain. The capacities are well above the
+flop estimates below, so the ports do not change if the design grows before
+RTL freeze.
+
+Sizes and margins
+-----------------
+
+Cell area
+~~~~~~~~~
+
+The cell area is estimated from the planned cell counts, with a scan flop at
+63.5 um2 and an average of 8.7 um2 for the other cells. Padding adds two
+sites, 0.96 um by 3.78 um or 3.63 um2, to every flop and to about 40% of the
+other cells. Utilization excludes padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops (estimate)
+     - Cell area (mm2)
+     - Padding (mm2)
+     - Utilization
+     - Placed density
+   * - partition
+     - 26,000
+     - 5,000
+     - 0.50
+     - 0.049
+     - 60%
+     - about 66%
+   * - top
+     - 30,000
+     - 5,640
+     - 0.57
+     - 0.056
+     - 62%
+     - about 68%
+
+Each 1,000 flops added to a partition add 0.106 mm2 to its core and 0.42
+mm2 to the outline.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivation
+   * - Partition SRAMs
+     - 2 x 150,102 + 4 x 50,489 um2 = 0.502 mm2
+   * - Partition core
+     - 0.50 / 0.60 + 0.502 = 1.336 mm2
+   * - Partition height
+     - Two tiers of 784.48 um = 1,568.96 um, plus 141 um for the boundary
+       rows along the south edge, the rows between the tiers and the SRAM
+       halos, gives 1.71 mm
+   * - Partition width
+     - 1.336 mm2 / 1.71 mm = 781 um, rounded up to 790 um for the SRAM
+       halos. The north tier leaves 533 um and the south tier 407 um for
+       logic between the columns.
+   * - Top SRAMs
+     - 150,102 + 49,489 um2 = 0.200 mm2
+   * - Top core
+     - 0.57 / 0.62 + 0.200 = 1.12 mm2
+   * - Outline width
+     - 4 x 790 + 3 x 20 um, and 30 um at each end to keep the partitions
+       clear of the west and east edges, gives 3,280 um
+   * - South band height
+     - 1.12 mm2 / 3.28 mm = 341 um, taken as about 340 um on the 2.1 um
+       grid
+   * - Outline height
+     - 1,710 + 340 um = 2,050 um, so 3,280 / 2,050 = 1.60
+   * - Outline area
+     - 6.72 mm2, 0.28 mm2 (3.9%) under the 7 mm2 cap
+
+The 0.28 mm2 under the cap covers about 650 more flops in each partition.
+The outline is fixed at RTL freeze from the synthesized area at 60%
+utilization in the partitions and 62% at the top, and joins the sign-off
+limits then.
+
+SRAM reads
+~~~~~~~~~~
+
+Clock-to-output times are the slow-corner Liberty values (1.08 V, 125 C) at
+the smallest slew and load, with the 5% derate. The capture flop's setup is
+taken as 0.30 ns and the setup uncertainty is 0.25 ns, in a period of 7.692
+ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock to output (ns)
+     - With 5% (ns)
+     - Slack (ns)
+   * - 512x64
+     - 6.42
+     - 6.74
+     - 0.40
+   * - 64x64
+     - 5.15
+     - 5.41
+     - 1.73
+   * - 256x32
+     - 5.13
+     - 5.39
+     - 1.76
+
+For the 512x64 the sum is 7.692 - 6.741 - 0.30 - 0.25 = 0.40 ns with
+balanced clocks, and 0.60 ns with the SRAM clocked 0.2 ns early. A
+realistic clock slew, the wire to the capture flop and the derate on the
+unshared part of the clock path take a few hundredths of a nanosecond from
+each figure. The 64x64 and 256x32 keep about 1.7 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, and
+minimum delays are 0 ns. The time left is what remains for the wire and
+buffers between the port and its register, after the budget, the 0.25 ns
+uncertainty, up to 0.35 ns of clock arrival away from the mean (half the
+skew), and either the 0.30 ns setup (inputs) or 0.47 ns of clock-to-output
+with the derate (outputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock period (ns)
+     - Budget (ns)
+     - Left at inputs (ns)
+     - Left at outputs (ns)
+   * - XGEM ingress
+     - 7.692
+     - 3.5
+     - 3.29
+     - 3.12
+   * - Bandwidth map
+     - 7.692
+     - 3.5
+     - 3.29
+     - 3.12
+   * - Egress
+     - 7.692
+     - 4.2
+     - 2.59
+     - 2.42
+   * - AXI4-Lite
+     - 15.384
+     - 6.2
+     - 8.28
+     - 8.11
+
+Every port keeps at least 2.3 ns. In ``shift`` the scan ports have 10 ns in
+a 40 ns period. Every budget and period in the limits names its mode, so
+that ``shift`` is never held to the functional clock.
