@@ -583,8 +583,8 @@ slots are marked as filler ahead of the packet, and ``SEQ_GAP`` counts the
 gap. A gap of 8 or more is taken as a restart and inserts nothing. The
 packet, with its filler, is accepted if it fits in the free slots;
 otherwise it is dropped and counted in ``OVERFLOW``. ``SEQ_GAP`` and
-``OVERFLOW`` are counted at ``in_sop``, even if the packet is later
-aborted. The expected number becomes ``in_seq`` + 1 in every case but an
+``OVERFLOW`` are counted when the packet ends, and not for a packet that
+is aborted, which counts only in ``ABORTED``. The expected number becomes ``in_seq`` + 1 in every case but an
 abort, a dropped packet included.
 
 The packet's words are written from the write pointer on, word k of the

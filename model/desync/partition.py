@@ -123,15 +123,17 @@ class Partition:
         if queue.started:
             gap = (seq - queue.expected) % 256
         filler = gap * length if 1 <= gap < GAP_RESTART else 0
-        if filler:
-            self.counters.seq_gap += gap
         fits = filler + length <= queue.free()
-        if not fits:
-            self.counters.overflow += 1
 
+        # an aborted packet counts only as aborted
         if aborted:
             self.counters.aborted += 1
             return False
+
+        if filler:
+            self.counters.seq_gap += gap
+        if not fits:
+            self.counters.overflow += 1
 
         queue.expected = (seq + 1) & 0xFFFF
         queue.started = True

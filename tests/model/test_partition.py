@@ -83,6 +83,7 @@ def test_abort_restores_queue_and_sequence():
     partition.receive(0, 20, [1])
     partition.receive(0, 23, [2, 2], aborted=True)
     assert partition.counters.aborted == 1
+    assert partition.counters.seq_gap == 0
     assert partition.queues[0].used() == 1
     assert partition.queues[0].expected == 21
     partition.receive(0, 21, [3])

@@ -1,0 +1,486 @@
+module payload_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        in_valid,
+  input  logic        in_sop,
+  input  logic        in_eop,
+  input  logic        in_err,
+  input  logic [5:0]  in_trib,
+  input  logic [3:0]  in_len,
+  input  logic [7:0]  in_seq,
+  input  logic [63:0] in_data,
+
+  input  logic        pop_valid,
+  input  logic [5:0]  pop_trib,
+  output logic        word_valid,
+  output logic [31:0] word_data,
+  output logic        word_empty,
+
+  input  logic [5:0]  fill_query_trib,
+  output logic [5:0]  fill_words,
+
+  output logic        commit_valid,
+  output logic [5:0]  commit_trib,
+
+  output logic        ev_overflow,
+  output logic [2:0]  ev_seq_gap,
+  output logic        ev_aborted
+);
+
+  // per-tributary queue state
+  logic [4:0]  write_ptr [64];
+  logic [15:0] filler_mark [64];
+  logic [7:0]  expected_seq [64];
+  logic        seq_seen [64];
+  logic [4:0]  read_ptr [64];
+  logic        read_half [64];
+
+  // commit of the last packet
+  logic        apply_valid;
+  logic [5:0]  apply_trib;
+  logic [4:0]  apply_write_ptr;
+  logic [15:0] apply_mark;
+  logic [7:0]  apply_expected;
+  logic        apply_accept;
+
+  // read pointer update from a pop
+  logic        advance_valid;
+  logic [5:0]  advance_trib;
+  logic [4:0]  advance_read_ptr;
+  logic        advance_half;
+
+  // ingress stage 1: state of the packet's tributary
+  logic        s1_valid;
+  logic        s1_sop;
+  logic        s1_eop;
+  logic        s1_err;
+  logic [5:0]  s1_trib;
+  logic [3:0]  s1_len;
+  logic [7:0]  s1_seq;
+  logic [63:0] s1_data;
+  logic [4:0]  s1_write_ptr;
+  logic [4:0]  s1_read_ptr;
+  logic [15:0] s1_mark;
+  logic [7:0]  s1_expected;
+  logic        s1_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_sop  <= in_sop;
+    s1_eop  <= in_eop;
+    s1_err  <= in_err;
+    s1_data <= in_data;
+    if (in_valid && in_sop) begin
+      s1_trib     <= in_trib;
+      s1_len      <= in_len;
+      s1_seq      <= in_seq;
+      s1_read_ptr <= read_ptr[in_trib];
+      // a commit of the same tributary lands in this cycle
+      if (apply_valid && apply_trib == in_trib) begin
+        s1_write_ptr <= apply_write_ptr;
+        s1_mark      <= apply_mark;
+        s1_expected  <= apply_expected;
+        s1_seen      <= 1'b1;
+      end else begin
+        s1_write_ptr <= write_ptr[in_trib];
+        s1_mark      <= filler_mark[in_trib];
+        s1_expected  <= expected_seq[in_trib];
+        s1_seen      <= seq_seen[in_trib];
+      end
+    end
+  end
+
+  // accept decision
+  logic [7:0] seq_distance;
+  logic [2:0] lost_packets;
+  logic [6:0] filler_slots;
+  logic [6:0] total_slots;
+  logic [4:0] used_slots;
+  logic [4:0] free_slots;
+
+  assign seq_distance = s1_seq - s1_expected;
+  assign lost_packets = (s1_seen && seq_distance[7:3] == 5'd0) ? seq_distance[2:0] : 3'd0;
+  assign filler_slots = lost_packets * s1_len;
+  assign total_slots  = filler_slots + {3'd0, s1_len};
+  assign used_slots   = s1_write_ptr - s1_read_ptr;
+  assign free_slots   = 5'd16 - used_slots;
+
+  // packet context, loaded when the first word passes stage 1
+  logic        packet_accept;
+  logic [5:0]  packet_trib;
+  logic [3:0]  packet_len;
+  logic [4:0]  packet_write_ptr;
+  logic [3:0]  packet_first_slot;
+  logic [3:0]  packet_filler;
+  logic [4:0]  packet_total;
+  logic [15:0] packet_mark;
+  logic [7:0]  packet_next_seq;
+  logic [2:0]  packet_lost;
+
+  always_ff @(posedge clk) begin
+    if (s1_valid && s1_sop) begin
+      packet_accept    <= total_slots <= {2'd0, free_slots};
+      packet_trib      <= s1_trib;
+      packet_len       <= s1_len;
+      packet_write_ptr  <= s1_write_ptr;
+      packet_first_slot <= s1_write_ptr[3:0] + filler_slots[3:0];
+      packet_filler     <= filler_slots[3:0];
+      packet_total     <= total_slots[4:0];
+      packet_mark      <= s1_mark;
+      packet_next_seq  <= s1_seq + 8'd1;
+      packet_lost      <= lost_packets;
+    end
+  end
+
+  // ingress stage 2: payload write
+  logic        s2_valid;
+  logic        s2_sop;
+  logic        s2_eop;
+  logic        s2_err;
+  logic [63:0] s2_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_sop  <= s1_sop;
+    s2_eop  <= s1_eop;
+    s2_err  <= s1_err;
+    s2_data <= s1_data;
+  end
+
+  logic [3:0] next_slot;
+  logic [3:0] words_left;
+  logic [3:0] write_slot;
+  logic [3:0] write_left;
+  logic       write_word;
+  logic [8:0] write_addr;
+
+  assign write_slot = s2_sop ? packet_first_slot : next_slot;
+  assign write_left = s2_sop ? packet_len : words_left;
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      next_slot  <= write_slot + 4'd1;
+      words_left <= write_left - {3'd0, write_left != 4'd0};
+    end
+  end
+
+  // words beyond in_len are dropped to keep a bad length out of the next queue
+  assign write_word = s2_valid && !(s2_eop && s2_err) && packet_accept && write_left != 4'd0;
+  assign write_addr = {packet_trib, write_slot[3:1]};
+
+  // filler and payload masks for the commit
+  logic [31:0] filler_run;
+  logic [31:0] packet_run;
+  logic [31:0] filler_wide;
+  logic [31:0] packet_wide;
+  logic [15:0] filler_mask;
+  logic [15:0] packet_mask;
+  logic [15:0] committed_mark;
+
+  assign filler_run     = (32'd1 << packet_filler) - 32'd1;
+  assign packet_run     = (32'd1 << packet_total) - 32'd1;
+  assign filler_wide    = filler_run << packet_write_ptr[3:0];
+  assign packet_wide    = packet_run << packet_write_ptr[3:0];
+  assign filler_mask    = filler_wide[15:0] | filler_wide[31:16];
+  assign packet_mask    = packet_wide[15:0] | packet_wide[31:16];
+  assign committed_mark = (packet_mark & ~packet_mask) | filler_mask;
+
+  logic s2_last;
+
+  assign s2_last = s2_valid && s2_eop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_valid <= 1'b0;
+      apply_accept <= 1'b0;
+      ev_overflow <= 1'b0;
+      ev_seq_gap  <= 3'd0;
+      ev_aborted  <= 1'b0;
+    end else begin
+      apply_valid  <= s2_last && !s2_err;
+      apply_accept <= s2_last && !s2_err && packet_accept;
+      ev_overflow  <= s2_last && !s2_err && !packet_accept;
+      ev_seq_gap   <= (s2_last && !s2_err) ? packet_lost : 3'd0;
+      ev_aborted   <= s2_last && s2_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_last) begin
+      apply_trib     <= packet_trib;
+      apply_expected <= packet_next_seq;
+      if (packet_accept) begin
+        apply_write_ptr <= packet_write_ptr + packet_total;
+        apply_mark      <= committed_mark;
+      end else begin
+        apply_write_ptr <= packet_write_ptr;
+        apply_mark      <= packet_mark;
+      end
+    end
+  end
+
+  assign commit_valid = apply_accept;
+  assign commit_trib  = apply_trib;
+
+  // ingress-owned state, one clock gate per tributary
+  for (genvar t = 0; t < 64; t++) begin : g_ingress_state
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n || (apply_valid && apply_trib == t)),
+      .scan_en(scan_en),
+      .gclk(gated_clk)
+    );
+
+    logic [4:0]  write_ptr_q;
+    logic [15:0] mark_q;
+    logic [7:0]  expected_q;
+    logic        seen_q;
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        write_ptr_q <= 5'd0;
+        mark_q      <= 16'd0;
+        expected_q  <= 8'd0;
+        seen_q      <= 1'b0;
+      end else begin
+        write_ptr_q <= apply_write_ptr;
+        mark_q      <= apply_mark;
+        expected_q  <= apply_expected;
+        seen_q      <= 1'b1;
+      end
+    end
+
+    assign write_ptr[t]    = write_ptr_q;
+    assign filler_mark[t]  = mark_q;
+    assign expected_seq[t] = expected_q;
+    assign seq_seen[t]     = seen_q;
+  end
+
+  // pacer-owned state, one clock gate per tributary
+  for (genvar t = 0; t < 64; t++) begin : g_pacer_state
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n || (advance_valid && advance_trib == t)),
+      .scan_en(scan_en),
+      .gclk(gated_clk)
+    );
+
+    logic [4:0] read_ptr_q;
+    logic       half_q;
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        read_ptr_q <= 5'd0;
+        half_q     <= 1'b0;
+      end else begin
+        read_ptr_q <= advance_read_ptr;
+        half_q     <= advance_half;
+      end
+    end
+
+    assign read_ptr[t]  = read_ptr_q;
+    assign read_half[t] = half_q;
+  end
+
+  // fill for the phase detector
+  logic [4:0] fill_write_ptr;
+  logic [4:0] fill_read_ptr;
+  logic       fill_half;
+  logic [4:0] fill_used;
+
+  always_ff @(posedge clk) begin
+    fill_write_ptr <= write_ptr[fill_query_trib];
+    fill_read_ptr  <= read_ptr[fill_query_trib];
+    fill_half      <= read_half[fill_query_trib];
+  end
+
+  assign fill_used  = fill_write_ptr - fill_read_ptr;
+  assign fill_words = {fill_used, 1'b0} - {5'd0, fill_half};
+
+  // pop stage 1: state of the popped tributary
+  // there is no bypass for the pop before, because the pacer keeps one pop in flight
+  logic        p1_valid;
+  logic [5:0]  p1_trib;
+  logic [4:0]  p1_write_ptr;
+  logic [4:0]  p1_read_ptr;
+  logic        p1_half;
+  logic [15:0] p1_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+    end else begin
+      p1_valid <= pop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_valid) begin
+      p1_trib      <= pop_trib;
+      p1_write_ptr <= write_ptr[pop_trib];
+      p1_read_ptr  <= read_ptr[pop_trib];
+      p1_half      <= read_half[pop_trib];
+      p1_mark      <= filler_mark[pop_trib];
+    end
+  end
+
+  logic p1_empty;
+  logic p1_filler;
+
+  assign p1_empty  = p1_write_ptr == p1_read_ptr;
+  assign p1_filler = p1_mark[p1_read_ptr[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance_valid <= 1'b0;
+    end else begin
+      advance_valid <= p1_valid && !p1_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_valid) begin
+      advance_trib     <= p1_trib;
+      advance_half     <= !p1_half;
+      advance_read_ptr <= p1_read_ptr + {4'd0, p1_half};
+    end
+  end
+
+  // payload read request, waits while its bank is written
+  logic       read_pending;
+  logic       read_bank;
+  logic [8:0] read_addr;
+  logic       read_low;
+  logic       read_grant;
+
+  assign read_grant = read_pending && !(write_word && write_slot[0] == read_bank);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else if (p1_valid && !p1_empty && !p1_filler) begin
+      read_pending <= 1'b1;
+    end else if (read_grant) begin
+      read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_valid) begin
+      read_bank <= p1_read_ptr[0];
+      read_addr <= {p1_trib, p1_read_ptr[3:1]};
+      read_low  <= p1_half;
+    end
+  end
+
+  // bank ports, registered at the macros
+  logic        bank_en [2];
+  logic        bank_write [2];
+  logic [8:0]  bank_addr [2];
+  logic [63:0] bank_wdata [2];
+  logic [63:0] bank_rdata [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic bank_written;
+    logic bank_read;
+
+    assign bank_written = write_word && write_slot[0] == b;
+    assign bank_read    = read_grant && read_bank == b;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_en[b]    <= 1'b0;
+        bank_write[b] <= 1'b0;
+      end else begin
+        bank_en[b]    <= bank_written || bank_read;
+        bank_write[b] <= bank_written;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (bank_written) begin
+        bank_addr[b]  <= write_addr;
+        bank_wdata[b] <= s2_data;
+      end else if (bank_read) begin
+        bank_addr[b] <= read_addr;
+      end
+    end
+
+    sram_512x64 u_sram (
+      .clk(clk),
+      .en(bank_en[b]),
+      .write(bank_write[b]),
+      .addr(bank_addr[b]),
+      .wdata(bank_wdata[b]),
+      .rdata(bank_rdata[b])
+    );
+  end
+
+  // read data returns two cycles after the macro cycle
+  logic [2:0] read_track;
+  logic [2:0] read_track_bank;
+  logic [2:0] read_track_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_track <= 3'd0;
+    end else begin
+      read_track <= {read_track[1:0], read_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_track_bank <= {read_track_bank[1:0], read_bank};
+    read_track_low  <= {read_track_low[1:0], read_low};
+  end
+
+  logic [63:0] read_word;
+
+  assign read_word = bank_rdata[read_track_bank[2]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_empty <= 1'b0;
+    end else begin
+      word_valid <= read_track[2] || (p1_valid && (p1_empty || p1_filler));
+      word_empty <= p1_valid && p1_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_track[2]) begin
+      word_data <= read_track_low[2] ? read_word[31:0] : read_word[63:32];
+    end else begin
+      word_data <= 32'hFFFF_FFFF;
+    end
+  end
+
+  // hazards that the pipeline does not bypass
+  packet_spacing_check: assert property (@(posedge clk) disable iff (!rst_n)
+    (in_valid && in_sop) |-> !($past(in_valid && in_eop, 1) || $past(in_valid && in_eop, 2)));
+
+  single_pop_check: assert property (@(posedge clk) disable iff (!rst_n)
+    pop_valid |-> !(p1_valid || advance_valid || read_pending || read_track != 3'd0));
+
+endmodule

@@ -1,0 +1,149 @@
+module playout_pacer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        release_valid,
+  input  logic [5:0]  release_trib,
+  output logic        release_room,
+
+  output logic        pop_valid,
+  output logic [5:0]  pop_trib,
+  input  logic        word_valid,
+  input  logic [31:0] word_data,
+  input  logic        word_empty,
+
+  output logic        out_valid,
+  output logic [31:0] out_data,
+  output logic [5:0]  out_trib,
+  input  logic        out_ready,
+
+  output logic        ev_underflow
+);
+
+  // release queue
+  localparam int RequestDepth = 16;
+  // room is kept while at least this many entries are free, eight promised plus slack
+  localparam int RoomFree = 10;
+
+  logic [5:0] request_trib [RequestDepth];
+  logic [3:0] request_head;
+  logic [3:0] request_tail;
+  logic [4:0] request_count;
+  logic       request_take;
+  logic [4:0] request_count_next;
+
+  always_ff @(posedge clk) begin
+    if (release_valid) begin
+      request_trib[request_tail] <= release_trib;
+    end
+  end
+
+  assign request_count_next = request_count + {4'd0, release_valid} - {4'd0, request_take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_head  <= 4'd0;
+      request_tail  <= 4'd0;
+      request_count <= 5'd0;
+      release_room  <= 1'b0;
+    end else begin
+      if (release_valid) begin
+        request_tail <= request_tail + 4'd1;
+      end
+      if (request_take) begin
+        request_head <= request_head + 4'd1;
+      end
+      request_count <= request_count_next;
+      release_room  <= request_count_next <= 5'(RequestDepth - RoomFree);
+    end
+  end
+
+  request_space_check: assert property (@(posedge clk) disable iff (!rst_n)
+    release_valid |-> request_count != 5'(RequestDepth));
+
+  // one pop in flight at a time, issued only while its word has a place
+  localparam int OutputDepth = 4;
+
+  logic       pop_busy;
+  logic [2:0] output_count;
+  logic       output_push;
+  logic       output_send;
+
+  assign request_take = !pop_busy && request_count != 5'd0
+                        && output_count < 3'(OutputDepth);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_valid <= 1'b0;
+      pop_busy  <= 1'b0;
+    end else begin
+      pop_valid <= request_take;
+      if (request_take) begin
+        pop_busy <= 1'b1;
+      end else if (word_valid) begin
+        pop_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_take) begin
+      pop_trib <= request_trib[request_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_underflow <= 1'b0;
+    end else begin
+      ev_underflow <= word_valid && word_empty;
+    end
+  end
+
+  // output queue
+  logic [31:0] output_data [OutputDepth];
+  logic [5:0]  output_trib [OutputDepth];
+  logic [1:0]  output_head;
+  logic [1:0]  output_tail;
+
+  assign output_push = word_valid;
+
+  always_ff @(posedge clk) begin
+    if (output_push) begin
+      output_data[output_tail] <= word_data;
+      output_trib[output_tail] <= pop_trib;
+    end
+  end
+
+  // the merge takes every valid word, and a word is sent only while the registered ready is high
+  assign output_send = output_count != 3'd0 && out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_head  <= 2'd0;
+      output_tail  <= 2'd0;
+      output_count <= 3'd0;
+      out_valid    <= 1'b0;
+    end else begin
+      if (output_push) begin
+        output_tail <= output_tail + 2'd1;
+      end
+      if (output_send) begin
+        output_head <= output_head + 2'd1;
+      end
+      output_count <= output_count + {2'd0, output_push} - {2'd0, output_send};
+      out_valid    <= output_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_data <= 32'd0;
+      out_trib <= 6'd0;
+    end else if (output_send) begin
+      out_data <= output_data[output_head];
+      out_trib <= output_trib[output_head];
+    end
+  end
+
+endmodule
