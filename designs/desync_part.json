@@ -1,0 +1,89 @@
+{
+  "top": "desync_part",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_512x64.sv",
+    "rtl/common/sram_64x64.sv",
+    "rtl/part/adder_level.sv",
+    "rtl/part/adder_tree.sv",
+    "rtl/part/config_field.sv",
+    "rtl/part/desync_part.sv",
+    "rtl/part/loop_filter.sv",
+    "rtl/part/loop_sequencer.sv",
+    "rtl/part/loop_snapshot.sv",
+    "rtl/part/part_regs.sv",
+    "rtl/part/payload_buffer.sv",
+    "rtl/part/phase_detector.sv",
+    "rtl/part/playout_pacer.sv",
+    "rtl/part/prefilter.sv",
+    "rtl/part/prefilter_mult.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "desync_tb",
+    "files": [
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sram_256x32.sv",
+      "rtl/common/sync_2ff.sv",
+      "rtl/top/axil_regs.sv",
+      "rtl/top/bmap_queue.sv",
+      "rtl/top/core_regs.sv",
+      "rtl/top/desync_top.sv",
+      "rtl/top/distributor.sv",
+      "rtl/top/egress_merge.sv",
+      "rtl/top/flow_table.sv",
+      "rtl/top/grant_tracker.sv",
+      "rtl/top/hec_check.sv",
+      "rtl/top/ref_counter.sv",
+      "rtl/top/reset_pipe.sv",
+      "rtl/top/xgem_parser.sv",
+      "rtl/top/xgem_realign.sv",
+      "tb/desync_tb_pkg.sv",
+      "tb/desync_scoreboard_pkg.sv",
+      "tb/desync_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/desync/partition.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/desync_part.cfg.tcl",
+    "sdc": [
+      "constraints/desync_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_loop_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Declarative programming language simplifies hardware design, sections 4 to 6.2"
+    ]
+  }
+}

@@ -1,0 +1,28 @@
+include = "signoff/desync_part.limits.toml"
+design = "designs/desync_part.json"
+patience = 3
+
+[files]
+synth = "build/desync_part/synth/desync_part.v"
+def = "build/desync_part/final/desync_part.def"
+gds = "build/desync_part/final/desync_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/desync_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/desync_part.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan, so the RTL's scan outputs are tied low"
