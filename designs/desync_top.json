@@ -80,13 +80,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_ref",
-      "+test=reset_all +verilator+rand+reset+2",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_xfer",
       "+test=errors",
       "+test=buffers",

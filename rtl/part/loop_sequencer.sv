@@ -213,16 +213,36 @@ module loop_sequencer #(
   // read to write-back distance
   // the 11-deep history exists only in simulation, so its cost is accepted
   /* verilator lint_off TICKCOUNT */
-  state_latency_check: assert property (@(posedge clk) disable iff (!rst_n)
+
+  // Simulation starts from random register values, and the reset pipeline
+  // can then pass short random pulses, so the checks wait for four
+  // consecutive reset cycles.
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles >= 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  state_latency_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $past(state_enable && !state_write, 11)
       |-> (state_enable && state_write && (state_address == $past(state_address, 11))));
 
-  state_write_check: assert property (@(posedge clk) disable iff (!rst_n)
+  state_write_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (state_enable && state_write && clear_done)
       |-> $past(state_enable && !state_write, 11));
   /* verilator lint_on TICKCOUNT */
 
-  tap_latency_check: assert property (@(posedge clk) disable iff (!rst_n)
+  tap_latency_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $past(tap_enable && !tap_write, 3)
       |-> (tap_enable && tap_write && (tap_address == $past(tap_address, 3))));
 

@@ -476,11 +476,31 @@ module payload_buffer (
     end
   end
 
+  // Simulation starts from random register values, and the reset pipeline
+  // can then pass short random pulses, so the checks wait for four
+  // consecutive reset cycles.
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles >= 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // hazards that the pipeline does not bypass
-  packet_spacing_check: assert property (@(posedge clk) disable iff (!rst_n)
+  packet_spacing_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (in_valid && in_sop) |-> !($past(in_valid && in_eop, 1) || $past(in_valid && in_eop, 2)));
 
-  single_pop_check: assert property (@(posedge clk) disable iff (!rst_n)
+  single_pop_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     pop_valid |-> !(p1_valid || advance_valid || read_pending || read_track != 3'd0));
 
 endmodule

@@ -58,7 +58,27 @@ module playout_pacer (
     end
   end
 
-  request_space_check: assert property (@(posedge clk) disable iff (!rst_n)
+  // Simulation starts from random register values, and the reset pipeline
+  // can then pass short random pulses, so the checks wait for four
+  // consecutive reset cycles.
+  logic [2:0] reset_cycles = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles >= 3'd4) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  request_space_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     release_valid |-> request_count != 5'(RequestDepth));
 
   // one pop in flight at a time, issued only while its word has a place

@@ -1,0 +1,2065 @@
+`timescale 1ns/1ps
+
+module desync_tb;
+  import desync_tb_pkg::*;
+  import desync_scoreboard_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic ref_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+  logic ref_rst_n = 1'b0;
+
+  // ingress and bandwidth map
+  logic [63:0] xgem_data = '0;
+  logic xgem_valid = 1'b0;
+  logic xgem_ready;
+  logic xgem_sob = 1'b0;
+  logic xgem_eob = 1'b0;
+  logic [7:0] xgem_alloc = '0;
+  logic xgem_frame = 1'b0;
+  logic [63:0] bmap_data = '0;
+  logic bmap_valid = 1'b0;
+  logic bmap_ready;
+  logic bmap_sof = 1'b0;
+
+  // egress
+  logic [31:0] egr_data;
+  logic [7:0] egr_trib;
+  logic egr_valid;
+  logic egr_ready = 1'b1;
+
+  // register access
+  logic [15:0] axil_awaddr = '0;
+  logic [2:0] axil_awprot = '0;
+  logic axil_awvalid = 1'b0;
+  logic axil_awready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0] axil_wstrb = '0;
+  logic axil_wvalid = 1'b0;
+  logic axil_wready;
+  logic [1:0] axil_bresp;
+  logic axil_bvalid;
+  logic axil_bready = 1'b0;
+  logic [15:0] axil_araddr = '0;
+  logic [2:0] axil_arprot = '0;
+  logic axil_arvalid = 1'b0;
+  logic axil_arready;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+  logic axil_rvalid;
+  logic axil_rready = 1'b0;
+
+  // scan held off
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [114:0] scan_in = '0;
+  logic [114:0] scan_out;
+
+  desync_top dut (.*);
+
+  string test_name = "";
+  real period_ns = 7.692;
+  realtime negedge_time = 0.0;
+  longint cycle = 0;
+  int errors = 0;
+  egress_scoreboard scoreboard;
+
+  // monitor state
+  bit core_armed = 1'b0;
+  bit axi_armed = 1'b0;
+  bit egress_on = 1'b0;
+  bit core_initialized = 1'b0;
+  int accepted_words = 0;
+  int ready_gaps[$];
+  int flow_accesses = 0;
+  bit record_egress = 1'b0;
+  int egress_partitions[$];
+  bit window_on = 1'b0;
+  int window_offered = 0;
+  int window_accepted = 0;
+  int window_idle = 0;
+  int aw_outstanding = 0;
+  int w_outstanding = 0;
+  int ar_outstanding = 0;
+  int ref_ticks = 0;
+  longint ref_assert_cycle = -1000000;
+  longint ref_release_cycle = -1000000;
+  bit ref_confirmed = 1'b0;
+  bit axi_busy = 1'b0;
+  logic [3:0] write_strobe = 4'hF;
+  logic [2:0] access_protection = 3'b000;
+  int max_loop_interval = 0;
+
+  // register shadows
+  logic [31:0] flow_shadow[256];
+  logic [31:0] map_delay_shadow = MAP_DELAY_RESET;
+  logic [27:0] nominal_e1[4];
+  logic [27:0] nominal_t1[4];
+  logic [63:0] trib_type[4];
+  int kp_shadow[4];
+  int ki_shadow[4];
+  int latency_target[4];
+
+  // map state as the tracker should hold it
+  int map_count[2];
+  int map_class[2];
+  logic [31:0] map_base[2];
+  int map_start[2][256];
+  int map_index = 0;
+  bit map_parity = 1'b0;
+  bit map_sof_seen = 1'b0;
+
+  // sequence and queue model
+  int seq_send[256];
+  int seq_expected[256];
+  bit seq_known[256];
+  int committed_all[256];
+  int committed_mandatory[256];
+  int latency_class[256];
+  int rtp_offset = 0;
+  int next_packet = 1;
+
+  // counters expected
+  int exp_hec = 0;
+  int exp_unknown = 0;
+  int exp_len = 0;
+  int exp_map_miss = 0;
+  int exp_map_miss_ambiguous = 0;
+  int exp_bmap_drop = 0;
+  int exp_aborted[4];
+  int exp_seq_gap[4];
+  int exp_drops[4];
+  int exp_optional[4];
+
+  // burst under construction
+  frame_t plan[$];
+  logic [63:0] burst_words[$];
+  int watch_packet[$];
+  int watch_first[$];
+  int watch_last[$];
+
+  // snapshot results
+  int snap_trib[4];
+  snapshot_t snap_result[4];
+
+  // model rows
+  logic [63:0] model_s0[4096];
+  logic [63:0] model_s1[4096];
+  int model_rows = 0;
+
+  // traffic generator control
+  bit traffic_stop = 1'b0;
+  bit traffic_running = 1'b0;
+  int traffic_tribs[$];
+  int traffic_cursor = 0;
+  int traffic_words = 2;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH ERROR %0d at cycle %0d: %s", errors, cycle, message);
+  endfunction
+
+  // clocks: aclk is clk divided by 2 with rising edges aligned
+  initial begin
+    if ($value$plusargs("test=%s", test_name) == 0)
+      test_name = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      cycle++;
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      negedge_time = $realtime;
+    end
+  end
+
+  initial begin
+    #1.37;
+    forever #25.72 ref_clk = ~ref_clk;
+  end
+
+  always @(posedge ref_clk or negedge ref_rst_n)
+    if (!ref_rst_n)
+      ref_ticks <= 0;
+    else
+      ref_ticks <= ref_ticks + 1;
+
+  // core side monitor
+  always @(posedge clk) begin
+    if (core_armed && !rst_n && (xgem_ready !== 1'b0 || bmap_ready !== 1'b0 || egr_valid !== 1'b0))
+      fail("a core port is ready or valid while rst_n is asserted");
+    if (core_armed && rst_n && $isunknown({xgem_ready, bmap_ready, egr_valid}))
+      fail("xgem_ready, bmap_ready or egr_valid is unknown");
+    if (xgem_valid && xgem_ready)
+      accepted_words++;
+    if (window_on) begin
+      if (xgem_valid)
+        window_offered++;
+      else
+        window_idle++;
+      if (xgem_valid && xgem_ready)
+        window_accepted++;
+    end
+    if (!rst_n)
+      core_initialized = 1'b0;
+    else if (core_initialized && !xgem_ready)
+      ready_gaps.push_back(accepted_words);
+    else if (xgem_ready)
+      core_initialized = 1'b1;
+    if (egress_on && rst_n && egr_valid && egr_ready)
+      scoreboard.accept(int'(egr_trib), egr_data);
+    if (record_egress && egr_valid && egr_ready)
+      egress_partitions.push_back(int'(egr_trib[7:6]));
+  end
+
+  // register interface monitor
+  always @(posedge aclk) begin
+    if (axi_armed && !aresetn) begin
+      if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)
+        fail("a register channel is ready or valid while aresetn is asserted");
+      aw_outstanding = 0;
+      w_outstanding = 0;
+      ar_outstanding = 0;
+    end else if (axi_armed) begin
+      if (axil_awvalid && axil_awready)
+        aw_outstanding++;
+      if (axil_wvalid && axil_wready)
+        w_outstanding++;
+      if (axil_arvalid && axil_arready)
+        ar_outstanding++;
+      if (axil_bvalid && aw_outstanding == 0)
+        fail("write response without a write");
+      if (axil_rvalid && ar_outstanding == 0)
+        fail("read response without a read");
+      if (axil_bvalid && axil_bready && aw_outstanding > 0) begin
+        aw_outstanding--;
+        w_outstanding--;
+      end
+      if (axil_rvalid && axil_rready && ar_outstanding > 0)
+        ar_outstanding--;
+    end
+  end
+
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // inputs change on the falling edge of clk and outputs are sampled on the rising
+  // edge, because a nonblocking drive at the rising edge races the design in Verilator
+  task automatic to_negedge();
+    if ($realtime != negedge_time)
+      @(negedge clk);
+  endtask
+
+  // register access
+
+  function automatic bit is_flow(logic [15:0] address);
+    return address >= REG_FLOW && address < REG_FLOW + 16'h400;
+  endfunction
+
+  task automatic axi_write(logic [15:0] address, logic [31:0] data, bit immediate, output logic [1:0] response, output bit completed);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    int waited;
+    completed = 1'b0;
+    response = 2'bxx;
+    while (axi_busy)
+      @(posedge aclk);
+    axi_busy = 1'b1;
+    if (!immediate) begin
+      @(posedge aclk);
+      @(negedge clk);
+    end
+    if (!aresetn) begin
+      axi_busy = 1'b0;
+      return;
+    end
+    axil_awaddr = address;
+    axil_awvalid = 1'b1;
+    axil_wdata = data;
+    axil_wstrb = write_strobe;
+    axil_awprot = access_protection;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge aclk or negedge aresetn);
+      if (!aresetn)
+        break;
+      address_done = axil_awvalid && axil_awready;
+      data_done = axil_wvalid && axil_wready;
+      response_done = axil_bvalid && axil_bready;
+      if (response_done)
+        response = axil_bresp;
+      @(negedge clk);
+      if (address_done)
+        axil_awvalid = 1'b0;
+      if (data_done)
+        axil_wvalid = 1'b0;
+      if (response_done) begin
+        completed = 1'b1;
+        if (response == RESP_OKAY && is_flow(address))
+          flow_accesses++;
+        break;
+      end
+      if (!aresetn)
+        break;
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("write to %h never completed", address));
+        break;
+      end
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_bready = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(logic [15:0] address, bit immediate, output logic [31:0] data, output logic [1:0] response, output bit completed);
+    bit address_done;
+    bit response_done;
+    int waited;
+    completed = 1'b0;
+    response = 2'bxx;
+    data = 'x;
+    while (axi_busy)
+      @(posedge aclk);
+    axi_busy = 1'b1;
+    if (!immediate) begin
+      @(posedge aclk);
+      @(negedge clk);
+    end
+    if (!aresetn) begin
+      axi_busy = 1'b0;
+      return;
+    end
+    axil_araddr = address;
+    axil_arprot = access_protection;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge aclk or negedge aresetn);
+      if (!aresetn)
+        break;
+      address_done = axil_arvalid && axil_arready;
+      response_done = axil_rvalid && axil_rready;
+      if (response_done) begin
+        response = axil_rresp;
+        data = axil_rdata;
+      end
+      @(negedge clk);
+      if (address_done)
+        axil_arvalid = 1'b0;
+      if (response_done) begin
+        completed = 1'b1;
+        if (response == RESP_OKAY && is_flow(address))
+          flow_accesses++;
+        break;
+      end
+      if (!aresetn)
+        break;
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("read of %h never completed", address));
+        break;
+      end
+    end
+    axil_arvalid = 1'b0;
+    axil_rready = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    axi_write(address, data, 1'b0, response, completed);
+    if (!completed || response != RESP_OKAY)
+      fail($sformatf("write %h to %h: response %b, completed %0d", data, address, response, completed));
+    if (address == REG_MAP_DELAY)
+      map_delay_shadow = data;
+    if (address >= REG_FLOW && address < REG_FLOW + 16'h400)
+      flow_shadow[(address - REG_FLOW) / 4] = data & 32'h80FFFFFF;
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    axi_read(address, 1'b0, data, response, completed);
+    if (!completed || response != RESP_OKAY)
+      fail($sformatf("read of %h: response %b, completed %0d", address, response, completed));
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  task automatic write_partition(int partition, int register, logic [31:0] data);
+    write_register(partition_address(partition, register), data);
+    case (register)
+      NOM_E1: nominal_e1[partition] = data[27:0];
+      NOM_T1: nominal_t1[partition] = data[27:0];
+      TYPE_LO: trib_type[partition][31:0] = data;
+      TYPE_HI: trib_type[partition][63:32] = data;
+      KP: kp_shadow[partition] = int'(data[4:0]);
+      KI: ki_shadow[partition] = int'(data[4:0]);
+      LAT_TARGET: latency_target[partition] = int'(signed'(data));
+      default: ;
+    endcase
+  endtask
+
+  task automatic write_all_partitions(int register, logic [31:0] data);
+    for (int p = 0; p < 4; p++)
+      write_partition(p, register, data);
+  endtask
+
+  task automatic write_flow(int row, logic [31:0] data);
+    write_register(flow_address(row), data);
+  endtask
+
+  // shadow state after a core reset
+  function automatic void clear_core_shadow();
+    for (int t = 0; t < 256; t++) begin
+      flow_shadow[t] = '0;
+      seq_known[t] = 1'b0;
+      committed_all[t] = 0;
+      committed_mandatory[t] = 0;
+      latency_class[t] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      nominal_e1[p] = NOM_E1_RESET;
+      nominal_t1[p] = NOM_T1_RESET;
+      trib_type[p] = '0;
+      kp_shadow[p] = 4;
+      latency_target[p] = 0;
+      ki_shadow[p] = 10;
+      exp_aborted[p] = 0;
+      exp_seq_gap[p] = 0;
+      exp_drops[p] = 0;
+      exp_optional[p] = 0;
+      scoreboard.optional_dropped[p] = 0;
+    end
+    map_delay_shadow = MAP_DELAY_RESET;
+    map_count[0] = 0;
+    map_count[1] = 0;
+    map_sof_seen = 1'b0;
+    exp_hec = 0;
+    exp_unknown = 0;
+    exp_len = 0;
+    exp_map_miss = 0;
+    exp_map_miss_ambiguous = 0;
+    exp_bmap_drop = 0;
+    ready_gaps.delete();
+    flow_accesses = 0;
+    scoreboard.flush();
+  endfunction
+
+  // resets at their minimum lengths
+  task automatic assert_core_reset();
+    to_negedge();
+    rst_n = 1'b0;
+    clear_core_shadow();
+  endtask
+
+  task automatic pulse_core_reset();
+    assert_core_reset();
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_axi_reset();
+    to_negedge();
+    aresetn = 1'b0;
+    repeat (8) @(posedge aclk);
+    @(negedge clk);
+    aresetn = 1'b1;
+  endtask
+
+  task automatic assert_ref_reset();
+    ref_rst_n = 1'b0;
+    ref_assert_cycle = cycle;
+    ref_confirmed = 1'b0;
+  endtask
+
+  task automatic pulse_ref_reset(real phase_ns);
+    assert_ref_reset();
+    repeat (4) @(posedge ref_clk);
+    @(posedge clk);
+    #(phase_ns);
+    ref_rst_n = 1'b1;
+    ref_release_cycle = cycle;
+  endtask
+
+  function automatic int ref_class();
+    if (!ref_rst_n)
+      return (cycle < ref_assert_cycle + 12) ? 2 : 0;
+    if (cycle < ref_assert_cycle + 12)
+      return 2;
+    if (ref_confirmed)
+      return 1;
+    if (cycle < ref_release_cycle + 30)
+      return 0;
+    return 2;
+  endfunction
+
+  task automatic wait_core_ready();
+    int waited = 0;
+    while (!xgem_ready) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail("xgem_ready never rose after the core reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status();
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      read_register(REG_STATUS, status);
+      if (status[1:0] == 2'b11) begin
+        ref_confirmed = 1'b1;
+        return;
+      end
+      clocks(8);
+    end
+    fail($sformatf("STATUS stays %h", status));
+  endtask
+
+  // all three resets together at their minimum lengths
+  task automatic reset_together();
+    to_negedge();
+    assert_ref_reset();
+    aresetn = 1'b0;
+    assert_core_reset();
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge aclk);
+        @(negedge clk);
+        aresetn = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge ref_clk);
+        #2.1;
+        ref_rst_n = 1'b1;
+        ref_release_cycle = cycle;
+      end
+    join
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    ref_rst_n = 1'b0;
+    clear_core_shadow();
+    clocks(3);
+    core_armed = 1'b1;
+    @(posedge aclk);
+    axi_armed = 1'b1;
+    reset_together();
+    egress_on = 1'b1;
+    wait_core_ready();
+    wait_status();
+  endtask
+
+  // bandwidth map
+
+  task automatic send_map(bit parity, int count, int first_start, int step, bit with_sof, output bit ok);
+    logic [63:0] entry;
+    bit taken;
+    int start;
+    ok = 1'b0;
+    to_negedge();
+    for (int i = 0; i < count; i++) begin
+      start = (first_start + i * step) & 16'hFFFF;
+      entry = {parity, 1'b0, 14'(16'h0100 + i), 16'd0, 16'd64, 16'(start)};
+      bmap_data = entry;
+      bmap_sof = with_sof && i == 0;
+      bmap_valid = 1'b1;
+      do begin
+        @(posedge clk);
+        if (!rst_n) begin
+          bmap_valid = 1'b0;
+          bmap_sof = 1'b0;
+          return;
+        end
+        taken = bmap_ready;
+        @(negedge clk);
+      end while (!taken);
+      if (bmap_sof) begin
+        map_sof_seen = 1'b1;
+        map_parity = parity;
+        map_index = 0;
+        map_count[parity] = 0;
+        map_class[parity] = ref_class();
+        map_base[parity] = 32'(ref_ticks - 2) + map_delay_shadow;
+      end
+      if (!map_sof_seen || map_index >= 256)
+        exp_bmap_drop++;
+      else begin
+        map_start[parity][map_index] = start;
+        map_count[parity] = map_index + 1;
+      end
+      map_index++;
+    end
+    bmap_valid = 1'b0;
+    bmap_sof = 1'b0;
+    ok = 1'b1;
+  endtask
+
+  // bursts
+
+  function automatic void plan_ces(int trib, int words, int fate = FATE_AUTO, int sequence_number = -1);
+    frame_t frame;
+    frame.kind = FRAME_CES;
+    frame.trib = trib;
+    frame.packet = next_packet;
+    next_packet = (next_packet + 1) & 16'hFFFF;
+    frame.sequence_number = sequence_number;
+    frame.words = words;
+    frame.rtp = '0;
+    frame.pli = 16 + 8 * words;
+    frame.last_fragment = 1'b1;
+    frame.port = ces_port(trib);
+    frame.bad_hec = 0;
+    frame.alt_trib = -1;
+    frame.fate = fate;
+    plan.push_back(frame);
+  endfunction
+
+  function automatic void plan_other(logic [15:0] port, int pli);
+    frame_t frame;
+    frame.kind = FRAME_OTHER;
+    frame.trib = 0;
+    frame.packet = 0;
+    frame.sequence_number = 0;
+    frame.words = 0;
+    frame.rtp = '0;
+    frame.pli = pli;
+    frame.last_fragment = 1'b1;
+    frame.port = port;
+    frame.bad_hec = 0;
+    frame.alt_trib = -1;
+    frame.fate = FATE_AUTO;
+    plan.push_back(frame);
+  endfunction
+
+  function automatic void update_latency(int trib, int timestamp_class);
+    if (timestamp_class == 1)
+      latency_class[trib] = 1;
+    else if (timestamp_class == 2 && latency_class[trib] == 0)
+      latency_class[trib] = 2;
+  endfunction
+
+  // queue model: delivered when it surely fits, dropped when it surely does not
+  function automatic void deliver(int trib, int packet, int words, int sequence_number, int fate, int timestamp_class);
+    int partition = trib / 64;
+    int gap;
+    int gap_slots;
+    int need;
+    int upper;
+    int lower;
+    gap = seq_known[trib] ? ((sequence_number - seq_expected[trib]) & 255) : 0;
+    gap_slots = (gap >= 1 && gap <= 7) ? gap * words : 0;
+    need = words + gap_slots;
+    upper = committed_all[trib] - scoreboard.dropped_words[trib] - scoreboard.data_words[trib] / 2;
+    lower = committed_mandatory[trib] - (scoreboard.data_words[trib] + scoreboard.filler_words[trib] + 1) / 2 - 5;
+    if (fate == FATE_AUTO)
+      fate = (upper + need <= QUEUE_WORDS) ? FATE_DELIVER : (lower + need > QUEUE_WORDS) ? FATE_DROP : FATE_AUTO;
+    if (fate == FATE_DELIVER) begin
+      scoreboard.add(trib, packet, words, 2 * gap_slots, 1'b0);
+      committed_all[trib] += need;
+      committed_mandatory[trib] += need;
+      if (gap_slots > 0)
+        exp_seq_gap[partition] += gap;
+      update_latency(trib, timestamp_class);
+    end else if (fate == FATE_DROP)
+      exp_drops[partition]++;
+    else begin
+      scoreboard.add(trib, packet, words, 0, 1'b1);
+      committed_all[trib] += need;
+      exp_optional[partition]++;
+      if (timestamp_class != 0)
+        latency_class[trib] = 2;
+    end
+    seq_expected[trib] = (sequence_number + 1) & 16'hFFFF;
+    seq_known[trib] = 1'b1;
+  endfunction
+
+  // turns the plan into words, and registers what the design must do with each frame
+  function automatic void build_burst(int alloc, bit parity, int keep_bytes = -1);
+    logic [7:0] stream[$];
+    logic [7:0] payload[$];
+    logic [31:0] fields[$];
+    logic [63:0] header;
+    logic [63:0] word;
+    logic [31:0] arrival;
+    int timestamp_class;
+    int offset = 0;
+    int size;
+    int start;
+    bit dead = 1'b0;
+    bit truncated;
+    bit hit;
+    bit reaches;
+    int trib;
+    logic [31:0] row;
+
+    burst_words.delete();
+    timestamp_class = (alloc < map_count[parity]) ? map_class[parity] : 0;
+    if (timestamp_class == 0)
+      exp_map_miss++;
+    else if (timestamp_class == 2)
+      exp_map_miss_ambiguous++;
+    arrival = (alloc < 256) ? map_base[parity] * 4 + 32'(map_start[parity][alloc]) : '0;
+
+    foreach (plan[i]) begin
+      size = 8 + ((plan[i].pli + 3) / 4) * 4;
+      start = offset;
+      offset += size;
+      truncated = keep_bytes >= 0 && start + size > keep_bytes;
+      reaches = 1'b0;
+      trib = plan[i].trib;
+      if (plan[i].kind == FRAME_CES && plan[i].sequence_number < 0)
+        plan[i].sequence_number = seq_send[plan[i].trib];
+      plan[i].rtp = arrival - 32'(rtp_offset);
+
+      if (!dead && !(keep_bytes >= 0 && start + 8 > keep_bytes)) begin
+        row = flow_shadow[plan[i].port[7:0]];
+        hit = plan[i].alt_trib >= 0 || (row[31] && row[23:8] == plan[i].port);
+        if (plan[i].bad_hec != 0) begin
+          exp_hec++;
+          dead = 1'b1;
+        end else if (!hit)
+          exp_unknown++;
+        else begin
+          if (plan[i].alt_trib < 0)
+            trib = int'(row[7:0]);
+          if (!plan[i].last_fragment || plan[i].pli < 24 || plan[i].pli > 80 || plan[i].pli % 8 != 0)
+            exp_len++;
+          else if (truncated) begin
+            exp_len++;
+            if (keep_bytes > start + 24)
+              exp_aborted[trib / 64]++;
+          end else
+            reaches = 1'b1;
+        end
+      end
+
+      if (reaches && plan[i].kind == FRAME_CES) begin
+        if (plan[i].alt_trib >= 0) begin
+          scoreboard.add(plan[i].trib, plan[i].packet, plan[i].words, 0, 1'b1, 1'b1);
+          scoreboard.add(plan[i].alt_trib, plan[i].packet, plan[i].words, 0, 1'b1, 1'b1);
+          watch_packet.push_back(plan[i].packet);
+          watch_first.push_back(start / 8);
+          watch_last.push_back((start + 7) / 8);
+        end else begin
+          deliver(trib, plan[i].packet, plan[i].words, plan[i].sequence_number, plan[i].fate, timestamp_class);
+          seq_send[plan[i].trib] = (plan[i].sequence_number + 1) & 16'hFFFF;
+        end
+      end
+
+      header = xgem_header(plan[i].pli, plan[i].port, plan[i].last_fragment);
+      // a flipped option bit fails the remainder, a flipped bit 0 only the parity
+      if (plan[i].bad_hec == 1)
+        header = header ^ 64'h0000_0000_0010_0000;
+      else if (plan[i].bad_hec == 2)
+        header = header ^ 64'h1;
+      for (int b = 7; b >= 0; b--)
+        stream.push_back(header[8*b +: 8]);
+      payload.delete();
+      fields.delete();
+      if (plan[i].kind == FRAME_CES) begin
+        fields.push_back({16'd0, 16'(plan[i].sequence_number)});
+        fields.push_back({8'h80, 8'h00, 16'(plan[i].sequence_number)});
+        fields.push_back(plan[i].rtp);
+        fields.push_back({16'h5353, 8'h00, 8'(plan[i].trib)});
+        for (int k = 0; k < plan[i].words; k++) begin
+          word = tdm_word(plan[i].packet, k);
+          fields.push_back(word[63:32]);
+          fields.push_back(word[31:0]);
+        end
+      end
+      foreach (fields[f])
+        for (int b = 3; b >= 0; b--)
+          payload.push_back(fields[f][8*b +: 8]);
+      for (int b = 0; b < size - 8; b++)
+        stream.push_back(b < payload.size() && b < plan[i].pli ? payload[b] : 8'hC3);
+    end
+
+    if (keep_bytes >= 0)
+      while (stream.size() > keep_bytes)
+        void'(stream.pop_back());
+    while (stream.size() % 8 != 0)
+      stream.push_back(8'h00);
+    for (int w = 0; w < stream.size() / 8; w++) begin
+      for (int b = 0; b < 8; b++)
+        word[63 - 8*b -: 8] = stream[8*w + b];
+      burst_words.push_back(word);
+    end
+    plan.delete();
+  endfunction
+
+  task automatic drive_burst(int alloc, bit parity, output int first_index, output bit ok);
+    bit taken;
+    ok = 1'b0;
+    to_negedge();
+    first_index = accepted_words;
+    foreach (burst_words[i]) begin
+      xgem_data = burst_words[i];
+      xgem_sob = i == 0;
+      xgem_eob = i == burst_words.size() - 1;
+      xgem_alloc = 8'(alloc);
+      xgem_frame = parity;
+      xgem_valid = 1'b1;
+      do begin
+        @(posedge clk);
+        if (!rst_n) begin
+          xgem_valid = 1'b0;
+          xgem_sob = 1'b0;
+          xgem_eob = 1'b0;
+          return;
+        end
+        taken = xgem_ready;
+        @(negedge clk);
+      end while (!taken);
+    end
+    xgem_valid = 1'b0;
+    xgem_sob = 1'b0;
+    xgem_eob = 1'b0;
+    ok = 1'b1;
+  endtask
+
+  task automatic send_burst(int alloc, bit parity, int keep_bytes = -1);
+    int first_index;
+    bit ok;
+    build_burst(alloc, parity, keep_bytes);
+    drive_burst(alloc, parity, first_index, ok);
+  endtask
+
+  task automatic program_tribs(int tribs[$]);
+    foreach (tribs[i])
+      write_flow(tribs[i], flow_row(ces_port(tribs[i]), tribs[i]));
+  endtask
+
+  // frames: a map, then one burst per allocation, until stopped
+  task automatic traffic_loop();
+    bit ok;
+    bit parity = 1'b0;
+    int trib;
+    traffic_running = 1'b1;
+    while (!traffic_stop && rst_n) begin
+      send_map(parity, 8, 40, 300, 1'b1, ok);
+      if (!ok)
+        break;
+      clocks(16);
+      for (int alloc = 0; alloc < 8 && ok && !traffic_stop; alloc++) begin
+        if (alloc % 3 == 1)
+          plan_other(16'h3400 + 16'(alloc), 4 + 8 * (alloc % 2));
+        for (int k = 0; k < 3; k++) begin
+          trib = traffic_tribs[traffic_cursor % traffic_tribs.size()];
+          traffic_cursor++;
+          plan_ces(trib, 1 + (traffic_cursor % traffic_words));
+        end
+        build_burst(alloc, parity);
+        begin
+          int first_index;
+          drive_burst(alloc, parity, first_index, ok);
+        end
+        clocks(2 + alloc % 3);
+      end
+      if (!ok)
+        break;
+      parity = ~parity;
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    while (traffic_running)
+      @(posedge clk);
+    traffic_stop = 1'b0;
+  endtask
+
+  // waits until every packet that must come out has come out
+  task automatic drain(int limit);
+    int remaining;
+    for (int i = 0; i < limit / 64; i++) begin
+      remaining = 0;
+      for (int t = 0; t < 256; t++)
+        remaining += scoreboard.mandatory_pending(t);
+      if (remaining == 0)
+        return;
+      clocks(64);
+    end
+    fail($sformatf("%0d packets still not played out", remaining));
+    for (int t = 0; t < 256; t++)
+      if (scoreboard.mandatory_pending(t) > 0)
+        $display("  tributary %0d: %0d packets waiting, first %0d", t, scoreboard.mandatory_pending(t), scoreboard.expected[t][0].packet);
+  endtask
+
+  // counters
+
+  task automatic check_top_counters();
+    logic [31:0] value;
+    expect_register(REG_HEC_ERR, exp_hec, "HEC_ERR");
+    expect_register(REG_UNKNOWN_PORT, exp_unknown, "UNKNOWN_PORT");
+    expect_register(REG_LEN_ERR, exp_len, "LEN_ERR");
+    read_register(REG_MAP_MISS, value);
+    if (value < exp_map_miss || value > exp_map_miss + exp_map_miss_ambiguous)
+      fail($sformatf("MAP_MISS reads %0d, expected %0d to %0d", value, exp_map_miss, exp_map_miss + exp_map_miss_ambiguous));
+    expect_register(REG_BMAP_DROP, exp_bmap_drop, "BMAP_DROP");
+  endtask
+
+  task automatic check_partition_counters();
+    logic [31:0] value;
+    int low;
+    for (int p = 0; p < 4; p++) begin
+      read_register(partition_address(p, OVERFLOW), value);
+      low = exp_drops[p] + scoreboard.optional_dropped[p];
+      if (value < low || value > exp_drops[p] + exp_optional[p])
+        fail($sformatf("partition %0d OVERFLOW reads %0d, expected %0d to %0d", p, value, low, exp_drops[p] + exp_optional[p]));
+      expect_register(partition_address(p, SEQ_GAP), exp_seq_gap[p], $sformatf("partition %0d SEQ_GAP", p));
+      expect_register(partition_address(p, ABORTED), exp_aborted[p], $sformatf("partition %0d ABORTED", p));
+    end
+  endtask
+
+  // snapshots
+
+  task automatic snapshot_round(bit full);
+    logic [31:0] value;
+    logic [31:0] words[12];
+    bit done;
+    for (int p = 0; p < 4; p++)
+      if (snap_trib[p] >= 0)
+        write_partition(p, SNAP_SEL, snap_trib[p]);
+    for (int p = 0; p < 4; p++) begin
+      if (snap_trib[p] < 0)
+        continue;
+      done = 1'b0;
+      for (int i = 0; i < 40 && !done; i++) begin
+        read_register(partition_address(p, SNAP_SEL), value);
+        done = value[31];
+        if (value[5:0] != 6'(snap_trib[p]))
+          fail($sformatf("partition %0d SNAP_SEL reads %h after selecting %0d", p, value, snap_trib[p]));
+        if (!done)
+          clocks(24);
+      end
+      if (!done)
+        fail($sformatf("partition %0d snapshot of tributary %0d never done", p, snap_trib[p]));
+      for (int i = 0; i < 12; i++)
+        if (full || i == 1)
+          read_register(partition_address(p, SNAP_A + i), words[i]);
+        else
+          words[i] = '0;
+      snap_result[p].s0_a = {words[1], words[0]};
+      snap_result[p].s1_a = {words[3], words[2]};
+      snap_result[p].cycle_a = words[4];
+      snap_result[p].round_a = words[5];
+      snap_result[p].s0_b = {words[7], words[6]};
+      snap_result[p].s1_b = {words[9], words[8]};
+      snap_result[p].cycle_b = words[10];
+      snap_result[p].round_b = words[11];
+    end
+  endtask
+
+  function automatic void check_rule(int partition);
+    string message;
+    logic [27:0] nominal;
+    int trib = snap_trib[partition];
+    int interval;
+    nominal = trib_type[partition][trib] ? nominal_t1[partition] : nominal_e1[partition];
+    message = check_pair(snap_result[partition], nominal, kp_shadow[partition], ki_shadow[partition]);
+    if (message != "")
+      fail($sformatf("snapshot of tributary %0d in partition %0d: %s", trib, partition, message));
+    interval = int'(snap_result[partition].cycle_b - snap_result[partition].cycle_a);
+    if (interval > max_loop_interval)
+      max_loop_interval = interval;
+    if (interval != 128)
+      fail($sformatf("tributary %0d in partition %0d visited %0d cycles apart", trib, partition, interval));
+  endfunction
+
+  task automatic load_model();
+    int file;
+    int visit;
+    logic [63:0] s0;
+    logic [63:0] s1;
+    string line;
+    file = $fopen("tests/cases/snapshot_default.txt", "r");
+    if (file == 0) begin
+      fail("tests/cases/snapshot_default.txt cannot be read");
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%h %h %h", visit, s0, s1) == 3 && visit < 4096) begin
+        model_s0[visit] = s0;
+        model_s1[visit] = s1;
+        model_rows = visit + 1;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  function automatic void compare_model(int partition, logic [31:0] round, logic [63:0] s0, logic [63:0] s1);
+    if (round >= model_rows) begin
+      fail($sformatf("visit %0d is beyond the model's %0d rows", round, model_rows));
+      return;
+    end
+    // the model spends every credit at once, but the design may hold one or two for a
+    // few visits when all idle tributaries carry in the same round and egress is busy
+    if (s0 !== model_s0[round] || s1[55:0] !== model_s1[round][55:0] || s1[63:56] < model_s1[round][63:56] || s1[63:56] > model_s1[round][63:56] + 2)
+      fail($sformatf("partition %0d tributary %0d visit %0d: S0 %h S1 %h, model S0 %h S1 %h", partition, snap_trib[partition], round, s0, s1, model_s0[round], model_s1[round]));
+  endfunction
+
+  // header check code against the model's vectors
+  task automatic check_hec_vectors();
+    int file;
+    int count = 0;
+    logic [63:0] header;
+    string line;
+    file = $fopen("tests/cases/hec_vectors.txt", "r");
+    if (file == 0) begin
+      fail("tests/cases/hec_vectors.txt cannot be read");
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%h", header) == 1) begin
+        count++;
+        if (xgem_hec(header) !== header)
+          fail($sformatf("header check code of %h gives %h", header, xgem_hec(header)));
+      end
+    end
+    $fclose(file);
+    if (count == 0)
+      fail("no header vectors read");
+  endtask
+
+  // run helpers
+
+  // the tributaries under test run as T1 at the largest increment, so that their
+  // queues drain in a few thousand cycles, while the idle ones stay at the E1 rate
+  task automatic make_fast(int tribs[$]);
+    logic [63:0] types[4] = '{64'd0, 64'd0, 64'd0, 64'd0};
+    foreach (tribs[i])
+      types[tribs[i] / 64][tribs[i] % 64] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      write_partition(p, NOM_T1, 32'h0FFF_FFFF);
+      write_partition(p, TYPE_LO, types[p][31:0]);
+      write_partition(p, TYPE_HI, types[p][63:32]);
+    end
+  endtask
+
+  function automatic int signed_y(int partition);
+    return int'(signed'(snap_result[partition].s0_a[63:32]));
+  endfunction
+
+  // y with FILL_SHIFT 0 and one short packet: fill term -16 to -14, plus the latency deviation
+  function automatic void check_latency(int partition, int trib);
+    int y = signed_y(partition);
+    int deviation = rtp_offset - latency_target[partition];
+    bit near_offset = y >= deviation - 17 - 40 && y <= deviation - 13 + 40;
+    bit near_zero = y >= -17 && y <= -13;
+    case (latency_class[trib])
+      0: if (!near_zero)
+        fail($sformatf("tributary %0d: y %0d, expected -16 to -14 (no valid timestamp)", trib, y));
+      1: if (!near_offset)
+        fail($sformatf("tributary %0d: y %0d, expected about %0d (valid timestamp)", trib, y, deviation - 15));
+      default: if (!near_offset && !near_zero)
+        fail($sformatf("tributary %0d: y %0d is neither about %0d nor about -15", trib, y, deviation - 15));
+    endcase
+  endfunction
+
+  task automatic bring_up(int tribs[$], bit fast);
+    bit ok;
+    start_up();
+    program_tribs(tribs);
+    if (fast)
+      make_fast(tribs);
+    traffic_tribs = tribs;
+  endtask
+
+  task automatic finish_traffic(int limit);
+    stop_traffic();
+    drain(limit);
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    int tribs[$];
+    bit ok;
+    bit map_ok;
+    bit parity = 1'b0;
+    int trib = 0;
+    int first_index;
+    int percent;
+    bit map_busy;
+    for (int t = 0; t < 256; t++)
+      tribs.push_back(t);
+    bring_up(tribs, 1'b0);
+    send_map(parity, 16, 40, 250, 1'b1, map_ok);
+    clocks(16);
+
+    // sustained window, no register access
+    to_negedge();
+    window_on = 1'b1;
+    while (window_offered + window_idle < 20000) begin
+      map_busy = 1'b1;
+      fork
+        begin
+          send_map(~parity, 16, 40, 250, 1'b1, map_ok);
+          map_busy = 1'b0;
+        end
+      join_none
+      for (int alloc = 0; alloc < 16; alloc++) begin
+        if (alloc % 4 == 1)
+          plan_other(16'h3400 + 16'(alloc), (alloc % 8 == 1) ? 4 : 12);
+        for (int k = 0; k < 3; k++) begin
+          plan_ces(trib % 256, 1 + (trib * 5 + k) % 8);
+          trib++;
+        end
+        build_burst(alloc, parity);
+        drive_burst(alloc, parity, first_index, ok);
+      end
+      while (map_busy)
+        @(posedge clk);
+      parity = ~parity;
+    end
+    window_on = 1'b0;
+    percent = window_offered == 0 ? 0 : int'((longint'(window_accepted) * 100) / window_offered);
+    $display("window: %0d words offered, %0d accepted, %0d idle cycles", window_offered, window_accepted, window_idle);
+    $display("FIGURE ingress_accept_pct %0d", percent);
+    if (window_accepted != window_offered || window_idle != 0)
+      fail("ingress did not take one word in every cycle of the window");
+
+    clocks(1000);
+    check_top_counters();
+    check_partition_counters();
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++)
+        snap_trib[p] = (round == 0) ? 5 + 9 * p : 42 + 5 * p;
+      snapshot_round(1'b1);
+      for (int p = 0; p < 4; p++)
+        check_rule(p);
+    end
+    $display("FIGURE loop_interval_cycles %0d", max_loop_interval);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    bit ok;
+    int accepted_before;
+    bring_up('{3, 17, 69, 104, 137, 191, 192, 225}, 1'b1);
+    for (int round = 0; round < 2; round++) begin
+      fork
+        traffic_loop();
+      join_none
+      clocks(round == 0 ? 1500 : 911);
+
+      // reset in mid-traffic, with a register read while it is asserted
+      fork
+        begin
+          pulse_core_reset();
+          axi_write(REG_MAP_DELAY, 32'h0000_0777, 1'b1, response, completed);
+          if (!completed || response != RESP_SLVERR)
+            fail($sformatf("write in the first cycle after the core reset: response %b, completed %0d", response, completed));
+        end
+        begin
+          clocks(1);
+          axi_read(REG_MAP_DELAY, 1'b0, value, response, completed);
+          if (!completed || response != RESP_SLVERR)
+            fail($sformatf("read during the core reset: response %b, completed %0d", response, completed));
+        end
+      join
+      stop_traffic();
+      expect_register(REG_ID, ID_VALUE, "ID during initialization");
+
+      // a burst and a map entry wait for the first ready cycle
+      accepted_before = accepted_words;
+      fork
+        begin
+          plan_ces(3, 1);
+          plan_other(16'h3401, 12);
+          plan_ces(69, 2);
+          send_burst(0, 1'b0);
+        end
+        send_map(1'b1, 2, 40, 300, 1'b1, ok);
+        begin
+          wait_core_ready();
+          if (accepted_words != accepted_before || !xgem_valid)
+            fail("ingress word not offered at the first ready cycle");
+          to_negedge();
+          if (accepted_words != accepted_before + 1)
+            fail("first ready cycle after initialization took no word");
+          axi_write(flow_address(104), flow_row(ces_port(104), 104), 1'b1, response, completed);
+          if (!completed || response != RESP_OKAY)
+            fail($sformatf("write in the first cycle after initialization: response %b", response));
+          flow_shadow[104] = flow_row(ces_port(104), 104);
+        end
+      join
+
+      // the reset cleared the flow table and the counters
+      expect_register(REG_MAP_DELAY, MAP_DELAY_RESET, "MAP_DELAY after the core reset");
+      for (int i = 0; i < traffic_tribs.size(); i++) begin
+        read_register(flow_address(traffic_tribs[i]), value);
+        if (value[31] != (traffic_tribs[i] == 104))
+          fail($sformatf("flow row %0d reads %h after the core reset", traffic_tribs[i], value));
+      end
+      read_register(REG_STATUS, value);
+      if (value[0] != 1'b1)
+        fail("STATUS.core_ready low after initialization");
+      check_top_counters();
+      check_partition_counters();
+      program_tribs(traffic_tribs);
+      make_fast(traffic_tribs);
+    end
+    fork
+      traffic_loop();
+    join_none
+    clocks(2000);
+    finish_traffic(20000);
+  endtask
+
+  task automatic test_reset_axi();
+    logic [31:0] value;
+    logic [31:0] written[$];
+    logic [1:0] response;
+    bit completed;
+    bit found;
+    bring_up('{1, 40, 70, 100, 150, 180, 200, 255}, 1'b1);
+    fork
+      traffic_loop();
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      clocks(300 + 97 * round);
+      written.delete();
+      written.push_back(32'h0);
+      fork
+        for (int i = 1; i < 100; i++) begin
+          written.push_back(32'h1111_1111 * i);
+          axi_write(partition_address(1, LAT_TARGET), 32'h1111_1111 * i, 1'b0, response, completed);
+          if (!completed)
+            break;
+        end
+      join_none
+      clocks(20 + 5 * round);
+      pulse_axi_reset();
+
+      // first access in the first aclk cycle after release
+      axi_write(REG_MAP_DELAY, 32'h0000_0A00 + round, 1'b1, response, completed);
+      if (!completed || response != RESP_OKAY)
+        fail($sformatf("write in the first cycle after aresetn: response %b, completed %0d", response, completed));
+      map_delay_shadow = 32'h0000_0A00 + round;
+      expect_register(REG_MAP_DELAY, map_delay_shadow, "MAP_DELAY after aresetn");
+      read_register(partition_address(1, LAT_TARGET), value);
+      found = 1'b0;
+      foreach (written[i])
+        if (value == written[i])
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("LAT_TARGET reads %h after aresetn, which was never written", value));
+      write_partition(1, LAT_TARGET, 0);
+    end
+    clocks(1000);
+    finish_traffic(20000);
+  endtask
+
+  task automatic test_reset_ref();
+    int tribs[$];
+    int gaps[8] = '{10, 10, 10, 10, 20, 40, 80, 120};
+    int index = 0;
+    bit ok;
+    logic [31:0] status;
+    longint issued;
+    bit seen_low;
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 16; j++)
+        tribs.push_back(64 * p + 3 * j + p);
+    bring_up(tribs, 1'b0);
+    write_all_partitions(FILL_SHIFT, 0);
+    rtp_offset = 5000;
+
+    for (int k = 0; k < 8; k++) begin
+      seen_low = 1'b0;
+      fork
+        // one single-word packet per tributary, before, during and after the pulse
+        for (int j = 0; j < 8; j++) begin
+          send_map(1'(index), 1, 100 + 50 * j, 0, 1'b1, ok);
+          clocks(16);
+          plan_ces(tribs[index], 1);
+          send_burst(0, 1'(index));
+          index++;
+          clocks(gaps[j]);
+        end
+        begin
+          clocks(40);
+          #0.9;
+          pulse_ref_reset(k * period_ns / 8.0);
+        end
+        begin
+          for (int i = 0; i < 200; i++) begin
+            issued = cycle;
+            read_register(REG_STATUS, status);
+            if (!status[1])
+              seen_low = 1'b1;
+            else if (seen_low && ref_rst_n && issued > ref_release_cycle && ref_release_cycle > ref_assert_cycle) begin
+              ref_confirmed = 1'b1;
+              if (cycle - ref_release_cycle > 400)
+                fail($sformatf("STATUS.ref_valid returned %0d cycles after ref_rst_n", cycle - ref_release_cycle));
+              break;
+            end
+          end
+          if (!seen_low)
+            fail("STATUS.ref_valid never dropped during ref_rst_n");
+          if (!ref_confirmed)
+            fail("STATUS.ref_valid never returned after ref_rst_n");
+        end
+      join
+      clocks(50);
+    end
+
+    clocks(1500);
+    begin
+      int classes[3] = '{0, 0, 0};
+      foreach (tribs[i])
+        classes[latency_class[tribs[i]]]++;
+      $display("tributaries without, with and perhaps with a valid timestamp: %0d %0d %0d", classes[0], classes[1], classes[2]);
+    end
+    for (int round = 0; round < 16; round++) begin
+      for (int p = 0; p < 4; p++)
+        snap_trib[p] = tribs[16 * p + round] % 64;
+      snapshot_round(1'b0);
+      for (int p = 0; p < 4; p++)
+        check_latency(p, tribs[16 * p + round]);
+    end
+    drain(20000);
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
+  task automatic test_reset_all();
+    logic [31:0] value;
+    bring_up('{0, 63, 64, 127, 128, 191, 192, 255}, 1'b1);
+    fork
+      traffic_loop();
+    join_none
+    clocks(1500);
+    stop_traffic();
+    drain(20000);
+    check_top_counters();
+    check_partition_counters();
+
+    fork
+      traffic_loop();
+    join_none
+    clocks(700);
+    reset_together();
+    stop_traffic();
+    wait_core_ready();
+    wait_status();
+    expect_register(REG_MAP_DELAY, MAP_DELAY_RESET, "MAP_DELAY after the resets");
+    read_register(flow_address(63), value);
+    if (value[31])
+      fail("flow row 63 still valid after the resets");
+    program_tribs(traffic_tribs);
+    make_fast(traffic_tribs);
+    fork
+      traffic_loop();
+    join_none
+    clocks(1500);
+    finish_traffic(20000);
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = 11 * p;
+    snapshot_round(1'b1);
+    for (int p = 0; p < 4; p++)
+      check_rule(p);
+  endtask
+
+  task automatic test_reset_xfer();
+    logic [15:0] address = partition_address(3, LAT_TARGET);
+    logic [31:0] old_value = 32'h5A5A_A5A5;
+    logic [31:0] new_value = 32'hA5A5_5A5A;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    longint start;
+    int write_cycles;
+    int read_cycles;
+    string name;
+    start_up();
+    start = cycle;
+    write_register(address, old_value);
+    write_cycles = int'(cycle - start);
+    start = cycle;
+    read_register(address, value);
+    read_cycles = int'(cycle - start);
+    $display("register write takes %0d cycles, read %0d", write_cycles, read_cycles);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      name = kind == 0 ? "rst_n" : kind == 1 ? "aresetn" : "ref_rst_n";
+
+      // write into the core
+      for (int j = 0; j <= write_cycles + 1; j++) begin
+        write_register(address, old_value);
+        fork
+          axi_write(address, new_value, 1'b0, response, completed);
+          begin
+            clocks(j);
+            if (kind == 0)
+              pulse_core_reset();
+            else if (kind == 1)
+              pulse_axi_reset();
+            else
+              pulse_ref_reset(0.4 * j);
+          end
+        join
+        if (kind == 0) begin
+          wait_core_ready();
+          wait_status();
+        end else begin
+          clocks(4);
+          if (kind == 2)
+            wait_status();
+        end
+        read_register(address, value);
+        if (kind == 0 && value != 32'h0)
+          fail($sformatf("%s in cycle %0d of a write: LAT_TARGET %h, reset value expected", name, j, value));
+        if (kind == 1 && value != old_value && value != new_value)
+          fail($sformatf("%s in cycle %0d of a write: LAT_TARGET %h is neither old nor new", name, j, value));
+        if (kind == 2 && (value != new_value || !completed || response != RESP_OKAY))
+          fail($sformatf("%s in cycle %0d of a write: LAT_TARGET %h, response %b", name, j, value, response));
+        if (kind == 1 && completed && response != RESP_OKAY)
+          fail($sformatf("%s in cycle %0d of a write: response %b", name, j, response));
+      end
+
+      // read from the core
+      for (int j = 0; j <= read_cycles + 1; j++) begin
+        write_register(address, old_value);
+        fork
+          axi_read(address, 1'b0, value, response, completed);
+          begin
+            clocks(j);
+            if (kind == 0)
+              pulse_core_reset();
+            else if (kind == 1)
+              pulse_axi_reset();
+            else
+              pulse_ref_reset(0.4 * j);
+          end
+        join
+        if (completed && response == RESP_OKAY && value != old_value)
+          fail($sformatf("%s in cycle %0d of a read: data %h, expected %h", name, j, value, old_value));
+        if (completed && response != RESP_OKAY && kind != 0)
+          fail($sformatf("%s in cycle %0d of a read: response %b", name, j, response));
+        if (kind == 2 && !completed)
+          fail($sformatf("%s in cycle %0d of a read: no response", name, j));
+        if (kind == 0) begin
+          wait_core_ready();
+          wait_status();
+        end else begin
+          clocks(4);
+          if (kind == 2)
+            wait_status();
+        end
+        expect_register(REG_ID, ID_VALUE, "ID");
+      end
+    end
+  endtask
+
+  task automatic test_errors();
+    bit ok;
+    bring_up('{2, 70, 140, 200, 201, 202}, 1'b1);
+    send_map(1'b0, 8, 40, 300, 1'b1, ok);
+    clocks(16);
+
+    // header check fails: the rest of the burst is lost
+    plan_ces(2, 1);
+    plan_ces(70, 2);
+    plan[$].bad_hec = 1;
+    plan_ces(140, 1);
+    send_burst(0, 1'b0);
+    plan_other(16'h3401, 12);
+    plan_ces(140, 1);
+    plan[$].bad_hec = 2;
+    plan_ces(200, 1);
+    send_burst(1, 1'b0);
+    plan_ces(70, 2);
+    plan_ces(140, 1);
+    send_burst(2, 1'b0);
+
+    // ports that miss the flow table
+    plan_other(16'h3402, 4);
+    plan_ces(200, 1);
+    plan_other(16'hFFFF, 12);
+    plan_ces(201, 3);
+    plan_other(16'h56C8, 8);
+    send_burst(3, 1'b0);
+
+    // bad lengths and fragment bit, each followed by a good packet
+    plan_ces(202, 1);
+    plan[$].pli = 16;
+    plan_ces(202, 9);
+    plan_ces(202, 1);
+    plan[$].pli = 28;
+    plan_other(16'h3403, 4);
+    plan_ces(202, 2);
+    plan[$].last_fragment = 1'b0;
+    plan_ces(202, 1);
+    send_burst(4, 1'b0);
+
+    // truncated after two words of payload, then inside the packet header
+    plan_ces(2, 1);
+    plan_ces(70, 4);
+    send_burst(5, 1'b0, 72);
+    plan_ces(70, 2);
+    send_burst(6, 1'b0);
+    plan_other(16'h3404, 4);
+    plan_ces(140, 2);
+    send_burst(7, 1'b0, 28);
+    plan_ces(140, 1);
+    plan_ces(201, 8);
+    send_burst(7, 1'b0);
+
+    clocks(200);
+    drain(20000);
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
+  task automatic test_buffers();
+    bit ok;
+    int gap_packet;
+    int restart_packet;
+    int wrap_packet;
+    int gap_fillers[4] = '{0, 0, 0, 0};
+    logic [31:0] value;
+    int observed;
+    bring_up('{10, 75, 150, 230}, 1'b1);
+    send_map(1'b0, 8, 40, 300, 1'b1, ok);
+    clocks(16);
+
+    // overflow: two full packets fill the queue, the third is dropped
+    plan_ces(10, 8, FATE_DELIVER);
+    plan_ces(10, 8, FATE_DELIVER);
+    plan_ces(10, 1, FATE_DROP);
+    send_burst(0, 1'b0);
+
+    // sequence gaps: two packets lost, a restart, and a wrap of the number
+    plan_ces(75, 2, FATE_DELIVER, 100);
+    gap_packet = next_packet;
+    plan_ces(75, 2, FATE_DELIVER, 103);
+    plan_ces(75, 1, FATE_DELIVER, 104);
+    restart_packet = next_packet;
+    plan_ces(75, 1, FATE_DELIVER, 120);
+    send_burst(1, 1'b0);
+    gap_fillers[1] = 8;
+    plan_ces(150, 1, FATE_DELIVER, 16'hFFFF);
+    wrap_packet = next_packet;
+    plan_ces(150, 1, FATE_DELIVER, 1);
+    send_burst(2, 1'b0);
+    gap_fillers[2] = 2;
+
+    // room again once the queue has drained
+    drain(40000);
+    plan_ces(10, 2);
+    send_burst(3, 1'b0);
+    drain(20000);
+    check_top_counters();
+    check_partition_counters();
+    if (scoreboard.fillers_before[gap_packet] != 8)
+      fail($sformatf("%0d fillers played for two lost packets of two words, 8 expected", scoreboard.fillers_before[gap_packet]));
+    if (scoreboard.fillers_before[restart_packet] != 0)
+      fail($sformatf("%0d fillers played before a restarted sequence", scoreboard.fillers_before[restart_packet]));
+    if (scoreboard.fillers_before[wrap_packet] != 2)
+      fail($sformatf("%0d fillers played for one lost packet across the wrap, 2 expected", scoreboard.fillers_before[wrap_packet]));
+
+    // underflow: every filler not marked by a gap is counted
+    for (int p = 0; p < 4; p++) begin
+      observed = -gap_fillers[p];
+      for (int t = 64 * p; t < 64 * p + 64; t++)
+        observed += scoreboard.filler_words[t];
+      read_register(partition_address(p, UNDERFLOW), value);
+      if (int'(value) < observed - 24 || int'(value) > observed + 24)
+        fail($sformatf("partition %0d UNDERFLOW reads %0d, %0d fillers seen", p, value, observed));
+      if (observed < 100)
+        fail($sformatf("partition %0d played only %0d fillers", p, observed));
+    end
+  endtask
+
+  task automatic test_egress();
+    int tribs[$];
+    int valid_cycles = 0;
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 8; j++)
+        tribs.push_back(64 * p + 7 * j + 2);
+    bring_up(tribs, 1'b1);
+    traffic_words = 2;
+    fork
+      traffic_loop();
+    join_none
+    clocks(1500);
+
+    // held low while every partition has words
+    to_negedge();
+    egr_ready = 1'b0;
+    repeat (2000) begin
+      @(posedge clk);
+      if (egr_valid)
+        valid_cycles++;
+    end
+    @(negedge clk);
+    egr_ready = 1'b1;
+    record_egress = 1'b1;
+    clocks(12);
+    record_egress = 1'b0;
+    for (int i = 1; i < 8 && i < egress_partitions.size(); i++)
+      if (egress_partitions[i] != (egress_partitions[i - 1] + 1) % 4)
+        fail($sformatf("after release, egress words came from partitions %p", egress_partitions));
+    if (egress_partitions.size() < 8)
+      fail($sformatf("only %0d words in the first 12 cycles after release", egress_partitions.size()));
+    if (valid_cycles < 1900)
+      fail($sformatf("egr_valid high in only %0d of 2000 held cycles", valid_cycles));
+    clocks(988);
+
+    // random stalls
+    repeat (2000) begin
+      @(negedge clk);
+      egr_ready = 1'($urandom_range(0, 1));
+    end
+    @(negedge clk);
+    egr_ready = 1'b1;
+    finish_traffic(40000);
+  endtask
+
+  task automatic test_flowtable();
+    bit ok;
+    bit parity = 1'b0;
+    int first_index;
+    int watch_base;
+    int sequence_number = 0;
+    int operations = 0;
+    int write_gap[$];
+    int write_trib[$];
+    int gap_number;
+    int row_trib;
+    bit ambiguous;
+    int expected_trib;
+    logic [31:0] value;
+    int trib_a = 20;
+    int trib_b = 90;
+    int routed[3] = '{0, 0, 0};
+    int gap_base;
+    bring_up('{1, 66, 131, 196, 20, 90}, 1'b1);
+    write_flow(90, '0);
+    write_flow(77, '0);
+    send_map(parity, 8, 40, 300, 1'b1, ok);
+    clocks(16);
+    gap_base = ready_gaps.size();
+    write_gap.push_back(-1);
+    write_trib.push_back(trib_a);
+
+    fork
+      // back-to-back bursts, the port of row 20 in every second one
+      for (int burst = 0; burst < 64; burst++) begin
+        if (burst % 3 == 2)
+          plan_other(16'h3405, 12);
+        plan_ces(traffic_tribs[burst % 4], 1);
+        if (burst % 2 == 0) begin
+          plan_ces(trib_a, 1, FATE_AUTO, sequence_number);
+          plan[$].alt_trib = trib_b;
+          sequence_number += 16;
+        end
+        watch_base = watch_packet.size();
+        build_burst(burst % 8, parity);
+        drive_burst(burst % 8, parity, first_index, ok);
+        for (int i = watch_base; i < watch_packet.size(); i++) begin
+          watch_first[i] += first_index;
+          watch_last[i] += first_index;
+        end
+      end
+      // the row moves between two tributaries, with reads and an unused row between
+      for (int i = 0; i < 8; i++) begin
+        clocks(20 + 7 * i);
+        write_flow(20, flow_row(ces_port(20), (i % 2 == 0) ? trib_b : trib_a));
+        operations++;
+        write_gap.push_back(operations - 1);
+        write_trib.push_back((i % 2 == 0) ? trib_b : trib_a);
+        expect_register(flow_address(20), flow_row(ces_port(20), (i % 2 == 0) ? trib_b : trib_a), "flow row 20");
+        operations++;
+        write_flow(77, flow_row(16'h9977, 7));
+        operations++;
+        expect_register(flow_address(77), flow_row(16'h9977, 7), "flow row 77");
+        operations++;
+      end
+    join
+    to_negedge();
+    xgem_valid = 1'b0;
+
+    if (ready_gaps.size() - gap_base != operations)
+      fail($sformatf("%0d flow-table accesses took %0d cycles of xgem_ready low", operations, ready_gaps.size() - gap_base));
+
+    // every packet of row 20 must go where the row pointed when its header was taken
+    for (int i = 0; i < watch_packet.size(); i++) begin
+      row_trib = trib_a;
+      ambiguous = 1'b0;
+      for (int w = 1; w < write_gap.size(); w++) begin
+        gap_number = gap_base + write_gap[w];
+        if (gap_number >= ready_gaps.size())
+          continue;
+        if (ready_gaps[gap_number] <= watch_first[i])
+          row_trib = write_trib[w];
+        else if (ready_gaps[gap_number] <= watch_last[i])
+          ambiguous = 1'b1;
+      end
+      expected_trib = row_trib;
+      if (ambiguous)
+        routed[2]++;
+      else
+        routed[expected_trib == trib_a ? 0 : 1]++;
+      for (int wait_round = 0; wait_round < 100 && !scoreboard.delivered_to.exists(watch_packet[i]); wait_round++)
+        clocks(64);
+      if (!scoreboard.delivered_to.exists(watch_packet[i]))
+        fail($sformatf("packet %0d of row 20 never played out", watch_packet[i]));
+      else if (!ambiguous && scoreboard.delivered_to[watch_packet[i]] != expected_trib)
+        fail($sformatf("packet %0d of row 20 went to tributary %0d, row pointed to %0d", watch_packet[i], scoreboard.delivered_to[watch_packet[i]], expected_trib));
+    end
+    $display("row 20 packets to the first, the second and either tributary: %0d %0d %0d", routed[0], routed[1], routed[2]);
+
+    // a read and a write of one address at once, on the flow table, a top and a partition register
+    access_tie(flow_address(77), flow_row(16'h9977, 7), flow_row(16'h8877, 9));
+    access_tie(REG_MAP_DELAY, 32'h0000_0990, 32'h0000_09A0);
+    access_tie(partition_address(2, LAT_TARGET), 32'h0000_0011, 32'h0000_0022);
+    drain(20000);
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
+  // a read and a write of one address offered in the same cycle: the read sees the
+  // old value if its address phase completes first or together with the write's
+  task automatic access_tie(logic [15:0] address, logic [31:0] old_value, logic [31:0] new_value);
+    longint read_accepted = -1;
+    longint write_accepted = -1;
+    logic [31:0] data = '0;
+    logic [31:0] expected;
+    logic [1:0] read_response = 2'b11;
+    logic [1:0] write_response = 2'b11;
+    bit read_done = 1'b0;
+    bit write_done = 1'b0;
+    bit address_write;
+    bit data_write;
+    bit address_read;
+    bit response_write;
+    bit response_read;
+    write_register(address, old_value);
+    while (axi_busy)
+      @(posedge aclk);
+    axi_busy = 1'b1;
+    @(posedge aclk);
+    @(negedge clk);
+    axil_awaddr = address;
+    axil_awvalid = 1'b1;
+    axil_wdata = new_value;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b1;
+    axil_araddr = address;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b1;
+    for (int i = 0; i < 400 && !(read_done && write_done); i++) begin
+      @(posedge aclk);
+      address_write = axil_awvalid && axil_awready;
+      data_write = axil_wvalid && axil_wready;
+      address_read = axil_arvalid && axil_arready;
+      response_write = axil_bvalid && axil_bready;
+      response_read = axil_rvalid && axil_rready;
+      if (address_write)
+        write_accepted = cycle;
+      if (address_read)
+        read_accepted = cycle;
+      if (response_write) begin
+        write_response = axil_bresp;
+        write_done = 1'b1;
+      end
+      if (response_read) begin
+        read_response = axil_rresp;
+        data = axil_rdata;
+        read_done = 1'b1;
+      end
+      @(negedge clk);
+      if (address_write)
+        axil_awvalid = 1'b0;
+      if (data_write)
+        axil_wvalid = 1'b0;
+      if (address_read)
+        axil_arvalid = 1'b0;
+      if (response_write)
+        axil_bready = 1'b0;
+      if (response_read)
+        axil_rready = 1'b0;
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+    axi_busy = 1'b0;
+    if (!read_done || !write_done || read_response != RESP_OKAY || write_response != RESP_OKAY) begin
+      fail($sformatf("read and write of %h together: responses %b and %b", address, read_response, write_response));
+      return;
+    end
+    if (is_flow(address)) begin
+      flow_accesses += 2;
+      flow_shadow[(address - REG_FLOW) / 4] = new_value & 32'h80FFFFFF;
+    end
+    if (address == REG_MAP_DELAY)
+      map_delay_shadow = new_value;
+    expected = (read_accepted <= write_accepted) ? old_value : new_value;
+    if (is_flow(address))
+      expected = expected & 32'h80FFFFFF;
+    if (data != expected)
+      fail($sformatf("read of %h taken in cycle %0d, write in cycle %0d: data %h, expected %h", address, read_accepted, write_accepted, data, expected));
+    expect_register(address, is_flow(address) ? new_value & 32'h80FFFFFF : new_value, "register after a read and write together");
+  endtask
+
+  // reset values, ignored fields and unused addresses
+  task automatic check_register_map();
+    logic [15:0] unused[6] = '{16'h0024, 16'h0100, 16'h0FFC, 16'h1900, 16'h2000, 16'hFFFC};
+    logic [31:0] reset_values[10] = '{32'd16, 32'd4, 32'd0, 32'd4, 32'd10, 32'h01021C6C, 32'h00C2976D, 32'd0, 32'd0, 32'h1000};
+    logic [1:0] response;
+    bit completed;
+    logic [31:0] value;
+    expect_register(REG_ID, ID_VALUE, "ID");
+    for (int r = REG_HEC_ERR; r <= REG_BMAP_DROP; r += 4)
+      expect_register(16'(r), 32'd0, $sformatf("counter at %h", r));
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 1; a <= 9; a++)
+        expect_register(partition_address(p, a), reset_values[a - 1], $sformatf("partition %0d register %h", p, a));
+      for (int i = 0; i < 10; i++)
+        expect_register(partition_address(p, COEF + i), (i < 8) ? 32'h1000 : 32'h0, $sformatf("partition %0d COEF[%0d]", p, i));
+      expect_register(partition_address(p, OVERFLOW), 32'd0, $sformatf("partition %0d OVERFLOW", p));
+      expect_register(partition_address(p, SEQ_GAP), 32'd0, $sformatf("partition %0d SEQ_GAP", p));
+      expect_register(partition_address(p, ABORTED), 32'd0, $sformatf("partition %0d ABORTED", p));
+    end
+
+    // strobes, protection and the low address bits are ignored
+    write_strobe = 4'h0;
+    access_protection = 3'b111;
+    write_register(REG_MAP_DELAY | 16'h3, 32'h0000_0ABC);
+    write_strobe = 4'hF;
+    expect_register(REG_MAP_DELAY | 16'h1, 32'h0000_0ABC, "MAP_DELAY written without strobes");
+    access_protection = 3'b000;
+    write_register(REG_MAP_DELAY, MAP_DELAY_RESET);
+
+    // unused bits of a flow row read as zero
+    write_flow(200, 32'hFFFF_FFFF);
+    expect_register(flow_address(200), 32'h80FF_FFFF, "flow row 200");
+    write_flow(200, 32'h0);
+
+    // unused addresses read zero and ignore writes, with OKAY
+    foreach (unused[i]) begin
+      write_register(unused[i], 32'hDEAD_BEEF);
+      expect_register(unused[i], 32'h0, $sformatf("unused address %h", unused[i]));
+    end
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+  endtask
+
+  task automatic test_snapshot();
+    int file;
+    string line;
+    logic [15:0] custom_x;
+    logic [31:0] custom_y;
+    bit have_custom = 1'b0;
+    logic [15:0] coefficients[8] = '{16'h2000, 16'hF000, 16'h1800, 16'h0800, 16'h0400, 16'hFC00, 16'h0200, 16'h0100};
+    start_up();
+    load_model();
+    file = $fopen("tests/cases/snapshot_custom.txt", "r");
+    if (file == 0)
+      fail("tests/cases/snapshot_custom.txt cannot be read");
+    else begin
+      while (!$feof(file) && !have_custom) begin
+        line = "";
+        void'($fgets(line, file));
+        if (line.len() > 0 && line[0] != "#" && $sscanf(line, "%h %h", custom_x, custom_y) == 2)
+          have_custom = 1'b1;
+      end
+      $fclose(file);
+    end
+
+    // reset settings, idle tributaries
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++)
+        snap_trib[p] = (round == 0) ? 7 + 13 * p : 63 - 17 * p;
+      snapshot_round(1'b1);
+      for (int p = 0; p < 4; p++) begin
+        compare_model(p, snap_result[p].round_a, snap_result[p].s0_a, snap_result[p].s1_a);
+        compare_model(p, snap_result[p].round_b, snap_result[p].s0_b, snap_result[p].s1_b);
+        check_rule(p);
+      end
+    end
+
+    check_register_map();
+
+    // programmed settings in partition 2, tributaries 9 and 45 as T1
+    write_partition(2, FILL_TARGET, 20);
+    write_partition(2, FILL_SHIFT, 3);
+    write_partition(2, KP, 2);
+    write_partition(2, KI, 6);
+    for (int i = 0; i < 8; i++)
+      write_partition(2, COEF + i, {16'd0, coefficients[i]});
+    write_partition(2, TYPE_LO, 32'h0000_0200);
+    write_partition(2, TYPE_HI, 32'h0000_2000);
+    clocks(128 * 12);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++)
+        snap_trib[p] = (p == 2) ? ((round == 0) ? 9 : 45) : 20 + 3 * p + round;
+      snapshot_round(1'b1);
+      for (int p = 0; p < 4; p++) begin
+        check_rule(p);
+        if (p != 2) begin
+          compare_model(p, snap_result[p].round_a, snap_result[p].s0_a, snap_result[p].s1_a);
+          compare_model(p, snap_result[p].round_b, snap_result[p].s0_b, snap_result[p].s1_b);
+        end else if (have_custom) begin
+          if (snap_result[p].s0_a[63:32] != custom_y || snap_result[p].s0_b[63:32] != custom_y)
+            fail($sformatf("T1 tributary %0d with programmed settings: y %h and %h, model %h (x %h)", snap_trib[p], snap_result[p].s0_a[63:32], snap_result[p].s0_b[63:32], custom_y, custom_x));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_grants();
+    bit ok;
+    int first[4] = '{4, 68, 132, 196};
+    int second[4] = '{5, 69, 133, 197};
+    bring_up('{4, 68, 132, 196, 5, 69, 133, 197}, 1'b0);
+    write_all_partitions(FILL_SHIFT, 0);
+    write_partition(3, LAT_TARGET, 32'd1000);
+    rtp_offset = 5000;
+
+    // entries before the first map start, and beyond the 256th, are dropped
+    send_map(1'b0, 3, 500, 10, 1'b0, ok);
+    send_map(1'b0, 258, 0, 250, 1'b1, ok);
+    clocks(16);
+
+    // allocation 1 is granted but sends nothing
+    plan_ces(4, 1);
+    send_burst(0, 1'b0);
+    clocks(5);
+    plan_ces(68, 1);
+    send_burst(2, 1'b0);
+    plan_ces(132, 1);
+    send_burst(255, 1'b0);
+
+    // the other parity's bank under a new delay, a map miss, and the first bank still in use
+    write_register(REG_MAP_DELAY, 32'h0000_1234);
+    send_map(1'b1, 10, 30000, 250, 1'b1, ok);
+    clocks(16);
+    plan_ces(5, 1);
+    send_burst(0, 1'b1);
+    plan_ces(69, 1);
+    send_burst(3, 1'b1);
+    plan_ces(133, 1);
+    send_burst(12, 1'b1);
+    plan_ces(196, 1);
+    send_burst(5, 1'b0);
+
+    // a new map in the first bank leaves the second untouched
+    send_map(1'b0, 4, 50000, 250, 1'b1, ok);
+    clocks(16);
+    plan_ces(197, 1);
+    send_burst(4, 1'b1);
+
+    clocks(1600);
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = first[p] % 64;
+    snapshot_round(1'b1);
+    for (int p = 0; p < 4; p++) begin
+      check_latency(p, first[p]);
+      check_rule(p);
+    end
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = second[p] % 64;
+    snapshot_round(1'b1);
+    for (int p = 0; p < 4; p++) begin
+      check_latency(p, second[p]);
+      check_rule(p);
+    end
+    if (exp_map_miss != 1 || exp_bmap_drop != 5)
+      fail($sformatf("bench expects %0d map misses and %0d dropped entries", exp_map_miss, exp_bmap_drop));
+    drain(20000);
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
+  initial begin
+    scoreboard = new();
+    for (int t = 0; t < 256; t++)
+      seq_send[t] = (t * 37) & 16'hFFFF;
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = -1;
+    #1;
+    check_hec_vectors();
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_ref": test_reset_ref();
+      "reset_all": test_reset_all();
+      "reset_xfer": test_reset_xfer();
+      "errors": test_errors();
+      "buffers": test_buffers();
+      "egress": test_egress();
+      "flowtable": test_flowtable();
+      "snapshot": test_snapshot();
+      "grants": test_grants();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    if (core_initialized && ready_gaps.size() != flow_accesses)
+      fail($sformatf("xgem_ready low in %0d cycles after initialization, with %0d flow-table accesses", ready_gaps.size(), flow_accesses));
+    errors += scoreboard.errors;
+    $display("packets played out %0d, egress words %0d, cycles %0d", scoreboard.delivered_packets, scoreboard.total_words, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #2ms;
+    $display("BENCH FAIL watchdog in run %s at cycle %0d", test_name, cycle);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,171 @@
+package desync_tb_pkg;
+
+  // top registers
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0004;
+  localparam logic [15:0] REG_MAP_DELAY = 16'h0008;
+  localparam logic [15:0] REG_HEC_ERR = 16'h0010;
+  localparam logic [15:0] REG_UNKNOWN_PORT = 16'h0014;
+  localparam logic [15:0] REG_LEN_ERR = 16'h0018;
+  localparam logic [15:0] REG_MAP_MISS = 16'h001C;
+  localparam logic [15:0] REG_BMAP_DROP = 16'h0020;
+  localparam logic [15:0] REG_FLOW = 16'h0400;
+
+  // partition registers
+  localparam int FILL_TARGET = 8'h01;
+  localparam int FILL_SHIFT = 8'h02;
+  localparam int LAT_TARGET = 8'h03;
+  localparam int KP = 8'h04;
+  localparam int KI = 8'h05;
+  localparam int NOM_E1 = 8'h06;
+  localparam int NOM_T1 = 8'h07;
+  localparam int TYPE_LO = 8'h08;
+  localparam int TYPE_HI = 8'h09;
+  localparam int COEF = 8'h10;
+  localparam int SNAP_SEL = 8'h20;
+  localparam int SNAP_A = 8'h21;
+  localparam int SNAP_B = 8'h27;
+  localparam int OVERFLOW = 8'h30;
+  localparam int UNDERFLOW = 8'h31;
+  localparam int SEQ_GAP = 8'h32;
+  localparam int ABORTED = 8'h33;
+
+  localparam logic [31:0] ID_VALUE = 32'h44534E43;
+  localparam logic [31:0] MAP_DELAY_RESET = 32'h00000980;
+  localparam logic [27:0] NOM_E1_RESET = 28'h1021C6C;
+  localparam logic [27:0] NOM_T1_RESET = 28'h0C2976D;
+  localparam logic [31:0] FILLER = 32'hFFFFFFFF;
+  localparam int QUEUE_WORDS = 16;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  function automatic logic [15:0] partition_address(int partition, int register);
+    return 16'h1000 + 16'(partition * 16'h400) + 16'(register * 4);
+  endfunction
+
+  function automatic logic [15:0] flow_address(int row);
+    return REG_FLOW + 16'(row * 4);
+  endfunction
+
+  // flow table layout used by the bench: row t maps port 0x12tt to tributary t
+  function automatic logic [15:0] ces_port(int trib);
+    return {8'h12, 8'(trib)};
+  endfunction
+
+  function automatic logic [31:0] flow_row(int port, int trib);
+    return {1'b1, 7'd0, 16'(port), 8'(trib)};
+  endfunction
+
+  // header check code
+  function automatic logic [63:0] xgem_hec(logic [63:0] header);
+    logic [11:0] remainder;
+    logic feedback;
+    remainder = '0;
+    for (int i = 63; i >= 13; i--) begin
+      feedback = remainder[11] ^ header[i];
+      remainder = {remainder[10:0], 1'b0};
+      if (feedback)
+        remainder = remainder ^ 12'h539;
+    end
+    header[12:1] = remainder;
+    header[0] = ^header[63:1];
+    return header;
+  endfunction
+
+  function automatic logic [63:0] xgem_header(int pli, logic [15:0] port, bit last_fragment);
+    return xgem_hec({14'(pli), 2'b00, port, 18'd0, last_fragment, 13'd0});
+  endfunction
+
+  // tdm words carry the packet id, word index and half, and never equal the filler
+  function automatic logic [63:0] tdm_word(int packet, int index);
+    return {16'(packet), 4'hA, 4'(index), 8'h5A, 16'(packet), 4'h5, 4'(index), 8'hA5};
+  endfunction
+
+  typedef enum int {FRAME_CES, FRAME_OTHER} frame_kind_t;
+
+  typedef struct {
+    frame_kind_t kind;
+    int trib;
+    int packet;
+    int sequence_number;
+    int words;
+    logic [31:0] rtp;
+    int pli;
+    bit last_fragment;
+    logic [15:0] port;
+    int bad_hec;
+    int alt_trib;
+    int fate;
+  } frame_t;
+
+  localparam int FATE_AUTO = 0;
+  localparam int FATE_DELIVER = 1;
+  localparam int FATE_DROP = 2;
+
+  typedef struct {
+    logic [63:0] s0_a;
+    logic [63:0] s1_a;
+    logic [31:0] cycle_a;
+    logic [31:0] round_a;
+    logic [63:0] s0_b;
+    logic [63:0] s1_b;
+    logic [31:0] cycle_b;
+    logic [31:0] round_b;
+  } snapshot_t;
+
+  typedef struct {
+    logic [31:0] fill_target;
+    logic [31:0] fill_shift;
+    logic [31:0] kp;
+    logic [31:0] ki;
+    logic [27:0] nominal;
+  } loop_settings_t;
+
+  function automatic logic signed [31:0] saturate32(logic signed [33:0] value);
+    if (value > 34'sh07FFFFFFF)
+      return 32'sh7FFFFFFF;
+    if (value < -34'sh080000000)
+      return 32'sh80000000;
+    return value[31:0];
+  endfunction
+
+  // checks the second visit of a pair against the first by the loop's update rule
+  function automatic string check_pair(snapshot_t s, logic [27:0] nominal, int kp, int ki);
+    logic signed [31:0] y;
+    logic signed [31:0] integral;
+    logic signed [31:0] offset;
+    logic signed [33:0] frequency;
+    logic [27:0] frequency_b;
+    logic [28:0] phase_sum;
+    int credit;
+    int credit_b;
+    y = s.s0_b[63:32];
+    integral = saturate32(34'(signed'(s.s0_a[31:0])) + 34'(y >>> ki));
+    offset = saturate32(34'(y >>> kp) + 34'(integral));
+    frequency = 34'(signed'({6'd0, nominal})) + 34'(offset);
+    if (frequency < 0)
+      frequency_b = 28'd0;
+    else if (frequency > 34'sh0FFFFFFF)
+      frequency_b = 28'hFFFFFFF;
+    else
+      frequency_b = frequency[27:0];
+    phase_sum = {1'b0, s.s1_a[27:0]} + {1'b0, frequency_b};
+    credit = int'(s.s1_a[63:56]) + int'(phase_sum[28]);
+    if (credit > 255)
+      credit = 255;
+    credit_b = int'(s.s1_b[63:56]);
+    if (s.round_b != s.round_a + 1)
+      return $sformatf("visits %0d and %0d are not consecutive", s.round_a, s.round_b);
+    if (s.s0_b[31:0] != integral)
+      return $sformatf("integrator %h, rule gives %h", s.s0_b[31:0], integral);
+    if (s.s1_b[55:28] != frequency_b)
+      return $sformatf("frequency %h, rule gives %h", s.s1_b[55:28], frequency_b);
+    if (s.s1_b[27:0] != phase_sum[27:0])
+      return $sformatf("phase %h, rule gives %h", s.s1_b[27:0], phase_sum[27:0]);
+    if (credit_b != credit && !(credit > 0 && credit_b == credit - 1))
+      return $sformatf("credit %0d, rule gives %0d or one less", credit_b, credit);
+    return "";
+  endfunction
+
+endpackage
