@@ -1,0 +1,13 @@
+SYNTH := gatesyn
+PNR := laypnr
+THREADS := 8
+
+# synthesis: top, output folder, constraints, file list, further words
+synthesize = $(SYNTH) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) files=$(4) $(5)
+
+# layout stage: script, level, netlist, constraints
+layout = LEVEL=$(2) BUILD_DIR=build/$(2) THREADS=$(THREADS) NETLIST=$(3) SDC_FILE=$(4) \
+	$(PNR) -exit $(1)
+
+# logic cells of a synthesis report, buffers and ties aside
+count_cells = awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf_|tiehi|tielo)/ {n += $$1} END {print n}' $(1)
