@@ -1,0 +1,36 @@
+set design desync_part
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+# outline
+set die_width 790.08
+set die_height 2080.26
+set core_left 4.80
+set core_bottom 7.56
+set min_layer Metal2
+set max_layer Metal5
+
+# macros by role: the name pattern, then column and turn (pins face the logic)
+set macro_roles {
+  P0 *g_bank*0*u_sram* south_west     R90
+  P1 *g_bank*1*u_sram* south_east     R270
+  T0 *g_tap*0*u_sram* north_west     R90
+  T1 *g_tap*1*u_sram* north_east     R270
+  T2 *g_tap*2*u_sram* north_west_2   R90
+  S0 *u_s0_sram*        north_middle_0 R270
+  S1 *u_s1_sram*        north_middle_1 R90
+}
+set macro_halo 4.8
+
+# pins, west to east along the south edge
+set pin_groups {
+  {scan_en test_mode scan_in* scan_out*}
+  {in_*}
+  {clk rst_n}
+  {cfg_*}
+  {mon_*}
+  {out_*}
+}
+set pin_span {200 590}
+
+# placement
+set place_density 0.68

@@ -1,0 +1,170 @@
+# Metal5 straps, and via stacks moved off the reserved Metal5 tracks. Rows
+# repeat every 3.78 um and reserved tracks every 2.1 um, so three rails in five
+# have their stack's Metal5 landing on or next to a reserved track. Those
+# landings are moved to the nearest free band with a short Metal4 jog, and the
+# stacks on the SRAMs' supply rows are split into vias inside the free bands.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set reserved [expr {round(2.1 * $dbu)}]
+set clearance [expr {round((0.105 + 0.21) * $dbu)}]
+set metal4 [$tech findLayer Metal4]
+set metal5 [$tech findLayer Metal5]
+
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} { set via [$box getBlockVia] }
+  return [list $via [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc hits_reserved {low high} {
+  global reserved clearance
+  set first [expr {int(floor(double($low - $clearance) / $reserved))}]
+  for {set k $first} {$k * $reserved <= $high + $clearance} {incr k} {
+    set track [expr {$k * $reserved}]
+    if {$high > $track - $clearance && $low < $track + $clearance} { return 1 }
+  }
+  return 0
+}
+
+proc band_centre {y} {
+  global reserved
+  return [expr {int(floor(double($y) / $reserved)) * $reserved + $reserved / 2}]
+}
+
+# the smallest via the grid uses from Metal4 and from Metal5, for the SRAM rows
+set short_via {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      lassign [via_layers $box] via bottom top
+      if {$bottom ni {Metal4 Metal5}} continue
+      set height [expr {[$box yMax] - [$box yMin]}]
+      if {![dict exists $short_via $bottom] || $height < [lindex [dict get $short_via $bottom] 1]} {
+        dict set short_via $bottom [list $via $height]
+      }
+    }
+  }
+}
+
+# Metal5 vias and patches of the stacks that touch a reserved track, by place
+set moved 0
+set split 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    set stacks {}
+    foreach box [$swire getWires] {
+      if {![hits_reserved [$box yMin] [$box yMax]]} continue
+      if {[$box isVia]} {
+        lassign [via_layers $box] via bottom top
+        if {$bottom ne "Metal5" && $top ne "Metal5"} continue
+        lassign [$box getViaXY] x y
+        dict lappend stacks "$x $y" [list via $via $bottom [$box yMin] [$box yMax]]
+      } else {
+        if {[[$box getTechLayer] getName] ne "Metal5" || [$box dx] > 10 * $dbu} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend stacks "$x $y" [list patch [$box dx] [$box dy]]
+      }
+      odb::dbSBox_destroy $box
+    }
+    dict for {place items} $stacks {
+      lassign $place x y
+      set vias [lsearch -all -inline -index 0 $items via]
+      set patches [lsearch -all -inline -index 0 $items patch]
+      set lower [lsearch -inline -index 2 $vias Metal4]
+      set height [expr {$lower eq "" ? 0 : [lindex $lower 4] - [lindex $lower 3]}]
+      if {$height < $dbu} {
+        # rail stack: jog on Metal4 to the nearest free band
+        set target [band_centre $y]
+        if {abs($target - $y) > $reserved / 2} { incr target $reserved }
+        set half [$metal4 getWidth]
+        odb::dbSBox_create $swire $metal4 [expr {$x - $half}] [expr {min($y, $target) - $half}] \
+          [expr {$x + $half}] [expr {max($y, $target) + $half}] STRIPE
+        foreach item $vias { odb::dbSBox_create $swire [lindex $item 1] $x $target STRIPE }
+        foreach item $patches {
+          lassign $item kind width tall
+          odb::dbSBox_create $swire $metal5 [expr {$x - $width / 2}] [expr {$target - $tall / 2}] \
+            [expr {$x + $width / 2}] [expr {$target + $tall / 2}] STRIPE
+        }
+        incr moved
+      } else {
+        # SRAM supply row: small vias at each free band inside it
+        set low [lindex $lower 3]
+        set high [lindex $lower 4]
+        set pad [expr {round(0.35 * $dbu)}]
+        for {set centre [band_centre $low]} {$centre + $pad <= $high} {incr centre $reserved} {
+          if {$centre - $pad < $low} continue
+          foreach bottom {Metal4 Metal5} {
+            odb::dbSBox_create $swire [lindex [dict get $short_via $bottom] 0] $x $centre STRIPE
+          }
+        }
+        incr split
+      }
+    }
+  }
+}
+puts "power stacks moved off reserved tracks: $moved, split on SRAM rows: $split"
+
+# Metal5 straps in the two bands of each 18.9 um that no stack uses, VDD and
+# VSS in turn, cut at the SRAM columns whose supply vias use every band
+set core [$block getCoreArea]
+set strap_half [expr {round(0.6 * $dbu)}]
+set period [expr {9 * $reserved}]
+set first [expr {2 * $reserved + $reserved / 2}]
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[$box xMin] - 2 * $dbu}] [$box yMin] [expr {[$box xMax] + 2 * $dbu}] [$box yMax]]
+  }
+}
+set top_via {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      lassign [via_layers $box] via bottom top
+      if {$bottom eq "Metal5" && $top eq "TopMetal1"} { set top_via $via; break }
+    }
+    if {$top_via ne ""} break
+  }
+}
+set straps 0
+set index 0
+for {set y [expr {int(ceil(double([$core yMin] - $first) / $period)) * $period + $first}]} {$y + $strap_half <= [$core yMax]} {incr y $period} {
+  set net [$block findNet [expr {$index % 2 ? "VSS" : "VDD"}]]
+  incr index
+  set swire [lindex [$net getSWires] 0]
+  set crossings {}
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMin] <= $y && [$box yMax] >= $y} {
+      lappend crossings [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  # segments between SRAM columns
+  set cuts {}
+  foreach area $blocked {
+    lassign $area x1 y1 x2 y2
+    if {$y + $strap_half > $y1 && $y - $strap_half < $y2} { lappend cuts [list $x1 $x2] }
+  }
+  set start [$core xMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lappend segments [list $start [lindex $cut 0]]
+    set start [expr {max($start, [lindex $cut 1])}]
+  }
+  lappend segments [list $start [$core xMax]]
+  foreach segment $segments {
+    lassign $segment x1 x2
+    if {$x2 - $x1 < 10 * $dbu} continue
+    odb::dbSBox_create $swire $metal5 $x1 [expr {$y - $strap_half}] $x2 [expr {$y + $strap_half}] STRIPE
+    foreach x $crossings {
+      if {$x > $x1 + $dbu && $x < $x2 - $dbu} { odb::dbSBox_create $swire $top_via $x $y STRIPE }
+    }
+    incr straps
+  }
+  set segments {}
+}
+puts "Metal5 straps: $straps"

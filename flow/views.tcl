@@ -1,0 +1,18 @@
+source [file dirname [info script]]/common.tcl
+
+# One corner a session: with several loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top. The views leave out the
+# port drivers, which would be counted into every arc.
+set corner $::env(VIEW_CORNER)
+set ideal_port_drivers 1
+load_stage place $corner
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set views $build/views
+file mkdir $views
+set role [lindex [split $corner _] 0]
+write_timing_model -library_name ${design}_$role $views/${design}_$role.lib
+if {$role eq "slow"} {
+  write_abstract_lef $views/$design.lef
+}
