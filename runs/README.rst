@@ -1,0 +1,64 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Timing is at
+the slow corner (1.08 V, 125 C) in the ``func`` mode, with 5% derates, 0.25 ns
+setup uncertainty, scan flops and clock gates in place, and ideal clocks, so
+the hold figures are before any hold repair. Overflow is the global router's
+count of tracks over the adjusted capacity. Area is the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (mm2)
+   * - ``partition_taps``
+     - synthesis, TAPS 4 to 10
+     - +0.08 to +0.20 (estimate)
+     -
+     -
+     -
+     -
+     -
+   * - ``partition_place``
+     - placement, TAPS 7
+     - +0.222
+     - 0.000
+     - -0.760
+     -
+     -
+     - 1.644
+   * - ``partition_route_trial`` (first grid)
+     - detailed route
+     -
+     -
+     -
+     - 4807
+     - 23824
+     - 1.644
+   * - ``partition_route_trial`` (grid fixed)
+     - detailed route
+     -
+     -
+     -
+     - 3182
+     - 0
+     - 1.644
+   * - ``top_place``
+     - placement
+     - -0.053
+     - -0.296
+     - -0.695
+     -
+     -
+     - 8.005
+
+The placed figures rest on the partition's views written from its placed
+database, and on typical-only wire estimates before extraction, so they are
+estimates.
