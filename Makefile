@@ -5,7 +5,7 @@ PART := $(BUILD)/desync_part
 TOP := $(BUILD)/desync_top
 
 # Prefilter taps of the hardened partition, from the cell counts in runs/.
-PART_TAPS := 7
+PART_TAPS := $(shell sed -n "s/.*parameter int TAPS = \([0-9]*\).*/\1/p" rtl/part/desync_part.sv)
 
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))

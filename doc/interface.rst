@@ -199,7 +199,10 @@ from bit 63 down, whatever the header's position in the words.
 A frame that runs past ``xgem_eob`` is truncated. If it is a CES packet
 whose TDM payload had started, the partition receives an abort and
 discards the packet; in every case it is counted in ``LEN_ERR``. The TDM
-payload has started when at least one whole TDM word lies inside the burst.
+payload has started when at least one of its TDM words is complete in a
+word ahead of the ``xgem_eob`` word, because the truncation is seen only in
+that word. A packet cut off earlier has delivered nothing and needs no
+abort.
 A header with fewer than 8 bytes left in the burst is ignored.
 
 Bandwidth map

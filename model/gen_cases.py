@@ -14,29 +14,33 @@ HEC_SEED = 0x5EC0
 HEC_VECTORS = 32
 
 
+# prefilter taps of the partition, as desync_part's default
+TAPS = 7
+
+
 def write(name, comments, lines):
     text = "\n".join([TITLE] + ["# " + c for c in comments] + lines) + "\n"
     (CASES / name).write_text(text)
 
 
 def snapshot_default():
-    partition = Partition(Settings(taps=8))
+    partition = Partition(Settings(taps=TAPS))
     lines = []
     for n in range(SNAPSHOT_VISITS):
         s0, s1 = partition.visit(0)
         lines.append(f"{n:08x} {s0:016x} {s1:016x}")
     write("snapshot_default.txt",
-          ["idle e1 tributary, reset settings, taps 8, pacer always ready",
+          [f"idle e1 tributary, reset settings, taps {TAPS}, pacer always ready",
            "visit s0 s1"], lines)
 
 
 def snapshot_custom():
-    settings = Settings(taps=8, fill_target=20, fill_shift=3, kp=2, ki=6,
+    settings = Settings(taps=TAPS, fill_target=20, fill_shift=3, kp=2, ki=6,
                         coef=[0x2000, 0xF000, 0x1800, 0x0800, 0x0400, 0xFC00, 0x0200, 0x0100, 0, 0])
     x = sample(0, 0, settings.fill_target, settings.fill_shift)
     y = prefilter([x] * settings.taps, settings.coef)
     write("snapshot_custom.txt",
-          ["idle t1 tributary, all taps equal, taps 8",
+          [f"idle t1 tributary, all taps equal, taps {TAPS}",
            "fill_target 20, fill_shift 3, kp 2, ki 6",
            "coef 2000 f000 1800 0800 0400 fc00 0200 0100",
            "x y"], [f"{x & 0xFFFF:04x} {y & 0xFFFFFFFF:08x}"])

@@ -111,6 +111,8 @@ module desync_tb;
   int map_index = 0;
   bit map_parity = 1'b0;
   bit map_sof_seen = 1'b0;
+  int map_serial[2] = '{0, 0};
+  int map_number = 0;
 
   // sequence and queue model
   int seq_send[256];
@@ -119,6 +121,8 @@ module desync_tb;
   int committed_all[256];
   int committed_mandatory[256];
   int latency_class[256];
+  int deviation_expected[256];
+  int deviation_map[256];
   int rtp_offset = 0;
   int next_packet = 1;
 
@@ -611,6 +615,8 @@ module desync_tb;
         map_count[parity] = 0;
         map_class[parity] = ref_class();
         map_base[parity] = 32'(ref_ticks - 2) + map_delay_shadow;
+        map_number++;
+        map_serial[parity] = map_number;
       end
       if (!map_sof_seen || map_index >= 256)
         exp_bmap_drop++;
@@ -640,6 +646,7 @@ module desync_tb;
     frame.last_fragment = 1'b1;
     frame.port = ces_port(trib);
     frame.bad_hec = 0;
+    frame.rtp_shift = 0;
     frame.alt_trib = -1;
     frame.fate = fate;
     plan.push_back(frame);
@@ -657,6 +664,7 @@ module desync_tb;
     frame.last_fragment = 1'b1;
     frame.port = port;
     frame.bad_hec = 0;
+    frame.rtp_shift = 0;
     frame.alt_trib = -1;
     frame.fate = FATE_AUTO;
     plan.push_back(frame);
@@ -740,7 +748,7 @@ module desync_tb;
       trib = plan[i].trib;
       if (plan[i].kind == FRAME_CES && plan[i].sequence_number < 0)
         plan[i].sequence_number = seq_send[plan[i].trib];
-      plan[i].rtp = arrival - 32'(rtp_offset);
+      plan[i].rtp = arrival - 32'(rtp_offset) - 32'(plan[i].rtp_shift);
 
       if (!dead && !(keep_bytes >= 0 && start + 8 > keep_bytes)) begin
         row = flow_shadow[plan[i].port[7:0]];
@@ -757,7 +765,8 @@ module desync_tb;
             exp_len++;
           else if (truncated) begin
             exp_len++;
-            if (keep_bytes > start + 24)
+            // an abort needs a TDM word complete ahead of the xgem_eob word
+            if (start + 32 <= 8 * ((keep_bytes + 7) / 8 - 1))
               exp_aborted[trib / 64]++;
           end else
             reaches = 1'b1;
@@ -774,15 +783,24 @@ module desync_tb;
         end else begin
           deliver(trib, plan[i].packet, plan[i].words, plan[i].sequence_number, plan[i].fate, timestamp_class);
           seq_send[plan[i].trib] = (plan[i].sequence_number + 1) & 16'hFFFF;
+          if (timestamp_class == 1) begin
+            deviation_expected[trib] = rtp_offset + plan[i].rtp_shift - latency_target[trib / 64];
+            deviation_map[trib] = map_serial[parity];
+          end
         end
       end
 
       header = xgem_header(plan[i].pli, plan[i].port, plan[i].last_fragment);
-      // a flipped option bit fails the remainder, a flipped bit 0 only the parity
+      // a flipped option bit fails the remainder, a flipped bit 0 only the parity,
+      // and two flipped bits fail the remainder with the parity still even
       if (plan[i].bad_hec == 1)
         header = header ^ 64'h0000_0000_0010_0000;
       else if (plan[i].bad_hec == 2)
         header = header ^ 64'h1;
+      else if (plan[i].bad_hec == 3)
+        header = header ^ 64'h0000_0000_0030_0000;
+      else if (plan[i].bad_hec == 4)
+        header = header ^ 64'h0000_0100_0000_0004;
       for (int b = 7; b >= 0; b--)
         stream.push_back(header[8*b +: 8]);
       payload.delete();
@@ -1186,6 +1204,8 @@ module desync_tb;
         traffic_loop();
       join_none
       clocks(round == 0 ? 1500 : 911);
+      for (int i = 0; i < 400 && !(xgem_valid && !xgem_sob && !xgem_eob); i++)
+        @(posedge clk);
 
       // reset in mid-traffic, with a register read while it is asserted
       fork
@@ -1499,6 +1519,7 @@ module desync_tb;
 
   task automatic test_errors();
     bit ok;
+    int length_tribs[8] = '{2, 70, 140, 200, 200, 140, 70, 2};
     bring_up('{2, 70, 140, 200, 201, 202}, 1'b1);
     send_map(1'b0, 8, 40, 300, 1'b1, ok);
     clocks(16);
@@ -1551,10 +1572,62 @@ module desync_tb;
     plan_ces(201, 8);
     send_burst(7, 1'b0);
 
+    // two flipped header bits keep the parity even but fail the remainder
+    clocks(400);
+    plan_ces(2, 1);
+    plan_ces(70, 1);
+    plan[$].bad_hec = 3;
+    plan_ces(140, 2);
+    plan_ces(200, 1);
+    send_burst(0, 1'b0);
+    plan_ces(201, 1);
+    plan[$].bad_hec = 4;
+    plan_ces(2, 1);
+    plan_other(16'h3406, 12);
+    send_burst(1, 1'b0);
+    plan_ces(200, 1);
+    plan_ces(70, 1);
+    send_burst(2, 1'b0);
+
+    // packets of every length back to back, nine words per queue
+    clocks(600);
+    for (int words = 1; words <= 8; words++)
+      plan_ces(length_tribs[words - 1], words);
+    send_burst(3, 1'b0);
+
+    // a truncated packet in every partition, with whole TDM words inside the burst
+    clocks(600);
+    plan_ces(2, 4);
+    send_burst(4, 1'b0, 48);
+    plan_ces(70, 1);
+    plan_ces(140, 3);
+    send_burst(5, 1'b0, 72);
+    plan_ces(201, 3);
+    send_burst(6, 1'b0, 40);
+    plan_ces(200, 8);
+    plan_ces(202, 2);
+    send_burst(7, 1'b0, 96);
+    plan_ces(2, 1);
+    plan_ces(140, 1);
+    plan_ces(200, 1);
+    plan_ces(202, 1);
+    send_burst(0, 1'b0);
+
     clocks(200);
     drain(20000);
     check_top_counters();
     check_partition_counters();
+    for (int p = 0; p < 4; p++)
+      if (exp_aborted[p] == 0)
+        fail($sformatf("the run aborted no packet in partition %0d", p));
+
+    // the burst ends with the packet's first TDM word, which completes only in
+    // the xgem_eob word, so nothing was delivered and nothing is aborted
+    plan_ces(201, 2);
+    send_burst(6, 1'b0, 32);
+    clocks(200);
+    check_top_counters();
+    expect_register(partition_address(3, ABORTED), exp_aborted[3], "ABORTED unchanged after a burst that ends with the first TDM word");
   endtask
 
   task automatic test_buffers();
@@ -1760,6 +1833,7 @@ module desync_tb;
     access_tie(flow_address(77), flow_row(16'h9977, 7), flow_row(16'h8877, 9));
     access_tie(REG_MAP_DELAY, 32'h0000_0990, 32'h0000_09A0);
     access_tie(partition_address(2, LAT_TARGET), 32'h0000_0011, 32'h0000_0022);
+    axi_pipelined(80);
     drain(20000);
     check_top_counters();
     check_partition_counters();
@@ -1849,6 +1923,183 @@ module desync_tb;
     if (data != expected)
       fail($sformatf("read of %h taken in cycle %0d, write in cycle %0d: data %h, expected %h", address, read_accepted, write_accepted, data, expected));
     expect_register(address, is_flow(address) ? new_value & 32'h80FFFFFF : new_value, "register after a read and write together");
+  endtask
+
+  // The next address phase is offered while a response waits, with random ready
+  // delays and either of awvalid and wvalid leading. Reads see the last write in
+  // program order, since one address phase completes before the next starts.
+  task automatic axi_pipelined(int count);
+    logic [15:0] addresses[$];
+    logic [31:0] write_mask[$];
+    logic [31:0] read_mask[$];
+    logic [31:0] model[$];
+    logic [31:0] saved[$];
+    bit expect_write[$];
+    logic [31:0] expect_data[$];
+    logic [31:0] expect_mask[$];
+    logic [15:0] expect_address[$];
+    logic [31:0] value;
+    int answered = 0;
+
+    // addresses in every partition, the flow table and the top
+    for (int p = 0; p < 4; p++) begin
+      addresses.push_back(partition_address(p, FILL_TARGET));
+      write_mask.push_back(32'h3F);
+      read_mask.push_back(32'hFFFF_FFFF);
+      addresses.push_back(partition_address(p, LAT_TARGET));
+      write_mask.push_back(32'hFFFF_FFFF);
+      read_mask.push_back(32'hFFFF_FFFF);
+      addresses.push_back(partition_address(p, KI));
+      write_mask.push_back(32'h1F);
+      read_mask.push_back(32'hFFFF_FFFF);
+      addresses.push_back(partition_address(p, COEF + 2 * p + 1));
+      write_mask.push_back(32'hFFFF);
+      read_mask.push_back(32'hFFFF_FFFF);
+      addresses.push_back(partition_address(p, COEF + 9));
+      write_mask.push_back(32'h0);
+      read_mask.push_back(32'hFFFF_FFFF);
+      addresses.push_back(partition_address(p, SNAP_SEL));
+      write_mask.push_back(32'h3F);
+      read_mask.push_back(32'h3F);
+    end
+    for (int row = 240; row < 243; row++) begin
+      addresses.push_back(flow_address(row));
+      write_mask.push_back(32'h80FF_FFFF);
+      read_mask.push_back(32'hFFFF_FFFF);
+    end
+    addresses.push_back(REG_ID);
+    write_mask.push_back(32'h0);
+    read_mask.push_back(32'hFFFF_FFFF);
+    addresses.push_back(REG_HEC_ERR + 16'h14);
+    write_mask.push_back(32'h0);
+    read_mask.push_back(32'hFFFF_FFFF);
+    foreach (addresses[i]) begin
+      read_register(addresses[i], value);
+      model.push_back(value);
+      saved.push_back(value);
+    end
+
+    while (axi_busy)
+      @(posedge aclk);
+    axi_busy = 1'b1;
+    @(posedge aclk);
+    @(negedge clk);
+    fork
+      // address phases
+      for (int i = 0; i < count; i++) begin
+        int k = $urandom_range(0, addresses.size() - 1);
+        bit write = 1'($urandom_range(0, 1));
+        logic [31:0] data = $urandom();
+        int lead = $urandom_range(0, 3);
+        bit data_first = 1'($urandom_range(0, 1));
+        bit address_done = 1'b0;
+        bit data_done = 1'b0;
+        int waited = 0;
+        expect_write.push_back(write);
+        expect_address.push_back(addresses[k]);
+        if (write) begin
+          if (write_mask[k] != 0)
+            model[k] = data & write_mask[k];
+          expect_data.push_back('0);
+          expect_mask.push_back('0);
+          axil_awaddr = addresses[k];
+          axil_wdata = data;
+          axil_awvalid = lead == 0 || !data_first;
+          axil_wvalid = lead == 0 || data_first;
+          repeat (lead) @(posedge aclk);
+          if (lead > 0) begin
+            @(negedge clk);
+            axil_awvalid = 1'b1;
+            axil_wvalid = 1'b1;
+          end
+          while (!(address_done && data_done) && waited < 400) begin
+            @(posedge aclk);
+            address_done |= axil_awvalid && axil_awready;
+            data_done |= axil_wvalid && axil_wready;
+            @(negedge clk);
+            if (address_done)
+              axil_awvalid = 1'b0;
+            if (data_done)
+              axil_wvalid = 1'b0;
+            waited++;
+          end
+        end else begin
+          expect_data.push_back(model[k]);
+          expect_mask.push_back(read_mask[k]);
+          axil_araddr = addresses[k];
+          axil_arvalid = 1'b1;
+          while (!address_done && waited < 400) begin
+            @(posedge aclk);
+            address_done = axil_arready;
+            @(negedge clk);
+            waited++;
+          end
+          axil_arvalid = 1'b0;
+        end
+        if (waited >= 400) begin
+          fail($sformatf("pipelined access %0d to %h never accepted", i, addresses[k]));
+          break;
+        end
+        repeat ($urandom_range(0, 2)) @(posedge aclk);
+        @(negedge clk);
+      end
+
+      // responses, ready raised before valid or up to four aclk cycles after it, and
+      // now and then long enough for a core-side access to finish behind it
+      begin
+        int delay = $urandom_range(0, 4);
+        int waited = 0;
+        int idle = 0;
+        bit write_response;
+        bit read_response;
+        axil_bready = delay == 0;
+        axil_rready = delay == 0;
+        while (answered < count && idle < 600) begin
+          @(posedge aclk);
+          write_response = axil_bvalid && axil_bready;
+          read_response = axil_rvalid && axil_rready;
+          idle++;
+          if (write_response || read_response) begin
+            idle = 0;
+            if (expect_write.size() == 0)
+              fail("response with no access outstanding");
+            else begin
+              if (expect_write[0] != write_response || (write_response && read_response))
+                fail($sformatf("pipelined access %0d to %h: write response %0d, read response %0d", answered, expect_address[0], write_response, read_response));
+              else if ((write_response ? axil_bresp : axil_rresp) != RESP_OKAY)
+                fail($sformatf("pipelined access %0d to %h: response %b", answered, expect_address[0], write_response ? axil_bresp : axil_rresp));
+              else if (read_response && (axil_rdata & expect_mask[0]) != (expect_data[0] & expect_mask[0]))
+                fail($sformatf("pipelined read %0d of %h: data %h, expected %h", answered, expect_address[0], axil_rdata, expect_data[0]));
+              if (is_flow(expect_address[0]))
+                flow_accesses++;
+              void'(expect_write.pop_front());
+              void'(expect_address.pop_front());
+              void'(expect_data.pop_front());
+              void'(expect_mask.pop_front());
+            end
+            answered++;
+            delay = ($urandom_range(0, 4) == 0) ? $urandom_range(10, 40) : $urandom_range(0, 4);
+            waited = 0;
+          end else if (axil_bvalid || axil_rvalid)
+            waited++;
+          @(negedge clk);
+          axil_bready = delay <= waited;
+          axil_rready = delay <= waited;
+        end
+        if (answered < count)
+          fail($sformatf("%0d of %0d pipelined accesses answered", answered, count));
+      end
+    join
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+    axi_busy = 1'b0;
+
+    foreach (addresses[i])
+      if (write_mask[i] != 0)
+        write_register(addresses[i], saved[i]);
   endtask
 
   // reset values, ignored fields and unused addresses
@@ -2019,6 +2270,111 @@ module desync_tb;
     drain(20000);
     check_top_counters();
     check_partition_counters();
+
+    sweep_deviations();
+    check_saturation();
+    drain(20000);
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
+  // y equals -x with COEF[0] at -1 and the other taps off
+  task automatic prefilter_identity();
+    for (int p = 0; p < 4; p++) begin
+      write_partition(p, COEF, 32'h0000_8000);
+      for (int i = 1; i < 8; i++)
+        write_partition(p, COEF + i, 32'h0);
+    end
+  endtask
+
+  // every tributary gets its own arrival-minus-RTP value, then d is read back through
+  // y with an empty queue. The bench knows the frame base only to a few reference
+  // ticks, so d must be exact relative to the first tributary checked of each map.
+  task automatic sweep_deviations();
+    bit ok;
+    int group[2][$];
+    int base_error[int];
+    int measured;
+    int error;
+    int trib;
+    for (int t = 0; t < 256; t++)
+      group[t % 2].push_back(t);
+    for (int t = 0; t < 256; t++)
+      if (!flow_shadow[t][31])
+        write_flow(t, flow_row(ces_port(t), t));
+    prefilter_identity();
+    write_all_partitions(FILL_TARGET, 0);
+    write_all_partitions(NOM_E1, 32'h0400_0000);
+    write_partition(0, LAT_TARGET, -32'sd300);
+    write_partition(1, LAT_TARGET, 32'd450);
+    write_partition(2, LAT_TARGET, 32'd0);
+    rtp_offset = 2000;
+    send_map(1'b0, 128, 100, 40, 1'b1, ok);
+    clocks(16);
+
+    // the second map streams in while the first group's bursts look up the first
+    fork
+      send_map(1'b1, 128, 7000, 40, 1'b1, ok);
+      foreach (group[0][i]) begin
+        plan_ces(group[0][i], 1);
+        plan[$].rtp_shift = 13 * group[0][i];
+        send_burst(i, 1'b0);
+      end
+    join
+    foreach (group[1][i]) begin
+      plan_ces(group[1][i], 1);
+      plan[$].rtp_shift = 13 * group[1][i];
+      send_burst(i, 1'b1);
+    end
+    clocks(1500);
+
+    for (int local_trib = 0; local_trib < 64; local_trib++) begin
+      for (int p = 0; p < 4; p++)
+        snap_trib[p] = local_trib;
+      snapshot_round(1'b0);
+      for (int p = 0; p < 4; p++) begin
+        trib = 64 * p + local_trib;
+        measured = -signed_y(p);
+        error = measured - deviation_expected[trib];
+        if (!base_error.exists(deviation_map[trib])) begin
+          base_error[deviation_map[trib]] = error;
+          if (error < -400 || error > 400)
+            fail($sformatf("tributary %0d: d %0d, about %0d expected", trib, measured, deviation_expected[trib]));
+        end else if (error != base_error[deviation_map[trib]])
+          fail($sformatf("tributary %0d: d %0d, expected %0d", trib, measured, deviation_expected[trib] + base_error[deviation_map[trib]]));
+      end
+    end
+  endtask
+
+  // x saturates high with d at its top and a fill above target, low with d at its
+  // bottom and an empty queue. Local 62 stays a slow T1 so that its queue holds words.
+  task automatic check_saturation();
+    bit ok;
+    int y;
+    write_all_partitions(TYPE_HI, 32'h4000_0000);
+    write_all_partitions(FILL_TARGET, 4);
+    write_all_partitions(LAT_TARGET, -32'sd40000);
+    for (int p = 0; p < 4; p++)
+      plan_ces(64 * p + 62, 8);
+    send_burst(0, 1'b1);
+    clocks(40);
+    write_all_partitions(LAT_TARGET, 32'd40000);
+    for (int p = 0; p < 4; p++)
+      plan_ces(64 * p + 63, 1);
+    send_burst(1, 1'b1);
+    clocks(1500);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++)
+        snap_trib[p] = 62 + round;
+      snapshot_round(1'b1);
+      for (int p = 0; p < 4; p++) begin
+        y = signed_y(p);
+        if (y != (round == 0 ? -32767 : 32768))
+          fail($sformatf("partition %0d tributary %0d: y %0d, x should saturate at %0d", p, snap_trib[p], y, round == 0 ? 32767 : -32768));
+        check_rule(p);
+      end
+    end
+    write_all_partitions(NOM_T1, 32'h0FFF_FFFF);
   endtask
 
   initial begin

@@ -95,6 +95,7 @@ package desync_tb_pkg;
     bit last_fragment;
     logic [15:0] port;
     int bad_hec;
+    int rtp_shift;
     int alt_trib;
     int fate;
   } frame_t;

@@ -157,7 +157,8 @@ class XgemParser:
                 self.counters.len_err += 1
             elif truncated:
                 self.counters.len_err += 1
-                packet = self.ces_packet(data, payload_start, pli, row, arr_ts, ts_valid)
+                # the abort needs a tdm word that was complete ahead of the last word
+                packet = self.ces_packet(data[:len(data) - 8], payload_start, pli, row, arr_ts, ts_valid)
                 if packet.words:
                     packet.aborted = True
                     packets.append(packet)

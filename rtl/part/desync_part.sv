@@ -1,5 +1,5 @@
 module desync_part #(
-  parameter int TAPS = 8
+  parameter int TAPS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -152,16 +152,25 @@ def test_truncated_after_tdm_start_aborts():
     tdm = [0xA0, 0xA1, 0xA2, 0xA3]
     words = build_burst([ces_frame(0x0040, 1, 0, [1]), ces_frame(0x0040, 2, 0, tdm)], length=4 + 3 + 2)
     packets = parser.parse(words)
-    assert [(p.seq, p.aborted, p.words) for p in packets] == [(1, False, [1]), (2, True, [0xA0, 0xA1])]
+    # 0xA1 completes only in the last word, where the truncation is seen
+    assert [(p.seq, p.aborted, p.words) for p in packets] == [(1, False, [1]), (2, True, [0xA0])]
     assert parser.counters.len_err == 1
 
 
 def test_truncated_at_byte_four_keeps_whole_words_only():
     parser = parser_with((0x0040, 4))
     tdm = [0xB0, 0xB1, 0xB2]
-    words = build_burst([Frame(0x0888, bytes(4)), ces_frame(0x0040, 9, 0, tdm)], length=6)
+    words = build_burst([Frame(0x0888, bytes(4)), ces_frame(0x0040, 9, 0, tdm)], length=7)
     packets = parser.parse(words)
     assert [(p.aborted, p.words) for p in packets] == [(True, [0xB0])]
+    assert parser.counters.len_err == 1
+
+
+def test_truncated_with_first_word_in_last_word_counts_only():
+    parser = parser_with((0x0040, 4))
+    tdm = [0xB0, 0xB1, 0xB2]
+    words = build_burst([Frame(0x0888, bytes(4)), ces_frame(0x0040, 9, 0, tdm)], length=6)
+    assert parser.parse(words) == []
     assert parser.counters.len_err == 1
 
 
