@@ -11,7 +11,7 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: all flow synth floorplan place views route-trial pictures check-floorplan early clean-flow taps-sweep FORCE
+.PHONY: all ci cases flow synth floorplan place views route-trial pictures check-floorplan early clean-flow taps-sweep FORCE
 
 all: flow
 
@@ -138,3 +138,15 @@ early: $(PART)/place.odb $(TOP)/place.odb
 
 clean-flow:
 	rm -rf $(PART) $(TOP)
+
+# checks
+#
+# ci runs what every landing must pass: the model's tests, the function
+# checks of both levels, the flow through placement, the floorplan check
+# and the early sign-off of both placed databases.
+ci:
+	scripts/ci.sh
+
+# the testbench's expected results, from the reference model
+cases:
+	python3 model/gen_cases.py

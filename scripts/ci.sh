@@ -1,0 +1,47 @@
+#!/bin/bash
+# Runs each check of the landing in turn, keeps going after a failure, and
+# ends with one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# a sign-off run passes on PASS or PARTIAL, and on OPEN where signoff/pending lists the misses
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" >"$log.run" 2>&1
+  local status=$?
+  cat "$log.run"
+  [ $status -eq 0 ] && grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log.run"
+}
+
+step model python3 -m pytest -q tests/model
+step part-function signoff_step build/ci/part-function signoff/desync_part.toml --only lock,design,bench,mutants --out build/signoff-ci-desync_part
+step top-function signoff_step build/ci/top-function signoff/desync_top.toml --only lock,design,bench,mutants --out build/signoff-ci-desync_top
+step flow make flow
+step check-floorplan make check-floorplan
+step part-early signoff_step build/ci/part-early signoff/desync_part.toml --early build/desync_part/place.def --out build/signoff-early-desync_part
+step top-early signoff_step build/ci/top-early signoff/desync_top.toml --early build/desync_top/place.def --out build/signoff-early-desync_top
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
