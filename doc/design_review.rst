@@ -170,6 +170,6 @@ Second reading
        so the synchronous crossings were timed for an offset the chip does
        not promise.
      - The permitted offset is stated in the integration notes and
-       applied as early and late source latency on ``aclk`` at both
-       corners.
+       applied as extra inter-clock uncertainty on the two directions
+       it hurts, at both corners.
      - ``signoff run`` timing of the top in ``func`` at both corners

@@ -88,8 +88,10 @@ offset between them at the pins must be bounded.
    * - ``ref_clk``
      - asynchronous, no phase relation required
 
-The offset is applied in the block's constraints as early and late source
-latency on ``aclk`` at both corners. A chip clock unit that cannot keep
+The offset is applied in the block's constraints as extra inter-clock
+uncertainty at both corners: 0.5 ns more setup uncertainty from ``aclk`` to
+``clk`` and 0.5 ns more hold uncertainty from ``clk`` to ``aclk``, because the
+sign-off accepts no source latency on a generated clock or its port. A chip clock unit that cannot keep
 ``aclk`` within it needs the block's timing to be rerun with the wider
 range. In ``shift`` every clock port carries the 25 MHz tester clock,
 because the clock unit bypasses its divider in test mode.

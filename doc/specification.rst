@@ -453,10 +453,9 @@ Clocks
 ``aclk`` comes from the chip's clock unit, so the paths between ``aclk`` and
 ``clk`` are timed as ordinary synchronous paths with no exception. The
 offset that the chip may leave between the two at the pins is given in the
-integration notes and is applied as early and late source latency on
-``aclk`` at both corners. Its late value shortens ``aclk`` to ``clk`` paths
-and adds to the hold requirement of ``clk`` to ``aclk`` paths, which the
-hold repair covers.
+integration notes and is applied as extra inter-clock uncertainty at both
+corners. It shortens ``aclk`` to ``clk`` paths and adds to the hold
+requirement of ``clk`` to ``aclk`` paths, which the hold repair covers.
 
 The only asynchronous crossing is the ``ref_clk`` count. It crosses in Gray
 code through a three-stage synchronizer and is bounded by ``set_max_delay``
