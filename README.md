@@ -1,0 +1,90 @@
+# Tupungato-DESYNC: CES desynchronizer
+
+The CES desynchronizer recovers the service clocks of up to 256 E1/T1
+circuit-emulation tributaries carried upstream from 64 ONUs on one XGS-PON
+port of an OLT chip. It parses the XGEM bursts from the PON MAC, timestamps
+each burst from the bandwidth map, buffers the TDM payload per tributary,
+and runs one phase-locked loop per tributary (phase detector, FIR
+prefilter, PI filter, NCO) whose carries play the payload out as 32-bit
+words to the PDH mapper. It is built on IHP SG13G2 at 130 MHz as a top
+level, `desync_top`, and four copies of one hardened partition,
+`desync_part`, with 26 SRAMs.
+
+![Placed top level](runs/top_place.png)
+
+The specification is `doc/specification.rst`, the ports and registers are
+in `doc/interface.rst`, the review of the plan in `doc/design_review.rst`
+and the notes for chip integration in `doc/integration.rst`.
+
+## Status
+
+Figures come from commit `aabc604` (layout) and `02d8df6` (function),
+except where a row names another. Timing is at the slow corner (1.08 V,
+125 C) with 5% derates, 0.25 ns setup uncertainty, scan flops and clock
+gates in place and ideal clocks.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Clock | 130 MHz (7.692 ns) | placed WNS +0.222 ns partition, -0.053 ns top | `runs/partition_place.rst`, `runs/top_place.rst` |
+| Ingress accepted at one word a cycle | 100% | 100% | bench `+test=workload` |
+| Loop interval of every tributary | at most 128 cycles | 128 | bench `+test=workload` |
+| Partition size | 26,000 cells (52,000 at most) | 26,648 logic cells at TAPS 7 | `runs/partition_taps.rst` |
+| Top size | 30,000 cells (60,000 at most) | 7,711 logic cells | `runs/top_place.rst` |
+| Outline with SRAMs | at most 7 mm2 at 60% / 62% utilization | 8.0 mm2 (over) | `runs/top_place.rst` |
+| Insertion delay, skew | 5.1 ns, 0.7 ns | not measured (no clock tree yet) | |
+| Static IR drop | 1% per level | not measured | |
+| Hold | met at both corners | not repaired yet | |
+
+Closed: the specification and interface manual, the reference model, the
+RTL of both levels at full size, the self-checking testbench (twelve runs),
+the constraints of both modes at both levels, synthesis and placement of
+both levels on the designed floorplan with the chip rules, a route trial of
+the placed partition, and the early sign-off of both placed databases.
+
+Open: the outline is over the 7 mm2 cap and the RTL is being reduced; the
+testbench assumes eight prefilter taps in three runs, which fail at TAPS 7;
+the clock trees, scan stitching, routing, GDS, the whole sign-off runs and
+the project's own sign-off scripts are not done; the partition's mutant
+score is below the bar. `signoff/pending` lists what sign-off finds open.
+
+## Building and testing
+
+The test command, which CI runs on every landing:
+
+    make ci
+
+It runs the reference model's tests, the sign-off command's lock, design,
+bench and mutant checks at both levels, the layout flow through placement
+at both levels, the floorplan check, and the sign-off command's early run
+on both placed databases, and ends with a line of the form
+`ci: N passed, N failed`.
+
+Other targets: `make flow` (synthesis, floorplan, placement and the
+partition's views), `make route-trial`, `make pictures`, `make early`,
+`make check-floorplan`, `make taps-sweep` and `make cases` (the testbench's
+expected results from the model). `build/` should be a link to a folder
+outside the checkout; every stage is redone only when the content of its
+inputs changes.
+
+Needed tools: the sign-off command `signoff`, which is the project's
+sign-off (only its SIGNOFF PASS counts as signed off), OpenROAD, KLayout,
+Verilator, Python 3 with pytest, and the synthesis, layout, simulation and
+equivalence tools that `tools/README.rst` names with their versions and the
+steps they run.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top level |
+| `tb/` | the top-level testbench, which also tests the partitions where they stand |
+| `model/` | the bit-accurate reference model and the generator of `tests/cases/` |
+| `tests/` | the model's tests and the testbench's expected results |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, macro and pin placement, power grid, chip rules, placement and views |
+| `tools/` | the make include and scripts that name particular tools |
+| `signoff/` | sign-off configurations and the locked limits |
+| `designs/` | the design descriptions that sign-off reads |
+| `scripts/` | the project's own checks |
+| `runs/` | the run table, records of the runs that decided something, pictures |
+| `doc/` | specification, interface, design review, integration notes |
