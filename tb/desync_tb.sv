@@ -963,7 +963,7 @@ module desync_tb;
 
   // snapshots
 
-  task automatic snapshot_round(bit full);
+  task automatic snapshot_round(bit full, int full_partitions = 4);
     logic [31:0] value;
     logic [31:0] words[12];
     bit done;
@@ -985,7 +985,7 @@ module desync_tb;
       if (!done)
         fail($sformatf("partition %0d snapshot of tributary %0d never done", p, snap_trib[p]));
       for (int i = 0; i < 12; i++)
-        if (full || i == 1)
+        if ((full && p < full_partitions) || i == 1)
           read_register(partition_address(p, SNAP_A + i), words[i]);
         else
           words[i] = '0;
@@ -1016,8 +1016,18 @@ module desync_tb;
       fail($sformatf("tributary %0d in partition %0d visited %0d cycles apart", trib, partition, interval));
   endfunction
 
+  // tap count named in a case file's header line, or -1
+  function automatic int taps_in(string line);
+    int value;
+    for (int i = 0; i + 5 < line.len(); i++)
+      if (line.substr(i, i + 4) == "taps " && $sscanf(line.substr(i + 5, line.len() - 1), "%d", value) == 1)
+        return value;
+    return -1;
+  endfunction
+
   task automatic load_model();
     int file;
+    int file_taps = -1;
     int visit;
     logic [63:0] s0;
     logic [63:0] s1;
@@ -1030,6 +1040,8 @@ module desync_tb;
     while (!$feof(file)) begin
       line = "";
       void'($fgets(line, file));
+      if (line.len() > 0 && line[0] == "#" && taps_in(line) >= 0)
+        file_taps = taps_in(line);
       if (line.len() == 0 || line[0] == "#")
         continue;
       if ($sscanf(line, "%h %h %h", visit, s0, s1) == 3 && visit < 4096) begin
@@ -1039,6 +1051,8 @@ module desync_tb;
       end
     end
     $fclose(file);
+    if (file_taps != TAPS)
+      fail($sformatf("tests/cases/snapshot_default.txt is for %0d taps, the bench for %0d", file_taps, TAPS));
   endtask
 
   function automatic void compare_model(int partition, logic [31:0] round, logic [63:0] s0, logic [63:0] s1);
@@ -1102,15 +1116,19 @@ module desync_tb;
   function automatic void check_latency(int partition, int trib);
     int y = signed_y(partition);
     int deviation = rtp_offset - latency_target[partition];
-    bit near_offset = y >= deviation - 17 - 40 && y <= deviation - 13 + 40;
-    bit near_zero = y >= -17 && y <= -13;
+    int offset_low = steady_y(deviation - 16) - 40;
+    int offset_high = steady_y(deviation - 14) + 40;
+    int zero_low = steady_y(-16) - 1;
+    int zero_high = steady_y(-14) + 1;
+    bit near_offset = y >= offset_low && y <= offset_high;
+    bit near_zero = y >= zero_low && y <= zero_high;
     case (latency_class[trib])
       0: if (!near_zero)
-        fail($sformatf("tributary %0d: y %0d, expected -16 to -14 (no valid timestamp)", trib, y));
+        fail($sformatf("tributary %0d: y %0d, expected %0d to %0d (no valid timestamp)", trib, y, zero_low, zero_high));
       1: if (!near_offset)
-        fail($sformatf("tributary %0d: y %0d, expected about %0d (valid timestamp)", trib, y, deviation - 15));
+        fail($sformatf("tributary %0d: y %0d, expected about %0d (valid timestamp)", trib, y, steady_y(deviation - 15)));
       default: if (!near_offset && !near_zero)
-        fail($sformatf("tributary %0d: y %0d is neither about %0d nor about -15", trib, y, deviation - 15));
+        fail($sformatf("tributary %0d: y %0d is neither about %0d nor about %0d", trib, y, steady_y(deviation - 15), steady_y(-15)));
     endcase
   endfunction
 
@@ -1143,7 +1161,26 @@ module desync_tb;
     bit map_busy;
     for (int t = 0; t < 256; t++)
       tribs.push_back(t);
-    bring_up(tribs, 1'b0);
+    start_up();
+
+    // partitions from reset, every tributary idle
+    load_model();
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = 17 * p;
+    snapshot_round(1'b1);
+    for (int p = 0; p < 4; p++) begin
+      compare_model(p, snap_result[p].round_a, snap_result[p].s0_a, snap_result[p].s1_a);
+      compare_model(p, snap_result[p].round_b, snap_result[p].s0_b, snap_result[p].s1_b);
+      check_rule(p);
+    end
+    check_partition_resets();
+    check_partition_writes();
+    check_prefilter();
+    check_deviations();
+    check_idle_fillers();
+
+    program_tribs(tribs);
+    traffic_tribs = tribs;
     send_map(parity, 16, 40, 250, 1'b1, map_ok);
     clocks(16);
 
@@ -1190,6 +1227,12 @@ module desync_tb;
         check_rule(p);
     end
     $display("FIGURE loop_interval_cycles %0d", max_loop_interval);
+
+    // every queue drains once all tributaries run fast, after an egress stall
+    make_fast(tribs);
+    check_stall();
+    drain(40000);
+    check_gaps_and_aborts();
   endtask
 
   task automatic test_reset_core();
@@ -1953,10 +1996,10 @@ module desync_tb;
       write_mask.push_back(32'h1F);
       read_mask.push_back(32'hFFFF_FFFF);
       addresses.push_back(partition_address(p, COEF + 2 * p + 1));
-      write_mask.push_back(32'hFFFF);
+      write_mask.push_back(2 * p + 1 < TAPS ? 32'hFFFF : 32'h0);
       read_mask.push_back(32'hFFFF_FFFF);
       addresses.push_back(partition_address(p, COEF + 9));
-      write_mask.push_back(32'h0);
+      write_mask.push_back(9 < TAPS ? 32'hFFFF : 32'h0);
       read_mask.push_back(32'hFFFF_FFFF);
       addresses.push_back(partition_address(p, SNAP_SEL));
       write_mask.push_back(32'h3F);
@@ -2105,22 +2148,13 @@ module desync_tb;
   // reset values, ignored fields and unused addresses
   task automatic check_register_map();
     logic [15:0] unused[6] = '{16'h0024, 16'h0100, 16'h0FFC, 16'h1900, 16'h2000, 16'hFFFC};
-    logic [31:0] reset_values[10] = '{32'd16, 32'd4, 32'd0, 32'd4, 32'd10, 32'h01021C6C, 32'h00C2976D, 32'd0, 32'd0, 32'h1000};
     logic [1:0] response;
     bit completed;
     logic [31:0] value;
     expect_register(REG_ID, ID_VALUE, "ID");
     for (int r = REG_HEC_ERR; r <= REG_BMAP_DROP; r += 4)
       expect_register(16'(r), 32'd0, $sformatf("counter at %h", r));
-    for (int p = 0; p < 4; p++) begin
-      for (int a = 1; a <= 9; a++)
-        expect_register(partition_address(p, a), reset_values[a - 1], $sformatf("partition %0d register %h", p, a));
-      for (int i = 0; i < 10; i++)
-        expect_register(partition_address(p, COEF + i), (i < 8) ? 32'h1000 : 32'h0, $sformatf("partition %0d COEF[%0d]", p, i));
-      expect_register(partition_address(p, OVERFLOW), 32'd0, $sformatf("partition %0d OVERFLOW", p));
-      expect_register(partition_address(p, SEQ_GAP), 32'd0, $sformatf("partition %0d SEQ_GAP", p));
-      expect_register(partition_address(p, ABORTED), 32'd0, $sformatf("partition %0d ABORTED", p));
-    end
+    check_partition_resets();
 
     // strobes, protection and the low address bits are ignored
     write_strobe = 4'h0;
@@ -2145,15 +2179,272 @@ module desync_tb;
     expect_register(REG_ID, ID_VALUE, "ID after a write");
   endtask
 
+  // partition settings and their read-back masks
+  localparam logic [31:0] SETTING_RESET[9] = '{32'd16, 32'd4, 32'd0, 32'd4, 32'd10, 32'h01021C6C, 32'h00C2976D, 32'd0, 32'd0};
+  localparam logic [31:0] SETTING_MASK[9] = '{32'h3F, 32'h7, 32'hFFFF_FFFF, 32'h1F, 32'h1F, 32'h0FFF_FFFF, 32'h0FFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+
+  task automatic check_partition_resets();
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 1; a <= 9; a++)
+        expect_register(partition_address(p, a), SETTING_RESET[a - 1], $sformatf("partition %0d register %h", p, a));
+      for (int i = 0; i < COEF_SLOTS; i++)
+        expect_register(partition_address(p, COEF + i), (i < TAPS) ? 32'(COEF_RESET) : 32'h0, $sformatf("partition %0d COEF[%0d]", p, i));
+      expect_register(partition_address(p, SNAP_SEL), 32'd0, $sformatf("partition %0d SNAP_SEL", p));
+      expect_register(partition_address(p, OVERFLOW), 32'd0, $sformatf("partition %0d OVERFLOW", p));
+      expect_register(partition_address(p, SEQ_GAP), 32'd0, $sformatf("partition %0d SEQ_GAP", p));
+      expect_register(partition_address(p, ABORTED), 32'd0, $sformatf("partition %0d ABORTED", p));
+    end
+  endtask
+
+  function automatic logic [31:0] setting_pattern(int partition, int register);
+    logic [31:0] value = 32'h9E37_79B9 * (partition * 32 + register + 1);
+    return value ^ (value >> 13);
+  endfunction
+
+  // every setting written with its own pattern, all read back, then reset values
+  // restored. FILL_TARGET is read twice at the end, because a read must not write it.
+  task automatic check_partition_writes();
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 1; a <= 9; a++)
+        write_partition(p, a, setting_pattern(p, a));
+      for (int i = 0; i < TAPS; i++)
+        write_partition(p, COEF + i, setting_pattern(p, COEF + i));
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 1; a <= 9; a++)
+        expect_register(partition_address(p, a), setting_pattern(p, a) & SETTING_MASK[a - 1], $sformatf("partition %0d register %h after a write", p, a));
+      for (int i = 0; i < COEF_SLOTS; i++)
+        expect_register(partition_address(p, COEF + i), (i < TAPS) ? setting_pattern(p, COEF + i) & 32'hFFFF : 32'h0, $sformatf("partition %0d COEF[%0d] after a write", p, i));
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int a = 1; a <= 9; a++)
+        write_partition(p, a, SETTING_RESET[a - 1]);
+      for (int i = 0; i < TAPS; i++)
+        write_partition(p, COEF + i, 32'(COEF_RESET));
+    end
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 2; k++)
+        expect_register(partition_address(p, FILL_TARGET), SETTING_RESET[0], $sformatf("partition %0d FILL_TARGET read %0d after the restore", p, k));
+  endtask
+
+  // a coefficient near seed whose product with x has bits 14:12 at 001, so that
+  // a lost bit 12 anywhere in the adder tree moves y
+  function automatic logic [15:0] pick_coefficient(logic [15:0] seed, int x);
+    logic [15:0] value = seed;
+    longint product;
+    for (int i = 0; i < 4096; i++) begin
+      product = longint'(x) * longint'(signed'(value));
+      if (product[14:12] == 3'b001)
+        return value;
+      value = value + 16'h0105;
+    end
+    return seed;
+  endfunction
+
+  // every idle tributary holds x = -FILL_TARGET << FILL_SHIFT in all its taps,
+  // so y = (x * sum of COEF) >>> 15 for each coefficient set
+  task automatic check_prefilter();
+    logic [15:0] sets[$][COEF_SLOTS];
+    logic [15:0] row[COEF_SLOTS];
+    int x = -(53 << 6);
+    longint sum;
+    int expected;
+    for (int j = 0; j < TAPS; j++) begin
+      for (int i = 0; i < COEF_SLOTS; i++)
+        row[i] = '0;
+      row[j] = pick_coefficient(16'h5A5B + 16'(16'h2F17 * j), x);
+      sets.push_back(row);
+    end
+    for (int i = 0; i < COEF_SLOTS; i++)
+      row[i] = pick_coefficient(16'hA6C3 + 16'(16'h1D31 * i), x);
+    sets.push_back(row);
+
+    write_all_partitions(FILL_TARGET, 53);
+    write_all_partitions(FILL_SHIFT, 6);
+    clocks(128 * (TAPS + 2));
+    foreach (sets[k]) begin
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < TAPS; i++)
+          if (k == 0 || sets[k][i] != sets[k - 1][i])
+            write_partition(p, COEF + i, {16'd0, sets[k][i]});
+      sum = 0;
+      for (int i = 0; i < TAPS; i++)
+        sum += longint'(x) * longint'(signed'(sets[k][i]));
+      expected = int'(sum >>> 15);
+      for (int p = 0; p < 4; p++)
+        snap_trib[p] = (11 * k + 5 * p) % 64;
+      snapshot_round(1'b1, 1);
+      for (int p = 0; p < 4; p++)
+        if (signed_y(p) != expected)
+          fail($sformatf("partition %0d coefficient set %0d: y %0d, %0d expected for x %0d", p, k, signed_y(p), expected, x));
+      check_rule(0);
+    end
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < TAPS; i++)
+        write_partition(p, COEF + i, 32'(COEF_RESET));
+    write_all_partitions(FILL_TARGET, SETTING_RESET[0]);
+    write_all_partitions(FILL_SHIFT, SETTING_RESET[1]);
+  endtask
+
+  // Latency deviations through y with COEF[0] at -1, so that y = -d once the packet
+  // has played. Tributary 7 commits first and the others after it, and a burst
+  // without a valid timestamp must leave d as it was.
+  task automatic check_deviations();
+    bit ok;
+    int locals[5] = '{7, 5, 6, 8, 9};
+    int base_error[int];
+    int measured;
+    int error;
+    int trib;
+    prefilter_identity();
+    write_all_partitions(FILL_TARGET, 0);
+    write_all_partitions(FILL_SHIFT, 0);
+    write_all_partitions(NOM_E1, 32'h0400_0000);
+    write_partition(1, LAT_TARGET, 32'd150);
+    write_partition(3, LAT_TARGET, -32'sd220);
+    for (int p = 0; p < 4; p++)
+      foreach (locals[i])
+        if (!flow_shadow[64 * p + locals[i]][31])
+          write_flow(64 * p + locals[i], flow_row(ces_port(64 * p + locals[i]), 64 * p + locals[i]));
+    rtp_offset = 1200;
+    send_map(1'b0, 4, 100, 40, 1'b1, ok);
+    clocks(16);
+    for (int p = 0; p < 4; p++) begin
+      foreach (locals[i]) begin
+        plan_ces(64 * p + locals[i], 1);
+        plan[$].rtp_shift = 37 * i + 11 * p;
+      end
+      send_burst(p, 1'b0);
+    end
+
+    // allocation 6 lies beyond the map
+    for (int p = 0; p < 4; p++) begin
+      plan_ces(64 * p + 7, 1);
+      plan[$].rtp_shift = 900;
+      plan_ces(64 * p + 9, 1);
+      plan[$].rtp_shift = 700;
+    end
+    send_burst(6, 1'b0);
+    clocks(1500);
+
+    foreach (locals[i]) begin
+      for (int p = 0; p < 4; p++)
+        snap_trib[p] = locals[i];
+      snapshot_round(1'b0);
+      for (int p = 0; p < 4; p++) begin
+        trib = 64 * p + locals[i];
+        measured = -signed_y(p);
+        error = measured - deviation_expected[trib];
+        if (!base_error.exists(p)) begin
+          base_error[p] = error;
+          if (error < -400 || error > 400)
+            fail($sformatf("tributary %0d: d %0d, about %0d expected", trib, measured, deviation_expected[trib]));
+        end else if (error != base_error[p])
+          fail($sformatf("tributary %0d: d %0d, expected %0d", trib, measured, deviation_expected[trib] + base_error[p]));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < TAPS; i++)
+        write_partition(p, COEF + i, 32'(COEF_RESET));
+      write_partition(p, LAT_TARGET, 32'd0);
+    end
+    write_all_partitions(FILL_TARGET, SETTING_RESET[0]);
+    write_all_partitions(FILL_SHIFT, SETTING_RESET[1]);
+    rtp_offset = 0;
+  endtask
+
+  // Idle tributaries play fast until the pacer is stopped by a zero increment, and
+  // UNDERFLOW must then equal the fillers seen on egress, word for word.
+  task automatic check_idle_fillers();
+    int quiet = 0;
+    int seen;
+    int fillers;
+    logic [31:0] value;
+    write_all_partitions(NOM_E1, 32'h0FFF_FFFF);
+    clocks(1500);
+    write_all_partitions(NOM_E1, 32'h0);
+    seen = scoreboard.total_words;
+    for (int i = 0; i < 20000 && quiet < 400; i++) begin
+      @(posedge clk);
+      quiet = (scoreboard.total_words == seen) ? quiet + 1 : 0;
+      seen = scoreboard.total_words;
+    end
+    if (quiet < 400)
+      fail("egress never went quiet with every increment at zero");
+    for (int p = 0; p < 4; p++) begin
+      fillers = 0;
+      for (int t = 64 * p; t < 64 * p + 64; t++) begin
+        fillers += scoreboard.filler_words[t];
+        if (scoreboard.filler_words[t] < 2 && scoreboard.pending(t) == 0)
+          fail($sformatf("idle tributary %0d played %0d fillers", t, scoreboard.filler_words[t]));
+      end
+      expect_register(partition_address(p, UNDERFLOW), fillers, $sformatf("partition %0d UNDERFLOW", p));
+    end
+    write_all_partitions(NOM_E1, SETTING_RESET[5]);
+  endtask
+
+  // credits build up while egress is held back, and must follow the update rule
+  task automatic check_stall();
+    egr_ready = 1'b0;
+    clocks(600);
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < 4; p++)
+        snap_trib[p] = 13 * round + 3 * p + 1;
+      snapshot_round(1'b1, 1 + round);
+      for (int p = 0; p <= round; p++)
+        check_rule(p);
+    end
+    egr_ready = 1'b1;
+  endtask
+
+  // gap fillers next to data in neighbouring tributaries, and packets after an abort
+  task automatic check_gaps_and_aborts();
+    bit ok;
+    int gap_tribs[4] = '{6, 3, 70, 131};
+    int data_tribs[4] = '{4, 1, 68, 129};
+    foreach (gap_tribs[i])
+      if (!flow_shadow[gap_tribs[i]][31] || !flow_shadow[data_tribs[i]][31]) begin
+        write_flow(gap_tribs[i], flow_row(ces_port(gap_tribs[i]), gap_tribs[i]));
+        write_flow(data_tribs[i], flow_row(ces_port(data_tribs[i]), data_tribs[i]));
+      end
+    send_map(1'b1, 8, 40, 300, 1'b1, ok);
+    clocks(16);
+    foreach (gap_tribs[i]) begin
+      plan_ces(gap_tribs[i], 1, FATE_DELIVER, 16'h3204);
+      plan_ces(data_tribs[i], 8, FATE_DELIVER);
+    end
+    send_burst(0, 1'b1);
+    foreach (gap_tribs[i])
+      plan_ces(gap_tribs[i], 2, FATE_DELIVER, 16'h320B);
+    send_burst(1, 1'b1);
+
+    // an aborted packet, then packets of the same tributary and its neighbour
+    plan_ces(10, 4);
+    send_burst(2, 1'b1, 48);
+    plan_ces(10, 2, FATE_DELIVER);
+    plan_ces(12, 3, FATE_DELIVER);
+    plan_ces(10, 1, FATE_DELIVER);
+    send_burst(3, 1'b1);
+    drain(20000);
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
   task automatic test_snapshot();
     int file;
     string line;
     logic [15:0] custom_x;
     logic [31:0] custom_y;
     bit have_custom = 1'b0;
-    logic [15:0] coefficients[8] = '{16'h2000, 16'hF000, 16'h1800, 16'h0800, 16'h0400, 16'hFC00, 16'h0200, 16'h0100};
+    int file_taps = -1;
+    logic [15:0] coefficients[COEF_SLOTS];
+    int coefficient_count = 0;
+    string rest;
     start_up();
     load_model();
+
+    // the custom case gives its tap count, its coefficients and the expected y
     file = $fopen("tests/cases/snapshot_custom.txt", "r");
     if (file == 0)
       fail("tests/cases/snapshot_custom.txt cannot be read");
@@ -2161,10 +2452,25 @@ module desync_tb;
       while (!$feof(file) && !have_custom) begin
         line = "";
         void'($fgets(line, file));
-        if (line.len() > 0 && line[0] != "#" && $sscanf(line, "%h %h", custom_x, custom_y) == 2)
+        if (line.len() > 0 && line[0] == "#") begin
+          if (taps_in(line) >= 0)
+            file_taps = taps_in(line);
+          if (line.len() > 7 && line.substr(0, 6) == "# coef ") begin
+            rest = line.substr(7, line.len() - 1);
+            while (coefficient_count < COEF_SLOTS && rest.len() >= 4 && $sscanf(rest, "%h", coefficients[coefficient_count]) == 1) begin
+              coefficient_count++;
+              rest = rest.len() > 5 ? rest.substr(5, rest.len() - 1) : "";
+            end
+          end
+        end
+        else if (line.len() > 0 && $sscanf(line, "%h %h", custom_x, custom_y) == 2)
           have_custom = 1'b1;
       end
       $fclose(file);
+    end
+    if (file_taps != TAPS || coefficient_count < TAPS) begin
+      fail($sformatf("the custom case is for %0d taps with %0d coefficients, the bench for %0d", file_taps, coefficient_count, TAPS));
+      have_custom = 1'b0;
     end
 
     // reset settings, idle tributaries
@@ -2186,8 +2492,8 @@ module desync_tb;
     write_partition(2, FILL_SHIFT, 3);
     write_partition(2, KP, 2);
     write_partition(2, KI, 6);
-    for (int i = 0; i < 8; i++)
-      write_partition(2, COEF + i, {16'd0, coefficients[i]});
+    for (int i = 0; i < TAPS; i++)
+      write_partition(2, COEF + i, {16'd0, have_custom ? coefficients[i] : COEF_RESET});
     write_partition(2, TYPE_LO, 32'h0000_0200);
     write_partition(2, TYPE_HI, 32'h0000_2000);
     clocks(128 * 12);
@@ -2282,7 +2588,7 @@ module desync_tb;
   task automatic prefilter_identity();
     for (int p = 0; p < 4; p++) begin
       write_partition(p, COEF, 32'h0000_8000);
-      for (int i = 1; i < 8; i++)
+      for (int i = 1; i < TAPS; i++)
         write_partition(p, COEF + i, 32'h0);
     end
   endtask
@@ -2380,7 +2686,7 @@ module desync_tb;
   initial begin
     scoreboard = new();
     for (int t = 0; t < 256; t++)
-      seq_send[t] = (t * 37) & 16'hFFFF;
+      seq_send[t] = ((t * 37) << 8 | (1 + t % 7)) & 16'hFFFF;
     for (int p = 0; p < 4; p++)
       snap_trib[p] = -1;
     #1;

@@ -37,6 +37,11 @@ package desync_tb_pkg;
   localparam logic [31:0] FILLER = 32'hFFFFFFFF;
   localparam int QUEUE_WORDS = 16;
 
+  // must equal the default TAPS of desync_part
+  localparam int TAPS = 7;
+  localparam int COEF_SLOTS = 10;
+  localparam logic [15:0] COEF_RESET = 16'h1000;
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -122,6 +127,12 @@ package desync_tb_pkg;
     logic [31:0] ki;
     logic [27:0] nominal;
   } loop_settings_t;
+
+  // y once every tap holds the same sample x, with every coefficient at its reset value
+  function automatic int steady_y(int x);
+    longint sum = longint'(x) * TAPS * COEF_RESET;
+    return int'(sum >>> 15);
+  endfunction
 
   function automatic logic signed [31:0] saturate32(logic signed [33:0] value);
     if (value > 34'sh07FFFFFFF)
