@@ -20,3 +20,10 @@ def test_committed_cases_are_current(tmp_path, monkeypatch):
     gen_cases.snapshot_custom()
     for name in ("snapshot_default.txt", "snapshot_custom.txt"):
         assert (tmp_path / name).read_text() == (ROOT / "tests/cases" / name).read_text()
+
+
+def test_bench_uses_the_partition_taps():
+    rtl = (ROOT / "rtl/part/desync_part.sv").read_text()
+    bench = (ROOT / "tb/desync_tb_pkg.sv").read_text()
+    default = int(re.search(r"parameter\s+int\s+TAPS\s*=\s*(\d+)", rtl).group(1))
+    assert int(re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)", bench).group(1)) == default
