@@ -11,3 +11,7 @@ layout = LEVEL=$(2) BUILD_DIR=build/$(2) THREADS=$(THREADS) NETLIST=$(3) SDC_FIL
 
 # logic cells of a synthesis report, buffers and ties aside
 count_cells = awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf_|tiehi|tielo)/ {n += $$1} END {print n}' $(1)
+
+# simulator for the project's own checks, in its four-state default: folder, top
+SIM := poppy
+simulate = (cd $(1) && $(SIM) sim -f files.f --top $(2) -nospecify --threads 4)
