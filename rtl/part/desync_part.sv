@@ -167,6 +167,8 @@ module desync_part #(
   logic        commit_valid;
   logic [5:0]  commit_trib;
 
+  logic buffer_clear_done;
+
   payload_buffer u_buffer (
     .clk(clk),
     .rst_n(reset_n),
@@ -190,7 +192,8 @@ module desync_part #(
     .commit_trib(commit_trib),
     .ev_overflow(ev_overflow),
     .ev_seq_gap(ev_seq_gap),
-    .ev_aborted(ev_aborted)
+    .ev_aborted(ev_aborted),
+    .clear_done(buffer_clear_done)
   );
 
   // phase detector
@@ -348,7 +351,7 @@ module desync_part #(
     end else begin
       mon_valid <= read_valid;
       mon_rdata <= read_data;
-      mon_ready <= clear_done;
+      mon_ready <= clear_done && buffer_clear_done;
     end
   end
 

@@ -26,12 +26,13 @@ module payload_buffer (
 
   output logic        ev_overflow,
   output logic [2:0]  ev_seq_gap,
-  output logic        ev_aborted
+  output logic        ev_aborted,
+
+  output logic        clear_done
 );
 
   // per-tributary queue state
   logic [4:0]  write_ptr [64];
-  logic [15:0] filler_mark [64];
   logic [7:0]  expected_seq [64];
   logic        seq_seen [64];
   logic [4:0]  read_ptr [64];
@@ -41,7 +42,6 @@ module payload_buffer (
   logic        apply_valid;
   logic [5:0]  apply_trib;
   logic [4:0]  apply_write_ptr;
-  logic [15:0] apply_mark;
   logic [7:0]  apply_expected;
   logic        apply_accept;
 
@@ -62,7 +62,6 @@ module payload_buffer (
   logic [63:0] s1_data;
   logic [4:0]  s1_write_ptr;
   logic [4:0]  s1_read_ptr;
-  logic [15:0] s1_mark;
   logic [7:0]  s1_expected;
   logic        s1_seen;
 
@@ -87,12 +86,10 @@ module payload_buffer (
       // a commit of the same tributary lands in this cycle
       if (apply_valid && apply_trib == in_trib) begin
         s1_write_ptr <= apply_write_ptr;
-        s1_mark      <= apply_mark;
         s1_expected  <= apply_expected;
         s1_seen      <= 1'b1;
       end else begin
         s1_write_ptr <= write_ptr[in_trib];
-        s1_mark      <= filler_mark[in_trib];
         s1_expected  <= expected_seq[in_trib];
         s1_seen      <= seq_seen[in_trib];
       end
@@ -120,9 +117,7 @@ module payload_buffer (
   logic [3:0]  packet_len;
   logic [4:0]  packet_write_ptr;
   logic [3:0]  packet_first_slot;
-  logic [3:0]  packet_filler;
   logic [4:0]  packet_total;
-  logic [15:0] packet_mark;
   logic [7:0]  packet_next_seq;
   logic [2:0]  packet_lost;
 
@@ -133,9 +128,7 @@ module payload_buffer (
       packet_len       <= s1_len;
       packet_write_ptr  <= s1_write_ptr;
       packet_first_slot <= s1_write_ptr[3:0] + filler_slots[3:0];
-      packet_filler     <= filler_slots[3:0];
       packet_total     <= total_slots[4:0];
-      packet_mark      <= s1_mark;
       packet_next_seq  <= s1_seq + 8'd1;
       packet_lost      <= lost_packets;
     end
@@ -184,23 +177,6 @@ module payload_buffer (
   assign write_word = s2_valid && !(s2_eop && s2_err) && packet_accept && write_left != 4'd0;
   assign write_addr = {packet_trib, write_slot[3:1]};
 
-  // filler and payload masks for the commit
-  logic [31:0] filler_run;
-  logic [31:0] packet_run;
-  logic [31:0] filler_wide;
-  logic [31:0] packet_wide;
-  logic [15:0] filler_mask;
-  logic [15:0] packet_mask;
-  logic [15:0] committed_mark;
-
-  assign filler_run     = (32'd1 << packet_filler) - 32'd1;
-  assign packet_run     = (32'd1 << packet_total) - 32'd1;
-  assign filler_wide    = filler_run << packet_write_ptr[3:0];
-  assign packet_wide    = packet_run << packet_write_ptr[3:0];
-  assign filler_mask    = filler_wide[15:0] | filler_wide[31:16];
-  assign packet_mask    = packet_wide[15:0] | packet_wide[31:16];
-  assign committed_mark = (packet_mark & ~packet_mask) | filler_mask;
-
   logic s2_last;
 
   assign s2_last = s2_valid && s2_eop;
@@ -227,10 +203,8 @@ module payload_buffer (
       apply_expected <= packet_next_seq;
       if (packet_accept) begin
         apply_write_ptr <= packet_write_ptr + packet_total;
-        apply_mark      <= committed_mark;
       end else begin
         apply_write_ptr <= packet_write_ptr;
-        apply_mark      <= packet_mark;
       end
     end
   end
@@ -250,26 +224,22 @@ module payload_buffer (
     );
 
     logic [4:0]  write_ptr_q;
-    logic [15:0] mark_q;
     logic [7:0]  expected_q;
     logic        seen_q;
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         write_ptr_q <= 5'd0;
-        mark_q      <= 16'd0;
         expected_q  <= 8'd0;
         seen_q      <= 1'b0;
       end else begin
         write_ptr_q <= apply_write_ptr;
-        mark_q      <= apply_mark;
         expected_q  <= apply_expected;
         seen_q      <= 1'b1;
       end
     end
 
     assign write_ptr[t]    = write_ptr_q;
-    assign filler_mark[t]  = mark_q;
     assign expected_seq[t] = expected_q;
     assign seq_seen[t]     = seen_q;
   end
@@ -324,7 +294,7 @@ module payload_buffer (
   logic [4:0]  p1_write_ptr;
   logic [4:0]  p1_read_ptr;
   logic        p1_half;
-  logic [15:0] p1_mark;
+  logic        p1_filler;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -340,15 +310,13 @@ module payload_buffer (
       p1_write_ptr <= write_ptr[pop_trib];
       p1_read_ptr  <= read_ptr[pop_trib];
       p1_half      <= read_half[pop_trib];
-      p1_mark      <= filler_mark[pop_trib];
+      p1_filler    <= pop_pending;
     end
   end
 
   logic p1_empty;
-  logic p1_filler;
 
-  assign p1_empty  = p1_write_ptr == p1_read_ptr;
-  assign p1_filler = p1_mark[p1_read_ptr[3:0]];
+  assign p1_empty = p1_write_ptr == p1_read_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,6 +361,145 @@ module payload_buffer (
     end
   end
 
+  // Filler slots are never written. Every free slot holds 0xFFFFFFFF_FFFFFFFF
+  // instead: the payload is filled after reset, the pacer writes a slot back
+  // to all ones after its second read, and the slots of an aborted packet are
+  // written back from a queue of runs. An ingress write cancels a pending
+  // clear of its slot, and a pop of a slot still pending plays the filler
+  // value without reading.
+  localparam int RunDepth = 8;
+
+  // fill after reset
+  logic       init_active;
+  logic [8:0] init_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_row    <= 9'd0;
+      clear_done  <= 1'b0;
+    end else begin
+      if (init_active) begin
+        init_row <= init_row + 9'd1;
+        if (init_row == 9'd511) begin
+          init_active <= 1'b0;
+        end
+      end
+      clear_done <= !init_active;
+    end
+  end
+
+  // slot freed by the pacer
+  logic       free_pending;
+  logic       free_bank;
+  logic [8:0] free_addr;
+  logic       free_hit_ingress;
+  logic       free_issue;
+
+  assign free_hit_ingress = write_word && write_addr == free_addr && write_slot[0] == free_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_pending <= 1'b0;
+    end else if (read_grant && read_low) begin
+      free_pending <= 1'b1;
+    end else if (free_issue || free_hit_ingress) begin
+      free_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_grant && read_low) begin
+      free_bank <= read_bank;
+      free_addr <= read_addr;
+    end
+  end
+
+  // Runs of aborted packets. A run holds at most four slots in each bank.
+  // Ingress never writes a bank in two consecutive cycles, and the pacer,
+  // with one pop in flight, takes at most three bank cycles in fourteen for
+  // its reads and clears. The head run is therefore cleared within twenty
+  // cycles, in which at most seven more runs arrive (one word and two idle
+  // cycles each), so eight entries always suffice.
+  logic [5:0] run_trib [RunDepth];
+  logic [3:0] run_first [RunDepth];
+  logic [7:0] run_mask [RunDepth];
+  logic [2:0] run_head;
+  logic [2:0] run_tail;
+  logic [3:0] run_count;
+  logic       run_push;
+  logic [7:0] run_push_mask;
+  logic       run_pop;
+  logic [7:0] run_issued;
+  logic [7:0] run_cancel [RunDepth];
+
+  assign run_push      = s2_last && s2_err && packet_accept;
+  assign run_push_mask = 8'((9'd1 << packet_len) - 9'd1);
+
+  for (genvar e = 0; e < RunDepth; e++) begin : g_run_cancel
+    logic [3:0] offset;
+
+    assign offset = write_slot - run_first[e];
+    assign run_cancel[e] = (write_word && packet_trib == run_trib[e] && !offset[3]) ? 8'(8'd1 << offset[2:0]) : 8'd0;
+  end
+
+  logic [7:0] head_mask;
+  logic [7:0] head_left;
+
+  assign head_mask = run_mask[run_head];
+  assign head_left = head_mask & ~run_issued & ~run_cancel[run_head];
+  assign run_pop   = run_count != 4'd0 && head_left == 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_head  <= 3'd0;
+      run_tail  <= 3'd0;
+      run_count <= 4'd0;
+    end else begin
+      if (run_push) begin
+        run_tail <= run_tail + 3'd1;
+      end
+      if (run_pop) begin
+        run_head <= run_head + 3'd1;
+      end
+      run_count <= run_count + {3'd0, run_push} - {3'd0, run_pop};
+    end
+  end
+
+  for (genvar e = 0; e < RunDepth; e++) begin : g_run
+    always_ff @(posedge clk) begin
+      if (run_push && run_tail == 3'(e)) begin
+        run_trib[e]  <= packet_trib;
+        run_first[e] <= packet_first_slot;
+        run_mask[e]  <= run_push_mask;
+      end else if (run_head == 3'(e)) begin
+        run_mask[e] <= head_left;
+      end else begin
+        run_mask[e] <= run_mask[e] & ~run_cancel[e];
+      end
+    end
+  end
+
+  // pending check for a pop
+  logic [3:0] pop_slot;
+  logic       pop_pending;
+  logic [3:0] pop_offset [RunDepth];
+  logic [RunDepth-1:0] pop_run_hit;
+
+  assign pop_slot = read_ptr[pop_trib][3:0];
+
+  for (genvar e = 0; e < RunDepth; e++) begin : g_pop_check
+    logic [2:0] age;
+
+    assign age            = 3'(e) - run_head;
+    assign pop_offset[e]  = pop_slot - run_first[e];
+    assign pop_run_hit[e] = {1'b0, age} < run_count && run_trib[e] == pop_trib
+                            && !pop_offset[e][3] && run_mask[e][pop_offset[e][2:0]];
+  end
+
+  assign pop_pending = pop_run_hit != '0
+                       || (free_pending && free_addr == {pop_trib, pop_slot[3:1]} && free_bank == pop_slot[0]);
+
   // bank ports, registered at the macros
   logic        bank_en [2];
   logic        bank_write [2];
@@ -400,20 +507,52 @@ module payload_buffer (
   logic [63:0] bank_wdata [2];
   logic [63:0] bank_rdata [2];
 
+  logic [1:0] bank_busy;
+  logic [1:0] free_take;
+  logic [1:0] run_take;
+  logic [8:0] run_addr [2];
+  logic [2:0] run_pick [2];
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic bank_written;
     logic bank_read;
+    logic bank_clear;
 
     assign bank_written = write_word && write_slot[0] == b;
     assign bank_read    = read_grant && read_bank == b;
+    assign bank_busy[b] = bank_written || bank_read;
+
+    // lowest slot of the head run that lies in this bank
+    logic       parity;
+    logic [3:0] candidates;
+
+    assign parity = run_first[run_head][0] != 1'(b);
+
+    always_comb begin
+      candidates = '0;
+      for (int i = 0; i < 4; i++) begin
+        candidates[i] = head_mask[2 * i + int'(parity)] && !run_cancel[run_head][2 * i + int'(parity)];
+      end
+      run_pick[b] = 3'(parity);
+      for (int i = 3; i >= 0; i--) begin
+        if (candidates[i]) begin
+          run_pick[b] = 3'(2 * i + int'(parity));
+        end
+      end
+    end
+
+    assign run_addr[b] = {run_trib[run_head], 3'((run_first[run_head] + {1'b0, run_pick[b]}) >> 1)};
+    assign free_take[b] = free_pending && free_bank == b && !bank_busy[b] && !free_hit_ingress;
+    assign run_take[b]  = run_count != 4'd0 && candidates != 4'd0 && !bank_busy[b] && !free_take[b];
+    assign bank_clear   = !bank_busy[b] && (init_active || free_take[b] || run_take[b]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_en[b]    <= 1'b0;
         bank_write[b] <= 1'b0;
       end else begin
-        bank_en[b]    <= bank_written || bank_read;
-        bank_write[b] <= bank_written;
+        bank_en[b]    <= bank_busy[b] || bank_clear;
+        bank_write[b] <= bank_written || bank_clear;
       end
     end
 
@@ -423,6 +562,15 @@ module payload_buffer (
         bank_wdata[b] <= s2_data;
       end else if (bank_read) begin
         bank_addr[b] <= read_addr;
+      end else if (bank_clear) begin
+        bank_wdata[b] <= '1;
+        if (init_active) begin
+          bank_addr[b] <= init_row;
+        end else if (free_take[b]) begin
+          bank_addr[b] <= free_addr;
+        end else begin
+          bank_addr[b] <= run_addr[b];
+        end
       end
     end
 
@@ -434,6 +582,17 @@ module payload_buffer (
       .wdata(bank_wdata[b]),
       .rdata(bank_rdata[b])
     );
+  end
+
+  assign free_issue = free_take != 2'd0;
+
+  always_comb begin
+    run_issued = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (run_take[b]) begin
+        run_issued[run_pick[b]] = 1'b1;
+      end
+    end
   end
 
   // read data returns two cycles after the macro cycle
@@ -499,6 +658,15 @@ module payload_buffer (
   // hazards that the pipeline does not bypass
   packet_spacing_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (in_valid && in_sop) |-> !($past(in_valid && in_eop, 1) || $past(in_valid && in_eop, 2)));
+
+  run_space_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    run_push |-> run_count != 4'(RunDepth));
+
+  free_overrun_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    (read_grant && read_low) |-> !free_pending || free_issue);
+
+  idle_during_fill_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    init_active |-> !write_word && !read_grant);
 
   single_pop_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     pop_valid |-> !(p1_valid || advance_valid || read_pending || read_track != 3'd0));

@@ -102,7 +102,13 @@ module egress_merge (
     end
   end
 
-  assign load = any_waiting && (!egr_valid || egr_ready);
+  // The merge loads a word while the output stage has a free entry, which
+  // depends only on registers. egr_ready steers the output stage alone, to
+  // keep the port's input delay off the buffer state.
+  logic        skid_valid;
+  logic [39:0] skid_word;
+
+  assign load = any_waiting && !skid_valid;
 
   always_comb begin
     take = '0;
@@ -117,27 +123,41 @@ module egress_merge (
     end
   end
 
-  // egress register
+  // output stage, egress register and one skid entry
   logic [37:0] head;
 
   assign head = entry[chosen][read_pointer[chosen]];
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
-      egr_valid <= 1'b0;
+      egr_valid  <= 1'b0;
+      skid_valid <= 1'b0;
     end else if (!rst_n) begin
-      egr_valid <= 1'b0;
-    end else if (load) begin
-      egr_valid <= 1'b1;
-    end else if (egr_ready) begin
-      egr_valid <= 1'b0;
+      egr_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (!egr_valid || egr_ready) begin
+        egr_valid <= skid_valid || load;
+      end
+      skid_valid <= egr_valid && !egr_ready && (skid_valid || load);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      egr_data <= head[31:0];
-      egr_trib <= {chosen, head[37:32]};
+    if (load && egr_valid) begin
+      skid_word <= {chosen, head};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!egr_valid || egr_ready) begin
+      if (skid_valid) begin
+        egr_data <= skid_word[31:0];
+        egr_trib <= skid_word[39:32];
+      end else if (load) begin
+        egr_data <= head[31:0];
+        egr_trib <= {chosen, head[37:32]};
+      end
     end
   end
 
