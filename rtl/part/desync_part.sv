@@ -1,5 +1,5 @@
 module desync_part #(
-  parameter int TAPS = 7
+  parameter int TAPS = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -128,16 +128,16 @@ def test_credit_saturates():
 def test_snapshot_default_matches_model():
     rows = records("snapshot_default.txt")
     assert len(rows) == 4096
-    partition = Partition(Settings(taps=7))
+    partition = Partition(Settings(taps=5))
     for n, (visit, s0, s1) in enumerate(rows):
         assert int(visit, 16) == n
         assert partition.visit(0) == (int(s0, 16), int(s1, 16))
-    # seven taps of -256 at 0x1000 sum to -224
-    assert rows[-1][1][:8] == "ffffff20"
+    # five taps of -256 at 0x1000 sum to -160
+    assert rows[-1][1][:8] == "ffffff60"
 
 
 def test_snapshot_custom_steady_state():
     [[x, y]] = records("snapshot_custom.txt")
-    # x = -20 << 3, and the seven coefficients sum to 12800, so y = floor(-160 * 12800 / 32768)
+    # x = -20 << 3, and the five coefficients sum to 13312, so y = -160 * 13312 / 32768
     assert int(x, 16) == 0x10000 - 160
-    assert int(y, 16) == (1 << 32) - 63
+    assert int(y, 16) == (1 << 32) - 65
