@@ -97,8 +97,9 @@ Units
      -
    * - partition
      - ``payload_buffer``
-     - Queue pointers, expected sequence numbers, filler marks, packet
-       accept, commit and abort, bank arbitration with the pacer
+     - Queue pointers, expected sequence numbers, packet accept, commit
+       and abort, filler by keeping free slots at all ones, bank
+       arbitration with the pacer
      - P0, P1
    * - partition
      - ``phase_detector``
@@ -218,7 +219,9 @@ synthesized area at RTL freeze.
 At the planned cell counts a TAPS above 8 does not fit the 7 mm2 cap,
 because T2 adds a fourth column to every partition. If synthesis gives more
 area than planned, TAPS is lowered within its range before the outline
-grows.
+grows. Synthesis gave more: the partition is built with TAPS 5, the largest
+count whose outline fits (6.92 mm2, against 7.30 at TAPS 6), as the run
+record of the partition's area shows.
 
 Loop pipeline and SRAM schedule
 -------------------------------
@@ -400,9 +403,10 @@ long as it is.
    * - ``rst_n``
      - Clears the top's core units and, two stages later, every partition.
        After release the parser writes the 256 flow-table rows invalid,
-       one a cycle, and each sequencer writes zero to its 64 rows of T, S0
-       and S1. ``core_ready`` is set when all are done, about 260 cycles
-       after release.
+       one a cycle, each sequencer writes zero to its 64 rows of T, S0
+       and S1, and each payload buffer writes all ones to the 512 rows of
+       P0 and P1. ``core_ready`` is set when all are done, about 520
+       cycles after release.
      - The pulse must reach every partition register through the
        synchronizer and both distribution stages, empty the egress merge's
        three-register ready path so that no word is taken twice, and
