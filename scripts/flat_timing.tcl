@@ -1,0 +1,21 @@
+source scripts/flat_load.tcl
+
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+if {[load_flat $corner $mode]} {
+  set_propagated_clock [all_clocks]
+} else {
+  puts "clocks: ideal, no clock tree in unextracted netlists"
+}
+set tag ${mode}_[lindex [split $corner _] 0]
+
+report_checks -path_delay max -group_path_count 5 -digits 3 -format end
+report_checks -path_delay min -group_path_count 5 -digits 3 -format end
+report_checks -path_delay max -digits 3 -fields {slew cap fanout}
+report_checks -path_delay min -digits 3
+check_setup -verbose
+
+# library units are ns, the timer's own are seconds
+puts [format "FIGURE setup_slack_%s_ns %.3f" $tag [expr {1e9 * [sta::worst_slack_cmd max]}]]
+puts [format "FIGURE hold_slack_%s_ns %.3f" $tag [expr {1e9 * [sta::worst_slack_cmd min]}]]
+puts [format "FIGURE setup_tns_%s_ns %.3f" $tag [expr {1e9 * [sta::total_negative_slack_cmd max]}]]

@@ -1,0 +1,80 @@
+source scripts/views.tcl
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set corner typ_1p20V_25C
+set supply 1.20
+read_views $corner [expr {$level eq "desync_top" ? "$build/../desync_part/views" : ""}]
+read_db $build/$stage.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set out build/checks/$level
+file mkdir $out
+
+# power from the workload's activity, or a stated estimate
+if {[info exists ::env(ACTIVITY_VCD)] && [file exists $::env(ACTIVITY_VCD)]} {
+  read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_VCD)
+  puts "power source: workload activity $::env(ACTIVITY_VCD)"
+} else {
+  set_power_activity -global -activity 0.1 -duty 0.5
+  set_power_activity -input -activity 0.1 -duty 0.5
+  puts "power source: ESTIMATE, 0.1 transitions a cycle on every net, no workload activity"
+}
+estimate_parasitics -placement
+puts "parasitics: ESTIMATE from placement, for the switching power only"
+report_power
+
+# The chip lays TopMetal2 straps of each rail across the block every 100 um,
+# VDD from 25 um and VSS from 75 um above the block's origin. The feed points
+# are their crossings with the block's upright TopMetal1 straps.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set feed_pitch 100.0
+set failed 0
+foreach {rail start volts} [list VDD 25.0 $supply VSS 75.0 0.0] {
+  set net [$block findNet $rail]
+  if {$net eq "NULL"} { error "no supply net $rail" }
+  set points {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$box getDY] <= [$box getDX]} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set width [expr {[$box getDX] / double($dbu)}]
+      for {set y $start} {$y * $dbu < [$die yMax]} {set y [expr {$y + $feed_pitch}]} {
+        if {$y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+          lappend points [format "%.3f, %.3f, %.3f, %.2f" $x $y $width $volts]
+        }
+      }
+    }
+  }
+  if {![llength $points]} { error "no TopMetal1 strap of $rail crosses the assumed TopMetal2 straps" }
+  if {[info exists ::env(IR_ONE_FEED)]} {
+    set points [lrange $points 0 0]
+    puts "feed points cut to one, to see the check fail"
+  }
+  set sources [open $out/ir_$rail.vsrc w]
+  puts $sources [join $points \n]
+  close $sources
+  puts "$rail feed points: [llength $points]"
+
+  analyze_power_grid -net $rail -corner [sta::cmd_corner] -vsrc $out/ir_$rail.vsrc -voltage_file $out/ir_$rail.csv
+
+  # worst pin against its rail
+  set voltages [open $out/ir_$rail.csv]
+  set worst 0.0
+  set pins 0
+  gets $voltages
+  while {[gets $voltages line] >= 0} {
+    set value [lindex [split $line ,] end]
+    if {![string is double -strict $value]} { error "unparsed line in $out/ir_$rail.csv: $line" }
+    set worst [expr {max($worst, abs($volts - $value))}]
+    incr pins
+  }
+  close $voltages
+  if {!$pins} { error "no pin voltages for $rail" }
+  puts [format "FIGURE ir_drop_%s_pct %.3f" $rail [expr {100.0 * $worst / $supply}]]
+  puts [format "FIGURE ir_drop_%s_mv %.2f" $rail [expr {1000.0 * $worst}]]
+}
