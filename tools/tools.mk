@@ -15,3 +15,8 @@ count_cells = awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf_|tiehi|tielo)/ {n +=
 # simulator for the project's own checks, in its four-state default: folder, top
 SIM := poppy
 simulate = (cd $(1) && $(SIM) sim -f files.f --top $(2) -nospecify --threads 4)
+
+# The layout flow's make runs the layout tool in place of openroad. Its tree
+# builder spends skew on timing unless bounded, and builds the latency set on
+# the SRAM capture registers as skew only when asked.
+FLOW_TOOLS = OPENROAD_EXE=$(shell command -v $(PNR)) PNR_CTS_ARGS='-max_skew 0.3 -latency_as_skew'
