@@ -1,11 +1,10 @@
 set design desync_part
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 
-# outline
-set die_width 790.08
-set die_height 2080.26
+# outline, from the synthesized area by flow/outline.py
 set core_left 4.80
 set core_bottom 7.56
+source [file dirname [info script]]/../build/desync_part/outline.tcl
 set min_layer Metal2
 set max_layer Metal5
 
@@ -21,7 +20,7 @@ set macro_roles {
 }
 set macro_halo 4.8
 
-# pins, west to east along the south edge
+# pins, west to east along the south edge between the payload columns
 set pin_groups {
   {scan_en test_mode scan_in* scan_out*}
   {in_*}
@@ -30,7 +29,4 @@ set pin_groups {
   {mon_*}
   {out_*}
 }
-set pin_span {200 590}
-
-# placement
-set place_density 0.68
+set pin_span [list 200 [expr {$die_width - 200}]]

@@ -22,4 +22,3 @@ define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHP
   -voltage_domains CORE -halo {2 2} -grid_over_boundary
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
-pdngen

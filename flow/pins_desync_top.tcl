@@ -35,23 +35,35 @@ proc place_run {names edge start end} {
   }
 }
 
-# clocks and resets at the southwest corner, scan along the south edge east
-# of them, axi4-lite in the middle of the south edge
+# clocks and resets at the southwest corner, axi4-lite in the middle of the
+# south edge
 set clocks [port_names {clk aclk ref_clk rst_n aresetn ref_rst_n}]
 set scan [port_names {scan_en test_mode scan_in* scan_out*}]
 set axil [port_names {axil_*}]
 place_run $clocks south 10 20
-place_run $scan south 30 [expr {30 + 0.96 * [llength $scan]}]
+# Scan ports start east of the flat SRAMs, whose metal leaves no room for
+# their wires along the south edge.
+set scan_start $core_left
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "desync_part"} {
+    set scan_start [expr {$scan_start + [$master getWidth] / 1000.0 + 2 * $macro_halo}]
+  }
+}
+set scan_start [expr {$scan_start + 20}]
+place_run $scan south $scan_start [expr {$scan_start + 0.96 * [llength $scan]}]
 set middle [expr {$die_width / 2}]
 set axil_span [expr {0.96 * [llength $axil]}]
 place_run $axil south [expr {$middle - $axil_span / 2}] [expr {$middle + $axil_span / 2}]
 
-# ingress and bandwidth map on the west edge above the SRAMs, egress on the
-# east edge
+# Ingress and bandwidth map on the west edge above the SRAMs, egress on the
+# east edge. The pins are placed before the macros, which lie flat on the
+# south edge, so the SRAMs' height is taken from their masters.
 set sram_top 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "desync_part" && [[$inst getMaster] isBlock]} {
-    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax] / 1000.0 + 10)}]
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "desync_part"} {
+    set sram_top [expr {max($sram_top, $core_bottom + [$master getHeight] / 1000.0 + 10)}]
   }
 }
 set west_middle [expr {($sram_top + $band_top) / 2}]

@@ -48,6 +48,17 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# TopMetal1 straps of each supply
+foreach net_name {VDD VSS} {
+  set top_straps($net_name) {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      lappend top_straps($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
 # Metal5 vias and patches of the stacks that touch a reserved track, by place
 set moved 0
 set split 0
@@ -95,11 +106,21 @@ foreach net_name {VDD VSS} {
         set low [lindex $lower 3]
         set high [lindex $lower 4]
         set pad [expr {round(0.35 * $dbu)}]
+        # The upper via sits on the TopMetal1 strap's centre line, since the
+        # grid centres the stack on the pin and can leave a sliver of
+        # TopMetal1 beside the strap.
+        set strap_x $x
+        foreach strap $top_straps($net_name) {
+          lassign $strap x1 y1 x2 y2
+          if {$x1 <= $x && $x2 >= $x && $y1 <= $low && $y2 >= $high} {
+            set strap_x [expr {($x1 + $x2) / 2}]
+            break
+          }
+        }
         for {set centre [band_centre $low]} {$centre + $pad <= $high} {incr centre $reserved} {
           if {$centre - $pad < $low} continue
-          foreach bottom {Metal4 Metal5} {
-            odb::dbSBox_create $swire [lindex [dict get $short_via $bottom] 0] $x $centre STRIPE
-          }
+          odb::dbSBox_create $swire [lindex [dict get $short_via Metal4] 0] $x $centre STRIPE
+          odb::dbSBox_create $swire [lindex [dict get $short_via Metal5] 0] $strap_x $centre STRIPE
         }
         incr split
       }

@@ -5,14 +5,17 @@ source [file dirname [info script]]/common.tcl
 # port drivers, which would be counted into every arc.
 set corner $::env(VIEW_CORNER)
 set ideal_port_drivers 1
-load_stage place $corner
+load_stage final $corner
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 set views $build/views
 file mkdir $views
 set role [lindex [split $corner _] 0]
 write_timing_model -library_name ${design}_$role $views/${design}_$role.lib
 if {$role eq "slow"} {
-  write_abstract_lef $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -1,29 +1,8 @@
-source [file dirname [info script]]/common.tcl
-
-load_stage floorplan slow_1p08V_125C
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
-
-# The global placer pads every cell by a site, as the legal placement pads the
-# dense masters. Without it the top's worst slack fell from -0.05 to -0.39 ns.
-global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
-estimate_parasitics -placement
-
-# ports and electrical repair
-buffer_ports -inputs -outputs
-repair_design
-
-# legal placement
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-
-write_db $build/place.odb
-write_def $build/place.def
+# The placed layout goes to other programs as DEF
+write_def $::env(RESULTS_DIR)/3_place.def
 
 # slow-corner timing, ideal clocks
-set reports $build/reports
-file mkdir $reports
+set reports $::env(REPORTS_DIR)
 report_design_area
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -1,0 +1,14 @@
+export DESIGN_NAME = desync_top
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+include $(dir $(lastword $(MAKEFILE_LIST)))../settings.mk
+
+# the partitions, by their views
+PARTITION_VIEWS = $(PROJECT)/build/desync_part/views
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/desync_part.lef
+export ADDITIONAL_GDS += $(PROJECT)/build/desync_part/final/desync_part.gds
+export SLOW_LIB_FILES += $(PARTITION_VIEWS)/desync_part_slow.lib
+export FAST_LIB_FILES += $(PARTITION_VIEWS)/desync_part_fast.lib
+export TYP_LIB_FILES += $(PARTITION_VIEWS)/desync_part_typ.lib
+
+export MAX_ROUTING_LAYER = TopMetal1
+export PLACE_DENSITY = 0.45
