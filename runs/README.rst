@@ -58,7 +58,25 @@ count of tracks over the adjusted capacity. Area is the outline.
      -
      -
      - 8.005
+   * - ``partition_route``
+     - routed and filled, sign-off slack check
+     - +0.149
+     - 0.000
+     - -0.035
+     - 296 (0 over real tracks)
+     - 0
+     - 1.426
+   * - ``top_route``
+     - clock tree; global route failed
+     - +0.403 (after tree)
+     - 0.000
+     - +0.100 (flow)
+     - 8558 (1195 edges short)
+     -
+     - 7.064
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
-estimates.
+estimates. The ``partition_route`` figures are those of the sign-off's slack
+check on the extracted layout at both corners and in both modes. Overflow
+there is over the global router's adjusted capacity.
