@@ -11,7 +11,8 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: all ci cases flow synth floorplan place views route-trial pictures check-floorplan early clean-flow taps-sweep FORCE
+.PHONY: all ci cases flow synth outline floorplan place cts route final views pictures check-floorplan early \
+	slack clean-flow taps-sweep FORCE
 
 all: flow
 
@@ -19,7 +20,8 @@ all: flow
 #
 # Each stage reruns only when the content of its inputs changes. A stage's
 # .hash file is rewritten only when the hash of its inputs differs, so make
-# sees a new date exactly then.
+# sees a new date exactly then. The layout stages run OpenROAD-flow-scripts
+# through its do- targets, which check no dates of their own.
 
 define hash_inputs
 	@mkdir -p $(@D)
@@ -27,19 +29,20 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-PART_FLOW := flow/common.tcl flow/desync_part.cfg.tcl flow/chip_rules.tcl flow/reserved_tracks.tcl \
-	flow/scan_swap.tcl flow/macros_desync_part.tcl flow/pins_desync_part.tcl flow/pdn_desync_part.tcl \
-	flow/power_straps.tcl
-TOP_FLOW := flow/common.tcl flow/desync_top.cfg.tcl flow/chip_rules.tcl flow/reserved_tracks.tcl \
-	flow/scan_swap.tcl flow/macros_desync_top.tcl flow/pins_desync_top.tcl flow/pdn_desync_top.tcl \
-	flow/power_straps.tcl
+# the flow scripts' make for one level, and its results folder
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
 flow: place views
 synth: $(PART)/synth/desync_part.v $(TOP)/synth/desync_top.v
+outline: $(TOP)/outline.txt
 floorplan: $(PART)/floorplan.odb $(TOP)/floorplan.odb
 place: $(PART)/place.odb $(TOP)/place.odb
+cts: $(PART)/cts.odb $(TOP)/cts.odb
+route: $(PART)/route.odb $(TOP)/route.odb
+final: $(PART)/final.odb $(TOP)/final.odb
 views: $(PART)/views/desync_part_fast.lib
-route-trial: $(PART)/route_trial.odb
 
 # partition synthesis
 $(PART)/synth.hash: FORCE
@@ -60,35 +63,88 @@ taps-sweep: $(PART)/synth.hash
 	  echo "TAPS=$$taps cells=$$($(call count_cells,$(PART)/taps/$$taps/cells.txt))"; \
 	done
 
-# partition layout
-$(PART)/floorplan.hash: $(PART)/synth/desync_part.v FORCE
-	$(call hash_inputs,$< constraints/desync_part.func.sdc flow/floorplan.tcl $(PART_FLOW),)
+# Outline of both levels from the partition's synthesized area. Over the cap
+# the script fails, and its outline is used all the same until the RTL is
+# reduced. With the top's netlist it also checks the south band.
+$(PART)/outline.mk: $(PART)/synth/desync_part.v flow/outline.py
+	-python3 flow/outline.py --part-netlist $< --out $(BUILD)
 
-$(PART)/floorplan.odb: $(PART)/floorplan.hash
-	$(call layout,flow/floorplan.tcl,desync_part,$(PART)/synth/desync_part.v,constraints/desync_part.func.sdc) > $(PART)/floorplan.log 2>&1
+$(TOP)/outline.txt: $(TOP)/synth/desync_top.v $(PART)/outline.mk
+	-python3 flow/outline.py --part-netlist $(PART)/synth/desync_part.v --top-netlist $< --out $(BUILD)
+	cp $(BUILD)/outline.txt $@
 
-$(PART)/place.hash: $(PART)/floorplan.odb FORCE
-	$(call hash_inputs,$(PART)/floorplan.def constraints/desync_part.func.sdc flow/place.tcl flow/common.tcl flow/desync_part.cfg.tcl,)
+# layout stages of one level: floorplan, place, cts, route and final, each
+# from the saved result of the stage before
+FLOW_SETUP = flow/settings.mk flow/setup.tcl flow/$(1)/config.mk flow/$(1).cfg.tcl tools/tools.mk
+FLOORPLAN_FLOW = flow/tracks.tcl flow/route_layers.tcl flow/pins_$(1).tcl flow/chip_rules.tcl flow/padding.tcl \
+	flow/scan_swap.tcl flow/macros_$(1).tcl flow/rows.tcl flow/pdn_$(1).tcl flow/partition_straps.tcl \
+	flow/power_straps.tcl flow/reserved_tracks.tcl \
+	$(addprefix flow/hooks/,floorplan_pins.tcl floorplan_post.tcl macros.tcl rows.tcl pdn.tcl pdn_post.tcl)
+PLACE_FLOW = flow/$(1)/config.mk flow/scan_stitch.tcl flow/sram_captures.tcl flow/padding.tcl flow/place_reports.tcl \
+	$(addprefix flow/hooks/,global_place_post.tcl legalize_pre.tcl detail_place_post.tcl)
+CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl
+ROUTE_FLOW = flow/padding.tcl flow/route_layers.tcl flow/antenna_guard.tcl flow/hooks/global_route_pre.tcl
 
-$(PART)/place.odb: $(PART)/place.hash
-	$(call layout,flow/place.tcl,desync_part,,constraints/desync_part.func.sdc) > $(PART)/place.log 2>&1
-	@grep -E "^worst slack|^tns" $(PART)/place.log
+define layout_stages
+$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth/$(1).v $(PART)/outline.mk FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/outline.mk constraints/$(1).func.sdc \
+	  $(call FLOW_SETUP,$(1)) $(call FLOORPLAN_FLOW,$(1)) $(2),)
 
-# partition views for the top, one session a corner
-$(PART)/views.hash: $(PART)/place.odb FORCE
-	$(call hash_inputs,$(PART)/place.def constraints/desync_part.func.sdc flow/views.tcl flow/common.tcl,)
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
+	@mkdir -p $(call results,$(1))
+	cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cp constraints/$(1).func.sdc $(call results,$(1))/1_2_yosys.sdc
+	$$(call orfs,$(1)) do-1_synth do-floorplan > $(BUILD)/$(1)/floorplan.log 2>&1
+	cp $(call results,$(1))/2_floorplan.odb $$@
+
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/floorplan.odb $(call PLACE_FLOW,$(1)) $(3),)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
+	$$(call orfs,$(1)) do-place > $(BUILD)/$(1)/place.log 2>&1
+	cp $(call results,$(1))/3_place.def $(BUILD)/$(1)/place.def
+	cp $(call results,$(1))/3_place.odb $$@
+	@grep -E "^worst slack|^tns" $(BUILD)/$(1)/place.log | tail -3
+
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/place.odb $(CTS_FLOW),)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
+	$$(call orfs,$(1)) do-cts > $(BUILD)/$(1)/cts.log 2>&1
+	cp $(call results,$(1))/4_cts.odb $$@
+	@grep -E "^worst slack|^tns" $(BUILD)/$(1)/cts.log | tail -3
+
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/cts.odb $(ROUTE_FLOW),)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
+	$$(call orfs,$(1)) do-route > $(BUILD)/$(1)/route.log 2>&1
+	cp $(call results,$(1))/5_route.odb $$@
+
+# final database, DEF and the GDS merged by KLayout from it
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb
+	$$(call orfs,$(1)) do-finish do-gds > $(BUILD)/$(1)/final.log 2>&1
+	@mkdir -p $(BUILD)/$(1)/final
+	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds
+	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v
+	cp $(call results,$(1))/6_final.odb $$@
+endef
+
+$(eval $(call layout_stages,desync_part,,))
+$(eval $(call layout_stages,desync_top,$(PART)/views/desync_part.lef $(TOP)/outline.txt,$(PART)/views/desync_part_slow.lib $(PART)/views/desync_part_fast.lib))
+
+$(TOP)/floorplan.hash: $(TOP)/outline.txt
+
+# partition views for the top from the routed partition, one session a corner
+$(PART)/views.hash: $(PART)/final.odb FORCE
+	$(call hash_inputs,$(PART)/final.odb constraints/desync_part.func.sdc flow/views.tcl flow/common.tcl,)
 
 $(PART)/views/desync_part_fast.lib: $(PART)/views.hash
 	@rm -rf $(@D) && mkdir -p $(@D)
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,desync_part,,constraints/desync_part.func.sdc) > $(PART)/views_$$corner.log 2>&1 || exit 1; \
 	done
-
-$(PART)/route_trial.hash: $(PART)/place.odb FORCE
-	$(call hash_inputs,$(PART)/place.def flow/route_trial.tcl flow/common.tcl flow/desync_part.cfg.tcl,)
-
-$(PART)/route_trial.odb: $(PART)/route_trial.hash
-	$(call layout,flow/route_trial.tcl,desync_part,,constraints/desync_part.func.sdc) > $(PART)/route_trial.log 2>&1
 
 # top synthesis, with the partition as a black box timed by its view
 $(TOP)/synth.hash: $(PART)/views/desync_part_fast.lib FORCE
@@ -100,29 +156,19 @@ $(TOP)/synth/desync_top.v: $(TOP)/synth.hash
 	$(call synthesize,desync_top,$(@D),constraints/desync_top.func.sdc,$(@D)/files.lst,blackbox=desync_part lib=$(abspath $(PART)/views/desync_part_slow.lib)) > $(@D)/synth.log 2>&1
 	@echo "desync_top logic cells: $$($(call count_cells,$(@D)/cells.txt))"
 
-# top layout
-$(TOP)/floorplan.hash: $(TOP)/synth/desync_top.v FORCE
-	$(call hash_inputs,$< $(PART)/views/desync_part.lef constraints/desync_top.func.sdc flow/floorplan.tcl $(TOP_FLOW),)
+# slack and electrical checks of a routed level, between layouts
+slack: $(PART)/final.odb $(TOP)/final.odb
+	signoff run signoff/desync_part.toml --only slack,electrical --out $(BUILD)/so-desync_part-slack
+	signoff run signoff/desync_top.toml --only slack,electrical --out $(BUILD)/so-desync_top-slack
 
-$(TOP)/floorplan.odb: $(TOP)/floorplan.hash
-	$(call layout,flow/floorplan.tcl,desync_top,$(TOP)/synth/desync_top.v,constraints/desync_top.func.sdc) > $(TOP)/floorplan.log 2>&1
-
-$(TOP)/place.hash: $(TOP)/floorplan.odb FORCE
-	$(call hash_inputs,$(TOP)/floorplan.def $(PART)/views/desync_part_slow.lib constraints/desync_top.func.sdc \
-	  flow/place.tcl flow/common.tcl flow/desync_top.cfg.tcl,)
-
-$(TOP)/place.odb: $(TOP)/place.hash
-	$(call layout,flow/place.tcl,desync_top,,constraints/desync_top.func.sdc) > $(TOP)/place.log 2>&1
-	@grep -E "^worst slack|^tns" $(TOP)/place.log
-
-# pictures of the placed partition and top, and of the routed partition's SRAM pins
+# pictures of the placed and routed levels
 PICTURES := $(BUILD)/pictures
-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/route_trial.odb
+pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb
 	@mkdir -p $(PICTURES)
 	python3 flow/picture.py $(PART)/place.def $(abspath $(PICTURES))/desync_part_place.png
 	python3 flow/picture.py $(TOP)/place.def $(abspath $(PICTURES))/desync_top_place.png $(PART)/views/desync_part.lef
 	PICTURE_WIRES="Metal2 Metal3 Metal4 Metal5" PICTURE_AREA="150 20 260 110" \
-	  python3 flow/picture.py $(PART)/route_trial.def $(abspath $(PICTURES))/desync_part_route_pins.png
+	  python3 flow/picture.py $(PART)/final/desync_part.def $(abspath $(PICTURES))/desync_part_route_pins.png
 
 # floorplan and scan targets of the placed databases
 check-floorplan: $(PART)/place.odb $(TOP)/place.odb
@@ -150,3 +196,6 @@ ci:
 # the testbench's expected results, from the reference model
 cases:
 	python3 model/gen_cases.py
+
+# the project's own sign-off checks
+include checks.mk
