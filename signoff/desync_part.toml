@@ -54,3 +54,8 @@ input_ns = [0.0, 4.6]
 output_ns = [0.0, 4.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["in_seq[8]", "in_seq[9]", "in_seq[10]", "in_seq[11]", "in_seq[12]", "in_seq[13]", "in_seq[14]", "in_seq[15]", "test_mode"]
+reason = "the expected sequence number keeps only the low 8 bits, and the partition has no reset synchronizer for test_mode to bypass"
