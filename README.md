@@ -18,34 +18,38 @@ and the notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Figures come from commit `aabc604` (layout) and `02d8df6` (function),
-except where a row names another. Timing is at the slow corner (1.08 V,
-125 C) with 5% derates, 0.25 ns setup uncertainty, scan flops and clock
-gates in place and ideal clocks.
+Function figures come from commit `8456757`, layout figures from the runs
+that `runs/README.rst` names (commit `ca3a0de`), and the partition's whole
+sign-off run from commit `0144b48`. Timing is at the slow corner (1.08 V,
+125 C) with 5% derates and 0.25 ns setup uncertainty.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 130 MHz (7.692 ns) | placed WNS +0.222 ns partition, -0.053 ns top | `runs/partition_place.rst`, `runs/top_place.rst` |
+| Clock, partition | 130 MHz (7.692 ns) | routed, extracted: setup +0.149 ns, hold -0.035 ns (fast corner, 23 scan hops) | whole sign-off run of `desync_part` |
+| Clock, top | 130 MHz | after the clock tree: setup +0.403 ns, hold +0.100 ns; not routed | `runs/top_route.rst` |
 | Ingress accepted at one word a cycle | 100% | 100% | bench `+test=workload` |
 | Loop interval of every tributary | at most 128 cycles | 128 | bench `+test=workload` |
-| Partition size | 26,000 cells (52,000 at most) | 26,648 logic cells at TAPS 7 | `runs/partition_taps.rst` |
-| Top size | 30,000 cells (60,000 at most) | 7,711 logic cells | `runs/top_place.rst` |
-| Outline with SRAMs | at most 7 mm2 at 60% / 62% utilization | 8.0 mm2 (over) | `runs/top_place.rst` |
-| Insertion delay, skew | 5.1 ns, 0.7 ns | not measured (no clock tree yet) | |
-| Static IR drop | 1% per level | not measured | |
-| Hold | met at both corners | not repaired yet | |
+| Partition size | 26,000 cells (52,000 at most) | 22,566 logic cells at TAPS 5 | `runs/partition_area.rst` |
+| Top size | 30,000 cells (60,000 at most) | about 7,700 logic cells | `runs/top_place.rst` |
+| Outline with SRAMs | at most 7 mm2 | 7.064 mm2 (over) | `runs/partition_route.rst` |
+| Static IR drop, partition | 1% | passed the sign-off run's check | whole sign-off run of `desync_part` |
+| DRC and LVS, partition | clean | clean | whole sign-off run of `desync_part` |
+| Mutants | 26 of 30, 14 of 20 | partition 24 and 17, top 26 and 16 | `signoff run --only mutants` |
 
 Closed: the specification and interface manual, the reference model, the
-RTL of both levels at full size, the self-checking testbench (twelve runs),
-the constraints of both modes at both levels, synthesis and placement of
-both levels on the designed floorplan with the chip rules, a route trial of
-the placed partition, and the early sign-off of both placed databases.
+RTL of both levels at full size, the self-checking testbench (twelve runs,
+coverage 99% of lines), the constraints of both modes at both levels,
+synthesis and placement of both levels on the designed floorplan with the
+chip rules, the partition through clock tree, routing and GDS, and the
+early sign-off of both placed databases.
 
-Open: the outline is over the 7 mm2 cap and the RTL is being reduced; the
-testbench assumes eight prefilter taps in three runs, which fail at TAPS 7;
-the clock trees, scan stitching, routing, GDS, the whole sign-off runs and
-the project's own sign-off scripts are not done; the partition's mutant
-score is below the bar. `signoff/pending` lists what sign-off finds open.
+Open, and listed in `signoff/pending` where sign-off finds them: the
+outline is 1% over the 7 mm2 cap; the top's global route overflows, so the
+top has no routed database or GDS and no whole sign-off run; the
+partition's mutant score (24 of 30), its fast-corner hold on 23 scan hops
+and its unbuffered scan ports; the top's scripted clock trunk and flat
+skew across both levels; equivalence by the project's own tools has not
+been run. The design is not signed off.
 
 ## Building and testing
 
