@@ -20,3 +20,6 @@ simulate = (cd $(1) && $(SIM) sim -f files.f --top $(2) -nospecify --threads 4)
 # builder spends skew on timing unless bounded, and builds the latency set on
 # the SRAM capture registers as skew only when asked.
 FLOW_TOOLS = OPENROAD_EXE=$(shell command -v $(PNR)) PNR_CTS_ARGS='-max_skew 0.3 -latency_as_skew'
+
+# equivalence of netlists and RTL
+include tools/equiv.mk
