@@ -15,7 +15,7 @@ HEC_VECTORS = 32
 
 
 # prefilter taps of the partition, as desync_part's default
-TAPS = 5
+TAPS = 4
 
 
 def write(name, comments, lines):

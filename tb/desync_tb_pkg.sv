@@ -38,7 +38,7 @@ package desync_tb_pkg;
   localparam int QUEUE_WORDS = 16;
 
   // must equal the default TAPS of desync_part
-  localparam int TAPS = 5;
+  localparam int TAPS = 4;
   localparam int COEF_SLOTS = 10;
   localparam logic [15:0] COEF_RESET = 16'h1000;
 

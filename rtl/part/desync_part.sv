@@ -1,5 +1,5 @@
 module desync_part #(
-  parameter int TAPS = 5
+  parameter int TAPS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -22,7 +22,10 @@ module loop_sequencer #(
   output logic [31:0]          wb_round
 );
 
-  localparam int TAP_SRAMS = (TAPS + 3) / 4;
+  // The tap row is split evenly over T0 and T1 (and T2 above eight taps),
+  // so that each prefilter half reads its own SRAM.
+  localparam int TAP_SRAMS = TAPS > 8 ? 3 : 2;
+  localparam int TAP_ENTRIES = (TAPS + TAP_SRAMS - 1) / TAP_SRAMS;
 
   logic                     clearing;
   logic [5:0]               clear_row;
@@ -32,7 +35,7 @@ module loop_sequencer #(
   logic [5:0]               tap_address;
   logic [16*TAPS-1:0]       tap_wdata;
   logic [64*TAP_SRAMS-1:0]  tap_wdata_row;
-  // the last tap sram is only partly used when TAPS is not a multiple of 4
+  // each tap sram holds TAP_ENTRIES of its four 16-bit slots
   /* verilator lint_off UNUSEDSIGNAL */
   logic [64*TAP_SRAMS-1:0]  tap_rdata_row;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -126,7 +129,16 @@ module loop_sequencer #(
     end
   end
 
-  assign tap_wdata_row = {{(64*TAP_SRAMS-16*TAPS){1'b0}}, tap_wdata};
+  for (genvar i = 0; i < TAP_SRAMS; i++) begin : g_tap_slot
+    for (genvar j = 0; j < 4; j++) begin : g_entry
+      if (j < TAP_ENTRIES && i * TAP_ENTRIES + j < TAPS) begin : g_used
+        assign tap_wdata_row[64*i+16*j+:16] = tap_wdata[16*(i*TAP_ENTRIES+j)+:16];
+        assign tap_row[16*(i*TAP_ENTRIES+j)+:16] = tap_rdata_row[64*i+16*j+:16];
+      end else begin : g_spare
+        assign tap_wdata_row[64*i+16*j+:16] = '0;
+      end
+    end
+  end
 
   for (genvar i = 0; i < TAP_SRAMS; i++) begin : g_tap
     sram_64x64 u_sram (
@@ -139,7 +151,6 @@ module loop_sequencer #(
     );
   end
 
-  assign tap_row = tap_rdata_row[16*TAPS-1:0];
 
   // state sram pins
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 from desync import LoopState, Partition, Settings, latency_deviation, prefilter, sample, step  # noqa: E402
+import gen_cases  # noqa: E402
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
 
@@ -128,16 +129,17 @@ def test_credit_saturates():
 def test_snapshot_default_matches_model():
     rows = records("snapshot_default.txt")
     assert len(rows) == 4096
-    partition = Partition(Settings(taps=5))
+    partition = Partition(Settings(taps=gen_cases.TAPS))
     for n, (visit, s0, s1) in enumerate(rows):
         assert int(visit, 16) == n
         assert partition.visit(0) == (int(s0, 16), int(s1, 16))
-    # five taps of -256 at 0x1000 sum to -160
-    assert rows[-1][1][:8] == "ffffff60"
+    # each tap of -256 at 0x1000 gives -32
+    assert int(rows[-1][1][:8], 16) == (1 << 32) - 32 * gen_cases.TAPS
 
 
 def test_snapshot_custom_steady_state():
     [[x, y]] = records("snapshot_custom.txt")
-    # x = -20 << 3, and the five coefficients sum to 13312, so y = -160 * 13312 / 32768
+    # x = -20 << 3, and y = -160 times the sum of the used coefficients / 32768
+    coefficients = [0x2000, -0x1000, 0x1800, 0x0800, 0x0400, -0x0400, 0x0200, 0x0100]
     assert int(x, 16) == 0x10000 - 160
-    assert int(y, 16) == (1 << 32) - 65
+    assert int(y, 16) == (1 << 32) + (-160 * sum(coefficients[:gen_cases.TAPS])) // 32768
