@@ -83,6 +83,9 @@ FLOORPLAN_FLOW = flow/tracks.tcl flow/route_layers.tcl flow/pins_$(1).tcl flow/c
 PLACE_FLOW = flow/$(1)/config.mk flow/scan_stitch.tcl flow/sram_captures.tcl flow/padding.tcl flow/place_reports.tcl \
 	$(addprefix flow/hooks/,global_place_post.tcl legalize_pre.tcl detail_place_post.tcl)
 CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl
+# hold margin of the repair on routed wires, above the flow's extraction's
+# difference from sign-off's
+ECO_HOLD_MARGIN := 0.08
 ROUTE_FLOW = flow/padding.tcl flow/route_layers.tcl flow/antenna_guard.tcl flow/hooks/global_route_pre.tcl
 
 define layout_stages
@@ -121,8 +124,20 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$$(call orfs,$(1)) do-route > $(BUILD)/$(1)/route.log 2>&1
 	cp $(call results,$(1))/5_route.odb $$@
 
+# hold repair on the routed database, from the routed stage each time
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/route.odb flow/eco_hold.tcl,margin=$(ECO_HOLD_MARGIN))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
+	cp $(BUILD)/$(1)/route.odb $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > $(BUILD)/$(1)/eco.log 2>&1
+	cp $(call results,$(1))/5_route.odb $$@
+	@grep -E "^worst slack|^tns|eco nets" $(BUILD)/$(1)/eco.log | tail -5
+
 # final database, DEF and the GDS merged by KLayout from it
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb
+	cp $(BUILD)/$(1)/eco.odb $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) do-finish do-gds > $(BUILD)/$(1)/final.log 2>&1
 	@mkdir -p $(BUILD)/$(1)/final
 	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def

@@ -245,3 +245,44 @@ set chain_file [open $results/scan_chains.txt w]
 puts $chain_file "# domain bit flops first last"
 foreach line $report { puts $chain_file $line }
 close $chain_file
+
+# Ports were buffered before the chains existed, so a scan port that reached
+# no logic then has no buffer. Each gets one beside its pin.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set added 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set terms [$net getITerms]
+  if {[string match scan_in* $name]} {
+    if {[llength $terms] == 1 && [is_buffer [[[lindex $terms 0] getInst] getMaster]]} continue
+  } else {
+    set driver [driver_of $net]
+    if {$driver ne "" && [is_buffer [[$driver getInst] getMaster]] && [llength $terms] == 1} continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_port_buffer_$added"]
+  set inner [odb::dbNet_create $block "scan_port_net_$added"]
+  foreach iterm $terms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[string match scan_in* $name]} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  set pin [lindex [$port getBPins] 0]
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+puts "scan port buffers: $added"
+global_connect
