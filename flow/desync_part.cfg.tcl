@@ -29,4 +29,4 @@ set pin_groups {
   {mon_*}
   {out_*}
 }
-set pin_span [list 200 [expr {$die_width - 200}]]
+set pin_span [list 210 [expr {$die_width - 210}]]

@@ -14,23 +14,30 @@ foreach index {0 1 2 3} {
   puts "partition u_part$index at $x $partition_bottom"
 }
 
-# SRAMs in a row along the south edge, from the west end
-set found {}
-foreach {role pattern after orient} $macro_roles {
+# The grant map lies at the west end and the flow table between the pins of
+# u_part1 and u_part2, both flat on the south edge and mirrored so that their
+# pins face north into the logic. Only the grant map lies under partition
+# pins (those of u_part0).
+proc sram_inst {pattern} {
   set insts {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend insts $inst }
   }
-  if {[llength $insts] != 1} { error "macro role $role matches [llength $insts] instances" }
-  set inst [lindex $insts 0]
-  if {$after eq "0"} {
-    set x [expr {[$core xMin] / double($dbu)}]
-  } else {
-    set x [expr {[[[dict get $found $after] getBBox] xMax] / double($dbu) + 2 * $macro_halo}]
-  }
-  set x [expr {ceil($x / 0.48) * 0.48}]
-  dict set found $role $inst
-  place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orient -exact
+  if {[llength $insts] != 1} { error "$pattern matches [llength $insts] instances" }
+  return [lindex $insts 0]
+}
+set grant [sram_inst $grant_sram]
+set flow [sram_inst $flow_sram]
+set grant_x [expr {[$core xMin] / double($dbu) + $sram_west_channel}]
+set pins_end [expr {$partition_left + $partition_pitch + $partition_width - [lindex $partition_pin_margin 1]}]
+set pins_start [expr {$partition_left + 2 * $partition_pitch + [lindex $partition_pin_margin 0]}]
+set flow_width [expr {[[$flow getMaster] getWidth] / double($dbu)}]
+set flow_x [expr {round(($pins_start + $pins_end - $flow_width) / 2 / 0.48) * 0.48}]
+if {$flow_x - $macro_halo < $pins_end || $flow_x + $flow_width + $macro_halo > $pins_start} {
+  error "the flow table does not fit between the partitions' pins"
+}
+foreach {inst x} [list $grant $grant_x $flow $flow_x] {
+  place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation MX -exact
   $inst setPlacementStatus FIRM
-  puts "macro $role [$inst getName] at $x $bottom $orient"
+  puts "macro [$inst getName] at $x $bottom MX"
 }

@@ -28,8 +28,14 @@ CHANNEL = 20.16
 CHANNEL_MAX = 40.0
 EDGE = 20.16
 SRAM_TIER = 784.48
-PORT_PITCH = 0.84
-PORT_CLEARANCE = 10.0
+
+# Horizontal tracks per um in the corridor over the grant map, where the
+# router takes Metal3 and Metal5 without adjustment because few cells stand
+# there, less the reserved Metal5 tracks. A first global route found 462 nets
+# crossing the corridor for the partition's 327 pins, which gives the demand
+# per pin.
+CORRIDOR_TRACKS = 1 / 0.42 + (4 / 5) / 0.42
+CORRIDOR_NETS_PER_PIN = 462 / 327
 
 
 def lef_sizes():
@@ -74,18 +80,22 @@ def areas(netlist, sizes):
     return cells, srams
 
 
+def nearest(value, grid):
+    return round(value / grid) * grid
+
+
 def up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
-def partition_shape(core_area, band, west_margin):
+def partition_shape(core_area, band, west, east):
     # die height and width of a partition that puts the whole block at the aspect ratio
     def shape(height):
         core_height = height - 2 * CORE_BOTTOM
         # partitions sit on the pitch of their TopMetal1 supply pins, with the channel at its least
         pitch = up(core_area / core_height + 2 * CORE_LEFT + CHANNEL, STRAP_PITCH)
         width = pitch - CHANNEL
-        die_width = 2 * west_margin + 3 * pitch + width
+        die_width = west + 3 * pitch + width + east
         die_height = band + height + EDGE
         return width, pitch, die_width, die_height
 
@@ -105,14 +115,32 @@ def partition_shape(core_area, band, west_margin):
     return height, *shape(height)
 
 
-def south_band(sizes, top_srams, west_ports, top_cells, die_width):
-    # SRAMs flat along the south edge, the west ports above them, and the top's logic at its utilization
-    sram_top = CORE_BOTTOM + max((sizes[name][1] for name in top_srams), default=0.0)
-    by_ports = sram_top + PORT_CLEARANCE + west_ports * PORT_PITCH + PORT_CLEARANCE
+def port_bits(netlist, module):
+    # signal ports of one module of a netlist, supplies aside
+    count = 0
+    inside = False
+    pattern = re.compile(r"^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?[^;]*;")
+    with open(netlist) as handle:
+        for line in handle:
+            if line.startswith(f"module {module}("):
+                inside = True
+            elif inside and line.startswith("endmodule"):
+                break
+            match = pattern.match(line) if inside else None
+            if match:
+                count += abs(int(match.group(2)) - int(match.group(3))) + 1 if match.group(2) else 1
+    return count
+
+
+def south_band(sizes, top_srams, partition_pins, top_cells, band_width):
+    # The flat SRAMs stand on the south edge. u_part0's pins lie over the
+    # grant map, so a corridor above it must carry all of them east or west.
+    # The top's logic at its utilization must fit as well.
+    sram_top = CORE_BOTTOM + max(sizes[name][1] for name in top_srams)
+    by_pins = sram_top + MACRO_HALO + CORRIDOR_NETS_PER_PIN * partition_pins / CORRIDOR_TRACKS
     sram_area = sum(sizes[name][0] * sizes[name][1] for name in top_srams)
-    core_width = die_width - 2 * CORE_LEFT
-    by_area = CORE_BOTTOM + (top_cells / TOP_UTILIZATION + sram_area) / core_width
-    return up(max(by_ports, by_area), RESERVED_PITCH), by_ports, by_area
+    by_area = CORE_BOTTOM + (top_cells / TOP_UTILIZATION + sram_area) / band_width
+    return nearest(max(by_pins, by_area), RESERVED_PITCH), by_pins, by_area
 
 
 def write(path, lines):
@@ -126,7 +154,6 @@ def main():
     parser.add_argument("--part-netlist", required=True)
     parser.add_argument("--top-netlist")
     parser.add_argument("--top-srams", default="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist")
-    parser.add_argument("--west-ports", type=int, default=134)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     sizes = lef_sizes()
@@ -136,17 +163,21 @@ def main():
     part_sram_area = sum(sizes[name][0] * sizes[name][1] for name in part_srams)
     part_core = part_cells / PARTITION_UTILIZATION + part_sram_area
     top_srams = arguments.top_srams.split()
-    band, by_ports, _ = south_band(sizes, top_srams, arguments.west_ports, 0.0, 1.0)
-    height, width, pitch, die_width, die_height = partition_shape(part_core, band, EDGE)
+    partition_pins = port_bits(arguments.part_netlist, "desync_part")
+    band, by_pins, _ = south_band(sizes, top_srams, partition_pins, 0.0, math.inf)
+    height, width, pitch, die_width, die_height = partition_shape(part_core, band, EDGE, EDGE)
 
-    # The band is set by the SRAMs and west ports before the top is
+    # The band is set by the SRAMs and the partition's pins before the top is
     # synthesized, because the top's synthesis needs the partition's views.
     # The top's own logic is checked against it once it is known.
     failures = []
     top_cells = 0.0
     if arguments.top_netlist:
         top_cells, found = areas(arguments.top_netlist, sizes)
-        band_needed, _, by_area = south_band(sizes, found, arguments.west_ports, top_cells, die_width)
+        if sorted(found) != sorted(top_srams):
+            failures.append(f"the top's SRAMs are {' '.join(sorted(found))}")
+        band_needed, _, by_area = south_band(sizes, top_srams, partition_pins, top_cells,
+                                             die_width - 2 * CORE_LEFT)
         if band_needed > band:
             failures.append(f"the top's logic needs a band of {by_area:.1f} um, over the {band:.1f} um "
                             "that the partitions were sized for")
@@ -162,7 +193,8 @@ def main():
         f"partition cells {part_cells / 1e6:.4f} mm2 (scan flops at {SCAN_FLOP_AREA} um2), "
         f"SRAMs {part_sram_area / 1e6:.4f} mm2, core {part_core / 1e6:.4f} mm2",
         f"partition {width:.2f} x {height:.2f} um, pitch {pitch:.2f} um, channel {channel:.2f} um",
-        f"top cells {top_cells / 1e6:.4f} mm2, south band {band:.2f} um (ports and SRAMs {by_ports:.2f} um)",
+        f"top cells {top_cells / 1e6:.4f} mm2, south band {band:.2f} um "
+        f"(SRAMs and a corridor for {partition_pins} partition pins {by_pins:.2f} um)",
         f"die {die_width:.2f} x {die_height:.2f} um, {area:.3f} mm2, aspect {die_width / die_height:.3f}",
     ]
     for line in report:

@@ -18,10 +18,17 @@ foreach net_name {VDD VSS} {
         if {[$box yMin] >= [$area yMin]} {
           odb::dbSBox_destroy $box
         } elseif {[$box yMax] >= [$area yMin] - 10 * $dbu} {
+          # A strap beside the partition's core meets no supply pin there, so
+          # it stops one spacing short of the partition's edge.
           set layer [$box getTechLayer]
           lassign [list [$box xMin] [$box yMin] [$box xMax]] x1 y1 x2
+          set margin [expr {round($core_left * $dbu)}]
+          set end [$area yMin]
+          if {$x1 < [$area xMin] + $margin || $x2 > [$area xMax] - $margin} {
+            set end [expr {$end - [$layer getSpacing]}]
+          }
           odb::dbSBox_destroy $box
-          odb::dbSBox_create $swire $layer $x1 $y1 $x2 [$area yMin] STRIPE
+          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $end STRIPE
         }
         break
       }

@@ -1,6 +1,5 @@
 # Ports on the edges of the south band, each interface in one run
 set block [ord::get_db_block]
-set band_top [expr {$partition_bottom - 10}]
 
 proc port_names {patterns} {
   set names {}
@@ -35,38 +34,51 @@ proc place_run {names edge start end} {
   }
 }
 
-# clocks and resets at the southwest corner, axi4-lite in the middle of the
-# south edge
-set clocks [port_names {clk aclk ref_clk rst_n aresetn ref_rst_n}]
-set scan [port_names {scan_en test_mode scan_in* scan_out*}]
-set axil [port_names {axil_*}]
-place_run $clocks south 10 20
-# Scan ports start east of the flat SRAMs, whose metal leaves no room for
-# their wires along the south edge.
-set scan_start $core_left
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ne "desync_part"} {
-    set scan_start [expr {$scan_start + [$master getWidth] / 1000.0 + 2 * $macro_halo}]
-  }
-}
-set scan_start [expr {$scan_start + 20}]
-place_run $scan south $scan_start [expr {$scan_start + 0.96 * [llength $scan]}]
-set middle [expr {$die_width / 2}]
-set axil_span [expr {0.96 * [llength $axil]}]
-place_run $axil south [expr {$middle - $axil_span / 2}] [expr {$middle + $axil_span / 2}]
+# Clocks and resets enter at the southwest corner, west of the grant map,
+# and rise in the channel between it and the west edge.
+place_run [port_names {clk aclk ref_clk rst_n aresetn ref_rst_n}] south 8 18
 
-# Ingress and bandwidth map on the west edge above the SRAMs, egress on the
-# east edge. The pins are placed before the macros, which lie flat on the
-# south edge, so the SRAMs' height is taken from their masters.
-set sram_top 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ne "desync_part"} {
-    set sram_top [expr {max($sram_top, $core_bottom + [$master getHeight] / 1000.0 + 10)}]
+# The south edge east of the grant map holds, west to east: ingress and the
+# bandwidth map, the scan ports of u_part1, the flow table, the scan ports of
+# u_part2, the AXI4-Lite ports, the top's own scan ports and those of
+# u_part3. A partition's scan ports lie under its own scan pins where no SRAM
+# is. Those of u_part0, whose pins lie over the grant map, are on the west
+# edge above it, so that their wires need not cross the corridor.
+proc master_size {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $pattern [$inst getName]]} { return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]] }
   }
+  error "no instance $pattern"
 }
-set west_middle [expr {($sram_top + $band_top) / 2}]
-place_run [port_names {xgem_*}] west $sram_top [expr {$west_middle - 1}]
-place_run [port_names {bmap_*}] west [expr {$west_middle + 1}] $band_top
-place_run [port_names {egr_*}] east 20 $band_top
+proc scan_ports {index} {
+  set names {}
+  foreach direction {in out} {
+    for {set bit [expr {24 * $index}]} {$bit < 24 * ($index + 1)} {incr bit} { lappend names scan_${direction}\[$bit\] }
+  }
+  return $names
+}
+proc place_after {names start} {
+  set end [expr {$start + 0.96 * [llength $names]}]
+  place_run $names south $start $end
+  return [expr {$end + 10}]
+}
+set x [expr {$core_left + $sram_west_channel + [lindex [master_size $grant_sram] 0] + 20}]
+set x [place_after [port_names {xgem_*}] $x]
+set x [place_after [port_names {bmap_*}] $x]
+place_after [scan_ports 1] [expr {max($x, $partition_left + $partition_pitch + [lindex $partition_pin_margin 0])}]
+set x [expr {$partition_left + 2 * $partition_pitch + [lindex $partition_pin_margin 0]}]
+set x [place_after [scan_ports 2] $x]
+set x [place_after [port_names {axil_*}] $x]
+set top_scan [list scan_en test_mode]
+foreach direction {in out} {
+  for {set bit 96} {$bit < 115} {incr bit} { lappend top_scan scan_${direction}\[$bit\] }
+}
+set x [place_after $top_scan $x]
+place_after [scan_ports 3] [expr {max($x, $partition_left + 3 * $partition_pitch + [lindex $partition_pin_margin 0])}]
+
+# u_part0's scan ports on the west edge above the grant map, egress on the band's east edge
+set band_top [expr {$partition_bottom - 10}]
+set grant_top [expr {$core_bottom + [lindex [master_size $grant_sram] 1] + 10}]
+place_run [scan_ports 0] west $grant_top $band_top
+place_run [port_names {egr_*}] east [expr {$core_bottom + 10}] $band_top

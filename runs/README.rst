@@ -74,6 +74,38 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 8558 (1195 edges short)
      -
      - 7.064
+   * - ``top_band``
+     - clock tree; global route failed
+     - +0.049 (after tree)
+     - 0.000
+     - +0.101 (flow)
+     - 10584 (1560 edges short)
+     -
+     - 6.918
+   * - ``top_floorplan`` (column)
+     - global route failed
+     -
+     -
+     -
+     - 47159 (16039 edges short)
+     -
+     - 6.857
+   * - ``partition_route`` (TAPS 4, hold repair on routed wires)
+     - routed and filled, sign-off slack check
+     - +0.098
+     - 0.000
+     - +0.048
+     -
+     - 0
+     - 1.420
+   * - ``top_floorplan`` (flat, corridor)
+     - routed and filled, hold repair on routed wires
+     - +0.341 (flow)
+     - 0.000
+     - +0.109 (flow)
+     - 1078 (142 edges short)
+     - 0
+     - 6.960
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are

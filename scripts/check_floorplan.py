@@ -28,12 +28,14 @@ TOP_MACROS = {"*u_grant_tracker*u_sram*": "FS", "*u_flow_table*u_sram*": "FS", "
 
 
 def settings(level):
+    # the level's settings, and the outline that flow/outline.py wrote into the build
     values = {}
-    with open(f"flow/{level}.cfg.tcl") as handle:
-        for line in handle:
-            match = re.match(r"set (\w+) (\S+)$", line.strip())
-            if match:
-                values[match.group(1)] = match.group(2)
+    for path in (f"flow/{level}.cfg.tcl", f"build/{level}/outline.tcl"):
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"set (\w+) (\S+)$", line.strip())
+                if match:
+                    values[match.group(1)] = match.group(2)
     return values
 
 
@@ -284,9 +286,9 @@ def main():
                 fault(f"pin {name} is not at the middle of the south edge")
     else:
         band = float(config["partition_bottom"])
-        rules = [(["xgem_*", "bmap_*"], "west"), (["egr_*"], "east"), (["axil_*"], "south"),
+        rules = [(["bmap_*", "xgem_*"], "south"), (["egr_*"], "east"), (["axil_*"], "south"),
                  (["clk", "aclk", "ref_clk", "rst_n", "aresetn", "ref_rst_n"], "south"),
-                 (["scan_*", "test_mode"], "south")]
+                 (["scan_in?9[6-9]?", "scan_in?1???", "scan_out?9[6-9]?", "scan_out?1???", "scan_en", "test_mode"], "south")]
         for patterns, wanted in rules:
             for name in names(patterns):
                 where, x, y = side(name)
@@ -298,9 +300,18 @@ def main():
         for name in names(["axil_*"]):
             if abs(side(name)[1] - width / 2) > width / 6:
                 fault(f"port {name} is not in the middle of the south edge")
-        for name in names(["scan_*", "test_mode"]):
-            if side(name)[1] > width / 2:
-                fault(f"port {name} is not in the west part of the south edge")
+        # A partition's scan ports lie under it on the south edge, u_part0's
+        # on the west edge above the grant map.
+        parts = sorted(x for name, master, x, *_ in macros if master == "desync_part")
+        width_part = float(config["partition_width"])
+        for name in names(["scan_in*", "scan_out*"]):
+            bit = int(re.search(r"\[(\d+)\]", name).group(1))
+            if bit < 96 and len(parts) == 4:
+                spans = parts[bit // 24:bit // 24 + 2]
+                if bit < 24 and side(name)[0] == "west" and side(name)[2] <= band:
+                    continue
+                if side(name)[0] != "south" or not any(left <= side(name)[1] <= left + width_part for left in spans):
+                    fault(f"port {name} is not under u_part{bit // 24} or its neighbour")
 
     # scan: every register a scan flop, its enable on scan_en
     plain = [name for name, master, *_ in design["components"] if re.match(r"sg13g2_dfrbp", master)]

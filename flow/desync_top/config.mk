@@ -11,4 +11,4 @@ export FAST_LIB_FILES += $(PARTITION_VIEWS)/desync_part_fast.lib
 export TYP_LIB_FILES += $(PARTITION_VIEWS)/desync_part_typ.lib
 
 export MAX_ROUTING_LAYER = TopMetal1
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,112 @@
+Top floorplan and route
+=======================
+
+The top's global route had overflowed on every earlier floorplan because the
+flat grant map and flow table filled 1.2 mm of the south band's west end
+under the pins of ``u_part0`` and ``u_part1``. This record covers the
+floorplans tried in one series of runs, each judged at global route, and
+the one that routed. All runs are at TAPS 4 with both tap SRAMs placed
+(26 SRAMs), on 8 threads.
+
+Column at the west end
+----------------------
+
+The two SRAMs were turned and stacked in a 241 um column west of
+``u_part0``, and the band was cut to 149.1 um of logic (outline 6.857
+mm2). Global routing overflowed everywhere::
+
+   [INFO GRT-9038] Overflow: 47159 tracks on 29495 gcell edges, 16039 edges short of tracks.
+   [WARNING GRT-1285] 764 nets must cross the edge of the area from (0.0, 0.0) to (799.2, 734.4) um,
+   but at these settings the router counts 473 tracks across it
+
+The band's horizontal overflow was uniform along its length: about 440 nets
+cross any cut of the band (the distributor's bus, each partition's
+``in_*``, ``cfg_*``, ``mon_*`` and ``out_*``), against about 380 tracks in
+149 um. The column's channel also overflowed vertically, because every SRAM
+pin net ran down its 800 um length to the band. The column costs 0.5 mm2 for
+0.2 mm2 of SRAM, the same as a band tall enough for the SRAMs, and gives no
+horizontal tracks, so it was dropped.
+
+Flat SRAMs, flow table between the partitions' pins
+---------------------------------------------------
+
+The grant map stays flat at the west end, under ``u_part0``'s pins, and the
+flow table moves to the middle of the south edge, between the pins of
+``u_part1`` and ``u_part2``, where it lies under no partition pin. The
+partition's pins now keep 210 um from its west and east edges (they kept
+200), which leaves 440 um between those neighbours for the flow table's
+426 um with halos. The band's corridor over the grant map carries the wires
+of ``u_part0``'s pins east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Band (um)
+     - Outline (mm2)
+     - Overflow (tracks)
+     - Edges short
+   * - Column at the west end
+     - 149.1
+     - 6.857
+     - 47,159
+     - 16,039
+   * - Flat, flow table between the pins
+     - 298.2
+     - 6.918
+     - 4,282
+     - 861
+   * - and ``u_part0``'s scan ports west of the corridor, ``bmap_*`` beside
+       ``xgem_*``, no adjustment in the corridor
+     - 298.2
+     - 6.918
+     - 2,064
+     - 55
+   * - and the corridor sized from the measured demand
+     - 310.8
+     - 6.960
+     - 1,078
+     - 142
+
+The second run's congestion report put the overflow in the corridor, with
+``u_part0``'s scan ports among the sources: they stood east of the grant
+map, so their 48 wires crossed the corridor and also ran west along the
+8 um strip under the SRAM. Those ports now stand on the west edge above the
+grant map, and the bandwidth-map ports moved from the west edge to the
+south edge beside the ingress ports. The corridor holds few cells, so the
+global router takes its Metal3 and Metal5 without the pin-access
+adjustment. Its height comes from the demand that the router reported (462
+nets for the partition's 327 pins) over 4.29 tracks a micrometre, rounded to
+the 2.1 um grid, which keeps the partition's width and the outline under the
+cap.
+
+Result
+------
+
+Global routing still leaves 1,078 tracks of overflow at the corridor's east
+end, 0.4% of the die above 100%::
+
+   [INFO GRT-9011] Tightest area (777.6, 302.4) (806.4, 331.2) um: 119% of what detailed routing can fill
+
+Detailed routing was started with this overflow and converged to 0
+violations. Antenna repair then left 8 shorts where the band's TopMetal1
+straps stopped against the partitions' edges beside their cores, where a
+partition has no supply pin. Those straps now stop one spacing short, and
+the hold repair on the routed database left 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 3326.40 x 2092.44 um, 6.960 mm2, aspect 1.590
+   * - Setup, hold after the hold repair (layout tool's extraction, slow and fast)
+     - +0.341 ns, +0.109 ns
+   * - Hold buffers of the repair on routed wires
+     - 425 at the top (59 endpoints), 281 in the partition (8 endpoints)
+   * - Placed cells without fill
+     - 14,280 at the top, 29,720 a partition, 133,160 in all
+
+Not done in these runs: the scripted clock trunk (the tree is the tree
+builder's own from the corner pin), and a global route without overflow.
