@@ -34,7 +34,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
-flow: place views
+flow: $(PART)/final.odb views $(TOP)/final.odb
 synth: $(PART)/synth/desync_part.v $(TOP)/synth/desync_top.v
 outline: $(TOP)/outline.txt
 floorplan: $(PART)/floorplan.odb $(TOP)/floorplan.odb

@@ -36,12 +36,18 @@ signoff_step() {
 }
 
 step model python3 -m pytest -q tests/model
-step part-function signoff_step build/ci/part-function signoff/desync_part.toml --only lock,design,bench,mutants --out build/signoff-ci-desync_part
-step top-function signoff_step build/ci/top-function signoff/desync_top.toml --only lock,design,bench,mutants --out build/signoff-ci-desync_top
+step part-function signoff_step build/ci/part-function signoff/desync_part.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-desync_part
+step top-function signoff_step build/ci/top-function signoff/desync_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-desync_top
 step flow make flow
 step check-floorplan make check-floorplan
 step part-early signoff_step build/ci/part-early signoff/desync_part.toml --early build/desync_part/place.def --out build/signoff-early-desync_part
 step top-early signoff_step build/ci/top-early signoff/desync_top.toml --early build/desync_top/place.def --out build/signoff-early-desync_top
+
+# the routed levels: constraints, macros, supplies, routing and slack
+routed=constrained,sdc,macros,grid,routing,slack,electrical
+step part-routed signoff_step build/ci/part-routed signoff/desync_part.toml --only $routed --out build/signoff-ci-routed-desync_part
+step top-routed signoff_step build/ci/top-routed signoff/desync_top.toml --only $routed --out build/signoff-ci-routed-desync_top
+step equivalence make equiv
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
