@@ -22,10 +22,12 @@ module loop_sequencer #(
   output logic [31:0]          wb_round
 );
 
-  // The tap row is split evenly over T0 and T1 (and T2 above eight taps),
+  // The next visit's shift drops the row's last tap, so TAPS - 1 taps are
+  // stored. They are split evenly over T0 and T1 (and T2 above eight taps),
   // so that each prefilter half reads its own SRAM.
+  localparam int STORED = TAPS - 1;
   localparam int TAP_SRAMS = TAPS > 8 ? 3 : 2;
-  localparam int TAP_ENTRIES = (TAPS + TAP_SRAMS - 1) / TAP_SRAMS;
+  localparam int TAP_ENTRIES = (STORED + TAP_SRAMS - 1) / TAP_SRAMS;
 
   logic                     clearing;
   logic [5:0]               clear_row;
@@ -33,7 +35,7 @@ module loop_sequencer #(
   logic                     tap_enable;
   logic                     tap_write;
   logic [5:0]               tap_address;
-  logic [16*TAPS-1:0]       tap_wdata;
+  logic [16*STORED-1:0]     tap_wdata;
   logic [64*TAP_SRAMS-1:0]  tap_wdata_row;
   // each tap sram holds TAP_ENTRIES of its four 16-bit slots
   /* verilator lint_off UNUSEDSIGNAL */
@@ -125,13 +127,15 @@ module loop_sequencer #(
     if (clearing) begin
       tap_wdata <= '0;
     end else begin
-      tap_wdata <= tap_row_next;
+      tap_wdata <= tap_row_next[16*STORED-1:0];
     end
   end
 
+  assign tap_row[16*TAPS-1-:16] = '0;
+
   for (genvar i = 0; i < TAP_SRAMS; i++) begin : g_tap_slot
     for (genvar j = 0; j < 4; j++) begin : g_entry
-      if (j < TAP_ENTRIES && i * TAP_ENTRIES + j < TAPS) begin : g_used
+      if (j < TAP_ENTRIES && i * TAP_ENTRIES + j < STORED) begin : g_used
         assign tap_wdata_row[64*i+16*j+:16] = tap_wdata[16*(i*TAP_ENTRIES+j)+:16];
         assign tap_row[16*(i*TAP_ENTRIES+j)+:16] = tap_rdata_row[64*i+16*j+:16];
       end else begin : g_spare
