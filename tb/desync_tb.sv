@@ -1179,6 +1179,7 @@ module desync_tb;
     check_deviations();
     check_idle_fillers();
     check_gaps_and_aborts();
+    check_abort_refill();
 
     program_tribs(tribs);
     traffic_tribs = tribs;
@@ -2196,7 +2197,7 @@ module desync_tb;
   endfunction
 
   // every setting of the outer partitions written with its own pattern, all read back, then reset values
-  // restored. FILL_TARGET is read twice at the end, because a read must not write it.
+  // restored. The restored values are read twice, because a read must not write a setting.
   task automatic check_partition_writes();
     for (int p = 0; p < 4; p += 3) begin
       for (int a = 1; a <= 9; a++)
@@ -2217,8 +2218,12 @@ module desync_tb;
         write_partition(p, COEF + i, 32'(COEF_RESET));
     end
     for (int p = 0; p < 4; p += 3)
-      for (int k = 0; k < 2; k++)
-        expect_register(partition_address(p, FILL_TARGET), SETTING_RESET[0], $sformatf("partition %0d FILL_TARGET read %0d after the restore", p, k));
+      for (int k = 0; k < 2; k++) begin
+        for (int a = 1; a <= 9; a++)
+          expect_register(partition_address(p, a), SETTING_RESET[a - 1], $sformatf("partition %0d register %h read %0d after the restore", p, a, k));
+        for (int i = 0; i < TAPS; i++)
+          expect_register(partition_address(p, COEF + i), 32'(COEF_RESET), $sformatf("partition %0d COEF[%0d] read %0d after the restore", p, i, k));
+      end
   endtask
 
   // a coefficient near seed whose product with x has bits 14:12 at 001, so that
@@ -2251,6 +2256,18 @@ module desync_tb;
     end
     for (int i = 0; i < COEF_SLOTS; i++)
       row[i] = pick_coefficient(16'hA6C3 + 16'(16'h1D31 * i), x);
+    sets.push_back(row);
+
+    // x is a multiple of 64, so coefficients summing to a multiple of 512 put the
+    // sum of products exactly on a multiple of 2^15, where a product bit lost
+    // below bit 15 moves y down by one. The odd coefficients set bit 6 of their products.
+    for (int i = 0; i < COEF_SLOTS; i++)
+      row[i] = '0;
+    row[0] = 16'h4000;
+    for (int j = 1; j < TAPS; j++) begin
+      row[j] = 16'h2345 + 16'(16'h0202 * j);
+      row[0] -= row[j];
+    end
     sets.push_back(row);
 
     write_all_partitions(FILL_TARGET, 53);
@@ -2340,6 +2357,26 @@ module desync_tb;
         end else if (error != base_error[p])
           fail($sformatf("tributary %0d: d %0d, expected %0d", trib, measured, deviation_expected[trib] + base_error[p]));
       end
+    end
+
+    // d is taken at the commit, so a later LAT_TARGET leaves it as it was
+    for (int p = 0; p < 4; p++) begin
+      plan_ces(64 * p + 5, 1);
+      plan[$].rtp_shift = 61 + 13 * p;
+      send_burst(p, 1'b0);
+    end
+    clocks(1200);
+    for (int p = 0; p < 4; p++)
+      write_partition(p, LAT_TARGET, 32'd640 + 32'(p));
+    clocks(200);
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = 5;
+    snapshot_round(1'b0);
+    for (int p = 0; p < 4; p++) begin
+      trib = 64 * p + 5;
+      measured = -signed_y(p);
+      if (measured - deviation_expected[trib] != base_error[p])
+        fail($sformatf("tributary %0d: d %0d after a LAT_TARGET write, expected %0d", trib, measured, deviation_expected[trib] + base_error[p]));
     end
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < TAPS; i++)
@@ -2437,6 +2474,75 @@ module desync_tb;
     plan_ces(12, 3, FATE_DELIVER);
     plan_ces(10, 1, FATE_DELIVER);
     send_burst(3, 1'b1);
+    drain(20000);
+    check_top_counters();
+    check_partition_counters();
+    make_fast('{});
+    write_all_partitions(NOM_T1, SETTING_RESET[6]);
+  endtask
+
+  // Seventy-four aborts, so that the partition's queue of aborted runs wraps several
+  // times. Each long abort is followed by a packet whose gap fillers take the aborted
+  // slots, and these must play as 0xFFFFFFFF. A short abort five cycles behind a long
+  // one lands on a queue holding 13 slots of data, which must play intact.
+  task automatic check_abort_refill();
+    bit ok;
+    int alloc = 0;
+    int aborted[$];
+    int long_tribs[4] = '{57, 121, 185, 249};
+    int fast[$];
+    int pair_long = 44;
+    int pair_short = 45;
+    for (int i = 0; i < 10; i++)
+      aborted.push_back(24 + 2 * i);
+    aborted.push_back(pair_long);
+    fast = aborted;
+    fast.push_back(pair_short);
+    foreach (long_tribs[i])
+      fast.push_back(long_tribs[i]);
+    foreach (fast[i])
+      if (!flow_shadow[fast[i]][31])
+        write_flow(fast[i], flow_row(ces_port(fast[i]), fast[i]));
+    make_fast(fast);
+    send_map(1'b0, 16, 40, 200, 1'b1, ok);
+    clocks(16);
+
+    // a first packet, so that the next one's gap counts
+    foreach (aborted[i])
+      plan_ces(aborted[i], aborted[i] == pair_long ? 8 : 1, FATE_DELIVER);
+    send_burst(alloc++, 1'b0);
+
+    // two full packets, so that the read pointer passes slot 8
+    foreach (long_tribs[i])
+      plan_ces(long_tribs[i], 8, FATE_DELIVER);
+    send_burst(alloc++, 1'b0);
+    foreach (long_tribs[i])
+      plan_ces(long_tribs[i], 8, FATE_DELIVER);
+    send_burst(alloc++, 1'b0);
+
+    // six of eight words arrive before the end of each burst
+    for (int i = 0; i < 10; i++) begin
+      plan_ces(aborted[i], 8);
+      send_burst(alloc++ % 16, 1'b0, 80);
+    end
+
+    // pairs, the short burst with one word of three
+    plan_ces(pair_short, 8, FATE_DELIVER);
+    plan_ces(pair_short, 5, FATE_DELIVER);
+    send_burst(alloc++ % 16, 1'b0);
+    for (int i = 0; i < 32; i++) begin
+      clocks((i + i / 4) % 8);
+      plan_ces(pair_long, 8);
+      send_burst(alloc++ % 16, 1'b0, 80);
+      plan_ces(pair_short, 3);
+      send_burst(alloc++ % 16, 1'b0, 40);
+    end
+
+    // four packets lost, so eight filler slots from the aborted packet's first slot
+    clocks(800);
+    foreach (aborted[i])
+      plan_ces(aborted[i], 2, FATE_DELIVER, (seq_send[aborted[i]] + 4) & 16'hFFFF);
+    send_burst(alloc++ % 16, 1'b0);
     drain(20000);
     check_top_counters();
     check_partition_counters();
