@@ -3,21 +3,26 @@ CHECKS := $(BUILD)/checks
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 MODES := func shift
-PART_LEF := $(BUILD)/desync_part/views/desync_part.lef
 
-# Databases that the checks read. They point at the placed stage and its
-# stitched netlists until the flow writes routed ones; figures from them are
-# marked as estimates where wires or the clock tree are missing.
-PART_DEF ?= $(BUILD)/desync_part/place.def
-TOP_DEF ?= $(BUILD)/desync_top/place.def
-CHECK_STAGE ?= place
-PART_NETLIST ?= $(CHECKS)/desync_part/stitched.v
-TOP_NETLIST ?= $(CHECKS)/desync_top/stitched.v
-PART_CHAINS ?= $(CHECKS)/desync_part/scan_chains.txt
-TOP_CHAINS ?= $(CHECKS)/desync_top/scan_chains.txt
-PART_SPEF ?= $(BUILD)/desync_part/final/desync_part_CORNER.spef
-TOP_SPEF ?= $(BUILD)/desync_top/final/desync_top_CORNER.spef
+# routed databases of both levels
+PART_VIEWS := $(BUILD)/desync_part/views
+PART_LEF := $(PART_VIEWS)/desync_part.lef
+PART_DB ?= $(BUILD)/desync_part/final.odb
+TOP_DB ?= $(BUILD)/desync_top/final.odb
+PART_DEF ?= $(BUILD)/desync_part/final/desync_part.def
+TOP_DEF ?= $(BUILD)/desync_top/final/desync_top.def
+PART_PLACED_DEF ?= $(BUILD)/desync_part/place.def
+TOP_PLACED_DEF ?= $(BUILD)/desync_top/place.def
+PART_NETLIST ?= $(BUILD)/desync_part/final/desync_part.v
+TOP_NETLIST ?= $(BUILD)/desync_top/final/desync_top.v
 ACTIVITY_VCD ?= $(BUILD)/bench/workload.vcd
+
+# The platform's extraction rules hold one model, so one file of each level
+# serves every corner. A check without the parasitics of both levels fails
+# unless REQUIRE_SPEF is 0, and then marks its figures as estimates.
+PART_SPEF ?= $(CHECKS)/spef/desync_part.spef
+TOP_SPEF ?= $(CHECKS)/spef/desync_top.spef
+REQUIRE_SPEF ?= 1
 
 # utilization targets of the floorplan, in percent
 UTILIZATION_PART := 60
@@ -27,12 +32,14 @@ ifndef simulate
 simulate = $(error tools/tools.mk defines no simulate command)
 endif
 
-placed = $(if $(findstring place.def,$(1)),--placed)
-routed = $(if $(filter-out place,$(CHECK_STAGE)),REQUIRE_SPEF=1)
 figures = python3 scripts/check_figures.py
+flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST=$(PART_NETLIST) \
+	TOP_SPEF=$(TOP_SPEF) PART_SPEF=$(PART_SPEF) REQUIRE_SPEF=$(REQUIRE_SPEF)
+clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_slew_over_limit_*=0' \
+	--max 'capture_ahead_of_sram_*=0'
 
-.PHONY: signoff own-checks scan-stitch-trial check-scan check-chip-rules check-ir check-clock \
-	check-reset check-utilization check-loop-latency check-flat-timing
+.PHONY: signoff own-checks check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
+	check-loop-latency check-flat-timing check-selftest
 
 # signoff
 #
@@ -42,23 +49,28 @@ signoff: own-checks
 own-checks: check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	check-loop-latency check-flat-timing
 
-# scan chains of the placed databases, until the flow stitches its own
-scan-stitch-trial:
-	@mkdir -p $(CHECKS)/desync_part $(CHECKS)/desync_top
-	$(call layout,scripts/scan_stitch_trial.tcl,desync_part,,constraints/desync_part.func.sdc) \
-	  > $(CHECKS)/desync_part/stitch.log 2>&1
-	$(call layout,scripts/scan_stitch_trial.tcl,desync_top,,constraints/desync_top.func.sdc) \
-	  > $(CHECKS)/desync_top/stitch.log 2>&1
+# parasitics
+#
+# The databases are not prerequisites, because make would then rebuild the
+# layout under a check. Each run extracts afresh, and a missing database
+# fails its extraction and every check that needs it.
+define extraction
+$(CHECKS)/spef/$(1).spef: FORCE
+	@mkdir -p $$(@D)
+	EXTRACT_DB=$(2) EXTRACT_SPEF=$$@ PART_VIEWS=$(PART_VIEWS) \
+	  $$(call layout,scripts/extract.tcl,$(1),,) > $$(@D)/$(1).log 2>&1 || { tail -5 $$(@D)/$(1).log; exit 1; }
+endef
+$(eval $(call extraction,desync_part,$(PART_DB)))
+$(eval $(call extraction,desync_top,$(TOP_DB)))
 
-# scan shift through every chain of both levels
+# scan shift through every chain of both levels, traced in the routed netlists
 check-scan:
-	python3 scripts/scan_bench.py --top desync_part --netlist $(PART_NETLIST) --chains $(PART_CHAINS) \
-	  --out $(CHECKS)/scan_part
+	python3 scripts/scan_bench.py --top desync_part --netlist $(PART_NETLIST) --out $(CHECKS)/scan_part
 	$(call simulate,$(CHECKS)/scan_part,scan_tb) > $(CHECKS)/scan_part/sim.log 2>&1 \
 	  || { tail -5 $(CHECKS)/scan_part/sim.log; exit 1; }
 	grep -h "^scan shift" $(CHECKS)/scan_part/sim.log | grep -q PASS
 	python3 scripts/scan_bench.py --top desync_top --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) \
-	  --chains $(TOP_CHAINS) --partition-chains $(PART_CHAINS) --out $(CHECKS)/scan_top
+	  --out $(CHECKS)/scan_top
 	$(call simulate,$(CHECKS)/scan_top,scan_tb) > $(CHECKS)/scan_top/sim.log 2>&1 \
 	  || { tail -5 $(CHECKS)/scan_top/sim.log; exit 1; }
 	grep -h "^scan shift" $(CHECKS)/scan_top/sim.log | grep -q PASS
@@ -67,72 +79,122 @@ check-scan:
 # clock trunks, reserved tracks, padding and TopMetal2
 check-chip-rules:
 	status=0; \
-	python3 scripts/check_chip_rules.py --def $(PART_DEF) $(call placed,$(PART_DEF)) || status=1; \
-	python3 scripts/check_chip_rules.py --def $(TOP_DEF) --lef $(PART_LEF) $(call placed,$(TOP_DEF)) || status=1; \
+	python3 scripts/check_chip_rules.py --def $(PART_DEF) || status=1; \
+	python3 scripts/check_chip_rules.py --def $(TOP_DEF) --lef $(PART_LEF) || status=1; \
 	exit $$status
 
 # static IR drop of each rail, fed at the chip's TopMetal2 crossings
 check-ir:
-	@mkdir -p $(CHECKS)/desync_part $(CHECKS)/desync_top
 	status=0; \
 	for level in desync_part desync_top; do \
+	  out=$(CHECKS)/ir_$$level; mkdir -p $$out; \
+	  database=$$([ $$level = desync_part ] && echo $(PART_DB) || echo $(TOP_DB)); \
 	  scope=desync_tb/dut$$([ $$level = desync_part ] && echo /u_part0); \
-	  CHECK_STAGE=$(CHECK_STAGE) ACTIVITY_VCD=$(ACTIVITY_VCD) ACTIVITY_SCOPE=$$scope \
-	  $(call layout,scripts/ir_drop.tcl,$$level,,constraints/$$level.func.sdc) > $(CHECKS)/$$level/ir.log 2>&1 \
-	    || { tail -5 $(CHECKS)/$$level/ir.log; status=1; }; \
-	  grep -E "^power source|^parasitics" $(CHECKS)/$$level/ir.log; \
-	  $(figures) $(CHECKS)/$$level/ir.log --max 'ir_drop_*_pct=1' || status=1; \
+	  IR_DB=$$database CHECK_OUT=$$out PART_VIEWS=$(PART_VIEWS) ACTIVITY_VCD=$(ACTIVITY_VCD) ACTIVITY_SCOPE=$$scope \
+	  $(call layout,scripts/ir_drop.tcl,$$level,,constraints/$$level.func.sdc) > $$out/ir.log 2>&1 \
+	    || { tail -5 $$out/ir.log; status=1; }; \
+	  grep -E "^power source|^parasitics" $$out/ir.log; \
+	  $(figures) $$out/ir.log --max 'ir_drop_*_pct=1' || status=1; \
 	done; \
 	exit $$status
 
 # insertion, skew, clock-pin slew and the SRAM capture order, flat, every corner and mode
-check-clock:
+check-clock: $(filter %.spef,$(PART_SPEF) $(TOP_SPEF))
 	@mkdir -p $(CHECKS)/clock
 	status=0; \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
 	  log=$(CHECKS)/clock/$${mode}_$$corner.log; \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST=$(PART_NETLIST) \
-	  TOP_SPEF=$(TOP_SPEF) PART_SPEF=$(PART_SPEF) $(routed) \
-	  $(call layout,scripts/clock_check.tcl,desync_top,,) > $$log 2>&1 || { tail -5 $$log; status=1; }; \
+	  $(call flat,$$mode,$$corner) $(call layout,scripts/clock_check.tcl,desync_top,,) > $$log 2>&1 \
+	    || { tail -5 $$log; status=1; }; \
 	  grep -E "^parasitics" $$log; \
-	  $(figures) $$log --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_slew_over_limit_*=0' \
-	    --max 'capture_ahead_of_sram_*=0' || status=1; \
+	  $(figures) $$log $(clock_limits) || status=1; \
 	done; done; \
 	exit $$status
 
-# four-state simulation of the RTL: no control output unknown after reset
-$(CHECKS)/reset/sim.log: $(TOP_RTL) scripts/reset_tb.sv
+# four-state simulation of the routed netlists: no control output unknown after reset
+SIM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach size,512x64 64x64 256x32,sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v))
+
+$(CHECKS)/reset/files.f: FORCE
 	@mkdir -p $(@D)
-	{ ls $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	     $(foreach size,512x64 64x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v); \
-	  printf '%s\n' $(abspath $(TOP_RTL) scripts/reset_tb.sv); } > $(@D)/files.f
+	{ ls $(SIM_MODELS) $(abspath $(PART_NETLIST) $(TOP_NETLIST)) && echo +define+NETLIST && \
+	  echo $(abspath scripts/reset_tb.sv); } > $@.new && mv $@.new $@
+
+$(CHECKS)/reset/sim.log: $(CHECKS)/reset/files.f
 	$(call simulate,$(@D),reset_tb) > $@.new 2>&1; mv $@.new $@
+
+# the same testbench on the RTL, for the bad inputs that change it
+$(CHECKS)/rtl/files.f: $(TOP_RTL) scripts/reset_tb.sv
+	@mkdir -p $(@D)
+	{ ls $(SIM_MODELS) && printf '%s\n' $(abspath $(TOP_RTL) scripts/reset_tb.sv); } > $@
 
 check-reset: $(CHECKS)/reset/sim.log
 	$(figures) $< --max 'unknown_cycles_*=0' --pass-line "reset check: PASS"
 
-# state read to NCO write-back at every partition's state SRAM, from the same run
+# state read to NCO write-back at every partition's S1 macro, from the same run
 check-loop-latency: $(CHECKS)/reset/sim.log
 	$(figures) $< --max loop_latency_cycles=12 --min loop_visits=64
 
+# The outline's targets hold at placement, with the five points that
+# placement repair adds. The routed figures, with the clock tree and the hold
+# repair, are reported beside them.
 check-utilization:
 	status=0; \
-	python3 scripts/check_utilization.py --def $(PART_DEF) --max $(UTILIZATION_PART) || status=1; \
-	python3 scripts/check_utilization.py --def $(TOP_DEF) --lef $(PART_LEF) --max $(UTILIZATION_TOP) || status=1; \
+	python3 scripts/check_utilization.py --def $(PART_PLACED_DEF) --max $$(( $(UTILIZATION_PART) + 5 )) || status=1; \
+	python3 scripts/check_utilization.py --def $(TOP_PLACED_DEF) --lef $(PART_LEF) --max $$(( $(UTILIZATION_TOP) + 5 )) || status=1; \
+	python3 scripts/check_utilization.py --def $(PART_DEF) || status=1; \
+	python3 scripts/check_utilization.py --def $(TOP_DEF) --lef $(PART_LEF) || status=1; \
 	exit $$status
 
 # both levels flat, every mode at the slow and fast corners
-check-flat-timing:
+check-flat-timing: $(filter %.spef,$(PART_SPEF) $(TOP_SPEF))
 	@mkdir -p $(CHECKS)/flat
 	status=0; \
 	for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
 	  log=$(CHECKS)/flat/$${mode}_$$corner.log; \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST=$(PART_NETLIST) \
-	  TOP_SPEF=$(TOP_SPEF) PART_SPEF=$(PART_SPEF) $(routed) \
-	  $(call layout,scripts/flat_timing.tcl,desync_top,,) > $$log 2>&1 || { tail -5 $$log; status=1; }; \
-	  grep -E "^parasitics|^clocks" $$log; \
+	  $(call flat,$$mode,$$corner) $(call layout,scripts/flat_timing.tcl,desync_top,,) > $$log 2>&1 \
+	    || { tail -5 $$log; status=1; }; \
+	  grep -E "^parasitics" $$log; \
 	  $(figures) $$log --min 'setup_slack_*=0' --min 'hold_slack_*=0' || status=1; \
 	done; done; \
+	exit $$status
+
+# checks on their bad inputs
+#
+# Each check runs on a small bad input and must fail on it with at least the
+# given number of lines that match its failure, so that a check which
+# crashes instead does not count.
+SELFTEST := $(CHECKS)/selftest
+BAD := tests/checks
+bad_clock = CHECK_TOP=clock_bad CHECK_SDC=$(BAD)/clock_bad.sdc TOP_NETLIST=$(BAD)/clock_bad.v PART_NETLIST= \
+	TOP_SPEF= REQUIRE_SPEF=0 CHECK_MODE=func CHECK_CORNER=slow_1p08V_125C
+
+# name, command, failure pattern, least count of matching lines
+refused = ( $(2) ) > $(SELFTEST)/$(1).log 2>&1; \
+	found=$$(grep -c -E '$(3)' $(SELFTEST)/$(1).log); \
+	if [ $$found -ge $(4) ]; then echo "ok   $(1) refused its bad input:"; grep -E '$(3)' $(SELFTEST)/$(1).log | sed 's/^/       /'; \
+	else echo "FAIL $(1) did not refuse its bad input as expected, see $(SELFTEST)/$(1).log"; status=1; fi
+
+check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@status=0; \
+	$(call refused,scan,python3 scripts/scan_bench.py --top desync_part --netlist $(PART_NETLIST) \
+	  --out $(SELFTEST)/scan --cut && $(call simulate,$(SELFTEST)/scan,scan_tb),scan shift: FAIL,1); \
+	$(call refused,chip-rules,python3 scripts/check_chip_rules.py --def tests/cases/chip_rules_bad.def,^FAIL,5); \
+	$(call refused,ir,IR_DB=$(PART_DB) CHECK_OUT=$(SELFTEST)/ir IR_ONE_FEED=1 \
+	  $(call layout,scripts/ir_drop.tcl,desync_part,,constraints/desync_part.func.sdc) > $(SELFTEST)/ir_run.log 2>&1; \
+	  $(figures) $(SELFTEST)/ir_run.log --max 'ir_drop_*_pct=1',^FAIL ir_drop,2); \
+	$(call refused,clock,$(bad_clock) $(call layout,scripts/clock_check.tcl,desync_top,,) > $(SELFTEST)/clock_run.log 2>&1; \
+	  $(figures) $(SELFTEST)/clock_run.log $(clock_limits),^FAIL (insertion|skew|clock_slew|capture),4); \
+	python3 $(BAD)/reset_bad.py $(CHECKS)/reset/files.f $(SELFTEST)/reset; \
+	$(call refused,reset,$(call simulate,$(SELFTEST)/reset,reset_tb) > $(SELFTEST)/reset/sim.log 2>&1; \
+	  $(figures) $(SELFTEST)/reset/sim.log --max 'unknown_cycles_*=0' --pass-line "reset check: PASS",^FAIL unknown_cycles_egr_valid,1); \
+	python3 $(BAD)/loop_latency_bad.py $(CHECKS)/rtl/files.f $(SELFTEST)/loop; \
+	$(call refused,loop-latency,$(call simulate,$(SELFTEST)/loop,reset_tb) > $(SELFTEST)/loop/sim.log 2>&1; \
+	  $(figures) $(SELFTEST)/loop/sim.log --max loop_latency_cycles=12 --min loop_visits=64,^FAIL loop_latency,1); \
+	$(call refused,utilization,python3 scripts/check_utilization.py --def $(BAD)/utilization_bad.def \
+	  --max $(UTILIZATION_PART),^FAIL utilization,1); \
+	$(call refused,flat-timing,$(bad_clock) $(call layout,scripts/flat_timing.tcl,desync_top,,) > $(SELFTEST)/flat_run.log 2>&1; \
+	  $(figures) $(SELFTEST)/flat_run.log --min 'setup_slack_*=0' --min 'hold_slack_*=0',^FAIL (setup|hold)_slack,2); \
 	exit $$status

@@ -120,6 +120,7 @@ def main():
         print("clock trunk length off Metal4 and Metal5: not measured, placed database without wiring")
     else:
         counts["clock trunk um off Metal4 and Metal5"] = round(off_layer, 2)
+        counts["unrouted clock trunk nets"] = unrouted
 
     # reserved Metal5 tracks, every fifth from the die origin
     pitch = round(RESERVED_PITCH * dbu)
@@ -145,6 +146,23 @@ def main():
     for example in examples:
         print(f"  in reserved track: {example}")
 
+    # A hardened block counts its reserved tracks from its own origin, which
+    # must therefore lie on the outline's grid, at its top edge when flipped.
+    hardened = set(layout_files.Lef(arguments.lef).macros) if arguments.lef else set()
+    off_grid = []
+    for name, (master, place) in design.components.items():
+        if master not in hardened or not place:
+            continue
+        edge = place[1]
+        if place[2] in ("S", "FS"):
+            edge += round(design.lef.macros[master]["size"][1] * dbu)
+        if (edge - design.die[1]) % pitch:
+            off_grid.append(f"{name} {place[2]} at y {place[1] / dbu:.3f}")
+    if hardened:
+        counts["hardened blocks off the reserved track grid"] = len(off_grid)
+        for example in off_grid[:5]:
+            print(f"  off the grid: {example}")
+
     # padding of the listed masters, one site each side
     site = 0.48
     listed = {name for name, macro in design.lef.macros.items()
@@ -165,15 +183,18 @@ def main():
         for index, (left, right, name, master) in enumerate(cells):
             if master not in listed:
                 continue
-            before = cells[index - 1][1] if index > 0 else None
-            after = cells[index + 1][0] if index + 1 < len(cells) else None
-            if (before is not None and left - before < gap) or (after is not None and after - right < gap):
-                unpadded.append(name)
+            tight = []
+            if index > 0 and left - cells[index - 1][1] < gap:
+                tight.append(cells[index - 1][3])
+            if index + 1 < len(cells) and cells[index + 1][0] - right < gap:
+                tight.append(cells[index + 1][3])
+            if tight:
+                unpadded.append((name, tight))
     print(f"listed masters (six or more LEF pins): {len(listed)}, "
           f"instances: {sum(1 for master, _ in design.components.values() if master in listed)}")
     counts["unpadded listed cells"] = len(unpadded)
-    for name in unpadded[:5]:
-        print(f"  unpadded: {name}")
+    for name, tight in unpadded[:5]:
+        print(f"  unpadded: {name}, next to {' and '.join(tight)}")
 
     # TopMetal2 belongs to the chip
     top_metal2 = [(name, box) for name, (layer, box, kind) in shapes if layer == "TopMetal2"]

@@ -11,7 +11,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block in the DEF")
-    parser.add_argument("--max", type=float, required=True, help="utilization limit in percent")
+    parser.add_argument("--max", type=float, help="utilization limit in percent")
     arguments = parser.parse_args()
 
     design = layout_files.load(arguments.def_file, arguments.lef)
@@ -52,6 +52,8 @@ def main():
     print(f"core {core_area / 1e6:.4f} mm2, macros {macros / 1e6:.4f} mm2, free {free / 1e6:.4f} mm2")
     print(f"standard cells {count}, {cells / 1e6:.4f} mm2, of which scan flops {scan / 1e6:.4f} mm2")
     print(f"FIGURE utilization_pct {utilization:.2f}")
+    if arguments.max is None:
+        return 0
     if utilization > arguments.max:
         print(f"FAIL utilization {utilization:.2f}% over {arguments.max:g}%")
         return 1

@@ -3,19 +3,25 @@ source scripts/flat_load.tcl
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set extracted [load_flat $corner $mode]
-set_propagated_clock [all_clocks]
 set tag ${mode}_[lindex [split $corner _] 0]
 if {!$extracted} { puts "clock figures: ESTIMATES without parasitics" }
 
 # the limit on clock-path slew, as the SDC sets it
-set sdc [open constraints/desync_top.$mode.sdc]
+set sdc [open $::flat_sdc]
 set limit ""
 regexp {set_max_transition -clock_path ([0-9.]+)} [read $sdc] -> limit
 close $sdc
-if {$limit eq ""} { error "constraints/desync_top.$mode.sdc sets no set_max_transition -clock_path" }
+if {$limit eq ""} { error "$::flat_sdc sets no set_max_transition -clock_path" }
 
-proc is_macro {pin} {
-  string match RM_* [get_property [get_property $pin instance] ref_name]
+# Macros and clock gates are no sinks of the tree, and a clock gate is
+# clocked early on purpose.
+proc is_sink {pin} {
+  set cell [get_property $pin instance]
+  if {[string match RM_* [get_property $cell ref_name]]} { return 0 }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $output]} { return 0 }
+  }
+  return 1
 }
 
 # insertion and skew over each clock's registers, both levels
@@ -23,7 +29,7 @@ foreach clock [get_clocks *] {
   set name [get_property $clock name]
   set arrivals {}
   foreach pin [all_registers -clock $name -clock_pins] {
-    if {[is_macro $pin]} continue
+    if {![is_sink $pin]} continue
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   if {![llength $arrivals]} continue
@@ -33,15 +39,30 @@ foreach clock [get_clocks *] {
   puts [format "%s: %d registers, arrival %.3f to %.3f ns" $name [llength $arrivals] $first $last]
   puts [format "FIGURE insertion_%s_%s_ns %.3f" $name $tag $last]
   puts [format "FIGURE skew_%s_%s_ns %.3f" $name $tag [expr {$last - $first}]]
+  set span($name) [list $first $last]
 }
 
-# slew at every pin of the clock network
+# aclk is divided from clk in the chip and timed as synchronous to it, so
+# its registers are balanced to the clk registers.
+if {[info exists span(clk)] && [info exists span(aclk)]} {
+  set first [expr {min([lindex $span(clk) 0], [lindex $span(aclk) 0])}]
+  set last [expr {max([lindex $span(clk) 1], [lindex $span(aclk) 1])}]
+  puts [format "FIGURE skew_clk_aclk_%s_ns %.3f" $tag [expr {$last - $first}]]
+}
+
+# Slew at every pin of the clock network, tree cells included. The pin
+# property is_clock marks the sinks alone.
 set worst 0.0
 set worst_pin ""
 set over 0
 set checked 0
+set boundary 0
 foreach pin [get_pins -hierarchical *] {
-  if {![get_property $pin is_clock]} continue
+  if {[get_property [get_property $pin instance] is_hierarchical]} {
+    incr boundary
+    continue
+  }
+  if {![sta::is_clock $pin]} continue
   set slew [get_property $pin slew_max]
   incr checked
   if {$slew > $limit} { incr over }
@@ -51,6 +72,7 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 if {!$checked} { error "no clock network pins found" }
+puts "partition boundary pins left out, timed at the cells on either side: $boundary"
 puts [format "clock pins: %d, worst slew %.3f ns at %s, limit %s" $checked $worst $worst_pin $limit]
 puts [format "FIGURE clock_slew_over_limit_%s_pins %d" $tag $over]
 
@@ -64,7 +86,7 @@ proc capture_flops {pin} {
     set inst [get_property $load instance]
     set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
     if {$clock_pin ne ""} {
-      lappend flops $clock_pin
+      if {[get_property $load lib_pin_name] eq "D"} { lappend flops $clock_pin }
     } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $inst ref_name]]} {
       foreach output [get_pins -of_objects $inst -filter "direction == output"] {
         lappend flops {*}[capture_flops $output]

@@ -1,27 +1,68 @@
 source scripts/views.tcl
 
-# Both levels flat: the top's netlist with every partition's netlist, and each
-# level's parasitics read by path. Without parasitics the figures are estimates.
+# Both levels flat: the top's netlist with the partition's netlist, and the
+# partition's parasitics read once for every instance of it. The constraints
+# are read last because their port budgets take the mean clock arrival of the
+# extracted tree. Without parasitics the figures are estimates.
 proc load_flat {corner mode} {
+  set top [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : "desync_top"}]
+  set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$top.$mode.sdc"}]
   read_views $corner
 
-  foreach netlist [list $::env(PART_NETLIST) $::env(TOP_NETLIST)] {
+  set netlists [list $::env(TOP_NETLIST)]
+  if {[info exists ::env(PART_NETLIST)] && $::env(PART_NETLIST) ne ""} {
+    set netlists [linsert $netlists 0 $::env(PART_NETLIST)]
+  }
+  foreach netlist $netlists {
     if {![file exists $netlist]} { error "missing netlist $netlist" }
     read_verilog $netlist
   }
-  link_design desync_top
-  read_sdc constraints/desync_top.$mode.sdc
+  link_design -hier $top
+
+  # The timer links the levels flat, so the partitions' instance names are
+  # taken from the top's netlist.
+  set partitions {}
+  set handle [open $::env(TOP_NETLIST)]
+  foreach {line name} [regexp -all -inline -line {^\s*desync_part\s+\\?(\S+)\s*\(} [read $handle]] {
+    lappend partitions $name
+  }
+  close $handle
 
   set role [lindex [split $corner _] 0]
-  set spef_top [string map [list CORNER $role] $::env(TOP_SPEF)]
-  set spef_part [string map [list CORNER $role] $::env(PART_SPEF)]
-  if {[file exists $spef_top] && [file exists $spef_part]} {
-    read_spef $spef_top
-    foreach part {u_part0 u_part1 u_part2 u_part3} { read_spef -path $part $spef_part }
-    puts "parasitics: $spef_top, $spef_part"
-    return 1
+  set missing {}
+  set read {}
+  foreach {name scope} [list TOP_SPEF "" PART_SPEF $partitions] {
+    if {$name eq "PART_SPEF" && ![llength $partitions]} continue
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      lappend missing "($name not given)"
+      continue
+    }
+    set spef [string map [list CORNER $role] $::env($name)]
+    if {![file exists $spef]} {
+      lappend missing $spef
+      continue
+    }
+    if {$scope eq ""} {
+      read_spef $spef
+    } else {
+      foreach path $scope { read_spef -path $path $spef }
+    }
+    lappend read $spef
   }
-  if {[info exists ::env(REQUIRE_SPEF)]} { error "missing parasitics $spef_top or $spef_part" }
-  puts "parasitics: none, wires are ideal, figures are ESTIMATES"
-  return 0
+  if {[llength $missing] && [info exists ::env(REQUIRE_SPEF)] && $::env(REQUIRE_SPEF)} {
+    error "missing parasitics: $missing"
+  }
+
+  set ::clock_tree_built 1
+  set ::flat_sdc $sdc
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  puts "design: $top from $netlists, [llength $partitions] partitions, constraints $sdc"
+  if {[llength $missing] || ![llength $read]} {
+    set found [expr {[llength $read] ? [join $read {, }] : "none"}]
+    puts "parasitics: $found, missing [join $missing {, }], whose wires are ideal, figures are ESTIMATES"
+    return 0
+  }
+  puts "parasitics: [join $read {, }]"
+  return 1
 }

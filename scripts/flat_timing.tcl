@@ -2,11 +2,7 @@ source scripts/flat_load.tcl
 
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
-if {[load_flat $corner $mode]} {
-  set_propagated_clock [all_clocks]
-} else {
-  puts "clocks: ideal, no clock tree in unextracted netlists"
-}
+load_flat $corner $mode
 set tag ${mode}_[lindex [split $corner _] 0]
 
 report_checks -path_delay max -group_path_count 5 -digits 3 -format end

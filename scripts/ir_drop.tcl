@@ -2,14 +2,15 @@ source scripts/views.tcl
 
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
-set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set database [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : "$build/final.odb"}]
+set out $::env(CHECK_OUT)
 set corner typ_1p20V_25C
 set supply 1.20
-read_views $corner [expr {$level eq "desync_top" ? "$build/../desync_part/views" : ""}]
-read_db $build/$stage.odb
+if {![file exists $database]} { error "missing database $database" }
+read_views $corner [expr {$level eq "desync_top" ? $::env(PART_VIEWS) : ""}]
+read_db $database
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
-set out build/checks/$level
 file mkdir $out
 
 # power from the workload's activity, or a stated estimate
@@ -21,8 +22,23 @@ if {[info exists ::env(ACTIVITY_VCD)] && [file exists $::env(ACTIVITY_VCD)]} {
   set_power_activity -input -activity 0.1 -duty 0.5
   puts "power source: ESTIMATE, 0.1 transitions a cycle on every net, no workload activity"
 }
-estimate_parasitics -placement
-puts "parasitics: ESTIMATE from placement, for the switching power only"
+
+# switching power from the extracted wires where the database is routed
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  puts "parasitics: extracted from $database"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: ESTIMATE from placement of $database, for the switching power only"
+}
 report_power
 
 # The chip lays TopMetal2 straps of each rail across the block every 100 um,
@@ -32,7 +48,6 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set feed_pitch 100.0
-set failed 0
 foreach {rail start volts} [list VDD 25.0 $supply VSS 75.0 0.0] {
   set net [$block findNet $rail]
   if {$net eq "NULL"} { error "no supply net $rail" }

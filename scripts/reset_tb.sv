@@ -57,7 +57,9 @@ module reset_tb;
   localparam int ResetCycles = 32;
   localparam int RunCycles = 1500;
 
-  // control outputs, checked from the last reset cycle on
+  // Control outputs, checked from the last reset cycle on. scan_out is
+  // counted but not judged: it shows the last flop of each chain, which
+  // need not be reset, and is read only in shift.
   logic checking = 0;
   int unknown [9];
   string names [9] = '{"xgem_ready", "bmap_ready", "egr_valid", "axil_awready", "axil_wready",
@@ -77,24 +79,31 @@ module reset_tb;
     end
   end
 
-  // State read to write-back, at the state SRAMs of every partition. A row
-  // is read with the enable high and write low, and written back later.
+  // State read to write-back, at the S1 macro of every partition. A row is
+  // read with the enable high and write low, and written back later. The
+  // routed netlist keeps the macro under an escaped name.
   int cycle = 0;
   int latest = 0;
   int visits = 0;
   always @(posedge clk) cycle++;
 
+`ifdef NETLIST
+  `define S1_MACRO(part) dut.part.\u_sequencer.u_s1_sram.u_macro
+`else
+  `define S1_MACRO(part) dut.part.u_sequencer.u_s1_sram.u_macro
+`endif
+
   `define WATCH_PARTITION(part) \
     int read_cycle_``part [64]; \
     always @(posedge clk) begin \
-      if (dut.part.u_sequencer.u_s1_sram.en === 1'b1 && rst_n) begin \
-        if (dut.part.u_sequencer.u_s1_sram.write === 1'b0) begin \
-          read_cycle_``part[dut.part.u_sequencer.u_s1_sram.addr] = cycle; \
-        end else if (dut.part.u_sequencer.u_s1_sram.write === 1'b1 \
-                     && read_cycle_``part[dut.part.u_sequencer.u_s1_sram.addr] > 0) begin \
+      if (`S1_MACRO(part) .A_MEN === 1'b1 && rst_n) begin \
+        if (`S1_MACRO(part) .A_WEN === 1'b0) begin \
+          read_cycle_``part[`S1_MACRO(part) .A_ADDR] = cycle; \
+        end else if (`S1_MACRO(part) .A_WEN === 1'b1 \
+                     && read_cycle_``part[`S1_MACRO(part) .A_ADDR] > 0) begin \
           visits++; \
-          if (cycle - read_cycle_``part[dut.part.u_sequencer.u_s1_sram.addr] > latest) begin \
-            latest = cycle - read_cycle_``part[dut.part.u_sequencer.u_s1_sram.addr]; \
+          if (cycle - read_cycle_``part[`S1_MACRO(part) .A_ADDR] > latest) begin \
+            latest = cycle - read_cycle_``part[`S1_MACRO(part) .A_ADDR]; \
           end \
         end \
       end \
@@ -117,10 +126,11 @@ module reset_tb;
     @(negedge clk);
 
     failed = 0;
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 8; i++) begin
       $display("FIGURE unknown_cycles_%s %0d", names[i], unknown[i]);
       if (unknown[i] != 0) failed++;
     end
+    $display("scan_out unknown in %0d cycles outside shift (not judged)", unknown[8]);
     $display("FIGURE loop_latency_cycles %0d", latest);
     $display("FIGURE loop_visits %0d", visits);
     if (failed != 0) begin

@@ -8,7 +8,6 @@ CELLS = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAMS = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 CLOCKS = ("clk", "aclk", "ref_clk")
 RESETS = ("rst_n", "aresetn", "ref_rst_n")
-PARTITION_CHAINS = 24
 
 
 def fail(text):
@@ -16,21 +15,168 @@ def fail(text):
     sys.exit(1)
 
 
-def read_chains(path, offset=0):
-    if not os.path.exists(path):
-        fail(f"no chain report {path}")
-    lengths = {}
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("#") or not line.strip():
-                continue
-            words = line.split()
-            if len(words) < 3 or not words[1].isdigit() or not words[2].isdigit():
-                fail(f"unparsed line in {path}: {line.strip()}")
-            lengths[int(words[1]) + offset] = int(words[2])
-    if not lengths:
-        fail(f"no chains in {path}")
-    return lengths
+TOKEN = re.compile(r"\\\S+(?:\s*\[\d+\])?|\d+'[bhdBHD][0-9a-fA-FxXzZ_]+|\w+\s*\[\s*\d+\s*(?::\s*\d+\s*)?\]|\w+|[{}(),.=]")
+FLOP = re.compile(r"^sg13g2_sdf")
+BUFFER = re.compile(r"^sg13g2_(buf|clkbuf|dlygate)")
+INVERTER = re.compile(r"^sg13g2_(inv|clkinv)")
+CELL_OUTPUTS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.widths = {}
+        self.directions = {}
+        self.drivers = {}
+        self.instances = {}
+
+
+def bits(token, module):
+    token = token.strip()
+    if token.startswith("\\"):
+        return [re.sub(r"\s+", "", token[1:])]
+    if "'" in token:
+        return ["1'b0"] * int(token.split("'")[0])
+    select = re.match(r"(\w+)\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]", token)
+    if select:
+        name, high, low = select.group(1), int(select.group(2)), int(select.group(3))
+        step = -1 if high >= low else 1
+        return [f"{name}[{index}]" for index in range(high, low + step, step)]
+    token = re.sub(r"\s+", "", token)
+    if token in module.widths:
+        high, low = module.widths[token]
+        step = -1 if high >= low else 1
+        return [f"{token}[{index}]" for index in range(high, low + step, step)]
+    return [token]
+
+
+def expression(tokens, module):
+    if tokens and tokens[0] == "{":
+        result = []
+        for token in tokens[1:]:
+            if token not in ("{", "}", ","):
+                result += bits(token, module)
+        return result
+    return bits(tokens[0], module) if tokens else []
+
+
+def read_netlists(paths):
+    modules = {}
+    for path in paths:
+        if not os.path.exists(path):
+            fail(f"no netlist {path}")
+        text = re.sub(r"//[^\n]*", "", open(path).read())
+        for match in re.finditer(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S):
+            module = Module(match.group(1))
+            statements = match.group(3).split(";")
+            for statement in statements:
+                declaration = re.match(r"\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(.+)", statement, re.S)
+                if declaration:
+                    kind, high, low, names = declaration.groups()
+                    for name in names.replace(",", " ").split():
+                        name = name.lstrip("\\")
+                        if high:
+                            module.widths[name] = (int(high), int(low))
+                        if kind != "wire":
+                            module.directions[name] = kind
+                    continue
+                assignment = re.match(r"\s*assign\s+(.+?)\s*=\s*(.+)", statement, re.S)
+                if assignment:
+                    left = expression(TOKEN.findall(assignment.group(1)), module)
+                    right = expression(TOKEN.findall(assignment.group(2)), module)
+                    for target, source in zip(left, right):
+                        module.drivers[target] = ("assign", source)
+                    continue
+                tokens = TOKEN.findall(statement)
+                if len(tokens) < 3 or tokens[2] != "(":
+                    continue
+                master, name = tokens[0], bits(tokens[1], module)[0]
+                connections = {}
+                index = 3
+                while index < len(tokens):
+                    if tokens[index] != ".":
+                        index += 1
+                        continue
+                    pin = tokens[index + 1]
+                    depth = 0
+                    body = []
+                    index += 2
+                    while index < len(tokens):
+                        token = tokens[index]
+                        depth += token == "("
+                        depth -= token == ")"
+                        if depth == 0 and token == ")":
+                            break
+                        if token != "(":
+                            body.append(token)
+                        index += 1
+                    connections[pin] = expression(body, module)
+                module.instances[name] = (master, connections)
+            modules[module.name] = module
+    for module in modules.values():
+        for name, (master, connections) in module.instances.items():
+            for pin, nets in connections.items():
+                if master in modules:
+                    if modules[master].directions.get(pin) != "output":
+                        continue
+                    high, low = modules[master].widths.get(pin, (0, 0))
+                    step = -1 if high >= low else 1
+                    pins = [f"{pin}[{index}]" for index in range(high, low + step, step)] if pin in modules[master].widths else [pin]
+                elif pin in CELL_OUTPUTS or pin.startswith("A_DOUT"):
+                    pins = [pin] if len(nets) == 1 else [f"{pin}[{index}]" for index in range(len(nets) - 1, -1, -1)]
+                else:
+                    continue
+                for net, port in zip(nets, pins):
+                    module.drivers[net] = (name, port)
+    return modules
+
+
+# Chain from scan_out[bit] back to scan_in[bit]: its flops in shift order and
+# the number of inverters on it. Repair can put inverter pairs anywhere on a
+# chain, so only the parity of the whole chain matters.
+def trace(modules, top, bit, cache):
+    if (top, bit) in cache:
+        return cache[(top, bit)]
+    module = modules[top]
+    net = f"scan_out[{bit}]"
+    flops = []
+    inverters = 0
+    for _ in range(1000000):
+        if net == f"scan_in[{bit}]":
+            break
+        driver = module.drivers.get(net)
+        if driver is None:
+            fail(f"{top} chain {bit}: net {net} has no driver, the chain is broken")
+        name, pin = driver
+        if name == "assign":
+            net = pin
+            continue
+        master, connections = module.instances[name]
+        if master in modules:
+            port = re.match(r"scan_out\[(\d+)\]$", pin)
+            if not port:
+                fail(f"{top} chain {bit}: reaches {name}/{pin}, which is not a scan output")
+            inner = int(port.group(1))
+            inner_flops, inner_inverters = trace(modules, master, inner, cache)
+            flops[:0] = [f"{name}/{flop}" for flop in inner_flops]
+            inverters += inner_inverters
+            high, low = modules[master].widths["scan_in"]
+            step = -1 if high >= low else 1
+            net = connections["scan_in"][list(range(high, low + step, step)).index(inner)]
+        elif FLOP.match(master) and pin == "Q":
+            flops.insert(0, name)
+            net = connections["SCD"][0]
+        elif BUFFER.match(master):
+            net = connections["A"][0]
+        elif INVERTER.match(master):
+            inverters += 1
+            net = connections["A"][0]
+        else:
+            fail(f"{top} chain {bit}: reaches {master} {name} pin {pin}, the chain is broken")
+    else:
+        fail(f"{top} chain {bit}: no end found")
+    cache[(top, bit)] = (flops, inverters)
+    return flops, inverters
 
 
 def read_ports(netlist, top):
@@ -64,28 +210,45 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--partition-chains")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cut", action="store_true", help="tie one scan input low in a copy of the netlist")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
-    for path in arguments.netlist:
-        if not os.path.exists(path):
-            fail(f"no netlist {path}")
+    modules = read_netlists(arguments.netlist)
+    if arguments.top not in modules:
+        fail(f"module {arguments.top} not found in {arguments.netlist}")
+    chains = modules[arguments.top].widths.get("scan_in", (-1, 0))[0] + 1
+    if chains < 1 or modules[arguments.top].widths.get("scan_out", (-1, 0))[0] + 1 != chains:
+        fail(f"{arguments.top} has no matching scan_in and scan_out buses")
+    cache = {}
+    lengths = {}
+    inverted = {}
+    with open(os.path.join(arguments.out, "chains.txt"), "w") as handle:
+        handle.write("# bit flops inverters first last\n")
+        for bit in range(chains):
+            flops, inverters = trace(modules, arguments.top, bit, cache)
+            if not flops:
+                fail(f"{arguments.top} chain {bit} holds no flop")
+            lengths[bit] = len(flops)
+            inverted[bit] = inverters % 2
+            handle.write(f"{bit} {len(flops)} {inverters} {flops[0]} {flops[-1]}\n")
+    traced = sum(lengths.values())
+    flops_in = {name: sum(1 for master, _ in module.instances.values() if FLOP.match(master))
+                for name, module in modules.items()}
+    total = flops_in[arguments.top] + sum(flops_in[master] for master, _ in modules[arguments.top].instances.values()
+                                          if master in modules)
+    print(f"scan bench: {chains} chains traced in the netlist, {traced} of {total} scan flops, "
+          f"{min(lengths.values())} to {max(lengths.values())} a chain")
+    if traced != total:
+        fail(f"{total - traced} scan flops are on no chain")
+
     netlists = list(arguments.netlist)
     if arguments.cut:
         copy = os.path.join(arguments.out, "cut_" + os.path.basename(netlists[-1]))
         cut_scan_input(netlists[-1], copy)
         netlists[-1] = copy
 
-    lengths = read_chains(arguments.chains)
-    if arguments.partition_chains:
-        partition = read_chains(arguments.partition_chains)
-        for copy in range(4):
-            for bit, length in partition.items():
-                lengths[copy * PARTITION_CHAINS + bit] = length
     ports = read_ports(netlists[0], arguments.top)
     widths = {name: width for _, name, width in ports}
     chains = widths.get("scan_in", 0)
@@ -102,6 +265,7 @@ def main():
     lines.append(f"  localparam int Chains = {chains};")
     lines.append(f"  localparam int Longest = {longest};")
     lines.append("  int length [Chains] = '{" + ", ".join(str(lengths[bit]) for bit in range(chains)) + "};")
+    lines.append("  bit inverted [Chains] = '{" + ", ".join(str(inverted[bit]) for bit in range(chains)) + "};")
     lines += [
         "  logic [Longest-1:0] history [Chains];",
         "  int errors [Chains];",
@@ -137,7 +301,7 @@ def main():
         "    for (int i = 0; i < Chains; i++) begin",
         "      if (cycle > length[i]) begin",
         "        checked[i]++;",
-        "        if (scan_out[i] !== history[i][length[i]-1]) begin",
+        "        if (scan_out[i] !== (history[i][length[i]-1] ^ inverted[i])) begin",
         "          errors[i]++;",
         "        end",
         "      end",
