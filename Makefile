@@ -82,10 +82,14 @@ FLOORPLAN_FLOW = flow/tracks.tcl flow/route_layers.tcl flow/pins_$(1).tcl flow/c
 	$(addprefix flow/hooks/,floorplan_pins.tcl floorplan_post.tcl macros.tcl rows.tcl pdn.tcl pdn_post.tcl)
 PLACE_FLOW = flow/$(1)/config.mk flow/scan_stitch.tcl flow/sram_captures.tcl flow/padding.tcl flow/place_reports.tcl \
 	$(addprefix flow/hooks/,global_place_post.tcl legalize_pre.tcl detail_place_post.tcl)
-CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl
-# hold margin of the repair on routed wires, above the flow's extraction's
-# difference from sign-off's
+CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl
+# Margins of the repair on routed wires. The flow extracts with one typical
+# RC model, and sign-off's slow-corner extraction put the partition's worst
+# paths 0.39 and 0.44 ns later, on their long wires. The shift mode's session can slow a
+# mission path that its own constraints do not time, so the mission mode is
+# repaired again after it.
 ECO_HOLD_MARGIN := 0.08
+ECO_SETUP_MARGIN := 0.5
 ROUTE_FLOW = flow/padding.tcl flow/route_layers.tcl flow/antenna_guard.tcl flow/hooks/global_route_pre.tcl
 
 define layout_stages
@@ -126,12 +130,17 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 
 # hold repair on the routed database, from the routed stage each time
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/route.odb flow/eco_hold.tcl,margin=$(ECO_HOLD_MARGIN))
+	$$(call hash_inputs,$(BUILD)/$(1)/route.odb flow/eco_hold.tcl flow/padding.tcl constraints/$(1).func.sdc \
+	  constraints/$(1).shift.sdc,margins=$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	cp $(BUILD)/$(1)/route.odb $(call results,$(1))/5_route.odb
-	$$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > $(BUILD)/$(1)/eco.log 2>&1
+	rm -f $(BUILD)/$(1)/eco.log
+	for mode in func shift func; do \
+	  cp constraints/$(1).$$$$mode.sdc $(call results,$(1))/eco.sdc; \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$$$mode \
+	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) >> $(BUILD)/$(1)/eco.log 2>&1 || exit 1; \
+	done
 	cp $(call results,$(1))/5_route.odb $$@
 	@grep -E "^worst slack|^tns|eco nets" $(BUILD)/$(1)/eco.log | tail -5
 

@@ -1,13 +1,16 @@
-# Hold repair on the routed database. The router's parasitics put some short
+# Timing repair on the routed database. The router's parasitics put some short
 # hops into late-clocked registers (the SRAM capture registers) below the hold
 # margin that global routing had met, so the last misses are mended here on
 # extracted wires, and only the touched nets are routed again.
+# One session a mode: the shift mode's constraints, with the resets and scan
+# ports driven by the tester, cannot be loaded beside the mission mode's.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_route.odb eco.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
+read_sdc $::env(RESULTS_DIR)/eco.sdc
 set_propagated_clock [all_clocks]
+source [file dirname [info script]]/padding.tcl
 
 proc extract {} {
   define_process_corner -ext_model_index 0 X
@@ -29,7 +32,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -verbose
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $margin -verbose
 detailed_placement
 check_placement
 

@@ -2,4 +2,5 @@ uplevel #0 {
   source [file dirname [file dirname [info script]]]/setup.tcl
   source $flow_dir/padding.tcl
   source $flow_dir/clock_tree.tcl
+  if {$level eq "desync_top"} { source $flow_dir/clock_trunk.tcl }
 }
