@@ -43,8 +43,16 @@ clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_sle
 
 # signoff
 #
-# Run with make -k, so that every check reports even after one has failed.
-signoff: own-checks
+# Both levels to GDS, the sign-off command on each level whole (the
+# partition first, since the top reads its run), then the project's own
+# checks. Every part runs even after one has failed.
+signoff:
+	$(MAKE) flow
+	status=0; \
+	signoff run signoff/desync_part.toml || status=1; \
+	signoff run signoff/desync_top.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 own-checks: check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	check-loop-latency check-flat-timing
