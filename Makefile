@@ -187,8 +187,10 @@ slack: $(PART)/final.odb $(TOP)/final.odb
 
 # pictures of the placed and routed levels
 PICTURES := $(BUILD)/pictures
-pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb
+pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb $(TOP)/final.odb
 	@mkdir -p $(PICTURES)
+	PICTURE_WIRES="Metal3 Metal5" python3 flow/picture.py $(TOP)/final/desync_top.def \
+	  $(abspath $(PICTURES))/desync_top_route.png $(PART)/views/desync_part.lef
 	python3 flow/picture.py $(PART)/place.def $(abspath $(PICTURES))/desync_part_place.png
 	python3 flow/picture.py $(TOP)/place.def $(abspath $(PICTURES))/desync_top_place.png $(PART)/views/desync_part.lef
 	PICTURE_WIRES="Metal2 Metal3 Metal4 Metal5" PICTURE_AREA="150 20 260 110" \

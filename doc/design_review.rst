@@ -173,3 +173,43 @@ Second reading
        applied as extra inter-clock uncertainty on the two directions
        it hurts, at both corners.
      - ``signoff run`` timing of the top in ``func`` at both corners
+
+Layout findings
+---------------
+
+These came from the layout runs and the equivalence proof, each with the
+report that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - At TAPS 5 the whole tap row but its oldest tap fitted in T0, and the
+       shift drops the oldest tap, so T1 was never read. Synthesis and the
+       equivalence reference both removed it, and the block held 22 SRAMs
+       instead of 26.
+     - Only the TAPS - 1 taps that the next visit reads are stored, split
+       evenly over T0 and T1, so that each prefilter half reads its own SRAM
+       and both are live at every TAPS of 4 to 8. The dropped tap's 16
+       registers, which top mutants showed to be dead, are gone.
+     - the synthesized netlist's SRAM count, ``+test=snapshot``
+   * - 2
+     - The flow table and grant map lay flat side by side under the pins of
+       ``u_part0`` and ``u_part1``, and the top's global route overflowed
+       by 8,558 tracks over them.
+     - The flow table stands between the pins of ``u_part1`` and
+       ``u_part2``, and the band has a corridor over the grant map sized
+       from the router's demand (runs, top floorplan).
+     - the top's global and detailed route
+   * - 3
+     - Hold into the tap SRAMs' capture registers, which are clocked 0.2 ns
+       late, met the flow's margin at global route and missed by 0.035 ns
+       at sign-off on extracted wires.
+     - A hold repair on the routed database, on extracted wires, with only
+       the touched nets routed again.
+     - ``signoff run --only slack`` of the partition

@@ -39,10 +39,9 @@ for reference only.
 Ports and placement
 -------------------
 
-The outline is a rectangle at 1.6:1 and at most 7 mm2. Its size is fixed at
-RTL freeze from the synthesized area, and the LEF carries it from then on.
-The ports sit on the edges below, within the south band of the block
-except for the corner group.
+The outline is 3326.40 by 2092.44 um (6.960 mm2, 1.59:1), fixed at RTL
+freeze, and the LEF carries it. The ports sit on the edges below, within the
+south band of the block (310.8 um high).
 
 .. list-table::
    :header-rows: 1
@@ -51,15 +50,21 @@ except for the corner group.
      - Edge
    * - ``clk``, ``aclk``, ``ref_clk``, ``rst_n``, ``aresetn``,
        ``ref_rst_n``
-     - Southwest corner, beside the chip's clock unit
+     - South, at the southwest corner (x 8 to 18 um), beside the chip's
+       clock unit
    * - ``xgem_*``, ``bmap_*``
-     - West
+     - South, west end, east of the grant map (from x 830 um)
    * - ``egr_*``
      - East
    * - ``axil_*``
-     - South, middle
-   * - ``scan_en``, ``test_mode``, ``scan_in[*]``, ``scan_out[*]``
-     - South, west part
+     - South, east of the middle, beside the flow table
+   * - ``scan_in`` and ``scan_out`` bits 24 to 95
+     - South, under the scan pins of ``u_part1`` to ``u_part3``
+   * - ``scan_in`` and ``scan_out`` bits 0 to 23
+     - West, above the grant map, beside ``u_part0``'s scan pins
+   * - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` bits 96 to
+       114
+     - South, between the AXI4-Lite ports and ``u_part3``'s scan ports
 
 The input and output delays at each port are those of the specification
 (Sizes and margins). Inside the block each partition
@@ -170,7 +175,8 @@ registers. No lockup latches are needed between chains.
 Estimated figures
 -----------------
 
-The following figures are estimates until the named step:
+The outline and TAPS (4) are fixed at RTL freeze. The following figures
+are estimates until the named step:
 
 .. list-table::
    :header-rows: 1
@@ -178,12 +184,6 @@ The following figures are estimates until the named step:
    * - Figure
      - Source now
      - Fixed at
-   * - Outline
-     - Planned cell counts
-     - RTL freeze, from the synthesized area
-   * - TAPS (8)
-     - Planned area
-     - RTL freeze, lowered within 4 to 10 if the area requires it
    * - Clock insertion
      - Segment estimate
      - Clock tree of the routed block

@@ -611,11 +611,12 @@ shift, and sat\ :sub:`w` saturation to w bits signed:
    (0 until its first committed packet with a valid timestamp). At each
    such packet d becomes sat16(arr_ts - rtp_ts - ``LAT_TARGET``), the
    difference taken mod 2^32 and read as signed.
-2. Taps: the tap row read from T holds the last TAPS samples, tap 0 the
-   newest. The new row is x followed by taps 0 to TAPS - 2. It is written
-   back and used by the filter. Row bits 16(j mod 4)+15:16(j mod 4) hold tap
-   j (T0 taps 0 to 3, T1 taps 4 to 7, T2 taps 8 and 9). Positions at or
-   beyond TAPS are written as zero.
+2. Taps: T holds the last TAPS - 1 samples of each tributary, tap 0 the
+   newest. The filter's row is x followed by taps 0 to TAPS - 2, and its
+   first TAPS - 1 taps are written back. The stored taps are split evenly
+   over T0 and T1 (and T2 when TAPS > 8), n = ceil((TAPS - 1) / SRAMs) to a
+   SRAM in order, the k-th of a SRAM in row bits 16k+15:16k (at TAPS 4, T0
+   holds taps 0 and 1 and T1 tap 2). Unused positions are written as zero.
 3. Prefilter: y = sat32((sum over j of ``COEF[j]`` x tap j) >>> 15).
 4. PI filter: I' = sat32(I + (y >>> ``KI``)); offset = sat32((y >>> ``KP``)
    + I').

@@ -170,7 +170,9 @@ LEF, width by height before rotation.
      - partition
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 784.48 x 64.36
-     - Tap history, one row per tributary, four 16-bit taps a row
+     - Tap history, one row per tributary. The TAPS - 1 taps that the next
+       visit reads are split evenly over the tap SRAMs, at most four 16-bit
+       taps in each
    * - S0
      - partition
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
@@ -198,8 +200,8 @@ synthesized area at RTL freeze.
      - Partition core (mm2)
      - Outline (mm2)
    * - 4
-     - T0
-     - 22
+     - T0, T1
+     - 26
      - two levels and one aligning register
      - 1.20
      - 6.19
@@ -219,9 +221,13 @@ synthesized area at RTL freeze.
 At the planned cell counts a TAPS above 8 does not fit the 7 mm2 cap,
 because T2 adds a fourth column to every partition. If synthesis gives more
 area than planned, TAPS is lowered within its range before the outline
-grows. Synthesis gave more: the partition is built with TAPS 5, the largest
-count whose outline fits (6.92 mm2, against 7.30 at TAPS 6), as the run
-record of the partition's area shows.
+grows. Synthesis gave more, and the top's band had to grow for routing (see
+Outline at RTL freeze), so the partition is built with TAPS 4 (6.96 mm2).
+The oldest tap of a row, which the next visit's shift drops, is not stored.
+The other TAPS - 1 taps are split evenly over T0 and T1 (two in T0 and one
+in T1 at TAPS 4), so that each prefilter half reads its own SRAM. Filled
+from T0 up, a row of five taps or fewer would leave T1 holding only the
+dropped tap, and synthesis would remove T1.
 
 Loop pipeline and SRAM schedule
 -------------------------------
@@ -492,8 +498,23 @@ because the skew target covers the registers of both levels.
      - 3.8, which leaves 1.3 of the insertion target (integration notes,
        Clocks)
 
-``aclk`` runs beside the ``clk`` trunk to ``axil_regs`` and is balanced to
-``clk``. ``ref_clk`` drives only ``ref_counter`` at the corner. Because the
+As built, ``flow/clock_trunk.tcl`` places ``sg13g2_buf_16`` trunk buffers:
+one at the corner, one at the top of the rise in the channel west of the
+grant map, then every 420 um or less east along the band's top row to the
+middle of the die, and an H split of equal stages to each partition's clock
+pin. Each partition pin hangs on its leaf alone. The top's registers near
+that partition hang behind a delay cell (``sg13g2_dlygate4sd3_1``) and a
+buffer, on taps of at most 64 registers, so that they arrive about a partition's
+insertion after the partition pins. The clock gates hang on taps of their
+own beside the leaf, without the delay cell, because their registers lie a
+gated tree further on. The tree builder
+then builds only the taps, the gated nets and ``ref_clk``. The trunk nets
+take the double width and spacing rule.
+
+``aclk`` runs beside the ``clk`` trunk, one row lower, along the same
+stages to the leaf nearest the AXI4-Lite registers, and through two delay
+cells to its tap, so that it is balanced to the top's ``clk`` registers.
+``ref_clk`` drives only ``ref_counter`` at the corner. Because the
 ``ref_clk`` flops are clocked about 3 ns before the ``clk`` registers, each
 scan chain's ports are timed against the mean arrival of its own clock.
 
@@ -519,11 +540,19 @@ Floorplan
 ---------
 
 The outline is a rectangle at 1.6:1. The four partitions stand in a row
-along the north edge, ``u_part0`` at the west, 20 um apart. The top's logic
-and SRAMs fill the south band below them. Data enters at the west end of
-the band, goes through the parser and grant tracker there, through the
-distributor in the middle of the band, north into the partitions, back
-south to the egress merge at the east end and out on the east edge.
+along the north edge, ``u_part0`` at the west, 20.16 um apart. The top's
+logic and SRAMs fill the south band below them. Data enters at the west end
+of the south edge, goes through the parser and grant tracker there, through
+the distributor, north into the partitions, back south to the egress merge
+at the east end and out on the east edge.
+
+The grant map lies flat at the band's west end, under ``u_part0``'s pins,
+with a corridor above it that carries those pins' wires east. The flow table
+lies flat in the middle of the south edge, between the pins of ``u_part1``
+and ``u_part2``, where it lies under no partition pin. Both are mirrored so
+that their pins face north. The flow table was first planned beside the
+grant map, but the two together covered 1.2 mm of the band under the pins
+of two partitions, and global routing did not converge.
 
 .. list-table::
    :header-rows: 1
@@ -531,20 +560,22 @@ south to the egress merge at the east end and out on the east edge.
    * - Item
      - Placement
    * - ``u_part0`` to ``u_part3``
-     - x = 30 + 810 i um, bottom edge on the 2.1 um grid at about 340 um
-   * - Flow table, grant map
-     - Along the south edge at the west end, mirrored so that their pins
-       face north
+     - x = 20.16 + 826.56 i um, y = 310.8 um (on the 2.1 um grid)
+   * - Grant map
+     - x = 24.96 um on the south edge, 20.16 um from the core's west edge
+       so that the clocks rise beside it
+   * - Flow table
+     - Middle of the 440 um between the pins of ``u_part1`` and ``u_part2``
    * - ``xgem_parser``, ``grant_tracker``
-     - West end of the band
-   * - ``distributor``
-     - Middle of the band, below the partitions' ``in_*`` pins
+     - West end of the band, east of the grant map and in the corridor
+   * - ``distributor``, ``core_regs``
+     - Along the band, below the partitions' pins
    * - ``egress_merge``
      - East end of the band
-   * - ``axil_regs``, ``core_regs``
-     - Middle of the south edge, above the AXI4-Lite ports
+   * - ``axil_regs``
+     - East of the flow table, above the AXI4-Lite ports
    * - ``ref_counter``
-     - Southwest corner, beside the clock entry
+     - West end of the band, near the clock entry
 
 The top's ports are on the edges listed in the integration notes. The 64-bit
 ingress and the egress merge both cross the whole width, so every path
@@ -760,6 +791,40 @@ The 0.28 mm2 under the cap covers about 650 more flops in each partition.
 The outline is fixed at RTL freeze from the synthesized area at 60%
 utilization in the partitions and 62% at the top, and joins the sign-off
 limits then.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at TAPS 4 with the outline below, which
+``flow/outline.py`` derives from the synthesized netlists. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivation
+   * - Partition cells
+     - 0.5324 mm2, scan flops at 63.5 um2
+   * - Partition core
+     - 0.5324 / 0.60 + 0.5022 mm2 of SRAM (P0, P1, T0, T1, S0, S1) = 1.3895 mm2
+   * - Partition
+     - 806.40 x 1761.48 um, on a pitch of 826.56 um (the 10.08 um supply pitch),
+       so the channels are 20.16 um
+   * - South band
+     - The grant map (191.34 um) and its halo, and a corridor of 107.8 um for
+       1.41 crossing nets per partition pin (462 nets for 327 pins in the
+       first global route) at 4.29 horizontal tracks a micrometre, on the
+       2.1 um grid: 310.80 um
+   * - Die
+     - 3326.40 x 2092.44 um, 6.960 mm2, aspect 1.590
+   * - Top cells
+     - 0.2513 mm2, which with the two SRAMs needs a band of 190 um at 62%
+
+The band is set by the grant map and the corridor, not by the top's logic,
+so the top's utilization is 27%, well under its 62% target. The
+partition's placed utilization is 64%, with the placement's repair buffers.
 
 SRAM reads
 ~~~~~~~~~~
