@@ -139,7 +139,8 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	for mode in func shift func; do \
 	  cp constraints/$(1).$$$$mode.sdc $(call results,$(1))/eco.sdc; \
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$$$mode \
-	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) >> $(BUILD)/$(1)/eco.log 2>&1 || exit 1; \
+	    ECO_MODE=$$$$mode ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    >> $(BUILD)/$(1)/eco.log 2>&1 || exit 1; \
 	done
 	cp $(call results,$(1))/5_route.odb $$@
 	@grep -E "^worst slack|^tns|eco nets" $(BUILD)/$(1)/eco.log | tail -5

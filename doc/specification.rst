@@ -504,10 +504,10 @@ grant map, then every 420 um or less east along the band's top row to the
 middle of the die, and an H split of equal stages to each partition's clock
 pin. Each partition pin hangs on its leaf alone. The top's registers near
 that partition hang behind a delay cell (``sg13g2_dlygate4sd3_1``) and a
-buffer, on taps of at most 64 registers, so that they arrive about a partition's
+buffer, on taps of at most 40 registers, eight taps to a buffer, so that they arrive about a partition's
 insertion after the partition pins. The clock gates hang on taps of their
-own beside the leaf, without the delay cell, because their registers lie a
-gated tree further on. The tree builder
+own behind a buffer beside the leaf, without the delay cell, because their
+registers lie a gated tree further on. The tree builder
 then builds only the taps, the gated nets and ``ref_clk``. The trunk nets
 take the double width and spacing rule.
 

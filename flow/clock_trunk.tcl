@@ -116,7 +116,7 @@ trunk_split clk_trunk $middle $row_y(clk) $net $partition_pins clk_leaves
 # The partitions' registers lie a partition's insertion behind their clock
 # pins, so the top's own registers of each leaf hang behind a delay cell,
 # and the partition pin on the leaf itself. The clock gates, whose registers
-# lie a gated tree further on, take no delay cell.
+# lie a gated tree further on, take a buffer and no delay cell.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 foreach x $pin_xs {
   set index [lsearch $pin_xs $x]
@@ -124,7 +124,7 @@ foreach x $pin_xs {
   set leaf_input [[[[$clk_leaves($x) getFirstOutput] getInst] findITerm A] getNet]
   set net [trunk_buffer clk_trunk_delay_$index [expr {$x - 15}] $row_y(clk) $leaf_input $delay_master]
   set delayed($x) [trunk_buffer clk_trunk_delayed_$index [expr {$x - 30}] $row_y(clk) $net]
-  set gate_input($x) $leaf_input
+  set gate_input($x) [trunk_buffer clk_trunk_gates_$index [expr {$x + 15}] $row_y(clk) $leaf_input]
   set register_sinks($x) {}
   lappend tap_nets [$part_tap($x) getName]
 }
@@ -181,22 +181,32 @@ foreach sink $sinks {
   }
   incr moved
 }
-# The top's registers of each leaf go to taps of at most 64, west to east,
-# so that the tree builder keeps the fanout of 8 at every level.
+# The top's registers of each leaf go to taps of at most 40, west to east,
+# and the taps hang eight to a buffer behind the delay cell, so that the
+# tree builder, which fills its clusters of 8 only in part, keeps the fanout
+# of 8 at every level.
 foreach x $pin_xs {
   set index [lsearch $pin_xs $x]
   set sorted [lsort -real -index 0 $register_sinks($x)]
-  set groups [expr {max(1, int(ceil([llength $sorted] / 64.0)))}]
-  if {$groups > 8} { error "[llength $sorted] registers at the leaf at x $x need more than eight taps" }
+  set groups [expr {max(1, int(ceil([llength $sorted] / 40.0)))}]
   set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+  set drivers [expr {int(ceil($groups / 8.0))}]
+  if {$drivers > 8} { error "[llength $sorted] registers at the leaf at x $x need more than 64 taps" }
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set centre [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2.0}]
-    set net [trunk_buffer clk_top_tap_${index}_$group $centre $row_y(clk) $delayed($x)]
+    set driver [expr {$group / 8}]
+    if {$group % 8 == 0} {
+      set span [lrange $sorted [expr {$group * $size}] [expr {min($group + 8, $groups) * $size - 1}]]
+      set middle_x [expr {([lindex $span 0 0] + [lindex $span end 0]) / 2.0}]
+      set branch [trunk_buffer clk_top_branch_${index}_$driver $middle_x $row_y(clk) $delayed($x)]
+    }
+    set net [trunk_buffer clk_top_tap_${index}_$group $centre $row_y(clk) $branch]
     foreach member $members { [lindex $member 1] connect $net }
     lappend tap_nets [$net getName]
   }
 }
+
 lappend gated_nets {*}[lmap net [concat {*}[lmap net [concat {*}[lmap x $pin_xs {set gate_tap($x)}]] {clock_gates_behind $net}]] {$net getName}]
 puts "clk trunk: [llength $trunk_buffers] buffers, $moved sinks on [llength $tap_nets] taps"
 

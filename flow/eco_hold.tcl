@@ -33,6 +33,24 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $margin -verbose
+
+# In shift the tester drives the resets, and sign-off times them from its
+# own port model, which put the core reset's removal at its synchronizer
+# 0.2 ns below this session's figure. The repair leaves removal checks
+# alone, so a delay cell goes before the synchronizers whose removal slack
+# is under that difference.
+set synchronizers [get_cells -quiet {u_reset_*.stage*}]
+if {$::env(ECO_MODE) eq "shift" && [llength $synchronizers]} {
+  set reset_margin [expr {$margin + 0.2}]
+  set reset_pins [get_pins -of_objects $synchronizers -filter "name == RESET_B"]
+  foreach net_name [lsort -unique [lmap pin $reset_pins {get_full_name [get_nets -of_objects $pin]}]] {
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+    set worst [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+    if {$worst >= $reset_margin} continue
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $loads -buffer_name reset_removal -net_name reset_removal
+    puts "reset removal: delay cell before [llength $loads] pins of $net_name, slack was $worst ns"
+  }
+}
 detailed_placement
 check_placement
 
