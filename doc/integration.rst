@@ -39,7 +39,7 @@ for reference only.
 Ports and placement
 -------------------
 
-The outline is 3326.40 by 2092.44 um (6.960 mm2, 1.59:1), fixed at RTL
+The outline is 3326.40 by 2088.66 um (6.948 mm2, 1.59:1), fixed at RTL
 freeze, and the LEF carries it. The ports sit on the edges below, within the
 south band of the block (310.8 um high).
 

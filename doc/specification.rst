@@ -222,7 +222,7 @@ At the planned cell counts a TAPS above 8 does not fit the 7 mm2 cap,
 because T2 adds a fourth column to every partition. If synthesis gives more
 area than planned, TAPS is lowered within its range before the outline
 grows. Synthesis gave more, and the top's band had to grow for routing (see
-Outline at RTL freeze), so the partition is built with TAPS 4 (6.96 mm2).
+Outline at RTL freeze), so the partition is built with TAPS 4 (6.95 mm2).
 The oldest tap of a row, which the next visit's shift drops, is not stored.
 The other TAPS - 1 taps are split evenly over T0 and T1 (two in T0 and one
 in T1 at TAPS 4), so that each prefilter half reads its own SRAM. Filled
@@ -806,11 +806,11 @@ change needs a reason from a report, a review or a failing test.
    * - Item
      - Derivation
    * - Partition cells
-     - 0.5324 mm2, scan flops at 63.5 um2
+     - 0.5311 mm2, scan flops at 63.5 um2
    * - Partition core
-     - 0.5324 / 0.60 + 0.5022 mm2 of SRAM (P0, P1, T0, T1, S0, S1) = 1.3895 mm2
+     - 0.5311 / 0.60 + 0.5022 mm2 of SRAM (P0, P1, T0, T1, S0, S1) = 1.3873 mm2
    * - Partition
-     - 806.40 x 1761.48 um, on a pitch of 826.56 um (the 10.08 um supply pitch),
+     - 806.40 x 1757.70 um, on a pitch of 826.56 um (the 10.08 um supply pitch),
        so the channels are 20.16 um
    * - South band
      - The grant map (191.34 um) and its halo, and a corridor of 107.8 um for
@@ -818,7 +818,7 @@ change needs a reason from a report, a review or a failing test.
        first global route) at 4.29 horizontal tracks a micrometre, on the
        2.1 um grid: 310.80 um
    * - Die
-     - 3326.40 x 2092.44 um, 6.960 mm2, aspect 1.590
+     - 3326.40 x 2088.66 um, 6.948 mm2, aspect 1.593
    * - Top cells
      - 0.2513 mm2, which with the two SRAMs needs a band of 190 um at 62%
 

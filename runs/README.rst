@@ -106,6 +106,22 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 1078 (142 edges short)
      - 0
      - 6.960
+   * - ``signoff`` (partition, as frozen)
+     - routed and filled, whole sign-off run
+     - +0.087
+     - 0.000
+     - +0.009
+     -
+     - 0
+     - 1.417
+   * - ``signoff`` (top, as frozen)
+     - routed and filled, whole sign-off run
+     - +0.373
+     - 0.000
+     - +0.036
+     - 995 (147 edges short)
+     - 0
+     - 6.948
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are

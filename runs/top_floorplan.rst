@@ -83,16 +83,17 @@ cap.
 Result
 ------
 
-Global routing still leaves 1,078 tracks of overflow at the corridor's east
-end, 0.4% of the die above 100%::
+Global routing still leaves about 1,000 tracks of overflow at the corridor's
+east end, about 0.4% of the die above 100% (995 tracks on 741 gcell edges in
+the last run, with the scripted clock trunk)::
 
    [INFO GRT-9011] Tightest area (777.6, 302.4) (806.4, 331.2) um: 119% of what detailed routing can fill
 
-Detailed routing was started with this overflow and converged to 0
-violations. Antenna repair then left 8 shorts where the band's TopMetal1
-straps stopped against the partitions' edges beside their cores, where a
-partition has no supply pin. Those straps now stop one spacing short, and
-the hold repair on the routed database left 0 violations.
+Detailed routing was started with this overflow, against the rule of
+starting it only at none, and converged to 0 violations in every run since.
+Antenna repair once left 8 shorts where the band's TopMetal1 straps stopped
+against the partitions' edges beside their cores, where a partition has no
+supply pin. Those straps now stop one spacing short.
 
 .. list-table::
    :header-rows: 1
@@ -100,13 +101,13 @@ the hold repair on the routed database left 0 violations.
    * - Figure
      - Value
    * - Die
-     - 3326.40 x 2092.44 um, 6.960 mm2, aspect 1.590
-   * - Setup, hold after the hold repair (layout tool's extraction, slow and fast)
-     - +0.341 ns, +0.109 ns
-   * - Hold buffers of the repair on routed wires
-     - 425 at the top (59 endpoints), 281 in the partition (8 endpoints)
+     - 3326.40 x 2088.66 um, 6.948 mm2, aspect 1.593 (at TAPS 4 with the oldest tap
+       unstored; 2092.44 um and 6.960 mm2 before)
+   * - Router violations after the repair on routed wires
+     - 0 at both levels
    * - Placed cells without fill
-     - 14,280 at the top, 29,720 a partition, 133,160 in all
+     - 15,196 at the top, 29,180 a partition, 131,916 in all
+   * - SRAMs placed
+     - 2 at the top, 6 a partition, 26 in all
 
-Not done in these runs: the scripted clock trunk (the tree is the tree
-builder's own from the corner pin), and a global route without overflow.
+The timing of the routed levels is in the sign-off record (``signoff.rst``).
