@@ -144,15 +144,19 @@ check-reset: $(CHECKS)/reset/sim.log
 check-loop-latency: $(CHECKS)/reset/sim.log
 	$(figures) $< --max loop_latency_cycles=12 --min loop_visits=64
 
-# The outline's targets hold at placement, with the five points that
-# placement repair adds. The routed figures, with the clock tree and the hold
-# repair, are reported beside them.
+# Each level is held at placement to its floorplan utilization, within the
+# five points that placement repair and the scan swap may add or that the
+# outline's rounding may leave. Macros count with their halos. The routed
+# figures, with the clock tree and the hold repair, are reported beside them.
+MACRO_HALO := 4.8
+utilization = python3 scripts/check_utilization.py --halo $(MACRO_HALO)
 check-utilization:
 	status=0; \
-	python3 scripts/check_utilization.py --def $(PART_PLACED_DEF) --max $$(( $(UTILIZATION_PART) + 5 )) || status=1; \
-	python3 scripts/check_utilization.py --def $(TOP_PLACED_DEF) --lef $(PART_LEF) --max $$(( $(UTILIZATION_TOP) + 5 )) || status=1; \
-	python3 scripts/check_utilization.py --def $(PART_DEF) || status=1; \
-	python3 scripts/check_utilization.py --def $(TOP_DEF) --lef $(PART_LEF) || status=1; \
+	$(utilization) --def $(PART_PLACED_DEF) --min $$(( $(UTILIZATION_PART) - 5 )) --max $$(( $(UTILIZATION_PART) + 5 )) || status=1; \
+	$(utilization) --def $(TOP_PLACED_DEF) --lef $(PART_LEF) --min $$(( $(UTILIZATION_TOP) - 5 )) \
+	  --max $$(( $(UTILIZATION_TOP) + 5 )) || status=1; \
+	$(utilization) --def $(PART_DEF) || status=1; \
+	$(utilization) --def $(TOP_DEF) --lef $(PART_LEF) || status=1; \
 	exit $$status
 
 # both levels flat, every mode at the slow and fast corners
@@ -201,8 +205,10 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	python3 $(BAD)/loop_latency_bad.py $(CHECKS)/rtl/files.f $(SELFTEST)/loop; \
 	$(call refused,loop-latency,$(call simulate,$(SELFTEST)/loop,reset_tb) > $(SELFTEST)/loop/sim.log 2>&1; \
 	  $(figures) $(SELFTEST)/loop/sim.log --max loop_latency_cycles=12 --min loop_visits=64,^FAIL loop_latency,1); \
-	$(call refused,utilization,python3 scripts/check_utilization.py --def $(BAD)/utilization_bad.def \
-	  --max $(UTILIZATION_PART),^FAIL utilization,1); \
+	$(call refused,utilization,$(utilization) --def $(BAD)/utilization_bad.def \
+	  --max $(UTILIZATION_PART),^FAIL utilization .* over,1); \
+	$(call refused,utilization-floor,$(utilization) --def $(BAD)/utilization_bad.def \
+	  --min 99,^FAIL utilization .* under,1); \
 	$(call refused,flat-timing,$(bad_clock) $(call layout,scripts/flat_timing.tcl,desync_top,,) > $(SELFTEST)/flat_run.log 2>&1; \
 	  $(figures) $(SELFTEST)/flat_run.log --min 'setup_slack_*=0' --min 'hold_slack_*=0',^FAIL (setup|hold)_slack,2); \
 	exit $$status

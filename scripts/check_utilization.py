@@ -11,7 +11,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block in the DEF")
-    parser.add_argument("--max", type=float, help="utilization limit in percent")
+    parser.add_argument("--max", type=float, help="utilization ceiling in percent")
+    parser.add_argument("--min", type=float, help="utilization floor in percent")
+    parser.add_argument("--halo", type=float, default=0.0, help="halo around each macro in um")
     arguments = parser.parse_args()
 
     design = layout_files.load(arguments.def_file, arguments.lef)
@@ -23,8 +25,9 @@ def main():
             max(x + count * step for x, _, count, step in design.rows), max(y for _, y, _, _ in design.rows) + height)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
 
-    cells = scan = macros = 0.0
+    cells = scan = 0.0
     count = 0
+    blocked = []
     for name, (master, place) in design.components.items():
         if master not in design.lef.macros:
             raise InputError(f"no LEF for master {master}")
@@ -41,24 +44,48 @@ def main():
             continue
         if place[2] in ("E", "W", "FE", "FW"):
             width, depth = depth, width
-        x1, y1 = max(place[0], core[0]), max(place[1], core[1])
-        x2 = min(place[0] + width * dbu, core[2])
-        y2 = min(place[1] + depth * dbu, core[3])
+        halo = arguments.halo * dbu
+        x1, y1 = max(place[0] - halo, core[0]), max(place[1] - halo, core[1])
+        x2 = min(place[0] + width * dbu + halo, core[2])
+        y2 = min(place[1] + depth * dbu + halo, core[3])
         if x2 > x1 and y2 > y1:
-            macros += (x2 - x1) * (y2 - y1) / dbu ** 2
+            blocked.append((x1, y1, x2, y2))
 
+    macros = union_area(blocked) / dbu ** 2
     free = core_area - macros
     utilization = 100 * cells / free
-    print(f"core {core_area / 1e6:.4f} mm2, macros {macros / 1e6:.4f} mm2, free {free / 1e6:.4f} mm2")
+    print(f"core {core_area / 1e6:.4f} mm2, macros with {arguments.halo:g} um halos {macros / 1e6:.4f} mm2, "
+          f"free {free / 1e6:.4f} mm2")
     print(f"standard cells {count}, {cells / 1e6:.4f} mm2, of which scan flops {scan / 1e6:.4f} mm2")
     print(f"FIGURE utilization_pct {utilization:.2f}")
-    if arguments.max is None:
-        return 0
-    if utilization > arguments.max:
+    status = 0
+    if arguments.max is not None and utilization > arguments.max:
         print(f"FAIL utilization {utilization:.2f}% over {arguments.max:g}%")
-        return 1
-    print(f"ok   utilization {utilization:.2f}% (max {arguments.max:g}%)")
-    return 0
+        status = 1
+    if arguments.min is not None and utilization < arguments.min:
+        print(f"FAIL utilization {utilization:.2f}% under {arguments.min:g}%")
+        status = 1
+    if status == 0 and (arguments.max is not None or arguments.min is not None):
+        print(f"ok   utilization {utilization:.2f}% (from {arguments.min} to {arguments.max}%)")
+    return status
+
+
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((y1, y2) for x1, y1, x2, y2 in boxes if x1 <= left and x2 >= right)
+        covered = 0
+        top = None
+        for y1, y2 in spans:
+            if top is None or y1 > top:
+                covered += y2 - y1
+                top = y2
+            elif y2 > top:
+                covered += y2 - top
+                top = y2
+        area += covered * (right - left)
+    return area
 
 
 if __name__ == "__main__":

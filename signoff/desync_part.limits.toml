@@ -25,3 +25,7 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_loop_interval_cycles"
 max = 128                      # every tributary's loop updated every 128 cycles
+
+[[goal]]
+figure = "die_area_um2"
+max = 1417500                  # partition outline at RTL freeze, 806.40 x 1757.70 um

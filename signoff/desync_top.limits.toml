@@ -93,4 +93,4 @@ max = 128                      # every tributary's loop updated every 128 cycles
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000                  # outline cap with the SRAMs; tightened to the outline at RTL freeze
+max = 6948000                  # outline at RTL freeze, 3326.40 x 2088.66 um with the SRAMs, under the 7 mm2 cap
