@@ -168,7 +168,7 @@ check-flat-timing: $(filter %.spef,$(PART_SPEF) $(TOP_SPEF))
 	  $(call flat,$$mode,$$corner) $(call layout,scripts/flat_timing.tcl,desync_top,,) > $$log 2>&1 \
 	    || { tail -5 $$log; status=1; }; \
 	  grep -E "^parasitics" $$log; \
-	  $(figures) $$log --min 'setup_slack_*=0' --min 'hold_slack_*=0' || status=1; \
+	  $(figures) $$log --min 'setup_slack_*=0' --min 'hold_slack_*=0' --min 'port_*_slack_*=0' || status=1; \
 	done; done; \
 	exit $$status
 
