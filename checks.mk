@@ -38,7 +38,7 @@ flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST
 clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_slew_over_limit_*=0' \
 	--max 'capture_ahead_of_sram_*=0'
 
-.PHONY: signoff own-checks check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
+.PHONY: signoff release-table own-checks check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	check-loop-latency check-flat-timing check-selftest
 
 # signoff
@@ -53,6 +53,10 @@ signoff:
 	signoff run signoff/desync_top.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# the README's table of targets from the last runs of both
+release-table:
+	python3 scripts/release_table.py --build $(BUILD)
 
 own-checks: check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	check-loop-latency check-flat-timing
@@ -86,9 +90,11 @@ check-scan:
 
 # clock trunks, reserved tracks, padding and TopMetal2
 check-chip-rules:
+	@mkdir -p $(CHECKS)
 	status=0; \
-	python3 scripts/check_chip_rules.py --def $(PART_DEF) || status=1; \
-	python3 scripts/check_chip_rules.py --def $(TOP_DEF) --lef $(PART_LEF) || status=1; \
+	python3 scripts/check_chip_rules.py --def $(PART_DEF) > $(CHECKS)/chip_rules_desync_part.log 2>&1 || status=1; \
+	python3 scripts/check_chip_rules.py --def $(TOP_DEF) --lef $(PART_LEF) > $(CHECKS)/chip_rules_desync_top.log 2>&1 || status=1; \
+	cat $(CHECKS)/chip_rules_desync_part.log $(CHECKS)/chip_rules_desync_top.log; \
 	exit $$status
 
 # static IR drop of each rail, fed at the chip's TopMetal2 crossings
@@ -151,12 +157,15 @@ check-loop-latency: $(CHECKS)/reset/sim.log
 MACRO_HALO := 4.8
 utilization = python3 scripts/check_utilization.py --halo $(MACRO_HALO)
 check-utilization:
+	@mkdir -p $(CHECKS)
 	status=0; \
-	$(utilization) --def $(PART_PLACED_DEF) --min $$(( $(UTILIZATION_PART) - 5 )) --max $$(( $(UTILIZATION_PART) + 5 )) || status=1; \
+	$(utilization) --def $(PART_PLACED_DEF) --min $$(( $(UTILIZATION_PART) - 5 )) --max $$(( $(UTILIZATION_PART) + 5 )) \
+	  > $(CHECKS)/utilization_desync_part_placed.log 2>&1 || status=1; \
 	$(utilization) --def $(TOP_PLACED_DEF) --lef $(PART_LEF) --min $$(( $(UTILIZATION_TOP) - 5 )) \
-	  --max $$(( $(UTILIZATION_TOP) + 5 )) || status=1; \
-	$(utilization) --def $(PART_DEF) || status=1; \
-	$(utilization) --def $(TOP_DEF) --lef $(PART_LEF) || status=1; \
+	  --max $$(( $(UTILIZATION_TOP) + 5 )) > $(CHECKS)/utilization_desync_top_placed.log 2>&1 || status=1; \
+	$(utilization) --def $(PART_DEF) > $(CHECKS)/utilization_desync_part_routed.log 2>&1 || status=1; \
+	$(utilization) --def $(TOP_DEF) --lef $(PART_LEF) > $(CHECKS)/utilization_desync_top_routed.log 2>&1 || status=1; \
+	cat $(CHECKS)/utilization_desync_*_placed.log $(CHECKS)/utilization_desync_*_routed.log; \
 	exit $$status
 
 # both levels flat, every mode at the slow and fast corners
