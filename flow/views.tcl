@@ -5,16 +5,27 @@ source [file dirname [info script]]/common.tcl
 # port drivers, which would be counted into every arc.
 set corner $::env(VIEW_CORNER)
 set ideal_port_drivers 1
-load_stage final $corner
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+load_views $corner
+read_db $build/final.odb
+source $platform/setRC.tcl
 
+# The extracted wires go back into the timer, which does not take them from
+# the extraction itself. They are read ahead of the constraints, whose port
+# budgets take the mean clock arrival of the extracted tree.
 set views $build/views
 file mkdir $views
 set role [lindex [split $corner _] 0]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${design}_$role.spef
+read_spef $views/${design}_$role.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 write_timing_model -library_name ${design}_$role $views/${design}_$role.lib
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
