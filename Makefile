@@ -226,3 +226,6 @@ cases:
 
 # the project's own sign-off checks
 include checks.mk
+
+# hand-off views, pin order and compliance
+include handoff.mk

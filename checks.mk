@@ -55,7 +55,7 @@ signoff:
 	exit $$status
 
 own-checks: check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
-	check-loop-latency check-flat-timing
+	check-loop-latency check-flat-timing check-views
 
 # parasitics
 #
@@ -211,4 +211,8 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	  --min 99,^FAIL utilization .* under,1); \
 	$(call refused,flat-timing,$(bad_clock) $(call layout,scripts/flat_timing.tcl,desync_top,,) > $(SELFTEST)/flat_run.log 2>&1; \
 	  $(figures) $(SELFTEST)/flat_run.log --min 'setup_slack_*=0' --min 'hold_slack_*=0',^FAIL (setup|hold)_slack,2); \
+	$(call refused,views,python3 scripts/check_views.py --def $(BAD)/views_bad.def --lef $(BAD)/views_bad.lef \
+	  --lib $(BAD)/views_bad.lib,^FAIL (size|pins|pin shapes|obstructions|TopMetal2|liberty),6); \
+	$(call refused,views-missing,python3 scripts/check_views.py --dir $(SELFTEST)/no_views \
+	  --def $(BAD)/views_bad.def,^FAIL views of views_bad: 0 of,1); \
 	exit $$status
