@@ -2,7 +2,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-desync_part handoff-desync_top check-views compliance
+.PHONY: handoff handoff-desync_part handoff-desync_top check-views pin-order compliance
 
 # hand-off views
 #
@@ -52,6 +52,11 @@ check-views: handoff
 	python3 scripts/check_views.py --def $(PART_DEF) --lef $(PART_LEF) \
 	  $(foreach role,slow typ fast,--lib $(PART_VIEWS)/desync_part_$(role).lib) || status=1; \
 	exit $$status
+
+# the partition's pins in order along its edges, with the top's net at each
+# copy, for the integration notes
+pin-order:
+	python3 scripts/pin_order.py --part-def $(PART_DEF) --top-def $(TOP_DEF) --out runs/partition_pins.csv
 
 # compliance with the chip rules on both routed levels, as a run record
 compliance:

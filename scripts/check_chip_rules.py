@@ -80,12 +80,27 @@ def inside(box, boxes):
     return any(box[0] >= b[0] and box[1] >= b[1] and box[2] <= b[2] and box[3] <= b[3] for b in boxes)
 
 
+# the compliance figures alone, one a line, for the run record
+REPORTED = ("clock trunk um off Metal4 and Metal5", "shapes in reserved Metal5 tracks", "unpadded listed cells",
+            "shapes on TopMetal2", "TM2.bR spacing violations")
+
+
+def report(counts, closest, dbu):
+    for name in REPORTED:
+        if name not in counts:
+            raise InputError(f"no figure for {name}")
+        print(f"compliance: {name} = {counts[name]}")
+    spacing = "no pair of TopMetal2 lines in reach of the rule" if closest is None else f"{closest / dbu:.2f} um"
+    print(f"compliance: TM2.bR closest spacing = {spacing}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block in the DEF")
     parser.add_argument("--clock", action="append", default=[], help="clock port (default clk, aclk, ref_clk)")
     parser.add_argument("--placed", action="store_true", help="accept a DEF without signal wiring")
+    parser.add_argument("--report", action="store_true", help="also print the compliance figures")
     arguments = parser.parse_args()
 
     design = layout_files.load(arguments.def_file, arguments.lef)
@@ -230,6 +245,8 @@ def main():
         verdict = "ok" if value == 0 else "FAIL"
         failed += value != 0
         print(f"{verdict:4} {name}: {value}")
+    if arguments.report:
+        report(counts, closest, dbu)
     print(f"chip rules: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

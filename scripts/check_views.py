@@ -104,6 +104,7 @@ def store_pin(design, record):
         return
     name = record[1]
     use = record[record.index("USE") + 1] if "USE" in record else "SIGNAL"
+    direction = record[record.index("DIRECTION") + 1] if "DIRECTION" in record else "INPUT"
     rects, origin, orient = [], None, "N"
     for index, word in enumerate(record):
         if word == "LAYER":
@@ -125,7 +126,7 @@ def store_pin(design, record):
             y1, y2 = -y1, -y2
         shapes.add((layer, (origin[0] + min(x1, x2), origin[1] + min(y1, y2),
                             origin[0] + max(x1, x2), origin[1] + max(y1, y2))))
-    design["pins"][name] = {"use": use, "shapes": shapes}
+    design["pins"][name] = {"use": use, "direction": direction, "shapes": shapes}
 
 
 def liberty_pins(path):
