@@ -4,6 +4,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import textwrap
 import time
 
 FIGURE = "compliance: "
@@ -52,9 +53,11 @@ def main():
     failed = bool(open_rules)
 
     lines = ["Chip-rule compliance of the routed layouts", "=" * 42, ""]
+    paragraph = lambda text: textwrap.wrap(text, 100) + [""]
     lines += [f"The chip-rule script was run on the routed databases of both levels at commit ``{commit}``"
               + (" with uncommitted changes" if changed else "") + " by ``make compliance``,"
-              " which writes this record. Each level was checked with:", ""]
+              " which writes this record. Each level was checked with:"]
+    lines = lines[:3] + paragraph(" ".join(lines[3:]))
     lines += [f"    {commands[name]}" for name in names] + [""]
     lines += [".. list-table::", "   :header-rows: 1", "", "   * - Level", "     - Routed DEF", "     - SHA-256",
               "     - Written"]
@@ -68,14 +71,14 @@ def main():
         lines += [f"     - {figures[name][rule]}" for name in names]
     lines.append("")
     if failed:
-        lines += ["Not every figure is zero, so the chip rules are not met: "
-                  + ", ".join(f"{rule} at ``{name}`` ({value})" for rule, name, value in open_rules)
-                  + ". Each stays listed in ``signoff/pending`` and in the README until it is zero.", ""]
+        lines += paragraph("Not every figure is zero, so the chip rules are not met: "
+                           + ", ".join(f"{rule} at ``{name}`` ({value})" for rule, name, value in open_rules)
+                           + ". Each stays listed in ``signoff/pending`` and in the README until it is zero.")
     else:
-        lines += ["Every figure is zero, so both levels meet the chip rules.", ""]
-    lines += ["The top's figures count the top's own shapes and cells. The partitions' are counted in the"
-              " partition's database, which every copy shares. The TM2.bR figure covers the block's own"
-              " TopMetal2, and the chip's straps over the block are checked by the chip.", ""]
+        lines += paragraph("Every figure is zero, so both levels meet the chip rules.")
+    lines += paragraph("The top's figures count the top's own shapes and cells. The partitions' are counted in the"
+                       " partition's database, which every copy shares. The TM2.bR figure covers the block's own"
+                       " TopMetal2, and the chip's straps over the block are checked by the chip.")
     lines += ["Excerpt", "-------", ""]
     for name in names:
         lines += [f"``{name}``:", "", "::", ""]
