@@ -11,30 +11,66 @@ specification.
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout. The same set is built for
-``desync_part``, whose views are used inside the top and are handed over
-for reference only.
+``make handoff`` writes the views of both levels into
+``build/handoff/desync_top`` and ``build/handoff/desync_part`` from the
+routed and filled databases, after ``make flow``. The layout is not run
+again, and a missing database stops the target. The partition's views are
+used inside the top and are handed over for reference only.
+``make check-views`` checks that every view is there, that each abstract's
+size, pins and obstructions match its routed database, that TopMetal2 is
+empty and that each Liberty has every signal pin of its abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - Full layout, SRAMs and partitions merged
+     - ``.gds``
+     - Full layout, merged with the standard cells and SRAMs, and at the
+       top with the partition's GDS
    * - LEF
-     - Abstract with the outline, pins, supply straps on TopMetal1 and
-       blockages
+     - ``.lef``
+     - Outline, signal pins with their layer and shape, the supply straps
+       on TopMetal1 as ``VDD`` and ``VSS``, and an obstruction over the
+       outline on every layer from Metal1 to TopMetal1. Nothing is on
+       TopMetal2.
    * - Liberty
-     - One model per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-       and fast (1.32 V, -40 C for the cells, -55 C for the SRAMs)
+     - ``_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - One cell per corner: slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+       and fast (1.32 V, -40 C for the cells, -55 C for the SRAMs). Each is
+       written in a session that loads only its own corner, from the
+       routed layout with its parasitics, and gives the port timing against
+       the clocks at the block's pins. ``aclk`` is a clock pin, and the
+       AXI4-Lite ports are timed against it.
    * - Netlist
-     - Verilog of the routed block, with the partitions as instances
+     - ``.v``, ``_power.v``
+     - Verilog of the routed block without and with supply pins, with the
+       partitions as instances
    * - SPEF
-     - Extracted parasitics of the routed top, one file per corner, and of
-       the partition
+     - ``.spef``
+     - Extracted parasitics of the routed layout, one file for every corner
    * - SDC
-     - One file per mode, ``func`` and ``shift``
+     - ``.func.sdc``, ``.shift.sdc``
+     - The block's constraints of each mode as plain commands: clocks
+       (``aclk`` as ``clk`` divided by 2 in ``func``), uncertainty, derates,
+       port delays and loads, with no driving cell
+   * - Databases
+     - ``.odb``, ``.def``
+     - The routed and filled databases
+
+The platform's extraction rules hold one RC model, so one SPEF serves
+every corner, and its header says so. The slow and fast timing of the
+Liberty views rests on that model, and RC spread between corners is not
+in them.
+
+The port delays in the SDC count from the mean clock arrival at the
+block's registers, which the files name as a reference pin. They apply as
+written when the block is timed from its netlist and SPEF. The Liberty
+views already carry the clock insertion to the port registers, so a chip
+that times the block by its views constrains only the clocks at the
+block's pins.
 
 Ports and placement
 -------------------
@@ -67,10 +103,58 @@ south band of the block (310.8 um high).
      - South, between the AXI4-Lite ports and ``u_part3``'s scan ports
 
 The input and output delays at each port are those of the specification
-(Sizes and margins). Inside the block each partition
-has all its pins on its south edge, ordered west to east: scan, ``in_*``,
-``clk`` and ``rst_n`` at the middle, ``cfg_*`` and ``mon_*``, then
-``out_*``.
+(Sizes and margins).
+
+Partition pins
+--------------
+
+Each partition has all 327 signal pins on its south edge, on Metal2 and
+Metal4 in turn, between 210 and 597 um from its west edge. The order
+follows the data flow of the band below. Data enters at the band's west
+end through the ingress parser, and the distributor carries it east along
+the band, so the ingress pins lie west. The egress merge lies at the east end, so the egress pins lie
+east. The register block sits between them, and ``clk`` and ``rst_n`` sit
+in the middle, where the trunk's H split lands. The scan pins lie
+furthest west, chain by chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Offset from the west edge (um)
+     - Top-level unit met
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - 210.24 to 211.20
+     - Ports ``scan_en`` and ``test_mode``, through buffers
+   * - ``scan_in`` 0 to 23, then ``scan_out`` 0 to 23
+     - 48
+     - 212.16 to 254.88
+     - Ports ``scan_in`` and ``scan_out``, chain k of ``u_partN`` at bit
+       24 N + k
+   * - ``in_*``
+     - 159
+     - 255.84 to 400.32
+     - ``u_distributor``
+   * - ``clk``, ``rst_n``
+     - 2
+     - 402.72, 403.68
+     - ``clk`` trunk tap, reset pipeline ``g_part_reset[N]``
+   * - ``cfg_*``, ``mon_*``
+     - 76
+     - 406.56 to 530.40
+     - ``u_core_regs``
+   * - ``out_*``
+     - 40
+     - 532.32 to 596.64
+     - ``u_egress_merge``
+
+Every pin, with its side, layer, offset and the top-level net that each
+copy's pin meets, is listed in ``runs/partition_pins.csv``, which
+``make pin-order`` generates from the routed databases of both levels. The
+unit met is found by following each net through buffers and unnamed gates
+to the first cell of a named unit or a port.
 
 Clocks
 ------

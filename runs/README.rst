@@ -128,3 +128,9 @@ database, and on typical-only wire estimates before extraction, so they are
 estimates. The ``partition_route`` figures are those of the sign-off's slack
 check on the extracted layout at both corners and in both modes. Overflow
 there is over the global router's adjusted capacity.
+
+Two files here are written by make rather than by hand. ``compliance.rst``
+holds the chip-rule figures of both routed levels (``make compliance``), and
+``partition_pins.csv`` the partition's pin order with the top-level net at
+each copy (``make pin-order``). Each names the commit and command that
+produced it, and both are regenerated whenever the layouts change.

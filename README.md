@@ -41,6 +41,7 @@ hold at the fast corner (1.32 V, -40 C).
 | Outline with SRAMs | at most 7 mm2, 1.6:1 | 6.948 mm2, 1.59:1 | `flow/outline.py` |
 | Clock insertion, both levels | at most 5.1 ns | 2.933 ns | `make check-clock` |
 | Clock skew, both levels | at most 0.7 ns | 0.99 ns slow (over), 0.63 typical, 0.42 fast | `make check-clock` |
+| Chip rules, both levels | all zero | trunk off Metal4 and Metal5: 6,901.81 um partition, 3,386.6 um top (over); reserved tracks, padding, TopMetal2, TM2.bR: 0 | `make compliance` |
 | Static IR drop | 1% a rail | 0.065% partition, 0.048% top (own check, activity estimated at 0.1) | `make check-ir` |
 | Mutants | 85% of all, 70% of control | partition 29 of 30 and 20 of 20; top 27 of 30 and 16 of 20 | sign-off runs |
 | Coverage | 90% of lines and branches | lines 98.3% and branches 97.6% in the partition, 99.2% and 98.6% at the top | sign-off runs |
@@ -66,7 +67,9 @@ Open, with the reasons in `runs/` and the sign-off misses in
 - Clock-tree nets that feed a clock gate or the first buffers behind one are
   routed as leaves, on Metal2 and Metal3 (6,902 um in a partition, 3,387 um
   at the top), against the chip rule that puts the trunk, root to last
-  buffer level, on Metal4 and Metal5 only.
+  buffer level, on Metal4 and Metal5 only. It is the one compliance figure
+  that is not zero (`runs/compliance.rst`); reserved tracks, padding,
+  TopMetal2 and TM2.bR are zero at both levels.
 - The top's global route leaves about 1,000 tracks of overflow in the
   corridor over the grant map, and detailed routing was started with it
   (it converged to 0 violations).
@@ -95,6 +98,14 @@ levels to GDS; the floorplan check; the sign-off command's early run on both
 placed databases; its constraint, macro, supply, routing, slack and
 electrical checks on both routed levels; and the equivalence proofs of both
 routed netlists. It ends with a line of the form `ci: N passed, N failed`.
+
+Hand-off to chip integration: `make handoff` writes GDS, LEF, Liberty at
+three corners, netlists, SPEF and SDC by mode for both levels into
+`build/handoff/`, from the routed databases that `make flow` leaves;
+`make check-views` checks them against the routed layouts; `make compliance`
+writes the chip-rule figures of both levels to `runs/compliance.rst`; and
+`make pin-order` writes the partition's pin order to
+`runs/partition_pins.csv`. The views are described in the integration notes.
 
 Other targets: `make flow` (both levels to GDS and the partition's views),
 `make signoff` (the flow, the sign-off command whole on each level and the
