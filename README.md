@@ -52,7 +52,8 @@ testbench; the constraints of both modes at both levels; synthesis, scan
 swap and stitching with buffered scan ports, floorplan, power grid, chip
 rules, placement, clock trees (the top's trunk placed by script), routing,
 the timing repair on routed wires, fill and GDS of both levels; the
-partition's views; equivalence of both routed netlists with the RTL
+partition's views; the hand-off views of both levels; equivalence of both
+routed netlists with the RTL
 (`make equiv`); the project's own checks under `make signoff`; CI through
 detailed routing at both levels.
 
