@@ -76,6 +76,15 @@ Open, with the reasons in `runs/` and the sign-off misses in
   (it converged to 0 violations).
 - The top's utilization is 27%, well under the 62% target, because its
   band is set by the grant map and the corridor over it.
+- The partition's views that the top is built and signed off with
+  (`flow/views.tcl`) are written from an extraction that the timer never
+  reads, so they hold no wires of the partition. At the slow corner their
+  longest clock-to-output is 1.42 ns, against 2.70 ns in the hand-off views,
+  which read the parasitics back (`make handoff`). The top's sign-off
+  figures by views are therefore optimistic at the partition pins. Flat
+  timing, which reads the parasitics of both levels, still passes (setup
+  +0.391 ns, hold +0.100 ns), and the views should be rewritten the same way
+  when the layout is next rebuilt.
 - The project's IR-drop check uses an activity of 0.1, since no workload VCD
   is written for it; the sign-off command's IR check, which takes the
   bench's activity, passes at both levels.
