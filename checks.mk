@@ -215,4 +215,6 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	  --lib $(BAD)/views_bad.lib,^FAIL (size|pins|pin shapes|obstructions|TopMetal2|liberty),6); \
 	$(call refused,views-missing,python3 scripts/check_views.py --dir $(SELFTEST)/no_views \
 	  --def $(BAD)/views_bad.def,^FAIL views of views_bad: 0 of,1); \
+	$(call refused,compliance,python3 scripts/compliance.py --out $(SELFTEST)/compliance.rst \
+	  --level chip_rules_bad tests/cases/chip_rules_bad.def,^compliance: FAIL,1); \
 	exit $$status
