@@ -15,7 +15,6 @@ PART_PLACED_DEF ?= $(BUILD)/desync_part/place.def
 TOP_PLACED_DEF ?= $(BUILD)/desync_top/place.def
 PART_NETLIST ?= $(BUILD)/desync_part/final/desync_part.v
 TOP_NETLIST ?= $(BUILD)/desync_top/final/desync_top.v
-ACTIVITY_VCD ?= $(BUILD)/bench/workload.vcd
 
 # The platform's extraction rules hold one model, so one file of each level
 # serves every corner. A check without the parasitics of both levels fails
@@ -91,19 +90,56 @@ check-chip-rules:
 	python3 scripts/check_chip_rules.py --def $(TOP_DEF) --lef $(PART_LEF) || status=1; \
 	exit $$status
 
-# static IR drop of each rail, fed at the chip's TopMetal2 crossings
-check-ir:
+# workload activity
+#
+# The bench's workload run on the routed netlists of both levels. A wrapper
+# around the bench dumps the nets of the top and of u_part0 over the
+# sustained window, and the run must pass.
+ACTIVITY_VCD ?= $(BUILD)/bench/workload.vcd
+ACTIVITY_SCOPE := workload_activity/bench/dut
+ACTIVITY_BENCH := tb/desync_tb_pkg.sv tb/desync_scoreboard_pkg.sv tb/desync_tb.sv scripts/workload_activity.sv
+
+$(ACTIVITY_VCD): $(PART_NETLIST) $(TOP_NETLIST) $(ACTIVITY_BENCH)
+	@mkdir -p $(@D)
+	ln -sfn $(abspath tests) $(@D)/tests
+	{ ls $(SIM_MODELS) && printf '%s\n' $(abspath $(PART_NETLIST) $(TOP_NETLIST) $(ACTIVITY_BENCH)) \
+	  +test=workload +activity=$(abspath $@); } > $(@D)/files.f
+	rm -f $@
+	start=$$(date +%s); \
+	$(call simulate,$(@D),workload_activity) > $(@D)/workload.log 2>&1 || { tail -5 $(@D)/workload.log; rm -f $@; exit 1; }; \
+	echo "workload run: $$(( $$(date +%s) - start )) s"
+	grep -q "^BENCH PASS" $(@D)/workload.log || { grep "BENCH" $(@D)/workload.log | tail -5; rm -f $@; exit 1; }
+	grep "^activity dump" $(@D)/workload.log
+
+# Static IR drop of each rail at each level, fed at the crossings of the
+# chip's TopMetal2 straps with the level's TopMetal1 straps. The partition
+# lies under the same straps at its origin in the top. The levels' drops
+# add, so each takes 1% and the two together 2% of a rail. Without the
+# workload's activity the check does not run, unless ACTIVITY_ESTIMATE is 1,
+# and then every figure is marked as an estimate from an activity of 0.1.
+ACTIVITY_ESTIMATE ?= 0
+ACTIVITY_MIN_PCT := 90
+PART_ORIGIN_Y = $(shell sed -n 's/^set partition_bottom //p' $(BUILD)/desync_top/outline.tcl 2>/dev/null)
+ir_limits = --max 'ir_drop_*_pct=1' $(if $(filter 1,$(ACTIVITY_ESTIMATE)),,--min activity_annotated_pct=$(ACTIVITY_MIN_PCT))
+
+check-ir: $(if $(filter 1,$(ACTIVITY_ESTIMATE)),,$(ACTIVITY_VCD))
 	status=0; \
 	for level in desync_part desync_top; do \
-	  out=$(CHECKS)/ir_$$level; mkdir -p $$out; \
-	  database=$$([ $$level = desync_part ] && echo $(PART_DB) || echo $(TOP_DB)); \
-	  scope=desync_tb/dut$$([ $$level = desync_part ] && echo /u_part0); \
+	  out=$(CHECKS)/ir_$$level; mkdir -p $$out; rm -f $$out/ir.log; \
+	  if [ $$level = desync_part ]; then database=$(PART_DB); scope=$(ACTIVITY_SCOPE)/u_part0; origin=$(PART_ORIGIN_Y); \
+	  else database=$(TOP_DB); scope=$(ACTIVITY_SCOPE); origin=0; fi; \
 	  IR_DB=$$database CHECK_OUT=$$out PART_VIEWS=$(PART_VIEWS) ACTIVITY_VCD=$(ACTIVITY_VCD) ACTIVITY_SCOPE=$$scope \
+	  ACTIVITY_ESTIMATE=$(ACTIVITY_ESTIMATE) IR_ORIGIN_Y=$$origin \
 	  $(call layout,scripts/ir_drop.tcl,$$level,,constraints/$$level.func.sdc) > $$out/ir.log 2>&1 \
 	    || { tail -5 $$out/ir.log; status=1; }; \
-	  grep -E "^power source|^parasitics" $$out/ir.log; \
-	  $(figures) $$out/ir.log --max 'ir_drop_*_pct=1' || status=1; \
+	  grep -E "^power source|^parasitics|feed points|^ir drop" $$out/ir.log; \
+	  $(figures) $$out/ir.log $(ir_limits) || status=1; \
 	done; \
+	awk '$$1 == "FIGURE" && $$2 ~ /^ir_drop_V(DD|SS)_pct$$/ {sum[$$2] += $$3; count[$$2]++} \
+	  END {for (name in sum) if (count[name] == 2) {total = name; sub(/_pct$$/, "_levels_pct", total); \
+	  printf "FIGURE %s %.3f\n", total, sum[name]}}' \
+	  $(CHECKS)/ir_desync_part/ir.log $(CHECKS)/ir_desync_top/ir.log > $(CHECKS)/ir_levels.log; \
+	$(figures) $(CHECKS)/ir_levels.log --max 'ir_drop_VDD_levels_pct=2' --max 'ir_drop_VSS_levels_pct=2' || status=1; \
 	exit $$status
 
 # insertion, skew, clock-pin slew and the SRAM capture order, flat, every corner and mode
@@ -194,9 +230,15 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	$(call refused,scan,python3 scripts/scan_bench.py --top desync_part --netlist $(PART_NETLIST) \
 	  --out $(SELFTEST)/scan --cut && $(call simulate,$(SELFTEST)/scan,scan_tb),scan shift: FAIL,1); \
 	$(call refused,chip-rules,python3 scripts/check_chip_rules.py --def tests/cases/chip_rules_bad.def,^FAIL,5); \
-	$(call refused,ir,IR_DB=$(PART_DB) CHECK_OUT=$(SELFTEST)/ir IR_ONE_FEED=1 \
+	$(call refused,ir,IR_DB=$(PART_DB) CHECK_OUT=$(SELFTEST)/ir IR_ONE_FEED=1 ACTIVITY_ESTIMATE=1 \
 	  $(call layout,scripts/ir_drop.tcl,desync_part,,constraints/desync_part.func.sdc) > $(SELFTEST)/ir_run.log 2>&1; \
 	  $(figures) $(SELFTEST)/ir_run.log --max 'ir_drop_*_pct=1',^FAIL ir_drop,2); \
+	$(call refused,ir-activity,IR_DB=$(PART_DB) CHECK_OUT=$(SELFTEST)/ir_activity ACTIVITY_VCD=$(BAD)/activity_bad.vcd \
+	  ACTIVITY_SCOPE=$(ACTIVITY_SCOPE)/u_part0 $(call layout,scripts/ir_drop.tcl,desync_part,,constraints/desync_part.func.sdc) \
+	  > $(SELFTEST)/ir_activity_run.log 2>&1; \
+	  $(figures) $(SELFTEST)/ir_activity_run.log --min activity_annotated_pct=$(ACTIVITY_MIN_PCT),^FAIL activity_annotated_pct,1); \
+	$(call refused,ir-no-activity,IR_DB=$(PART_DB) CHECK_OUT=$(SELFTEST)/ir_activity ACTIVITY_VCD=$(SELFTEST)/none.vcd \
+	  $(call layout,scripts/ir_drop.tcl,desync_part,,constraints/desync_part.func.sdc),missing activity file,1); \
 	$(call refused,clock,$(bad_clock) $(call layout,scripts/clock_check.tcl,desync_top,,) > $(SELFTEST)/clock_run.log 2>&1; \
 	  $(figures) $(SELFTEST)/clock_run.log $(clock_limits),^FAIL (insertion|skew|clock_slew|capture),4); \
 	python3 $(BAD)/reset_bad.py $(CHECKS)/reset/files.f $(SELFTEST)/reset; \

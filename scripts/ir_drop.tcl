@@ -6,6 +6,10 @@ set database [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : "$build/final.o
 set out $::env(CHECK_OUT)
 set corner typ_1p20V_25C
 set supply 1.20
+set estimate [expr {[info exists ::env(ACTIVITY_ESTIMATE)] && $::env(ACTIVITY_ESTIMATE)}]
+if {!$estimate && !([info exists ::env(ACTIVITY_VCD)] && [file exists $::env(ACTIVITY_VCD)])} {
+  error "missing activity file [expr {[info exists ::env(ACTIVITY_VCD)] ? $::env(ACTIVITY_VCD) : {(ACTIVITY_VCD not set)}}]"
+}
 if {![file exists $database]} { error "missing database $database" }
 read_views $corner [expr {$level eq "desync_top" ? $::env(PART_VIEWS) : ""}]
 read_db $database
@@ -14,13 +18,23 @@ source $platform/setRC.tcl
 file mkdir $out
 
 # power from the workload's activity, or a stated estimate
-if {[info exists ::env(ACTIVITY_VCD)] && [file exists $::env(ACTIVITY_VCD)]} {
-  read_vcd -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_VCD)
-  puts "power source: workload activity $::env(ACTIVITY_VCD)"
-} else {
+if {$estimate} {
   set_power_activity -global -activity 0.1 -duty 0.5
   set_power_activity -input -activity 0.1 -duty 0.5
   puts "power source: ESTIMATE, 0.1 transitions a cycle on every net, no workload activity"
+} else {
+  read_vcd -nets -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_VCD)
+  sta::with_output_to_variable annotation { report_activity_annotation }
+  set pins 0
+  set annotated 0
+  foreach line [split [string trim $annotation] \n] {
+    if {![regexp {^\s*(\w+)\s+(\d+)\s*$} $line -> source count]} { error "unparsed annotation line: $line" }
+    incr pins $count
+    if {$source eq "vcd"} { set annotated $count }
+  }
+  if {!$pins} { error "no pins counted in the activity annotation" }
+  puts "power source: workload activity $::env(ACTIVITY_VCD) under $::env(ACTIVITY_SCOPE), $annotated of $pins pins annotated"
+  puts [format "FIGURE activity_annotated_pct %.1f" [expr {100.0 * $annotated / $pins}]]
 }
 
 # switching power from the extracted wires where the database is routed
@@ -41,14 +55,20 @@ if {$routed} {
 }
 report_power
 
-# The chip lays TopMetal2 straps of each rail across the block every 100 um,
-# VDD from 25 um and VSS from 75 um above the block's origin. The feed points
-# are their crossings with the block's upright TopMetal1 straps.
+# The chip lays horizontal TopMetal2 straps of each rail across the block
+# every 100 um, VDD from 25 um and VSS from 75 um above the block's origin.
+# The feed points are their crossings with the upright TopMetal1 straps of
+# the same rail. A partition lies under the same straps, so they are shifted
+# by its origin in the block (IR_ORIGIN_Y, in um).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set feed_pitch 100.0
+set origin_y [expr {[info exists ::env(IR_ORIGIN_Y)] ? $::env(IR_ORIGIN_Y) : 0.0}]
+if {![string is double -strict $origin_y]} { error "no origin of the level in the block: IR_ORIGIN_Y '$origin_y'" }
 foreach {rail start volts} [list VDD 25.0 $supply VSS 75.0 0.0] {
+  set start [expr {fmod($start - $origin_y, $feed_pitch)}]
+  if {$start < 0} { set start [expr {$start + $feed_pitch}] }
   set net [$block findNet $rail]
   if {$net eq "NULL"} { error "no supply net $rail" }
   set points {}
@@ -73,7 +93,8 @@ foreach {rail start volts} [list VDD 25.0 $supply VSS 75.0 0.0] {
   set sources [open $out/ir_$rail.vsrc w]
   puts $sources [join $points \n]
   close $sources
-  puts "$rail feed points: [llength $points]"
+  puts [format "%s feed points: %d, on TopMetal2 straps at y = %.2f um and every %.0f um above" \
+    $rail [llength $points] $start $feed_pitch]
 
   analyze_power_grid -net $rail -corner [sta::cmd_corner] -vsrc $out/ir_$rail.vsrc -voltage_file $out/ir_$rail.csv
 
@@ -90,6 +111,8 @@ foreach {rail start volts} [list VDD 25.0 $supply VSS 75.0 0.0] {
   }
   close $voltages
   if {!$pins} { error "no pin voltages for $rail" }
+  puts [format "ir drop %s %s: %.3f%% of %.2f V%s" $level $rail [expr {100.0 * $worst / $supply}] $supply \
+    [expr {$estimate ? ", ESTIMATE from an activity of 0.1" : ""}]]
   puts [format "FIGURE ir_drop_%s_pct %.3f" $rail [expr {100.0 * $worst / $supply}]]
   puts [format "FIGURE ir_drop_%s_mv %.2f" $rail [expr {1000.0 * $worst}]]
 }
