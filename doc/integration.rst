@@ -117,11 +117,27 @@ After ``rst_n`` the block initializes its tables and sets
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps. The chip is expected to
-lay its TopMetal2 straps over them at a pitch of 100 um in both
-directions. This is the assumption behind the IR-drop analysis, whose feed
-points are the crossings of those TopMetal2 straps with the block's
-TopMetal1 straps, never whole straps.
+The block's supply pins are its TopMetal1 straps, which run north to south.
+The chip is expected to lay horizontal TopMetal2 straps of each rail across
+the block, every 100 um for each rail, at the heights given below. The
+IR-drop analysis of both levels assumes these straps. Each rail is fed as
+an ideal source at the crossings of its TopMetal2 straps with the TopMetal1
+straps of the same rail, never along whole straps. The partitions lie under
+the same straps, so their analysis takes them at the partitions' origin,
+310.8 um above the block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - TopMetal2 straps above the block's origin
+     - Above a partition's origin
+   * - VDD
+     - 25 um + n x 100 um
+     - 14.2 um + n x 100 um
+   * - VSS
+     - 75 um + n x 100 um
+     - 64.2 um + n x 100 um
 
 The block's limit of 2% static IR drop per rail is shared between its levels,
 1% to the partitions and 1% to the top, because the drops of the two levels
