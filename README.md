@@ -41,7 +41,7 @@ hold at the fast corner (1.32 V, -40 C).
 | Outline with SRAMs | at most 7 mm2, 1.6:1 | 6.948 mm2, 1.59:1 | `flow/outline.py` |
 | Clock insertion, both levels | at most 5.1 ns | 2.933 ns | `make check-clock` |
 | Clock skew, both levels | at most 0.7 ns | 0.99 ns slow (over), 0.63 typical, 0.42 fast | `make check-clock` |
-| Static IR drop | 1% a rail | 0.065% partition, 0.048% top (own check, activity estimated at 0.1) | `make check-ir` |
+| Static IR drop | 2% a rail, 1% a level | VDD 0.064% partition and 0.047% top (0.111% together), VSS 0.101% together, from the workload's activity | `make check-ir`, `runs/ir_workload.rst` |
 | Mutants | 85% of all, 70% of control | partition 29 of 30 and 20 of 20; top 27 of 30 and 16 of 20 | sign-off runs |
 | Coverage | 90% of lines and branches | lines 98.3% and branches 97.6% in the partition, 99.2% and 98.6% at the top | sign-off runs |
 
@@ -72,9 +72,6 @@ Open, with the reasons in `runs/` and the sign-off misses in
   (it converged to 0 violations).
 - The top's utilization is 27%, well under the 62% target, because its
   band is set by the grant map and the corridor over it.
-- The project's IR-drop check uses an activity of 0.1, since no workload VCD
-  is written for it; the sign-off command's IR check, which takes the
-  bench's activity, passes at both levels.
 - Mutants that no test reaches remain at the top: bit 18 of the reference
   count's synchronizer (2^18 reference cycles) and the missing reset of the
   realigner's window flag.
