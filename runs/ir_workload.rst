@@ -29,7 +29,7 @@ Run
 ---
 
 ``make THREADS=4 check-ir`` on the routed and filled layouts of both levels
-that the build folder held when this record's branch started from commit
+of commit ``83ed2a7``, whose flow, constraints and RTL are unchanged up to
 ``ea6a8da``. The workload simulation
 took 107 s for 62,145 cycles and wrote a dump of 181 MB. Both IR runs
 together took 17.5 s, against 5.8 s with the estimate.
