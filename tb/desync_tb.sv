@@ -92,6 +92,7 @@ module desync_tb;
   logic [3:0] write_strobe = 4'hF;
   logic [2:0] access_protection = 3'b000;
   int max_loop_interval = 0;
+  realtime watchdog_end = 2ms;
 
   // register shadows
   logic [31:0] flow_shadow[256];
@@ -250,6 +251,28 @@ module desync_tb;
     end
   end
 
+  // read latency of partition registers and flow-table rows, from the address
+  // handshake to rvalid. A read taken while an earlier response still waits is not
+  // timed, since its answer may wait for rready.
+  bit read_waiting = 1'b0;
+  int read_age = 0;
+
+  always @(posedge aclk) begin
+    if (!aresetn)
+      read_waiting <= 1'b0;
+    else if (axil_arvalid && axil_arready && !axil_rvalid && bounded_read(axil_araddr)) begin
+      read_waiting <= 1'b1;
+      read_age <= 1;
+    end else if (axil_rvalid)
+      read_waiting <= 1'b0;
+    else if (read_waiting)
+      read_age <= read_age + 1;
+  end
+
+  read_latency: assert property (@(posedge aclk) disable iff (!aresetn)
+    !(read_waiting && !axil_rvalid && read_age >= READ_BOUND))
+    else fail($sformatf("register read without rvalid %0d aclk cycles after its address", read_age));
+
   task automatic clocks(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -265,6 +288,10 @@ module desync_tb;
 
   function automatic bit is_flow(logic [15:0] address);
     return address >= REG_FLOW && address < REG_FLOW + 16'h400;
+  endfunction
+
+  function automatic bit bounded_read(logic [15:0] address);
+    return is_flow(address) || (address >= 16'h1000 && address < 16'h2000);
   endfunction
 
   task automatic axi_write(logic [15:0] address, logic [31:0] data, bit immediate, output logic [1:0] response, output bit completed);
@@ -713,7 +740,7 @@ module desync_tb;
   endfunction
 
   // turns the plan into words, and registers what the design must do with each frame
-  function automatic void build_burst(int alloc, bit parity, int keep_bytes = -1);
+  function automatic void build_burst(int alloc, bit parity, int keep_bytes = -1, bit cut = 1'b0);
     logic [7:0] stream[$];
     logic [7:0] payload[$];
     logic [31:0] fields[$];
@@ -756,7 +783,9 @@ module desync_tb;
         if (plan[i].bad_hec != 0) begin
           exp_hec++;
           dead = 1'b1;
-        end else if (!hit)
+        end else if (plan[i].port == IDLE_PORT)
+          hit = 1'b0;
+        else if (!hit)
           exp_unknown++;
         else begin
           if (plan[i].alt_trib < 0)
@@ -765,8 +794,9 @@ module desync_tb;
             exp_len++;
           else if (truncated) begin
             exp_len++;
-            // an abort needs a TDM word complete ahead of the xgem_eob word
-            if (start + 32 <= 8 * ((keep_bytes + 7) / 8 - 1))
+            // an abort needs a TDM word complete ahead of the xgem_eob word, or
+            // anywhere in a burst that the next xgem_sob cuts off
+            if (start + 32 <= 8 * ((keep_bytes + 7) / 8 - (cut ? 0 : 1)))
               exp_aborted[trib / 64]++;
           end else
             reaches = 1'b1;
@@ -836,7 +866,7 @@ module desync_tb;
     plan.delete();
   endfunction
 
-  task automatic drive_burst(int alloc, bit parity, output int first_index, output bit ok);
+  task automatic drive_burst(int alloc, bit parity, output int first_index, output bit ok, input bit with_eob = 1'b1);
     bit taken;
     ok = 1'b0;
     to_negedge();
@@ -844,7 +874,7 @@ module desync_tb;
     foreach (burst_words[i]) begin
       xgem_data = burst_words[i];
       xgem_sob = i == 0;
-      xgem_eob = i == burst_words.size() - 1;
+      xgem_eob = with_eob && i == burst_words.size() - 1;
       xgem_alloc = 8'(alloc);
       xgem_frame = parity;
       xgem_valid = 1'b1;
@@ -866,11 +896,11 @@ module desync_tb;
     ok = 1'b1;
   endtask
 
-  task automatic send_burst(int alloc, bit parity, int keep_bytes = -1);
+  task automatic send_burst(int alloc, bit parity, int keep_bytes = -1, bit cut = 1'b0);
     int first_index;
     bit ok;
-    build_burst(alloc, parity, keep_bytes);
-    drive_burst(alloc, parity, first_index, ok);
+    build_burst(alloc, parity, keep_bytes, cut);
+    drive_burst(alloc, parity, first_index, ok, !cut);
   endtask
 
   task automatic program_tribs(int tribs[$]);
@@ -1425,6 +1455,35 @@ module desync_tb;
     drain(20000);
     check_top_counters();
     check_partition_counters();
+    if (errors + scoreboard.errors == 0)
+      check_long_count();
+  endtask
+
+  // The reference count runs past 2^18 at 19.44 MHz, about 13.5 ms, so that
+  // bit 18 of its Gray code rises, and the timestamps of a map taken then
+  // must still give each tributary its latency deviation.
+  task automatic check_long_count();
+    bit ok;
+    int tribs[$];
+    for (int p = 0; p < 4; p++) begin
+      tribs.push_back(64 * p + 62);
+      write_flow(64 * p + 62, flow_row(ces_port(64 * p + 62), 64 * p + 62));
+    end
+    watchdog_end = $realtime + 16ms;
+    while (ref_ticks < (1 << 18) + 1000)
+      clocks(4096);
+    $display("reference count at %0d", ref_ticks);
+    send_map(1'b0, 1, 100, 0, 1'b1, ok);
+    clocks(16);
+    foreach (tribs[i])
+      plan_ces(tribs[i], 1);
+    send_burst(0, 1'b0);
+    clocks(1500);
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = 62;
+    snapshot_round(1'b0);
+    for (int p = 0; p < 4; p++)
+      check_latency(p, tribs[p]);
   endtask
 
   task automatic test_reset_all();
@@ -1554,6 +1613,35 @@ module desync_tb;
         expect_register(REG_ID, ID_VALUE, "ID");
       end
     end
+
+    // partition and flow-table reads back to back through a core reset and the
+    // initialization after it: SLVERR until the core is ready, reset values after
+    fork
+      pulse_core_reset();
+      begin
+        int refused = 0;
+        int answered = 0;
+        logic [15:0] read_address;
+        clocks(2);
+        for (int i = 0; i < 600 && answered < 8; i++) begin
+          read_address = (i % 5 == 4) ? flow_address(7 * i % 256) : partition_address(i % 4, FILL_TARGET);
+          axi_read(read_address, 1'b0, value, response, completed);
+          if (!completed)
+            fail($sformatf("read %0d of %h through the core reset never completed", i, read_address));
+          else if (response == RESP_SLVERR)
+            refused++;
+          else if (response != RESP_OKAY)
+            fail($sformatf("read %0d of %h through the core reset: response %b", i, read_address, response));
+          else begin
+            answered++;
+            if (value != (is_flow(read_address) ? 32'h0 : 32'd16))
+              fail($sformatf("read %0d of %h after the core reset: %h", i, read_address, value));
+          end
+        end
+        if (refused == 0 || answered < 8)
+          fail($sformatf("reads through the core reset: %0d refused, %0d answered", refused, answered));
+      end
+    join
   endtask
 
   task automatic test_errors();
@@ -1667,6 +1755,102 @@ module desync_tb;
     clocks(200);
     check_top_counters();
     expect_register(partition_address(3, ABORTED), exp_aborted[3], "ABORTED unchanged after a burst that ends with the first TDM word");
+
+    check_cut_bursts();
+    check_idle_frames();
+  endtask
+
+  // A burst whose xgem_eob never comes is ended by the next xgem_sob. The open
+  // packet counts as a truncated one and the new burst is parsed from its start.
+  task automatic check_cut_bursts();
+    int aborted_before[4];
+    int length_before;
+    for (int p = 0; p < 4; p++)
+      aborted_before[p] = exp_aborted[p];
+    length_before = exp_len;
+
+    // cut after four of six TDM words, the next burst in the following cycle
+    plan_ces(2, 1);
+    plan_ces(70, 6);
+    send_burst(0, 1'b0, 88, 1'b1);
+    plan_ces(70, 2, FATE_DELIVER);
+    plan_ces(140, 1, FATE_DELIVER);
+    plan_ces(2, 1, FATE_DELIVER);
+    send_burst(1, 1'b0);
+
+    // cut with the header straddling two words, and idle cycles before the next burst
+    plan_other(16'h3407, 4);
+    plan_ces(200, 8);
+    send_burst(2, 1'b0, 68, 1'b1);
+    clocks(3);
+    plan_ces(200, 3, FATE_DELIVER);
+    send_burst(3, 1'b0);
+
+    // cut inside the control words, before any TDM word: no abort
+    plan_ces(201, 3);
+    send_burst(4, 1'b0, 24, 1'b1);
+    plan_ces(201, 1, FATE_DELIVER);
+    plan_ces(202, 2, FATE_DELIVER);
+    send_burst(5, 1'b0);
+
+    // three cut bursts back to back, each ending one packet of its own partition
+    plan_ces(2, 8);
+    send_burst(6, 1'b0, 56, 1'b1);
+    plan_ces(140, 5);
+    send_burst(7, 1'b0, 48, 1'b1);
+    plan_ces(202, 4);
+    send_burst(0, 1'b0, 40, 1'b1);
+    plan_ces(202, 1, FATE_DELIVER);
+    plan_ces(140, 2, FATE_DELIVER);
+    plan_ces(2, 1, FATE_DELIVER);
+    send_burst(1, 1'b0);
+
+    clocks(200);
+    drain(20000);
+    if (exp_len - length_before != 6)
+      fail($sformatf("bench expects %0d length errors from the cut bursts, 6 planned", exp_len - length_before));
+    for (int p = 0; p < 4; p++)
+      if (exp_aborted[p] == aborted_before[p])
+        fail($sformatf("bench expects no abort from the cut bursts in partition %0d", p));
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
+  // Idle frames (Port-ID 0xFFFF) of every length are skipped uncounted, also with a
+  // valid row 255 that holds 0xFFFF. Frames of unprovisioned ports still count.
+  task automatic check_idle_frames();
+    int unknown_before = exp_unknown;
+    write_flow(255, flow_row(IDLE_PORT, 202));
+    plan_other(IDLE_PORT, 0);
+    plan_ces(2, 1, FATE_DELIVER);
+    plan_other(IDLE_PORT, 24);
+    plan_other(16'hFFFE, 0);
+    plan_other(IDLE_PORT, 4);
+    plan_ces(70, 2, FATE_DELIVER);
+    plan_other(16'h12FF, 8);
+    plan_other(IDLE_PORT, 12);
+    send_burst(2, 1'b0);
+    plan_other(16'h7FFF, 12);
+    plan_other(IDLE_PORT, 60);
+    plan_ces(140, 1, FATE_DELIVER);
+    plan_other(IDLE_PORT, 0);
+    plan_other(IDLE_PORT, 0);
+    plan_other(16'h00FF, 4);
+    plan_ces(201, 1, FATE_DELIVER);
+    plan_other(IDLE_PORT, 40);
+    send_burst(3, 1'b0);
+
+    // a burst of idle frames only
+    for (int i = 0; i < 6; i++)
+      plan_other(IDLE_PORT, 8 * i);
+    send_burst(4, 1'b0);
+    write_flow(255, 32'h0);
+    clocks(200);
+    drain(20000);
+    if (exp_unknown - unknown_before != 4)
+      fail($sformatf("bench expects %0d unknown ports, 4 planned", exp_unknown - unknown_before));
+    check_top_counters();
+    check_partition_counters();
   endtask
 
   task automatic test_buffers();
@@ -2481,10 +2665,11 @@ module desync_tb;
     write_all_partitions(NOM_T1, SETTING_RESET[6]);
   endtask
 
-  // Seventy-four aborts, so that the partition's queue of aborted runs wraps several
-  // times. Each long abort is followed by a packet whose gap fillers take the aborted
-  // slots, and these must play as 0xFFFFFFFF. A short abort five cycles behind a long
-  // one lands on a queue holding 13 slots of data, which must play intact.
+  // Ten aborts in every partition and sixty-four more in partition 0, so that the
+  // queues of aborted runs wrap. Each long abort is followed by a packet whose gap
+  // fillers take the aborted slots, and these must play as 0xFFFFFFFF. A short abort
+  // five cycles behind a long one lands on a queue holding 13 slots of data, which
+  // must play intact. Gap fillers also take slots that data has passed through.
   task automatic check_abort_refill();
     bit ok;
     int alloc = 0;
@@ -2493,8 +2678,9 @@ module desync_tb;
     int fast[$];
     int pair_long = 44;
     int pair_short = 45;
-    for (int i = 0; i < 10; i++)
-      aborted.push_back(24 + 2 * i);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 10; i++)
+        aborted.push_back(64 * p + 24 + 2 * i);
     aborted.push_back(pair_long);
     fast = aborted;
     fast.push_back(pair_short);
@@ -2521,7 +2707,7 @@ module desync_tb;
     send_burst(alloc++, 1'b0);
 
     // six of eight words arrive before the end of each burst
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 40; i++) begin
       plan_ces(aborted[i], 8);
       send_burst(alloc++ % 16, 1'b0, 80);
     end
@@ -2544,6 +2730,15 @@ module desync_tb;
       plan_ces(aborted[i], 2, FATE_DELIVER, (seq_send[aborted[i]] + 4) & 16'hFFFF);
     send_burst(alloc++ % 16, 1'b0);
     drain(20000);
+
+    // four fillers on slots that the two full packets used and the pacer freed
+    foreach (long_tribs[i])
+      plan_ces(long_tribs[i], 1, FATE_DELIVER, (seq_send[long_tribs[i]] + 4) & 16'hFFFF);
+    send_burst(alloc++ % 16, 1'b0);
+    drain(20000);
+    foreach (long_tribs[i])
+      if (scoreboard.fillers_before[next_packet - 4 + i] < 8)
+        fail($sformatf("tributary %0d: %0d fillers ahead of the packet after a gap of four", long_tribs[i], scoreboard.fillers_before[next_packet - 4 + i]));
     check_top_counters();
     check_partition_counters();
     make_fast('{});
@@ -2838,7 +3033,8 @@ module desync_tb;
 
   // watchdog
   initial begin
-    #2ms;
+    while ($realtime < watchdog_end)
+      #100us;
     $display("BENCH FAIL watchdog in run %s at cycle %0d", test_name, cycle);
     $finish;
   end

@@ -36,6 +36,10 @@ package desync_tb_pkg;
   localparam logic [27:0] NOM_T1_RESET = 28'h0C2976D;
   localparam logic [31:0] FILLER = 32'hFFFFFFFF;
   localparam int QUEUE_WORDS = 16;
+  localparam logic [15:0] IDLE_PORT = 16'hFFFF;
+
+  // partition and flow-table reads, aclk cycles from the address handshake to rvalid
+  localparam int READ_BOUND = 7;
 
   // must equal the default TAPS of desync_part
   localparam int TAPS = 4;
