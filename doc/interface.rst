@@ -167,9 +167,15 @@ multiplied by x^12, divided by g(x) = x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1
 parity. A header that fails either check is counted in ``HEC_ERR``, and the
 rest of the burst is discarded, because its PLI cannot be trusted.
 
+Idle frames: a frame whose Port-ID is 0xFFFF is an idle frame, the value
+that XGEM reserves for the idle frames that fill a grant. It is skipped by
+its PLI and counted nowhere. It is not looked up, so a flow-table row that
+holds Port-ID 0xFFFF never hits.
+
 Flow-table lookup: the row at index Port-ID[7:0] hits when its ``valid``
-bit is set and its ``port_id`` equals the header's Port-ID. A frame that
-misses is skipped by its PLI and counted in ``UNKNOWN_PORT``. A frame that
+bit is set and its ``port_id`` equals the header's Port-ID. Any other frame
+that misses, whatever its Port-ID, is skipped by its PLI and counted in
+``UNKNOWN_PORT``. A frame that
 hits is a CES packet for the row's tributary, and is checked further:
 LF must be 1 and PLI must be 16 + 8n with n from 1 to 8. A frame that fails
 is skipped and counted in ``LEN_ERR``.
@@ -204,6 +210,16 @@ word ahead of the ``xgem_eob`` word, because the truncation is seen only in
 that word. A packet cut off earlier has delivered nothing and needs no
 abort.
 A header with fewer than 8 bytes left in the burst is ignored.
+
+A burst also ends when the next ``xgem_sob`` arrives before its
+``xgem_eob``. A CES packet still open then is closed as an aborted packet,
+with the counting and queue clean-up of a truncated one: it is counted in
+``LEN_ERR``, and the partition receives an abort if at least one of its TDM
+words was delivered. Because no word of the cut burst carried ``xgem_eob``,
+every TDM word complete in its words is delivered ahead of the abort. The
+abort reaches the partition before any word of the new burst, which is
+parsed from its ``xgem_sob`` word as usual, so its first frame can add its
+own count in the same cycle.
 
 Bandwidth map
 -------------
@@ -308,6 +324,14 @@ order their address phases complete (a read wins a tie). ``axil_awprot``,
 ``axil_arprot`` and ``axil_wstrb`` are ignored: every write writes all 32
 bits. Address bits 1:0 are ignored. A response is OKAY unless stated.
 
+A read of a partition register or a flow-table row raises ``axil_rvalid``
+at most 7 ``aclk`` cycles after the cycle of its address handshake
+(``axil_arvalid`` and ``axil_arready`` high), with OKAY, or with SLVERR
+when the core is in reset or initializing. The bound holds in every reset
+state except ``aresetn``, which drops the response. No read waits for a
+timeout, because the core answers every access it takes within a fixed
+number of cycles, as the specification derives (Register access).
+
 Register map
 ~~~~~~~~~~~~
 
@@ -345,12 +369,13 @@ Register map
      - ``UNKNOWN_PORT``
      - RO
      - 0
-     - Frames that missed the flow table.
+     - Frames other than idle frames that missed the flow table.
    * - 0x0018
      - ``LEN_ERR``
      - RO
      - 0
-     - CES frames with a bad length or fragment bit, or truncated.
+     - CES frames with a bad length or fragment bit, truncated, or cut
+       off by the next ``xgem_sob``.
    * - 0x001C
      - ``MAP_MISS``
      - RO
@@ -492,7 +517,7 @@ Partition registers
      - ``ABORTED``
      - RO
      - 0
-     - Packets aborted by a truncated frame.
+     - Packets aborted by a truncated or cut-off frame.
 
 Other addresses read zero and ignore writes. Reset values are those after
 ``rst_n``.
@@ -655,6 +680,10 @@ Requests that meet
 
    * - Requests
      - Outcome
+   * - A new ``xgem_sob`` and a CES packet still open
+     - The open packet is closed first, as under XGEM ingress (``LEN_ERR``,
+       and an abort if TDM words were delivered). The new burst's packets
+       follow it.
    * - Flow-table lookup and AXI4-Lite access to the same row
      - The access takes the SRAM in a cycle freed by lowering
        ``xgem_ready`` for one cycle. A header accepted before that cycle

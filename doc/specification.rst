@@ -437,6 +437,64 @@ The three resets may meet in any order. Each one only clears registers of
 its own domain, and every crossing is built so that the other side sees
 either the old or the new value.
 
+Register access
+---------------
+
+``axil_regs`` takes one access at a time and passes it to ``core_regs`` as
+a level ``req``, which it raises only while ``core_busy`` is low. The core
+holds ``ack`` until ``req`` falls. A partition read has no handshake on the
+way back: each partition answers every read on ``mon_valid`` exactly 3
+cycles after its ``cfg_valid``, so ``core_regs`` needs no timeout. The
+flow-table access takes the SRAM in a fixed slot in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - ``clk`` cycle
+     - Partition read in ``core_regs``
+   * - 0
+     - ``IDLE`` sees ``req``
+   * - 1
+     - ``ACCESS``, decode
+   * - 2
+     - ``PART_ISSUE``, ``cfg_*`` registered
+   * - 3 to 6
+     - ``cfg_valid`` at the partition port (3), partition boundary register
+       (4), ``part_regs`` (5), ``mon_valid`` at the port (6)
+   * - 7
+     - ``mon_valid`` registered at the top, ``PART_WAIT`` takes the data
+   * - 8
+     - ``RESPOND``, ``ack`` high
+
+A flow-table read also reaches ``RESPOND`` in cycle 8 (request in cycle 1,
+the access's four states, ``ft_ack`` in cycle 7), and every other core-side
+access in cycle 2. In ``aclk`` the request is raised two cycles after the
+address handshake, the core answers within the next four, and
+``axil_rvalid`` follows one cycle after ``ack`` is seen. That gives the 7
+``aclk`` cycles of the interface manual (AXI4-Lite). The read always
+completes in every reset state:
+
+- ``rst_n``: ``core_regs`` and the partitions take the same synchronized
+  reset, the partitions one register stage later. A reset that arrives
+  during a read returns ``core_regs`` to ``IDLE``, ``core_busy`` and
+  ``core_ready`` fall, and ``axil_regs`` answers SLVERR in its next cycle.
+  No read is issued while a partition is in reset or clearing, because
+  ``core_ready`` waits for every partition's ``mon_ready``.
+- ``aresetn`` alone: ``req`` falls two ``aclk`` cycles after the
+  assertion. The core finishes the access it holds within 8 cycles and
+  then returns to ``IDLE``, so the 8 ``aclk`` cycles of the minimum reset
+  leave it idle before a new access can be accepted. The response is
+  dropped.
+- ``ref_rst_n`` alone: it reaches only the reference counter and
+  ``STATUS.ref_valid``, and no register access waits for either.
+- ``rst_n`` and ``aresetn`` together: each side returns to its idle state,
+  and a read taken after ``aresetn`` ends is answered SLVERR until
+  ``core_ready`` is set.
+
+The bound is checked in the testbench on every read of a partition register
+and the flow table.
+
 Clocks
 ------
 
