@@ -17,9 +17,9 @@ class DesyncTop:
     def map_entry(self, data, sof, ref_count, ref_valid=1):
         self.grants.entry(data, sof, ref_count, ref_valid)
 
-    def burst(self, words, alloc, frame, ref_valid=1):
+    def burst(self, words, alloc, frame, ref_valid=1, eob=True):
         arr_ts, ts_valid = self.grants.lookup(frame, alloc, ref_valid)
-        packets = self.parser.parse(words, arr_ts, ts_valid)
+        packets = self.parser.parse(words, arr_ts, ts_valid, eob)
         for packet in packets:
             partition = self.partitions[packet.trib >> 6]
             partition.receive(packet.trib & 0x3F, packet.seq, packet.words, packet.rtp_ts,

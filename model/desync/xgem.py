@@ -3,6 +3,7 @@ from dataclasses import dataclass, field
 HEC_POLY = 0x1539
 HEC_WIDTH = 12
 MAX_TDM_WORDS = 8
+IDLE_PORT_ID = 0xFFFF
 
 
 def hec_remainder(fields):
@@ -133,7 +134,8 @@ class XgemParser:
             return row
         return None
 
-    def parse(self, words, arr_ts=0, ts_valid=0):
+    def parse(self, words, arr_ts=0, ts_valid=0, eob=True):
+        # eob is False for a burst cut off by the next xgem_sob
         data = burst_bytes(words)
         packets = []
         position = 0
@@ -148,17 +150,21 @@ class XgemParser:
             last = (header >> 13) & 1
             payload_start = position + 8
             truncated = payload_start + pli > len(data)
-            row = self.lookup((header >> 32) & 0xFFFF)
+            port_id = (header >> 32) & 0xFFFF
+            row = self.lookup(port_id)
 
             # frame checks
-            if row is None:
+            if port_id == IDLE_PORT_ID:
+                pass
+            elif row is None:
                 self.counters.unknown_port += 1
             elif not last or (pli - 16) % 8 or not 1 <= (pli - 16) // 8 <= MAX_TDM_WORDS:
                 self.counters.len_err += 1
             elif truncated:
                 self.counters.len_err += 1
-                # the abort needs a tdm word that was complete ahead of the last word
-                packet = self.ces_packet(data[:len(data) - 8], payload_start, pli, row, arr_ts, ts_valid)
+                # the abort needs a tdm word that was complete ahead of the eob word
+                delivered = data[:len(data) - 8] if eob else data
+                packet = self.ces_packet(delivered, payload_start, pli, row, arr_ts, ts_valid)
                 if packet.words:
                     packet.aborted = True
                     packets.append(packet)

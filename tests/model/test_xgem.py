@@ -187,3 +187,70 @@ def test_truncated_unknown_frame_counts_unknown_port():
     assert parser.parse(words) == []
     assert parser.counters.unknown_port == 1
     assert parser.counters.len_err == 0
+
+
+# idle frames
+
+def test_idle_frames_count_nowhere():
+    parser = parser_with((0x0060, 6))
+    frames = [Frame(0xFFFF, bytes(12)), ces_frame(0x0060, 1, 0, [0x61]), Frame(0xFFFF, bytes(0)),
+              Frame(0xFFFF, bytes(20))]
+    packets = parser.parse(build_burst(frames))
+    assert [(p.seq, p.words) for p in packets] == [(1, [0x61])]
+    assert parser.counters == type(parser.counters)()
+
+
+def test_idle_port_id_never_hits_the_flow_table():
+    parser = parser_with((0xFFFF, 7))
+    words = build_burst([ces_frame(0xFFFF, 1, 0, [1, 2])])
+    assert parser.parse(words) == []
+    assert parser.counters == type(parser.counters)()
+
+
+def test_unprovisioned_port_next_to_idle_still_counts():
+    parser = parser_with((0x00FE, 8))
+    words = build_burst([Frame(0xFFFE, bytes(8)), Frame(0xFFFF, bytes(8)), Frame(0x01FF, bytes(4))])
+    assert parser.parse(words) == []
+    assert parser.counters.unknown_port == 2
+
+
+def test_truncated_idle_frame_counts_nowhere():
+    parser = XgemParser()
+    words = build_burst([Frame(0xFFFF, bytes(64))], length=3)
+    assert parser.parse(words) == []
+    assert parser.counters == type(parser.counters)()
+
+
+# burst cut off by the next xgem_sob
+
+def test_cut_after_tdm_start_aborts_with_every_whole_word():
+    parser = parser_with((0x0040, 4))
+    tdm = [0xC0, 0xC1, 0xC2, 0xC3]
+    words = build_burst([ces_frame(0x0040, 3, 0, tdm)], length=5)
+    packets = parser.parse(words, eob=False)
+    # without xgem_eob the word that completes 0xC1 is not known to be the last
+    assert [(p.seq, p.aborted, p.words) for p in packets] == [(3, True, [0xC0, 0xC1])]
+    assert parser.counters.len_err == 1
+
+
+def test_cut_before_tdm_start_counts_only():
+    parser = parser_with((0x0040, 4))
+    words = build_burst([ces_frame(0x0040, 3, 0, [1, 2])], length=2)
+    assert parser.parse(words, eob=False) == []
+    assert parser.counters.len_err == 1
+
+
+def test_cut_at_packet_end_is_a_whole_packet():
+    parser = parser_with((0x0040, 4))
+    words = build_burst([ces_frame(0x0040, 3, 0, [1, 2])])
+    packets = parser.parse(words, eob=False)
+    assert [(p.aborted, p.words) for p in packets] == [(False, [1, 2])]
+    assert parser.counters.len_err == 0
+
+
+def test_cut_unknown_frame_counts_unknown_port_only():
+    parser = XgemParser()
+    words = build_burst([Frame(0x0050, bytes(64))], length=3)
+    assert parser.parse(words, eob=False) == []
+    assert parser.counters.unknown_port == 1
+    assert parser.counters.len_err == 0
