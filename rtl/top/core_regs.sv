@@ -29,7 +29,7 @@ module core_regs (
   // events
   input  logic             ev_hec_err,
   input  logic             ev_unknown_port,
-  input  logic             ev_len_err,
+  input  logic [1:0]       ev_len_err,
   input  logic             ev_map_miss,
   input  logic             ev_bmap_drop,
 

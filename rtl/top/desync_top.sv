@@ -140,7 +140,7 @@ module desync_top (
   logic [63:0] ing_data;
   logic        ev_hec_err;
   logic        ev_unknown_port;
-  logic        ev_len_err;
+  logic [1:0]  ev_len_err;
   logic        ev_map_miss;
   logic        ev_bmap_drop;
   logic [31:0] ref_count;

@@ -40,7 +40,7 @@ module xgem_parser (
 
   output logic        ev_hec_err,
   output logic        ev_unknown_port,
-  output logic        ev_len_err
+  output logic [1:0]  ev_len_err
 );
 
   logic accept;
@@ -165,13 +165,15 @@ module xgem_parser (
   // header classification
   logic [13:0] pli;
   logic        last_fragment;
+  logic        idle_frame;
   logic        port_hit;
   logic        length_ok;
   logic [3:0]  length_words;
 
   assign pli = tag_data[63:50];
   assign last_fragment = tag_data[13];
-  assign port_hit = row[31] & (row[23:8] == tag_data[47:32]);
+  assign idle_frame = tag_data[47:32] == 16'hFFFF;
+  assign port_hit = row[31] & (row[23:8] == tag_data[47:32]) & ~idle_frame;
   assign length_ok = (pli[2:0] == 3'd0) & (pli[13:7] == 7'd0) & (pli[6:3] >= 4'd3) & (pli[6:3] <= 4'd10);
   assign length_words = pli[6:3] - 4'd2;
 
@@ -185,6 +187,8 @@ module xgem_parser (
   logic       payload;
   logic       last_word;
   logic       truncated;
+  logic       cut;
+  logic       cut_abort;
 
   assign live = tag_valid & (tag_sob | ~discard);
   assign header_seen = live & tag_header;
@@ -193,6 +197,15 @@ module xgem_parser (
   assign last_word = window_index == ing_len + 4'd2;
   assign truncated = live & ~tag_header & in_packet & tag_eob & ~last_word;
 
+  // a new burst that starts inside an open packet ends it as a truncated one
+  assign cut = header_seen & tag_sob & in_packet;
+  assign cut_abort = cut & (window_index >= 4'd4);
+
+  // the header of a new burst can fail its length in the cycle that ends the cut packet
+  logic header_length_error;
+
+  assign header_length_error = header_seen & hec_ok & port_hit & (~last_fragment | ~length_ok | tag_eob);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discard <= 1'b0;
@@ -200,11 +213,11 @@ module xgem_parser (
       window_index <= '0;
       ev_hec_err <= 1'b0;
       ev_unknown_port <= 1'b0;
-      ev_len_err <= 1'b0;
+      ev_len_err <= 2'd0;
     end else begin
       ev_hec_err <= header_seen & ~hec_ok;
-      ev_unknown_port <= header_seen & hec_ok & ~port_hit;
-      ev_len_err <= (header_seen & hec_ok & port_hit & (~last_fragment | ~length_ok | tag_eob)) | truncated;
+      ev_unknown_port <= header_seen & hec_ok & ~port_hit & ~idle_frame;
+      ev_len_err <= {1'b0, header_length_error} + {1'b0, truncated | cut};
 
       if (tag_valid & tag_sob) begin
         discard <= 1'b0;
@@ -266,13 +279,25 @@ module xgem_parser (
     .gclk(rtp_clk)
   );
 
+  // The tributary reaches ing_trib only with the control word, because an
+  // abort of the packet before can leave in the cycle of this header.
+  logic [7:0] packet_trib;
+
   always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ing_trib <= '0;
+      packet_trib <= '0;
       ing_len <= '0;
     end else begin
-      ing_trib <= row[7:0];
+      packet_trib <= row[7:0];
       ing_len <= length_words;
+    end
+  end
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ing_trib <= '0;
+    end else begin
+      ing_trib <= packet_trib;
     end
   end
 
@@ -297,7 +322,7 @@ module xgem_parser (
     ing_rtp_ts <= tag_data[63:32];
   end
 
-  // tdm words; a truncated packet that has delivered words ends with an abort
+  // tdm words; a truncated or cut packet that has delivered words ends with an abort
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ing_valid <= 1'b0;
@@ -305,10 +330,10 @@ module xgem_parser (
       ing_eop <= 1'b0;
       ing_err <= 1'b0;
     end else begin
-      ing_valid <= payload & (~truncated | (window_index != 4'd3));
+      ing_valid <= (payload & (~truncated | (window_index != 4'd3))) | cut_abort;
       ing_sop <= payload & ~truncated & (window_index == 4'd3);
-      ing_eop <= payload & (last_word | truncated);
-      ing_err <= payload & truncated;
+      ing_eop <= (payload & (last_word | truncated)) | cut_abort;
+      ing_err <= (payload & truncated) | cut_abort;
     end
   end
 
