@@ -173,6 +173,7 @@ module desync_tb;
     if ($value$plusargs("test=%s", test_name) == 0)
       test_name = "workload";
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("read_bound=%d", read_bound));
     forever begin
       #(period_ns / 2.0);
       cycle++;
@@ -256,6 +257,7 @@ module desync_tb;
   // timed, since its answer may wait for rready.
   bit read_waiting = 1'b0;
   int read_age = 0;
+  int read_bound = READ_BOUND;
 
   always @(posedge aclk) begin
     if (!aresetn)
@@ -270,7 +272,7 @@ module desync_tb;
   end
 
   read_latency: assert property (@(posedge aclk) disable iff (!aresetn)
-    !(read_waiting && !axil_rvalid && read_age >= READ_BOUND))
+    !(read_waiting && !axil_rvalid && read_age >= read_bound))
     else fail($sformatf("register read without rvalid %0d aclk cycles after its address", read_age));
 
   task automatic clocks(int count);
