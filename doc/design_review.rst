@@ -174,6 +174,51 @@ Second reading
        it hurts, at both corners.
      - ``signoff run`` timing of the top in ``func`` at both corners
 
+Functional findings after RTL freeze
+------------------------------------
+
+These changed the frozen RTL, each with a test that failed before the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A burst that ends without ``xgem_eob`` because the next
+       ``xgem_sob`` arrives inside an open CES packet. The parser restarted
+       at the new header, and the partition was left with a packet that
+       never ended.
+     - serious
+     - The open packet is closed as a truncated one: ``LEN_ERR``, and an
+       abort once a TDM word has left. The tributary moves to ``ing_trib``
+       with the control word, so that the abort, which leaves in the cycle
+       of the new header, carries the old one.
+     - ``+test=errors``, model tests of cut bursts
+   * - 2
+     - Idle frames (Port-ID 0xFFFF), which an ONU sends to fill its grant,
+       were counted in ``UNKNOWN_PORT``, so the counter rose with normal
+       traffic.
+     - minor
+     - Idle frames are skipped without a count and never looked up. Other
+       Port-IDs that miss still count.
+     - ``+test=errors``, model tests of idle frames
+   * - 3
+     - Partition register reads have no timeout, and no bound on their
+       latency was stated.
+     - minor
+     - No hang was found. Each partition answers every read in a fixed 3
+       cycles, and its reset follows the core's by one stage, so the RTL
+       is unchanged. The bound of 7 ``aclk`` cycles and its derivation in
+       every reset state are in the specification (Register access).
+     - read-latency assertion in the testbench, reads through a core
+       reset
+
 Layout findings
 ---------------
 

@@ -122,6 +122,14 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 995 (147 edges short)
      - 0
      - 6.948
+   * - ``rtl_fixes`` (top, functional fixes)
+     - synthesis
+     - -1.984 (ideal clocks, before repair)
+     -
+     -
+     -
+     -
+     -
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
