@@ -93,6 +93,7 @@ module desync_tb;
   logic [2:0] access_protection = 3'b000;
   int max_loop_interval = 0;
   realtime watchdog_end = 2ms;
+  int read_bound = READ_BOUND;
 
   // register shadows
   logic [31:0] flow_shadow[256];
@@ -257,7 +258,6 @@ module desync_tb;
   // timed, since its answer may wait for rready.
   bit read_waiting = 1'b0;
   int read_age = 0;
-  int read_bound = READ_BOUND;
 
   always @(posedge aclk) begin
     if (!aresetn)
@@ -273,7 +273,7 @@ module desync_tb;
 
   read_latency: assert property (@(posedge aclk) disable iff (!aresetn)
     !(read_waiting && !axil_rvalid && read_age >= read_bound))
-    else fail($sformatf("register read without rvalid %0d aclk cycles after its address", read_age));
+    else fail($sformatf("register read without rvalid %0d aclk cycles after its address", $sampled(read_age)));
 
   task automatic clocks(int count);
     repeat (count) @(posedge clk);
