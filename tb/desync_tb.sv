@@ -1212,6 +1212,7 @@ module desync_tb;
     check_idle_fillers();
     check_gaps_and_aborts();
     check_abort_refill();
+    check_run_cancel();
 
     program_tribs(tribs);
     traffic_tribs = tribs;
@@ -2741,6 +2742,58 @@ module desync_tb;
     foreach (long_tribs[i])
       if (scoreboard.fillers_before[next_packet - 4 + i] < 8)
         fail($sformatf("tributary %0d: %0d fillers ahead of the packet after a gap of four", long_tribs[i], scoreboard.fillers_before[next_packet - 4 + i]));
+    check_top_counters();
+    check_partition_counters();
+    make_fast('{});
+    write_all_partitions(NOM_T1, SETTING_RESET[6]);
+  endtask
+
+  // Seven cut bursts of four words leave runs of eight slots to clear, so the run
+  // of local tributary 50 waits while its own next packet and a full packet of
+  // local 51 write the same slots of their queues. The slots that 50 rewrites must
+  // keep their data, and its aborted slots that 51's writes overlap must still be
+  // cleared, because 50's gap fillers play them next.
+  task automatic check_run_cancel();
+    int backlog[7] = '{46, 48, 52, 54, 56, 58, 60};
+    int fast[$];
+    int trib;
+    bit ok;
+    for (int p = 0; p < 4; p++) begin
+      fast.push_back(64 * p + 50);
+      fast.push_back(64 * p + 51);
+      foreach (backlog[i])
+        fast.push_back(64 * p + backlog[i]);
+    end
+    foreach (fast[i])
+      if (!flow_shadow[fast[i]][31])
+        write_flow(fast[i], flow_row(ces_port(fast[i]), fast[i]));
+    make_fast(fast);
+    send_map(1'b1, 16, 40, 200, 1'b1, ok);
+    clocks(16);
+    for (int p = 0; p < 4; p++)
+      plan_ces(64 * p + 50, 1, FATE_DELIVER);
+    send_burst(0, 1'b1);
+    clocks(400);
+
+    for (int p = 0; p < 4; p++) begin
+      trib = 64 * p + 50;
+      foreach (backlog[i]) begin
+        plan_ces(64 * p + backlog[i], 8);
+        send_burst(1 + i, 1'b1, 32, 1'b1);
+      end
+      plan_ces(trib, 8);
+      send_burst(8, 1'b1, 72, 1'b1);
+      plan_ces(trib, 3, FATE_DELIVER);
+      plan_ces(trib + 1, 8, FATE_DELIVER);
+      send_burst(9, 1'b1);
+      clocks(40);
+    end
+
+    clocks(400);
+    for (int p = 0; p < 4; p++)
+      plan_ces(64 * p + 50, 2, FATE_DELIVER, (seq_send[64 * p + 50] + 4) & 16'hFFFF);
+    send_burst(10, 1'b1);
+    drain(20000);
     check_top_counters();
     check_partition_counters();
     make_fast('{});
