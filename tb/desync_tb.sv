@@ -1271,6 +1271,25 @@ module desync_tb;
     bit ok;
     int accepted_before;
     bring_up('{3, 17, 69, 104, 137, 191, 192, 225}, 1'b1);
+
+    // The first abort in partition 1 since power-up, while its local 63 holds a
+    // whole packet. With no run queued, no slot of another queue may be cleared,
+    // whatever the run entries held at power-up.
+    write_flow(127, flow_row(ces_port(127), 127));
+    send_map(1'b0, 8, 40, 300, 1'b1, ok);
+    clocks(16);
+    plan_ces(127, 8, FATE_DELIVER);
+    send_burst(0, 1'b0);
+    clocks(40);
+    plan_ces(69, 4);
+    send_burst(1, 1'b0, 48);
+    clocks(300);
+    make_fast('{3, 17, 69, 104, 127, 137, 191, 192, 225});
+    drain(20000);
+    make_fast(traffic_tribs);
+    check_top_counters();
+    check_partition_counters();
+
     for (int round = 0; round < 2; round++) begin
       fork
         traffic_loop();
