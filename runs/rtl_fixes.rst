@@ -87,10 +87,12 @@ What was run
   fixed RTL with the frozen testbench: bench 16 of 17 items, the errors run
   failing as above.
 - The same with the testbench that adds cut bursts and idle frames to the
-  errors run, reads through a core reset and the read-latency assertion:
-  design 14 of 14, bench 17 of 17 (the runs took 74 s).
+  errors run, reads through a core reset and the read-latency assertion
+  (testbench commit ``c922171``): design 14 of 14, bench 17 of 17 (the runs
+  took 77 s). The earlier testbench commit ``3d822c5`` also passed, 17 of
+  17.
 - ``signoff run signoff/desync_part.toml --only lock,design,bench`` with
-  that testbench: design 14 of 14, bench 4 of 4.
+  both testbench commits: design 14 of 14, bench 4 of 4.
 - ``make THREADS=4 build/desync_part/synth/desync_part.v`` and the top's
   synthesis with the partition's views held.
 
