@@ -35,3 +35,44 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+# Rail stacks in the corridor over the grant map
+#
+# The corridor carries u_part0's pins east on Metal3 and Metal5. A stack from
+# every rail to every TopMetal1 strap puts a landing on those layers each
+# 5.04 um along each rail, so only one strap pair in four keeps its stacks
+# there. The cells in the corridor are ties, buffers and a few registers.
+set grant_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match $grant_sram [$inst getName]]} { set grant_box [$inst getBBox] }
+}
+set corridor_low [expr {[$grant_box yMax]}]
+set corridor_high [expr {round($partition_bottom * $dbu)}]
+set stack_places {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} { set via [$box getBlockVia] }
+      if {[[$via getBottomLayer] getName] ne "Metal1"} continue
+      lassign [$box getViaXY] x y
+      if {$x < [$grant_box xMin] || $x > [$grant_box xMax] || $y < $corridor_low || $y > $corridor_high} continue
+      set pair [expr {int(($x - [$grant_box xMin]) / round(10.08 * $dbu))}]
+      if {$pair % 4 != 0} { dict set stack_places "$x $y" 1 }
+    }
+  }
+}
+set thinned 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      if {[dict exists $stack_places [$box getViaXY]]} {
+        odb::dbSBox_destroy $box
+        incr thinned
+      }
+    }
+  }
+}
+puts "rail stacks taken out of the corridor: [dict size $stack_places] ($thinned vias)"

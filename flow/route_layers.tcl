@@ -12,24 +12,12 @@ if {$::env(MAX_ROUTING_LAYER) eq "TopMetal1"} {
 # Clock trunks, which reach no register or macro clock pin, stay on Metal4 and Metal5
 set_routing_layers -clock Metal4-Metal5
 
-# The corridor over the top's grant map holds few cells, so its Metal3 and
-# Metal5 tracks are free of pin access, and it carries u_part0's pins east.
+# The top's logic fills about a third of the band's rows, and the corridor
+# over the grant map, which carries u_part0's pins east on Metal3 and Metal5,
+# holds few cells at all. Those two layers get no cut for pin access there.
+# A region adjustment can only cut capacity further, and the edges that cross
+# its border lost most of theirs, so the top sets the layers instead.
 if {$::env(DESIGN_NAME) eq "desync_top"} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set partition_bottom_edge [[$block getDieArea] yMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "desync_part"} {
-      set partition_bottom_edge [expr {min($partition_bottom_edge, [[$inst getBBox] yMin])}]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match *u_grant_tracker* [$inst getName]]} continue
-    set box [$inst getBBox]
-    set corridor [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {$partition_bottom_edge / double($dbu)}]]
-    set_global_routing_region_adjustment $corridor -layer Metal3 -adjustment 0.0
-    set_global_routing_region_adjustment $corridor -layer Metal5 -adjustment 0.0
-    puts "corridor over the grant map: $corridor"
-  }
+  set_global_routing_layer_adjustment Metal3 0.0
+  set_global_routing_layer_adjustment Metal5 0.0
 }
