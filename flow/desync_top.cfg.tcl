@@ -15,5 +15,5 @@ set grant_sram *u_grant_tracker*u_sram*
 set flow_sram *u_flow_table*u_sram*
 set partition_pin_margin {210 210}
 # a channel west of the grant map for the clocks from the southwest corner
-set sram_west_channel 20.16
+set sram_west_channel 30.24
 set macro_halo 4.8
