@@ -2,5 +2,13 @@ uplevel #0 {
   source [file dirname [file dirname [info script]]]/setup.tcl
   source $flow_dir/padding.tcl
   source $flow_dir/route_layers.tcl
-  if {$level eq "desync_top"} { source $flow_dir/antenna_guard.tcl }
+  if {$level eq "desync_top"} {
+    # Timing repair can leave one cell driving a wire across most of the
+    # band (2.4 mm in one run, 4.5 ns of slew at sign-off), so long wires are
+    # buffered before the router sees them.
+    estimate_parasitics -placement
+    repair_design -max_wire_length 800
+    detailed_placement
+    source $flow_dir/antenna_guard.tcl
+  }
 }
