@@ -122,6 +122,14 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 995 (147 edges short)
      - 0
      - 6.948
+   * - ``top_overflow``
+     - routed and filled, sign-off routing, slack, electrical and grid
+     - +0.100
+     - 0.000
+     - +0.049
+     - 13 (10 edges short)
+     - 0
+     - 6.948
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
