@@ -139,8 +139,9 @@ Attempts that failed
 --------------------
 
 These ran the global route alone on the frozen clock-tree database, without
-timing, except where a commit is named. Two such runs of one database gave
-1058 and 1193 tracks, so a change of less than about a third is not seen at
+timing, except where a commit is named. The frozen database gave 995
+tracks in the flow and 1193 in such a run, and the last two rounds of one
+run differed by 135, so a change of less than about a fifth is not seen at
 this level.
 
 * TopMetal1 over the grant map, with three strap pairs in four taken out,
@@ -151,7 +152,8 @@ this level.
   and the cause was not found. TopMetal1 also runs north and south, so it
   could only bring wires down to the Metal5 over the grant map.
 * Every rail stack in the corridor taken out: 412 tracks on the frozen
-  placement, and 1391 on the next placement, so this was noise.
+  placement, but 1391 on the next one, where the same run without the
+  change gave 1400, so the first figure was noise.
 * The cut kept on the band east of ``u_part0`` as a region adjustment, with
   no cut in the corridor: 706 and 767 tracks, because the gcell edges that
   cross the region's border lost most of their capacity (about 90 tracks
@@ -160,6 +162,9 @@ this level.
   congestion rounds in place of 30, no better than one in four within the
   noise.
 * The grant map on the 7.2 um gcell grid (channel 31.20 um): 15 tracks.
+* No Metal5 capacity over the grant map below its top gcell row, so that no
+  wire drops into it: 53 tracks, and 25 edges with more wires than free
+  tracks after the repairs.
 
 Not met
 -------
