@@ -6,23 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
-# Trunk nets, which reach no clock pin of a register or macro, get the double
-# width and spacing rule. Their layers are held to Metal4 and Metal5 by the
-# global router's clock layer range.
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock]} { set leaf 1; break }
-  }
-  if {$leaf} continue
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  incr trunks
-}
-puts "clock trunk nets: $trunks"
+source $flow_dir/clock_layers.tcl
 
 estimate_parasitics -placement
 repair_timing_helper
