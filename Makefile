@@ -82,7 +82,8 @@ FLOORPLAN_FLOW = flow/tracks.tcl flow/route_layers.tcl flow/pins_$(1).tcl flow/c
 	$(addprefix flow/hooks/,floorplan_pins.tcl floorplan_post.tcl macros.tcl rows.tcl pdn.tcl pdn_post.tcl)
 PLACE_FLOW = flow/$(1)/config.mk flow/scan_stitch.tcl flow/sram_captures.tcl flow/padding.tcl flow/place_reports.tcl \
 	$(addprefix flow/hooks/,global_place_post.tcl legalize_pre.tcl detail_place_post.tcl)
-CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_layers.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl
+CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_layers.tcl \
+	flow/clock_slew.tcl flow/clock_balance.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl
 # Margins of the repair on routed wires. The flow extracts with one typical
 # RC model, and sign-off's slow-corner extraction put the partition's worst
 # paths 0.39 and 0.44 ns later, on their long wires. The shift mode's session can slow a

@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
+if {$level eq "desync_top"} {
+  source $flow_dir/clock_slew.tcl
+  source $flow_dir/clock_balance.tcl
+}
 source $flow_dir/clock_layers.tcl
 
 estimate_parasitics -placement
