@@ -58,3 +58,62 @@ foreach net $trunk_nets {
 }
 set_net_routing -layers Metal4-Metal5 [lmap net $trunk_nets {$net getName}]
 puts "clock trunk nets on Metal4 and Metal5: [llength $trunk_nets]"
+
+# Pins of the trunk under a TopMetal1 strap column cannot rise to Metal4
+# inside it, where the strap's via stacks stand at every rail, and the router
+# led them out on Metal2 and Metal3 (788 um in the partition). Cells of the
+# trunk are therefore moved sideways, by the least number of sites, until
+# their trunk pins keep clear of every column.
+set strap_clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set strap_columns {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$wire getDY] <= [$wire getDX]} continue
+      lappend strap_columns [list [expr {[$wire xMin] - $strap_clearance}] [expr {[$wire xMax] + $strap_clearance}]]
+    }
+  }
+}
+set strap_columns [lsort -unique $strap_columns]
+
+proc under_strap {boxes shift} {
+  foreach box $boxes {
+    lassign $box low high
+    foreach column $::strap_columns {
+      if {$low + $shift < [lindex $column 1] && $high + $shift > [lindex $column 0]} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc clear_strap_columns {} {
+  global block trunk_nets
+  set trunk_pins [dict create]
+  foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      set box [$iterm getBBox]
+      dict lappend trunk_pins [$inst getName] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set site [[lindex [$block getRows] 0] getSpacing]
+  set moved 0
+  dict for {name boxes} $trunk_pins {
+    if {![under_strap $boxes 0]} continue
+    for {set step 1} {$step <= 40} {incr step} {
+      set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+      if {![under_strap $boxes $shift]} {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $shift}] $y
+        incr moved
+        break
+      }
+    }
+  }
+  return $moved
+}
+puts "trunk cells moved clear of the strap columns: [clear_strap_columns]"

@@ -6,15 +6,18 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
-if {$level eq "desync_top"} {
-  source $flow_dir/clock_slew.tcl
-  source $flow_dir/clock_balance.tcl
-}
+source $flow_dir/clock_slew.tcl
+if {$level eq "desync_top"} { source $flow_dir/clock_balance.tcl }
 source $flow_dir/clock_layers.tcl
 
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# legalizing can put a trunk cell back under a strap
+set moved [clear_strap_columns]
+puts "trunk cells under strap columns after legalizing: $moved"
+if {$moved} { detailed_placement }
 check_placement -verbose
 estimate_parasitics -placement
 
