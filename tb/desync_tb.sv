@@ -2801,7 +2801,7 @@ module desync_tb;
         send_burst(1 + i, 1'b1, 32, 1'b1);
       end
       plan_ces(trib, 8);
-      send_burst(8, 1'b1, 72, 1'b1);
+      send_burst(8, 1'b1, 80, 1'b1);
       plan_ces(trib, 3, FATE_DELIVER);
       plan_ces(trib + 1, 8, FATE_DELIVER);
       send_burst(9, 1'b1);
