@@ -2768,18 +2768,22 @@ module desync_tb;
   endtask
 
   // Seven cut bursts of four words leave runs of eight slots to clear, so the run
-  // of local tributary 50 waits while its own next packet and a full packet of
-  // local 51 write the same slots of their queues. The slots that 50 rewrites must
-  // keep their data, and its aborted slots that 51's writes overlap must still be
-  // cleared, because 50's gap fillers play them next.
+  // of an even tributary waits while its own next packet and a full packet of the
+  // odd one after it write the same slots of their queues. The slots that the even
+  // tributary rewrites must keep their data, and its other aborted slots must still
+  // be cleared, because its gap fillers play them next. Each round pushes nine runs,
+  // the last one alone, so the waiting run takes each of the eight run entries in turn.
   task automatic check_run_cancel();
-    int backlog[7] = '{46, 48, 52, 54, 56, 58, 60};
+    int backlog[8] = '{24, 26, 28, 30, 32, 34, 36, 38};
+    int even[8] = '{14, 16, 18, 46, 48, 50, 52, 54};
     int fast[$];
     int trib;
     bit ok;
     for (int p = 0; p < 4; p++) begin
-      fast.push_back(64 * p + 50);
-      fast.push_back(64 * p + 51);
+      foreach (even[k]) begin
+        fast.push_back(64 * p + even[k]);
+        fast.push_back(64 * p + even[k] + 1);
+      end
       foreach (backlog[i])
         fast.push_back(64 * p + backlog[i]);
     end
@@ -2789,29 +2793,38 @@ module desync_tb;
     make_fast(fast);
     send_map(1'b1, 16, 40, 200, 1'b1, ok);
     clocks(16);
+    // a first packet for every tributary, so that the gaps count and the loops run
     for (int p = 0; p < 4; p++)
-      plan_ces(64 * p + 50, 1, FATE_DELIVER);
+      foreach (even[k]) begin
+        plan_ces(64 * p + even[k], 1, FATE_DELIVER);
+        plan_ces(64 * p + even[k] + 1, 1, FATE_DELIVER);
+      end
     send_burst(0, 1'b1);
     clocks(400);
 
-    for (int p = 0; p < 4; p++) begin
-      trib = 64 * p + 50;
-      foreach (backlog[i]) begin
-        plan_ces(64 * p + backlog[i], 8);
-        send_burst(1 + i, 1'b1, 32, 1'b1);
+    for (int round = 0; round < 8; round++)
+      for (int p = 0; p < 4; p++) begin
+        trib = 64 * p + even[round];
+        for (int i = 0; i < 7; i++) begin
+          plan_ces(64 * p + backlog[i], 8);
+          send_burst(1 + i, 1'b1, 32, 1'b1);
+        end
+        plan_ces(trib, 8);
+        send_burst(9, 1'b1, 80, 1'b1);
+        plan_ces(trib, 3, FATE_DELIVER);
+        plan_ces(trib + 1, 8, FATE_DELIVER);
+        send_burst(10, 1'b1);
+        clocks(40);
+        plan_ces(64 * p + backlog[7], 8);
+        send_burst(8, 1'b1, 40);
+        clocks(20);
       end
-      plan_ces(trib, 8);
-      send_burst(8, 1'b1, 80, 1'b1);
-      plan_ces(trib, 3, FATE_DELIVER);
-      plan_ces(trib + 1, 8, FATE_DELIVER);
-      send_burst(9, 1'b1);
-      clocks(40);
-    end
 
     clocks(400);
     for (int p = 0; p < 4; p++)
-      plan_ces(64 * p + 50, 2, FATE_DELIVER, (seq_send[64 * p + 50] + 4) & 16'hFFFF);
-    send_burst(10, 1'b1);
+      foreach (even[k])
+        plan_ces(64 * p + even[k], 2, FATE_DELIVER, (seq_send[64 * p + even[k]] + 4) & 16'hFFFF);
+    send_burst(11, 1'b1);
     drain(20000);
     check_top_counters();
     check_partition_counters();
