@@ -60,10 +60,10 @@ set_net_routing -layers Metal4-Metal5 [lmap net $trunk_nets {$net getName}]
 puts "clock trunk nets on Metal4 and Metal5: [llength $trunk_nets]"
 
 # Pins of the trunk under a TopMetal1 strap column cannot rise to Metal4
-# inside it, where the strap's via stacks stand at every rail, and the router
-# led them out on Metal2 and Metal3 (788 um in the partition). Cells of the
-# trunk are therefore moved sideways, by the least number of sites, until
-# their trunk pins keep clear of every column.
+# inside it, where the strap's via stacks stand at every rail. Cells of the
+# trunk are moved sideways, by the least number of sites, until their trunk
+# pins keep clear of every column. Short jogs on Metal2 and Metal3 beside the
+# columns remain all the same.
 set strap_clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set strap_columns {}
 foreach net [$block getNets] {
