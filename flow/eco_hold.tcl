@@ -32,6 +32,25 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Input ports that meet logic get a buffer of their own. A port under case
+# analysis in test mode, such as a reset ahead of its bypass mux, gets none
+# from the flow's port buffering.
+foreach port [get_ports -quiet -filter "direction == input"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || [get_property $net is_clock_net]} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set bare [lsearch -all -inline -not -regexp [lmap pin $loads {get_property [get_cells -of_objects $pin] ref_name}] {^sg13g2_buf_}]
+  if {![llength $bare]} continue
+  set name [get_full_name $port]
+  regsub -all {[^A-Za-z0-9]} $name _ label
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -buffer_name port_buffer_$label -net_name port_buffer_${label}_x
+  puts "port buffer: $name met [llength $bare] pins of logic"
+}
+
+# Sign-off extracts the slow corner with more wire capacitance than the
+# flow's one model, so slew and capacitance are repaired with a margin.
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $margin -verbose
 
 # In shift the tester drives the resets, and sign-off times them from its
