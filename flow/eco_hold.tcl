@@ -36,16 +36,23 @@ global_route -start_incremental
 # Input ports that meet logic get a buffer of their own. A port under case
 # analysis in test mode, such as a reset ahead of its bypass mux, gets none
 # from the flow's port buffering.
-foreach port [get_ports -quiet -filter "direction == input"] {
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq "" || [get_property $net is_clock_net]} continue
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set bare [lsearch -all -inline -not -regexp [lmap pin $loads {get_property [get_cells -of_objects $pin] ref_name}] {^sg13g2_buf_}]
-  if {![llength $bare]} continue
-  set name [get_full_name $port]
-  regsub -all {[^A-Za-z0-9]} $name _ label
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -buffer_name port_buffer_$label -net_name port_buffer_${label}_x
-  puts "port buffer: $name met [llength $bare] pins of logic"
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![string match {sg13g2_buf_*} [$master getName]] \
+        && ![string match {sg13g2_antenna*} [$master getName]]} { incr bare }
+  }
+  if {!$bare} continue
+  regsub -all {[^A-Za-z0-9]} [$bterm getName] _ label
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer_$label -net_name port_buffer_${label}_x
+  puts "port buffer: [$bterm getName] met $bare pins of logic"
 }
 
 # Sign-off extracts the slow corner with more wire capacitance than the
