@@ -138,12 +138,48 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 13 (10 edges short)
      - 0
      - 6.948
+   * - ``clock_closure`` (partition, trunk on Metal4 and Metal5, balance, slew)
+     - routed and filled, sign-off slack, electrical, clocks and routing
+     - +0.120
+     - 0.000
+     - +0.043
+     -
+     - 0
+     - 1.417
+   * - ``clock_closure`` (top)
+     - routed and filled, sign-off slack, electrical, clocks and routing
+     - +0.210
+     - 0.000
+     - +0.085
+     -
+     - 0
+     - 6.948
+   * - ``timing_closure`` (partition, merged closure, repair by level)
+     - routed and filled, sign-off slack, electrical, clocks, routing, antenna
+     - +0.114
+     - 0.000
+     - +0.054
+     - 800 (0 edges short)
+     - 0
+     - 1.417
+   * - ``timing_closure`` (top)
+     - routed and filled, sign-off slack, electrical, clocks, routing, antenna
+     - +0.072
+     - 0.000
+     - +0.058
+     - 26 (18 edges short)
+     - 0
+     - 6.948
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
 estimates. The ``partition_route`` figures are those of the sign-off's slack
 check on the extracted layout at both corners and in both modes. Overflow
 there is over the global router's adjusted capacity.
+
+Records without a row of their own: ``ir_workload`` (IR drop from the
+workload's activity), ``mutants`` (tests for the surviving mutants) and
+``compliance`` (the chip-rule figures).
 
 Two files here are written by make rather than by hand. ``compliance.rst``
 holds the chip-rule figures of both routed levels (``make compliance``), and
