@@ -1,6 +1,7 @@
 #!/bin/bash
-# Runs each check of the landing in turn, keeps going after a failure, and
-# ends with one summary line.
+# Runs each check of the landing, keeps going after a failure, and ends with
+# one summary line. The function checks of both levels need no layout, so
+# they run beside the flow.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,9 +36,40 @@ signoff_step() {
   [ $status -eq 0 ] && grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)" "$log.run"
 }
 
+# a step in the background, whose result is read by collect
+background() {
+  local name=$1
+  shift
+  ( start=$SECONDS; "$@" >build/ci/$name.log 2>&1; echo "$? $((SECONDS - start))" >build/ci/$name.status ) &
+}
+
+collect() {
+  local name=$1
+  wait
+  read -r status seconds <build/ci/$name.status || { status=1; seconds=0; }
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($seconds s), last lines of build/ci/$name.log:"
+    tail -n 25 build/ci/$name.log | sed 's/^/      /'
+  fi
+}
+
+functions() {
+  status=0
+  signoff_step build/ci/part-function signoff/desync_part.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-desync_part || status=1
+  signoff_step build/ci/top-function signoff/desync_top.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-desync_top || status=1
+  return $status
+}
+
+rm -f build/ci/*.status
 step model python3 -m pytest -q tests/model
-step part-function signoff_step build/ci/part-function signoff/desync_part.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-desync_part
-step top-function signoff_step build/ci/top-function signoff/desync_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-desync_top
+background function functions
 step flow make flow
 step check-floorplan make check-floorplan
 step part-early signoff_step build/ci/part-early signoff/desync_part.toml --early build/desync_part/place.def --out build/signoff-early-desync_part
@@ -48,6 +80,7 @@ routed=constrained,sdc,macros,grid,routing,slack,electrical
 step part-routed signoff_step build/ci/part-routed signoff/desync_part.toml --only $routed --out build/signoff-ci-routed-desync_part
 step top-routed signoff_step build/ci/top-routed signoff/desync_top.toml --only $routed --out build/signoff-ci-routed-desync_top
 step equivalence make equiv
+collect function
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
