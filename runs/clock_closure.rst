@@ -33,9 +33,63 @@ keep to it. The partition has 572 trunk nets, the top 304.
 
 What is left is short jogs on Metal2 and Metal3. In the partition, 445 of
 the 810 um lie under a TopMetal1 strap column and most of the rest within
-about 1 um of one, near the via stacks that join each strap to the rails. The step also moves trunk cells sideways so that their trunk pins keep
-1 um clear of every column (66 cells in the partition, 17 at the top), which
-did not shorten the jogs.
+about 1 um of one, near the via stacks that join each strap to the rails.
+The step also moves trunk cells sideways so that their trunk pins keep 1 um
+clear of every column (66 cells in the partition, 17 at the top), which did
+not shorten the jogs.
+
+Rail stacks
+-----------
+
+The jogs were runs that the global router itself had put on Metal2 and
+Metal3, not ways into pins. In the layouts of 74a6d66 the partition's trunk
+had 777 um off Metal4 and Metal5 (451 um on Metal3, 326 um on Metal2), and
+the trunk nets that carried such wire had guides on Metal2 and Metal3 that
+ran over several gcells, 1,274 um of them beyond the first. The net layer
+range gives way where Metal4 and Metal5 are full. ``clknet_11_2__f_clk``, for example, ran on
+Metal4 at x = 216 um down to y = 720 um and then 18.3 um on Metal2 to its
+leaf buffers, inside a Metal2 guide from y = 712.8 to 741.6 um. The segments
+gathered beside the SRAM edges, where the signal nets crowd Metal4 (x near
+100, 200 and 500 to 580 um, y 700 to 760 and 925 to 1,100 um).
+
+The grid's stacks take most of that room. Every rail crossing of a
+TopMetal1 strap, one every 5.04 um along every row, has a stack whose
+landings are 1.84 um wide on Metal2 to Metal4. A trunk wire of the
+``clock_trunk`` rule keeps 0.63 um from each landing, so a vertical Metal4
+trunk wire had about 1.9 um in each 5.04 um. Because the strap columns and
+their margins cover most of the core's width, the distance to the nearest
+column told nothing. The earlier figure of 445 um under a column only
+followed from that.
+
+A trial (run ``rail_stacks``, commit 0f998d4 of a trial branch, not in the
+release build) took the partition's rail stacks out on every second strap
+pair in ``flow/power_straps.tcl`` (11,317 stacks, 67,902 shapes). The straps
+themselves stay, since they are the partition's supply pins, and the top's
+grid is unchanged. The global router then found 208,369 Metal4 tracks
+instead of 171,314, and Metal4 ended 57% used with an overflow of 6 tracks
+instead of 66% with 425. The partition's trunk came down to 96.4 um off
+Metal4 and Metal5 (78.8 um on Metal3, 17.7 um on Metal2) and the top's to
+14.5 um. IR drop in the partition went from 0.064 to 0.13% a rail.
+
+Most of what is left (65.5 um) lies outside every guide on its layer, so it
+comes from the detailed router's own detours. The horizontal jogs pass
+under Metal5 that another net holds (33.7 um) or that the kept stacks'
+landings and the Metal5 straps hold (24.4 um). The longest vertical one
+is where a second trunk net's pin rises on the same Metal4 track.
+``clknet_3_2_0_clk`` drops to Metal2 for 6.9 um at x = 378.2 um there,
+under the Metal4 landings of ``clknet_leaf_3_clk``. At the top,
+27.4 of the 34.7 um before were on ``clk_trunk_east_1_x``, a Metal3 run at
+y = 300 um, which the partition's grid does not reach.
+
+Stacks on one pair in four were tried as well (run ``rail_stacks_4``).
+That run left 175.8 um in the partition and 24.4 um at the top. The
+placement and the partition's tree change with the grid (572 trunk nets in
+74a6d66, 577 with one pair in two), and the top's figure moved between 14.5
+and 34.7 um with no change of its own. One run of each pattern therefore
+does not rank them, and the denser pattern was the one taken further for its
+lower IR drop. The trial was not taken into the build, because the top then
+failed its slack (below) and the trunk still missed zero, and the whole
+sign-off of both levels could not be run again in this session.
 
 Skew
 ----
@@ -147,20 +201,48 @@ Flat skew and insertion of ``clk``, and the clock pins over 0.3 ns, from
      - 810 / 450
      - as ``clock_slew_hold``
      - +0.278 / +0.007
+   * - 74a6d66 (before ``rail_stacks``)
+     - 0.493 / 0.327 / 0.227
+     - 3.053 / 1.971 / 1.355
+     - 0, 0.249
+     - 777.0 / 34.7
+     - +0.084 / +0.069
+     - +0.227 / +0.041
+   * - ``rail_stacks`` (0f998d4)
+     - 0.507 / 0.339 / 0.237
+     - 3.045 / 1.963 / 1.347
+     - 0, 0.232
+     - 96.4 / 14.5
+     - +0.143 / +0.111
+     - -0.145 / -0.001
 
 No 512x64 capture register was clocked ahead of its SRAM in any run, and
 there were no shapes in reserved tracks and no unpadded listed cells.
 
+IR drop from ``make check-ir`` was 0.064% (VDD) and 0.062% (VSS) in the
+partition of 74a6d66 and 0.096% and 0.129% in ``rail_stacks``, and 0.119%
+and 0.120% at the top in both runs. The sign-off command's grid, electrical,
+clocks and routing checks passed at both levels in both runs.
+
 Open
 ----
 
-- The trunk jogs on Metal2 and Metal3 remain (810 um in the partition, 7.4
-  at the top), so the chip rule still fails at both levels.
-- In ``clock_slew_hold`` the top's electrical check fails on four data pins
-  over the slow-corner slew limit, three over the capacitance limit, and on
-  ``ref_rst_n``, which drives the mux ``_10321_`` with no buffer between. In
-  83ed2a7 a hold cell happened to buffer the whole port net. No step of the
-  flow buffers that port. The partition passes all four checks.
+- Trunk jogs on Metal2 and Metal3 remain in the release build of 35371c6:
+  781 um in the partition and 24 um at the top (``make check-chip-rules``).
+  The trial ``rail_stacks`` left 96.4 and 14.5 um, most of them the
+  detailed router's detours round Metal5 held by other nets or by the kept
+  stacks.
+- In ``rail_stacks`` the top failed sign-off's slack check: setup -0.145 ns
+  at the slow corner on one endpoint (``u_xgem_parser.u_hec.ok``, from
+  ``u_xgem_parser.check_data[62]``) and hold -0.001 ns at the fast corner on
+  one (``u_xgem_parser.ing_arr_ts[22]``). The top's netlist and layout were
+  rebuilt from the partition's new views, and the launch came 0.2 ns later
+  through ``clk_trunk_delay_2``, at the end of the 425 um net
+  ``clk_trunk_east_2_x``, than in 74a6d66. The top passed with +0.227 and
+  +0.041 ns there.
+- The top's electrical misses of ``clock_slew_hold`` (slew, capacitance and
+  the bare ``ref_rst_n`` port) are mended in the repair on routed wires
+  (``runs/timing_closure.rst``).
 - The partition view's clock tree paths fall about 0.5 ns short of the
   partition's flat insertion, so the top's tree is balanced against the
   top's ungated registers rather than against the view.
