@@ -75,8 +75,8 @@ Flat across both levels on 35371c6: setup +0.158 ns at the slow corner,
 hold +0.155 ns at the fast corner (``func``); ``shift`` +5.077 and
 +0.155 ns.
 
-The cells as placed rose from 131,916 (83ed2a7) to 149,243 (4 x 33,145 +
-16,663). Most of the rise is hold buffers: the tree and global-route
+The cells as placed rose from 131,916 (83ed2a7) to 149,213 (4 x 33,139 +
+16,657, sign-off's count). Most of the rise is hold buffers: the tree and global-route
 repairs hold a 0.2 ns margin (``HOLD_SLACK_MARGIN``) since the trunk moved
 to wide Metal4 and Metal5 wires (``runs/clock_closure.rst``), and
 ``sg13g2_buf_1`` went from 2,922 to about 5,600 a partition. The
