@@ -1,8 +1,8 @@
 Chip-rule compliance of the routed layouts
 ==========================================
 
-The chip-rule script was run on the routed databases of both levels at commit ``1d942e5`` with
-uncommitted changes by ``make compliance``, which writes this record. Each level was checked with:
+The chip-rule script was run on the routed databases of both levels at commit ``569f7ac`` by ``make
+compliance``, which writes this record. Each level was checked with:
 
     python3 scripts/check_chip_rules.py --def build/desync_part/final/desync_part.def --report
     python3 scripts/check_chip_rules.py --def build/desync_top/final/desync_top.def --report --lef build/desync_part/views/desync_part.lef
