@@ -245,8 +245,9 @@ Scan
 ----
 
 The scan ports and their chains are listed in the interface manual
-(Partition ports). Every chain holds flops of one clock domain and is
-stitched to at most 380 flops, within the limit of 400.
+(Partition ports). Every chain holds flops of one clock domain and holds
+at most 400 flops. The longest hold 242, as the measured figures below
+give.
 
 .. list-table::
    :header-rows: 1
