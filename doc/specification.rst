@@ -566,8 +566,17 @@ buffer, on taps of at most 40 registers, eight taps to a buffer, so that they ar
 insertion after the partition pins. The clock gates hang on taps of their
 own behind a buffer beside the leaf, without the delay cell, because their
 registers lie a gated tree further on. The tree builder
-then builds only the taps, the gated nets and ``ref_clk``. The trunk nets
-take the double width and spacing rule.
+then builds only the taps, the gated nets and ``ref_clk``.
+
+After the tree is built, each clock gate of the top gets delay cells ahead
+of its clock pin until the mean arrival of its registers matches that of
+the top's ungated registers, measured at the slow corner. Tree cells whose
+slow-corner edge passes half the clock-path slew limit are sized up, and a
+gate with a slow edge gets a buffer behind it. Every trunk net, from a clock
+port to the last buffer level and through the clock gates, is found from
+the built tree and takes the double width and spacing rule and the Metal4
+and Metal5 layers. Only the nets from the last buffers to the sinks are
+leaves.
 
 ``aclk`` runs beside the ``clk`` trunk, one row lower, along the same
 stages to the leaf nearest the AXI4-Lite registers, and through two delay
@@ -881,8 +890,10 @@ change needs a reason from a report, a review or a failing test.
      - 0.2513 mm2, which with the two SRAMs needs a band of 190 um at 62%
 
 The band is set by the grant map and the corridor, not by the top's logic,
-so the top's utilization is 27%, well under its 62% target. The
-partition's placed utilization is 64%, with the placement's repair buffers.
+so the top's utilization at placement is 31%, well under its 62% target.
+The partition's placed utilization is 66%, standard-cell area over the core
+less the SRAMs and their halos, with the scan flops and the placement's
+repair buffers.
 
 SRAM reads
 ~~~~~~~~~~
