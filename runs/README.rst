@@ -178,8 +178,9 @@ check on the extracted layout at both corners and in both modes. Overflow
 there is over the global router's adjusted capacity.
 
 Records without a row of their own: ``ir_workload`` (IR drop from the
-workload's activity), ``mutants`` (tests for the surviving mutants) and
-``compliance`` (the chip-rule figures).
+workload's activity), ``mutants`` (tests for the surviving mutants),
+``compliance`` (the chip-rule figures) and ``release`` (one ``make signoff``
+in a clean clone).
 
 Two files here are written by make rather than by hand. ``compliance.rst``
 holds the chip-rule figures of both routed levels (``make compliance``), and

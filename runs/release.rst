@@ -1,0 +1,55 @@
+Release candidate run
+=====================
+
+``make signoff`` was run once in a clean clone of commit ``fa4e9f8``, with
+an empty build folder: both levels to GDS, the sign-off command whole on
+the partition and then on the top, then the project's own checks with the
+hand-off views. The clone rebuilt the final DEFs of both levels byte for
+byte equal to those of 35371c6, which the README's figures come from.
+Release 1.0 is not declared from it, because the project's own checks still
+fail on the trunk rule and on utilization.
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF PASS desync_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS desync_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The record check passed at both levels (16 and 17 figures within 2% of
+``signoff.csv``), and the top's levels check passed on the partition's run
+of the same GDS. The lock check had nothing to compare in the clone, which
+has no locked copies beside it. It passed in the whole runs of
+``signoff.rst``, taken in the working checkout.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-scan``
+     - pass, 24 chains in the partition, 115 at the top
+   * - ``check-chip-rules``
+     - fail: clock trunk off Metal4 and Metal5 781.13 um in the partition
+       and 24.19 um at the top; reserved tracks, padding, TopMetal2 and
+       TM2.bR 0
+   * - ``check-ir``
+     - pass, VDD/VSS 0.064/0.062% partition, 0.120/0.129% top,
+       0.184/0.191% together
+   * - ``check-clock``
+     - pass, skew 0.438 ns and insertion 3.000 ns at the slow corner
+   * - ``check-reset``, ``check-loop-latency``
+     - pass, loop latency 11 cycles
+   * - ``check-utilization``
+     - fail: 65.80% in the partition against 55 to 65%, 30.67% at the top
+       against 57 to 67%
+   * - ``check-flat-timing``
+     - pass, setup +0.158 ns (slow), hold +0.155 ns (fast)
+   * - ``check-views``
+     - pass at both levels
+
+Every miss is listed in ``signoff/pending``.

@@ -115,7 +115,10 @@ signoff` still fails on the project's own checks:
   (`runs/timing_closure.rst`).
 
 The sign-off command passes both levels whole, so the block is signed off
-by it.
+by it. One `make signoff` in a clean clone of `fa4e9f8` rebuilt both layouts
+byte for byte, passed the sign-off command at both levels with their
+recorded figures, and failed only the own checks listed above
+(`runs/release.rst`). Release 1.0 is not declared until those pass.
 
 ## Building and testing
 
