@@ -94,10 +94,11 @@ Open, each with its figure and cause in `signoff/pending`, so `make
 signoff` still fails on the project's own checks:
 
 - Clock trunk: 781 um off Metal4 and Metal5 outside pin access in the
-  partition and 24 um at the top (was 6,902 and 3,387 um), short jogs beside
-  the TopMetal1 strap columns, whose rail via stacks block Metal4 and
-  Metal5. A third attempt that thins the partition's rail stacks is
-  recorded in `runs/clock_closure.rst` but is not in this build.
+  partition and 24 um at the top (was 6,902 and 3,387 um): runs that the
+  global router put on Metal2 and Metal3 where the partition's rail via
+  stacks fill Metal4. A third attempt that thins those stacks left 96 and
+  15 um but failed the top's setup; it is recorded in
+  `runs/clock_closure.rst` and is not in this build.
 - The top's global route ends with 26 tracks of overflow (was 995), single
   tracks at the grant map's edges; detailed routing ends with 0 violations
   (`runs/top_overflow.rst`). The partition's global route counts 800 tracks
