@@ -16,11 +16,12 @@ TOP_PLACED_DEF ?= $(BUILD)/desync_top/place.def
 PART_NETLIST ?= $(BUILD)/desync_part/final/desync_part.v
 TOP_NETLIST ?= $(BUILD)/desync_top/final/desync_top.v
 
-# The platform's extraction rules hold one model, so one file of each level
-# serves every corner. A check without the parasitics of both levels fails
-# unless REQUIRE_SPEF is 0, and then marks its figures as estimates.
-PART_SPEF ?= $(CHECKS)/spef/desync_part.spef
-TOP_SPEF ?= $(CHECKS)/spef/desync_top.spef
+# One extraction a level, with the capacitance scaled for each corner's role
+# beside it (CORNER stands for slow, typ or fast). A check without the
+# parasitics of both levels fails unless REQUIRE_SPEF is 0, and then marks
+# its figures as estimates.
+PART_SPEF ?= $(CHECKS)/spef/desync_part_CORNER.spef
+TOP_SPEF ?= $(CHECKS)/spef/desync_top_CORNER.spef
 REQUIRE_SPEF ?= 1
 
 # utilization targets of the floorplan, in percent
@@ -149,7 +150,7 @@ check-ir: $(if $(filter 1,$(ACTIVITY_ESTIMATE)),,$(ACTIVITY_VCD))
 	exit $$status
 
 # insertion, skew, clock-pin slew and the SRAM capture order, flat, every corner and mode
-check-clock: $(filter %.spef,$(PART_SPEF) $(TOP_SPEF))
+check-clock: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spef
 	@mkdir -p $(CHECKS)/clock
 	status=0; \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
@@ -205,7 +206,7 @@ check-utilization:
 	exit $$status
 
 # both levels flat, every mode at the slow and fast corners
-check-flat-timing: $(filter %.spef,$(PART_SPEF) $(TOP_SPEF))
+check-flat-timing: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spef
 	@mkdir -p $(CHECKS)/flat
 	status=0; \
 	for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \

@@ -10,8 +10,8 @@ HANDOFF_MODES := func shift
 # with the own checks, the databases are not prerequisites, so that make does
 # not rebuild the layout under the views, and a missing database fails. Each
 # Liberty comes from a session of its own corner. The top is timed with the
-# partition's views from the same hand-off. One SPEF serves every corner,
-# since the platform's extraction rules hold one RC model.
+# partition's views from the same hand-off. Each corner has its SPEF, from
+# one extraction with the capacitance scaled for the corner.
 handoff: handoff-desync_part handoff-desync_top
 
 handoff-desync_top: handoff-desync_part

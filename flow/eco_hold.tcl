@@ -12,12 +12,10 @@ read_sdc $::env(RESULTS_DIR)/eco.sdc
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/padding.tcl
 
+source [file dirname [info script]]/parasitics.tcl
 proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco.spef
-  write_spef $spef
-  foreach corner [sta::corners] { read_spef -corner [$corner name] $spef }
+  set files [extract_by_corner $::env(RCX_RULES) $::env(TECH_LEF) $::env(RESULTS_DIR)/eco.spef]
+  read_corner_spefs $files
 }
 
 extract

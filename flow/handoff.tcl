@@ -13,9 +13,12 @@ if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
 set database $build/final.odb
 if {![file exists $database]} { error "missing database $database" }
 
-# Parasitics once for every corner: the platform's rules hold one RC model,
-# and the file says so. Rules with more models would need a file a corner.
-set spef $out/$design.spef
+# Parasitics a corner: one extraction with the technology LEF's cut
+# resistances, and the capacitance scaled for the slow and fast corners
+# (flow/parasitics.tcl). The platform's rules hold one RC model, so the
+# corners differ only by that scale, and each file says so.
+source [file dirname [info script]]/parasitics.tcl
+proc corner_spef {role} { return $::out/${::design}_$role.spef }
 if {$step eq "extract"} {
   load_views typ_1p20V_25C
   read_db $database
@@ -23,23 +26,24 @@ if {$step eq "extract"} {
   set handle [open $rules]
   set models [llength [regexp -all -inline -line {^DensityModel \d+} [read $handle]]]
   close $handle
-  if {$models != 1} { error "$rules holds $models RC models, and the hand-off writes one file" }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef.raw
-  set source [open $spef.raw]
-  set target [open $spef w]
-  while {[gets $source line] >= 0} {
-    puts $target $line
-    if {[string match {\*L_UNIT*} $line]} {
-      puts $target "// One RC model serves the slow, typical and fast corners, because the platform's extraction"
-      puts $target "// rules hold only one. The timing views of every corner rest on it."
+  if {$models != 1} { error "$rules holds $models RC models, and the hand-off scales one" }
+  set files [extract_by_corner $rules $platform/lef/sg13g2_tech.lef $out/${design}_nominal.spef]
+  dict for {role file} $files {
+    set source [open $file]
+    set target [open [corner_spef $role] w]
+    while {[gets $source line] >= 0} {
+      puts $target $line
+      if {[string match {\*L_UNIT*} $line]} {
+        puts $target "// Corner $role: the platform's one RC model with the capacitance scaled by\
+          [dict get $cap_scale $role]; via resistance from the technology LEF."
+      }
     }
+    close $source
+    close $target
+    file delete $file
   }
-  close $source
-  close $target
-  file delete $spef.raw
-  puts "parasitics: $spef, one RC model"
+  file delete $out/${design}_nominal.spef
+  puts "parasitics: [join [lmap role [dict keys $files] {corner_spef $role}] {, }]"
   exit
 }
 
@@ -48,7 +52,7 @@ if {$step eq "sdc"} {
   set mode $::env(HANDOFF_MODE)
   load_views typ_1p20V_25C
   read_db $database
-  read_spef $spef
+  read_spef [corner_spef typ]
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $out/$design.$mode.sdc
@@ -59,10 +63,10 @@ if {$step eq "sdc"} {
 # one corner a session: with several loaded, a fast view takes the slow
 # clock-to-output
 set corner $::env(VIEW_CORNER)
-set role [lindex [split $corner _] 0]
+set role [corner_role $corner]
 load_views $corner
 read_db $database
-read_spef $spef
+read_spef [corner_spef $role]
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 

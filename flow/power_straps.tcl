@@ -17,6 +17,58 @@ proc via_layers {box} {
   return [list $via [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
+# Rail stacks on one strap pair in two, in the partition
+#
+# A stack from each rail to each TopMetal1 strap puts a landing on Metal2 to
+# Metal5 every 5.04 um along each rail. With the clock trunk's double width
+# and spacing, a vertical Metal4 trunk wire found about 1.9 um free in each
+# 5.04 um, and the global router moved trunk runs to Metal2 and Metal3 where
+# the signal nets took that. The pairs in between keep their straps, which
+# are the partition's supply pins, but lose the stacks to the rails.
+if {$level eq "desync_part"} {
+  set strap_pitch [expr {round(10.08 * $dbu)}]
+  set first_strap {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+        if {$first_strap eq "" || [$box xMin] < $first_strap} { set first_strap [$box xMin] }
+      }
+    }
+  }
+  set stack_places {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        lassign [via_layers $box] via bottom top
+        if {$bottom ne "Metal1"} continue
+        lassign [$box getViaXY] x y
+        if {(($x - $first_strap) / $strap_pitch) % 2} { dict set stack_places "$x $y" 1 }
+      }
+    }
+  }
+  set thinned 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set place [$box getViaXY]
+        } else {
+          if {[[$box getTechLayer] getName] in {Metal1 TopMetal1} || [$box dx] > 10 * $dbu || [$box dy] > 10 * $dbu} continue
+          set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {[dict exists $stack_places $place]} {
+          odb::dbSBox_destroy $box
+          incr thinned
+        }
+      }
+    }
+  }
+  puts "rail stacks taken out between the trunk's lanes: [dict size $stack_places] ($thinned shapes)"
+}
+
+
 proc hits_reserved {low high} {
   global reserved clearance
   set first [expr {int(floor(double($low - $clearance) / $reserved))}]

@@ -14,10 +14,11 @@ source $platform/setRC.tcl
 # budgets take the mean clock arrival of the extracted tree.
 set views $build/views
 file mkdir $views
-set role [lindex [split $corner _] 0]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${design}_$role.spef
+source [file dirname [info script]]/parasitics.tcl
+set role [corner_role $corner]
+set files [extract_by_corner $platform/rcx_patterns.rules $platform/lef/sg13g2_tech.lef $views/${design}_nominal.spef]
+file rename -force [dict get $files $role] $views/${design}_$role.spef
+file delete {*}[dict values [dict remove $files $role]] $views/${design}_nominal.spef
 read_spef $views/${design}_$role.spef
 
 set ::clock_tree_built 1

@@ -15,6 +15,10 @@ read_views $corner [expr {$level eq "desync_top" ? $::env(PART_VIEWS) : ""}]
 read_db $database
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+# The platform's RC script leaves every via at 0.002 ohm in the database;
+# the grid's vias take the technology LEF's resistance, as the kit gives it.
+source flow/parasitics.tcl
+puts "cut layers given the technology LEF's resistance: [kit_cut_resistance $platform/lef/sg13g2_tech.lef]"
 file mkdir $out
 
 # power from the workload's activity, or a stated estimate
