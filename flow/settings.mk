@@ -49,9 +49,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(HOOKS)/cts_post.tcl
-# Sign-off's fast corner, on its low RC model, read hold on the trunk's wide
-# wires 0.11 to 0.18 ns below the flow's one model.
-export HOLD_SLACK_MARGIN = 0.2
+# The estimates take the extraction's model (flow/rc_model.tcl), and the
+# repair on routed wires mends what they miss on the extracted wires.
+export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
