@@ -83,7 +83,8 @@ FLOORPLAN_FLOW = flow/tracks.tcl flow/route_layers.tcl flow/pins_$(1).tcl flow/c
 PLACE_FLOW = flow/$(1)/config.mk flow/scan_stitch.tcl flow/sram_captures.tcl flow/padding.tcl flow/place_reports.tcl \
 	$(addprefix flow/hooks/,global_place_post.tcl legalize_pre.tcl detail_place_post.tcl)
 CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_layers.tcl \
-	flow/clock_slew.tcl flow/clock_balance.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl
+	flow/clock_slew.tcl flow/clock_balance.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl \
+	flow/rc_model.tcl flow/parasitics.tcl
 # Margins of the repair on routed wires. The flow extracts with one typical
 # RC model, and sign-off's slow-corner extraction put the partition's worst
 # paths 0.39 and 0.44 ns later, on their long wires. At the top, sign-off's
@@ -96,7 +97,10 @@ ECO_HOLD_MARGIN_desync_part := 0.08
 ECO_HOLD_MARGIN_desync_top := 0.15
 ECO_SETUP_MARGIN := 0.5
 ECO_ELECTRICAL_MARGIN := 20
-ROUTE_FLOW = flow/padding.tcl flow/route_layers.tcl flow/antenna_guard.tcl flow/hooks/global_route_pre.tcl
+TRUNK_REROUTE_ROUNDS := 12
+TRUNK_REROUTE_REACH := 4
+ROUTE_FLOW = flow/padding.tcl flow/route_layers.tcl flow/antenna_guard.tcl flow/hooks/global_route_pre.tcl \
+	flow/rc_model.tcl flow/parasitics.tcl
 
 define layout_stages
 $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth/$(1).v $(PART)/outline.mk FORCE
@@ -136,7 +140,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 
 # hold repair on the routed database, from the routed stage each time
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/route.odb flow/eco_hold.tcl flow/padding.tcl constraints/$(1).func.sdc \
+	$$(call hash_inputs,$(BUILD)/$(1)/route.odb flow/eco_hold.tcl flow/parasitics.tcl flow/padding.tcl constraints/$(1).func.sdc \
 	  constraints/$(1).shift.sdc,margins=$(ECO_HOLD_MARGIN_$(1)) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
@@ -152,9 +156,35 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	cp $(call results,$(1))/5_route.odb $$@
 	@grep -E "^worst slack|^tns|eco nets" $(BUILD)/$(1)/eco.log | tail -5
 
-# final database, DEF and the GDS merged by KLayout from it
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb
+# Trunk detours on Metal2 and Metal3 routed again, a round a session from
+# the last round's database, keeping the round with the least such wire.
+$(BUILD)/$(1)/trunk.hash: $(BUILD)/$(1)/eco.odb FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/eco.odb flow/trunk_reroute.tcl,rounds=$(TRUNK_REROUTE_ROUNDS) reach=$(TRUNK_REROUTE_REACH))
+
+$(BUILD)/$(1)/trunk.odb: $(BUILD)/$(1)/trunk.hash
 	cp $(BUILD)/$(1)/eco.odb $(call results,$(1))/5_route.odb
+	cp constraints/$(1).func.sdc $(call results,$(1))/eco.sdc
+	cp $(BUILD)/$(1)/eco.odb $$@.best
+	rm -f $(BUILD)/$(1)/trunk.log
+	best=; \
+	for round in $$$$(seq 1 $(TRUNK_REROUTE_ROUNDS)); do \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/trunk_reroute.tcl) RUN_LOG_NAME_STEM=5_5_trunk_$$$$round \
+	    TRUNK_REROUTE_ROUND=$$$$round TRUNK_REROUTE_REACH=$(TRUNK_REROUTE_REACH) > $(BUILD)/$(1)/trunk_$$$$round.log 2>&1 \
+	    || { tail -5 $(BUILD)/$(1)/trunk_$$$$round.log; exit 1; }; \
+	  grep -E "^trunk off|^round" $(BUILD)/$(1)/trunk_$$$$round.log >> $(BUILD)/$(1)/trunk.log; \
+	  now=$$$$(sed -n 's/^FIGURE trunk_off_layer_um //p' $(BUILD)/$(1)/trunk_$$$$round.log); \
+	  test -n "$$$$now" || { echo "no trunk figure in round $$$$round"; exit 1; }; \
+	  if [ -z "$$$$best" ] || awk "BEGIN {exit !($$$$now < $$$$best)}"; then \
+	    best=$$$$now; cp $(call results,$(1))/5_route.odb $$@.best; echo "kept round $$$$round: $$$$now um" >> $(BUILD)/$(1)/trunk.log; \
+	  fi; \
+	  [ "$$$$now" = "0.00" ] && break; \
+	done; \
+	mv $$@.best $$@
+	@tail -3 $(BUILD)/$(1)/trunk.log
+
+# final database, DEF and the GDS merged by KLayout from it
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/trunk.odb
+	cp $(BUILD)/$(1)/trunk.odb $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) do-finish do-gds > $(BUILD)/$(1)/final.log 2>&1
 	@mkdir -p $(BUILD)/$(1)/final
 	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def
@@ -170,7 +200,7 @@ $(TOP)/floorplan.hash: $(TOP)/outline.txt
 
 # partition views for the top from the routed partition, one session a corner
 $(PART)/views.hash: $(PART)/final.odb FORCE
-	$(call hash_inputs,$(PART)/final.odb constraints/desync_part.func.sdc flow/views.tcl flow/common.tcl,)
+	$(call hash_inputs,$(PART)/final.odb constraints/desync_part.func.sdc flow/views.tcl flow/common.tcl flow/parasitics.tcl,)
 
 $(PART)/views/desync_part_fast.lib: $(PART)/views.hash
 	@rm -rf $(@D) && mkdir -p $(@D)

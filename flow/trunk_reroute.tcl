@@ -1,0 +1,143 @@
+# Trunk wires off Metal4 and Metal5, mended on the routed database.
+#
+# The router gives the trunk nets their guides on Metal4 and Metal5, but its
+# detailed passes still detour a trunk wire for a few microns on Metal2 or
+# Metal3 where another net already holds the Metal4 or Metal5 track. Such a
+# trunk net is routed again alone, with the nets whose wires lie over its
+# detours set aside, then the trunk nets among those, then the others. A
+# session makes one round; the stage keeps the best of its rounds.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb eco.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set access [expr {round(1.0 * $dbu)}]
+set reach [expr {round($::env(TRUNK_REROUTE_REACH) * $dbu)}]
+
+proc trunk_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { lappend nets $net }
+  }
+  if {![llength $nets]} { error "no net with the clock_trunk rule" }
+  return $nets
+}
+
+# wire shapes of a net, as {layer x0 y0 x1 y1}
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $shapes }
+  set it [odb::dbWireShapeItr]
+  $it begin $wire
+  set shape [odb::dbShape]
+  while {[$it next $shape]} {
+    if {[$shape isVia]} continue
+    lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $shapes
+}
+
+# Wire off Metal4 and Metal5 that lies outside every pin's cell by more
+# than 1 um, the pin access that the chip rule allows.
+proc off_layer {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend cells [list [expr {[$box xMin] - $::access}] [expr {[$box yMin] - $::access}] \
+      [expr {[$box xMax] + $::access}] [expr {[$box yMax] + $::access}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend cells [list [expr {[$box xMin] - $::access}] [expr {[$box yMin] - $::access}] \
+      [expr {[$box xMax] + $::access}] [expr {[$box yMax] + $::access}]]
+  }
+  set off {}
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x0 y0 x1 y1
+    if {$layer in {Metal4 Metal5}} continue
+    set inside 0
+    foreach cell $cells {
+      lassign $cell a0 b0 a1 b1
+      if {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1} { set inside 1; break }
+    }
+    if {!$inside} { lappend off $shape }
+  }
+  return $off
+}
+
+proc off_layer_um {nets} {
+  set total 0.0
+  foreach net $nets {
+    foreach shape [off_layer $net] {
+      lassign $shape layer x0 y0 x1 y1
+      set total [expr {$total + max($x1 - $x0, $y1 - $y0) / double($::dbu)}]
+    }
+  }
+  return $total
+}
+
+proc route {} {
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 0
+}
+
+set trunks [trunk_nets]
+puts [format "trunk off Metal4 and Metal5 before: %.2f um" [off_layer_um $trunks]]
+set round $::env(TRUNK_REROUTE_ROUND)
+while 1 {
+  # the trunk nets with detours, and the windows round their detours
+  set bad {}
+  set windows {}
+  foreach net $trunks {
+    set off [off_layer $net]
+    if {![llength $off]} continue
+    lappend bad $net
+    foreach shape $off {
+      lassign $shape layer x0 y0 x1 y1
+      lappend windows [list [expr {$x0 - $::reach}] [expr {$y0 - $::reach}] [expr {$x1 + $::reach}] [expr {$y1 + $::reach}]]
+    }
+  }
+  if {![llength $bad]} break
+
+  # other nets with Metal4 or Metal5 wire in a window: trunk nets and
+  # signal nets apart
+  set near_trunks {}
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || $net in $bad} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ni {Metal4 Metal5}} continue
+      set hit 0
+      foreach window $windows {
+        lassign $window a0 b0 a1 b1
+        if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} { set hit 1; break }
+      }
+      if {$hit} {
+        if {$net in $trunks} { lappend near_trunks $net } else { lappend held $net }
+        break
+      }
+    }
+  }
+  puts "round $round: [llength $bad] trunk nets with detours, [llength $near_trunks] trunk nets and\
+    [llength $held] other nets over them set aside"
+
+  # The trunk nets with detours first, alone; then the trunk nets beside
+  # them; then the other nets.
+  set aside [concat $near_trunks $held]
+  foreach net [concat $bad $aside] { odb::dbWire_destroy [$net getWire] }
+  foreach net $aside { $net setSpecial }
+  route
+  foreach net $near_trunks { $net clearSpecial }
+  route
+  foreach net $held { $net clearSpecial }
+  route
+  set now [off_layer_um $trunks]
+  puts [format "trunk off Metal4 and Metal5 after round %d: %.2f um" $round $now]
+  break
+}
+puts [format "FIGURE trunk_off_layer_um %.2f" [off_layer_um $trunks]]
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
