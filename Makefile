@@ -85,19 +85,20 @@ PLACE_FLOW = flow/$(1)/config.mk flow/scan_stitch.tcl flow/sram_captures.tcl flo
 CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_layers.tcl \
 	flow/clock_slew.tcl flow/clock_balance.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl \
 	flow/rc_model.tcl flow/parasitics.tcl
-# Margins of the repair on routed wires. The flow extracts with one typical
-# RC model, and sign-off's slow-corner extraction put the partition's worst
-# paths 0.39 and 0.44 ns later, on their long wires. At the top, sign-off's
-# fast corner read hold on the clock trunk's wide wires up to 0.08 ns below
-# the flow's figure, so the top's hold margin is larger. Slew and
-# capacitance are repaired with 20% to spare for the same reason. The shift
-# mode's session can slow a mission path that its own constraints do not
-# time, so the mission mode is repaired again after it.
+# Margins of the repair on routed wires. The repair extracts on sign-off's
+# model (flow/parasitics.tcl), and the margins were set before it did, when
+# the flow's one model with near-zero via resistance put the partition's
+# worst paths 0.3 to 0.4 ns early and the top's trunk hold up to 0.08 ns
+# high. They are kept: with the model matched, the partition's sign-off
+# slack came within 12 ps (setup) and 40 ps (hold) of the repair's figures
+# (runs/rc_model.rst). Slew and capacitance are repaired with 20% to spare.
+# The shift mode's session can slow a mission path that its own constraints
+# do not time, so the mission mode is repaired again after it.
 ECO_HOLD_MARGIN_desync_part := 0.08
 ECO_HOLD_MARGIN_desync_top := 0.15
 ECO_SETUP_MARGIN := 0.5
 ECO_ELECTRICAL_MARGIN := 20
-TRUNK_REROUTE_ROUNDS := 12
+TRUNK_REROUTE_ROUNDS := 24
 TRUNK_REROUTE_REACH := 4
 ROUTE_FLOW = flow/padding.tcl flow/route_layers.tcl flow/antenna_guard.tcl flow/hooks/global_route_pre.tcl \
 	flow/rc_model.tcl flow/parasitics.tcl

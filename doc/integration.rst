@@ -49,8 +49,8 @@ empty and that each Liberty has every signal pin of its abstract.
      - Verilog of the routed block without and with supply pins, with the
        partitions as instances
    * - SPEF
-     - ``.spef``
-     - Extracted parasitics of the routed layout, one file for every corner
+     - ``_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Extracted parasitics of the routed layout, a file a corner
    * - SDC
      - ``.func.sdc``, ``.shift.sdc``
      - The block's constraints of each mode as plain commands: clocks
@@ -60,10 +60,12 @@ empty and that each Liberty has every signal pin of its abstract.
      - ``.odb``, ``.def``
      - The routed and filled databases
 
-The platform's extraction rules hold one RC model, so one SPEF serves
-every corner, and its header says so. The slow and fast timing of the
-Liberty views rests on that model, and RC spread between corners is not
-in them.
+Each corner has its SPEF (``_slow``, ``_typ``, ``_fast``). The platform's
+extraction rules hold one RC model, so the three come from one extraction,
+with via resistance from the technology LEF and the wire capacitance scaled
+by 1.12 at the slow corner and 0.88 at the fast one, as the sign-off
+command's parasitics of this design are; each file's header says so. The
+Liberty views of each corner are written on that corner's file.
 
 The port delays in the SDC count from the mean clock arrival at the
 block's registers, which the files name as a reference pin. They apply as
@@ -372,9 +374,9 @@ of this layout:
    * - Figure
      - Rests on
    * - Every corner's timing
-     - One RC model of the platform's extraction rules for all three
-       corners. The sign-off command extracts each corner with its own
-       model and its figures govern.
+     - One RC model of the platform's extraction rules, with the
+       capacitance scaled by 1.12 and 0.88 for the slow and fast corners
+       and no scaling of resistance.
    * - SRAM timing at the fast corner
      - The kit's fast SRAM view, characterised at -55 C where the cells'
        view is at -40 C.

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set access [expr {round(1.0 * $dbu)}]
 set reach [expr {round($::env(TRUNK_REROUTE_REACH) * $dbu)}]
+set stack_reach [expr {round(2.0 * $dbu)}]
 
 proc trunk_nets {} {
   set nets {}
@@ -77,6 +78,66 @@ proc off_layer_um {nets} {
   return $total
 }
 
+# The rail-to-strap via stacks of the power grid within reach of a detour.
+# A stack is the rail's via at a strap crossing with every via and landing
+# of the same supply that touches it, jogs included; the rails and the
+# straps stay. The rail keeps its stacks at the other crossings.
+proc box_of {sbox} { list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] }
+proc touches {a b} {
+  lassign $a a0 b0 a1 b1
+  lassign $b c0 d0 c1 d1
+  expr {$a0 <= $c1 && $c0 <= $a1 && $b0 <= $d1 && $d0 <= $b1}
+}
+proc cut_layers {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+proc stacks_near {windows} {
+  set limit [expr {10 * $::dbu}]
+  set removed 0
+  foreach supply {VDD VSS} {
+    set parts {}
+    foreach swire [[$::block findNet $supply] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          lappend parts [list $sbox [box_of $sbox] [lindex [cut_layers $sbox] 0]]
+        } elseif {[[$sbox getTechLayer] getName] ni {Metal1 TopMetal1} && [$sbox getDX] <= $limit && [$sbox getDY] <= $limit} {
+          lappend parts [list $sbox [box_of $sbox] landing]
+        }
+      }
+    }
+    set doomed {}
+    foreach part $parts {
+      lassign $part sbox box kind
+      if {$kind ne "Metal1"} continue
+      set near 0
+      foreach window $windows { if {[touches $box $window]} { set near 1; break } }
+      if {!$near} continue
+      # the stack grows from the rail's via through every touching part
+      set stack [list $box]
+      set grown 1
+      while {$grown} {
+        set grown 0
+        foreach other $parts {
+          lassign $other osbox obox okind
+          if {[dict exists $doomed $osbox]} continue
+          foreach member $stack {
+            if {[touches $member $obox]} {
+              dict set doomed $osbox 1
+              lappend stack $obox
+              set grown 1
+              break
+            }
+          }
+        }
+      }
+    }
+    foreach sbox [dict keys $doomed] { odb::dbSBox_destroy $sbox; incr removed }
+  }
+  return $removed
+}
+
 proc route {} {
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 0
@@ -85,6 +146,8 @@ proc route {} {
 set trunks [trunk_nets]
 puts [format "trunk off Metal4 and Metal5 before: %.2f um" [off_layer_um $trunks]]
 set round $::env(TRUNK_REROUTE_ROUND)
+# The windows widen with the rounds, so that later rounds set more aside.
+set reach [expr {$reach * (1 + $round / 8)}]
 while 1 {
   # the trunk nets with detours, and the windows round their detours
   set bad {}
@@ -124,6 +187,17 @@ while 1 {
   }
   puts "round $round: [llength $bad] trunk nets with detours, [llength $near_trunks] trunk nets and\
     [llength $held] other nets over them set aside"
+
+  # Rail stacks beside a detour, which the earlier rounds could not route
+  # round, are taken out from the second round on.
+  if {$round > 1} {
+    set stack_windows [lmap shape $windows {
+      lassign $shape x0 y0 x1 y1
+      list [expr {$x0 + $::reach - $::stack_reach}] [expr {$y0 + $::reach - $::stack_reach}] \
+        [expr {$x1 - $::reach + $::stack_reach}] [expr {$y1 - $::reach + $::stack_reach}]
+    }]
+    puts "round $round: rail stack shapes taken out beside the detours: [stacks_near $stack_windows]"
+  }
 
   # The trunk nets with detours first, alone; then the trunk nets beside
   # them; then the other nets.
