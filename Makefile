@@ -78,13 +78,13 @@ $(TOP)/outline.txt: $(TOP)/synth/desync_top.v $(PART)/outline.mk
 FLOW_SETUP = flow/settings.mk flow/setup.tcl flow/$(1)/config.mk flow/$(1).cfg.tcl tools/tools.mk
 FLOORPLAN_FLOW = flow/tracks.tcl flow/route_layers.tcl flow/pins_$(1).tcl flow/chip_rules.tcl flow/padding.tcl \
 	flow/scan_swap.tcl flow/macros_$(1).tcl flow/rows.tcl flow/pdn_$(1).tcl flow/partition_straps.tcl \
-	flow/power_straps.tcl flow/reserved_tracks.tcl \
+	flow/power_straps.tcl flow/reserved_tracks.tcl flow/ref_corner.tcl \
 	$(addprefix flow/hooks/,floorplan_pins.tcl floorplan_post.tcl macros.tcl rows.tcl pdn.tcl pdn_post.tcl)
 PLACE_FLOW = flow/$(1)/config.mk flow/scan_stitch.tcl flow/sram_captures.tcl flow/padding.tcl flow/place_reports.tcl \
 	$(addprefix flow/hooks/,global_place_post.tcl legalize_pre.tcl detail_place_post.tcl)
 CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_layers.tcl \
 	flow/clock_slew.tcl flow/clock_balance.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl \
-	flow/rc_model.tcl flow/parasitics.tcl
+	flow/rc_model.tcl flow/parasitics.tcl flow/clock_procs.tcl
 # Margins of the repair on routed wires. The repair extracts on sign-off's
 # model (flow/parasitics.tcl), and the margins were set before it did, when
 # the flow's one model with near-zero via resistance put the partition's
@@ -98,6 +98,10 @@ ECO_HOLD_MARGIN_desync_part := 0.08
 ECO_HOLD_MARGIN_desync_top := 0.15
 ECO_SETUP_MARGIN := 0.5
 ECO_ELECTRICAL_MARGIN := 20
+# The clock repair on extracted wires aims at this share of the clock-path
+# slew limit, and leaves taps within the tolerance (ns) of the mean.
+CLOCK_ECO_SLEW_AIM := 0.8
+CLOCK_ECO_TAP_TOLERANCE := 0.06
 TRUNK_REROUTE_ROUNDS := 24
 TRUNK_REROUTE_REACH := 4
 ROUTE_FLOW = flow/padding.tcl flow/route_layers.tcl flow/antenna_guard.tcl flow/hooks/global_route_pre.tcl \
@@ -139,53 +143,54 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
 	$$(call orfs,$(1)) do-route > $(BUILD)/$(1)/route.log 2>&1
 	cp $(call results,$(1))/5_route.odb $$@
 
-# hold repair on the routed database, from the routed stage each time
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/route.odb FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/route.odb flow/eco_hold.tcl flow/parasitics.tcl flow/padding.tcl constraints/$(1).func.sdc \
-	  constraints/$(1).shift.sdc,margins=$(ECO_HOLD_MARGIN_$(1)) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN))
+# Trunk detours on Metal2 and Metal3 routed again, a round a session from
+# the last round's database, keeping the round with the least such wire and,
+# among equals, the fewest vias on the trunk.
+$(BUILD)/$(1)/trunk.hash: $(BUILD)/$(1)/route.odb FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/route.odb flow/trunk_reroute.tcl flow/trunk_rounds.sh,rounds=$(TRUNK_REROUTE_ROUNDS) reach=$(TRUNK_REROUTE_REACH))
+
+$(BUILD)/$(1)/trunk.odb: $(BUILD)/$(1)/trunk.hash
+	cp constraints/$(1).func.sdc $(call results,$(1))/eco.sdc
+	LAYOUT_RUN="$$(call orfs,$(1))" flow/trunk_rounds.sh $(BUILD)/$(1)/route.odb $$@ $(call results,$(1)) \
+	  $(BUILD)/$(1)/trunk.log $(TRUNK_REROUTE_ROUNDS) $(TRUNK_REROUTE_REACH)
+
+# Repair on the routed database, after the trunk's last routes: the clock
+# tree's slew and the top's taps on the extracted wires in the first
+# session, then setup, hold and electrical limits by mode.
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/trunk.odb FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/trunk.odb flow/eco_hold.tcl flow/parasitics.tcl flow/padding.tcl flow/clock_eco.tcl \
+	  flow/clock_procs.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc,margins=$(ECO_HOLD_MARGIN_$(1)) \
+	  $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(CLOCK_ECO_SLEW_AIM) $(CLOCK_ECO_TAP_TOLERANCE))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
-	cp $(BUILD)/$(1)/route.odb $(call results,$(1))/5_route.odb
+	cp $(BUILD)/$(1)/trunk.odb $(call results,$(1))/5_route.odb
 	rm -f $(BUILD)/$(1)/eco.log
+	clock=1; \
 	for mode in func shift func; do \
 	  cp constraints/$(1).$$$$mode.sdc $(call results,$(1))/eco.sdc; \
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$$$mode \
 	    ECO_MODE=$$$$mode ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) \
+	    ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_CLOCK=$$$$clock CLOCK_ECO_SLEW_AIM=$(CLOCK_ECO_SLEW_AIM) \
+	    CLOCK_ECO_TAP_TOLERANCE=$(CLOCK_ECO_TAP_TOLERANCE) PARTITION_INSERTION=$(abspath $(PART)/views/desync_part_insertion_slow.txt) \
 	    >> $(BUILD)/$(1)/eco.log 2>&1 || exit 1; \
+	  clock=0; \
 	done
 	cp $(call results,$(1))/5_route.odb $$@
-	@grep -E "^worst slack|^tns|eco nets" $(BUILD)/$(1)/eco.log | tail -5
+	@grep -E "^worst slack|^tns|eco nets|^clock" $(BUILD)/$(1)/eco.log | tail -8
 
-# Trunk detours on Metal2 and Metal3 routed again, a round a session from
-# the last round's database, keeping the round with the least such wire.
-$(BUILD)/$(1)/trunk.hash: $(BUILD)/$(1)/eco.odb FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/eco.odb flow/trunk_reroute.tcl,rounds=$(TRUNK_REROUTE_ROUNDS) reach=$(TRUNK_REROUTE_REACH))
+# The repair's new clock cells and its routes can leave short trunk detours
+# again, so the rounds run once more on the repaired database.
+$(BUILD)/$(1)/retrunk.hash: $(BUILD)/$(1)/eco.odb FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/eco.odb flow/trunk_reroute.tcl flow/trunk_rounds.sh,rounds=$(TRUNK_REROUTE_ROUNDS) reach=$(TRUNK_REROUTE_REACH))
 
-$(BUILD)/$(1)/trunk.odb: $(BUILD)/$(1)/trunk.hash
-	cp $(BUILD)/$(1)/eco.odb $(call results,$(1))/5_route.odb
+$(BUILD)/$(1)/retrunk.odb: $(BUILD)/$(1)/retrunk.hash
 	cp constraints/$(1).func.sdc $(call results,$(1))/eco.sdc
-	cp $(BUILD)/$(1)/eco.odb $$@.best
-	rm -f $(BUILD)/$(1)/trunk.log
-	best=; \
-	for round in $$$$(seq 1 $(TRUNK_REROUTE_ROUNDS)); do \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/trunk_reroute.tcl) RUN_LOG_NAME_STEM=5_5_trunk_$$$$round \
-	    TRUNK_REROUTE_ROUND=$$$$round TRUNK_REROUTE_REACH=$(TRUNK_REROUTE_REACH) > $(BUILD)/$(1)/trunk_$$$$round.log 2>&1 \
-	    || { tail -5 $(BUILD)/$(1)/trunk_$$$$round.log; exit 1; }; \
-	  grep -E "^trunk off|^round" $(BUILD)/$(1)/trunk_$$$$round.log >> $(BUILD)/$(1)/trunk.log; \
-	  now=$$$$(sed -n 's/^FIGURE trunk_off_layer_um //p' $(BUILD)/$(1)/trunk_$$$$round.log); \
-	  test -n "$$$$now" || { echo "no trunk figure in round $$$$round"; exit 1; }; \
-	  if [ -z "$$$$best" ] || awk "BEGIN {exit !($$$$now < $$$$best)}"; then \
-	    best=$$$$now; cp $(call results,$(1))/5_route.odb $$@.best; echo "kept round $$$$round: $$$$now um" >> $(BUILD)/$(1)/trunk.log; \
-	  fi; \
-	  [ "$$$$now" = "0.00" ] && break; \
-	done; \
-	mv $$@.best $$@
-	@tail -3 $(BUILD)/$(1)/trunk.log
+	LAYOUT_RUN="$$(call orfs,$(1))" flow/trunk_rounds.sh $(BUILD)/$(1)/eco.odb $$@ $(call results,$(1)) \
+	  $(BUILD)/$(1)/retrunk.log $(TRUNK_REROUTE_ROUNDS) $(TRUNK_REROUTE_REACH)
 
 # final database, DEF and the GDS merged by KLayout from it
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/trunk.odb
-	cp $(BUILD)/$(1)/trunk.odb $(call results,$(1))/5_route.odb
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/retrunk.odb
+	cp $(BUILD)/$(1)/retrunk.odb $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) do-finish do-gds > $(BUILD)/$(1)/final.log 2>&1
 	@mkdir -p $(BUILD)/$(1)/final
 	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def

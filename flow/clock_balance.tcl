@@ -10,40 +10,7 @@ set block [ord::get_db_block]
 # came 0.5 ns short of the partition's own insertion in flat timing.
 estimate_parasitics -placement
 
-proc sta_pin {inst terminal} {
-  get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/$terminal
-}
-
-proc arrival {pin} {
-  get_property $pin arrival_max_rise
-}
-
-# registers behind a net of the tree, through buffers, inverters and gates
-proc tree_registers {net} {
-  set found {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set inst [$load getInst]
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        lappend outputs [$iterm getNet]
-      }
-    }
-    if {[llength $outputs]} {
-      foreach output $outputs { lappend found {*}[tree_registers $output] }
-    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-      lappend found [sta_pin $inst [[$load getMTerm] getName]]
-    }
-  }
-  return $found
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [arrival $pin]}] }
-  return [expr {$sum / [llength $pins]}]
-}
+source [file dirname [info script]]/clock_procs.tcl
 
 # clock gates of the top, with the registers behind them
 set clock_gates {}
@@ -70,39 +37,12 @@ if {![llength $free]} { error "no registers of clk outside the clock gates" }
 set target [mean_arrival $free]
 puts [format "clock balance: %d registers outside the clock gates, mean arrival %.3f ns" [llength $free] $target]
 
-# One cell at a time, of the delay cells and the smallest buffer the one that
-# brings the registers nearest the target, for as long as that brings them
-# nearer than before.
-set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set added 0
-set index 0
+set ::balance_index 0
 foreach entry $clock_gates {
   lassign $entry gate sinks
   set before [mean_arrival $sinks]
-  set clock_pin [sta_pin $gate CLK]
-  while {1} {
-    set lead [expr {abs($target - [mean_arrival $sinks])}]
-    set name clk_balance_$index
-    incr index
-    set inserted [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $clock_pin -buffer_name $name -net_name ${name}_x]
-    set best ""
-    set nearest $lead
-    foreach cell $delay_cells {
-      replace_cell $inserted $cell
-      set miss [expr {abs($target - [mean_arrival $sinks])}]
-      if {$miss < $nearest} {
-        set best $cell
-        set nearest $miss
-      }
-    }
-    if {$best eq ""} {
-      remove_buffers [list $inserted]
-      break
-    }
-    replace_cell $inserted $best
-    set_dont_touch $inserted
-    incr added
-  }
+  incr added [balance_pin [sta_pin $gate CLK] $sinks $target clk_balance]
   puts [format "  %-50s %3d registers %.3f -> %.3f ns" [$gate getName] [llength $sinks] $before [mean_arrival $sinks]]
 }
 puts "clock balance: $added delay cells ahead of [llength $clock_gates] clock gates"

@@ -17,3 +17,8 @@ set partition_pin_margin {210 210}
 # a channel west of the grant map for the clocks from the southwest corner
 set sram_west_channel 30.24
 set macro_halo 4.8
+# region of the ref_clk registers at the southwest corner, over the west end
+# of the grant map's corridor and below the clock trunks' rows (um)
+set ref_corner_box_y0 210.0
+set ref_corner_box_y1 280.0
+set ref_corner_box_width 200.0

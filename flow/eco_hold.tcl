@@ -53,8 +53,10 @@ foreach bterm [$block getBTerms] {
   puts "port buffer: [$bterm getName] met $bare pins of logic"
 }
 
-# Sign-off extracts the slow corner with more wire capacitance than the
-# flow's one model, so slew and capacitance are repaired with a margin.
+# The clock tree's slew in every session, the top's taps in the first
+source [file dirname [info script]]/clock_eco.tcl
+
+# Slew and capacitance are repaired with a margin.
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $margin -verbose
 

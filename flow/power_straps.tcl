@@ -25,8 +25,13 @@ proc via_layers {box} {
 # 5.04 um, and the global router moved trunk runs to Metal2 and Metal3 where
 # the signal nets took that. The pairs in between keep their straps, which
 # are the partition's supply pins, but lose the stacks to the rails.
-if {$level eq "desync_part"} {
+# Stacks on the rails between y_low and y_high (um) are kept on one strap
+# pair in every keep_every.
+proc thin_rail_stacks {keep_every y_low y_high} {
+  global block dbu
   set strap_pitch [expr {round(10.08 * $dbu)}]
+  set low [expr {round($y_low * $dbu)}]
+  set high [expr {round($y_high * $dbu)}]
   set first_strap {}
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -36,7 +41,18 @@ if {$level eq "desync_part"} {
       }
     }
   }
-  set stack_places {}
+  # Metal1 rails by their y, so that a rail piece that would lose every
+  # stack keeps its first
+  set rails {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1" || [$box dx] < [$box dy]} continue
+        dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set pieces {}
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
@@ -44,9 +60,24 @@ if {$level eq "desync_part"} {
         lassign [via_layers $box] via bottom top
         if {$bottom ne "Metal1"} continue
         lassign [$box getViaXY] x y
-        if {(($x - $first_strap) / $strap_pitch) % 2} { dict set stack_places "$x $y" 1 }
+        if {$y < $low || $y > $high} continue
+        set piece "$y ?"
+        if {[dict exists $rails $y]} {
+          foreach span [dict get $rails $y] {
+            lassign $span x0 x1
+            if {$x >= $x0 && $x <= $x1} { set piece "$y $x0"; break }
+          }
+        }
+        dict lappend pieces $piece [list $x [expr {(($x - $first_strap) / $strap_pitch) % $keep_every != 0}]]
       }
     }
+  }
+  set stack_places {}
+  dict for {piece stacks} $pieces {
+    set y [lindex $piece 0]
+    set doomed [lmap stack $stacks {expr {[lindex $stack 1] ? [lindex $stack 0] : [continue]}}]
+    if {[llength $doomed] == [llength $stacks]} { set doomed [lrange [lsort -integer $doomed] 1 end] }
+    foreach x $doomed { dict set stack_places "$x $y" 1 }
   }
   set thinned 0
   foreach net_name {VDD VSS} {
@@ -65,9 +96,25 @@ if {$level eq "desync_part"} {
       }
     }
   }
-  puts "rail stacks taken out between the trunk's lanes: [dict size $stack_places] ($thinned shapes)"
+  return [list [dict size $stack_places] $thinned]
+}
+if {$level eq "desync_part"} {
+  lassign [thin_rail_stacks 2 -1e6 1e6] stacks shapes
+  puts "rail stacks taken out between the trunk's lanes: $stacks ($shapes shapes)"
 }
 
+# At the top, the clk and aclk trunks run east and west along the band's
+# top rows, under the partitions. There a double-width Metal5 trunk wire
+# hopped between tracks round the stacks' Metal5 landings, one every 5.04 um
+# on every rail (a 420 um aclk stage took 140 vias and 326 um of Metal4,
+# 0.378 ns of slew at its end with the LEF's via resistance). The rails of
+# the band's top five rows keep their stacks on one strap pair in four, as
+# the corridor over the grant map does.
+if {$level eq "desync_top"} {
+  set trunk_band [expr {5 * 3.78 + 0.5}]
+  lassign [thin_rail_stacks 4 [expr {$partition_bottom - $trunk_band}] $partition_bottom] stacks shapes
+  puts "rail stacks taken out under the clock trunks: $stacks ($shapes shapes)"
+}
 
 proc hits_reserved {low high} {
   global reserved clearance

@@ -214,4 +214,13 @@ while 1 {
   break
 }
 puts [format "FIGURE trunk_off_layer_um %.2f" [off_layer_um $trunks]]
+set vias 0
+foreach net $trunks {
+  if {[$net getWire] eq "NULL"} continue
+  set it [odb::dbWireShapeItr]
+  $it begin [$net getWire]
+  set shape [odb::dbShape]
+  while {[$it next $shape]} { if {[$shape isVia]} { incr vias } }
+}
+puts "FIGURE trunk_vias $vias"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
