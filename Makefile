@@ -99,9 +99,11 @@ ECO_HOLD_MARGIN_desync_top := 0.15
 ECO_SETUP_MARGIN := 0.5
 ECO_ELECTRICAL_MARGIN := 20
 # The clock repair on extracted wires aims at this share of the clock-path
-# slew limit, and leaves taps within the tolerance (ns) of the mean.
+# slew limit, and leaves taps within the tolerance (ns) of the target and
+# taps whose registers spread over more than the spread (ns).
 CLOCK_ECO_SLEW_AIM := 0.8
 CLOCK_ECO_TAP_TOLERANCE := 0.06
+CLOCK_ECO_TAP_SPREAD := 0.25
 TRUNK_REROUTE_ROUNDS := 24
 TRUNK_REROUTE_REACH := 4
 ROUTE_FLOW = flow/padding.tcl flow/route_layers.tcl flow/antenna_guard.tcl flow/hooks/global_route_pre.tcl \
@@ -160,7 +162,7 @@ $(BUILD)/$(1)/trunk.odb: $(BUILD)/$(1)/trunk.hash
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/trunk.odb FORCE
 	$$(call hash_inputs,$(BUILD)/$(1)/trunk.odb flow/eco_hold.tcl flow/parasitics.tcl flow/padding.tcl flow/clock_eco.tcl \
 	  flow/clock_procs.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc,margins=$(ECO_HOLD_MARGIN_$(1)) \
-	  $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(CLOCK_ECO_SLEW_AIM) $(CLOCK_ECO_TAP_TOLERANCE))
+	  $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(CLOCK_ECO_SLEW_AIM) $(CLOCK_ECO_TAP_TOLERANCE) $(CLOCK_ECO_TAP_SPREAD))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	cp $(BUILD)/$(1)/trunk.odb $(call results,$(1))/5_route.odb
@@ -171,7 +173,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$$$mode \
 	    ECO_MODE=$$$$mode ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_CLOCK=$$$$clock CLOCK_ECO_SLEW_AIM=$(CLOCK_ECO_SLEW_AIM) \
-	    CLOCK_ECO_TAP_TOLERANCE=$(CLOCK_ECO_TAP_TOLERANCE) PARTITION_INSERTION=$(abspath $(PART)/views/desync_part_insertion_slow.txt) \
+	    CLOCK_ECO_TAP_TOLERANCE=$(CLOCK_ECO_TAP_TOLERANCE) CLOCK_ECO_TAP_SPREAD=$(CLOCK_ECO_TAP_SPREAD) PARTITION_INSERTION=$(abspath $(PART)/views/desync_part_insertion_slow.txt) \
 	    >> $(BUILD)/$(1)/eco.log 2>&1 || exit 1; \
 	  clock=0; \
 	done

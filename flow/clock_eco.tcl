@@ -16,7 +16,9 @@
 # registers come more than the tolerance ahead of the partitions' registers
 # (their clock pins' arrival and the mean insertion of the partition's view)
 # gets delay cells ahead of it, as flow/clock_balance.tcl does for the clock
-# gates at the tree.
+# gates at the tree, but none that puts a register of the tap past the
+# partitions' latest: a clock-gate tap whose gates differ in depth had its
+# last registers pushed to 3.76 ns.
 source [file dirname [info script]]/clock_procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -125,29 +127,40 @@ if {$::env(ECO_CLOCK)} {
     # the partitions' registers: the arrival at each partition's clock pin
     # and the mean insertion behind it from the partition's own view
     set handle [open $::env(PARTITION_INSERTION)]
-    if {![regexp -line {^mean ([0-9.]+)$} [read $handle] -> insertion]} {
-      error "no mean insertion in $::env(PARTITION_INSERTION)"
+    set text [read $handle]
+    if {![regexp -line {^mean ([0-9.]+)$} $text -> insertion] || ![regexp -line {^max ([0-9.]+)$} $text -> insertion_max]} {
+      error "no mean and max insertion in $::env(PARTITION_INSERTION)"
     }
     close $handle
     set partition_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == desync_part" *] -filter "name == clk"]
     if {[llength $partition_pins] != 4} { error "found [llength $partition_pins] partition clock pins" }
     set target [expr {[mean_arrival $partition_pins] + $insertion}]
+    # no register behind a tap later than the partitions' latest
+    set ceiling [expr {[max_arrival $partition_pins] + $insertion_max}]
     puts [format "clock taps: %d taps, %d registers, mean arrival %.3f ns; partitions' registers %.3f ns\
-      (clock pins %.3f, insertion %.3f)" [llength $tap_sinks] [llength $all] [mean_arrival $all] $target \
-      [mean_arrival $partition_pins] $insertion]
+      (clock pins %.3f, insertion %.3f), latest %.3f ns" [llength $tap_sinks] [llength $all] [mean_arrival $all] \
+      $target [mean_arrival $partition_pins] $insertion $ceiling]
     set added 0
     set ::balance_index 0
     foreach entry $tap_sinks {
       lassign $entry net sinks
       set before [mean_arrival $sinks]
       if {$before >= $target - $tap_tolerance} continue
+      # A tap whose registers spread wide is left: a cell ahead of it moves
+      # its late registers with its early ones, and the late ones of a
+      # gated tree there came 0.3 ns after the partitions' latest.
+      set early [lindex [lsort -real [lmap pin $sinks {arrival $pin}]] 0]
+      if {[max_arrival $sinks] - $early > $::env(CLOCK_ECO_TAP_SPREAD)} {
+        puts [format "  %-30s %3d registers %.3f to %.3f ns, left" [$net getName] [llength $sinks] $early [max_arrival $sinks]]
+        continue
+      }
       set tap [[$net getFirstOutput] getInst]
       set input [[$tap findITerm A] getNet]
       set touch [$input isDoNotTouch]
       set tap_touch [$tap isDoNotTouch]
       $input setDoNotTouch 0
       $tap setDoNotTouch 0
-      set count [balance_pin [sta_pin $tap A] $sinks $target clk_tap_delay]
+      set count [balance_pin [sta_pin $tap A] $sinks $target clk_tap_delay $ceiling]
       $input setDoNotTouch $touch
       $tap setDoNotTouch $tap_touch
       # the nets between the new cells and the tap keep the trunk's rule

@@ -41,7 +41,15 @@ proc mean_arrival {pins} {
 # target, for as long as that brings them nearer than before. Returns the
 # count of cells put in.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
-proc balance_pin {clock_pin sinks target prefix} {
+proc max_arrival {pins} {
+  set worst 0.0
+  foreach pin $pins { set worst [expr {max($worst, [arrival $pin])}] }
+  return $worst
+}
+
+# With a ceiling, a cell that puts any register behind the pin past it is
+# not taken.
+proc balance_pin {clock_pin sinks target prefix {ceiling ""}} {
   global delay_cells
   set added 0
   while {1} {
@@ -53,6 +61,7 @@ proc balance_pin {clock_pin sinks target prefix} {
     foreach cell $delay_cells {
       replace_cell $inserted $cell
       set miss [expr {abs($target - [mean_arrival $sinks])}]
+      if {$ceiling ne "" && [max_arrival $sinks] > $ceiling} continue
       if {$miss < $nearest} {
         set best $cell
         set nearest $miss

@@ -13,6 +13,9 @@ set dbu [$block getDbUnitsPerMicron]
 set access [expr {round(1.0 * $dbu)}]
 set reach [expr {round($::env(TRUNK_REROUTE_REACH) * $dbu)}]
 set stack_reach [expr {round(2.0 * $dbu)}]
+# a rail keeps a stack within 65 um on either side of one taken out: at most
+# three pairs in a row go in the partition, one in the top's trunk rows
+set stack_spacing [expr {round(65.0 * $dbu)}]
 
 proc trunk_nets {} {
   set nets {}
@@ -107,13 +110,39 @@ proc stacks_near {windows} {
         }
       }
     }
+    # the rail vias of each rail, by the rail's y
+    set rail_vias {}
+    foreach part $parts {
+      lassign $part sbox box kind
+      if {$kind ne "Metal1"} continue
+      lassign $box x0 y0 x1 y1
+      dict lappend rail_vias [expr {$y0 + $y1}] [expr {$x0 + $x1}]
+    }
     set doomed {}
+    set taken {}
     foreach part $parts {
       lassign $part sbox box kind
       if {$kind ne "Metal1"} continue
       set near 0
       foreach window $windows { if {[touches $box $window]} { set near 1; break } }
       if {!$near} continue
+      # A stack goes only where its rail keeps another within the spacing
+      # on either side. Taking out neighbouring stacks of the top's trunk
+      # rows, thinned to one strap pair in four already, left a rail piece
+      # there 108 mV below the supply in the own IR check.
+      lassign $box x0 y0 x1 y1
+      set rail [expr {$y0 + $y1}]
+      set x [expr {$x0 + $x1}]
+      set west 0
+      set east 0
+      foreach other [dict get $rail_vias $rail] {
+        if {[dict exists $taken "$rail $other"]} continue
+        set gap [expr {($other - $x) / 2}]
+        if {$gap < 0 && -$gap <= $::stack_spacing} { set west 1 }
+        if {$gap > 0 && $gap <= $::stack_spacing} { set east 1 }
+      }
+      if {!$west || !$east} continue
+      dict set taken "$rail $x" 1
       # the stack grows from the rail's via through every touching part
       set stack [list $box]
       set grown 1
