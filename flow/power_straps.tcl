@@ -27,7 +27,7 @@ proc via_layers {box} {
 # are the partition's supply pins, but lose the stacks to the rails.
 # Stacks on the rails between y_low and y_high (um) are kept on one strap
 # pair in every keep_every.
-proc thin_rail_stacks {keep_every y_low y_high} {
+proc thin_rail_stacks {keep_every y_low y_high {skip {}}} {
   global block dbu
   set strap_pitch [expr {round(10.08 * $dbu)}]
   set low [expr {round($y_low * $dbu)}]
@@ -61,6 +61,7 @@ proc thin_rail_stacks {keep_every y_low y_high} {
         if {$bottom ne "Metal1"} continue
         lassign [$box getViaXY] x y
         if {$y < $low || $y > $high} continue
+        if {[llength $skip] && $x >= [lindex $skip 0] && $x <= [lindex $skip 1]} continue
         set piece "$y ?"
         if {[dict exists $rails $y]} {
           foreach span [dict get $rails $y] {
@@ -109,10 +110,13 @@ if {$level eq "desync_part"} {
 # on every rail (a 420 um aclk stage took 140 vias and 326 um of Metal4,
 # 0.378 ns of slew at its end with the LEF's via resistance). The rails of
 # the band's top five rows keep their stacks on one strap pair in four, as
-# the corridor over the grant map does.
+# the corridor over the grant map does. Over the grant map the corridor's
+# own thinning stands: the two patterns together had left a rail of the
+# trunk rows 740 um without a stack, 12% below the supply in the own IR check.
 if {$level eq "desync_top"} {
   set trunk_band [expr {5 * 3.78 + 0.5}]
-  lassign [thin_rail_stacks 4 [expr {$partition_bottom - $trunk_band}] $partition_bottom] stacks shapes
+  lassign [thin_rail_stacks 4 [expr {$partition_bottom - $trunk_band}] $partition_bottom \
+    [list [$grant_box xMin] [$grant_box xMax]]] stacks shapes
   puts "rail stacks taken out under the clock trunks: $stacks ($shapes shapes)"
 }
 
