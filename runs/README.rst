@@ -170,7 +170,38 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 26 (18 edges short)
      - 0
      - 6.948
-
+   * - ``rc_model`` (partition, 63b849c, trial at 7 threads)
+     - routed and filled, sign-off slack, electrical, clocks
+     - +0.366
+     - 0.000
+     - +0.076
+     -
+     -
+     - 1.417
+   * - ``rc_model`` (top, 63b849c, trial at 7 threads)
+     - routed and filled, sign-off slack, electrical, clocks
+     - +0.204
+     - 0.000
+     - +0.166
+     - 3 (all with free tracks)
+     -
+     - 6.948
+   * - ``clock_closure`` (partition, ff93f49, whole sign-off)
+     - routed and filled, whole sign-off
+     - +0.350
+     - 0.000
+     - +0.081
+     - 2 (all with free tracks)
+     - 0
+     - 1.417
+   * - ``clock_closure`` (top, ff93f49, whole sign-off)
+     - routed and filled, whole sign-off
+     - +0.562
+     - 0.000
+     - +0.166
+     - 9 (1 edge short)
+     - 0
+     - 6.948
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
 estimates. The ``partition_route`` figures are those of the sign-off's slack
@@ -178,7 +209,8 @@ check on the extracted layout at both corners and in both modes. Overflow
 there is over the global router's adjusted capacity.
 
 Records without a row of their own: ``ir_workload`` (IR drop from the
-workload's activity), ``mutants`` (tests for the surviving mutants),
+workload's activity), ``utilization`` (three placement trials of the
+partition), ``mutants`` (tests for the surviving mutants),
 ``compliance`` (the chip-rule figures) and ``release`` (one ``make signoff``
 in a clean clone).
 

@@ -91,6 +91,210 @@ lower IR drop. The trial was not taken into the build, because the top then
 failed its slack (below) and the trunk still missed zero, and the whole
 sign-off of both levels could not be run again in this session.
 
+Detours mended on the routed database
+-------------------------------------
+
+The rail stacks on one strap pair in two went into the build of 8b8763a,
+together with the extraction on sign-off's RC model (``runs/rc_model.rst``),
+which also accounts for the top's setup miss of ``rail_stacks``: the flow
+had read that path +0.095 ns on vias of 0.002 ohm. What the stacks left are
+the detailed router's detours, so ``flow/trunk_reroute.tcl`` mends them on
+the routed database, as a stage between the repair on routed wires and the
+final database (``build/LEVEL/trunk.log``):
+
+- each trunk net (the nets that carry the ``clock_trunk`` rule, so the
+  query of ``flow/clock_layers.tcl``) with wire off Metal4 and Metal5 more
+  than 1 um outside its pins' cells is found, with windows 4 um round its
+  detours (8 um from round 8, 12 um from round 16);
+- the trunk nets and the other signal nets with Metal4 or Metal5 wire in a
+  window lose their wires and are set aside, and the detailed router routes
+  the detoured trunk nets alone, then the trunk nets set aside, then the
+  others;
+- from the second round, the rail-to-strap stacks of the grid within 2 um
+  of a detour are taken out (the rails keep their stacks at the other
+  crossings);
+- a round runs in a session of its own, from the last round's database,
+  and the stage keeps the round with the least such wire, up to 24 rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition, off Metal4 and Metal5 (um, the stage's own measure)
+     - Top (um)
+   * - 8b8763a, before the stage
+     - 83.5
+     - 9.5 (``make check-chip-rules``)
+   * - stage without stack removal, 12 rounds (aae4038)
+     - 8.5 (best round 11; rounds swing 8 to 28)
+     - 0.0 (round 1)
+   * - stack removal, widening windows, 24 rounds (3a18450)
+     - 0.0 (round 9)
+     - 2.34 (round 4, unchanged to round 24)
+   * - the stage before the repair on routed wires and once more after it,
+       top stacks thinned under the trunk (a6ad7e1)
+     - 0.0 (round 8; none after the repair)
+     - 0.0 (round 5 before the repair, none after; ``make check-chip-rules``
+       0.0 at both levels)
+
+Setting only the signal nets aside, without the trunk nets beside a detour,
+left 32 um after the third round and no change after it: the detours that
+remained sat among other trunk nets and the kept stacks. The stage took
+under a minute a round in the partition.
+
+What remains at the top in 3a18450 is the tap net ``clk_top_tap_0_0_x`` at
+the grant map's clock pin, on the SRAM's north edge at x = 421.5 um: 1.32 um
+of Metal2 and 0.72 um of Metal3 from the pin up to the Metal4 wire, which
+end 0.12 um beyond the check's 1 um of pin access round the SRAM. The
+grant map's Metal4 and Metal5 supply grid stands over the pin, and no round
+routed it otherwise.
+
+On sign-off's RC model
+----------------------
+
+The extraction of the flow's own checks took the vias at 0.002 ohm until
+8b8763a (``runs/rc_model.rst``), so the clock figures above rest on it.
+Read on the technology LEF's via resistance and the slow corner's
+capacitance, the build of 3a18450 gave (``make check-clock``)::
+
+    clk: 26192 registers, arrival 2.638 to 3.482 ns
+    FIGURE skew_clk_func_slow_ns 0.843
+    clock pins: 38962, worst slew 0.378 ns at aclk_trunk_east_2_2/A, limit 0.3
+    FIGURE clock_slew_over_limit_func_slow_pins 6
+
+and the flat hold check failed by 0.019 ns at the fast corner, from
+``u_core_regs`` (clk) into ``u_axil_regs`` (aclk), whose clock came 0.34 ns
+later. Three causes were traced on the extracted wires:
+
+- The top's trunks run along the band's two top rows, where each rail had
+  a stack to TopMetal1 every 5.04 um. The 420 um aclk stage
+  ``aclk_trunk_east_2_1_x`` went through 50 vias after routing and 140 after
+  the trunk reroute, its double-width Metal5 wire hopping between tracks
+  every 10 um; its end saw 0.378 ns. The trunk reroute had also run after
+  the repair on routed wires, so the repair never saw the routes it left.
+- The reference counter was placed at the east end of the band (x 2,235 to
+  2,752 um) beside its clk-side readers, so ref_clk's tree ran 2.2 mm from
+  the corner pin, with an 827 um root wire (0.31 to 0.367 ns at its leaf
+  buffers).
+- The top's 45 register taps spread over 0.44 ns of mean arrival (2.73 to
+  3.18 ns), on wires of different lengths from the taps to their
+  registers, while the partitions' registers lay between 3.11 and 3.48 ns,
+  the 512x64 capture registers last.
+
+Fixes, in ``a6ad7e1``:
+
+- ``flow/power_straps.tcl``: the rails of the band's top five rows keep
+  their stacks on one strap pair in four, and a rail piece never loses its
+  last stack. A first version left two 10 um rail pieces without one, and
+  the final report's connectivity check stopped the flow (``PSM-0069``).
+- ``flow/ref_corner.tcl``: the 68 ref_clk registers go into a region over
+  the west end of the grant map's corridor, as the floorplan has them. The
+  tree builder then hung nine leaf buffers on the ref_clk port, which
+  sign-off's fanout limit of 8 failed; ``flow/clock_repair.tcl`` now drives
+  them through two buffers grouped west to east.
+- ``flow/clock_eco.tcl``, in the repair on routed wires, on the extracted
+  wires: a clock driver whose worst pin passes 0.8 of the limit is sized up,
+  and at size 16 with one load gets a buffer half way; in the first session
+  each register and clock-gate tap of the top more than 0.06 ns ahead of
+  the partitions' registers gets delay cells ahead of it. The target is the
+  mean arrival at the partitions' clock pins plus the mean insertion that
+  the partition's view session writes (``desync_part_insertion_slow.txt``).
+- The trunk reroute (``flow/trunk_rounds.sh``) runs before the repair and
+  once more after it, and keeps, among rounds with equal detours, the one
+  with the fewest trunk vias.
+
+Fixes after a6ad7e1, each seen on a rebuilt top:
+
+- Over the grant map the corridor's own one-in-four thinning of the rail
+  stacks, at another phase than the trunk rows', left the rails of the
+  trunk rows without a stack for 740 um: the own IR check read 12.1% (VDD)
+  and 9.8% (VSS) at the top on the build of 2167275, and 0.32% and 0.24%
+  once the trunk rows were thinned outside the grant map only (ff93f49).
+- The grant map's clock pin, on the SRAM's north edge, kept 1.3 um of
+  Metal2 and up to 0.7 um of Metal3 of its tap net outside the pin access
+  in every routed build. Each SRAM clock pin of the top now gets a
+  ``sg13g2_buf_16`` of its own 6.8 um outside the SRAM, so that only a leaf
+  wire meets the pin. On the tap itself that buffer clocked the grant map
+  after 28 of its capture registers at the fast corner; it hangs on the
+  branch ahead of the tap instead, and its leaf wire loses the trunk rule
+  that the buffer took over.
+- The tree builder left one top tap of 31 registers with no tree, which
+  sign-off's fanout check failed; ``flow/clock_repair.tcl`` splits any
+  clock net of more than eight loads into buffers of eight, the ref_clk
+  port's nine leaf buffers included.
+- A clock-gate tap whose gated trees differ (its registers 3.07 to 3.58 ns)
+  took a delay cell for its low mean, and the slew buffers of the repair's
+  later sessions came on the same gated branch, so its last registers came
+  3.76 ns, 0.83 ns after the earliest. The tap balance now leaves a tap
+  whose registers spread over more than 0.25 ns, and takes no cell that
+  puts a register of a tap past the partitions' latest (their clock pins'
+  arrival and the view's largest insertion). Slew repair in the first
+  session only was tried as well: it left that branch's buffer input at
+  0.376 ns, over the limit.
+
+Attempts on the way, each on the build of the commit before it, in build
+folders of their own:
+
+- One buffer half way along a clock wire with several loads, driving them
+  all: the new wires were unrouted when the repair timed them, and after
+  routing the ref_clk leaf buffers saw 0.49 to 0.51 ns and two top taps
+  0.35 ns. The repair buffers wires to one load only, which leaves the
+  aclk tree's first buffer driving four leaf buffers 200 to 300 um south at
+  0.356 to 0.374 ns (build of ff93f49, listed in ``signoff/pending``).
+- A buffer half way to each load over the aim, each driving that load
+  alone: the four aclk leaf buffers came to 0.255 ns at worst and the flat
+  skew stayed 0.555 ns, but the new trunk wires took the Metal4 and Metal5
+  of the trunk row there, and the branch ``clk_top_branch_1_1_x`` was routed
+  630 um on Metal2 and Metal3 (the trunk rule 633.7 um off Metal4 and Metal5
+  at the top; the 24 reroute rounds ended at 642 um). Not taken.
+- Taps balanced to the mean of the top's own registers (2.995 ns): skew
+  0.808 ns at the slow corner, the top's registers still 0.3 ns ahead of
+  the partitions' mean.
+- Taps balanced to the partitions' registers: skew 0.577 ns; the repair's
+  new tap nets left a 2.6 um Metal3 detour, which the second trunk pass
+  removed.
+
+.. list-table:: Flat clock figures on sign-off's RC model (``make check-clock``, both modes alike)
+   :header-rows: 1
+
+   * - Build
+     - Skew slow / typ / fast (ns)
+     - Insertion slow (ns)
+     - Pins over 0.3 ns (slow / typ / fast)
+     - Flat hold, fast (ns)
+     - Trunk off Metal4 and Metal5, partition / top (um)
+   * - 3a18450
+     - 0.843 / 0.586 / 0.428
+     - 3.482
+     - 6 / 1 / 1
+     - -0.019
+     - 0.0 / 1.97
+   * - taps to the top's mean
+     - 0.808 / 0.570 / 0.418
+     - 3.499
+     - 0 / 0 / 0
+     - +0.116
+     - 0.0 / 1.62
+   * - taps to the partitions' registers
+     - 0.577 / 0.430 / 0.332
+     - 3.499
+     - 0 / 0 / 0
+     - +0.116
+     - 0.0 / 4.23
+   * - a6ad7e1
+     - 0.523 / 0.360 / 0.263
+     - 3.473
+     - 0 / 0 / 0
+     - +0.116
+     - 0.0 / 0.0
+   * - ff93f49 (as built; SRAM clock buffers, fanout split, tap spread,
+       trunk-row thinning outside the grant map)
+     - 0.524 / 0.369 / 0.272
+     - 3.565
+     - 4 / 1 / 0 (aclk leaf buffers, worst 0.374 ns)
+     - +0.116
+     - 0.0 / 0.0
+
 Skew
 ----
 
@@ -227,25 +431,15 @@ clocks and routing checks passed at both levels in both runs.
 Open
 ----
 
-- Trunk jogs on Metal2 and Metal3 remain in the release build of 35371c6:
-  781 um in the partition and 24 um at the top (``make check-chip-rules``).
-  The trial ``rail_stacks`` left 96.4 and 14.5 um, most of them the
-  detailed router's detours round Metal5 held by other nets or by the kept
-  stacks.
-- In ``rail_stacks`` the top failed sign-off's slack check: setup -0.145 ns
-  at the slow corner on one endpoint (``u_xgem_parser.u_hec.ok``, from
-  ``u_xgem_parser.check_data[62]``) and hold -0.001 ns at the fast corner on
-  one (``u_xgem_parser.ing_arr_ts[22]``). The top's netlist and layout were
-  rebuilt from the partition's new views, and the launch came 0.2 ns later
-  through ``clk_trunk_delay_2``, at the end of the 425 um net
-  ``clk_trunk_east_2_x``, than in 74a6d66. The top passed with +0.227 and
-  +0.041 ns there.
-- The top's electrical misses of ``clock_slew_hold`` (slew, capacitance and
-  the bare ``ref_rst_n`` port) are mended in the repair on routed wires
-  (``runs/timing_closure.rst``).
-- The partition view's clock tree paths fall about 0.5 ns short of the
-  partition's flat insertion, so the top's tree is balanced against the
-  top's ungated registers rather than against the view.
-- The balance is measured on placement estimates, which put the gated
-  registers 0.2 to 0.4 ns earlier than the routed layout does and the ungated
-  ones 0.24 ns earlier. No target is taken from the routed layout.
+- The trunk jogs of the build of 35371c6 (781 and 24 um) are gone in
+  a6ad7e1: 0 um at both levels. The setup miss of the trial ``rail_stacks``
+  (-0.145 ns at the top) was the flow's via resistance of 0.002 ohm, which
+  put that path +0.095 ns in the repair (``runs/rc_model.rst``).
+- The clock gates' balance at the tree is still measured on placement
+  estimates; the taps are balanced again on the extracted wires, the gates
+  themselves are not.
+- The taps' delay cells come in steps of about 0.2 ns at the slow corner,
+  so a tap can land up to 0.12 ns past its target.
+- The stack removal beside the trunk's detours and under the top's trunk
+  rows takes stacks out of the grid; the own IR check and sign-off's grid
+  and IR checks are run on the result.

@@ -19,7 +19,8 @@ resistance to the technology LEF's figure before extracting: 22 ohm on the
 contacts, 20 ohm on Via1 to Via4, 4 and 2.2 ohm on the top vias. Its three
 SPEF files differ only in ``*C_UNIT``: 1.12 pF at the slow corner, 1 at the
 typical and 0.88 at the fast one; its timing help gives IHP's corners as
-about 11% from nominal.
+about 11% from nominal, and its ``corners`` check notes "IHP_rcx_patterns.rules
+is nominal only: max and min RC are its capacitance times 1.12 and 0.88".
 
 The flow sources the platform's RC script in every session. That script
 sets every via to 2.0E-3 in the timer's units, and a session that read the
@@ -89,12 +90,28 @@ level's final DEF.
      - +0.204 / +0.166
      - 1,468 / 3,554
      - 29,950 / 16,394
+   * - ff93f49, with the clock closure of ``runs/clock_closure.rst``, whole
+       sign-off
+     - +0.359 / +0.116
+     - +0.350 / +0.081
+     - +0.454 / +0.166
+     - +0.562 / +0.166
+     - 1,500 / 2,791
+     - 29,990 / 17,188
 
 The partition's flow and sign-off figures now agree within 12 ps on setup
 and 40 ps on hold. The top's flow figure in 8b8763a was 0.13 ns below
 sign-off's on setup; that run's top repair had stopped short of its 0.5 ns
 setup margin. The figures of 8b8763a and 63b849c were built at 7 threads
-and are trials; the release figures are those of ``signoff.rst``.
+and are trials; those of ff93f49 come from the whole sign-off runs of
+``signoff.rst``.
+
+On the same model the flat clock figures of the own checks changed: skew
+0.843 ns and six clock pins over the slew limit at the slow corner on the
+build of 3a18450, closed again in a6ad7e1 (``runs/clock_closure.rst``). The
+own IR check, which had read the grid's vias at 0.002 ohm, reads 0.106% and
+0.117% in the partition and 0.118% and 0.134% at the top on 3a18450, against
+0.064%, 0.062%, 0.120% and 0.129% in 35371c6.
 
 Not done
 --------

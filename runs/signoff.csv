@@ -1,30 +1,30 @@
 name,figure,value
 desync_part,bench_ingress_accept_pct,100
 desync_part,bench_loop_interval_cycles,128
-desync_part,cell_area_um2,626055
+desync_part,cell_area_um2,594971
 desync_part,core_area_um2,1.38849e+06
 desync_part,die_area_um2,1.41741e+06
 desync_part,excepted_endpoints,0
 desync_part,exceptions,4
-desync_part,hold_slack_ns,0.053952
+desync_part,hold_slack_ns,0.080178
 desync_part,period_ns,7.692
-desync_part,power_mw,41.0431
-desync_part,setup_slack_ns,0.113698
+desync_part,power_mw,40.3792
+desync_part,setup_slack_ns,0.348806
 desync_part,synth_cells,22264
 desync_part,timed_endpoints,24536
-desync_part,wire_length_um,1.94498e+06
+desync_part,wire_length_um,1.84571e+06
 desync_top,bench_ingress_accept_pct,100
 desync_top,bench_loop_interval_cycles,128
-desync_top,cell_area_um2,336832
+desync_top,cell_area_um2,341118
 desync_top,core_area_um2,6.87055e+06
 desync_top,die_area_um2,6.94772e+06
 desync_top,excepted_endpoints,150
 desync_top,exceptions,14
-desync_top,hold_slack_ns,0.057896
+desync_top,hold_slack_ns,0.166087
 desync_top,max_delays_ns,7.692
 desync_top,period_ns,7.692
-desync_top,power_mw,180.31
-desync_top,setup_slack_ns,0.071957
-desync_top,synth_cells,8394
+desync_top,power_mw,177.987
+desync_top,setup_slack_ns,0.561649
+desync_top,synth_cells,8449
 desync_top,timed_endpoints,15493
-desync_top,wire_length_um,1.88332e+06
+desync_top,wire_length_um,1.82895e+06

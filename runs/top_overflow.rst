@@ -166,6 +166,40 @@ this level.
   wire drops into it: 53 tracks, and 25 edges with more wires than free
   tracks after the repairs.
 
+* Each SRAM raised by 2.1 um steps until its north edge, where its pins
+  lie, falls in the lowest 30% of a 7.2 um routing tile row (grant map at
+  y = 10.5 um, north edge 201.84; flow table at 12.6 um, 131.38), on the
+  build of 3a18450. In that build the edges over capacity lay in the pin
+  rows' tiles, whose vertical capacity was 2 to 16 tracks where most of the
+  tile lay over the SRAM. With the SRAMs raised, 34 edges exceeded the
+  adjusted capacity by 34 tracks, most of them now in the west channel
+  beside the grant map (x 0 to 28.8 um, y 144 to 202 um); not taken.
+
+* No vertical capacity below the top tile row in a tile column that an
+  SRAM's edge cuts with less than half of it beside the SRAM (the grant
+  map's east edge at x 813.6 to 820.8 um and both edges of the flow table),
+  on the build of a6ad7e1: the same 3 edges over by 3 tracks, two of them
+  the grant map's east sliver at its pin row, where the region ends; not
+  taken.
+
+In the build of a6ad7e1 the global route before detailed routing ends with
+3 gcell edges over the adjusted capacity by 3 tracks, all with free tracks
+(``GRT-9010``): the west channel beside the grant map (capacity 16, usage
+17) and the grant map's east sliver at its pin row (2 and 4 tracks, usage
+one more). In the build of 2167275 it ends with 6 tracks over on 6 edges,
+and in the as-built layouts of ff93f49, whose top clock changed since, with
+9 tracks over on 7 edges, one of them with more wires than free tracks
+(``GRT-9014``), at the grant map's north-east corner and pin row. Detailed
+routing ends with 0 violations in each.
+
+With the estimates and extraction on sign-off's RC model (3a18450) the top's
+global route ends with 15 gcell edges over the adjusted capacity by 9
+tracks in all, 6 of them over the free tracks (``GRT-9014``), at the grant
+map's north-east corner, its pin row and the flow table's east edge
+(``congestion_post_recover_power.rpt``). The figure moves between builds
+with no change at the top: the trial of 63b849c gave 3 tracks on 3 edges,
+all with free tracks.
+
 Not met
 -------
 
