@@ -1,6 +1,11 @@
 Release candidate run
 =====================
 
+The layouts of this record are those of 35371c6. The closure round of
+ff93f49 (RC model, clock and trunk closure) changed both layouts, and no
+clean ``make signoff`` of it has been run; its whole sign-off runs were made
+in the working checkout (``signoff.rst``).
+
 ``make signoff`` was run once in a clean clone of commit ``fa4e9f8``, with
 an empty build folder: both levels to GDS, the sign-off command whole on
 the partition and then on the top, then the project's own checks with the
