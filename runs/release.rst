@@ -1,10 +1,53 @@
 Release candidate run
 =====================
 
-The layouts of this record are those of 35371c6. The closure round of
-ff93f49 (RC model, clock and trunk closure) changed both layouts, and no
-clean ``make signoff`` of it has been run; its whole sign-off runs were made
-in the working checkout (``signoff.rst``).
+Commit cec74be (layouts of ff93f49)
+-----------------------------------
+
+``make signoff`` was run once in a clean clone of ``cec74be`` with an empty
+build folder and an empty HOME. It took 43 minutes (``real 43m6s``): both
+levels to GDS, the sign-off command whole on the partition and on the top,
+then the own checks with the hand-off views. The final DEFs of both levels
+came out byte for byte those of the working checkout that ``signoff.rst``
+and the README's table come from (MD5 ``c1355a4e7b62...`` and
+``d14fe45d4f27...``), as they did in the CI trial of ``07d40fd``
+(``ci: 9 passed, 0 failed``).
+
+::
+
+   SIGNOFF PASS desync_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS desync_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The record check passed at both levels against ``signoff.csv``; the lock
+check has no locked copies beside a clone, and passed in the working
+checkout's runs.
+
+.. list-table:: Own checks in the clean clone
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-scan``, ``check-reset``, ``check-loop-latency``, ``check-views``
+     - pass
+   * - ``check-chip-rules``
+     - pass at both levels: trunk 0 um off Metal4 and Metal5, reserved
+       tracks, padding, TopMetal2 and TM2.bR 0
+   * - ``check-ir``
+     - pass: 0.152% / 0.131% (partition), 0.321% / 0.244% (top)
+   * - ``check-flat-timing``
+     - pass
+   * - ``check-clock``
+     - fail: skew 0.524 ns and insertion within their targets, but 4 clock
+       pins over 0.3 ns at the slow corner and 1 at the typical (worst
+       0.374 ns at ``clkbuf_2_0__f_aclk_trunk_tap_x/A``)
+   * - ``check-utilization``
+     - fail: 65.81% in the partition (55 to 65), 30.67% at the top (57 to 67)
+
+``make signoff`` therefore exits 2, and release 1.0 is not declared. Both
+misses are in ``signoff/pending``.
+
+Commit fa4e9f8 (layouts of 35371c6)
+-----------------------------------
 
 ``make signoff`` was run once in a clean clone of commit ``fa4e9f8``, with
 an empty build folder: both levels to GDS, the sign-off command whole on

@@ -124,11 +124,12 @@ signoff` still fails on the project's own checks:
 
 The sign-off command passes both levels whole on the layouts of `ff93f49`,
 so the block is signed off by it. Cells as placed are 136,985 against the
-requirement's about 134,000 (2.2% over; 149,213 before the RC model). The
-last `make signoff` in a clean clone was of `fa4e9f8` (`runs/release.rst`),
-before this round; release 1.0 is not declared, because the own checks
-still fail on the clock-path slew of four aclk pins and on utilization,
-and no clean `make signoff` of `ff93f49` has been run yet.
+requirement's about 134,000 (2.2% over; 149,213 before the RC model). One
+`make signoff` in a clean clone of `cec74be` rebuilt both layouts byte for
+byte in 43 minutes, passed the sign-off command at both levels with their
+recorded figures, and failed only the own checks on the clock-path slew of
+four aclk pins and on utilization (`runs/release.rst`). Release 1.0 is not
+declared until those pass.
 
 ## Building and testing
 
