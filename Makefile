@@ -78,7 +78,7 @@ $(TOP)/outline.txt: $(TOP)/synth/desync_top.v $(PART)/outline.mk
 FLOW_SETUP = flow/settings.mk flow/setup.tcl flow/$(1)/config.mk flow/$(1).cfg.tcl tools/tools.mk
 FLOORPLAN_FLOW = flow/tracks.tcl flow/route_layers.tcl flow/pins_$(1).tcl flow/chip_rules.tcl flow/padding.tcl \
 	flow/scan_swap.tcl flow/macros_$(1).tcl flow/rows.tcl flow/pdn_$(1).tcl flow/partition_straps.tcl \
-	flow/power_straps.tcl flow/reserved_tracks.tcl flow/ref_corner.tcl \
+	flow/power_straps.tcl flow/reserved_tracks.tcl flow/ref_corner.tcl flow/axi_reset.tcl \
 	$(addprefix flow/hooks/,floorplan_pins.tcl floorplan_post.tcl macros.tcl rows.tcl pdn.tcl pdn_post.tcl)
 PLACE_FLOW = flow/$(1)/config.mk flow/scan_stitch.tcl flow/sram_captures.tcl flow/padding.tcl flow/place_reports.tcl \
 	$(addprefix flow/hooks/,global_place_post.tcl legalize_pre.tcl detail_place_post.tcl)
@@ -100,10 +100,15 @@ ECO_SETUP_MARGIN := 0.5
 ECO_ELECTRICAL_MARGIN := 20
 # The clock repair on extracted wires aims at this share of the clock-path
 # slew limit, and leaves taps within the tolerance (ns) of the target and
-# taps whose registers spread over more than the spread (ns).
+# taps whose registers spread over more than the spread (ns). The spread
+# keeps off a tap whose gated trees differ by half a nanosecond (registers
+# 3.07 to 3.58 ns, pushed to 3.76 ns); with the ceiling at the partitions'
+# latest register, gated taps of 0.25 to 0.29 ns are balanced, which at
+# 0.25 were left 0.36 ns ahead of the target (build of the aclk reset
+# region).
 CLOCK_ECO_SLEW_AIM := 0.8
 CLOCK_ECO_TAP_TOLERANCE := 0.06
-CLOCK_ECO_TAP_SPREAD := 0.25
+CLOCK_ECO_TAP_SPREAD := 0.4
 TRUNK_REROUTE_ROUNDS := 24
 TRUNK_REROUTE_REACH := 4
 ROUTE_FLOW = flow/padding.tcl flow/route_layers.tcl flow/antenna_guard.tcl flow/hooks/global_route_pre.tcl \

@@ -9,8 +9,8 @@
 # at 16 already and drives one load gets a buffer half way along its wire.
 # Each session of the repair does this, on the wires that the last routed.
 #
-# Taps (top): the top's register and clock-gate taps hang on one delay cell
-# a partition leaf, but their wires to the registers differ, and the taps'
+# Taps (top): the top's register and clock-gate taps and the aclk tap hang on
+# one delay cell a partition leaf, but their wires to the registers differ, and the taps'
 # mean arrivals spread over 0.44 ns on the extracted wires, the earliest
 # 2.73 ns against partition registers up to 3.48 ns. Each tap whose
 # registers come more than the tolerance ahead of the partitions' registers
@@ -113,7 +113,11 @@ puts "clock slew on extracted wires: $resized cells sized up, $buffered buffers"
 set taps {}
 if {$::env(ECO_CLOCK)} {
   foreach net [$block getNets] {
-    if {[string match clk_top_tap_*_x [$net getName]] || [string match clk_gate_tap_*_x [$net getName]]} { lappend taps $net }
+    # aclk is divided from clk in the chip and timed as synchronous to it:
+    # its one tap is balanced to the same target
+    foreach pattern {clk_top_tap_*_x clk_gate_tap_*_x aclk_trunk_tap_x} {
+      if {[string match $pattern [$net getName]]} { lappend taps $net }
+    }
   }
   if {[llength $taps]} {
     set all {}

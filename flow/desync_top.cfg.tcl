@@ -22,3 +22,5 @@ set macro_halo 4.8
 set ref_corner_box_y0 210.0
 set ref_corner_box_y1 280.0
 set ref_corner_box_width 200.0
+# height of the aclk reset synchronizer's region over the AXI4-Lite ports (um)
+set axi_reset_box_height 60.0

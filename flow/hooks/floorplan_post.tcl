@@ -5,5 +5,8 @@ uplevel #0 {
 
   # the swap makes new instances, so exceptions on registers are read again
   read_sdc $::env(PROJECT_SDC)
-  if {$level eq "desync_top"} { source $flow_dir/ref_corner.tcl }
+  if {$level eq "desync_top"} {
+    source $flow_dir/ref_corner.tcl
+    source $flow_dir/axi_reset.tcl
+  }
 }
