@@ -13,14 +13,13 @@
 
 set cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
 
-# the cut layers' resistance as the technology LEF gives it
-proc kit_cut_resistance {tech_lef} {
+# the cut layers' resistance in ohm as the technology LEF gives it, by layer
+proc lef_cut_resistances {tech_lef} {
   set handle [open $tech_lef]
   set text [read $handle]
   close $handle
-  set tech [ord::get_db_tech]
   set layer ""
-  set set 0
+  set cuts {}
   foreach line [split $text \n] {
     set line [string trim [lindex [split $line #] 0]]
     if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
@@ -29,13 +28,23 @@ proc kit_cut_resistance {tech_lef} {
     } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;} $line]} {
       set cut 1
     } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      set db_layer [$tech findLayer $layer]
-      if {$db_layer eq "NULL"} { error "cut layer $layer of $tech_lef is not in the database" }
-      $db_layer setResistance $ohms
-      incr set
+      dict set cuts $layer $ohms
     } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
       set layer ""
     }
+  }
+  return $cuts
+}
+
+# the cut layers' resistance into the database, for the extraction
+proc kit_cut_resistance {tech_lef} {
+  set tech [ord::get_db_tech]
+  set set 0
+  dict for {layer ohms} [lef_cut_resistances $tech_lef] {
+    set db_layer [$tech findLayer $layer]
+    if {$db_layer eq "NULL"} { error "cut layer $layer of $tech_lef is not in the database" }
+    $db_layer setResistance $ohms
+    incr set
   }
   if {$set < 6} { error "only $set cut layers with a resistance in $tech_lef" }
   return $set

@@ -64,21 +64,6 @@ foreach net_name {VDD VSS} {
   }
 }
 # the stack's vias and the metal pads between them
-set thinned 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set place [$box getViaXY]
-      } else {
-        if {[[$box getTechLayer] getName] in {Metal1 TopMetal1} || [$box dx] > 10 * $dbu || [$box dy] > 10 * $dbu} continue
-        set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-      if {[dict exists $stack_places $place]} {
-        odb::dbSBox_destroy $box
-        incr thinned
-      }
-    }
-  }
-}
+source [file dirname [info script]]/rail_stacks.tcl
+set thinned [remove_rail_stacks $block $stack_places]
 puts "rail stacks taken out of the corridor: [dict size $stack_places] ($thinned shapes)"

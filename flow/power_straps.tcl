@@ -3,6 +3,7 @@
 # have their stack's Metal5 landing on or next to a reserved track. Those
 # landings are moved to the nearest free band with a short Metal4 jog, and the
 # stacks on the SRAMs' supply rows are split into vias inside the free bands.
+source [file dirname [info script]]/rail_stacks.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -80,23 +81,7 @@ proc thin_rail_stacks {keep_every y_low y_high {skip {}}} {
     if {[llength $doomed] == [llength $stacks]} { set doomed [lrange [lsort -integer $doomed] 1 end] }
     foreach x $doomed { dict set stack_places "$x $y" 1 }
   }
-  set thinned 0
-  foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          set place [$box getViaXY]
-        } else {
-          if {[[$box getTechLayer] getName] in {Metal1 TopMetal1} || [$box dx] > 10 * $dbu || [$box dy] > 10 * $dbu} continue
-          set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
-        if {[dict exists $stack_places $place]} {
-          odb::dbSBox_destroy $box
-          incr thinned
-        }
-      }
-    }
-  }
+  set thinned [remove_rail_stacks $block $stack_places]
   return [list [dict size $stack_places] $thinned]
 }
 if {$level eq "desync_part"} {

@@ -6,22 +6,9 @@
 source [file dirname [info script]]/parasitics.tcl
 
 proc estimate_rc_by_corner {tech_lef} {
-  # cut resistances in ohm from the LEF, into the timer's kohm
-  set handle [open $tech_lef]
-  set layer ""
-  set vias {}
-  foreach line [split [read $handle] \n] {
-    set line [string trim [lindex [split $line #] 0]]
-    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      dict set vias $layer $ohms
-    }
-  }
-  close $handle
+  # cut resistances in ohm from the LEF (flow/parasitics.tcl), into the
+  # timer's kohm below
+  set vias [lef_cut_resistances $tech_lef]
   set tech [ord::get_db_tech]
   foreach corner [sta::corners] {
     set name [$corner name]
