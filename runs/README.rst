@@ -202,6 +202,14 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 9 (1 edge short)
      - 0
      - 6.948
+   * - ``clock_closure`` (top, 002fe1c, aclk reset region, whole sign-off)
+     - routed and filled, whole sign-off
+     - +0.543
+     - 0.000
+     - +0.169
+     - 19 (all with free tracks)
+     - 0
+     - 6.948
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
 estimates. The ``partition_route`` figures are those of the sign-off's slack

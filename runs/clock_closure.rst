@@ -294,6 +294,56 @@ folders of their own:
      - 4 / 1 / 0 (aclk leaf buffers, worst 0.374 ns)
      - +0.116
      - 0.0 / 0.0
+   * - 002fe1c (aclk reset synchronizer's region, aclk tap balanced,
+       tap spread 0.4 ns)
+     - 0.516 / 0.394 / 0.315
+     - 3.593
+     - 0 / 0 / 0 (worst 0.260 ns)
+     - +0.116
+     - 0.0 / 0.0
+
+The aclk tree's slew
+--------------------
+
+The four pins over the limit on the layouts of ff93f49 were the inputs of
+the aclk tree's four branch buffers. Read on the routed top
+(``build/desync_top/final.odb``), the tree's first buffer,
+``clkbuf_0_aclk_trunk_tap_x`` (``sg13g2_buf_16``), stood at (1,695, 255) um,
+between its tap at (2,031, 301) and a branch buffer at (845, 47) um that
+clocked only the two registers of ``u_reset_axi``, the aclk reset
+synchronizer. The other 90 aclk registers lay at x 1,989 to 2,379 um, beside
+the AXI4-Lite ports, whose registers the synchronizer resets. Placed freely,
+the synchronizer had gone next to the clk reset synchronizer, with which it
+shares the tied input, 1,200 um west of the registers of its own clock; its
+branch wire of about 1,050 um loaded the first buffer's output, and every
+branch buffer on it saw 0.36 to 0.37 ns.
+
+Fix, in ``002fe1c``:
+
+- ``flow/axi_reset.tcl`` puts the synchronizer's two registers in a region
+  over the AXI4-Lite ports (x 1,939.5 to 2,055.0 um, 60 um high, other cells
+  free to share it). With that alone the worst clock pin came to 0.260 ns,
+  but the aclk tree, now 0.46 ns faster, put the aclk registers at 2.87 ns
+  against clk registers up to 3.59 ns (skew across clk and aclk 0.719 ns),
+  and three gated clk taps whose registers spread over 0.254 to 0.286 ns
+  were left by the tap balance, the earliest at 2.917 ns (clk skew
+  0.668 ns).
+- ``flow/clock_eco.tcl`` balances the aclk tap with the top's clk taps, to
+  the partitions' registers (2 delay cells, mean arrival 2.862 to 3.237 ns), since aclk is
+  divided from clk in the chip and timed as synchronous to it.
+- The tap balance leaves taps whose registers spread over 0.4 ns (was 0.25).
+  The ceiling at the partitions' latest register, which the balance keeps,
+  holds the late registers of the wider taps under it; the tap that the
+  spread rule was made for spread over 0.51 ns.
+
+``make check-clock`` on the build of 002fe1c: no pin over the limit at any
+corner or mode (worst 0.260 ns at ``clkbuf_leaf_3__00417_/A``, slow), skew
+0.516 / 0.394 / 0.315 ns across both levels and clocks, insertion 3.593 ns
+at the slow corner; ``make check-flat-timing`` setup +0.359 ns, hold
++0.116 ns; ``make check-chip-rules`` passes at both levels. The partition's
+layout did not change (final DEF MD5 ``c1355a4e7b62...``). The top's global
+route ended with 19 tracks on 17 edges over the adjusted capacity, all with
+free tracks (``runs/top_overflow.rst``).
 
 Skew
 ----

@@ -15,16 +15,16 @@ desync_part,timed_endpoints,24536
 desync_part,wire_length_um,1.84571e+06
 desync_top,bench_ingress_accept_pct,100
 desync_top,bench_loop_interval_cycles,128
-desync_top,cell_area_um2,341118
+desync_top,cell_area_um2,342582
 desync_top,core_area_um2,6.87055e+06
 desync_top,die_area_um2,6.94772e+06
 desync_top,excepted_endpoints,150
 desync_top,exceptions,14
-desync_top,hold_slack_ns,0.166087
+desync_top,hold_slack_ns,0.168919
 desync_top,max_delays_ns,7.692
 desync_top,period_ns,7.692
-desync_top,power_mw,177.987
-desync_top,setup_slack_ns,0.561649
+desync_top,power_mw,178.08
+desync_top,setup_slack_ns,0.542864
 desync_top,synth_cells,8449
 desync_top,timed_endpoints,15493
-desync_top,wire_length_um,1.82895e+06
+desync_top,wire_length_um,1.87649e+06

@@ -192,6 +192,16 @@ and in the as-built layouts of ff93f49, whose top clock changed since, with
 (``GRT-9014``), at the grant map's north-east corner and pin row. Detailed
 routing ends with 0 violations in each.
 
+In the layouts of 002fe1c, where the aclk reset synchronizer's two
+registers moved into a region over the AXI4-Lite ports, the global route
+ends with 19 tracks over the adjusted capacity on 17 gcell edges, all with
+free tracks (``GRT-9010``); the tightest area is (792.0, 302.4) to (820.8,
+331.2) um, the grant map's north-east corner under u_part0's pin row, at
+122% of what detailed routing can fill. The congestion report's edges lie
+there and along the corridor west of it (x 720 to 806 um, y 209 to
+302 um), in the wires of ``u_core_regs`` and ``u_distributor`` to u_part0.
+Detailed routing ends with 0 violations.
+
 With the estimates and extraction on sign-off's RC model (3a18450) the top's
 global route ends with 15 gcell edges over the adjusted capacity by 9
 tracks in all, 6 of them over the free tracks (``GRT-9014``), at the grant
