@@ -1,8 +1,8 @@
 Chip-rule compliance of the routed layouts
 ==========================================
 
-The chip-rule script was run on the routed databases of both levels at commit ``ff93f49`` with
-uncommitted changes by ``make compliance``, which writes this record. Each level was checked with:
+The chip-rule script was run on the routed databases of both levels at commit ``0bb1744`` by ``make
+compliance``, which writes this record. Each level was checked with:
 
     python3 scripts/check_chip_rules.py --def build/desync_part/final/desync_part.def --report
     python3 scripts/check_chip_rules.py --def build/desync_top/final/desync_top.def --report --lef build/desync_part/views/desync_part.lef
@@ -20,8 +20,8 @@ uncommitted changes by ``make compliance``, which writes this record. Each level
      - 2026-12-25 04:13 UTC
    * - ``desync_top``
      - ``build/desync_top/final/desync_top.def``
-     - ``fe8a5279a3eb``
-     - 2026-12-25 05:59 UTC
+     - ``bd8763f2f80b``
+     - 2026-12-25 08:30 UTC
 
 Figures
 -------
@@ -80,9 +80,9 @@ Excerpt
 
 ::
 
-    design build/desync_top/final/desync_top.def: 69200 instances, 16364 nets
-    clock trunk nets: 345 (0 unrouted), tree depth clk 21, aclk 15, ref_clk 2
-    listed masters (six or more LEF pins): 39, instances: 5421
+    design build/desync_top/final/desync_top.def: 68449 instances, 16519 nets
+    clock trunk nets: 347 (0 unrouted), tree depth clk 21, aclk 16, ref_clk 2
+    listed masters (six or more LEF pins): 39, instances: 5419
     TM2.bR pairs checked among 0 TopMetal2 shapes: no qualifying pair
     ok   clock trunk um off Metal4 and Metal5: 0.0
     ok   unrouted clock trunk nets: 0
