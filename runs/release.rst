@@ -1,5 +1,66 @@
-Release candidate run
-=====================
+Release runs
+============
+
+Release 1.0: commit 8a2f088 (layouts of 002fe1c)
+-------------------------------------------------
+
+``make signoff`` was run once in a clean clone of ``8a2f088`` with an empty
+build folder and an empty HOME. It took 48 minutes (``real 47m43.902s``):
+both levels to GDS, the sign-off command whole on the partition and then on
+the top, then the own checks with the hand-off views. The final DEFs of both
+levels came out byte for byte those of the working checkout that
+``signoff.rst`` and the README's table come from (MD5 ``c1355a4e7b62...``
+and ``5806daf793e0...``; ``002fe1c``, ``197b562`` and ``8a2f088`` build the
+same layouts).
+
+::
+
+   SIGNOFF PASS desync_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS desync_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The record check passed at both levels against ``signoff.csv`` (16 and 17
+figures), and the top's levels check passed on the partition's run of the
+same GDS in the same clone. The lock check has no locked copies beside a
+clone ("there is no ../shared/lock, so nothing was compared"); it passed in
+the working checkout's whole run of the top on 002fe1c.
+
+.. list-table:: Own checks in the clean clone
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-scan``, ``check-reset``, ``check-loop-latency``, ``check-views``
+     - pass (24 and 115 chains flushed)
+   * - ``check-chip-rules``
+     - pass at both levels: trunk 0 um off Metal4 and Metal5, reserved
+       tracks, padding, TopMetal2 and TM2.bR 0
+   * - ``check-ir``
+     - pass: 0.152% / 0.131% (partition), 0.417% / 0.328% (top)
+   * - ``check-flat-timing``
+     - pass: slow setup +0.359 ns, fast hold +0.116 ns, every port budget
+   * - ``check-clock``
+     - pass: no clock pin over 0.3 ns at any corner or mode, skew 0.516 /
+       0.394 / 0.315 ns, insertion 3.593 ns at the slow corner
+   * - ``check-utilization``
+     - fail: 65.81% in the partition (55 to 65), 30.66% at the top (57 to
+       67)
+
+``make signoff`` exits 2, on the utilization check alone. This run is
+recorded as release 1.0: the sign-off command passes both levels whole with
+their recorded figures, and every own check but utilization passes. The
+utilization misses stay open in ``signoff/pending`` with their cause: the
+outline frozen at RTL freeze sized the partition for its synthesized area
+at 60%, and the fanout, capacitance and port buffers of placement bring it
+to 65.8% (three placement trials missed, ``utilization.rst``); the top's
+band is set by the grant map and the corridor, and holds about three times
+the top's logic. Neither can change without a new outline. Also open at
+release, and not judged by ``make signoff``: the top's global-route
+overflow before detailed routing (19 tracks on edges with free tracks;
+detailed routing ends with 0 violations) and three top mutants argued
+equivalent (``signoff/pending``).
+
+Release candidate runs before 1.0
+=================================
 
 Commit cec74be (layouts of ff93f49)
 -----------------------------------

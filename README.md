@@ -124,8 +124,15 @@ signoff` still fails on the project's own utilization check:
 The sign-off command passes both levels whole, the partition on its layout
 of `ff93f49` (unchanged since) and the top on the layouts of `002fe1c`, so
 the block is signed off by it. Cells as placed are 137,135 against the
-requirement's about 134,000 (2.3% over). The last clean `make signoff`
-(`runs/release.rst`) was of `cec74be`, before the clock-slew fix.
+requirement's about 134,000 (2.3% over).
+
+Release 1.0 is commit `8a2f088` (layouts of `002fe1c`). One `make signoff`
+in a clean clone of it rebuilt both layouts byte for byte in 48 minutes,
+gave SIGNOFF PASS at both levels with the record check passing against
+`runs/signoff.csv`, and passed every own check but utilization, on which it
+exits 2 (`runs/release.rst`). The utilization misses, the top's global-route
+overflow and the equivalent mutants are released open, as listed above and
+in `signoff/pending`.
 
 ## Building and testing
 
