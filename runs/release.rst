@@ -59,6 +59,12 @@ overflow before detailed routing (19 tracks on edges with free tracks;
 detailed routing ends with 0 violations) and three top mutants argued
 equivalent (``signoff/pending``).
 
+CI (``.ci/run``) was run on a clean clone of ``2baba19``, which records this
+release and changes only documents and the CI script's install of pytest
+after 8a2f088, with an empty HOME: ``ci: 9 passed, 0 failed`` in 25 minutes,
+both final DEFs again byte for byte the same (MD5 ``c1355a4e7b62...`` and
+``5806daf793e0...``).
+
 Release candidate runs before 1.0
 =================================
 
