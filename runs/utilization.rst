@@ -50,6 +50,17 @@ floorplan (build folder of the trial, not committed):
      - 65.86
      - the synthesis buffers stay and the repair adds 2,404
 
+A fourth idea was probed on the placed database of the partition
+(``build/desync_part/place.odb`` of 002fe1c, in a script of its own, not a
+build): 1,316 of the 2,102 tie cells each drive one SRAM pin (``A_BM``,
+``A_BIST_DIN``, ``A_BIST_BM``, unused ``A_DIN`` bits and the BIST controls),
+9,550 um2 or 1.1 points, while the flops' ties already serve eight
+``RESET_B`` pins each. Joining the SRAM pins of one polarity along each
+SRAM's edge in fours removed 976 tie cells and in twos 650, and the
+placement repair that every later stage runs gave each SRAM pin its own tie
+again ("Tie cells held too many pins or too much wire: added 976" and
+"added 650"), so that trial was not built.
+
 None reached 65%, and none was taken into the build. The cells that the
 limits need (fanout 8, the SRAM outputs' capacitance, a buffer at each
 port) and the scan flops, which are 65% of the cell area, leave the
