@@ -9,9 +9,8 @@ First grid
 ----------
 
 The first route closed its signal nets but the router's own check left
-23,824 violations on the supplies::
-
-    [WARNING DRT-9910] 23824 violations are left after 5 rounds; this layout does not close.
+23,824 violations on the supplies after 5 rounds (its log line is in
+``tools/log_excerpts.rst``)::
 
       22696 Metal Spacing   (VDD and VSS on Metal5)
         752 Cut Short       (VDD on Via4)

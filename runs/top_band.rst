@@ -43,17 +43,15 @@ The first congestion report put every crowded gcell in the strip between
 the grant map and ``u_part0`` (x 390 to 1270 um), horizontal, with
 ``u_part0``'s scan, ``in_*``, ``cfg_*`` and ``out_*`` nets, the
 ``xgem_data`` and ``bmap_data`` ports, the grant map's data and the clock
-roots among the sources::
+roots among the sources. The router counted 555 nets that must cross the edge
+of the area from (0.0, 187.2) to (777.6, 338.4) um against 387 tracks across
+it.
 
-   [WARNING GRT-1285] 555 nets must cross the edge of the area from (0.0, 187.2)
-   to (777.6, 338.4) um, but at these settings the router counts 387 tracks
-
-After the change the hot spot moved to the east end of the flow table::
-
-   [INFO GRT-9011] Tightest area (1224.0, 86.4) (1252.8, 115.2) um: 208% of
-   what detailed routing can fill; 3.1% of the die is above 100%.
-   [WARNING GRT-1285] 1009 nets must cross the edge of the area from (640.8,
-   115.2) to (1252.8, 302.4) um, but at these settings the router counts 875
+After the change the hot spot moved to the east end of the flow table: the
+tightest area, (1224.0, 86.4) to (1252.8, 115.2) um, was at 208% of what
+detailed routing can fill, 3.1% of the die was above 100%, and 1009 nets
+had to cross the edge of the area from (640.8, 115.2) to (1252.8, 302.4) um
+against 875 tracks. The router's log lines are in ``tools/log_excerpts.rst``.
 
 The wires still run east and west over the two SRAMs, which together cover
 1.2 mm of the band's west end below the pins of ``u_part0`` and ``u_part1``.

@@ -13,11 +13,10 @@ Column at the west end
 
 The two SRAMs were turned and stacked in a 241 um column west of
 ``u_part0``, and the band was cut to 149.1 um of logic (outline 6.857
-mm2). Global routing overflowed everywhere::
-
-   [INFO GRT-9038] Overflow: 47159 tracks on 29495 gcell edges, 16039 edges short of tracks.
-   [WARNING GRT-1285] 764 nets must cross the edge of the area from (0.0, 0.0) to (799.2, 734.4) um,
-   but at these settings the router counts 473 tracks across it
+mm2). Global routing overflowed everywhere: 47,159 tracks on 29,495 gcell
+edges, 16,039 of them short of tracks, and 764 nets had to cross the edge of
+the area from (0.0, 0.0) to (799.2, 734.4) um against 473 tracks across it
+(the router's log lines are in ``tools/log_excerpts.rst``).
 
 The band's horizontal overflow was uniform along its length: about 440 nets
 cross any cut of the band (the distributor's bus, each partition's
@@ -85,9 +84,9 @@ Result
 
 Global routing still leaves about 1,000 tracks of overflow at the corridor's
 east end, about 0.4% of the die above 100% (995 tracks on 741 gcell edges in
-the last run, with the scripted clock trunk)::
-
-   [INFO GRT-9011] Tightest area (777.6, 302.4) (806.4, 331.2) um: 119% of what detailed routing can fill
+the last run, with the scripted clock trunk); the tightest area, (777.6,
+302.4) to (806.4, 331.2) um, was at 119% of what detailed routing can fill
+(``tools/log_excerpts.rst``).
 
 Detailed routing was started with this overflow, against the rule of
 starting it only at none, and converged to 0 violations in every run since.

@@ -12,10 +12,10 @@ Congestion
 ----------
 
 The frozen layout (commit ``83ed2a7``, built at 8 threads) ended its global
-route with::
-
-   [INFO GRT-9038] Overflow: 995 tracks on 741 gcell edges, 147 edges short of tracks.
-   [INFO GRT-9011] Tightest area (676.8, 302.4) (705.6, 331.2) um: 119% of what detailed routing can fill
+route with 995 tracks of overflow on 741 gcell edges, 147 of them short of
+tracks, and its tightest area, (676.8, 302.4) to (705.6, 331.2) um, at 119%
+of what detailed routing can fill (the router's log lines are in
+``tools/log_excerpts.rst``).
 
 Every overflowing edge but the west channel's was horizontal, between x 530
 and 830 um and in every gcell row of the corridor (y 194 to 310 um). A
@@ -183,19 +183,18 @@ this level.
   taken.
 
 In the build of a6ad7e1 the global route before detailed routing ends with
-3 gcell edges over the adjusted capacity by 3 tracks, all with free tracks
-(``GRT-9010``): the west channel beside the grant map (capacity 16, usage
-17) and the grant map's east sliver at its pin row (2 and 4 tracks, usage
+3 gcell edges over the adjusted capacity by 3 tracks, all with free tracks:
+the west channel beside the grant map (capacity 16, usage 17) and the grant map's east sliver at its pin row (2 and 4 tracks, usage
 one more). In the build of 2167275 it ends with 6 tracks over on 6 edges,
 and in the as-built layouts of ff93f49, whose top clock changed since, with
-9 tracks over on 7 edges, one of them with more wires than free tracks
-(``GRT-9014``), at the grant map's north-east corner and pin row. Detailed
+9 tracks over on 7 edges, one of them with more wires than free tracks,
+at the grant map's north-east corner and pin row. Detailed
 routing ends with 0 violations in each.
 
 In the layouts of 002fe1c, where the aclk reset synchronizer's two
 registers moved into a region over the AXI4-Lite ports, the global route
 ends with 19 tracks over the adjusted capacity on 17 gcell edges, all with
-free tracks (``GRT-9010``); the tightest area is (792.0, 302.4) to (820.8,
+free tracks; the tightest area is (792.0, 302.4) to (820.8,
 331.2) um, the grant map's north-east corner under u_part0's pin row, at
 122% of what detailed routing can fill. The congestion report's edges lie
 there and along the corridor west of it (x 720 to 806 um, y 209 to
@@ -204,7 +203,7 @@ Detailed routing ends with 0 violations.
 
 With the estimates and extraction on sign-off's RC model (3a18450) the top's
 global route ends with 15 gcell edges over the adjusted capacity by 9
-tracks in all, 6 of them over the free tracks (``GRT-9014``), at the grant
+tracks in all, 6 of them over the free tracks, at the grant
 map's north-east corner, its pin row and the flow table's east edge
 (``congestion_post_recover_power.rpt``). The figure moves between builds
 with no change at the top: the trial of 63b849c gave 3 tracks on 3 edges,
@@ -216,7 +215,7 @@ Not met
 The overflow is not zero. What remains are single tracks at the grant
 map's edges: wires that drop through the zero-capacity edges into the
 SRAM's top gcell row to run on the free Metal5 over it, and the strip along
-its east edge. Every such edge has free tracks (``GRT-9010``), and detailed
+its east edge. Every such edge has free tracks, and detailed
 routing ends with 0 violations. Setup slack at sign-off fell from +0.373 to
 +0.100 ns, and the paths that lost it were not traced. The partition was not
 changed, so its sign-off was not run again.

@@ -14,9 +14,8 @@ The partition's placement log (``build/desync_part/place.log``) gives where
 the area comes from. The synthesized netlist, with scan flops, sized the
 frozen outline at 0.5311 mm2 (``flow/outline.py``). Global placement in
 timing-driven mode first removes 1,185 synthesis buffers and then keeps its
-own repair: "Timing-driven: repair_design delta area: 39965.790 um^2
-(+5.90%)", 3,934 ``rebuffer`` cells. The repair after placement adds 321
-buffers for 244 capacitance limits, most at the SRAMs' data outputs, and
+own repair, 39,966 um2 (+5.90%) of area in 3,934 ``rebuffer`` cells. The
+repair after placement adds 321 buffers for 244 capacitance limits, most at the SRAMs' data outputs, and
 268 port buffers. The tie cells are 1,182 high and 920 low.
 
 Three trials each rebuilt the partition's placement alone from the same
@@ -37,8 +36,8 @@ floorplan (build folder of the trial, not committed):
        placement
      - 0.5673
      - 65.96
-     - the repair after placement splits them again ("Tie cells held too
-       many pins or too much wire: added 1050") and merges by its own rule
+     - the repair after placement splits them again (1,050 tie cells
+       added for too many pins or too much wire) and merges by its own rule
    * - timing-driven placement keeping none of its repairs
        (``GPL_KEEP_OVERFLOW = 0``)
      - 0.5625
@@ -58,8 +57,8 @@ build): 1,316 of the 2,102 tie cells each drive one SRAM pin (``A_BM``,
 ``RESET_B`` pins each. Joining the SRAM pins of one polarity along each
 SRAM's edge in fours removed 976 tie cells and in twos 650, and the
 placement repair that every later stage runs gave each SRAM pin its own tie
-again ("Tie cells held too many pins or too much wire: added 976" and
-"added 650"), so that trial was not built.
+again, adding 976 and 650 tie cells for too many pins or too much wire
+(log lines in ``tools/log_excerpts.rst``), so that trial was not built.
 
 None reached 65%, and none was taken into the build. The cells that the
 limits need (fanout 8, the SRAM outputs' capacitance, a buffer at each
