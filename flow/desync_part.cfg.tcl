@@ -30,3 +30,8 @@ set pin_groups {
   {out_*}
 }
 set pin_span [list 210 [expr {$die_width - 210}]]
+
+# spare cells: a cluster at each point of a square grid over the logic area
+# (the specification's spare cells)
+set spare_pitch 180.0
+set spare_mix {sdfrbpq_1 inv_1 inv_1 nand2_1 nand2_1 nor2_1 nor2_1 nand2b_1 nor2b_1 a21oi_1 o21ai_1 mux2_1}
