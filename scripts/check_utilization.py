@@ -25,8 +25,8 @@ def main():
             max(x + count * step for x, _, count, step in design.rows), max(y for _, y, _, _ in design.rows) + height)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
 
-    cells = scan = 0.0
-    count = 0
+    cells = scan = spare_area = 0.0
+    count = spares = spare_ties = 0
     blocked = []
     for name, (master, place) in design.components.items():
         if master not in design.lef.macros:
@@ -41,6 +41,12 @@ def main():
             count += 1
             if master.startswith("sg13g2_sdf"):
                 scan += width * depth
+            if name.startswith("spare_"):
+                spare_area += width * depth
+                if master.startswith("sg13g2_tie"):
+                    spare_ties += 1
+                else:
+                    spares += 1
             continue
         if place[2] in ("E", "W", "FE", "FW"):
             width, depth = depth, width
@@ -57,6 +63,9 @@ def main():
     print(f"core {core_area / 1e6:.4f} mm2, macros with {arguments.halo:g} um halos {macros / 1e6:.4f} mm2, "
           f"free {free / 1e6:.4f} mm2")
     print(f"standard cells {count}, {cells / 1e6:.4f} mm2, of which scan flops {scan / 1e6:.4f} mm2")
+    print(f"spare cells {spares} and their {spare_ties} tie cells, {spare_area / 1e6:.4f} mm2, "
+          f"{100 * spare_area / free:.2f} points")
+    print(f"FIGURE spare_cells {spares}")
     print(f"FIGURE utilization_pct {utilization:.2f}")
     status = 0
     if arguments.max is not None and utilization > arguments.max:
