@@ -39,7 +39,7 @@ clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_sle
 	--max 'capture_ahead_of_sram_*=0'
 
 .PHONY: signoff release-table own-checks check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
-	check-loop-latency check-flat-timing check-selftest
+	check-loop-latency check-flat-timing check-selftest check-spares
 
 # signoff
 #
@@ -59,7 +59,7 @@ release-table:
 	python3 scripts/release_table.py --build $(BUILD)
 
 own-checks: check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
-	check-loop-latency check-flat-timing check-views
+	check-loop-latency check-flat-timing check-views check-spares
 
 # parasitics
 #
@@ -205,6 +205,15 @@ check-utilization:
 	cat $(CHECKS)/utilization_desync_*_placed.log $(CHECKS)/utilization_desync_*_routed.log; \
 	exit $$status
 
+# Spare cells of both routed levels: about 1% of the cells, inputs tied,
+# outputs open, and each flop on an ungated clock and in a scan chain.
+spares = python3 scripts/check_spares.py --min-pct 0.75 --max-pct 1.25
+check-spares:
+	status=0; \
+	$(spares) --netlist $(PART_NETLIST) --level desync_part || status=1; \
+	$(spares) --netlist $(TOP_NETLIST) --level desync_top || status=1; \
+	exit $$status
+
 # both levels flat, every mode at the slow and fast corners
 check-flat-timing: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spef
 	@mkdir -p $(CHECKS)/flat
@@ -257,6 +266,7 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	python3 $(BAD)/loop_latency_bad.py $(CHECKS)/rtl/files.f $(SELFTEST)/loop; \
 	$(call refused,loop-latency,$(call simulate,$(SELFTEST)/loop,reset_tb) > $(SELFTEST)/loop/sim.log 2>&1; \
 	  $(figures) $(SELFTEST)/loop/sim.log --max loop_latency_cycles=12 --min loop_visits=64,^FAIL loop_latency,1); \
+	$(call refused,spares,$(spares) --netlist $(BAD)/spares_bad.v --level spares_bad,^FAIL spare_00,4); \
 	$(call refused,utilization,$(utilization) --def $(BAD)/utilization_bad.def \
 	  --max $(UTILIZATION_PART),^FAIL utilization .* over,1); \
 	$(call refused,utilization-floor,$(utilization) --def $(BAD)/utilization_bad.def \
