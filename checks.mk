@@ -209,9 +209,11 @@ check-utilization:
 # outputs open, and each flop on an ungated clock and in a scan chain.
 spares = python3 scripts/check_spares.py --min-pct 0.75 --max-pct 1.25
 check-spares:
+	@mkdir -p $(CHECKS)
 	status=0; \
-	$(spares) --netlist $(PART_NETLIST) --level desync_part || status=1; \
-	$(spares) --netlist $(TOP_NETLIST) --level desync_top || status=1; \
+	$(spares) --netlist $(PART_NETLIST) --level desync_part > $(CHECKS)/spares_desync_part.log 2>&1 || status=1; \
+	$(spares) --netlist $(TOP_NETLIST) --level desync_top > $(CHECKS)/spares_desync_top.log 2>&1 || status=1; \
+	cat $(CHECKS)/spares_desync_*.log; \
 	exit $$status
 
 # both levels flat, every mode at the slow and fast corners

@@ -181,9 +181,16 @@ def rows(build):
         "`signoff run signoff/desync_top.toml`")
     part_cells = figure(reports["desync_part"], "placed_cells")
     top_cells = figure(top, "placed_cells")
+    spares = {level: figures_of(os.path.join(checks, f"spares_{level}.log")) for level in LEVELS}
+    part_spares = need(spares["desync_part"], "spare_cells_desync_part", "spares")
+    top_spares = need(spares["desync_top"], "spare_cells_desync_top", "spares")
     add("Cells as placed", "about 134,000",
-        f"{4 * part_cells + top_cells:,.0f} ({part_cells:,.0f} a partition, {top_cells:,.0f} at the top)",
-        "sign-off runs of both levels")
+        f"{4 * part_cells + top_cells:,.0f} ({part_cells:,.0f} a partition, {top_cells:,.0f} at the top), "
+        f"of which spare cells {4 * part_spares + top_spares:,.0f}", "sign-off runs of both levels, `make check-spares`")
+    add("Spare cells (gates and scan flops, ties apart)", "about 1% of each level's cells",
+        f"`desync_part` {part_spares:.0f} ({need(spares['desync_part'], 'spare_pct_desync_part', 'spares'):.2f}%), "
+        f"`desync_top` {top_spares:.0f} ({need(spares['desync_top'], 'spare_pct_desync_top', 'spares'):.2f}%)",
+        "`make check-spares`")
     srams = 0
     for level, copies in (("desync_part", 4), ("desync_top", 1)):
         path = os.path.join(build, level, "final", f"{level}.def")
