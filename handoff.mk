@@ -2,7 +2,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-desync_part handoff-desync_top check-views pin-order compliance
+.PHONY: handoff handoff-desync_part handoff-desync_top check-views pin-order compliance spare-map
 
 # hand-off views
 #
@@ -62,3 +62,7 @@ pin-order:
 compliance:
 	python3 scripts/compliance.py --out runs/compliance.rst \
 	  --level desync_part $(PART_DEF) --level desync_top $(TOP_DEF) --lef $(PART_LEF)
+
+# the spare-cell clusters of both routed levels, for the integration notes
+spare-map:
+	python3 scripts/spare_map.py --level desync_part $(PART_DEF) --level desync_top $(TOP_DEF) --out runs/spare_cells.csv
