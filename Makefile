@@ -12,7 +12,7 @@ PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: all ci cases flow synth outline floorplan place cts route final views pictures check-floorplan early \
-	slack clean-flow taps-sweep FORCE
+	slack clean-flow taps-sweep eco-model-run FORCE
 
 all: flow
 
@@ -273,6 +273,14 @@ ci:
 # the testbench's expected results, from the reference model
 cases:
 	python3 model/gen_cases.py
+
+# The model's loop from a cold start at the E1 rate, with the reset values
+# of release 1.1 and those that the 1.2 change asks for; it fails when the
+# second pair does not settle or plays from an empty queue. Outside ci.
+eco-model-run:
+	@mkdir -p $(BUILD)/eco
+	python3 model/cold_start.py --settings 16,10 --settings 24,11 > $(BUILD)/eco/cold_start.log 2>&1; \
+	  status=$$?; cat $(BUILD)/eco/cold_start.log; exit $$status
 
 # the project's own sign-off checks
 include checks.mk
