@@ -7,27 +7,21 @@ from layout_files import InputError
 PHYSICAL_ONLY = ("sg13g2_fill", "sg13g2_decap")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block in the DEF")
-    parser.add_argument("--max", type=float, help="utilization ceiling in percent")
-    parser.add_argument("--min", type=float, help="utilization floor in percent")
-    parser.add_argument("--halo", type=float, default=0.0, help="halo around each macro in um")
-    arguments = parser.parse_args()
-
-    design = layout_files.load(arguments.def_file, arguments.lef)
-    dbu = design.dbu
+def core_box(design):
     if not design.rows:
         raise InputError("the DEF has no rows")
-    height = design.lef.macros["sg13g2_inv_1"]["size"][1] * dbu
-    core = (min(x for x, _, _, _ in design.rows), min(y for _, y, _, _ in design.rows),
-            max(x + count * step for x, _, count, step in design.rows), max(y for _, y, _, _ in design.rows) + height)
-    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
+    height = design.lef.macros["sg13g2_inv_1"]["size"][1] * design.dbu
+    return (min(x for x, _, _, _ in design.rows), min(y for _, y, _, _ in design.rows),
+            max(x + count * step for x, _, count, step in design.rows),
+            max(y for _, y, _, _ in design.rows) + height)
 
+
+def placed_cells(design, halo):
+    # standard cells by area, and every macro or partition as a box with its halo
+    dbu = design.dbu
     cells = scan = 0.0
     count = 0
-    blocked = []
+    macros = []
     for name, (master, place) in design.components.items():
         if master not in design.lef.macros:
             raise InputError(f"no LEF for master {master}")
@@ -44,17 +38,38 @@ def main():
             continue
         if place[2] in ("E", "W", "FE", "FW"):
             width, depth = depth, width
-        halo = arguments.halo * dbu
-        x1, y1 = max(place[0] - halo, core[0]), max(place[1] - halo, core[1])
-        x2 = min(place[0] + width * dbu + halo, core[2])
-        y2 = min(place[1] + depth * dbu + halo, core[3])
-        if x2 > x1 and y2 > y1:
-            blocked.append((x1, y1, x2, y2))
+        macros.append((name, master, (place[0] - halo * dbu, place[1] - halo * dbu,
+                                      place[0] + (width + halo) * dbu, place[1] + (depth + halo) * dbu)))
+    return cells, count, scan, macros
 
-    macros = union_area(blocked) / dbu ** 2
-    free = core_area - macros
+
+def free_area(core, boxes):
+    # core less the union of the boxes, in DEF units squared
+    clipped = []
+    for x1, y1, x2, y2 in boxes:
+        x1, y1, x2, y2 = max(x1, core[0]), max(y1, core[1]), min(x2, core[2]), min(y2, core[3])
+        if x2 > x1 and y2 > y1:
+            clipped.append((x1, y1, x2, y2))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return core_area, core_area - union_area(clipped)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block in the DEF")
+    parser.add_argument("--max", type=float, help="utilization ceiling in percent")
+    parser.add_argument("--min", type=float, help="utilization floor in percent")
+    parser.add_argument("--halo", type=float, default=0.0, help="halo around each macro in um")
+    arguments = parser.parse_args()
+
+    design = layout_files.load(arguments.def_file, arguments.lef)
+    dbu = design.dbu
+    cells, count, scan, macros = placed_cells(design, arguments.halo)
+    core_area, free = free_area(core_box(design), [box for _, _, box in macros])
+    core_area, free = core_area / dbu ** 2, free / dbu ** 2
     utilization = 100 * cells / free
-    print(f"core {core_area / 1e6:.4f} mm2, macros with {arguments.halo:g} um halos {macros / 1e6:.4f} mm2, "
+    print(f"core {core_area / 1e6:.4f} mm2, macros with {arguments.halo:g} um halos {(core_area - free) / 1e6:.4f} mm2, "
           f"free {free / 1e6:.4f} mm2")
     print(f"standard cells {count}, {cells / 1e6:.4f} mm2, of which scan flops {scan / 1e6:.4f} mm2")
     print(f"FIGURE utilization_pct {utilization:.2f}")
