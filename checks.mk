@@ -39,6 +39,7 @@ clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_sle
 	--max 'capture_ahead_of_sram_*=0'
 
 .PHONY: signoff release-table own-checks check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
+	floorplan-bounds spare-grid \
 	check-loop-latency check-flat-timing check-selftest
 
 # signoff
@@ -204,6 +205,19 @@ check-utilization:
 	$(utilization) --def $(TOP_DEF) --lef $(PART_LEF) > $(CHECKS)/utilization_desync_top_routed.log 2>&1 || status=1; \
 	cat $(CHECKS)/utilization_desync_*_placed.log $(CHECKS)/utilization_desync_*_routed.log; \
 	exit $$status
+
+# derivations for the specification from the built layouts
+floorplan-bounds:
+	python3 scripts/floorplan_bounds.py --halo $(MACRO_HALO) --top-def $(TOP_PLACED_DEF) \
+	  --part-def $(PART_PLACED_DEF) --part-lef $(PART_LEF)
+
+# fails where the spares at this pitch are not within 0.8 to 1.2% of a level's cells
+SPARE_PITCH := 180
+spare-grid:
+	python3 scripts/spare_grid.py --halo $(MACRO_HALO) --pitch $(SPARE_PITCH) \
+	  --part-def $(PART_PLACED_DEF) --top-def $(TOP_PLACED_DEF) --part-routed-def $(PART_DEF) \
+	  --top-routed-def $(TOP_DEF) --part-lef $(PART_LEF) --part-spef $(CHECKS)/spef/desync_part.spef \
+	  --sdc constraints/desync_part.func.sdc
 
 # both levels flat, every mode at the slow and fast corners
 check-flat-timing: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spef
