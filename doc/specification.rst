@@ -702,6 +702,77 @@ that each group faces the top unit it connects to.
 
 The 327 pins lie about 2.4 um apart on average.
 
+Utilization bounds
+~~~~~~~~~~~~~~~~~~
+
+At placement the partition fills 65.81% of its logic area and the top
+30.66%, against the starting 60% and 62% (``make check-utilization`` on the
+layouts of 002fe1c, standard-cell area over the core less the macros and
+their 4.8 um halos). The floorplan itself bounds both figures.
+``make floorplan-bounds`` derives the bounds below from the same placed
+layouts.
+
+The south band holds the grant map (512x64, 191.34 um high) and the flow
+table (256x32, 118.78 um). The grant map sets the band, because it is the
+taller and the only one under partition pins. With its halos it is 794.08 um
+wide, wider than the 440 um between the pins of neighbouring partitions, so
+wherever it stands along the band it lies under some partition's pins. At
+the west end these are the pins of ``u_part0``, which span 210 to 597 um of
+the partition's width.
+
+The grant map's obstructions cover Metal1 to Metal4, so over it the top can
+route only on Metal5, which runs east and west, and TopMetal1, which runs
+north and south. The partition's pins are on Metal2 and Metal4, and their
+wires can turn east only above the SRAM. A lower Metal5 track over the grant
+map can be reached only through TopMetal1, where the top's supply straps
+stand 5.04 um apart, and freeing them gave the global router no tracks (run
+record Top overflow). The corridor is therefore needed at its full 107.8 um
+(1.41 crossing nets per pin at 4.29 tracks per micrometre), and the smallest
+band is 7.56 + 191.34 + 4.8 + 107.8 = 311.50 um, or 310.80 um on the 2.1 um
+grid. That is the frozen band. One grid step less would take 9 tracks from a
+corridor whose global route already ends 19 tracks over its adjusted
+capacity.
+
+The top's logic area is the band below the partitions' halos, less both
+SRAMs and their halos. The utilization check also counts the channels and
+the strip along the north edge (0.1122 mm2), where no top cell is placed.
+
+For the partition at 60%, the band and 20.16 um channels are kept, the
+width is taken on the 10.08 um supply pitch and the height in whole rows at
+1.6:1, and the core margins are those of the frozen outline (4.80 um at the
+sides, 7.56 um at the top and bottom). Wider channels only add area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Smallest band
+     - 310.80 um, the frozen band
+   * - Band's logic area
+     - 0.7804 mm2
+   * - Top at placement, 0.2737 mm2 of cells
+     - 35.07% of the band, 30.66% as the check counts it
+   * - Band without the corridor, which cannot be routed
+     - 205.80 um, 0.4350 mm2, 62.93%
+   * - Partition core at 60%, 0.5660 / 0.60 + 0.5285 mm2 of macros and
+       halos
+     - 1.4717 mm2
+   * - Partition at 60%
+     - 836.64 x 1814.40 um
+   * - Die with four such partitions
+     - 3447.36 x 2145.36 um, 7.396 mm2, aspect 1.607
+   * - Largest partition whose die keeps to the 7 mm2 cap
+     - 806.40 x 1761.48 um, die 6.960 mm2, partition at 65.58%
+
+The corridor holds the top at about 35%. Only a band without it would
+bring the top to its target, and that band cannot carry the partition's
+wires. The partition at 60% puts the die 0.396 mm2 over the cap, and under
+the cap the partition can grow by one row at most, which leaves it at
+65.58%. At the measured cell areas neither level can reach its starting
+utilization on an outline of this floorplan within the cap.
+
 Chip rules and power
 --------------------
 
@@ -890,10 +961,11 @@ change needs a reason from a report, a review or a failing test.
      - 0.2513 mm2, which with the two SRAMs needs a band of 190 um at 62%
 
 The band is set by the grant map and the corridor, not by the top's logic,
-so the top's utilization at placement is 31%, well under its 62% target.
-The partition's placed utilization is 66%, standard-cell area over the core
-less the SRAMs and their halos, with the scan flops and the placement's
-repair buffers.
+so the top's utilization at placement is 31%, well under its 62% target. The
+partition's placed utilization is 66%, standard-cell area over the core less
+the SRAMs and their halos, with the scan flops and the placement's repair
+buffers. The bounds that the outline sets on both figures are derived in
+Utilization bounds.
 
 SRAM reads
 ~~~~~~~~~~
