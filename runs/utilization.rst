@@ -66,10 +66,39 @@ port) and the scan flops, which are 65% of the cell area, leave the
 partition about five and a half points over the 60% that sized the outline
 from the synthesized area.
 
+At the measured cell area, 60% needs a partition core of 1.4717 mm2, which
+at 1.6:1 gives a partition of 836.64 x 1814.40 um and a die of 7.396 mm2,
+over the 7 mm2 cap. The largest partition under the cap is one row taller
+than the frozen one and leaves 65.58%, so no outline within the cap brings
+the partition under 65% without fewer cells.
+
 Top
 ---
 
-The top's band is set by the grant map's height and the corridor over it
-for u_part0's pins, and its width by the four partitions, so the band holds
-three times the top's logic. The outline is frozen at RTL freeze; nothing
-short of a new outline brings the top to 62%.
+The grant map is the only SRAM under partition pins, and the corridor over
+it must carry the wires of ``u_part0``'s pins, because TopMetal1 is the only
+way down to the free Metal5 over the SRAM and the supply straps fill it. The
+band is therefore the grant map, its halo and the corridor at its full
+height, 310.80 um on the 2.1 um grid, which is the band the outline was
+frozen with. The top's cells fill 35.07% of that band. The check reads
+30.66% because it also counts the channels and the strip along the north
+edge, where no top cell stands. Only a band without the corridor, which
+could not be routed, would give 62.93%.
+
+Bounds
+------
+
+The specification derives both bounds (Utilization bounds). ``make
+floorplan-bounds`` on the placed layouts of 002fe1c printed::
+
+   corridor 107.80 um (462 nets at 4.286 tracks/um), band rule 311.50 um, on the grid 310.80 um; without a corridor the band could not go below 205.80 um
+   top at smallest band 310.80 um: band logic area 0.7804 mm2, utilization 35.07%; free area as the check counts it 0.8926 mm2, utilization 30.66%
+   top at no corridor 205.80 um: band logic area 0.4350 mm2, utilization 62.93%; free area as the check counts it 0.5472 mm2, utilization 50.02%
+   top at 62% needs 0.4415 mm2 of logic area; 0 top cells stand above the band
+   partition at 60%: core 1.4717 mm2, outline 836.64 x 1814.40 um (core 1.4881 mm2), pitch 856.80, channel 20.16 um
+   die 3447.36 x 2145.36 um, 7.396 mm2, aspect 1.607, +0.396 mm2 against the 7 mm2 cap
+   largest partition under the cap: 806.40 x 1761.48 um (core 1.3915 mm2), die 3326.40 x 2092.44 um, 6.960 mm2, partition utilization 65.58%
+
+Both misses stay listed in the pending list with these bounds. The bounds
+were computed from the layouts, and no layout was built at the larger
+partition or at another band.
