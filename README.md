@@ -109,9 +109,11 @@ signoff` still fails on the project's own utilization check:
 
 - Utilization at placement is 65.8% in the partition against its 60% (scan
   flops are 65% of its cell area; three trials in `runs/utilization.rst`
-  missed), and 30.7% at the top against 62%, whose band the grant map and
-  the corridor set and whose width the four partitions set. The outline is
-  frozen.
+  missed), and 30.7% at the top against 62%. Both are bounded by the
+  floorplan (specification, Utilization bounds). The top's band can be no
+  lower than the grant map and the corridor over it, and the top's cells
+  fill 35.1% of it. At 60% the partition would need a die of 7.40 mm2, over
+  the cap, and the largest partition under the cap leaves 65.6%.
 - The top's global route ends with 19 tracks over the adjusted capacity on
   17 gcell edges, all with free tracks (was 995), at the grant map's
   north-east corner under u_part0's pin row; detailed routing ends with 0
