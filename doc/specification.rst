@@ -850,6 +850,208 @@ Chains are balanced within each domain. The capacities are well above the
 flop estimates below, so the ports do not change if the design grows before
 RTL freeze.
 
+Spare cells
+-----------
+
+From release 1.1 both levels carry clusters of spare cells for late changes
+to the netlist. The clusters are placed after global placement on a square
+grid over the level's logic area, which is the core less macros, partitions
+and halos, and at the top the band alone, since no top cell is placed in
+the channels (see Utilization bounds). The grid starts half a pitch from
+the lower-left corner of that area, and a point that falls in a macro, a
+partition or a halo is dropped. The inputs of every spare are tied through
+one tie-high and one tie-low cell per cluster, the outputs are left open,
+and the gates are ``dont_touch``. The spare flop of each cluster is a scan
+flop on an ungated leaf of the ``clk`` tree, with its data and reset inputs
+tied, and is stitched into the scan chains. It takes at most two of the 20
+places that each chain keeps for ECO flops (see Scan).
+
+The mix follows the changes that a block like this takes late:
+
+- A reset value. Configuration fields reset synchronously
+  (``config_field``), so a bit that resets to 0 loads ``wdata`` AND
+  ``rst_n``. A reset value of 1 turns this into ``wdata`` OR NOT ``rst_n``,
+  which is one ``sg13g2_nand2b_1`` (``!(!A_N*B)``, with ``wdata`` on
+  ``A_N`` and ``rst_n`` on ``B``).
+- A gate in a decode or an enable (nand2, nor2, a21oi, o21ai and
+  inverters).
+- One register bit, which is the scan flop with a mux2 for its load enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Cell
+     - Partition
+     - Top
+     - Change
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 1
+     - Register bit
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - Load enable of that bit, or a select
+   * - ``sg13g2_nand2b_1``
+     - 1
+     - 1
+     - Reset value from 0 to 1
+   * - ``sg13g2_nor2b_1``
+     - 1
+     -
+     - Enable qualified by a negated condition
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 1
+     - Term of a decode or an enable
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 1
+     - Term of a decode or an enable
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 1
+     - Product term added to a decode
+   * - ``sg13g2_o21ai_1``
+     - 1
+     -
+     - Either of two conditions qualifying an enable
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1
+     - Polarity
+   * - Cells, ties aside
+     - 12
+     - 7
+     -
+
+The top has fewer cells for its logic area than the partition (17,199 in
+0.7804 mm2 against 29,984 in 0.8600 mm2), so its cluster is smaller at the
+same pitch. Where the top needs them, a ``nor2b_1`` is a ``nand2b_1`` and
+an inverter, and an ``o21ai_1`` is a ``nor2_1``, an inverter and a
+``nand2_1`` of the same cluster.
+
+Pitch
+~~~~~
+
+A spare gate drives a data net, which the sign-off holds to the Liberty's
+transition limit of 2.507 ns at the slow corner (1.08 V, 125 C). The 0.3 ns
+limit of the constraints applies to clock paths only. The wire is taken at
+2.5 ohm/um and 0.205 fF/um, the flow's larger Metal2 or Metal3 figures with
+the slow corner's 12% on the capacitance. The routed partition's extraction
+averages 0.165 fF/um at the typical corner over its 1,917 nets longer than
+200 um, close to the flow's 0.183 fF/um. The technology LEF's plate and
+edge figures give 0.104 fF/um at the slow corner, about half, because they
+leave out the neighbouring wires, and would double every reach below.
+
+The driver and the load of a changed net are taken to lie together at the
+logic farthest from a cluster, so the spare drives the whole distance back
+to the load. Its load and the gate ahead of it are taken as like gates over
+a like wire, so its input and output transitions are equal. On a square
+grid of pitch P the farthest logic lies P/2 + P/2 = P from a cluster, so the
+reach must be at least P where no point is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Reach at 2.507 ns (um)
+     - Delay there (ns)
+     - Transition at 180 um (ns)
+     - Delay at 180 um (ns)
+   * - ``sg13g2_inv_1``
+     - 1085
+     - 2.61
+     - 0.32
+     - 0.37
+   * - ``sg13g2_nand2_1``
+     - 878
+     - 2.73
+     - 0.46
+     - 0.54
+   * - ``sg13g2_nand2b_1``
+     - 919
+     - 2.72
+     - 0.44
+     - 0.53
+   * - ``sg13g2_nor2_1``, ``sg13g2_nor2b_1``
+     - 714
+     - 2.66
+     - 0.61
+     - 0.69
+   * - ``sg13g2_a21oi_1``
+     - 708
+     - 2.67
+     - 0.63
+     - 0.71
+   * - ``sg13g2_o21ai_1``
+     - 629
+     - 2.71
+     - 0.74
+     - 0.84
+   * - ``sg13g2_mux2_1``
+     - 1229
+     - 2.12
+     - 0.30
+     - 0.51
+
+The weakest gate of each cluster reaches 629 um in the partition
+(``o21ai_1``) and 708 um at the top (``a21oi_1``), so the transition limit
+allows a pitch of up to about 630 um, and 180 um fits. At its reach a gate
+adds about 2.7 ns, 35% of the period, which only a path with that much
+slack could take, so the count sets the pitch rather than the limit. At 180
+um the slowest spare adds 0.84 ns (11% of the period), and the
+``nand2b_1`` of a reset-value change 0.53 ns. A spare on a clock path must
+keep to the 0.3 ns clock-path limit, which the inverter and the mux2 do up
+to 171 and 179 um, and the other gates only up to 56 to 117 um.
+
+The count targets about 1% of each level's cells, which by area alone gives
+a pitch of 185 um in the partition and 178 um at the top. At 180 um on the
+placed layouts of 002fe1c (``make spare-grid``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Logic area (mm2)
+     - 0.8600
+     - 0.7804
+   * - Grid points by area, logic area / P squared
+     - 26.5
+     - 24.1
+   * - Grid points kept
+     - 27
+     - 29
+   * - Spare cells
+     - 324
+     - 203
+   * - Cells as placed and routed
+     - 29,984
+     - 17,199
+   * - Spare share of the cells
+     - 1.08%
+     - 1.18%
+   * - Tie cells added
+     - 54
+     - 58
+   * - Cluster area with ties, and utilization added
+     - 0.0047 mm2, 0.54 points
+     - 0.0039 mm2, 0.50 points
+   * - Farthest logic from a cluster
+     - 250 um
+     - 355 um
+   * - Slowest spare over that distance
+     - 1.11 ns (``o21ai_1``)
+     - 1.32 ns (``a21oi_1``)
+
+Both levels fall within 0.8 to 1.2%, which ``make spare-grid`` holds. The
+dropped points leave some logic more than P from a cluster, at the east end
+of the rows between the partition's tiers and in the channel west of the
+grant map. Both distances lie well within the reach.
+
 Sizes and margins
 -----------------
 
