@@ -213,11 +213,12 @@ floorplan-bounds:
 
 # fails where the spares at this pitch are not within 0.8 to 1.2% of a level's cells
 SPARE_PITCH := 180
+spare_grid = python3 scripts/spare_grid.py --halo $(MACRO_HALO) \
+	--part-def $(PART_PLACED_DEF) --top-def $(TOP_PLACED_DEF) --part-routed-def $(PART_DEF) \
+	--top-routed-def $(TOP_DEF) --part-lef $(PART_LEF) --part-spef $(CHECKS)/spef/desync_part.spef \
+	--sdc constraints/desync_part.func.sdc
 spare-grid:
-	python3 scripts/spare_grid.py --halo $(MACRO_HALO) --pitch $(SPARE_PITCH) \
-	  --part-def $(PART_PLACED_DEF) --top-def $(TOP_PLACED_DEF) --part-routed-def $(PART_DEF) \
-	  --top-routed-def $(TOP_DEF) --part-lef $(PART_LEF) --part-spef $(CHECKS)/spef/desync_part.spef \
-	  --sdc constraints/desync_part.func.sdc
+	$(spare_grid) --pitch $(SPARE_PITCH)
 
 # both levels flat, every mode at the slow and fast corners
 check-flat-timing: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spef
@@ -275,6 +276,7 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	  --max $(UTILIZATION_PART),^FAIL utilization .* over,1); \
 	$(call refused,utilization-floor,$(utilization) --def $(BAD)/utilization_bad.def \
 	  --min 99,^FAIL utilization .* under,1); \
+	$(call refused,spare-grid,$(spare_grid) --pitch 140,spare share .* outside,2); \
 	$(call refused,flat-timing,$(bad_clock) $(call layout,scripts/flat_timing.tcl,desync_top,,) > $(SELFTEST)/flat_run.log 2>&1; \
 	  $(figures) $(SELFTEST)/flat_run.log --min 'setup_slack_*=0' --min 'hold_slack_*=0',^FAIL (setup|hold)_slack,2); \
 	$(call refused,views,python3 scripts/check_views.py --def $(BAD)/views_bad.def --lef $(BAD)/views_bad.lef \

@@ -219,8 +219,8 @@ there is over the global router's adjusted capacity.
 Records without a row of their own: ``ir_workload`` (IR drop from the
 workload's activity), ``utilization`` (three placement trials of the
 partition), ``mutants`` (tests for the surviving mutants),
-``compliance`` (the chip-rule figures) and ``release`` (one ``make signoff``
-in a clean clone).
+``compliance`` (the chip-rule figures), ``release`` (one ``make signoff``
+in a clean clone) and ``spare_cells`` (the spare cells' reach and count).
 
 Two files here are written by make rather than by hand. ``compliance.rst``
 holds the chip-rule figures of both routed levels (``make compliance``), and
