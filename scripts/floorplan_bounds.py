@@ -74,19 +74,19 @@ def main():
                  if x + pin_left < right and x + pin_right > left]
         print(f"sram {name} {master}: {right - left:.2f} x {top_edge - bottom:.2f} um at y {bottom:.2f}, "
               f"top edge {top_edge:.2f}, under the pins of {' '.join(f'u_part{i}' for i in under) or 'no partition'}")
-        srams.append((master, top_edge, under))
+        srams.append((master, top_edge))
 
     # smallest band: the tallest SRAM under pins, its halo and the corridor, on the 2.1 um grid
     sizes = outline.lef_sizes()
-    band, by_pins, _ = outline.south_band(sizes, [master for master, _, _ in srams], pins, 0.0, math.inf)
+    band, by_pins, _ = outline.south_band(sizes, [master for master, _ in srams], pins, 0.0, math.inf)
     corridor = outline.CORRIDOR_NETS_PER_PIN * pins / outline.CORRIDOR_TRACKS
-    floor = outline.up(max(edge for _, edge, _ in srams) + halo, outline.RESERVED_PITCH)
+    floor = outline.up(max(edge for _, edge in srams) + halo, outline.RESERVED_PITCH)
     print(f"corridor {corridor:.2f} um ({outline.CORRIDOR_NETS_PER_PIN * pins:.0f} nets at "
           f"{outline.CORRIDOR_TRACKS:.3f} tracks/um), band rule {by_pins:.2f} um, on the grid {band:.2f} um; "
           f"without a corridor the band could not go below {floor:.2f} um")
 
     # The check counts the channels and the strip above the partitions as
-    # free, but they lie in the partitions' halos' blockages and hold no cell.
+    # free, but placement puts no top cell there, so the band is given apart.
     needed = top_cells / outline.TOP_UTILIZATION
     sram_boxes = [box for _, master, box in top_macros if master != PARTITION]
     for label, height in (("smallest band", band), ("band as built", band_built), ("no corridor", floor)):
