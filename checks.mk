@@ -39,7 +39,7 @@ clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_sle
 	--max 'capture_ahead_of_sram_*=0'
 
 .PHONY: signoff release-table own-checks check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
-	check-loop-latency check-flat-timing check-selftest check-spares
+	floorplan-bounds spare-grid check-loop-latency check-flat-timing check-selftest check-spares
 
 # signoff
 #
@@ -216,6 +216,20 @@ check-spares:
 	cat $(CHECKS)/spares_desync_*.log; \
 	exit $$status
 
+# derivations for the specification from the built layouts
+floorplan-bounds:
+	python3 scripts/floorplan_bounds.py --halo $(MACRO_HALO) --top-def $(TOP_PLACED_DEF) \
+	  --part-def $(PART_PLACED_DEF) --part-lef $(PART_LEF)
+
+# fails where the spares at this pitch are not within 0.8 to 1.2% of a level's cells
+SPARE_PITCH := 180
+spare_grid = python3 scripts/spare_grid.py --halo $(MACRO_HALO) \
+	--part-def $(PART_PLACED_DEF) --top-def $(TOP_PLACED_DEF) --part-routed-def $(PART_DEF) \
+	--top-routed-def $(TOP_DEF) --part-lef $(PART_LEF) --part-spef $(CHECKS)/spef/desync_part.spef \
+	--sdc constraints/desync_part.func.sdc
+spare-grid:
+	$(spare_grid) --pitch $(SPARE_PITCH)
+
 # both levels flat, every mode at the slow and fast corners
 check-flat-timing: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spef
 	@mkdir -p $(CHECKS)/flat
@@ -273,6 +287,7 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	  --max $(UTILIZATION_PART),^FAIL utilization .* over,1); \
 	$(call refused,utilization-floor,$(utilization) --def $(BAD)/utilization_bad.def \
 	  --min 99,^FAIL utilization .* under,1); \
+	$(call refused,spare-grid,$(spare_grid) --pitch 140,spare share .* outside,2); \
 	$(call refused,flat-timing,$(bad_clock) $(call layout,scripts/flat_timing.tcl,desync_top,,) > $(SELFTEST)/flat_run.log 2>&1; \
 	  $(figures) $(SELFTEST)/flat_run.log --min 'setup_slack_*=0' --min 'hold_slack_*=0',^FAIL (setup|hold)_slack,2); \
 	$(call refused,views,python3 scripts/check_views.py --def $(BAD)/views_bad.def --lef $(BAD)/views_bad.lef \

@@ -220,8 +220,9 @@ Records without a row of their own: ``ir_workload`` (IR drop from the
 workload's activity), ``utilization`` (three placement trials of the
 partition), ``mutants`` (tests for the surviving mutants),
 ``compliance`` (the chip-rule figures), ``release`` (one ``make signoff``
-in a clean clone) and ``eco_reset_values`` (the model's loop at the reset
-values that release 1.2 asks for).
+in a clean clone), ``eco_reset_values`` (the model's loop at the reset
+values that release 1.2 asks for) and ``spare_cells`` (the spare cells'
+reach and count).
 
 Two files here are written by make rather than by hand. ``compliance.rst``
 holds the chip-rule figures of both routed levels (``make compliance``), and
