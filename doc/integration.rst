@@ -275,6 +275,63 @@ are timed against the mean arrival of its own clock, because the
 ``ref_clk`` flops at the corner are clocked about 3 ns before the ``clk``
 registers. No lockup latches are needed between chains.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for changes in metal alone after the base
+layers are made. They stand in clusters on a square grid of 180 um over
+each level's logic area, outside the SRAMs, the partitions and their
+halos. ``runs/spare_cells.csv`` lists every cluster with its place and
+cells (``make spare-map``, from the routed layouts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells of a cluster
+     - Spare cells
+   * - ``desync_part``
+     - 22
+     - ``sdfrbpq_1``, ``inv_1`` x2, ``nand2_1`` x2, ``nor2_1`` x2,
+       ``nand2b_1``, ``nor2b_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``
+     - 264 a copy
+   * - ``desync_top``
+     - 27
+     - ``sdfrbpq_1``, ``inv_1``, ``nand2_1``, ``nor2_1``, ``nand2b_1``,
+       ``a21oi_1``, ``mux2_1``
+     - 189
+
+Each cluster also has one ``tielo`` and one ``tiehi`` cell, named
+``spare_NN_tielo_1`` and ``spare_NN_tiehi_2``. Every input of a spare gate
+is on the cluster's tie-low net, and its output is open. The gates and
+ties are ``dont_touch``. The spare flop's data input is tied low and its
+reset input high, its clock is an ungated leaf of the ``clk`` tree, and it
+is stitched into a scan chain like any other flop, so a flop taken into
+use keeps its clock and its scan path.
+
+A metal-only change may use:
+
+- any spare gate or flop, reconnected from its tie nets, with the tie
+  cells kept for the inputs it leaves tied;
+- the existing nets of the level, including the buffered copies of the
+  synchronous resets, which are the usual source of a changed reset value
+  (a configuration field resets synchronously, so a reset value from 0 to
+  1 takes one ``nand2b_1`` with the old data on ``A_N`` and the reset on
+  ``B``);
+- new wires and vias on Metal2 to Metal5 in the partition and Metal2 to
+  TopMetal1 at the top, outside the reserved Metal5 tracks.
+
+It may not add, remove, move or resize a cell, fill included, or change
+the partition's pins, its outline or the clock tree's cells. A changed
+partition needs its own sign-off and new views, and the top's GDS is then
+merged again with it.
+
+No metal-only change has been made. A request to reset ``FILL_TARGET`` to
+24 and ``KI`` to 11 was stopped before the layout, because the model's
+loop did not settle at those values (``runs/eco_reset_values.rst``), so
+the reset values remain those of the interface manual (16 and 10).
+
 Measured figures
 ----------------
 

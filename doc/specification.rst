@@ -705,10 +705,11 @@ The 327 pins lie about 2.4 um apart on average.
 Utilization bounds
 ~~~~~~~~~~~~~~~~~~
 
-At placement the partition fills 65.81% of its logic area and the top
-30.66%, against the starting 60% and 62% (``make check-utilization`` on the
-layouts of 002fe1c, standard-cell area over the core less the macros and
-their 4.8 um halos). The floorplan itself bounds both figures.
+At placement the partition fills 66.25% of its logic area and the top
+31.02%, against the starting 60% and 62% (``make check-utilization`` on the
+layouts of fc0ac6f, release 1.1 with its spare cells, standard-cell area
+over the core less the macros and their 4.8 um halos). The floorplan itself
+bounds both figures.
 ``make floorplan-bounds`` derives the bounds below from the same placed
 layouts.
 
@@ -730,7 +731,7 @@ record Top overflow). The corridor is therefore needed at its full 107.8 um
 (1.41 crossing nets per pin at 4.29 tracks per micrometre), and the smallest
 band is 7.56 + 191.34 + 4.8 + 107.8 = 311.50 um, or 310.80 um on the 2.1 um
 grid. That is the frozen band. One grid step less would take 9 tracks from a
-corridor whose global route already ends 19 tracks over its adjusted
+corridor whose global route already ends 24 tracks over its adjusted
 capacity.
 
 The top's logic area is the band below the partitions' halos, less both
@@ -752,25 +753,25 @@ sides, 7.56 um at the top and bottom). Wider channels only add area.
      - 310.80 um, the frozen band
    * - Band's logic area
      - 0.7804 mm2
-   * - Top at placement, 0.2737 mm2 of cells
-     - 35.07% of the band, 30.66% as the check counts it
+   * - Top at placement, 0.2769 mm2 of cells
+     - 35.48% of the band, 31.02% as the check counts it
    * - Band without the corridor, which cannot be routed
-     - 205.80 um, 0.4350 mm2, 62.93%
-   * - Partition core at 60%, 0.5660 / 0.60 + 0.5285 mm2 of macros and
+     - 205.80 um, 0.4350 mm2, 63.66%
+   * - Partition core at 60%, 0.5697 / 0.60 + 0.5285 mm2 of macros and
        halos
-     - 1.4717 mm2
+     - 1.4780 mm2
    * - Partition at 60%
-     - 836.64 x 1814.40 um
+     - 836.64 x 1821.96 um
    * - Die with four such partitions
-     - 3447.36 x 2145.36 um, 7.396 mm2, aspect 1.607
+     - 3447.36 x 2152.92 um, 7.422 mm2, aspect 1.601
    * - Largest partition whose die keeps to the 7 mm2 cap
-     - 806.40 x 1761.48 um, die 6.960 mm2, partition at 65.58%
+     - 806.40 x 1761.48 um, die 6.960 mm2, partition at 66.01%
 
 The corridor holds the top at about 35%. Only a band without it would
 bring the top to its target, and that band cannot carry the partition's
-wires. The partition at 60% puts the die 0.396 mm2 over the cap, and under
+wires. The partition at 60% puts the die 0.422 mm2 over the cap, and under
 the cap the partition can grow by one row at most, which leaves it at
-65.58%. At the measured cell areas neither level can reach its starting
+66.01%. At the measured cell areas neither level can reach its starting
 utilization on an outline of this floorplan within the cap.
 
 Chip rules and power
@@ -1046,11 +1047,26 @@ placed layouts of 002fe1c (``make spare-grid``):
    * - Slowest spare over that distance
      - 1.11 ns (``o21ai_1``)
      - 1.32 ns (``a21oi_1``)
+   * - Clusters placed, release 1.1
+     - 22
+     - 27
+   * - Spare cells placed, and share of the standard cells
+     - 264, 0.86%
+     - 189, 1.20%
+   * - Tie cells, and utilization added at placement
+     - 44, 0.44 points
+     - 54, 0.41 points
 
-Both levels fall within 0.8 to 1.2%, which ``make spare-grid`` holds. The
-dropped points leave some logic more than P from a cluster, at the east end
-of the rows between the partition's tiers and in the channel west of the
-grant map. Both distances lie well within the reach.
+Both estimates fall within 0.8 to 1.2%, which ``make spare-grid`` holds.
+The flow places fewer clusters than the estimate, because it keeps a point
+only where the whole cluster, one row about 70 um long, stands 10 um clear
+of the core's edge and of every macro, partition, halo and region. The
+placed counts are those of ``make check-spares`` on the layouts of fc0ac6f,
+which holds each level to 0.75 to 1.25% of its standard cells (fill, decap
+and antenna cells aside). The dropped points leave some logic more than P
+from a cluster, at the east end of the rows between the partition's tiers
+and in the channel west of the grant map. Both distances lie well within
+the reach.
 
 Sizes and margins
 -----------------
