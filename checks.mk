@@ -15,6 +15,7 @@ PART_PLACED_DEF ?= $(BUILD)/desync_part/place.def
 TOP_PLACED_DEF ?= $(BUILD)/desync_top/place.def
 PART_NETLIST ?= $(BUILD)/desync_part/final/desync_part.v
 TOP_NETLIST ?= $(BUILD)/desync_top/final/desync_top.v
+TOP_GDS ?= $(BUILD)/desync_top/final/desync_top.gds
 
 # One extraction a level, with the capacitance scaled for each corner's role
 # beside it (CORNER stands for slow, typ or fast). A check without the
@@ -39,7 +40,7 @@ clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_sle
 	--max 'capture_ahead_of_sram_*=0'
 
 .PHONY: signoff release-table own-checks check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
-	check-loop-latency check-flat-timing check-selftest
+	check-loop-latency check-flat-timing check-antenna check-selftest
 
 # signoff
 #
@@ -59,7 +60,7 @@ release-table:
 	python3 scripts/release_table.py --build $(BUILD)
 
 own-checks: check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
-	check-loop-latency check-flat-timing check-views
+	check-loop-latency check-flat-timing check-views check-antenna
 
 # parasitics
 #
@@ -218,6 +219,17 @@ check-flat-timing: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spe
 	done; done; \
 	exit $$status
 
+# Antenna rule on the merged GDS of the top, with the kit's deck made
+# stricter: a diode or driver counts only from the layer that joins it to the
+# gate, since the partition's abstract carries no antenna values. The run
+# takes about an hour.
+ANTENNA_THREADS ?= 3
+check-antenna:
+	@mkdir -p $(CHECKS)/antenna
+	python3 scripts/check_antenna.py --gds $(TOP_GDS) --top desync_top --def $(TOP_DEF) --part-def $(PART_DEF) \
+	  --out $(CHECKS)/antenna --threads $(ANTENNA_THREADS) > $(CHECKS)/antenna/check.log 2>&1; \
+	status=$$?; cat $(CHECKS)/antenna/check.log; exit $$status
+
 # checks on their bad inputs
 #
 # Each check runs on a small bad input and must fail on it with at least the
@@ -269,4 +281,9 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	  --def $(BAD)/views_bad.def,^FAIL views of views_bad: 0 of,1); \
 	$(call refused,compliance,python3 scripts/compliance.py --out $(SELFTEST)/compliance.rst \
 	  --level chip_rules_bad tests/cases/chip_rules_bad.def,^compliance: FAIL,1); \
+	python3 tests/cases/antenna_bad.py $(SELFTEST)/antenna; \
+	$(call refused,antenna,python3 scripts/check_antenna.py --gds $(SELFTEST)/antenna/antenna_bad.gds --top antenna_bad \
+	  --def $(SELFTEST)/antenna/antenna_bad.def --out $(SELFTEST)/antenna,^FAIL antenna Ant.b_Metal2 .* net long_net,1); \
+	$(call refused,antenna-missing,python3 scripts/check_antenna.py --gds $(SELFTEST)/none.gds --top antenna_bad \
+	  --def $(SELFTEST)/antenna/antenna_bad.def --out $(SELFTEST)/antenna_missing,^FAIL cannot check: missing file,1); \
 	exit $$status

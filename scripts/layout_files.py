@@ -38,7 +38,7 @@ class Lef:
             self.read(require(path))
 
     def read(self, path):
-        layer = via = macro = pin = None
+        layer = via = macro = pin = pin_layer = None
         via_layer = None
         with open(path) as handle:
             for line in handle:
@@ -55,6 +55,13 @@ class Lef:
                     self.vias[via] = {}
                 elif key == "LAYER" and via:
                     via_layer = words[1]
+                elif key == "LAYER" and pin:
+                    pin_layer = words[1]
+                elif key == "RECT" and pin and pin_layer:
+                    numbers = [float(value) for value in words[1:5]]
+                    self.macros[macro]["pins"][pin]["shapes"].append((pin_layer, numbers))
+                elif key == "ANTENNAGATEAREA" and pin:
+                    self.macros[macro]["pins"][pin]["gate_area"] = float(words[1])
                 elif key == "RECT" and via and via_layer:
                     numbers = [float(value) for value in words[1:5]]
                     self.vias[via].setdefault(via_layer, []).append(numbers)
@@ -67,7 +74,8 @@ class Lef:
                     self.macros[macro]["size"] = (float(words[1]), float(words[3]))
                 elif key == "PIN" and macro:
                     pin = words[1]
-                    self.macros[macro]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                    self.macros[macro]["pins"][pin] = {"direction": "", "use": "SIGNAL", "shapes": [], "gate_area": 0.0}
+                    pin_layer = None
                 elif key == "DIRECTION" and pin:
                     self.macros[macro]["pins"][pin]["direction"] = words[1]
                 elif key == "USE" and pin:
@@ -297,7 +305,8 @@ def read_rules(path):
     return widths
 
 
-def load(path, extra_lefs=()):
+# blocks: hardened blocks that are read from their own DEF and need no LEF
+def load(path, extra_lefs=(), blocks=()):
     macros = set()
     with open(require(path)) as handle:
         inside = False
@@ -310,7 +319,7 @@ def load(path, extra_lefs=()):
                 master = line.split()[2]
                 if not master.startswith("sg13g2_"):
                     macros.add(master)
-    own = {os.path.basename(lef)[:-4] for lef in extra_lefs}
+    own = {os.path.basename(lef)[:-4] for lef in extra_lefs} | set(blocks)
     lef = Lef([TECH_LEF, CELL_LEF, *macro_lefs(sorted(macros - own)), *extra_lefs])
     return Def(path, lef, read_rules(path))
 

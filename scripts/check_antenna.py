@@ -1,0 +1,390 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import subprocess
+import time
+import xml.etree.ElementTree as ElementTree
+
+import layout_files
+from layout_files import InputError
+
+KIT_DECKS = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks")
+
+# The kit's deck counts a diode that only a higher metal joins, and then
+# holds the net to the limit with a diode, 100 times the plain one. These
+# edits count a layer's area only where no diode has joined the net by that
+# layer, and hold every net to the plain limit.
+EDITS = [
+    ("area(d) > 0.16 ? 1 : 0", "0"),
+    ("{ var =>", '{ "d" => diode, var =>'),
+    ("area(#{var})", "area(d) > 0.16 ? 0 : area(#{var})"),
+    ("script_dir = File.expand_path(File.dirname(__FILE__))", f"script_dir = '{KIT_DECKS}'"),
+]
+
+
+def strict_deck(path):
+    kit_deck = layout_files.require(f"{KIT_DECKS}/antenna.drc")
+    text = open(kit_deck).read()
+    for old, new in EDITS:
+        found = text.count(old)
+        if found != 1:
+            raise InputError(f"the kit's antenna deck holds '{old}' {found} times, not once")
+        text = text.replace(old, new)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+# the cumulative ratio that each rule holds to its limit
+def ratio_name(rule):
+    layers = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+              "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2", "Via1": "sum_v1",
+              "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4", "TopVia1": "sum_v1_tv1",
+              "TopVia2": "sum_v1_tv2"}
+    return layers.get(rule.partition("_")[2])
+
+
+RULES = ["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"] + [
+    f"Ant.{kind}_{layer}" for kind in "be" for layer in
+    ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")] + [
+    f"Ant.{kind}_{layer}" for kind in "df" for layer in ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")]
+
+
+def run_deck(deck, gds, top, report, log, threads, timeout):
+    layout_files.require(gds)
+    if os.path.exists(report):
+        os.remove(report)
+    command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(gds)}", "-rd", f"topcell={top}",
+               "-rd", f"report={os.path.abspath(report)}", "-rd", f"threads={threads}",
+               "-rd", f"log={os.path.join(os.path.dirname(os.path.abspath(log)), 'deck.log')}"]
+    start = time.time()
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        except FileNotFoundError:
+            raise InputError("klayout is not installed")
+        except subprocess.TimeoutExpired:
+            raise InputError(f"KLayout did not finish within {timeout} s, see {log}")
+    seconds = time.time() - start
+    text = open(log).read()
+    errors = [line for line in text.splitlines() if "ERROR" in line or "Error" in line]
+    if result.returncode != 0 or errors:
+        raise InputError(f"KLayout ended with status {result.returncode}: "
+                         f"{errors[0] if errors else text.strip().splitlines()[-1:]}, see {log}")
+    print(f"deck run: {seconds:.0f} s on {gds}")
+
+
+def parse_values(values):
+    shapes = []
+    properties = {}
+    for value in values:
+        text = (value.text or "").strip()
+        if text.startswith("[#"):
+            name, _, rest = text[2:].partition("]")
+            kind, _, number = rest.strip().partition(":")
+            if kind != "float":
+                raise InputError(f"unknown value in the report: {text}")
+            properties[name] = float(number)
+        elif text.startswith(("polygon:", "box:")):
+            numbers = [float(word) for word in text.partition(":")[2].strip(" ()").replace(";", ",").split(",")]
+            xs, ys = numbers[0::2], numbers[1::2]
+            if not xs or len(xs) != len(ys):
+                raise InputError(f"cannot read the shape {text}")
+            shapes.append((min(xs), min(ys), max(xs), max(ys)))
+        else:
+            raise InputError(f"unknown value in the report: {text}")
+    return shapes, properties
+
+
+# report items as (rule, limit, box in the top in um, properties)
+def read_report(path, top):
+    layout_files.require(path)
+    try:
+        root = ElementTree.parse(path).getroot()
+    except ElementTree.ParseError as error:
+        raise InputError(f"cannot parse {path}: {error}")
+    if root.tag != "report-database" or root.find("items") is None or root.find("categories") is None:
+        raise InputError(f"{path} is not a report database")
+    if (root.findtext("top-cell") or "").strip() != top:
+        raise InputError(f"the report's top cell is {root.findtext('top-cell')}, not {top}")
+
+    limits = {}
+    for category in root.iter("category"):
+        name = category.findtext("name")
+        if name is None:
+            continue
+        description = category.findtext("description") or ""
+        number = description.rstrip(". ").rpartition(" ")[2]
+        try:
+            limits[name] = float(number)
+        except ValueError:
+            limits[name] = None
+    missing = [rule for rule in RULES if rule not in limits]
+    if missing:
+        raise InputError(f"the report has no section for {', '.join(missing)}")
+
+    # placements of each cell in the top, through its references
+    placements = {top: [(0.0, 0.0, 0, False)]}
+    references = {}
+    for cell in root.find("cells") if root.find("cells") is not None else []:
+        name = cell.findtext("name")
+        references[name] = [(item.findtext("parent"), item.findtext("trans"))
+                            for item in cell.iter("reference")]
+
+    def place(cell, depth=0):
+        if cell in placements:
+            return placements[cell]
+        if depth > 20 or not references.get(cell):
+            raise InputError(f"the report's cell {cell} has no placement in {top}")
+        result = []
+        for parent, trans in references[cell]:
+            for parent_place in place(parent, depth + 1):
+                result.append(compose(parent_place, transform(trans)))
+        placements[cell] = result
+        return result
+
+    items = []
+    for item in root.find("items"):
+        rule = (item.findtext("category") or "").strip("'")
+        if rule not in limits:
+            raise InputError(f"an item of the report names no known rule: {rule}")
+        values = item.find("values")
+        shapes, properties = parse_values(values if values is not None else [])
+        if not shapes:
+            raise InputError(f"an item of rule {rule} has no shape")
+        for placement in place((item.findtext("cell") or "").strip()):
+            for box in shapes:
+                items.append((rule, limits[rule], apply(placement, box), properties))
+    return items
+
+
+# transformations as (dx, dy, quarter turns, mirrored in x before the turn)
+def transform(text):
+    words = (text or "").replace(",", " ").split()
+    code = words.pop(0) if words and words[0][:1] in ("r", "m") else "r0"
+    if words and words[0].startswith("*"):
+        if float(words.pop(0)[1:]) != 1:
+            raise InputError(f"a reference of the report is magnified: {text}")
+    if len(words) != 2 or code not in ("r0", "r90", "r180", "r270", "m0", "m45", "m90", "m135"):
+        raise InputError(f"cannot read the transformation {text}")
+    dx, dy = float(words[0]), float(words[1])
+    turns = {"r0": 0, "r90": 1, "r180": 2, "r270": 3, "m0": 0, "m45": 1, "m90": 2, "m135": 3}[code]
+    return dx, dy, turns, code.startswith("m")
+
+
+def apply_point(placement, x, y):
+    dx, dy, turns, mirror = placement
+    if mirror:
+        y = -y
+    for _ in range(turns):
+        x, y = -y, x
+    return x + dx, y + dy
+
+
+def apply(placement, box):
+    corners = [apply_point(placement, x, y) for x in (box[0], box[2]) for y in (box[1], box[3])]
+    xs, ys = [x for x, _ in corners], [y for _, y in corners]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def compose(outer, inner):
+    x, y = apply_point(outer, inner[0], inner[1])
+    dx, dy, turns, mirror = outer
+    inner_turns = -inner[2] if mirror else inner[2]
+    return x, y, (turns + inner_turns) % 4, mirror != inner[3]
+
+
+# Forward placement of a cell's point (u, v) for a DEF orientation, with the
+# cell's width and height, and its inverse.
+def place_point(orient, u, v, width, height):
+    return {"N": (u, v), "S": (width - u, height - v), "FN": (width - u, v), "FS": (u, height - v),
+            "W": (height - v, u), "E": (v, width - u), "FW": (v, u), "FE": (height - v, width - u)}[orient]
+
+
+def unplace_point(orient, x, y, width, height):
+    return {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (y, height - x), "E": (width - y, x), "FW": (y, x), "FE": (width - y, height - x)}[orient]
+
+
+def turned(orient):
+    return orient in ("E", "W", "FE", "FW")
+
+
+def distance(a, b):
+    dx = max(a[0] - b[2], b[0] - a[2], 0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+class Level:
+    BUCKET = 50000
+
+    def __init__(self, path, blocks=()):
+        self.design = layout_files.load(path, blocks=blocks)
+        self.name = design_name(path)
+        self.net_of = {}
+        for name, net in self.design.nets.items():
+            for component, pin in net["pins"]:
+                self.net_of[(component, pin)] = name
+        self.buckets = {}
+        for name, (master, place) in self.design.components.items():
+            if not place or master not in self.design.lef.macros:
+                continue
+            box = self.bbox(name)
+            for i in range(box[0] // self.BUCKET, box[2] // self.BUCKET + 1):
+                for j in range(box[1] // self.BUCKET, box[3] // self.BUCKET + 1):
+                    self.buckets.setdefault((i, j), []).append(name)
+
+    def bbox(self, name):
+        master, (x, y, orient) = self.design.components[name]
+        width, height = (round(size * self.design.dbu) for size in self.design.lef.macros[master]["size"])
+        if turned(orient):
+            width, height = height, width
+        return x, y, x + width, y + height
+
+    def pin_boxes(self, name, pin):
+        master, (x, y, orient) = self.design.components[name]
+        dbu = self.design.dbu
+        width, height = self.design.lef.macros[master]["size"]
+        boxes = []
+        for _, rect in self.design.lef.macros[master]["pins"][pin]["shapes"]:
+            corners = [place_point(orient, u, v, width, height) for u in (rect[0], rect[2]) for v in (rect[1], rect[3])]
+            xs, ys = [x + u * dbu for u, _ in corners], [y + v * dbu for _, v in corners]
+            boxes.append((min(xs), min(ys), max(xs), max(ys)))
+        return boxes
+
+    # the gate's cell, input pin and net at a marker (box in dbu)
+    def gate(self, box):
+        key = ((box[0] + box[2]) // 2 // self.BUCKET, (box[1] + box[3]) // 2 // self.BUCKET)
+        for name in self.buckets.get(key, []):
+            cell = self.bbox(name)
+            if not (cell[0] <= box[0] and cell[1] <= box[1] and box[2] <= cell[2] and box[3] <= cell[3]):
+                continue
+            master = self.design.components[name][0]
+            pins = [(min(distance(box, shape) for shape in self.pin_boxes(name, pin)), pin)
+                    for pin, data in self.design.lef.macros[master]["pins"].items()
+                    if data["direction"] == "INPUT" and data["shapes"]]
+            if not pins:
+                continue
+            pin = min(pins)[1]
+            return name, master, pin, self.net_of.get((name, pin))
+        return None
+
+    # guard diodes on a net, with the distance of the nearest from a box
+    def diodes(self, net, box):
+        found = [distance(box, self.bbox(component)) for component, _ in self.design.nets.get(net, {"pins": []})["pins"]
+                 if component in self.design.components and self.design.components[component][0] == DIODE]
+        return len(found), min(found) / self.design.dbu if found else None
+
+
+DIODE = "sg13g2_antennanp"
+
+
+def design_name(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("DESIGN "):
+                return line.split()[1]
+            if line.startswith("COMPONENTS"):
+                break
+    raise InputError(f"{path} names no design")
+
+
+def diode_note(count, nearest):
+    return "no diode" if not count else f"{count} diodes, nearest {nearest:.1f} um"
+
+
+# net, gate pin and diodes at a marker, in the top or in a partition
+def locate(box, top, part):
+    dbu = top.design.dbu
+    area = tuple(round(value * dbu) for value in box)
+    if part:
+        for name, (master, place) in top.design.components.items():
+            if master != part.name or not place:
+                continue
+            x, y, orient = place
+            die = part.design.die
+            width, height = die[2] - die[0], die[3] - die[1]
+            outline = (x, y, x + (height if turned(orient) else width), y + (width if turned(orient) else height))
+            if not (outline[0] <= area[0] and outline[1] <= area[1] and area[2] <= outline[2] and area[3] <= outline[3]):
+                continue
+            corners = [unplace_point(orient, px - x, py - y, width, height) for px in (area[0], area[2])
+                       for py in (area[1], area[3])]
+            local = (min(u for u, _ in corners) + die[0], min(v for _, v in corners) + die[1],
+                     max(u for u, _ in corners) + die[0], max(v for _, v in corners) + die[1])
+            found = part.gate(local)
+            if not found:
+                return f"{name}, no gate pin found", f"{name}/?"
+            cell, master, pin, net = found
+            text = f"net {name}/{net} at {name}/{cell}/{pin} ({master}), {diode_note(*part.diodes(net, local))}"
+            key = f"{name}/{net}"
+            ports = [port for component, port in part.design.nets.get(net, {"pins": []})["pins"] if component == "PIN"]
+            for port in ports:
+                outer = top.net_of.get((name, port))
+                text += f", port {port} on top net {outer}, {diode_note(*top.diodes(outer, area))}"
+            return text, key
+    found = top.gate(area)
+    if not found:
+        return "no gate pin found", None
+    cell, master, pin, net = found
+    return f"net {net} at {cell}/{pin} ({master}), {diode_note(*top.diodes(net, area))}", net
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--top", required=True, help="top cell of the GDS")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top cell")
+    parser.add_argument("--part-def", help="routed DEF of a hardened block placed in the top")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=3 * 3600, help="seconds")
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.out, exist_ok=True)
+    deck = f"{arguments.out}/strict_antenna.drc"
+    report = f"{arguments.out}/antenna.lyrdb"
+    strict_deck(deck)
+    run_deck(deck, arguments.gds, arguments.top, report, f"{arguments.out}/klayout.log", arguments.threads,
+             arguments.timeout)
+    items = read_report(report, arguments.top)
+    print(f"report {report}: {len(items)} markers")
+    return summarize(items, arguments.def_file, arguments.part_def)
+
+
+def summarize(items, def_file, part_def):
+    part = Level(part_def) if part_def else None
+    top = Level(def_file, blocks=[part.name] if part else [])
+
+    # One line a net and rule, at its worst ratio. The cumulative rules mark
+    # a net once for each layer from the first that breaks the limit, and
+    # these layers go on the same line.
+    violations = {}
+    for rule, limit, box, properties in items:
+        text, key = locate(box, top, part)
+        ratio = properties.get(ratio_name(rule) or "")
+        entry = violations.setdefault((rule.partition("_")[0], key or box),
+                                      {"rules": set(), "ratio": None, "box": box, "text": text, "limit": limit})
+        entry["rules"].add(rule)
+        if ratio is not None and (entry["ratio"] is None or ratio > entry["ratio"]):
+            entry["ratio"] = ratio
+
+    nets = set()
+    for (_, key), entry in sorted(violations.items(), key=lambda pair: -(pair[1]["ratio"] or 0)):
+        nets.add(key)
+        rules = sorted(entry["rules"], key=RULES.index)
+        rules = rules[0] if len(rules) == 1 else f"{rules[0]} to {rules[-1].partition('_')[2]}"
+        ratio = "no ratio in the report" if entry["ratio"] is None else f"ratio {entry['ratio']:.1f}"
+        limit = "" if entry["limit"] is None else f" over {entry['limit']:g}"
+        box = entry["box"]
+        print(f"FAIL antenna {rules} {ratio}{limit} at ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f}), "
+              f"{entry['text']}")
+    print(f"markers {len(items)}, violations {len(violations)}, nets {len(nets)}")
+    print(f"FIGURE antenna_violations {len(violations)}")
+    if violations:
+        return 1
+    print("ok   antenna: no violation")
+    return 0
+
+
+if __name__ == "__main__":
+    layout_files.run(main)
