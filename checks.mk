@@ -219,15 +219,14 @@ check-flat-timing: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spe
 	done; done; \
 	exit $$status
 
-# Antenna rule on the merged GDS of the top, with the kit's deck made
-# stricter: a diode or driver counts only from the layer that joins it to the
-# gate, since the partition's abstract carries no antenna values. The run
-# takes about an hour.
-ANTENNA_THREADS ?= 3
+# Antenna rule on the merged GDS of the top, wires inside the partitions
+# included, by the kit's deck made stricter: a diode or a driver counts only
+# from the layer that joins it to the gate. The deck takes about 16 minutes
+# on the top, so only make signoff runs it.
 check-antenna:
 	@mkdir -p $(CHECKS)/antenna
 	python3 scripts/check_antenna.py --gds $(TOP_GDS) --top desync_top --def $(TOP_DEF) --part-def $(PART_DEF) \
-	  --out $(CHECKS)/antenna --threads $(ANTENNA_THREADS) > $(CHECKS)/antenna/check.log 2>&1; \
+	  --out $(CHECKS)/antenna > $(CHECKS)/antenna/check.log 2>&1; \
 	status=$$?; cat $(CHECKS)/antenna/check.log; exit $$status
 
 # checks on their bad inputs

@@ -5,15 +5,19 @@ import subprocess
 import time
 import xml.etree.ElementTree as ElementTree
 
+import klayout.db as db
+
 import layout_files
 from layout_files import InputError
 
 KIT_DECKS = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks")
+CELL_GDS = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds")
 
-# The kit's deck counts a diode that only a higher metal joins, and then
-# holds the net to the limit with a diode, 100 times the plain one. These
-# edits count a layer's area only where no diode has joined the net by that
-# layer, and hold every net to the plain limit.
+# The kit's deck holds a net with any diode on it, a driver's drain
+# included, to the limit with a diode (20000 against 200), even where only a
+# higher metal joins that diode to the gate. These edits count a layer's area
+# only while no diode has joined the gate by that layer, and hold every net to
+# the plain limit. The last one points the deck at its rule values in the kit.
 EDITS = [
     ("area(d) > 0.16 ? 1 : 0", "0"),
     ("{ var =>", '{ "d" => diode, var =>'),
@@ -49,12 +53,12 @@ RULES = ["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"] + [
     f"Ant.{kind}_{layer}" for kind in "df" for layer in ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")]
 
 
-def run_deck(deck, gds, top, report, log, threads, timeout):
+def run_deck(deck, gds, top, report, log, timeout):
     layout_files.require(gds)
     if os.path.exists(report):
         os.remove(report)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(gds)}", "-rd", f"topcell={top}",
-               "-rd", f"report={os.path.abspath(report)}", "-rd", f"threads={threads}",
+               "-rd", f"report={os.path.abspath(report)}", "-rd", "threads=1",
                "-rd", f"log={os.path.join(os.path.dirname(os.path.abspath(log)), 'deck.log')}"]
     start = time.time()
     with open(log, "w") as handle:
@@ -68,8 +72,8 @@ def run_deck(deck, gds, top, report, log, threads, timeout):
     text = open(log).read()
     errors = [line for line in text.splitlines() if "ERROR" in line or "Error" in line]
     if result.returncode != 0 or errors:
-        raise InputError(f"KLayout ended with status {result.returncode}: "
-                         f"{errors[0] if errors else text.strip().splitlines()[-1:]}, see {log}")
+        detail = errors[0] if errors else (text.strip().splitlines() or ["no output"])[-1]
+        raise InputError(f"KLayout ended with status {result.returncode}: {detail}, see {log}")
     print(f"deck run: {seconds:.0f} s on {gds}")
 
 
@@ -215,6 +219,52 @@ def distance(a, b):
     return (dx * dx + dy * dy) ** 0.5
 
 
+# Gate to input pin inside a standard cell, through its own GatPoly,
+# contacts on GatPoly and Metal1, to the Metal1 of the pin in the LEF.
+class CellLibrary:
+    def __init__(self, path):
+        self.layout = db.Layout()
+        self.layout.read(layout_files.require(path))
+        self.layers = {}
+        self.found = {}
+
+    def regions(self, master):
+        if master not in self.layers:
+            cell = self.layout.cell(master)
+            if cell is None:
+                self.layers[master] = None
+            else:
+                poly, contact, metal = (db.Region(cell.begin_shapes_rec(self.layout.layer(number, 0)))
+                                        for number in (5, 6, 8))
+                self.layers[master] = (poly.merged(), contact.interacting(poly), metal.merged())
+        return self.layers[master]
+
+    def input_at(self, master, box, inputs, dbu):
+        key = (master, box)
+        if key not in self.found:
+            self.found[key] = self.trace(master, box, inputs, dbu)
+        return self.found[key]
+
+    def trace(self, master, box, inputs, dbu):
+        layers = self.regions(master)
+        if layers is None:
+            return None
+        poly, contact, metal = layers
+        scale = 1 / (dbu * self.layout.dbu)
+        seed = db.Region(db.Box(*(round(value * scale) for value in box)))
+        net_poly = poly.interacting(seed)
+        while True:
+            net_metal = metal.interacting(contact.interacting(net_poly))
+            grown = poly.interacting(contact.interacting(net_metal)) + poly.interacting(seed)
+            if grown.merged().count() == net_poly.merged().count():
+                break
+            net_poly = grown.merged()
+        found = [pin for pin, shapes in inputs.items()
+                 if not net_metal.interacting(db.Region([db.Box(*(round(value / self.layout.dbu) for value in rect))
+                                                         for layer, rect in shapes if layer == "Metal1"])).is_empty()]
+        return found[0] if len(found) == 1 else None
+
+
 class Level:
     BUCKET = 50000
 
@@ -252,22 +302,29 @@ class Level:
             boxes.append((min(xs), min(ys), max(xs), max(ys)))
         return boxes
 
-    # the gate's cell, input pin and net at a marker (box in dbu)
-    def gate(self, box):
+    # the cell and input pin at a marker (box in dbu), and how the pin was found
+    def gate(self, box, cells):
         key = ((box[0] + box[2]) // 2 // self.BUCKET, (box[1] + box[3]) // 2 // self.BUCKET)
         for name in self.buckets.get(key, []):
             cell = self.bbox(name)
             if not (cell[0] <= box[0] and cell[1] <= box[1] and box[2] <= cell[2] and box[3] <= cell[3]):
                 continue
-            master = self.design.components[name][0]
-            pins = [(min(distance(box, shape) for shape in self.pin_boxes(name, pin)), pin)
-                    for pin, data in self.design.lef.macros[master]["pins"].items()
-                    if data["direction"] == "INPUT" and data["shapes"]]
-            if not pins:
+            master, (x, y, orient) = self.design.components[name]
+            inputs = {pin: data["shapes"] for pin, data in self.design.lef.macros[master]["pins"].items()
+                      if data["direction"] == "INPUT" and data["shapes"]}
+            if not inputs:
                 continue
-            pin = min(pins)[1]
-            return name, master, pin, self.net_of.get((name, pin))
-        return None
+            width, height = (round(size * self.design.dbu) for size in self.design.lef.macros[master]["size"])
+            corners = [unplace_point(orient, px - x, py - y, width, height) for px in (box[0], box[2])
+                       for py in (box[1], box[3])]
+            local = (min(u for u, _ in corners), min(v for _, v in corners),
+                     max(u for u, _ in corners), max(v for _, v in corners))
+            pin = cells.input_at(master, local, inputs, self.design.dbu)
+            if pin:
+                return name, pin, "traced"
+            gaps = [(min(distance(box, shape) for shape in self.pin_boxes(name, pin)), pin) for pin in inputs]
+            return name, min(gaps)[1], "nearest pin"
+        return None, None, None
 
     # guard diodes on a net, with the distance of the nearest from a box
     def diodes(self, net, box):
@@ -290,43 +347,45 @@ def design_name(path):
 
 
 def diode_note(count, nearest):
-    return "no diode" if not count else f"{count} diodes, nearest {nearest:.1f} um"
+    if not count:
+        return "no diode"
+    return f"{count} diode{'s' if count > 1 else ''}, nearest {nearest:.1f} um"
 
 
-# net, gate pin and diodes at a marker, in the top or in a partition
-def locate(box, top, part):
-    dbu = top.design.dbu
-    area = tuple(round(value * dbu) for value in box)
-    if part:
-        for name, (master, place) in top.design.components.items():
-            if master != part.name or not place:
-                continue
-            x, y, orient = place
-            die = part.design.die
-            width, height = die[2] - die[0], die[3] - die[1]
-            outline = (x, y, x + (height if turned(orient) else width), y + (width if turned(orient) else height))
-            if not (outline[0] <= area[0] and outline[1] <= area[1] and area[2] <= outline[2] and area[3] <= outline[3]):
-                continue
-            corners = [unplace_point(orient, px - x, py - y, width, height) for px in (area[0], area[2])
-                       for py in (area[1], area[3])]
-            local = (min(u for u, _ in corners) + die[0], min(v for _, v in corners) + die[1],
-                     max(u for u, _ in corners) + die[0], max(v for _, v in corners) + die[1])
-            found = part.gate(local)
-            if not found:
-                return f"{name}, no gate pin found", f"{name}/?"
-            cell, master, pin, net = found
-            text = f"net {name}/{net} at {name}/{cell}/{pin} ({master}), {diode_note(*part.diodes(net, local))}"
-            key = f"{name}/{net}"
-            ports = [port for component, port in part.design.nets.get(net, {"pins": []})["pins"] if component == "PIN"]
-            for port in ports:
-                outer = top.net_of.get((name, port))
-                text += f", port {port} on top net {outer}, {diode_note(*top.diodes(outer, area))}"
-            return text, key
-    found = top.gate(area)
-    if not found:
-        return "no gate pin found", None
-    cell, master, pin, net = found
-    return f"net {net} at {cell}/{pin} ({master}), {diode_note(*top.diodes(net, area))}", net
+# the level, the placement of a partition and the box in that level's dbu
+def level_of(box, top, part):
+    area = tuple(round(value * top.design.dbu) for value in box)
+    if not part:
+        return top, None, area
+    for name, (master, place) in top.design.components.items():
+        if master != part.name or not place:
+            continue
+        x, y, orient = place
+        die = part.design.die
+        width, height = die[2] - die[0], die[3] - die[1]
+        outline = (x, y, x + (height if turned(orient) else width), y + (width if turned(orient) else height))
+        if not (outline[0] <= area[0] and outline[1] <= area[1] and area[2] <= outline[2] and area[3] <= outline[3]):
+            continue
+        corners = [unplace_point(orient, px - x, py - y, width, height) for px in (area[0], area[2])
+                   for py in (area[1], area[3])]
+        local = (min(u for u, _ in corners) + die[0], min(v for _, v in corners) + die[1],
+                 max(u for u, _ in corners) + die[0], max(v for _, v in corners) + die[1])
+        return part, name, local
+    return top, None, area
+
+
+# net, gate pin and diodes of a gate, in the top or in a partition
+def describe(level, instance, cell, pin, area, top, top_area):
+    prefix = f"{instance}/" if instance else ""
+    net = level.net_of.get((cell, pin))
+    master = level.design.components[cell][0]
+    text = f"net {prefix}{net} at {prefix}{cell}/{pin} ({master}), {diode_note(*level.diodes(net, area))}"
+    if instance:
+        ports = [port for component, port in level.design.nets.get(net, {"pins": []})["pins"] if component == "PIN"]
+        for port in ports:
+            outer = top.net_of.get((instance, port))
+            text += f", port {port} on top net {outer}, {diode_note(*top.diodes(outer, top_area))}"
+    return text, f"{prefix}{net}"
 
 
 def main():
@@ -336,7 +395,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top cell")
     parser.add_argument("--part-def", help="routed DEF of a hardened block placed in the top")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3 * 3600, help="seconds")
     arguments = parser.parse_args()
 
@@ -344,8 +402,7 @@ def main():
     deck = f"{arguments.out}/strict_antenna.drc"
     report = f"{arguments.out}/antenna.lyrdb"
     strict_deck(deck)
-    run_deck(deck, arguments.gds, arguments.top, report, f"{arguments.out}/klayout.log", arguments.threads,
-             arguments.timeout)
+    run_deck(deck, arguments.gds, arguments.top, report, f"{arguments.out}/klayout.log", arguments.timeout)
     items = read_report(report, arguments.top)
     print(f"report {report}: {len(items)} markers")
     return summarize(items, arguments.def_file, arguments.part_def)
@@ -358,9 +415,17 @@ def summarize(items, def_file, part_def):
     # One line a net and rule, at its worst ratio. The cumulative rules mark
     # a net once for each layer from the first that breaks the limit, and
     # these layers go on the same line.
+    cells = CellLibrary(CELL_GDS)
     violations = {}
     for rule, limit, box, properties in items:
-        text, key = locate(box, top, part)
+        level, instance, area = level_of(box, top, part)
+        cell, pin, how = level.gate(area, cells)
+        if cell:
+            top_area = tuple(round(value * top.design.dbu) for value in box)
+            text, key = describe(level, instance, cell, pin, area, top, top_area)
+            text += "" if how == "traced" else f", {how}"
+        else:
+            text, key = f"{instance or 'top'}, no gate pin found", None
         ratio = properties.get(ratio_name(rule) or "")
         entry = violations.setdefault((rule.partition("_")[0], key or box),
                                       {"rules": set(), "ratio": None, "box": box, "text": text, "limit": limit})
@@ -371,7 +436,7 @@ def summarize(items, def_file, part_def):
     nets = set()
     for (_, key), entry in sorted(violations.items(), key=lambda pair: -(pair[1]["ratio"] or 0)):
         nets.add(key)
-        rules = sorted(entry["rules"], key=RULES.index)
+        rules = sorted(entry["rules"], key=lambda rule: RULES.index(rule) if rule in RULES else len(RULES))
         rules = rules[0] if len(rules) == 1 else f"{rules[0]} to {rules[-1].partition('_')[2]}"
         ratio = "no ratio in the report" if entry["ratio"] is None else f"ratio {entry['ratio']:.1f}"
         limit = "" if entry["limit"] is None else f" over {entry['limit']:g}"
