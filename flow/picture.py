@@ -18,6 +18,8 @@ config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
+config.produce_inst_names = True
+config.instance_property_name = "name"
 source = db.Layout()
 source.read(def_file, options)
 top = source.top_cell()
@@ -27,7 +29,7 @@ drawing = db.Layout()
 drawing.dbu = source.dbu
 canvas = drawing.create_cell("view")
 wiring = os.environ.get("PICTURE_WIRES", "").split()
-names = ["die", "cells", "macros", "pins"] + wiring
+names = ["die", "cells", "macros", "pins", "spares"] + wiring
 kinds = {name: drawing.layer(index, 0) for index, name in enumerate(names, 1)}
 canvas.shapes(kinds["die"]).insert(top.bbox())
 for instance in top.each_inst():
@@ -37,6 +39,9 @@ for instance in top.each_inst():
     box = instance.bbox()
     large = box.width() * source.dbu > 50 and box.height() * source.dbu > 50
     canvas.shapes(kinds["macros" if large else "cells"]).insert(box)
+    # spare cells, drawn larger so that their clusters show at the picture's scale
+    if str(instance.property("name") or "").startswith("spare_"):
+        canvas.shapes(kinds["spares"]).insert(box.enlarged(round(4 / source.dbu)))
 for layer_index in source.layer_indexes():
     info = source.get_info(layer_index)
     name = info.name or ""
@@ -51,7 +56,8 @@ view.set_config("grid-visible", "false")
 cellview = view.create_layout(True)
 view.cellview(cellview).layout().assign(drawing)
 view.select_cell(view.cellview(cellview).layout().cell("view").cell_index(), cellview)
-styles = {"die": (0x000000, 1), "cells": (0x9ab8d8, 0), "macros": (0x505050, 2), "pins": (0xd03020, 0)}
+styles = {"die": (0x000000, 1), "cells": (0x9ab8d8, 0), "macros": (0x505050, 2), "pins": (0xd03020, 0),
+          "spares": (0xe65100, 0)}
 palette = [0x2e7d32, 0xf9a825, 0x6a1b9a, 0xc62828, 0x00838f, 0x000000]
 for position, name in enumerate(wiring):
     styles[name] = (palette[position % len(palette)], 1)
