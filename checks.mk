@@ -282,7 +282,7 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	  --level chip_rules_bad tests/cases/chip_rules_bad.def,^compliance: FAIL,1); \
 	python3 tests/cases/antenna_bad.py $(SELFTEST)/antenna; \
 	$(call refused,antenna,python3 scripts/check_antenna.py --gds $(SELFTEST)/antenna/antenna_bad.gds --top antenna_bad \
-	  --def $(SELFTEST)/antenna/antenna_bad.def --out $(SELFTEST)/antenna,^FAIL antenna Ant.b_Metal2 .* net long_net,1); \
+	  --def $(SELFTEST)/antenna/antenna_bad.def --out $(SELFTEST)/antenna,^FAIL antenna Ant.b_Metal2 .* net long_net_[01] at u_load_[01]/A,2); \
 	$(call refused,antenna-missing,python3 scripts/check_antenna.py --gds $(SELFTEST)/none.gds --top antenna_bad \
 	  --def $(SELFTEST)/antenna/antenna_bad.def --out $(SELFTEST)/antenna_missing,^FAIL cannot check: missing file,1); \
 	exit $$status

@@ -100,7 +100,7 @@ def parse_values(values):
 
 
 # report items as (rule, limit, box in the top in um, properties)
-def read_report(path, top):
+def read_report(path, top, gds):
     layout_files.require(path)
     try:
         root = ElementTree.parse(path).getroot()
@@ -126,27 +126,10 @@ def read_report(path, top):
     if missing:
         raise InputError(f"the report has no section for {', '.join(missing)}")
 
-    # placements of each cell in the top, through its references
-    placements = {top: [(0.0, 0.0, 0, False)]}
-    references = {}
-    for cell in root.find("cells") if root.find("cells") is not None else []:
-        name = cell.findtext("name")
-        references[name] = [(item.findtext("parent"), item.findtext("trans"))
-                            for item in cell.iter("reference")]
-
-    def place(cell, depth=0):
-        if cell in placements:
-            return placements[cell]
-        if depth > 20 or not references.get(cell):
-            raise InputError(f"the report's cell {cell} has no placement in {top}")
-        result = []
-        for parent, trans in references[cell]:
-            for parent_place in place(parent, depth + 1):
-                result.append(compose(parent_place, transform(trans)))
-        placements[cell] = result
-        return result
-
+    # Deep mode reports a marker once in the cell that holds it, so a marker
+    # in a placed cell stands for every placement of that cell in the top.
     items = []
+    placements = Placements(gds, top)
     for item in root.find("items"):
         rule = (item.findtext("category") or "").strip("'")
         if rule not in limits:
@@ -155,46 +138,49 @@ def read_report(path, top):
         shapes, properties = parse_values(values if values is not None else [])
         if not shapes:
             raise InputError(f"an item of rule {rule} has no shape")
-        for placement in place((item.findtext("cell") or "").strip()):
+        for placement in placements.of((item.findtext("cell") or "").strip()):
             for box in shapes:
-                items.append((rule, limits[rule], apply(placement, box), properties))
+                moved = db.DBox(*box).transformed(placement)
+                items.append((rule, limits[rule], (moved.left, moved.bottom, moved.right, moved.top), properties))
     return items
 
 
-# transformations as (dx, dy, quarter turns, mirrored in x before the turn)
-def transform(text):
-    words = (text or "").replace(",", " ").split()
-    code = words.pop(0) if words and words[0][:1] in ("r", "m") else "r0"
-    if words and words[0].startswith("*"):
-        if float(words.pop(0)[1:]) != 1:
-            raise InputError(f"a reference of the report is magnified: {text}")
-    if len(words) != 2 or code not in ("r0", "r90", "r180", "r270", "m0", "m45", "m90", "m135"):
-        raise InputError(f"cannot read the transformation {text}")
-    dx, dy = float(words[0]), float(words[1])
-    turns = {"r0": 0, "r90": 1, "r180": 2, "r270": 3, "m0": 0, "m45": 1, "m90": 2, "m135": 3}[code]
-    return dx, dy, turns, code.startswith("m")
+# every placement of a cell in the top cell of the GDS, in um
+class Placements:
+    def __init__(self, gds, top):
+        self.gds = gds
+        self.top = top
+        self.layout = None
+        self.found = {top: [db.DCplxTrans()]}
 
+    def of(self, name):
+        if name not in self.found:
+            if self.layout is None:
+                self.layout = db.Layout()
+                self.layout.read(layout_files.require(self.gds))
+            target = self.layout.cell(name)
+            if target is None:
+                raise InputError(f"the report's cell {name} is not in {self.gds}")
+            self.found[name] = []
+            self.walk(self.layout.cell(self.top), db.DCplxTrans(), target.cell_index(),
+                      set(target.caller_cells()), self.found[name])
+            if not self.found[name]:
+                raise InputError(f"the report's cell {name} is not placed in {self.top}")
+        return self.found[name]
 
-def apply_point(placement, x, y):
-    dx, dy, turns, mirror = placement
-    if mirror:
-        y = -y
-    for _ in range(turns):
-        x, y = -y, x
-    return x + dx, y + dy
-
-
-def apply(placement, box):
-    corners = [apply_point(placement, x, y) for x in (box[0], box[2]) for y in (box[1], box[3])]
-    xs, ys = [x for x, _ in corners], [y for _, y in corners]
-    return min(xs), min(ys), max(xs), max(ys)
-
-
-def compose(outer, inner):
-    x, y = apply_point(outer, inner[0], inner[1])
-    dx, dy, turns, mirror = outer
-    inner_turns = -inner[2] if mirror else inner[2]
-    return x, y, (turns + inner_turns) % 4, mirror != inner[3]
+    def walk(self, cell, outer, target, callers, found):
+        dbu = self.layout.dbu
+        for instance in cell.each_inst():
+            child = instance.cell_index
+            if child != target and child not in callers:
+                continue
+            for member in instance.cell_inst.each_cplx_trans():
+                inner = db.DCplxTrans(member.mag, member.angle, member.is_mirror(), member.disp.x * dbu,
+                                      member.disp.y * dbu)
+                if child == target:
+                    found.append(outer * inner)
+                else:
+                    self.walk(instance.cell, outer * inner, target, callers, found)
 
 
 # Forward placement of a cell's point (u, v) for a DEF orientation, with the
@@ -403,7 +389,7 @@ def main():
     report = f"{arguments.out}/antenna.lyrdb"
     strict_deck(deck)
     run_deck(deck, arguments.gds, arguments.top, report, f"{arguments.out}/klayout.log", arguments.timeout)
-    items = read_report(report, arguments.top)
+    items = read_report(report, arguments.top, arguments.gds)
     print(f"report {report}: {len(items)} markers")
     return summarize(items, arguments.def_file, arguments.part_def)
 
