@@ -210,6 +210,15 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 19 (all with free tracks)
      - 0
      - 6.948
+   * - ``antenna_strict`` (top, 002fe1c, merged GDS)
+     - routed and filled, own antenna check
+     -
+     -
+     -
+     -
+     - 0 (antenna)
+     - 6.948
+
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
 estimates. The ``partition_route`` figures are those of the sign-off's slack

@@ -98,7 +98,9 @@ and clocks, insertion and clock-path slew at every corner and mode (the
 aclk reset synchronizer now sits by the AXI4-Lite ports, which took the
 last four pins under 0.3 ns, `runs/clock_closure.rst`); flat timing and
 every port budget; IR drop from the workload's activity
-(`runs/ir_workload.rst`); scan, reset, loop latency; the hand-off views of
+(`runs/ir_workload.rst`); the antenna rule on the top's merged GDS, with the
+wires inside the partitions and a diode counted only from the layer that
+joins it, 0 violations (`runs/antenna_strict.rst`); scan, reset, loop latency; the hand-off views of
 both levels (`make handoff`, checked by `make check-views`), the
 partition's pin order (`runs/partition_pins.csv`) and the integration notes;
 equivalence of both routed netlists with the RTL (`make equiv`); CI through
@@ -159,6 +161,8 @@ Other targets: `make flow` (both levels to GDS and the partition's views),
 `make signoff` (the flow, the sign-off command whole on each level, the
 project's own checks and the hand-off views), `make release-table` (the
 table above and the figures of the integration notes, from the last runs),
+`make check-antenna` (the antenna rule on the top's merged GDS, counting a
+diode only from the layer that joins it, run by `make signoff`),
 `make check-selftest` (each own check on a bad input), `make equiv`, `make pictures`, `make early`, `make check-floorplan`,
 `make taps-sweep` and `make cases` (the testbench's expected results from
 the model). `build/` should be a link to a folder outside the checkout;
