@@ -1,6 +1,8 @@
-# The partition's abstract has no antenna values, so wires that cross its
-# edge can break the antenna rule in the layout unseen. A diode goes beside
-# each of its inputs and beside each gate that it drives.
+# A net that crosses the partition's edge joins its driver only through
+# upper metal, so its lower wires can break the antenna rule in the merged
+# layout, where the router's check on the partition's abstract sees nothing
+# (runs/antenna_strict.rst). A diode goes beside each of the partition's
+# inputs and beside each gate that it drives.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set guarded 0
