@@ -218,6 +218,22 @@ count of tracks over the adjusted capacity. Area is the outline.
      -
      - 0 (antenna)
      - 6.948
+   * - ``release`` (partition, fc0ac6f, release 1.1 with spare cells, clean ``make signoff``)
+     - routed and filled, whole sign-off
+     - +0.378
+     - 0.000
+     - +0.115
+     - 7 (all with free tracks)
+     - 0
+     - 1.417
+   * - ``release`` (top, fc0ac6f, release 1.1 with spare cells, clean ``make signoff``)
+     - routed and filled, whole sign-off
+     - +0.526
+     - 0.000
+     - +0.165
+     - 24 (all with free tracks)
+     - 0
+     - 6.948
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
@@ -228,13 +244,13 @@ there is over the global router's adjusted capacity.
 Records without a row of their own: ``ir_workload`` (IR drop from the
 workload's activity), ``utilization`` (three placement trials of the
 partition), ``mutants`` (tests for the surviving mutants),
-``compliance`` (the chip-rule figures), ``release`` (one ``make signoff``
-in a clean clone), ``eco_reset_values`` (the model's loop at the reset
+``compliance`` (the chip-rule figures), ``eco_reset_values`` (the model's loop at the reset
 values that release 1.2 asks for) and ``spare_cells`` (the spare cells'
 reach and count).
 
-Two files here are written by make rather than by hand. ``compliance.rst``
-holds the chip-rule figures of both routed levels (``make compliance``), and
+Three files here are written by make rather than by hand. ``compliance.rst``
+holds the chip-rule figures of both routed levels (``make compliance``),
 ``partition_pins.csv`` the partition's pin order with the top-level net at
-each copy (``make pin-order``). Each names the commit and command that
+each copy (``make pin-order``), and ``spare_cells.csv`` the spare-cell
+clusters of both levels (``make spare-map``). Each names the commit and command that
 produced it, and both are regenerated whenever the layouts change.
