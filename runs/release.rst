@@ -1,6 +1,133 @@
 Release runs
 ============
 
+Release 1.1: commit 9ded81d (layouts of fc0ac6f)
+-------------------------------------------------
+
+Release 1.1 is release 1.0 with spare cells at both levels, on the same
+RTL, outline and pins. After global placement a cluster of spare cells
+stands at each point of a 180 um grid over each level's logic area
+(``flow/spare_cells.tcl``, specification Spare cells): 22 clusters of 12
+cells in the partition and 27 of 7 at the top, each with one tie-low and
+one tie-high cell, 264 spare cells a partition and 189 at the top, 1,245 in
+the block (0.86% and 1.20% of each level's standard cells,
+``make check-spares``). Their map is ``spare_cells.csv``. The spare flops
+are on ungated ``clk`` leaves and in the scan chains, whose longest now
+holds 243 flops.
+
+``make signoff`` was run once in a clean clone of ``9ded81d``, beside the
+locked limits, with an empty build folder and an empty HOME. It took
+67 minutes (``real 67m9.933s``): both levels to GDS, the sign-off command whole on the partition
+and then on the top, then the own checks with the hand-off views. The
+final DEFs of both levels came out byte for byte those of the working
+checkout whose sign-off figures ``signoff.csv`` records (MD5
+``ba54b5e35c69...`` and ``8415b9c6bf17...``). Later commits change
+documents, records and the own antenna check's handling of a marker inside
+a placed cell, which finds no marker on these layouts, and one comment in
+the flow, after which both levels were routed again to the same DEFs.
+
+::
+
+   SIGNOFF PASS desync_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS desync_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lock check passed at both levels against the locked limits beside the
+clone, the record check against ``signoff.csv`` (16 and 17 figures), and
+the top's levels check on the partition's run of the same GDS in the same
+clone.
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (002fe1c)
+     - 1.1 (fc0ac6f)
+   * - Sign-off slack, partition (setup / hold)
+     - +0.349 / +0.080 ns
+     - +0.378 / +0.115 ns
+   * - Sign-off slack, top (setup / hold)
+     - +0.543 / +0.169 ns
+     - +0.526 / +0.165 ns
+   * - Flat slack (slow setup / fast hold)
+     - +0.359 / +0.116 ns
+     - +0.384 / +0.121 ns
+   * - Clock skew across both levels (slow / typical / fast)
+     - 0.516 / 0.394 / 0.315 ns
+     - 0.532 / 0.385 / 0.304 ns
+   * - Clock-tree pins over 0.3 ns
+     - 0
+     - 0
+   * - IR drop, partition and top (VDD)
+     - 0.152%, 0.417%
+     - 0.15%, 0.261%
+   * - Utilization at placement, partition and top
+     - 65.81%, 30.66%
+     - 66.25%, 31.02%
+   * - Global-route overflow, partition and top
+     - 7 and 17 edges, all with free tracks
+     - 7 and 20 edges, all with free tracks
+   * - Antenna rule on the merged top GDS (own check)
+     - 0 violations
+     - 0 violations
+   * - Cells as placed
+     - 137,135
+     - 139,727, of which 1,245 spare cells and 230 ties
+
+.. list-table:: Own checks in the clean clone
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-scan``, ``check-reset``, ``check-loop-latency``, ``check-views``
+     - pass (24 and 115 chains flushed, longest 243)
+   * - ``check-chip-rules``
+     - pass at both levels: trunk 0 um off Metal4 and Metal5, reserved
+       tracks, padding, TopMetal2 and TM2.bR 0
+   * - ``check-ir``
+     - pass: 0.15% / 0.13% (partition), 0.261% / 0.209% (top)
+   * - ``check-flat-timing``
+     - pass: slow setup +0.384 ns, fast hold +0.121 ns, every port budget
+   * - ``check-clock``
+     - pass: no clock pin over 0.3 ns at any corner or mode, skew 0.532 /
+       0.385 / 0.304 ns
+   * - ``check-spares``
+     - pass: 264 and 189 spare cells, every input tied, every output open,
+       every flop on an ungated clock and in a chain
+   * - ``check-antenna``
+     - pass: 0 violations on the merged top GDS (16 minutes)
+   * - ``check-utilization``
+     - fail: 66.25% in the partition (55 to 65), 31.02% at the top (57 to
+       67)
+
+``make signoff`` exits 2, on the utilization check alone. This run is
+recorded as release 1.1. The utilization misses stay open in
+``signoff/pending`` with the bounds that the floorplan sets on them
+(specification, Utilization bounds), as do the overflow at global routing
+of both levels (detailed routing ends with 0 violations) and the surviving
+top mutants. The spare cells added 0.44 and 0.41 points of utilization.
+
+CI (``.ci/run``) was run on a clean clone of ``e749efc``, which adds only
+records to 9ded81d, with an empty HOME: ``ci: 9 passed, 0 failed`` in 26
+minutes (``real 25m40.141s``), both final DEFs again byte for byte the
+same.
+
+Release 1.2: stopped at the model run
+-------------------------------------
+
+The change request for release 1.2 resets the partition's ``FILL_TARGET``
+to 24 and ``KI`` to 11. Before any layout work, the model's loop was run
+from a cold start at the workload's rates with both pairs of reset values
+(``eco_reset_values.rst``). The queue fill settles at its target at
+neither pair, and the new pair drops more packets (92 to 187 against 34 to
+148 in six traffic cases) and decays its phase error later (88 to 105 ms
+against 65 to 84 ms to 10% of its peak). No word is played from an empty
+queue after the first fill at either pair. The change therefore was not
+made: there is no patch in ``eco/``, no ECO stage and no release 1.2, and
+the reset values stay 16 and 10. The cause, that the integrator's step
+``y >>> KI`` rounds every positive sample to 0 and every negative one to
+-1, so the loop can only slow down at these settings, is a weakness of the
+loop at its reset values that stays open beside this record.
+
 Release 1.0: commit 8a2f088 (layouts of 002fe1c)
 -------------------------------------------------
 
