@@ -1,7 +1,7 @@
 Chip-rule compliance of the routed layouts
 ==========================================
 
-The chip-rule script was run on the routed databases of both levels at commit ``0bb1744`` by ``make
+The chip-rule script was run on the routed databases of both levels at commit ``f563017`` by ``make
 compliance``, which writes this record. Each level was checked with:
 
     python3 scripts/check_chip_rules.py --def build/desync_part/final/desync_part.def --report
@@ -16,12 +16,12 @@ compliance``, which writes this record. Each level was checked with:
      - Written
    * - ``desync_part``
      - ``build/desync_part/final/desync_part.def``
-     - ``8247c51b1098``
-     - 2026-12-25 04:13 UTC
+     - ``124e7f0a4b07``
+     - 2026-12-25 11:53 UTC
    * - ``desync_top``
      - ``build/desync_top/final/desync_top.def``
-     - ``bd8763f2f80b``
-     - 2026-12-25 08:30 UTC
+     - ``deeab3ea1ba2``
+     - 2026-12-25 11:56 UTC
 
 Figures
 -------
@@ -64,9 +64,9 @@ Excerpt
 
 ::
 
-    design build/desync_part/final/desync_part.def: 70441 instances, 30590 nets
-    clock trunk nets: 566 (0 unrouted), tree depth clk 11
-    listed masters (six or more LEF pins): 39, instances: 13890
+    design build/desync_part/final/desync_part.def: 70919 instances, 30971 nets
+    clock trunk nets: 596 (0 unrouted), tree depth clk 13
+    listed masters (six or more LEF pins): 39, instances: 13979
     TM2.bR pairs checked among 0 TopMetal2 shapes: no qualifying pair
     ok   clock trunk um off Metal4 and Metal5: 0.0
     ok   unrouted clock trunk nets: 0
@@ -80,9 +80,9 @@ Excerpt
 
 ::
 
-    design build/desync_top/final/desync_top.def: 68449 instances, 16519 nets
-    clock trunk nets: 347 (0 unrouted), tree depth clk 21, aclk 16, ref_clk 2
-    listed masters (six or more LEF pins): 39, instances: 5419
+    design build/desync_top/final/desync_top.def: 69187 instances, 16439 nets
+    clock trunk nets: 309 (0 unrouted), tree depth clk 17, aclk 16, ref_clk 2
+    listed masters (six or more LEF pins): 39, instances: 5511
     TM2.bR pairs checked among 0 TopMetal2 shapes: no qualifying pair
     ok   clock trunk um off Metal4 and Metal5: 0.0
     ok   unrouted clock trunk nets: 0
