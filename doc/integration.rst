@@ -248,8 +248,8 @@ Scan
 
 The scan ports and their chains are listed in the interface manual
 (Partition ports). Every chain holds flops of one clock domain and holds
-at most 400 flops. The longest hold 242, as the measured figures below
-give.
+at most 400 flops. The longest hold 243, as the measured figures below
+give, the spare flops of each level's clusters included.
 
 .. list-table::
    :header-rows: 1
