@@ -27,7 +27,8 @@ define run_proof
 	@touch $@
 endef
 
-prove-mutants: $(FORMAL)/mutant24/prove.done $(FORMAL)/mutant24/differ.done
+prove-mutants: $(FORMAL)/mutant24/prove.done $(FORMAL)/mutant24/differ.done \
+	$(FORMAL)/mutant91/prove.done $(FORMAL)/mutant91/both.done $(FORMAL)/mutant91/differ.done
 
 # top mutant 24: the realigner's window_valid never reset
 MUTANT24_FILES := formal/mutant24.sby formal/realign_miter.sv formal/reset_source.sv formal/formal_clock.v
@@ -45,3 +46,26 @@ $(FORMAL)/mutant24/prove.done: $(FORMAL)/mutant24/ready
 
 $(FORMAL)/mutant24/differ.done: $(FORMAL)/mutant24/ready
 	$(call run_proof,mutant24,differ,FAIL)
+
+# top mutant 91: 'run_count != 0' stuck at 1 in the payload buffer's run_take
+MUTANT91_FILES := formal/mutant91.sby formal/buffer_miter.sv formal/reset_source.sv formal/clock_gate_cell.sv \
+	formal/sram_macro_model.sv formal/ungate.tcl rtl/common/clock_gate.sv rtl/common/sram_512x64.sv
+
+$(FORMAL)/mutant91/ready: $(MUTANT91_FILES) formal/mutant91.patch formal/mutant91_both.patch formal/mutant91_differ.patch \
+	rtl/part/payload_buffer.sv
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(MUTANT91_FILES) $(@D)/
+	$(strip_assertions) rtl/part/payload_buffer.sv > $(@D)/payload_buffer.sv
+	$(call mutant_copy,rtl/part/payload_buffer.sv,formal/mutant91.patch,payload_buffer,$(@D)/payload_buffer_mutant.sv)
+	$(call mutant_copy,rtl/part/payload_buffer.sv,formal/mutant91_both.patch,payload_buffer,$(@D)/payload_buffer_both.sv)
+	$(call mutant_copy,rtl/part/payload_buffer.sv,formal/mutant91_differ.patch,payload_buffer,$(@D)/payload_buffer_differ.sv)
+	touch $@
+
+$(FORMAL)/mutant91/prove.done: $(FORMAL)/mutant91/ready
+	$(call run_proof,mutant91,prove,PASS)
+
+$(FORMAL)/mutant91/both.done: $(FORMAL)/mutant91/ready
+	$(call run_proof,mutant91,both,PASS)
+
+$(FORMAL)/mutant91/differ.done: $(FORMAL)/mutant91/ready
+	$(call run_proof,mutant91,differ,FAIL)
