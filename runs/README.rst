@@ -218,7 +218,7 @@ there is over the global router's adjusted capacity.
 
 Records without a row of their own: ``ir_workload`` (IR drop from the
 workload's activity), ``utilization`` (three placement trials of the
-partition), ``mutants`` (tests for the surviving mutants),
+partition), ``mutants`` (tests and equivalence proofs for the surviving mutants),
 ``compliance`` (the chip-rule figures) and ``release`` (one ``make signoff``
 in a clean clone).
 

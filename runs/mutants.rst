@@ -74,15 +74,15 @@ Survivors
        partition never uses the extra load. The first run set it aside by
        rule and the later one lists it.
    * - Top 24, the realigner's window flag never reset
-     - Equivalent. After reset the stale flag reaches two later pipeline
-       stages for one cycle each, but the header, burst-start and packet
-       state are all reset, so no output changes, and no word is accepted
-       for about 520 cycles after reset.
+     - Equivalent, proved (below). The flag keeps loading during reset and
+       is 0 from the first clock edge in reset, so not even the
+       realigner's outputs change.
    * - Top control 91, ``run_count != 0`` stuck at 1 in the run queue's take
-     - Equivalent. With no run queued the head entry is empty or left over
-       from before the last reset. That reset's clear sets every slot to all
-       ones, and any later write to such a slot cancels it, so the mutant
-       can only write all ones over all ones.
+     - Equivalent, proved (below) under the buffer's own hazard checks. With
+       no run queued the head entry is empty or left over from before the
+       last reset. That reset's clear sets every slot to all ones, and any
+       later write to such a slot cancels it, so the mutant can only write
+       all ones over all ones.
    * - Top control 94, the payload buffer's ``words_left`` held at its start
        value
      - Not caught. It only stops writes past ``in_len``, which the parser
@@ -90,8 +90,146 @@ Survivors
        nothing changes; from a zero start every packet would lose its words
        after the first, but the bench cannot choose the start state.
 
-The arguments for the three equivalent mutants were reached by reading the
-RTL and were not proved formally. All four stay in ``signoff/pending``.
+Mutants 24 and 91 are proved equivalent, and mutant 15 is argued from the
+RTL without a proof. All four stay in ``signoff/pending``, since the
+sign-off command still counts 24, 91 and 94 as survivors and 15 as set
+aside.
+
+Equivalence proofs
+------------------
+
+``make prove-mutants`` proves top mutants 24 and 91 equivalent with
+SymbiYosys. It runs outside CI and fails unless every proof ends PASS and
+every set-up's deliberately different mutant ends FAIL. Each proof is a
+miter of one unit and a copy of it with exactly the drawn mutation, applied
+from a patch in ``formal/`` to a copy in the build folder. Both copies get
+the same inputs. The reset is low for the first 16 cycles, the minimum of
+``rst_n`` in the interface manual (Minimum reset lengths), and may later be
+asserted again for at least as long. The property is that every output of
+the two copies is equal in every cycle with the reset released. Lemmas on
+the state of both copies make it inductive and are proved with it. The
+units' own assertions are left out of the copies, as in synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit
+     - Engine
+     - Depth
+     - Time
+     - Result
+   * - Top 24
+     - ``xgem_realign``
+     - smtbmc z3, k-induction
+     - 40 steps (20 cycles, both clock edges)
+     - 1 s
+     - PASS
+   * - Top control 91, bank 0 as drawn
+     - ``payload_buffer``
+     - smtbmc z3, k-induction
+     - 8 cycles
+     - 288 s
+     - PASS
+   * - Top control 91, both banks
+     - ``payload_buffer``
+     - smtbmc z3, k-induction
+     - 8 cycles
+     - 372 s
+     - PASS
+
+Mutant 24 is proved at the realigner's own outputs, a stronger result than
+the argument needed. The mutant's flag is a plain register that keeps
+loading ``word_valid & active`` during reset, and ``word_valid`` is held
+at 0 by its own reset, so the flag is 0 from the first clock edge in reset.
+The stale flag that the earlier argument followed into ``check_valid``
+never outlasts a reset of the specified length. The registers without a
+reset (``word_data``, ``previous_low`` and ``window_data``) start from one
+arbitrary value in both copies, because they are the same flops of one
+chip. The mutant's flag starts from a value of its own. The realigner
+resets asynchronously, so the proof models both clock edges, and the reset
+changes on the falling edge, as the synchronizer's output does a moment
+after a rising edge.
+
+Mutant 91 is proved at the payload buffer's outputs. The mutant issues
+extra clears, so the SRAM pins of the two copies differ and the macros
+cannot be cut out at their pins. Instead one word of the two banks, at an
+address that the prover chooses once, is kept exactly for each copy, and a
+read of any other address returns an arbitrary word, the same in both
+copies when both read it. The property adds that the two copies of this
+word are always equal. Since the address is arbitrary, that covers all
+1,024 words. Every register of both copies starts from one arbitrary
+state, because the chip powers up once and the macro pins can already
+write at the first edge. ``scan_en`` is 0. The per-tributary registers sit
+behind the kit's clock gates. The proof uses a latch model of the gate cell
+and turns each register on a gated clock into a register with that gate's
+enable on the core clock, which is exact for a latch-based gate, and the
+set-up fails if a register is still clocked through a latch. The buffer's
+own hazard checks (packet spacing, run queue space, free-slot overrun, no
+access during the fill, one pop in flight) hold outside reset, since they
+are its contract with the rest of the partition.
+
+The lemmas of mutant 91 state the argument in a form the prover checks:
+
+- every register outside the run masks and the bank pins is equal in both
+  copies, and a run entry outside the queue may have lost bits in the
+  mutant only;
+- a macro cycle of the mutant that the original does not have is a write
+  of all ones;
+- once the fill after reset has landed, every bit of a run outside the
+  queue names a word that holds all ones, and no payload write in flight
+  goes to such a word;
+- during the fill, every row behind the fill pointer holds all ones.
+
+In the sign-off build's mutated netlist the stuck-at sits on one of the two
+bank instances of the line, the one whose candidates follow bank 0. The
+proof covers that mutant and also both banks at once.
+
+Each set-up also ran once with a mutation that changes the unit, with the
+lemmas left out so that the property alone is seen to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set-up
+     - Mutation
+     - Run
+     - Result
+   * - Top 24
+     - ``window_valid`` resets to 1
+     - smtbmc z3, 40 steps
+     - FAIL at step 32, the first step with the reset released:
+       ``window_valid`` is 1 in the mutant and 0 in the original
+   * - Top 91
+     - ``run_count != 0`` stuck at 0 in bank 0's take
+     - abc bmc3, 540 cycles, from a zero start with the inputs held at 0
+       until the fill ends
+     - FAIL at cycle 534 (116 s): a one-word packet is written at cycle 530
+       and aborted, the original clears its bank-0 slot and the mutant does
+       not, so the tracked word differs
+
+The whole target took 408 s with two jobs (about 13 minutes of prover
+time). It was also seen to fail as a check: with the failing mutant of
+mutant 24 copied over the drawn one it stops with ``mutant24 prove: FAIL
+in 0 s, expected PASS``, and with no prover (``SBY=false``) with
+``mutant24 differ: no verdict in ? s, expected FAIL``.
+
+Three hazards of the set-up were met on the way. The optimizer treats a
+register that only holds its own value, and a net without a driver, as
+undefined and folds them to constants. In a first version this made the
+stale-run term a constant 0, and the induction failed on traces that
+contradicted the RTL, so the tracked address is now a port held by an assumption
+and undriven nets become free inputs before any optimization. Modelling
+both clock edges for the gated clocks took half an hour for seven base
+steps, which the enable registers avoid. The failing run of mutant 91 from
+an arbitrary start with free inputs did not finish (abc bmc3 spent over 25
+minutes on cycle 464 of the fill), so that run starts from zeros and holds
+the inputs at 0 until the fill ends.
+
+Not proved: the run queue's space, which the buffer's own check asserts and
+the proof assumes (see below), and the scan shift mode. The macro model
+presents read data after the clock edge of the read, as a synchronous SRAM
+does, and a free value after every other edge.
 
 Weaknesses seen
 ---------------
@@ -102,7 +240,7 @@ Weaknesses seen
 - The payload buffer assumes that eight run entries always suffice, for
   runs of about one slot. A cut burst can now bring an eight-slot run every
   4 cycles. An eight-deep backlog in the bench showed no data error, but the
-  bound is not proven.
+  bound is not proven, and the proof of mutant 91 assumes it.
 - The bench does not cover a cut packet together with a new burst whose
   first header also fails its length, the case that adds 2 to ``LEN_ERR``
   in one cycle.

@@ -117,9 +117,9 @@ signoff` still fails on the project's own utilization check:
   north-east corner under u_part0's pin row; detailed routing ends with 0
   violations (`runs/top_overflow.rst`).
 - Three top mutants survive the whole run and a fourth was set aside by
-  rule: three are argued equivalent without a formal proof, and one only a
-  zero start state would show (`runs/mutants.rst`). Both levels pass the
-  mutant targets.
+  rule. Two are proved equivalent by `make prove-mutants`, one is argued
+  equivalent without a proof, and one only a zero start state would show
+  (`runs/mutants.rst`). Both levels pass the mutant targets.
 
 The sign-off command passes both levels whole, the partition on its layout
 of `ff93f49` (unchanged since) and the top on the layouts of `002fe1c`, so
@@ -159,14 +159,17 @@ Other targets: `make flow` (both levels to GDS and the partition's views),
 `make signoff` (the flow, the sign-off command whole on each level, the
 project's own checks and the hand-off views), `make release-table` (the
 table above and the figures of the integration notes, from the last runs),
-`make check-selftest` (each own check on a bad input), `make equiv`, `make pictures`, `make early`, `make check-floorplan`,
+`make check-selftest` (each own check on a bad input), `make prove-mutants`
+(equivalence proofs of surviving mutants with SymbiYosys, about a quarter
+of an hour), `make equiv`, `make pictures`, `make early`, `make check-floorplan`,
 `make taps-sweep` and `make cases` (the testbench's expected results from
 the model). `build/` should be a link to a folder outside the checkout;
 every stage is redone only when the content of its inputs changes.
 
 Needed tools: the sign-off command `signoff`, which is the project's
 sign-off (only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts,
-KLayout, Verilator, Python 3 with pytest, and the synthesis, layout,
+KLayout, Verilator, Python 3 with pytest, SymbiYosys with Yosys and z3
+for `make prove-mutants`, and the synthesis, layout,
 simulation and equivalence tools that `tools/README.rst` names with their
 versions and the steps they run.
 
@@ -176,6 +179,7 @@ versions and the steps they run.
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top level |
 | `tb/` | the top-level testbench, which also tests the partitions where they stand |
+| `formal/` | miters, mutation patches and models for the equivalence proofs of surviving mutants |
 | `model/` | the bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/` | the model's tests, the testbench's expected results and the own checks' bad inputs |
 | `constraints/` | SDC by level and mode |
