@@ -208,6 +208,11 @@ lemmas left out so that the property alone is seen to fail:
        and aborted, the original clears its bank-0 slot and the mutant does
        not, so the tracked word differs
 
+A false claim added to each proof shows that its assumptions and lemmas
+leave the normal states reachable: that ``window_valid`` stays 0 fails
+mutant 24's proof at step 35, and that ``clear_done`` never rises fails
+mutant 91's induction with a trace (both runs by hand, not in the target).
+
 The whole target took 408 s with two jobs (about 13 minutes of prover
 time). It was also seen to fail as a check: with the failing mutant of
 mutant 24 copied over the drawn one it stops with ``mutant24 prove: FAIL
