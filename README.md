@@ -106,8 +106,8 @@ scan, reset, loop latency; the spare cells (`make check-spares`); the
 hand-off views of both levels (`make handoff`, checked by
 `make check-views`), the partition's pin order (`runs/partition_pins.csv`)
 and the integration notes; equivalence of both routed netlists with the
-RTL (`make equiv`); top mutant 24 proved equivalent (`make prove-mutants`,
-`runs/mutants.rst`); CI through the routed sign-off checks of both levels.
+RTL (`make equiv`); top mutants 24 and 91 proved equivalent
+(`make prove-mutants`, `runs/mutants.rst`); CI through the routed sign-off checks of both levels.
 
 Open, each with its figure and cause in `signoff/pending`, so `make
 signoff` still fails on the project's own utilization check:
@@ -123,9 +123,11 @@ signoff` still fails on the project's own utilization check:
   grant map's north-east corner under u_part0's pin row
   (`runs/top_overflow.rst`), and 7 on 7 edges in the partition. Detailed
   routing ends with 0 violations at both.
-- Four top mutants survive the whole run: 24 is proved equivalent, 15 and
-  91 are argued equivalent without a proof, and 94 only a zero start state
-  would show (`runs/mutants.rst`). Both levels pass the mutant targets.
+- Four top mutants survive the whole run: 24 and 91 are proved equivalent
+  by `make prove-mutants` (91 under the payload buffer's own hazard checks
+  as assumptions), 15 is argued equivalent without a proof, and 94 only a
+  zero start state would show (`runs/mutants.rst`). Both levels pass the
+  mutant targets.
 - The loop at its reset values does not hold the queue fill at its target
   from a cold start: the integrator's step rounds every positive sample to
   0 and every negative one to -1 (`runs/eco_reset_values.rst`). Software is
@@ -169,7 +171,8 @@ diode only from the layer that joins it, run by `make signoff`),
 `runs/spare_cells.csv`), `make floorplan-bounds` and `make spare-grid`
 (derivations of the specification), `make eco-model-run` (the model's loop
 from a cold start at two pairs of reset values), `make prove-mutants` (the
-equivalence proofs of surviving mutants), `make check-selftest` (each own
+equivalence proofs of surviving mutants with SymbiYosys, about a quarter of
+an hour), `make check-selftest` (each own
 check on a bad input), `make equiv`, `make pictures`, `make early`,
 `make check-floorplan`, `make taps-sweep` and `make cases` (the testbench's
 expected results from the model). `build/` should be a link to a folder outside the checkout;
@@ -177,7 +180,8 @@ every stage is redone only when the content of its inputs changes.
 
 Needed tools: the sign-off command `signoff`, which is the project's
 sign-off (only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts,
-KLayout, Verilator, Python 3 with pytest, and the synthesis, layout,
+KLayout, Verilator, Python 3 with pytest, SymbiYosys with Yosys and z3
+for `make prove-mutants`, and the synthesis, layout,
 simulation and equivalence tools that `tools/README.rst` names with their
 versions and the steps they run.
 
@@ -187,6 +191,7 @@ versions and the steps they run.
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top level |
 | `tb/` | the top-level testbench, which also tests the partitions where they stand |
+| `formal/` | miters, mutation patches and models for the equivalence proofs of surviving mutants |
 | `model/` | the bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/` | the model's tests, the testbench's expected results and the own checks' bad inputs |
 | `constraints/` | SDC by level and mode |
