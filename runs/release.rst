@@ -147,9 +147,9 @@ same layouts).
 
 The record check passed at both levels against ``signoff.csv`` (16 and 17
 figures), and the top's levels check passed on the partition's run of the
-same GDS in the same clone. The lock check has no locked copies beside a
-clone ("there is no ../shared/lock, so nothing was compared"); it passed in
-the working checkout's whole run of the top on 002fe1c.
+same GDS in the same clone. The lock check found no locked copies beside
+that clone and compared nothing; it passed in the working checkout's whole
+run of the top on 002fe1c.
 
 .. list-table:: Own checks in the clean clone
    :header-rows: 1
