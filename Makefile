@@ -279,3 +279,6 @@ include checks.mk
 
 # hand-off views, pin order and compliance
 include handoff.mk
+
+# equivalence proofs of surviving mutants, outside CI
+include formal.mk

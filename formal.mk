@@ -1,0 +1,47 @@
+FORMAL := $(BUILD)/formal
+SBY ?= sby
+
+.PHONY: prove-mutants
+
+# equivalence of surviving mutants
+#
+# Each proof runs on copies in the build folder: the unit as written, and
+# the unit with one mutation from a patch, renamed so that both can stand in
+# one miter. Synthesis leaves out the units' own assertions, and so do the
+# copies, since the prover's reader does not take them. Every proof must end
+# PASS. Each set-up also runs once with a mutation that does change the unit,
+# which must end FAIL with a trace, to show that the miter can fail.
+strip_assertions = perl -0pe 's/^[ \t]*\w+:\s*assert property\b.*?\);[ \t]*\n//gms;'
+
+# patched copy: source, patch, module name, output
+mutant_copy = patch -s --fuzz=0 -o - $(1) $(2) > $(4).patched \
+	&& $(strip_assertions) -e 's/^module $(3) /module $(3)_mutant /m' $(4).patched > $(4) && rm $(4).patched
+
+# one task of a set-up: mutant, task, expected verdict
+define run_proof
+	cd $(FORMAL)/$(1) && rm -rf $(1)_$(2) && { $(SBY) -f $(1).sby $(2) > $(2).log 2>&1 || true; }
+	@verdict=$$(cut -d' ' -f1 $(FORMAL)/$(1)/$(1)_$(2)/status 2>/dev/null); \
+	seconds=$$(cut -d' ' -f3 $(FORMAL)/$(1)/$(1)_$(2)/status 2>/dev/null); \
+	echo "$(1) $(2): $${verdict:-no verdict} in $${seconds:-?} s, expected $(3)"; \
+	test "$$verdict" = "$(3)"
+	@touch $@
+endef
+
+prove-mutants: $(FORMAL)/mutant24/prove.done $(FORMAL)/mutant24/differ.done
+
+# top mutant 24: the realigner's window_valid never reset
+MUTANT24_FILES := formal/mutant24.sby formal/realign_miter.sv formal/reset_source.sv formal/formal_clock.v
+
+$(FORMAL)/mutant24/ready: $(MUTANT24_FILES) formal/mutant24.patch formal/mutant24_differ.patch rtl/top/xgem_realign.sv
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(MUTANT24_FILES) $(@D)/
+	$(strip_assertions) rtl/top/xgem_realign.sv > $(@D)/xgem_realign.sv
+	$(call mutant_copy,rtl/top/xgem_realign.sv,formal/mutant24.patch,xgem_realign,$(@D)/xgem_realign_mutant.sv)
+	$(call mutant_copy,rtl/top/xgem_realign.sv,formal/mutant24_differ.patch,xgem_realign,$(@D)/xgem_realign_differ.sv)
+	touch $@
+
+$(FORMAL)/mutant24/prove.done: $(FORMAL)/mutant24/ready
+	$(call run_proof,mutant24,prove,PASS)
+
+$(FORMAL)/mutant24/differ.done: $(FORMAL)/mutant24/ready
+	$(call run_proof,mutant24,differ,FAIL)
