@@ -45,3 +45,27 @@ $(FORMAL)/mutant24/prove.done: $(FORMAL)/mutant24/ready
 
 $(FORMAL)/mutant24/differ.done: $(FORMAL)/mutant24/ready
 	$(call run_proof,mutant24,differ,FAIL)
+
+# top mutant 15: the issue state's bit 0 stuck at 1 in g_cfg[1]'s clock gate
+MUTANT15_FILES := formal/mutant15.sby formal/core_regs_miter.sv formal/part_access.sv formal/gate_model.sv \
+	formal/reset_source.sv formal/formal_clock.v
+MUTANT15_RTL := rtl/top/core_regs.sv rtl/part/part_regs.sv rtl/part/config_field.sv
+
+prove-mutants: $(FORMAL)/mutant15/prove.done $(FORMAL)/mutant15/differ.done $(FORMAL)/mutant15/reach.done
+
+$(FORMAL)/mutant15/ready: $(MUTANT15_FILES) formal/mutant15.patch formal/mutant15_differ.patch $(MUTANT15_RTL)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(MUTANT15_FILES) $(@D)/
+	for source in $(MUTANT15_RTL); do $(strip_assertions) $$source > $(@D)/$$(basename $$source); done
+	$(call mutant_copy,rtl/top/core_regs.sv,formal/mutant15.patch,core_regs,$(@D)/core_regs_mutant.sv)
+	$(call mutant_copy,rtl/top/core_regs.sv,formal/mutant15_differ.patch,core_regs,$(@D)/core_regs_differ.sv)
+	touch $@
+
+$(FORMAL)/mutant15/prove.done: $(FORMAL)/mutant15/ready
+	$(call run_proof,mutant15,prove,PASS)
+
+$(FORMAL)/mutant15/differ.done: $(FORMAL)/mutant15/ready
+	$(call run_proof,mutant15,differ,FAIL)
+
+$(FORMAL)/mutant15/reach.done: $(FORMAL)/mutant15/ready
+	$(call run_proof,mutant15,reach,PASS)
