@@ -93,6 +93,79 @@ Survivors
 The arguments for the three equivalent mutants were reached by reading the
 RTL and were not proved formally. All four stay in ``signoff/pending``.
 
+Proof of top mutant 15
+----------------------
+
+The mutant differs from the design only on ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` of partition 1. ``core_regs`` drives these without
+qualification, so a miter of ``core_regs`` alone fails by construction. The
+unit that the argument is about is therefore ``core_regs`` together with
+partition 1's register path: the partition's boundary registers and
+``part_regs``, the only reader of the bus inside the partition. Every other
+``core_regs`` output and every ``part_regs`` output is compared. The rest of
+the partition sees only those outputs, and its inputs to ``part_regs``
+(snapshot values and event pulses) are free inputs shared by both copies, as
+are ``mon_valid`` and ``mon_rdata`` into ``core_regs``. The whole partition
+was not taken in, because its SRAMs and loop state make the proof too large.
+Its boundary stage is written out in the miter as the partition has it.
+
+Reset is held for the 16 cycles of the interface manual (Minimum reset
+lengths) at the start, and can be raised again at any later cycle for at
+least as long. The partition takes it one register stage later, as in the
+design. Each clock gate is modelled as a latch that is open while ``clk`` is
+low, followed by an AND, with both clock edges modelled, so a gated register
+loads only when its enable was high before the edge. ``scan_en`` is tied
+low. Every register of ``core_regs`` is the same flop in both copies, so the
+registers without a reset and ``state``, which decides whether they load at
+the first edge, start from one shared arbitrary value. The registers of
+``g_cfg[1]`` and the partition's boundary registers start from values of
+their own in each copy, so the result does not depend on their power-up
+values. The lemmas state that both copies agree in every other register,
+that ``g_cfg[1]`` agrees in every cycle with ``cfg_valid[1]``, and that the
+partition's boundary registers agree whenever their valid bit is set.
+
+Run on ``c0e0f17`` with ``make prove-mutants``, two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Mutation
+     - Method
+     - Result
+     - Time
+   * - ``prove``
+     - ``state[0]`` stuck at 1 in the enable of ``g_cfg[1].u_gate``
+     - k-induction, smtbmc with z3, depth 12
+     - PASS, induction closes at step 9
+     - 7 s
+   * - ``differ``
+     - ``state[0]`` stuck at 0 in the same enable, so the gate never opens
+     - bounded check, smtbmc with z3, depth 64, lemmas left out
+     - FAIL at step 45
+     - 28 s
+   * - ``reach``
+     - the survivor, three cover statements
+     - cover, smtbmc with z3, depth 64
+     - PASS, all three reached (steps 41, 51, 51)
+     - 39 s
+
+In the failing trace, a write of ``0x00800020`` to partition 1's register
+``0x20`` (snapshot select) follows the reset. The original partition takes
+it (``snap_sel`` becomes ``0x20`` and ``snap_arm`` rises), while the other
+copy's partition receives the bus as it came up from power, a read of
+register ``0x08``, so ``mon_valid`` rises there instead. The covers show
+that the mutant's extra load during a flow-table access is reached, leaving
+``g_cfg[1]`` different in the two copies, and that a partition 1 read and
+a partition 1 write reach the partition after it.
+
+The first attempt lacked the lemmas that tie the reset-seen flags of the
+miter to the reset. Its induction had not closed by step 44 when the
+1,800 s limit ended it. The proof does not cover scan shift, a change to the
+partition's boundary stage (written out in the miter), or the partition
+units outside ``part_regs``. The row in ``signoff/pending`` stays, because
+the sign-off command still counts the survivor.
+
 Weaknesses seen
 ---------------
 
