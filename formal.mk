@@ -44,7 +44,7 @@ $(FORMAL)/mutant24/ready: $(MUTANT24_FILES) formal/mutant24.patch formal/mutant2
 $(FORMAL)/mutant24/prove.done: $(FORMAL)/mutant24/ready
 	$(call run_proof,mutant24,prove,PASS)
 
-$(FORMAL)/mutant24/differ.done: $(FORMAL)/mutant24/ready
+$(FORMAL)/mutant24/differ.done: $(FORMAL)/mutant24/ready | $(FORMAL)/mutant24/prove.done
 	$(call run_proof,mutant24,differ,FAIL)
 
 # top mutant 91: 'run_count != 0' stuck at 1 in the payload buffer's run_take
@@ -64,8 +64,32 @@ $(FORMAL)/mutant91/ready: $(MUTANT91_FILES) formal/mutant91.patch formal/mutant9
 $(FORMAL)/mutant91/prove.done: $(FORMAL)/mutant91/ready
 	$(call run_proof,mutant91,prove,PASS)
 
-$(FORMAL)/mutant91/both.done: $(FORMAL)/mutant91/ready
+$(FORMAL)/mutant91/both.done: $(FORMAL)/mutant91/ready | $(FORMAL)/mutant91/prove.done
 	$(call run_proof,mutant91,both,PASS)
 
-$(FORMAL)/mutant91/differ.done: $(FORMAL)/mutant91/ready
+$(FORMAL)/mutant91/differ.done: $(FORMAL)/mutant91/ready | $(FORMAL)/mutant91/both.done
 	$(call run_proof,mutant91,differ,FAIL)
+
+# top mutant 15: the issue state's bit 0 stuck at 1 in g_cfg[1]'s clock gate
+MUTANT15_FILES := formal/mutant15.sby formal/core_regs_miter.sv formal/part_access.sv formal/gate_model.sv \
+	formal/reset_source.sv formal/formal_clock.v
+MUTANT15_RTL := rtl/top/core_regs.sv rtl/part/part_regs.sv rtl/part/config_field.sv
+
+prove-mutants: $(FORMAL)/mutant15/prove.done $(FORMAL)/mutant15/differ.done $(FORMAL)/mutant15/reach.done
+
+$(FORMAL)/mutant15/ready: $(MUTANT15_FILES) formal/mutant15.patch formal/mutant15_differ.patch $(MUTANT15_RTL)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(MUTANT15_FILES) $(@D)/
+	for source in $(MUTANT15_RTL); do $(strip_assertions) $$source > $(@D)/$$(basename $$source); done
+	$(call mutant_copy,rtl/top/core_regs.sv,formal/mutant15.patch,core_regs,$(@D)/core_regs_mutant.sv)
+	$(call mutant_copy,rtl/top/core_regs.sv,formal/mutant15_differ.patch,core_regs,$(@D)/core_regs_differ.sv)
+	touch $@
+
+$(FORMAL)/mutant15/prove.done: $(FORMAL)/mutant15/ready
+	$(call run_proof,mutant15,prove,PASS)
+
+$(FORMAL)/mutant15/differ.done: $(FORMAL)/mutant15/ready | $(FORMAL)/mutant15/prove.done
+	$(call run_proof,mutant15,differ,FAIL)
+
+$(FORMAL)/mutant15/reach.done: $(FORMAL)/mutant15/ready | $(FORMAL)/mutant15/differ.done
+	$(call run_proof,mutant15,reach,PASS)
