@@ -90,10 +90,10 @@ Survivors
        nothing changes; from a zero start every packet would lose its words
        after the first, but the bench cannot choose the start state.
 
-Mutants 24 and 91 are proved equivalent, and mutant 15 is argued from the
-RTL without a proof. All four stay in ``signoff/pending``, since the
-sign-off command still counts 24, 91 and 94 as survivors and 15 as set
-aside.
+Mutants 15, 24 and 91 are proved equivalent (Equivalence proofs, Proof of
+top mutant 15). All four stay in ``signoff/pending``, since the sign-off
+command still counts them as survivors; the whole top run of release 1.1
+(fc0ac6f) draws 15 as a survivor where earlier runs set it aside by rule.
 
 Equivalence proofs
 ------------------

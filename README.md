@@ -106,7 +106,7 @@ scan, reset, loop latency; the spare cells (`make check-spares`); the
 hand-off views of both levels (`make handoff`, checked by
 `make check-views`), the partition's pin order (`runs/partition_pins.csv`)
 and the integration notes; equivalence of both routed netlists with the
-RTL (`make equiv`); top mutants 24 and 91 proved equivalent
+RTL (`make equiv`); top mutants 15, 24 and 91 proved equivalent
 (`make prove-mutants`, `runs/mutants.rst`); CI through the routed sign-off checks of both levels.
 
 Open, each with its figure and cause in `signoff/pending`, so `make
@@ -123,11 +123,10 @@ signoff` still fails on the project's own utilization check:
   grant map's north-east corner under u_part0's pin row
   (`runs/top_overflow.rst`), and 7 on 7 edges in the partition. Detailed
   routing ends with 0 violations at both.
-- Four top mutants survive the whole run: 24 and 91 are proved equivalent
-  by `make prove-mutants` (91 under the payload buffer's own hazard checks
-  as assumptions), 15 is argued equivalent without a proof, and 94 only a
-  zero start state would show (`runs/mutants.rst`). Both levels pass the
-  mutant targets.
+- Four top mutants survive the whole run: 15, 24 and 91 are proved
+  equivalent by `make prove-mutants` (91 under the payload buffer's own
+  hazard checks as assumptions), and 94 only a zero start state would show
+  (`runs/mutants.rst`). Both levels pass the mutant targets.
 - The loop at its reset values does not hold the queue fill at its target
   from a cold start: the integrator's step rounds every positive sample to
   0 and every negative one to -1 (`runs/eco_reset_values.rst`). Software is
