@@ -109,7 +109,9 @@ top mutants. The spare cells added 0.44 and 0.41 points of utilization.
 CI (``.ci/run``) was run on a clean clone of ``e749efc``, which adds only
 records to 9ded81d, with an empty HOME: ``ci: 9 passed, 0 failed`` in 26
 minutes (``real 25m40.141s``), both final DEFs again byte for byte the
-same.
+same. It was run again on ``5277dec``, after the mutant proofs, the flow
+comment and the later records: ``ci: 9 passed, 0 failed`` in 22 minutes
+(``real 22m16.669s``), the same final DEFs.
 
 Release 1.2: stopped at the model run
 -------------------------------------
