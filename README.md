@@ -107,7 +107,8 @@ hand-off views of both levels (`make handoff`, checked by
 `make check-views`), the partition's pin order (`runs/partition_pins.csv`)
 and the integration notes; equivalence of both routed netlists with the
 RTL (`make equiv`); top mutants 15, 24 and 91 proved equivalent
-(`make prove-mutants`, `runs/mutants.rst`); CI through the routed sign-off checks of both levels.
+(`make prove-mutants`, `runs/mutants.rst`); CI through the routed sign-off
+checks of both levels.
 
 Open, each with its figure and cause in `signoff/pending`, so `make
 signoff` still fails on the project's own utilization check:
@@ -129,9 +130,9 @@ signoff` still fails on the project's own utilization check:
   (`runs/mutants.rst`). Both levels pass the mutant targets.
 - The loop at its reset values does not hold the queue fill at its target
   from a cold start: the integrator's step rounds every positive sample to
-  0 and every negative one to -1 (`runs/eco_reset_values.rst`). Software is
-  expected to write the loop's settings before use; no setting was found
-  that settles in the model.
+  0 and every negative one to -1 (`runs/eco_reset_values.rst`). Only the
+  present reset values and those that release 1.2 asked for were run in
+  the model.
 
 The sign-off command passes both levels whole on the layouts of `fc0ac6f`,
 so the block is signed off by it. Cells as placed are 139,727 against the
