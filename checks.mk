@@ -47,20 +47,32 @@ clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_sle
 # Both levels to GDS, the sign-off command on each level whole (the
 # partition first, since the top reads its run), then the project's own
 # checks. Every part runs even after one has failed.
+# The summary names the pending row of every own check that fails, and
+# fails when a failing check has none.
 signoff:
 	$(MAKE) flow
-	status=0; \
-	signoff run signoff/desync_part.toml || status=1; \
-	signoff run signoff/desync_top.toml || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	@mkdir -p $(CHECKS)
+	status=0; rm -f $(CHECKS)/own_results.txt; \
+	for level in desync_part desync_top; do \
+	  signoff run signoff/$$level.toml > $(CHECKS)/signoff_$$level.log 2>&1 || status=1; \
+	  cat $(CHECKS)/signoff_$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check; result=$$?; echo "$$check $$result" >> $(CHECKS)/own_results.txt; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
+	python3 scripts/signoff_summary.py --results $(CHECKS)/own_results.txt --pending signoff/pending \
+	  --rows signoff/own-checks --verdicts $(CHECKS)/signoff_desync_part.log $(CHECKS)/signoff_desync_top.log; \
 	exit $$status
 
 # the README's table of targets from the last runs of both
 release-table:
 	python3 scripts/release_table.py --build $(BUILD)
 
-own-checks: check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
+OWN_CHECKS := check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	check-loop-latency check-flat-timing check-views check-spares check-antenna
+
+own-checks: $(OWN_CHECKS)
 
 # parasitics
 #
@@ -310,6 +322,8 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	python3 tests/cases/antenna_bad.py $(SELFTEST)/antenna; \
 	$(call refused,antenna,python3 scripts/check_antenna.py --gds $(SELFTEST)/antenna/antenna_bad.gds --top antenna_bad \
 	  --def $(SELFTEST)/antenna/antenna_bad.def --out $(SELFTEST)/antenna,^FAIL antenna Ant.b_Metal2 .* net long_net_[01] at u_load_[01]/A,2); \
+	$(call refused,summary,python3 scripts/signoff_summary.py --results $(BAD)/summary_results_bad.txt \
+	  --pending $(BAD)/pending_bad --rows signoff/own-checks,^MISS check-(utilization|antenna) fails and has no pending row,2); \
 	$(call refused,antenna-missing,python3 scripts/check_antenna.py --gds $(SELFTEST)/none.gds --top antenna_bad \
 	  --def $(SELFTEST)/antenna/antenna_bad.def --out $(SELFTEST)/antenna_missing,^FAIL cannot check: missing file,1); \
 	exit $$status
