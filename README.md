@@ -111,7 +111,10 @@ RTL (`make equiv`); top mutants 15, 24 and 91 proved equivalent
 checks of both levels.
 
 Open, each with its figure and cause in `signoff/pending`, so `make
-signoff` still fails on the project's own utilization check:
+signoff` still fails on the project's own utilization check. Its summary
+names the pending row of every own check that fails and says plainly when
+one has none (`signoff/own-checks` maps checks to rows), which
+`make check-selftest` sees on a bad input:
 
 - Utilization at placement is 66.25% in the partition against its 60% and
   31.02% at the top against 62%. Both are bounded by the floorplan
