@@ -63,14 +63,19 @@ taps-sweep: $(PART)/synth.hash
 	  echo "TAPS=$$taps cells=$$($(call count_cells,$(PART)/taps/$$taps/cells.txt))"; \
 	done
 
-# Outline of both levels from the partition's synthesized area. Over the cap
-# the script fails, and its outline is used all the same until the RTL is
-# reduced. With the top's netlist it also checks the south band.
+# Outline of both levels. It was frozen at RTL freeze from the partition's
+# synthesized cell area then (release 1.0, in um2), and a later RTL is placed
+# in it at whatever utilization its cells give (specification, Outline at RTL
+# freeze). Over the cap the script fails. With the top's netlist it also
+# checks the south band.
+FROZEN_PART_CELLS := 531087.996
+
 $(PART)/outline.mk: $(PART)/synth/desync_part.v flow/outline.py
-	-python3 flow/outline.py --part-netlist $< --out $(BUILD)
+	-python3 flow/outline.py --part-netlist $< --frozen-cells $(FROZEN_PART_CELLS) --out $(BUILD)
 
 $(TOP)/outline.txt: $(TOP)/synth/desync_top.v $(PART)/outline.mk
-	-python3 flow/outline.py --part-netlist $(PART)/synth/desync_part.v --top-netlist $< --out $(BUILD)
+	-python3 flow/outline.py --part-netlist $(PART)/synth/desync_part.v --frozen-cells $(FROZEN_PART_CELLS) \
+	  --top-netlist $< --out $(BUILD)
 	cp $(BUILD)/outline.txt $@
 
 # layout stages of one level: floorplan, place, cts, route and final, each

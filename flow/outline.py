@@ -154,6 +154,8 @@ def main():
     parser.add_argument("--part-netlist", required=True)
     parser.add_argument("--top-netlist")
     parser.add_argument("--top-srams", default="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist")
+    parser.add_argument("--frozen-cells", type=float,
+                        help="partition cell area (um2) that sized the frozen outline")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     sizes = lef_sizes()
@@ -161,7 +163,8 @@ def main():
     # partition
     part_cells, part_srams = areas(arguments.part_netlist, sizes)
     part_sram_area = sum(sizes[name][0] * sizes[name][1] for name in part_srams)
-    part_core = part_cells / PARTITION_UTILIZATION + part_sram_area
+    sizing_cells = arguments.frozen_cells if arguments.frozen_cells else part_cells
+    part_core = sizing_cells / PARTITION_UTILIZATION + part_sram_area
     top_srams = arguments.top_srams.split()
     partition_pins = port_bits(arguments.part_netlist, "desync_part")
     band, by_pins, _ = south_band(sizes, top_srams, partition_pins, 0.0, math.inf)
@@ -192,6 +195,12 @@ def main():
     report = [
         f"partition cells {part_cells / 1e6:.4f} mm2 (scan flops at {SCAN_FLOP_AREA} um2), "
         f"SRAMs {part_sram_area / 1e6:.4f} mm2, core {part_core / 1e6:.4f} mm2",
+    ]
+    if arguments.frozen_cells:
+        report.append(f"outline frozen at {sizing_cells / 1e6:.4f} mm2 of partition cells, "
+                      f"so the cells fill {100 * part_cells / (part_core - part_sram_area):.1f}% "
+                      f"of its core less SRAMs")
+    report += [
         f"partition {width:.2f} x {height:.2f} um, pitch {pitch:.2f} um, channel {channel:.2f} um",
         f"top cells {top_cells / 1e6:.4f} mm2, south band {band:.2f} um "
         f"(SRAMs and a corridor for {partition_pins} partition pins {by_pins:.2f} um)",
