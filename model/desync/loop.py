@@ -5,6 +5,15 @@ MAX_TAPS = 10
 PHASE_BITS = 28
 CREDIT_MAX = 255
 
+# release 2.0
+TRANSIT_BITS = 14
+TRANSIT_SHIFT = 5
+RAIL = 1024
+AGE_MAX = 1023
+SAMPLES = 256
+INTERVAL = (32, 43)
+RATE_SCALE = (216, 163)
+
 
 def saturate(value, width):
     high = (1 << (width - 1)) - 1
@@ -31,6 +40,20 @@ def sample(fill, deviation, fill_target, fill_shift):
     return saturate(((fill - fill_target) << fill_shift) + deviation, 16)
 
 
+def transit_step(arrival, rtp):
+    return (((arrival - rtp) & 0xFFFFFFFF) >> TRANSIT_SHIFT) & ((1 << TRANSIT_BITS) - 1)
+
+
+@dataclass
+class Transit:
+    rtog: int = 0
+    tsc: int = 0
+    tr: int = 0
+
+    def flops(self):
+        return self.rtog << 15 | self.tsc << 14 | self.tr
+
+
 @dataclass
 class LoopState:
     taps: list = field(default_factory=lambda: [0] * MAX_TAPS)
@@ -39,6 +62,17 @@ class LoopState:
     frequency: int = 0
     phase: int = 0
     credit: int = 0
+    run: int = 0
+    wp_last: int = 0
+    len_last: int = 0
+    age: int = 0
+    epoch_last: int = 0
+    tsc_last: int = 0
+    rtog_last: int = 0
+    ref: int = 0
+    sum: int = 0
+    count: int = 0
+    ref_ok: int = 0
 
     def s0_row(self):
         return (unsigned(self.output, 32) << 32) | unsigned(self.integral, 32)
@@ -52,14 +86,35 @@ class LoopState:
             rows[j // 4] |= unsigned(self.taps[j], 16) << (16 * (j % 4))
         return rows
 
+    def t_rows(self):
+        # TAPS 4 only: the three newest taps are stored, two in T0 and one in T1
+        t0 = unsigned(self.taps[0], 16) | unsigned(self.taps[1], 16) << 16
+        t0 |= self.run << 32 | self.wp_last << 33 | self.len_last << 38 | self.age << 43
+        t0 |= self.epoch_last << 53 | self.tsc_last << 54 | self.rtog_last << 55
+        t1 = unsigned(self.taps[2], 16) | self.ref << 16 | unsigned(self.sum, 22) << 30
+        t1 |= self.count << 52 | self.ref_ok << 60
+        return t0, t1
+
 
 def prefilter(taps, coefs):
     total = sum(signed(coef, 16) * tap for coef, tap in zip(coefs, taps))
     return saturate(total >> 15, 32)
 
 
+def nco(state, frequency, pacer_ready):
+    total = state.phase + frequency
+    phase = total & ((1 << PHASE_BITS) - 1)
+    credit = state.credit
+    if total >> PHASE_BITS:
+        credit = min(credit + 1, CREDIT_MAX)
+    release = credit > 0 and pacer_ready
+    if release:
+        credit -= 1
+    return phase, credit, release
+
+
 def step(state, x, settings, tributary_type_t1, pacer_ready=True):
-    # returns the new state and whether a word is released
+    # release 1.1's filter; returns the new state and whether a word is released
     count = settings.taps
     taps = [x] + state.taps[:count - 1] + [0] * (MAX_TAPS - count)
 
@@ -70,15 +125,80 @@ def step(state, x, settings, tributary_type_t1, pacer_ready=True):
 
     nominal = settings.nom_t1 if tributary_type_t1 else settings.nom_e1
     frequency = min(max(nominal + offset, 0), (1 << PHASE_BITS) - 1)
-    total = state.phase + frequency
-    phase = total & ((1 << PHASE_BITS) - 1)
-    credit = state.credit
-    if total >> PHASE_BITS:
-        credit = min(credit + 1, CREDIT_MAX)
-
-    release = credit > 0 and pacer_ready
-    if release:
-        credit -= 1
+    phase, credit, release = nco(state, frequency, pacer_ready)
 
     new_state = LoopState(taps, integral, y, frequency, phase, credit)
+    return new_state, release
+
+
+def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_type_t1, pacer_ready=True):
+    # release 2.0's visit; returns the new state and whether a word is released
+    t1 = 1 if tributary_type_t1 else 0
+
+    # commits since the last visit
+    new = (write_pointer - state.wp_last) % 32
+    if new:
+        length = new
+        age = 0
+    else:
+        length = state.len_last
+        age = min(state.age + 1, AGE_MAX)
+
+    # reference events
+    event = epoch != state.epoch_last or transit.rtog != state.rtog_last
+    sampled = transit.tsc != state.tsc_last
+
+    # deviation, from the reference as read
+    deviation = signed(transit.tr - state.ref, TRANSIT_BITS)
+    rail = state.ref_ok and abs(deviation) >= RAIL
+    if not state.ref_ok or event or rail:
+        deviation = 0
+
+    # acquisition
+    ok, count, total, ref = state.ref_ok, state.count, state.sum, state.ref
+    if event or rail:
+        ok = 0
+        count = 0
+    if sampled and not ok:
+        if count == 0:
+            ref = transit.tr
+            total = 0
+            count = 1
+        else:
+            total += signed(transit.tr - ref, TRANSIT_BITS)
+            if count == SAMPLES - 1:
+                ref = (ref + (total >> 8)) & ((1 << TRANSIT_BITS) - 1)
+                ok = 1
+                count = 0
+                total = 0
+            else:
+                count += 1
+
+    # mode
+    late = age > length * INTERVAL[t1]
+    if state.run:
+        run = 0 if late and fill == 0 else 1
+    else:
+        run = 1 if length and fill >= settings.fill_target + length else 0
+
+    # prefilter on the fill, deviation added after it
+    taps_used = settings.taps
+    x = (fill - settings.fill_target) << settings.fill_shift
+    taps = [x] + state.taps[:taps_used - 1] + [0] * (MAX_TAPS - taps_used)
+    y_fill = prefilter(taps[:taps_used], settings.coef[:taps_used])
+    y = y_fill + (((deviation * RATE_SCALE[t1]) << settings.fill_shift) >> 14)
+
+    # pi filter
+    if run and not late:
+        integral = saturate(state.integral + y, 32)
+        proportional = y << settings.kp
+    else:
+        integral = state.integral
+        proportional = 0
+    nominal = settings.nom_t1 if t1 else settings.nom_e1
+    frequency = min(max(nominal + (integral >> settings.ki) + proportional, 0), (1 << PHASE_BITS) - 1)
+    phase, credit, release = nco(state, frequency, pacer_ready)
+
+    new_state = LoopState(taps, integral, y, frequency, phase, credit, run, write_pointer, length, age,
+                          epoch, transit.tsc, transit.rtog, ref, total, count, ok)
     return new_state, release

@@ -4,6 +4,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 from desync import LoopState, Partition, Settings, latency_deviation, prefilter, sample, step  # noqa: E402
+
+RELEASE_1_1 = Settings(loop="1.1")
 import gen_cases  # noqa: E402
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
@@ -17,8 +19,16 @@ def records(name):
 # hand-worked steps
 
 def test_first_visit_of_idle_e1():
-    # x = (0 - 16) << 4 = -256, y = -256 * 4096 >> 15 = -32, I = -32 >> 10 = -1, offset = -2 - 1
+    # x = (0 - 16) << 4 = -256, y = -256 * 4096 >> 15 = -32, and a waiting loop keeps I at 0
     partition = Partition()
+    s0, s1 = partition.visit(0)
+    assert s0 == 0xFFFFFFE0_00000000
+    assert s1 == 0x1021C6C << 28 | 0x1021C6C
+
+
+def test_first_visit_of_idle_e1_release_1_1():
+    # I = -32 >> 10 = -1, offset = (-32 >> 4) - 1 = -3
+    partition = Partition(Settings(loop="1.1"))
     s0, s1 = partition.visit(0)
     assert s0 == 0xFFFFFFE0_FFFFFFFF
     assert s1 == (0x1021C6C - 3) << 28 | (0x1021C6C - 3)
@@ -28,7 +38,7 @@ def test_step_with_carry_and_held_pacer():
     state = LoopState(taps=[100, 200, -300, 0, 0, 0, 0, 50, 0, 0], integral=1000, phase=0xFFFFFF0, credit=3)
     x = sample(fill=20, deviation=-5, fill_target=16, fill_shift=4)
     assert x == 59
-    new, release = step(state, x, Settings(), tributary_type_t1=0, pacer_ready=False)
+    new, release = step(state, x, RELEASE_1_1, tributary_type_t1=0, pacer_ready=False)
     assert new.taps[:8] == [59, 100, 200, -300, 0, 0, 0, 0]
     assert new.output == 7
     assert new.integral == 1000
@@ -41,14 +51,14 @@ def test_step_with_carry_and_held_pacer():
 
 def test_release_spends_credit():
     state = LoopState(credit=3)
-    new, release = step(state, 0, Settings(), 0, pacer_ready=True)
+    new, release = step(state, 0, RELEASE_1_1, 0, pacer_ready=True)
     assert release and new.credit == 2
-    new, release = step(LoopState(), 0, Settings(), 0, pacer_ready=True)
+    new, release = step(LoopState(), 0, RELEASE_1_1, 0, pacer_ready=True)
     assert not release and new.credit == 0
 
 
 def test_t1_uses_its_own_nominal():
-    settings = Settings(type_hi=1 << 5)
+    settings = Settings(type_hi=1 << 5, loop="1.1")
     assert settings.is_t1(37) and not settings.is_t1(5)
     new, _ = step(LoopState(), 0, settings, settings.is_t1(37))
     assert new.frequency == 0x0C2976D
@@ -105,7 +115,7 @@ def test_prefilter_negative_coefficients_floor():
 
 
 def test_integrator_and_offset_saturate():
-    settings = Settings(ki=0, kp=0)
+    settings = Settings(ki=0, kp=0, loop="1.1")
     state = LoopState(taps=[32767] * 10, integral=0x7FFFFFF0)
     new, _ = step(state, 32767, settings, 0)
     assert new.integral == 0x7FFFFFFF
@@ -120,7 +130,7 @@ def test_integrator_and_offset_saturate():
 
 def test_credit_saturates():
     state = LoopState(phase=(1 << 28) - 1, credit=255)
-    new, release = step(state, 0, Settings(), 0, pacer_ready=False)
+    new, release = step(state, 0, RELEASE_1_1, 0, pacer_ready=False)
     assert new.credit == 255 and not release
 
 

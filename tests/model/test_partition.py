@@ -101,7 +101,7 @@ def test_filler_mark_cleared_by_later_data():
 
 
 def test_deviation_taken_from_committed_packet_with_valid_timestamp():
-    partition = Partition(Settings(lat_target=0x100))
+    partition = Partition(Settings(lat_target=0x100, loop="1.1"))
     partition.receive(0, 1, [1], rtp_ts=0x1000, arr_ts=0x1180, ts_valid=1)
     assert partition.deviation[0] == 0x80
     partition.receive(0, 2, [1], rtp_ts=0, arr_ts=0x9999, ts_valid=0)
