@@ -12,7 +12,7 @@ PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: all ci cases flow synth outline floorplan place cts route final views pictures check-floorplan early \
-	slack clean-flow taps-sweep eco-model-run FORCE
+	slack clean-flow taps-sweep loop-model-run FORCE
 
 all: flow
 
@@ -274,13 +274,14 @@ ci:
 cases:
 	python3 model/gen_cases.py
 
-# The model's loop from a cold start at the E1 rate, with the reset values
-# of release 1.1 and those that the 1.2 change asks for; it fails when the
-# second pair does not settle or plays from an empty queue. Outside ci.
-eco-model-run:
-	@mkdir -p $(BUILD)/eco
-	python3 model/cold_start.py --settings 16,10 --settings 24,11 > $(BUILD)/eco/cold_start.log 2>&1; \
-	  status=$$?; cat $(BUILD)/eco/cold_start.log; exit $$status
+# The model's loop over the acceptance matrix of release 2.0 from a cold
+# start, on four processes; it fails when any case fails. LOOP=1.1 runs the
+# same matrix on release 1.1's loop. Outside ci, which runs the short set.
+LOOP ?= 2.0
+loop-model-run:
+	@mkdir -p $(BUILD)/loop
+	python3 model/loop_run.py --loop $(LOOP) -j 4 > $(BUILD)/loop/loop_run_$(LOOP).log 2>&1; \
+	  status=$$?; cat $(BUILD)/loop/loop_run_$(LOOP).log; exit $$status
 
 # the project's own sign-off checks
 include checks.mk

@@ -31,9 +31,9 @@ class Settings:
         assert self.loop in LOOPS
         self.coef = [c if i < self.taps else 0 for i, c in enumerate(self.coef)]
         if self.kp is None:
-            self.kp = 9 if self.loop == "2.0" else 4
+            self.kp = 10 if self.loop == "2.0" else 4
         if self.ki is None:
-            self.ki = 8 if self.loop == "2.0" else 10
+            self.ki = 7 if self.loop == "2.0" else 10
 
     def is_t1(self, trib):
         word = self.type_hi if trib >= 32 else self.type_lo

@@ -29,7 +29,7 @@ def commit(partition, trib, seq, slots, rtp_ts=0, arr_ts=0, ts_valid=0):
 
 def test_reset_values_and_register_widths():
     settings = Settings()
-    assert (settings.kp, settings.ki, settings.fill_target, settings.fill_shift) == (9, 8, 16, 4)
+    assert (settings.kp, settings.ki, settings.fill_target, settings.fill_shift) == (10, 7, 16, 4)
     settings.write(0x04, 0x1F)
     assert settings.read(0x04) == 0xF
     settings.write(0x03, 0x1234)
@@ -144,12 +144,12 @@ def test_late_freezes_integrator_and_drops_proportional():
     assert fresh.age == 32
     # y = 8 per word of fill error once all four taps hold it
     assert fresh.integral == 5000 + fresh.output
-    assert fresh.frequency == NOM_E1 + (fresh.integral >> 8) + (fresh.output << 9)
+    assert fresh.frequency == NOM_E1 + (fresh.integral >> SETTINGS.ki) + (fresh.output << SETTINGS.kp)
 
     late = visit(fresh, fill=20, write_pointer=1)
     assert late.age == 33 and late.run == 1
     assert late.integral == fresh.integral
-    assert late.frequency == NOM_E1 + (fresh.integral >> 8)
+    assert late.frequency == NOM_E1 + (fresh.integral >> SETTINGS.ki)
 
 
 def test_t1_interval_and_age_saturation():
@@ -157,7 +157,7 @@ def test_t1_interval_and_age_saturation():
     assert visit(state, fill=20, t1=1).integral == -5000 + 8
     state = running(integral=-5000, age=43, len_last=1)
     late = visit(state, fill=20, t1=1)
-    assert late.integral == -5000 and late.frequency == NOM_T1 + (-5000 >> 8)
+    assert late.integral == -5000 and late.frequency == NOM_T1 + (-5000 >> SETTINGS.ki)
     assert visit(running(age=1023, len_last=8), fill=20).age == 1023
 
 
@@ -185,7 +185,7 @@ def test_holdover_resumes_from_held_integrator():
     held = partition.loops[0].integral
     underflow = partition.counters.underflow
     assert partition.queues[0].fill() == 0
-    assert partition.loops[0].frequency == NOM_E1 + (held >> 8)
+    assert partition.loops[0].frequency == NOM_E1 + (held >> settings.ki)
 
     # waits playing ais at the held frequency, then resumes at the start level
     for _ in range(50):

@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+import argparse
+import cmath
+import math
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from desync import Settings  # noqa: E402
+
+CLOCK_HZ = 130e6
+VISIT_CYCLES = 128
+VISIT_HZ = CLOCK_HZ / VISIT_CYCLES
+LATENCY_CYCLES = 11
+TAPS = 4
+QUEUE_WORDS = 32
+RATES = {"E1": 64000.0, "T1": 48250.0}
+STEP_BAND = 0.05
+
+
+def gains(settings):
+    # detector in LSB of y per word, nco in words/s per LSB
+    detector = (1 << settings.fill_shift) * sum(settings.coef[:settings.taps]) / (1 << 15)
+    nco = VISIT_HZ / (1 << 28)
+    return detector, nco
+
+
+def continuous(settings):
+    detector, nco = gains(settings)
+    wn = math.sqrt(detector * nco * VISIT_HZ / (1 << settings.ki))
+    zeta = detector * nco * (1 << settings.kp) / (2 * wn)
+    # closed-loop -3 dB point of (2 zeta wn s + wn^2) / (s^2 + 2 zeta wn s + wn^2)
+    a = 1 + 2 * zeta ** 2
+    w3 = wn * math.sqrt(a + math.sqrt(a * a + 1))
+    return wn, zeta, w3 / (2 * math.pi)
+
+
+def open_loop(settings, w):
+    # fill error to fill error over one visit, with the prefilter, the pi
+    # filter, the visit's accumulation and the latency as a fractional delay
+    detector, nco = gains(settings)
+    z = cmath.exp(1j * w / VISIT_HZ)
+    prefilter = sum(c * z ** -k for k, c in enumerate(settings.coef[:settings.taps])) / (1 << 15)
+    filter_gain = (1 << settings.kp) + 2.0 ** -settings.ki / (1 - 1 / z)
+    plant = (1 / z) / (1 - 1 / z) / (1 << 28)
+    delay = cmath.exp(-1j * w * LATENCY_CYCLES / CLOCK_HZ)
+    return (1 << settings.fill_shift) * prefilter * filter_gain * plant * delay
+
+
+def phase_margin(settings):
+    low, high = 1e-3, VISIT_HZ
+    for _ in range(200):
+        middle = math.sqrt(low * high)
+        if abs(open_loop(settings, middle)) > 1:
+            low = middle
+        else:
+            high = middle
+    crossover = math.sqrt(low * high)
+    margin = 180 + math.degrees(cmath.phase(open_loop(settings, crossover)))
+    return crossover, margin
+
+
+def polynomial_roots(coefficients):
+    # Durand-Kerner on a polynomial given from the highest power down
+    lead = coefficients[0]
+    monic = [c / lead for c in coefficients]
+    degree = len(monic) - 1
+    roots = [(0.4 + 0.9j) ** k for k in range(degree)]
+    for _ in range(2000):
+        moved = 0
+        for i in range(degree):
+            value = 0
+            for c in monic:
+                value = value * roots[i] + c
+            denominator = 1
+            for j in range(degree):
+                if j != i:
+                    denominator *= roots[i] - roots[j]
+            step = value / denominator
+            roots[i] -= step
+            moved = max(moved, abs(step))
+        if moved < 1e-15:
+            break
+    return roots
+
+
+def discrete_poles(settings):
+    # 1 + G = 0 with w = 1/z: (1 - w)^2 + g w B(w) (2^KP (1 - w) + 2^-KI) = 0
+    g = (1 << settings.fill_shift) / (1 << 15) / (1 << 28)
+    taps = [c for c in settings.coef[:settings.taps]]
+    b = [0.0] + [g * c for c in taps]
+    pi = [(1 << settings.kp) + 2.0 ** -settings.ki, -float(1 << settings.kp)]
+    product = [0.0] * (len(b) + len(pi) - 1)
+    for i, x in enumerate(b):
+        for j, y in enumerate(pi):
+            product[i + j] += x * y
+    square = [1.0, -2.0, 1.0]
+    size = max(len(product), len(square))
+    total = [(square[k] if k < len(square) else 0) + (product[k] if k < len(product) else 0) for k in range(size)]
+    while abs(total[-1]) == 0:
+        total.pop()
+    poles = []
+    for w in polynomial_roots(total[::-1]):
+        if abs(w) > 1e-12:
+            z = 1 / w
+            s = cmath.log(z) * VISIT_HZ
+            poles.append((z, s))
+    poles.sort(key=lambda pole: abs(pole[1]))
+    return poles
+
+
+def dominant_damping(settings):
+    z, s = discrete_poles(settings)[0]
+    wn = abs(s)
+    return wn, -s.real / wn, abs(z)
+
+
+def linear_response(settings, seconds, phase_step=0.0, rate_step=0.0):
+    # linear loop on the visit grid: e is the fill error in words, the
+    # source's rate step in words per visit; returns e and the played rate
+    # error in words/s at each visit
+    detector, nco = gains(settings)
+    coefs = [c / (1 << 15) for c in settings.coef[:settings.taps]]
+    taps = [0.0] * len(coefs)
+    integral = 0.0
+    error = phase_step
+    errors = []
+    rates = []
+    per_visit = rate_step / VISIT_HZ
+    for _ in range(int(seconds * VISIT_HZ)):
+        taps = [error * (1 << settings.fill_shift)] + taps[:-1]
+        y = sum(c * t for c, t in zip(coefs, taps))
+        integral += y
+        control = integral / (1 << settings.ki) + y * (1 << settings.kp)
+        played = control / (1 << 28)
+        errors.append(error)
+        rates.append((played - per_visit) * VISIT_HZ)
+        error += per_visit - played
+    return errors, rates
+
+
+def settle_time(values, band):
+    last = None
+    for n, value in enumerate(values):
+        if abs(value) > band:
+            last = n
+    return 0.0 if last is None else (last + 1) / VISIT_HZ
+
+
+def step_figures(settings, rate_step, seconds=1.0):
+    # frequency step: overshoot of the played rate over the step, and the
+    # time after which it stays within 5% of the step
+    _, rates = linear_response(settings, seconds, rate_step=rate_step)
+    played = [rate + rate_step for rate in rates]
+    overshoot = max(played) / rate_step - 1
+    settle = settle_time(rates, STEP_BAND * abs(rate_step))
+    errors, _ = linear_response(settings, seconds, rate_step=rate_step)
+    return overshoot, settle, max(errors, key=abs)
+
+
+def absorbed_deviation(fill_target, slots):
+    # a late packet empties the queue below target - L, an early one does
+    # not fit above 32 - L - target (slots of two words)
+    late = fill_target - slots
+    early = QUEUE_WORDS - slots - fill_target
+    return late, early
+
+
+def report(settings, out=print):
+    detector, nco = gains(settings)
+    wn, zeta, bandwidth = continuous(settings)
+    crossover, margin = phase_margin(settings)
+    pole_wn, pole_zeta, radius = dominant_damping(settings)
+    out(f"KP {settings.kp}, KI {settings.ki}, FILL_SHIFT {settings.fill_shift}, FILL_TARGET {settings.fill_target}, "
+        f"TAPS {settings.taps}")
+    out(f"detector {detector:g} LSB of y per word, nco {nco:.7f} words/s per LSB")
+    out(f"continuous: wn {wn:.2f} rad/s, zeta {zeta:.3f}, -3 dB bandwidth {bandwidth:.2f} Hz, "
+        f"decay rate zeta*wn {zeta * wn:.2f} 1/s")
+    out(f"discrete: crossover {crossover:.2f} rad/s, phase margin {margin:.2f} deg, dominant poles "
+        f"wn {pole_wn:.2f} rad/s, zeta {pole_zeta:.4f}, |z| {radius:.9f}")
+    for slots in (1, 2, 4, 8):
+        errors, _ = linear_response(settings, 1.0, phase_step=float(slots))
+        settle = settle_time(errors, 1.0)
+        residual = max(abs(e) for e in errors[int(0.75 * VISIT_HZ):])
+        late, early = absorbed_deviation(settings.fill_target, slots)
+        out(f"{slots} slots: start offset {slots} words, within 1 word after {settle * 1e3:.0f} ms, "
+            f"residual after 0.75 s {residual:.5f} words; deviation absorbed late {late} / early {early} words "
+            f"settled, early {early - slots} at the start")
+    for kind, ppm in (("E1", 50), ("T1", 32)):
+        rate_step = RATES[kind] * ppm * 1e-6
+        overshoot, settle, peak = step_figures(settings, rate_step)
+        out(f"{kind} step of {ppm} ppm: rate overshoot {overshoot * 100:.1f}%, within {STEP_BAND:.0%} of the step "
+            f"after {settle * 1e3:.0f} ms, peak fill error {peak:+.3f} words")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--kp", type=int)
+    parser.add_argument("--ki", type=int)
+    arguments = parser.parse_args()
+    settings = Settings(taps=TAPS)
+    if arguments.kp is not None:
+        settings.kp = arguments.kp
+    if arguments.ki is not None:
+        settings.ki = arguments.ki
+    report(settings)
+
+
+if __name__ == "__main__":
+    main()

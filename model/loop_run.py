@@ -1,0 +1,414 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import multiprocessing
+import random
+import sys
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from desync import REF_RESTART, Partition, Settings  # noqa: E402
+from desync.loop import INTERVAL  # noqa: E402
+import loop_design  # noqa: E402
+
+CLOCK_HZ = 130e6
+VISIT_CYCLES = 128
+VISIT_HZ = CLOCK_HZ / VISIT_CYCLES
+STAMP_HZ = 77.76e6
+TAPS = 4
+SEED = 20
+VISITS = 1 << 20
+WINDOW = 4096
+RATES = {"E1": 64000.0, "T1": 48250.0}
+OFFSETS = {"E1": (-50, 0, 50), "T1": (-32, 0, 32)}
+BUDGET_WORDS = 6
+PATTERNS = {"1": [1], "2": [2], "4": [4], "8": [8], "1,2,3": [1, 2, 3], "7,8,6": [7, 8, 6]}
+
+# criteria
+SETTLE_FROM = 0.5
+TAIL = 0.25
+FILL_BAND = 1.0
+RATE_PPM = 0.1
+PHASE_UI = 1.5
+GAP_RATE_PPM = 1.0
+STEP_TOLERANCE = 0.25
+
+# events in mid-run
+EVENT_AT = 0.5
+GAP = 0.05
+INVALID = 0.002
+
+
+@dataclass
+class Case:
+    name: str
+    pattern: str
+    kind: str
+    ppm: float
+    jitter: bool
+    event: str = ""
+    step_ppm: float = 0.0
+    visits: int = VISITS
+    loop: str = "2.0"
+    kp: int = None
+    ki: int = None
+
+
+class Source:
+    def __init__(self, case, rng):
+        self.case = case
+        self.rng = rng
+        self.lengths = PATTERNS[case.pattern]
+        self.nominal = RATES[case.kind]
+        self.rate = self.nominal * (1 + case.ppm * 1e-6)
+        self.step_rate = self.nominal * (1 + (case.ppm + case.step_ppm) * 1e-6)
+        self.start = rng.uniform(0, 2 * max(self.lengths) / self.nominal)
+        self.latency = rng.uniform(0.25e-3, 2e-3)
+        self.rtp_origin = rng.getrandbits(32)
+        self.arrival_origin = rng.getrandbits(32)
+        self.seq = rng.getrandbits(16)
+        self.index = 0
+        self.restarted = False
+        self.words = 0
+        self.last_arrival = 0.0
+        self.event_at = EVENT_AT * case.visits / VISITS
+        self.step_at = self.event_at if case.event == "step" else math.inf
+        self.step_words = (self.step_at - self.start) * self.rate
+
+    def word_time(self, words):
+        if words <= self.step_words:
+            return self.start + words / self.rate
+        return self.step_at + (words - self.step_words) / self.step_rate
+
+    def formed(self, t):
+        # words formed by time t, the source's phase
+        if t <= self.step_at:
+            return (t - self.start) * self.rate
+        return self.step_words + (t - self.step_at) * self.step_rate
+
+    def rate_at_end(self):
+        return self.step_rate if self.case.event == "step" else self.rate
+
+    def packets(self):
+        case = self.case
+        rng = self.rng
+        budget = BUDGET_WORDS / self.nominal
+        while True:
+            slots = self.lengths[self.index % len(self.lengths)]
+            self.index += 1
+            self.words += 2 * slots
+            departure = self.word_time(self.words)
+            seq = self.seq
+            self.seq = (self.seq + 1) & 0xFFFF
+
+            if case.event == "gap" and self.event_at <= departure < self.event_at + GAP:
+                continue
+            if case.event == "restart" and departure >= self.event_at and not self.restarted:
+                # new sequence at least 8 away from the expected number, new rtp origin
+                self.restarted = True
+                seq = (seq + rng.randrange(8, 248)) & 0xFFFF
+                self.seq = (seq + 1) & 0xFFFF
+                self.rtp_origin = rng.getrandbits(32)
+
+            deviation = rng.uniform(-budget, budget) if case.jitter else 0.0
+            arrival = max(departure + self.latency + deviation, self.last_arrival)
+            self.last_arrival = arrival
+            deviation = arrival - departure - self.latency
+
+            ts_valid = 1
+            origin = self.arrival_origin
+            if case.event == "reference" and arrival >= self.event_at:
+                if arrival < self.event_at + INVALID:
+                    ts_valid = 0
+                origin = self.new_arrival_origin
+            rtp_ts = (int(departure * STAMP_HZ) + self.rtp_origin) & 0xFFFFFFFF
+            arr_ts = (int(arrival * STAMP_HZ) + origin) & 0xFFFFFFFF
+            yield arrival, departure, seq, slots, rtp_ts, arr_ts if ts_valid else 0, ts_valid, deviation * self.nominal
+
+
+def window_means(values, window):
+    means = [0.0] * len(values)
+    total = 0.0
+    for n, value in enumerate(values):
+        total += value
+        if n >= window:
+            total -= values[n - window]
+        means[n] = total / min(n + 1, window)
+    return means
+
+
+def simulate(case):
+    rng = random.Random(f"{SEED}:{case.name}:{case.loop}")
+    source = Source(case, rng)
+    source.new_arrival_origin = rng.getrandbits(32)
+    settings = Settings(taps=TAPS, loop=case.loop, type_lo=1 if case.kind == "T1" else 0)
+    if case.kp is not None:
+        settings.kp = case.kp
+    if case.ki is not None:
+        settings.ki = case.ki
+    partition = Partition(settings)
+    queue = partition.queues[0]
+    counters = partition.counters
+    release_1_1 = case.loop == "1.1"
+
+    packets = source.packets()
+    arrival, *packet = next(packets)
+    deviation = 0.0
+    restart_write = source.event_at + INVALID if case.event == "reference" else math.inf
+
+    # the top restarts the references when the timing reference turns valid
+    partition.write(REF_RESTART, 0)
+
+    phases = [0.0] * case.visits
+    frequencies = [0] * case.visits
+    runs = bytearray(case.visits)
+    ref_ok = bytearray(case.visits)
+    late = bytearray(case.visits)
+    interval = INTERVAL[1 if case.kind == "T1" else 0]
+    commits = []
+    underflows = []
+    overflows = []
+    for n in range(case.visits):
+        t = n / VISIT_HZ
+        while arrival <= t:
+            departure, seq, slots, rtp_ts, arr_ts, ts_valid, words_late = packet
+            overflow = counters.overflow
+            partition.receive(0, seq, [0] * slots, rtp_ts, arr_ts, ts_valid)
+            if counters.overflow != overflow:
+                overflows.append(n)
+            else:
+                deviation = words_late
+                commits.append((n, departure))
+            arrival, *packet = next(packets)
+        if t >= restart_write:
+            partition.write(REF_RESTART, 0)
+            restart_write = math.inf
+
+        fill = queue.fill()
+        underflow = counters.underflow
+        partition.visit(0)
+        if counters.underflow != underflow:
+            underflows.append(n)
+        state = partition.loops[0]
+        phases[n] = fill + deviation
+        frequencies[n] = state.frequency
+        runs[n] = 1 if release_1_1 and commits else state.run
+        ref_ok[n] = state.ref_ok
+        late[n] = state.age > state.len_last * interval
+        if n & 0xFFFF == 0:
+            partition.played[0].clear()
+
+    return judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commits, underflows, overflows)
+
+
+def tail_figures(source, frequencies, first, last):
+    # mean played rate and nco phase against the source over visits first..last
+    count = last - first
+    mean = sum(frequencies[first:last]) / count
+    rate = mean * VISIT_HZ / (1 << 28)
+    ppm = (rate / source.rate_at_end() - 1) * 1e6
+    total = 0
+    low = high = None
+    for n in range(first, last):
+        total += frequencies[n]
+        offset = total / (1 << 28) - source.formed((n + 1) / VISIT_HZ)
+        low = offset if low is None else min(low, offset)
+        high = offset if high is None else max(high, offset)
+    return ppm, high - low
+
+
+def fill_band(means, target, first, last):
+    return max(abs(means[n] - target) for n in range(first, last))
+
+
+def visit_at(seconds):
+    return int(seconds * VISIT_HZ)
+
+
+def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commits, underflows, overflows):
+    visits = case.visits
+    scale = visits / VISITS
+    tail = max(visit_at(TAIL * scale), WINDOW)
+    target = settings.fill_target
+    means = window_means(phases, WINDOW)
+    start = next((n for n in range(visits) if runs[n]), None)
+    figures = {"start": None if start is None else start / VISIT_HZ * 1e3}
+    checks = {}
+
+    if start is None:
+        checks["started"] = False
+        return case, figures, checks
+
+    settle_from = max(visit_at(SETTLE_FROM * scale), start + WINDOW)
+    event = visit_at(source.event_at)
+    ppm, phase_pp = tail_figures(source, frequencies, visits - tail, visits)
+    figures["rate ppm"] = ppm
+    figures["phase UI"] = phase_pp
+    figures["underflow"] = len(underflows)
+    figures["overflow"] = len([n for n in overflows if n >= start])
+    # returns to the wait after the start, which play ais for an empty queue
+    waits = [n for n in range(start + 1, visits) if runs[n - 1] and not runs[n]]
+    figures["waits"] = len(waits)
+    if settle_from < visits:
+        figures["late %"] = 100 * sum(late[settle_from:]) / (visits - settle_from)
+
+    if not case.event:
+        figures["fill"] = fill_band(means, target, settle_from, visits)
+        checks["a"] = figures["fill"] <= FILL_BAND
+        checks["b"] = figures["underflow"] == 0 and figures["overflow"] == 0 and not waits
+        if scale == 1:
+            checks["c"] = abs(ppm) <= RATE_PPM
+            checks["d"] = phase_pp <= PHASE_UI
+        return case, figures, checks
+
+    # settled again over the tail
+    figures["fill"] = fill_band(means, target, visits - tail, visits)
+    checks["settled"] = figures["fill"] <= FILL_BAND
+
+    if case.event == "gap":
+        gap_start = max(n for n, departure in commits if departure < source.event_at)
+        refill = min(n for n, departure in commits if departure >= source.event_at + GAP)
+        resumed = next(n for n in range(refill, visits) if runs[n])
+        settled = sum(frequencies[gap_start - tail:gap_start]) / tail
+        during = sum(frequencies[gap_start:refill]) / (refill - gap_start)
+        held = frequencies[refill - 1]
+        figures["gap rate ppm"] = (during / settled - 1) * 1e6
+        figures["held ppm"] = (held / settled - 1) * 1e6
+        figures["underflow"] = len([n for n in underflows if not gap_start <= n <= resumed])
+        figures["overflow"] = len([n for n in overflows if n >= start])
+        figures["waits"] = len([n for n in waits if not gap_start <= n <= resumed])
+        checks["gap rate"] = abs(figures["gap rate ppm"]) <= GAP_RATE_PPM
+        checks["b"] = figures["underflow"] == 0 and figures["overflow"] == 0 and figures["waits"] == 0
+        return case, figures, checks
+
+    if case.event in ("reference", "restart"):
+        lost = next((n for n in range(event, visits) if not ref_ok[n]), None)
+        taken = None if lost is None else next((n for n in range(lost, visits) if ref_ok[n]), None)
+        figures["re-taken"] = None if taken is None else taken / VISIT_HZ * 1e3
+        before = len([n for n in underflows + overflows + waits if start <= n < event])
+        after = len([n for n in underflows + overflows + waits if n >= event])
+        figures["underflow"] = len([n for n in underflows if n >= event])
+        figures["overflow"] = len([n for n in overflows if n >= event])
+        figures["waits"] = len([n for n in waits if n >= event])
+        checks["re-taken"] = taken is not None
+        checks["b"] = after == 0
+        figures["drops before"] = before
+        return case, figures, checks
+
+    if case.event == "step":
+        # played rate over a centred window against the derivation's figures
+        rates = window_means(frequencies, WINDOW)
+        step_visit = visit_at(source.event_at)
+        before = sum(frequencies[step_visit - tail:step_visit]) / tail
+        after = source.step_rate * (1 << 28) / VISIT_HZ
+        size = after - before
+        centred = [rates[min(n + WINDOW // 2, visits - 1)] for n in range(step_visit, visits - WINDOW // 2)]
+        overshoot = max(centred) / size - after / size if size > 0 else min(centred) / size - after / size
+        band = loop_design.STEP_BAND * abs(size)
+        outside = [n for n, rate in enumerate(centred) if abs(rate - after) > band]
+        settle = (outside[-1] + 1) / VISIT_HZ if outside else 0.0
+        step_words = RATES[case.kind] * case.step_ppm * 1e-6
+        design_overshoot, design_settle, _ = loop_design.step_figures(settings, step_words, 1.0)
+        figures["overshoot %"] = overshoot * 100
+        figures["design overshoot %"] = design_overshoot * 100
+        figures["settle ms"] = settle * 1e3
+        figures["design settle ms"] = design_settle * 1e3
+        checks["overshoot"] = abs(overshoot - design_overshoot) <= STEP_TOLERANCE * design_overshoot
+        checks["settle"] = abs(settle - design_settle) <= STEP_TOLERANCE * design_settle
+        checks["b"] = len([n for n in underflows + overflows if n >= start]) == 0 and not waits
+        return case, figures, checks
+
+    raise ValueError(case.event)
+
+
+def matrix(loop, kp=None, ki=None):
+    cases = []
+    for pattern in PATTERNS:
+        for kind in ("E1", "T1"):
+            for ppm in OFFSETS[kind]:
+                for jitter in (False, True):
+                    name = f"{kind} {ppm:+d} ppm, packets {pattern}, deviation {'random' if jitter else '0'}"
+                    cases.append(Case(name, pattern, kind, ppm, jitter, loop=loop, kp=kp, ki=ki))
+    extras = (("E1", 50, "50 ms gap", "gap"), ("T1", -32, "50 ms gap", "gap"),
+              ("E1", 50, "reference reset", "reference"), ("T1", 32, "sequence restart", "restart"))
+    for kind, ppm, title, event in extras:
+        for pattern in PATTERNS:
+            for jitter in (False, True):
+                name = f"{kind} {ppm:+d} ppm, packets {pattern}, deviation {'random' if jitter else '0'}, {title}"
+                cases.append(Case(name, pattern, kind, ppm, jitter, event, loop=loop, kp=kp, ki=ki))
+    cases.append(Case("E1 0 to +50 ppm step, packets 1, deviation 0", "1", "E1", 0, False, "step", 50,
+                      loop=loop, kp=kp, ki=ki))
+    cases.append(Case("T1 0 to +32 ppm step, packets 1, deviation 0", "1", "T1", 0, False, "step", 32,
+                      loop=loop, kp=kp, ki=ki))
+    return cases
+
+
+def short(loop, kp=None, ki=None):
+    visits = 1 << 19
+    return [
+        Case("E1 +50 ppm, packets 2, deviation 0", "2", "E1", 50, False, visits=visits, loop=loop, kp=kp, ki=ki),
+        Case("T1 -32 ppm, packets 7,8,6, deviation 0", "7,8,6", "T1", -32, False, visits=visits, loop=loop, kp=kp,
+             ki=ki),
+        Case("E1 +0 ppm, packets 1,2,3, deviation 0, sequence restart", "1,2,3", "E1", 0, False, "restart",
+             visits=visits, loop=loop, kp=kp, ki=ki),
+        Case("T1 +32 ppm, packets 4, deviation 0, reference reset", "4", "T1", 32, False, "reference", visits=visits,
+             loop=loop, kp=kp, ki=ki),
+    ]
+
+
+def line(case, figures, checks):
+    def value(v):
+        if v is None:
+            return "never"
+        if isinstance(v, float):
+            return f"{v:.3f}" if abs(v) < 10 else f"{v:.1f}"
+        return str(v)
+
+    text = ", ".join(f"{key} {value(v)}" for key, v in figures.items())
+    failed = [key for key, ok in checks.items() if not ok]
+    verdict = "PASS" if not failed else "FAIL (" + " ".join(failed) + ")"
+    return f"{case.name}: {text}: {verdict}", not failed
+
+
+def run_case(case):
+    began = time.time()
+    case, figures, checks = simulate(case)
+    return case, figures, checks, time.time() - began
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--loop", choices=("2.0", "1.1"), default="2.0")
+    parser.add_argument("--short", action="store_true")
+    parser.add_argument("-j", "--jobs", type=int, default=4)
+    parser.add_argument("--kp", type=int)
+    parser.add_argument("--ki", type=int)
+    parser.add_argument("--only", help="run the cases whose name contains this text")
+    arguments = parser.parse_args()
+
+    cases = (short if arguments.short else matrix)(arguments.loop, arguments.kp, arguments.ki)
+    if arguments.only:
+        cases = [case for case in cases if arguments.only in case.name]
+    settings = Settings(taps=TAPS, loop=arguments.loop)
+    kp = settings.kp if arguments.kp is None else arguments.kp
+    ki = settings.ki if arguments.ki is None else arguments.ki
+    print(f"loop {arguments.loop}, KP {kp}, KI {ki}, {len(cases)} cases, {arguments.jobs} processes, seed {SEED}",
+          flush=True)
+
+    began = time.time()
+    failures = 0
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        for case, figures, checks, seconds in pool.imap(run_case, cases):
+            text, ok = line(case, figures, checks)
+            failures += not ok
+            print(f"{text} [{seconds:.0f} s]", flush=True)
+    print(f"loop {arguments.loop}: {len(cases) - failures} of {len(cases)} cases pass, {failures} fail, "
+          f"{time.time() - began:.0f} s: {'PASS' if failures == 0 else 'FAIL'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
