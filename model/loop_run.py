@@ -299,13 +299,16 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
         return case, figures, checks
 
     if case.event == "step":
-        # played rate over a centred window against the derivation's figures
-        rates = window_means(frequencies, WINDOW)
+        # played rate over a centred window of 16 ms against the derivation's
+        # figures; 4 ms leaves the proportional term's steps of 60 to 80 ppm
+        # a visit in the mean
+        smooth = 4 * WINDOW
+        rates = window_means(frequencies, smooth)
         step_visit = visit_at(source.event_at)
         before = sum(frequencies[step_visit - tail:step_visit]) / tail
         after = source.step_rate * (1 << 28) / VISIT_HZ
         size = after - before
-        centred = [rates[min(n + WINDOW // 2, visits - 1)] for n in range(step_visit, visits - WINDOW // 2)]
+        centred = [rates[n + smooth // 2] for n in range(step_visit, visits - smooth // 2)]
         overshoot = max(centred) / size - after / size if size > 0 else min(centred) / size - after / size
         band = loop_design.STEP_BAND * abs(size)
         outside = [n for n, rate in enumerate(centred) if abs(rate - after) > band]
