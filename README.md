@@ -169,8 +169,9 @@ diode only from the layer that joins it, run by `make signoff`),
 `make check-spares` (the spare cells of both routed levels, run by
 `make signoff`), `make spare-map` (their clusters, into
 `runs/spare_cells.csv`), `make floorplan-bounds` and `make spare-grid`
-(derivations of the specification), `make eco-model-run` (the model's loop
-from a cold start at two pairs of reset values), `make prove-mutants` (the
+(derivations of the specification), `make loop-model-run` (the model's loop
+over release 2.0's acceptance matrix, `LOOP=1.1` for release 1.1's loop,
+`runs/loop_model.rst`), `make prove-mutants` (the
 equivalence proofs of surviving mutants with SymbiYosys, about a quarter of
 an hour), `make check-selftest` (each own
 check on a bad input), `make equiv`, `make pictures`, `make early`,
