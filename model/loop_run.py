@@ -11,7 +11,6 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from desync import REF_RESTART, Partition, Settings  # noqa: E402
-from desync.loop import INTERVAL  # noqa: E402
 import loop_design  # noqa: E402
 
 CLOCK_HZ = 130e6
@@ -167,7 +166,6 @@ def simulate(case):
     runs = bytearray(case.visits)
     ref_ok = bytearray(case.visits)
     late = bytearray(case.visits)
-    interval = INTERVAL[1 if case.kind == "T1" else 0]
     commits = []
     underflows = []
     overflows = []
@@ -197,7 +195,6 @@ def simulate(case):
         frequencies[n] = state.frequency
         runs[n] = 1 if release_1_1 and commits else state.run
         ref_ok[n] = state.ref_ok
-        late[n] = state.age > state.len_last * interval
         if n & 0xFFFF == 0:
             partition.played[0].clear()
 
@@ -252,8 +249,6 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
     # returns to the wait after the start, which play ais for an empty queue
     waits = [n for n in range(start + 1, visits) if runs[n - 1] and not runs[n]]
     figures["waits"] = len(waits)
-    if settle_from < visits:
-        figures["late %"] = 100 * sum(late[settle_from:]) / (visits - settle_from)
 
     if not case.event:
         figures["fill"] = fill_band(means, target, settle_from, visits)
@@ -288,8 +283,9 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
         lost = next((n for n in range(event, visits) if not ref_ok[n]), None)
         taken = None if lost is None else next((n for n in range(lost, visits) if ref_ok[n]), None)
         figures["re-taken"] = None if taken is None else taken / VISIT_HZ * 1e3
+        # the event itself sends the tributary back to its wait
         before = len([n for n in underflows + overflows + waits if start <= n < event])
-        after = len([n for n in underflows + overflows + waits if n >= event])
+        after = len([n for n in underflows + overflows if n >= event]) + max(0, len([n for n in waits if n >= event]) - 1)
         figures["underflow"] = len([n for n in underflows if n >= event])
         figures["overflow"] = len([n for n in overflows if n >= event])
         figures["waits"] = len([n for n in waits if n >= event])

@@ -6,13 +6,13 @@ PHASE_BITS = 28
 CREDIT_MAX = 255
 
 # release 2.0
-TRANSIT_BITS = 14
+TRANSIT_BITS = 11
 TRANSIT_SHIFT = 5
-RAIL = 1024
+RAIL = 512
 AGE_MAX = 1023
 SAMPLES = 256
-INTERVAL = (32, 43)
 RATE_SCALE = (216, 163)
+AGE_SCALE = (516, 389)
 
 
 def saturate(value, width):
@@ -49,9 +49,10 @@ class Transit:
     rtog: int = 0
     tsc: int = 0
     tr: int = 0
+    length: int = 0
 
     def flops(self):
-        return self.rtog << 15 | self.tsc << 14 | self.tr
+        return self.rtog << 15 | self.tsc << 14 | (self.length - 1 & 7) << 11 | self.tr
 
 
 @dataclass
@@ -73,8 +74,12 @@ class LoopState:
     sum: int = 0
     count: int = 0
     ref_ok: int = 0
+    loop_2_0: int = 0
+    length_mean: int = 0
 
     def s0_row(self):
+        if self.loop_2_0:
+            return self.run << 63 | unsigned(self.output, 31) << 32 | unsigned(self.integral, 32)
         return (unsigned(self.output, 32) << 32) | unsigned(self.integral, 32)
 
     def s1_row(self):
@@ -89,10 +94,10 @@ class LoopState:
     def t_rows(self):
         # TAPS 4 only: the three newest taps are stored, two in T0 and one in T1
         t0 = unsigned(self.taps[0], 16) | unsigned(self.taps[1], 16) << 16
-        t0 |= self.run << 32 | self.wp_last << 33 | self.len_last << 38 | self.age << 43
-        t0 |= self.epoch_last << 53 | self.tsc_last << 54 | self.rtog_last << 55
-        t1 = unsigned(self.taps[2], 16) | self.ref << 16 | unsigned(self.sum, 22) << 30
-        t1 |= self.count << 52 | self.ref_ok << 60
+        t0 |= self.wp_last << 32 | self.age << 37 | self.epoch_last << 47 | self.tsc_last << 48
+        t0 |= self.rtog_last << 49 | self.length_mean << 50
+        t1 = unsigned(self.taps[2], 16) | self.ref << 16 | unsigned(self.sum, 19) << 27
+        t1 |= self.count << 46 | self.ref_ok << 54
         return t0, t1
 
 
@@ -137,12 +142,15 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
 
     # commits since the last visit
     new = (write_pointer - state.wp_last) % 32
-    if new:
-        length = new
-        age = 0
+    age = 0 if new else min(state.age + 1, AGE_MAX)
+
+    # mean packet length in 1/256 slot
+    if not new:
+        length_mean = state.length_mean
+    elif state.length_mean == 0:
+        length_mean = transit.length << 8
     else:
-        length = state.len_last
-        age = min(state.age + 1, AGE_MAX)
+        length_mean = state.length_mean + (((transit.length << 8) - state.length_mean) >> 4)
 
     # reference events
     event = epoch != state.epoch_last or transit.rtog != state.rtog_last
@@ -174,31 +182,31 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
             else:
                 count += 1
 
-    # mode
-    late = age > length * INTERVAL[t1]
-    if state.run:
-        run = 0 if late and fill == 0 else 1
-    else:
-        run = 1 if length and fill >= settings.fill_target + length else 0
-
-    # prefilter on the fill, deviation added after it
+    # Phase error in y's scale: the fill that the queue held just after the
+    # last packet (the words due since then at the nominal rate added back)
+    # against the target plus half a mean packet, with the packet's deviation.
+    # It does not ripple with the packets, and the mean length keeps it from
+    # stepping when lengths vary.
     taps_used = settings.taps
     x = (fill - settings.fill_target) << settings.fill_shift
     taps = [x] + state.taps[:taps_used - 1] + [0] * (MAX_TAPS - taps_used)
     y_fill = prefilter(taps[:taps_used], settings.coef[:taps_used])
-    y = y_fill + (((deviation * RATE_SCALE[t1]) << settings.fill_shift) >> 14)
+    correction = deviation * RATE_SCALE[t1] + age * AGE_SCALE[t1] - (length_mean << 5)
+    y = y_fill + ((correction << settings.fill_shift) >> 14)
+
+    # mode
+    if state.run:
+        run = 0 if event or rail or (fill == 0 and not new) else 1
+    else:
+        run = 1 if ok and fill != 0 and -1 <= y <= 1 else 0
 
     # pi filter
-    if run and not late:
-        integral = saturate(state.integral + y, 32)
-        proportional = y << settings.kp
-    else:
-        integral = state.integral
-        proportional = 0
+    integral = saturate(state.integral + y, 32) if run else state.integral
+    proportional = y << settings.kp if fill != 0 else 0
     nominal = settings.nom_t1 if t1 else settings.nom_e1
     frequency = min(max(nominal + (integral >> settings.ki) + proportional, 0), (1 << PHASE_BITS) - 1)
     phase, credit, release = nco(state, frequency, pacer_ready)
 
-    new_state = LoopState(taps, integral, y, frequency, phase, credit, run, write_pointer, length, age,
-                          epoch, transit.tsc, transit.rtog, ref, total, count, ok)
+    new_state = LoopState(taps, integral, y, frequency, phase, credit, run, write_pointer, 0, age,
+                          epoch, transit.tsc, transit.rtog, ref, total, count, ok, 1, length_mean)
     return new_state, release

@@ -31,9 +31,9 @@ class Settings:
         assert self.loop in LOOPS
         self.coef = [c if i < self.taps else 0 for i, c in enumerate(self.coef)]
         if self.kp is None:
-            self.kp = 10 if self.loop == "2.0" else 4
+            self.kp = 11 if self.loop == "2.0" else 4
         if self.ki is None:
-            self.ki = 7 if self.loop == "2.0" else 10
+            self.ki = 5 if self.loop == "2.0" else 10
 
     def is_t1(self, trib):
         word = self.type_hi if trib >= 32 else self.type_lo
@@ -174,6 +174,7 @@ class Partition:
         transit = self.transit[trib]
         if restart:
             transit.rtog ^= 1
+        transit.length = length
         if ts_valid:
             transit.tr = transit_step(arr_ts, rtp_ts)
             transit.tsc ^= 1
@@ -200,12 +201,14 @@ class Partition:
         self.loops[trib] = state
         self.visits[trib] += 1
 
-        # a waiting tributary plays ais and leaves its queue alone
+        # a waiting tributary plays ais, and its queue is read all the same
         if release:
             if run:
                 word, underflow = queue.play()
                 self.counters.underflow += underflow
             else:
+                if queue.fill():
+                    queue.play()
                 word = FILLER_WORD
             self.played[trib].append(word)
         return state.s0_row(), state.s1_row()
