@@ -49,7 +49,7 @@ class Transit:
     rtog: int = 0
     tsc: int = 0
     tr: int = 0
-    length: int = 0
+    length: int = 1
 
     def flops(self):
         return self.rtog << 15 | self.tsc << 14 | (self.length - 1 & 7) << 11 | self.tr

@@ -19,10 +19,11 @@ def records(name):
 # hand-worked steps
 
 def test_first_visit_of_idle_e1():
-    # x = (0 - 16) << 4 = -256, y = -256 * 4096 >> 15 = -32, and a waiting loop keeps I at 0
+    # x = (0 - 16) << 4 = -256, y = -256 * 4096 >> 15 = -32 with age 1 adding floor(516 / 1024) = 0,
+    # and a waiting loop keeps I at 0 with no proportional term on an empty queue
     partition = Partition()
     s0, s1 = partition.visit(0)
-    assert s0 == 0xFFFFFFE0_00000000
+    assert s0 == 0x7FFFFFE0_00000000
     assert s1 == 0x1021C6C << 28 | 0x1021C6C
 
 
@@ -71,19 +72,23 @@ def idle_outputs(taps, visits):
     outputs = []
     for _ in range(visits):
         s0, _ = partition.visit(0)
-        outputs.append((s0 >> 32) - (1 << 32))
+        assert s0 >> 63 == 0
+        y = s0 >> 32 & 0x7FFFFFFF
+        outputs.append(y - (y >> 30 << 31))
     return outputs, partition.loops[0]
 
 
 def test_four_taps():
+    # each visit without a commit adds 516 / 1024 LSB of age
     outputs, state = idle_outputs(4, 6)
-    assert outputs == [-32, -64, -96, -128, -128, -128]
+    assert outputs == [-32, -63, -95, -126, -126, -125]
     assert state.tap_rows(4) == [0xFF00FF00FF00FF00, 0, 0]
 
 
 def test_ten_taps():
     outputs, state = idle_outputs(10, 12)
-    assert outputs == [-32 * k for k in range(1, 11)] + [-320, -320]
+    ages = [0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6]
+    assert outputs == [-32 * min(k, 10) + age for k, age in zip(range(1, 13), ages)]
     assert state.tap_rows(10) == [0xFF00FF00FF00FF00, 0xFF00FF00FF00FF00, 0x00000000FF00FF00]
 
 
@@ -143,8 +148,8 @@ def test_snapshot_default_matches_model():
     for n, (visit, s0, s1) in enumerate(rows):
         assert int(visit, 16) == n
         assert partition.visit(0) == (int(s0, 16), int(s1, 16))
-    # each tap of -256 at 0x1000 gives -32
-    assert int(rows[-1][1][:8], 16) == (1 << 32) - 32 * gen_cases.TAPS
+    # each tap of -256 at 0x1000 gives -32, and the age saturated at 1023 adds 515
+    assert int(rows[-1][1][:8], 16) == 515 - 32 * gen_cases.TAPS
 
 
 def test_snapshot_custom_steady_state():

@@ -3,7 +3,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
-from desync import FILLER_WORD, Partition, Settings, TributaryQueue  # noqa: E402
+from desync import FILLER_WORD, LoopState, Partition, Settings, TributaryQueue  # noqa: E402
 
 
 def play(partition, trib, count):
@@ -111,8 +111,9 @@ def test_deviation_taken_from_committed_packet_with_valid_timestamp():
 
 def test_visit_releases_in_queue_order():
     partition = Partition(Settings(nom_e1=(1 << 28) - 1, fill_target=0, fill_shift=0, coef=[0] * 10))
-    partition.receive(5, 1, [0x0102030405060708])
-    for _ in range(4):
+    partition.loops[5] = LoopState(run=1, ref_ok=1, loop_2_0=1)
+    partition.receive(5, 1, [0x0102030405060708, 0x1112131415161718])
+    for _ in range(5):
         partition.visit(5)
-    assert partition.played[5] == [0x01020304, 0x05060708, FILLER_WORD]
-    assert partition.counters.underflow == 1
+    assert partition.played[5] == [0x01020304, 0x05060708, 0x11121314, 0x15161718]
+    assert partition.counters.underflow == 0

@@ -10,15 +10,22 @@ NOM_T1 = 0x0C2976D
 SETTINGS = Settings(taps=4)
 
 
-def running(**fields):
-    # a started loop that saw its last 1-slot commit at the visit before
-    values = dict(run=1, len_last=1, wp_last=1, ref_ok=1, ref=100)
+def visit(state, fill=16, write_pointer=0, transit=None, epoch=0, settings=SETTINGS, t1=0):
+    return visit_step(state, fill, write_pointer, transit or Transit(), epoch, settings, t1)[0]
+
+
+def fresh(d=0, fill=16, t1=0, fill_shift=4, **fields):
+    # a 1-slot commit seen by this visit, after 1-slot packets, against a reference at 100
+    values = dict(ref_ok=1, ref=100, length_mean=256)
     values.update(fields)
-    return LoopState(**values)
+    settings = Settings(taps=4, fill_shift=fill_shift)
+    return visit(LoopState(**values), fill, 1, Transit(tr=(100 + d) & 0x7FF, length=1), settings=settings, t1=t1)
 
 
-def visit(state, fill=16, write_pointer=1, transit=None, epoch=0, settings=SETTINGS, t1=0):
-    return visit_step(state, fill, write_pointer, transit or Transit(tr=100), epoch, settings, t1)[0]
+def idle(age, fill=16, t1=0, fill_shift=4, **fields):
+    # no commit since the last visit and no reference
+    settings = Settings(taps=4, fill_shift=fill_shift)
+    return visit(LoopState(age=age, **fields), fill, 0, settings=settings, t1=t1)
 
 
 def commit(partition, trib, seq, slots, rtp_ts=0, arr_ts=0, ts_valid=0):
@@ -29,9 +36,10 @@ def commit(partition, trib, seq, slots, rtp_ts=0, arr_ts=0, ts_valid=0):
 
 def test_reset_values_and_register_widths():
     settings = Settings()
-    assert (settings.kp, settings.ki, settings.fill_target, settings.fill_shift) == (10, 7, 16, 4)
+    assert (settings.kp, settings.ki, settings.fill_target, settings.fill_shift) == (11, 5, 16, 4)
     settings.write(0x04, 0x1F)
-    assert settings.read(0x04) == 0xF
+    settings.write(0x05, 0x3F)
+    assert (settings.read(0x04), settings.read(0x05)) == (0xF, 0x1F)
     settings.write(0x03, 0x1234)
     assert settings.read(0x03) == 0
     release_1_1 = Settings(loop="1.1")
@@ -42,10 +50,10 @@ def test_reset_values_and_register_widths():
 
 def test_ref_restart_toggles_epoch_and_reads_zero():
     partition = Partition()
-    partition.write(REF_RESTART, 0)
-    assert partition.settings.epoch == 1 and partition.read(REF_RESTART) == 0
-    partition.write(REF_RESTART, 0xFFFFFFFF)
-    assert partition.settings.epoch == 0
+    partition.write(0x0A, 0)
+    assert partition.settings.epoch == 1 and partition.read(0x0A) == 0
+    partition.write(0x0A, 0xFFFFFFFF)
+    assert partition.settings.epoch == 0 and REF_RESTART == 0x0A
 
 
 def test_top_restarts_reference_as_ref_valid_rises():
@@ -59,28 +67,41 @@ def test_top_restarts_reference_as_ref_valid_rises():
     assert [p.settings.epoch for p in top.partitions] == [0] * 4
 
 
-# transit flops
+# transit register
+
+def test_transit_reset_reads_zero():
+    assert Transit().flops() == 0
+
 
 def test_transit_written_at_commit():
     partition = Partition()
-    commit(partition, 3, 10, 1, rtp_ts=0xFFFFFF00, arr_ts=0x00012345, ts_valid=1)
-    # T = 0x12445, T[18:5] = 0x922
-    assert partition.transit[3] == Transit(rtog=0, tsc=1, tr=0x922)
-    commit(partition, 3, 11, 1, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=0)
-    assert partition.transit[3] == Transit(rtog=0, tsc=1, tr=0x922)
+    commit(partition, 3, 10, 3, rtp_ts=0xFFFFFF00, arr_ts=0x00012345, ts_valid=1)
+    # T = 0x12445, T[15:5] = 0x122, len_m1 = 2
+    assert partition.transit[3].flops() == 0x4000 | 2 << 11 | 0x122
+    commit(partition, 3, 11, 8, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=0)
+    assert partition.transit[3].flops() == 0x4000 | 7 << 11 | 0x122
     commit(partition, 3, 12, 1, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=1)
-    assert partition.transit[3].flops() == 0x3FFF
+    assert partition.transit[3].flops() == 0x07FF
+
+
+def test_length_counts_the_packet_not_the_filler():
+    partition = Partition()
+    commit(partition, 0, 0, 1)
+    commit(partition, 0, 3, 2)
+    # two missing packets of 2 slots each are filled ahead of the packet
+    assert partition.queues[0].write == 1 + 4 + 2
+    assert partition.transit[0].flops() >> 11 & 7 == 1
 
 
 def test_restart_toggles_rtog_in_the_same_write():
     partition = Partition()
     commit(partition, 0, 100, 1)
     commit(partition, 0, 109, 1, rtp_ts=0, arr_ts=64, ts_valid=1)
-    assert partition.transit[0] == Transit(rtog=1, tsc=1, tr=2)
+    assert partition.transit[0].flops() == 0xC002
     commit(partition, 0, 115, 1)
     assert partition.transit[0].rtog == 1
-    commit(partition, 0, 3, 1)
-    assert partition.transit[0] == Transit(rtog=0, tsc=1, tr=2)
+    commit(partition, 0, 3, 4)
+    assert partition.transit[0].flops() == 0x5802
 
 
 def test_dropped_and_aborted_packets_write_nothing():
@@ -90,112 +111,117 @@ def test_dropped_and_aborted_packets_write_nothing():
     commit(partition, 0, 20, 1, rtp_ts=0, arr_ts=320, ts_valid=1)
     assert partition.counters.overflow == 1
     partition.receive(0, 21, [1], 0, 320, 1, aborted=True)
-    assert partition.transit[0] == Transit()
+    assert partition.transit[0].flops() == 7 << 11
 
 
-# start and wait
+# state rows
 
-def test_waiting_tributary_plays_ais_without_pop():
-    settings = Settings(taps=4, nom_e1=(1 << 28) - 1)
-    partition = Partition(settings)
-    commit(partition, 0, 0, 8)
-    for _ in range(20):
-        partition.visit(0)
-    assert partition.loops[0].run == 0
-    assert partition.queues[0].fill() == 16
-    assert partition.played[0] == [FILLER_WORD] * 19
-    assert partition.counters.underflow == 0
-    assert partition.loops[0].integral == 0
+def place(fields):
+    row = 0
+    for low, width, value in fields:
+        assert 0 <= value < 1 << width
+        row |= value << low
+    return row
 
 
-def test_start_at_target_plus_packet_length():
-    partition = Partition(Settings(taps=4))
-    for seq in range(5):
-        commit(partition, 0, seq, 2)
-        partition.visit(0)
-        # start level 16 + 2 is first reached at fill 20, by the fifth packet
-        assert partition.loops[0].run == (seq == 4)
-    assert partition.loops[0].len_last == 2 and partition.loops[0].wp_last == 10
-    assert partition.queues[0].fill() == 20
+def test_t_rows_layout():
+    state = LoopState(taps=[1, -2, 3, 4] + [0] * 6, wp_last=21, age=513, epoch_last=1, tsc_last=0, rtog_last=1,
+                      length_mean=0xA53, ref=0x5A3, sum=-3, count=0x82, ref_ok=1)
+    t0, t1 = state.t_rows()
+    assert t0 == place([(0, 16, 1), (16, 16, 0xFFFE), (32, 5, 21), (37, 10, 513), (47, 1, 1), (48, 1, 0),
+                        (49, 1, 1), (50, 12, 0xA53)])
+    assert t1 == place([(0, 16, 3), (16, 11, 0x5A3), (27, 19, (1 << 19) - 3), (46, 8, 0x82), (54, 1, 1)])
 
 
-def test_no_start_before_any_commit():
-    settings = Settings(taps=4, fill_target=0)
-    state = visit(LoopState(), fill=0, write_pointer=0)
-    assert state.run == 0
-    state = visit(LoopState(), fill=2, write_pointer=1, settings=settings)
-    assert state.run == 1 and state.len_last == 1
+def test_t_rows_leave_top_bits_zero():
+    state = LoopState(taps=[-1] * 10, wp_last=31, age=1023, epoch_last=1, tsc_last=1, rtog_last=1,
+                      length_mean=0xFFF, ref=0x7FF, sum=-1, count=255, ref_ok=1)
+    t0, t1 = state.t_rows()
+    assert t0 == (1 << 62) - 1
+    assert t1 == (1 << 55) - 1
 
 
-def test_gap_filler_counts_in_the_length():
-    partition = Partition(Settings(taps=4))
-    commit(partition, 0, 0, 1)
-    partition.visit(0)
-    commit(partition, 0, 3, 1)
-    partition.visit(0)
-    assert partition.loops[0].len_last == 3
+def test_s0_row_carries_run_and_31_bit_y():
+    state = LoopState(run=1, output=-2, integral=-5, loop_2_0=1)
+    assert state.s0_row() == 1 << 63 | 0x7FFFFFFE << 32 | 0xFFFFFFFB
+    state = LoopState(run=0, output=-(1 << 30), integral=7, loop_2_0=1)
+    assert state.s0_row() == 0x40000000 << 32 | 7
 
 
-# late, freeze and holdover
+# packets, age and mean length
 
-def test_late_freezes_integrator_and_drops_proportional():
-    state = running(integral=5000, age=31, wp_last=1)
-    fresh = visit(state, fill=20, write_pointer=1)
-    assert fresh.age == 32
-    # y = 8 per word of fill error once all four taps hold it
-    assert fresh.integral == 5000 + fresh.output
-    assert fresh.frequency == NOM_E1 + (fresh.integral >> SETTINGS.ki) + (fresh.output << SETTINGS.kp)
-
-    late = visit(fresh, fill=20, write_pointer=1)
-    assert late.age == 33 and late.run == 1
-    assert late.integral == fresh.integral
-    assert late.frequency == NOM_E1 + (fresh.integral >> SETTINGS.ki)
+def test_mean_length_first_packet_then_average():
+    state = visit(LoopState(), write_pointer=8, transit=Transit(length=8))
+    assert state.length_mean == 2048
+    state = visit(state, write_pointer=9, transit=Transit(length=1))
+    # 2048 + (-1792 >>> 4)
+    assert state.length_mean == 1936
+    state = visit(state, write_pointer=9, transit=Transit(length=8))
+    assert state.length_mean == 1936
 
 
-def test_t1_interval_and_age_saturation():
-    state = running(integral=-5000, age=42, len_last=1)
-    assert visit(state, fill=20, t1=1).integral == -5000 + 8
-    state = running(integral=-5000, age=43, len_last=1)
-    late = visit(state, fill=20, t1=1)
-    assert late.integral == -5000 and late.frequency == NOM_T1 + (-5000 >> SETTINGS.ki)
-    assert visit(running(age=1023, len_last=8), fill=20).age == 1023
+def test_mean_length_floors():
+    state = visit(LoopState(length_mean=1000), write_pointer=1, transit=Transit(length=1))
+    # -744 >>> 4 = -47
+    assert state.length_mean == 953
+    state = visit(LoopState(length_mean=1000), write_pointer=4, transit=Transit(length=4))
+    # 24 >>> 4 = 1
+    assert state.length_mean == 1001
 
 
-def test_empty_while_late_goes_back_to_wait():
-    state = running(integral=-7000, age=40, len_last=1)
-    assert visit(state, fill=0).run == 0
-    assert visit(running(age=10, len_last=1), fill=0).run == 1
-    assert visit(running(age=40, len_last=1), fill=2).run == 1
+def test_age_counts_visits_without_commit_and_saturates():
+    assert visit(LoopState(age=40, wp_last=5), write_pointer=6, transit=Transit(length=1)).age == 0
+    assert visit(LoopState(age=40, wp_last=5), write_pointer=5).age == 41
+    assert visit(LoopState(age=1022)).age == 1023
+    assert visit(LoopState(age=1023)).age == 1023
 
 
-def test_holdover_resumes_from_held_integrator():
-    settings = Settings(taps=4, nom_e1=NOM_E1)
-    partition = Partition(settings)
-    for seq in range(5):
-        commit(partition, 0, seq, 2)
-        partition.visit(0)
-    assert partition.loops[0].run == 1
+def test_wrapped_write_pointer_is_a_commit():
+    state = visit(LoopState(age=9, wp_last=30), write_pointer=2, transit=Transit(length=4))
+    assert (state.age, state.wp_last, state.length_mean) == (0, 2, 1024)
 
-    # drain with no commits until the queue is empty and the loop late
-    visits = 0
-    while partition.loops[0].run:
-        partition.visit(0)
-        visits += 1
-        assert visits < 2000
-    held = partition.loops[0].integral
-    underflow = partition.counters.underflow
-    assert partition.queues[0].fill() == 0
-    assert partition.loops[0].frequency == NOM_E1 + (held >> settings.ki)
 
-    # waits playing ais at the held frequency, then resumes at the start level
-    for _ in range(50):
-        partition.visit(0)
-    assert partition.loops[0].integral == held and partition.loops[0].run == 0
-    assert partition.counters.underflow == underflow and partition.played[0][-1] == FILLER_WORD
-    for seq in range(5, 10):
-        commit(partition, 0, seq, 2)
-        partition.visit(0)
-        assert partition.loops[0].run == (seq == 9)
+# phase error
+
+def test_age_scaling_floors():
+    # floor(age' * K_a / 1024) at FILL_SHIFT 4, floor(age' * K_a / 128) at 7
+    assert idle(0).output == 0
+    assert idle(1).output == 1
+    assert idle(999, fill_shift=7).output == 4031
+    assert idle(999, fill_shift=7, t1=1).output == 3039
+    assert idle(1023, fill_shift=7).output == 4123
+    assert idle(1023, fill_shift=7, t1=1).output == 3108
+
+
+def test_mean_length_is_subtracted():
+    # (10 * 516 - 2048 * 32) / 1024 = -58.96
+    assert idle(9, length_mean=2048).output == -59
+    assert idle(9, length_mean=2048, fill_shift=7).output == -472
+
+
+def test_deviation_scaling_floors():
+    # floor((d * K_d - 8192) * 2^FILL_SHIFT / 2^14), the 8192 being half a 1-slot packet
+    assert fresh(0).output == -8
+    assert fresh(5).output == -7
+    assert fresh(-5).output == -10
+    assert fresh(500).output == 97
+    assert fresh(-500).output == -114
+    assert fresh(500, t1=1).output == 71
+    assert fresh(-500, t1=1).output == -88
+    assert fresh(500, fill_shift=7).output == 779
+    assert fresh(500, fill_shift=7, t1=1).output == 572
+    assert fresh(500, fill_shift=0).output == 6
+
+
+def test_fill_adds_through_the_prefilter():
+    state = fresh(0, fill=20, taps=[64, 64, 64] + [0] * 7)
+    assert state.output == 32 - 8
+    assert state.taps[:4] == [64, 64, 64, 64]
+
+
+def test_deviation_not_used_without_reference():
+    assert fresh(300, ref_ok=0).output == -8
+    assert fresh(-300, ref_ok=0).output == -8
 
 
 # reference acquisition
@@ -203,121 +229,236 @@ def test_holdover_resumes_from_held_integrator():
 def acquire(transits, state=None, epoch=0):
     state = state or LoopState()
     tsc = state.tsc_last
-    deviations = []
+    outputs = []
     for tr in transits:
         tsc ^= 1
-        state = visit(state, fill=16, write_pointer=0, transit=Transit(tsc=tsc, tr=tr), epoch=epoch)
-        deviations.append(state.output)
-    return state, deviations
+        write_pointer = (state.wp_last + 1) % 32
+        state = visit(state, 16, write_pointer, Transit(tsc=tsc, tr=tr & 0x7FF, length=1), epoch)
+        outputs.append(state.output)
+    return state, outputs
 
 
 def test_reference_is_mean_of_256_samples():
-    state, deviations = acquire([1000] + [1003] * 254)
+    state, outputs = acquire([1000] + [1003] * 254)
     assert (state.ref_ok, state.count, state.ref, state.sum) == (0, 255, 1000, 3 * 254)
-    assert deviations == [0] * 255
+    assert outputs == [-8] * 255
     state, _ = acquire([1003], state)
-    # (0 + 255 * 3) / 256 floors to 2
+    # 765 >>> 8 = 2
     assert (state.ref_ok, state.count, state.ref, state.sum) == (1, 0, 1002, 0)
 
 
 def test_reference_mean_floors_and_wraps():
     state, _ = acquire([1000] + [997] * 255)
     assert state.ref == 997 and state.ref_ok
-    state, _ = acquire([16380] + [2] * 255)
+    # 2 - 2040 is +10 steps in 11 bits, 2550 >>> 8 = 9
+    state, _ = acquire([2040] + [2] * 255)
     assert state.ref == 1 and state.ref_ok
+
+
+def test_sum_holds_the_widest_acquisition():
+    state, _ = acquire([0] + [1023] * 254)
+    assert state.sum == 1023 * 254 and not state.ref_ok
+    state, _ = acquire([0] + [1024] * 254)
+    assert state.sum == -1024 * 254
+    assert state.t_rows()[1] >> 27 & (1 << 19) - 1 == (1 << 19) - 1024 * 254
 
 
 def test_visit_without_new_sample_keeps_count():
     state, _ = acquire([500] * 10)
-    again = visit(state, fill=16, write_pointer=0, transit=Transit(tsc=state.tsc_last, tr=900))
-    assert again.count == 10 and again.sum == 0 and again.ref == 500
+    again = visit(state, 16, state.wp_last, Transit(tsc=state.tsc_last, tr=900))
+    assert (again.count, again.sum, again.ref) == (10, 0, 500)
 
 
 def test_deviation_used_once_reference_taken():
     state, _ = acquire([1000] * 256)
-    state, deviations = acquire([1100, 1100, 1100, 1100], state)
-    # d = 100 steps: (100 * 216) << 4 >> 14 = 21, with y_fill 0 at the target
-    assert deviations == [21] * 4
+    state, outputs = acquire([1100, 1100, 900], state)
+    # floor((100 * 216 - 8192) / 1024) and floor((-100 * 216 - 8192) / 1024)
+    assert outputs == [13, 13, -30]
     assert state.ref == 1000 and state.ref_ok
 
 
 def test_epoch_toggle_restarts_acquisition_with_same_visit_sample():
     state, _ = acquire([1000] * 256)
-    state, deviations = acquire([3000], state, epoch=1)
-    assert deviations == [0]
-    assert (state.ref_ok, state.count, state.ref, state.epoch_last) == (0, 1, 3000, 1)
+    state, outputs = acquire([1500], state, epoch=1)
+    assert outputs == [-8]
+    assert (state.ref_ok, state.count, state.ref, state.epoch_last) == (0, 1, 1500, 1)
 
 
 def test_epoch_toggle_without_sample_clears_reference():
     state, _ = acquire([1000] * 256)
-    state = visit(state, fill=16, write_pointer=0, transit=Transit(tsc=state.tsc_last, tr=1000), epoch=1)
+    state = visit(state, 16, state.wp_last, Transit(tsc=state.tsc_last, tr=1000), epoch=1)
     assert (state.ref_ok, state.count, state.ref) == (0, 0, 1000)
+
+
+def test_event_during_acquisition_starts_it_again():
+    state, _ = acquire([700] * 10)
+    state = visit(state, 16, state.wp_last, Transit(tsc=state.tsc_last, tr=700), epoch=1)
+    assert (state.ref_ok, state.count, state.sum) == (0, 0, 0)
+    state, _ = acquire([1200], state, epoch=1)
+    assert (state.count, state.ref) == (1, 1200)
 
 
 def test_sequence_restart_restarts_acquisition():
     state, _ = acquire([1000] * 256)
-    transit = Transit(rtog=1, tsc=state.tsc_last ^ 1, tr=9000)
-    state = visit(state, fill=16, write_pointer=0, transit=transit)
-    assert (state.ref_ok, state.count, state.ref, state.rtog_last, state.output) == (0, 1, 9000, 1, 0)
+    transit = Transit(rtog=1, tsc=state.tsc_last ^ 1, tr=1900, length=1)
+    state = visit(state, 16, state.wp_last + 1, transit)
+    assert (state.ref_ok, state.count, state.ref, state.rtog_last, state.output) == (0, 1, 1900, 1, -8)
 
 
 def test_rail_restarts_acquisition():
     state, _ = acquire([1000] * 256)
-    state, deviations = acquire([1000 + 1023], state)
-    assert state.ref_ok and deviations == [(1023 * 216 << 4) >> 14]
-    state, deviations = acquire([1000 - 1024], state)
-    assert deviations == [0]
-    assert (state.ref_ok, state.count, state.ref) == (0, 1, 1000 - 1024)
+    state, outputs = acquire([1000 + 511, 1000 - 511], state)
+    assert state.ref_ok and outputs == [99, -116]
+    state, outputs = acquire([1000 - 512], state)
+    assert outputs == [-8]
+    assert (state.ref_ok, state.count, state.ref) == (0, 1, 488)
+    state, _ = acquire([1000] * 256)
+    state, outputs = acquire([1000 + 512], state)
+    assert outputs == [-8] and (state.ref_ok, state.ref) == (0, 1512)
 
 
 def test_rail_without_sample_clears_reference():
-    state = running(ref=0, ref_ok=1)
-    state = visit(state, transit=Transit(tr=2000))
-    assert (state.ref_ok, state.count, state.output) == (0, 0, 0)
+    state = LoopState(ref=0, ref_ok=1, length_mean=256)
+    state = visit(state, 16, 1, Transit(tr=600, length=1))
+    assert (state.ref_ok, state.count, state.output) == (0, 0, -8)
 
 
-# deviation scaling
+# start and running
 
-def scaled(d, t1=0, fill_shift=4):
-    settings = Settings(taps=4, fill_shift=fill_shift)
-    state = running(ref=100)
-    return visit(state, transit=Transit(tr=(100 + d) & 0x3FFF), settings=settings, t1=t1).output
+def waiting(d=0, fill=20, **fields):
+    return fresh(d, fill=fill, run=0, **fields)
 
 
-def test_deviation_scaling_floors():
-    assert scaled(5) == 1
-    assert scaled(-5) == -2
-    assert scaled(1000) == 210
-    assert scaled(-1000) == -211
-    assert scaled(1000, t1=1) == 159
-    assert scaled(-1000, t1=1) == -160
-    assert scaled(1000, fill_shift=7) == 1687
-    assert scaled(1000, fill_shift=0) == 13
+def test_start_window_is_one_lsb():
+    # y = 2 * (fill - 16) + floor((d * 216 - 8192) / 1024) with one tap written
+    assert waiting(5, 19).output == -1 and waiting(5, 19).run == 1
+    assert waiting(5, 20).output == 1 and waiting(5, 20).run == 1
+    assert waiting(0, 20).output == 0 and waiting(0, 20).run == 1
+    assert waiting(0, 21).output == 2 and waiting(0, 21).run == 0
+    assert waiting(0, 19).output == -2 and waiting(0, 19).run == 0
 
 
-def test_proportional_is_a_left_shift():
+def test_no_start_without_reference_or_with_empty_queue():
+    assert waiting(0, 20, ref_ok=0).run == 0
+    # an empty queue and 64 visits without a commit: y = -32 + floor(64 * 516 / 1024) = 0
+    assert idle(63, fill=0, ref_ok=1).output == 0
+    assert idle(63, fill=0, ref_ok=1).run == 0
+    assert idle(59, fill=1, ref_ok=1).output == 0
+    assert idle(59, fill=1, ref_ok=1).run == 1
+
+
+def test_start_on_the_visit_that_takes_the_reference():
+    state, _ = acquire([1000] * 255, LoopState(length_mean=256))
+    transit = Transit(tsc=state.tsc_last ^ 1, tr=1000, length=1)
+    started = visit(state, 20, state.wp_last + 1, transit)
+    assert (started.ref_ok, started.run, started.output) == (1, 1, 0)
+
+
+def test_start_visit_adds_to_the_integrator():
+    state = waiting(0, 20, integral=100)
+    assert state.run == 1 and state.integral == 100
+    state = waiting(5, 20, integral=100)
+    assert state.integral == 101
+
+
+def test_running_tributary_stays_with_large_error():
+    state = fresh(0, fill=32, run=1, integral=0, age=700)
+    assert state.run == 1 and state.output == 32 - 8 and state.integral == 24
+    state = idle(700, fill=20, run=1, ref_ok=1, integral=-3)
+    assert state.run == 1 and state.integral == -3 + 8 + 353
+
+
+def test_event_sends_running_tributary_back_to_wait():
+    state = visit(LoopState(run=1, ref_ok=1, ref=100, integral=640), 20, 0, Transit(tr=100), epoch=1)
+    assert (state.run, state.ref_ok, state.integral) == (0, 0, 640)
+    state = visit(LoopState(run=1, ref_ok=1, ref=100, integral=640), 20, 0, Transit(tr=100, rtog=1))
+    assert (state.run, state.ref_ok, state.integral) == (0, 0, 640)
+    state = visit(LoopState(run=1, ref_ok=1, ref=100, integral=640), 20, 0, Transit(tr=100 + 600))
+    assert (state.run, state.ref_ok, state.integral) == (0, 0, 640)
+
+
+def test_empty_queue_without_commit_goes_to_holdover():
+    state = idle(300, fill=0, run=1, ref_ok=1, integral=-7000)
+    assert state.run == 0 and state.integral == -7000
+    assert state.frequency == NOM_E1 + (-7000 >> 5)
+    state = idle(300, fill=0, run=1, ref_ok=1, integral=-7000, t1=1)
+    assert state.frequency == NOM_T1 - 219
+    # a commit seen by the same visit keeps it running
+    state = visit(LoopState(run=1, ref_ok=1, ref=0, wp_last=3), 0, 4, Transit(length=1))
+    assert state.run == 1
+
+
+# pi filter and nco
+
+def test_integrator_only_when_running():
+    state = waiting(0, 23, integral=1000)
+    assert (state.run, state.output, state.integral) == (0, 6, 1000)
+    state = fresh(0, fill=23, run=1, integral=1000)
+    assert (state.run, state.output, state.integral) == (1, 6, 1006)
+
+
+def test_proportional_only_with_a_non_empty_queue():
+    state = waiting(0, 23, integral=1000)
+    assert state.frequency == NOM_E1 + 31 + (6 << 11)
+    state = idle(700, fill=0, integral=1000, ref_ok=0)
+    assert state.output == 321 and state.frequency == NOM_E1 + 31
+
+
+def test_frequency_is_exact_sum_then_clamp():
     settings = Settings(taps=4, kp=15, ki=0)
-    state = running(integral=0, ref=100)
-    new = visit(state, transit=Transit(tr=1100), settings=settings)
-    assert new.output == 210 and new.integral == 210
-    assert new.frequency == NOM_E1 + 210 + (210 << 15)
+    state = visit(LoopState(integral=-(1 << 31)), 16, 0, settings=settings)
+    assert state.frequency == 0
+    state = visit(LoopState(run=1, ref_ok=1, age=1000, integral=(1 << 31) - 1), 16, 0, settings=settings)
+    assert state.integral == (1 << 31) - 1 and state.frequency == (1 << 28) - 1
+    state = visit(LoopState(integral=-33), 16, 0)
+    assert state.frequency == NOM_E1 - 2
 
 
-def test_frequency_clamps_exact_sum():
-    settings = Settings(taps=4, kp=15, ki=0)
-    state = running(integral=-(1 << 31), ref=100)
-    assert visit(state, transit=Transit(tr=1100), settings=settings).frequency == 0
-    state = running(integral=(1 << 31) - 1, ref=100)
-    new = visit(state, transit=Transit(tr=1100), settings=settings)
-    assert new.integral == (1 << 31) - 1 and new.frequency == (1 << 28) - 1
+# release
+
+def running_partition(settings):
+    partition = Partition(settings)
+    partition.loops[0] = LoopState(run=1, ref_ok=1, length_mean=256, loop_2_0=1)
+    return partition
 
 
-# state rows
+def test_waiting_tributary_plays_ais_and_reads_its_queue():
+    partition = Partition(Settings(taps=4, nom_e1=(1 << 28) - 1))
+    commit(partition, 0, 0, 2)
+    fills = []
+    for _ in range(6):
+        fills.append(partition.queues[0].fill())
+        partition.visit(0)
+    assert partition.loops[0].run == 0
+    assert fills == [4, 4, 3, 2, 1, 0]
+    assert partition.played[0] == [FILLER_WORD] * 5
+    assert partition.counters.underflow == 0
 
-def test_t_rows_layout():
-    state = LoopState(taps=[1, -2, 3, 4] + [0] * 6, run=1, wp_last=31, len_last=16, age=1023, epoch_last=1,
-                      tsc_last=0, rtog_last=1, ref=0x3FFF, sum=-1, count=255, ref_ok=1)
-    t0, t1 = state.t_rows()
-    assert t0 == 0x0001 | 0xFFFE << 16 | 1 << 32 | 31 << 33 | 16 << 38 | 1023 << 43 | 1 << 53 | 1 << 55
-    assert t1 == 0x0003 | 0x3FFF << 16 | 0x3FFFFF << 30 | 255 << 52 | 1 << 60
-    assert t0 >> 56 == 0 and t1 >> 61 == 0
+
+def test_running_tributary_plays_its_queue_then_waits():
+    partition = running_partition(Settings(taps=4, nom_e1=(1 << 28) - 1))
+    partition.receive(0, 7, [0x0102030405060708])
+    partition.loops[0].credit = 1
+    for _ in range(3):
+        partition.visit(0)
+    assert partition.played[0] == [0x01020304, 0x05060708, FILLER_WORD]
+    assert partition.loops[0].run == 0
+    assert partition.counters.underflow == 0
+
+
+def test_holdover_plays_held_frequency():
+    partition = running_partition(Settings(taps=4))
+    partition.loops[0].integral = 3200
+    commit(partition, 0, 0, 1)
+    visits = 0
+    while partition.loops[0].run:
+        partition.visit(0)
+        visits += 1
+        assert visits < 200
+    assert partition.queues[0].fill() == 0
+    held = partition.loops[0].integral
+    for _ in range(100):
+        partition.visit(0)
+        assert partition.loops[0].frequency == NOM_E1 + (held >> 5)
+    assert partition.loops[0].integral == held and partition.counters.underflow == 0
+    assert partition.played[0][-1] == FILLER_WORD
