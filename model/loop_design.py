@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import cmath
+import functools
 import math
+import multiprocessing
+import random
 import sys
 from pathlib import Path
 
@@ -15,8 +18,12 @@ VISIT_HZ = CLOCK_HZ / VISIT_CYCLES
 LATENCY_CYCLES = 11
 TAPS = 4
 QUEUE_WORDS = 32
+STAMP_HZ = 77.76e6
+TRANSIT_UNITS = 32
 RATES = {"E1": 64000.0, "T1": 48250.0}
 STEP_BAND = 0.05
+PHASE_BAND = 0.125
+RATE_WINDOW = 0.25
 
 
 def gains(settings):
@@ -160,11 +167,123 @@ def step_figures(settings, rate_step, seconds=1.0):
 
 
 def absorbed_deviation(fill_target, slots):
-    # a late packet empties the queue below target - L, an early one does
-    # not fit above 32 - L - target (slots of two words)
+    # The loop holds the fill at the target half a packet after each commit
+    # and half a packet before the next, so a late packet empties the queue
+    # below target - L and an early one overflows above 32 - L - target. The
+    # start waits for this phase, so the margin holds from the start.
     late = fill_target - slots
     early = QUEUE_WORDS - slots - fill_target
     return late, early
+
+
+@functools.lru_cache(maxsize=None)
+def bandwidth_of(kp, ki, fill_shift, coefs):
+    return noise_bandwidth(Settings(taps=len(coefs), kp=kp, ki=ki, fill_shift=fill_shift,
+                                    coef=list(coefs) + [0] * (10 - len(coefs))))
+
+
+def noise_bandwidth(settings, points=4000):
+    # one-sided noise bandwidth (Hz) from a phase error added at the detector
+    # to the nco phase; it enters after the prefilter, so the prefilter
+    # stays in the feedback path only
+    total = 0.0
+    low, high = 0.01, VISIT_HZ / 2
+    ratio = (high / low) ** (1 / points)
+    f = low
+    detector, _ = gains(settings)
+    for _ in range(points):
+        w = 2 * math.pi * f
+        z = cmath.exp(1j * w / VISIT_HZ)
+        prefilter = sum(c * z ** -k for k, c in enumerate(settings.coef[:settings.taps])) / (1 << 15)
+        loop = open_loop(settings, w)
+        gain = abs(loop / ((1 << settings.fill_shift) * prefilter) * detector / (1 + loop)) ** 2
+        total += gain * f * (ratio - 1)
+        f *= ratio
+    return total
+
+
+def rate_floor(settings, kind, slots):
+    # Standard deviation (ppm) of the mean played rate over 0.25 s from the
+    # per-packet errors of the phase detector: the transit step and the
+    # visit that first sees the commit, each uniform and held for a packet.
+    rate = RATES[kind]
+    step_words = TRANSIT_UNITS / STAMP_HZ * rate
+    visit_words = rate / VISIT_HZ
+    variance = (step_words ** 2 + visit_words ** 2) / 12
+    interval = 2 * slots / rate
+    bandwidth = bandwidth_of(settings.kp, settings.ki, settings.fill_shift, tuple(settings.coef[:settings.taps]))
+    phase = math.sqrt(2 * variance * interval * bandwidth)
+    return math.sqrt(2) * phase / (RATE_WINDOW * rate) * 1e6, phase, step_words, visit_words
+
+
+def source_phase(case_and_settings):
+    # Criterion (a)'s own quantity with an ideal nco, from the run's own
+    # source and seed. The loop zeroes the mean of fill + age * rate - L/2
+    # + d against its reference, so the criterion's fill + d differs from
+    # the target by L/2 - age * rate (the bias) and by the reference's own
+    # error; the rest is the arrival pattern in each 4,096-visit window.
+    import loop_run
+
+    case, settings = case_and_settings
+    rng = random.Random(f"{loop_run.SEED}:{case.name}:{case.loop}")
+    source = loop_run.Source(case, rng)
+    source.new_arrival_origin = rng.getrandbits(32)
+    packets = source.packets()
+    arrival, _, _, slots, _, _, _, late = next(packets)
+    nominal = RATES[case.kind] / VISIT_HZ
+    words = 0
+    deviation = 0.0
+    age = 0
+    length_mean = 0.0
+    samples = []
+    criterion = [0.0] * case.visits
+    loop = [0.0] * case.visits
+    for n in range(case.visits):
+        t = n / VISIT_HZ
+        fresh = False
+        while arrival <= t:
+            words += 2 * slots
+            deviation = late
+            length_mean = slots if not length_mean else length_mean + (slots - length_mean) / 16
+            fresh = True
+            arrival, _, _, slots, _, _, _, late = next(packets)
+        if fresh and len(samples) < 256:
+            samples.append(deviation)
+        age = 0 if fresh else age + 1
+        phase = words - source.formed(t)
+        criterion[n] = phase + deviation
+        loop[n] = phase + deviation + age * nominal - length_mean
+    first = int(0.5 * VISIT_HZ * case.visits / (1 << 20))
+    reference = sum(samples) / len(samples)
+    offset = sum(loop[first:]) / (case.visits - first) - reference
+    total = sum(criterion[first:]) / (case.visits - first) - offset
+    means = loop_run.window_means([value - offset for value in criterion], loop_run.WINDOW)
+    worst = max(abs(value) for value in means[first:])
+    spread = max(abs(value - total) for value in means[first:])
+    return case.name, total - reference, reference, spread, worst
+
+
+def gap_bias(kind, pattern, budget_words=6.0, packets=200000, seed=1):
+    # rate * (E[g^2] / (2 E[g]) - E[g] / 2) in words, for arrivals with the
+    # deviation uniform within the budget and no packet overtaking the last
+    import loop_run
+
+    rng = random.Random(seed)
+    rate = RATES[kind]
+    lengths = loop_run.PATTERNS[pattern]
+    budget = budget_words / rate
+    departure = 0.0
+    last = -math.inf
+    gaps = []
+    for k in range(packets):
+        departure += 2 * lengths[k % len(lengths)] / rate
+        arrival = max(departure + rng.uniform(-budget, budget), last)
+        if last > -math.inf:
+            gaps.append(arrival - last)
+        last = arrival
+    mean = sum(gaps) / len(gaps)
+    square = sum(g * g for g in gaps) / len(gaps)
+    return rate * (square / (2 * mean) - mean / 2)
 
 
 def report(settings, out=print):
@@ -179,25 +298,45 @@ def report(settings, out=print):
         f"decay rate zeta*wn {zeta * wn:.2f} 1/s")
     out(f"discrete: crossover {crossover:.2f} rad/s, phase margin {margin:.2f} deg, dominant poles "
         f"wn {pole_wn:.2f} rad/s, zeta {pole_zeta:.4f}, |z| {radius:.9f}")
-    for slots in (1, 2, 4, 8):
-        errors, _ = linear_response(settings, 1.0, phase_step=float(slots))
-        settle = settle_time(errors, 1.0)
-        residual = max(abs(e) for e in errors[int(0.75 * VISIT_HZ):])
-        late, early = absorbed_deviation(settings.fill_target, slots)
-        out(f"{slots} slots: start offset {slots} words, within 1 word after {settle * 1e3:.0f} ms, "
-            f"residual after 0.75 s {residual:.5f} words; deviation absorbed late {late} / early {early} words "
-            f"settled, early {early - slots} at the start")
+    out(f"noise bandwidth {noise_bandwidth(settings):.2f} Hz")
+    for words in (1, 4):
+        errors, _ = linear_response(settings, 1.0, phase_step=float(words))
+        out(f"phase step of {words} words: within {PHASE_BAND} word after "
+            f"{settle_time(errors, PHASE_BAND) * 1e3:.0f} ms")
     for kind, ppm in (("E1", 50), ("T1", 32)):
         rate_step = RATES[kind] * ppm * 1e-6
         overshoot, settle, peak = step_figures(settings, rate_step)
         out(f"{kind} step of {ppm} ppm: rate overshoot {overshoot * 100:.1f}%, within {STEP_BAND:.0%} of the step "
             f"after {settle * 1e3:.0f} ms, peak fill error {peak:+.3f} words")
+    for slots in (1, 2, 4, 8):
+        late, early = absorbed_deviation(settings.fill_target, slots)
+        out(f"{slots} slots: deviation absorbed {late} words late, {early} words early")
+    for kind in ("E1", "T1"):
+        for slots in (1, 2, 4, 8):
+            ppm, phase, step_words, visit_words = rate_floor(settings, kind, slots)
+            out(f"{kind} {slots} slots: transit step {step_words:.4f} words, visit {visit_words:.4f} words, "
+                f"nco phase {phase * 1e3:.2f} mword rms, 0.25 s mean rate {ppm:.3f} ppm rms")
+
+
+def sources(settings, jobs, out=print):
+    import loop_run
+
+    cases = [case for case in loop_run.matrix("2.0") if case.jitter and not case.event]
+    for pattern in loop_run.PATTERNS:
+        out(f"gap bias, packets {pattern}: E1 {gap_bias('E1', pattern):.3f} words, "
+            f"T1 {gap_bias('T1', pattern):.3f} words")
+    with multiprocessing.Pool(jobs) as pool:
+        for name, bias, reference, spread, worst in pool.imap(source_phase, [(case, settings) for case in cases]):
+            out(f"{name}: age bias {bias:+.3f}, reference {reference:+.3f}, window spread {spread:.3f}, "
+                f"criterion (a) {worst:.3f} words")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kp", type=int)
     parser.add_argument("--ki", type=int)
+    parser.add_argument("--sources", action="store_true", help="criterion (a) from the run's sources")
+    parser.add_argument("-j", "--jobs", type=int, default=4)
     arguments = parser.parse_args()
     settings = Settings(taps=TAPS)
     if arguments.kp is not None:
@@ -205,6 +344,8 @@ def main():
     if arguments.ki is not None:
         settings.ki = arguments.ki
     report(settings)
+    if arguments.sources:
+        sources(settings, arguments.jobs)
 
 
 if __name__ == "__main__":
