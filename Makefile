@@ -275,12 +275,13 @@ cases:
 	python3 model/gen_cases.py
 
 # The model's loop over the acceptance matrix of release 2.0 from a cold
-# start, on four processes; it fails when any case fails. LOOP=1.1 runs the
+# start, on JOBS processes; it fails when any case fails. LOOP=1.1 runs the
 # same matrix on release 1.1's loop. Outside ci, which runs the short set.
 LOOP ?= 2.0
+JOBS ?= 4
 loop-model-run:
 	@mkdir -p $(BUILD)/loop
-	python3 model/loop_run.py --loop $(LOOP) -j 4 > $(BUILD)/loop/loop_run_$(LOOP).log 2>&1; \
+	python3 model/loop_run.py --loop $(LOOP) -j $(JOBS) > $(BUILD)/loop/loop_run_$(LOOP).log 2>&1; \
 	  status=$$?; cat $(BUILD)/loop/loop_run_$(LOOP).log; exit $$status
 
 # the project's own sign-off checks
