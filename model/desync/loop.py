@@ -5,6 +5,15 @@ MAX_TAPS = 10
 PHASE_BITS = 28
 CREDIT_MAX = 255
 
+# release 2.0
+TRANSIT_BITS = 11
+TRANSIT_SHIFT = 5
+RAIL = 512
+AGE_MAX = 1023
+SAMPLES = 256
+RATE_SCALE = (216, 163)
+AGE_SCALE = (516, 389)
+
 
 def saturate(value, width):
     high = (1 << (width - 1)) - 1
@@ -31,6 +40,21 @@ def sample(fill, deviation, fill_target, fill_shift):
     return saturate(((fill - fill_target) << fill_shift) + deviation, 16)
 
 
+def transit_step(arrival, rtp):
+    return (((arrival - rtp) & 0xFFFFFFFF) >> TRANSIT_SHIFT) & ((1 << TRANSIT_BITS) - 1)
+
+
+@dataclass
+class Transit:
+    rtog: int = 0
+    tsc: int = 0
+    tr: int = 0
+    length: int = 1
+
+    def flops(self):
+        return self.rtog << 15 | self.tsc << 14 | (self.length - 1 & 7) << 11 | self.tr
+
+
 @dataclass
 class LoopState:
     taps: list = field(default_factory=lambda: [0] * MAX_TAPS)
@@ -39,8 +63,23 @@ class LoopState:
     frequency: int = 0
     phase: int = 0
     credit: int = 0
+    run: int = 0
+    wp_last: int = 0
+    len_last: int = 0
+    age: int = 0
+    epoch_last: int = 0
+    tsc_last: int = 0
+    rtog_last: int = 0
+    ref: int = 0
+    sum: int = 0
+    count: int = 0
+    ref_ok: int = 0
+    loop_2_0: int = 0
+    length_mean: int = 0
 
     def s0_row(self):
+        if self.loop_2_0:
+            return self.run << 63 | unsigned(self.output, 31) << 32 | unsigned(self.integral, 32)
         return (unsigned(self.output, 32) << 32) | unsigned(self.integral, 32)
 
     def s1_row(self):
@@ -52,14 +91,35 @@ class LoopState:
             rows[j // 4] |= unsigned(self.taps[j], 16) << (16 * (j % 4))
         return rows
 
+    def t_rows(self):
+        # TAPS 4 only: the three newest taps are stored, two in T0 and one in T1
+        t0 = unsigned(self.taps[0], 16) | unsigned(self.taps[1], 16) << 16
+        t0 |= self.wp_last << 32 | self.age << 37 | self.epoch_last << 47 | self.tsc_last << 48
+        t0 |= self.rtog_last << 49 | self.length_mean << 50
+        t1 = unsigned(self.taps[2], 16) | self.ref << 16 | unsigned(self.sum, 19) << 27
+        t1 |= self.count << 46 | self.ref_ok << 54
+        return t0, t1
+
 
 def prefilter(taps, coefs):
     total = sum(signed(coef, 16) * tap for coef, tap in zip(coefs, taps))
     return saturate(total >> 15, 32)
 
 
+def nco(state, frequency, pacer_ready):
+    total = state.phase + frequency
+    phase = total & ((1 << PHASE_BITS) - 1)
+    credit = state.credit
+    if total >> PHASE_BITS:
+        credit = min(credit + 1, CREDIT_MAX)
+    release = credit > 0 and pacer_ready
+    if release:
+        credit -= 1
+    return phase, credit, release
+
+
 def step(state, x, settings, tributary_type_t1, pacer_ready=True):
-    # returns the new state and whether a word is released
+    # release 1.1's filter; returns the new state and whether a word is released
     count = settings.taps
     taps = [x] + state.taps[:count - 1] + [0] * (MAX_TAPS - count)
 
@@ -70,15 +130,83 @@ def step(state, x, settings, tributary_type_t1, pacer_ready=True):
 
     nominal = settings.nom_t1 if tributary_type_t1 else settings.nom_e1
     frequency = min(max(nominal + offset, 0), (1 << PHASE_BITS) - 1)
-    total = state.phase + frequency
-    phase = total & ((1 << PHASE_BITS) - 1)
-    credit = state.credit
-    if total >> PHASE_BITS:
-        credit = min(credit + 1, CREDIT_MAX)
-
-    release = credit > 0 and pacer_ready
-    if release:
-        credit -= 1
+    phase, credit, release = nco(state, frequency, pacer_ready)
 
     new_state = LoopState(taps, integral, y, frequency, phase, credit)
+    return new_state, release
+
+
+def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_type_t1, pacer_ready=True):
+    # release 2.0's visit; returns the new state and whether a word is released
+    t1 = 1 if tributary_type_t1 else 0
+
+    # commits since the last visit
+    new = (write_pointer - state.wp_last) % 32
+    age = 0 if new else min(state.age + 1, AGE_MAX)
+
+    # mean packet length in 1/256 slot
+    if not new:
+        length_mean = state.length_mean
+    elif state.length_mean == 0:
+        length_mean = transit.length << 8
+    else:
+        length_mean = state.length_mean + (((transit.length << 8) - state.length_mean) >> 4)
+
+    # reference events
+    event = epoch != state.epoch_last or transit.rtog != state.rtog_last
+    sampled = transit.tsc != state.tsc_last
+
+    # deviation, from the reference as read
+    deviation = signed(transit.tr - state.ref, TRANSIT_BITS)
+    rail = state.ref_ok and abs(deviation) >= RAIL
+    if not state.ref_ok or event or rail:
+        deviation = 0
+
+    # acquisition
+    ok, count, total, ref = state.ref_ok, state.count, state.sum, state.ref
+    if event or rail:
+        ok = 0
+        count = 0
+    if sampled and not ok:
+        if count == 0:
+            ref = transit.tr
+            total = 0
+            count = 1
+        else:
+            total += signed(transit.tr - ref, TRANSIT_BITS)
+            if count == SAMPLES - 1:
+                ref = (ref + (total >> 8)) & ((1 << TRANSIT_BITS) - 1)
+                ok = 1
+                count = 0
+                total = 0
+            else:
+                count += 1
+
+    # Phase error in y's scale: the fill that the queue held just after the
+    # last packet (the words due since then at the nominal rate added back)
+    # against the target plus half a mean packet, with the packet's deviation.
+    # It does not ripple with the packets, and the mean length keeps it from
+    # stepping when lengths vary.
+    taps_used = settings.taps
+    x = (fill - settings.fill_target) << settings.fill_shift
+    taps = [x] + state.taps[:taps_used - 1] + [0] * (MAX_TAPS - taps_used)
+    y_fill = prefilter(taps[:taps_used], settings.coef[:taps_used])
+    correction = deviation * RATE_SCALE[t1] + age * AGE_SCALE[t1] - (length_mean << 5)
+    y = y_fill + ((correction << settings.fill_shift) >> 14)
+
+    # mode
+    if state.run:
+        run = 0 if event or rail or (fill == 0 and not new) else 1
+    else:
+        run = 1 if ok and fill != 0 and -1 <= y <= 1 else 0
+
+    # pi filter
+    integral = saturate(state.integral + y, 32) if run else state.integral
+    proportional = y << settings.kp if fill != 0 else 0
+    nominal = settings.nom_t1 if t1 else settings.nom_e1
+    frequency = min(max(nominal + (integral >> settings.ki) + proportional, 0), (1 << PHASE_BITS) - 1)
+    phase, credit, release = nco(state, frequency, pacer_ready)
+
+    new_state = LoopState(taps, integral, y, frequency, phase, credit, run, write_pointer, 0, age,
+                          epoch, transit.tsc, transit.rtog, ref, total, count, ok, 1, length_mean)
     return new_state, release

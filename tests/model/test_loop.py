@@ -4,6 +4,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 from desync import LoopState, Partition, Settings, latency_deviation, prefilter, sample, step  # noqa: E402
+
+RELEASE_1_1 = Settings(loop="1.1")
 import gen_cases  # noqa: E402
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
@@ -17,8 +19,17 @@ def records(name):
 # hand-worked steps
 
 def test_first_visit_of_idle_e1():
-    # x = (0 - 16) << 4 = -256, y = -256 * 4096 >> 15 = -32, I = -32 >> 10 = -1, offset = -2 - 1
+    # x = (0 - 16) << 4 = -256, y = -256 * 4096 >> 15 = -32 with age 1 adding floor(516 / 1024) = 0,
+    # and a waiting loop keeps I at 0 with no proportional term on an empty queue
     partition = Partition()
+    s0, s1 = partition.visit(0)
+    assert s0 == 0x7FFFFFE0_00000000
+    assert s1 == 0x1021C6C << 28 | 0x1021C6C
+
+
+def test_first_visit_of_idle_e1_release_1_1():
+    # I = -32 >> 10 = -1, offset = (-32 >> 4) - 1 = -3
+    partition = Partition(Settings(loop="1.1"))
     s0, s1 = partition.visit(0)
     assert s0 == 0xFFFFFFE0_FFFFFFFF
     assert s1 == (0x1021C6C - 3) << 28 | (0x1021C6C - 3)
@@ -28,7 +39,7 @@ def test_step_with_carry_and_held_pacer():
     state = LoopState(taps=[100, 200, -300, 0, 0, 0, 0, 50, 0, 0], integral=1000, phase=0xFFFFFF0, credit=3)
     x = sample(fill=20, deviation=-5, fill_target=16, fill_shift=4)
     assert x == 59
-    new, release = step(state, x, Settings(), tributary_type_t1=0, pacer_ready=False)
+    new, release = step(state, x, RELEASE_1_1, tributary_type_t1=0, pacer_ready=False)
     assert new.taps[:8] == [59, 100, 200, -300, 0, 0, 0, 0]
     assert new.output == 7
     assert new.integral == 1000
@@ -41,14 +52,14 @@ def test_step_with_carry_and_held_pacer():
 
 def test_release_spends_credit():
     state = LoopState(credit=3)
-    new, release = step(state, 0, Settings(), 0, pacer_ready=True)
+    new, release = step(state, 0, RELEASE_1_1, 0, pacer_ready=True)
     assert release and new.credit == 2
-    new, release = step(LoopState(), 0, Settings(), 0, pacer_ready=True)
+    new, release = step(LoopState(), 0, RELEASE_1_1, 0, pacer_ready=True)
     assert not release and new.credit == 0
 
 
 def test_t1_uses_its_own_nominal():
-    settings = Settings(type_hi=1 << 5)
+    settings = Settings(type_hi=1 << 5, loop="1.1")
     assert settings.is_t1(37) and not settings.is_t1(5)
     new, _ = step(LoopState(), 0, settings, settings.is_t1(37))
     assert new.frequency == 0x0C2976D
@@ -61,19 +72,23 @@ def idle_outputs(taps, visits):
     outputs = []
     for _ in range(visits):
         s0, _ = partition.visit(0)
-        outputs.append((s0 >> 32) - (1 << 32))
+        assert s0 >> 63 == 0
+        y = s0 >> 32 & 0x7FFFFFFF
+        outputs.append(y - (y >> 30 << 31))
     return outputs, partition.loops[0]
 
 
 def test_four_taps():
+    # each visit without a commit adds 516 / 1024 LSB of age
     outputs, state = idle_outputs(4, 6)
-    assert outputs == [-32, -64, -96, -128, -128, -128]
+    assert outputs == [-32, -63, -95, -126, -126, -125]
     assert state.tap_rows(4) == [0xFF00FF00FF00FF00, 0, 0]
 
 
 def test_ten_taps():
     outputs, state = idle_outputs(10, 12)
-    assert outputs == [-32 * k for k in range(1, 11)] + [-320, -320]
+    ages = [0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6]
+    assert outputs == [-32 * min(k, 10) + age for k, age in zip(range(1, 13), ages)]
     assert state.tap_rows(10) == [0xFF00FF00FF00FF00, 0xFF00FF00FF00FF00, 0x00000000FF00FF00]
 
 
@@ -105,7 +120,7 @@ def test_prefilter_negative_coefficients_floor():
 
 
 def test_integrator_and_offset_saturate():
-    settings = Settings(ki=0, kp=0)
+    settings = Settings(ki=0, kp=0, loop="1.1")
     state = LoopState(taps=[32767] * 10, integral=0x7FFFFFF0)
     new, _ = step(state, 32767, settings, 0)
     assert new.integral == 0x7FFFFFFF
@@ -120,7 +135,7 @@ def test_integrator_and_offset_saturate():
 
 def test_credit_saturates():
     state = LoopState(phase=(1 << 28) - 1, credit=255)
-    new, release = step(state, 0, Settings(), 0, pacer_ready=False)
+    new, release = step(state, 0, RELEASE_1_1, 0, pacer_ready=False)
     assert new.credit == 255 and not release
 
 
@@ -133,8 +148,8 @@ def test_snapshot_default_matches_model():
     for n, (visit, s0, s1) in enumerate(rows):
         assert int(visit, 16) == n
         assert partition.visit(0) == (int(s0, 16), int(s1, 16))
-    # each tap of -256 at 0x1000 gives -32
-    assert int(rows[-1][1][:8], 16) == (1 << 32) - 32 * gen_cases.TAPS
+    # each tap of -256 at 0x1000 gives -32, and the age saturated at 1023 adds 515
+    assert int(rows[-1][1][:8], 16) == 515 - 32 * gen_cases.TAPS
 
 
 def test_snapshot_custom_steady_state():
