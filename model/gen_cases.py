@@ -17,6 +17,10 @@ HEC_VECTORS = 32
 # prefilter taps of the partition, as desync_part's default
 TAPS = 4
 
+# The RTL of this commit is release 1.1's, so the bench's cases come from
+# release 1.1's loop until release 2.0's RTL replaces it.
+LOOP = "1.1"
+
 
 def write(name, comments, lines):
     text = "\n".join([TITLE] + ["# " + c for c in comments] + lines) + "\n"
@@ -24,7 +28,7 @@ def write(name, comments, lines):
 
 
 def snapshot_default():
-    partition = Partition(Settings(taps=TAPS))
+    partition = Partition(Settings(taps=TAPS, loop=LOOP))
     lines = []
     for n in range(SNAPSHOT_VISITS):
         s0, s1 = partition.visit(0)
@@ -35,7 +39,7 @@ def snapshot_default():
 
 
 def snapshot_custom():
-    settings = Settings(taps=TAPS, fill_target=20, fill_shift=3, kp=2, ki=6,
+    settings = Settings(taps=TAPS, loop=LOOP, fill_target=20, fill_shift=3, kp=2, ki=6,
                         coef=[0x2000, 0xF000, 0x1800, 0x0800, 0x0400, 0xFC00, 0x0200, 0x0100, 0, 0])
     x = sample(0, 0, settings.fill_target, settings.fill_shift)
     y = prefilter([x] * settings.taps, settings.coef)
