@@ -258,3 +258,98 @@ report that showed it.
      - A hold repair on the routed database, on extracted wires, with only
        the touched nets routed again.
      - ``signoff run --only slack`` of the partition
+
+Loop revision (release 2.0)
+---------------------------
+
+The model run of release 1.2 showed that release 1.1's loop does not
+recover the service clock, and the loop was reworked as a functional change
+(specification, Clock-recovery loop). These findings were each shown with a
+failing case of the revised loop, in operation, at its limits and at mode
+changes. Fill is in 32-bit words, and an 8-slot packet adds 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Holdover held the NCO frequency with its proportional term. With the
+       queue drained, y = -128 and the term is -32,768 LSB, so a 50 ms gap
+       was played about 1,940 ppm slow (E1). The integrator also kept adding
+       y while the queue drained.
+     - serious
+     - The phase error adds back the words played since the last packet,
+       so it holds while the queue drains and the integrator gathers
+       nothing. A tributary whose queue is empty without a new packet waits
+       again and plays nominal + (I >>> ``KI``), without the proportional
+       term. A freeze after one packet interval was tried first and fired
+       inside the deviation budget in 12 to 31% of visits (model run,
+       revision A).
+     - ``make loop-model-run``, the 24 cases of a 50 ms gap; a bench test
+       comes with release 2.0's RTL
+   * - 14
+     - A reference taken from one packet 100 us early offset every later d
+       by 6.4 words, so the fill settled at 9.6 with a trough of 1.6, and
+       the next late packet underflowed. Judged on the raw fill, a
+       4,096-visit mean also wandered about 1.2 words with the deviation.
+     - serious
+     - The reference is the mean transit of 256 packets, the loop running
+       on the fill alone meanwhile. Settling is judged on the fill plus d
+       times the rate.
+     - ``make loop-model-run``, the cases with random deviation and random
+       RTP origins (criterion (a) stays open, ``signoff/pending``)
+   * - 15
+     - Starting at fill 16 with 8-slot packets left one packet queued, and a
+       second packet later than the NCO's start phase underflowed, in about
+       half of all starts under the deviation budget. Resuming after a gap
+       was the same case.
+     - serious
+     - A waiting tributary keeps its queue read and its phase pulled onto
+       the arrivals' mean, and starts once its reference is taken and its
+       error is within 1/8 word. Starting at ``FILL_TARGET`` plus half the
+       packet (24, reached at 32) was tried first and overfilled the queue
+       at the next early packet (model run, revision A).
+     - ``make loop-model-run``, every case's start with 8-slot and (7, 8, 6)
+       packets; a bench test comes with
+       release 2.0's RTL
+   * - 16
+     - After a ``ref_rst_n`` reset alone, or a source restart with a new RTP
+       origin, the reference was never renewed: d sat at a rail for good,
+       and every packet dropped or the tributary cycled through empty and
+       holdover.
+     - serious
+     - The reference is taken again, the tributary waiting meanwhile, at
+       the first sample after ``REF_RESTART`` (written by the top when
+       ``STATUS.ref_valid`` returns), at a sequence restart and when d
+       reaches a rail.
+     - ``make loop-model-run``, the reference reset and sequence restart
+       cases; a bench test comes with release
+       2.0's RTL
+   * - 17
+     - S0 and S1 rows were full and T, S0 and S1 busy in every cycle. A
+       32-bit reference in flops was 2,048 scan flops (0.13 mm2), taking the
+       partition from 66% to about 81%; in T1's free bits it arrived after x
+       had to be registered, which pushed the write-back to cycle 13.
+     - serious
+     - The reference is kept as 11 bits of transit steps in T1's free bits,
+       the latest transit and the packet's length in the flops that held
+       d, and the scaled terms are added to y after the adder tree, so no
+       SRAM or flop array is added and the latency stays 11.
+     - ``make check-loop-latency``; placed timing at the slow corner; the
+       synthesized cells (specification, State and cost)
+   * - 18
+     - A write to ``KI`` while a loop ran rescaled I >>> ``KI`` at once: 10 to
+       11 at +50 ppm E1 stepped the rate by 25 ppm.
+     - minor
+     - The interface manual says how software changes gains.
+     - interface manual, Loop
+   * - 19
+     - The NCO phase figure had no limit, so it could not fail.
+     - minor
+     - 1.5 UI peak to peak over the last 0.25 s.
+     - ``make loop-model-run``

@@ -338,6 +338,369 @@ cycle to the loop. The padded flops of the multipliers raise the local
 density, so each prefilter half (taps 0 to 3 and taps 4 to 7) is spread
 between its T column and the S pair.
 
+Clock-recovery loop
+-------------------
+
+This section specifies the loop of release 2.0, a functional change of
+release 1.1's loop that the model implements and its acceptance run judges
+(``make loop-model-run``, ``runs/loop_model.rst``). The RTL of this commit
+is still release 1.1's, whose loop the interface manual states (Partition
+behaviour, Loop); release 2.0's RTL, testbench and layouts are not part of
+this commit, and the register map and reset values below take effect with
+them.
+
+Each tributary has a second-order phase-locked loop whose oscillator is the
+NCO and whose phase detector is the queue. The queue's fill tells the
+NCO's phase against the source only at the moment a packet arrives; in
+between it falls by the words played, a sawtooth of one packet. The loop
+therefore takes as its phase error the fill that the queue held just after
+the last packet: the fill now, plus the words due since that packet at the
+nominal rate (its age in visits times the rate), plus the packet's
+latency deviation d times the rate, against ``FILL_TARGET`` plus half a
+mean packet. It does not ripple with the packets, holds through a late
+packet, and d measured against each tributary's own reference removes the
+packet delay variation. The loop filter is proportional plus integral, with
+the integrator kept at full precision and its gain applied at its output.
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - E1
+     - T1
+   * - Word rate
+     - 64,000 words/s
+     - 48,250 words/s
+   * - Visit rate fv
+     - 1,015,625 /s
+     - 1,015,625 /s
+   * - One NCO LSB (fv / 2^28)
+     - 0.0037835 words/s, 0.0591 ppm
+     - 0.0037835 words/s, 0.0784 ppm
+   * - Source offset to recover
+     - 50 ppm, 846 LSB
+     - 32 ppm, 408 LSB
+   * - One word in timestamp units (77.76 MHz)
+     - 1,215
+     - 1,611.6
+   * - Words a transit step (32 units), Kd in Q13
+     - 0.02634, 216
+     - 0.01986, 163
+   * - Words a visit at the nominal rate, Ka in Q13
+     - 0.06302, 516
+     - 0.04751, 389
+
+Phase detector
+~~~~~~~~~~~~~~
+
+The sample x = (fill - ``FILL_TARGET``) << ``FILL_SHIFT`` enters the
+prefilter, whose reset coefficients (four of 0x1000) have a DC gain of 0.5,
+so y carries 8 LSB a word at ``FILL_SHIFT`` 4. The age, deviation and mean
+length terms are added to y after the adder tree in the same scale, as
+(d Kd + age Ka - 32 m) x 2^(FILL_SHIFT - 14) with m the mean length in 1/256
+slot. They follow ``FILL_SHIFT`` but not the coefficients, so a prefilter
+whose DC gain differs from 0.5 weights them wrongly by the same ratio. The
+mean length (an average over about 16 packets) keeps the error from
+stepping when packet lengths vary.
+
+The transit of a packet is T = arr_ts - rtp_ts, taken mod 2^32 and kept as
+T[15:5], 11 bits in steps of 32 units. The deviation d = T - ref is exact
+while the transit stays within 2^15 units (421 us) of the reference, and d
+at its rails (512 steps, 211 us, 13 E1 words) takes the reference anew. A
+larger step of the transit that comes without a reference event is seen
+modulo 421 us, and one that lands within the rails of a multiple of it is
+missed (one in two for a random new RTP origin without a sequence
+restart); such a tributary settles at a fill offset by the aliased
+deviation. Renewed origins with a sequence restart and a timing-reference
+reset are caught by their events. The 16 flops of a tributary hold tr, the
+packet's length less one and the two toggles, so no flop is added.
+
+Latency reference
+~~~~~~~~~~~~~~~~~
+
+RTP timestamps start at an arbitrary value in each stream, so a common
+latency target cannot serve. A tributary's reference is the mean transit
+of its first 256 packets with a valid timestamp (tr of the first, plus the
+mean of the others' steps from it). The reference is taken anew, and the
+tributary goes back to its wait, when the partition's reference epoch
+toggles (the top writes ``REF_RESTART`` when ``STATUS.ref_valid``
+returns, so after a ``ref_rst_n`` reset alone), at a sequence restart
+(gap of 8 or more), and when d reaches a rail. The sample that triggers
+the event is the first of the new reference.
+
+Start and holdover
+~~~~~~~~~~~~~~~~~~
+
+A tributary waits after the clear, plays AIS and keeps its integrator
+clear. Its queue is read at the NCO's rate all the same, and the words read
+are discarded, so the queue never fills up and its packets keep coming in
+with their timestamps. The proportional term acts while the queue holds
+words, so it pulls the queue's phase onto the arrivals while the tributary
+waits. The tributary runs once its reference is taken and its phase error
+is within 1/8 word (y within 1 LSB): from then on it plays its queue and
+its integrator takes over the frequency from the proportional term. At the
+start the proportional term carries the whole source offset, for 50 ppm E1
+a static error of 846 / 2^KP LSB of y, 0.05 word.
+
+A start at a fixed fill level instead would start the NCO at the phase of
+whichever packet reached that level. Under the deviation budget that
+packet may be 6 words early, and a later one 6 words late, 12 words
+against the queue's 8 on either side. Starting on the phase error, once the
+reference is taken, starts at the arrivals' mean.
+
+When a running tributary's queue is found empty at a visit without a new
+packet, it waits again: it plays AIS at nominal + (I >>> ``KI``) (the
+proportional term is 0 with an empty queue), and resumes from the held
+integrator once its error is back within 1/8 word. While the queue drains
+in a gap the phase error holds, since the age term adds back the words
+played, so neither the integrator nor the proportional term moves. Holdover
+so plays the frequency that the integrator held before the gap.
+
+Gains
+~~~~~
+
+In the continuous approximation the open loop is Kv Kd (2^KP s + fv 2^-KI)
+/ s^2 with Kv = 0.0037835 words/s a LSB and Kd = 8 LSB a word, so 2 zeta
+wn = Kv Kd 2^KP and wn^2 = Kv Kd fv 2^-KI. The integrator must have taken
+over the source offset from the proportional term within 1 ppm well before
+0.5 s, when the acceptance cases start judging and open their gaps, and the
+loop noise must leave the mean rate over 0.25 s within 0.1 ppm. ``KP`` 11
+and ``KI`` 5 give wn = 31.0 rad/s and zeta = 1.0 (critical damping).
+
+.. list-table:: Reset gains, ``KP`` 11 and ``KI`` 5 (``model/loop_design.py``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - wn, zeta (continuous); dominant discrete poles
+     - 30.99 rad/s (4.93 Hz), 1.000; 30.73 rad/s, 1.000
+   * - Closed-loop bandwidth (-3 dB), noise bandwidth
+     - 12.25 Hz, 19.4 Hz
+   * - Phase margin with the 11-cycle latency, the visit sampling and the
+       prefilter
+     - 76.3 degrees at 63.8 rad/s
+   * - Phase step of 1 or 4 words settled within 1/8 word
+     - 79 ms, 155 ms
+   * - Frequency step: overshoot, settling to 5%
+     - 13.5%, 134 ms
+   * - Peak phase error after a 50 ppm E1 or 32 ppm T1 step
+     - 0.038, 0.018 words
+   * - Integrator at +50 ppm E1
+     - 27,072 (I >>> 5 = 846), inside 32 bits
+
+The loop's own noise sets a floor under the mean rate over 0.25 s. Each
+packet's phase is known to one transit step (0.026 word E1) and to the
+visit that first sees it (0.063 word E1), each error held until the next
+packet; through the noise bandwidth this gives 0.06 to 0.17 ppm rms of the
+0.25 s mean rate for E1 packets of 1 to 8 slots, and 0.07 to 0.20 ppm for
+T1, against the acceptance limit of 0.1 ppm.
+
+Deviation budget
+~~~~~~~~~~~~~~~~
+
+Settled, the fill of an L-slot stream swings from ``FILL_TARGET`` + L just
+after a packet to ``FILL_TARGET`` - L just before the next, minus d x r for
+a packet late by d. With the queue's 32 words, the target of 16 and the
+largest packet of 16 words, a packet may be 8 words late before the queue
+runs dry and 8 words early before it is full: 125 us for E1 and 166 us for
+T1, before the reference's error and the loop's phase noise. The model's
+acceptance runs use deviations uniform within +-6 words (93.75 us E1,
+124.3 us T1), independent per packet, with packets kept in order.
+
+State and cost
+~~~~~~~~~~~~~~
+
+No SRAM is added. The state lives in the tap rows' free bits at TAPS 4
+(T0 holds 32 spare bits and T1 48), in the free top bit of S0's y field, in
+the 16 per-tributary flops that held the latency deviation, and in one
+epoch bit per partition. The write pointer that the visit compares comes
+from the payload buffer's own pointer array. Visit arithmetic below gives
+the field map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Where
+     - Written
+   * - tr, len_m1, tsc, rtog
+     - 11, 3, 1, 1
+     - per-tributary flops (those of the 1.1 deviation)
+     - at commit
+   * - wp_last, age, epoch_last, tsc_last, rtog_last, m
+     - 5, 10, 1, 1, 1, 12
+     - T0 bits 61:32
+     - cycle 3, with the taps
+   * - ref, sum, count, ref_ok
+     - 11, 19, 8, 1
+     - T1 bits 54:16
+     - cycle 3, with the taps
+   * - run
+     - 1
+     - S0 bit 63
+     - cycle 11
+   * - E
+     - 1
+     - partition register
+     - ``REF_RESTART``
+
+The packet and reference steps use the T rows captured at cycle 1 and are
+written at cycle 3, so they have one cycle (pointer compare, age, the
+19-bit sum, the mean length). The age, deviation and length terms are
+formed in cycles 2 to 6 and added to y after the adder tree, and the mode
+follows y, so the loop latency stays 11. At other TAPS the tap rows have
+no room for the fields, and the RTL stops elaboration at any TAPS but 4.
+
+A first RTL of release 2.0, not part of this commit, synthesized to 22,635
+logic cells in the partition against release 1.1's 21,077, 1,558 or 7.4%
+more, over the 2% that the plan allowed. The loop
+filter grows from 1,447 to 2,323 cells (the age, deviation and length
+terms with their constants, P's left shift and the wider frequency sum),
+the state step adds 398, and the wider T write register and the pacer the
+rest; the flops of the transit register are those of release 1.1. In the
+frozen outline its cells then filled 62.9% of the core less SRAMs at
+synthesis and 69.2% at placement, against 66.25% in release 1.1.
+
+
+Registers
+~~~~~~~~~
+
+Release 2.0 changes these partition registers of the interface manual:
+
+.. list-table::
+   :header-rows: 1
+
+   * - a
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x03
+     - (reserved)
+     - none
+     - none
+     - ``LAT_TARGET`` is removed. Reads zero, writes are ignored.
+   * - 0x04
+     - ``KP``
+     - RW
+     - 11
+     - Bits 3:0: proportional gain, as a left shift of y.
+   * - 0x05
+     - ``KI``
+     - RW
+     - 5
+     - Bits 4:0: integral gain, as a right shift of the integrator.
+   * - 0x0A
+     - ``REF_RESTART``
+     - WO
+     - none
+     - Any write toggles the partition's reference epoch, so that every
+       tributary takes its latency reference again. The top writes it to
+       every partition when ``STATUS.ref_valid`` rises. Reads zero.
+
+Visit arithmetic
+~~~~~~~~~~~~~~~~
+
+The sequencer visits local tributary t in every second cycle, t = 0 to 63
+in turn, so each tributary is visited every 128 cycles (fv = 1,015,625
+visits a second). A tributary waits after the clear and plays AIS. While it
+waits its queue is still read at the NCO's rate, and the proportional term
+pulls the queue's phase onto the arrivals. Once the tributary has its
+latency reference and its phase error is within 1/8 word, it runs and
+plays its queue. When its queue runs empty without a packet, or its
+reference is taken anew, it waits again with its integrator held.
+Arithmetic is two's complement, ``>>>`` is an arithmetic right shift and
+sat\ :sub:`w` saturation to w bits signed.
+
+Commit. At each committed packet (``in_eop`` without ``in_err``, the packet
+accepted) the phase detector updates the tributary's transit register
+{rtog, tsc, len_m1[2:0], tr[10:0]}, cleared by reset:
+
+- len_m1 = ``in_len`` - 1, always;
+- with a valid timestamp, tr = T[15:5] with T = (arr_ts - rtp_ts) mod
+  2^32, a transit step of 32 timestamp units (411.5 ns), and tsc toggles;
+- when the packet's sequence check found a restart (gap of 8 or more),
+  rtog toggles.
+
+Visit. At each visit the loop reads the fill f, the queue's write pointer
+wp, the transit register, the partition's reference epoch E (toggled by
+``REF_RESTART``) and the tributary's state, and computes the following.
+Primed names are written back, and L = len_m1 + 1.
+
+1. Packets: new = (wp - wp_last) mod 32, fresh = (new != 0); age' = 0 if
+   fresh, else min(age + 1, 1023); wp_last' = wp. The mean length m (in
+   1/256 slot) is kept when not fresh, becomes L x 256 at the first packet,
+   and otherwise m' = m + ((L x 256 - m) >>> 4).
+2. Reference events: event = (E != epoch_last) or (rtog != rtog_last);
+   sample = (tsc != tsc_last); the three last-seen bits take the new
+   values.
+3. Deviation: d_raw = tr - ref, taken mod 2^11 and read as signed; rail =
+   ref_ok and abs(d_raw) >= 512; d = d_raw if ref_ok and neither event nor
+   rail, else 0.
+4. Reference: on an event or at a rail, ref_ok and count become 0. Then, if
+   sample and not ref_ok: with count 0, ref = tr, sum = 0, count = 1;
+   otherwise sum = sum + (tr - ref mod 2^11, signed), and at count 255 ref
+   = (ref + (sum >>> 8)) mod 2^11, ref_ok = 1, count = 0, sum = 0, else
+   count + 1. The reference is so the mean transit of 256 packets.
+5. Sample and prefilter: x = (f - ``FILL_TARGET``) << ``FILL_SHIFT`` enters
+   the tap row; y_fill = sat32((sum over j of ``COEF[j]`` x tap j) >>> 15).
+6. Phase error: y = y_fill + (((d x Kd + age' x Ka - m' x 32) <<
+   ``FILL_SHIFT``) >>> 14), with Kd = 216 and Ka = 516 for E1 and 163 and
+   389 for T1 (words a transit step and a visit at the nominal rate, Q13).
+7. Mode, with run as read from S0: a running tributary waits from this
+   visit on at an event, at a rail, or when f = 0 and not fresh. A waiting
+   one runs from this visit on when ref_ok' = 1, f != 0 and -1 <= y <= 1.
+8. PI filter: I' = sat32(I + y) when running, I' = I when waiting; P = y <<
+   ``KP`` when f != 0, else 0.
+9. NCO: F = min(max(nominal + (I' >>> ``KI``) + P, 0), 2^28 - 1), the sum
+   exact, with nominal ``NOM_T1`` or ``NOM_E1`` by type. The phase is
+   advanced by F mod 2^28 and its carry adds one credit (saturating at 255).
+10. Pacer: if the credit is then above 0 and the pacer can take a request,
+    one credit is spent and one 32-bit word is released. A running
+    tributary plays its queue's word. A waiting one plays AIS (0xFFFFFFFF)
+    and discards its queue's word if the queue was not empty at the visit
+    (a packet committed since then keeps its words), and counts no
+    ``UNDERFLOW``.
+
+.. list-table:: Loop state of a tributary
+   :header-rows: 1
+
+   * - Row
+     - Bits
+     - Field
+   * - T0
+     - 31:0, 36:32, 46:37, 47, 48, 49, 61:50
+     - taps 0 and 1, wp_last, age, epoch_last, tsc_last, rtog_last, m
+   * - T1
+     - 15:0, 26:16, 45:27, 53:46, 54
+     - tap 2, ref, sum, count, ref_ok
+   * - S0
+     - 63, 62:32, 31:0
+     - run, y (31 bits), I'
+   * - S1
+     - 63:56, 55:28, 27:0
+     - credit, F, phase
+
+The T rows are written back 3 cycles after the visit's read and S0 and S1
+11 cycles after it. The clear after reset writes zero to every row, so a
+tributary starts waiting with a clear integrator and no reference. Unused
+bits are written as zero.
+
+The pacer plays released words in order. A queue word is the next half
+word, or 0xFFFFFFFF if the queue is empty (counted in ``UNDERFLOW``) or the
+slot is marked as filler. While ``out_ready`` holds the output back, the
+pacer stops taking requests, and credits build up in S1.
+
+Changing gains. ``KI`` rescales the held integrator at once, so a write
+while a tributary runs steps its frequency by (I >>> old) - (I >>> new),
+for example 25 ppm at +50 ppm E1 from 5 to 6 at the reset gains. Gains
+are changed before traffic starts or while the tributaries wait, or the
+step is accepted. ``KP`` acts on the next visit's y only.
+
 Throughput
 ----------
 

@@ -93,6 +93,30 @@ Release 1.2, a metal-only change of two reset values (`FILL_TARGET` 24,
 at those values, nor at the present ones, so no patch was made and the
 reset values stay 16 and 10 (`runs/eco_reset_values.rst`).
 
+Release 2.0, a functional change of the loop so that it recovers the
+service clock, is in progress. Its loop is specified (specification,
+Clock-recovery loop; design review, Loop revision) and modelled: the
+phase error is the fill that the queue held just after the last packet
+(the words played since then added back at the nominal rate), plus the
+packet's latency deviation against each tributary's own reference, against
+the target plus half a mean packet; a waiting tributary keeps its queue
+read and starts once its reference is taken and its error is within 1/8
+word; the integrator is kept at full precision; reset gains `KP` 11 and
+`KI` 5. `make loop-model-run` on the model of this commit passes 58 of its
+122 acceptance cases and release 1.1's loop none (`runs/loop_model.rst`):
+every case at deviation 0 passes but four T1 cases on the 0.1 ppm rate
+(0.10 to 0.21 ppm), and every case with random deviation misses the 1-word
+fill band, whose own quantity the arrival pattern moves by 1.6 to 3.4 words
+whatever the loop does (derivation in `model/loop_design.py`). The RTL on
+this commit is still release 1.1's, and so are the interface manual and
+the bench's expected results (`make cases` writes them from release 1.1's
+loop). Release 2.0's RTL, testbench, mutant proofs and layouts were built
+and timed (partition setup +0.58 ns, hold +0.11 ns at sign-off's slack
+check) but are not landed: the testbench's C++ model grew to 52 MB and
+takes about 14 minutes to build under the sign-off command, so CI's bench,
+coverage and mutant runs of both levels would far exceed CI's time, and the
+testbench needs restructuring first.
+
 Closed: SIGNOFF PASS at both levels, whole, recorded in `runs/signoff.csv`
 (`runs/signoff.rst`, `runs/release.rst`); the clock trunk at 0 um off
 Metal4 and Metal5 at both levels, with no shapes in reserved tracks, no
@@ -131,11 +155,14 @@ one has none (`signoff/own-checks` maps checks to rows), which
   equivalent by `make prove-mutants` (91 under the payload buffer's own
   hazard checks as assumptions), and 94 only a zero start state would show
   (`runs/mutants.rst`). Both levels pass the mutant targets.
-- The loop at its reset values does not hold the queue fill at its target
-  from a cold start: the integrator's step rounds every positive sample to
-  0 and every negative one to -1 (`runs/eco_reset_values.rst`). Only the
-  present reset values and those that release 1.2 asked for were run in
-  the model.
+- The loop of the RTL (release 1.1) does not hold the queue fill at its
+  target from a cold start: the integrator's step rounds every positive
+  sample to 0 and every negative one to -1 (`runs/eco_reset_values.rst`),
+  and it fails every case of release 2.0's acceptance matrix
+  (`runs/loop_model.rst`). Release 2.0 fixes this and is not landed.
+- Release 2.0's loop misses two acceptance criteria in the model, each
+  with its figure and bound in `signoff/pending`: the 1-word fill band with
+  random deviation, and the 0.1 ppm mean rate in 29 cases.
 
 The sign-off command passes both levels whole on the layouts of `fc0ac6f`,
 so the block is signed off by it. Cells as placed are 139,727 against the
