@@ -12,12 +12,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from desync import REF_RESTART, Partition, Settings  # noqa: E402
 import loop_design  # noqa: E402
+from loop_design import TAPS, VISIT_HZ  # noqa: E402
 
-CLOCK_HZ = 130e6
-VISIT_CYCLES = 128
-VISIT_HZ = CLOCK_HZ / VISIT_CYCLES
 STAMP_HZ = 77.76e6
-TAPS = 4
 SEED = 20
 VISITS = 1 << 20
 WINDOW = 4096
