@@ -110,12 +110,16 @@ fill band, whose own quantity the arrival pattern moves by 1.6 to 3.4 words
 whatever the loop does (derivation in `model/loop_design.py`). The RTL on
 this commit is still release 1.1's, and so are the interface manual and
 the bench's expected results (`make cases` writes them from release 1.1's
-loop). Release 2.0's RTL, testbench, mutant proofs and layouts were built
-and timed (partition setup +0.58 ns, hold +0.11 ns at sign-off's slack
-check) but are not landed: the testbench's C++ model grew to 52 MB and
-takes about 14 minutes to build under the sign-off command, so CI's bench,
-coverage and mutant runs of both levels would far exceed CI's time, and the
-testbench needs restructuring first.
+loop). Release 2.0's RTL, testbench, mutant proofs and layouts were built and
+checked outside this commit: the RTL matched the model visit by visit,
+every bench run passed on it and its two new runs failed on release 1.1's
+RTL, the mutant proofs passed, and sign-off's slack check gave the
+partition +0.581 ns setup and +0.114 ns hold and the top +0.245 ns and
++0.165 ns. They are not landed: the testbench's C++ model grew to 52 MB and
+takes about 15 minutes to build under the sign-off command, so CI's bench,
+coverage and mutant runs of both levels would far exceed CI's time, and
+release 2.0's surviving mutants are not known yet. The testbench needs
+restructuring first.
 
 Closed: SIGNOFF PASS at both levels, whole, recorded in `runs/signoff.csv`
 (`runs/signoff.rst`, `runs/release.rst`); the clock trunk at 0 um off
