@@ -13,7 +13,8 @@ Run
 ---
 
 ``make eco-model-run`` (``model/cold_start.py``) on commit ``827930b``,
-1.5 minutes on one core. One E1 tributary of the partition model runs for
+1.5 minutes on one core. Both were later replaced by ``make loop-model-run``,
+which runs release 1.1's loop with ``LOOP=1.1`` (``loop_model.rst``). One E1 tributary of the partition model runs for
 2^20 visits (1.03 s), one visit every 128 cycles at 130 MHz. Every other
 setting is at its reset value (TAPS 4, ``FILL_SHIFT`` 4, ``KP`` 4, every
 ``COEF`` 0x1000, ``NOM_E1`` 0x1021C6C). Payload arrives at 64,000 words/s,
