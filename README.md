@@ -115,11 +115,12 @@ checked outside this commit: the RTL matched the model visit by visit,
 every bench run passed on it and its two new runs failed on release 1.1's
 RTL, the mutant proofs passed, and sign-off's slack check gave the
 partition +0.581 ns setup and +0.114 ns hold and the top +0.245 ns and
-+0.165 ns. They are not landed: the testbench's C++ model grew to 52 MB and
-takes about 15 minutes to build under the sign-off command, so CI's bench,
-coverage and mutant runs of both levels would far exceed CI's time, and
-release 2.0's surviving mutants are not known yet. The testbench needs
-restructuring first.
++0.165 ns. They are not landed. In the frozen outline the 2.0 partition places at
+67.3%, over the floorplan's 60% plus the 5 points that `make
+check-floorplan` allows (release 1.1 passes it), because the loop adds
+7.4% of the partition's cells against the plan's 2%; landing it needs about
+1,200 fewer partition cells or a decision on the outline. Release 2.0's
+surviving mutants are not known yet either.
 
 Closed: SIGNOFF PASS at both levels, whole, recorded in `runs/signoff.csv`
 (`runs/signoff.rst`, `runs/release.rst`); the clock trunk at 0 um off
