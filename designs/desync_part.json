@@ -11,6 +11,7 @@
     "rtl/part/loop_filter.sv",
     "rtl/part/loop_sequencer.sv",
     "rtl/part/loop_snapshot.sv",
+    "rtl/part/loop_state.sv",
     "rtl/part/part_regs.sv",
     "rtl/part/payload_buffer.sv",
     "rtl/part/phase_detector.sv",

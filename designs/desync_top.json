@@ -14,6 +14,7 @@
     "rtl/part/loop_filter.sv",
     "rtl/part/loop_sequencer.sv",
     "rtl/part/loop_snapshot.sv",
+    "rtl/part/loop_state.sv",
     "rtl/part/part_regs.sv",
     "rtl/part/payload_buffer.sv",
     "rtl/part/phase_detector.sv",
@@ -88,12 +89,12 @@
       "+test=reset_ref",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_xfer",
-      "+test=errors",
-      "+test=buffers",
-      "+test=egress",
-      "+test=flowtable",
+      "+test=errors +then=buffers",
+      "+test=egress +then=flowtable",
       "+test=snapshot",
-      "+test=grants"
+      "+test=grants",
+      "+test=cold_start",
+      "+test=loop_gap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -44,8 +44,8 @@ module desync_part #(
   logic [5:0]  ingress_trib;
   logic [3:0]  ingress_len;
   logic [7:0]  ingress_seq;
-  logic [31:0] ingress_rtp_ts;
-  logic [31:0] ingress_arr_ts;
+  logic [15:0] ingress_rtp_ts;
+  logic [15:0] ingress_arr_ts;
   logic        ingress_ts_valid;
   logic [63:0] ingress_data;
   logic        egress_ready;
@@ -77,8 +77,8 @@ module desync_part #(
     ingress_trib     <= in_trib;
     ingress_len      <= in_len;
     ingress_seq      <= in_seq[7:0];
-    ingress_rtp_ts   <= in_rtp_ts;
-    ingress_arr_ts   <= in_arr_ts;
+    ingress_rtp_ts   <= in_rtp_ts[15:0];
+    ingress_arr_ts   <= in_arr_ts[15:0];
     ingress_ts_valid <= in_ts_valid;
     ingress_data     <= in_data;
     access_write     <= cfg_write;
@@ -86,22 +86,23 @@ module desync_part #(
     access_wdata     <= cfg_wdata;
   end
 
-  // only the low eight bits of the sequence number are compared
+  // only the low eight bits of the sequence number are compared, and the
+  // transit keeps bits 15 to 5 of the timestamp difference
   logic unused_inputs;
 
-  assign unused_inputs = ^{in_seq[15:8], test_mode, scan_in};
+  assign unused_inputs = ^{in_seq[15:8], in_rtp_ts[31:16], in_arr_ts[31:16], test_mode, scan_in};
   assign scan_out = 24'd0;
 
   // registers
   logic [5:0]   fill_target;
   logic [2:0]   fill_shift;
-  logic [31:0]  lat_target;
-  logic [4:0]   kp;
+  logic [3:0]   kp;
   logic [4:0]   ki;
   logic [27:0]  nom_e1;
   logic [27:0]  nom_t1;
   logic [63:0]  trib_type;
   logic [159:0] coef_flat;
+  logic         epoch;
   logic         snap_arm;
   logic [5:0]   snap_sel;
   logic         snap_done;
@@ -132,13 +133,13 @@ module desync_part #(
     .mon_rdata(read_data),
     .fill_target(fill_target),
     .fill_shift(fill_shift),
-    .lat_target(lat_target),
     .kp(kp),
     .ki(ki),
     .nom_e1(nom_e1),
     .nom_t1(nom_t1),
     .trib_type(trib_type),
     .coef_flat(coef_flat),
+    .epoch(epoch),
     .snap_arm(snap_arm),
     .snap_sel(snap_sel),
     .snap_done(snap_done),
@@ -159,13 +160,17 @@ module desync_part #(
   // queues
   logic        pop_valid;
   logic [5:0]  pop_trib;
+  logic        pop_ais;
+  logic        pop_take;
   logic        word_valid;
   logic [31:0] word_data;
   logic        word_empty;
   logic [5:0]  fill_query_trib;
   logic [5:0]  fill_words;
+  logic [4:0]  fill_write_ptr;
   logic        commit_valid;
   logic [5:0]  commit_trib;
+  logic        commit_restart;
 
   logic buffer_clear_done;
 
@@ -183,13 +188,17 @@ module desync_part #(
     .in_data(ingress_data),
     .pop_valid(pop_valid),
     .pop_trib(pop_trib),
+    .pop_ais(pop_ais),
+    .pop_take(pop_take),
     .word_valid(word_valid),
     .word_data(word_data),
     .word_empty(word_empty),
     .fill_query_trib(fill_query_trib),
     .fill_words(fill_words),
+    .fill_write_ptr(fill_write_ptr),
     .commit_valid(commit_valid),
     .commit_trib(commit_trib),
+    .commit_restart(commit_restart),
     .ev_overflow(ev_overflow),
     .ev_seq_gap(ev_seq_gap),
     .ev_aborted(ev_aborted),
@@ -197,9 +206,14 @@ module desync_part #(
   );
 
   // phase detector
-  logic        visit_valid;
-  logic [5:0]  visit_trib;
-  logic [15:0] sample;
+  logic              visit_valid;
+  logic [5:0]        visit_trib;
+  logic [15:0]       sample;
+  logic [15:0]       visit_transit;
+  logic              visit_epoch;
+  logic              visit_type;
+  logic              visit_fill_empty;
+  logic [4:0]        visit_write_ptr;
 
   phase_detector u_phase (
     .clk(clk),
@@ -207,27 +221,45 @@ module desync_part #(
     .scan_en(scan_en),
     .in_valid(ingress_valid),
     .in_sop(ingress_sop),
+    .in_len(ingress_len),
     .in_rtp_ts(ingress_rtp_ts),
     .in_arr_ts(ingress_arr_ts),
     .in_ts_valid(ingress_ts_valid),
     .commit_valid(commit_valid),
     .commit_trib(commit_trib),
+    .commit_restart(commit_restart),
     .fill_target(fill_target),
     .fill_shift(fill_shift),
-    .lat_target(lat_target),
+    .epoch(epoch),
+    .trib_type(trib_type),
     .visit_valid(visit_valid),
     .visit_trib(visit_trib),
     .fill_query_trib(fill_query_trib),
     .fill_words(fill_words),
-    .sample(sample)
+    .fill_write_ptr(fill_write_ptr),
+    .sample(sample),
+    .visit_transit(visit_transit),
+    .visit_epoch(visit_epoch),
+    .visit_type(visit_type),
+    .visit_fill_empty(visit_fill_empty),
+    .visit_write_ptr(visit_write_ptr)
   );
 
   // loop
   logic                     clear_done;
   logic [11:1]              stage_valid;
-  logic [5:0]               filter_trib;
   logic [16*TAPS-1:0]       tap_row;
   logic [16*TAPS-1:0]       tap_row_next;
+  logic [63:0]              t0_row;
+  logic [63:0]              t1_row;
+  logic [61:32]             t0_next;
+  logic [54:16]             t1_next;
+  logic signed [9:0]        deviation;
+  logic [9:0]               age_next;
+  logic [11:0]              length_mean_next;
+  logic                     fresh;
+  logic                     reference_restart;
+  logic                     reference_ok_next;
   logic [63:0]              s0_row;
   logic [63:0]              s1_row;
   logic [63:0]              s0_next;
@@ -240,6 +272,8 @@ module desync_part #(
   logic [31:0]              wb_round;
   logic                     release_valid;
   logic [5:0]               release_trib;
+  logic                     release_ais;
+  logic                     release_take;
   logic                     release_room;
 
   loop_sequencer #(.TAPS(TAPS)) u_sequencer (
@@ -247,14 +281,17 @@ module desync_part #(
     .rst_n(reset_n),
     .scan_en(scan_en),
     .tap_row_next(tap_row_next),
+    .t0_next(t0_next),
+    .t1_next(t1_next),
     .s0_next(s0_next),
     .s1_next(s1_next),
     .clear_done(clear_done),
     .visit_valid(visit_valid),
     .visit_trib(visit_trib),
     .stage_valid(stage_valid),
-    .filter_trib(filter_trib),
     .tap_row(tap_row),
+    .t0_row(t0_row),
+    .t1_row(t1_row),
     .s0_row(s0_row),
     .s1_row(s1_row),
     .wb_valid(wb_valid),
@@ -267,6 +304,23 @@ module desync_part #(
   logic unused_stages;
 
   assign unused_stages = stage_valid[11] ^ stage_valid[1];
+
+  // tributary state, from the T rows at stage 2 and written back with the taps
+  loop_state u_state (
+    .t0_row(t0_row),
+    .t1_row(t1_row),
+    .transit(visit_transit),
+    .epoch(visit_epoch),
+    .write_ptr(visit_write_ptr),
+    .t0_next(t0_next),
+    .t1_next(t1_next),
+    .deviation(deviation),
+    .age_next(age_next),
+    .length_mean_next(length_mean_next),
+    .fresh(fresh),
+    .restart(reference_restart),
+    .reference_ok_next(reference_ok_next)
+  );
 
   prefilter #(.TAPS(TAPS)) u_prefilter (
     .clk(clk),
@@ -287,17 +341,26 @@ module desync_part #(
     .filter_sum(filter_sum),
     .s0_row(s0_row),
     .s1_row(s1_row),
-    .filter_trib(filter_trib),
+    .deviation(deviation),
+    .age(age_next),
+    .length_mean(length_mean_next),
+    .fresh(fresh),
+    .restart(reference_restart),
+    .reference_ok(reference_ok_next),
+    .fill_empty(visit_fill_empty),
+    .trib_type(visit_type),
+    .fill_shift(fill_shift),
     .kp(kp),
     .ki(ki),
     .nom_e1(nom_e1),
     .nom_t1(nom_t1),
-    .trib_type(trib_type),
     .release_room(release_room),
     .wb_trib(wb_trib),
     .s0_next(s0_next),
     .s1_next(s1_next),
     .release_valid(release_valid),
+    .release_ais(release_ais),
+    .release_take(release_take),
     .release_trib(release_trib)
   );
 
@@ -329,9 +392,13 @@ module desync_part #(
     .rst_n(reset_n),
     .release_valid(release_valid),
     .release_trib(release_trib),
+    .release_ais(release_ais),
+    .release_take(release_take),
     .release_room(release_room),
     .pop_valid(pop_valid),
     .pop_trib(pop_trib),
+    .pop_ais(pop_ais),
+    .pop_take(pop_take),
     .word_valid(word_valid),
     .word_data(word_data),
     .word_empty(word_empty),

@@ -10,17 +10,26 @@ module loop_filter (
   input  logic [63:0]        s0_row,
   input  logic [63:0]        s1_row,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [5:0]         filter_trib,
-  input  logic [4:0]         kp,
+  input  logic signed [9:0]  deviation,
+  input  logic [9:0]         age,
+  input  logic [11:0]        length_mean,
+  input  logic               fresh,
+  input  logic               restart,
+  input  logic               reference_ok,
+  input  logic               fill_empty,
+  input  logic               trib_type,
+  input  logic [2:0]         fill_shift,
+  input  logic [3:0]         kp,
   input  logic [4:0]         ki,
   input  logic [27:0]        nom_e1,
   input  logic [27:0]        nom_t1,
-  input  logic [63:0]        trib_type,
   input  logic               release_room,
   input  logic [5:0]         wb_trib,
   output logic [63:0]        s0_next,
   output logic [63:0]        s1_next,
   output logic               release_valid,
+  output logic               release_ais,
+  output logic               release_take,
   output logic [5:0]         release_trib
 );
 
@@ -28,22 +37,57 @@ module loop_filter (
   logic                     hop_clock_4;
   logic                     hop_clock_6;
   logic [9:7]               stage_clock;
-  logic [67:0]              carried_2;
-  logic [67:0]              carried_4;
-  logic [67:0]              carried_6;
-  logic [35:0]              carried_8;
+  logic [71:0]              carried_2;
+  logic [71:0]              carried_4;
+  logic [71:0]              carried_6;
+  logic [37:0]              carried_8;
+  logic signed [9:0]        deviation_2;
+  logic [9:0]               age_2;
+  logic [11:0]              length_mean_2;
+  logic [17:0]              deviation_product_4;
+  logic signed [20:0]       age_part_4;
+  logic signed [13:0]       correction_term_6;
+  logic                     run;
+  logic                     keep;
+  logic                     may_start;
+  logic                     type_2;
+  logic                     keep_6;
+  logic                     may_start_6;
+  logic                     fill_nonzero_6;
+  logic                     fill_nonzero_8;
+  logic                     type_6;
   logic signed [31:0]       integral;
+  logic                     run_7;
+  logic                     run_8;
   logic [7:0]               credit;
   logic [27:0]              phase;
+  logic [17:0]              deviation_offset;
+  logic [17:0]              deviation_term_1;
+  logic [17:0]              deviation_term_2;
+  logic [17:0]              deviation_term_3;
+  logic [17:0]              deviation_product;
+  logic signed [20:0]       age_wide;
+  logic signed [20:0]       age_term_1;
+  logic signed [20:0]       age_term_2;
+  logic signed [20:0]       age_term_3;
+  logic signed [20:0]       length_term;
+  logic signed [20:0]       age_part;
+  logic signed [20:0]       correction;
   logic signed [20:0]       scaled;
-  logic signed [20:0]       scaled_7;
-  logic signed [20:0]       scaled_8;
-  logic signed [20:0]       integral_step_7;
-  logic signed [20:0]       proportional_7;
+  logic signed [21:0]       error_sum;
+  logic                     error_small;
+  logic                     run_next;
   logic signed [32:0]       integral_sum;
+  logic signed [21:0]       error_7;
+  logic signed [31:0]       integral_7;
+  logic [27:0]              nominal;
+  logic signed [36:0]       proportional;
+  logic signed [37:0]       offset_sum;
+  logic signed [37:0]       offset_8;
+  logic signed [31:0]       integral_out_8;
+  logic signed [21:0]       error_8;
   logic signed [31:0]       integral_8;
-  logic [27:0]              nominal_8;
-  logic signed [34:0]       frequency_sum;
+  logic signed [37:0]       frequency_sum;
   logic [27:0]              frequency_9;
   logic [28:0]              phase_sum;
   logic                     carry;
@@ -85,65 +129,109 @@ module loop_filter (
     );
   end
 
-  // every stage holds its visit for two cycles, so the integral, credit and
-  // phase read at stage 2 reach stages 8 and 10 in two-cycle steps
+  // Mode as read from S0. A running tributary keeps running unless the
+  // reference restarts or its queue ran empty without a commit, and a waiting
+  // one may start with the reference taken, a queue not empty and a small y.
+  assign run = s0_row[63];
+  assign keep = run && !restart && !(fill_empty && !fresh);
+  assign may_start = !run && reference_ok && !fill_empty;
+
+  // every stage holds its visit for two cycles, so the mode, integral, credit
+  // and phase taken at stage 2 reach stages 8 and 10 in two-cycle steps
   always_ff @(posedge hop_clock_2) begin
-    carried_2 <= {s0_row[31:0], s1_row[63:56], s1_row[27:0]};
+    carried_2 <= {keep, may_start, !fill_empty, trib_type, s0_row[31:0], s1_row[63:56], s1_row[27:0]};
+    deviation_2 <= deviation;
+    age_2 <= age;
+    length_mean_2 <= length_mean;
   end
 
   always_ff @(posedge hop_clock_4) begin
     carried_4 <= carried_2;
+    deviation_product_4 <= deviation_product;
+    age_part_4 <= age_part;
   end
 
   always_ff @(posedge hop_clock_6) begin
     carried_6 <= carried_4;
+    correction_term_6 <= 14'((correction >>> 7) >>> (3'd7 - fill_shift));
   end
 
   always_ff @(posedge stage_clock[8]) begin
-    carried_8 <= carried_6[35:0];
+    carried_8 <= {fill_nonzero_6, run_7, carried_6[35:0]};
   end
 
+  assign type_2 = carried_2[68];
+  assign keep_6 = carried_6[71];
+  assign may_start_6 = carried_6[70];
+  assign fill_nonzero_6 = carried_6[69];
+  assign type_6 = carried_6[68];
   assign integral = carried_6[67:36];
+  assign fill_nonzero_8 = carried_8[37];
+  assign run_8 = carried_8[36];
   assign credit = carried_8[35:28];
   assign phase = carried_8[27:0];
 
-  // scaling and gain shifts
+  // Phase error of the fill held after the last packet, in words (Q13):
+  // d * (216 or 163) + age * (516 or 389) - length_mean * 32, the constants
+  // for E1 or T1 as shifts and adds. The deviation lies within +-511, so it
+  // enters offset by 512 and unsigned, and the offset times the constant is
+  // taken off with the age part. The two parts are added at stage 5.
+  assign deviation_offset = 18'({~deviation_2[9], deviation_2[8:0]});
+  assign deviation_term_1 = type_2 ? deviation_offset << 5 : deviation_offset << 6;
+  assign deviation_term_2 = type_2 ? deviation_offset << 1 : deviation_offset << 4;
+  assign deviation_term_3 = type_2 ? deviation_offset : deviation_offset << 3;
+  assign deviation_product = (deviation_offset << 7) + deviation_term_1 + deviation_term_2 + deviation_term_3;
+
+  assign age_wide = 21'(age_2);
+  assign age_term_1 = type_2 ? age_wide <<< 8 : age_wide <<< 9;
+  assign age_term_2 = type_2 ? age_wide <<< 7 : 21'sd0;
+  assign age_term_3 = type_2 ? age_wide : 21'sd0;
+  assign length_term = 21'(length_mean_2) <<< 5;
+  assign age_part = (age_wide <<< 2) + age_term_1 + age_term_2 + age_term_3 - length_term
+                    - (type_2 ? 21'sd83456 : 21'sd110592);
+
+  assign correction = 21'(deviation_product_4) + age_part_4;
+
+  // error, mode and integrator
   // ten products shifted right by 15 always fit in 21 bits, so y needs no
   // saturation
   assign scaled = filter_sum[35:15];
+  assign error_sum = 22'(scaled) + 22'(correction_term_6);
+  assign error_small = error_sum[21:1] == 21'd0 || error_sum == -22'sd1;
+  assign run_next = keep_6 || (may_start_6 && error_small);
+  assign integral_sum = 33'(integral) + 33'(scaled) + 33'(correction_term_6);
 
   always_ff @(posedge stage_clock[7]) begin
-    scaled_7 <= scaled;
-    integral_step_7 <= scaled >>> ki;
-    proportional_7 <= scaled >>> kp;
+    error_7 <= error_sum;
+    run_7 <= run_next;
+    if (!run_next) begin
+      integral_7 <= integral;
+    end else if (integral_sum[32] != integral_sum[31]) begin
+      integral_7 <= {integral_sum[32], {31{~integral_sum[32]}}};
+    end else begin
+      integral_7 <= integral_sum[31:0];
+    end
   end
 
-  // integrator
-  assign integral_sum = 33'(integral) + 33'(integral_step_7);
+  // gains
+  assign nominal = type_6 ? nom_t1 : nom_e1;
+  assign proportional = fill_nonzero_6 ? 37'(error_7) <<< kp : 37'sd0;
+  assign offset_sum = 38'(nominal) + 38'(proportional);
 
   always_ff @(posedge stage_clock[8]) begin
-    scaled_8 <= scaled_7;
-    if (integral_sum[32] != integral_sum[31]) begin
-      integral_8 <= {integral_sum[32], {31{~integral_sum[32]}}};
-    end else begin
-      integral_8 <= integral_sum[31:0];
-    end
-    if (trib_type[filter_trib]) begin
-      nominal_8 <= nom_t1;
-    end else begin
-      nominal_8 <= nom_e1;
-    end
+    offset_8 <= offset_sum;
+    integral_out_8 <= integral_7 >>> ki;
+    error_8 <= error_7;
+    integral_8 <= integral_7;
   end
 
-  // nco frequency
-  // the offset is not saturated on its own, because nominal lies in 0 to
-  // 2^28 - 1 and the exact offset clamps to the same frequency
-  assign frequency_sum = 35'(nominal_8) + 35'(proportional_7) + 35'(integral_8);
+  // nco frequency, the exact sum clamped
+  assign frequency_sum = offset_8 + 38'(integral_out_8);
 
   always_ff @(posedge stage_clock[9]) begin
-    if (frequency_sum[34]) begin
+    if (frequency_sum[37]) begin
       frequency_9 <= '0;
-    end else if (frequency_sum[33:28] != 6'd0) begin
+    end else if (frequency_sum[36:28] != 9'd0) begin
       frequency_9 <= '1;
     end else begin
       frequency_9 <= frequency_sum[27:0];
@@ -168,15 +256,23 @@ module loop_filter (
     endcase
   end
 
-  assign s0_next = {32'(scaled_8), integral_8};
+  assign s0_next = {run_8, 31'(error_8), integral_8};
   assign s1_next = {credit_next, frequency_9, phase_sum[27:0]};
 
+  // A tributary that waits plays AIS, and its release takes a word from the
+  // queue only if the visit found the queue not empty, since a packet that
+  // commits after the visit must keep its first word for the start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
     end else begin
       release_valid <= stage_valid[10] & release_now;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    release_ais <= ~run_8;
+    release_take <= run_8 | fill_nonzero_8;
   end
 
   assign release_trib = wb_trib;

@@ -1,18 +1,24 @@
 module loop_sequencer #(
-  parameter int TAPS = 8
+  parameter int TAPS = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  // the oldest tap drops out of the row
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [16*TAPS-1:0]   tap_row_next,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [61:32]         t0_next,
+  input  logic [54:16]         t1_next,
   input  logic [63:0]          s0_next,
   input  logic [63:0]          s1_next,
   output logic                 clear_done,
   output logic                 visit_valid,
   output logic [5:0]           visit_trib,
   output logic [11:1]          stage_valid,
-  output logic [5:0]           filter_trib,
   output logic [16*TAPS-1:0]   tap_row,
+  output logic [63:0]          t0_row,
+  output logic [63:0]          t1_row,
   output logic [63:0]          s0_row,
   output logic [63:0]          s1_row,
   output logic                 wb_valid,
@@ -22,12 +28,12 @@ module loop_sequencer #(
   output logic [31:0]          wb_round
 );
 
-  // The next visit's shift drops the row's last tap, so TAPS - 1 taps are
-  // stored. They are split evenly over T0 and T1 (and T2 above eight taps),
-  // so that each prefilter half reads its own SRAM.
-  localparam int STORED = TAPS - 1;
-  localparam int TAP_SRAMS = TAPS > 8 ? 3 : 2;
-  localparam int TAP_ENTRIES = (STORED + TAP_SRAMS - 1) / TAP_SRAMS;
+  // The next visit's shift drops the row's last tap, so three taps are
+  // stored, two in T0 and one in T1. The bits above them hold the
+  // tributary's loop state, which leaves no room for more taps.
+  if (TAPS != 4) begin : g_illegal
+    $error("loop_sequencer stores the loop state beside exactly 4 taps");
+  end
 
   logic                     clearing;
   logic [5:0]               clear_row;
@@ -35,12 +41,10 @@ module loop_sequencer #(
   logic                     tap_enable;
   logic                     tap_write;
   logic [5:0]               tap_address;
-  logic [16*STORED-1:0]     tap_wdata;
-  logic [64*TAP_SRAMS-1:0]  tap_wdata_row;
-  // each tap sram holds TAP_ENTRIES of its four 16-bit slots
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [64*TAP_SRAMS-1:0]  tap_rdata_row;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [54:0]              t1_wdata;
+  logic [61:0]              t0_wdata;
+  logic [127:0]             tap_wdata;
+  logic [127:0]             tap_rdata;
   logic                     tap_wdata_load;
   logic                     tap_wdata_clock;
   logic                     state_enable;
@@ -86,14 +90,6 @@ module loop_sequencer #(
     end
   end
 
-  // visits never pause after the clear, so a later stage's row trails the
-  // visited row by a fixed count (1 at stage 2, 3 at stage 7, 5 at stage 10)
-  always_ff @(posedge clk) begin
-    if (stage_valid[7]) begin
-      filter_trib <= visit_trib - 6'd3;
-    end
-  end
-
   // tap sram pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,33 +121,28 @@ module loop_sequencer #(
 
   always_ff @(posedge tap_wdata_clock) begin
     if (clearing) begin
-      tap_wdata <= '0;
+      t1_wdata <= '0;
+      t0_wdata <= '0;
     end else begin
-      tap_wdata <= tap_row_next[16*STORED-1:0];
+      t1_wdata <= {t1_next, tap_row_next[47:32]};
+      t0_wdata <= {t0_next, tap_row_next[31:0]};
     end
   end
 
-  assign tap_row[16*TAPS-1-:16] = '0;
+  assign tap_wdata = {9'd0, t1_wdata, 2'd0, t0_wdata};
 
-  for (genvar i = 0; i < TAP_SRAMS; i++) begin : g_tap_slot
-    for (genvar j = 0; j < 4; j++) begin : g_entry
-      if (j < TAP_ENTRIES && i * TAP_ENTRIES + j < STORED) begin : g_used
-        assign tap_wdata_row[64*i+16*j+:16] = tap_wdata[16*(i*TAP_ENTRIES+j)+:16];
-        assign tap_row[16*(i*TAP_ENTRIES+j)+:16] = tap_rdata_row[64*i+16*j+:16];
-      end else begin : g_spare
-        assign tap_wdata_row[64*i+16*j+:16] = '0;
-      end
-    end
-  end
+  assign t0_row = tap_rdata[63:0];
+  assign t1_row = tap_rdata[127:64];
+  assign tap_row = {16'd0, t1_row[15:0], t0_row[31:0]};
 
-  for (genvar i = 0; i < TAP_SRAMS; i++) begin : g_tap
+  for (genvar i = 0; i < 2; i++) begin : g_tap
     sram_64x64 u_sram (
       .clk(clk),
       .en(tap_enable),
       .write(tap_write),
       .addr(tap_address),
-      .wdata(tap_wdata_row[64*i+:64]),
-      .rdata(tap_rdata_row[64*i+:64])
+      .wdata(tap_wdata[64*i+:64]),
+      .rdata(tap_rdata[64*i+:64])
     );
   end
 

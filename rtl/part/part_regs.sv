@@ -14,13 +14,13 @@ module part_regs #(
 
   output logic [5:0]   fill_target,
   output logic [2:0]   fill_shift,
-  output logic [31:0]  lat_target,
-  output logic [4:0]   kp,
+  output logic [3:0]   kp,
   output logic [4:0]   ki,
   output logic [27:0]  nom_e1,
   output logic [27:0]  nom_t1,
   output logic [63:0]  trib_type,
   output logic [159:0] coef_flat,
+  output logic         epoch,
 
   output logic         snap_arm,
   output logic [5:0]   snap_sel,
@@ -42,13 +42,13 @@ module part_regs #(
 
   localparam logic [7:0] AddrFillTarget = 8'h01;
   localparam logic [7:0] AddrFillShift  = 8'h02;
-  localparam logic [7:0] AddrLatTarget  = 8'h03;
   localparam logic [7:0] AddrKp         = 8'h04;
   localparam logic [7:0] AddrKi         = 8'h05;
   localparam logic [7:0] AddrNomE1      = 8'h06;
   localparam logic [7:0] AddrNomT1      = 8'h07;
   localparam logic [7:0] AddrTypeLo     = 8'h08;
   localparam logic [7:0] AddrTypeHi     = 8'h09;
+  localparam logic [7:0] AddrRefRestart = 8'h0A;
   localparam logic [7:0] AddrCoef       = 8'h10;
   localparam logic [7:0] AddrSnapSel    = 8'h20;
 
@@ -69,19 +69,13 @@ module part_regs #(
     .wdata(cfg_wdata[2:0]), .value(fill_shift)
   );
 
-  config_field #(.WIDTH(32), .RESET(32'd0)) u_lat_target (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .write(write_access && cfg_addr == AddrLatTarget),
-    .wdata(cfg_wdata), .value(lat_target)
-  );
-
-  config_field #(.WIDTH(5), .RESET(32'd4)) u_kp (
+  config_field #(.WIDTH(4), .RESET(32'd11)) u_kp (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .write(write_access && cfg_addr == AddrKp),
-    .wdata(cfg_wdata[4:0]), .value(kp)
+    .wdata(cfg_wdata[3:0]), .value(kp)
   );
 
-  config_field #(.WIDTH(5), .RESET(32'd10)) u_ki (
+  config_field #(.WIDTH(5), .RESET(32'd5)) u_ki (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .write(write_access && cfg_addr == AddrKi),
     .wdata(cfg_wdata[4:0]), .value(ki)
@@ -110,6 +104,15 @@ module part_regs #(
     .write(write_access && cfg_addr == AddrTypeHi),
     .wdata(cfg_wdata), .value(trib_type[63:32])
   );
+
+  // reference epoch, toggled by any write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch <= 1'b0;
+    end else if (write_access && cfg_addr == AddrRefRestart) begin
+      epoch <= ~epoch;
+    end
+  end
 
   // prefilter coefficients
   for (genvar i = 0; i < 10; i++) begin : g_coef
@@ -180,8 +183,7 @@ module part_regs #(
     case (cfg_addr)
       8'h01:   read_data = {26'd0, fill_target};
       8'h02:   read_data = {29'd0, fill_shift};
-      8'h03:   read_data = lat_target;
-      8'h04:   read_data = {27'd0, kp};
+      8'h04:   read_data = {28'd0, kp};
       8'h05:   read_data = {27'd0, ki};
       8'h06:   read_data = {4'd0, nom_e1};
       8'h07:   read_data = {4'd0, nom_t1};

@@ -14,15 +14,19 @@ module payload_buffer (
 
   input  logic        pop_valid,
   input  logic [5:0]  pop_trib,
+  input  logic        pop_ais,
+  input  logic        pop_take,
   output logic        word_valid,
   output logic [31:0] word_data,
   output logic        word_empty,
 
   input  logic [5:0]  fill_query_trib,
   output logic [5:0]  fill_words,
+  output logic [4:0]  fill_write_ptr,
 
   output logic        commit_valid,
   output logic [5:0]  commit_trib,
+  output logic        commit_restart,
 
   output logic        ev_overflow,
   output logic [2:0]  ev_seq_gap,
@@ -44,6 +48,7 @@ module payload_buffer (
   logic [4:0]  apply_write_ptr;
   logic [7:0]  apply_expected;
   logic        apply_accept;
+  logic        apply_restart;
 
   // read pointer update from a pop
   logic        advance_valid;
@@ -120,6 +125,7 @@ module payload_buffer (
   logic [4:0]  packet_total;
   logic [7:0]  packet_next_seq;
   logic [2:0]  packet_lost;
+  logic        packet_restart;
 
   always_ff @(posedge clk) begin
     if (s1_valid && s1_sop) begin
@@ -131,6 +137,7 @@ module payload_buffer (
       packet_total     <= total_slots[4:0];
       packet_next_seq  <= s1_seq + 8'd1;
       packet_lost      <= lost_packets;
+      packet_restart   <= s1_seen && seq_distance[7:3] != 5'd0;
     end
   end
 
@@ -201,6 +208,7 @@ module payload_buffer (
     if (s2_last) begin
       apply_trib     <= packet_trib;
       apply_expected <= packet_next_seq;
+      apply_restart  <= packet_restart;
       if (packet_accept) begin
         apply_write_ptr <= packet_write_ptr + packet_total;
       end else begin
@@ -211,6 +219,7 @@ module payload_buffer (
 
   assign commit_valid = apply_accept;
   assign commit_trib  = apply_trib;
+  assign commit_restart = apply_restart;
 
   // ingress-owned state, one clock gate per tributary
   for (genvar t = 0; t < 64; t++) begin : g_ingress_state
@@ -272,8 +281,7 @@ module payload_buffer (
     assign read_half[t] = half_q;
   end
 
-  // fill for the phase detector
-  logic [4:0] fill_write_ptr;
+  // fill and write pointer for the phase detector
   logic [4:0] fill_read_ptr;
   logic       fill_half;
   logic [4:0] fill_used;
@@ -295,6 +303,8 @@ module payload_buffer (
   logic [4:0]  p1_read_ptr;
   logic        p1_half;
   logic        p1_filler;
+  logic        p1_ais;
+  logic        p1_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,12 +321,15 @@ module payload_buffer (
       p1_read_ptr  <= read_ptr[pop_trib];
       p1_half      <= read_half[pop_trib];
       p1_filler    <= pop_pending;
+      p1_ais       <= pop_ais;
+      p1_take      <= pop_take;
     end
   end
 
+  // an AIS pop that may not take a word is served as from an empty queue
   logic p1_empty;
 
-  assign p1_empty = p1_write_ptr == p1_read_ptr;
+  assign p1_empty = p1_write_ptr == p1_read_ptr || !p1_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -617,18 +630,21 @@ module payload_buffer (
 
   assign read_word = bank_rdata[read_track_bank[2]];
 
+  // An AIS pop reads and frees its slot like any other but plays the filler
+  // value, and it counts no underflow. Its flag stays valid until the word
+  // returns, because the pacer keeps one pop in flight.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_empty <= 1'b0;
     end else begin
       word_valid <= read_track[2] || (p1_valid && (p1_empty || p1_filler));
-      word_empty <= p1_valid && p1_empty;
+      word_empty <= p1_valid && p1_empty && !p1_ais;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_track[2]) begin
+    if (read_track[2] && !p1_ais) begin
       word_data <= read_track_low[2] ? read_word[31:0] : read_word[63:32];
     end else begin
       word_data <= 32'hFFFF_FFFF;

@@ -5,31 +5,38 @@ module phase_detector (
 
   input  logic               in_valid,
   input  logic               in_sop,
-  input  logic [31:0]        in_rtp_ts,
-  input  logic [31:0]        in_arr_ts,
+  input  logic [3:0]         in_len,
+  input  logic [15:0]        in_rtp_ts,
+  input  logic [15:0]        in_arr_ts,
   input  logic               in_ts_valid,
 
   input  logic               commit_valid,
   input  logic [5:0]         commit_trib,
+  input  logic               commit_restart,
 
   input  logic [5:0]         fill_target,
   input  logic [2:0]         fill_shift,
-  input  logic [31:0]        lat_target,
+  input  logic               epoch,
+  input  logic [63:0]        trib_type,
 
   input  logic               visit_valid,
   input  logic [5:0]         visit_trib,
   output logic [5:0]         fill_query_trib,
   input  logic [5:0]         fill_words,
-  output logic signed [15:0] sample
+  input  logic [4:0]         fill_write_ptr,
+  output logic signed [15:0] sample,
+
+  output logic [15:0]        visit_transit,
+  output logic               visit_epoch,
+  output logic               visit_type,
+  output logic               visit_fill_empty,
+  output logic [4:0]         visit_write_ptr
 );
 
-  // latency deviation of the packet in flight
+  // length and transit of the packet in flight, in steps of 32 timestamp units
   logic        stamp_valid;
-  logic [31:0] transit;
-  logic        transit_valid;
-  logic [31:0] deviation_wide;
-  logic        deviation_valid;
-  logic [15:0] deviation_pending;
+  logic [10:0] transit_step;
+  logic [2:0]  length_less_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -41,102 +48,103 @@ module phase_detector (
 
   always_ff @(posedge clk) begin
     if (in_valid && in_sop) begin
-      transit <= in_arr_ts - in_rtp_ts;
+      transit_step <= 11'((in_arr_ts - in_rtp_ts) >> 5);
+      length_less_one <= 3'(in_len - 4'd1);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      transit_valid   <= 1'b0;
-      deviation_valid <= 1'b0;
-    end else begin
-      transit_valid   <= stamp_valid;
-      deviation_valid <= transit_valid;
-    end
-  end
+  // Per-tributary {rtog, tsc, len_m1, tr}. A commit comes three cycles after
+  // the packet's last word, and the next packet's first word no earlier, so
+  // the registers above still hold the committed packet's length and step.
+  logic [15:0] transit_flops [64];
+  logic        stamp_write;
 
-  always_ff @(posedge clk) begin
-    deviation_wide <= transit - lat_target;
-  end
+  assign stamp_write = commit_valid && stamp_valid;
 
-  always_ff @(posedge clk) begin
-    if (deviation_wide[31] && deviation_wide[30:15] != 16'hFFFF) begin
-      deviation_pending <= 16'h8000;
-    end else if (!deviation_wide[31] && deviation_wide[30:15] != 16'h0000) begin
-      deviation_pending <= 16'h7FFF;
-    end else begin
-      deviation_pending <= deviation_wide[15:0];
-    end
-  end
+  for (genvar t = 0; t < 64; t++) begin : g_transit
+    logic commit_clk;
+    logic stamp_clk;
 
-  // per-tributary deviation, one clock gate per tributary
-  logic [15:0] deviation [64];
-  logic        deviation_write;
-
-  assign deviation_write = commit_valid && deviation_valid;
-
-  for (genvar t = 0; t < 64; t++) begin : g_deviation
-    logic gated_clk;
-
-    clock_gate u_gate (
+    clock_gate u_commit_gate (
       .clk(clk),
-      .enable(!rst_n || (deviation_write && commit_trib == t)),
+      .enable(!rst_n || (commit_valid && commit_trib == t)),
       .scan_en(scan_en),
-      .gclk(gated_clk)
+      .gclk(commit_clk)
     );
 
-    logic [15:0] deviation_q;
+    clock_gate u_stamp_gate (
+      .clk(clk),
+      .enable(!rst_n || (stamp_write && commit_trib == t)),
+      .scan_en(scan_en),
+      .gclk(stamp_clk)
+    );
 
-    always_ff @(posedge gated_clk) begin
+    logic        restart_toggle_q;
+    logic [2:0]  length_q;
+    logic [10:0] step_q;
+    logic        stamp_toggle_q;
+
+    always_ff @(posedge commit_clk) begin
       if (!rst_n) begin
-        deviation_q <= 16'd0;
+        restart_toggle_q <= 1'b0;
+        length_q <= 3'd0;
       end else begin
-        deviation_q <= deviation_pending;
+        restart_toggle_q <= restart_toggle_q ^ commit_restart;
+        length_q <= length_less_one;
       end
     end
 
-    assign deviation[t] = deviation_q;
+    always_ff @(posedge stamp_clk) begin
+      if (!rst_n) begin
+        step_q <= 11'd0;
+        stamp_toggle_q <= 1'b0;
+      end else begin
+        step_q <= transit_step;
+        stamp_toggle_q <= ~stamp_toggle_q;
+      end
+    end
+
+    assign transit_flops[t] = {restart_toggle_q, stamp_toggle_q, length_q, step_q};
   end
 
-  // sample at the visit
-  logic               visit_deviation_valid;
-  logic signed [15:0] visit_deviation;
+  // visit inputs, taken at the state read
+  logic visit_taken;
 
   assign fill_query_trib = visit_trib;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      visit_deviation_valid <= 1'b0;
+      visit_taken <= 1'b0;
     end else begin
-      visit_deviation_valid <= visit_valid;
+      visit_taken <= visit_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (visit_valid) begin
-      visit_deviation <= deviation[visit_trib];
+      visit_transit <= transit_flops[visit_trib];
+      visit_epoch <= epoch;
+      visit_type <= trib_type[visit_trib];
     end
   end
 
-  logic signed [6:0]  fill_error;
-  logic signed [13:0] fill_term;
-  logic signed [16:0] sample_wide;
+  // fill sample
+  logic signed [6:0] fill_error;
 
-  assign fill_error  = $signed({1'b0, fill_words}) - $signed({1'b0, fill_target});
-  assign fill_term   = 14'(fill_error) <<< fill_shift;
-  assign sample_wide = 17'(fill_term) + 17'(visit_deviation);
+  assign fill_error = $signed({1'b0, fill_words}) - $signed({1'b0, fill_target});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample <= 16'sd0;
-    end else if (visit_deviation_valid) begin
-      if (sample_wide > 17'sd32767) begin
-        sample <= 16'sh7FFF;
-      end else if (sample_wide < -17'sd32768) begin
-        sample <= 16'sh8000;
-      end else begin
-        sample <= sample_wide[15:0];
-      end
+    end else if (visit_taken) begin
+      sample <= 16'(fill_error) <<< fill_shift;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (visit_taken) begin
+      visit_fill_empty <= fill_words == 6'd0;
+      visit_write_ptr <= fill_write_ptr;
     end
   end
 

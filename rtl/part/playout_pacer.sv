@@ -4,10 +4,14 @@ module playout_pacer (
 
   input  logic        release_valid,
   input  logic [5:0]  release_trib,
+  input  logic        release_ais,
+  input  logic        release_take,
   output logic        release_room,
 
   output logic        pop_valid,
   output logic [5:0]  pop_trib,
+  output logic        pop_ais,
+  output logic        pop_take,
   input  logic        word_valid,
   input  logic [31:0] word_data,
   input  logic        word_empty,
@@ -20,12 +24,13 @@ module playout_pacer (
   output logic        ev_underflow
 );
 
-  // release queue
+  // release queue, each entry a tributary, whether it plays AIS and whether
+  // it takes a word from the queue
   localparam int RequestDepth = 16;
   // room is kept while at least this many entries are free, eight promised plus slack
   localparam int RoomFree = 10;
 
-  logic [5:0] request_trib [RequestDepth];
+  logic [7:0] request_entry [RequestDepth];
   logic [3:0] request_head;
   logic [3:0] request_tail;
   logic [4:0] request_count;
@@ -34,7 +39,7 @@ module playout_pacer (
 
   always_ff @(posedge clk) begin
     if (release_valid) begin
-      request_trib[request_tail] <= release_trib;
+      request_entry[request_tail] <= {release_take, release_ais, release_trib};
     end
   end
 
@@ -108,7 +113,7 @@ module playout_pacer (
 
   always_ff @(posedge clk) begin
     if (request_take) begin
-      pop_trib <= request_trib[request_head];
+      {pop_take, pop_ais, pop_trib} <= request_entry[request_head];
     end
   end
 

@@ -17,6 +17,7 @@ module core_regs (
   input  logic             ft_clear_done,
   input  logic [3:0]       mon_ready,
   output logic             core_ready,
+  input  logic             ref_valid,
 
   // flow table
   output logic             ft_req,
@@ -52,7 +53,8 @@ module core_regs (
     FLOW,
     PART_ISSUE,
     PART_WAIT,
-    RESPOND
+    RESPOND,
+    RESTART
   } state_t;
 
   typedef enum logic [2:0] {
@@ -79,6 +81,30 @@ module core_regs (
     end
   end
 
+  // reference restart, one write to every partition each time the
+  // reference becomes valid, issued between software accesses
+  localparam logic [7:0] REF_RESTART = 8'h0A;
+
+  logic ref_valid_q;
+  logic restart_pending;
+  logic restart_issue;
+
+  assign restart_issue = state == IDLE && restart_pending && core_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref_valid_q <= 1'b0;
+      restart_pending <= 1'b0;
+    end else begin
+      ref_valid_q <= ref_valid;
+      if (ref_valid && !ref_valid_q) begin
+        restart_pending <= 1'b1;
+      end else if (state == RESTART) begin
+        restart_pending <= 1'b0;
+      end
+    end
+  end
+
   // request capture
   logic        start;
   logic        access_write;
@@ -86,7 +112,7 @@ module core_regs (
   logic [31:0] access_wdata;
   logic        start_gclk;
 
-  assign start = state == IDLE && req;
+  assign start = state == IDLE && req && !restart_issue;
 
   clock_gate u_gate_start (
     .clk(clk),
@@ -215,7 +241,7 @@ module core_regs (
       cfg_valid <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        cfg_valid[p] <= state == PART_ISSUE && part == 2'(p);
+        cfg_valid[p] <= (state == PART_ISSUE && part == 2'(p)) || state == RESTART;
       end
     end
   end
@@ -225,7 +251,7 @@ module core_regs (
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(state == PART_ISSUE && part == 2'(p)),
+      .enable((state == PART_ISSUE && part == 2'(p)) || state == RESTART),
       .scan_en(scan_en),
       .gclk(gclk)
     );
@@ -234,9 +260,15 @@ module core_regs (
     logic [7:0]  addr;
     logic [31:0] wdata;
 
+    // the restart's data is ignored by the partition
     always_ff @(posedge gclk) begin
-      write <= access_write;
-      addr <= access_addr[9:2];
+      if (state == RESTART) begin
+        write <= 1'b1;
+        addr <= REF_RESTART;
+      end else begin
+        write <= access_write;
+        addr <= access_addr[9:2];
+      end
       wdata <= access_wdata;
     end
 
@@ -270,7 +302,9 @@ module core_regs (
     end else begin
       case (state)
         IDLE: begin
-          if (req) begin
+          if (restart_issue) begin
+            state <= RESTART;
+          end else if (req) begin
             target <= decoded;
             if (core_ready) begin
               state <= ACCESS;
@@ -323,6 +357,9 @@ module core_regs (
           if (!req) begin
             state <= IDLE;
           end
+        end
+        RESTART: begin
+          state <= IDLE;
         end
         default: begin
           state <= IDLE;

@@ -474,6 +474,7 @@ module desync_top (
     .ft_clear_done(ft_clear_done),
     .mon_ready(mon_ready),
     .core_ready(core_ready),
+    .ref_valid(ref_valid),
     .ft_req(ft_req),
     .ft_write(ft_write),
     .ft_index(ft_index),
