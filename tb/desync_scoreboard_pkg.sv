@@ -19,6 +19,9 @@ package desync_scoreboard_pkg;
     int completed[int];
     int optional_dropped[4];
     int dropped_words[256];
+    bit late_start[256];
+    int discarded_words[256];
+    int late_starts;
     int delivered_to[int];
     int errors;
     int delivered_packets;
@@ -28,6 +31,7 @@ package desync_scoreboard_pkg;
       errors = 0;
       delivered_packets = 0;
       total_words = 0;
+      late_starts = 0;
       for (int p = 0; p < 4; p++)
         optional_dropped[p] = 0;
       flush();
@@ -42,7 +46,19 @@ package desync_scoreboard_pkg;
         data_words[t] = 0;
         filler_words[t] = 0;
         dropped_words[t] = 0;
+        late_start[t] = 1'b0;
+        discarded_words[t] = 0;
       end
+    endfunction
+
+    // a tributary's queue is discarded while it waits for its reference
+    function void forget(int trib);
+      expected[trib].delete();
+      position[trib] = 0;
+      fillers[trib] = 0;
+      data_words[trib] = 0;
+      filler_words[trib] = 0;
+      dropped_words[trib] = 0;
     endfunction
 
     function void add(int trib, int packet, int words, int gap_fillers, bit optional, bit alternative = 1'b0);
@@ -93,6 +109,13 @@ package desync_scoreboard_pkg;
         head = expected[trib][0];
         if (head.packet == packet)
           break;
+        if (position[trib] == 0 && late_start[trib] && !head.optional && fillers[trib] >= head.words) begin
+          void'(expected[trib].pop_front());
+          late_starts++;
+          discarded_words[trib] += head.words;
+          fillers[trib] -= head.words;
+          continue;
+        end
         if (position[trib] == 0 && head.optional) begin
           void'(expected[trib].pop_front());
           // a packet offered to two tributaries leaves a copy that is not an overflow
@@ -117,6 +140,15 @@ package desync_scoreboard_pkg;
         break;
       end
 
+      // A tributary marked late_start may still wait at the visit that finds its
+      // packet, and discards one queue word with each AIS word it plays until it
+      // runs, so it may start inside the packet after at least as many AIS words.
+      if (index != position[trib] && position[trib] == 0 && late_start[trib] && index <= fillers[trib]) begin
+        late_starts++;
+        discarded_words[trib] += index;
+        fillers[trib] = 0;
+        position[trib] = index;
+      end
       if (index != position[trib]) begin
         fail($sformatf("tributary %0d: packet %0d word %0d arrived as word %0d", trib, packet, index, position[trib]));
         position[trib] = index;

@@ -103,7 +103,8 @@ module desync_tb;
   logic [63:0] trib_type[4];
   int kp_shadow[4];
   int ki_shadow[4];
-  int latency_target[4];
+  int fill_target[4];
+  int fill_shift[4];
 
   // map state as the tracker should hold it
   int map_count[2];
@@ -128,6 +129,40 @@ module desync_tb;
   int rtp_offset = 0;
   int next_packet = 1;
 
+  // loop sources: a packet of source_slots every source_period cycles
+  int source_slots[int];
+  real source_period[int];
+  real source_next[int];
+  int source_shift[int];
+  int source_jitter[int];
+  bit source_on[int];
+  bit source_last[int];
+  int source_probe[int];
+  int last_probe[int];
+  int source_words[int];
+  int source_start_level[int];
+  longint source_reached[int];
+  int source_packets[int][$];
+  bit sources_stop = 1'b0;
+  bit sources_running = 1'b0;
+  longint first_data_cycle[256];
+  longint sent_cycle[256];
+  longint snap_begin = 0;
+  longint snap_end = 0;
+  int words_at_first[256];
+
+  // egress of the loop runs' tributaries, one entry per word: -1 for AIS, else
+  // packet * 16 + index
+  bit traced[256];
+  int trace[256][$];
+  longint trace_cycle[256][$];
+
+  // transit of each tributary for the reference runs
+  int transit_alloc[int];
+  bit transit_parity[int];
+  int transit_shift[int];
+  int transit_probe[int];
+
   // counters expected
   int exp_hec = 0;
   int exp_unknown = 0;
@@ -146,10 +181,13 @@ module desync_tb;
   int watch_packet[$];
   int watch_first[$];
   int watch_last[$];
+  int watch_sequence[$];
 
   // snapshot results
   int snap_trib[4];
   snapshot_t snap_result[4];
+  int snap_mode[4];
+  bit snap_empty[4];
 
   // model rows
   logic [63:0] model_s0[4096];
@@ -219,8 +257,16 @@ module desync_tb;
       ready_gaps.push_back(accepted_words);
     else if (xgem_ready)
       core_initialized = 1'b1;
-    if (egress_on && rst_n && egr_valid && egr_ready)
-      scoreboard.accept(int'(egr_trib), egr_data);
+    if (egress_on && rst_n && egr_valid && egr_ready) begin
+      if (traced[egr_trib])
+        trace_word(int'(egr_trib), egr_data);
+      else
+        scoreboard.accept(int'(egr_trib), egr_data);
+    end
+    if (egress_on && rst_n && egr_valid && egr_ready && egr_data != FILLER && first_data_cycle[egr_trib] < 0) begin
+      first_data_cycle[egr_trib] = cycle;
+      words_at_first[egr_trib] = source_words.exists(int'(egr_trib)) ? source_words[int'(egr_trib)] : 0;
+    end
     if (record_egress && egr_valid && egr_ready)
       egress_partitions.push_back(int'(egr_trib[7:6]));
   end
@@ -445,9 +491,10 @@ module desync_tb;
       NOM_T1: nominal_t1[partition] = data[27:0];
       TYPE_LO: trib_type[partition][31:0] = data;
       TYPE_HI: trib_type[partition][63:32] = data;
-      KP: kp_shadow[partition] = int'(data[4:0]);
+      FILL_TARGET: fill_target[partition] = int'(data[5:0]);
+      FILL_SHIFT: fill_shift[partition] = int'(data[2:0]);
+      KP: kp_shadow[partition] = int'(data[3:0]);
       KI: ki_shadow[partition] = int'(data[4:0]);
-      LAT_TARGET: latency_target[partition] = int'(signed'(data));
       default: ;
     endcase
   endtask
@@ -474,9 +521,10 @@ module desync_tb;
       nominal_e1[p] = NOM_E1_RESET;
       nominal_t1[p] = NOM_T1_RESET;
       trib_type[p] = '0;
-      kp_shadow[p] = 4;
-      latency_target[p] = 0;
-      ki_shadow[p] = 10;
+      kp_shadow[p] = KP_RESET;
+      ki_shadow[p] = KI_RESET;
+      fill_target[p] = 16;
+      fill_shift[p] = 4;
       exp_aborted[p] = 0;
       exp_seq_gap[p] = 0;
       exp_drops[p] = 0;
@@ -721,6 +769,11 @@ module desync_tb;
     lower = committed_mandatory[trib] - (scoreboard.data_words[trib] + scoreboard.filler_words[trib] + 1) / 2 - 5;
     if (fate == FATE_AUTO)
       fate = (upper + need <= QUEUE_WORDS) ? FATE_DELIVER : (lower + need > QUEUE_WORDS) ? FATE_DROP : FATE_AUTO;
+    if (traced[trib]) begin
+      seq_expected[trib] = (sequence_number + 1) & 16'hFFFF;
+      seq_known[trib] = 1'b1;
+      return;
+    end
     if (fate == FATE_DELIVER) begin
       scoreboard.add(trib, packet, words, 2 * gap_slots, 1'b0);
       committed_all[trib] += need;
@@ -762,6 +815,9 @@ module desync_tb;
 
     burst_words.delete();
     timestamp_class = (alloc < map_count[parity]) ? map_class[parity] : 0;
+    // the lookup also needs STATUS.ref_valid
+    if (timestamp_class != 0 && ref_class() != 1)
+      timestamp_class = (ref_class() == 0) ? 0 : 2;
     if (timestamp_class == 0)
       exp_map_miss++;
     else if (timestamp_class == 2)
@@ -806,17 +862,19 @@ module desync_tb;
       end
 
       if (reaches && plan[i].kind == FRAME_CES) begin
+        sent_cycle[trib] = cycle;
         if (plan[i].alt_trib >= 0) begin
           scoreboard.add(plan[i].trib, plan[i].packet, plan[i].words, 0, 1'b1, 1'b1);
           scoreboard.add(plan[i].alt_trib, plan[i].packet, plan[i].words, 0, 1'b1, 1'b1);
           watch_packet.push_back(plan[i].packet);
           watch_first.push_back(start / 8);
           watch_last.push_back((start + 7) / 8);
+          watch_sequence.push_back(plan[i].sequence_number);
         end else begin
           deliver(trib, plan[i].packet, plan[i].words, plan[i].sequence_number, plan[i].fate, timestamp_class);
           seq_send[plan[i].trib] = (plan[i].sequence_number + 1) & 16'hFFFF;
           if (timestamp_class == 1) begin
-            deviation_expected[trib] = rtp_offset + plan[i].rtp_shift - latency_target[trib / 64];
+            deviation_expected[trib] = rtp_offset + plan[i].rtp_shift;
             deviation_map[trib] = map_serial[parity];
           end
         end
@@ -999,6 +1057,7 @@ module desync_tb;
     logic [31:0] value;
     logic [31:0] words[12];
     bit done;
+    snap_begin = cycle;
     for (int p = 0; p < 4; p++)
       if (snap_trib[p] >= 0)
         write_partition(p, SNAP_SEL, snap_trib[p]);
@@ -1017,7 +1076,7 @@ module desync_tb;
       if (!done)
         fail($sformatf("partition %0d snapshot of tributary %0d never done", p, snap_trib[p]));
       for (int i = 0; i < 12; i++)
-        if ((full && p < full_partitions) || i == 1)
+        if ((full && p < full_partitions) || i == 1 || i == 5)
           read_register(partition_address(p, SNAP_A + i), words[i]);
         else
           words[i] = '0;
@@ -1030,17 +1089,25 @@ module desync_tb;
       snap_result[p].cycle_b = words[10];
       snap_result[p].round_b = words[11];
     end
+    snap_end = cycle;
   endtask
 
-  function automatic void check_rule(int partition);
+  function automatic void check_rule(int partition, int expected_mode = MODE_EITHER);
     string message;
     logic [27:0] nominal;
     int trib = snap_trib[partition];
     int interval;
+    int mode;
+    bit empty;
     nominal = trib_type[partition][trib] ? nominal_t1[partition] : nominal_e1[partition];
-    message = check_pair(snap_result[partition], nominal, kp_shadow[partition], ki_shadow[partition]);
+    message = check_pair(snap_result[partition], nominal, kp_shadow[partition], ki_shadow[partition], mode, empty);
+    snap_mode[partition] = mode;
+    snap_empty[partition] = empty;
     if (message != "")
       fail($sformatf("snapshot of tributary %0d in partition %0d: %s", trib, partition, message));
+    else if (expected_mode != MODE_EITHER && mode != expected_mode)
+      fail($sformatf("snapshot of tributary %0d in partition %0d: %s, expected %s", trib, partition,
+                     mode == MODE_RUN ? "running" : "waiting", expected_mode == MODE_RUN ? "running" : "waiting"));
     interval = int'(snap_result[partition].cycle_b - snap_result[partition].cycle_a);
     if (interval > max_loop_interval)
       max_loop_interval = interval;
@@ -1127,50 +1194,203 @@ module desync_tb;
 
   // run helpers
 
-  // the tributaries under test run as T1 at the largest increment, so that their
-  // queues drain in a few thousand cycles, while the idle ones stay at the E1 rate
+  // The tributaries under test run as T1 at the largest increment, so that their
+  // queues drain in a few thousand cycles, while the idle ones stay at the E1 rate.
+  // FILL_TARGET 0 starts a tributary at the visit after its first packet.
   task automatic make_fast(int tribs[$]);
     logic [63:0] types[4] = '{64'd0, 64'd0, 64'd0, 64'd0};
     foreach (tribs[i])
       types[tribs[i] / 64][tribs[i] % 64] = 1'b1;
     for (int p = 0; p < 4; p++) begin
+      write_partition(p, FILL_TARGET, tribs.size() > 0 ? 0 : 16);
       write_partition(p, NOM_T1, 32'h0FFF_FFFF);
       write_partition(p, TYPE_LO, types[p][31:0]);
       write_partition(p, TYPE_HI, types[p][63:32]);
     end
   endtask
 
+  // One single-word packet per tributary and round, each round at least spacing
+  // cycles long, so that every commit of a tributary falls between two of its visits
+  // and is sampled. The arrival timestamp of an allocation stays the same while its
+  // map is kept, so each tributary's transit is rtp_offset plus its transit_shift,
+  // and with probe set the last round adds transit_probe steps.
+  task automatic transit_rounds(int tribs[$], int rounds, int spacing, bit probe);
+    longint start;
+    int k;
+    int alloc;
+    bit parity;
+    for (int round = 0; round < rounds; round++) begin
+      start = cycle;
+      k = 0;
+      while (k < tribs.size()) begin
+        alloc = transit_alloc[tribs[k]];
+        parity = transit_parity[tribs[k]];
+        while (k < tribs.size() && plan.size() < 8 && transit_alloc[tribs[k]] == alloc && transit_parity[tribs[k]] == parity) begin
+          plan_ces(tribs[k], 1, FATE_DELIVER);
+          plan[$].rtp_shift = transit_shift[tribs[k]];
+          if (probe && round == rounds - 1)
+            plan[$].rtp_shift += TRANSIT_STEP * transit_probe[tribs[k]];
+          k++;
+        end
+        send_burst(alloc, parity);
+      end
+      while (cycle < start + spacing)
+        @(posedge clk);
+    end
+  endtask
+
   function automatic int signed_y(int partition);
-    return int'(signed'(snap_result[partition].s0_a[63:32]));
+    return int'(signed'({snap_result[partition].s0_a[62], snap_result[partition].s0_a[62:32]}));
   endfunction
 
-  // y with FILL_SHIFT 0 and one short packet: fill term -16 to -14, plus the latency deviation
-  function automatic void check_latency(int partition, int trib);
-    int y = signed_y(partition);
-    int deviation = rtp_offset - latency_target[partition];
-    int offset_low = steady_y(deviation - 16) - 40;
-    int offset_high = steady_y(deviation - 14) + 40;
-    int zero_low = steady_y(-16) - 1;
-    int zero_high = steady_y(-14) + 1;
-    bit near_offset = y >= offset_low && y <= offset_high;
-    bit near_zero = y >= zero_low && y <= zero_high;
-    case (latency_class[trib])
-      0: if (!near_zero)
-        fail($sformatf("tributary %0d: y %0d, expected %0d to %0d (no valid timestamp)", trib, y, zero_low, zero_high));
-      1: if (!near_offset)
-        fail($sformatf("tributary %0d: y %0d, expected about %0d (valid timestamp)", trib, y, steady_y(deviation - 15)));
-      default: if (!near_offset && !near_zero)
-        fail($sformatf("tributary %0d: y %0d is neither about %0d nor about %0d", trib, y, steady_y(deviation - 15), steady_y(-15)));
-    endcase
+  // Bounds of y at the first visit of the last snapshot, for a tributary whose
+  // last packet was sent at sent_cycle[trib]. The packet commits within a burst's
+  // time and is seen at the next visit, so the age lies between the visits from
+  // then to the snapshot's write, less two, and those to its last read, plus one.
+  // The taps hold fills of fill_low to fill_high words, the mean length is
+  // mean_low to mean_high and the deviation d_low to d_high steps.
+  function automatic void y_band(int partition, int trib, int fill_low, int fill_high, int mean_low, int mean_high,
+                                 int d_low, int d_high, output int low, output int high);
+    bit t1 = trib_type[partition][trib % 64];
+    int shift = fill_shift[partition];
+    int target = fill_target[partition];
+    longint age_low = (snap_begin - sent_cycle[trib]) / 128 - 2;
+    longint age_high = (snap_end - sent_cycle[trib]) / 128 + 1;
+    age_low = age_low < 0 ? 0 : age_low > AGE_LIMIT ? AGE_LIMIT : age_low;
+    age_high = age_high > AGE_LIMIT ? AGE_LIMIT : age_high;
+    low = steady_y((fill_low - target) <<< shift) + phase_term(d_low, int'(age_low), mean_high, t1, shift);
+    high = steady_y((fill_high - target) <<< shift) + phase_term(d_high, int'(age_high), mean_low, t1, shift);
+  endfunction
+
+  function automatic void expect_y_band(int partition, int trib, int fill_low, int fill_high, int mean_low, int mean_high,
+                                        int d_low, int d_high, string what);
+    int low;
+    int high;
+    y_band(partition, trib, fill_low, fill_high, mean_low, mean_high, d_low, d_high, low, high);
+    if (signed_y(partition) < low || signed_y(partition) > high)
+      fail($sformatf("tributary %0d: y %0d, %0d to %0d expected %s", trib, signed_y(partition), low, high, what));
+  endfunction
+
+  // A tributary without a reference that took one single-word packet. It waits,
+  // and its queue is read at the nominal rate and discarded, so by the snapshot
+  // the fill may have dropped from 2 by the credits of the visits since.
+  function automatic void check_waiting(int partition, int trib, int fill);
+    logic [27:0] nominal = trib_type[partition][trib % 64] ? nominal_t1[partition] : nominal_e1[partition];
+    longint credits = ((snap_end - sent_cycle[trib]) / 128 + 1) * longint'(nominal) / (1 << 28) + 1;
+    int fill_low = fill - int'(credits) < 0 ? 0 : fill - int'(credits);
+    logic [27:0] proportional = clamp_frequency(longint'(nominal) + (longint'(signed_y_b(partition)) <<< kp_shadow[partition]));
+    expect_y_band(partition, trib, fill_low, fill, 128 * fill, 128 * fill, 0, 0, $sformatf("from a fill of %0d to %0d", fill_low, fill));
+    if (snap_result[partition].s0_b[31:0] != 0 || (snap_result[partition].s1_b[55:28] != nominal && snap_result[partition].s1_b[55:28] != proportional))
+      fail($sformatf("tributary %0d waits with integrator %h and frequency %h", trib, snap_result[partition].s0_b[31:0], snap_result[partition].s1_b[55:28]));
+  endfunction
+
+  function automatic int signed_y_b(int partition);
+    return int'(signed'({snap_result[partition].s0_b[62], snap_result[partition].s0_b[62:32]}));
   endfunction
 
   task automatic bring_up(int tribs[$], bit fast);
     bit ok;
     start_up();
     program_tribs(tribs);
-    if (fast)
+    if (fast) begin
       make_fast(tribs);
+      take_reference(tribs);
+    end
     traffic_tribs = tribs;
+  endtask
+
+  // Latency reference for fast tributaries, which wait and discard their queue
+  // until they have it. Each takes 256 single-slot packets with valid timestamps,
+  // round-robin and one every 300 cycles, so that every packet is sampled and the
+  // queue, read at one word a visit, is empty again before the next. Each
+  // starts at the visit of the last one. Their egress is traced meanwhile, since
+  // these words are not the test's.
+  //
+  // A tributary stops at every visit that finds its queue empty without a packet,
+  // and a test's next packet must start it again at its first visit, before the
+  // wait discards a word. With every coefficient at 0 and FILL_SHIFT 0, y at that
+  // visit is (START_STEPS * 163 - m' * 32) >>> 14, which the transit offset of
+  // START_STEPS, added after the reference, holds within -1 to 1 for mean lengths
+  // of 1 to 6.7 slots.
+  localparam int REFERENCE_PACKETS = 256;
+  localparam int START_STEPS = 240;
+
+  task automatic take_reference(int tribs[$]);
+    bit ok;
+    bit was_traced[int];
+    int missing[$];
+    int alloc;
+    longint start;
+    int crowd[4] = '{0, 0, 0, 0};
+    int spacing = 300;
+    logic [27:0] nominal[4];
+    foreach (tribs[i]) begin
+      if (!flow_shadow[tribs[i]][31])
+        write_flow(tribs[i], flow_row(ces_port(tribs[i]), tribs[i]));
+      was_traced[tribs[i]] = traced[tribs[i]];
+      traced[tribs[i]] = 1'b1;
+      scoreboard.forget(tribs[i]);
+      committed_all[tribs[i]] = 0;
+      committed_mandatory[tribs[i]] = 0;
+      trace[tribs[i]].delete();
+      trace_cycle[tribs[i]].delete();
+    end
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < TAPS; i++)
+        write_partition(p, COEF + i, 32'h0);
+    write_all_partitions(FILL_SHIFT, 0);
+    // every reference at transit 0, so that a second bring-up keeps the offset
+    rtp_offset = 0;
+
+    // A partition's pacer releases about a word every four cycles, and the last
+    // tributaries in its visit order fall behind when more is asked of it, so with
+    // many tributaries a round is longer and they run at three words a round.
+    foreach (tribs[i])
+      crowd[tribs[i] / 64]++;
+    foreach (crowd[p])
+      if (32 * crowd[p] > spacing)
+        spacing = 32 * crowd[p];
+    for (int p = 0; p < 4; p++) begin
+      nominal[p] = nominal_t1[p];
+      if (spacing > 300)
+        write_partition(p, NOM_T1, 32'(clamp_frequency((longint'(3 * 128) << 28) / spacing)));
+    end
+    watchdog_end = watchdog_end + REFERENCE_PACKETS * (spacing + 5 * tribs.size()) * period_ns * 1ns;
+    send_map(1'b0, 16, 40, 300, 1'b1, ok);
+    clocks(16);
+
+    for (int round = 0; round < REFERENCE_PACKETS && rst_n; round++) begin
+      start = cycle;
+      alloc = 0;
+      foreach (tribs[i]) begin
+        plan_ces(tribs[i], 1, FATE_DELIVER);
+        if (plan.size() == 8 || i == tribs.size() - 1) begin
+          send_burst(alloc, 1'b0);
+          alloc = (alloc + 1) % 16;
+        end
+      end
+      while (cycle < start + spacing)
+        @(posedge clk);
+    end
+    for (int p = 0; p < 4; p++)
+      if (spacing > 300)
+        write_partition(p, NOM_T1, 32'(nominal[p]));
+    clocks(128 * 4);
+
+    foreach (tribs[i]) begin
+      ok = 1'b0;
+      foreach (trace[tribs[i]][k])
+        if (trace[tribs[i]][k] >= 0)
+          ok = 1'b1;
+      if (!ok)
+        missing.push_back(tribs[i]);
+      traced[tribs[i]] = was_traced[tribs[i]];
+      trace[tribs[i]].delete();
+      trace_cycle[tribs[i]].delete();
+    end
+    if (missing.size() > 0)
+      fail($sformatf("tributaries %p never started after %0d packets with timestamps", missing, REFERENCE_PACKETS));
+    rtp_offset = START_STEPS * TRANSIT_STEP;
   endtask
 
   task automatic finish_traffic(int limit);
@@ -1203,7 +1423,7 @@ module desync_tb;
     for (int p = 0; p < 4; p++) begin
       compare_model(p, snap_result[p].round_a, snap_result[p].s0_a, snap_result[p].s1_a);
       compare_model(p, snap_result[p].round_b, snap_result[p].s0_b, snap_result[p].s1_b);
-      check_rule(p);
+      check_rule(p, MODE_HELD);
     end
     check_partition_resets();
     check_partition_writes();
@@ -1214,8 +1434,14 @@ module desync_tb;
     check_abort_refill();
     check_run_cancel();
 
+    // The tributaries that kept a reference from the checks above run as E1 with
+    // every coefficient at 0, where y at the visit after a packet is within -1 to
+    // 1 only for mean lengths of 2.3 to 8.3 slots. With a shorter mean a tributary
+    // waits on and discards words, so it may start inside a packet.
     program_tribs(tribs);
     traffic_tribs = tribs;
+    foreach (tribs[i])
+      scoreboard.late_start[tribs[i]] = 1'b1;
     send_map(parity, 16, 40, 250, 1'b1, map_ok);
     clocks(16);
 
@@ -1262,6 +1488,7 @@ module desync_tb;
         check_rule(p);
     end
     $display("FIGURE loop_interval_cycles %0d", max_loop_interval);
+    $display("starts inside a packet after a wait %0d", scoreboard.late_starts);
   endtask
 
   task automatic test_reset_core();
@@ -1270,7 +1497,11 @@ module desync_tb;
     bit completed;
     bit ok;
     int accepted_before;
-    bring_up('{3, 17, 69, 104, 137, 191, 192, 225}, 1'b1);
+    start_up();
+    traffic_tribs = '{3, 17, 69, 104, 137, 191, 192, 225};
+    program_tribs(traffic_tribs);
+    make_fast('{3, 17, 69, 104, 127, 137, 191, 192, 225});
+    take_reference('{3, 17, 69, 104, 127, 137, 191, 192, 225});
 
     // The first abort in partition 1 since power-up, while its local 63 holds a
     // whole packet. With no run queued, no slot of another queue may be cleared,
@@ -1354,6 +1585,7 @@ module desync_tb;
       check_partition_counters();
       program_tribs(traffic_tribs);
       make_fast(traffic_tribs);
+      take_reference(traffic_tribs);
     end
     fork
       traffic_loop();
@@ -1374,12 +1606,14 @@ module desync_tb;
     join_none
     for (int round = 0; round < 3; round++) begin
       clocks(300 + 97 * round);
+      // NOM_E1 of partition 1 paces only its idle tributaries, since make_fast made
+      // the traffic T1, so values near the reset value leave the traffic alone
       written.delete();
-      written.push_back(32'h0);
+      written.push_back(32'(NOM_E1_RESET));
       fork
         for (int i = 1; i < 100; i++) begin
-          written.push_back(32'h1111_1111 * i);
-          axi_write(partition_address(1, LAT_TARGET), 32'h1111_1111 * i, 1'b0, response, completed);
+          written.push_back(32'(NOM_E1_RESET) + 32'h111 * i);
+          axi_write(partition_address(1, NOM_E1), 32'(NOM_E1_RESET) + 32'h111 * i, 1'b0, response, completed);
           if (!completed)
             break;
         end
@@ -1393,14 +1627,14 @@ module desync_tb;
         fail($sformatf("write in the first cycle after aresetn: response %b, completed %0d", response, completed));
       map_delay_shadow = 32'h0000_0A00 + round;
       expect_register(REG_MAP_DELAY, map_delay_shadow, "MAP_DELAY after aresetn");
-      read_register(partition_address(1, LAT_TARGET), value);
+      read_register(partition_address(1, NOM_E1), value);
       found = 1'b0;
       foreach (written[i])
         if (value == written[i])
           found = 1'b1;
       if (!found)
-        fail($sformatf("LAT_TARGET reads %h after aresetn, which was never written", value));
-      write_partition(1, LAT_TARGET, 0);
+        fail($sformatf("NOM_E1 reads %h after aresetn, which was never written", value));
+      write_partition(1, NOM_E1, 32'(NOM_E1_RESET));
     end
     clocks(1000);
     finish_traffic(20000);
@@ -1420,6 +1654,9 @@ module desync_tb;
     bring_up(tribs, 1'b0);
     write_all_partitions(FILL_SHIFT, 0);
     rtp_offset = 5000;
+    // one packet each is no reference, so these words are discarded
+    foreach (tribs[i])
+      traced[tribs[i]] = 1'b1;
 
     for (int k = 0; k < 8; k++) begin
       seen_low = 1'b0;
@@ -1470,10 +1707,13 @@ module desync_tb;
     for (int round = 0; round < 16; round++) begin
       for (int p = 0; p < 4; p++)
         snap_trib[p] = tribs[16 * p + round] % 64;
-      snapshot_round(1'b0);
-      for (int p = 0; p < 4; p++)
-        check_latency(p, tribs[16 * p + round]);
+      snapshot_round(1'b1);
+      for (int p = 0; p < 4; p++) begin
+        check_rule(p, MODE_HELD);
+        check_waiting(p, tribs[16 * p + round], 2);
+      end
     end
+    write_all_partitions(FILL_TARGET, 0);
     drain(20000);
     check_top_counters();
     check_partition_counters();
@@ -1481,31 +1721,52 @@ module desync_tb;
       check_long_count();
   endtask
 
-  // The reference count runs past 2^18 at 19.44 MHz, about 13.5 ms, so that
-  // bit 18 of its Gray code rises, and the timestamps of a map taken then
-  // must still give each tributary its latency deviation.
+  // The transit register keeps timestamp bits 18:5, which come from reference
+  // count bits 16:3. Four tributaries take their reference from a map taken early,
+  // the count then runs past 2^16 (about 3.4 ms) so that the highest of those bits
+  // has risen, and a packet of a map taken then must show the transit
+  // that the bench gave it. The bench knows each frame base only to a reference
+  // tick, so the transit may be one step off.
   task automatic check_long_count();
     bit ok;
     int tribs[$];
+    int steps;
+    int y;
     for (int p = 0; p < 4; p++) begin
       tribs.push_back(64 * p + 62);
       write_flow(64 * p + 62, flow_row(ces_port(64 * p + 62), 64 * p + 62));
+      transit_alloc[64 * p + 62] = 0;
+      transit_parity[64 * p + 62] = 1'b0;
+      transit_shift[64 * p + 62] = 100 * p;
+      traced[64 * p + 62] = 1'b1;
     end
-    watchdog_end = $realtime + 16ms;
-    while (ref_ticks < (1 << 18) + 1000)
-      clocks(4096);
-    $display("reference count at %0d", ref_ticks);
+    make_fast(tribs);
+    write_all_partitions(FILL_SHIFT, 7);
+    watchdog_end = $realtime + 5ms;
     send_map(1'b0, 1, 100, 0, 1'b1, ok);
     clocks(16);
-    foreach (tribs[i])
-      plan_ces(tribs[i], 1);
-    send_burst(0, 1'b0);
+    transit_rounds(tribs, 260, 300, 1'b0);
+    $display("reference taken at reference count %0d", ref_ticks);
+    while (ref_ticks < (1 << 16) + 1000)
+      clocks(4096);
+    $display("reference count at %0d", ref_ticks);
+    send_map(1'b1, 1, 100, 0, 1'b1, ok);
+    clocks(16);
+    foreach (tribs[i]) begin
+      plan_ces(tribs[i], 1, FATE_DELIVER);
+      plan[$].rtp_shift = transit_shift[tribs[i]] + TRANSIT_STEP * (60 + 150 * i);
+    end
+    send_burst(0, 1'b1);
     clocks(1500);
     for (int p = 0; p < 4; p++)
       snap_trib[p] = 62;
     snapshot_round(1'b0);
-    for (int p = 0; p < 4; p++)
-      check_latency(p, tribs[p]);
+    for (int p = 0; p < 4; p++) begin
+      steps = 60 + 150 * p;
+      expect_y_band(p, tribs[p], 0, 0, 256, 256, steps - 1, steps + 1, $sformatf("for a transit %0d steps above the reference", steps));
+    end
+    write_all_partitions(FILL_SHIFT, 4);
+    drain(20000);
   endtask
 
   task automatic test_reset_all();
@@ -1534,6 +1795,7 @@ module desync_tb;
       fail("flow row 63 still valid after the resets");
     program_tribs(traffic_tribs);
     make_fast(traffic_tribs);
+    take_reference(traffic_tribs);
     fork
       traffic_loop();
     join_none
@@ -1547,7 +1809,7 @@ module desync_tb;
   endtask
 
   task automatic test_reset_xfer();
-    logic [15:0] address = partition_address(3, LAT_TARGET);
+    logic [15:0] address = partition_address(3, TYPE_HI);
     logic [31:0] old_value = 32'h5A5A_A5A5;
     logic [31:0] new_value = 32'hA5A5_5A5A;
     logic [31:0] value;
@@ -1594,11 +1856,11 @@ module desync_tb;
         end
         read_register(address, value);
         if (kind == 0 && value != 32'h0)
-          fail($sformatf("%s in cycle %0d of a write: LAT_TARGET %h, reset value expected", name, j, value));
+          fail($sformatf("%s in cycle %0d of a write: TYPE_HI %h, reset value expected", name, j, value));
         if (kind == 1 && value != old_value && value != new_value)
-          fail($sformatf("%s in cycle %0d of a write: LAT_TARGET %h is neither old nor new", name, j, value));
+          fail($sformatf("%s in cycle %0d of a write: TYPE_HI %h is neither old nor new", name, j, value));
         if (kind == 2 && (value != new_value || !completed || response != RESP_OKAY))
-          fail($sformatf("%s in cycle %0d of a write: LAT_TARGET %h, response %b", name, j, value, response));
+          fail($sformatf("%s in cycle %0d of a write: TYPE_HI %h, response %b", name, j, value, response));
         if (kind == 1 && completed && response != RESP_OKAY)
           fail($sformatf("%s in cycle %0d of a write: response %b", name, j, response));
       end
@@ -1883,6 +2145,9 @@ module desync_tb;
     int gap_fillers[4] = '{0, 0, 0, 0};
     logic [31:0] value;
     int observed;
+    // the reference's 256 packets leave the low byte of the next number as it was
+    seq_send[75] = 100;
+    seq_send[150] = 16'hFFFF;
     bring_up('{10, 75, 150, 230}, 1'b1);
     send_map(1'b0, 8, 40, 300, 1'b1, ok);
     clocks(16);
@@ -1893,13 +2158,11 @@ module desync_tb;
     plan_ces(10, 1, FATE_DROP);
     send_burst(0, 1'b0);
 
-    // sequence gaps: two packets lost, a restart, and a wrap of the number
+    // sequence gaps: two packets lost, and a wrap of the number
     plan_ces(75, 2, FATE_DELIVER, 100);
     gap_packet = next_packet;
     plan_ces(75, 2, FATE_DELIVER, 103);
     plan_ces(75, 1, FATE_DELIVER, 104);
-    restart_packet = next_packet;
-    plan_ces(75, 1, FATE_DELIVER, 120);
     send_burst(1, 1'b0);
     gap_fillers[1] = 8;
     plan_ces(150, 1, FATE_DELIVER, 16'hFFFF);
@@ -1917,22 +2180,30 @@ module desync_tb;
     check_partition_counters();
     if (scoreboard.fillers_before[gap_packet] != 8)
       fail($sformatf("%0d fillers played for two lost packets of two words, 8 expected", scoreboard.fillers_before[gap_packet]));
-    if (scoreboard.fillers_before[restart_packet] != 0)
-      fail($sformatf("%0d fillers played before a restarted sequence", scoreboard.fillers_before[restart_packet]));
     if (scoreboard.fillers_before[wrap_packet] != 2)
       fail($sformatf("%0d fillers played for one lost packet across the wrap, 2 expected", scoreboard.fillers_before[wrap_packet]));
 
-    // underflow: every filler not marked by a gap is counted
-    for (int p = 0; p < 4; p++) begin
-      observed = -gap_fillers[p];
-      for (int t = 64 * p; t < 64 * p + 64; t++)
-        observed += scoreboard.filler_words[t];
-      read_register(partition_address(p, UNDERFLOW), value);
-      if (int'(value) < observed - 24 || int'(value) > observed + 24)
-        fail($sformatf("partition %0d UNDERFLOW reads %0d, %0d fillers seen", p, value, observed));
-      if (observed < 100)
-        fail($sformatf("partition %0d played only %0d fillers", p, observed));
-    end
+    // A restart of the sequence drops the reference, so the packet that restarts
+    // it is discarded and counts no gap.
+    traced[75] = 1'b1;
+    trace[75].delete();
+    restart_packet = next_packet;
+    plan_ces(75, 1, FATE_DELIVER, (seq_send[75] + 16) & 16'hFFFF);
+    send_burst(4, 1'b0);
+    clocks(128 * 8);
+    foreach (trace[75][i])
+      if (trace[75][i] >= 0)
+        fail($sformatf("tributary 75 played word %0d of packet %0d after its sequence restarted", trace[75][i] % 16, trace[75][i] / 16));
+    check_top_counters();
+    check_partition_counters();
+    snap_trib = '{-1, 75 % 64, -1, -1};
+    snapshot_round(1'b1, 2);
+    check_rule(1, MODE_HELD);
+
+    // A running tributary waits at its first visit with an empty queue, and a
+    // waiting one counts no underflow, so no partition counts one.
+    for (int p = 0; p < 4; p++)
+      expect_register(partition_address(p, UNDERFLOW), 32'd0, $sformatf("partition %0d UNDERFLOW", p));
   endtask
 
   task automatic test_egress();
@@ -1998,6 +2269,12 @@ module desync_tb;
     int trib_b = 90;
     int routed[3] = '{0, 0, 0};
     int gap_base;
+    // A sequence restart would drop the reference, so both tributaries expect number
+    // 0 next and the row's packets count up by one. A tributary that the row left
+    // for a few packets then sees a gap of that many, which the bench adds up
+    // from where the packets played.
+    seq_send[trib_a] = 0;
+    seq_send[trib_b] = 0;
     bring_up('{1, 66, 131, 196, 20, 90}, 1'b1);
     write_flow(90, '0);
     write_flow(77, '0);
@@ -2008,15 +2285,16 @@ module desync_tb;
     write_trib.push_back(trib_a);
 
     fork
-      // back-to-back bursts, the port of row 20 in every second one
+      // back-to-back bursts, the port of row 20 in every fourth one, so that the row
+      // moves within every run of eight
       for (int burst = 0; burst < 64; burst++) begin
         if (burst % 3 == 2)
           plan_other(16'h3405, 12);
         plan_ces(traffic_tribs[burst % 4], 1);
-        if (burst % 2 == 0) begin
+        if (burst % 4 == 0) begin
           plan_ces(trib_a, 1, FATE_AUTO, sequence_number);
           plan[$].alt_trib = trib_b;
-          sequence_number += 16;
+          sequence_number++;
         end
         watch_base = watch_packet.size();
         build_burst(burst % 8, parity);
@@ -2073,11 +2351,20 @@ module desync_tb;
         fail($sformatf("packet %0d of row 20 went to tributary %0d, row pointed to %0d", watch_packet[i], scoreboard.delivered_to[watch_packet[i]], expected_trib));
     end
     $display("row 20 packets to the first, the second and either tributary: %0d %0d %0d", routed[0], routed[1], routed[2]);
+    foreach (routed[k])
+      routed[k] = -1;
+    for (int i = 0; i < watch_packet.size(); i++)
+      if (scoreboard.delivered_to.exists(watch_packet[i])) begin
+        row_trib = scoreboard.delivered_to[watch_packet[i]] == trib_a ? 0 : 1;
+        if (watch_sequence[i] - routed[row_trib] - 1 > 0)
+          exp_seq_gap[row_trib == 0 ? trib_a / 64 : trib_b / 64] += watch_sequence[i] - routed[row_trib] - 1;
+        routed[row_trib] = watch_sequence[i];
+      end
 
     // a read and a write of one address at once, on the flow table, a top and a partition register
     access_tie(flow_address(77), flow_row(16'h9977, 7), flow_row(16'h8877, 9));
     access_tie(REG_MAP_DELAY, 32'h0000_0990, 32'h0000_09A0);
-    access_tie(partition_address(2, LAT_TARGET), 32'h0000_0011, 32'h0000_0022);
+    access_tie(partition_address(2, NOM_E1), 32'h0102_1C11, 32'h0102_1C22);
     axi_pipelined(80);
     drain(20000);
     check_top_counters();
@@ -2191,8 +2478,11 @@ module desync_tb;
       addresses.push_back(partition_address(p, FILL_TARGET));
       write_mask.push_back(32'h3F);
       read_mask.push_back(32'hFFFF_FFFF);
-      addresses.push_back(partition_address(p, LAT_TARGET));
-      write_mask.push_back(32'hFFFF_FFFF);
+      addresses.push_back(partition_address(p, RESERVED));
+      write_mask.push_back(32'h0);
+      read_mask.push_back(32'hFFFF_FFFF);
+      addresses.push_back(partition_address(p, REF_RESTART));
+      write_mask.push_back(32'h0);
       read_mask.push_back(32'hFFFF_FFFF);
       addresses.push_back(partition_address(p, KI));
       write_mask.push_back(32'h1F);
@@ -2382,12 +2672,13 @@ module desync_tb;
   endtask
 
   // partition settings and their read-back masks
-  localparam logic [31:0] SETTING_RESET[9] = '{32'd16, 32'd4, 32'd0, 32'd4, 32'd10, 32'h01021C6C, 32'h00C2976D, 32'd0, 32'd0};
-  localparam logic [31:0] SETTING_MASK[9] = '{32'h3F, 32'h7, 32'hFFFF_FFFF, 32'h1F, 32'h1F, 32'h0FFF_FFFF, 32'h0FFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+  // 0x03 is reserved and REF_RESTART at 0x0A is a strobe, so both read zero
+  localparam logic [31:0] SETTING_RESET[10] = '{32'd16, 32'd4, 32'd0, 32'(KP_RESET), 32'(KI_RESET), 32'h01021C6C, 32'h00C2976D, 32'd0, 32'd0, 32'd0};
+  localparam logic [31:0] SETTING_MASK[10] = '{32'h3F, 32'h7, 32'h0, 32'hF, 32'h1F, 32'h0FFF_FFFF, 32'h0FFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0};
 
   task automatic check_partition_resets();
     for (int p = 0; p < 4; p++) begin
-      for (int a = 1; a <= 9; a++)
+      for (int a = 1; a <= 10; a++)
         expect_register(partition_address(p, a), SETTING_RESET[a - 1], $sformatf("partition %0d register %h", p, a));
       for (int i = 0; i < COEF_SLOTS; i++)
         expect_register(partition_address(p, COEF + i), (i < TAPS) ? 32'(COEF_RESET) : 32'h0, $sformatf("partition %0d COEF[%0d]", p, i));
@@ -2406,26 +2697,26 @@ module desync_tb;
   // restored. The restored values are read twice, because a read must not write a setting.
   task automatic check_partition_writes();
     for (int p = 0; p < 4; p += 3) begin
-      for (int a = 1; a <= 9; a++)
+      for (int a = 1; a <= 10; a++)
         write_partition(p, a, setting_pattern(p, a));
       for (int i = 0; i < TAPS; i++)
         write_partition(p, COEF + i, setting_pattern(p, COEF + i));
     end
     for (int p = 0; p < 4; p += 3) begin
-      for (int a = 1; a <= 9; a++)
+      for (int a = 1; a <= 10; a++)
         expect_register(partition_address(p, a), setting_pattern(p, a) & SETTING_MASK[a - 1], $sformatf("partition %0d register %h after a write", p, a));
       for (int i = 0; i < COEF_SLOTS; i++)
         expect_register(partition_address(p, COEF + i), (i < TAPS) ? setting_pattern(p, COEF + i) & 32'hFFFF : 32'h0, $sformatf("partition %0d COEF[%0d] after a write", p, i));
     end
     for (int p = 0; p < 4; p += 3) begin
-      for (int a = 1; a <= 9; a++)
+      for (int a = 1; a <= 10; a++)
         write_partition(p, a, SETTING_RESET[a - 1]);
       for (int i = 0; i < TAPS; i++)
         write_partition(p, COEF + i, 32'(COEF_RESET));
     end
     for (int p = 0; p < 4; p += 3)
       for (int k = 0; k < 2; k++) begin
-        for (int a = 1; a <= 9; a++)
+        for (int a = 1; a <= 10; a++)
           expect_register(partition_address(p, a), SETTING_RESET[a - 1], $sformatf("partition %0d register %h read %0d after the restore", p, a, k));
         for (int i = 0; i < TAPS; i++)
           expect_register(partition_address(p, COEF + i), 32'(COEF_RESET), $sformatf("partition %0d COEF[%0d] read %0d after the restore", p, i, k));
@@ -2492,8 +2783,9 @@ module desync_tb;
         snap_trib[p] = (11 * k + 5 * p) % 64;
       snapshot_round(1'b1, 1);
       for (int p = 0; p < 4; p++)
-        if (signed_y(p) != expected)
-          fail($sformatf("partition %0d coefficient set %0d: y %0d, %0d expected for x %0d", p, k, signed_y(p), expected, x));
+        if (signed_y(p) != expected + idle_term(snap_result[p].round_a, trib_type[p][snap_trib[p]], 6))
+          fail($sformatf("partition %0d coefficient set %0d: y %0d, %0d expected for x %0d at visit %0d", p, k, signed_y(p),
+                         expected + idle_term(snap_result[p].round_a, trib_type[p][snap_trib[p]], 6), x, snap_result[p].round_a));
       check_rule(0);
     end
     for (int p = 0; p < 4; p++)
@@ -2503,40 +2795,45 @@ module desync_tb;
     write_all_partitions(FILL_SHIFT, SETTING_RESET[1]);
   endtask
 
-  // Latency deviations through y with COEF[0] at -1, so that y = -d once the packet
-  // has played. Tributary 7 commits first and the others after it, and a burst
-  // without a valid timestamp must leave d as it was.
+  // Transit deviations through y. Twenty tributaries take their reference from
+  // 260 packets of one transit each, then a last packet moves the transit by the
+  // tributary's own number of steps. With FILL_TARGET 0 and the queue played out,
+  // y is the deviation term alone. A step of 1024 is at the rail and restarts the
+  // reference, a burst without a valid timestamp leaves the transit as it was, and
+  // REF_RESTART clears every deviation.
   task automatic check_deviations();
     bit ok;
     int locals[5] = '{7, 5, 6, 8, 9};
-    int base_error[int];
-    int measured;
-    int error;
+    int tribs[$];
     int trib;
-    int fast[$];
-    prefilter_identity();
-    write_all_partitions(FILL_TARGET, 0);
-    write_all_partitions(FILL_SHIFT, 0);
+    int steps;
+    int expected[int];
     for (int p = 0; p < 4; p++)
-      foreach (locals[i])
-        fast.push_back(64 * p + locals[i]);
-    make_fast(fast);
-    write_partition(1, LAT_TARGET, 32'd150);
-    write_partition(3, LAT_TARGET, -32'sd220);
-    for (int p = 0; p < 4; p++)
-      foreach (locals[i])
-        if (!flow_shadow[64 * p + locals[i]][31])
-          write_flow(64 * p + locals[i], flow_row(ces_port(64 * p + locals[i]), 64 * p + locals[i]));
+      foreach (locals[i]) begin
+        trib = 64 * p + locals[i];
+        tribs.push_back(trib);
+        if (!flow_shadow[trib][31])
+          write_flow(trib, flow_row(ces_port(trib), trib));
+        transit_alloc[trib] = p;
+        transit_parity[trib] = 1'b0;
+        transit_shift[trib] = 37 * i + 11 * p;
+        case (i)
+          0: steps = (p % 2 == 0) ? 1023 : -1023;
+          1: steps = 5 + 97 * p;
+          2: steps = -300 - 77 * p;
+          3: steps = (p % 2 == 0) ? 1024 : -1024;
+          default: steps = p - 2;
+        endcase
+        transit_probe[trib] = steps;
+        expected[trib] = (steps >= 512 || steps <= -512) ? 0 : steps;
+        traced[trib] = 1'b1;
+      end
+    make_fast(tribs);
+    write_all_partitions(FILL_SHIFT, 7);
     rtp_offset = 1200;
     send_map(1'b0, 4, 100, 40, 1'b1, ok);
     clocks(16);
-    for (int p = 0; p < 4; p++) begin
-      foreach (locals[i]) begin
-        plan_ces(64 * p + locals[i], 1);
-        plan[$].rtp_shift = 37 * i + 11 * p;
-      end
-      send_burst(p, 1'b0);
-    end
+    transit_rounds(tribs, 260, 300, 1'b1);
 
     // allocation 6 lies beyond the map
     for (int p = 0; p < 4; p++) begin
@@ -2546,64 +2843,47 @@ module desync_tb;
       plan[$].rtp_shift = 700;
     end
     send_burst(6, 1'b0);
-    clocks(1200);
-
+    clocks(1500);
     foreach (locals[i]) begin
       for (int p = 0; p < 4; p++)
         snap_trib[p] = locals[i];
-      snapshot_round(1'b0);
+      snapshot_round(1'b1, 1);
       for (int p = 0; p < 4; p++) begin
         trib = 64 * p + locals[i];
-        measured = -signed_y(p);
-        error = measured - deviation_expected[trib];
-        if (!base_error.exists(p)) begin
-          base_error[p] = error;
-          if (error < -400 || error > 400)
-            fail($sformatf("tributary %0d: d %0d, about %0d expected", trib, measured, deviation_expected[trib]));
-        end else if (error != base_error[p])
-          fail($sformatf("tributary %0d: d %0d, expected %0d", trib, measured, deviation_expected[trib] + base_error[p]));
+        expect_y_band(p, trib, 0, 0, 256, 256, expected[trib], expected[trib],
+                      $sformatf("for a transit %0d steps off its reference", transit_probe[trib]));
       end
+      check_rule(0);
     end
 
-    // d is taken at the commit, so a later LAT_TARGET leaves it as it was
-    for (int p = 0; p < 4; p++) begin
-      plan_ces(64 * p + 5, 1);
-      plan[$].rtp_shift = 61 + 13 * p;
-      send_burst(p, 1'b0);
-    end
-    clocks(1200);
-    for (int p = 0; p < 4; p++)
-      write_partition(p, LAT_TARGET, 32'd640 + 32'(p));
+    // a new epoch drops every reference
+    write_all_partitions(REF_RESTART, 32'h1);
     clocks(200);
     for (int p = 0; p < 4; p++)
-      snap_trib[p] = 5;
+      snap_trib[p] = 7;
     snapshot_round(1'b0);
-    for (int p = 0; p < 4; p++) begin
-      trib = 64 * p + 5;
-      measured = -signed_y(p);
-      if (measured - deviation_expected[trib] != base_error[p])
-        fail($sformatf("tributary %0d: d %0d after a LAT_TARGET write, expected %0d", trib, measured, deviation_expected[trib] + base_error[p]));
-    end
-    for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < TAPS; i++)
-        write_partition(p, COEF + i, 32'(COEF_RESET));
-      write_partition(p, LAT_TARGET, 32'd0);
-    end
-    write_all_partitions(FILL_TARGET, SETTING_RESET[0]);
+    for (int p = 0; p < 4; p++)
+      expect_y_band(p, 64 * p + 7, 0, 0, 256, 256, 0, 0, "after REF_RESTART");
     write_all_partitions(FILL_SHIFT, SETTING_RESET[1]);
     rtp_offset = 0;
     drain(5000);
+    foreach (tribs[i])
+      traced[tribs[i]] = 1'b0;
     make_fast('{});
     write_all_partitions(NOM_T1, SETTING_RESET[6]);
   endtask
 
-  // Idle tributaries play fast until the pacer is stopped by a zero increment, and
-  // UNDERFLOW must then equal the fillers seen on egress, word for word.
+  // Idle tributaries play AIS fast until the pacer is stopped by a zero increment.
+  // They wait for a first packet, so UNDERFLOW must not move however many fillers
+  // they play.
   task automatic check_idle_fillers();
     int quiet = 0;
     int seen;
     int fillers;
     logic [31:0] value;
+    logic [31:0] underflow_before[4];
+    for (int p = 0; p < 4; p++)
+      read_register(partition_address(p, UNDERFLOW), underflow_before[p]);
     write_all_partitions(NOM_E1, 32'h0FFF_FFFF);
     check_stall();
     clocks(500);
@@ -2623,7 +2903,7 @@ module desync_tb;
         if (scoreboard.filler_words[t] < 2 && scoreboard.pending(t) == 0)
           fail($sformatf("idle tributary %0d played %0d fillers", t, scoreboard.filler_words[t]));
       end
-      expect_register(partition_address(p, UNDERFLOW), fillers, $sformatf("partition %0d UNDERFLOW", p));
+      expect_register(partition_address(p, UNDERFLOW), underflow_before[p], $sformatf("partition %0d UNDERFLOW after %0d fillers of idle tributaries", p, fillers));
     end
     write_all_partitions(NOM_E1, SETTING_RESET[5]);
   endtask
@@ -2662,6 +2942,9 @@ module desync_tb;
     fast.push_back(10);
     fast.push_back(12);
     make_fast(fast);
+    foreach (gap_tribs[i])
+      seq_send[gap_tribs[i]] = 16'h3204;
+    take_reference(fast);
     send_map(1'b1, 8, 40, 300, 1'b1, ok);
     clocks(16);
     foreach (gap_tribs[i]) begin
@@ -2712,6 +2995,7 @@ module desync_tb;
       if (!flow_shadow[fast[i]][31])
         write_flow(fast[i], flow_row(ces_port(fast[i]), fast[i]));
     make_fast(fast);
+    take_reference(fast);
     send_map(1'b0, 16, 40, 200, 1'b1, ok);
     clocks(16);
 
@@ -2791,6 +3075,7 @@ module desync_tb;
       if (!flow_shadow[fast[i]][31])
         write_flow(fast[i], flow_row(ces_port(fast[i]), fast[i]));
     make_fast(fast);
+    take_reference(fast);
     send_map(1'b1, 16, 40, 200, 1'b1, ok);
     clocks(16);
     // a first packet for every tributary, so that the gaps count and the loops run
@@ -2882,7 +3167,7 @@ module desync_tb;
       for (int p = 0; p < 4; p++) begin
         compare_model(p, snap_result[p].round_a, snap_result[p].s0_a, snap_result[p].s1_a);
         compare_model(p, snap_result[p].round_b, snap_result[p].s0_b, snap_result[p].s1_b);
-        check_rule(p);
+        check_rule(p, MODE_HELD);
       end
     end
 
@@ -2908,8 +3193,10 @@ module desync_tb;
           compare_model(p, snap_result[p].round_a, snap_result[p].s0_a, snap_result[p].s1_a);
           compare_model(p, snap_result[p].round_b, snap_result[p].s0_b, snap_result[p].s1_b);
         end else if (have_custom) begin
-          if (snap_result[p].s0_a[63:32] != custom_y || snap_result[p].s0_b[63:32] != custom_y)
-            fail($sformatf("T1 tributary %0d with programmed settings: y %h and %h, model %h (x %h)", snap_trib[p], snap_result[p].s0_a[63:32], snap_result[p].s0_b[63:32], custom_y, custom_x));
+          if (signed_y(p) != int'(custom_y) + idle_term(snap_result[p].round_a, 1'b1, 3)
+              || signed_y_b(p) != int'(custom_y) + idle_term(snap_result[p].round_b, 1'b1, 3))
+            fail($sformatf("T1 tributary %0d with programmed settings: y %0d and %0d at visits %0d and %0d, model %0d (x %h) and the age part",
+                           snap_trib[p], signed_y(p), signed_y_b(p), snap_result[p].round_a, snap_result[p].round_b, int'(custom_y), custom_x));
         end
       end
     end
@@ -2921,8 +3208,12 @@ module desync_tb;
     int second[4] = '{5, 69, 133, 197};
     bring_up('{4, 68, 132, 196, 5, 69, 133, 197}, 1'b0);
     write_all_partitions(FILL_SHIFT, 0);
-    write_partition(3, LAT_TARGET, 32'd1000);
     rtp_offset = 5000;
+    // one packet each is no reference, so these words are discarded
+    foreach (first[i]) begin
+      traced[first[i]] = 1'b1;
+      traced[second[i]] = 1'b1;
+    end
 
     // entries before the first map start, and beyond the 256th, are dropped
     send_map(1'b0, 3, 500, 10, 1'b0, ok);
@@ -2962,77 +3253,77 @@ module desync_tb;
       snap_trib[p] = first[p] % 64;
     snapshot_round(1'b1);
     for (int p = 0; p < 4; p++) begin
-      check_latency(p, first[p]);
-      check_rule(p);
+      check_rule(p, MODE_HELD);
+      check_waiting(p, first[p], 2);
     end
     for (int p = 0; p < 4; p++)
       snap_trib[p] = second[p] % 64;
     snapshot_round(1'b1);
     for (int p = 0; p < 4; p++) begin
-      check_latency(p, second[p]);
-      check_rule(p);
+      check_rule(p, MODE_HELD);
+      check_waiting(p, second[p], 2);
     end
     if (exp_map_miss != 1 || exp_bmap_drop != 5)
       fail($sformatf("bench expects %0d map misses and %0d dropped entries", exp_map_miss, exp_bmap_drop));
+    write_all_partitions(FILL_TARGET, 0);
     drain(20000);
     check_top_counters();
     check_partition_counters();
 
     sweep_deviations();
-    check_saturation();
+    check_extremes();
     drain(20000);
     check_top_counters();
     check_partition_counters();
   endtask
 
-  // y equals -x with COEF[0] at -1 and the other taps off
-  task automatic prefilter_identity();
-    for (int p = 0; p < 4; p++) begin
-      write_partition(p, COEF, 32'h0000_8000);
-      for (int i = 1; i < TAPS; i++)
-        write_partition(p, COEF + i, 32'h0);
-    end
-  endtask
-
-  // every tributary gets its own arrival-minus-RTP value, then d is read back through
-  // y with an empty queue. The bench knows the frame base only to a few reference
-  // ticks, so d must be exact relative to the first tributary checked of each map.
+  // Half of the tributaries take a reference of their own transit and then move it
+  // by their own number of steps, read back through y with FILL_TARGET 0 and the
+  // queue played out. A partition takes the local numbers whose parity differs
+  // from its neighbour's, so every local number is swept in two partitions, and a
+  // whole sweep would not fit the run's time. Even tributaries look up the first
+  // map and odd ones the second, which streams in while the first round of bursts
+  // looks up the first.
   task automatic sweep_deviations();
     bit ok;
     int group[2][$];
-    int base_error[int];
-    int measured;
-    int error;
+    int all[$];
     int trib;
-    for (int t = 0; t < 256; t++)
+    int expected;
+    watchdog_end = $realtime + 3ms;
+    for (int t = 0; t < 256; t++) begin
+      if ((t % 64 + t / 64) % 2 != 0)
+        continue;
       group[t % 2].push_back(t);
-    for (int t = 0; t < 256; t++)
       if (!flow_shadow[t][31])
         write_flow(t, flow_row(ces_port(t), t));
-    prefilter_identity();
-    write_all_partitions(FILL_TARGET, 0);
-    write_all_partitions(NOM_E1, 32'h0400_0000);
-    write_partition(0, LAT_TARGET, -32'sd300);
-    write_partition(1, LAT_TARGET, 32'd450);
-    write_partition(2, LAT_TARGET, 32'd0);
-    rtp_offset = 2000;
-    send_map(1'b0, 128, 100, 40, 1'b1, ok);
-    clocks(16);
-
-    // the second map streams in while the first group's bursts look up the first
-    fork
-      send_map(1'b1, 128, 7000, 40, 1'b1, ok);
-      foreach (group[0][i]) begin
-        plan_ces(group[0][i], 1);
-        plan[$].rtp_shift = 13 * group[0][i];
-        send_burst(i, 1'b0);
-      end
-    join
-    foreach (group[1][i]) begin
-      plan_ces(group[1][i], 1);
-      plan[$].rtp_shift = 13 * group[1][i];
-      send_burst(i, 1'b1);
+      transit_alloc[t] = (group[t % 2].size() - 1) / 8;
+      transit_parity[t] = 1'(t % 2);
+      transit_shift[t] = 13 * t;
+      transit_probe[t] = (t * 37) % 1999 - 999;
+      traced[t] = 1'b1;
     end
+    all = group[0];
+    foreach (group[1][i])
+      all.push_back(group[1][i]);
+    write_all_partitions(FILL_TARGET, 0);
+    write_all_partitions(FILL_SHIFT, 7);
+    // The swept tributaries wait and read their queues at NOM_E1, and the idle
+    // ones turn T1 at its reset rate, so that each partition's pacer keeps up.
+    for (int p = 0; p < 4; p++) begin
+      write_partition(p, TYPE_LO, (p % 2 == 0) ? 32'hAAAA_AAAA : 32'h5555_5555);
+      write_partition(p, TYPE_HI, (p % 2 == 0) ? 32'hAAAA_AAAA : 32'h5555_5555);
+    end
+    write_all_partitions(NOM_T1, SETTING_RESET[6]);
+    write_all_partitions(NOM_E1, 32'h0800_0000);
+    rtp_offset = 2000;
+    send_map(1'b0, 16, 100, 40, 1'b1, ok);
+    clocks(16);
+    fork
+      send_map(1'b1, 16, 7000, 40, 1'b1, ok);
+      transit_rounds(group[0], 1, 0, 1'b0);
+    join
+    transit_rounds(all, 259, 800, 1'b1);
     clocks(1500);
 
     for (int local_trib = 0; local_trib < 64; local_trib++) begin
@@ -3041,48 +3332,581 @@ module desync_tb;
       snapshot_round(1'b0);
       for (int p = 0; p < 4; p++) begin
         trib = 64 * p + local_trib;
-        measured = -signed_y(p);
-        error = measured - deviation_expected[trib];
-        if (!base_error.exists(deviation_map[trib])) begin
-          base_error[deviation_map[trib]] = error;
-          if (error < -400 || error > 400)
-            fail($sformatf("tributary %0d: d %0d, about %0d expected", trib, measured, deviation_expected[trib]));
-        end else if (error != base_error[deviation_map[trib]])
-          fail($sformatf("tributary %0d: d %0d, expected %0d", trib, measured, deviation_expected[trib] + base_error[deviation_map[trib]]));
+        if (!transit_probe.exists(trib))
+          continue;
+        expected = (transit_probe[trib] >= 512 || transit_probe[trib] <= -512) ? 0 : transit_probe[trib];
+        expect_y_band(p, trib, 0, 0, 256, 256, expected, expected, $sformatf("for a transit %0d steps off its reference", transit_probe[trib]));
       end
     end
   endtask
 
-  // x saturates high with d at its top and a fill above target, low with d at its
-  // bottom and an empty queue. Local 62 stays a slow T1 so that its queue holds words.
-  task automatic check_saturation();
-    bit ok;
-    int y;
+  // x at its extremes with the largest FILL_SHIFT, after REF_RESTART has cleared
+  // every deviation: local 62 holds 32 words with FILL_TARGET 0, then local 63
+  // waits with an empty queue and FILL_TARGET 63. Egress is held back while local
+  // 62 is read, because the idle tributaries of the sweep left it credits that
+  // would play its queue at once.
+  task automatic check_extremes();
+    for (int p = 0; p < 4; p++) begin
+      if (!flow_shadow[64 * p + 62][31])
+        write_flow(64 * p + 62, flow_row(ces_port(64 * p + 62), 64 * p + 62));
+      traced[64 * p + 62] = 1'b1;
+    end
+    write_all_partitions(REF_RESTART, 32'h1);
     write_all_partitions(TYPE_HI, 32'h4000_0000);
-    write_all_partitions(FILL_TARGET, 4);
-    write_all_partitions(LAT_TARGET, -32'sd40000);
+    write_all_partitions(NOM_T1, 32'h0);
+    write_all_partitions(KP, 32'h0);
+    write_all_partitions(KI, 32'd31);
+    write_all_partitions(FILL_TARGET, 0);
+    write_all_partitions(FILL_SHIFT, 7);
+    to_negedge();
+    egr_ready = 1'b0;
     for (int p = 0; p < 4; p++)
-      plan_ces(64 * p + 62, 8);
+      plan_ces(64 * p + 62, 8, FATE_DELIVER);
     send_burst(0, 1'b1);
-    clocks(40);
-    write_all_partitions(LAT_TARGET, 32'd40000);
     for (int p = 0; p < 4; p++)
-      plan_ces(64 * p + 63, 1);
+      plan_ces(64 * p + 62, 8, FATE_DELIVER);
     send_burst(1, 1'b1);
     clocks(1500);
-    for (int round = 0; round < 2; round++) begin
-      for (int p = 0; p < 4; p++)
-        snap_trib[p] = 62 + round;
-      snapshot_round(1'b1);
-      for (int p = 0; p < 4; p++) begin
-        y = signed_y(p);
-        if (y != (round == 0 ? -32767 : 32768))
-          fail($sformatf("partition %0d tributary %0d: y %0d, x should saturate at %0d", p, snap_trib[p], y, round == 0 ? 32767 : -32768));
-        check_rule(p);
-      end
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = 62;
+    snapshot_round(1'b1);
+    // two 8-slot packets after the sweep's single slots give a mean of 368 or 473,
+    // by whether one visit or two saw them, and 2048 on a tributary the sweep left out
+    for (int p = 0; p < 4; p++) begin
+      if (p % 2 == 0)
+        expect_y_band(p, 64 * p + 62, 32, 32, 368, 473, 0, 0, "with 32 words over a FILL_TARGET of 0");
+      else
+        expect_y_band(p, 64 * p + 62, 32, 32, 2048, 2048, 0, 0, "with 32 words over a FILL_TARGET of 0");
+      check_rule(p);
     end
+    to_negedge();
+    egr_ready = 1'b1;
+    write_all_partitions(FILL_TARGET, 63);
+    clocks(128 * (TAPS + 2));
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = 63;
+    snapshot_round(1'b1);
+    for (int p = 0; p < 4; p++) begin
+      if (sent_cycle[64 * p + 63] >= 0)
+        expect_y_band(p, 64 * p + 63, 0, 0, 256, 256, 0, 0, "with an empty queue under a FILL_TARGET of 63");
+      else if (signed_y(p) != steady_y(-63 <<< 7) + idle_term(snap_result[p].round_a, 1'b0, 7))
+        fail($sformatf("partition %0d tributary 63: y %0d with an empty queue under a FILL_TARGET of 63, %0d expected", p, signed_y(p),
+                       steady_y(-63 <<< 7) + idle_term(snap_result[p].round_a, 1'b0, 7)));
+      check_rule(p, MODE_HELD);
+    end
+    write_all_partitions(KP, KP_RESET);
+    write_all_partitions(KI, KI_RESET);
+    write_all_partitions(FILL_TARGET, 0);
     write_all_partitions(NOM_T1, 32'h0FFF_FFFF);
   endtask
+
+
+  // loop runs
+
+  // faster loop than the reset gains, so that a start settles within the run
+  task automatic fast_loop(logic [27:0] nominal_e1_value, logic [27:0] nominal_t1_value);
+    write_all_partitions(FILL_TARGET, 8);
+    write_all_partitions(FILL_SHIFT, 7);
+    write_all_partitions(KP, 15);
+    write_all_partitions(KI, 2);
+    write_all_partitions(NOM_E1, 32'(nominal_e1_value));
+    write_all_partitions(NOM_T1, 32'(nominal_t1_value));
+  endtask
+
+  function automatic void trace_word(int trib, logic [31:0] word);
+    int index;
+    if (word == FILLER)
+      index = -1;
+    else if (word[7:0] == 8'h5A && word[15:12] == 4'hA)
+      index = int'(word[31:16]) * 16 + 2 * int'(word[11:8]);
+    else if (word[7:0] == 8'hA5 && word[15:12] == 4'h5)
+      index = int'(word[31:16]) * 16 + 2 * int'(word[11:8]) + 1;
+    else begin
+      fail($sformatf("tributary %0d: word %h is neither data nor AIS", trib, word));
+      index = -2;
+    end
+    trace[trib].push_back(index);
+    trace_cycle[trib].push_back(cycle);
+  endfunction
+
+  // cycles between packets of a source offset by ppm from the tributary's nominal rate
+  function automatic real source_interval(int trib, int slots, real ppm);
+    int p = trib / 64;
+    real nominal = real'(trib_type[p][trib % 64] ? nominal_t1[p] : nominal_e1[p]);
+    return 2.0 * slots * 128.0 * 268435456.0 / nominal / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  function automatic void add_source(int trib, int slots, real ppm, int jitter);
+    source_slots[trib] = slots;
+    source_period[trib] = source_interval(trib, slots, ppm);
+    source_next[trib] = real'(cycle) + real'($urandom_range(0, int'(source_period[trib])));
+    source_shift[trib] = int'($urandom_range(0, 1 << 20));
+    source_jitter[trib] = jitter;
+    source_on[trib] = 1'b1;
+    source_last[trib] = 1'b0;
+    source_probe[trib] = 0;
+    traced[trib] = 1'b1;
+    restart_source(trib);
+  endfunction
+
+  // the tributary may start once a reference is taken from the packets sent from here
+  function automatic void restart_source(int trib);
+    source_words[trib] = 0;
+    source_reached[trib] = -1;
+    source_start_level[trib] = 2 * source_slots[trib] * 256;
+    first_data_cycle[trib] = -1;
+  endfunction
+
+  // every source sends from allocation 0 of the map of parity 0
+  task automatic run_sources();
+    int due[$];
+    int trib;
+    int jitter;
+    sources_running = 1'b1;
+    while (!sources_stop) begin
+      due.delete();
+      foreach (source_on[t])
+        if (source_on[t] && source_next[t] <= real'(cycle))
+          due.push_back(t);
+      if (due.size() == 0) begin
+        clocks(8);
+        continue;
+      end
+      foreach (due[i]) begin
+        trib = due[i];
+        plan_ces(trib, source_slots[trib], FATE_DELIVER);
+        jitter = 0;
+        if (source_jitter[trib] > 0)
+          jitter = int'($urandom_range(0, 2 * source_jitter[trib])) - source_jitter[trib];
+        plan[$].rtp_shift = source_shift[trib] + jitter + TRANSIT_STEP * source_probe[trib];
+        source_packets[trib].push_back(plan[$].packet);
+        if (source_probe[trib] != 0)
+          last_probe[trib] = source_probe[trib];
+        source_probe[trib] = 0;
+        if (source_last[trib])
+          source_on[trib] = 1'b0;
+        source_last[trib] = 1'b0;
+        source_next[trib] += source_period[trib];
+        source_words[trib] += 2 * source_slots[trib];
+        if (source_reached[trib] < 0 && source_words[trib] >= source_start_level[trib])
+          source_reached[trib] = cycle;
+        if (plan.size() == 8)
+          send_burst(0, 1'b0);
+      end
+      if (plan.size() > 0)
+        send_burst(0, 1'b0);
+    end
+    sources_running = 1'b0;
+  endtask
+
+  task automatic stop_sources();
+    sources_stop = 1'b1;
+    while (sources_running)
+      @(posedge clk);
+    sources_stop = 1'b0;
+  endtask
+
+  // From the trace entry first_entry on: AIS only until the first data word, which
+  // comes only once 256 packets with timestamps were sent since restart_source, and
+  // from there the queue's words in the order sent, without AIS, up to last_cycle.
+  // Returns the trace entry after the last one checked.
+  function automatic int check_played(int trib, int first_entry, longint last_cycle, string when);
+    int position = -1;
+    int entry;
+    int word;
+    int packet;
+    int index;
+    int expect_packet;
+    int expect_index;
+    int words = 2 * source_slots[trib];
+    for (entry = first_entry; entry < trace[trib].size() && trace_cycle[trib][entry] <= last_cycle; entry++) begin
+      word = trace[trib][entry];
+      if (position < 0) begin
+        if (word < 0)
+          continue;
+        packet = word / 16;
+        position = -1;
+        foreach (source_packets[trib][i])
+          if (source_packets[trib][i] == packet)
+            position = i;
+        if (position < 0) begin
+          fail($sformatf("tributary %0d %s: first word %0d of packet %0d, never sent", trib, when, word % 16, packet));
+          return entry + 1;
+        end
+        if (source_reached[trib] < 0 || trace_cycle[trib][entry] < source_reached[trib])
+          fail($sformatf("tributary %0d %s: played packet %0d at cycle %0d, before 256 packets with timestamps were sent", trib, when, packet, trace_cycle[trib][entry]));
+        expect_packet = position;
+        expect_index = word % 16;
+      end else if (word < 0) begin
+        fail($sformatf("tributary %0d %s: AIS at cycle %0d after its start, packet %0d word %0d expected", trib, when, trace_cycle[trib][entry],
+                       source_packets[trib][expect_packet], expect_index));
+        return entry + 1;
+      end else if (expect_packet >= source_packets[trib].size() || word != source_packets[trib][expect_packet] * 16 + expect_index) begin
+        fail($sformatf("tributary %0d %s: packet %0d word %0d played, packet %0d word %0d expected", trib, when, word / 16, word % 16,
+                       expect_packet < source_packets[trib].size() ? source_packets[trib][expect_packet] : -1, expect_index));
+        return entry + 1;
+      end
+      expect_index++;
+      if (expect_index == words) begin
+        expect_index = 0;
+        expect_packet++;
+      end
+    end
+    if (position < 0)
+      fail($sformatf("tributary %0d %s: never started, %0d packets sent", trib, when, source_words[trib] / words));
+    return entry;
+  endfunction
+
+  task automatic expect_counters_clean(string when);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(partition_address(p, UNDERFLOW), 32'd0, $sformatf("partition %0d UNDERFLOW %s", p, when));
+      expect_register(partition_address(p, OVERFLOW), 32'd0, $sformatf("partition %0d OVERFLOW %s", p, when));
+    end
+  endtask
+
+  // settled bands of the reference model, one line per source kind
+  typedef struct {
+    int t1;
+    int ppm;
+    int slots;
+    int jitter;
+    int integral_low;
+    int integral_high;
+    int y_low;
+    int y_high;
+  } settled_t;
+
+  settled_t settled_cases[$];
+
+  task automatic load_settled();
+    int file;
+    string line;
+    settled_t entry;
+    file = $fopen("tests/cases/cold_start.txt", "r");
+    if (file == 0) begin
+      fail("tests/cases/cold_start.txt cannot be read; make cases writes it from the reference model");
+      return;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%d %d %d %d %d %d %d %d", entry.t1, entry.ppm, entry.slots, entry.jitter,
+                  entry.integral_low, entry.integral_high, entry.y_low, entry.y_high) == 8)
+        settled_cases.push_back(entry);
+    end
+    $fclose(file);
+    if (settled_cases.size() == 0)
+      fail("tests/cases/cold_start.txt holds no settled band");
+  endtask
+
+  // sources of the loop runs: in every partition E1 at +50 and -50 ppm and T1 at
+  // +32 and -32 ppm, one slot a packet, random RTP origins
+  localparam int LOOP_PPM[4] = '{50, -50, 32, -32};
+
+  // Every tributary, idle ones included, releases words at its nominal rate, and
+  // the egress merge passes one word a cycle. At 0.375 and 0.344 words a visit the
+  // 256 tributaries ask for 0.74 words a cycle; near one word a visit they asked
+  // for 1.9, the pacers stalled and the sourced queues overflowed.
+  localparam logic [27:0] LOOP_NOM_E1 = 28'h600_0000;
+  localparam logic [27:0] LOOP_NOM_T1 = 28'h580_0000;
+
+  task automatic loop_sources(int base, output int tribs[$]);
+    bit ok;
+    int trib;
+    logic [63:0] types[4] = '{64'd0, 64'd0, 64'd0, 64'd0};
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++) begin
+        trib = 64 * p + base + 16 * k + p;
+        tribs.push_back(trib);
+        types[p][trib % 64] = k >= 2;
+      end
+    for (int p = 0; p < 4; p++) begin
+      write_partition(p, TYPE_LO, types[p][31:0]);
+      write_partition(p, TYPE_HI, types[p][63:32]);
+    end
+    fast_loop(LOOP_NOM_E1, LOOP_NOM_T1);
+    program_tribs(tribs);
+    send_map(1'b0, 1, 100, 0, 1'b1, ok);
+    clocks(16);
+    foreach (tribs[i])
+      add_source(tribs[i], 1, real'(LOOP_PPM[i % 4]), 0);
+  endtask
+
+  // snapshot of the k-th source of every partition
+  task automatic loop_snapshot(int tribs[$], int k);
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = tribs[4 * p + k] % 64;
+    snapshot_round(1'b1);
+  endtask
+
+  // A cold start with fast nominal rates and gains, so that a reference is taken in
+  // 1360 to 1520 visits and the loop settles by 2000.
+  localparam int COLD_VISITS = 2000;
+
+  task automatic test_cold_start();
+    int tribs[$];
+    int trib;
+    longint finish;
+    int round = 0;
+    bit ran[int];
+    int slack;
+    int integral;
+    int found;
+    start_up();
+    watchdog_end = 4ms;
+    load_settled();
+    loop_sources(5, tribs);
+    fork
+      run_sources();
+    join_none
+    finish = cycle + 128 * COLD_VISITS;
+
+    // the visit rule all along, the integrator at 0 until the start, running after it
+    while (cycle < finish) begin
+      loop_snapshot(tribs, round % 4);
+      for (int p = 0; p < 4; p++) begin
+        trib = tribs[4 * p + round % 4];
+        check_rule(p, ran.exists(trib) ? MODE_RUN : MODE_EITHER);
+        if (!snap_result[p].s0_b[63] && snap_result[p].s0_b[31:0] != 0)
+          fail($sformatf("tributary %0d waits with integrator %h", trib, snap_result[p].s0_b[31:0]));
+        if (snap_result[p].s0_b[63]) begin
+          if (!ran.exists(trib) && source_reached[trib] < 0)
+            fail($sformatf("tributary %0d runs with %0d packets sent", trib, source_words[trib] / 2));
+          ran[trib] = 1'b1;
+        end
+      end
+      round++;
+      clocks(200);
+    end
+    expect_counters_clean("after the cold start");
+
+    // settled: integrator and y in the model's bands
+    for (int k = 0; k < 4; k++) begin
+      loop_snapshot(tribs, k);
+      for (int p = 0; p < 4; p++) begin
+        trib = tribs[4 * p + k];
+        check_rule(p, MODE_RUN);
+        integral = int'(signed'(snap_result[p].s0_b[31:0])) >>> ki_shadow[p];
+        found = 0;
+        foreach (settled_cases[c])
+          if (settled_cases[c].t1 == (k >= 2) && settled_cases[c].ppm == LOOP_PPM[k] && settled_cases[c].slots == 1
+              && settled_cases[c].jitter == 0) begin
+            found++;
+            // the bench's source phase is none of the model's, so the band is widened by half
+            slack = (settled_cases[c].integral_high - settled_cases[c].integral_low) / 2;
+            if (integral < settled_cases[c].integral_low - slack || integral > settled_cases[c].integral_high + slack)
+              fail($sformatf("tributary %0d: I >>> KI %0d, model band %0d to %0d", trib, integral, settled_cases[c].integral_low, settled_cases[c].integral_high));
+            if (signed_y_b(p) < settled_cases[c].y_low || signed_y_b(p) > settled_cases[c].y_high)
+              fail($sformatf("tributary %0d: y %0d, model band %0d to %0d", trib, signed_y_b(p), settled_cases[c].y_low, settled_cases[c].y_high));
+          end
+        if (found != 1)
+          fail($sformatf("tests/cases/cold_start.txt holds %0d bands for tributary %0d", found, trib));
+      end
+    end
+    foreach (tribs[i])
+      void'(check_played(tribs[i], 0, cycle, "in the cold start"));
+    stop_sources();
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
+  // A gap that empties a queue, then ref_rst_n alone in mid-traffic. Every source
+  // starts as in the cold start; the first of each partition stops for 160 visits.
+  // In the model a tributary runs again 480 to 680 visits after its packets resume,
+  // and 1360 to 1520 visits after a new reference epoch.
+  localparam int GAP_START_VISITS = 1700;
+  localparam int GAP_RESUME_VISITS = 900;
+  localparam int GAP_RESTART_VISITS = 1700;
+  task automatic test_loop_gap();
+    int tribs[$];
+    int gap[4];
+    int trib;
+    longint mark;
+    longint ref_mark;
+    logic [31:0] frozen[4];
+    logic [63:0] s1;
+    int resume_entry[4];
+    int restart_entry[16];
+    start_up();
+    watchdog_end = 6ms;
+    loop_sources(3, tribs);
+    for (int p = 0; p < 4; p++)
+      gap[p] = tribs[4 * p];
+    fork
+      run_sources();
+    join_none
+    clocks(128 * GAP_START_VISITS);
+    for (int k = 0; k < 4; k++) begin
+      loop_snapshot(tribs, k);
+      for (int p = 0; p < 4; p++)
+        check_rule(p, MODE_RUN);
+    end
+
+    // the gap: wait and AIS once the queue is empty, the integrator held
+    for (int p = 0; p < 4; p++)
+      source_on[gap[p]] = 1'b0;
+    mark = cycle;
+    clocks(128 * 60);
+    loop_snapshot(tribs, 0);
+    for (int p = 0; p < 4; p++) begin
+      check_rule(p, MODE_HELD);
+      frozen[p] = snap_result[p].s0_b[31:0];
+      if (!snap_empty[p])
+        fail($sformatf("tributary %0d: frequency with a proportional term 60 visits into its gap", gap[p]));
+    end
+    clocks(128 * 100);
+    loop_snapshot(tribs, 0);
+    for (int p = 0; p < 4; p++) begin
+      check_rule(p, MODE_HELD);
+      if (snap_result[p].s0_b[31:0] != frozen[p])
+        fail($sformatf("tributary %0d: integrator %h while waiting, %h 100 visits before", gap[p], snap_result[p].s0_b[31:0], frozen[p]));
+    end
+    for (int p = 0; p < 4; p++) begin
+      resume_entry[p] = 0;
+      while (resume_entry[p] < trace[gap[p]].size() && (trace_cycle[gap[p]][resume_entry[p]] < mark || trace[gap[p]][resume_entry[p]] >= 0))
+        resume_entry[p]++;
+      void'(check_played(gap[p], 0, resume_entry[p] < trace[gap[p]].size() ? trace_cycle[gap[p]][resume_entry[p]] - 1 : cycle, "before the gap"));
+      for (int i = resume_entry[p]; i < trace[gap[p]].size(); i++)
+        if (trace[gap[p]][i] >= 0)
+          fail($sformatf("tributary %0d: data word in its gap at cycle %0d", gap[p], trace_cycle[gap[p]][i]));
+      resume_entry[p] = trace[gap[p]].size();
+      source_next[gap[p]] = real'(cycle);
+      source_on[gap[p]] = 1'b1;
+      source_reached[gap[p]] = cycle;
+    end
+
+    // the resume: the reference is kept, so the queue plays again once y is small
+    clocks(128 * GAP_RESUME_VISITS);
+    for (int p = 0; p < 4; p++)
+      void'(check_played(gap[p], resume_entry[p], cycle, "after its gap"));
+    loop_snapshot(tribs, 0);
+    for (int p = 0; p < 4; p++)
+      check_rule(p, MODE_RUN);
+    expect_counters_clean("after the gap");
+
+    // ref_rst_n alone: every tributary waits and takes its reference anew
+    foreach (tribs[i])
+      restart_entry[i] = check_played(tribs[i], i % 4 == 0 ? resume_entry[i / 4] : 0, cycle, "before ref_rst_n");
+    pulse_ref_reset(1.3);
+    ref_mark = cycle;
+    wait_status();
+    foreach (tribs[i])
+      restart_source(tribs[i]);
+    clocks(128 * 20);
+    for (int k = 0; k < 4; k++) begin
+      loop_snapshot(tribs, k);
+      for (int p = 0; p < 4; p++)
+        check_rule(p, MODE_HELD);
+    end
+    clocks(128 * GAP_RESTART_VISITS);
+    foreach (tribs[i]) begin
+      while (restart_entry[i] < trace[tribs[i]].size() && trace[tribs[i]][restart_entry[i]] >= 0)
+        restart_entry[i]++;
+      void'(check_played(tribs[i], restart_entry[i], cycle, "after ref_rst_n"));
+    end
+    for (int k = 0; k < 4; k++) begin
+      loop_snapshot(tribs, k);
+      for (int p = 0; p < 4; p++)
+        check_rule(p, MODE_RUN);
+    end
+    stop_sources();
+    check_top_counters();
+    expect_counters_clean("after the reference was taken again");
+    for (int p = 0; p < 4; p++)
+      expect_register(partition_address(p, SEQ_GAP), 32'd0, $sformatf("partition %0d SEQ_GAP", p));
+  endtask
+
+  // A tributary with its reference, stopped on an empty queue, takes a single-slot
+  // packet at a phase that moves by 7 cycles from one packet to the next. The
+  // visit after the commit starts it, and a visit that found the queue empty takes
+  // no word even if the packet commits before its release, so every packet must
+  // play both its words in order from word 0.
+  task automatic test_head_word();
+    int trib = 36;
+    int whole = 0;
+    int played[$];
+    bit ok;
+    start_up();
+    make_fast('{36});
+    take_reference('{36});
+    traced[trib] = 1'b1;
+    send_map(1'b0, 1, 100, 0, 1'b1, ok);
+    clocks(16);
+    for (int k = 0; k < 24; k++) begin
+      trace[trib].delete();
+      clocks(7 * k);
+      plan_ces(trib, 1, FATE_DELIVER);
+      send_burst(0, 1'b0);
+      clocks(128 * 6);
+      played.delete();
+      foreach (trace[trib][i])
+        if (trace[trib][i] >= 0)
+          played.push_back(trace[trib][i]);
+      if (played.size() == 2 && played[0] % 16 == 0 && played[1] == played[0] + 1)
+        whole++;
+      else
+        $display("packet %0d at phase %0d: words played %p", k, 7 * k, played);
+    end
+    $display("FIGURE head_word_whole_packets %0d", whole);
+    if (whole != 24)
+      fail($sformatf("%0d of 24 packets played whole from word 0 after a start", whole));
+  endtask
+
+  // Every run has its own process, which waits for the dispatcher to start it.
+  // The simulator inlines every task into the process that calls it, so a single
+  // process calling all runs compiles into a few functions too large to build fast.
+  typedef enum {
+    RUN_NONE, RUN_WORKLOAD, RUN_RESET_CORE, RUN_RESET_AXI, RUN_RESET_REF,
+    RUN_RESET_ALL, RUN_RESET_XFER, RUN_ERRORS, RUN_BUFFERS, RUN_EGRESS,
+    RUN_FLOWTABLE, RUN_SNAPSHOT, RUN_GRANTS, RUN_COLD_START, RUN_LOOP_GAP,
+    RUN_HEAD_WORD
+  } run_kind;
+  run_kind active_run = RUN_NONE;
+
+  initial forever begin wait (active_run == RUN_WORKLOAD); test_workload(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_RESET_CORE); test_reset_core(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_RESET_AXI); test_reset_axi(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_RESET_REF); test_reset_ref(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_RESET_ALL); test_reset_all(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_RESET_XFER); test_reset_xfer(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_ERRORS); test_errors(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_BUFFERS); test_buffers(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_EGRESS); test_egress(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_FLOWTABLE); test_flowtable(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_SNAPSHOT); test_snapshot(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_GRANTS); test_grants(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_COLD_START); test_cold_start(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_LOOP_GAP); test_loop_gap(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_HEAD_WORD); test_head_word(); active_run = RUN_NONE; end
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": active_run = RUN_WORKLOAD;
+      "reset_core": active_run = RUN_RESET_CORE;
+      "reset_axi": active_run = RUN_RESET_AXI;
+      "reset_ref": active_run = RUN_RESET_REF;
+      "reset_all": active_run = RUN_RESET_ALL;
+      "reset_xfer": active_run = RUN_RESET_XFER;
+      "errors": active_run = RUN_ERRORS;
+      "buffers": active_run = RUN_BUFFERS;
+      "egress": active_run = RUN_EGRESS;
+      "flowtable": active_run = RUN_FLOWTABLE;
+      "snapshot": active_run = RUN_SNAPSHOT;
+      "grants": active_run = RUN_GRANTS;
+      "cold_start": active_run = RUN_COLD_START;
+      "loop_gap": active_run = RUN_LOOP_GAP;
+      "head_word": active_run = RUN_HEAD_WORD;
+      default: begin
+        fail($sformatf("no run named %s", name));
+        return;
+      end
+    endcase
+    wait (active_run == RUN_NONE);
+  endtask
+
+  string next_test = "";
 
   initial begin
     scoreboard = new();
@@ -3090,23 +3914,17 @@ module desync_tb;
       seq_send[t] = ((t * 37) << 8 | (1 + t % 7)) & 16'hFFFF;
     for (int p = 0; p < 4; p++)
       snap_trib[p] = -1;
+    for (int t = 0; t < 256; t++) begin
+      first_data_cycle[t] = -1;
+      sent_cycle[t] = -1;
+    end
     #1;
     check_hec_vectors();
-    case (test_name)
-      "workload": test_workload();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      "reset_ref": test_reset_ref();
-      "reset_all": test_reset_all();
-      "reset_xfer": test_reset_xfer();
-      "errors": test_errors();
-      "buffers": test_buffers();
-      "egress": test_egress();
-      "flowtable": test_flowtable();
-      "snapshot": test_snapshot();
-      "grants": test_grants();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // the bench has at most twelve runs, so a short run can follow another in one simulation
+    if ($value$plusargs("then=%s", next_test))
+      run_test(next_test);
     if (core_initialized && ready_gaps.size() != flow_accesses)
       fail($sformatf("xgem_ready low in %0d cycles after initialization, with %0d flow-table accesses", ready_gaps.size(), flow_accesses));
     errors += scoreboard.errors;

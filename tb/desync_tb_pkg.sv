@@ -14,13 +14,14 @@ package desync_tb_pkg;
   // partition registers
   localparam int FILL_TARGET = 8'h01;
   localparam int FILL_SHIFT = 8'h02;
-  localparam int LAT_TARGET = 8'h03;
+  localparam int RESERVED = 8'h03;
   localparam int KP = 8'h04;
   localparam int KI = 8'h05;
   localparam int NOM_E1 = 8'h06;
   localparam int NOM_T1 = 8'h07;
   localparam int TYPE_LO = 8'h08;
   localparam int TYPE_HI = 8'h09;
+  localparam int REF_RESTART = 8'h0A;
   localparam int COEF = 8'h10;
   localparam int SNAP_SEL = 8'h20;
   localparam int SNAP_A = 8'h21;
@@ -34,6 +35,8 @@ package desync_tb_pkg;
   localparam logic [31:0] MAP_DELAY_RESET = 32'h00000980;
   localparam logic [27:0] NOM_E1_RESET = 28'h1021C6C;
   localparam logic [27:0] NOM_T1_RESET = 28'h0C2976D;
+  localparam int KP_RESET = 11;
+  localparam int KI_RESET = 5;
   localparam logic [31:0] FILLER = 32'hFFFFFFFF;
   localparam int QUEUE_WORDS = 16;
   localparam logic [15:0] IDLE_PORT = 16'hFFFF;
@@ -45,6 +48,21 @@ package desync_tb_pkg;
   localparam int TAPS = 4;
   localparam int COEF_SLOTS = 10;
   localparam logic [15:0] COEF_RESET = 16'h1000;
+
+  // transit step of the reference in timestamp units, deviation weights in Q10 by type
+  localparam int TRANSIT_STEP = 32;
+  localparam int WEIGHT_E1 = 216;
+  localparam int WEIGHT_T1 = 163;
+
+  // age weights of y, words a visit at the nominal rate in Q13, and the age's ceiling
+  localparam int AGE_E1 = 516;
+  localparam int AGE_T1 = 389;
+  localparam int AGE_LIMIT = 1023;
+
+  // visit modes, from the run bit of S0
+  localparam int MODE_HELD = 0;
+  localparam int MODE_RUN = 1;
+  localparam int MODE_EITHER = 2;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -146,37 +164,72 @@ package desync_tb_pkg;
     return value[31:0];
   endfunction
 
-  // checks the second visit of a pair against the first by the loop's update rule
-  function automatic string check_pair(snapshot_t s, logic [27:0] nominal, int kp, int ki);
+  function automatic logic [27:0] clamp_frequency(longint value);
+    if (value < 0)
+      return 28'd0;
+    if (value > 64'sh0FFFFFFF)
+      return 28'hFFFFFFF;
+    return value[27:0];
+  endfunction
+
+  // the deviation term of y for d transit steps
+  function automatic int deviation_term(int d, bit t1, int fill_shift);
+    longint product = longint'(d) * (t1 ? WEIGHT_T1 : WEIGHT_E1);
+    return int'((product <<< fill_shift) >>> 14);
+  endfunction
+
+  // the part of y that the deviation d, the age and the mean length m give
+  function automatic int phase_term(int d, int age, int mean, bit t1, int fill_shift);
+    longint sum = longint'(d) * (t1 ? WEIGHT_T1 : WEIGHT_E1) + longint'(age) * (t1 ? AGE_T1 : AGE_E1) - (longint'(mean) <<< 5);
+    return int'((sum <<< fill_shift) >>> 14);
+  endfunction
+
+  // the same for a tributary that never had a packet, at its visit number
+  function automatic int idle_term(longint visit, bit t1, int fill_shift);
+    return phase_term(0, visit + 1 > AGE_LIMIT ? AGE_LIMIT : int'(visit + 1), 0, t1, fill_shift);
+  endfunction
+
+  // Checks the second visit of a pair against the first. The run bit of the
+  // second row says whether the integrator moved, and the proportional term is
+  // y << KP unless the queue was empty at that visit, which the snapshot does not
+  // show, so either is accepted and the one that fits is returned in empty.
+  function automatic string check_pair(snapshot_t s, logic [27:0] nominal, int kp, int ki, output int mode, output bit empty);
     logic signed [31:0] y;
-    logic signed [31:0] integral;
-    logic signed [31:0] offset;
-    logic signed [33:0] frequency;
+    logic signed [31:0] integral_a;
+    logic signed [31:0] integral_b;
+    logic signed [31:0] integral_rule;
+    logic [27:0] frequency_full;
+    logic [27:0] frequency_bare;
     logic [27:0] frequency_b;
     logic [28:0] phase_sum;
     int credit;
     int credit_b;
-    y = s.s0_b[63:32];
-    integral = saturate32(34'(signed'(s.s0_a[31:0])) + 34'(y >>> ki));
-    offset = saturate32(34'(y >>> kp) + 34'(integral));
-    frequency = 34'(signed'({6'd0, nominal})) + 34'(offset);
-    if (frequency < 0)
-      frequency_b = 28'd0;
-    else if (frequency > 34'sh0FFFFFFF)
-      frequency_b = 28'hFFFFFFF;
+    mode = int'(s.s0_b[63]);
+    empty = 1'b0;
+    y = {s.s0_b[62], s.s0_b[62:32]};
+    integral_a = s.s0_a[31:0];
+    integral_b = s.s0_b[31:0];
+    integral_rule = s.s0_b[63] ? saturate32(34'(integral_a) + 34'(y)) : integral_a;
+    frequency_full = clamp_frequency(longint'(nominal) + longint'(integral_b >>> ki) + (longint'(y) <<< kp));
+    frequency_bare = clamp_frequency(longint'(nominal) + longint'(integral_b >>> ki));
+    frequency_b = s.s1_b[55:28];
+    if (s.round_b != s.round_a + 1)
+      return $sformatf("visits %0d and %0d are not consecutive", s.round_a, s.round_b);
+    if (integral_b != integral_rule)
+      return $sformatf("%s, integrator %h after %h with y %0d, rule gives %h",
+                       s.s0_b[63] ? "running" : "waiting", integral_b, integral_a, y, integral_rule);
+    if (frequency_b == frequency_full)
+      empty = 1'b0;
+    else if (frequency_b == frequency_bare)
+      empty = 1'b1;
     else
-      frequency_b = frequency[27:0];
+      return $sformatf("frequency %h with y %0d and integrator %h, rule gives %h or %h with an empty queue",
+                       frequency_b, y, integral_b, frequency_full, frequency_bare);
     phase_sum = {1'b0, s.s1_a[27:0]} + {1'b0, frequency_b};
     credit = int'(s.s1_a[63:56]) + int'(phase_sum[28]);
     if (credit > 255)
       credit = 255;
     credit_b = int'(s.s1_b[63:56]);
-    if (s.round_b != s.round_a + 1)
-      return $sformatf("visits %0d and %0d are not consecutive", s.round_a, s.round_b);
-    if (s.s0_b[31:0] != integral)
-      return $sformatf("integrator %h, rule gives %h", s.s0_b[31:0], integral);
-    if (s.s1_b[55:28] != frequency_b)
-      return $sformatf("frequency %h, rule gives %h", s.s1_b[55:28], frequency_b);
     if (s.s1_b[27:0] != phase_sum[27:0])
       return $sformatf("phase %h, rule gives %h", s.s1_b[27:0], phase_sum[27:0]);
     if (credit_b != credit && !(credit > 0 && credit_b == credit - 1))

@@ -144,10 +144,12 @@ def test_credit_saturates():
 def test_snapshot_default_matches_model():
     rows = records("snapshot_default.txt")
     assert len(rows) == 4096
-    partition = Partition(Settings(taps=gen_cases.TAPS, loop=gen_cases.LOOP))
+    partition = Partition(Settings(taps=gen_cases.TAPS))
     for n, (visit, s0, s1) in enumerate(rows):
         assert int(visit, 16) == n
         assert partition.visit(0) == (int(s0, 16), int(s1, 16))
+    # each tap of -256 at 0x1000 gives -32, and the age saturated at 1023 adds 515
+    assert int(rows[-1][1][:8], 16) == 515 - 32 * gen_cases.TAPS
 
 
 def test_snapshot_custom_steady_state():
