@@ -11,6 +11,8 @@ module buffer_miter (
   input  logic [63:0] in_data,
   input  logic        pop_valid,
   input  logic [5:0]  pop_trib,
+  input  logic        pop_ais,
+  input  logic        pop_take,
   input  logic [5:0]  fill_query_trib,
   input  logic        tracked_bank,
   input  logic [8:0]  tracked_row
@@ -38,6 +40,8 @@ module buffer_miter (
   logic [63:0] unit_in_data;
   logic        unit_pop_valid;
   logic [5:0]  unit_pop_trib;
+  logic        unit_pop_ais;
+  logic        unit_pop_take;
   logic [5:0]  unit_fill_query_trib;
 
 `ifdef IDLE_FILL
@@ -47,16 +51,19 @@ module buffer_miter (
 `endif
 
   assign {unit_in_valid, unit_in_sop, unit_in_eop, unit_in_err, unit_in_trib, unit_in_len, unit_in_seq, unit_in_data,
-          unit_pop_valid, unit_pop_trib, unit_fill_query_trib}
-    = idle ? '0 : {in_valid, in_sop, in_eop, in_err, in_trib, in_len, in_seq, in_data, pop_valid, pop_trib, fill_query_trib};
+          unit_pop_valid, unit_pop_trib, unit_pop_ais, unit_pop_take, unit_fill_query_trib}
+    = idle ? '0 : {in_valid, in_sop, in_eop, in_err, in_trib, in_len, in_seq, in_data, pop_valid, pop_trib, pop_ais, pop_take,
+                   fill_query_trib};
 
   // both copies
   logic        original_word_valid;
   logic [31:0] original_word_data;
   logic        original_word_empty;
   logic [5:0]  original_fill_words;
+  logic [4:0]  original_fill_write_ptr;
   logic        original_commit_valid;
   logic [5:0]  original_commit_trib;
+  logic        original_commit_restart;
   logic        original_ev_overflow;
   logic [2:0]  original_ev_seq_gap;
   logic        original_ev_aborted;
@@ -65,8 +72,10 @@ module buffer_miter (
   logic [31:0] mutant_word_data;
   logic        mutant_word_empty;
   logic [5:0]  mutant_fill_words;
+  logic [4:0]  mutant_fill_write_ptr;
   logic        mutant_commit_valid;
   logic [5:0]  mutant_commit_trib;
+  logic        mutant_commit_restart;
   logic        mutant_ev_overflow;
   logic [2:0]  mutant_ev_seq_gap;
   logic        mutant_ev_aborted;
@@ -86,13 +95,17 @@ module buffer_miter (
     .in_data(unit_in_data),
     .pop_valid(unit_pop_valid),
     .pop_trib(unit_pop_trib),
+    .pop_ais(unit_pop_ais),
+    .pop_take(unit_pop_take),
     .word_valid(original_word_valid),
     .word_data(original_word_data),
     .word_empty(original_word_empty),
     .fill_query_trib(unit_fill_query_trib),
     .fill_words(original_fill_words),
+    .fill_write_ptr(original_fill_write_ptr),
     .commit_valid(original_commit_valid),
     .commit_trib(original_commit_trib),
+    .commit_restart(original_commit_restart),
     .ev_overflow(original_ev_overflow),
     .ev_seq_gap(original_ev_seq_gap),
     .ev_aborted(original_ev_aborted),
@@ -113,13 +126,17 @@ module buffer_miter (
     .in_data(unit_in_data),
     .pop_valid(unit_pop_valid),
     .pop_trib(unit_pop_trib),
+    .pop_ais(unit_pop_ais),
+    .pop_take(unit_pop_take),
     .word_valid(mutant_word_valid),
     .word_data(mutant_word_data),
     .word_empty(mutant_word_empty),
     .fill_query_trib(unit_fill_query_trib),
     .fill_words(mutant_fill_words),
+    .fill_write_ptr(mutant_fill_write_ptr),
     .commit_valid(mutant_commit_valid),
     .commit_trib(mutant_commit_trib),
+    .commit_restart(mutant_commit_restart),
     .ev_overflow(mutant_ev_overflow),
     .ev_seq_gap(mutant_ev_seq_gap),
     .ev_aborted(mutant_ev_aborted),
@@ -279,6 +296,7 @@ module buffer_miter (
     `SAME(packet_total)
     `SAME(packet_next_seq)
     `SAME(packet_lost)
+    `SAME(packet_restart)
     `SAME(s2_valid)
     `SAME(s2_sop)
     `SAME(s2_eop)
@@ -293,6 +311,7 @@ module buffer_miter (
     `SAME(ev_aborted)
     `SAME(apply_trib)
     `SAME(apply_expected)
+    `SAME(apply_restart)
     `SAME(apply_write_ptr)
     `SAME(fill_write_ptr)
     `SAME(fill_read_ptr)
@@ -303,6 +322,8 @@ module buffer_miter (
     `SAME(p1_read_ptr)
     `SAME(p1_half)
     `SAME(p1_filler)
+    `SAME(p1_ais)
+    `SAME(p1_take)
     `SAME(advance_valid)
     `SAME(advance_trib)
     `SAME(advance_half)
@@ -479,8 +500,10 @@ module buffer_miter (
       assert (original_word_data == mutant_word_data);
       assert (original_word_empty == mutant_word_empty);
       assert (original_fill_words == mutant_fill_words);
+      assert (original_fill_write_ptr == mutant_fill_write_ptr);
       assert (original_commit_valid == mutant_commit_valid);
       assert (original_commit_trib == mutant_commit_trib);
+      assert (original_commit_restart == mutant_commit_restart);
       assert (original_ev_overflow == mutant_ev_overflow);
       assert (original_ev_seq_gap == mutant_ev_seq_gap);
       assert (original_ev_aborted == mutant_ev_aborted);

@@ -6,6 +6,7 @@ module core_regs_miter (
   input  logic [31:0]       req_wdata,
   input  logic              ft_clear_done,
   input  logic [3:0]        mon_ready,
+  input  logic              ref_valid,
   input  logic              ft_ack,
   input  logic [31:0]       ft_rdata,
   input  logic              ev_hec_err,
@@ -88,6 +89,7 @@ module core_regs_miter (
     .ft_clear_done(ft_clear_done),
     .mon_ready(mon_ready),
     .core_ready(original_core_ready),
+    .ref_valid(ref_valid),
     .ft_req(original_ft_req),
     .ft_write(original_ft_write),
     .ft_index(original_ft_index),
@@ -123,6 +125,7 @@ module core_regs_miter (
     .ft_clear_done(ft_clear_done),
     .mon_ready(mon_ready),
     .core_ready(mutant_core_ready),
+    .ref_valid(ref_valid),
     .ft_req(mutant_ft_req),
     .ft_write(mutant_ft_write),
     .ft_index(mutant_ft_index),
@@ -149,26 +152,26 @@ module core_regs_miter (
   logic [31:0]       original_part_mon_rdata;
   logic [5:0]        original_part_fill_target;
   logic [2:0]        original_part_fill_shift;
-  logic [31:0]       original_part_lat_target;
-  logic [4:0]        original_part_kp;
+  logic [3:0]        original_part_kp;
   logic [4:0]        original_part_ki;
   logic [27:0]       original_part_nom_e1;
   logic [27:0]       original_part_nom_t1;
   logic [63:0]       original_part_trib_type;
   logic [159:0]      original_part_coef_flat;
+  logic              original_part_epoch;
   logic              original_part_snap_arm;
   logic [5:0]        original_part_snap_sel;
   logic              mutant_part_mon_valid;
   logic [31:0]       mutant_part_mon_rdata;
   logic [5:0]        mutant_part_fill_target;
   logic [2:0]        mutant_part_fill_shift;
-  logic [31:0]       mutant_part_lat_target;
-  logic [4:0]        mutant_part_kp;
+  logic [3:0]        mutant_part_kp;
   logic [4:0]        mutant_part_ki;
   logic [27:0]       mutant_part_nom_e1;
   logic [27:0]       mutant_part_nom_t1;
   logic [63:0]       mutant_part_trib_type;
   logic [159:0]      mutant_part_coef_flat;
+  logic              mutant_part_epoch;
   logic              mutant_part_snap_arm;
   logic [5:0]        mutant_part_snap_sel;
 
@@ -183,13 +186,13 @@ module core_regs_miter (
     .mon_rdata(original_part_mon_rdata),
     .fill_target(original_part_fill_target),
     .fill_shift(original_part_fill_shift),
-    .lat_target(original_part_lat_target),
     .kp(original_part_kp),
     .ki(original_part_ki),
     .nom_e1(original_part_nom_e1),
     .nom_t1(original_part_nom_t1),
     .trib_type(original_part_trib_type),
     .coef_flat(original_part_coef_flat),
+    .epoch(original_part_epoch),
     .snap_arm(original_part_snap_arm),
     .snap_sel(original_part_snap_sel),
     .snap_done(snap_done),
@@ -218,13 +221,13 @@ module core_regs_miter (
     .mon_rdata(mutant_part_mon_rdata),
     .fill_target(mutant_part_fill_target),
     .fill_shift(mutant_part_fill_shift),
-    .lat_target(mutant_part_lat_target),
     .kp(mutant_part_kp),
     .ki(mutant_part_ki),
     .nom_e1(mutant_part_nom_e1),
     .nom_t1(mutant_part_nom_t1),
     .trib_type(mutant_part_trib_type),
     .coef_flat(mutant_part_coef_flat),
+    .epoch(mutant_part_epoch),
     .snap_arm(mutant_part_snap_arm),
     .snap_sel(mutant_part_snap_sel),
     .snap_done(snap_done),
@@ -244,9 +247,10 @@ module core_regs_miter (
 
   // Every register of core_regs is the same flop in both copies, so both
   // start from one arbitrary value. That matters for the registers without
-  // a reset, and for state, which decides whether they load at the first
-  // clock edge. Those of g_cfg[1], whose load the mutation changes, and the
-  // partition's boundary registers start from values of their own.
+  // a reset, and for state, restart_pending and core_ready, which decide
+  // whether they load at the first clock edge. Those of g_cfg[1], whose
+  // load the mutation changes, and the partition's boundary registers start
+  // from values of their own.
   logic first_cycle = 1'b1;
 
   always_ff @(posedge clk) begin
@@ -256,6 +260,8 @@ module core_regs_miter (
   always_comb begin
     if (first_cycle) begin
       assume (3'(original.state) == 3'(mutant.state));
+      assume (original.restart_pending == mutant.restart_pending);
+      assume (original.core_ready == mutant.core_ready);
       assume (original.access_write == mutant.access_write);
       assume (original.access_addr == mutant.access_addr);
       assume (original.access_wdata == mutant.access_wdata);
@@ -323,6 +329,8 @@ module core_regs_miter (
       `LEMMA(3'(original.target) == 3'(mutant.target))
       `LEMMA(original.mon_ready_q == mutant.mon_ready_q)
       `LEMMA(original.core_ready == mutant.core_ready)
+      `LEMMA(original.ref_valid_q == mutant.ref_valid_q)
+      `LEMMA(original.restart_pending == mutant.restart_pending)
       `LEMMA(original.ack_slverr == mutant.ack_slverr)
       `LEMMA(original.ack_rdata == mutant.ack_rdata)
       `LEMMA(original.hec_err == mutant.hec_err)
@@ -397,13 +405,13 @@ module core_regs_miter (
       assert (original_part_mon_rdata == mutant_part_mon_rdata);
       assert (original_part_fill_target == mutant_part_fill_target);
       assert (original_part_fill_shift == mutant_part_fill_shift);
-      assert (original_part_lat_target == mutant_part_lat_target);
       assert (original_part_kp == mutant_part_kp);
       assert (original_part_ki == mutant_part_ki);
       assert (original_part_nom_e1 == mutant_part_nom_e1);
       assert (original_part_nom_t1 == mutant_part_nom_t1);
       assert (original_part_trib_type == mutant_part_trib_type);
       assert (original_part_coef_flat == mutant_part_coef_flat);
+      assert (original_part_epoch == mutant_part_epoch);
       assert (original_part_snap_arm == mutant_part_snap_arm);
       assert (original_part_snap_sel == mutant_part_snap_sel);
     end
@@ -411,6 +419,7 @@ module core_regs_miter (
 
   // The mutant's extra load must be reachable, and a later access to
   // partition 1 after it, or the proof says nothing about the argument.
+  // A reference restart can also be the next load of g_cfg[1].
   logic flow_load_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -423,6 +432,7 @@ module core_regs_miter (
     cover (flow_load_seen && original.g_cfg[1].addr != mutant.g_cfg[1].addr);
     cover (flow_load_seen && original_part.access_valid && !original_part.access_write);
     cover (flow_load_seen && original_part.access_valid && original_part.access_write);
+    cover (flow_load_seen && original.state == original.RESTART && original.g_cfg[1].addr != mutant.g_cfg[1].addr);
   end
 
 endmodule
