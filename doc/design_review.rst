@@ -290,8 +290,7 @@ changes. Fill is in 32-bit words, and an 8-slot packet adds 16.
        term. A freeze after one packet interval was tried first and fired
        inside the deviation budget in 12 to 31% of visits (model run,
        revision A).
-     - ``make loop-model-run``, the 24 cases of a 50 ms gap; a bench test
-       comes with release 2.0's RTL
+     - ``make loop-model-run``, the 24 cases of a 50 ms gap; ``+test=loop_gap``
    * - 14
      - A reference taken from one packet 100 us early offset every later d
        by 6.4 words, so the fill settled at 9.6 with a trough of 1.6, and
@@ -315,8 +314,7 @@ changes. Fill is in 32-bit words, and an 8-slot packet adds 16.
        packet (24, reached at 32) was tried first and overfilled the queue
        at the next early packet (model run, revision A).
      - ``make loop-model-run``, every case's start with 8-slot and (7, 8, 6)
-       packets; a bench test comes with
-       release 2.0's RTL
+       packets; ``+test=cold_start``
    * - 16
      - After a ``ref_rst_n`` reset alone, or a source restart with a new RTP
        origin, the reference was never renewed: d sat at a rail for good,
@@ -328,8 +326,7 @@ changes. Fill is in 32-bit words, and an 8-slot packet adds 16.
        ``STATUS.ref_valid`` returns), at a sequence restart and when d
        reaches a rail.
      - ``make loop-model-run``, the reference reset and sequence restart
-       cases; a bench test comes with release
-       2.0's RTL
+       cases; ``+test=loop_gap``
    * - 17
      - S0 and S1 rows were full and T, S0 and S1 busy in every cycle. A
        32-bit reference in flops was 2,048 scan flops (0.13 mm2), taking the

@@ -327,10 +327,37 @@ the partition's pins, its outline or the clock tree's cells. A changed
 partition needs its own sign-off and new views, and the top's GDS is then
 merged again with it.
 
-No metal-only change has been made. A request to reset ``FILL_TARGET`` to
-24 and ``KI`` to 11 was stopped before the layout, because the model's
-loop did not settle at those values (``runs/eco_reset_values.rst``), so
-the reset values remain those of the interface manual (16 and 10).
+No metal-only change has been made. A request of release 1.2 to reset
+``FILL_TARGET`` to 24 and ``KI`` to 11 was stopped before the layout,
+because release 1.1's loop did not settle at those values
+(``runs/eco_reset_values.rst``), and was set aside for release 2.0, whose
+loop was reworked through every layer.
+
+Loop bring-up
+-------------
+
+The loop needs no software to run at its reset settings: every tributary
+waits after reset, playing AIS, and starts by itself once its packets have
+given it a latency reference and its phase error is small, 30 to 90 ms
+after its first packet at the reset gains (``runs/loop_model.rst``).
+Software writes, in this order, with the traffic of a tributary not yet
+flowing or the tributary still waiting:
+
+1. the flow table rows of the tributaries;
+2. ``TYPE_LO`` and ``TYPE_HI`` of each partition, and ``NOM_E1`` and
+   ``NOM_T1`` if the chip's clock is not 130 MHz;
+3. ``FILL_TARGET`` if packets longer than 8 slots' worth of margin are
+   expected (the target must exceed the longest packet's length in slots
+   by the deviation budget in words), and ``KP`` and ``KI`` if other gains
+   are wanted;
+4. then the traffic.
+
+A change of ``KI`` while a tributary runs steps its frequency (interface
+manual, Loop). ``REF_RESTART`` is written by the block itself each time
+``STATUS.ref_valid`` rises, so software writes it only to make every
+tributary of a partition take its reference anew. Bit 63 of a tributary's
+S0 snapshot tells whether it runs, so software reads run state through
+``SNAP_SEL`` and ``SNAP_S0_A``.
 
 Measured figures
 ----------------

@@ -98,7 +98,10 @@ What each reset does alone
    marks timestamps invalid (``STATUS.ref_valid`` low) until 16 ``clk``
    cycles after the counter has been seen running again. Bursts that start
    while timestamps are invalid carry ``in_ts_valid`` = 0, and a map whose
-   first entry arrives then is stored with an invalid frame base.
+   first entry arrives then is stored with an invalid frame base. When
+   ``STATUS.ref_valid`` rises again, the top writes ``REF_RESTART`` to
+   every partition, and each tributary waits, playing AIS, until it has
+   taken its latency reference anew from its next packets (see Loop).
 
 XGEM ingress
 ------------
@@ -425,21 +428,16 @@ Partition registers
      - RW
      - 4
      - Bits 2:0: weight of the fill error, as a left shift.
-   * - 0x03
-     - ``LAT_TARGET``
-     - RW
-     - 0
-     - Expected arrival minus RTP timestamp.
    * - 0x04
      - ``KP``
      - RW
-     - 4
-     - Bits 4:0: proportional gain, as a right shift.
+     - 11
+     - Bits 3:0: proportional gain, as a left shift of y.
    * - 0x05
      - ``KI``
      - RW
-     - 10
-     - Bits 4:0: integral gain, as a right shift.
+     - 5
+     - Bits 4:0: integral gain, as a right shift of the integrator.
    * - 0x06
      - ``NOM_E1``
      - RW
@@ -460,6 +458,14 @@ Partition registers
      - RW
      - 0
      - Bit t: tributary 32 + t is T1.
+   * - 0x0A
+     - ``REF_RESTART``
+     - WO
+     - none
+     - Any write toggles the partition's reference epoch, so that every
+       tributary takes its latency reference again (see Loop). The top
+       writes it to every partition when ``STATUS.ref_valid`` rises.
+       Reads zero.
    * - 0x10 + i
      - ``COEF[i]``
      - RW
@@ -626,40 +632,100 @@ Loop
 ~~~~
 
 The sequencer visits local tributary t in every second cycle, t = 0 to 63
-in turn, so each tributary is visited every 128 cycles. At visit n of
-tributary t (n counts from 0 after the clear) the following is computed,
-with all arithmetic in two's complement, ``>>>`` an arithmetic right
-shift, and sat\ :sub:`w` saturation to w bits signed:
+in turn, so each tributary is visited every 128 cycles (fv = 1,015,625
+visits a second). A tributary waits after the clear and plays AIS. While it
+waits its queue is still read at the NCO's rate, and the proportional term
+pulls the queue's phase onto the arrivals. Once the tributary has its
+latency reference and its phase error is within 1/8 word, it runs and
+plays its queue. When its queue runs empty without a packet, or its
+reference is taken anew, it waits again with its integrator held.
+Arithmetic is two's complement, ``>>>`` is an arithmetic right shift and
+sat\ :sub:`w` saturation to w bits signed.
 
-1. Sample: x = sat16(((fill - ``FILL_TARGET``) << ``FILL_SHIFT``) + d), where
-   fill is taken at the visit, and d is the tributary's latency deviation
-   (0 until its first committed packet with a valid timestamp). At each
-   such packet d becomes sat16(arr_ts - rtp_ts - ``LAT_TARGET``), the
-   difference taken mod 2^32 and read as signed.
-2. Taps: T holds the last TAPS - 1 samples of each tributary, tap 0 the
-   newest. The filter's row is x followed by taps 0 to TAPS - 2, and its
-   first TAPS - 1 taps are written back. The stored taps are split evenly
-   over T0 and T1 (and T2 when TAPS > 8), n = ceil((TAPS - 1) / SRAMs) to a
-   SRAM in order, the k-th of a SRAM in row bits 16k+15:16k (at TAPS 4, T0
-   holds taps 0 and 1 and T1 tap 2). Unused positions are written as zero.
-3. Prefilter: y = sat32((sum over j of ``COEF[j]`` x tap j) >>> 15).
-4. PI filter: I' = sat32(I + (y >>> ``KI``)); offset = sat32((y >>> ``KP``)
-   + I').
-5. NCO: F = min(max(nominal + offset, 0), 2^28 - 1), where nominal is
-   ``NOM_T1`` or ``NOM_E1`` by the tributary's type. The phase is advanced
-   by F mod 2^28, and its carry adds one credit (saturating at 255).
-6. Pacer: if the credit is then above 0 and the pacer can take a request,
-   one credit is spent and one 32-bit word of the tributary is released.
+Commit. At each committed packet (``in_eop`` without ``in_err``, the packet
+accepted) the phase detector updates the tributary's transit register
+{rtog, tsc, len_m1[2:0], tr[10:0]}, cleared by reset:
 
-S0 row: bits 63:32 y, bits 31:0 I'. S1 row: bits 63:56 credit, 55:28 F,
-27:0 phase. Both are written back 11 cycles after the visit's read. The
-clear after reset writes zero to every S0, S1 and T row.
+- len_m1 = ``in_len`` - 1, always;
+- with a valid timestamp, tr = T[15:5] with T = (arr_ts - rtp_ts) mod
+  2^32, a transit step of 32 timestamp units (411.5 ns), and tsc toggles;
+- when the packet's sequence check found a restart (gap of 8 or more),
+  rtog toggles.
 
-The pacer plays released words in order. It reads the queue's next half
-word, or plays 0xFFFFFFFF if the queue is empty (counted in
-``UNDERFLOW``) or the slot is marked as filler. While ``out_ready`` holds
-the output back, the pacer stops taking requests, and credits build up in
-S1.
+Visit. At each visit the loop reads the fill f, the queue's write pointer
+wp, the transit register, the partition's reference epoch E (toggled by
+``REF_RESTART``) and the tributary's state, and computes the following.
+Primed names are written back, and L = len_m1 + 1.
+
+1. Packets: new = (wp - wp_last) mod 32, fresh = (new != 0); age' = 0 if
+   fresh, else min(age + 1, 1023); wp_last' = wp. The mean length m (in
+   1/256 slot) is kept when not fresh, becomes L x 256 at the first packet,
+   and otherwise m' = m + ((L x 256 - m) >>> 4).
+2. Reference events: event = (E != epoch_last) or (rtog != rtog_last);
+   sample = (tsc != tsc_last); the three last-seen bits take the new
+   values.
+3. Deviation: d_raw = tr - ref, taken mod 2^11 and read as signed; rail =
+   ref_ok and abs(d_raw) >= 512; d = d_raw if ref_ok and neither event nor
+   rail, else 0.
+4. Reference: on an event or at a rail, ref_ok and count become 0. Then, if
+   sample and not ref_ok: with count 0, ref = tr, sum = 0, count = 1;
+   otherwise sum = sum + (tr - ref mod 2^11, signed), and at count 255 ref
+   = (ref + (sum >>> 8)) mod 2^11, ref_ok = 1, count = 0, sum = 0, else
+   count + 1. The reference is so the mean transit of 256 packets.
+5. Sample and prefilter: x = (f - ``FILL_TARGET``) << ``FILL_SHIFT`` enters
+   the tap row; y_fill = sat32((sum over j of ``COEF[j]`` x tap j) >>> 15).
+6. Phase error: y = y_fill + (((d x Kd + age' x Ka - m' x 32) <<
+   ``FILL_SHIFT``) >>> 14), with Kd = 216 and Ka = 516 for E1 and 163 and
+   389 for T1 (words a transit step and a visit at the nominal rate, Q13).
+7. Mode, with run as read from S0: a running tributary waits from this
+   visit on at an event, at a rail, or when f = 0 and not fresh. A waiting
+   one runs from this visit on when ref_ok' = 1, f != 0 and -1 <= y <= 1.
+8. PI filter: I' = sat32(I + y) when running, I' = I when waiting; P = y <<
+   ``KP`` when f != 0, else 0.
+9. NCO: F = min(max(nominal + (I' >>> ``KI``) + P, 0), 2^28 - 1), the sum
+   exact, with nominal ``NOM_T1`` or ``NOM_E1`` by type. The phase is
+   advanced by F mod 2^28 and its carry adds one credit (saturating at 255).
+10. Pacer: if the credit is then above 0 and the pacer can take a request,
+    one credit is spent and one 32-bit word is released. A running
+    tributary plays its queue's word. A waiting one plays AIS (0xFFFFFFFF)
+    and discards its queue's word if the queue was not empty at the visit
+    (a packet committed since then keeps its words), and counts no
+    ``UNDERFLOW``.
+
+.. list-table:: Loop state of a tributary
+   :header-rows: 1
+
+   * - Row
+     - Bits
+     - Field
+   * - T0
+     - 31:0, 36:32, 46:37, 47, 48, 49, 61:50
+     - taps 0 and 1, wp_last, age, epoch_last, tsc_last, rtog_last, m
+   * - T1
+     - 15:0, 26:16, 45:27, 53:46, 54
+     - tap 2, ref, sum, count, ref_ok
+   * - S0
+     - 63, 62:32, 31:0
+     - run, y (31 bits), I'
+   * - S1
+     - 63:56, 55:28, 27:0
+     - credit, F, phase
+
+The T rows are written back 3 cycles after the visit's read and S0 and S1
+11 cycles after it. The clear after reset writes zero to every row, so a
+tributary starts waiting with a clear integrator and no reference. Unused
+bits are written as zero.
+
+The pacer plays released words in order. A queue word is the next half
+word, or 0xFFFFFFFF if the queue is empty (counted in ``UNDERFLOW``) or the
+slot is marked as filler. While ``out_ready`` holds the output back, the
+pacer stops taking requests, and credits build up in S1.
+
+Changing gains. ``KI`` rescales the held integrator at once, so a write
+while a tributary runs steps its frequency by (I >>> old) - (I >>> new),
+for example 25 ppm at +50 ppm E1 from 5 to 6 at the reset gains. Gains
+are changed before traffic starts or while the tributaries wait, or the
+step is accepted. ``KP`` acts on the next visit's y only.
 
 Snapshot
 ~~~~~~~~

@@ -34,11 +34,12 @@ Inside a partition, the payload buffer writes each word into the queue of
 its tributary, inserts filler for packets that the sequence number shows to
 be missing, and hands the packet's timestamps to the phase detector when the
 packet is committed. The loop sequencer visits the tributaries in turn. At
-each visit the phase detector forms a sample from the queue fill and the
-latency deviation, the prefilter smooths it over the last TAPS samples, and
-the loop filter updates the PI state and the NCO. Each NCO carry releases
-one word to the playout pacer, which reads it from the queue and sends it on
-``out_*``. The egress merge collects the four partitions' words round-robin,
+each visit the phase detector forms a sample from the queue fill, the
+prefilter smooths it over the last TAPS samples, the latency deviation
+against the tributary's own reference is added in words, and the loop
+filter updates the PI state and the NCO. Each NCO carry releases one word
+to the playout pacer, which reads it from the queue and sends it on
+``out_*``, or sends AIS while the tributary waits for its queue to fill. The egress merge collects the four partitions' words round-robin,
 restores the partition number and drives ``egr_*`` at the east edge.
 
 Software reaches the block through AXI4-Lite in ``aclk``. ``axil_regs``
@@ -103,7 +104,8 @@ Units
      - P0, P1
    * - partition
      - ``phase_detector``
-     - Latency deviation per tributary at commit, sample at each visit
+     - Transit register per tributary at commit, sample, packet age,
+       start and holdover, latency reference and deviation at each visit
      -
    * - partition
      - ``prefilter``
@@ -111,7 +113,8 @@ Units
      - T0, T1 (T2)
    * - partition
      - ``loop_filter``
-     - Scaling, PI filter, NCO frequency, phase and credit, release
+     - Deviation term, PI filter with full-precision integrator, NCO
+       frequency, phase and credit, release from the queue or as AIS
      - S0, S1
    * - partition
      - ``loop_sequencer``
@@ -341,14 +344,6 @@ between its T column and the S pair.
 Clock-recovery loop
 -------------------
 
-This section specifies the loop of release 2.0, a functional change of
-release 1.1's loop that the model implements and its acceptance run judges
-(``make loop-model-run``, ``runs/loop_model.rst``). The RTL of this commit
-is still release 1.1's, whose loop the interface manual states (Partition
-behaviour, Loop); release 2.0's RTL, testbench and layouts are not part of
-this commit, and the register map and reset values below take effect with
-them.
-
 Each tributary has a second-order phase-locked loop whose oscillator is the
 NCO and whose phase detector is the queue. The queue's fill tells the
 NCO's phase against the source only at the moment a packet arrives; in
@@ -517,8 +512,8 @@ No SRAM is added. The state lives in the tap rows' free bits at TAPS 4
 (T0 holds 32 spare bits and T1 48), in the free top bit of S0's y field, in
 the 16 per-tributary flops that held the latency deviation, and in one
 epoch bit per partition. The write pointer that the visit compares comes
-from the payload buffer's own pointer array. Visit arithmetic below gives
-the field map.
+from the payload buffer's own pointer array. The interface manual gives the
+field map (Loop).
 
 .. list-table::
    :header-rows: 1
@@ -555,151 +550,16 @@ formed in cycles 2 to 6 and added to y after the adder tree, and the mode
 follows y, so the loop latency stays 11. At other TAPS the tap rows have
 no room for the fields, and the RTL stops elaboration at any TAPS but 4.
 
-A first RTL of release 2.0, not part of this commit, synthesized to 22,635
-logic cells in the partition against release 1.1's 21,077, 1,558 or 7.4%
-more, over the 2% that the plan allowed. The loop
+Synthesis gives the partition 22,635 logic cells against release 1.1's
+21,077, 1,558 or 7.4% more, over the 2% that the plan allowed. The loop
 filter grows from 1,447 to 2,323 cells (the age, deviation and length
 terms with their constants, P's left shift and the wider frequency sum),
 the state step adds 398, and the wider T write register and the pacer the
 rest; the flops of the transit register are those of release 1.1. In the
-frozen outline its cells then filled 62.9% of the core less SRAMs at
-synthesis and 69.2% at placement, against 66.25% in release 1.1.
+frozen outline the partition's cells then fill 62.9% of its core less
+SRAMs at synthesis (``flow/outline.py``), and 69.2% at placement
+(``make check-utilization``), against 66.25% in release 1.1.
 
-
-Registers
-~~~~~~~~~
-
-Release 2.0 changes these partition registers of the interface manual:
-
-.. list-table::
-   :header-rows: 1
-
-   * - a
-     - Name
-     - Access
-     - Reset
-     - Description
-   * - 0x03
-     - (reserved)
-     - none
-     - none
-     - ``LAT_TARGET`` is removed. Reads zero, writes are ignored.
-   * - 0x04
-     - ``KP``
-     - RW
-     - 11
-     - Bits 3:0: proportional gain, as a left shift of y.
-   * - 0x05
-     - ``KI``
-     - RW
-     - 5
-     - Bits 4:0: integral gain, as a right shift of the integrator.
-   * - 0x0A
-     - ``REF_RESTART``
-     - WO
-     - none
-     - Any write toggles the partition's reference epoch, so that every
-       tributary takes its latency reference again. The top writes it to
-       every partition when ``STATUS.ref_valid`` rises. Reads zero.
-
-Visit arithmetic
-~~~~~~~~~~~~~~~~
-
-The sequencer visits local tributary t in every second cycle, t = 0 to 63
-in turn, so each tributary is visited every 128 cycles (fv = 1,015,625
-visits a second). A tributary waits after the clear and plays AIS. While it
-waits its queue is still read at the NCO's rate, and the proportional term
-pulls the queue's phase onto the arrivals. Once the tributary has its
-latency reference and its phase error is within 1/8 word, it runs and
-plays its queue. When its queue runs empty without a packet, or its
-reference is taken anew, it waits again with its integrator held.
-Arithmetic is two's complement, ``>>>`` is an arithmetic right shift and
-sat\ :sub:`w` saturation to w bits signed.
-
-Commit. At each committed packet (``in_eop`` without ``in_err``, the packet
-accepted) the phase detector updates the tributary's transit register
-{rtog, tsc, len_m1[2:0], tr[10:0]}, cleared by reset:
-
-- len_m1 = ``in_len`` - 1, always;
-- with a valid timestamp, tr = T[15:5] with T = (arr_ts - rtp_ts) mod
-  2^32, a transit step of 32 timestamp units (411.5 ns), and tsc toggles;
-- when the packet's sequence check found a restart (gap of 8 or more),
-  rtog toggles.
-
-Visit. At each visit the loop reads the fill f, the queue's write pointer
-wp, the transit register, the partition's reference epoch E (toggled by
-``REF_RESTART``) and the tributary's state, and computes the following.
-Primed names are written back, and L = len_m1 + 1.
-
-1. Packets: new = (wp - wp_last) mod 32, fresh = (new != 0); age' = 0 if
-   fresh, else min(age + 1, 1023); wp_last' = wp. The mean length m (in
-   1/256 slot) is kept when not fresh, becomes L x 256 at the first packet,
-   and otherwise m' = m + ((L x 256 - m) >>> 4).
-2. Reference events: event = (E != epoch_last) or (rtog != rtog_last);
-   sample = (tsc != tsc_last); the three last-seen bits take the new
-   values.
-3. Deviation: d_raw = tr - ref, taken mod 2^11 and read as signed; rail =
-   ref_ok and abs(d_raw) >= 512; d = d_raw if ref_ok and neither event nor
-   rail, else 0.
-4. Reference: on an event or at a rail, ref_ok and count become 0. Then, if
-   sample and not ref_ok: with count 0, ref = tr, sum = 0, count = 1;
-   otherwise sum = sum + (tr - ref mod 2^11, signed), and at count 255 ref
-   = (ref + (sum >>> 8)) mod 2^11, ref_ok = 1, count = 0, sum = 0, else
-   count + 1. The reference is so the mean transit of 256 packets.
-5. Sample and prefilter: x = (f - ``FILL_TARGET``) << ``FILL_SHIFT`` enters
-   the tap row; y_fill = sat32((sum over j of ``COEF[j]`` x tap j) >>> 15).
-6. Phase error: y = y_fill + (((d x Kd + age' x Ka - m' x 32) <<
-   ``FILL_SHIFT``) >>> 14), with Kd = 216 and Ka = 516 for E1 and 163 and
-   389 for T1 (words a transit step and a visit at the nominal rate, Q13).
-7. Mode, with run as read from S0: a running tributary waits from this
-   visit on at an event, at a rail, or when f = 0 and not fresh. A waiting
-   one runs from this visit on when ref_ok' = 1, f != 0 and -1 <= y <= 1.
-8. PI filter: I' = sat32(I + y) when running, I' = I when waiting; P = y <<
-   ``KP`` when f != 0, else 0.
-9. NCO: F = min(max(nominal + (I' >>> ``KI``) + P, 0), 2^28 - 1), the sum
-   exact, with nominal ``NOM_T1`` or ``NOM_E1`` by type. The phase is
-   advanced by F mod 2^28 and its carry adds one credit (saturating at 255).
-10. Pacer: if the credit is then above 0 and the pacer can take a request,
-    one credit is spent and one 32-bit word is released. A running
-    tributary plays its queue's word. A waiting one plays AIS (0xFFFFFFFF)
-    and discards its queue's word if the queue was not empty at the visit
-    (a packet committed since then keeps its words), and counts no
-    ``UNDERFLOW``.
-
-.. list-table:: Loop state of a tributary
-   :header-rows: 1
-
-   * - Row
-     - Bits
-     - Field
-   * - T0
-     - 31:0, 36:32, 46:37, 47, 48, 49, 61:50
-     - taps 0 and 1, wp_last, age, epoch_last, tsc_last, rtog_last, m
-   * - T1
-     - 15:0, 26:16, 45:27, 53:46, 54
-     - tap 2, ref, sum, count, ref_ok
-   * - S0
-     - 63, 62:32, 31:0
-     - run, y (31 bits), I'
-   * - S1
-     - 63:56, 55:28, 27:0
-     - credit, F, phase
-
-The T rows are written back 3 cycles after the visit's read and S0 and S1
-11 cycles after it. The clear after reset writes zero to every row, so a
-tributary starts waiting with a clear integrator and no reference. Unused
-bits are written as zero.
-
-The pacer plays released words in order. A queue word is the next half
-word, or 0xFFFFFFFF if the queue is empty (counted in ``UNDERFLOW``) or the
-slot is marked as filler. While ``out_ready`` holds the output back, the
-pacer stops taking requests, and credits build up in S1.
-
-Changing gains. ``KI`` rescales the held integrator at once, so a write
-while a tributary runs steps its frequency by (I >>> old) - (I >>> new),
-for example 25 ppm at +50 ppm E1 from 5 to 6 at the reset gains. Gains
-are changed before traffic starts or while the tributaries wait, or the
-step is accepted. ``KP`` acts on the next visit's y only.
 
 Throughput
 ----------
