@@ -254,8 +254,10 @@ pictures: $(PART)/place.odb $(TOP)/place.odb $(PART)/final.odb $(TOP)/final.odb
 
 # floorplan and scan targets of the placed databases
 check-floorplan: $(PART)/place.odb $(TOP)/place.odb
-	python3 scripts/check_floorplan.py --level desync_part --def $(PART)/place.def
-	python3 scripts/check_floorplan.py --level desync_top --def $(TOP)/place.def
+	python3 scripts/check_floorplan.py --level desync_part --def $(PART)/place.def --pending signoff/pending \
+	  --row partition-floorplan
+	python3 scripts/check_floorplan.py --level desync_top --def $(TOP)/place.def --pending signoff/pending \
+	  --row top-floorplan
 
 # constraints and placement against the sign-off limits
 early: $(PART)/place.odb $(TOP)/place.odb

@@ -58,18 +58,20 @@ signoff:
 	  cat $(CHECKS)/signoff_$$level.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check; result=$$?; echo "$$check $$result" >> $(CHECKS)/own_results.txt; \
+	  { $(MAKE) $$check; echo $$? > $(CHECKS)/own_$$check.rc; } 2>&1 | tee $(CHECKS)/own_$$check.log; \
+	  result=$$(cat $(CHECKS)/own_$$check.rc); echo "$$check $$result" >> $(CHECKS)/own_results.txt; \
 	  [ $$result -eq 0 ] || status=1; \
 	done; \
 	python3 scripts/signoff_summary.py --results $(CHECKS)/own_results.txt --pending signoff/pending \
-	  --rows signoff/own-checks --verdicts $(CHECKS)/signoff_desync_part.log $(CHECKS)/signoff_desync_top.log; \
+	  --rows signoff/own-checks --logs $(CHECKS) \
+	  --verdicts $(CHECKS)/signoff_desync_part.log $(CHECKS)/signoff_desync_top.log; \
 	exit $$status
 
 # the README's table of targets from the last runs of both
 release-table:
 	python3 scripts/release_table.py --build $(BUILD)
 
-OWN_CHECKS := check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
+OWN_CHECKS := check-floorplan check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	check-loop-latency check-flat-timing check-views check-spares check-antenna
 
 own-checks: $(OWN_CHECKS)
@@ -322,6 +324,8 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	python3 tests/cases/antenna_bad.py $(SELFTEST)/antenna; \
 	$(call refused,antenna,python3 scripts/check_antenna.py --gds $(SELFTEST)/antenna/antenna_bad.gds --top antenna_bad \
 	  --def $(SELFTEST)/antenna/antenna_bad.def --out $(SELFTEST)/antenna,^FAIL antenna Ant.b_Metal2 .* net long_net_[01] at u_load_[01]/A,2); \
+	$(call refused,floorplan,python3 scripts/check_floorplan.py --level desync_part --def $(BAD)/floorplan_bad.def \
+	  --pending $(BAD)/pending_bad --row partition-floorplan,^FAIL utilization .* has no row partition-floorplan,1); \
 	$(call refused,summary,python3 scripts/signoff_summary.py --results $(BAD)/summary_results_bad.txt \
 	  --pending $(BAD)/pending_bad --rows signoff/own-checks,^MISS check-(utilization|antenna) fails and has no pending row,2); \
 	$(call refused,antenna-missing,python3 scripts/check_antenna.py --gds $(SELFTEST)/none.gds --top antenna_bad \

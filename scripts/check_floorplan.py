@@ -152,11 +152,23 @@ def routes(design, kind, record):
         index += 1
 
 
+def pending_rows(path):
+    rows = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                rows.add(words[0])
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["desync_part", "desync_top"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", help="list of known misses; a band miss listed in it is reported, not failed")
+    parser.add_argument("--row", help="the pending row that lists this level's band miss")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -191,7 +203,13 @@ def main():
     utilization = cells_area / (core_area - macro_area)
     print(f"utilization {100 * utilization:.1f}% (target {100 * UTILIZATION[level]:.0f}%)")
     if utilization > UTILIZATION[level] + UTILIZATION_SLACK:
-        fault(f"utilization {100 * utilization:.1f}% over the target")
+        miss = f"utilization {100 * utilization:.1f}% over the target and its {100 * UTILIZATION_SLACK:.0f} points"
+        if arguments.pending and arguments.row in pending_rows(arguments.pending):
+            print(f"OPEN {miss}, listed in {arguments.pending} as {arguments.row}")
+        elif arguments.pending:
+            fault(f"{miss}, and {arguments.pending} has no row {arguments.row}")
+        else:
+            fault(miss)
 
     # macro orientation and keep-outs
     expected = PARTITION_MACROS if level == "desync_part" else TOP_MACROS
@@ -262,6 +280,9 @@ def main():
     width, height = die[2], die[3]
 
     def side(name):
+        if name not in pins:
+            fault(f"pin {name} is missing")
+            return "none", 0.0, 0.0
         layer, x, y = pins[name]
         x, y = x / dbu, y / dbu
         distances = {"south": y, "north": height - y, "west": x, "east": width - x}

@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--results", required=True, help="lines of 'target exit-status'")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--rows", required=True, help="own check and the pending rows that may list its miss")
+    parser.add_argument("--logs", help="folder of each check's log (own_CHECK.log), read for its listed misses")
     parser.add_argument("--verdicts", nargs="*", default=[], help="sign-off logs whose SIGNOFF line is shown")
     arguments = parser.parse_args()
 
@@ -60,7 +61,15 @@ def main():
 
     for check, code in results:
         if code == 0:
-            print(f"PASS {check}")
+            opened = []
+            if arguments.logs:
+                log = Path(arguments.logs) / f"own_{check}.log"
+                if log.is_file():
+                    opened = [line for line in log.read_text().splitlines() if line.startswith("OPEN ")]
+            for line in opened:
+                print(f"OPEN {check} passes with a listed miss: {line[5:]}")
+            if not opened:
+                print(f"PASS {check}")
             continue
         named = rows.get(check, [])
         listed = [name for name in named if name in pending]
