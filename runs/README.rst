@@ -247,8 +247,9 @@ partition), ``mutants`` (tests and equivalence proofs for the surviving
 mutants), ``compliance`` (the chip-rule figures), ``eco_reset_values`` (the
 model's loop at the reset values that release 1.2 asks for),
 ``loop_model`` (release 2.0's loop against its acceptance matrix in the
-model, and release 1.1's) and ``spare_cells`` (the spare cells' reach and
-count).
+model, and release 1.1's), ``bench_loop`` (the bench's runs of the 2.0
+loop, and their failures on release 1.1) and ``spare_cells`` (the spare
+cells' reach and count).
 
 Three files here are written by make rather than by hand. ``compliance.rst``
 holds the chip-rule figures of both routed levels (``make compliance``),

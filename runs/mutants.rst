@@ -309,6 +309,109 @@ partition's boundary stage (written out in the miter), or the partition
 units outside ``part_regs``. The row in ``signoff/pending`` stays, because
 the sign-off command still counts the survivor.
 
+Release 2.0
+-----------
+
+Release 2.0 changed the units of two of the three set-ups. The payload
+buffer gained ``pop_ais`` (an AIS pop, which frees its slot without
+counting an underflow) and two outputs, ``fill_write_ptr`` and
+``commit_restart``.
+``part_regs`` lost ``LAT_TARGET``, narrowed ``kp`` to 4 bits and gained
+``epoch``, toggled by a write to ``REF_RESTART`` (``0x0A``). ``core_regs``
+gained ``ref_valid`` and a ``RESTART`` state that writes ``REF_RESTART``
+to every partition on each rise of ``ref_valid``, so g_cfg's gate enable
+now reads ``(state == PART_ISSUE && part == p) || state == RESTART``. The
+realigner did not change.
+
+On the 2.0 RTL before this work, mutant 24 passed and mutant 91's proof
+failed at step 1 of the base case. Its miter left ``pop_ais`` unconnected,
+so each copy got a free value of its own, and the three new registers of
+the buffer started apart in the two copies. In the trace ``p1_ais``
+starts at 1 in the original and 0 in the mutant, so ``word_data``
+differs. Once mutant 15's set-up had its new ports, its proof failed at
+step 1 too. ``restart_pending`` and ``core_ready`` now decide, with
+``state``, whether the access registers (which have no reset) load at the
+first edge, and they started apart in the two copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set-up
+     - Change for release 2.0
+   * - Top 24
+     - None. The patches apply unchanged.
+   * - Top control 91
+     - ``pop_ais`` is a free input shared by both copies, as ``pop_trib``
+       is, and is held at 0 with the other inputs in the failing run.
+       ``fill_write_ptr`` and ``commit_restart`` are compared.
+       ``p1_ais``, ``packet_restart`` and ``apply_restart`` start from one
+       value and stay equal, as the other registers outside the run masks
+       do. The three patches are moved to line 555, with the same change.
+   * - Top 15
+     - ``ref_valid`` is a free input shared by both copies, since the
+       reference counter drives one signal for the whole core. ``epoch`` is
+       compared in place of ``lat_target``, and ``kp`` is 4 bits.
+       ``restart_pending`` and ``core_ready`` start from one shared value
+       like ``state``, and are equal in both copies from the first reset.
+       A fourth cover reaches a restart issued while ``g_cfg[1]`` differs
+       between the copies.
+
+The hazard assumptions of mutant 91 are those of release 1.1, since the
+buffer's five hazard checks did not change. ``pop_ais`` makes none of them
+wrong. The AIS flag is held in ``p1_ais`` until the word returns, which
+relies on the one pop in flight that the existing pop assumption already
+states.
+
+Mutant 15's patch keeps the stuck-at on the operand of the ``PART_ISSUE``
+comparison in ``g_cfg[1]``'s enable, where the drawn mutant sits, and
+leaves the new ``state == RESTART`` term alone. The argument still holds,
+because a restart reloads ``g_cfg[1]`` in both copies in the cycle that
+raises ``cfg_valid[1]``, as an issue does. A stuck-at on ``state[0]`` ahead
+of both comparisons would be a different mutant and is not equivalent. It
+shuts the gate for the restart, and a bounded run by hand fails at step 43
+with ``epoch`` and ``mon_valid`` different. No proof was dropped, since
+the line or term of each mutation is still in the 2.0 source.
+
+``make -j2 prove-mutants`` on the 2.0 RTL, from an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Result
+     - Time
+   * - ``mutant24 prove``
+     - PASS
+     - 1 s
+   * - ``mutant24 differ``
+     - FAIL at step 32 (``window_valid``), as expected
+     - 0 s
+   * - ``mutant91 prove``
+     - PASS, induction at step 6
+     - 230 s
+   * - ``mutant91 both``
+     - PASS, induction at step 6
+     - 346 s
+   * - ``mutant91 differ``
+     - FAIL at cycle 534 (the tracked word), as expected
+     - 100 s
+   * - ``mutant15 prove``
+     - PASS, induction closes at step 9
+     - 5 s
+   * - ``mutant15 differ``
+     - FAIL at step 45 (``trib_type``), as expected
+     - 15 s
+   * - ``mutant15 reach``
+     - PASS, all four covers reached (steps 41, 45, 49, 51)
+     - 66 s
+
+The whole target took 651 s. A false claim added by hand to each proof
+still fails it. That ``window_valid`` stays 0 fails mutant 24's base case
+at step 35. That ``clear_done`` never rises out of reset fails the
+induction of mutant 91 (187 s) and of both banks (129 s). That partition
+1's ``epoch`` stays 0 fails the induction of mutant 15 (24 s). The proofs
+leave out the same parts as for release 1.1.
+
 Weaknesses seen
 ---------------
 
