@@ -196,7 +196,7 @@ module grant_tracker (
   logic [1:0] lookup_hit;
   logic       hit;
 
-  assign hit = (9'(lk_alloc) < count[lk_frame]) & base_valid[lk_frame];
+  assign hit = (9'(lk_alloc) < count[lk_frame]) & base_valid[lk_frame] & ref_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
