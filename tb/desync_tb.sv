@@ -140,6 +140,7 @@ module desync_tb;
   int source_probe[int];
   int last_probe[int];
   int source_words[int];
+  longint source_sent[int];
   int source_start_level[int];
   longint source_reached[int];
   int source_packets[int][$];
@@ -3445,6 +3446,7 @@ module desync_tb;
     source_on[trib] = 1'b1;
     source_last[trib] = 1'b0;
     source_probe[trib] = 0;
+    source_sent[trib] = -1;
     traced[trib] = 1'b1;
     restart_source(trib);
   endfunction
@@ -3487,7 +3489,9 @@ module desync_tb;
           source_on[trib] = 1'b0;
         source_last[trib] = 1'b0;
         source_next[trib] += source_period[trib];
-        source_words[trib] += 2 * source_slots[trib];
+        source_sent[trib] = cycle;
+        if (ref_class() != 0)
+          source_words[trib] += 2 * source_slots[trib];
         if (source_reached[trib] < 0 && source_words[trib] >= source_start_level[trib])
           source_reached[trib] = cycle;
         if (plan.size() == 8)
@@ -3507,7 +3511,8 @@ module desync_tb;
   endtask
 
   // From the trace entry first_entry on: AIS only until the first data word, which
-  // comes only once 256 packets with timestamps were sent since restart_source, and
+  // comes only once 256 packets that may carry a timestamp were sent since
+  // restart_source, and
   // from there the queue's words in the order sent, without AIS, up to last_cycle.
   // Returns the trace entry after the last one checked.
   function automatic int check_played(int trib, int first_entry, longint last_cycle, string when);
@@ -3789,11 +3794,19 @@ module desync_tb;
     // ref_rst_n alone: every tributary waits and takes its reference anew
     foreach (tribs[i])
       restart_entry[i] = check_played(tribs[i], i % 4 == 0 ? resume_entry[i / 4] : 0, cycle, "before ref_rst_n");
+
+    // The count restarts here, ahead of REF_RESTART, and takes only packets sent
+    // while a timestamp is possible. A packet stamped before the reset still counts
+    // as the first of the new reference when no visit saw it before the restart,
+    // so one sent in the last 128 cycles counts too.
+    foreach (tribs[i]) begin
+      restart_source(tribs[i]);
+      if (source_sent[tribs[i]] >= cycle - 128)
+        source_words[tribs[i]] = 2 * source_slots[tribs[i]];
+    end
     pulse_ref_reset(1.3);
     ref_mark = cycle;
     wait_status();
-    foreach (tribs[i])
-      restart_source(tribs[i]);
     clocks(128 * 20);
     for (int k = 0; k < 4; k++) begin
       loop_snapshot(tribs, k);
