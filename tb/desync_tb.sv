@@ -3524,6 +3524,7 @@ module desync_tb;
     int expect_packet;
     int expect_index;
     int words = 2 * source_slots[trib];
+    int sent[$] = source_packets[trib];
     for (entry = first_entry; entry < trace[trib].size() && trace_cycle[trib][entry] <= last_cycle; entry++) begin
       word = trace[trib][entry];
       if (position < 0) begin
@@ -3531,8 +3532,8 @@ module desync_tb;
           continue;
         packet = word / 16;
         position = -1;
-        foreach (source_packets[trib][i])
-          if (source_packets[trib][i] == packet)
+        foreach (sent[i])
+          if (sent[i] == packet)
             position = i;
         if (position < 0) begin
           fail($sformatf("tributary %0d %s: first word %0d of packet %0d, never sent", trib, when, word % 16, packet));
@@ -3544,11 +3545,11 @@ module desync_tb;
         expect_index = word % 16;
       end else if (word < 0) begin
         fail($sformatf("tributary %0d %s: AIS at cycle %0d after its start, packet %0d word %0d expected", trib, when, trace_cycle[trib][entry],
-                       source_packets[trib][expect_packet], expect_index));
+                       sent[expect_packet], expect_index));
         return entry + 1;
-      end else if (expect_packet >= source_packets[trib].size() || word != source_packets[trib][expect_packet] * 16 + expect_index) begin
+      end else if (expect_packet >= sent.size() || word != sent[expect_packet] * 16 + expect_index) begin
         fail($sformatf("tributary %0d %s: packet %0d word %0d played, packet %0d word %0d expected", trib, when, word / 16, word % 16,
-                       expect_packet < source_packets[trib].size() ? source_packets[trib][expect_packet] : -1, expect_index));
+                       expect_packet < sent.size() ? sent[expect_packet] : -1, expect_index));
         return entry + 1;
       end
       expect_index++;
