@@ -93,8 +93,8 @@
       "+test=egress +then=flowtable",
       "+test=snapshot",
       "+test=grants",
-      "+test=cold_start",
-      "+test=loop_gap"
+      "+test=cold_start +seeds=1,2,3",
+      "+test=loop_gap +seeds=1,2,3"
     ]
   },
   "spec": "doc/specification.rst",

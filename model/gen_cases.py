@@ -50,8 +50,9 @@ def snapshot_custom():
 COLD_SETTINGS = dict(fill_target=8, fill_shift=7, kp=15, ki=2, nom_e1=0x6000000, nom_t1=0x5800000)
 COLD_VISITS = 2000
 COLD_SEEDS = 256
-# the bench's sources look for due packets every 8 cycles
-COLD_POLL_CYCLES = 8
+# A due packet waits for the bench's poll of its sources (every 8 cycles) and for
+# the bursts ahead of it, up to 28 cycles with three seeds' sources.
+COLD_LATE_CYCLES = 32
 E1_UNITS_PER_WORD = 1215
 T1_UNITS_PER_WORD = 1612
 
@@ -64,7 +65,7 @@ def cold_start_band(t1, ppm, slots, jitter_words, seed):
     rng = random.Random(seed)
     origin = rng.getrandbits(20)
     arrival = rng.uniform(0, period)
-    delay = rng.uniform(0, COLD_POLL_CYCLES)
+    delay = rng.uniform(0, COLD_LATE_CYCLES)
     sequence = 0
     integrals = []
     outputs = []
@@ -74,7 +75,7 @@ def cold_start_band(t1, ppm, slots, jitter_words, seed):
             partition.receive(0, sequence, [sequence] * slots, rtp_ts=-transit & 0xFFFFFFFF, arr_ts=0, ts_valid=1)
             sequence += 1
             arrival += period
-            delay = rng.uniform(0, COLD_POLL_CYCLES)
+            delay = rng.uniform(0, COLD_LATE_CYCLES)
         s0, _ = partition.visit(0)
         if visit >= COLD_VISITS * 3 // 4:
             integrals.append(signed(s0, 32) >> partition.settings.ki)
@@ -97,7 +98,7 @@ def cold_start():
                          for name, value in COLD_SETTINGS.items())
     write("cold_start.txt",
           [f"settled bands of a cold start, last quarter of {COLD_VISITS} visits, {COLD_SEEDS} source phases,",
-           f"packets up to {COLD_POLL_CYCLES} cycles late",
+           f"packets up to {COLD_LATE_CYCLES} cycles late",
            settings, f"taps {TAPS}",
            "t1 ppm slots jitter_words (I >>> KI) low high, y low high"], lines)
 

@@ -141,6 +141,10 @@ module desync_tb;
   int last_probe[int];
   int source_words[int];
   longint source_sent[int];
+  int source_seed[int];
+  int loop_seeds[$];
+  int late_most = 0;
+  int late_bound = 0;
   int source_start_level[int];
   longint source_reached[int];
   int source_packets[int][$];
@@ -3437,11 +3441,21 @@ module desync_tb;
     return 2.0 * slots * 128.0 * 268435456.0 / nominal / (1.0 + ppm * 1.0e-6);
   endfunction
 
-  function automatic void add_source(int trib, int slots, real ppm, int jitter);
+  // a draw of its own for each seed and tributary, so that one group of sources
+  // sees the same phases and origins whatever runs beside it
+  function automatic logic [31:0] seeded(int seed, int trib, int which);
+    logic [63:0] z = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'(trib) * 64'hBF58_476D_1CE4_E5B9 + 64'(which);
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return 32'(z ^ (z >> 31));
+  endfunction
+
+  function automatic void add_source(int trib, int slots, real ppm, int jitter, int seed);
     source_slots[trib] = slots;
+    source_seed[trib] = seed;
     source_period[trib] = source_interval(trib, slots, ppm);
-    source_next[trib] = real'(cycle) + real'($urandom_range(0, int'(source_period[trib])));
-    source_shift[trib] = int'($urandom_range(0, 1 << 20));
+    source_next[trib] = real'(cycle) + real'(seeded(seed, trib, 0) % 32'(int'(source_period[trib]) + 1));
+    source_shift[trib] = int'(seeded(seed, trib, 1) % 32'((1 << 20) + 1));
     source_jitter[trib] = jitter;
     source_on[trib] = 1'b1;
     source_last[trib] = 1'b0;
@@ -3462,6 +3476,7 @@ module desync_tb;
   // every source sends from allocation 0 of the map of parity 0
   task automatic run_sources();
     int due[$];
+    real due_at[$];
     int trib;
     int jitter;
     sources_running = 1'b1;
@@ -3488,6 +3503,7 @@ module desync_tb;
         if (source_last[trib])
           source_on[trib] = 1'b0;
         source_last[trib] = 1'b0;
+        due_at.push_back(source_next[trib]);
         source_next[trib] += source_period[trib];
         source_sent[trib] = cycle;
         if (ref_class() != 0)
@@ -3495,12 +3511,21 @@ module desync_tb;
         if (source_reached[trib] < 0 && source_words[trib] >= source_start_level[trib])
           source_reached[trib] = cycle;
         if (plan.size() == 8)
-          send_burst(0, 1'b0);
+          send_sources(due_at);
       end
       if (plan.size() > 0)
-        send_burst(0, 1'b0);
+        send_sources(due_at);
     end
     sources_running = 1'b0;
+  endtask
+
+  // one burst of due packets, and how late its last word went in
+  task automatic send_sources(ref real due_at[$]);
+    send_burst(0, 1'b0);
+    foreach (due_at[i])
+      if (int'(real'(cycle) - due_at[i]) > late_most)
+        late_most = int'(real'(cycle) - due_at[i]);
+    due_at.delete();
   endtask
 
   task automatic stop_sources();
@@ -3596,6 +3621,8 @@ module desync_tb;
     while (!$feof(file)) begin
       line = "";
       void'($fgets(line, file));
+      if (line.len() > 15 && line.substr(0, 14) == "# packets up to")
+        void'($sscanf(line.substr(15, line.len() - 1), "%d", late_bound));
       if (line.len() == 0 || line[0] == "#")
         continue;
       if ($sscanf(line, "%d %d %d %d %d %d %d %d", entry.t1, entry.ppm, entry.slots, entry.jitter,
@@ -3605,10 +3632,30 @@ module desync_tb;
     $fclose(file);
     if (settled_cases.size() == 0)
       fail("tests/cases/cold_start.txt holds no settled band");
+    if (late_bound <= 0)
+      fail("tests/cases/cold_start.txt does not say how late its packets may be");
   endtask
 
-  // sources of the loop runs: in every partition E1 at +50 and -50 ppm and T1 at
-  // +32 and -32 ppm, one slot a packet, random RTP origins
+  // seeds of the loop runs' sources, one group of 16 tributaries each
+  task automatic read_seeds();
+    string list;
+    int value;
+    int start = 0;
+    loop_seeds.delete();
+    if (!$value$plusargs("seeds=%s", list))
+      list = "1";
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if ($sscanf(list.substr(start, i - 1), "%d", value) == 1)
+          loop_seeds.push_back(value);
+        start = i + 1;
+      end
+    if (loop_seeds.size() == 0 || loop_seeds.size() > 4)
+      fail($sformatf("+seeds=%s: one to four seeds expected", list));
+  endtask
+
+  // sources of the loop runs: for each seed and in every partition, E1 at +50 and
+  // -50 ppm and T1 at +32 and -32 ppm, one slot a packet, random RTP origins
   localparam int LOOP_PPM[4] = '{50, -50, 32, -32};
 
   // Every tributary, idle ones included, releases words at its nominal rate, and
@@ -3622,12 +3669,14 @@ module desync_tb;
     bit ok;
     int trib;
     logic [63:0] types[4] = '{64'd0, 64'd0, 64'd0, 64'd0};
-    for (int p = 0; p < 4; p++)
-      for (int k = 0; k < 4; k++) begin
-        trib = 64 * p + base + 16 * k + p;
-        tribs.push_back(trib);
-        types[p][trib % 64] = k >= 2;
-      end
+    read_seeds();
+    foreach (loop_seeds[g])
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 4; k++) begin
+          trib = 64 * p + 16 * k + (base + 4 * g + p) % 16;
+          tribs.push_back(trib);
+          types[p][trib % 64] = k >= 2;
+        end
     for (int p = 0; p < 4; p++) begin
       write_partition(p, TYPE_LO, types[p][31:0]);
       write_partition(p, TYPE_HI, types[p][63:32]);
@@ -3637,15 +3686,24 @@ module desync_tb;
     send_map(1'b0, 1, 100, 0, 1'b1, ok);
     clocks(16);
     foreach (tribs[i])
-      add_source(tribs[i], 1, real'(LOOP_PPM[i % 4]), 0);
+      add_source(tribs[i], 1, real'(LOOP_PPM[i % 4]), 0, loop_seeds[i / 16]);
   endtask
 
-  // snapshot of the k-th source of every partition
-  task automatic loop_snapshot(int tribs[$], int k);
+  // source j of a partition: the (j % 4)-th of the seed numbered j / 4
+  function automatic int loop_source(int tribs[$], int p, int j);
+    return tribs[16 * (j / 4) + 4 * p + j % 4];
+  endfunction
+
+  // snapshot of source j of every partition
+  task automatic loop_snapshot(int tribs[$], int j);
     for (int p = 0; p < 4; p++)
-      snap_trib[p] = tribs[4 * p + k] % 64;
+      snap_trib[p] = loop_source(tribs, p, j) % 64;
     snapshot_round(1'b1);
   endtask
+
+  function automatic string seed_of(int trib);
+    return $sformatf("tributary %0d (seed %0d)", trib, source_seed[trib]);
+  endfunction
 
   // A cold start with fast nominal rates and gains, so that a reference is taken in
   // 1360 to 1520 visits and the loop settles by 2000.
@@ -3660,6 +3718,8 @@ module desync_tb;
     int slack;
     int integral;
     int found;
+    int sources;
+    int k;
     start_up();
     watchdog_end = 4ms;
     load_settled();
@@ -3668,18 +3728,19 @@ module desync_tb;
       run_sources();
     join_none
     finish = cycle + 128 * COLD_VISITS;
+    sources = 4 * loop_seeds.size();
 
     // the visit rule all along, the integrator at 0 until the start, running after it
     while (cycle < finish) begin
-      loop_snapshot(tribs, round % 4);
+      loop_snapshot(tribs, round % sources);
       for (int p = 0; p < 4; p++) begin
-        trib = tribs[4 * p + round % 4];
+        trib = loop_source(tribs, p, round % sources);
         check_rule(p, ran.exists(trib) ? MODE_RUN : MODE_EITHER);
         if (!snap_result[p].s0_b[63] && snap_result[p].s0_b[31:0] != 0)
-          fail($sformatf("tributary %0d waits with integrator %h", trib, snap_result[p].s0_b[31:0]));
+          fail($sformatf("%s waits with integrator %h", seed_of(trib), snap_result[p].s0_b[31:0]));
         if (snap_result[p].s0_b[63]) begin
           if (!ran.exists(trib) && source_reached[trib] < 0)
-            fail($sformatf("tributary %0d runs with %0d packets sent", trib, source_words[trib] / 2));
+            fail($sformatf("%s runs with %0d packets sent", seed_of(trib), source_words[trib] / 2));
           ran[trib] = 1'b1;
         end
       end
@@ -3688,11 +3749,16 @@ module desync_tb;
     end
     expect_counters_clean("after the cold start");
 
-    // settled: integrator and y in the model's bands
-    for (int k = 0; k < 4; k++) begin
-      loop_snapshot(tribs, k);
+    // settled: integrator and y in the model's bands, which hold for packets up to
+    // late_bound cycles late
+    $display("FIGURE source_late_cycles %0d", late_most);
+    if (late_most > late_bound)
+      fail($sformatf("a packet went in %0d cycles late, and tests/cases/cold_start.txt allows %0d", late_most, late_bound));
+    for (int j = 0; j < sources; j++) begin
+      loop_snapshot(tribs, j);
       for (int p = 0; p < 4; p++) begin
-        trib = tribs[4 * p + k];
+        trib = loop_source(tribs, p, j);
+        k = j % 4;
         check_rule(p, MODE_RUN);
         integral = int'(signed'(snap_result[p].s0_b[31:0])) >>> ki_shadow[p];
         found = 0;
@@ -3703,16 +3769,16 @@ module desync_tb;
             // the bench's source phase is none of the model's, so the band is widened by half
             slack = (settled_cases[c].integral_high - settled_cases[c].integral_low) / 2;
             if (integral < settled_cases[c].integral_low - slack || integral > settled_cases[c].integral_high + slack)
-              fail($sformatf("tributary %0d: I >>> KI %0d, model band %0d to %0d", trib, integral, settled_cases[c].integral_low, settled_cases[c].integral_high));
+              fail($sformatf("%s: I >>> KI %0d, model band %0d to %0d", seed_of(trib), integral, settled_cases[c].integral_low, settled_cases[c].integral_high));
             if (signed_y_b(p) < settled_cases[c].y_low || signed_y_b(p) > settled_cases[c].y_high)
-              fail($sformatf("tributary %0d: y %0d, model band %0d to %0d", trib, signed_y_b(p), settled_cases[c].y_low, settled_cases[c].y_high));
+              fail($sformatf("%s: y %0d, model band %0d to %0d", seed_of(trib), signed_y_b(p), settled_cases[c].y_low, settled_cases[c].y_high));
           end
         if (found != 1)
           fail($sformatf("tests/cases/cold_start.txt holds %0d bands for tributary %0d", found, trib));
       end
     end
     foreach (tribs[i])
-      void'(check_played(tribs[i], 0, cycle, "in the cold start"));
+      void'(check_played(tribs[i], 0, cycle, $sformatf("(seed %0d) in the cold start", source_seed[tribs[i]])));
     stop_sources();
     check_top_counters();
     check_partition_counters();
@@ -3727,74 +3793,83 @@ module desync_tb;
   localparam int GAP_RESTART_VISITS = 1700;
   task automatic test_loop_gap();
     int tribs[$];
-    int gap[4];
+    int gap[16];
+    int gaps;
     int trib;
     longint mark;
     longint ref_mark;
-    logic [31:0] frozen[4];
+    logic [31:0] frozen[16];
     logic [63:0] s1;
-    int resume_entry[4];
-    int restart_entry[16];
+    int resume_entry[16];
+    int restart_entry[64];
     start_up();
     watchdog_end = 6ms;
     loop_sources(3, tribs);
-    for (int p = 0; p < 4; p++)
-      gap[p] = tribs[4 * p];
+    gaps = 4 * loop_seeds.size();
+    for (int q = 0; q < gaps; q++)
+      gap[q] = tribs[4 * q];
     fork
       run_sources();
     join_none
     clocks(128 * GAP_START_VISITS);
-    for (int k = 0; k < 4; k++) begin
-      loop_snapshot(tribs, k);
+    for (int j = 0; j < 4 * loop_seeds.size(); j++) begin
+      loop_snapshot(tribs, j);
       for (int p = 0; p < 4; p++)
         check_rule(p, MODE_RUN);
     end
 
     // the gap: wait and AIS once the queue is empty, the integrator held
-    for (int p = 0; p < 4; p++)
-      source_on[gap[p]] = 1'b0;
+    for (int q = 0; q < gaps; q++)
+      source_on[gap[q]] = 1'b0;
     mark = cycle;
     clocks(128 * 60);
-    loop_snapshot(tribs, 0);
-    for (int p = 0; p < 4; p++) begin
-      check_rule(p, MODE_HELD);
-      frozen[p] = snap_result[p].s0_b[31:0];
-      if (!snap_empty[p])
-        fail($sformatf("tributary %0d: frequency with a proportional term 60 visits into its gap", gap[p]));
+    foreach (loop_seeds[g]) begin
+      loop_snapshot(tribs, 4 * g);
+      for (int p = 0; p < 4; p++) begin
+        check_rule(p, MODE_HELD);
+        frozen[4 * g + p] = snap_result[p].s0_b[31:0];
+        if (!snap_empty[p])
+          fail($sformatf("%s: frequency with a proportional term 60 visits into its gap", seed_of(gap[4 * g + p])));
+      end
     end
     clocks(128 * 100);
-    loop_snapshot(tribs, 0);
-    for (int p = 0; p < 4; p++) begin
-      check_rule(p, MODE_HELD);
-      if (snap_result[p].s0_b[31:0] != frozen[p])
-        fail($sformatf("tributary %0d: integrator %h while waiting, %h 100 visits before", gap[p], snap_result[p].s0_b[31:0], frozen[p]));
+    foreach (loop_seeds[g]) begin
+      loop_snapshot(tribs, 4 * g);
+      for (int p = 0; p < 4; p++) begin
+        check_rule(p, MODE_HELD);
+        if (snap_result[p].s0_b[31:0] != frozen[4 * g + p])
+          fail($sformatf("%s: integrator %h while waiting, %h 100 visits before", seed_of(gap[4 * g + p]), snap_result[p].s0_b[31:0], frozen[4 * g + p]));
+      end
     end
-    for (int p = 0; p < 4; p++) begin
-      resume_entry[p] = 0;
-      while (resume_entry[p] < trace[gap[p]].size() && (trace_cycle[gap[p]][resume_entry[p]] < mark || trace[gap[p]][resume_entry[p]] >= 0))
-        resume_entry[p]++;
-      void'(check_played(gap[p], 0, resume_entry[p] < trace[gap[p]].size() ? trace_cycle[gap[p]][resume_entry[p]] - 1 : cycle, "before the gap"));
-      for (int i = resume_entry[p]; i < trace[gap[p]].size(); i++)
-        if (trace[gap[p]][i] >= 0)
-          fail($sformatf("tributary %0d: data word in its gap at cycle %0d", gap[p], trace_cycle[gap[p]][i]));
-      resume_entry[p] = trace[gap[p]].size();
-      source_next[gap[p]] = real'(cycle);
-      source_on[gap[p]] = 1'b1;
-      source_reached[gap[p]] = cycle;
+    for (int q = 0; q < gaps; q++) begin
+      resume_entry[q] = 0;
+      while (resume_entry[q] < trace[gap[q]].size() && (trace_cycle[gap[q]][resume_entry[q]] < mark || trace[gap[q]][resume_entry[q]] >= 0))
+        resume_entry[q]++;
+      void'(check_played(gap[q], 0, resume_entry[q] < trace[gap[q]].size() ? trace_cycle[gap[q]][resume_entry[q]] - 1 : cycle,
+                         $sformatf("(seed %0d) before the gap", source_seed[gap[q]])));
+      for (int i = resume_entry[q]; i < trace[gap[q]].size(); i++)
+        if (trace[gap[q]][i] >= 0)
+          fail($sformatf("%s: data word in its gap at cycle %0d", seed_of(gap[q]), trace_cycle[gap[q]][i]));
+      resume_entry[q] = trace[gap[q]].size();
+      source_next[gap[q]] = real'(cycle);
+      source_on[gap[q]] = 1'b1;
+      source_reached[gap[q]] = cycle;
     end
 
     // the resume: the reference is kept, so the queue plays again once y is small
     clocks(128 * GAP_RESUME_VISITS);
-    for (int p = 0; p < 4; p++)
-      void'(check_played(gap[p], resume_entry[p], cycle, "after its gap"));
-    loop_snapshot(tribs, 0);
-    for (int p = 0; p < 4; p++)
-      check_rule(p, MODE_RUN);
+    for (int q = 0; q < gaps; q++)
+      void'(check_played(gap[q], resume_entry[q], cycle, $sformatf("(seed %0d) after its gap", source_seed[gap[q]])));
+    foreach (loop_seeds[g]) begin
+      loop_snapshot(tribs, 4 * g);
+      for (int p = 0; p < 4; p++)
+        check_rule(p, MODE_RUN);
+    end
     expect_counters_clean("after the gap");
 
     // ref_rst_n alone: every tributary waits and takes its reference anew
     foreach (tribs[i])
-      restart_entry[i] = check_played(tribs[i], i % 4 == 0 ? resume_entry[i / 4] : 0, cycle, "before ref_rst_n");
+      restart_entry[i] = check_played(tribs[i], i % 4 == 0 ? resume_entry[i / 4] : 0, cycle, $sformatf("(seed %0d) before ref_rst_n", source_seed[tribs[i]]));
 
     // The count restarts here, ahead of REF_RESTART, and takes only packets sent
     // while a timestamp is possible. A packet stamped before the reset still counts
@@ -3809,8 +3884,8 @@ module desync_tb;
     ref_mark = cycle;
     wait_status();
     clocks(128 * 20);
-    for (int k = 0; k < 4; k++) begin
-      loop_snapshot(tribs, k);
+    for (int j = 0; j < 4 * loop_seeds.size(); j++) begin
+      loop_snapshot(tribs, j);
       for (int p = 0; p < 4; p++)
         check_rule(p, MODE_HELD);
     end
@@ -3818,10 +3893,10 @@ module desync_tb;
     foreach (tribs[i]) begin
       while (restart_entry[i] < trace[tribs[i]].size() && trace[tribs[i]][restart_entry[i]] >= 0)
         restart_entry[i]++;
-      void'(check_played(tribs[i], restart_entry[i], cycle, "after ref_rst_n"));
+      void'(check_played(tribs[i], restart_entry[i], cycle, $sformatf("(seed %0d) after ref_rst_n", source_seed[tribs[i]])));
     end
-    for (int k = 0; k < 4; k++) begin
-      loop_snapshot(tribs, k);
+    for (int j = 0; j < 4 * loop_seeds.size(); j++) begin
+      loop_snapshot(tribs, j);
       for (int p = 0; p < 4; p++)
         check_rule(p, MODE_RUN);
     end
