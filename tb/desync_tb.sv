@@ -1313,12 +1313,14 @@ module desync_tb;
   //
   // A tributary stops at every visit that finds its queue empty without a packet,
   // and a test's next packet must start it again at its first visit, before the
-  // wait discards a word. With every coefficient at 0 and FILL_SHIFT 0, y at that
-  // visit is (START_STEPS * 163 - m' * 32) >>> 14, which the transit offset of
-  // START_STEPS, added after the reference, holds within -1 to 1 for mean lengths
-  // of 1 to 6.7 slots.
+  // wait discards a word. At FILL_SHIFT 0 and FILL_TARGET 0 the coefficients
+  // below keep the fill term of y at 0 for any fill up to 32 words, while every
+  // tap's product is nonzero, so y at that visit is (START_STEPS * 163 - m' * 32)
+  // >>> 14. The transit offset of START_STEPS, added after the reference, holds it
+  // within -1 to 1 for mean lengths of 1 to 6.7 slots.
   localparam int REFERENCE_PACKETS = 256;
   localparam int START_STEPS = 240;
+  localparam logic [15:0] FAST_COEF[4] = '{16'h0100, 16'h0080, 16'h00C0, 16'h0040};
 
   task automatic take_reference(int tribs[$]);
     bit ok;
@@ -1342,7 +1344,7 @@ module desync_tb;
     end
     for (int p = 0; p < 4; p++)
       for (int i = 0; i < TAPS; i++)
-        write_partition(p, COEF + i, 32'h0);
+        write_partition(p, COEF + i, 32'(FAST_COEF[i % 4]));
     write_all_partitions(FILL_SHIFT, 0);
     // every reference at transit 0, so that a second bring-up keeps the offset
     rtp_offset = 0;
@@ -1440,9 +1442,9 @@ module desync_tb;
     check_run_cancel();
 
     // The tributaries that kept a reference from the checks above run as E1 with
-    // every coefficient at 0, where y at the visit after a packet is within -1 to
-    // 1 only for mean lengths of 2.3 to 8.3 slots. With a shorter mean a tributary
-    // waits on and discards words, so it may start inside a packet.
+    // the bring-up's coefficients, where y at the visit after a packet is within -1
+    // to 1 only for mean lengths of 2.3 to 8.3 slots. With a shorter mean a
+    // tributary waits on and discards words, so it may start inside a packet.
     program_tribs(tribs);
     traffic_tribs = tribs;
     foreach (tribs[i])
