@@ -91,7 +91,7 @@
       "+test=reset_xfer",
       "+test=errors +then=buffers",
       "+test=egress +then=flowtable",
-      "+test=snapshot",
+      "+test=snapshot +then=multi_commit",
       "+test=grants",
       "+test=cold_start +seeds=1,2,3",
       "+test=loop_gap +seeds=1,2,3"

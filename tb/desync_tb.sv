@@ -3945,6 +3945,34 @@ module desync_tb;
       fail($sformatf("%0d of 24 packets played whole from word 0 after a start", whole));
   endtask
 
+  // Packets of one slot back to back in one burst for one tributary, two to four of
+  // them, so that they commit within one visit interval. The phase of each burst
+  // against the visits moves by 37 cycles. Whatever the detector makes of the
+  // commits, every packet must be played whole and in order, with no word from an
+  // empty queue and no drop.
+  task automatic test_multi_commit();
+    int trib = 150;
+    bit ok;
+    start_up();
+    make_fast('{150});
+    take_reference('{150});
+    send_map(1'b0, 1, 100, 0, 1'b1, ok);
+    clocks(16);
+    for (int k = 0; k < 24; k++) begin
+      clocks(37 * k % 128);
+      for (int i = 0; i < 2 + k % 3; i++)
+        plan_ces(trib, 1, FATE_DELIVER);
+      send_burst(0, 1'b0);
+      clocks(128 * 12);
+    end
+    drain(128 * 64);
+    check_top_counters();
+    check_partition_counters();
+    expect_counters_clean("after packets that commit between two visits");
+    if (scoreboard.discarded_words[trib] != 0)
+      fail($sformatf("tributary %0d discarded %0d words", trib, scoreboard.discarded_words[trib]));
+  endtask
+
   // Every run has its own process, which waits for the dispatcher to start it.
   // The simulator inlines every task into the process that calls it, so a single
   // process calling all runs compiles into a few functions too large to build fast.
@@ -3952,7 +3980,7 @@ module desync_tb;
     RUN_NONE, RUN_WORKLOAD, RUN_RESET_CORE, RUN_RESET_AXI, RUN_RESET_REF,
     RUN_RESET_ALL, RUN_RESET_XFER, RUN_ERRORS, RUN_BUFFERS, RUN_EGRESS,
     RUN_FLOWTABLE, RUN_SNAPSHOT, RUN_GRANTS, RUN_COLD_START, RUN_LOOP_GAP,
-    RUN_HEAD_WORD
+    RUN_HEAD_WORD, RUN_MULTI_COMMIT
   } run_kind;
   run_kind active_run = RUN_NONE;
 
@@ -3971,6 +3999,7 @@ module desync_tb;
   initial forever begin wait (active_run == RUN_COLD_START); test_cold_start(); active_run = RUN_NONE; end
   initial forever begin wait (active_run == RUN_LOOP_GAP); test_loop_gap(); active_run = RUN_NONE; end
   initial forever begin wait (active_run == RUN_HEAD_WORD); test_head_word(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_MULTI_COMMIT); test_multi_commit(); active_run = RUN_NONE; end
 
   task automatic run_test(string name);
     case (name)
@@ -3989,6 +4018,7 @@ module desync_tb;
       "cold_start": active_run = RUN_COLD_START;
       "loop_gap": active_run = RUN_LOOP_GAP;
       "head_word": active_run = RUN_HEAD_WORD;
+      "multi_commit": active_run = RUN_MULTI_COMMIT;
       default: begin
         fail($sformatf("no run named %s", name));
         return;
