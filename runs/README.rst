@@ -247,8 +247,9 @@ partition), ``mutants`` (tests and equivalence proofs for the surviving
 mutants), ``compliance`` (the chip-rule figures), ``eco_reset_values`` (the
 model's loop at the reset values that release 1.2 asks for),
 ``loop_model`` (release 2.0's loop against its acceptance matrix in the
-model, and release 1.1's) and ``spare_cells`` (the spare cells' reach and
-count).
+model, and release 1.1's), ``bench_loop`` (the testbench's loop runs at
+several seeds, and its list on release 1.1's RTL and 2.0's) and
+``spare_cells`` (the spare cells' reach and count).
 
 Three files here are written by make rather than by hand. ``compliance.rst``
 holds the chip-rule figures of both routed levels (``make compliance``),

@@ -1,0 +1,213 @@
+Loop runs of the testbench at several seeds
+===========================================
+
+The cold_start and loop_gap runs start 16 sourced tributaries (E1 at +50
+and -50 ppm, T1 at +32 and -32 ppm in every partition, single-slot packets)
+from a cold start at fast rates and gains. loop_gap then opens a gap on
+four of them and resets the timing reference alone in mid-traffic. The
+source phases and RTP origins are random, so each run was repeated at
+other seeds.
+
+Seeds
+-----
+
+At Verilator seeds 1 to 12, loop_gap on commit 6717b64 passed at seeds 1,
+2, 9, 11 and 12 only. ``MAP_MISS`` read 0 against 1 or more expected at
+seeds 3, 4, 5, 7, 8 and 10, and seeds 5, 7 and 8 also played a packet
+before 256 timestamped packets had been sent after ``ref_rst_n``::
+
+   BENCH ERROR 1 at cycle 588891: tributary 165 after ref_rst_n: played packet 12207 at cycle 553929, before 256 packets with timestamps were sent
+   BENCH ERROR 2 at cycle 593683: MAP_MISS reads 0, expected 1 to 2
+
+Cause
+-----
+
+There were two causes, one in the RTL and one in the testbench.
+
+The grant tracker judged a lookup by the entry count and by whether the
+frame base had been taken with ``STATUS.ref_valid`` set, but not by
+``STATUS.ref_valid`` at the lookup, which the interface manual (Bandwidth
+map) also requires. The loop runs send one map only, so a burst during the
+``ref_rst_n`` reset read the timestamp of the map stored before it. At seed
+5 the packet of tributary 165 sent at cycle 363840, 14 cycles after
+``STATUS.ref_valid`` fell, was stamped at cycle 363845 and counted nowhere
+in ``MAP_MISS``. No visit saw it before ``REF_RESTART``, so it became the
+first sample of the new reference, and the tributary started one packet
+ahead of the 256 that the testbench counted.
+
+The testbench restarted its count only once it had read ``STATUS.ref_valid``
+back, 17 cycles or more after the flag rose. At seed 7 the packet of
+tributary 230 sent at cycle 363904, between ``REF_RESTART`` and that read,
+was stamped correctly and counted by the RTL but not by the testbench.
+
+Fix
+---
+
+The tracker's hit now includes ``ref_valid``, a single AND term in
+``rtl/top/grant_tracker.sv``. The testbench restarts the count at the
+``ref_rst_n`` assertion and counts only the packets sent while a timestamp
+is possible. A packet sent in the 128 cycles before the assertion still
+counts, because a visit that first sees it after ``REF_RESTART`` takes it
+as the first sample of the new reference, as the specification states
+(Latency reference).
+
+.. list-table:: loop_gap, Verilator seeds 1 to 12
+   :header-rows: 1
+
+   * - RTL and testbench
+     - Passed
+     - Failed
+   * - 6717b64
+     - 1, 2, 9, 11, 12
+     - 4, 10 (``MAP_MISS``); 5, 7, 8 (``MAP_MISS`` and early play); 3
+       (``MAP_MISS`` and start); 6 (start)
+   * - tracker fix only (seeds 3, 5, 7 and 8 run)
+     - 5, 8
+     - 3 (start); 7 (early play)
+   * - tracker fix and count from the assertion
+     - 1, 2, 4, 5, 7 to 12
+     - 3, 6 (start)
+
+The start failure of seeds 3 and 6 is tributary 246 (T1, -32 ppm), which
+had its reference at visit 1488 and still waited at visit 1700. The
+failures of cold_start at seeds 3, 5 and 7 were settled y of T1
+tributaries below the model's band (-20 and -48 against -17 to 41). The
+model had assumed packets at most 8 cycles late, and in the model with 64
+cycles a T1 source reaches y of -48 and starts up to 81 visits after its
+reference (64 source phases). The case file is now made with packets up to 32 cycles late,
+and cold_start fails when a packet goes in later than its case file
+allows (28 cycles seen with three seeds).
+
+Several seeds in one run
+------------------------
+
+Both runs take ``+seeds=`` with one to four seeds. Each seed drives its own
+group of 16 tributaries (local numbers 16k plus base + 4 x group +
+partition, modulo 16), with phases and origins drawn from the seed and the
+tributary alone, so one group sees the same draw whatever runs beside it.
+The idle tributaries release at the nominal rate all the same, so the
+egress load does not change with the number of groups. The run list has
+seeds 1, 2 and 3 of each.
+
+.. list-table:: Four runs at a time on the branch's RTL
+   :header-rows: 1
+
+   * - Run
+     - Seeds
+     - Result
+     - Time
+   * - cold_start, one group
+     - 1
+     - pass
+     - 10.8 s
+   * - cold_start
+     - 1, 2, 3
+     - pass
+     - 11.7 to 12.4 s
+   * - cold_start
+     - 4 to 12, three a run
+     - fail at 4 (y 44, band -32 to 41), 8 (y -48, band -32 to 44) and 9
+       (I >>> KI 310, band -142 to 127 widened to 261)
+     - 11.9 to 12.2 s
+   * - loop_gap
+     - 1 to 12, three a run
+     - pass
+     - 29.1 to 32.1 s
+
+Release 1.1 and release 2.0
+---------------------------
+
+The run list of this testbench (commit 037d1e5), Verilator seed 1, on
+the RTL of release 1.1 (``rtl/`` of 4be4ff8), of release 2.0 as landed
+(6717b64) and of 2.0 with the tracker fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.1 (4be4ff8)
+     - 2.0 (6717b64)
+     - 2.0 with the fix
+   * - workload
+     - FAIL, 100 errors (idle visits against the model)
+     - PASS
+     - PASS
+   * - reset_core
+     - PASS
+     - PASS
+     - PASS
+   * - reset_axi
+     - PASS
+     - PASS
+     - PASS
+   * - reset_ref
+     - FAIL, 189 errors (y 2486 of a waiting tributary)
+     - PASS
+     - PASS
+   * - reset_all, seed 1 with random reset values
+     - FAIL, 4 errors (frequency rule)
+     - PASS
+     - PASS
+   * - reset_xfer
+     - PASS
+     - PASS
+     - PASS
+   * - errors, then buffers
+     - FAIL, 7 errors (words after a sequence restart)
+     - PASS
+     - PASS
+   * - egress, then flowtable
+     - PASS
+     - PASS
+     - PASS
+   * - snapshot, then multi_commit
+     - FAIL, 58 errors (idle visits against the model)
+     - PASS
+     - PASS
+   * - grants
+     - FAIL, 167 errors (y of a waiting tributary)
+     - PASS
+     - PASS
+   * - cold_start, seeds 1, 2, 3
+     - FAIL, 1668 errors (runs with 2 packets sent)
+     - PASS
+     - PASS
+   * - loop_gap, seeds 1, 2, 3
+     - FAIL, 429 errors (waiting with the integrator moving)
+     - FAIL, ``MAP_MISS`` reads 0, 2 to 5 expected
+     - PASS
+
+Prefilter coefficients and commits between visits
+--------------------------------------------------
+
+The fast bring-up used by most runs wrote zero coefficients, so the tests
+after it never multiplied a tap. It now writes 0x0100, 0x0080, 0x00C0 and
+0x0040, which keep y's fill term at 0 for any fill up to 32 words, so a
+tributary still starts at the visit after its packet. With the reset
+coefficients there, the fill term reached 1 and seven runs of the list
+lost words to a wait. Products of these coefficients never reach y's
+integer part, so the multipliers' upper bits are exercised only by the
+runs at the reset coefficients (cold_start, loop_gap, workload and the
+prefilter check of snapshot).
+
+multi_commit sends two to four single-slot packets of one tributary in
+one burst, so that they commit between two of its visits, at 24 phases,
+and requires every packet whole and in order, with ``UNDERFLOW``,
+``OVERFLOW`` and discarded words at 0. It passes on release 2.0. On
+release 1.1 it fails on ``UNDERFLOW`` (0xe40 to 0xf06 a partition), which
+counts the idle tributaries' words too, so that run does not show whether
+1.1 mishandles the commits themselves.
+
+Open points
+-----------
+
+cold_start fails at seeds 4, 8 and 9 of the twelve tried, on the settled
+bands. Those bands come from the model with a pacer that always has room,
+while in the testbench the egress merge holds releases back. The cause
+is not traced further, so the run list keeps seeds 1, 2 and 3 and these
+stay listed misses.
+
+The two loop runs take about 42 s together, four at a time, against 39 s
+for one seed each. The whole list took 136 s in the sign-off's bench
+check (``signoff run signoff/desync_top.toml --only design,bench``, 17 of
+17 items passed), far over the 40 s that the check advises.
