@@ -202,10 +202,13 @@ Open points
 -----------
 
 cold_start fails at seeds 4, 8 and 9 of the twelve tried, on the settled
-bands. Those bands come from the model with a pacer that always has room,
-while in the testbench the egress merge holds releases back. The cause
-is not traced further, so the run list keeps seeds 1, 2 and 3 and these
-stay listed misses.
+bands (tributaries 232, 74 and 78). Those bands come from the model with a
+pacer that always has room, while in the testbench the egress merge holds
+releases back. In the model, a pacer without room at a random 30% of the
+visits widens the T1 band of y from -32 to 41 to -48 to 169 and that of
+I >>> KI to about +-800, so the misses fit that cause, but the testbench's
+own pattern of held releases was not replayed into the model. The run list
+keeps seeds 1, 2 and 3, and these seeds stay listed misses.
 
 The two loop runs take about 42 s together, four at a time, against 39 s
 for one seed each. The whole list took 136 s in the sign-off's bench
