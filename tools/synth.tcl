@@ -1,4 +1,4 @@
-# words: top=NAME out=DIR sdc=FILE files=LIST [param=NAME=VALUE].. [blackbox=MODULE].. [lib=FILE]..
+# words: top=NAME out=DIR sdc=FILE files=LIST [threads=N] [param=NAME=VALUE].. [blackbox=MODULE].. [lib=FILE]..
 foreach word $argv {
   set key [lindex [split $word =] 0]
   set value [string range $word [expr {[string length $key] + 1}] end]
@@ -50,7 +50,9 @@ read_rtl {*}$options {*}$sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_thread_count 8
+set threads 8
+if {[info exists arg(threads)]} { set threads [lindex $arg(threads) 0] }
+set_thread_count $threads
 
 read_sdc -read_dir /opt/signoff [lindex $arg(sdc) 0]
 

@@ -3,7 +3,7 @@ PNR := laypnr
 THREADS := 8
 
 # synthesis: top, output folder, constraints, file list, further words
-synthesize = $(SYNTH) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) files=$(4) $(5)
+synthesize = $(SYNTH) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) files=$(4) threads=$(THREADS) $(5)
 
 # layout stage: script, level, netlist, constraints
 layout = LEVEL=$(2) BUILD_DIR=build/$(2) THREADS=$(THREADS) NETLIST=$(3) SDC_FILE=$(4) \
