@@ -44,8 +44,7 @@ module loop_filter (
   logic signed [9:0]        deviation_2;
   logic [9:0]               age_2;
   logic [11:0]              length_mean_2;
-  logic [17:0]              deviation_product_4;
-  logic signed [20:0]       age_part_4;
+  logic signed [20:0]       correction_4;
   logic signed [13:0]       correction_term_6;
   logic                     run;
   logic                     keep;
@@ -61,18 +60,18 @@ module loop_filter (
   logic                     run_8;
   logic [7:0]               credit;
   logic [27:0]              phase;
-  logic [17:0]              deviation_offset;
-  logic [17:0]              deviation_term_1;
-  logic [17:0]              deviation_term_2;
-  logic [17:0]              deviation_term_3;
-  logic [17:0]              deviation_product;
-  logic signed [20:0]       age_wide;
-  logic signed [20:0]       age_term_1;
-  logic signed [20:0]       age_term_2;
-  logic signed [20:0]       age_term_3;
-  logic signed [20:0]       length_term;
-  logic signed [20:0]       age_part;
-  logic signed [20:0]       correction;
+  logic [20:0]              deviation_offset;
+  logic [20:0]              deviation_term_1;
+  logic [20:0]              deviation_term_2;
+  logic [20:0]              deviation_term_3;
+  logic [20:0]              age_wide;
+  logic [9:0]               age_inverse;
+  logic [20:0]              age_term_1;
+  logic [20:0]              age_term_2;
+  logic [11:0]              length_inverse;
+  logic [20:0]              length_term;
+  logic [20:0]              correction_offset;
+  logic [20:0]              correction;
   logic signed [20:0]       scaled;
   logic signed [21:0]       error_sum;
   logic                     error_small;
@@ -82,12 +81,10 @@ module loop_filter (
   logic signed [31:0]       integral_7;
   logic [27:0]              nominal;
   logic signed [36:0]       proportional;
-  logic signed [37:0]       offset_sum;
-  logic signed [37:0]       offset_8;
-  logic signed [31:0]       integral_out_8;
+  logic signed [37:0]       frequency_sum;
+  logic signed [37:0]       frequency_8;
   logic signed [21:0]       error_8;
   logic signed [31:0]       integral_8;
-  logic signed [37:0]       frequency_sum;
   logic [27:0]              frequency_9;
   logic [28:0]              phase_sum;
   logic                     carry;
@@ -147,13 +144,12 @@ module loop_filter (
 
   always_ff @(posedge hop_clock_4) begin
     carried_4 <= carried_2;
-    deviation_product_4 <= deviation_product;
-    age_part_4 <= age_part;
+    correction_4 <= correction;
   end
 
   always_ff @(posedge hop_clock_6) begin
     carried_6 <= carried_4;
-    correction_term_6 <= 14'((correction >>> 7) >>> (3'd7 - fill_shift));
+    correction_term_6 <= 14'((correction_4 >>> 7) >>> (3'd7 - fill_shift));
   end
 
   always_ff @(posedge stage_clock[8]) begin
@@ -173,24 +169,25 @@ module loop_filter (
 
   // Phase error of the fill held after the last packet, in words (Q13):
   // d * (216 or 163) + age * (516 or 389) - length_mean * 32, the constants
-  // for E1 or T1 as shifts and adds. The deviation lies within +-511, so it
-  // enters offset by 512 and unsigned, and the offset times the constant is
-  // taken off with the age part. The two parts are added at stage 5.
-  assign deviation_offset = 18'({~deviation_2[9], deviation_2[8:0]});
+  // for E1 or T1 as shifts and adds in one sum. The deviation enters offset
+  // by 512, and the age and length terms that are taken off enter inverted,
+  // so every term is unsigned and one constant per type removes the offsets.
+  assign deviation_offset = 21'({~deviation_2[9], deviation_2[8:0]});
   assign deviation_term_1 = type_2 ? deviation_offset << 5 : deviation_offset << 6;
   assign deviation_term_2 = type_2 ? deviation_offset << 1 : deviation_offset << 4;
   assign deviation_term_3 = type_2 ? deviation_offset : deviation_offset << 3;
-  assign deviation_product = (deviation_offset << 7) + deviation_term_1 + deviation_term_2 + deviation_term_3;
 
   assign age_wide = 21'(age_2);
-  assign age_term_1 = type_2 ? age_wide <<< 8 : age_wide <<< 9;
-  assign age_term_2 = type_2 ? age_wide <<< 7 : 21'sd0;
-  assign age_term_3 = type_2 ? age_wide : 21'sd0;
-  assign length_term = 21'(length_mean_2) <<< 5;
-  assign age_part = (age_wide <<< 2) + age_term_1 + age_term_2 + age_term_3 - length_term
-                    - (type_2 ? 21'sd83456 : 21'sd110592);
+  assign age_inverse = ~age_2;
+  assign age_term_1 = type_2 ? 21'(age_inverse) << 7 : 21'd0;
+  assign age_term_2 = type_2 ? age_wide : 21'd0;
+  assign length_inverse = ~length_mean_2;
+  assign length_term = 21'(length_inverse) << 5;
+  assign correction_offset = type_2 ? 21'd345440 : 21'd241632;
 
-  assign correction = 21'(deviation_product_4) + age_part_4;
+  assign correction = (deviation_offset << 7) + deviation_term_1 + deviation_term_2 + deviation_term_3
+                      + (age_wide << 9) + (age_wide << 2) + age_term_1 + age_term_2 + length_term
+                      - correction_offset;
 
   // error, mode and integrator
   // ten products shifted right by 15 always fit in 21 bits, so y needs no
@@ -199,7 +196,7 @@ module loop_filter (
   assign error_sum = 22'(scaled) + 22'(correction_term_6);
   assign error_small = error_sum[21:1] == 21'd0 || error_sum == -22'sd1;
   assign run_next = keep_6 || (may_start_6 && error_small);
-  assign integral_sum = 33'(integral) + 33'(scaled) + 33'(correction_term_6);
+  assign integral_sum = 33'(integral) + 33'(error_sum);
 
   always_ff @(posedge stage_clock[7]) begin
     error_7 <= error_sum;
@@ -216,25 +213,22 @@ module loop_filter (
   // gains
   assign nominal = type_6 ? nom_t1 : nom_e1;
   assign proportional = fill_nonzero_6 ? 37'(error_7) <<< kp : 37'sd0;
-  assign offset_sum = 38'(nominal) + 38'(proportional);
+  assign frequency_sum = 38'(nominal) + 38'(proportional) + 38'(integral_7 >>> ki);
 
   always_ff @(posedge stage_clock[8]) begin
-    offset_8 <= offset_sum;
-    integral_out_8 <= integral_7 >>> ki;
+    frequency_8 <= frequency_sum;
     error_8 <= error_7;
     integral_8 <= integral_7;
   end
 
   // nco frequency, the exact sum clamped
-  assign frequency_sum = offset_8 + 38'(integral_out_8);
-
   always_ff @(posedge stage_clock[9]) begin
-    if (frequency_sum[37]) begin
+    if (frequency_8[37]) begin
       frequency_9 <= '0;
-    end else if (frequency_sum[36:28] != 9'd0) begin
+    end else if (frequency_8[36:28] != 9'd0) begin
       frequency_9 <= '1;
     end else begin
-      frequency_9 <= frequency_sum[27:0];
+      frequency_9 <= frequency_8[27:0];
     end
   end
 
