@@ -12,7 +12,7 @@ PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: all ci cases flow synth outline floorplan place cts route final views pictures check-floorplan early \
-	slack clean-flow taps-sweep loop-model-run FORCE
+	slack clean-flow taps-sweep loop-model-run partition-cells FORCE
 
 all: flow
 
@@ -62,6 +62,23 @@ taps-sweep: $(PART)/synth.hash
 	  $(call synthesize,desync_part,$(PART)/taps/$$taps,constraints/desync_part.func.sdc,$(PART)/taps/$$taps/files.lst,param=TAPS=$$taps) > $(PART)/taps/$$taps/synth.log 2>&1; \
 	  echo "TAPS=$$taps cells=$$($(call count_cells,$(PART)/taps/$$taps/cells.txt))"; \
 	done
+
+# Partition cells by function (scripts/partition_cells.py): the RTL of each
+# release in CELLS_COMPARE (label=commit) is taken from git and synthesized
+# as above, and the table compares them with this tree's netlist.
+CELLS_COMPARE ?= 1.1=4be4ff8 2.0=6717b64
+
+partition-cells: $(PART)/synth/desync_part.v
+	@for item in $(CELLS_COMPARE); do \
+	  folder=$(BUILD)/cells/$${item%%=*}; \
+	  rm -rf $$folder && mkdir -p $$folder && git archive $${item#*=} rtl | tar -x -C $$folder || exit 1; \
+	  ls $(CURDIR)/$$folder/rtl/common/*.sv $(CURDIR)/$$folder/rtl/part/*.sv > $$folder/files.lst; \
+	  $(call synthesize,desync_part,$$folder,constraints/desync_part.func.sdc,$$folder/files.lst,param=TAPS=$(PART_TAPS)) \
+	    > $$folder/synth.log 2>&1 || { echo "synthesis of $$item failed"; exit 1; }; \
+	  echo "$$item logic cells: $$($(call count_cells,$$folder/cells.txt))"; \
+	done
+	python3 scripts/partition_cells.py $(foreach item,$(CELLS_COMPARE),$(firstword $(subst =, ,$(item)))=$(BUILD)/cells/$(firstword $(subst =, ,$(item)))/desync_part.v) \
+	  tree=$(PART)/synth/desync_part.v | tee $(BUILD)/cells/table.rst
 
 # Outline of both levels. It was frozen at RTL freeze from the partition's
 # synthesized cell area then (release 1.0, in um2), and a later RTL is placed
