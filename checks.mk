@@ -39,7 +39,7 @@ flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST
 clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_slew_over_limit_*=0' \
 	--max 'capture_ahead_of_sram_*=0'
 
-.PHONY: signoff release-table own-checks check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
+.PHONY: signoff release-table own-checks loop-unit check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	floorplan-bounds spare-grid check-loop-latency check-flat-timing check-antenna check-selftest check-spares
 
 # signoff
@@ -199,6 +199,21 @@ check-reset: $(CHECKS)/reset/sim.log
 # state read to NCO write-back at every partition's S1 macro, from the same run
 check-loop-latency: $(CHECKS)/reset/sim.log
 	$(figures) $< --max loop_latency_cycles=12 --min loop_visits=64
+
+# The partition's RTL against the model's visit step, visit by visit: the
+# transit register, write pointer, sample and T rows as read, the S rows
+# written, the releases and the words played, on twelve sources that cover
+# both types, several commits between visits, a gap, a sequence restart, a
+# rail, losses and overflow. Outside ci, about a minute.
+LOOP_UNIT := $(CHECKS)/loop_unit
+
+loop-unit:
+	@mkdir -p $(LOOP_UNIT)
+	{ ls $(SIM_MODELS) && printf '%s\n' $(abspath $(PART_RTL) scripts/loop_unit_tb.sv); } > $(LOOP_UNIT)/files.f
+	rm -f $(LOOP_UNIT)/log.txt
+	$(call simulate,$(LOOP_UNIT),loop_unit_tb) > $(LOOP_UNIT)/sim.log 2>&1
+	python3 scripts/loop_unit_check.py $(LOOP_UNIT)/log.txt --min-visits 1200000 \
+	  > $(LOOP_UNIT)/check.log 2>&1; status=$$?; tail -4 $(LOOP_UNIT)/check.log; exit $$status
 
 # Each level is held at placement to its floorplan utilization, within the
 # five points that placement repair and the scan swap may add or that the
