@@ -550,15 +550,18 @@ formed in cycles 2 to 6 and added to y after the adder tree, and the mode
 follows y, so the loop latency stays 11. At other TAPS the tap rows have
 no room for the fields, and the RTL stops elaboration at any TAPS but 4.
 
-Synthesis gives the partition 22,635 logic cells against release 1.1's
-21,077, 1,558 or 7.4% more, over the 2% that the plan allowed. The loop
-filter grows from 1,447 to 2,323 cells (the age, deviation and length
-terms with their constants, P's left shift and the wider frequency sum),
-the state step adds 398, and the wider T write register and the pacer the
-rest; the flops of the transit register are those of release 1.1. In the
-frozen outline the partition's cells then fill 62.9% of its core less
-SRAMs at synthesis (``flow/outline.py``), and 69.2% at placement
-(``make check-utilization``), against 66.25% in release 1.1.
+Synthesis gives the partition 22,612 logic cells against release 1.1's
+21,077, 1,535 or 7.3% more, over the 2% that the plan allowed. The
+correction terms with their constants, the reference, P's left shift with
+the wider frequency sum, the length and age, the T rows' state bits and the
+pacer's flags make up the increase; the flops of the transit register are
+those of release 1.1. The correction is summed as one tree and registered
+once at stage 4, and the frequency is summed at stage 8 and clamped at
+stage 9. In the frozen outline the partition's cells fill 62.7% of its
+core less SRAMs at synthesis (``flow/outline.py``). The run record
+"Partition cells of the release 2.0 loop" gives the cells by function. The
+first 2.0 build placed at 69.2% (``make check-utilization``), against
+66.25% in release 1.1.
 
 
 Throughput
