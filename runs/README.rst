@@ -26,6 +26,14 @@ count of tracks over the adjusted capacity. Area is the outline.
      -
      -
      -
+   * - ``partition_loop_cells`` (release 2.0's loop, reduced)
+     - synthesis, TAPS 4
+     - +0.20 (estimate)
+     -
+     -
+     -
+     -
+     -
    * - ``partition_place``
      - placement, TAPS 7
      - +0.222
