@@ -281,8 +281,13 @@ of its modes, which counts as a failure:
      - registers free, paired by name where they match
      - equivalent, 6 s
 
-The register merges therefore rest on the two benches and on the algebra
-above, and the combinational change on the proof.
+A miter of the two loop filters alone, with the gated clocks taken as
+enables and the stage enables driven as the sequencer drives them, was also
+tried with the open prover (k-induction of depth 20 on z3). It ran out of
+its 30-minute budget without an answer and was not kept. The register
+merges therefore rest on the two benches and on the algebra above, and the
+combinational change on the proof. The reduced RTL's own synthesized
+netlist was proved equal to it (``make equiv-part`` with that netlist, 6 s).
 
 Proposed and not made
 ---------------------
