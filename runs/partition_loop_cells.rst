@@ -2,8 +2,8 @@ Partition cells of the release 2.0 loop
 =======================================
 
 Release 2.0's RTL synthesizes to 22,590 partition logic cells against
-release 1.1's 21,077, 1,513 or 7.2% more (the specification's figure of
-22,635 came from an earlier build of the same RTL). The plan allowed 2%,
+release 1.1's 21,077, 1,513 or 7.2% more. The specification gave 22,635
+for the same commit, and the difference was not traced. The plan allowed 2%,
 about 21,500. In the outline frozen at release 1.0's cell area the
 partition's cells fill 63.1% of the core less SRAMs at synthesis
 (``flow/outline.py``), against 60.0% for release 1.1.
@@ -325,5 +325,8 @@ Not run
 -------
 
 The layout was not run on the reduced RTL, so the utilization at placement
-(69.2% for release 2.0, band 60 + 5) was not measured again. Mutants,
-coverage and the gate-level runs of sign-off were not run.
+(69.2% for the first 2.0 build, band 60 + 5) was not measured again, and
+the pending row of the partition's utilization still holds release 1.1's
+figure. Mutants, coverage, the gate-level runs and the equivalence of a
+routed netlist were not run, nor the model's loop runs, whose code did not
+change. ``make loop-unit`` runs outside ci.
