@@ -323,3 +323,202 @@ Weaknesses seen
   first header also fails its length, the case that adds 2 to ``LEN_ERR``
   in one cycle.
 - The whole bench now takes 89 s in Verilator, mostly the ``reset_ref`` run.
+
+Release 2.0 draw
+----------------
+
+Runs: ``signoff run signoff/desync_part.toml --only
+design,bench,coverage,mutants`` and the same for ``desync_top``, on
+6717b64 (the RTL of 6dc7e14 and the bench of 786bcc4), six cores each, one
+after the other on a shared machine. The partition's bench is the top's
+bench with the ``workload`` run alone, and the top's has all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - All
+     - Control
+     - Time
+   * - ``desync_part``
+     - 98.8% (642 of 650)
+     - 98.2% (275 of 280)
+     - 25 of 30, FAIL
+     - 19 of 20
+     - 14 min
+   * - ``desync_top``
+     - 99.2% (1,251 of 1,261)
+     - 98.7% (520 of 527)
+     - 26 of 30
+     - 17 of 20
+     - 39 min
+
+The bars are 26 of 30 and 14 of 20, so the partition misses the first by
+one mutant. Beyond the counted draws, the partition proved 30, 108 and 109
+equivalent and set 10, 27 and 102 aside by rule. The top proved 18, 97, 105
+and 111 equivalent and set 103 aside. Two top mutants (16 and 104) hang the
+``snapshot`` run and count as caught.
+
+Lines and branches not reached are the same at both levels: the
+integrator's saturation and the credit's ceiling in ``loop_filter``, and the
+same-cycle commit bypass in the payload buffer (``payload_buffer.sv:92``).
+The partition also misses the frequency clamp at 0, and the top misses the
+test-mode arm of the reset synchronizer and the default arms of two case
+statements in ``core_regs``.
+
+The loop logic of release 2.0 is in the draw. At the partition, mutants 2
+(the transit subtraction), 9 (the age in ``loop_state``) and 21, 25, 32 and
+107 (the per-tributary transit register of ``phase_detector``) fall in it.
+At the top, mutants 0 (``release_ais``), 5, 99 and 112 (the transit
+register) and 6 (the reference sum in ``loop_state``) do. No mutant fell in
+the age, deviation and length terms that release 2.0 added to
+``loop_filter``. Six of the eleven are survivors, every one in the transit
+register or the reference arithmetic.
+
+Survivors
+~~~~~~~~~
+
+Each mutant below that has a test was run by hand on the sign-off build's
+mutated netlist with a draft of the test, in a copy of the bench kept in
+the build folder, and the same draft passed with no mutant on. The
+survivors that release 1.1 knew are marked with their number then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - Partition 11
+     - ``egress_ready`` loads 1 out of reset (``out_ready`` stuck at 1), so
+       the pacer ignores the merge's ready.
+     - Caught by the ``egress`` run, which holds ``egr_ready`` low for
+       2,000 cycles (85 scoreboard errors). The partition's bench does not
+       run it.
+   * - Partition 21
+     - The next value of local tributary 58's rtog is inverted, so it
+       toggles at every commit and every visit after a commit is an event.
+       The tributary never takes a reference.
+     - Caught by the ``grants`` run, whose deviation sweep takes local 58
+       through a reference (tributary 186: y 830 against 626 to 654). The
+       same mutant at local 46 (25) is caught by the workload, which takes
+       a reference there.
+   * - Partition 24
+     - Bit 1 of local tributary 58's write pointer stuck at 0.
+     - Caught by the ``grants`` run (the same y, and ``OVERFLOW`` 11 and 12
+       in partitions 0 and 2).
+   * - Partition 31
+     - ``ev_underflow`` is 0 out of reset, so ``UNDERFLOW`` never counts.
+     - No run expects a non-zero ``UNDERFLOW``. Test 1 below.
+   * - Partition 32
+     - Local tributary 8's commit gate opens for every other tributary's
+       commit and never for its own.
+     - Its own sequence restart is not seen. Test 2 below.
+   * - Partition 107
+     - Local tributary 13's commit gate never opens.
+     - As 32. Test 2 below.
+   * - Top 5
+     - Partition 1, local 35: rtog loads 1 at every commit.
+     - A restart after the first packet is not seen. Test 2 with
+       tributary 99.
+   * - Top 6
+     - Partition 1: bit 0 of the reference sum is dropped while the
+       reference is acquired.
+     - The reference is one step low when the differences are odd. Test 3
+       below.
+   * - Top 23 (1.1: 22)
+     - Bit 18 of the Gray-coded reference count's synchronizer stuck at 0.
+     - The timestamps change from count 2^18 on (13.5 ms at 19.44 MHz).
+       Release 1.1 caught it in ``reset_ref``, which ran the count past
+       2^18 in 78 s. The 2.0 bench runs it to 2^16 plus 1,000 only, so
+       the mutant survives as a long counter. Running the count past 2^18
+       again would cost about 70 s of bench time.
+   * - Top 25 (1.1: 24)
+     - The realigner's ``window_valid`` never reset.
+     - Proved equivalent (``make prove-mutants``, mutant24).
+   * - Top control 91 (1.1: 91)
+     - ``run_count != 0`` stuck at 1 in partition 1's ``run_take``.
+     - Proved equivalent under the buffer's hazard checks (mutant91).
+   * - Top control 94 (1.1: 94)
+     - The payload buffer's ``words_left`` held at its start value.
+     - Not caught, as in release 1.1. Only a zero start state shows it,
+       which the bench cannot choose.
+   * - Top control 112
+     - Partition 3, local 34: the commit gate is always open (``!rst_n``
+       stuck at 1), so the transit register takes the length of any packet
+       in flight and toggles rtog while ``apply_restart`` is held.
+     - Test 4 below.
+
+Release 1.1's top mutant 15 is not drawn any more. The enable of
+``g_cfg[1]``'s gate gained the ``RESTART`` term, so its text changed, and
+number 15 is now a caught mutant of ``g_cfg[1].wdata``. Its proof stays in
+``make prove-mutants`` for the mutation that it was written for.
+
+The surviving mutants in ``phase_detector`` and ``loop_state`` (partition
+21, 32 and 107, top 5, 6 and 112) sit in the detector, which the next RTL
+revision changes, so their numbers will move. Partition 24 and top 91 and
+94 (payload buffer), partition 31 (pacer), partition 11 (the partition's
+input registers) and top 23 and 25 (reference count and realigner) sit in
+units that the revision leaves alone.
+
+Tests for the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The transit register, the ingress state and their clock gates are one
+copy per tributary, so a mutant there is caught only by a test that takes
+its own local number through the path in question. Partition 21, 24, 32
+and 107 and top 5 and 112 are of this kind, at local numbers that the
+runs do not use for it. The partition's bench can take the ``egress`` and ``grants`` runs,
+which catch 11, 21 and 24, but with 5.6 s and 18.9 s of processor time
+beside the workload's 23.9 s they take it to 48 s against the 40 s that the
+sign-off command asks for. The workload can instead hold ``egr_ready`` low
+for a while and take local tributary 58 through a reference and checked
+packets, as it does local 46.
+
+1. Underflow. Partition 0 with ``NOM_E1`` 0, so that idle tributaries
+   release nothing, and one fast tributary (tributary 9, made fast and
+   given its reference as ``take_reference`` does), idle for eight visits.
+   Then ``egr_ready`` is held low, after 6 visits (768 cycles) one
+   single-slot packet is sent to the tributary, and ``egr_ready`` rises 12
+   visits later. The tributary starts while the pacer's output is held, so
+   every visit reads a fill that still counts the words of releases not
+   yet played, and the releases beyond the packet's two words find the
+   queue empty. ``UNDERFLOW`` of partition 0 must then be at least 1, and
+   the tributary plays its two words and then 0xFFFFFFFF. The draft read
+   6, 5, 4 and 3 for waits of 5 to 8 visits and 0 for 4 visits, and 0
+   with mutant 31.
+2. Sequence restart of a running tributary, one tributary a partition so
+   that no other restart shares its partition: local 8 in partitions 0
+   and 2, local 13 in partitions 1 and 3 (99 in place of 77 for top 5).
+   Each takes its reference, plays one packet of two slots, then gets a
+   single-slot packet numbered 16 above its last. None of that packet's
+   words may be played within 8 visits, as in the ``buffers`` run for
+   tributary 75. The draft failed with partition 32 and 107 and top 5.
+3. Reference sum. Tributary 71 (partition 1, local 7), fast, with
+   ``FILL_SHIFT`` 7, gets one single-slot packet at transit S and then
+   259 at S + 3 steps. The reference takes the first 256, whose 255
+   differences sum to 765, so it is S + 2. One packet at S + 53 steps
+   follows. After 1,040 visits the age is held at 1023, so y is exact:
+   3,109 for d = 51. The mutant reads 3,111 (d = 52).
+4. Length of another tributary's packets. Tributary 226 (partition 3,
+   local 34), fast, with ``FILL_SHIFT`` 7, takes its reference from 260
+   single-slot packets. Then one single-slot packet of its own and one
+   eight-slot packet of tributary 205 go out in one burst. 1,500 cycles
+   later y must lie in the band for a mean length of one slot and
+   deviation 0. The draft read y -31 in a band of -37 to -22, and -59 with
+   mutant 112.
+
+Proofs
+~~~~~~
+
+No survivor of release 2.0 changes no output, so no set-up was added.
+``make -j2 prove-mutants`` on 6717b64 gave every verdict that the target
+expects in 1,197 s on the loaded machine: mutant24 prove PASS (1 s) and
+differ FAIL (0 s), mutant91 prove PASS (493 s), both PASS (307 s) and
+differ FAIL (93 s), mutant15 prove PASS (5 s), differ FAIL (15 s) and
+reach PASS (60 s).
+
+Not run: gate-level simulation, and any seed of the draw but the default.
+The new tests are drafts in the build folder and are not in the bench.
