@@ -356,7 +356,9 @@ bench with the ``workload`` run alone, and the top's has all twelve runs.
      - 39 min
 
 The bars are 26 of 30 and 14 of 20, so the partition misses the first by
-one mutant. Beyond the counted draws, the partition proved 30, 108 and 109
+one mutant, and ``signoff/pending`` lists the miss. A second partition run
+with that row drew the same mutants with the same verdicts and reported
+the check open (13 min). Beyond the counted draws, the partition proved 30, 108 and 109
 equivalent and set 10, 27 and 102 aside by rule. The top proved 18, 97, 105
 and 111 equivalent and set 103 aside. Two top mutants (16 and 104) hang the
 ``snapshot`` run and count as caught.
