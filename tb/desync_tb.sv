@@ -1322,7 +1322,7 @@ module desync_tb;
   localparam int START_STEPS = 240;
   localparam logic [15:0] FAST_COEF[4] = '{16'h0100, 16'h0080, 16'h00C0, 16'h0040};
 
-  task automatic take_reference(int tribs[$]);
+  task automatic take_reference(int tribs[$], int cycles_each = 32);
     bit ok;
     bit was_traced[int];
     int missing[$];
@@ -1355,8 +1355,8 @@ module desync_tb;
     foreach (tribs[i])
       crowd[tribs[i] / 64]++;
     foreach (crowd[p])
-      if (32 * crowd[p] > spacing)
-        spacing = 32 * crowd[p];
+      if (cycles_each * crowd[p] > spacing)
+        spacing = cycles_each * crowd[p];
     for (int p = 0; p < 4; p++) begin
       nominal[p] = nominal_t1[p];
       if (spacing > 300)
@@ -3973,6 +3973,191 @@ module desync_tb;
       fail($sformatf("tributary %0d discarded %0d words", trib, scoreboard.discarded_words[trib]));
   endtask
 
+  // Sixteen local tributaries of each partition, every local number in one
+  // partition, so that a fault of one local number shows in every copy
+  function automatic int tributary_partition(int local_trib);
+    return (2 * local_trib + local_trib / 2 + 2) % 4;
+  endfunction
+
+  task automatic expect_events_clear(string when);
+    expect_counters_clean(when);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(partition_address(p, SEQ_GAP), 32'd0, $sformatf("partition %0d SEQ_GAP %s", p, when));
+      expect_register(partition_address(p, ABORTED), 32'd0, $sformatf("partition %0d ABORTED %s", p, when));
+    end
+    check_top_counters();
+  endtask
+
+  // words of a traced tributary's packet, whole and in order, and nothing else
+  function automatic bit played_only(int trib, int packet, int words);
+    int played[$];
+    foreach (trace[trib][i])
+      if (trace[trib][i] >= 0)
+        played.push_back(trace[trib][i]);
+    if (played.size() != words)
+      return 1'b0;
+    foreach (played[i])
+      if (played[i] != packet * 16 + i)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_tributaries();
+    bit ok;
+    int alloc = 0;
+    int sizes[6] = '{1, 1, 2, 4, 8, 2};
+    int chosen[4][$];
+    int tribs[$];
+    int trib;
+    int packet_of[int];
+    int quiet;
+    logic [31:0] value;
+    start_up();
+    expect_events_clear("right after power-up");
+
+    // Every queue of every partition takes 16 slots in packets of 1, 1, 2, 4 and 8
+    // slots, which carries its write pointer through every bit, and then drops a
+    // packet of two. A zero increment and a FILL_TARGET above any fill stop every
+    // NCO, so no queue word is read meanwhile. Each tributary's packets are 255
+    // packets apart, so no commit of its own is still in flight at its next one.
+    write_all_partitions(NOM_E1, 32'd0);
+    write_all_partitions(FILL_TARGET, 32'd63);
+    for (int t = 0; t < 256; t++)
+      tribs.push_back(t);
+    program_tribs(tribs);
+    send_map(1'b0, 16, 40, 300, 1'b1, ok);
+    clocks(16);
+    foreach (sizes[k])
+      for (int t = 0; t < 256; t++) begin
+        plan_ces(t, sizes[k], k < 5 ? FATE_DELIVER : FATE_DROP);
+        if (plan.size() == 8) begin
+          send_burst(alloc, 1'b0);
+          alloc = (alloc + 1) % 16;
+        end
+      end
+    clocks(64);
+    check_top_counters();
+    check_partition_counters();
+    for (int p = 0; p < 4; p++)
+      expect_register(partition_address(p, UNDERFLOW), 32'd0, $sformatf("partition %0d UNDERFLOW with every NCO stopped", p));
+
+    // a core reset alone clears what the queues counted
+    pulse_core_reset();
+    wait_core_ready();
+    expect_events_clear("right after a core reset");
+
+    // every local number takes its reference and starts
+    tribs.delete();
+    for (int t = 0; t < 64; t++) begin
+      chosen[tributary_partition(t)].push_back(t);
+      tribs.push_back(64 * tributary_partition(t) + t);
+    end
+    // Rounds of 300 cycles for 16 tributaries a partition leave the pacer behind,
+    // which builds up credits but no backlog in the queues.
+    make_fast(tribs);
+    take_reference(tribs, 16);
+    foreach (tribs[i])
+      traced[tribs[i]] = 1'b1;
+
+    // Underflow: one running tributary a partition with the others stopped. With
+    // egress held, its 5-slot packet fills the egress path and leaves a few words
+    // in its queue. It is released again at every visit that finds words there, so
+    // more words are released than the queue holds, and those beyond its packet
+    // must play from an empty queue and count in UNDERFLOW. The credits that the
+    // reference rounds left are spent first with every increment at zero, because
+    // their AIS words would take the pacer's room.
+    write_all_partitions(NOM_T1, 32'd0);
+    write_all_partitions(NOM_E1, 32'd0);
+    quiet = 0;
+    for (int i = 0; i < 40000 && quiet < 300; i++) begin
+      @(posedge clk);
+      quiet = (egr_valid && egr_ready) ? 0 : quiet + 1;
+    end
+    if (quiet < 300)
+      fail("egress never went quiet with every increment at zero");
+    for (int p = 0; p < 4; p++) begin
+      write_partition(p, TYPE_LO, 32'(64'd1 << chosen[p][0]));
+      write_partition(p, TYPE_HI, 32'((64'd1 << chosen[p][0]) >> 32));
+    end
+    write_all_partitions(NOM_T1, 32'h0FFF_FFFF);
+    to_negedge();
+    egr_ready = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      trib = 64 * p + chosen[p][0];
+      trace[trib].delete();
+      packet_of[trib] = next_packet;
+      plan_ces(trib, 5, FATE_DELIVER);
+    end
+    send_burst(0, 1'b0);
+    clocks(128 * 20);
+    to_negedge();
+    egr_ready = 1'b1;
+    clocks(128 * 12);
+    for (int p = 0; p < 4; p++) begin
+      trib = 64 * p + chosen[p][0];
+      if (!played_only(trib, packet_of[trib], 10))
+        fail($sformatf("tributary %0d: words %p for a packet of 5 slots behind a held egress", trib, trace[trib]));
+      read_register(partition_address(p, UNDERFLOW), value);
+      $display("partition %0d UNDERFLOW %0d", p, value);
+      if (value == 0)
+        fail($sformatf("partition %0d UNDERFLOW reads 0 after more releases than queue words", p));
+    end
+    make_fast(tribs);
+
+    // Sequence restarts, one tributary a partition at a time. The restarted one
+    // drops its reference and plays none of its packet, while every tributary not
+    // yet restarted keeps its reference and plays its next packet whole.
+    for (int round = 0; round < 16; round++) begin
+      foreach (tribs[i])
+        trace[tribs[i]].delete();
+      for (int p = 0; p < 4; p++) begin
+        trib = 64 * p + chosen[p][round];
+        packet_of[trib] = next_packet;
+        plan_ces(trib, 1, FATE_DELIVER, (seq_send[trib] + 16) & 16'hFFFF);
+      end
+      send_burst(1, 1'b0);
+      clocks(128 * 2);
+      for (int p = 0; p < 4; p++)
+        for (int i = round + 1; i < 16; i++) begin
+          trib = 64 * p + chosen[p][i];
+          packet_of[trib] = next_packet;
+          plan_ces(trib, 1, FATE_DELIVER);
+          if (plan.size() == 8) begin
+            send_burst(2 + alloc, 1'b0);
+            alloc = (alloc + 1) % 14;
+          end
+        end
+      if (plan.size() > 0)
+        send_burst(2 + alloc, 1'b0);
+      clocks(128 * 4);
+      for (int p = 0; p < 4; p++)
+        for (int i = round; i < 16; i++) begin
+          trib = 64 * p + chosen[p][i];
+          if (i == round && !played_only(trib, packet_of[trib], 0))
+            fail($sformatf("tributary %0d played %p after its sequence restarted", trib, trace[trib]));
+          if (i > round && !played_only(trib, packet_of[trib], 2))
+            fail($sformatf("tributary %0d played %p for packet %0d after tributary %0d restarted", trib, trace[trib], packet_of[trib], 64 * p + chosen[p][round]));
+        end
+    end
+    check_top_counters();
+    check_partition_counters();
+
+    // A core reset while egress is held clears UNDERFLOW too
+    foreach (tribs[i]) begin
+      traced[tribs[i]] = 1'b0;
+      trace[tribs[i]].delete();
+    end
+    to_negedge();
+    egr_ready = 1'b0;
+    clocks(128);
+    pulse_core_reset();
+    clocks(8);
+    to_negedge();
+    egr_ready = 1'b1;
+    wait_core_ready();
+    expect_events_clear("right after a core reset with egress held");
+  endtask
+
   // Every run has its own process, which waits for the dispatcher to start it.
   // The simulator inlines every task into the process that calls it, so a single
   // process calling all runs compiles into a few functions too large to build fast.
@@ -3980,7 +4165,7 @@ module desync_tb;
     RUN_NONE, RUN_WORKLOAD, RUN_RESET_CORE, RUN_RESET_AXI, RUN_RESET_REF,
     RUN_RESET_ALL, RUN_RESET_XFER, RUN_ERRORS, RUN_BUFFERS, RUN_EGRESS,
     RUN_FLOWTABLE, RUN_SNAPSHOT, RUN_GRANTS, RUN_COLD_START, RUN_LOOP_GAP,
-    RUN_HEAD_WORD, RUN_MULTI_COMMIT
+    RUN_HEAD_WORD, RUN_MULTI_COMMIT, RUN_TRIBUTARIES
   } run_kind;
   run_kind active_run = RUN_NONE;
 
@@ -4000,6 +4185,7 @@ module desync_tb;
   initial forever begin wait (active_run == RUN_LOOP_GAP); test_loop_gap(); active_run = RUN_NONE; end
   initial forever begin wait (active_run == RUN_HEAD_WORD); test_head_word(); active_run = RUN_NONE; end
   initial forever begin wait (active_run == RUN_MULTI_COMMIT); test_multi_commit(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_TRIBUTARIES); test_tributaries(); active_run = RUN_NONE; end
 
   task automatic run_test(string name);
     case (name)
@@ -4019,6 +4205,7 @@ module desync_tb;
       "loop_gap": active_run = RUN_LOOP_GAP;
       "head_word": active_run = RUN_HEAD_WORD;
       "multi_commit": active_run = RUN_MULTI_COMMIT;
+      "tributaries": active_run = RUN_TRIBUTARIES;
       default: begin
         fail($sformatf("no run named %s", name));
         return;
