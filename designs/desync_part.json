@@ -61,7 +61,8 @@
     ],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tributaries"
     ]
   },
   "spec": "doc/specification.rst",

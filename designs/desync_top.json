@@ -88,7 +88,7 @@
       "+test=reset_axi",
       "+test=reset_ref",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reset_xfer",
+      "+test=reset_xfer +then=tributaries",
       "+test=errors +then=buffers",
       "+test=egress +then=flowtable",
       "+test=snapshot +then=multi_commit",
