@@ -3973,8 +3973,8 @@ module desync_tb;
       fail($sformatf("tributary %0d discarded %0d words", trib, scoreboard.discarded_words[trib]));
   endtask
 
-  // Sixteen local tributaries of each partition, every local number in one
-  // partition, so that a fault of one local number shows in every copy
+  // one tributary for each local number, 16 in each partition, with
+  // neighbouring numbers in different partitions
   function automatic int tributary_partition(int local_trib);
     return (2 * local_trib + local_trib / 2 + 2) % 4;
   endfunction
