@@ -426,3 +426,140 @@ Weaknesses seen
   first header also fails its length, the case that adds 2 to ``LEN_ERR``
   in one cycle.
 - The whole bench now takes 89 s in Verilator, mostly the ``reset_ref`` run.
+
+Tests for the survivors of release 2.0
+--------------------------------------
+
+The partition's mutant run of release 2.0's first RTL (3918715) caught 25
+of 30 mutants against a bar of 26, with survivors 11, 21, 24, 31 and 32 and
+control survivor 107. The partition is tested where it stands, in the top's
+testbench, and its mutant run uses the partition's own run list, which held
+only the workload run. That run drives few tributaries of each partition
+and reads no event counter right after a reset.
+
+The new run ``tributaries`` is the second entry of the partition's list. At
+the top it follows ``reset_xfer`` in one simulation, so the top's list keeps
+twelve runs. Every step is checked against the interface manual (Partition
+behaviour, Queues and Loop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Check
+   * - Power-up reset
+     - ``OVERFLOW``, ``UNDERFLOW``, ``SEQ_GAP`` and ``ABORTED`` of every
+       partition and the top's counters read 0.
+   * - Queues
+     - Each of the 256 queues takes packets of 1, 1, 2, 4 and 8 slots, so
+       its write pointer rises through every bit to 16 slots, and a packet
+       of 2 slots must then be dropped. ``OVERFLOW`` must read exactly 64 in
+       each partition. ``NOM_E1`` is 0 and ``FILL_TARGET`` is 63, so the
+       proportional term is negative and no queue word is read meanwhile.
+       A tributary's packets lie 255 packets apart, so each accept decision
+       reads the stored write pointer.
+   * - Core reset alone
+     - All counters read 0 again.
+   * - References
+     - One tributary for each local number takes 256 single-slot packets
+       with timestamps and must start. Local number l is placed in
+       partition (2l + l/2 + 2) mod 4, which gives 16 in each partition.
+   * - Underflow
+     - With every increment at 0, the credits left by the reference rounds
+       are spent until egress is quiet. One tributary a partition then runs
+       alone at the largest increment, egress is held, and a packet of 5
+       slots fills the egress path. The tributary is released at every
+       visit that finds words in its queue, so more words are released than
+       it holds. Its 10 words must play whole and in order, and
+       ``UNDERFLOW`` must read at least 1 in every partition (3, 3, 4 and 3
+       on the RTL as it stands).
+   * - Sequence restarts
+     - In each of 16 rounds one tributary a partition takes a packet with
+       a sequence gap of 16. It must play none of that packet, since the
+       restart drops its reference. Every tributary not yet restarted then
+       takes a packet, which it must play whole, so a restart that reaches
+       another tributary's transit register is seen.
+   * - Core reset with egress held
+     - All counters, ``UNDERFLOW`` among them, read 0 right after it.
+
+Every start in the run follows single-slot packets, except one after a
+packet of 5 slots, so the mean length stays within the 1 to 6.7 slots for
+which the start is certain. This holds whether the transit register's
+length field keeps the last packet's length or the longest since the last
+sequence restart.
+
+The run takes 996 us of simulated time, 5.9 s alone in Verilator. Its
+reference rounds take 300 cycles for 16 tributaries a partition, against
+512 with the rule of the other runs, and the pacer falls behind at that
+rate. The credits that this leaves are the reason for the quiet period
+before the underflow step.
+
+Results
+~~~~~~~
+
+``signoff run signoff/desync_part.toml --only design,bench,mutants`` on
+615b8be, 4 cores, 729 s for the mutants check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (3918715)
+     - After (615b8be)
+   * - All
+     - 25 of 30
+     - 30 of 30 caught, 1 proved equivalent, 2 set aside
+   * - Control
+     - 19 of 20
+     - 20 of 20 caught, 2 proved equivalent, 1 set aside
+
+Every survivor of the run before is caught by ``tributaries``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First failure
+   * - 11, ``out_ready`` stuck at 1 in the ``egress_ready`` boundary
+       register, so the pacer sends whether the merge is ready or not
+     - Cycle 113365: tributary 1 plays only AIS, and none of the 10 words
+       of its 5-slot packet, behind the held egress
+   * - 21, the value loaded in ``g_transit[58].restart_toggle_q`` inverted
+       in both branches of its reset, so the toggle changes at every commit
+     - Cycle 95931: tributary 250 (local 58) never starts after 256
+       packets with timestamps
+   * - 24, bit 1 of local 58's write pointer stuck at 0
+     - Cycle 15575: partition 0 ``OVERFLOW`` reads 63, expected 64
+   * - 31, the reset of ``ev_underflow`` inverted, so no underflow counts
+       out of reset
+     - Cycle 113385: partition 0 ``UNDERFLOW`` reads 0
+   * - 32, local 8's transit register loaded by every other tributary's
+       commit and not by its own
+     - Cycle 114693: tributary 136 (local 8) plays only AIS for its packet
+       after tributary 128 (local 0) restarted
+   * - Control 107, local 13's transit register never loaded
+     - Cycle 117669: tributary 141 (local 13) plays its packet after its
+       sequence restarted
+
+The run also catches two of the top's survivors of release 2.0, each
+applied by hand to a copy of the RTL at its local number in every
+partition. Only the tributary of that number in the named partition takes
+a reference in the run. Top 5 (``restart_toggle_q ^ commit_restart`` stuck
+at 1 for local 35 of partition 1) lets tributary 99 play its packet after
+its sequence restarted. Top control 112 (local 34's commit gate always open
+in partition 3) makes tributary 226 play only AIS after tributary 194
+restarted. The top's mutant run was not repeated, so top survivors 6, 23,
+25, 91 and 94 keep their entries above.
+
+Mutants 11 and 21 were first applied by hand as reset values only
+(``egress_ready`` and the restart toggle reset to 1), and the run passes on
+both. Those are not the drawn mutants. A reset value of 1 for the ready
+register is followed by a cycle in which the pacer's output queue is empty,
+and a restart toggle that starts at 1 gives one event at the first visit,
+when the cleared row has no reference to drop, so neither changes an output.
+
+The top's run list was run through sign-off with ``--only design,bench``
+on 615b8be, on 4 cores. All twelve runs pass. The runs took 155 s in all
+and ``reset_xfer`` with ``tributaries`` 7.4 s, against 150 s and 4.4 s on
+the tree before, which ran more runs side by side, so the figures compare
+only roughly. The partition's two runs took 31 s of simulation.
