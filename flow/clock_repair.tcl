@@ -26,7 +26,16 @@ if {$level eq "desync_top"} {
       if {$tap_driver eq "NULL"} { error "no driver on the clock net of [$inst getName]" }
       set branch [[[$tap_driver getInst] findITerm A] getNet]
       set branch_loads [llength [lmap load [$branch getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
-      if {$branch_loads >= 8} { error "the branch [$branch getName] ahead of [$inst getName] drives $branch_loads" }
+      # a full branch passes the buffer one level up the tree
+      if {$branch_loads >= 8} {
+        set upper [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
+        set upper_loads [llength [lmap load [$upper getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+        if {$upper_loads >= 8} {
+          error "the branches [$branch getName] and [$upper getName] ahead of [$inst getName] drive $branch_loads and $upper_loads"
+        }
+        puts "clock pin [$inst getName]: branch [$branch getName] drives $branch_loads, the buffer hangs on [$upper getName]"
+        set branch $upper
+      }
       set touch [$branch isDoNotTouch]
       $branch setDoNotTouch 0
       $iterm disconnect
