@@ -350,3 +350,101 @@ changes. Fill is in 32-bit words, and an 8-slot packet adds 16.
      - minor
      - 1.5 UI peak to peak over the last 0.25 s.
      - ``make loop-model-run``
+
+Release 2.0, first build
+------------------------
+
+The first build of release 2.0 (RTL, bench and layouts of revision B) was
+judged against its acceptance matrix, its bench at other seeds and the
+frozen outline. Each finding below was shown with a case that failed first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - Criterion (d) took the NCO phase in words and judged it against
+       1.5 as if in UI, 32 times too loose. In UI the six plain cases of
+       1, 2 and 3 slots at random deviation missed at 3.6 to 4.6 UI.
+     - serious
+     - (d) is reported and judged in UI of the line, 32 a word. The misses
+       came from finding 21 and went with its fix, so no narrower tracking
+       gain was needed (0.01 to 0.46 UI in every plain case).
+     - ``make loop-model-run``, criterion (d); the model's judge test on a
+       2 UI wander, which fails
+   * - 21
+     - With 1, 2 and 3 slots, about 30% of the visits that see a commit
+       see two or three, and the mean length took only the last packet. The
+       0.25 s rate was off by 2.0 to 5.0 ppm and the gap rate by up to
+       5.65 ppm. A mean stepped once a packet still rippled with the
+       pattern (0.44 to 0.56 ppm).
+     - serious
+     - The mean length is gone. The set point takes the longest packet
+       since the last reference event, which the visit keeps in T0 from the
+       last packet's length, so every commit between two visits is
+       accounted for and the commit path needs no comparator a tributary.
+     - ``loop_run.py --floor``, 12 cases judged at 3 sigma of the derived
+       noise floor (the four of 1, 2 and 3 slots in CI); ``make loop-unit``
+       (326 visits with two or more commits);
+       ``+test=snapshot +then=multi_commit``
+   * - 22
+     - One word was played from an empty queue after the start, with 7, 8
+       and 6 slots and random deviation. The set point of the target plus
+       the mean length left 1 word of margin below an 8-slot packet 6 words
+       late, against a reference error of 0.4 words and a start transient
+       of 0.36.
+     - serious
+     - The set point is ``FILL_TARGET`` - 1/2 + L words, L the longest
+       packet in slots, which centres the fill's excursion in the 31 words
+       a packet can use: 1.5 words either side at 8 slots and +-6 words.
+       The deviation budget is unchanged.
+     - ``loop_run.py --margin 36``, 72 seeded cases of 8 and 7, 8, 6 slots
+       at random deviation, none waits; the matrix
+   * - 23
+     - ``+test=loop_gap`` passed at the seed of its run list only. At seeds
+       5, 7 and 8 a packet played before 256 timestamped packets had come
+       after ``ref_rst_n``, and ``MAP_MISS`` read 0.
+     - serious
+     - The grant tracker's lookup hits only while ``STATUS.ref_valid`` is
+       set, as the interface manual states, so a burst inside a
+       ``ref_rst_n`` reset is not stamped from the old map. The bench counts
+       the new reference's packets from the reset itself.
+     - ``+test=loop_gap +seeds=1,2,3`` and ``+test=cold_start
+       +seeds=1,2,3`` (cold_start fails at seeds 4, 8 and 9 on its settled
+       bands, listed in ``runs/bench_loop.rst``)
+   * - 24
+     - The loop added 1,558 partition logic cells (7.4%) against the plan's
+       2%, and the partition placed at 67.3% in the frozen outline, over
+       the floorplan check's 60 plus 5.
+     - serious
+     - The cells are tabled by function. The loop filter's correction and
+       frequency sums were merged and revision C dropped the mean length,
+       leaving 1,414 cells (6.7%). The outline is unchanged, and the
+       floorplan check reports its band miss with its pending row.
+     - ``make partition-cells`` (``runs/partition_loop_cells.rst``);
+       ``make check-floorplan`` and ``make check-utilization``; sign-off
+   * - 25
+     - The bench's bring-up left the prefilter coefficients at 0 for every
+       later test, whose products were never exercised.
+     - minor
+     - The fast bring-up writes coefficients of 0x0100, 0x0080, 0x00C0 and
+       0x0040. Their products never reach y's integer part, so the upper
+       bits are exercised only by the runs at the reset coefficients.
+     - bench logs; coverage of the prefilter
+   * - 26
+     - The transit is kept modulo 2^11 steps, so an RTP origin change
+       without a sequence restart is unseen about half the time. Beyond
+       the queue's margin an 8-slot tributary then waited for good or
+       dropped packets to the end of the run.
+     - minor
+     - Listed as a weakness. A dropped packet toggles the restart toggle,
+       and a waiting tributary whose queue runs dry within a packet
+       interval while its last y was above 16 takes its reference anew, so
+       the tributary slips, waits once and settles again.
+     - ``loop_run.py --origin``; ``make loop-unit`` (the stuck rule, one
+       visit a type, and 157 dropped packets)
