@@ -301,7 +301,8 @@ changes. Fill is in 32-bit words, and an 8-slot packet adds 16.
        on the fill alone meanwhile. Settling is judged on the fill plus d
        times the rate.
      - ``make loop-model-run``, the cases with random deviation and random
-       RTP origins (criterion (a) stays open, ``signoff/pending``)
+       RTP origins (criterion (a) stays open, ``signoff/pending``);
+       ``+test=loop_gap``, no packet played before 256 timestamped packets
    * - 15
      - Starting at fill 16 with 8-slot packets left one packet queued, and a
        second packet later than the NCO's start phase underflowed, in about
@@ -338,7 +339,9 @@ changes. Fill is in 32-bit words, and an 8-slot packet adds 16.
        d, and the scaled terms are added to y after the adder tree, so no
        SRAM or flop array is added and the latency stays 11.
      - ``make check-loop-latency``; placed timing at the slow corner; the
-       synthesized cells (specification, State and cost)
+       synthesized cells (specification, State and cost); ``make
+       loop-unit``, every T0, T1, S0 and S1 row against the model's visit;
+       ``+test=snapshot``
    * - 18
      - A write to ``KI`` while a loop ran rescaled I >>> ``KI`` at once: 10 to
        11 at +50 ppm E1 stepped the rate by 25 ppm.
