@@ -541,15 +541,15 @@ Every survivor of the run before is caught by ``tributaries``:
      - Cycle 117669: tributary 141 (local 13) plays its packet after its
        sequence restarted
 
-The run also catches two of the top's survivors of release 2.0, each
-applied by hand to a copy of the RTL at its local number in every
-partition. Only the tributary of that number in the named partition takes
-a reference in the run. Top 5 (``restart_toggle_q ^ commit_restart`` stuck
-at 1 for local 35 of partition 1) lets tributary 99 play its packet after
-its sequence restarted. Top control 112 (local 34's commit gate always open
-in partition 3) makes tributary 226 play only AIS after tributary 194
-restarted. The top's mutant run was not repeated, so top survivors 6, 23,
-25, 91 and 94 keep their entries above.
+The run also catches two of the top's survivors of release 2.0. In
+``signoff run signoff/desync_top.toml --only mutants`` on 615b8be (4 cores,
+1,921 s), ``reset_xfer`` followed by ``tributaries`` fails on top 5
+(``restart_toggle_q ^ commit_restart`` stuck at 1 for local 35 of partition
+1), where tributary 99 plays its packet after its sequence restarted, and
+on top control 112 (local 34's commit gate always open in partition 3),
+where tributary 226 plays only AIS after tributary 194 restarted. The top
+keeps survivors 6, 23 and 25 and control survivors 91 and 94, which the
+run does not reach.
 
 Mutants 11 and 21 were first applied by hand as reset values only
 (``egress_ready`` and the restart toggle reset to 1), and the run passes on
