@@ -96,8 +96,61 @@ foreach net [dict values $touched] {
 }
 puts "eco nets routed again: [dict size $touched]"
 global_route -end_incremental
+file delete -force $::env(REPORTS_DIR)/eco_route_drc.rpt
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# A marker that the incremental route leaves is cleared by routing again
+# every net of the marker and of the cells within a few microns of it, so
+# that the router has room around it.
+proc drc_boxes {report} {
+  set boxes {}
+  if {![file exists $report]} { return $boxes }
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $handle
+  return $boxes
+}
+
+set dbu [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= 3} {incr round} {
+  set boxes [drc_boxes $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  if {![llength $boxes]} break
+  set nets {}
+  set handle [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  foreach name [regexp -all -inline {net:[^ \t\n]+} [read $handle]] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+  }
+  close $handle
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set reach [expr {round(3.0 * $dbu)}]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMax] < $x0 - $reach || [$cell xMin] > $x1 + $reach || [$cell yMax] < $y0 - $reach \
+          || [$cell yMin] > $y1 + $reach || [[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "route markers, round $round: [llength $boxes] markers, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  file delete -force $::env(REPORTS_DIR)/eco_route_drc.rpt
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
