@@ -21,6 +21,7 @@ WINDOW = 4096
 RATES = {"E1": 64000.0, "T1": 48250.0}
 OFFSETS = {"E1": (-50, 0, 50), "T1": (-32, 0, 32)}
 BUDGET_WORDS = 6
+UI_PER_WORD = 32
 PATTERNS = {"1": [1], "2": [2], "4": [4], "8": [8], "1,2,3": [1, 2, 3], "7,8,6": [7, 8, 6]}
 
 # criteria
@@ -199,7 +200,8 @@ def simulate(case):
 
 
 def tail_figures(source, frequencies, first, last):
-    # mean played rate and nco phase against the source over visits first..last
+    # mean played rate and nco phase against the source over visits first..last,
+    # the phase in ui of the line
     count = last - first
     mean = sum(frequencies[first:last]) / count
     rate = mean * VISIT_HZ / (1 << 28)
@@ -211,7 +213,7 @@ def tail_figures(source, frequencies, first, last):
         offset = total / (1 << 28) - source.formed((n + 1) / VISIT_HZ)
         low = offset if low is None else min(low, offset)
         high = offset if high is None else max(high, offset)
-    return ppm, high - low
+    return ppm, (high - low) * UI_PER_WORD
 
 
 def fill_band(means, target, first, last):
