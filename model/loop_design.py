@@ -216,6 +216,52 @@ def rate_floor(settings, kind, slots):
     return math.sqrt(2) * phase / (RATE_WINDOW * rate) * 1e6, phase, step_words, visit_words
 
 
+@functools.lru_cache(maxsize=None)
+def integrator_bandwidth(kp, ki, fill_shift, coefs, points=4000):
+    # integral of |H|^2 (1/s^2) from a phase error in words at the detector
+    # to the integrator's rate in words/s, the detector noise entering after
+    # the prefilter as in noise_bandwidth
+    settings = Settings(taps=len(coefs), kp=kp, ki=ki, fill_shift=fill_shift,
+                        coef=list(coefs) + [0] * (10 - len(coefs)))
+    detector, nco = gains(settings)
+    total = 0.0
+    low, high = 0.01, VISIT_HZ / 2
+    ratio = (high / low) ** (1 / points)
+    f = low
+    for _ in range(points):
+        z = cmath.exp(2j * math.pi * f / VISIT_HZ)
+        loop = open_loop(settings, 2 * math.pi * f)
+        y = detector / (1 + loop)
+        rate = y * 2.0 ** -ki / (1 - 1 / z) * nco
+        total += abs(rate) ** 2 * f * (ratio - 1)
+        f *= ratio
+    return total
+
+
+def held_floor(settings, kind, slots):
+    # Standard deviation (ppm) of the rate that holdover plays, the
+    # integrator's own noise from the same per-packet errors as rate_floor
+    rate = RATES[kind]
+    step_words = TRANSIT_UNITS / STAMP_HZ * rate
+    visit_words = rate / VISIT_HZ
+    variance = (step_words ** 2 + visit_words ** 2) / 12
+    interval = 2 * slots / rate
+    gain = integrator_bandwidth(settings.kp, settings.ki, settings.fill_shift, tuple(settings.coef[:settings.taps]))
+    return math.sqrt(2 * variance * interval * gain) / rate * 1e6
+
+
+def drain_rate(settings, kind, slots, gap=0.05):
+    # Mean rate over a gap (ppm) from one LSB of y left at the last packet.
+    # The age term holds y while the queue drains, so the proportional term
+    # acts for the drain and the integrator ramps, and holdover keeps the ramp.
+    rate = RATES[kind]
+    lsb_ppm = VISIT_HZ / (1 << 28) / rate * 1e6
+    drain = (settings.fill_target + slots) / rate * VISIT_HZ
+    visits = gap * VISIT_HZ
+    lsb = ((1 << settings.kp) * drain + drain * 2.0 ** -settings.ki * (visits - drain / 2)) / visits
+    return lsb * lsb_ppm
+
+
 def source_phase(case_and_settings):
     # Criterion (a)'s own quantity with an ideal nco, from the run's own
     # source and seed. The loop zeroes the mean of fill + age * rate - L/2
@@ -314,8 +360,11 @@ def report(settings, out=print):
     for kind in ("E1", "T1"):
         for slots in (1, 2, 4, 8):
             ppm, phase, step_words, visit_words = rate_floor(settings, kind, slots)
+            held = held_floor(settings, kind, slots)
             out(f"{kind} {slots} slots: transit step {step_words:.4f} words, visit {visit_words:.4f} words, "
-                f"nco phase {phase * 1e3:.2f} mword rms, 0.25 s mean rate {ppm:.3f} ppm rms")
+                f"nco phase {phase * 1e3:.2f} mword rms ({phase * 32 * 1e3:.1f} mUI), "
+                f"0.25 s mean rate {ppm:.3f} ppm rms, held rate {held:.3f} ppm rms, "
+                f"gap rate {drain_rate(settings, kind, slots):.2f} ppm a LSB of y")
 
 
 def sources(settings, jobs, out=print):

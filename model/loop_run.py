@@ -31,6 +31,7 @@ FILL_BAND = 1.0
 RATE_PPM = 0.1
 PHASE_UI = 1.5
 GAP_RATE_PPM = 1.0
+FLOOR_SIGMAS = 3
 STEP_TOLERANCE = 0.25
 
 # events in mid-run
@@ -52,6 +53,7 @@ class Case:
     loop: str = "2.0"
     kp: int = None
     ki: int = None
+    floor: bool = False
 
 
 class Source:
@@ -249,6 +251,15 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
     waits = [n for n in range(start + 1, visits) if runs[n - 1] and not runs[n]]
     figures["waits"] = len(waits)
 
+    # rate and gap rate against the detector's derived noise
+    slots = sum(source.lengths) / len(source.lengths)
+    rate_sigma = loop_design.rate_floor(settings, case.kind, slots)[0] if case.floor else None
+    if case.floor and not case.event:
+        figures["floor ppm"] = FLOOR_SIGMAS * rate_sigma
+        checks["b"] = figures["underflow"] == 0 and figures["overflow"] == 0 and not waits
+        checks["c floor"] = abs(ppm) <= figures["floor ppm"]
+        return case, figures, checks
+
     if not case.event:
         figures["fill"] = fill_band(means, target, settle_from, visits)
         checks["a"] = figures["fill"] <= FILL_BAND
@@ -274,8 +285,16 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
         figures["underflow"] = len([n for n in underflows if not gap_start <= n <= resumed])
         figures["overflow"] = len([n for n in overflows if n >= start])
         figures["waits"] = len([n for n in waits if not gap_start <= n <= resumed])
-        checks["gap rate"] = abs(figures["gap rate ppm"]) <= GAP_RATE_PPM
         checks["b"] = figures["underflow"] == 0 and figures["overflow"] == 0 and figures["waits"] == 0
+        if case.floor:
+            # one LSB of y at the gap's start is the detector's quantum
+            held_sigma = loop_design.held_floor(settings, case.kind, slots)
+            drain = loop_design.drain_rate(settings, case.kind, slots)
+            figures["floor ppm"] = FLOOR_SIGMAS * math.hypot(rate_sigma, held_sigma) + drain
+            checks["gap floor"] = abs(figures["gap rate ppm"]) <= figures["floor ppm"]
+            del checks["settled"]
+            return case, figures, checks
+        checks["gap rate"] = abs(figures["gap rate ppm"]) <= GAP_RATE_PPM
         return case, figures, checks
 
     if case.event in ("reference", "restart"):
@@ -357,6 +376,17 @@ def short(loop, kp=None, ki=None):
     ]
 
 
+def floor(loop, kp=None, ki=None):
+    # several commits between two visits, judged at the detector's noise floor
+    cases = []
+    for pattern in ("1", "2", "1,2,3"):
+        for kind, ppm in (("E1", 50), ("T1", -32)):
+            for event, title in (("", ""), ("gap", ", 50 ms gap")):
+                name = f"{kind} {ppm:+d} ppm, packets {pattern}, deviation random{title}, floor"
+                cases.append(Case(name, pattern, kind, ppm, True, event, loop=loop, kp=kp, ki=ki, floor=True))
+    return cases
+
+
 def line(case, figures, checks):
     def value(v):
         if v is None:
@@ -381,13 +411,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--loop", choices=("2.0", "1.1"), default="2.0")
     parser.add_argument("--short", action="store_true")
+    parser.add_argument("--floor", action="store_true", help="cases judged at the detector's noise floor")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--kp", type=int)
     parser.add_argument("--ki", type=int)
     parser.add_argument("--only", help="run the cases whose name contains this text")
     arguments = parser.parse_args()
 
-    cases = (short if arguments.short else matrix)(arguments.loop, arguments.kp, arguments.ki)
+    cases = (short if arguments.short else floor if arguments.floor else matrix)(arguments.loop, arguments.kp,
+                                                                                 arguments.ki)
     if arguments.only:
         cases = [case for case in cases if arguments.only in case.name]
     settings = Settings(taps=TAPS, loop=arguments.loop)

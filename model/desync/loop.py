@@ -13,6 +13,9 @@ AGE_MAX = 1023
 SAMPLES = 256
 RATE_SCALE = (216, 163)
 AGE_SCALE = (516, 389)
+PACKETS_MAX = 7
+LENGTH_FRACTION = 10
+LENGTH_GAIN = 6
 
 
 def saturate(value, width):
@@ -49,10 +52,10 @@ class Transit:
     rtog: int = 0
     tsc: int = 0
     tr: int = 0
-    length: int = 1
+    packets: int = 0
 
     def flops(self):
-        return self.rtog << 15 | self.tsc << 14 | (self.length - 1 & 7) << 11 | self.tr
+        return self.rtog << 15 | self.tsc << 14 | self.packets << 11 | self.tr
 
 
 @dataclass
@@ -144,13 +147,16 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     new = (write_pointer - state.wp_last) % 32
     age = 0 if new else min(state.age + 1, AGE_MAX)
 
-    # mean packet length in 1/256 slot
+    # Mean packet length in 1/1024 slot, one step of 1/64 for every packet
+    # committed since the last visit. A count of 0 with new words is taken
+    # as one packet, so a commit that races the count's clear still weighs.
+    packets = max(transit.packets, 1)
     if not new:
         length_mean = state.length_mean
     elif state.length_mean == 0:
-        length_mean = transit.length << 8
+        length_mean = new << LENGTH_FRACTION
     else:
-        length_mean = state.length_mean + (((transit.length << 8) - state.length_mean) >> 4)
+        length_mean = state.length_mean + (((new << LENGTH_FRACTION) - packets * state.length_mean) >> LENGTH_GAIN)
 
     # reference events
     event = epoch != state.epoch_last or transit.rtog != state.rtog_last
@@ -191,7 +197,7 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     x = (fill - settings.fill_target) << settings.fill_shift
     taps = [x] + state.taps[:taps_used - 1] + [0] * (MAX_TAPS - taps_used)
     y_fill = prefilter(taps[:taps_used], settings.coef[:taps_used])
-    correction = deviation * RATE_SCALE[t1] + age * AGE_SCALE[t1] - (length_mean << 5)
+    correction = deviation * RATE_SCALE[t1] + age * AGE_SCALE[t1] - (length_mean << 13 - LENGTH_FRACTION)
     y = y_fill + ((correction << settings.fill_shift) >> 14)
 
     # mode

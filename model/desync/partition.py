@@ -1,6 +1,7 @@
 from dataclasses import dataclass, field
 
-from .loop import LoopState, MAX_TAPS, MIN_TAPS, Transit, latency_deviation, sample, step, transit_step, visit_step
+from .loop import (PACKETS_MAX, LoopState, MAX_TAPS, MIN_TAPS, Transit, latency_deviation, sample, step,
+                   transit_step, visit_step)
 
 QUEUE_WORDS = 16
 FILLER_WORD = 0xFFFFFFFF
@@ -140,7 +141,8 @@ class Partition:
         if queue.started:
             gap = (seq - queue.expected) % 256
         restart = queue.started and gap >= GAP_RESTART
-        filler = gap * length if 1 <= gap < GAP_RESTART else 0
+        missing = gap if 1 <= gap < GAP_RESTART else 0
+        filler = missing * length
         fits = filler + length <= queue.free()
 
         # an aborted packet counts only as aborted
@@ -174,7 +176,7 @@ class Partition:
         transit = self.transit[trib]
         if restart:
             transit.rtog ^= 1
-        transit.length = length
+        transit.packets = min(transit.packets + 1 + missing, PACKETS_MAX)
         if ts_valid:
             transit.tr = transit_step(arr_ts, rtp_ts)
             transit.tsc ^= 1
@@ -198,6 +200,7 @@ class Partition:
             state, release = visit_step(self.loops[trib], fill, queue.write, self.transit[trib], settings.epoch,
                                         settings, settings.is_t1(trib), pacer_ready)
             run = state.run
+            self.transit[trib].packets = 0
         self.loops[trib] = state
         self.visits[trib] += 1
 

@@ -45,3 +45,11 @@ def test_phase_is_judged_in_ui_of_the_line():
     _, figures, checks = judge_wander(1.0)
     assert abs(figures["phase UI"] - 1.0) < 0.01
     assert checks["d"]
+
+
+def test_several_commits_a_visit_stay_at_the_noise_floor():
+    result = subprocess.run([sys.executable, str(ROOT / "model/loop_run.py"), "--floor", "--only", "1,2,3", "-j", "4"],
+                            capture_output=True, text=True, timeout=300)
+    print(result.stdout, result.stderr)
+    assert result.returncode == 0
+    assert result.stdout.splitlines()[-1].endswith("PASS")

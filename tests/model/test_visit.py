@@ -16,10 +16,10 @@ def visit(state, fill=16, write_pointer=0, transit=None, epoch=0, settings=SETTI
 
 def fresh(d=0, fill=16, t1=0, fill_shift=4, **fields):
     # a 1-slot commit seen by this visit, after 1-slot packets, against a reference at 100
-    values = dict(ref_ok=1, ref=100, length_mean=256)
+    values = dict(ref_ok=1, ref=100, length_mean=1024)
     values.update(fields)
     settings = Settings(taps=4, fill_shift=fill_shift)
-    return visit(LoopState(**values), fill, 1, Transit(tr=(100 + d) & 0x7FF, length=1), settings=settings, t1=t1)
+    return visit(LoopState(**values), fill, 1, Transit(tr=(100 + d) & 0x7FF, packets=1), settings=settings, t1=t1)
 
 
 def idle(age, fill=16, t1=0, fill_shift=4, **fields):
@@ -76,32 +76,47 @@ def test_transit_reset_reads_zero():
 def test_transit_written_at_commit():
     partition = Partition()
     commit(partition, 3, 10, 3, rtp_ts=0xFFFFFF00, arr_ts=0x00012345, ts_valid=1)
-    # T = 0x12445, T[15:5] = 0x122, len_m1 = 2
-    assert partition.transit[3].flops() == 0x4000 | 2 << 11 | 0x122
+    # T = 0x12445, T[15:5] = 0x122, one packet
+    assert partition.transit[3].flops() == 0x4000 | 1 << 11 | 0x122
     commit(partition, 3, 11, 8, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=0)
-    assert partition.transit[3].flops() == 0x4000 | 7 << 11 | 0x122
+    assert partition.transit[3].flops() == 0x4000 | 2 << 11 | 0x122
     commit(partition, 3, 12, 1, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=1)
-    assert partition.transit[3].flops() == 0x07FF
+    assert partition.transit[3].flops() == 3 << 11 | 0x07FF
 
 
-def test_length_counts_the_packet_not_the_filler():
+def test_packets_count_the_filler_and_saturate():
     partition = Partition()
     commit(partition, 0, 0, 1)
     commit(partition, 0, 3, 2)
     # two missing packets of 2 slots each are filled ahead of the packet
     assert partition.queues[0].write == 1 + 4 + 2
-    assert partition.transit[0].flops() >> 11 & 7 == 1
+    assert partition.transit[0].packets == 4
+    for seq in range(4, 8):
+        commit(partition, 0, seq, 1)
+    assert partition.transit[0].packets == 7
+
+
+def test_visit_clears_the_packet_count():
+    partition = Partition()
+    commit(partition, 0, 0, 2)
+    commit(partition, 0, 1, 2)
+    partition.visit(0)
+    # the first commit seen sets the mean from all its slots
+    assert partition.transit[0].packets == 0 and partition.loops[0].length_mean == 4096
+    commit(partition, 0, 2, 2)
+    assert partition.transit[0].packets == 1
 
 
 def test_restart_toggles_rtog_in_the_same_write():
     partition = Partition()
     commit(partition, 0, 100, 1)
     commit(partition, 0, 109, 1, rtp_ts=0, arr_ts=64, ts_valid=1)
-    assert partition.transit[0].flops() == 0xC002
+    assert partition.transit[0].flops() == 0xC000 | 2 << 11 | 2
     commit(partition, 0, 115, 1)
     assert partition.transit[0].rtog == 1
+    partition.visit(0)
     commit(partition, 0, 3, 4)
-    assert partition.transit[0].flops() == 0x5802
+    assert partition.transit[0].flops() == 0x4000 | 1 << 11 | 2
 
 
 def test_dropped_and_aborted_packets_write_nothing():
@@ -111,7 +126,7 @@ def test_dropped_and_aborted_packets_write_nothing():
     commit(partition, 0, 20, 1, rtp_ts=0, arr_ts=320, ts_valid=1)
     assert partition.counters.overflow == 1
     partition.receive(0, 21, [1], 0, 320, 1, aborted=True)
-    assert partition.transit[0].flops() == 7 << 11
+    assert partition.transit[0].flops() == 2 << 11
 
 
 # state rows
@@ -126,18 +141,18 @@ def place(fields):
 
 def test_t_rows_layout():
     state = LoopState(taps=[1, -2, 3, 4] + [0] * 6, wp_last=21, age=513, epoch_last=1, tsc_last=0, rtog_last=1,
-                      length_mean=0xA53, ref=0x5A3, sum=-3, count=0x82, ref_ok=1)
+                      length_mean=0x2A53, ref=0x5A3, sum=-3, count=0x82, ref_ok=1)
     t0, t1 = state.t_rows()
     assert t0 == place([(0, 16, 1), (16, 16, 0xFFFE), (32, 5, 21), (37, 10, 513), (47, 1, 1), (48, 1, 0),
-                        (49, 1, 1), (50, 12, 0xA53)])
+                        (49, 1, 1), (50, 14, 0x2A53)])
     assert t1 == place([(0, 16, 3), (16, 11, 0x5A3), (27, 19, (1 << 19) - 3), (46, 8, 0x82), (54, 1, 1)])
 
 
-def test_t_rows_leave_top_bits_zero():
+def test_t_rows_fill_t0_and_leave_t1_top_bits_zero():
     state = LoopState(taps=[-1] * 10, wp_last=31, age=1023, epoch_last=1, tsc_last=1, rtog_last=1,
-                      length_mean=0xFFF, ref=0x7FF, sum=-1, count=255, ref_ok=1)
+                      length_mean=0x3FFF, ref=0x7FF, sum=-1, count=255, ref_ok=1)
     t0, t1 = state.t_rows()
-    assert t0 == (1 << 62) - 1
+    assert t0 == (1 << 64) - 1
     assert t1 == (1 << 55) - 1
 
 
@@ -150,35 +165,47 @@ def test_s0_row_carries_run_and_31_bit_y():
 
 # packets, age and mean length
 
-def test_mean_length_first_packet_then_average():
-    state = visit(LoopState(), write_pointer=8, transit=Transit(length=8))
-    assert state.length_mean == 2048
-    state = visit(state, write_pointer=9, transit=Transit(length=1))
-    # 2048 + (-1792 >>> 4)
-    assert state.length_mean == 1936
-    state = visit(state, write_pointer=9, transit=Transit(length=8))
-    assert state.length_mean == 1936
+def test_mean_length_first_commit_then_average():
+    state = visit(LoopState(), write_pointer=8, transit=Transit(packets=1))
+    assert state.length_mean == 8192
+    state = visit(state, write_pointer=9, transit=Transit(packets=1))
+    # 8192 + (-7168 >>> 6)
+    assert state.length_mean == 8080
+    state = visit(state, write_pointer=9, transit=Transit(packets=1))
+    assert state.length_mean == 8080
 
 
 def test_mean_length_floors():
-    state = visit(LoopState(length_mean=1000), write_pointer=1, transit=Transit(length=1))
-    # -744 >>> 4 = -47
-    assert state.length_mean == 953
-    state = visit(LoopState(length_mean=1000), write_pointer=4, transit=Transit(length=4))
-    # 24 >>> 4 = 1
-    assert state.length_mean == 1001
+    state = visit(LoopState(length_mean=4000), write_pointer=1, transit=Transit(packets=1))
+    # -2976 >>> 6 = -47
+    assert state.length_mean == 3953
+    state = visit(LoopState(length_mean=4000), write_pointer=4, transit=Transit(packets=1))
+    # 96 >>> 6 = 1
+    assert state.length_mean == 4001
+
+
+def test_mean_length_weighs_every_packet_of_the_visit():
+    # three packets of 1, 2 and 3 slots: 2048 + ((6 * 1024 - 3 * 2048) >>> 6)
+    state = visit(LoopState(length_mean=2048), write_pointer=6, transit=Transit(packets=3))
+    assert state.length_mean == 2048
+    # 4000 + ((7 * 1024 - 7 * 4000) >>> 6) = 4000 - 326
+    state = visit(LoopState(length_mean=4000), write_pointer=7, transit=Transit(packets=7))
+    assert state.length_mean == 3674
+    # a count of 0 with new words weighs as one packet
+    state = visit(LoopState(length_mean=4000), write_pointer=4, transit=Transit(packets=0))
+    assert state.length_mean == 4001
 
 
 def test_age_counts_visits_without_commit_and_saturates():
-    assert visit(LoopState(age=40, wp_last=5), write_pointer=6, transit=Transit(length=1)).age == 0
+    assert visit(LoopState(age=40, wp_last=5), write_pointer=6, transit=Transit(packets=1)).age == 0
     assert visit(LoopState(age=40, wp_last=5), write_pointer=5).age == 41
     assert visit(LoopState(age=1022)).age == 1023
     assert visit(LoopState(age=1023)).age == 1023
 
 
 def test_wrapped_write_pointer_is_a_commit():
-    state = visit(LoopState(age=9, wp_last=30), write_pointer=2, transit=Transit(length=4))
-    assert (state.age, state.wp_last, state.length_mean) == (0, 2, 1024)
+    state = visit(LoopState(age=9, wp_last=30), write_pointer=2, transit=Transit(packets=1))
+    assert (state.age, state.wp_last, state.length_mean) == (0, 2, 4096)
 
 
 # phase error
@@ -194,9 +221,9 @@ def test_age_scaling_floors():
 
 
 def test_mean_length_is_subtracted():
-    # (10 * 516 - 2048 * 32) / 1024 = -58.96
-    assert idle(9, length_mean=2048).output == -59
-    assert idle(9, length_mean=2048, fill_shift=7).output == -472
+    # (10 * 516 - 8192 * 8) / 1024 = -58.96
+    assert idle(9, length_mean=8192).output == -59
+    assert idle(9, length_mean=8192, fill_shift=7).output == -472
 
 
 def test_deviation_scaling_floors():
@@ -233,7 +260,7 @@ def acquire(transits, state=None, epoch=0):
     for tr in transits:
         tsc ^= 1
         write_pointer = (state.wp_last + 1) % 32
-        state = visit(state, 16, write_pointer, Transit(tsc=tsc, tr=tr & 0x7FF, length=1), epoch)
+        state = visit(state, 16, write_pointer, Transit(tsc=tsc, tr=tr & 0x7FF, packets=1), epoch)
         outputs.append(state.output)
     return state, outputs
 
@@ -300,7 +327,7 @@ def test_event_during_acquisition_starts_it_again():
 
 def test_sequence_restart_restarts_acquisition():
     state, _ = acquire([1000] * 256)
-    transit = Transit(rtog=1, tsc=state.tsc_last ^ 1, tr=1900, length=1)
+    transit = Transit(rtog=1, tsc=state.tsc_last ^ 1, tr=1900, packets=1)
     state = visit(state, 16, state.wp_last + 1, transit)
     assert (state.ref_ok, state.count, state.ref, state.rtog_last, state.output) == (0, 1, 1900, 1, -8)
 
@@ -318,8 +345,8 @@ def test_rail_restarts_acquisition():
 
 
 def test_rail_without_sample_clears_reference():
-    state = LoopState(ref=0, ref_ok=1, length_mean=256)
-    state = visit(state, 16, 1, Transit(tr=600, length=1))
+    state = LoopState(ref=0, ref_ok=1, length_mean=1024)
+    state = visit(state, 16, 1, Transit(tr=600, packets=1))
     assert (state.ref_ok, state.count, state.output) == (0, 0, -8)
 
 
@@ -348,8 +375,8 @@ def test_no_start_without_reference_or_with_empty_queue():
 
 
 def test_start_on_the_visit_that_takes_the_reference():
-    state, _ = acquire([1000] * 255, LoopState(length_mean=256))
-    transit = Transit(tsc=state.tsc_last ^ 1, tr=1000, length=1)
+    state, _ = acquire([1000] * 255, LoopState(length_mean=1024))
+    transit = Transit(tsc=state.tsc_last ^ 1, tr=1000, packets=1)
     started = visit(state, 20, state.wp_last + 1, transit)
     assert (started.ref_ok, started.run, started.output) == (1, 1, 0)
 
@@ -384,7 +411,7 @@ def test_empty_queue_without_commit_goes_to_holdover():
     state = idle(300, fill=0, run=1, ref_ok=1, integral=-7000, t1=1)
     assert state.frequency == NOM_T1 - 219
     # a commit seen by the same visit keeps it running
-    state = visit(LoopState(run=1, ref_ok=1, ref=0, wp_last=3), 0, 4, Transit(length=1))
+    state = visit(LoopState(run=1, ref_ok=1, ref=0, wp_last=3), 0, 4, Transit(packets=1))
     assert state.run == 1
 
 
@@ -418,7 +445,7 @@ def test_frequency_is_exact_sum_then_clamp():
 
 def running_partition(settings):
     partition = Partition(settings)
-    partition.loops[0] = LoopState(run=1, ref_ok=1, length_mean=256, loop_2_0=1)
+    partition.loops[0] = LoopState(run=1, ref_ok=1, length_mean=1024, loop_2_0=1)
     return partition
 
 
