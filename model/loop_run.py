@@ -54,6 +54,9 @@ class Case:
     kp: int = None
     ki: int = None
     floor: bool = False
+    seed: int = None
+    judged: tuple = None
+    origin_step: int = None
 
 
 class Source:
@@ -105,6 +108,15 @@ class Source:
 
             if case.event == "gap" and self.event_at <= departure < self.event_at + GAP:
                 continue
+            if case.event == "origin" and departure >= self.event_at and not self.restarted:
+                # new rtp origin, sequence kept; the transit moves by a whole number of
+                # 2^16 units plus the given steps of 32, or at random without a step
+                self.restarted = True
+                if case.origin_step is None:
+                    self.rtp_origin = rng.getrandbits(32)
+                else:
+                    self.rtp_origin = (self.rtp_origin - (rng.randrange(1, 1 << 16) << 16)
+                                       - case.origin_step * 32) & 0xFFFFFFFF
             if case.event == "restart" and departure >= self.event_at and not self.restarted:
                 # new sequence at least 8 away from the expected number, new rtp origin
                 self.restarted = True
@@ -140,7 +152,7 @@ def window_means(values, window):
 
 
 def simulate(case):
-    rng = random.Random(f"{SEED}:{case.name}:{case.loop}")
+    rng = random.Random(f"{SEED if case.seed is None else case.seed}:{case.name}:{case.loop}")
     source = Source(case, rng)
     source.new_arrival_origin = rng.getrandbits(32)
     settings = Settings(taps=TAPS, loop=case.loop, type_lo=1 if case.kind == "T1" else 0)
@@ -312,6 +324,21 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
         figures["drops before"] = before
         return case, figures, checks
 
+    if case.event == "origin":
+        # The transit's step is seen only modulo 2^16 units. Within the rails
+        # the tributary settles at a fill offset by the aliased deviation.
+        lost = next((n for n in range(event, visits) if not ref_ok[n]), None)
+        drops = sorted([n for n in underflows + overflows if n >= event] + [n for n in waits if n >= event])
+        figures["underflow"] = len([n for n in underflows if n >= event])
+        figures["overflow"] = len([n for n in overflows if n >= event])
+        figures["waits"] = len([n for n in waits if n >= event])
+        figures["re-taken"] = "yes" if lost is not None else "no"
+        figures["last drop ms"] = (drops[-1] - event) / VISIT_HZ * 1e3 if drops else None
+        figures["offset"] = sum(phases[visits - tail:]) / tail - target
+        checks["settled"] = not drops or drops[-1] < visits - tail
+        checks["c"] = abs(ppm) <= RATE_PPM
+        return case, figures, checks
+
     if case.event == "step":
         # played rate over a centred window of 16 ms against the derivation's
         # figures; 4 ms leaves the proportional term's steps of 60 to 80 ppm
@@ -387,6 +414,30 @@ def floor(loop, kp=None, ki=None):
     return cases
 
 
+def margin(loop, kp=None, ki=None, seeds=4):
+    # the longest packets at random deviation, where the queue's margin is least
+    cases = []
+    for seed in range(SEED, SEED + seeds):
+        for pattern in ("8", "7,8,6"):
+            for kind in ("E1", "T1"):
+                for ppm in OFFSETS[kind]:
+                    name = f"{kind} {ppm:+d} ppm, packets {pattern}, deviation random, seed {seed}"
+                    cases.append(Case(name, pattern, kind, ppm, True, loop=loop, kp=kp, ki=ki, seed=seed,
+                                      judged=("b",)))
+    return cases
+
+
+def origin(loop, kp=None, ki=None):
+    # an rtp origin change without a sequence restart
+    cases = []
+    for pattern in ("1", "8"):
+        for step in (150, 400, 700, None):
+            title = f"origin step {step}" if step is not None else "random origin"
+            name = f"E1 +50 ppm, packets {pattern}, deviation 0, {title}"
+            cases.append(Case(name, pattern, "E1", 50, False, "origin", loop=loop, kp=kp, ki=ki, origin_step=step))
+    return cases
+
+
 def line(case, figures, checks):
     def value(v):
         if v is None:
@@ -404,22 +455,34 @@ def line(case, figures, checks):
 def run_case(case):
     began = time.time()
     case, figures, checks = simulate(case)
+    if case.judged:
+        checks = {key: ok for key, ok in checks.items() if key in case.judged}
     return case, figures, checks, time.time() - began
 
 
 def main():
+    global SEED
     parser = argparse.ArgumentParser()
     parser.add_argument("--loop", choices=("2.0", "1.1"), default="2.0")
     parser.add_argument("--short", action="store_true")
     parser.add_argument("--floor", action="store_true", help="cases judged at the detector's noise floor")
+    parser.add_argument("--margin", type=int, metavar="SEEDS", help="8 and 7,8,6 slots at random deviation")
+    parser.add_argument("--origin", action="store_true", help="rtp origin changes without a sequence restart")
+    parser.add_argument("--seed", type=int, default=SEED)
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--kp", type=int)
     parser.add_argument("--ki", type=int)
     parser.add_argument("--only", help="run the cases whose name contains this text")
     arguments = parser.parse_args()
 
-    cases = (short if arguments.short else floor if arguments.floor else matrix)(arguments.loop, arguments.kp,
-                                                                                 arguments.ki)
+    SEED = arguments.seed
+    if arguments.margin:
+        cases = margin(arguments.loop, arguments.kp, arguments.ki, arguments.margin)
+    elif arguments.origin:
+        cases = origin(arguments.loop, arguments.kp, arguments.ki)
+    else:
+        cases = (short if arguments.short else floor if arguments.floor else matrix)(arguments.loop, arguments.kp,
+                                                                                     arguments.ki)
     if arguments.only:
         cases = [case for case in cases if arguments.only in case.name]
     settings = Settings(taps=TAPS, loop=arguments.loop)

@@ -13,9 +13,6 @@ AGE_MAX = 1023
 SAMPLES = 256
 RATE_SCALE = (216, 163)
 AGE_SCALE = (516, 389)
-PACKETS_MAX = 7
-LENGTH_FRACTION = 10
-LENGTH_GAIN = 6
 
 
 def saturate(value, width):
@@ -52,10 +49,10 @@ class Transit:
     rtog: int = 0
     tsc: int = 0
     tr: int = 0
-    packets: int = 0
+    longest: int = 1
 
     def flops(self):
-        return self.rtog << 15 | self.tsc << 14 | self.packets << 11 | self.tr
+        return self.rtog << 15 | self.tsc << 14 | (self.longest - 1) << 11 | self.tr
 
 
 @dataclass
@@ -78,7 +75,6 @@ class LoopState:
     count: int = 0
     ref_ok: int = 0
     loop_2_0: int = 0
-    length_mean: int = 0
 
     def s0_row(self):
         if self.loop_2_0:
@@ -98,7 +94,7 @@ class LoopState:
         # TAPS 4 only: the three newest taps are stored, two in T0 and one in T1
         t0 = unsigned(self.taps[0], 16) | unsigned(self.taps[1], 16) << 16
         t0 |= self.wp_last << 32 | self.age << 37 | self.epoch_last << 47 | self.tsc_last << 48
-        t0 |= self.rtog_last << 49 | self.length_mean << 50
+        t0 |= self.rtog_last << 49
         t1 = unsigned(self.taps[2], 16) | self.ref << 16 | unsigned(self.sum, 19) << 27
         t1 |= self.count << 46 | self.ref_ok << 54
         return t0, t1
@@ -147,17 +143,6 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     new = (write_pointer - state.wp_last) % 32
     age = 0 if new else min(state.age + 1, AGE_MAX)
 
-    # Mean packet length in 1/1024 slot, one step of 1/64 for every packet
-    # committed since the last visit. A count of 0 with new words is taken
-    # as one packet, so a commit that races the count's clear still weighs.
-    packets = max(transit.packets, 1)
-    if not new:
-        length_mean = state.length_mean
-    elif state.length_mean == 0:
-        length_mean = new << LENGTH_FRACTION
-    else:
-        length_mean = state.length_mean + (((new << LENGTH_FRACTION) - packets * state.length_mean) >> LENGTH_GAIN)
-
     # reference events
     event = epoch != state.epoch_last or transit.rtog != state.rtog_last
     sampled = transit.tsc != state.tsc_last
@@ -190,14 +175,16 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
 
     # Phase error in y's scale: the fill that the queue held just after the
     # last packet (the words due since then at the nominal rate added back)
-    # against the target plus half a mean packet, with the packet's deviation.
-    # It does not ripple with the packets, and the mean length keeps it from
-    # stepping when lengths vary.
+    # against the target plus half the longest packet less half a word, with
+    # the packet's deviation. It does not ripple with the packets nor step
+    # with their lengths. A slot being played still counts as used, so a
+    # packet always fits below 31 words, and this centres the fill's excursion
+    # for every pattern within 0 to 31 words.
     taps_used = settings.taps
     x = (fill - settings.fill_target) << settings.fill_shift
     taps = [x] + state.taps[:taps_used - 1] + [0] * (MAX_TAPS - taps_used)
     y_fill = prefilter(taps[:taps_used], settings.coef[:taps_used])
-    correction = deviation * RATE_SCALE[t1] + age * AGE_SCALE[t1] - (length_mean << 13 - LENGTH_FRACTION)
+    correction = deviation * RATE_SCALE[t1] + age * AGE_SCALE[t1] - ((2 * transit.longest - 1) << 12)
     y = y_fill + ((correction << settings.fill_shift) >> 14)
 
     # mode
@@ -214,5 +201,5 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     phase, credit, release = nco(state, frequency, pacer_ready)
 
     new_state = LoopState(taps, integral, y, frequency, phase, credit, run, write_pointer, 0, age,
-                          epoch, transit.tsc, transit.rtog, ref, total, count, ok, 1, length_mean)
+                          epoch, transit.tsc, transit.rtog, ref, total, count, ok, 1)
     return new_state, release

@@ -1,7 +1,6 @@
 from dataclasses import dataclass, field
 
-from .loop import (PACKETS_MAX, LoopState, MAX_TAPS, MIN_TAPS, Transit, latency_deviation, sample, step,
-                   transit_step, visit_step)
+from .loop import LoopState, MAX_TAPS, MIN_TAPS, Transit, latency_deviation, sample, step, transit_step, visit_step
 
 QUEUE_WORDS = 16
 FILLER_WORD = 0xFFFFFFFF
@@ -141,8 +140,7 @@ class Partition:
         if queue.started:
             gap = (seq - queue.expected) % 256
         restart = queue.started and gap >= GAP_RESTART
-        missing = gap if 1 <= gap < GAP_RESTART else 0
-        filler = missing * length
+        filler = gap * length if 1 <= gap < GAP_RESTART else 0
         fits = filler + length <= queue.free()
 
         # an aborted packet counts only as aborted
@@ -176,7 +174,7 @@ class Partition:
         transit = self.transit[trib]
         if restart:
             transit.rtog ^= 1
-        transit.packets = min(transit.packets + 1 + missing, PACKETS_MAX)
+        transit.longest = length if restart else max(transit.longest, length)
         if ts_valid:
             transit.tr = transit_step(arr_ts, rtp_ts)
             transit.tsc ^= 1
@@ -200,7 +198,6 @@ class Partition:
             state, release = visit_step(self.loops[trib], fill, queue.write, self.transit[trib], settings.epoch,
                                         settings, settings.is_t1(trib), pacer_ready)
             run = state.run
-            self.transit[trib].packets = 0
         self.loops[trib] = state
         self.visits[trib] += 1
 

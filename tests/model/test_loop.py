@@ -19,11 +19,12 @@ def records(name):
 # hand-worked steps
 
 def test_first_visit_of_idle_e1():
-    # x = (0 - 16) << 4 = -256, y = -256 * 4096 >> 15 = -32 with age 1 adding floor(516 / 1024) = 0,
-    # and a waiting loop keeps I at 0 with no proportional term on an empty queue
+    # x = (0 - 16) << 4 = -256, y = -256 * 4096 >> 15 = -32 with age 1 and half a packet of the
+    # reset length of 1 slot less half a word adding floor((516 - 4096) / 1024) = -4, and a waiting
+    # loop keeps I at 0 with no proportional term on an empty queue
     partition = Partition()
     s0, s1 = partition.visit(0)
-    assert s0 == 0x7FFFFFE0_00000000
+    assert s0 == 0x7FFFFFDC_00000000
     assert s1 == 0x1021C6C << 28 | 0x1021C6C
 
 
@@ -79,16 +80,17 @@ def idle_outputs(taps, visits):
 
 
 def test_four_taps():
-    # each visit without a commit adds 516 / 1024 LSB of age
+    # each visit without a commit adds 516 / 1024 LSB of age, and half a 1-slot packet less half
+    # a word is -4
     outputs, state = idle_outputs(4, 6)
-    assert outputs == [-32, -63, -95, -126, -126, -125]
+    assert outputs == [-36, -67, -99, -130, -130, -129]
     assert state.tap_rows(4) == [0xFF00FF00FF00FF00, 0, 0]
 
 
 def test_ten_taps():
     outputs, state = idle_outputs(10, 12)
     ages = [0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6]
-    assert outputs == [-32 * min(k, 10) + age for k, age in zip(range(1, 13), ages)]
+    assert outputs == [-32 * min(k, 10) + age - 4 for k, age in zip(range(1, 13), ages)]
     assert state.tap_rows(10) == [0xFF00FF00FF00FF00, 0xFF00FF00FF00FF00, 0x00000000FF00FF00]
 
 
@@ -148,8 +150,9 @@ def test_snapshot_default_matches_model():
     for n, (visit, s0, s1) in enumerate(rows):
         assert int(visit, 16) == n
         assert partition.visit(0) == (int(s0, 16), int(s1, 16))
-    # each tap of -256 at 0x1000 gives -32, and the age saturated at 1023 adds 515
-    assert int(rows[-1][1][:8], 16) == 515 - 32 * gen_cases.TAPS
+    # each tap of -256 at 0x1000 gives -32, the age saturated at 1023 adds 515 and half a
+    # 1-slot packet less half a word -4
+    assert int(rows[-1][1][:8], 16) == 515 - 4 - 32 * gen_cases.TAPS
 
 
 def test_snapshot_custom_steady_state():

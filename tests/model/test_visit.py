@@ -16,16 +16,16 @@ def visit(state, fill=16, write_pointer=0, transit=None, epoch=0, settings=SETTI
 
 def fresh(d=0, fill=16, t1=0, fill_shift=4, **fields):
     # a 1-slot commit seen by this visit, after 1-slot packets, against a reference at 100
-    values = dict(ref_ok=1, ref=100, length_mean=1024)
+    values = dict(ref_ok=1, ref=100)
     values.update(fields)
     settings = Settings(taps=4, fill_shift=fill_shift)
-    return visit(LoopState(**values), fill, 1, Transit(tr=(100 + d) & 0x7FF, packets=1), settings=settings, t1=t1)
+    return visit(LoopState(**values), fill, 1, Transit(tr=(100 + d) & 0x7FF, longest=1), settings=settings, t1=t1)
 
 
-def idle(age, fill=16, t1=0, fill_shift=4, **fields):
+def idle(age, fill=16, t1=0, fill_shift=4, longest=1, **fields):
     # no commit since the last visit and no reference
     settings = Settings(taps=4, fill_shift=fill_shift)
-    return visit(LoopState(age=age, **fields), fill, 0, settings=settings, t1=t1)
+    return visit(LoopState(age=age, **fields), fill, 0, Transit(longest=longest), settings=settings, t1=t1)
 
 
 def commit(partition, trib, seq, slots, rtp_ts=0, arr_ts=0, ts_valid=0):
@@ -76,47 +76,43 @@ def test_transit_reset_reads_zero():
 def test_transit_written_at_commit():
     partition = Partition()
     commit(partition, 3, 10, 3, rtp_ts=0xFFFFFF00, arr_ts=0x00012345, ts_valid=1)
-    # T = 0x12445, T[15:5] = 0x122, one packet
-    assert partition.transit[3].flops() == 0x4000 | 1 << 11 | 0x122
-    commit(partition, 3, 11, 8, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=0)
+    # T = 0x12445, T[15:5] = 0x122, longest 3 slots
     assert partition.transit[3].flops() == 0x4000 | 2 << 11 | 0x122
+    commit(partition, 3, 11, 8, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=0)
+    assert partition.transit[3].flops() == 0x4000 | 7 << 11 | 0x122
     commit(partition, 3, 12, 1, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=1)
-    assert partition.transit[3].flops() == 3 << 11 | 0x07FF
+    assert partition.transit[3].flops() == 7 << 11 | 0x07FF
 
 
-def test_packets_count_the_filler_and_saturate():
+def test_longest_is_the_packet_not_the_filler():
     partition = Partition()
     commit(partition, 0, 0, 1)
     commit(partition, 0, 3, 2)
     # two missing packets of 2 slots each are filled ahead of the packet
     assert partition.queues[0].write == 1 + 4 + 2
-    assert partition.transit[0].packets == 4
-    for seq in range(4, 8):
-        commit(partition, 0, seq, 1)
-    assert partition.transit[0].packets == 7
+    assert partition.transit[0].flops() >> 11 & 7 == 1
 
 
-def test_visit_clears_the_packet_count():
+def test_longest_is_kept_until_a_sequence_restart():
     partition = Partition()
-    commit(partition, 0, 0, 2)
+    commit(partition, 0, 0, 5)
     commit(partition, 0, 1, 2)
     partition.visit(0)
-    # the first commit seen sets the mean from all its slots
-    assert partition.transit[0].packets == 0 and partition.loops[0].length_mean == 4096
-    commit(partition, 0, 2, 2)
-    assert partition.transit[0].packets == 1
+    assert partition.transit[0].longest == 5
+    commit(partition, 0, 20, 3)
+    assert partition.transit[0].longest == 3 and partition.transit[0].rtog == 1
 
 
 def test_restart_toggles_rtog_in_the_same_write():
     partition = Partition()
     commit(partition, 0, 100, 1)
     commit(partition, 0, 109, 1, rtp_ts=0, arr_ts=64, ts_valid=1)
-    assert partition.transit[0].flops() == 0xC000 | 2 << 11 | 2
+    assert partition.transit[0].flops() == 0xC002
     commit(partition, 0, 115, 1)
     assert partition.transit[0].rtog == 1
-    partition.visit(0)
     commit(partition, 0, 3, 4)
-    assert partition.transit[0].flops() == 0x4000 | 1 << 11 | 2
+    # the restart takes this packet's length as the longest
+    assert partition.transit[0].flops() == 0x5802
 
 
 def test_dropped_and_aborted_packets_write_nothing():
@@ -126,7 +122,7 @@ def test_dropped_and_aborted_packets_write_nothing():
     commit(partition, 0, 20, 1, rtp_ts=0, arr_ts=320, ts_valid=1)
     assert partition.counters.overflow == 1
     partition.receive(0, 21, [1], 0, 320, 1, aborted=True)
-    assert partition.transit[0].flops() == 2 << 11
+    assert partition.transit[0].flops() == 7 << 11
 
 
 # state rows
@@ -141,18 +137,18 @@ def place(fields):
 
 def test_t_rows_layout():
     state = LoopState(taps=[1, -2, 3, 4] + [0] * 6, wp_last=21, age=513, epoch_last=1, tsc_last=0, rtog_last=1,
-                      length_mean=0x2A53, ref=0x5A3, sum=-3, count=0x82, ref_ok=1)
+                      ref=0x5A3, sum=-3, count=0x82, ref_ok=1)
     t0, t1 = state.t_rows()
     assert t0 == place([(0, 16, 1), (16, 16, 0xFFFE), (32, 5, 21), (37, 10, 513), (47, 1, 1), (48, 1, 0),
-                        (49, 1, 1), (50, 14, 0x2A53)])
+                        (49, 1, 1)])
     assert t1 == place([(0, 16, 3), (16, 11, 0x5A3), (27, 19, (1 << 19) - 3), (46, 8, 0x82), (54, 1, 1)])
 
 
-def test_t_rows_fill_t0_and_leave_t1_top_bits_zero():
+def test_t_rows_leave_top_bits_zero():
     state = LoopState(taps=[-1] * 10, wp_last=31, age=1023, epoch_last=1, tsc_last=1, rtog_last=1,
-                      length_mean=0x3FFF, ref=0x7FF, sum=-1, count=255, ref_ok=1)
+                      ref=0x7FF, sum=-1, count=255, ref_ok=1)
     t0, t1 = state.t_rows()
-    assert t0 == (1 << 64) - 1
+    assert t0 == (1 << 50) - 1
     assert t1 == (1 << 55) - 1
 
 
@@ -165,90 +161,60 @@ def test_s0_row_carries_run_and_31_bit_y():
 
 # packets, age and mean length
 
-def test_mean_length_first_commit_then_average():
-    state = visit(LoopState(), write_pointer=8, transit=Transit(packets=1))
-    assert state.length_mean == 8192
-    state = visit(state, write_pointer=9, transit=Transit(packets=1))
-    # 8192 + (-7168 >>> 6)
-    assert state.length_mean == 8080
-    state = visit(state, write_pointer=9, transit=Transit(packets=1))
-    assert state.length_mean == 8080
-
-
-def test_mean_length_floors():
-    state = visit(LoopState(length_mean=4000), write_pointer=1, transit=Transit(packets=1))
-    # -2976 >>> 6 = -47
-    assert state.length_mean == 3953
-    state = visit(LoopState(length_mean=4000), write_pointer=4, transit=Transit(packets=1))
-    # 96 >>> 6 = 1
-    assert state.length_mean == 4001
-
-
-def test_mean_length_weighs_every_packet_of_the_visit():
-    # three packets of 1, 2 and 3 slots: 2048 + ((6 * 1024 - 3 * 2048) >>> 6)
-    state = visit(LoopState(length_mean=2048), write_pointer=6, transit=Transit(packets=3))
-    assert state.length_mean == 2048
-    # 4000 + ((7 * 1024 - 7 * 4000) >>> 6) = 4000 - 326
-    state = visit(LoopState(length_mean=4000), write_pointer=7, transit=Transit(packets=7))
-    assert state.length_mean == 3674
-    # a count of 0 with new words weighs as one packet
-    state = visit(LoopState(length_mean=4000), write_pointer=4, transit=Transit(packets=0))
-    assert state.length_mean == 4001
-
-
 def test_age_counts_visits_without_commit_and_saturates():
-    assert visit(LoopState(age=40, wp_last=5), write_pointer=6, transit=Transit(packets=1)).age == 0
+    assert visit(LoopState(age=40, wp_last=5), write_pointer=6, transit=Transit(longest=1)).age == 0
     assert visit(LoopState(age=40, wp_last=5), write_pointer=5).age == 41
     assert visit(LoopState(age=1022)).age == 1023
     assert visit(LoopState(age=1023)).age == 1023
 
 
 def test_wrapped_write_pointer_is_a_commit():
-    state = visit(LoopState(age=9, wp_last=30), write_pointer=2, transit=Transit(packets=1))
-    assert (state.age, state.wp_last, state.length_mean) == (0, 2, 4096)
+    state = visit(LoopState(age=9, wp_last=30), write_pointer=2, transit=Transit(longest=4))
+    assert (state.age, state.wp_last) == (0, 2)
 
 
 # phase error
 
 def test_age_scaling_floors():
-    # floor(age' * K_a / 1024) at FILL_SHIFT 4, floor(age' * K_a / 128) at 7
-    assert idle(0).output == 0
-    assert idle(1).output == 1
-    assert idle(999, fill_shift=7).output == 4031
-    assert idle(999, fill_shift=7, t1=1).output == 3039
-    assert idle(1023, fill_shift=7).output == 4123
-    assert idle(1023, fill_shift=7, t1=1).output == 3108
+    # floor((age' * K_a - 4096) / 1024) at FILL_SHIFT 4, floor((age' * K_a - 4096) / 128) at 7,
+    # the 4096 being half a 1-slot packet less half a word
+    assert idle(0).output == -4
+    assert idle(1).output == -3
+    assert idle(999, fill_shift=7).output == 3999
+    assert idle(999, fill_shift=7, t1=1).output == 3007
+    assert idle(1023, fill_shift=7).output == 4091
+    assert idle(1023, fill_shift=7, t1=1).output == 3076
 
 
-def test_mean_length_is_subtracted():
-    # (10 * 516 - 8192 * 8) / 1024 = -58.96
-    assert idle(9, length_mean=8192).output == -59
-    assert idle(9, length_mean=8192, fill_shift=7).output == -472
+def test_half_the_longest_packet_is_subtracted():
+    # (10 * 516 - 15 * 4096) / 1024 = -54.96
+    assert idle(9, longest=8).output == -55
+    assert idle(9, longest=8, fill_shift=7).output == -440
 
 
 def test_deviation_scaling_floors():
-    # floor((d * K_d - 8192) * 2^FILL_SHIFT / 2^14), the 8192 being half a 1-slot packet
-    assert fresh(0).output == -8
-    assert fresh(5).output == -7
-    assert fresh(-5).output == -10
-    assert fresh(500).output == 97
-    assert fresh(-500).output == -114
-    assert fresh(500, t1=1).output == 71
-    assert fresh(-500, t1=1).output == -88
-    assert fresh(500, fill_shift=7).output == 779
-    assert fresh(500, fill_shift=7, t1=1).output == 572
+    # floor((d * K_d - 4096) * 2^FILL_SHIFT / 2^14), the 4096 being half a 1-slot packet less half a word
+    assert fresh(0).output == -4
+    assert fresh(5).output == -3
+    assert fresh(-5).output == -6
+    assert fresh(500).output == 101
+    assert fresh(-500).output == -110
+    assert fresh(500, t1=1).output == 75
+    assert fresh(-500, t1=1).output == -84
+    assert fresh(500, fill_shift=7).output == 811
+    assert fresh(500, fill_shift=7, t1=1).output == 604
     assert fresh(500, fill_shift=0).output == 6
 
 
 def test_fill_adds_through_the_prefilter():
     state = fresh(0, fill=20, taps=[64, 64, 64] + [0] * 7)
-    assert state.output == 32 - 8
+    assert state.output == 32 - 4
     assert state.taps[:4] == [64, 64, 64, 64]
 
 
 def test_deviation_not_used_without_reference():
-    assert fresh(300, ref_ok=0).output == -8
-    assert fresh(-300, ref_ok=0).output == -8
+    assert fresh(300, ref_ok=0).output == -4
+    assert fresh(-300, ref_ok=0).output == -4
 
 
 # reference acquisition
@@ -260,7 +226,7 @@ def acquire(transits, state=None, epoch=0):
     for tr in transits:
         tsc ^= 1
         write_pointer = (state.wp_last + 1) % 32
-        state = visit(state, 16, write_pointer, Transit(tsc=tsc, tr=tr & 0x7FF, packets=1), epoch)
+        state = visit(state, 16, write_pointer, Transit(tsc=tsc, tr=tr & 0x7FF, longest=1), epoch)
         outputs.append(state.output)
     return state, outputs
 
@@ -268,7 +234,7 @@ def acquire(transits, state=None, epoch=0):
 def test_reference_is_mean_of_256_samples():
     state, outputs = acquire([1000] + [1003] * 254)
     assert (state.ref_ok, state.count, state.ref, state.sum) == (0, 255, 1000, 3 * 254)
-    assert outputs == [-8] * 255
+    assert outputs == [-4] * 255
     state, _ = acquire([1003], state)
     # 765 >>> 8 = 2
     assert (state.ref_ok, state.count, state.ref, state.sum) == (1, 0, 1002, 0)
@@ -300,14 +266,14 @@ def test_deviation_used_once_reference_taken():
     state, _ = acquire([1000] * 256)
     state, outputs = acquire([1100, 1100, 900], state)
     # floor((100 * 216 - 8192) / 1024) and floor((-100 * 216 - 8192) / 1024)
-    assert outputs == [13, 13, -30]
+    assert outputs == [17, 17, -26]
     assert state.ref == 1000 and state.ref_ok
 
 
 def test_epoch_toggle_restarts_acquisition_with_same_visit_sample():
     state, _ = acquire([1000] * 256)
     state, outputs = acquire([1500], state, epoch=1)
-    assert outputs == [-8]
+    assert outputs == [-4]
     assert (state.ref_ok, state.count, state.ref, state.epoch_last) == (0, 1, 1500, 1)
 
 
@@ -327,72 +293,72 @@ def test_event_during_acquisition_starts_it_again():
 
 def test_sequence_restart_restarts_acquisition():
     state, _ = acquire([1000] * 256)
-    transit = Transit(rtog=1, tsc=state.tsc_last ^ 1, tr=1900, packets=1)
+    transit = Transit(rtog=1, tsc=state.tsc_last ^ 1, tr=1900, longest=1)
     state = visit(state, 16, state.wp_last + 1, transit)
-    assert (state.ref_ok, state.count, state.ref, state.rtog_last, state.output) == (0, 1, 1900, 1, -8)
+    assert (state.ref_ok, state.count, state.ref, state.rtog_last, state.output) == (0, 1, 1900, 1, -4)
 
 
 def test_rail_restarts_acquisition():
     state, _ = acquire([1000] * 256)
     state, outputs = acquire([1000 + 511, 1000 - 511], state)
-    assert state.ref_ok and outputs == [99, -116]
+    assert state.ref_ok and outputs == [103, -112]
     state, outputs = acquire([1000 - 512], state)
-    assert outputs == [-8]
+    assert outputs == [-4]
     assert (state.ref_ok, state.count, state.ref) == (0, 1, 488)
     state, _ = acquire([1000] * 256)
     state, outputs = acquire([1000 + 512], state)
-    assert outputs == [-8] and (state.ref_ok, state.ref) == (0, 1512)
+    assert outputs == [-4] and (state.ref_ok, state.ref) == (0, 1512)
 
 
 def test_rail_without_sample_clears_reference():
-    state = LoopState(ref=0, ref_ok=1, length_mean=1024)
-    state = visit(state, 16, 1, Transit(tr=600, packets=1))
-    assert (state.ref_ok, state.count, state.output) == (0, 0, -8)
+    state = LoopState(ref=0, ref_ok=1)
+    state = visit(state, 16, 1, Transit(tr=600, longest=1))
+    assert (state.ref_ok, state.count, state.output) == (0, 0, -4)
 
 
 # start and running
 
-def waiting(d=0, fill=20, **fields):
+def waiting(d=0, fill=18, **fields):
     return fresh(d, fill=fill, run=0, **fields)
 
 
 def test_start_window_is_one_lsb():
-    # y = 2 * (fill - 16) + floor((d * 216 - 8192) / 1024) with one tap written
-    assert waiting(5, 19).output == -1 and waiting(5, 19).run == 1
-    assert waiting(5, 20).output == 1 and waiting(5, 20).run == 1
-    assert waiting(0, 20).output == 0 and waiting(0, 20).run == 1
-    assert waiting(0, 21).output == 2 and waiting(0, 21).run == 0
-    assert waiting(0, 19).output == -2 and waiting(0, 19).run == 0
+    # y = 2 * (fill - 16) + floor((d * 216 - 4096) / 1024) with one tap written
+    assert waiting(5, 17).output == -1 and waiting(5, 17).run == 1
+    assert waiting(5, 18).output == 1 and waiting(5, 18).run == 1
+    assert waiting(0, 18).output == 0 and waiting(0, 18).run == 1
+    assert waiting(0, 19).output == 2 and waiting(0, 19).run == 0
+    assert waiting(0, 17).output == -2 and waiting(0, 17).run == 0
 
 
 def test_no_start_without_reference_or_with_empty_queue():
-    assert waiting(0, 20, ref_ok=0).run == 0
-    # an empty queue and 64 visits without a commit: y = -32 + floor(64 * 516 / 1024) = 0
-    assert idle(63, fill=0, ref_ok=1).output == 0
-    assert idle(63, fill=0, ref_ok=1).run == 0
-    assert idle(59, fill=1, ref_ok=1).output == 0
-    assert idle(59, fill=1, ref_ok=1).run == 1
+    assert waiting(0, 18, ref_ok=0).run == 0
+    # an empty queue and 72 visits without a commit: y = -32 + floor((72 * 516 - 4096) / 1024) = 0
+    assert idle(71, fill=0, ref_ok=1).output == 0
+    assert idle(71, fill=0, ref_ok=1).run == 0
+    assert idle(67, fill=1, ref_ok=1).output == 0
+    assert idle(67, fill=1, ref_ok=1).run == 1
 
 
 def test_start_on_the_visit_that_takes_the_reference():
-    state, _ = acquire([1000] * 255, LoopState(length_mean=1024))
-    transit = Transit(tsc=state.tsc_last ^ 1, tr=1000, packets=1)
-    started = visit(state, 20, state.wp_last + 1, transit)
+    state, _ = acquire([1000] * 255)
+    transit = Transit(tsc=state.tsc_last ^ 1, tr=1000, longest=1)
+    started = visit(state, 18, state.wp_last + 1, transit)
     assert (started.ref_ok, started.run, started.output) == (1, 1, 0)
 
 
 def test_start_visit_adds_to_the_integrator():
-    state = waiting(0, 20, integral=100)
+    state = waiting(0, 18, integral=100)
     assert state.run == 1 and state.integral == 100
-    state = waiting(5, 20, integral=100)
+    state = waiting(5, 18, integral=100)
     assert state.integral == 101
 
 
 def test_running_tributary_stays_with_large_error():
     state = fresh(0, fill=32, run=1, integral=0, age=700)
-    assert state.run == 1 and state.output == 32 - 8 and state.integral == 24
+    assert state.run == 1 and state.output == 32 - 4 and state.integral == 28
     state = idle(700, fill=20, run=1, ref_ok=1, integral=-3)
-    assert state.run == 1 and state.integral == -3 + 8 + 353
+    assert state.run == 1 and state.integral == -3 + 8 + 349
 
 
 def test_event_sends_running_tributary_back_to_wait():
@@ -411,7 +377,7 @@ def test_empty_queue_without_commit_goes_to_holdover():
     state = idle(300, fill=0, run=1, ref_ok=1, integral=-7000, t1=1)
     assert state.frequency == NOM_T1 - 219
     # a commit seen by the same visit keeps it running
-    state = visit(LoopState(run=1, ref_ok=1, ref=0, wp_last=3), 0, 4, Transit(packets=1))
+    state = visit(LoopState(run=1, ref_ok=1, ref=0, wp_last=3), 0, 4, Transit(longest=1))
     assert state.run == 1
 
 
@@ -419,16 +385,16 @@ def test_empty_queue_without_commit_goes_to_holdover():
 
 def test_integrator_only_when_running():
     state = waiting(0, 23, integral=1000)
-    assert (state.run, state.output, state.integral) == (0, 6, 1000)
+    assert (state.run, state.output, state.integral) == (0, 10, 1000)
     state = fresh(0, fill=23, run=1, integral=1000)
-    assert (state.run, state.output, state.integral) == (1, 6, 1006)
+    assert (state.run, state.output, state.integral) == (1, 10, 1010)
 
 
 def test_proportional_only_with_a_non_empty_queue():
     state = waiting(0, 23, integral=1000)
-    assert state.frequency == NOM_E1 + 31 + (6 << 11)
+    assert state.frequency == NOM_E1 + 31 + (10 << 11)
     state = idle(700, fill=0, integral=1000, ref_ok=0)
-    assert state.output == 321 and state.frequency == NOM_E1 + 31
+    assert state.output == 317 and state.frequency == NOM_E1 + 31
 
 
 def test_frequency_is_exact_sum_then_clamp():
@@ -438,14 +404,14 @@ def test_frequency_is_exact_sum_then_clamp():
     state = visit(LoopState(run=1, ref_ok=1, age=1000, integral=(1 << 31) - 1), 16, 0, settings=settings)
     assert state.integral == (1 << 31) - 1 and state.frequency == (1 << 28) - 1
     state = visit(LoopState(integral=-33), 16, 0)
-    assert state.frequency == NOM_E1 - 2
+    assert state.output == -4 and state.frequency == NOM_E1 - 2 - (4 << 11)
 
 
 # release
 
 def running_partition(settings):
     partition = Partition(settings)
-    partition.loops[0] = LoopState(run=1, ref_ok=1, length_mean=1024, loop_2_0=1)
+    partition.loops[0] = LoopState(run=1, ref_ok=1, loop_2_0=1)
     return partition
 
 
