@@ -265,8 +265,9 @@ def drain_rate(settings, kind, slots, gap=0.05):
 def source_phase(case_and_settings):
     # Criterion (a)'s own quantity with an ideal nco, from the run's own
     # source and seed. The loop zeroes the mean of fill + age * rate - L/2
-    # + d against its reference, so the criterion's fill + d differs from
-    # the target by L/2 - age * rate (the bias) and by the reference's own
+    # + d against its reference, with L the longest packet less one word, so
+    # the criterion's fill + d differs from the target by L/2 - age * rate
+    # (the bias, with the pattern's own offset) and by the reference's own
     # error; the rest is the arrival pattern in each 4,096-visit window.
     import loop_run
 
@@ -280,7 +281,7 @@ def source_phase(case_and_settings):
     words = 0
     deviation = 0.0
     age = 0
-    length_mean = 0.0
+    longest = 0
     samples = []
     criterion = [0.0] * case.visits
     loop = [0.0] * case.visits
@@ -290,7 +291,7 @@ def source_phase(case_and_settings):
         while arrival <= t:
             words += 2 * slots
             deviation = late
-            length_mean = slots if not length_mean else length_mean + (slots - length_mean) / 16
+            longest = max(longest, slots)
             fresh = True
             arrival, _, _, slots, _, _, _, late = next(packets)
         if fresh and len(samples) < 256:
@@ -298,7 +299,7 @@ def source_phase(case_and_settings):
         age = 0 if fresh else age + 1
         phase = words - source.formed(t)
         criterion[n] = phase + deviation
-        loop[n] = phase + deviation + age * nominal - length_mean
+        loop[n] = phase + deviation + age * nominal - (longest - 0.5)
     first = int(0.5 * VISIT_HZ * case.visits / (1 << 20))
     reference = sum(samples) / len(samples)
     offset = sum(loop[first:]) / (case.visits - first) - reference

@@ -1,17 +1,18 @@
 Release 2.0's loop in the model
 ===============================
 
-Revision B of release 2.0's loop measures the phase error without the
+Revision C of release 2.0's loop measures the phase error without the
 packets' sawtooth. The visit adds back to the fill the words played since the
-last commit at the nominal rate (age times ``K_a``), subtracts half a mean
-packet (``length_mean``) and adds the latest packet's transit deviation, so
-the detector holds the fill that the queue had just after the last packet. A
-waiting tributary keeps reading its queue at the NCO rate and starts once the
-reference is taken and y is within 1 LSB. An empty queue without a commit,
-a reference event or a rail sends it back to the wait with its integrator
-held. The reset gains are ``KP`` 11 and ``KI`` 5. The model implements this
-as the default, and release 1.1's loop stays selectable as
-``Settings(loop="1.1")``.
+last commit at the nominal rate (age times ``K_a``), subtracts half the
+longest packet less half a word and adds the latest packet's transit
+deviation, so the detector holds the fill that the queue had just after the
+last packet. A waiting tributary keeps reading its queue at the NCO rate and
+starts once the reference is taken and y is within 1 LSB. An empty queue
+without a commit, a reference event or a rail sends it back to the wait with
+its integrator held. The reset gains are ``KP`` 11 and ``KI`` 5. The model
+implements this as the default, and release 1.1's loop stays selectable as
+``Settings(loop="1.1")``. Revisions A and B are kept below as they were run;
+revision B subtracted half a mean packet (``length_mean``) instead.
 
 Revision A
 ----------
@@ -57,11 +58,11 @@ steps, one tributary over 2^20 visits (1.03 s) each.
    * - 36 plain, deviation 0
      - 0
      - 32 (4 fail (c))
-     - fill 0.33 words, rate 0.214 ppm, phase 0.013 UI, no drop or wait
+     - fill 0.33 words, rate 0.214 ppm, phase 0.013 words, no drop or wait
    * - 36 plain, deviation random
      - 0
      - 0 (36 fail (a), 25 (c), 1 (b))
-     - fill 3.14 words, rate 5.05 ppm, phase 0.145 UI, 1 wait
+     - fill 3.14 words, rate 5.05 ppm, phase 0.145 words, 1 wait
    * - 24 gap
      - 0
      - 12 (12 fail settled, 2 gap rate)
@@ -79,7 +80,9 @@ steps, one tributary over 2^20 visits (1.03 s) each.
      - 2
      - overshoot 14.5 / 15.2% (13.5%), settling 137 / 152 ms (134 ms)
 
-Every case at deviation 0 passes except four T1 cases on (c). Every failing
+The phase figures of this run are in words, although the log labels them
+UI; revision C reports them in UI. Every case at deviation 0 passes except
+four T1 cases on (c). Every failing
 case of the gap, reference reset and sequence restart has random deviation
 and fails only on the fill band over its tail, the same quantity as (a)::
 
@@ -217,7 +220,7 @@ to 0.21 ppm, where the same quantization repeats with the beat of the packet
 and visit rates.
 
 The pattern 1,2,3 at random deviation stands apart, with 2.0 to 5.0 ppm in
-(c), 0.11 to 0.15 UI of phase against 0.005 to 0.015 for the others, and the
+(c), 0.11 to 0.15 words of phase against 0.005 to 0.015 for the others, and the
 gap rates of 5.65 and -1.57 ppm. Packets that arrive together commit in one
 visit, which updates ``length_mean`` with the last packet's length only, so
 the mean length follows a random choice among 1, 2 and 3 slots. Reckoned as
@@ -226,12 +229,225 @@ commits (1 ms), gives an NCO phase of 0.03 words rms and 2.6 ppm (E1) to
 3.4 ppm (T1) rms in (c), an estimate that matches the measured figures. The
 pattern 7,8,6 varies its length by less and stays within 0.6 ppm.
 
+Revision C
+----------
+
+Criterion (d) was computed in words and judged against 1.5 as if in UI. It is
+now reported and judged in UI of the line, 32 per word, and a test feeds the
+judge a settled record whose NCO phase wanders by 2 UI and sees (d) fail, and
+pass at 1 UI. In UI, revision B missed (d) only in the six plain cases of
+packets 1, 2 and 3 slots at random deviation (3.6 to 4.6 UI). The loop does
+not pass the arrival pattern to the NCO, because the detector removes each
+packet's deviation. What is left is the detector's own noise, the transit
+step and the visit that first sees a commit, which ``model/loop_design.py``
+carries through the noise bandwidth to 19 to 62 mUI rms of NCO phase for 1 to
+8 slots, or about 0.1 to 0.4 UI peak-to-peak over 0.25 s. The 3.6 to 4.6 UI
+came from the mean length, as traced below.
+
+Several commits between two visits. With 1, 2 and 3 slots and random
+deviation, about 30% of the visits that see a commit see two or three
+packets, and ``length_mean`` took the last one's length. Holding the mean
+length at its true value of 2 slots in the model, with age and deviation
+unchanged, brought T1 -32 ppm from -5.05 to 0.04 ppm in (c) and from 4.6 to
+0.18 UI in (d), so neither the age nor the last packet's deviation is at
+fault. A packet count in the transit flops, with the mean stepped once per
+packet (1/16 a packet), left 0.44 to 0.56 ppm: the mean still ripples with
+the pattern (about 0.06 slot), and the time to the next commit, which weighs
+each value at the visits, follows the next packet's length. A step of 1/64
+in 14 bits brought it to 0.02 to 0.09 ppm. The set point of the next
+paragraph needs no mean at all, and with it the six cases lie within 0.01 to
+0.18 ppm in (c) and 0.18 to 0.28 UI in (d).
+
+Margin of the longest packets. The wait with 7, 8 and 6 slots at random
+deviation came 7.6 ms after the start, with an 8-slot packet 5.98 words late
+after one 3.05 words early. The set point of target plus half a mean packet
+(23 words) leaves 23 - 16 - 6 = 1 word below an 8-slot packet that is 6
+words late, and at that moment the reference was 0.40 words off and the NCO
+0.36 words ahead of its settled phase, which it reached only about 100 ms
+after the start. A second seed shows the same: three waits within 17 ms of the
+start, reference 0.42 words off, NCO up to 0.64 words ahead. The age bias of
+0.96 words belongs to criterion (a)'s quantity, not to the queue: the fill
+just before a commit averaged 8.6 words in the settled state, as the set
+point gives. The set point is now target plus half the longest packet less
+half a word. A slot being played still counts as used, so a packet always
+fits while the fill is at most 31 words, and the fill's excursion, from
+S - 2 L - 6 before a late longest packet to S + 6 after an early one, is
+centred in 0 to 31 words at S = 15.5 + L. That leaves 1.5 words either side
+for 8 slots, and 9.5 - L for any pattern whose longest packet is L. The
+longest packet is kept in the transit flops in place of the last length, and
+taken anew at a sequence restart.
+
+.. list-table:: Margin below an 8-slot packet 6 words late
+   :header-rows: 1
+
+   * - Set point
+     - 8 slots
+     - 7, 8, 6 slots
+     - Cases of 8 and 7,8,6 at random deviation with a wait
+   * - target + mean length
+     - 2 words
+     - 1 word
+     - 1 in the matrix (revision B), 1 of 72 seeded with the mean of every
+       packet (3 waits)
+   * - target + longest - 1/2 word (revision C)
+     - 1.5 words
+     - 1.5 words
+     - none in the matrix, none of 72 seeded
+
+Both margins must hold the reference's error (the mean of 256 transits,
+0.22 words rms under the budget, 0.65 words at three sigma), the start's
+transient (up to 0.64 words seen) and the NCO's noise (below 0.01 word).
+
+Gap rate. Without the mean length, the matrix's gap rate of 1, 2 and 3 slots
+at random deviation fell from 5.65 to 1.02 ppm (E1 +50 ppm) and from -1.57 to
+0.04 ppm (T1 -32 ppm), and the floor cases pass. The E1 case stays over
+1 ppm. Its cause is the quantum of y: the age
+term holds y at its value at the last packet while the queue drains, so the
+proportional term acts for the drain (about 18 words) and the integrator
+ramps and is held through the gap. One LSB of y gives 1.1 to 1.6 ppm (E1) and
+2.0 to 2.8 ppm (T1) over a 50 ms gap, and the case had y = +1 at the last
+packet (held 0.47 ppm, which is the eight LSB of integrator that y = +1
+adds over the drain). A freeze of the integrator
+and of the proportional term after one packet interval without a packet,
+as the architecture's holdover describes, would leave one packet interval of
+it; the model does not freeze.
+
+RTP origin change without a sequence restart (E1 +50 ppm, deviation 0, change
+at 0.5 s). The transit steps by a multiple of 2^16 units plus the given
+steps of 32 units, or the origin is drawn at random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (words)
+     - 1 slot
+     - 8 slots
+   * - 150 steps (3.9)
+     - no drop, settles 4.4 words low
+     - no drop, settles 4.4 words low
+   * - 400 steps (10.5)
+     - no drop, settles 10.9 words low
+     - one wait after 16 ms, then waits for good, AIS at 4,282 ppm
+   * - 700 steps (at the rail)
+     - reference re-taken, one wait, settles
+     - reference re-taken, one wait, settles
+   * - random origin
+     - reference re-taken, one wait, settles
+     - 75 packets dropped to the end of the run, rate off by 5%
+
+A step within the rails is seen as a latency step, so the tributary settles
+at a fill offset by it, which the queue holds when the offset is below the
+margin of its longest packet (15.5 - L words at deviation 0, 9.5 - L under
+the budget). Beyond it the
+state sticks: the required fill lies outside the queue, so a waiting
+tributary never brings y within 1 LSB, and a running one drops packets
+without a reference event. This stays a listed weakness. Re-taking the
+reference when a running tributary drops a packet, and when a waiting one
+whose reference is taken finds its queue empty without a commit, would end
+both, at the cost of a new reference (256 packets) before a resume after a
+gap; it was not run.
+
+Run
+~~~
+
+``make loop-model-run JOBS=6``, ``LOOP=2.0`` on commit ``6717b64`` (before)
+and on the revision C model (after), and ``LOOP=1.1`` after, took 158, 251
+and 152 s on a shared machine. The matrix and criteria are unchanged apart
+from (d) in UI; revision B's phase figures are converted to UI here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Release 1.1, pass
+     - Revision B, pass
+     - Revision C, pass
+     - Revision C, worst figures
+   * - 36 plain, deviation 0
+     - 0
+     - 32 (4 fail (c))
+     - 35 (1 fails (c))
+     - fill 0.60 words, rate 0.187 ppm, phase 0.37 UI, no drop or wait
+   * - 36 plain, deviation random
+     - 0
+     - 0 (36 fail (a), 25 (c), 6 (d), 1 (b))
+     - 0 (36 fail (a), 19 (c))
+     - fill 3.64 words, rate 0.447 ppm, phase 0.46 UI, no drop or wait
+   * - 24 gap
+     - 0
+     - 12 (12 fail settled, 2 gap rate)
+     - 12 (12 fail settled, 1 gap rate)
+     - fill 3.21 words, gap rate 1.02 ppm
+   * - 12 reference reset
+     - 0
+     - 6 (6 fail settled)
+     - 6 (6 fail settled)
+     - fill 3.04 words, no drop
+   * - 12 sequence restart
+     - 0
+     - 6 (6 fail settled)
+     - 6 (6 fail settled)
+     - fill 3.46 words, no drop
+   * - 2 frequency step
+     - 0
+     - 2
+     - 2
+     -
+   * - Total
+     - 0 of 122
+     - 58 of 122
+     - 61 of 122
+     -
+
+Random deviation fails (a) everywhere, as before, and the set point moves
+its figure by half a word (up for uniform patterns, down for 7,8,6 and
+1,2,3). The 19 misses of (c) at random deviation lie at 0.13 to 0.45 ppm,
+0.7 to 2.5 standard deviations of the derived floor, except E1 -50 ppm with
+2 slots (0.45 ppm, 5.2 standard deviations, 0.46 ppm in revision B).
+
+.. list-table:: Derived and measured, revision C
+   :header-rows: 1
+
+   * - Figure
+     - Derived
+     - Measured
+   * - NCO phase, 0.25 s peak-to-peak, plain cases
+     - 19 to 62 mUI rms, about 0.1 to 0.4 UI
+     - 0.01 to 0.46 UI
+   * - Mean rate over 0.25 s, 1 to 8 slots, random deviation
+     - 0.06 to 0.20 ppm rms
+     - 0.01 to 0.45 ppm
+   * - Gap rate, one LSB of y at the gap's start, 1 to 8 slots
+     - 1.1 to 1.6 ppm E1, 2.0 to 2.8 ppm T1
+     - 1.02 ppm (y = +1), others 0.02 to 0.92 ppm
+   * - Held integrator noise, 1 to 8 slots
+     - 0.15 to 0.49 ppm rms
+     - held 0.04 to 1.06 ppm
+   * - Queue margin, longest packet L, +-6 words
+     - 9.5 - L words either side
+     - no wait in 72 seeded cases of 8 and 7,8,6
+   * - Criterion (a), random deviation (``--sources``)
+     - 1.77 to 3.91 words
+     - 1.71 to 3.64 words
+   * - Reference error, mean of 256 transits
+     - 0.22 words rms
+     - -0.51 to +0.70 words in the sources
+
+``model/loop_run.py --floor`` runs 1, 2 and 1,2,3 slots at random deviation,
+plain and with a gap, judging (c) at three standard deviations of the
+derived floor and the gap rate at three standard deviations plus one LSB of
+y. Revision B fails three of the twelve (1,2,3 at 0.49 and 5.68 ppm against
+0.26 and 0.30 ppm, and a gap rate of 2.06 ppm against 1.89 ppm) and revision
+C passes all twelve; ``tests/model`` runs the four of 1,2,3 slots.
+``--margin N`` runs 8 and 7,8,6 slots at random deviation over N seeds and
+judges (b) alone, and ``--origin`` runs the origin changes above.
+
 Not run
 -------
 
 One tributary runs alone, so several tributaries at once were not run, and
-the pacer is always ready, so a pacer held by egress was not run. The record
-holds gains 11 / 5 (revision B) and 10 / 7 (revision A, and 9 / 8 before
-it); no other pair of gains was run on revision B. The RTL was not simulated
-against the model. The short set in ``tests/model`` (four cases of 2^19
-visits at deviation 0) passes on revision B.
+the pacer is always ready, so a pacer held by egress was not run. No other
+pair of gains was run on revision C. The RTL was not simulated against the
+model, and it does not yet follow revision C: the bench's cases
+(``tests/cases``) are regenerated from it. The freeze in the gap and the reference re-take on a stuck tributary
+were not tried. The short set in ``tests/model`` passes on revision C.
