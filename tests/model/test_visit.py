@@ -159,7 +159,7 @@ def test_s0_row_carries_run_and_31_bit_y():
     assert state.s0_row() == 0x40000000 << 32 | 7
 
 
-# packets, age and mean length
+# packets, age and longest packet
 
 def test_age_counts_visits_without_commit_and_saturates():
     assert visit(LoopState(age=40, wp_last=5), write_pointer=6, transit=Transit(longest=1)).age == 0
