@@ -325,8 +325,8 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
         return case, figures, checks
 
     if case.event == "origin":
-        # The transit's step is seen only modulo 2^16 units. Within the rails
-        # the tributary settles at a fill offset by the aliased deviation.
+        # The transit's step is seen only modulo 2^16 units, and within the
+        # rails it is taken for a latency step that the fill must absorb.
         lost = next((n for n in range(event, visits) if not ref_ok[n]), None)
         drops = sorted([n for n in underflows + overflows if n >= event] + [n for n in waits if n >= event])
         figures["underflow"] = len([n for n in underflows if n >= event])
