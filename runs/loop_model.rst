@@ -300,17 +300,16 @@ transient (up to 0.64 words seen) and the NCO's noise (below 0.01 word).
 
 Gap rate. Without the mean length, the matrix's gap rate of 1, 2 and 3 slots
 at random deviation fell from 5.65 to 1.02 ppm (E1 +50 ppm) and from -1.57 to
-0.04 ppm (T1 -32 ppm), and the floor cases pass. The E1 case stays over
-1 ppm. Its cause is the quantum of y: the age
-term holds y at its value at the last packet while the queue drains, so the
-proportional term acts for the drain (about 18 words) and the integrator
-ramps and is held through the gap. One LSB of y gives 1.1 to 1.6 ppm (E1) and
-2.0 to 2.8 ppm (T1) over a 50 ms gap, and the case had y = +1 at the last
-packet (held 0.47 ppm, which is the eight LSB of integrator that y = +1
-adds over the drain). A freeze of the integrator
-and of the proportional term after one packet interval without a packet,
-as the architecture's holdover describes, would leave one packet interval of
-it; the model does not freeze.
+0.04 ppm (T1 -32 ppm), and the floor cases pass. The E1 case stays over 1 ppm.
+Its cause is the quantum of y: the age term holds y at its value at the last
+packet while the queue drains, so the proportional term acts for the drain
+(about 18 words) and the integrator ramps and is held through the gap. One LSB
+of y gives 1.1 to 1.6 ppm (E1) and 2.0 to 2.8 ppm (T1) over a 50 ms gap, and
+the case had y = +1 at the last packet (held 0.47 ppm, which is the eight LSB
+of integrator that y = +1 adds over the drain). A freeze of the integrator and
+of the proportional term after one packet interval without a packet, as the
+architecture's holdover describes, would leave one packet interval of it; the
+model does not freeze.
 
 RTP origin change without a sequence restart (E1 +50 ppm, deviation 0, change
 at 0.5 s). The transit steps by a multiple of 2^16 units plus the given
@@ -327,32 +326,42 @@ steps of 32 units, or the origin is drawn at random.
      - no drop, settles 4.4 words low
    * - 400 steps (10.5)
      - no drop, settles 10.9 words low
-     - one wait after 16 ms, then waits for good, AIS at 4,282 ppm
+     - one wait after 16 ms, reference re-taken, settles (at first: waits
+       for good, AIS at 4,282 ppm)
    * - 700 steps (at the rail)
      - reference re-taken, one wait, settles
      - reference re-taken, one wait, settles
    * - random origin
      - reference re-taken, one wait, settles
-     - 75 packets dropped to the end of the run, rate off by 5%
+     - one packet dropped, reference re-taken, settles (at first: 75 packets
+       dropped to the end of the run, rate off by 5%)
 
 A step within the rails is seen as a latency step, so the tributary settles
 at a fill offset by it, which the queue holds when the offset is below the
 margin of its longest packet (15.5 - L words at deviation 0, 9.5 - L under
-the budget). Beyond it the
-state sticks: the required fill lies outside the queue, so a waiting
-tributary never brings y within 1 LSB, and a running one drops packets
-without a reference event. This stays a listed weakness. Re-taking the
-reference when a running tributary drops a packet, and when a waiting one
-whose reference is taken finds its queue empty without a commit, would end
-both, at the cost of a new reference (256 packets) before a resume after a
-gap; it was not run.
+the budget). The tail's rate is still off by 0.3 to 0.8 ppm, 0.28 s after a
+step of 4 to 11 words. Beyond that margin the state stuck at first: the
+required fill lies outside the queue, so a waiting tributary never brought y
+within 1 LSB (it sat at y = 25 with the queue running dry before every
+packet), and a running one dropped packets without a reference event. Two
+rules now end both. A dropped packet toggles rtog, as a sequence restart
+does. A waiting tributary with its reference taken, whose queue is found
+empty without a commit less than one interval of its longest packet after
+the last commit (32 visits a slot for E1, 40 for T1) while its last y was
+above 16 LSB, takes its reference anew as at a rail. In a gap the queue runs
+dry only after its drain, more than a packet interval after the last commit,
+so holdover and resume are unchanged: the matrix's 122 cases give the same
+figures with and without the rules. An unseen step stays a listed weakness,
+since the tributary runs with a fill offset until the step exceeds the
+margin.
 
 Run
 ~~~
 
 ``make loop-model-run JOBS=6``, ``LOOP=2.0`` on commit ``6717b64`` (before)
-and on the revision C model (after), and ``LOOP=1.1`` after, took 158, 251
-and 152 s on a shared machine. The matrix and criteria are unchanged apart
+and on the revision C model (after, with and without the two rules of the
+origin change, the same figures), and ``LOOP=1.1`` after, took 158, 167 and
+152 s on a shared machine. The matrix and criteria are unchanged apart
 from (d) in UI; revision B's phase figures are converted to UI here.
 
 .. list-table::
@@ -449,5 +458,4 @@ One tributary runs alone, so several tributaries at once were not run, and
 the pacer is always ready, so a pacer held by egress was not run. No other
 pair of gains was run on revision C. The RTL was not simulated against the
 model, and it does not yet follow revision C: the bench's cases
-(``tests/cases``) are regenerated from it. The freeze in the gap and the reference re-take on a stuck tributary
-were not tried. The short set in ``tests/model`` passes on revision C.
+(``tests/cases``) are regenerated from it. The freeze in the gap was not tried. The short set in ``tests/model`` passes on revision C.

@@ -150,6 +150,13 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     # deviation, from the reference as read
     deviation = signed(transit.tr - state.ref, TRANSIT_BITS)
     rail = state.ref_ok and abs(deviation) >= RAIL
+
+    # A waiting tributary whose queue runs dry within a packet interval while
+    # its last y said too full cannot start, as after an unseen transit step
+    # beyond the queue's margin, so its reference is taken anew like at a rail.
+    interval = transit.longest * (40 if t1 else 32)
+    stuck = state.ref_ok and not state.run and fill == 0 and not new and state.output > 16 and age < interval
+    rail = rail or stuck
     if not state.ref_ok or event or rail:
         deviation = 0
 

@@ -153,9 +153,12 @@ class Partition:
         if not fits:
             self.counters.overflow += 1
 
+        # a dropped packet takes the reference anew, as a sequence restart does
         queue.expected = (seq + 1) & 0xFFFF
         queue.started = True
         if not fits:
+            if self.settings.loop == "2.0":
+                self.transit[trib].rtog ^= 1
             return False
 
         # commit at eop

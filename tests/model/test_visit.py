@@ -115,14 +115,15 @@ def test_restart_toggles_rtog_in_the_same_write():
     assert partition.transit[0].flops() == 0x5802
 
 
-def test_dropped_and_aborted_packets_write_nothing():
+def test_dropped_packet_toggles_rtog_and_aborted_writes_nothing():
     partition = Partition()
     commit(partition, 0, 0, 8)
     commit(partition, 0, 1, 8)
-    commit(partition, 0, 20, 1, rtp_ts=0, arr_ts=320, ts_valid=1)
+    commit(partition, 0, 2, 1, rtp_ts=0, arr_ts=320, ts_valid=1)
     assert partition.counters.overflow == 1
-    partition.receive(0, 21, [1], 0, 320, 1, aborted=True)
-    assert partition.transit[0].flops() == 7 << 11
+    assert partition.transit[0].flops() == 0x8000 | 7 << 11
+    partition.receive(0, 3, [1], 0, 320, 1, aborted=True)
+    assert partition.transit[0].flops() == 0x8000 | 7 << 11
 
 
 # state rows
@@ -368,6 +369,18 @@ def test_event_sends_running_tributary_back_to_wait():
     assert (state.run, state.ref_ok, state.integral) == (0, 0, 640)
     state = visit(LoopState(run=1, ref_ok=1, ref=100, integral=640), 20, 0, Transit(tr=100 + 600))
     assert (state.run, state.ref_ok, state.integral) == (0, 0, 640)
+
+
+def test_waiting_tributary_that_runs_dry_too_full_takes_its_reference_anew():
+    # the queue empty 20 visits after an 8-slot packet while the last y was 17
+    state = idle(19, fill=0, longest=8, ref_ok=1, ref=300, output=17)
+    assert (state.ref_ok, state.count) == (0, 0)
+    # not at y 16, nor 256 visits after the packet as in a gap, nor while running
+    assert idle(19, fill=0, longest=8, ref_ok=1, output=16).ref_ok == 1
+    assert idle(255, fill=0, longest=8, ref_ok=1, output=17).ref_ok == 1
+    assert idle(19, fill=0, longest=8, ref_ok=1, output=17, run=1).ref_ok == 1
+    # a T1 packet of 8 slots lasts 320 visits
+    assert idle(318, fill=0, longest=8, ref_ok=1, output=17, t1=1).ref_ok == 0
 
 
 def test_empty_queue_without_commit_goes_to_holdover():
