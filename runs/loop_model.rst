@@ -274,8 +274,11 @@ fits while the fill is at most 31 words, and the fill's excursion, from
 S - 2 L - 6 before a late longest packet to S + 6 after an early one, is
 centred in 0 to 31 words at S = 15.5 + L. That leaves 1.5 words either side
 for 8 slots, and 9.5 - L for any pattern whose longest packet is L. The
-longest packet is kept in the transit flops in place of the last length, and
-taken anew at a sequence restart.
+visit keeps the longest length it has seen in three free bits of T0, from the
+last length in the transit flops, and takes it anew at a reference event. A
+visit sees only the last of several packets that commit together, so a
+longer one among them is taken at a later visit; keeping the longest in the
+commit path instead would need a comparator at every tributary's flops.
 
 .. list-table:: Margin below an 8-slot packet 6 words late
    :header-rows: 1
@@ -359,9 +362,10 @@ Run
 ~~~
 
 ``make loop-model-run JOBS=6``, ``LOOP=2.0`` on commit ``6717b64`` (before)
-and on the revision C model (after, with and without the two rules of the
-origin change, the same figures), and ``LOOP=1.1`` after, took 158, 167 and
-152 s on a shared machine. The matrix and criteria are unchanged apart
+and on the revision C model (after), and ``LOOP=1.1`` after, took 158, 161 and
+152 s on a shared machine. The rules of the origin change and the longest
+packet kept by the visit, the model's last two changes, left the same cases
+passing and moved no figure by more than 0.01 ppm. The matrix and criteria are unchanged apart
 from (d) in UI; revision B's phase figures are converted to UI here.
 
 .. list-table::

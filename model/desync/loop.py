@@ -49,10 +49,10 @@ class Transit:
     rtog: int = 0
     tsc: int = 0
     tr: int = 0
-    longest: int = 1
+    length: int = 1
 
     def flops(self):
-        return self.rtog << 15 | self.tsc << 14 | (self.longest - 1) << 11 | self.tr
+        return self.rtog << 15 | self.tsc << 14 | (self.length - 1 & 7) << 11 | self.tr
 
 
 @dataclass
@@ -75,6 +75,7 @@ class LoopState:
     count: int = 0
     ref_ok: int = 0
     loop_2_0: int = 0
+    longest_m1: int = 0
 
     def s0_row(self):
         if self.loop_2_0:
@@ -94,7 +95,7 @@ class LoopState:
         # TAPS 4 only: the three newest taps are stored, two in T0 and one in T1
         t0 = unsigned(self.taps[0], 16) | unsigned(self.taps[1], 16) << 16
         t0 |= self.wp_last << 32 | self.age << 37 | self.epoch_last << 47 | self.tsc_last << 48
-        t0 |= self.rtog_last << 49
+        t0 |= self.rtog_last << 49 | self.longest_m1 << 50
         t1 = unsigned(self.taps[2], 16) | self.ref << 16 | unsigned(self.sum, 19) << 27
         t1 |= self.count << 46 | self.ref_ok << 54
         return t0, t1
@@ -151,10 +152,16 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     deviation = signed(transit.tr - state.ref, TRANSIT_BITS)
     rail = state.ref_ok and abs(deviation) >= RAIL
 
+    # longest packet since the last reference event, less one
+    longest_m1 = 0 if event else state.longest_m1
+    if new:
+        longest_m1 = max(longest_m1, transit.length - 1)
+    longest = longest_m1 + 1
+
     # A waiting tributary whose queue runs dry within a packet interval while
     # its last y said too full cannot start, as after an unseen transit step
     # beyond the queue's margin, so its reference is taken anew like at a rail.
-    interval = transit.longest * (40 if t1 else 32)
+    interval = longest * (40 if t1 else 32)
     stuck = state.ref_ok and not state.run and fill == 0 and not new and state.output > 16 and age < interval
     rail = rail or stuck
     if not state.ref_ok or event or rail:
@@ -191,7 +198,7 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     x = (fill - settings.fill_target) << settings.fill_shift
     taps = [x] + state.taps[:taps_used - 1] + [0] * (MAX_TAPS - taps_used)
     y_fill = prefilter(taps[:taps_used], settings.coef[:taps_used])
-    correction = deviation * RATE_SCALE[t1] + age * AGE_SCALE[t1] - ((2 * transit.longest - 1) << 12)
+    correction = deviation * RATE_SCALE[t1] + age * AGE_SCALE[t1] - ((2 * longest - 1) << 12)
     y = y_fill + ((correction << settings.fill_shift) >> 14)
 
     # mode
@@ -208,5 +215,5 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     phase, credit, release = nco(state, frequency, pacer_ready)
 
     new_state = LoopState(taps, integral, y, frequency, phase, credit, run, write_pointer, 0, age,
-                          epoch, transit.tsc, transit.rtog, ref, total, count, ok, 1)
+                          epoch, transit.tsc, transit.rtog, ref, total, count, ok, 1, longest_m1)
     return new_state, release

@@ -177,7 +177,7 @@ class Partition:
         transit = self.transit[trib]
         if restart:
             transit.rtog ^= 1
-        transit.longest = length if restart else max(transit.longest, length)
+        transit.length = length
         if ts_valid:
             transit.tr = transit_step(arr_ts, rtp_ts)
             transit.tsc ^= 1

@@ -19,13 +19,13 @@ def fresh(d=0, fill=16, t1=0, fill_shift=4, **fields):
     values = dict(ref_ok=1, ref=100)
     values.update(fields)
     settings = Settings(taps=4, fill_shift=fill_shift)
-    return visit(LoopState(**values), fill, 1, Transit(tr=(100 + d) & 0x7FF, longest=1), settings=settings, t1=t1)
+    return visit(LoopState(**values), fill, 1, Transit(tr=(100 + d) & 0x7FF, length=1), settings=settings, t1=t1)
 
 
 def idle(age, fill=16, t1=0, fill_shift=4, longest=1, **fields):
     # no commit since the last visit and no reference
     settings = Settings(taps=4, fill_shift=fill_shift)
-    return visit(LoopState(age=age, **fields), fill, 0, Transit(longest=longest), settings=settings, t1=t1)
+    return visit(LoopState(age=age, longest_m1=longest - 1, **fields), fill, 0, settings=settings, t1=t1)
 
 
 def commit(partition, trib, seq, slots, rtp_ts=0, arr_ts=0, ts_valid=0):
@@ -76,31 +76,21 @@ def test_transit_reset_reads_zero():
 def test_transit_written_at_commit():
     partition = Partition()
     commit(partition, 3, 10, 3, rtp_ts=0xFFFFFF00, arr_ts=0x00012345, ts_valid=1)
-    # T = 0x12445, T[15:5] = 0x122, longest 3 slots
+    # T = 0x12445, T[15:5] = 0x122, len_m1 = 2
     assert partition.transit[3].flops() == 0x4000 | 2 << 11 | 0x122
     commit(partition, 3, 11, 8, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=0)
     assert partition.transit[3].flops() == 0x4000 | 7 << 11 | 0x122
     commit(partition, 3, 12, 1, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=1)
-    assert partition.transit[3].flops() == 7 << 11 | 0x07FF
+    assert partition.transit[3].flops() == 0x07FF
 
 
-def test_longest_is_the_packet_not_the_filler():
+def test_length_counts_the_packet_not_the_filler():
     partition = Partition()
     commit(partition, 0, 0, 1)
     commit(partition, 0, 3, 2)
     # two missing packets of 2 slots each are filled ahead of the packet
     assert partition.queues[0].write == 1 + 4 + 2
     assert partition.transit[0].flops() >> 11 & 7 == 1
-
-
-def test_longest_is_kept_until_a_sequence_restart():
-    partition = Partition()
-    commit(partition, 0, 0, 5)
-    commit(partition, 0, 1, 2)
-    partition.visit(0)
-    assert partition.transit[0].longest == 5
-    commit(partition, 0, 20, 3)
-    assert partition.transit[0].longest == 3 and partition.transit[0].rtog == 1
 
 
 def test_restart_toggles_rtog_in_the_same_write():
@@ -111,7 +101,6 @@ def test_restart_toggles_rtog_in_the_same_write():
     commit(partition, 0, 115, 1)
     assert partition.transit[0].rtog == 1
     commit(partition, 0, 3, 4)
-    # the restart takes this packet's length as the longest
     assert partition.transit[0].flops() == 0x5802
 
 
@@ -138,18 +127,18 @@ def place(fields):
 
 def test_t_rows_layout():
     state = LoopState(taps=[1, -2, 3, 4] + [0] * 6, wp_last=21, age=513, epoch_last=1, tsc_last=0, rtog_last=1,
-                      ref=0x5A3, sum=-3, count=0x82, ref_ok=1)
+                      longest_m1=5, ref=0x5A3, sum=-3, count=0x82, ref_ok=1)
     t0, t1 = state.t_rows()
     assert t0 == place([(0, 16, 1), (16, 16, 0xFFFE), (32, 5, 21), (37, 10, 513), (47, 1, 1), (48, 1, 0),
-                        (49, 1, 1)])
+                        (49, 1, 1), (50, 3, 5)])
     assert t1 == place([(0, 16, 3), (16, 11, 0x5A3), (27, 19, (1 << 19) - 3), (46, 8, 0x82), (54, 1, 1)])
 
 
 def test_t_rows_leave_top_bits_zero():
     state = LoopState(taps=[-1] * 10, wp_last=31, age=1023, epoch_last=1, tsc_last=1, rtog_last=1,
-                      ref=0x7FF, sum=-1, count=255, ref_ok=1)
+                      longest_m1=7, ref=0x7FF, sum=-1, count=255, ref_ok=1)
     t0, t1 = state.t_rows()
-    assert t0 == (1 << 50) - 1
+    assert t0 == (1 << 53) - 1
     assert t1 == (1 << 55) - 1
 
 
@@ -162,15 +151,30 @@ def test_s0_row_carries_run_and_31_bit_y():
 
 # packets, age and longest packet
 
+def test_longest_packet_is_kept_at_the_visits_that_see_a_commit():
+    state = visit(LoopState(), write_pointer=8, transit=Transit(length=8))
+    assert state.longest_m1 == 7
+    state = visit(state, write_pointer=9, transit=Transit(length=1))
+    assert state.longest_m1 == 7
+    state = visit(LoopState(longest_m1=2, wp_last=4), write_pointer=4, transit=Transit(length=8))
+    assert state.longest_m1 == 2
+
+
+def test_longest_packet_taken_anew_at_a_reference_event():
+    state = LoopState(longest_m1=7, wp_last=4)
+    assert visit(state, write_pointer=5, transit=Transit(rtog=1, length=2)).longest_m1 == 1
+    assert visit(state, write_pointer=4, epoch=1).longest_m1 == 0
+
+
 def test_age_counts_visits_without_commit_and_saturates():
-    assert visit(LoopState(age=40, wp_last=5), write_pointer=6, transit=Transit(longest=1)).age == 0
+    assert visit(LoopState(age=40, wp_last=5), write_pointer=6, transit=Transit(length=1)).age == 0
     assert visit(LoopState(age=40, wp_last=5), write_pointer=5).age == 41
     assert visit(LoopState(age=1022)).age == 1023
     assert visit(LoopState(age=1023)).age == 1023
 
 
 def test_wrapped_write_pointer_is_a_commit():
-    state = visit(LoopState(age=9, wp_last=30), write_pointer=2, transit=Transit(longest=4))
+    state = visit(LoopState(age=9, wp_last=30), write_pointer=2, transit=Transit(length=4))
     assert (state.age, state.wp_last) == (0, 2)
 
 
@@ -227,7 +231,7 @@ def acquire(transits, state=None, epoch=0):
     for tr in transits:
         tsc ^= 1
         write_pointer = (state.wp_last + 1) % 32
-        state = visit(state, 16, write_pointer, Transit(tsc=tsc, tr=tr & 0x7FF, longest=1), epoch)
+        state = visit(state, 16, write_pointer, Transit(tsc=tsc, tr=tr & 0x7FF, length=1), epoch)
         outputs.append(state.output)
     return state, outputs
 
@@ -294,7 +298,7 @@ def test_event_during_acquisition_starts_it_again():
 
 def test_sequence_restart_restarts_acquisition():
     state, _ = acquire([1000] * 256)
-    transit = Transit(rtog=1, tsc=state.tsc_last ^ 1, tr=1900, longest=1)
+    transit = Transit(rtog=1, tsc=state.tsc_last ^ 1, tr=1900, length=1)
     state = visit(state, 16, state.wp_last + 1, transit)
     assert (state.ref_ok, state.count, state.ref, state.rtog_last, state.output) == (0, 1, 1900, 1, -4)
 
@@ -313,7 +317,7 @@ def test_rail_restarts_acquisition():
 
 def test_rail_without_sample_clears_reference():
     state = LoopState(ref=0, ref_ok=1)
-    state = visit(state, 16, 1, Transit(tr=600, longest=1))
+    state = visit(state, 16, 1, Transit(tr=600, length=1))
     assert (state.ref_ok, state.count, state.output) == (0, 0, -4)
 
 
@@ -343,7 +347,7 @@ def test_no_start_without_reference_or_with_empty_queue():
 
 def test_start_on_the_visit_that_takes_the_reference():
     state, _ = acquire([1000] * 255)
-    transit = Transit(tsc=state.tsc_last ^ 1, tr=1000, longest=1)
+    transit = Transit(tsc=state.tsc_last ^ 1, tr=1000, length=1)
     started = visit(state, 18, state.wp_last + 1, transit)
     assert (started.ref_ok, started.run, started.output) == (1, 1, 0)
 
@@ -390,7 +394,7 @@ def test_empty_queue_without_commit_goes_to_holdover():
     state = idle(300, fill=0, run=1, ref_ok=1, integral=-7000, t1=1)
     assert state.frequency == NOM_T1 - 219
     # a commit seen by the same visit keeps it running
-    state = visit(LoopState(run=1, ref_ok=1, ref=0, wp_last=3), 0, 4, Transit(longest=1))
+    state = visit(LoopState(run=1, ref_ok=1, ref=0, wp_last=3), 0, 4, Transit(length=1))
     assert state.run == 1
 
 
