@@ -16,16 +16,16 @@ def visit(state, fill=16, write_pointer=0, transit=None, epoch=0, settings=SETTI
 
 def fresh(d=0, fill=16, t1=0, fill_shift=4, **fields):
     # a 1-slot commit seen by this visit, after 1-slot packets, against a reference at 100
-    values = dict(ref_ok=1, ref=100, length_mean=256)
+    values = dict(ref_ok=1, ref=100)
     values.update(fields)
     settings = Settings(taps=4, fill_shift=fill_shift)
     return visit(LoopState(**values), fill, 1, Transit(tr=(100 + d) & 0x7FF, length=1), settings=settings, t1=t1)
 
 
-def idle(age, fill=16, t1=0, fill_shift=4, **fields):
+def idle(age, fill=16, t1=0, fill_shift=4, longest=1, **fields):
     # no commit since the last visit and no reference
     settings = Settings(taps=4, fill_shift=fill_shift)
-    return visit(LoopState(age=age, **fields), fill, 0, settings=settings, t1=t1)
+    return visit(LoopState(age=age, longest_m1=longest - 1, **fields), fill, 0, settings=settings, t1=t1)
 
 
 def commit(partition, trib, seq, slots, rtp_ts=0, arr_ts=0, ts_valid=0):
@@ -104,14 +104,15 @@ def test_restart_toggles_rtog_in_the_same_write():
     assert partition.transit[0].flops() == 0x5802
 
 
-def test_dropped_and_aborted_packets_write_nothing():
+def test_dropped_packet_toggles_rtog_and_aborted_writes_nothing():
     partition = Partition()
     commit(partition, 0, 0, 8)
     commit(partition, 0, 1, 8)
-    commit(partition, 0, 20, 1, rtp_ts=0, arr_ts=320, ts_valid=1)
+    commit(partition, 0, 2, 1, rtp_ts=0, arr_ts=320, ts_valid=1)
     assert partition.counters.overflow == 1
-    partition.receive(0, 21, [1], 0, 320, 1, aborted=True)
-    assert partition.transit[0].flops() == 7 << 11
+    assert partition.transit[0].flops() == 0x8000 | 7 << 11
+    partition.receive(0, 3, [1], 0, 320, 1, aborted=True)
+    assert partition.transit[0].flops() == 0x8000 | 7 << 11
 
 
 # state rows
@@ -126,18 +127,18 @@ def place(fields):
 
 def test_t_rows_layout():
     state = LoopState(taps=[1, -2, 3, 4] + [0] * 6, wp_last=21, age=513, epoch_last=1, tsc_last=0, rtog_last=1,
-                      length_mean=0xA53, ref=0x5A3, sum=-3, count=0x82, ref_ok=1)
+                      longest_m1=5, ref=0x5A3, sum=-3, count=0x82, ref_ok=1)
     t0, t1 = state.t_rows()
     assert t0 == place([(0, 16, 1), (16, 16, 0xFFFE), (32, 5, 21), (37, 10, 513), (47, 1, 1), (48, 1, 0),
-                        (49, 1, 1), (50, 12, 0xA53)])
+                        (49, 1, 1), (50, 3, 5)])
     assert t1 == place([(0, 16, 3), (16, 11, 0x5A3), (27, 19, (1 << 19) - 3), (46, 8, 0x82), (54, 1, 1)])
 
 
 def test_t_rows_leave_top_bits_zero():
     state = LoopState(taps=[-1] * 10, wp_last=31, age=1023, epoch_last=1, tsc_last=1, rtog_last=1,
-                      length_mean=0xFFF, ref=0x7FF, sum=-1, count=255, ref_ok=1)
+                      longest_m1=7, ref=0x7FF, sum=-1, count=255, ref_ok=1)
     t0, t1 = state.t_rows()
-    assert t0 == (1 << 62) - 1
+    assert t0 == (1 << 53) - 1
     assert t1 == (1 << 55) - 1
 
 
@@ -148,25 +149,21 @@ def test_s0_row_carries_run_and_31_bit_y():
     assert state.s0_row() == 0x40000000 << 32 | 7
 
 
-# packets, age and mean length
+# packets, age and longest packet
 
-def test_mean_length_first_packet_then_average():
+def test_longest_packet_is_kept_at_the_visits_that_see_a_commit():
     state = visit(LoopState(), write_pointer=8, transit=Transit(length=8))
-    assert state.length_mean == 2048
+    assert state.longest_m1 == 7
     state = visit(state, write_pointer=9, transit=Transit(length=1))
-    # 2048 + (-1792 >>> 4)
-    assert state.length_mean == 1936
-    state = visit(state, write_pointer=9, transit=Transit(length=8))
-    assert state.length_mean == 1936
+    assert state.longest_m1 == 7
+    state = visit(LoopState(longest_m1=2, wp_last=4), write_pointer=4, transit=Transit(length=8))
+    assert state.longest_m1 == 2
 
 
-def test_mean_length_floors():
-    state = visit(LoopState(length_mean=1000), write_pointer=1, transit=Transit(length=1))
-    # -744 >>> 4 = -47
-    assert state.length_mean == 953
-    state = visit(LoopState(length_mean=1000), write_pointer=4, transit=Transit(length=4))
-    # 24 >>> 4 = 1
-    assert state.length_mean == 1001
+def test_longest_packet_taken_anew_at_a_reference_event():
+    state = LoopState(longest_m1=7, wp_last=4)
+    assert visit(state, write_pointer=5, transit=Transit(rtog=1, length=2)).longest_m1 == 1
+    assert visit(state, write_pointer=4, epoch=1).longest_m1 == 0
 
 
 def test_age_counts_visits_without_commit_and_saturates():
@@ -178,50 +175,51 @@ def test_age_counts_visits_without_commit_and_saturates():
 
 def test_wrapped_write_pointer_is_a_commit():
     state = visit(LoopState(age=9, wp_last=30), write_pointer=2, transit=Transit(length=4))
-    assert (state.age, state.wp_last, state.length_mean) == (0, 2, 1024)
+    assert (state.age, state.wp_last) == (0, 2)
 
 
 # phase error
 
 def test_age_scaling_floors():
-    # floor(age' * K_a / 1024) at FILL_SHIFT 4, floor(age' * K_a / 128) at 7
-    assert idle(0).output == 0
-    assert idle(1).output == 1
-    assert idle(999, fill_shift=7).output == 4031
-    assert idle(999, fill_shift=7, t1=1).output == 3039
-    assert idle(1023, fill_shift=7).output == 4123
-    assert idle(1023, fill_shift=7, t1=1).output == 3108
+    # floor((age' * K_a - 4096) / 1024) at FILL_SHIFT 4, floor((age' * K_a - 4096) / 128) at 7,
+    # the 4096 being half a 1-slot packet less half a word
+    assert idle(0).output == -4
+    assert idle(1).output == -3
+    assert idle(999, fill_shift=7).output == 3999
+    assert idle(999, fill_shift=7, t1=1).output == 3007
+    assert idle(1023, fill_shift=7).output == 4091
+    assert idle(1023, fill_shift=7, t1=1).output == 3076
 
 
-def test_mean_length_is_subtracted():
-    # (10 * 516 - 2048 * 32) / 1024 = -58.96
-    assert idle(9, length_mean=2048).output == -59
-    assert idle(9, length_mean=2048, fill_shift=7).output == -472
+def test_half_the_longest_packet_is_subtracted():
+    # (10 * 516 - 15 * 4096) / 1024 = -54.96
+    assert idle(9, longest=8).output == -55
+    assert idle(9, longest=8, fill_shift=7).output == -440
 
 
 def test_deviation_scaling_floors():
-    # floor((d * K_d - 8192) * 2^FILL_SHIFT / 2^14), the 8192 being half a 1-slot packet
-    assert fresh(0).output == -8
-    assert fresh(5).output == -7
-    assert fresh(-5).output == -10
-    assert fresh(500).output == 97
-    assert fresh(-500).output == -114
-    assert fresh(500, t1=1).output == 71
-    assert fresh(-500, t1=1).output == -88
-    assert fresh(500, fill_shift=7).output == 779
-    assert fresh(500, fill_shift=7, t1=1).output == 572
+    # floor((d * K_d - 4096) * 2^FILL_SHIFT / 2^14), the 4096 being half a 1-slot packet less half a word
+    assert fresh(0).output == -4
+    assert fresh(5).output == -3
+    assert fresh(-5).output == -6
+    assert fresh(500).output == 101
+    assert fresh(-500).output == -110
+    assert fresh(500, t1=1).output == 75
+    assert fresh(-500, t1=1).output == -84
+    assert fresh(500, fill_shift=7).output == 811
+    assert fresh(500, fill_shift=7, t1=1).output == 604
     assert fresh(500, fill_shift=0).output == 6
 
 
 def test_fill_adds_through_the_prefilter():
     state = fresh(0, fill=20, taps=[64, 64, 64] + [0] * 7)
-    assert state.output == 32 - 8
+    assert state.output == 32 - 4
     assert state.taps[:4] == [64, 64, 64, 64]
 
 
 def test_deviation_not_used_without_reference():
-    assert fresh(300, ref_ok=0).output == -8
-    assert fresh(-300, ref_ok=0).output == -8
+    assert fresh(300, ref_ok=0).output == -4
+    assert fresh(-300, ref_ok=0).output == -4
 
 
 # reference acquisition
@@ -241,7 +239,7 @@ def acquire(transits, state=None, epoch=0):
 def test_reference_is_mean_of_256_samples():
     state, outputs = acquire([1000] + [1003] * 254)
     assert (state.ref_ok, state.count, state.ref, state.sum) == (0, 255, 1000, 3 * 254)
-    assert outputs == [-8] * 255
+    assert outputs == [-4] * 255
     state, _ = acquire([1003], state)
     # 765 >>> 8 = 2
     assert (state.ref_ok, state.count, state.ref, state.sum) == (1, 0, 1002, 0)
@@ -273,14 +271,14 @@ def test_deviation_used_once_reference_taken():
     state, _ = acquire([1000] * 256)
     state, outputs = acquire([1100, 1100, 900], state)
     # floor((100 * 216 - 8192) / 1024) and floor((-100 * 216 - 8192) / 1024)
-    assert outputs == [13, 13, -30]
+    assert outputs == [17, 17, -26]
     assert state.ref == 1000 and state.ref_ok
 
 
 def test_epoch_toggle_restarts_acquisition_with_same_visit_sample():
     state, _ = acquire([1000] * 256)
     state, outputs = acquire([1500], state, epoch=1)
-    assert outputs == [-8]
+    assert outputs == [-4]
     assert (state.ref_ok, state.count, state.ref, state.epoch_last) == (0, 1, 1500, 1)
 
 
@@ -302,70 +300,70 @@ def test_sequence_restart_restarts_acquisition():
     state, _ = acquire([1000] * 256)
     transit = Transit(rtog=1, tsc=state.tsc_last ^ 1, tr=1900, length=1)
     state = visit(state, 16, state.wp_last + 1, transit)
-    assert (state.ref_ok, state.count, state.ref, state.rtog_last, state.output) == (0, 1, 1900, 1, -8)
+    assert (state.ref_ok, state.count, state.ref, state.rtog_last, state.output) == (0, 1, 1900, 1, -4)
 
 
 def test_rail_restarts_acquisition():
     state, _ = acquire([1000] * 256)
     state, outputs = acquire([1000 + 511, 1000 - 511], state)
-    assert state.ref_ok and outputs == [99, -116]
+    assert state.ref_ok and outputs == [103, -112]
     state, outputs = acquire([1000 - 512], state)
-    assert outputs == [-8]
+    assert outputs == [-4]
     assert (state.ref_ok, state.count, state.ref) == (0, 1, 488)
     state, _ = acquire([1000] * 256)
     state, outputs = acquire([1000 + 512], state)
-    assert outputs == [-8] and (state.ref_ok, state.ref) == (0, 1512)
+    assert outputs == [-4] and (state.ref_ok, state.ref) == (0, 1512)
 
 
 def test_rail_without_sample_clears_reference():
-    state = LoopState(ref=0, ref_ok=1, length_mean=256)
+    state = LoopState(ref=0, ref_ok=1)
     state = visit(state, 16, 1, Transit(tr=600, length=1))
-    assert (state.ref_ok, state.count, state.output) == (0, 0, -8)
+    assert (state.ref_ok, state.count, state.output) == (0, 0, -4)
 
 
 # start and running
 
-def waiting(d=0, fill=20, **fields):
+def waiting(d=0, fill=18, **fields):
     return fresh(d, fill=fill, run=0, **fields)
 
 
 def test_start_window_is_one_lsb():
-    # y = 2 * (fill - 16) + floor((d * 216 - 8192) / 1024) with one tap written
-    assert waiting(5, 19).output == -1 and waiting(5, 19).run == 1
-    assert waiting(5, 20).output == 1 and waiting(5, 20).run == 1
-    assert waiting(0, 20).output == 0 and waiting(0, 20).run == 1
-    assert waiting(0, 21).output == 2 and waiting(0, 21).run == 0
-    assert waiting(0, 19).output == -2 and waiting(0, 19).run == 0
+    # y = 2 * (fill - 16) + floor((d * 216 - 4096) / 1024) with one tap written
+    assert waiting(5, 17).output == -1 and waiting(5, 17).run == 1
+    assert waiting(5, 18).output == 1 and waiting(5, 18).run == 1
+    assert waiting(0, 18).output == 0 and waiting(0, 18).run == 1
+    assert waiting(0, 19).output == 2 and waiting(0, 19).run == 0
+    assert waiting(0, 17).output == -2 and waiting(0, 17).run == 0
 
 
 def test_no_start_without_reference_or_with_empty_queue():
-    assert waiting(0, 20, ref_ok=0).run == 0
-    # an empty queue and 64 visits without a commit: y = -32 + floor(64 * 516 / 1024) = 0
-    assert idle(63, fill=0, ref_ok=1).output == 0
-    assert idle(63, fill=0, ref_ok=1).run == 0
-    assert idle(59, fill=1, ref_ok=1).output == 0
-    assert idle(59, fill=1, ref_ok=1).run == 1
+    assert waiting(0, 18, ref_ok=0).run == 0
+    # an empty queue and 72 visits without a commit: y = -32 + floor((72 * 516 - 4096) / 1024) = 0
+    assert idle(71, fill=0, ref_ok=1).output == 0
+    assert idle(71, fill=0, ref_ok=1).run == 0
+    assert idle(67, fill=1, ref_ok=1).output == 0
+    assert idle(67, fill=1, ref_ok=1).run == 1
 
 
 def test_start_on_the_visit_that_takes_the_reference():
-    state, _ = acquire([1000] * 255, LoopState(length_mean=256))
+    state, _ = acquire([1000] * 255)
     transit = Transit(tsc=state.tsc_last ^ 1, tr=1000, length=1)
-    started = visit(state, 20, state.wp_last + 1, transit)
+    started = visit(state, 18, state.wp_last + 1, transit)
     assert (started.ref_ok, started.run, started.output) == (1, 1, 0)
 
 
 def test_start_visit_adds_to_the_integrator():
-    state = waiting(0, 20, integral=100)
+    state = waiting(0, 18, integral=100)
     assert state.run == 1 and state.integral == 100
-    state = waiting(5, 20, integral=100)
+    state = waiting(5, 18, integral=100)
     assert state.integral == 101
 
 
 def test_running_tributary_stays_with_large_error():
     state = fresh(0, fill=32, run=1, integral=0, age=700)
-    assert state.run == 1 and state.output == 32 - 8 and state.integral == 24
+    assert state.run == 1 and state.output == 32 - 4 and state.integral == 28
     state = idle(700, fill=20, run=1, ref_ok=1, integral=-3)
-    assert state.run == 1 and state.integral == -3 + 8 + 353
+    assert state.run == 1 and state.integral == -3 + 8 + 349
 
 
 def test_event_sends_running_tributary_back_to_wait():
@@ -375,6 +373,18 @@ def test_event_sends_running_tributary_back_to_wait():
     assert (state.run, state.ref_ok, state.integral) == (0, 0, 640)
     state = visit(LoopState(run=1, ref_ok=1, ref=100, integral=640), 20, 0, Transit(tr=100 + 600))
     assert (state.run, state.ref_ok, state.integral) == (0, 0, 640)
+
+
+def test_waiting_tributary_that_runs_dry_too_full_takes_its_reference_anew():
+    # the queue empty 20 visits after an 8-slot packet while the last y was 17
+    state = idle(19, fill=0, longest=8, ref_ok=1, ref=300, output=17)
+    assert (state.ref_ok, state.count) == (0, 0)
+    # not at y 16, nor 256 visits after the packet as in a gap, nor while running
+    assert idle(19, fill=0, longest=8, ref_ok=1, output=16).ref_ok == 1
+    assert idle(255, fill=0, longest=8, ref_ok=1, output=17).ref_ok == 1
+    assert idle(19, fill=0, longest=8, ref_ok=1, output=17, run=1).ref_ok == 1
+    # a T1 packet of 8 slots lasts 320 visits
+    assert idle(318, fill=0, longest=8, ref_ok=1, output=17, t1=1).ref_ok == 0
 
 
 def test_empty_queue_without_commit_goes_to_holdover():
@@ -392,16 +402,16 @@ def test_empty_queue_without_commit_goes_to_holdover():
 
 def test_integrator_only_when_running():
     state = waiting(0, 23, integral=1000)
-    assert (state.run, state.output, state.integral) == (0, 6, 1000)
+    assert (state.run, state.output, state.integral) == (0, 10, 1000)
     state = fresh(0, fill=23, run=1, integral=1000)
-    assert (state.run, state.output, state.integral) == (1, 6, 1006)
+    assert (state.run, state.output, state.integral) == (1, 10, 1010)
 
 
 def test_proportional_only_with_a_non_empty_queue():
     state = waiting(0, 23, integral=1000)
-    assert state.frequency == NOM_E1 + 31 + (6 << 11)
+    assert state.frequency == NOM_E1 + 31 + (10 << 11)
     state = idle(700, fill=0, integral=1000, ref_ok=0)
-    assert state.output == 321 and state.frequency == NOM_E1 + 31
+    assert state.output == 317 and state.frequency == NOM_E1 + 31
 
 
 def test_frequency_is_exact_sum_then_clamp():
@@ -411,14 +421,14 @@ def test_frequency_is_exact_sum_then_clamp():
     state = visit(LoopState(run=1, ref_ok=1, age=1000, integral=(1 << 31) - 1), 16, 0, settings=settings)
     assert state.integral == (1 << 31) - 1 and state.frequency == (1 << 28) - 1
     state = visit(LoopState(integral=-33), 16, 0)
-    assert state.frequency == NOM_E1 - 2
+    assert state.output == -4 and state.frequency == NOM_E1 - 2 - (4 << 11)
 
 
 # release
 
 def running_partition(settings):
     partition = Partition(settings)
-    partition.loops[0] = LoopState(run=1, ref_ok=1, length_mean=256, loop_2_0=1)
+    partition.loops[0] = LoopState(run=1, ref_ok=1, loop_2_0=1)
     return partition
 
 
