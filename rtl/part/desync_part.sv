@@ -170,7 +170,7 @@ module desync_part #(
   logic [4:0]  fill_write_ptr;
   logic        commit_valid;
   logic [5:0]  commit_trib;
-  logic        commit_restart;
+  logic [63:0] restart_toggles;
 
   logic buffer_clear_done;
 
@@ -198,7 +198,7 @@ module desync_part #(
     .fill_write_ptr(fill_write_ptr),
     .commit_valid(commit_valid),
     .commit_trib(commit_trib),
-    .commit_restart(commit_restart),
+    .restart_toggles(restart_toggles),
     .ev_overflow(ev_overflow),
     .ev_seq_gap(ev_seq_gap),
     .ev_aborted(ev_aborted),
@@ -227,7 +227,7 @@ module desync_part #(
     .in_ts_valid(ingress_ts_valid),
     .commit_valid(commit_valid),
     .commit_trib(commit_trib),
-    .commit_restart(commit_restart),
+    .restart_toggles(restart_toggles),
     .fill_target(fill_target),
     .fill_shift(fill_shift),
     .epoch(epoch),
@@ -252,11 +252,11 @@ module desync_part #(
   logic [16*TAPS-1:0]       tap_row_next;
   logic [63:0]              t0_row;
   logic [63:0]              t1_row;
-  logic [61:32]             t0_next;
+  logic [52:32]             t0_next;
   logic [54:16]             t1_next;
   logic signed [9:0]        deviation;
   logic [9:0]               age_next;
-  logic [11:0]              length_mean_next;
+  logic [2:0]               longest_next;
   logic                     fresh;
   logic                     reference_restart;
   logic                     reference_ok_next;
@@ -309,14 +309,17 @@ module desync_part #(
   loop_state u_state (
     .t0_row(t0_row),
     .t1_row(t1_row),
+    .s0_row(s0_row),
     .transit(visit_transit),
     .epoch(visit_epoch),
     .write_ptr(visit_write_ptr),
+    .fill_empty(visit_fill_empty),
+    .trib_type(visit_type),
     .t0_next(t0_next),
     .t1_next(t1_next),
     .deviation(deviation),
     .age_next(age_next),
-    .length_mean_next(length_mean_next),
+    .longest_next(longest_next),
     .fresh(fresh),
     .restart(reference_restart),
     .reference_ok_next(reference_ok_next)
@@ -343,7 +346,7 @@ module desync_part #(
     .s1_row(s1_row),
     .deviation(deviation),
     .age(age_next),
-    .length_mean(length_mean_next),
+    .longest(longest_next),
     .fresh(fresh),
     .restart(reference_restart),
     .reference_ok(reference_ok_next),

@@ -12,7 +12,7 @@ module loop_filter (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [9:0]  deviation,
   input  logic [9:0]         age,
-  input  logic [11:0]        length_mean,
+  input  logic [2:0]         longest,
   input  logic               fresh,
   input  logic               restart,
   input  logic               reference_ok,
@@ -43,7 +43,7 @@ module loop_filter (
   logic [37:0]              carried_8;
   logic signed [9:0]        deviation_2;
   logic [9:0]               age_2;
-  logic [11:0]              length_mean_2;
+  logic [2:0]               longest_2;
   logic signed [20:0]       correction_4;
   logic signed [13:0]       correction_term_6;
   logic                     run;
@@ -68,7 +68,7 @@ module loop_filter (
   logic [9:0]               age_inverse;
   logic [20:0]              age_term_1;
   logic [20:0]              age_term_2;
-  logic [11:0]              length_inverse;
+  logic [2:0]               longest_inverse;
   logic [20:0]              length_term;
   logic [20:0]              correction_offset;
   logic [20:0]              correction;
@@ -139,7 +139,7 @@ module loop_filter (
     carried_2 <= {keep, may_start, !fill_empty, trib_type, s0_row[31:0], s1_row[63:56], s1_row[27:0]};
     deviation_2 <= deviation;
     age_2 <= age;
-    length_mean_2 <= length_mean;
+    longest_2 <= longest;
   end
 
   always_ff @(posedge hop_clock_4) begin
@@ -168,10 +168,11 @@ module loop_filter (
   assign phase = carried_8[27:0];
 
   // Phase error of the fill held after the last packet, in words (Q13):
-  // d * (216 or 163) + age * (516 or 389) - length_mean * 32, the constants
-  // for E1 or T1 as shifts and adds in one sum. The deviation enters offset
-  // by 512, and the age and length terms that are taken off enter inverted,
-  // so every term is unsigned and one constant per type removes the offsets.
+  // d * (216 or 163) + age * (516 or 389) - (2 * longest + 1) * 4096, the
+  // constants for E1 or T1 as shifts and adds in one sum. The deviation
+  // enters offset by 512, and the age and length terms that are taken off
+  // enter inverted, so every term is unsigned and one constant per type
+  // removes the offsets.
   assign deviation_offset = 21'({~deviation_2[9], deviation_2[8:0]});
   assign deviation_term_1 = type_2 ? deviation_offset << 5 : deviation_offset << 6;
   assign deviation_term_2 = type_2 ? deviation_offset << 1 : deviation_offset << 4;
@@ -181,9 +182,9 @@ module loop_filter (
   assign age_inverse = ~age_2;
   assign age_term_1 = type_2 ? 21'(age_inverse) << 7 : 21'd0;
   assign age_term_2 = type_2 ? age_wide : 21'd0;
-  assign length_inverse = ~length_mean_2;
-  assign length_term = 21'(length_inverse) << 5;
-  assign correction_offset = type_2 ? 21'd345440 : 21'd241632;
+  assign longest_inverse = ~longest_2;
+  assign length_term = 21'(longest_inverse) << 13;
+  assign correction_offset = type_2 ? 21'd275840 : 21'd172032;
 
   assign correction = (deviation_offset << 7) + deviation_term_1 + deviation_term_2 + deviation_term_3
                       + (age_wide << 9) + (age_wide << 2) + age_term_1 + age_term_2 + length_term

@@ -8,7 +8,7 @@ module loop_sequencer #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [16*TAPS-1:0]   tap_row_next,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [61:32]         t0_next,
+  input  logic [52:32]         t0_next,
   input  logic [54:16]         t1_next,
   input  logic [63:0]          s0_next,
   input  logic [63:0]          s1_next,
@@ -42,7 +42,7 @@ module loop_sequencer #(
   logic                     tap_write;
   logic [5:0]               tap_address;
   logic [54:0]              t1_wdata;
-  logic [61:0]              t0_wdata;
+  logic [52:0]              t0_wdata;
   logic [127:0]             tap_wdata;
   logic [127:0]             tap_rdata;
   logic                     tap_wdata_load;
@@ -129,7 +129,7 @@ module loop_sequencer #(
     end
   end
 
-  assign tap_wdata = {9'd0, t1_wdata, 2'd0, t0_wdata};
+  assign tap_wdata = {9'd0, t1_wdata, 11'd0, t0_wdata};
 
   assign t0_row = tap_rdata[63:0];
   assign t1_row = tap_rdata[127:64];

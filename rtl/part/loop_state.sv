@@ -1,17 +1,20 @@
 module loop_state (
-  // the taps in the low bits of the rows are not used here
+  // the taps, the integral and the sign extension of y are not used here
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]        t0_row,
   input  logic [63:0]        t1_row,
+  input  logic [63:0]        s0_row,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]        transit,
   input  logic               epoch,
   input  logic [4:0]         write_ptr,
-  output logic [61:32]       t0_next,
+  input  logic               fill_empty,
+  input  logic               trib_type,
+  output logic [52:32]       t0_next,
   output logic [54:16]       t1_next,
   output logic signed [9:0]  deviation,
   output logic [9:0]         age_next,
-  output logic [11:0]        length_mean_next,
+  output logic [2:0]         longest_next,
   output logic               fresh,
   output logic               restart,
   output logic               reference_ok_next
@@ -23,7 +26,7 @@ module loop_state (
   logic               epoch_last;
   logic               stamp_last;
   logic               restart_last;
-  logic [11:0]        length_mean;
+  logic [2:0]         longest_last;
   logic [10:0]        reference;
   logic signed [18:0] sum;
   logic [7:0]         count;
@@ -34,7 +37,7 @@ module loop_state (
   assign epoch_last     = t0_row[47];
   assign stamp_last     = t0_row[48];
   assign restart_last   = t0_row[49];
-  assign length_mean    = t0_row[61:50];
+  assign longest_last   = t0_row[52:50];
   assign reference      = t1_row[26:16];
   assign sum            = t1_row[45:27];
   assign count          = t1_row[53:46];
@@ -51,37 +54,45 @@ module loop_state (
   assign restart_toggle  = transit[15];
 
   // commits since the last visit
-  assign fresh    = write_ptr != write_ptr_last;
-  assign age_next = fresh ? 10'd0 : (age == 10'd1023 ? age : age + 10'd1);
+  logic [9:0] age_count;
 
-  // mean packet length in 1/256 slot, a step of 1/16 towards the last packet
-  logic [11:0]        length_scaled;
-  logic signed [12:0] length_error;
+  assign fresh     = write_ptr != write_ptr_last;
+  assign age_count = age == 10'd1023 ? age : age + 10'd1;
+  assign age_next  = fresh ? 10'd0 : age_count;
 
-  assign length_scaled = {4'(length_less_one) + 4'd1, 8'd0};
-  assign length_error  = $signed({1'b0, length_scaled}) - $signed({1'b0, length_mean});
+  // longest packet since the last reference event, less one
+  logic       restart_seen;
+  logic [2:0] longest_kept;
 
-  always_comb begin
-    if (!fresh) begin
-      length_mean_next = length_mean;
-    end else if (length_mean == 12'd0) begin
-      length_mean_next = length_scaled;
-    end else begin
-      length_mean_next = length_mean + 12'(length_error >>> 4);
-    end
-  end
+  assign restart_seen = epoch != epoch_last || restart_toggle != restart_last;
+  assign longest_kept = restart_seen ? 3'd0 : longest_last;
+  assign longest_next = (fresh && length_less_one > longest_kept) ? length_less_one : longest_kept;
+
+  // A waiting tributary whose queue ran dry within a packet interval of its
+  // last commit (32 or 40 visits a slot, compared in steps of 8) while its
+  // last y was above 16 takes its reference anew, as at a rail. The longest
+  // packet as read will do, since a reference event restarts anyway. y is
+  // written as 22 bits sign-extended, so bits 52:37 and the sign decide.
+  logic [3:0] longest;
+  logic [5:0] interval_eighths;
+  logic       output_high;
+  logic       stuck;
+
+  assign longest          = {1'b0, longest_last} + 4'd1;
+  assign interval_eighths = {longest, 2'b00} + (trib_type ? {2'b00, longest} : 6'd0);
+  assign output_high      = !s0_row[62] && (s0_row[52:37] != 16'd0 || (s0_row[36] && s0_row[35:32] != 4'd0));
+  assign stuck            = reference_ok && !s0_row[63] && fill_empty && !fresh && output_high
+                            && age_count[9:3] < {1'b0, interval_eighths};
 
   // deviation from the reference as read
-  logic               restart_seen;
   logic               sample_seen;
   logic signed [10:0] difference;
   logic               rail;
 
-  assign restart_seen = epoch != epoch_last || restart_toggle != restart_last;
   assign sample_seen  = stamp_toggle != stamp_last;
   assign difference   = step - reference;
   assign rail         = reference_ok && (difference >= 11'sd512 || difference <= -11'sd512);
-  assign restart      = restart_seen || rail;
+  assign restart      = restart_seen || rail || stuck;
   assign deviation    = (reference_ok && !restart) ? difference[9:0] : 10'sd0;
 
   // reference acquisition, the mean of 256 samples
@@ -97,14 +108,14 @@ module loop_state (
   always_comb begin
     reference_next = reference;
     sum_next = sum;
-    count_next = restart ? 8'd0 : count;
-    reference_ok_next = reference_ok && !restart;
-    if (sample_seen && !reference_ok_next) begin
-      if (count_next == 8'd0) begin
+    count_next = count;
+    reference_ok_next = reference_ok;
+    if (sample_seen && !reference_ok) begin
+      if (count == 8'd0) begin
         reference_next = step;
         sum_next = 19'sd0;
         count_next = 8'd1;
-      end else if (count_next == 8'd255) begin
+      end else if (count == 8'd255) begin
         reference_next = reference_taken;
         sum_next = 19'sd0;
         count_next = 8'd0;
@@ -112,6 +123,21 @@ module loop_state (
       end else begin
         sum_next = sum_added;
         count_next = count + 8'd1;
+      end
+    end
+
+    // A restart selects last, because the rail and the stuck rule arrive
+    // late. The visit's own sample then starts the acquisition.
+    if (restart) begin
+      reference_ok_next = 1'b0;
+      if (sample_seen) begin
+        reference_next = step;
+        sum_next = 19'sd0;
+        count_next = 8'd1;
+      end else begin
+        reference_next = reference;
+        sum_next = sum;
+        count_next = 8'd0;
       end
     end
   end
@@ -122,7 +148,7 @@ module loop_state (
   assign t0_next[47]    = epoch;
   assign t0_next[48]    = stamp_toggle;
   assign t0_next[49]    = restart_toggle;
-  assign t0_next[61:50] = length_mean_next;
+  assign t0_next[52:50] = longest_next;
   assign t1_next[26:16] = reference_next;
   assign t1_next[45:27] = sum_next;
   assign t1_next[53:46] = count_next;

@@ -12,7 +12,7 @@ module phase_detector (
 
   input  logic               commit_valid,
   input  logic [5:0]         commit_trib,
-  input  logic               commit_restart,
+  input  logic [63:0]        restart_toggles,
 
   input  logic [5:0]         fill_target,
   input  logic [2:0]         fill_shift,
@@ -56,6 +56,8 @@ module phase_detector (
   // Per-tributary {rtog, tsc, len_m1, tr}. A commit comes three cycles after
   // the packet's last word, and the next packet's first word no earlier, so
   // the registers above still hold the committed packet's length and step.
+  // rtog is kept with the sequence state in the payload buffer, whose commit
+  // gate opens for dropped packets too.
   logic [15:0] transit_flops [64];
   logic        stamp_write;
 
@@ -79,17 +81,14 @@ module phase_detector (
       .gclk(stamp_clk)
     );
 
-    logic        restart_toggle_q;
     logic [2:0]  length_q;
     logic [10:0] step_q;
     logic        stamp_toggle_q;
 
     always_ff @(posedge commit_clk) begin
       if (!rst_n) begin
-        restart_toggle_q <= 1'b0;
         length_q <= 3'd0;
       end else begin
-        restart_toggle_q <= restart_toggle_q ^ commit_restart;
         length_q <= length_less_one;
       end
     end
@@ -104,7 +103,7 @@ module phase_detector (
       end
     end
 
-    assign transit_flops[t] = {restart_toggle_q, stamp_toggle_q, length_q, step_q};
+    assign transit_flops[t] = {restart_toggles[t], stamp_toggle_q, length_q, step_q};
   end
 
   // visit inputs, taken at the state read
