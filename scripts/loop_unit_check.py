@@ -78,6 +78,7 @@ stats = Counter()
 released = defaultdict(list)
 k = 0
 since = Counter()
+dropped = Counter()
 for i in range(n):
     ev = int(A[i][0])
     t = int(A[i][1])
@@ -95,6 +96,7 @@ for i in range(n):
                 fail(f'packet trib {pt} seq {seq}: rtl committed {committed}, model {ok}')
             stats['packets committed' if ok else 'packets not committed'] += 1
             since[pt] += bool(ok)
+            dropped[pt] += not ok and not err
         k += 1
     if ev < warm_up:
         model.visit(t, pacer_ready=bool(int(R[i][1])))
@@ -121,6 +123,12 @@ for i in range(n):
     if (int(v[5], 16), int(v[6], 16)) != (t0, t1):
         fail(f'visit {i} trib {t} edge {ev}: T rows {v[5]} {v[6]}, model {t0:016x} {t1:016x}')
     before = state
+    rtog_toggled = transit.rtog != before.rtog_last
+    new = (queue.write - before.wp_last) % 32
+    age = min(before.age + 1, 1023)
+    interval = (before.longest_m1 + 1) * (40 if settings.is_t1(t) else 32)
+    stuck = (before.ref_ok and not before.run and queue.fill() == 0 and not new and before.output > 16
+             and age < interval and not rtog_toggled and settings.epoch == before.epoch_last)
     room = int(R[i][1])
     credit_before = state.credit
     s0, s1 = model.visit(t, pacer_ready=bool(room))
@@ -145,8 +153,19 @@ for i in range(n):
         stats['reference taken'] += 1
     if after.age == 1023:
         stats['age saturated'] += 1
-    if before.length_mean and after.length_mean != before.length_mean:
-        stats['length_mean averaged'] += 1
+    if new and after.longest_m1 > transit.length - 1:
+        stats['longest kept above the last packet'] += 1
+    if new and after.longest_m1 > before.longest_m1 and not rtog_toggled:
+        stats['longest raised'] += 1
+    if before.longest_m1 and after.longest_m1 < before.longest_m1:
+        stats['longest cleared at a reference event'] += 1
+    if dropped[t] and rtog_toggled:
+        stats['visits after a dropped packet, rtog toggled'] += 1
+        if new:
+            stats['visits after a dropped packet and a commit'] += 1
+    dropped[t] = 0
+    if stuck:
+        stats['stuck rule, ' + ('T1' if settings.is_t1(t) else 'E1')] += 1
     if after.run and after.integral != before.integral:
         stats['integrator moved'] += 1
     if not after.run and queue.fill() == 0:
@@ -154,7 +173,6 @@ for i in range(n):
     if since[t] >= 2:
         stats['visits after two or more commits'] += 1
     since[t] = 0
-    new = (after.wp_last - before.wp_last) % 32
     if new:
         stats[f'visit sees {new} new slots'] += 1
     if abs(after.integral) == 2**31 or after.integral == 2**31 - 1:

@@ -95,7 +95,7 @@ module loop_unit_tb;
   endtask
 
   // sources: words a visit in 2^-24, packet length, word length in timestamp units
-  localparam int ACTIVE = 12;
+  localparam int ACTIVE = 14;
   int          rate[ACTIVE];
   int          length[ACTIVE];
   int          word_units[ACTIVE];
@@ -106,7 +106,7 @@ module loop_unit_tb;
   logic [31:0] rtp_origin[ACTIVE];
   logic [31:0] arr_offset[ACTIVE];
 
-  int gap_start, restart_round, rail_round, ref_round_1, ref_round_2;
+  int gap_start, restart_round, rail_round, ref_round_1, ref_round_2, origin_round;
 
   task automatic source(int t, int round);
     int len;
@@ -116,11 +116,17 @@ module loop_unit_tb;
     len = length[t];
     if (t == 2) len = 1 + (words_sent[t] * 7 + round / 64) % 8;
     credit[t] += rate[t];
-    pieces = (t == 6) ? 2 : 1;
+    pieces = (t == 6 || t == 8) ? 2 : 1;
     if (credit[t] < longint'(2 * len * pieces) << 24) return;
+    // The origin sources open with a 2-slot packet on credit and then send
+    // 10% slow, so their queue runs dry between packets within the interval
+    // of the longest packet.
+    if (t >= 12 && words_sent[t] == 0) len = 2;
     for (int k = 0; k < pieces; k++) begin
       credit[t] -= longint'(2 * len) << 24;
       rtp = rtp_origin[t] + 32'(words_sent[t] * word_units[t]);
+      // an origin change of 400 steps without a sequence restart
+      if (t >= 12 && round >= origin_round) rtp -= 32'd12800;
       words_sent[t] += 2 * len;
       arr = 32'((edge_count * 598) / 1000) + arr_offset[t] + 32'($urandom_range(0, jitter_span[t]));
       if (t == 5 && round >= rail_round) arr += 32'd20000;
@@ -150,20 +156,22 @@ module loop_unit_tb;
     gap_start = rounds * 40 / 100;
     restart_round = rounds * 45 / 100;
     rail_round = rounds * 50 / 100;
-    ref_round_1 = rounds * 55 / 100;
-    ref_round_2 = rounds * 55 / 100 + 200;
+    ref_round_1 = rounds * 80 / 100;
+    ref_round_2 = rounds * 80 / 100 + 200;
+    origin_round = rounds * 66 / 100;
     // 0 E1 steady, 1 T1 two slots, 2 E1 lengths 1 to 8, 3 E1 gap, 4 E1 restart,
     // 5 T1 rail, 6 E1 two commits between visits, 7 E1 losses, aborts and no
-    // stamps, 8 E1 overflow, 9 T1 jitter, 10 E1 +200 ppm, 11 T1 -100 ppm
+    // stamps, 8 E1 overflow in pairs, 9 T1 jitter, 10 E1 +200 ppm, 11 T1
+    // -100 ppm, 12 E1 and 13 T1 origin change with the queue running dry
     for (int t = 0; t < ACTIVE; t++) begin
       bit t1;
-      t1 = (t == 1 || t == 5 || t == 9 || t == 11);
+      t1 = (t == 1 || t == 5 || t == 9 || t == 11 || t == 13);
       rate[t] = t1 ? 32'h0C2976D * 16 / 256 : 32'h1021C6C * 16 / 256;
       length[t] = (t == 1) ? 2 : (t == 9 || t == 8) ? 4 : 1;
       word_units[t] = t1 ? 1612 : 1215;
       jitter_span[t] = (t == 9) ? 6000 : 600;
       // fourteen words ahead, so the queue fills towards the target at the start
-      credit[t] = longint'(14 << 24) + longint'($urandom_range(0, 1 << 24));
+      credit[t] = longint'(t >= 12 ? 1 << 24 : 14 << 24) + longint'($urandom_range(0, 1 << 24));
       words_sent[t] = 0;
       seqs[t] = $urandom_range(0, 255);
       rtp_origin[t] = $urandom();
@@ -172,13 +180,22 @@ module loop_unit_tb;
     rate[8] = rate[8] * 3;
     rate[10] = rate[10] + rate[10] / 5000;
     rate[11] = rate[11] - rate[11] / 10000;
+    rate[12] = rate[12] - rate[12] / 10;
+    rate[13] = rate[13] - rate[13] / 10;
+    word_units[12] = 1350;
+    word_units[13] = 1791;
     tick(20);
     rst_n = 1;
     while (!mon_ready) tick();
     if (fs >= 0) cfg_wr(8'h02, fs);
     if (kp >= 0) cfg_wr(8'h04, kp);
     if (ki >= 0) cfg_wr(8'h05, ki);
-    cfg_wr(8'h08, 32'h0000_0A22);
+    cfg_wr(8'h08, 32'h0000_2A22);
+    // the system testbench's coefficients, which leave y's fill term small
+    cfg_wr(8'h10, 32'h0100);
+    cfg_wr(8'h11, 32'h0080);
+    cfg_wr(8'h12, 32'h00C0);
+    cfg_wr(8'h13, 32'h0040);
     cfg_rd(8'h04, r); $fdisplay(fd, "K %0d", r);
     cfg_rd(8'h05, r); $fdisplay(fd, "I %0d", r);
     cfg_rd(8'h02, r); $fdisplay(fd, "F %0d", r);
