@@ -66,7 +66,7 @@ taps-sweep: $(PART)/synth.hash
 # Partition cells by function (scripts/partition_cells.py): the RTL of each
 # release in CELLS_COMPARE (label=commit) is taken from git and synthesized
 # as above, and the table compares them with this tree's netlist.
-CELLS_COMPARE ?= 1.1=4be4ff8 2.0=6717b64
+CELLS_COMPARE ?= 1.1=4be4ff8 2.0=6717b64 reduced=3243a89
 
 partition-cells: $(PART)/synth/desync_part.v
 	@for item in $(CELLS_COMPARE); do \
