@@ -346,11 +346,15 @@ flowing or the tributary still waiting:
 1. the flow table rows of the tributaries;
 2. ``TYPE_LO`` and ``TYPE_HI`` of each partition, and ``NOM_E1`` and
    ``NOM_T1`` if the chip's clock is not 130 MHz;
-3. ``FILL_TARGET`` if packets longer than 8 slots' worth of margin are
-   expected (the target must exceed the longest packet's length in slots
-   by the deviation budget in words), and ``KP`` and ``KI`` if other gains
-   are wanted;
+3. ``KP`` and ``KI`` if other gains are wanted;
 4. then the traffic.
+
+``FILL_TARGET`` is best left at 16, where the fill's excursion is centred
+in the queue and a packet may come 15.5 - L words late or early, L being
+the longest packet in slots (specification, Deviation budget). A packet
+dropped for lack of room makes its tributary take its reference anew, as a
+sequence restart does, so each overflow costs the tributary a new
+acquisition of 256 packets.
 
 A change of ``KI`` while a tributary runs steps its frequency (interface
 manual, Loop). ``REF_RESTART`` is written by the block itself each time

@@ -652,40 +652,49 @@ accepted) the phase detector updates the tributary's transit register
 - when the packet's sequence check found a restart (gap of 8 or more),
   rtog toggles.
 
+A packet dropped because it does not fit (counted in ``OVERFLOW``) toggles
+rtog and writes nothing else. rtog toggles once for a dropped packet that
+is also a restart. An aborted packet writes nothing.
+
 Visit. At each visit the loop reads the fill f, the queue's write pointer
 wp, the transit register, the partition's reference epoch E (toggled by
 ``REF_RESTART``) and the tributary's state, and computes the following.
-Primed names are written back, and L = len_m1 + 1.
+Primed names are written back, and run and y are those read from S0.
 
 1. Packets: new = (wp - wp_last) mod 32, fresh = (new != 0); age' = 0 if
-   fresh, else min(age + 1, 1023); wp_last' = wp. The mean length m (in
-   1/256 slot) is kept when not fresh, becomes L x 256 at the first packet,
-   and otherwise m' = m + ((L x 256 - m) >>> 4).
+   fresh, else min(age + 1, 1023); wp_last' = wp.
 2. Reference events: event = (E != epoch_last) or (rtog != rtog_last);
    sample = (tsc != tsc_last); the three last-seen bits take the new
    values.
-3. Deviation: d_raw = tr - ref, taken mod 2^11 and read as signed; rail =
-   ref_ok and abs(d_raw) >= 512; d = d_raw if ref_ok and neither event nor
-   rail, else 0.
-4. Reference: on an event or at a rail, ref_ok and count become 0. Then, if
+3. Longest packet: lm' = 0 at an event, else lm; when fresh, lm' =
+   max(lm', len_m1). L = lm' + 1 slots.
+4. Deviation: d_raw = tr - ref, taken mod 2^11 and read as signed; stuck =
+   ref_ok and not run and f = 0 and not fresh and y > 16 and age' <
+   interval, with interval = 32 L visits for E1 and 40 L for T1; rail =
+   (ref_ok and abs(d_raw) >= 512) or stuck; d = d_raw if ref_ok and neither
+   event nor rail, else 0.
+5. Reference: on an event or at a rail, ref_ok and count become 0. Then, if
    sample and not ref_ok: with count 0, ref = tr, sum = 0, count = 1;
    otherwise sum = sum + (tr - ref mod 2^11, signed), and at count 255 ref
    = (ref + (sum >>> 8)) mod 2^11, ref_ok = 1, count = 0, sum = 0, else
    count + 1. The reference is so the mean transit of 256 packets.
-5. Sample and prefilter: x = (f - ``FILL_TARGET``) << ``FILL_SHIFT`` enters
+6. Sample and prefilter: x = (f - ``FILL_TARGET``) << ``FILL_SHIFT`` enters
    the tap row; y_fill = sat32((sum over j of ``COEF[j]`` x tap j) >>> 15).
-6. Phase error: y = y_fill + (((d x Kd + age' x Ka - m' x 32) <<
-   ``FILL_SHIFT``) >>> 14), with Kd = 216 and Ka = 516 for E1 and 163 and
-   389 for T1 (words a transit step and a visit at the nominal rate, Q13).
-7. Mode, with run as read from S0: a running tributary waits from this
+7. Phase error: y' = y_fill + (((d x Kd + age' x Ka - (2 x lm' + 1) x
+   4096) << ``FILL_SHIFT``) >>> 14), with Kd = 216 and Ka = 516 for E1 and
+   163 and 389 for T1 (words a transit step and a visit at the nominal
+   rate, Q13). The last term sets the fill's set point half the longest
+   packet less half a word above ``FILL_TARGET``.
+8. Mode, with run as read from S0: a running tributary waits from this
    visit on at an event, at a rail, or when f = 0 and not fresh. A waiting
-   one runs from this visit on when ref_ok' = 1, f != 0 and -1 <= y <= 1.
-8. PI filter: I' = sat32(I + y) when running, I' = I when waiting; P = y <<
-   ``KP`` when f != 0, else 0.
-9. NCO: F = min(max(nominal + (I' >>> ``KI``) + P, 0), 2^28 - 1), the sum
-   exact, with nominal ``NOM_T1`` or ``NOM_E1`` by type. The phase is
-   advanced by F mod 2^28 and its carry adds one credit (saturating at 255).
-10. Pacer: if the credit is then above 0 and the pacer can take a request,
+   one runs from this visit on when ref_ok' = 1, f != 0 and -1 <= y' <= 1.
+9. PI filter: I' = sat32(I + y') when running, I' = I when waiting; P = y'
+   << ``KP`` when f != 0, else 0.
+10. NCO: F = min(max(nominal + (I' >>> ``KI``) + P, 0), 2^28 - 1), the sum
+    exact, with nominal ``NOM_T1`` or ``NOM_E1`` by type. The phase is
+    advanced by F mod 2^28 and its carry adds one credit (saturating at
+    255).
+11. Pacer: if the credit is then above 0 and the pacer can take a request,
     one credit is spent and one 32-bit word is released. A running
     tributary plays its queue's word. A waiting one plays AIS (0xFFFFFFFF)
     and discards its queue's word if the queue was not empty at the visit
@@ -699,14 +708,14 @@ Primed names are written back, and L = len_m1 + 1.
      - Bits
      - Field
    * - T0
-     - 31:0, 36:32, 46:37, 47, 48, 49, 61:50
-     - taps 0 and 1, wp_last, age, epoch_last, tsc_last, rtog_last, m
+     - 31:0, 36:32, 46:37, 47, 48, 49, 52:50
+     - taps 0 and 1, wp_last, age, epoch_last, tsc_last, rtog_last, lm
    * - T1
      - 15:0, 26:16, 45:27, 53:46, 54
      - tap 2, ref, sum, count, ref_ok
    * - S0
      - 63, 62:32, 31:0
-     - run, y (31 bits), I'
+     - run, y' (31 bits), I'
    * - S1
      - 63:56, 55:28, 27:0
      - credit, F, phase

@@ -351,10 +351,10 @@ between it falls by the words played, a sawtooth of one packet. The loop
 therefore takes as its phase error the fill that the queue held just after
 the last packet: the fill now, plus the words due since that packet at the
 nominal rate (its age in visits times the rate), plus the packet's
-latency deviation d times the rate, against ``FILL_TARGET`` plus half a
-mean packet. It does not ripple with the packets, holds through a late
-packet, and d measured against each tributary's own reference removes the
-packet delay variation. The loop filter is proportional plus integral, with
+latency deviation d times the rate, against the set point S. It does not
+ripple with the packets, holds through a late packet, and d measured
+against each tributary's own reference removes the packet delay
+variation. The loop filter is proportional plus integral, with
 the integrator kept at full precision and its gain applied at its output.
 
 Rates
@@ -393,13 +393,23 @@ Phase detector
 
 The sample x = (fill - ``FILL_TARGET``) << ``FILL_SHIFT`` enters the
 prefilter, whose reset coefficients (four of 0x1000) have a DC gain of 0.5,
-so y carries 8 LSB a word at ``FILL_SHIFT`` 4. The age, deviation and mean
+so y carries 8 LSB a word at ``FILL_SHIFT`` 4. The age, deviation and
 length terms are added to y after the adder tree in the same scale, as
-(d Kd + age Ka - 32 m) x 2^(FILL_SHIFT - 14) with m the mean length in 1/256
-slot. They follow ``FILL_SHIFT`` but not the coefficients, so a prefilter
-whose DC gain differs from 0.5 weights them wrongly by the same ratio. The
-mean length (an average over about 16 packets) keeps the error from
-stepping when packet lengths vary.
+(d Kd + age Ka - (2 L - 1) 4096) x 2^(FILL_SHIFT - 14), where L is the
+longest packet in slots since the tributary's last reference event. The
+length term places the set point at S = ``FILL_TARGET`` - 1/2 + L words,
+half the longest packet less half a word above the target. The terms
+follow ``FILL_SHIFT`` but not the coefficients, so a prefilter whose DC gain
+differs from 0.5 weights them wrongly by the same ratio.
+
+The visit keeps L less one in T0 and forms it from the length of the last
+committed packet, which the transit flops hold. At a reference event it
+restarts from 0, and a visit that sees a commit takes the larger of the
+kept value and the last length. A visit sees only the last of several
+packets that commit between two visits, so a longer one among them is
+taken only at a later visit that sees it last. L does not step with
+the lengths of a varying pattern, which holds the error steady under
+several commits a visit.
 
 The transit of a packet is T = arr_ts - rtp_ts, taken mod 2^32 and kept as
 T[15:5], 11 bits in steps of 32 units. The deviation d = T - ref is exact
@@ -411,7 +421,9 @@ missed (one in two for a random new RTP origin without a sequence
 restart); such a tributary settles at a fill offset by the aliased
 deviation. Renewed origins with a sequence restart and a timing-reference
 reset are caught by their events. The 16 flops of a tributary hold tr, the
-packet's length less one and the two toggles, so no flop is added.
+packet's length less one and the two toggles, so no flop is added. rtog
+sits beside the tributary's sequence state in the payload buffer, whose
+clock gate opens for every packet that is accepted or dropped.
 
 Latency reference
 ~~~~~~~~~~~~~~~~~
@@ -423,8 +435,30 @@ mean of the others' steps from it). The reference is taken anew, and the
 tributary goes back to its wait, when the partition's reference epoch
 toggles (the top writes ``REF_RESTART`` when ``STATUS.ref_valid``
 returns, so after a ``ref_rst_n`` reset alone), at a sequence restart
-(gap of 8 or more), and when d reaches a rail. The sample that triggers
-the event is the first of the new reference.
+(gap of 8 or more), when a packet is dropped for lack of room, when d
+reaches a rail, and by the stuck rule below. A sequence restart and a
+dropped packet toggle rtog, once a packet. The rail and the stuck rule
+force d to 0 for the visit, clear ``ref_ok`` and the count, and act like a
+reference event. The sample that triggers the event is the first of the
+new reference.
+
+A step of the transit within the rails is taken as a latency step, so the
+tributary settles at a fill offset by it. Beyond the queue's margin the
+required fill lies outside the queue: a waiting tributary cannot bring y
+within 1 LSB, its queue runs dry before every packet, and a running one
+drops packets. The dropped packet's event ends the second case. The stuck
+rule ends the first: a waiting tributary takes its reference anew when, at
+one visit, all of these hold:
+
+- its reference is taken (``ref_ok``) and it is not running,
+- the queue is empty and the visit sees no commit,
+- y of its previous visit, as read from S0, is above 16 LSB,
+- the saturated age after the visit is below the interval of its longest
+  packet, 32 L visits for E1 and 40 L for T1.
+
+In a gap the queue runs dry only after its drain, more than one packet
+interval after the last commit, so holdover and resume are not affected.
+The rule never fires while the tributary runs.
 
 Start and holdover
 ~~~~~~~~~~~~~~~~~~
@@ -496,14 +530,19 @@ T1, against the acceptance limit of 0.1 ppm.
 Deviation budget
 ~~~~~~~~~~~~~~~~
 
-Settled, the fill of an L-slot stream swings from ``FILL_TARGET`` + L just
-after a packet to ``FILL_TARGET`` - L just before the next, minus d x r for
-a packet late by d. With the queue's 32 words, the target of 16 and the
-largest packet of 16 words, a packet may be 8 words late before the queue
-runs dry and 8 words early before it is full: 125 us for E1 and 166 us for
-T1, before the reference's error and the loop's phase noise. The model's
+Settled, the fill of a stream whose longest packet has L slots is S =
+``FILL_TARGET`` - 1/2 + L words just after a longest packet and S - 2 L just
+before the next, minus d x r for a packet late by d. A slot that is being
+played still counts as used, so a packet fits while the fill is at most 31
+words. At the target of 16 the excursion is centred in 0 to 31 words: a
+packet may be 15.5 - L words late before the queue runs dry and as many
+early before it is full, 7.5 words (117 us E1, 155 us T1) for 8 slots,
+before the reference's error and the loop's phase noise. The model's
 acceptance runs use deviations uniform within +-6 words (93.75 us E1,
-124.3 us T1), independent per packet, with packets kept in order.
+124.3 us T1), independent per packet, with packets kept in order. They
+leave a margin of 9.5 - L words either side, 1.5 words for 8 slots, which
+must hold the reference's error (0.65 words at three sigma) and the start's
+transient (up to 0.64 words in the model).
 
 State and cost
 ~~~~~~~~~~~~~~
@@ -511,9 +550,9 @@ State and cost
 No SRAM is added. The state lives in the tap rows' free bits at TAPS 4
 (T0 holds 32 spare bits and T1 48), in the free top bit of S0's y field, in
 the 16 per-tributary flops that held the latency deviation, and in one
-epoch bit per partition. The write pointer that the visit compares comes
-from the payload buffer's own pointer array. The interface manual gives the
-field map (Loop).
+epoch bit per partition. T0 bits 63:53 and T1 bits 63:55 stay free. The
+write pointer that the visit compares comes from the payload buffer's own
+pointer array. The interface manual gives the field map (Loop).
 
 .. list-table::
    :header-rows: 1
@@ -522,13 +561,17 @@ field map (Loop).
      - Bits
      - Where
      - Written
-   * - tr, len_m1, tsc, rtog
-     - 11, 3, 1, 1
+   * - tr, len_m1, tsc
+     - 11, 3, 1
      - per-tributary flops (those of the 1.1 deviation)
-     - at commit
-   * - wp_last, age, epoch_last, tsc_last, rtog_last, m
-     - 5, 10, 1, 1, 1, 12
-     - T0 bits 61:32
+     - at an accepted packet's commit
+   * - rtog
+     - 1
+     - per-tributary flop in the payload buffer
+     - at an accepted or dropped packet's commit
+   * - wp_last, age, epoch_last, tsc_last, rtog_last, longest_m1
+     - 5, 10, 1, 1, 1, 3
+     - T0 bits 52:32
      - cycle 3, with the taps
    * - ref, sum, count, ref_ok
      - 11, 19, 8, 1
@@ -545,19 +588,22 @@ field map (Loop).
 
 The packet and reference steps use the T rows captured at cycle 1 and are
 written at cycle 3, so they have one cycle (pointer compare, age, the
-19-bit sum, the mean length). The age, deviation and length terms are
+19-bit sum, the longest packet and the stuck rule, whose y and run come
+from the S0 row read in the same cycle). The restart from an event, a rail
+or the stuck rule selects last in the reference step, because the rail and
+the stuck rule settle late. The age, deviation and length terms are
 formed in cycles 2 to 6 and added to y after the adder tree, and the mode
 follows y, so the loop latency stays 11. At other TAPS the tap rows have
 no room for the fields, and the RTL stops elaboration at any TAPS but 4.
 
-Synthesis gives the partition 22,612 logic cells against release 1.1's
-21,077, 1,535 or 7.3% more, over the 2% that the plan allowed. The
+Synthesis gives the partition 22,491 logic cells against release 1.1's
+21,077, 1,414 or 6.7% more, over the 2% that the plan allowed. The
 correction terms with their constants, the reference, P's left shift with
 the wider frequency sum, the length and age, the T rows' state bits and the
-pacer's flags make up the increase; the flops of the transit register are
+pacer's flags make up the increase. The flops of the transit register are
 those of release 1.1. The correction is summed as one tree and registered
 once at stage 4, and the frequency is summed at stage 8 and clamped at
-stage 9. In the frozen outline the partition's cells fill 62.7% of its
+stage 9. In the frozen outline the partition's cells fill 62.5% of its
 core less SRAMs at synthesis (``flow/outline.py``). The run record
 "Partition cells of the release 2.0 loop" gives the cells by function. The
 first 2.0 build placed at 69.2% (``make check-utilization``), against

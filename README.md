@@ -99,9 +99,9 @@ Clock-recovery loop; design review, Loop revision) and modelled: the
 phase error is the fill that the queue held just after the last packet
 (the words played since then added back at the nominal rate), plus the
 packet's latency deviation against each tributary's own reference, against
-the target plus half a mean packet; a waiting tributary keeps its queue
-read and starts once its reference is taken and its error is within 1/8
-word; the integrator is kept at full precision; reset gains `KP` 11 and
+the target plus half the longest packet less half a word; a waiting
+tributary keeps its queue read and starts once its reference is taken and
+its error is within 1/8 word; the integrator is kept at full precision; reset gains `KP` 11 and
 `KI` 5. `make loop-model-run` on the model of this commit passes 58 of its
 122 acceptance cases and release 1.1's loop none (`runs/loop_model.rst`):
 every case at deviation 0 passes but four T1 cases on the 0.1 ppm rate
