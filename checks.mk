@@ -204,9 +204,10 @@ check-loop-latency: $(CHECKS)/reset/sim.log
 
 # The partition's RTL against the model's visit step, visit by visit: the
 # transit register, write pointer, sample and T rows as read, the S rows
-# written, the releases and the words played, on twelve sources that cover
-# both types, several commits between visits, a gap, a sequence restart, a
-# rail, losses and overflow. Outside ci, about a minute.
+# written, the releases and the words played, on fourteen sources that
+# cover both types, several commits between visits, a gap, a sequence
+# restart, a rail, losses, packets dropped after a commit, and an origin
+# change that runs into the stuck rule. Outside ci, about a minute.
 LOOP_UNIT := $(CHECKS)/loop_unit
 
 loop-unit:
