@@ -72,7 +72,7 @@ module loop_state (
   // last commit (32 or 40 visits a slot, compared in steps of 8) while its
   // last y was above 16 takes its reference anew, as at a rail. The longest
   // packet as read will do, since a reference event restarts anyway. y is
-  // written as 22 bits sign-extended, so bits 52:37 and the sign decide.
+  // written as 22 bits sign-extended, so bits 52:32 and the sign decide.
   logic [3:0] longest;
   logic [5:0] interval_eighths;
   logic       output_high;
