@@ -384,6 +384,10 @@ checks differ, the first at visit 846,860 (tributary 12, S0
 at a sequence restart, 26,106 differ, the first at visit 11,528
 (tributary 8, transit ``59ae`` against ``d9ae``).
 
+The payload buffer's mutant proof (``formal/mutant91.sby``), whose miter
+now compares the restart toggles in place of the commit's restart flag,
+still ends as expected: prove and both PASS, differ FAIL with a trace.
+
 The reset testbench run on the RTL (``scripts/reset_tb.sv`` without the
 netlists) gives a loop latency of 11 cycles over 2,840 visits, within the
 12 that ``make check-loop-latency`` allows. That target itself reads the
