@@ -20,6 +20,7 @@ package desync_scoreboard_pkg;
     int optional_dropped[4];
     int dropped_words[256];
     bit late_start[256];
+    bit restart_possible[256];
     int discarded_words[256];
     int late_starts;
     int delivered_to[int];
@@ -47,6 +48,7 @@ package desync_scoreboard_pkg;
         filler_words[t] = 0;
         dropped_words[t] = 0;
         late_start[t] = 1'b0;
+        restart_possible[t] = 1'b0;
         discarded_words[t] = 0;
       end
     endfunction
@@ -84,7 +86,14 @@ package desync_scoreboard_pkg;
       total_words++;
       if (word == 32'hFFFFFFFF) begin
         filler_words[trib]++;
-        if (position[trib] != 0)
+        // A dropped packet takes the reference anew, so a late_start tributary
+        // may go back to the wait inside a packet. The words it played count as
+        // fillers, so that the discards that follow stay covered as at a late start.
+        if (position[trib] != 0 && late_start[trib] && restart_possible[trib]) begin
+          fillers[trib] = position[trib] + 1;
+          position[trib] = 0;
+          late_starts++;
+        end else if (position[trib] != 0)
           fail($sformatf("tributary %0d: filler inside packet %0d at word %0d", trib, expected[trib][0].packet, position[trib]));
         else
           fillers[trib]++;

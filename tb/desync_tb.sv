@@ -129,6 +129,10 @@ module desync_tb;
   int rtp_offset = 0;
   int next_packet = 1;
 
+  // longest packet in slots since each tributary's last reference event, 0 for none
+  int longest_seen[256];
+  bit start_offsets = 1'b0;
+
   // loop sources: a packet of source_slots every source_period cycles
   int source_slots[int];
   real source_period[int];
@@ -500,6 +504,9 @@ module desync_tb;
       FILL_SHIFT: fill_shift[partition] = int'(data[2:0]);
       KP: kp_shadow[partition] = int'(data[3:0]);
       KI: ki_shadow[partition] = int'(data[4:0]);
+      REF_RESTART:
+        for (int t = 64 * partition; t < 64 * partition + 64; t++)
+          longest_seen[t] = 0;
       default: ;
     endcase
   endtask
@@ -521,7 +528,9 @@ module desync_tb;
       committed_all[t] = 0;
       committed_mandatory[t] = 0;
       latency_class[t] = 0;
+      longest_seen[t] = 0;
     end
+    start_offsets = 1'b0;
     for (int p = 0; p < 4; p++) begin
       nominal_e1[p] = NOM_E1_RESET;
       nominal_t1[p] = NOM_T1_RESET;
@@ -786,9 +795,11 @@ module desync_tb;
       if (gap_slots > 0)
         exp_seq_gap[partition] += gap;
       update_latency(trib, timestamp_class);
-    end else if (fate == FATE_DROP)
+    end else if (fate == FATE_DROP) begin
       exp_drops[partition]++;
-    else begin
+      scoreboard.restart_possible[trib] = 1'b1;
+    end else begin
+      scoreboard.restart_possible[trib] = 1'b1;
       scoreboard.add(trib, packet, words, 0, 1'b1);
       committed_all[trib] += need;
       exp_optional[partition]++;
@@ -838,6 +849,8 @@ module desync_tb;
       trib = plan[i].trib;
       if (plan[i].kind == FRAME_CES && plan[i].sequence_number < 0)
         plan[i].sequence_number = seq_send[plan[i].trib];
+      if (plan[i].kind == FRAME_CES && start_offsets)
+        plan[i].rtp_shift += start_steps(plan[i].words > longest_seen[trib] ? plan[i].words : longest_seen[trib]) * TRANSIT_STEP;
       plan[i].rtp = arrival - 32'(rtp_offset) - 32'(plan[i].rtp_shift);
 
       if (!dead && !(keep_bytes >= 0 && start + 8 > keep_bytes)) begin
@@ -868,6 +881,8 @@ module desync_tb;
 
       if (reaches && plan[i].kind == FRAME_CES) begin
         sent_cycle[trib] = cycle;
+        if (plan[i].words > longest_seen[trib])
+          longest_seen[trib] = plan[i].words;
         if (plan[i].alt_trib >= 0) begin
           scoreboard.add(plan[i].trib, plan[i].packet, plan[i].words, 0, 1'b1, 1'b1);
           scoreboard.add(plan[i].alt_trib, plan[i].packet, plan[i].words, 0, 1'b1, 1'b1);
@@ -973,11 +988,25 @@ module desync_tb;
       write_flow(tribs[i], flow_row(ces_port(tribs[i]), tribs[i]));
   endtask
 
+  // slots that surely fit in a tributary's queue, with the burst planned so far
+  function automatic bit surely_fits(int trib, int words);
+    int queued = committed_all[trib] - scoreboard.dropped_words[trib] - scoreboard.data_words[trib] / 2;
+    foreach (plan[i])
+      if (plan[i].kind == FRAME_CES && plan[i].trib == trib)
+        queued += plan[i].words;
+    return queued + words <= QUEUE_WORDS;
+  endfunction
+
   // frames: a map, then one burst per allocation, until stopped
+  //
+  // A dropped packet takes the tributary's reference anew, after which it waits
+  // for 256 packets and discards its queue, so a tributary gets a packet only
+  // when it surely fits.
   task automatic traffic_loop();
     bit ok;
     bit parity = 1'b0;
     int trib;
+    int words;
     traffic_running = 1'b1;
     while (!traffic_stop && rst_n) begin
       send_map(parity, 8, 40, 300, 1'b1, ok);
@@ -990,11 +1019,13 @@ module desync_tb;
         for (int k = 0; k < 3; k++) begin
           trib = traffic_tribs[traffic_cursor % traffic_tribs.size()];
           traffic_cursor++;
-          plan_ces(trib, 1 + (traffic_cursor % traffic_words));
+          words = 1 + (traffic_cursor % traffic_words);
+          if (surely_fits(trib, words))
+            plan_ces(trib, words);
         end
-        build_burst(alloc, parity);
-        begin
+        if (plan.size() > 0) begin
           int first_index;
+          build_burst(alloc, parity);
           drive_burst(alloc, parity, first_index, ok);
         end
         clocks(2 + alloc % 3);
@@ -1244,6 +1275,17 @@ module desync_tb;
     end
   endtask
 
+  // A waiting tributary whose queue runs dry within 40 visits a slot of its last
+  // packet while y was above 16 takes its reference anew. The reference is
+  // therefore taken at FILL_SHIFT 0, where y stays small, and the larger shift
+  // that resolves a deviation in y is written only once every queue has been dry
+  // for longer than that.
+  task automatic resolve_shift(int shift, int slots = 1);
+    clocks(128 * (40 * slots + 2));
+    write_all_partitions(FILL_SHIFT, shift);
+    clocks(128 * (TAPS + 2));
+  endtask
+
   function automatic int signed_y(int partition);
     return int'(signed'({snap_result[partition].s0_a[62], snap_result[partition].s0_a[62:32]}));
   endfunction
@@ -1252,9 +1294,10 @@ module desync_tb;
   // last packet was sent at sent_cycle[trib]. The packet commits within a burst's
   // time and is seen at the next visit, so the age lies between the visits from
   // then to the snapshot's write, less two, and those to its last read, plus one.
-  // The taps hold fills of fill_low to fill_high words, the mean length is
-  // mean_low to mean_high and the deviation d_low to d_high steps.
-  function automatic void y_band(int partition, int trib, int fill_low, int fill_high, int mean_low, int mean_high,
+  // The taps hold fills of fill_low to fill_high words, the longest packet since
+  // the last reference event is longest_low to longest_high slots and the
+  // deviation d_low to d_high steps.
+  function automatic void y_band(int partition, int trib, int fill_low, int fill_high, int longest_low, int longest_high,
                                  int d_low, int d_high, output int low, output int high);
     bit t1 = trib_type[partition][trib % 64];
     int shift = fill_shift[partition];
@@ -1263,15 +1306,15 @@ module desync_tb;
     longint age_high = (snap_end - sent_cycle[trib]) / 128 + 1;
     age_low = age_low < 0 ? 0 : age_low > AGE_LIMIT ? AGE_LIMIT : age_low;
     age_high = age_high > AGE_LIMIT ? AGE_LIMIT : age_high;
-    low = steady_y((fill_low - target) <<< shift) + phase_term(d_low, int'(age_low), mean_high, t1, shift);
-    high = steady_y((fill_high - target) <<< shift) + phase_term(d_high, int'(age_high), mean_low, t1, shift);
+    low = steady_y((fill_low - target) <<< shift) + phase_term(d_low, int'(age_low), longest_high, t1, shift);
+    high = steady_y((fill_high - target) <<< shift) + phase_term(d_high, int'(age_high), longest_low, t1, shift);
   endfunction
 
-  function automatic void expect_y_band(int partition, int trib, int fill_low, int fill_high, int mean_low, int mean_high,
+  function automatic void expect_y_band(int partition, int trib, int fill_low, int fill_high, int longest_low, int longest_high,
                                         int d_low, int d_high, string what);
     int low;
     int high;
-    y_band(partition, trib, fill_low, fill_high, mean_low, mean_high, d_low, d_high, low, high);
+    y_band(partition, trib, fill_low, fill_high, longest_low, longest_high, d_low, d_high, low, high);
     if (signed_y(partition) < low || signed_y(partition) > high)
       fail($sformatf("tributary %0d: y %0d, %0d to %0d expected %s", trib, signed_y(partition), low, high, what));
   endfunction
@@ -1284,7 +1327,7 @@ module desync_tb;
     longint credits = ((snap_end - sent_cycle[trib]) / 128 + 1) * longint'(nominal) / (1 << 28) + 1;
     int fill_low = fill - int'(credits) < 0 ? 0 : fill - int'(credits);
     logic [27:0] proportional = clamp_frequency(longint'(nominal) + (longint'(signed_y_b(partition)) <<< kp_shadow[partition]));
-    expect_y_band(partition, trib, fill_low, fill, 128 * fill, 128 * fill, 0, 0, $sformatf("from a fill of %0d to %0d", fill_low, fill));
+    expect_y_band(partition, trib, fill_low, fill, (fill + 1) / 2, (fill + 1) / 2, 0, 0, $sformatf("from a fill of %0d to %0d", fill_low, fill));
     if (snap_result[partition].s0_b[31:0] != 0 || (snap_result[partition].s1_b[55:28] != nominal && snap_result[partition].s1_b[55:28] != proportional))
       fail($sformatf("tributary %0d waits with integrator %h and frequency %h", trib, snap_result[partition].s0_b[31:0], snap_result[partition].s1_b[55:28]));
   endfunction
@@ -1315,12 +1358,18 @@ module desync_tb;
   // and a test's next packet must start it again at its first visit, before the
   // wait discards a word. At FILL_SHIFT 0 and FILL_TARGET 0 the coefficients
   // below keep the fill term of y at 0 for any fill up to 32 words, while every
-  // tap's product is nonzero, so y at that visit is (START_STEPS * 163 - m' * 32)
-  // >>> 14. The transit offset of START_STEPS, added after the reference, holds it
-  // within -1 to 1 for mean lengths of 1 to 6.7 slots.
+  // tap's product is nonzero, so y at that visit is (d * 163 - (2 L - 1) * 4096)
+  // >>> 14 with L the longest packet since the reference event. No one transit
+  // offset d holds that within -1 to 1 for L of 1 to 8, so each packet after the
+  // reference takes the offset of its own L, which centres y at 0 and allows the
+  // bench's L to be up to two slots above the visit's, as when packets commit
+  // together.
   localparam int REFERENCE_PACKETS = 256;
-  localparam int START_STEPS = 240;
   localparam logic [15:0] FAST_COEF[4] = '{16'h0100, 16'h0080, 16'h00C0, 16'h0040};
+
+  function automatic int start_steps(int longest);
+    return ((2 * (longest < 1 ? 1 : longest) - 1) * 4096 + 8192) / WEIGHT_T1;
+  endfunction
 
   task automatic take_reference(int tribs[$], int cycles_each = 32);
     bit ok;
@@ -1348,6 +1397,7 @@ module desync_tb;
     write_all_partitions(FILL_SHIFT, 0);
     // every reference at transit 0, so that a second bring-up keeps the offset
     rtp_offset = 0;
+    start_offsets = 1'b0;
 
     // A partition's pacer releases about a word every four cycles, and the last
     // tributaries in its visit order fall behind when more is asked of it, so with
@@ -1397,7 +1447,7 @@ module desync_tb;
     end
     if (missing.size() > 0)
       fail($sformatf("tributaries %p never started after %0d packets with timestamps", missing, REFERENCE_PACKETS));
-    rtp_offset = START_STEPS * TRANSIT_STEP;
+    start_offsets = 1'b1;
   endtask
 
   task automatic finish_traffic(int limit);
@@ -1748,7 +1798,7 @@ module desync_tb;
       traced[64 * p + 62] = 1'b1;
     end
     make_fast(tribs);
-    write_all_partitions(FILL_SHIFT, 7);
+    write_all_partitions(FILL_SHIFT, 0);
     watchdog_end = $realtime + 5ms;
     send_map(1'b0, 1, 100, 0, 1'b1, ok);
     clocks(16);
@@ -1764,13 +1814,13 @@ module desync_tb;
       plan[$].rtp_shift = transit_shift[tribs[i]] + TRANSIT_STEP * (60 + 150 * i);
     end
     send_burst(0, 1'b1);
-    clocks(1500);
+    resolve_shift(7);
     for (int p = 0; p < 4; p++)
       snap_trib[p] = 62;
     snapshot_round(1'b0);
     for (int p = 0; p < 4; p++) begin
       steps = 60 + 150 * p;
-      expect_y_band(p, tribs[p], 0, 0, 256, 256, steps - 1, steps + 1, $sformatf("for a transit %0d steps above the reference", steps));
+      expect_y_band(p, tribs[p], 0, 0, 1, 1, steps - 1, steps + 1, $sformatf("for a transit %0d steps above the reference", steps));
     end
     write_all_partitions(FILL_SHIFT, 4);
     drain(20000);
@@ -2836,7 +2886,7 @@ module desync_tb;
         traced[trib] = 1'b1;
       end
     make_fast(tribs);
-    write_all_partitions(FILL_SHIFT, 7);
+    write_all_partitions(FILL_SHIFT, 0);
     rtp_offset = 1200;
     send_map(1'b0, 4, 100, 40, 1'b1, ok);
     clocks(16);
@@ -2850,14 +2900,14 @@ module desync_tb;
       plan[$].rtp_shift = 700;
     end
     send_burst(6, 1'b0);
-    clocks(1500);
+    resolve_shift(7);
     foreach (locals[i]) begin
       for (int p = 0; p < 4; p++)
         snap_trib[p] = locals[i];
       snapshot_round(1'b1, 1);
       for (int p = 0; p < 4; p++) begin
         trib = 64 * p + locals[i];
-        expect_y_band(p, trib, 0, 0, 256, 256, expected[trib], expected[trib],
+        expect_y_band(p, trib, 0, 0, 1, 1, expected[trib], expected[trib],
                       $sformatf("for a transit %0d steps off its reference", transit_probe[trib]));
       end
       check_rule(0);
@@ -2870,7 +2920,7 @@ module desync_tb;
       snap_trib[p] = 7;
     snapshot_round(1'b0);
     for (int p = 0; p < 4; p++)
-      expect_y_band(p, 64 * p + 7, 0, 0, 256, 256, 0, 0, "after REF_RESTART");
+      expect_y_band(p, 64 * p + 7, 0, 0, 1, 1, 0, 0, "after REF_RESTART");
     write_all_partitions(FILL_SHIFT, SETTING_RESET[1]);
     rtp_offset = 0;
     drain(5000);
@@ -3314,7 +3364,7 @@ module desync_tb;
     foreach (group[1][i])
       all.push_back(group[1][i]);
     write_all_partitions(FILL_TARGET, 0);
-    write_all_partitions(FILL_SHIFT, 7);
+    write_all_partitions(FILL_SHIFT, 0);
     // The swept tributaries wait and read their queues at NOM_E1, and the idle
     // ones turn T1 at its reset rate, so that each partition's pacer keeps up.
     for (int p = 0; p < 4; p++) begin
@@ -3331,7 +3381,7 @@ module desync_tb;
       transit_rounds(group[0], 1, 0, 1'b0);
     join
     transit_rounds(all, 259, 800, 1'b1);
-    clocks(1500);
+    resolve_shift(7);
 
     for (int local_trib = 0; local_trib < 64; local_trib++) begin
       for (int p = 0; p < 4; p++)
@@ -3342,7 +3392,7 @@ module desync_tb;
         if (!transit_probe.exists(trib))
           continue;
         expected = (transit_probe[trib] >= 512 || transit_probe[trib] <= -512) ? 0 : transit_probe[trib];
-        expect_y_band(p, trib, 0, 0, 256, 256, expected, expected, $sformatf("for a transit %0d steps off its reference", transit_probe[trib]));
+        expect_y_band(p, trib, 0, 0, 1, 1, expected, expected, $sformatf("for a transit %0d steps off its reference", transit_probe[trib]));
       end
     end
   endtask
@@ -3377,13 +3427,9 @@ module desync_tb;
     for (int p = 0; p < 4; p++)
       snap_trib[p] = 62;
     snapshot_round(1'b1);
-    // two 8-slot packets after the sweep's single slots give a mean of 368 or 473,
-    // by whether one visit or two saw them, and 2048 on a tributary the sweep left out
+    // REF_RESTART clears the sweep's longest packet, so the two 8-slot packets set it
     for (int p = 0; p < 4; p++) begin
-      if (p % 2 == 0)
-        expect_y_band(p, 64 * p + 62, 32, 32, 368, 473, 0, 0, "with 32 words over a FILL_TARGET of 0");
-      else
-        expect_y_band(p, 64 * p + 62, 32, 32, 2048, 2048, 0, 0, "with 32 words over a FILL_TARGET of 0");
+      expect_y_band(p, 64 * p + 62, 32, 32, 8, 8, 0, 0, "with 32 words over a FILL_TARGET of 0");
       check_rule(p);
     end
     to_negedge();
@@ -3395,7 +3441,7 @@ module desync_tb;
     snapshot_round(1'b1);
     for (int p = 0; p < 4; p++) begin
       if (sent_cycle[64 * p + 63] >= 0)
-        expect_y_band(p, 64 * p + 63, 0, 0, 256, 256, 0, 0, "with an empty queue under a FILL_TARGET of 63");
+        expect_y_band(p, 64 * p + 63, 0, 0, 1, 1, 0, 0, "with an empty queue under a FILL_TARGET of 63");
       else if (signed_y(p) != steady_y(-63 <<< 7) + idle_term(snap_result[p].round_a, 1'b0, 7))
         fail($sformatf("partition %0d tributary 63: y %0d with an empty queue under a FILL_TARGET of 63, %0d expected", p, signed_y(p),
                        steady_y(-63 <<< 7) + idle_term(snap_result[p].round_a, 1'b0, 7)));

@@ -178,15 +178,17 @@ package desync_tb_pkg;
     return int'((product <<< fill_shift) >>> 14);
   endfunction
 
-  // the part of y that the deviation d, the age and the mean length m give
-  function automatic int phase_term(int d, int age, int mean, bit t1, int fill_shift);
-    longint sum = longint'(d) * (t1 ? WEIGHT_T1 : WEIGHT_E1) + longint'(age) * (t1 ? AGE_T1 : AGE_E1) - (longint'(mean) <<< 5);
+  // the part of y that the deviation d, the age and the longest packet give, the
+  // longest in slots since the last reference event and 1 before any packet
+  function automatic int phase_term(int d, int age, int longest, bit t1, int fill_shift);
+    longint sum = longint'(d) * (t1 ? WEIGHT_T1 : WEIGHT_E1) + longint'(age) * (t1 ? AGE_T1 : AGE_E1)
+                  - (longint'(2 * longest - 1) <<< 12);
     return int'((sum <<< fill_shift) >>> 14);
   endfunction
 
   // the same for a tributary that never had a packet, at its visit number
   function automatic int idle_term(longint visit, bit t1, int fill_shift);
-    return phase_term(0, visit + 1 > AGE_LIMIT ? AGE_LIMIT : int'(visit + 1), 0, t1, fill_shift);
+    return phase_term(0, visit + 1 > AGE_LIMIT ? AGE_LIMIT : int'(visit + 1), 1, t1, fill_shift);
   endfunction
 
   // Checks the second visit of a pair against the first. The run bit of the
