@@ -699,6 +699,13 @@ module desync_tb;
         taken = bmap_ready;
         @(negedge clk);
       end while (!taken);
+
+      // a core reset asserted at this negedge has cleared the map shadow already
+      if (!rst_n) begin
+        bmap_valid = 1'b0;
+        bmap_sof = 1'b0;
+        return;
+      end
       if (bmap_sof) begin
         map_sof_seen = 1'b1;
         map_parity = parity;
@@ -2197,6 +2204,8 @@ module desync_tb;
   task automatic test_buffers();
     bit ok;
     int gap_packet;
+    int full_packet;
+    int played = 0;
     int restart_packet;
     int wrap_packet;
     int gap_fillers[4] = '{0, 0, 0, 0};
@@ -2209,11 +2218,18 @@ module desync_tb;
     send_map(1'b0, 8, 40, 300, 1'b1, ok);
     clocks(16);
 
-    // overflow: two full packets fill the queue, the third is dropped
+    // Overflow: two full packets fill the queue and the third is dropped. The drop
+    // takes the reference anew, so the visit that sees it sends the tributary to
+    // the wait, which discards its queue. At most one visit falls between the
+    // commits, and it releases at most one word of the first packet.
+    traced[10] = 1'b1;
+    trace[10].delete();
+    full_packet = next_packet;
     plan_ces(10, 8, FATE_DELIVER);
     plan_ces(10, 8, FATE_DELIVER);
     plan_ces(10, 1, FATE_DROP);
     send_burst(0, 1'b0);
+    exp_drops[0]++;
 
     // sequence gaps: two packets lost, and a wrap of the number
     plan_ces(75, 2, FATE_DELIVER, 100);
@@ -2239,6 +2255,12 @@ module desync_tb;
       fail($sformatf("%0d fillers played for two lost packets of two words, 8 expected", scoreboard.fillers_before[gap_packet]));
     if (scoreboard.fillers_before[wrap_packet] != 2)
       fail($sformatf("%0d fillers played for one lost packet across the wrap, 2 expected", scoreboard.fillers_before[wrap_packet]));
+    foreach (trace[10][i])
+      if (trace[10][i] >= 0) begin
+        if (trace[10][i] != full_packet * 16 + played || played >= 1)
+          fail($sformatf("tributary 10 played word %0d of packet %0d after its overflow", trace[10][i] % 16, trace[10][i] / 16));
+        played++;
+      end
 
     // A restart of the sequence drops the reference, so the packet that restarts
     // it is discarded and counts no gap.
@@ -2253,8 +2275,9 @@ module desync_tb;
         fail($sformatf("tributary 75 played word %0d of packet %0d after its sequence restarted", trace[75][i] % 16, trace[75][i] / 16));
     check_top_counters();
     check_partition_counters();
-    snap_trib = '{-1, 75 % 64, -1, -1};
+    snap_trib = '{10, 75 % 64, -1, -1};
     snapshot_round(1'b1, 2);
+    check_rule(0, MODE_HELD);
     check_rule(1, MODE_HELD);
 
     // A running tributary waits at its first visit with an empty queue, and a
