@@ -995,7 +995,7 @@ module desync_tb;
       write_flow(tribs[i], flow_row(ces_port(tribs[i]), tribs[i]));
   endtask
 
-  // slots that surely fit in a tributary's queue, with the burst planned so far
+  // whether a packet surely fits in the tributary's queue, with the burst planned so far
   function automatic bit surely_fits(int trib, int words);
     int queued = committed_all[trib] - scoreboard.dropped_words[trib] - scoreboard.data_words[trib] / 2;
     foreach (plan[i])
@@ -1004,11 +1004,9 @@ module desync_tb;
     return queued + words <= QUEUE_WORDS;
   endfunction
 
-  // frames: a map, then one burst per allocation, until stopped
-  //
-  // A dropped packet takes the tributary's reference anew, after which it waits
-  // for 256 packets and discards its queue, so a tributary gets a packet only
-  // when it surely fits.
+  // A map, then one burst per allocation, until stopped. A dropped packet takes
+  // the tributary's reference anew, after which it waits for 256 packets and
+  // discards its queue, so a tributary gets a packet only when it surely fits.
   task automatic traffic_loop();
     bit ok;
     bit parity = 1'b0;
