@@ -289,3 +289,125 @@ which the widening takes to 230.
 
 The two runs take 32 s together, against 15 s before, which adds to the
 time of the bench check.
+
+Revision C
+----------
+
+Revision C takes the length term of y from the longest packet since the
+last reference event, and a dropped packet and the stuck rule take a
+tributary's reference anew (specification, Clock-recovery loop). On the
+branch's revision C RTL the bench check passed 7 of 17 items. Every
+failure was traced to the testbench, which still held revision B's
+arithmetic and expectations, and no RTL fault was found.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The bench's y predictions subtracted the mean length times 32. They now
+subtract (2 L - 1) x 4096, with L in slots and 1 for a tributary that has
+had no packet since the event. The idle tributaries of workload's prefilter
+check were 16 LSB off at ``FILL_SHIFT`` 6 and the custom case of snapshot 8
+LSB at ``FILL_SHIFT`` 3::
+
+   BENCH ERROR 1 at cycle 8099: partition 0 coefficient set 0: y -2806, -2790 expected for x -3392 at visit 58
+   BENCH ERROR 1 at cycle 8105: T1 tributary 9 with programmed settings: y -52 and -52 at visits 54 and 55, model -60 (x ff60) and the age part
+
+The fast bring-up added one transit offset of 240 steps to every packet
+after the reference, so that y at the start visit fell within -1 to 1. With
+the new term no single offset does that for L of 1 to 8 (y was 2 for 1 slot
+and -2 for 8 slots). The bench now keeps each tributary's longest packet
+since its last event and gives every packet the offset
+((2 L - 1) x 4096 + 8192) / 163 steps, which puts y at 0 and allows the
+bench's L to be two slots above the one that the visit holds.
+
+In the runs that read a deviation through y at ``FILL_SHIFT`` 7
+(workload's deviation check, reset_ref's long count and the sweep of
+grants), a waiting tributary's queue ran dry within a packet interval with
+y far above 16. The stuck rule then took the reference anew at every packet,
+so the deviation read 0. These runs now take the reference at
+``FILL_SHIFT`` 0 and write 7 only 42 visits after the last packet, past
+the stuck rule's interval for single slots.
+
+The traffic of reset_core, reset_axi, reset_all, egress and flowtable
+offered the fast tributaries several times what they play, and the bench
+took the overflow as optional drops. Each drop now restarts the reference,
+so a tributary went back to the wait inside a packet and discarded the
+rest, which appeared as fillers inside packets and packets never played
+out. The traffic now sends a tributary only a packet that surely fits in its
+queue. The overflow of buffers is now expected to restart the reference.
+Tributary 10 is traced there, may release at most one word of its first
+packet before the visit that sees the drop, and must then wait. In workload,
+where overflow is part of the sustained window, a tributary with a possible
+drop may go back to the wait inside a packet, and its played words then
+count towards the discards that follow.
+
+With the traffic's new timing, reset_all read ``BMAP_DROP`` 0 against 1. A
+map entry that the tracker took in the cycle before ``reset_together``
+asserted the core reset was booked by the bench after the reset had cleared
+its shadow, as an entry before the first start of a map. The bench no longer
+books an entry when the core reset has begun.
+
+Results
+~~~~~~~
+
+Bench check at the top (``signoff run signoff/desync_top.toml --only
+design,bench``), the RTL of the branch before and after the bench's commits
+3ac0d44, 71036e2 and f7d768e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - workload
+     - FAIL, 576 errors (prefilter and deviation y)
+     - PASS
+   * - reset_core
+     - FAIL, 719 errors (filler inside packet)
+     - PASS
+   * - reset_axi
+     - FAIL, 523 errors (filler inside packet)
+     - PASS
+   * - reset_ref
+     - FAIL, 4 errors (y of the long count)
+     - PASS
+   * - reset_all, seed 1 with random reset values
+     - FAIL, 1141 errors (filler inside packet)
+     - PASS
+   * - reset_xfer, then tributaries
+     - FAIL, 480 errors (AIS for packets after a restart)
+     - PASS
+   * - errors, then buffers
+     - FAIL, 11 errors (packets not played out)
+     - PASS
+   * - egress, then flowtable
+     - FAIL, 2368 errors (filler inside packet)
+     - PASS
+   * - snapshot, then multi_commit
+     - FAIL, 3 errors (custom case y)
+     - PASS
+   * - grants
+     - FAIL, 132 errors (y of the sweep)
+     - PASS
+   * - cold_start, seeds 1, 2, 3
+     - PASS
+     - PASS
+   * - loop_gap, seeds 1, 2, 3
+     - PASS
+     - PASS
+   * - items passed
+     - 7 of 17
+     - 17 of 17
+   * - runs, time in all
+     - 171 s
+     - 162 s and 172 s (two runs)
+
+The partition's list (``signoff/desync_part.toml``, workload and
+tributaries) passes 5 of 5 items. The overflow check of buffers was seen to
+fail on a copy of the RTL whose dropped packet leaves rtog as it was::
+
+   BENCH ERROR 1 at cycle 168001: tributary 10 played word 1 of packet 2628 after its overflow
+
+The failure of reset_xfer then tributaries went with the start offsets and was not traced further. Coverage, mutants
+and the netlist runs were not run on this bench.
