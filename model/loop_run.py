@@ -21,6 +21,7 @@ WINDOW = 4096
 RATES = {"E1": 64000.0, "T1": 48250.0}
 OFFSETS = {"E1": (-50, 0, 50), "T1": (-32, 0, 32)}
 BUDGET_WORDS = 6
+UI_PER_WORD = 32
 PATTERNS = {"1": [1], "2": [2], "4": [4], "8": [8], "1,2,3": [1, 2, 3], "7,8,6": [7, 8, 6]}
 
 # criteria
@@ -30,6 +31,7 @@ FILL_BAND = 1.0
 RATE_PPM = 0.1
 PHASE_UI = 1.5
 GAP_RATE_PPM = 1.0
+FLOOR_SIGMAS = 3
 STEP_TOLERANCE = 0.25
 
 # events in mid-run
@@ -51,6 +53,10 @@ class Case:
     loop: str = "2.0"
     kp: int = None
     ki: int = None
+    floor: bool = False
+    seed: int = None
+    judged: tuple = None
+    origin_step: int = None
 
 
 class Source:
@@ -102,6 +108,15 @@ class Source:
 
             if case.event == "gap" and self.event_at <= departure < self.event_at + GAP:
                 continue
+            if case.event == "origin" and departure >= self.event_at and not self.restarted:
+                # new rtp origin, sequence kept; the transit moves by a whole number of
+                # 2^16 units plus the given steps of 32, or at random without a step
+                self.restarted = True
+                if case.origin_step is None:
+                    self.rtp_origin = rng.getrandbits(32)
+                else:
+                    self.rtp_origin = (self.rtp_origin - (rng.randrange(1, 1 << 16) << 16)
+                                       - case.origin_step * 32) & 0xFFFFFFFF
             if case.event == "restart" and departure >= self.event_at and not self.restarted:
                 # new sequence at least 8 away from the expected number, new rtp origin
                 self.restarted = True
@@ -137,7 +152,7 @@ def window_means(values, window):
 
 
 def simulate(case):
-    rng = random.Random(f"{SEED}:{case.name}:{case.loop}")
+    rng = random.Random(f"{SEED if case.seed is None else case.seed}:{case.name}:{case.loop}")
     source = Source(case, rng)
     source.new_arrival_origin = rng.getrandbits(32)
     settings = Settings(taps=TAPS, loop=case.loop, type_lo=1 if case.kind == "T1" else 0)
@@ -199,7 +214,8 @@ def simulate(case):
 
 
 def tail_figures(source, frequencies, first, last):
-    # mean played rate and nco phase against the source over visits first..last
+    # mean played rate and nco phase against the source over visits first..last,
+    # the phase in ui of the line
     count = last - first
     mean = sum(frequencies[first:last]) / count
     rate = mean * VISIT_HZ / (1 << 28)
@@ -211,7 +227,7 @@ def tail_figures(source, frequencies, first, last):
         offset = total / (1 << 28) - source.formed((n + 1) / VISIT_HZ)
         low = offset if low is None else min(low, offset)
         high = offset if high is None else max(high, offset)
-    return ppm, high - low
+    return ppm, (high - low) * UI_PER_WORD
 
 
 def fill_band(means, target, first, last):
@@ -247,6 +263,15 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
     waits = [n for n in range(start + 1, visits) if runs[n - 1] and not runs[n]]
     figures["waits"] = len(waits)
 
+    # rate and gap rate against the detector's derived noise
+    slots = sum(source.lengths) / len(source.lengths)
+    rate_sigma = loop_design.rate_floor(settings, case.kind, slots)[0] if case.floor else None
+    if case.floor and not case.event:
+        figures["floor ppm"] = FLOOR_SIGMAS * rate_sigma
+        checks["b"] = figures["underflow"] == 0 and figures["overflow"] == 0 and not waits
+        checks["c floor"] = abs(ppm) <= figures["floor ppm"]
+        return case, figures, checks
+
     if not case.event:
         figures["fill"] = fill_band(means, target, settle_from, visits)
         checks["a"] = figures["fill"] <= FILL_BAND
@@ -272,8 +297,16 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
         figures["underflow"] = len([n for n in underflows if not gap_start <= n <= resumed])
         figures["overflow"] = len([n for n in overflows if n >= start])
         figures["waits"] = len([n for n in waits if not gap_start <= n <= resumed])
-        checks["gap rate"] = abs(figures["gap rate ppm"]) <= GAP_RATE_PPM
         checks["b"] = figures["underflow"] == 0 and figures["overflow"] == 0 and figures["waits"] == 0
+        if case.floor:
+            # one LSB of y at the gap's start is the detector's quantum
+            held_sigma = loop_design.held_floor(settings, case.kind, slots)
+            drain = loop_design.drain_rate(settings, case.kind, slots)
+            figures["floor ppm"] = FLOOR_SIGMAS * math.hypot(rate_sigma, held_sigma) + drain
+            checks["gap floor"] = abs(figures["gap rate ppm"]) <= figures["floor ppm"]
+            del checks["settled"]
+            return case, figures, checks
+        checks["gap rate"] = abs(figures["gap rate ppm"]) <= GAP_RATE_PPM
         return case, figures, checks
 
     if case.event in ("reference", "restart"):
@@ -289,6 +322,21 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
         checks["re-taken"] = taken is not None
         checks["b"] = after == 0
         figures["drops before"] = before
+        return case, figures, checks
+
+    if case.event == "origin":
+        # The transit's step is seen only modulo 2^16 units, and within the
+        # rails it is taken for a latency step that the fill must absorb.
+        lost = next((n for n in range(event, visits) if not ref_ok[n]), None)
+        drops = sorted([n for n in underflows + overflows if n >= event] + [n for n in waits if n >= event])
+        figures["underflow"] = len([n for n in underflows if n >= event])
+        figures["overflow"] = len([n for n in overflows if n >= event])
+        figures["waits"] = len([n for n in waits if n >= event])
+        figures["re-taken"] = "yes" if lost is not None else "no"
+        figures["last drop ms"] = (drops[-1] - event) / VISIT_HZ * 1e3 if drops else None
+        figures["offset"] = sum(phases[visits - tail:]) / tail - target
+        checks["settled"] = not drops or drops[-1] < visits - tail
+        checks["c"] = abs(ppm) <= RATE_PPM
         return case, figures, checks
 
     if case.event == "step":
@@ -355,6 +403,41 @@ def short(loop, kp=None, ki=None):
     ]
 
 
+def floor(loop, kp=None, ki=None):
+    # several commits between two visits, judged at the detector's noise floor
+    cases = []
+    for pattern in ("1", "2", "1,2,3"):
+        for kind, ppm in (("E1", 50), ("T1", -32)):
+            for event, title in (("", ""), ("gap", ", 50 ms gap")):
+                name = f"{kind} {ppm:+d} ppm, packets {pattern}, deviation random{title}, floor"
+                cases.append(Case(name, pattern, kind, ppm, True, event, loop=loop, kp=kp, ki=ki, floor=True))
+    return cases
+
+
+def margin(loop, kp=None, ki=None, seeds=4):
+    # the longest packets at random deviation, where the queue's margin is least
+    cases = []
+    for seed in range(SEED, SEED + seeds):
+        for pattern in ("8", "7,8,6"):
+            for kind in ("E1", "T1"):
+                for ppm in OFFSETS[kind]:
+                    name = f"{kind} {ppm:+d} ppm, packets {pattern}, deviation random, seed {seed}"
+                    cases.append(Case(name, pattern, kind, ppm, True, loop=loop, kp=kp, ki=ki, seed=seed,
+                                      judged=("b",)))
+    return cases
+
+
+def origin(loop, kp=None, ki=None):
+    # an rtp origin change without a sequence restart
+    cases = []
+    for pattern in ("1", "8"):
+        for step in (150, 400, 700, None):
+            title = f"origin step {step}" if step is not None else "random origin"
+            name = f"E1 +50 ppm, packets {pattern}, deviation 0, {title}"
+            cases.append(Case(name, pattern, "E1", 50, False, "origin", loop=loop, kp=kp, ki=ki, origin_step=step))
+    return cases
+
+
 def line(case, figures, checks):
     def value(v):
         if v is None:
@@ -372,20 +455,34 @@ def line(case, figures, checks):
 def run_case(case):
     began = time.time()
     case, figures, checks = simulate(case)
+    if case.judged:
+        checks = {key: ok for key, ok in checks.items() if key in case.judged}
     return case, figures, checks, time.time() - began
 
 
 def main():
+    global SEED
     parser = argparse.ArgumentParser()
     parser.add_argument("--loop", choices=("2.0", "1.1"), default="2.0")
     parser.add_argument("--short", action="store_true")
+    parser.add_argument("--floor", action="store_true", help="cases judged at the detector's noise floor")
+    parser.add_argument("--margin", type=int, metavar="SEEDS", help="8 and 7,8,6 slots at random deviation")
+    parser.add_argument("--origin", action="store_true", help="rtp origin changes without a sequence restart")
+    parser.add_argument("--seed", type=int, default=SEED)
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--kp", type=int)
     parser.add_argument("--ki", type=int)
     parser.add_argument("--only", help="run the cases whose name contains this text")
     arguments = parser.parse_args()
 
-    cases = (short if arguments.short else matrix)(arguments.loop, arguments.kp, arguments.ki)
+    SEED = arguments.seed
+    if arguments.margin:
+        cases = margin(arguments.loop, arguments.kp, arguments.ki, arguments.margin)
+    elif arguments.origin:
+        cases = origin(arguments.loop, arguments.kp, arguments.ki)
+    else:
+        cases = (short if arguments.short else floor if arguments.floor else matrix)(arguments.loop, arguments.kp,
+                                                                                     arguments.ki)
     if arguments.only:
         cases = [case for case in cases if arguments.only in case.name]
     settings = Settings(taps=TAPS, loop=arguments.loop)
