@@ -331,7 +331,11 @@ No metal-only change has been made. A request of release 1.2 to reset
 ``FILL_TARGET`` to 24 and ``KI`` to 11 was stopped before the layout,
 because release 1.1's loop did not settle at those values
 (``runs/eco_reset_values.rst``), and was set aside for release 2.0, whose
-loop was reworked through every layer.
+loop was reworked through every layer. The metal-only change of the two
+reset values follows release 2.0 on its spare cells. Its starting point is
+the partition's routed database of release 2.0, ``build/desync_part/final.odb``
+(with ``final/desync_part.def``), which ``make flow`` rebuilds byte for byte
+from the release commit that ``runs/release.rst`` names.
 
 Loop bring-up
 -------------
