@@ -1,30 +1,31 @@
 name,figure,value
 desync_part,bench_ingress_accept_pct,100
 desync_part,bench_loop_interval_cycles,128
-desync_part,cell_area_um2,602571
+desync_part,cell_area_um2,624132
 desync_part,core_area_um2,1.38849e+06
 desync_part,die_area_um2,1.41741e+06
 desync_part,excepted_endpoints,0
 desync_part,exceptions,4
-desync_part,hold_slack_ns,0.115401
+desync_part,hold_slack_ns,0.103858
 desync_part,period_ns,7.692
-desync_part,power_mw,41.3435
-desync_part,setup_slack_ns,0.377977
-desync_part,synth_cells,22264
-desync_part,timed_endpoints,24580
-desync_part,wire_length_um,1.86636e+06
+desync_part,power_mw,43.0482
+desync_part,setup_slack_ns,0.442349
+desync_part,synth_cells,23804
+desync_part,timed_endpoints,25310
+desync_part,wire_length_um,1.89047e+06
 desync_top,bench_ingress_accept_pct,100
 desync_top,bench_loop_interval_cycles,128
-desync_top,cell_area_um2,344179
+desync_top,bench_source_late_cycles,28
+desync_top,cell_area_um2,348396
 desync_top,core_area_um2,6.87055e+06
 desync_top,die_area_um2,6.94772e+06
 desync_top,excepted_endpoints,150
 desync_top,exceptions,14
-desync_top,hold_slack_ns,0.164743
+desync_top,hold_slack_ns,0.165283
 desync_top,max_delays_ns,7.692
 desync_top,period_ns,7.692
-desync_top,power_mw,182.052
-desync_top,setup_slack_ns,0.526442
-desync_top,synth_cells,8377
-desync_top,timed_endpoints,15547
-desync_top,wire_length_um,1.90222e+06
+desync_top,power_mw,189.664
+desync_top,setup_slack_ns,0.278442
+desync_top,synth_cells,8411
+desync_top,timed_endpoints,15299
+desync_top,wire_length_um,1.87491e+06
