@@ -1,7 +1,7 @@
 Chip-rule compliance of the routed layouts
 ==========================================
 
-The chip-rule script was run on the routed databases of both levels at commit ``f563017`` by ``make
+The chip-rule script was run on the routed databases of both levels at commit ``e3a3cb3`` by ``make
 compliance``, which writes this record. Each level was checked with:
 
     python3 scripts/check_chip_rules.py --def build/desync_part/final/desync_part.def --report
@@ -16,12 +16,12 @@ compliance``, which writes this record. Each level was checked with:
      - Written
    * - ``desync_part``
      - ``build/desync_part/final/desync_part.def``
-     - ``124e7f0a4b07``
-     - 2026-12-25 11:53 UTC
+     - ``059af218b289``
+     - 2026-12-26 01:21 UTC
    * - ``desync_top``
      - ``build/desync_top/final/desync_top.def``
-     - ``deeab3ea1ba2``
-     - 2026-12-25 11:56 UTC
+     - ``ffd70eb78f65``
+     - 2026-12-26 01:23 UTC
 
 Figures
 -------
@@ -64,9 +64,9 @@ Excerpt
 
 ::
 
-    design build/desync_part/final/desync_part.def: 70919 instances, 30971 nets
-    clock trunk nets: 596 (0 unrouted), tree depth clk 13
-    listed masters (six or more LEF pins): 39, instances: 13979
+    design build/desync_part/final/desync_part.def: 71266 instances, 32358 nets
+    clock trunk nets: 584 (0 unrouted), tree depth clk 11
+    listed masters (six or more LEF pins): 39, instances: 14781
     TM2.bR pairs checked among 0 TopMetal2 shapes: no qualifying pair
     ok   clock trunk um off Metal4 and Metal5: 0.0
     ok   unrouted clock trunk nets: 0
@@ -80,8 +80,8 @@ Excerpt
 
 ::
 
-    design build/desync_top/final/desync_top.def: 69187 instances, 16439 nets
-    clock trunk nets: 309 (0 unrouted), tree depth clk 17, aclk 16, ref_clk 2
+    design build/desync_top/final/desync_top.def: 68864 instances, 16930 nets
+    clock trunk nets: 330 (0 unrouted), tree depth clk 21, aclk 15, ref_clk 2
     listed masters (six or more LEF pins): 39, instances: 5511
     TM2.bR pairs checked among 0 TopMetal2 shapes: no qualifying pair
     ok   clock trunk um off Metal4 and Metal5: 0.0
