@@ -26,7 +26,7 @@ count of tracks over the adjusted capacity. Area is the outline.
      -
      -
      -
-   * - ``partition_loop_cells`` (release 2.0's loop, reduced)
+   * - ``partition_loop_cells`` (release 2.0's loop, reduced and revision C)
      - synthesis, TAPS 4
      - +0.20 (estimate)
      -
@@ -225,6 +225,22 @@ count of tracks over the adjusted capacity. Area is the outline.
      -
      -
      - 0 (antenna)
+     - 6.948
+   * - ``release`` (partition, 3859394, release 2.0, clean ``make signoff`` of e3a3cb3)
+     - routed and filled, whole sign-off
+     - +0.442
+     - 0.000
+     - +0.104
+     - 1 (with free tracks)
+     - 0
+     - 1.417
+   * - ``release`` (top, 3859394, release 2.0, clean ``make signoff`` of e3a3cb3)
+     - routed and filled, whole sign-off
+     - +0.278
+     - 0.000
+     - +0.165
+     - 16 (15 edges short of tracks)
+     - 0
      - 6.948
    * - ``release`` (partition, fc0ac6f, release 1.1 with spare cells, clean ``make signoff``)
      - routed and filled, whole sign-off

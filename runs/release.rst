@@ -1,6 +1,277 @@
 Release runs
 ============
 
+Release 2.0: commit e3a3cb3 (layouts of 3859394)
+-------------------------------------------------
+
+Release 2.0 replaces the loop so that it recovers each tributary's service
+clock (specification, Clock-recovery loop; design review, Loop revision and
+Release 2.0, first build). It is the loop's revision C: the phase error is
+the fill held just after the last packet plus the packet's latency
+deviation against the tributary's own reference, taken against a set point
+of ``FILL_TARGET`` less half a word plus half the longest packet; the state
+lives in free bits of the T0, T1 and S0 rows and in the transit flops, so no
+SRAM or flop array was added and the loop latency stays 11. The outline,
+floorplan, pins and spare-cell scheme are release 1.1's. The flow gained two
+repairs for this RTL: the top's clock repair hangs an SRAM's clock buffer one
+level up when its tap branch is full, and the repair on routed wires routes
+again the nets around a marker that the incremental route leaves (one Min
+Area marker on Metal4 at the top, gone in the first round). The partition's
+sign-off configuration allows the high 16 bits of both timestamp ports as
+unread, since the loop keeps the transit modulo 2^16 units, and
+``signoff.csv`` was recorded (``--record``) from runs on the same layouts.
+
+``make signoff`` was run once in a clean clone of ``e3a3cb3``, beside the
+locked limits, with an empty build folder and an empty HOME. It took
+70 minutes (``real 70m21.153s``): both levels to GDS, the sign-off command whole on the partition
+and then on the top, then the own checks. Its final DEFs are byte for byte
+those of the layouts of ``3859394`` built in another checkout (MD5
+``e061b53111a9...`` and ``16316ecb5233...``); later commits change only
+documents and records. The partition's routed database of this run is the
+start of the metal-only change of the two reset values (integration notes,
+Spare cells).
+
+::
+
+   SIGNOFF PASS desync_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS desync_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lock check passed at both levels against the locked limits beside the
+clone, the record check against ``signoff.csv`` (16 and 17 figures), and the
+top's levels check on the partition's run in the same clone.
+
+.. image:: release20_top_route.png
+   :width: 420
+
+.. image:: release20_part_place.png
+   :width: 300
+
+The routed top (the four partitions above the top's band, its Metal3 and
+Metal5 wires shown) and the placed partition with its spare-cell clusters
+(orange).
+
+Worst paths at the slow corner in ``func``, from the sign-off runs' timing
+reports. Both are SRAM reads into their capture registers (6.76 and 6.78 ns
+of access time), as in release 1.1; the loop's new logic is not among the
+worst endpoints that the reports list, whose nearest loop path, the
+prefilter's adder tree, has 1.07 ns of slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Startpoint
+     - Endpoint
+     - Setup slack
+   * - partition
+     - ``u_buffer.g_bank[1].u_sram.u_macro`` (``A_DOUT[3]``)
+     - ``u_buffer.g_bank[1].u_sram.rdata[3]``
+     - +0.442 ns
+   * - partition
+     - ``u_buffer.g_bank[0].u_sram.u_macro`` (``A_DOUT[4]``)
+     - ``u_buffer.g_bank[0].u_sram.rdata[4]``
+     - +0.537 ns
+   * - top
+     - ``u_grant_tracker.u_sram.u_macro`` (``A_DOUT[5]``)
+     - ``u_grant_tracker.u_sram.rdata[5]``
+     - +0.278 ns
+   * - top
+     - ``u_grant_tracker.u_sram.u_macro`` (``A_DOUT[11]``)
+     - ``u_grant_tracker.u_sram.rdata[11]``
+     - +0.350 ns
+
+
+.. list-table:: Release 2.0 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (fc0ac6f)
+     - 2.0 (3859394)
+   * - Sign-off slack, partition (setup / hold)
+     - +0.378 / +0.115 ns
+     - +0.442 / +0.104 ns
+   * - Sign-off slack, top (setup / hold)
+     - +0.526 / +0.165 ns
+     - +0.278 / +0.165 ns
+   * - Flat slack (slow setup / fast hold)
+     - +0.384 / +0.121 ns
+     - +0.280 / +0.118 ns
+   * - Clock skew across both levels (slow / typical / fast)
+     - 0.532 / 0.385 / 0.304 ns
+     - 0.460 / 0.308 / 0.233 ns
+   * - Clock-tree pins over 0.3 ns
+     - 0
+     - 0
+   * - IR drop, partition and top (VDD)
+     - 0.15%, 0.261%
+     - 0.105%, 0.303%
+   * - Utilization at placement, partition and top
+     - 66.25%, 31.02%
+     - 68.78%, 31.03%
+   * - Global-route overflow, partition and top
+     - 7 and 20 edges, all with free tracks
+     - 1 edge with free tracks, and 16 edges of which 15 short of tracks
+   * - Antenna rule on the merged top GDS (own check)
+     - 0 violations
+     - 0 violations
+   * - Partition logic cells at synthesis
+     - 21,077
+     - 22,491
+   * - Cells as placed
+     - 139,727
+     - 145,760, of which 1,245 spare cells
+   * - Mutants caught, partition and top (all)
+     - 100.0%, 96.7%
+     - 93.3%, 90.0%
+
+.. list-table:: Own checks in the clean clone
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-floorplan``
+     - pass, with the partition's band miss (66.7% against 60 plus 5)
+       listed in ``signoff/pending`` as ``partition-floorplan``
+   * - ``check-scan``, ``check-reset``, ``check-loop-latency``, ``check-views``
+     - pass (24 and 115 chains flushed, longest 248; loop latency 11)
+   * - ``check-chip-rules``
+     - pass at both levels: trunk 0 um off Metal4 and Metal5, reserved
+       tracks, padding, TopMetal2 and TM2.bR 0
+   * - ``check-ir``
+     - pass: 0.105% / 0.108% (partition), 0.303% / 0.277% (top), from the
+       activity of the 2.0 workload run on the routed netlists (542,805
+       cycles, a dump of 232 MB, 15 minutes; release 1.1's run had 62,145)
+   * - ``check-flat-timing``
+     - pass: slow setup +0.280 ns, fast hold +0.118 ns, every port budget
+   * - ``check-clock``
+     - pass: no clock pin over 0.3 ns at any corner or mode, skew 0.460 /
+       0.308 / 0.233 ns, insertion 3.545 ns
+   * - ``check-spares``
+     - pass: 264 and 189 spare cells
+   * - ``check-antenna``
+     - pass: 0 violations on the merged top GDS
+   * - ``check-utilization``
+     - fail: 68.78% in the partition (55 to 65), 31.03% at the top (57 to
+       67)
+
+``make signoff`` exits 2, on the utilization check alone, whose misses
+are listed; its summary reads "own checks: 11 of 12 pass, every miss listed
+in signoff/pending". This run is recorded as release 2.0.
+
+The surviving mutants of this run, with the bars met at both levels, are
+top 12, 23, 25 (release 1.1's 24, proved), 91 (proved) and 94, and
+partition 30, 31 and control 107 (``signoff/pending``). The model's matrix
+misses of (a), (c) and the gap rate, and the partition's added cells, are
+listed there with their figures. Not run for this release: ``make
+prove-mutants`` whole on revision C (the payload buffer's proof was run on
+it, the other two set-ups on the first 2.0 RTL), the own selftest
+(``make check-selftest``) and a CI run of the release commit; the commits
+after it change no input of the layouts.
+
+.. list-table:: Acceptance matrix of the model's loop, before and after (``make loop-model-run``, runs/loop_model.rst)
+   :header-rows: 1
+
+   * - Cases
+     - Release 1.1, pass
+     - 2.0 first build (revision B), pass
+     - Release 2.0 (revision C), pass
+     - Release 2.0, worst figures
+   * - 36 plain, deviation 0
+     - 0
+     - 32 (4 fail (c))
+     - 35 (1 fails (c))
+     - fill 0.60 words, rate 0.187 ppm, phase 0.37 UI, no drop or wait
+   * - 36 plain, deviation random
+     - 0
+     - 0 (36 fail (a), 25 (c), 6 (d), 1 (b))
+     - 0 (36 fail (a), 19 (c))
+     - fill 3.64 words, rate 0.447 ppm, phase 0.46 UI, no drop or wait
+   * - 24 gap
+     - 0
+     - 12 (12 fail settled, 2 gap rate)
+     - 12 (12 fail settled, 1 gap rate)
+     - fill 3.21 words, gap rate 1.02 ppm
+   * - 12 reference reset
+     - 0
+     - 6 (6 fail settled)
+     - 6 (6 fail settled)
+     - fill 3.04 words, no drop
+   * - 12 sequence restart
+     - 0
+     - 6 (6 fail settled)
+     - 6 (6 fail settled)
+     - fill 3.46 words, no drop
+   * - 2 frequency step
+     - 0
+     - 2
+     - 2
+     - overshoot and settling as derived
+   * - Total
+     - 0 of 122
+     - 58 of 122
+     - 61 of 122
+     -
+
+Every case at deviation 0 passes but one on (c). Every case with random
+deviation misses criterion (a), which no loop meets (the ideal NCO on the
+same arrivals gives 1.77 to 3.91 words). The 19 misses of (c) lie at 0.7 to
+2.5 standard deviations of the derived noise floor, but E1 -50 ppm with 2
+slots at 5.2. One gap case misses the 1 ppm gap rate at 1.02 ppm. Each of
+these is in ``signoff/pending`` with its derivation. Criterion (d), now in
+UI, passes everywhere (0.01 to 0.46 UI), as do (b) and both steps.
+
+.. list-table:: Partition logic cells by function (``make partition-cells``, runs/partition_loop_cells.rst)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - 2.0 first build
+     - Release 2.0
+   * - Transit flops
+     - 2,545
+     - 2,482
+     - 2,479
+   * - Length and age
+     - 0
+     - 220
+     - 80
+   * - Reference
+     - 0
+     - 381
+     - 494
+   * - Scaling products
+     - 0
+     - 604
+     - 507
+   * - Start and holdover
+     - 0
+     - 42
+     - 42
+   * - Registers (``part_regs``, boundary)
+     - 1,667
+     - 1,554
+     - 1,562
+   * - PI filter and frequency sum
+     - 1,098
+     - 1,449
+     - 1,382
+   * - T rows (write and read registers)
+     - 96
+     - 234
+     - 216
+   * - Pacer
+     - 1,209
+     - 1,335
+     - 1,334
+   * - Other
+     - 14,462
+     - 14,289
+     - 14,395
+   * - Total
+     - 21,077
+     - 22,590
+     - 22,491 (+1,414, 6.7%)
+
 Release 1.1: commit 9ded81d (layouts of fc0ac6f)
 -------------------------------------------------
 
