@@ -97,6 +97,12 @@ run that failed first: the grant tracker stamped bursts during a
 decided at pop time, and the mean packet length saw only the last of
 several packets committed between two visits.
 
+Release 1.2, a metal-only change of two reset values (`FILL_TARGET` 24,
+`KI` 11), was stopped before the layout because release 1.1's loop did not
+settle at either pair (`runs/eco_reset_values.rst`). It follows release
+2.0 on its spare cells, from the partition's routed database of the release
+run (integration notes, Spare cells).
+
 Closed in release 2.0, each with its run:
 
 - The loop's model against its acceptance matrix: 61 of 122 cases pass,
