@@ -162,11 +162,14 @@ The surviving mutants of this run, with the bars met at both levels, are
 top 12, 23, 25 (release 1.1's 24, proved), 91 (proved) and 94, and
 partition 30, 31 and control 107 (``signoff/pending``). The model's matrix
 misses of (a), (c) and the gap rate, and the partition's added cells, are
-listed there with their figures. Not run for this release: ``make
-prove-mutants`` whole on revision C (the payload buffer's proof was run on
-it, the other two set-ups on the first 2.0 RTL), the own selftest
-(``make check-selftest``) and a CI run of the release commit; the commits
-after it change no input of the layouts.
+listed there with their figures. In the same clone after the
+run, ``make check-selftest`` saw every own check refuse its bad input (the
+floorplan check among them), the early runs of both placed levels gave
+SIGNOFF PARTIAL with 4 checks passed each, ``make equiv`` proved both routed
+netlists equal to the RTL, and the model's tests passed (110).
+``make -j2 prove-mutants`` on e3a3cb3 gave every expected verdict: mutant 24 and
+15 prove PASS and differ FAIL, 15's reach PASS, and mutant 91 prove and both
+PASS (353 and 421 s) and differ FAIL. The commits after the release change no input of the layouts.
 
 .. list-table:: Acceptance matrix of the model's loop, before and after (``make loop-model-run``, runs/loop_model.rst)
    :header-rows: 1
