@@ -171,6 +171,10 @@ netlists equal to the RTL, and the model's tests passed (110).
 15 prove PASS and differ FAIL, 15's reach PASS, and mutant 91 prove and both
 PASS (353 and 421 s) and differ FAIL. The commits after the release change no input of the layouts.
 
+CI (``.ci/run``) was run on a clean clone of ``70b4cc4``, which adds only
+records and ``signoff/pending`` rows to e3a3cb3, with an empty HOME:
+``ci: 9 passed, 0 failed`` in 24 minutes (``real 24m24.948s``).
+
 .. list-table:: Acceptance matrix of the model's loop, before and after (``make loop-model-run``, runs/loop_model.rst)
    :header-rows: 1
 
