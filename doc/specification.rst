@@ -1379,6 +1379,54 @@ other cells. Utilization excludes padding.
 Each 1,000 flops added to a partition add 0.106 mm2 to its core and 0.42
 mm2 to the outline.
 
+The estimates above are those of the plan. Release 2.0's layouts give the
+measured figures below (cells as placed, spare cells included, fill, tap
+and antenna cells left out; flops are the scan flops of the final DEF; cell
+area as the sign-off command measures it), and the planned size is
+corrected to them. The partition has 6,000 more cells and 936 more flops
+than planned, although TAPS is at 4, the bottom of its range: the loop of
+release 2.0 adds about 1,400 logic cells, and placement repair and the
+clock tree add buffers that the plan did not count. The top has about 12,000 fewer
+cells and 2,400 fewer flops than planned.
+The block as placed is 145,760 cells, 8.8% over the requirement's about
+134,000, and the corrected planned size is about 146,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, planned
+     - Cells, measured
+     - Flops, planned
+     - Flops, measured
+     - Cell area, planned (mm2)
+     - Cell area, measured (mm2)
+     - Corrected plan
+   * - partition (each of 4)
+     - 26,000
+     - 31,988
+     - 5,000
+     - 5,936
+     - 0.50
+     - 0.624
+     - 32,000 cells, 0.63 mm2
+   * - top
+     - 30,000
+     - 17,808
+     - 5,640
+     - 3,209
+     - 0.57
+     - 0.348
+     - 18,000 cells, 0.35 mm2
+   * - block
+     - 134,000
+     - 145,760
+     - 25,640
+     - 26,953
+     - 2.57
+     - 2.845
+     - 146,000 cells, 2.87 mm2
+
 Outline
 ~~~~~~~
 
