@@ -119,11 +119,13 @@ check-chip-rules:
 # sustained window, and the run must pass.
 ACTIVITY_VCD ?= $(BUILD)/bench/workload.vcd
 ACTIVITY_SCOPE := workload_activity/bench/dut
-ACTIVITY_BENCH := tb/desync_tb_pkg.sv tb/desync_scoreboard_pkg.sv tb/desync_tb.sv scripts/workload_activity.sv
+BENCH_SOURCES ?= .
+ACTIVITY_BENCH := $(addprefix $(BENCH_SOURCES)/,tb/desync_tb_pkg.sv tb/desync_scoreboard_pkg.sv tb/desync_tb.sv) \
+	scripts/workload_activity.sv
 
 $(ACTIVITY_VCD): $(PART_NETLIST) $(TOP_NETLIST) $(ACTIVITY_BENCH)
 	@mkdir -p $(@D)
-	ln -sfn $(abspath tests) $(@D)/tests
+	ln -sfn $(abspath $(BENCH_SOURCES)/tests) $(@D)/tests
 	{ ls $(SIM_MODELS) && printf '%s\n' $(abspath $(PART_NETLIST) $(TOP_NETLIST) $(ACTIVITY_BENCH)) \
 	  +test=workload +activity=$(abspath $@); } > $(@D)/files.f
 	rm -f $@

@@ -1,0 +1,17 @@
+# Release 2.1: the top's own layout of release 2.0, with the partition's
+# views and GDS from the ECO on its routed database, and the bench on the
+# patched RTL.
+include = ["signoff/desync_top.limits.toml", "signoff/desync_top.setup.toml"]
+name = "desync_top_eco"
+design = "designs/desync_top_eco.json"
+
+[files]
+synth = "build/desync_top/synth/desync_top.v"
+def = "build/desync_top/final/desync_top.def"
+gds = "build/desync_top_eco/final/desync_top.gds"
+
+[[macro]]
+name = "desync_part"
+lef = "build/desync_part_eco/views/desync_part.lef"
+gds = "build/desync_part_eco/final/desync_part.gds"
+lib = { slow = "build/desync_part_eco/views/desync_part_slow.lib", typical = "build/desync_part_eco/views/desync_part_typ.lib", fast = "build/desync_part_eco/views/desync_part_fast.lib" }
