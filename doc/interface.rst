@@ -678,8 +678,12 @@ Primed names are written back, and run and y are those read from S0.
    otherwise sum = sum + (tr - ref mod 2^11, signed), and at count 255 ref
    = (ref + (sum >>> 8)) mod 2^11, ref_ok = 1, count = 0, sum = 0, else
    count + 1. The reference is so the mean transit of 256 packets.
-6. Sample and prefilter: x = (f - ``FILL_TARGET``) << ``FILL_SHIFT`` enters
-   the tap row; y_fill = sat32((sum over j of ``COEF[j]`` x tap j) >>> 15).
+6. Sample and prefilter: x = (f - ``FILL_TARGET``) << ``FILL_SHIFT`` in
+   release 2.0. In release 2.1, x = sat16((f - o - ``FILL_TARGET``) <<
+   ``FILL_SHIFT``), where o is the credit read from S1 at this visit plus
+   the tributary's releases that wait in the pacer's request queue to take
+   a word, and its pop in flight. x enters the tap row; y_fill = sat32((sum
+   over j of ``COEF[j]`` x tap j) >>> 15).
 7. Phase error: y' = y_fill + (((d x Kd + age' x Ka - (2 x lm' + 1) x
    4096) << ``FILL_SHIFT``) >>> 14), with Kd = 216 and Ka = 516 for E1 and
    163 and 389 for T1 (words a transit step and a visit at the nominal
@@ -689,7 +693,8 @@ Primed names are written back, and run and y are those read from S0.
    visit on at an event, at a rail, or when f = 0 and not fresh. A waiting
    one runs from this visit on when ref_ok' = 1, f != 0 and -1 <= y' <= 1.
 9. PI filter: I' = sat32(I + y') when running, I' = I when waiting; P = y'
-   << ``KP`` when f != 0, else 0.
+   << ``KP`` when f != 0, else 0. In release 2.1 also I' = I and P = 0
+   while age' = 1023.
 10. NCO: F = min(max(nominal + (I' >>> ``KI``) + P, 0), 2^28 - 1), the sum
     exact, with nominal ``NOM_T1`` or ``NOM_E1`` by type. The phase is
     advanced by F mod 2^28 and its carry adds one credit (saturating at
@@ -728,7 +733,11 @@ bits are written as zero.
 The pacer plays released words in order. A queue word is the next half
 word, or 0xFFFFFFFF if the queue is empty (counted in ``UNDERFLOW``) or the
 slot is marked as filler. While ``out_ready`` holds the output back, the
-pacer stops taking requests, and credits build up in S1.
+pacer stops taking requests, and credits build up in S1. In release 2.0 the held
+words read as phase error and move F. In release 2.1 they are owed and
+leave x unchanged, up to the queue's headroom (15.5 - L words at deviation
+0): a longer hold drops the next packet, which restarts the tributary's
+reference.
 
 Changing gains. ``KI`` rescales the held integrator at once, so a write
 while a tributary runs steps its frequency by (I >>> old) - (I >>> new),

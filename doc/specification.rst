@@ -425,6 +425,87 @@ packet's length less one and the two toggles, so no flop is added. rtog
 sits beside the tributary's sequence state in the payload buffer, whose
 clock gate opens for every packet that is accepted or dropped.
 
+Phase detector of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill is the source's phase less the phase of the words played. The
+NCO's phase is the words played plus the words that it has released and
+the pacer has not yet played. When the egress holds the pacer back, the
+released words wait, the fill stops falling and release 2.0's detector
+reads them as phase error, so the egress's back-pressure pulls the
+recovered clock (design review, finding 27). Release 2.1 takes the NCO's
+phase:
+
+  x = sat16((fill - owed - ``FILL_TARGET``) << ``FILL_SHIFT``)
+
+where owed counts the tributary's words that have left the NCO but not yet
+the queue:
+
+- its credit, S1 bits 63:56 as read at the visit, before this visit's
+  carry and release,
+- its releases that take a word and wait in the pacer's request queue,
+- its pop in flight whose read pointer the fill has not yet seen.
+
+The run and wait decisions, the stuck rule and the proportional term's
+enable keep the fill. While the age after the visit is at its cap (1,023
+visits), the integrator holds and P is 0: the age term has then stopped
+adding back the words due, and an egress hold in a packet gap would wind
+the integrator (finding 29).
+
+The visit reads fill and the transit register at cycle 0. At cycle 1 a
+scan of the 16 request entries counts those between head and head plus
+count that take a word and belong to the visiting tributary, and adds the
+pop in flight at whichever of its four stages it has reached (the pacer's
+pop stage, the buffer's first read stage if its queue was not empty, the
+read-pointer advance, and one flop for the advance that lands after the
+fill's sample). The pacer keeps one pop in flight, so at most one stage
+counts. The register ``sample`` takes fill - ``FILL_TARGET`` - queued, 8
+bits signed (-80 to 62). S1's read data is captured at the end of cycle 1,
+so at cycle 2 the credit is subtracted (10 bits, -335 to 62), shifted by
+``FILL_SHIFT`` (17 bits) and saturated to the 16-bit x, ahead of the first
+multiplier stage and the T write register. The loop latency stays 11.
+
+A release is decided at cycle 10 and written at cycle 11, either into S1 as
+credit (the pacer has no room) or into the request queue. The next visit
+reads both after that, so each release is counted once. The queued count
+is 5 bits (at most 16 entries and one pop; 8 in practice), owed at most
+272. x, the taps and y keep their widths, and y's 21 bits cover a 16-bit x
+(finding 31: at ``FILL_SHIFT`` 7 an empty queue with 241 credits saturates
+x instead of wrapping it to +32,640).
+
+Credits also arise without any egress hold. After a clear every NCO has
+the same phase, so the tributaries of a partition carry in the same round:
+64 releases in 128 cycles against an AIS pop about every 4 cycles and a
+word every 8. Room is kept while at most 6 requests wait, so up to 7 are
+queued and the rest stay in S1 as a credit of 1 for the next visit. The
+last accepted request waits about 64 cycles at most, under the 117 cycles
+to that tributary's next visit, so no request is still queued at a visit
+without holds, but the refused ones are owed at the next visit. Release
+2.1 counts them, and so differs from 2.0 at those visits, which are
+visits of waiting tributaries. The pacer's rate bounds the NCOs: with
+every tributary of a partition at more than about one word in four
+visits, credits climb to 255 while the queue stays empty, P is 0 and a
+waiting tributary never starts. The rates of the Rates table use 0.06
+words a visit.
+
+During an egress hold the output queue fills and pops stop; at most 7
+requests wait and later releases stay in S1, and x does not move, since
+the fill and owed stop together. Packets keep arriving, so the longest
+hold that the loop tolerates is the queue's headroom: 15.5 - L words at
+deviation 0 (14.5 words or 227 us for 1-slot E1) and 9.5 - L within the
+deviation budget (1.5 words or 23 us for 8 slots), not the credit's 255
+(about 4 ms at E1). A longer hold drops the next packet, whose event
+restarts the reference and sends the tributary back to its wait, as in
+release 2.0 (finding 30).
+
+The path from S1's read data through the subtraction, shift and
+saturation into the first multiplier stage is new. A placement of the
+whole 2.1 netlist gave it 0.284 ns of setup slack at the slow corner
+(0.945 ns from the sample register, 1.033 ns for the queue scan into it),
+against 0.162 ns worst on the partition. The scan costs about 370 of the
+538 logic cells that release 2.1 adds (23,029 against 22,491). The ECO's
+figures are in its run record.
+
 Latency reference
 ~~~~~~~~~~~~~~~~~
 
