@@ -5,8 +5,9 @@ THREADS := 8
 # synthesis: top, output folder, constraints, file list, further words
 synthesize = $(SYNTH) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) files=$(4) threads=$(THREADS) $(5)
 
-# layout stage: script, level, netlist, constraints
-layout = LEVEL=$(2) BUILD_DIR=build/$(2) THREADS=$(THREADS) NETLIST=$(3) SDC_FILE=$(4) \
+# layout stage: script, level, netlist, constraints, and the level's build
+# folder where it is not build/LEVEL
+layout = LEVEL=$(2) BUILD_DIR=$(or $(5),build/$(2)) THREADS=$(THREADS) NETLIST=$(3) SDC_FILE=$(4) \
 	$(PNR) -exit $(1)
 
 # logic cells of a synthesis report, buffers and ties aside
