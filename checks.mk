@@ -15,6 +15,7 @@ PART_PLACED_DEF ?= $(BUILD)/desync_part/place.def
 TOP_PLACED_DEF ?= $(BUILD)/desync_top/place.def
 PART_NETLIST ?= $(BUILD)/desync_part/final/desync_part.v
 TOP_NETLIST ?= $(BUILD)/desync_top/final/desync_top.v
+PART_GDS ?= $(BUILD)/desync_part/final/desync_part.gds
 TOP_GDS ?= $(BUILD)/desync_top/final/desync_top.gds
 
 # One extraction a level, with the capacitance scaled for each corner's role

@@ -18,37 +18,38 @@ handoff-desync_top: handoff-desync_part
 
 define handoff_level
 handoff-$(1):
-	@test -f $(BUILD)/$(1)/final.odb || { echo "missing database $(BUILD)/$(1)/final.odb"; exit 1; }
+	@test -f $(3) || { echo "missing database $(3)"; exit 1; }
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_STEP=extract PARTITION_VIEWS=$(2) \
-	  $$(call layout,flow/handoff.tcl,$(1),,) > $(HANDOFF)/$(1)/extract.log 2>&1 \
+	  $$(call layout,flow/handoff.tcl,$(1),,,$(6)) > $(HANDOFF)/$(1)/extract.log 2>&1 \
 	  || { tail -5 $(HANDOFF)/$(1)/extract.log; exit 1; }
 	for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_STEP=sdc HANDOFF_MODE=$$$$mode PARTITION_VIEWS=$(2) \
-	  $$(call layout,flow/handoff.tcl,$(1),,constraints/$(1).$$$$mode.sdc) > $(HANDOFF)/$(1)/$$$$mode.log 2>&1 \
+	  $$(call layout,flow/handoff.tcl,$(1),,constraints/$(1).$$$$mode.sdc,$(6)) > $(HANDOFF)/$(1)/$$$$mode.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/$(1)/$$$$mode.log; exit 1; }; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_STEP=corner VIEW_CORNER=$$$$corner PARTITION_VIEWS=$(2) \
-	  $$(call layout,flow/handoff.tcl,$(1),,constraints/$(1).func.sdc) > $(HANDOFF)/$(1)/$$$$corner.log 2>&1 \
+	  $$(call layout,flow/handoff.tcl,$(1),,constraints/$(1).func.sdc,$(6)) > $(HANDOFF)/$(1)/$$$$corner.log 2>&1 \
 	    || { tail -5 $(HANDOFF)/$(1)/$$$$corner.log; exit 1; }; \
 	  grep -E "^worst slack" $(HANDOFF)/$(1)/$$$$corner.log | sed "s/^/$(1) $$$$corner: /"; \
 	done
-	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1).odb
+	cp $(5) $(4) $(HANDOFF)/$(1)/
+	cp $(3) $(HANDOFF)/$(1)/$(1).odb
 	@ls $(HANDOFF)/$(1)
 endef
-$(eval $(call handoff_level,desync_part,))
-$(eval $(call handoff_level,desync_top,$(HANDOFF)/desync_part))
+# The level's database, DEF, GDS and build folder follow the release that
+# the checks are run for (checks.mk).
+$(eval $(call handoff_level,desync_part,,$(PART_DB),$(PART_DEF),$(PART_GDS),$(patsubst %/,%,$(dir $(PART_DB)))))
+$(eval $(call handoff_level,desync_top,$(HANDOFF)/desync_part,$(TOP_DB),$(TOP_DEF),$(TOP_GDS),$(patsubst %/,%,$(dir $(TOP_DB)))))
 
 # Each view exists, the abstract's size and pins equal the routed DEF's,
 # TopMetal2 is empty and every Liberty has every signal pin. The partition's
 # views that the top was built with are held to the same checks.
 check-views: handoff
 	status=0; \
-	for level in desync_part desync_top; do \
-	  python3 scripts/check_views.py --dir $(HANDOFF)/$$level --def $(BUILD)/$$level/final/$$level.def || status=1; \
-	done; \
+	python3 scripts/check_views.py --dir $(HANDOFF)/desync_part --def $(PART_DEF) || status=1; \
+	python3 scripts/check_views.py --dir $(HANDOFF)/desync_top --def $(TOP_DEF) || status=1; \
 	python3 scripts/check_views.py --def $(PART_DEF) --lef $(PART_LEF) \
 	  $(foreach role,slow typ fast,--lib $(PART_VIEWS)/desync_part_$(role).lib) || status=1; \
 	exit $$status
