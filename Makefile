@@ -311,6 +311,9 @@ loop-model-run:
 # the project's own sign-off checks
 include checks.mk
 
+# testbench runs outside the sign-off's list, and the pacer's room in the loop runs
+include bench.mk
+
 # hand-off views, pin order and compliance
 include handoff.mk
 

@@ -3976,6 +3976,226 @@ module desync_tb;
       expect_register(partition_address(p, SEQ_GAP), 32'd0, $sformatf("partition %0d SEQ_GAP", p));
   endtask
 
+  // egress held low in stretches of low_cycles, each followed by high_cycles
+  task automatic hold_egress(int stretches, int low_cycles, int high_cycles);
+    for (int k = 0; k < stretches; k++) begin
+      to_negedge();
+      egr_ready = 1'b0;
+      clocks(low_cycles);
+      to_negedge();
+      egr_ready = 1'b1;
+      clocks(high_cycles);
+    end
+  endtask
+
+  // integrator of every source, and the largest credit seen in each partition
+  task automatic read_integrators(int tribs[$], ref int integral[int], ref int credit_most[4]);
+    int trib;
+    for (int j = 0; j < 4 * loop_seeds.size(); j++) begin
+      loop_snapshot(tribs, j);
+      for (int p = 0; p < 4; p++) begin
+        trib = loop_source(tribs, p, j);
+        check_rule(p, MODE_RUN);
+        integral[trib] = int'(signed'(snap_result[p].s0_b[31:0]));
+        if (int'(snap_result[p].s1_a[63:56]) > credit_most[p])
+          credit_most[p] = int'(snap_result[p].s1_a[63:56]);
+      end
+    end
+  endtask
+
+  // The run's gains weigh the integrator 128 times as much as the reset gains do
+  // (FILL_SHIFT 7 and KI 2 against 4 and 5), so a pull is judged as the phase
+  // error that the integrator sums. At the reset gains holdover's 1 ppm, the
+  // gap-rate limit, is 16.9 LSB of I >>> 5 for E1 and 12.75 for T1, 67.7 and 51.0
+  // word-visits of phase error at 8 LSB of y a word. At FILL_SHIFT 7, 64 LSB a
+  // word, that is 4,330 and 3,264 LSB of the integrator.
+  function automatic int integral_limit(int trib);
+    return trib_type[trib / 64][trib % 64] ? 3264 : 4330;
+  endfunction
+
+  // egress and packets of an earlier run in the same simulation are not this run's
+  function automatic void forget_sources(int tribs[$]);
+    foreach (tribs[i]) begin
+      trace[tribs[i]].delete();
+      trace_cycle[tribs[i]].delete();
+      source_packets[tribs[i]].delete();
+    end
+  endfunction
+
+  function automatic int abs_int(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  localparam int HOLD_START_VISITS = 1700;
+  localparam int HOLD_WINDOW_VISITS = 384;
+  localparam int HOLD_LOW_CYCLES = 1024;
+  localparam int HOLD_HIGH_CYCLES = 5120;
+
+  // Egress held low for 8 visits in every 48 while the cold start's sources run.
+  // Each stretch leaves the pacers of every partition short of room for about 35
+  // visits, in which a source's credit reaches 4 to 10 words, within the queue's
+  // headroom at FILL_TARGET 8. The integrator of every source must move no more
+  // over the held window than the limit above. The same window without holds
+  // comes first.
+  task automatic test_egress_hold();
+    int tribs[$];
+    int trib;
+    int start_integral[int];
+    int free_integral[int];
+    int held_integral[int];
+    int free_credit[4] = '{0, 0, 0, 0};
+    int held_credit[4] = '{0, 0, 0, 0};
+    int stretches = 128 * HOLD_WINDOW_VISITS / (HOLD_LOW_CYCLES + HOLD_HIGH_CYCLES);
+    int free_most = 0;
+    int held_most = 0;
+    longint window_end;
+    start_up();
+    watchdog_end = $realtime + 4ms;
+    loop_sources(5, tribs);
+    forget_sources(tribs);
+    fork
+      run_sources();
+    join_none
+    clocks(128 * HOLD_START_VISITS);
+
+    read_integrators(tribs, start_integral, free_credit);
+    window_end = cycle + 128 * HOLD_WINDOW_VISITS;
+    while (cycle < window_end)
+      read_integrators(tribs, free_integral, free_credit);
+    window_end = cycle + 128 * HOLD_WINDOW_VISITS;
+    fork
+      hold_egress(stretches, HOLD_LOW_CYCLES, HOLD_HIGH_CYCLES);
+    join_none
+    while (cycle < window_end)
+      read_integrators(tribs, held_integral, held_credit);
+
+    // the holds must have left credits in every partition
+    for (int p = 0; p < 4; p++)
+      if (held_credit[p] < 3)
+        fail($sformatf("partition %0d: largest credit seen with egress held %0d, 3 or more expected", p, held_credit[p]));
+    foreach (tribs[i]) begin
+      trib = tribs[i];
+      if (abs_int(free_integral[trib] - start_integral[trib]) > free_most)
+        free_most = abs_int(free_integral[trib] - start_integral[trib]);
+      if (abs_int(held_integral[trib] - free_integral[trib]) > held_most)
+        held_most = abs_int(held_integral[trib] - free_integral[trib]);
+      if (abs_int(held_integral[trib] - free_integral[trib]) > integral_limit(trib))
+        fail($sformatf("%s: integrator moved by %0d over the held window (%0d without holds), limit %0d", seed_of(trib),
+                       held_integral[trib] - free_integral[trib], free_integral[trib] - start_integral[trib], integral_limit(trib)));
+    end
+    $display("FIGURE hold_credit_most %0d %0d %0d %0d", held_credit[0], held_credit[1], held_credit[2], held_credit[3]);
+    $display("FIGURE hold_integral_moved %0d", held_most);
+    $display("FIGURE free_integral_moved %0d", free_most);
+    expect_counters_clean("after the egress holds");
+    foreach (tribs[i])
+      void'(check_played(tribs[i], 0, cycle, $sformatf("(seed %0d) with egress holds", source_seed[tribs[i]])));
+    stop_sources();
+    source_on.delete();
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
+  // One E1 tributary a partition with single-slot packets at +50 ppm, from a
+  // cold start at 0.75 words a visit, then at the nominal E1 rate, which the age
+  // term of y assumes. The other tributaries are T1 at 0.0625 words a visit, so
+  // that the egress stays lightly loaded. The packets stop, and egress is held
+  // low from the gap's start for 1,300 visits, past the age's cap of 1,023. After
+  // the hold the queue drains and the tributary must play holdover at nominal +
+  // (I >>> KI) with the integrator within the limit above of its value before
+  // the gap.
+  localparam logic [27:0] GAP_HOLD_START_E1 = 28'hC00_0000;
+  localparam logic [27:0] GAP_HOLD_IDLE_T1 = 28'h100_0000;
+  localparam int GAP_HOLD_START_VISITS = 900;
+  localparam int GAP_HOLD_SETTLE_VISITS = 512;
+  localparam int GAP_HOLD_VISITS = 1300;
+  localparam int GAP_HOLD_DRAIN_VISITS = 200;
+
+  task automatic test_gap_hold();
+    int tribs[$];
+    int settled[int];
+    int held[int];
+    int trib;
+    int moved;
+    longint gap_cycle;
+    bit ok;
+    logic [63:0] idle;
+    logic [27:0] holdover;
+    start_up();
+    watchdog_end = $realtime + 4ms;
+    read_seeds();
+    for (int p = 0; p < 4; p++) begin
+      tribs.push_back(64 * p + (5 + 4 * p) % 16);
+      idle = ~(64'd1 << ((5 + 4 * p) % 16));
+      write_partition(p, TYPE_LO, idle[31:0]);
+      write_partition(p, TYPE_HI, idle[63:32]);
+    end
+    fast_loop(GAP_HOLD_START_E1, GAP_HOLD_IDLE_T1);
+    program_tribs(tribs);
+    send_map(1'b0, 1, 100, 0, 1'b1, ok);
+    clocks(16);
+    foreach (tribs[i])
+      add_source(tribs[i], 1, 50.0, 0, loop_seeds[0]);
+    forget_sources(tribs);
+    fork
+      run_sources();
+    join_none
+    clocks(128 * GAP_HOLD_START_VISITS);
+
+    write_all_partitions(NOM_E1, 32'(NOM_E1_RESET));
+    foreach (tribs[i])
+      source_period[tribs[i]] = source_interval(tribs[i], 1, 50.0);
+    clocks(128 * GAP_HOLD_SETTLE_VISITS);
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = tribs[p] % 64;
+    snapshot_round(1'b1);
+    for (int p = 0; p < 4; p++) begin
+      check_rule(p, MODE_RUN);
+      settled[tribs[p]] = int'(signed'(snap_result[p].s0_b[31:0]));
+    end
+
+    // the gap, egress held from its start
+    foreach (tribs[i])
+      source_on[tribs[i]] = 1'b0;
+    gap_cycle = cycle;
+    to_negedge();
+    egr_ready = 1'b0;
+    clocks(128 * GAP_HOLD_VISITS);
+    snapshot_round(1'b1);
+    for (int p = 0; p < 4; p++)
+      held[tribs[p]] = int'(signed'(snap_result[p].s0_b[31:0]));
+    to_negedge();
+    egr_ready = 1'b1;
+    clocks(128 * GAP_HOLD_DRAIN_VISITS);
+
+    snapshot_round(1'b1);
+    for (int p = 0; p < 4; p++) begin
+      trib = tribs[p];
+      check_rule(p, MODE_HELD);
+      moved = int'(signed'(snap_result[p].s0_b[31:0])) - settled[trib];
+      holdover = snap_result[p].s1_b[55:28];
+      $display("FIGURE gap_hold_integral %0d settled %0d, %0d at the end of the hold, %0d in holdover, frequency %0d", trib,
+               settled[trib], held[trib] - settled[trib], moved, int'(holdover) - int'(nominal_e1[p]));
+      if (!snap_empty[p])
+        fail($sformatf("%s: frequency %h with a proportional term after the held gap", seed_of(trib), holdover));
+      if (abs_int(moved) > integral_limit(trib))
+        fail($sformatf("%s: integrator moved by %0d from %0d over a gap with egress held, limit %0d", seed_of(trib),
+                       moved, settled[trib], integral_limit(trib)));
+    end
+    foreach (tribs[i])
+      void'(check_played(tribs[i], 0, gap_cycle, $sformatf("(seed %0d) before the held gap", source_seed[tribs[i]])));
+    stop_sources();
+    source_on.delete();
+    check_top_counters();
+    for (int p = 0; p < 4; p++)
+      expect_register(partition_address(p, OVERFLOW), 32'd0, $sformatf("partition %0d OVERFLOW after the held gap", p));
+  endtask
+
+  typedef enum {HOLD_NONE, HOLD_EGRESS, HOLD_GAP} hold_kind;
+  hold_kind active_hold = HOLD_NONE;
+
+  initial forever begin wait (active_hold == HOLD_EGRESS); test_egress_hold(); active_hold = HOLD_NONE; end
+  initial forever begin wait (active_hold == HOLD_GAP); test_gap_hold(); active_hold = HOLD_NONE; end
+
   // A tributary with its reference, stopped on an empty queue, takes a single-slot
   // packet at a phase that moves by 7 cycles from one packet to the next. The
   // visit after the commit starts it, and a visit that found the queue empty takes
@@ -4256,6 +4476,8 @@ module desync_tb;
 
   task automatic run_test(string name);
     case (name)
+      "egress_hold": active_hold = HOLD_EGRESS;
+      "gap_hold": active_hold = HOLD_GAP;
       "workload": active_run = RUN_WORKLOAD;
       "reset_core": active_run = RUN_RESET_CORE;
       "reset_axi": active_run = RUN_RESET_AXI;
@@ -4278,7 +4500,7 @@ module desync_tb;
         return;
       end
     endcase
-    wait (active_run == RUN_NONE);
+    wait (active_run == RUN_NONE && active_hold == HOLD_NONE);
   endtask
 
   string next_test = "";
