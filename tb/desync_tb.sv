@@ -4476,8 +4476,6 @@ module desync_tb;
 
   task automatic run_test(string name);
     case (name)
-      "egress_hold": active_hold = HOLD_EGRESS;
-      "gap_hold": active_hold = HOLD_GAP;
       "workload": active_run = RUN_WORKLOAD;
       "reset_core": active_run = RUN_RESET_CORE;
       "reset_axi": active_run = RUN_RESET_AXI;
@@ -4495,6 +4493,8 @@ module desync_tb;
       "head_word": active_run = RUN_HEAD_WORD;
       "multi_commit": active_run = RUN_MULTI_COMMIT;
       "tributaries": active_run = RUN_TRIBUTARIES;
+      "egress_hold": active_hold = HOLD_EGRESS;
+      "gap_hold": active_hold = HOLD_GAP;
       default: begin
         fail($sformatf("no run named %s", name));
         return;
