@@ -4519,9 +4519,15 @@ module desync_tb;
     check_hec_vectors();
     run_test(test_name);
 
-    // the bench has at most twelve runs, so a short run can follow another in one simulation
-    if ($value$plusargs("then=%s", next_test))
-      run_test(next_test);
+    // the bench has at most twelve runs, so short runs can follow another in one simulation (+then=a,b)
+    if ($value$plusargs("then=%s", next_test)) begin
+      int start = 0;
+      for (int i = 0; i <= next_test.len(); i++)
+        if (i == next_test.len() || next_test[i] == ",") begin
+          run_test(next_test.substr(start, i - 1));
+          start = i + 1;
+        end
+    end
     if (core_initialized && ready_gaps.size() != flow_accesses)
       fail($sformatf("xgem_ready low in %0d cycles after initialization, with %0d flow-table accesses", ready_gaps.size(), flow_accesses));
     errors += scoreboard.errors;
