@@ -70,3 +70,22 @@ equiv-selftest:
 	  if [ $$status -eq 1 ]; then echo "selftest: the changed gate was found"; else echo "selftest: failed, exit $$status"; exit 1; fi
 
 .DEFAULT_GOAL := $(equiv_default_goal)
+
+# Two netlists of the partition compared in functional mode, in the real path
+# of the work folder. words: work folder, golden, candidate, further job
+# options, exit codes that count as a result (0 alone for a proof; 0 and 1
+# when the differing points are the result)
+define equiv_netlists
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	python3 tools/equiv_prep.py netlist --top desync_part --remove-port scan_out $(2) $(1)/in/golden.v
+	python3 tools/equiv_prep.py netlist --top desync_part --remove-port scan_out $(3) $(1)/in/candidate.v
+	python3 tools/equiv_prep.py netjob --top desync_part --golden in/golden.v --candidate in/candidate.v \
+	  $(addprefix --lib ,$(EQUIV_LIBS)) --clock clk --const scan_en=0 --const test_mode=0 $(4) \
+	  --threads $(THREADS) --wall $(EQUIV_WALL) $(1)/job.yaml
+	@(cd $$(realpath $(1)) || exit 5; start=$$(date +%s); \
+	  $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "^(EQUIVALENT|NOT-EQUIVALENT|REJECTED|INCONCLUSIVE)|first difference" run.log; \
+	  echo "equivalence $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  case " $(5) " in *" $$status "*) exit 0;; *) exit 1;; esac)
+endef

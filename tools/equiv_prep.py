@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -69,6 +70,56 @@ def write_job(args):
     Path(args.output).write_text("\n".join(lines) + "\n")
 
 
+# A job for two gate-level netlists. With paired registers the claim is
+# strict, and every differing point is listed.
+def write_netlist_job(args):
+    lines = [
+        f"input_paths: ['{args.golden}', '{args.candidate}']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in args.lib) + "]",
+        "clock: [" + ", ".join(f"'{clock}'" for clock in args.clock) + "]",
+    ]
+    if args.paired:
+        lines += ["mode: strict", "registers: paired", "max_reported_differences: 100000"]
+    else:
+        lines.append("mode: settled")
+    if args.const:
+        lines.append("constants: {" + ", ".join(f"{item.split('=')[0]}: {item.split('=')[1]}"
+                                                for item in args.const) + "}")
+    lines += [
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+        "trace_vcd: 'difference.vcd'",
+    ]
+    Path(args.output).write_text("\n".join(lines) + "\n")
+
+
+# The compare points that a failed proof between two netlists found to differ,
+# one a line. A list that the checker cut short is refused.
+def write_points(report_path, output):
+    report = json.loads(Path(report_path).read_text())
+    comparison = report.get("comparison") or {}
+    if report.get("exit_code") not in (0, 1):
+        sys.exit(f"{report_path}: no verdict ({report.get('verdict')}: {report.get('why')})")
+    if comparison.get("differences_truncated"):
+        sys.exit(f"{report_path}: the list of differences is cut short")
+    designs = {design["role"]: design for design in report.get("designs", [])}
+    one_sided = [design["compare_points"]["one_sided"] for design in designs.values()]
+    points = []
+    for difference in comparison.get("differences", []):
+        if difference["golden"] != difference["candidate"]:
+            sys.exit(f"{report_path}: {difference['golden']} is paired with {difference['candidate']}")
+        points.append(difference["golden"])
+    if len(points) != comparison.get("differences_found", len(points)):
+        sys.exit(f"{report_path}: {comparison.get('differences_found')} differences, {len(points)} listed")
+    lines = [f"# compare points that differ: {len(points)}, one-sided points: {' '.join(map(str, one_sided))}"]
+    Path(output).write_text("\n".join(lines + points) + "\n")
+    print(f"compare points that differ: {len(points)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -93,8 +144,28 @@ def main():
     job.add_argument("--wall", type=int, required=True)
     job.add_argument("output")
 
+    netjob = commands.add_parser("netjob")
+    netjob.add_argument("--top", required=True)
+    netjob.add_argument("--golden", required=True)
+    netjob.add_argument("--candidate", required=True)
+    netjob.add_argument("--lib", action="append", default=[])
+    netjob.add_argument("--clock", action="append", required=True)
+    netjob.add_argument("--const", action="append", default=[])
+    netjob.add_argument("--paired", action="store_true")
+    netjob.add_argument("--threads", type=int, default=2)
+    netjob.add_argument("--wall", type=int, required=True)
+    netjob.add_argument("output")
+
+    points = commands.add_parser("points")
+    points.add_argument("report")
+    points.add_argument("output")
+
     args = parser.parse_args()
-    if args.command == "netlist":
+    if args.command == "netjob":
+        write_netlist_job(args)
+    elif args.command == "points":
+        write_points(args.report, args.output)
+    elif args.command == "netlist":
         text = Path(args.input).read_text()
         if args.remove_port:
             text = remove_ports(text, args.top, args.remove_port)
