@@ -316,3 +316,6 @@ include handoff.mk
 
 # equivalence proofs of surviving mutants, outside CI
 include formal.mk
+
+# release 2.1's ECO on the routed partition
+include eco.mk

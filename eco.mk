@@ -1,0 +1,159 @@
+ECO := $(BUILD)/desync_part_eco
+REL21 := $(BUILD)/rel21
+
+# Release 2.1 is made as an ECO on release 2.0's routed partition. The RTL
+# and test changes are patches (patch -p1 from the repository root) applied
+# in name order to a copy of the sources, so that release 2.0 still builds
+# from the same checkout.
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_SOURCE_FOLDERS := rtl tb tests/cases
+ECO_SOURCES = $(sort $(shell find $(ECO_SOURCE_FOLDERS) -type f))
+
+.PHONY: eco eco-src eco-synth eco-points eco-views eco-frozen
+
+eco: $(ECO)/final.odb eco-views
+eco-src: $(REL21)/src/patched
+eco-synth: $(ECO)/synth/desync_part.v
+eco-points: $(ECO)/points/changed.txt
+
+# patched copy of the sources
+$(REL21)/src.hash: FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "no ECO patch in eco/"; exit 1; }
+	$(call hash_inputs,$(ECO_SOURCES) $(ECO_PATCHES),patches=$(ECO_PATCHES))
+
+$(REL21)/src/patched: $(REL21)/src.hash
+	rm -rf $(REL21)/src
+	mkdir -p $(REL21)/src
+	tar -cf - $(ECO_SOURCE_FOLDERS) | tar -xf - -C $(REL21)/src
+	for patch in $(abspath $(ECO_PATCHES)); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(REL21)/src < $$patch || exit 1; \
+	done
+	@if find $(REL21)/src -name '*.rej' | grep -q .; then echo "ECO patch rejected in part"; exit 1; fi
+	touch $@
+
+# synthesis of the patched partition, as the partition's own
+$(ECO)/synth.hash: $(REL21)/src/patched FORCE
+	$(call hash_inputs,$(REL21)/src.hash constraints/desync_part.func.sdc tools/synth.tcl tools/tools.mk,)
+
+$(ECO)/synth/desync_part.v: $(ECO)/synth.hash
+	@mkdir -p $(@D)
+	ls $(abspath $(REL21)/src)/rtl/common/*.sv $(abspath $(REL21)/src)/rtl/part/*.sv > $(@D)/files.lst
+	taps=$$(sed -n "s/.*parameter int TAPS = \([0-9]*\).*/\1/p" $(REL21)/src/rtl/part/desync_part.sv); \
+	  $(call synthesize,desync_part,$(@D),constraints/desync_part.func.sdc,$(@D)/files.lst,param=TAPS=$$taps) > $(@D)/synth.log 2>&1
+	@echo "desync_part 2.1 logic cells: $$($(call count_cells,$(@D)/cells.txt))"
+
+# views for the netlist scripts
+ECO_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(call equiv_view,$(sram)))
+
+# The compare points whose next state differs between the two releases'
+# synthesized netlists, with registers paired by name. A difference is
+# proved by its counterexample. The proof of the patched netlist below shows
+# that no other point differs.
+# Registers of one release alone are cut into ports first, so that the
+# others pair by name.
+$(ECO)/points/changed.txt: $(ECO)/synth/desync_part.v $(PART)/synth/desync_part.v flow/eco_patch.py tools/equiv_prep.py
+	@mkdir -p $(@D)
+	python3 flow/eco_patch.py pair $(addprefix --liberty ,$(ECO_VIEWS)) --map $(@D)/cut.txt \
+	  $(PART)/synth/desync_part.v $(ECO)/synth/desync_part.v $(@D)/release20.v $(@D)/release21.v
+	$(call equiv_netlists,$(@D)/proof,$(@D)/release20.v,$(@D)/release21.v,--paired,0 1)
+	python3 tools/equiv_prep.py points $(@D)/proof/report.json $@
+
+# The patch: the new cones of the changed points, taken from the release 2.1
+# netlist, against release 2.0's routed netlist. The patched netlist must
+# equal the release 2.1 netlist before the layout is changed.
+
+$(ECO)/patch/patch.tcl: $(ECO)/points/changed.txt $(PART)/final.odb flow/eco_patch.py
+	@mkdir -p $(@D)
+	python3 flow/eco_patch.py patch $(addprefix --liberty ,$(ECO_VIEWS)) --base $(PART)/final/desync_part.v \
+	  --new $(ECO)/synth/desync_part.v --points $< --patch $@.new --netlist $(@D)/patched.v
+	mv $@.new $@
+
+$(ECO)/patch/proved: $(ECO)/patch/patch.tcl
+	$(call equiv_netlists,$(ECO)/proof,$(ECO)/synth/desync_part.v,$(ECO)/patch/patched.v,,0)
+	touch $@
+
+# layout of the ECO, in a results folder of its own
+ECO_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/desync_part/base
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/desync_part/config.mk) \
+	WORK_HOME=$(abspath $(ECO)/orfs) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+
+# A spare gate serves a new gate of its master placed within this distance
+# (um, Manhattan). The new cells are spread to this density among the
+# locked ones.
+ECO_SPARE_REACH := 60
+ECO_PLACE_DENSITY := 0.8
+
+# The repair margins on routed wires are release 2.0's, except setup: its
+# 0.5 ns would rework release 2.0 paths of 0.44 ns, so the ECO repairs only
+# paths under 0.1 ns.
+ECO_SETUP_MARGIN_eco := 0.1
+
+$(ECO)/route.hash: $(ECO)/patch/proved FORCE
+	$(call hash_inputs,$(ECO)/patch/patch.tcl $(PART)/final.odb flow/eco_apply.tcl flow/padding.tcl flow/route_layers.tcl \
+	  constraints/desync_part.func.sdc,reach=$(ECO_SPARE_REACH) density=$(ECO_PLACE_DENSITY))
+
+$(ECO)/route.odb: $(ECO)/route.hash
+	@mkdir -p $(ECO_RESULTS)
+	cp $(PART)/final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(PART)/orfs/results/ihp-sg13g2/desync_part/base/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp constraints/desync_part.func.sdc $(ECO_RESULTS)/eco.sdc
+	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_eco_apply \
+	  ECO_PATCH=$(abspath $(ECO)/patch/patch.tcl) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
+	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) > $(ECO)/route.log 2>&1
+	cp $(ECO_RESULTS)/5_eco_3_route.odb $@
+	@grep -E "^eco|^spare" $(ECO)/route.log
+
+# repair on routed wires by mode, as release 2.0's, with the cells of
+# release 2.0 held in place and size
+$(ECO)/repair.hash: $(ECO)/route.odb FORCE
+	$(call hash_inputs,$(ECO)/route.odb $(addprefix $(ECO_RESULTS)/,eco_frozen_cells.txt eco_boundary_cells.txt eco_registers.txt) flow/eco_repair.tcl flow/eco_hold.tcl flow/parasitics.tcl flow/padding.tcl \
+	  flow/clock_eco.tcl flow/clock_procs.tcl constraints/desync_part.func.sdc constraints/desync_part.shift.sdc,margins=$(ECO_HOLD_MARGIN_desync_part) \
+	  $(ECO_SETUP_MARGIN_eco) $(ECO_ELECTRICAL_MARGIN) $(CLOCK_ECO_SLEW_AIM) $(CLOCK_ECO_TAP_TOLERANCE) $(CLOCK_ECO_TAP_SPREAD))
+
+$(ECO)/repair.odb: $(ECO)/repair.hash
+	cp $(ECO)/route.odb $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO)/repair.log $(ECO_RESULTS)/eco_changed_cells.txt
+	for mode in func shift func; do \
+	  cp constraints/desync_part.$$mode.sdc $(ECO_RESULTS)/eco.sdc; \
+	  $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_eco_repair_$$mode \
+	    ECO_MODE=$$mode ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_desync_part) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_eco) \
+	    ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_CLOCK=0 CLOCK_ECO_SLEW_AIM=$(CLOCK_ECO_SLEW_AIM) \
+	    CLOCK_ECO_TAP_TOLERANCE=$(CLOCK_ECO_TAP_TOLERANCE) CLOCK_ECO_TAP_SPREAD=$(CLOCK_ECO_TAP_SPREAD) \
+	    ECO_FROZEN_CELLS=$(abspath $(ECO_RESULTS)/eco_frozen_cells.txt) \
+	    ECO_BOUNDARY_CELLS=$(abspath $(ECO_RESULTS)/eco_boundary_cells.txt) \
+	    ECO_NEW_REGISTERS=$(abspath $(ECO_RESULTS)/eco_registers.txt) >> $(ECO)/repair.log 2>&1 || exit 1; \
+	done
+	cp $(ECO_RESULTS)/5_route.odb $@
+	@grep -E "^worst slack|^tns|eco nets|^clock|^held" $(ECO)/repair.log | tail -8
+
+# final database, DEF, netlist and GDS
+$(ECO)/final.odb: $(ECO)/repair.odb
+	cp $(ECO)/repair.odb $(ECO_RESULTS)/5_route.odb
+	$(eco_orfs) do-finish do-gds > $(ECO)/final.log 2>&1
+	@mkdir -p $(ECO)/final
+	cp $(ECO_RESULTS)/6_final.def $(ECO)/final/desync_part.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO)/final/desync_part.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO)/final/desync_part.v
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+# views of the ECO'd partition, one session a corner
+$(ECO)/views.hash: $(ECO)/final.odb FORCE
+	$(call hash_inputs,$(ECO)/final.odb constraints/desync_part.func.sdc flow/views.tcl flow/common.tcl flow/parasitics.tcl,)
+
+eco-views: $(ECO)/views/desync_part_fast.lib
+
+$(ECO)/views/desync_part_fast.lib: $(ECO)/views.hash
+	@rm -rf $(@D) && mkdir -p $(@D)
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  VIEW_CORNER=$$corner LEVEL=desync_part BUILD_DIR=$(ECO) THREADS=$(THREADS) SDC_FILE=constraints/desync_part.func.sdc \
+	    $(PNR) -exit flow/views.tcl \
+	    > $(ECO)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# The [frozen] table of the ECO's sign-off, from the layout's records. It is
+# committed, and written again after a change of the patch.
+eco-frozen: $(ECO)/final.odb
+	python3 scripts/eco_frozen.py --records $(ECO_RESULTS) --start $(PART)/final/desync_part.def \
+	  --out signoff/desync_part_eco.frozen.toml
