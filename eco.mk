@@ -48,11 +48,10 @@ ECO_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 	$(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(call equiv_view,$(sram)))
 
 # The compare points whose next state differs between the two releases'
-# synthesized netlists, with registers paired by name. A difference is
-# proved by its counterexample. The proof of the patched netlist below shows
-# that no other point differs.
-# Registers of one release alone are cut into ports first, so that the
-# others pair by name.
+# synthesized netlists, with registers paired by name (registers of one
+# release alone are cut into ports first). A difference is proved by its
+# counterexample, and the proof of the patched netlist below shows that no
+# other point differs.
 $(ECO)/points/changed.txt: $(ECO)/synth/desync_part.v $(PART)/synth/desync_part.v flow/eco_patch.py tools/equiv_prep.py
 	@mkdir -p $(@D)
 	python3 flow/eco_patch.py pair $(addprefix --liberty ,$(ECO_VIEWS)) --map $(@D)/cut.txt \
@@ -60,10 +59,11 @@ $(ECO)/points/changed.txt: $(ECO)/synth/desync_part.v $(PART)/synth/desync_part.
 	$(call equiv_netlists,$(@D)/proof,$(@D)/release20.v,$(@D)/release21.v,--paired,0 1)
 	python3 tools/equiv_prep.py points $(@D)/proof/report.json $@
 
-# The patch: the new cones of the changed points, taken from the release 2.1
-# netlist, against release 2.0's routed netlist. The patched netlist must
-# equal the release 2.1 netlist before the layout is changed.
-
+# The patch against release 2.0's routed netlist: each changed cone keeps
+# release 2.0's logic with the inputs that release 2.1 replaces, or takes
+# release 2.1's cone down to the registers and ports that it reads
+# (flow/eco_patch.py). The patched netlist must equal the release 2.1
+# netlist before the layout is changed.
 $(ECO)/patch/patch.tcl: $(ECO)/points/changed.txt $(PART)/final.odb flow/eco_patch.py
 	@mkdir -p $(@D)
 	python3 flow/eco_patch.py patch $(addprefix --liberty ,$(ECO_VIEWS)) --base $(PART)/final/desync_part.v \
