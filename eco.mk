@@ -88,7 +88,7 @@ ECO_PLACE_DENSITY := 0.8
 # The repair margins on routed wires are release 2.0's, except setup: its
 # 0.5 ns would rework release 2.0 paths of 0.44 ns, so the ECO repairs only
 # paths under 0.1 ns.
-ECO_SETUP_MARGIN_eco := 0.1
+ECO_PATCH_SETUP_MARGIN := 0.1
 
 $(ECO)/route.hash: $(ECO)/patch/proved FORCE
 	$(call hash_inputs,$(ECO)/patch/patch.tcl $(PART)/final.odb flow/eco_apply.tcl flow/padding.tcl flow/route_layers.tcl \
@@ -110,20 +110,23 @@ $(ECO)/route.odb: $(ECO)/route.hash
 $(ECO)/repair.hash: $(ECO)/route.odb FORCE
 	$(call hash_inputs,$(ECO)/route.odb $(addprefix $(ECO_RESULTS)/,eco_frozen_cells.txt eco_boundary_cells.txt eco_registers.txt) flow/eco_repair.tcl flow/eco_hold.tcl flow/parasitics.tcl flow/padding.tcl \
 	  flow/clock_eco.tcl flow/clock_procs.tcl constraints/desync_part.func.sdc constraints/desync_part.shift.sdc,margins=$(ECO_HOLD_MARGIN_desync_part) \
-	  $(ECO_SETUP_MARGIN_eco) $(ECO_ELECTRICAL_MARGIN) $(CLOCK_ECO_SLEW_AIM) $(CLOCK_ECO_TAP_TOLERANCE) $(CLOCK_ECO_TAP_SPREAD))
+	  $(ECO_PATCH_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(CLOCK_ECO_SLEW_AIM) $(CLOCK_ECO_TAP_TOLERANCE) $(CLOCK_ECO_TAP_SPREAD))
 
 $(ECO)/repair.odb: $(ECO)/repair.hash
 	cp $(ECO)/route.odb $(ECO_RESULTS)/5_route.odb
 	rm -f $(ECO)/repair.log $(ECO_RESULTS)/eco_changed_cells.txt
+	step=4; \
 	for mode in func shift func; do \
 	  cp constraints/desync_part.$$mode.sdc $(ECO_RESULTS)/eco.sdc; \
 	  $(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_eco_repair_$$mode \
-	    ECO_MODE=$$mode ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_desync_part) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_eco) \
+	    ECO_MODE=$$mode ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_desync_part) ECO_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) \
 	    ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_CLOCK=0 CLOCK_ECO_SLEW_AIM=$(CLOCK_ECO_SLEW_AIM) \
 	    CLOCK_ECO_TAP_TOLERANCE=$(CLOCK_ECO_TAP_TOLERANCE) CLOCK_ECO_TAP_SPREAD=$(CLOCK_ECO_TAP_SPREAD) \
 	    ECO_FROZEN_CELLS=$(abspath $(ECO_RESULTS)/eco_frozen_cells.txt) \
 	    ECO_BOUNDARY_CELLS=$(abspath $(ECO_RESULTS)/eco_boundary_cells.txt) \
 	    ECO_NEW_REGISTERS=$(abspath $(ECO_RESULTS)/eco_registers.txt) >> $(ECO)/repair.log 2>&1 || exit 1; \
+	  cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_$${step}_repair_$$mode.odb; \
+	  step=$$((step + 1)); \
 	done
 	cp $(ECO_RESULTS)/5_route.odb $@
 	@grep -E "^worst slack|^tns|eco nets|^clock|^held" $(ECO)/repair.log | tail -8
