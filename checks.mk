@@ -45,27 +45,35 @@ clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_sle
 
 # signoff
 #
-# Both levels to GDS, the sign-off command on each level whole (the
-# partition first, since the top reads its run), then the project's own
-# checks. Every part runs even after one has failed.
+# Release 2.0's levels to GDS and release 2.1's ECO on its routed partition,
+# the sign-off command whole on release 2.0's partition, on the ECO'd
+# partition and on the top with the ECO'd partition (the partitions first,
+# since the top reads their runs), then the project's own checks on release
+# 2.1's layouts. Every part runs even after one has failed.
 # The summary names the pending row of every own check that fails, and
 # fails when a failing check has none.
+SIGNOFF_CONFIGS := desync_part desync_part_eco desync_top_eco
+RELEASE_CHECKS = PART_DB=$(ECO)/final.odb PART_DEF=$(ECO)/final/desync_part.def \
+	PART_NETLIST=$(ECO)/final/desync_part.v PART_GDS=$(ECO)/final/desync_part.gds PART_VIEWS=$(ECO)/views \
+	PART_LEF=$(ECO)/views/desync_part.lef TOP_GDS=$(TOP_ECO)/final/desync_top.gds \
+	BENCH_SOURCES=$(REL21)/src ACTIVITY_VCD=$(BUILD)/bench_eco/workload.vcd
+
 signoff:
-	$(MAKE) flow
+	$(MAKE) flow eco
 	@mkdir -p $(CHECKS)
 	status=0; rm -f $(CHECKS)/own_results.txt; \
-	for level in desync_part desync_top; do \
-	  signoff run signoff/$$level.toml > $(CHECKS)/signoff_$$level.log 2>&1 || status=1; \
-	  cat $(CHECKS)/signoff_$$level.log; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml > $(CHECKS)/signoff_$$config.log 2>&1 || status=1; \
+	  cat $(CHECKS)/signoff_$$config.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  { $(MAKE) $$check; echo $$? > $(CHECKS)/own_$$check.rc; } 2>&1 | tee $(CHECKS)/own_$$check.log; \
+	  { $(MAKE) $$check $(RELEASE_CHECKS); echo $$? > $(CHECKS)/own_$$check.rc; } 2>&1 | tee $(CHECKS)/own_$$check.log; \
 	  result=$$(cat $(CHECKS)/own_$$check.rc); echo "$$check $$result" >> $(CHECKS)/own_results.txt; \
 	  [ $$result -eq 0 ] || status=1; \
 	done; \
 	python3 scripts/signoff_summary.py --results $(CHECKS)/own_results.txt --pending signoff/pending \
 	  --rows signoff/own-checks --logs $(CHECKS) \
-	  --verdicts $(CHECKS)/signoff_desync_part.log $(CHECKS)/signoff_desync_top.log; \
+	  --verdicts $(foreach config,$(SIGNOFF_CONFIGS),$(CHECKS)/signoff_$(config).log); \
 	exit $$status
 
 # the README's table of targets from the last runs of both

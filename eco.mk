@@ -150,10 +150,19 @@ eco-views: $(ECO)/views/desync_part_fast.lib
 $(ECO)/views/desync_part_fast.lib: $(ECO)/views.hash
 	@rm -rf $(@D) && mkdir -p $(@D)
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	  VIEW_CORNER=$$corner LEVEL=desync_part BUILD_DIR=$(ECO) THREADS=$(THREADS) SDC_FILE=constraints/desync_part.func.sdc \
-	    $(PNR) -exit flow/views.tcl \
+	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,desync_part,,constraints/desync_part.func.sdc,$(ECO)) \
 	    > $(ECO)/views_$$corner.log 2>&1 || exit 1; \
 	done
+
+# The top of release 2.1 is release 2.0's own layout, with the ECO'd
+# partition merged into its GDS.
+TOP_ECO := $(BUILD)/desync_top_eco
+
+eco: $(TOP_ECO)/final/desync_top.gds
+
+$(TOP_ECO)/final/desync_top.gds: $(TOP)/final.odb $(ECO)/final.odb flow/merge_partition.py
+	@mkdir -p $(@D)
+	python3 flow/merge_partition.py $(TOP)/final/desync_top.gds $(ECO)/final/desync_part.gds $@ desync_part
 
 # The [frozen] table of the ECO's sign-off, from the layout's records. It is
 # committed, and written again after a change of the patch.
