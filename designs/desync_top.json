@@ -85,7 +85,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_axi +then=references",
       "+test=reset_ref",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_xfer +then=tributaries",

@@ -1781,6 +1781,8 @@ module desync_tb;
     check_partition_counters();
     if (errors + scoreboard.errors == 0)
       check_long_count();
+    if (errors + scoreboard.errors == 0)
+      check_count_high();
   endtask
 
   // The transit register keeps timestamp bits 18:5, which come from reference
@@ -1826,6 +1828,53 @@ module desync_tb;
     for (int p = 0; p < 4; p++) begin
       steps = 60 + 150 * p;
       expect_y_band(p, tribs[p], 0, 0, 1, 1, steps - 1, steps + 1, $sformatf("for a transit %0d steps above the reference", steps));
+    end
+    write_all_partitions(FILL_SHIFT, 4);
+    drain(20000);
+  endtask
+
+  // Bit 18 of the Gray-coded count first rises at count 2^18 (13.5 ms), and from
+  // then on a fault in it inverts the low bits of the count. The tributaries of
+  // check_long_count keep their reference while the count runs past 2^18, and one
+  // more packet each must show the transit that the bench gave it. Every increment
+  // is 0 during the wait, because idle pacers make the cheapest cycles to simulate.
+  task automatic check_count_high();
+    bit ok;
+    int tribs[$];
+    int steps;
+    logic [27:0] saved_e1[4];
+    logic [27:0] saved_t1[4];
+    for (int p = 0; p < 4; p++) begin
+      tribs.push_back(64 * p + 62);
+      saved_e1[p] = nominal_e1[p];
+      saved_t1[p] = nominal_t1[p];
+    end
+    write_all_partitions(NOM_E1, 32'd0);
+    write_all_partitions(NOM_T1, 32'd0);
+    watchdog_end = $realtime + 14ms;
+    while (ref_ticks < (1 << 18) + 1000)
+      clocks(4096);
+    $display("reference count at %0d", ref_ticks);
+    for (int p = 0; p < 4; p++) begin
+      write_partition(p, NOM_E1, 32'(saved_e1[p]));
+      write_partition(p, NOM_T1, 32'(saved_t1[p]));
+    end
+
+    write_all_partitions(FILL_SHIFT, 0);
+    send_map(1'b0, 1, 100, 0, 1'b1, ok);
+    clocks(16);
+    foreach (tribs[i]) begin
+      plan_ces(tribs[i], 1, FATE_DELIVER);
+      plan[$].rtp_shift = transit_shift[tribs[i]] + TRANSIT_STEP * (80 + 140 * i);
+    end
+    send_burst(0, 1'b0);
+    resolve_shift(7);
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = 62;
+    snapshot_round(1'b0);
+    for (int p = 0; p < 4; p++) begin
+      steps = 80 + 140 * p;
+      expect_y_band(p, tribs[p], 0, 0, 1, 1, steps - 1, steps + 1, $sformatf("for a transit %0d steps above the reference, past count 2^18", steps));
     end
     write_all_partitions(FILL_SHIFT, 4);
     drain(20000);
@@ -4225,10 +4274,234 @@ module desync_tb;
     expect_events_clear("right after a core reset with egress held");
   endtask
 
+  // MAP_DELAY for a frame base with bit 9 at the given value, for a map whose
+  // first entry is taken about lead reference ticks from now. The base is placed
+  // in the middle of its 512-tick half, so the lead may be off by 250 ticks.
+  task automatic place_frame_base(bit bit9, int lead);
+    int target = bit9 ? 768 : 256;
+    write_register(REG_MAP_DELAY, 32'h0000_0800 + 32'((target - (ref_ticks - 2 + lead)) & 1023));
+  endtask
+
+  // Every tributary of every partition takes its reference from 256 single-slot
+  // packets of a map whose frame base has bit 9 set. One tributary a partition
+  // then takes a packet of a map with that bit clear, and y must show the
+  // transit that the bench gave it, because only entries after a map's first
+  // take the base from its register.
+  task automatic test_references();
+    int tribs[$];
+    int probes[4];
+    int packet_of[int];
+    int expected;
+    bit ok;
+    start_up();
+    for (int l = 0; l < 64; l++)
+      for (int p = 0; p < 4; p++)
+        tribs.push_back(64 * p + l);
+    program_tribs(tribs);
+    make_fast(tribs);
+    place_frame_base(1'b1, 60);
+    reference_all(tribs);
+    if (!map_base[0][9])
+      fail($sformatf("bench: the reference map's frame base %h has bit 9 clear", map_base[0]));
+
+    // reference bursts of locals 0, 1, 32 and 33 took entry 0
+    for (int p = 0; p < 4; p++) begin
+      probes[p] = 64 * p + 5 + 16 * p;
+      traced[probes[p]] = 1'b1;
+      trace[probes[p]].delete();
+    end
+    watchdog_end = $realtime + 2ms;
+    place_frame_base(1'b0, 4);
+    send_map(1'b1, 16, 40, 300, 1'b1, ok);
+    clocks(16);
+    if (map_base[1][9])
+      fail($sformatf("bench: the second map's frame base %h has bit 9 set", map_base[1]));
+    foreach (probes[p]) begin
+      packet_of[probes[p]] = next_packet;
+      plan_ces(probes[p], 1, FATE_DELIVER);
+    end
+    send_burst(3, 1'b1);
+    resolve_shift(7);
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = probes[p] % 64;
+    snapshot_round(1'b0);
+    expected = start_steps(1);
+    for (int p = 0; p < 4; p++) begin
+      expect_y_band(p, probes[p], 0, 0, 1, 1, expected - 1, expected + 1, "for a packet of a map whose frame base has bit 9 clear");
+      if (!played_only(probes[p], packet_of[probes[p]], 2))
+        fail($sformatf("tributary %0d played %p for its first packet after the reference", probes[p], trace[probes[p]]));
+    end
+    write_all_partitions(FILL_SHIFT, 0);
+    clocks(128 * (TAPS + 2));
+
+    start_lengths(tribs);
+    check_run_entries();
+    drain(20000);
+    check_top_counters();
+    check_partition_counters();
+  endtask
+
+  // As take_reference, for every tributary at once. Ingress takes about four
+  // words a packet, so 256 packets need 1,024 cycles, and each partition's pacer
+  // then plays a discarded word every 16 cycles for the packets alone. Its
+  // releases fall behind near one word in seven cycles, and queues overflow, so
+  // the waiting tributaries read 2.75 words a round, a little more than their
+  // packet, and a round lasts 1,300 cycles (1,150 overflowed, 1,200 passed).
+  task automatic reference_all(int tribs[$]);
+    bit ok;
+    int missing[$];
+    int alloc;
+    longint start;
+    int spacing = 1300;
+    foreach (tribs[i]) begin
+      traced[tribs[i]] = 1'b1;
+      scoreboard.forget(tribs[i]);
+      committed_all[tribs[i]] = 0;
+      committed_mandatory[tribs[i]] = 0;
+      trace[tribs[i]].delete();
+      trace_cycle[tribs[i]].delete();
+    end
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < TAPS; i++)
+        write_partition(p, COEF + i, 32'(FAST_COEF[i % 4]));
+    write_all_partitions(FILL_SHIFT, 0);
+    write_all_partitions(NOM_T1, 32'(clamp_frequency((longint'(11 * 32) << 28) / spacing)));
+    rtp_offset = 0;
+    start_offsets = 1'b0;
+    watchdog_end = watchdog_end + REFERENCE_PACKETS * spacing * period_ns * 1.2ns;
+    send_map(1'b0, 16, 40, 300, 1'b1, ok);
+    clocks(16);
+
+    for (int round = 0; round < REFERENCE_PACKETS && rst_n; round++) begin
+      start = cycle;
+      alloc = 0;
+      foreach (tribs[i]) begin
+        plan_ces(tribs[i], 1, FATE_DELIVER);
+        if (plan.size() == 8 || i == tribs.size() - 1) begin
+          send_burst(alloc, 1'b0);
+          alloc = (alloc + 1) % 16;
+        end
+      end
+      while (cycle < start + spacing)
+        @(posedge clk);
+    end
+    clocks(128 * 16);
+
+    foreach (tribs[i]) begin
+      ok = 1'b0;
+      foreach (trace[tribs[i]][k])
+        if (trace[tribs[i]][k] >= 0)
+          ok = 1'b1;
+      if (!ok)
+        missing.push_back(tribs[i]);
+      trace[tribs[i]].delete();
+      trace_cycle[tribs[i]].delete();
+    end
+    if (missing.size() > 0)
+      fail($sformatf("%0d tributaries never started after %0d packets with timestamps, the first %0d", missing.size(), REFERENCE_PACKETS, missing[0]));
+    check_partition_counters();
+    start_offsets = 1'b1;
+  endtask
+
+  // Two rounds in which every tributary takes one packet and must start on it
+  // and play it whole. In each burst, every partition takes an 8-slot packet and
+  // then a single-slot one, and the even and odd local numbers swap sizes in the
+  // second round. The length that a visit uses is then the tributary's own only
+  // if its transit register loads at its own commit and at no other, since the
+  // other commits that its visit can follow are the other size. A size 4 slots or
+  // more from its own moves y out of the start's window of 1 LSB.
+  task automatic start_lengths(int tribs[$]);
+    int packet_of[int];
+    int long_trib;
+    int short_trib;
+    int played[$];
+    longint start;
+    watchdog_end = $realtime + 1ms;
+    write_all_partitions(NOM_T1, 32'h0400_0000);
+    foreach (tribs[i])
+      traced[tribs[i]] = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      foreach (tribs[i])
+        trace[tribs[i]].delete();
+      for (int k = 0; k < 32; k++) begin
+        start = cycle;
+        for (int p = 0; p < 4; p++) begin
+          long_trib = 64 * p + 2 * k + round;
+          short_trib = 64 * p + 2 * k + 1 - round;
+          packet_of[long_trib] = next_packet;
+          plan_ces(long_trib, 8, FATE_DELIVER);
+          packet_of[short_trib] = next_packet;
+          plan_ces(short_trib, 1, FATE_DELIVER);
+        end
+        send_burst(1 + k % 15, 1'b1);
+        while (cycle < start + 200)
+          @(posedge clk);
+      end
+      clocks(128 * 80);
+      foreach (tribs[i])
+        if (!played_only(tribs[i], packet_of[tribs[i]], (tribs[i] % 2 == round) ? 16 : 2)) begin
+          played.delete();
+          foreach (trace[tribs[i]][k])
+            if (trace[tribs[i]][k] >= 0)
+              played.push_back(trace[tribs[i]][k]);
+          fail($sformatf("tributary %0d played %0d AIS words and data %p for its packet %0d of %0d slots in round %0d", tribs[i],
+                         trace[tribs[i]].size() - played.size(), played, packet_of[tribs[i]], (tribs[i] % 2 == round) ? 8 : 1, round));
+        end
+    end
+    foreach (tribs[i]) begin
+      traced[tribs[i]] = 1'b0;
+      trace[tribs[i]].delete();
+    end
+  endtask
+
+  // Aborted packets of 8 slots whose runs wait in the run queue. In each round
+  // every partition takes four to six cut bursts of one word, the cut burst of a
+  // tributary that delivers seven words, and after a gap of up to three cycles a
+  // 4-slot packet of another tributary, whose writes hold the waiting run back.
+  // The run counts of the rounds move the waiting run through every entry, and
+  // the gaps change how long it waits. Each waiting tributary then takes a packet
+  // after a gap of four, whose eight filler slots cover the aborted ones and must
+  // play as 0xFFFFFFFF, so a slot that its run failed to clear plays an old word.
+  task automatic check_run_entries();
+    int alloc = 0;
+    int trib;
+    watchdog_end = $realtime + 1ms;
+    for (int round = 0; round < 40; round++)
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 4 + round % 3; i++) begin
+          plan_ces(64 * p + 56 + i, 8);
+          send_burst(alloc, 1'b1, 32, 1'b1);
+          alloc = (alloc + 1) % 16;
+        end
+        plan_ces(64 * p + round, 8);
+        send_burst(alloc, 1'b1, 80, 1'b1);
+        clocks(round % 4);
+        plan_ces(64 * p + 40 + round % 16, 4, FATE_DELIVER);
+        send_burst(alloc, 1'b1);
+        clocks(60);
+      end
+
+    clocks(400);
+    for (int round = 0; round < 40; round++)
+      for (int p = 0; p < 4; p++) begin
+        trib = 64 * p + round;
+        plan_ces(trib, 2, FATE_DELIVER, (seq_send[trib] + 4) & 16'hFFFF);
+        if (plan.size() == 8) begin
+          send_burst(alloc, 1'b1);
+          alloc = (alloc + 1) % 16;
+        end
+      end
+    clocks(128 * 100);
+    foreach (scoreboard.expected[t])
+      if (scoreboard.mandatory_pending(t) > 0)
+        fail($sformatf("tributary %0d still holds %0d packets after the aborted runs", t, scoreboard.mandatory_pending(t)));
+  endtask
+
   // Every run has its own process, which waits for the dispatcher to start it.
   // The simulator inlines every task into the process that calls it, so a single
   // process calling all runs compiles into a few functions too large to build fast.
   typedef enum {
+    RUN_REFERENCES,
     RUN_NONE, RUN_WORKLOAD, RUN_RESET_CORE, RUN_RESET_AXI, RUN_RESET_REF,
     RUN_RESET_ALL, RUN_RESET_XFER, RUN_ERRORS, RUN_BUFFERS, RUN_EGRESS,
     RUN_FLOWTABLE, RUN_SNAPSHOT, RUN_GRANTS, RUN_COLD_START, RUN_LOOP_GAP,
@@ -4236,6 +4509,7 @@ module desync_tb;
   } run_kind;
   run_kind active_run = RUN_NONE;
 
+  initial forever begin wait (active_run == RUN_REFERENCES); test_references(); active_run = RUN_NONE; end
   initial forever begin wait (active_run == RUN_WORKLOAD); test_workload(); active_run = RUN_NONE; end
   initial forever begin wait (active_run == RUN_RESET_CORE); test_reset_core(); active_run = RUN_NONE; end
   initial forever begin wait (active_run == RUN_RESET_AXI); test_reset_axi(); active_run = RUN_NONE; end
@@ -4256,6 +4530,7 @@ module desync_tb;
 
   task automatic run_test(string name);
     case (name)
+      "references": active_run = RUN_REFERENCES;
       "workload": active_run = RUN_WORKLOAD;
       "reset_core": active_run = RUN_RESET_CORE;
       "reset_axi": active_run = RUN_RESET_AXI;
