@@ -4462,39 +4462,44 @@ module desync_tb;
   // the gaps change how long it waits. Each waiting tributary then takes a packet
   // after a gap of four, whose eight filler slots cover the aborted ones and must
   // play as 0xFFFFFFFF, so a slot that its run failed to clear plays an old word.
+  // The second block repeats the first with every gap one cycle longer, because
+  // a run that waits an odd number of cycles in one block waits an even number
+  // in the other for most entries.
   task automatic check_run_entries();
     int alloc = 0;
     int trib;
-    watchdog_end = $realtime + 1ms;
-    for (int round = 0; round < 40; round++)
-      for (int p = 0; p < 4; p++) begin
-        for (int i = 0; i < 4 + round % 3; i++) begin
-          plan_ces(64 * p + 56 + i, 8);
-          send_burst(alloc, 1'b1, 32, 1'b1);
-          alloc = (alloc + 1) % 16;
-        end
-        plan_ces(64 * p + round, 8);
-        send_burst(alloc, 1'b1, 80, 1'b1);
-        clocks(round % 4);
-        plan_ces(64 * p + 40 + round % 16, 4, FATE_DELIVER);
-        send_burst(alloc, 1'b1);
-        clocks(60);
-      end
-
-    clocks(400);
-    for (int round = 0; round < 40; round++)
-      for (int p = 0; p < 4; p++) begin
-        trib = 64 * p + round;
-        plan_ces(trib, 2, FATE_DELIVER, (seq_send[trib] + 4) & 16'hFFFF);
-        if (plan.size() == 8) begin
+    watchdog_end = $realtime + 2ms;
+    for (int block = 0; block < 2; block++) begin
+      for (int round = 0; round < 40; round++)
+        for (int p = 0; p < 4; p++) begin
+          for (int i = 0; i < 4 + round % 3; i++) begin
+            plan_ces(64 * p + 56 + i, 8);
+            send_burst(alloc, 1'b1, 32, 1'b1);
+            alloc = (alloc + 1) % 16;
+          end
+          plan_ces(64 * p + round, 8);
+          send_burst(alloc, 1'b1, 80, 1'b1);
+          clocks((round + block) % 4);
+          plan_ces(64 * p + 40 + round % 16, 4, FATE_DELIVER);
           send_burst(alloc, 1'b1);
-          alloc = (alloc + 1) % 16;
+          clocks(60);
         end
-      end
-    clocks(128 * 100);
-    foreach (scoreboard.expected[t])
-      if (scoreboard.mandatory_pending(t) > 0)
-        fail($sformatf("tributary %0d still holds %0d packets after the aborted runs", t, scoreboard.mandatory_pending(t)));
+
+      clocks(400);
+      for (int round = 0; round < 40; round++)
+        for (int p = 0; p < 4; p++) begin
+          trib = 64 * p + round;
+          plan_ces(trib, 2, FATE_DELIVER, (seq_send[trib] + 4) & 16'hFFFF);
+          if (plan.size() == 8) begin
+            send_burst(alloc, 1'b1);
+            alloc = (alloc + 1) % 16;
+          end
+        end
+      clocks(128 * 100);
+      foreach (scoreboard.expected[t])
+        if (scoreboard.mandatory_pending(t) > 0)
+          fail($sformatf("tributary %0d still holds %0d packets after the aborted runs", t, scoreboard.mandatory_pending(t)));
+    end
   endtask
 
   // Every run has its own process, which waits for the dispatcher to start it.
