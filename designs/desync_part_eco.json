@@ -62,7 +62,8 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=tributaries"
+      "+test=tributaries",
+      "+test=references"
     ]
   },
   "spec": "doc/specification.rst",

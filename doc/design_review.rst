@@ -451,3 +451,95 @@ frozen outline. Each finding below was shown with a case that failed first.
        the tributary slips, waits once and settles again.
      - ``loop_run.py --origin``; ``make loop-unit`` (the stuck rule, one
        visit a type, and 157 dropped packets)
+
+Release 2.1
+-----------
+
+Release 2.0's records showed that the egress's back-pressure pulls the
+recovered clock (finding 27). Findings 28 to 31 were found by working the
+change through operation, limits and budgets before the RTL was written,
+and findings 32 to 34 came from the RTL and the bench of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - The detector took the fill, the phase of the words played, so words
+       held back by the egress read as phase error and pulled the NCO. In
+       the bench the pacer finds no room at 26 to 28% of the releases due
+       in cold_start, which fails at seeds 4, 8 and 9 on release 2.0.
+     - serious
+     - The sample takes the NCO's phase: the fill less the words owed
+       (specification, Phase detector of release 2.1).
+     - ``make loop-model-run`` with hold cases on both releases
+       (``runs/loop_model.rst``); ``+test=cold_start +seeds=4,8,9`` and
+       ``+test=egress_hold``, failing on 2.0 and passing on 2.1
+       (``runs/bench_hold.rst``)
+   * - 28
+     - The S1 credit is not all that is owed: a release leaves S1 when the
+       pacer takes it, but its word stays in the fill until the pop.
+     - serious
+     - Owed adds the tributary's releases that wait in the pacer's request
+       queue and its pop in flight, counted at the visit. The model gains
+       the request queue.
+     - ``make loop-unit`` on release 2.1 with the pacer held; the model's
+       hold cases
+   * - 29
+     - An egress hold in a packet gap wound the running integrator once the
+       age stopped at its cap (release 2.0: about +1,450 ppm).
+     - serious
+     - While the age is at its cap the integrator holds and P is 0.
+     - ``+test=gap_hold``, failing on 2.0 and passing on 2.1; the model's
+       gap-hold case
+   * - 30
+     - The longest tolerated hold is the queue's headroom, not the credit's
+       255.
+     - minor
+     - The specification states the headroom (15.5 - L words at deviation
+       0, 9.5 - L within the budget) and that a longer hold drops the next
+       packet and restarts the reference.
+     - the model's cases just under and just over the headroom
+   * - 31
+     - x overflowed its 16 bits at ``FILL_SHIFT`` 7 with credits built up.
+     - minor
+     - x saturates to 16 bits in the RTL and the model.
+     - ``make loop-unit`` on release 2.1 at ``FILL_SHIFT`` 7 with credits
+       built up; ``tests/model``
+   * - 32
+     - Credits arise without any hold: after a clear the tributaries of a
+       partition carry in the same round, the pacer refuses the releases
+       past its room, and they wait in S1 for one visit. The plan took the
+       credit at a visit to be 0 without holds. ``make loop-unit`` on
+       release 2.1 against release 2.0's model failed at 24,798 visits of
+       waiting tributaries.
+     - minor
+     - Owed counts these credits as well, so release 2.1 differs from 2.0
+       at those visits. The specification states it, the model's pacer
+       refuses releases as the RTL's does, and the bench's bands for idle
+       and waiting tributaries allow the one-visit credit.
+     - ``make loop-unit`` on release 2.1; the bench on release 2.1
+   * - 33
+     - The bench's fast bring-up ran every NCO of a partition at about one
+       word a visit, above the pacer's rate, so credits climbed to 255,
+       x stayed low and the tributaries never started on release 2.1.
+     - minor
+     - The specification states the pacer's rate bound. The bring-up runs
+       each tributary at 3/4 word a visit at most and at most 10 words a
+       round per partition.
+     - the bench on release 2.1
+   * - 34
+     - A hold that starts in a packet gap leaves the tributary running
+       until the age reaches its cap, so for up to 1,023 visits the
+       integrator sums the last packet's y. At the reset gains one LSB of
+       y is about 1.9 ppm for E1 over that span, against the 1 ppm gap
+       rate.
+     - minor
+     - Listed as a weakness. The bench's gap_hold run passes at its fast
+       gains, where y is pulled to 0 within the hold.
+     - ``+test=gap_hold`` (fast gains only)

@@ -60,16 +60,28 @@ collect() {
 
 functions() {
   status=0
-  signoff_step build/ci/part-function signoff/desync_part.toml --only lock,design,bench,coverage,mutants \
+  signoff_step build/ci/part-function signoff/desync_part_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-desync_part_eco || status=1
+  signoff_step build/ci/top-function signoff/desync_top_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-desync_top_eco || status=1
+  return $status
+}
+
+# release 2.0's bench, whose mutants and coverage its release run recorded
+benches20() {
+  status=0
+  signoff_step build/ci/part-bench20 signoff/desync_part.toml --only lock,design,bench \
     --out build/signoff-ci-desync_part || status=1
-  signoff_step build/ci/top-function signoff/desync_top.toml --only lock,design,bench,coverage,mutants \
+  signoff_step build/ci/top-bench20 signoff/desync_top.toml --only lock,design,bench \
     --out build/signoff-ci-desync_top || status=1
   return $status
 }
 
 rm -f build/ci/*.status
 step model python3 -m pytest -q tests/model
+step sources21 make eco-src
 background function functions
+background bench20 benches20
 step flow make flow
 step check-floorplan make check-floorplan
 step part-early signoff_step build/ci/part-early signoff/desync_part.toml --early build/desync_part/place.def --out build/signoff-early-desync_part
@@ -80,7 +92,17 @@ routed=constrained,sdc,macros,grid,routing,slack,electrical
 step part-routed signoff_step build/ci/part-routed signoff/desync_part.toml --only $routed --out build/signoff-ci-routed-desync_part
 step top-routed signoff_step build/ci/top-routed signoff/desync_top.toml --only $routed --out build/signoff-ci-routed-desync_top
 step equivalence make equiv
+
+# release 2.1: the ECO on the routed partition, its routed checks, what it
+# kept from release 2.0 and its equivalence with the resynthesized RTL, and
+# the top's levels and slack with the ECO'd partition's views
+step eco make eco
+step eco-routed signoff_step build/ci/eco-routed signoff/desync_part_eco.toml --only $routed,frozen,equiv \
+  --out build/signoff-ci-routed-desync_part_eco
+step top-eco-routed signoff_step build/ci/top-eco-routed signoff/desync_top_eco.toml --only levels,slack \
+  --out build/signoff-ci-routed-desync_top_eco
 collect function
+collect bench20
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

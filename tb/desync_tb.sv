@@ -4132,9 +4132,9 @@ module desync_tb;
         fail($sformatf("%s: integrator moved by %0d over the held window (%0d without holds), limit %0d", seed_of(trib),
                        held_integral[trib] - free_integral[trib], free_integral[trib] - start_integral[trib], integral_limit(trib)));
     end
-    $display("FIGURE hold_credit_most %0d %0d %0d %0d", held_credit[0], held_credit[1], held_credit[2], held_credit[3]);
-    $display("FIGURE hold_integral_moved %0d", held_most);
-    $display("FIGURE free_integral_moved %0d", free_most);
+    $display("hold: credit most %0d %0d %0d %0d", held_credit[0], held_credit[1], held_credit[2], held_credit[3]);
+    $display("hold: integrator moved most %0d", held_most);
+    $display("hold: integrator moved most without holds %0d", free_most);
     expect_counters_clean("after the egress holds");
     foreach (tribs[i])
       void'(check_played(tribs[i], 0, cycle, $sformatf("(seed %0d) with egress holds", source_seed[tribs[i]])));
@@ -4222,7 +4222,7 @@ module desync_tb;
       check_rule(p, MODE_HELD);
       moved = int'(signed'(snap_result[p].s0_b[31:0])) - settled[trib];
       holdover = snap_result[p].s1_b[55:28];
-      $display("FIGURE gap_hold_integral %0d settled %0d, %0d at the end of the hold, %0d in holdover, frequency %0d", trib,
+      $display("gap hold: tributary %0d settled %0d, %0d at the end of the hold, %0d in holdover, frequency %0d", trib,
                settled[trib], held[trib] - settled[trib], moved, int'(holdover) - int'(nominal_e1[p]));
       if (!snap_empty[p])
         fail($sformatf("%s: frequency %h with a proportional term after the held gap", seed_of(trib), holdover));
