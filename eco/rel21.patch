@@ -233,7 +233,7 @@ index f0ea168..a7e3ab6 100644
      if (!rst_n) begin
        ev_underflow <= 1'b0;
 diff --git a/tb/desync_tb.sv b/tb/desync_tb.sv
-index 30733a3..40aeb9a 100644
+index 2882ef2..b5902c9 100644
 --- a/tb/desync_tb.sv
 +++ b/tb/desync_tb.sv
 @@ -1195,15 +1195,38 @@ module desync_tb;
@@ -626,6 +626,23 @@ index 30733a3..40aeb9a 100644
      foreach (tribs[i])
        traced[tribs[i]] = 1'b1;
  
+@@ -4567,12 +4654,15 @@ module desync_tb;
+   // releases fall behind near one word in seven cycles, and queues overflow, so
+   // the waiting tributaries read 2.75 words a round, a little more than their
+   // packet, and a round lasts 1,300 cycles (1,150 overflowed, 1,200 passed).
++  // The credits that the pacer refuses are owed words, which keep x low, so
++  // the partition's releases stay under 10 words in 128 cycles, within the
++  // pacer's 16, and a round of 2.75 words a tributary lasts 2,300 cycles.
+   task automatic reference_all(int tribs[$]);
+     bit ok;
+     int missing[$];
+     int alloc;
+     longint start;
+-    int spacing = 1300;
++    int spacing = 2300;
+     foreach (tribs[i]) begin
+       traced[tribs[i]] = 1'b1;
+       scoreboard.forget(tribs[i]);
 diff --git a/tb/desync_tb_pkg.sv b/tb/desync_tb_pkg.sv
 index 9ae8363..8e6898f 100644
 --- a/tb/desync_tb_pkg.sv

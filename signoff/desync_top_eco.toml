@@ -14,4 +14,5 @@ gds = "build/desync_top_eco/final/desync_top.gds"
 name = "desync_part"
 lef = "build/desync_part_eco/views/desync_part.lef"
 gds = "build/desync_part_eco/final/desync_part.gds"
+report = "build/signoff/desync_part_eco/report.json"
 lib = { slow = "build/desync_part_eco/views/desync_part_slow.lib", typical = "build/desync_part_eco/views/desync_part_typ.lib", fast = "build/desync_part_eco/views/desync_part_fast.lib" }
