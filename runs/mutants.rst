@@ -764,3 +764,231 @@ on 615b8be, on 4 cores. All twelve runs pass. The runs took 155 s in all
 and ``reset_xfer`` with ``tributaries`` 7.4 s, against 150 s and 4.4 s on
 the tree before, which ran more runs side by side, so the figures compare
 only roughly. The partition's two runs took 31 s of simulation.
+
+Survivors of the release 2.0 sign-off
+-------------------------------------
+
+The whole runs of release 2.0 (``make signoff`` in a clean clone of
+e3a3cb3) left top mutants 12 and 23 and partition mutants 30, 31 and
+control 107 without a test. Each was traced on a copy of the RTL with the
+one-line mutation, outside the repository, and each now fails a run of the
+bench. The design did not change.
+
+Causes
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run saw it
+   * - Top 12
+     - Bit 9 of the grant tracker's stored frame base stuck at 0, so the
+       entries after a map's first are 2,048 timestamp units (64 transit
+       steps) early when the base has that bit set.
+     - Every run that checks a transit takes the reference and the probe
+       from one map, or from maps taken a few ticks apart, so both carry
+       the same shift and it cancels in d. The runs with traffic over many
+       maps check data and rates, and 64 steps move the phase of some
+       packets by 1.3 T1 words without losing one.
+   * - Top 23
+     - Bit 18 of the Gray-coded count's synchronizer stuck at 0, which
+       inverts bits 18 to 0 of the count from count 2^18 on.
+     - ``reset_ref`` carries the count to 2^16 plus 1,000 only.
+   * - Partition 30
+     - Local 8's commit gate of the transit flops opens on every other
+       tributary's commit and never on its own.
+     - The visit's ``len_m1`` field (bits 13:11 of ``visit_transit``) is
+       wrong. A trace of ``tributaries`` shows local 8 reading the lengths
+       of other tributaries' packets, 1, 3 and 7 in the queue step and 4
+       after another tributary's 5-slot packet. The queue step's longer
+       packets go to tributaries without a reference, which never use L,
+       and after the core reset every reference and start follows
+       single-slot packets, whose ``len_m1`` of 0 the mutant also reads.
+   * - Partition 107
+     - Local 13's commit gate of the transit flops never opens.
+     - ``len_m1`` stays at its reset value 0. The trace shows 0 where the
+       original reads 1, 3 and 7 in the queue step, and 0 is right for
+       every packet that a start follows.
+   * - Partition 31
+     - Bit 5 of entry 1's run mask is inverted in every cycle in which the
+       entry is neither pushed nor the head, so a run that waits there
+       reaches the head with the bit kept or lost by the parity of its
+       wait. A lost bit leaves word 5 of the aborted packet in its slot.
+     - ``check_run_cancel`` sends a waiting run through each entry once,
+       with the same timing in every partition, and its run in entry 1
+       waits for a number of cycles that keeps the bit.
+
+The specification gives no faster way to count 2^18 reference ticks. The
+counter has no register, ``ref_rst_n`` restarts it at 0, and ``MAP_DELAY``
+is added to the count after the synchronizer, so it does not change the
+Gray code. A faster ``ref_clk`` is outside the specification. Holding the
+core in reset during the wait is allowed, because ``rst_n`` does not
+disturb the counter, but it is slower: every clock gate opens in reset, and
+a bare top-level bench ran at 78 us of simulated time a second against 243
+idle.
+
+Tests
+~~~~~
+
+The new run ``references`` follows ``reset_axi`` in the top's list, which
+keeps twelve entries, and is the third run of the partition's list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Check
+   * - References
+     - All 256 tributaries take their reference from 256 single-slot
+       packets of one map whose frame base has bit 9 set. ``MAP_DELAY`` is
+       written from the bench's count so that the base lies in the middle
+       of its half, and the bench fails if its own base has the bit clear.
+       Rounds last 1,300 cycles, and the waiting tributaries read 2.75
+       words a round. At 1,150 cycles some queues overflowed and at 1,100
+       74 tributaries never started, because each partition's pacer falls
+       behind near one word in seven cycles while ingress writes.
+   * - Frame base
+     - One tributary a partition (locals 5, 21, 37 and 53, whose reference
+       bursts took entries other than 0) takes a packet at entry 3 of a map
+       whose base has bit 9 clear. At ``FILL_SHIFT`` 7, y must show the
+       start offset of 75 steps within one step.
+   * - Lengths
+     - Two rounds of 32 bursts, 200 cycles apart. In each burst every
+       partition takes an 8-slot packet and then a single-slot one, even
+       and odd locals swap sizes in the second round, and every tributary
+       must start on its packet and play it whole. A visit follows its own
+       commit, and at most the other commit of its burst or the last one
+       before it, which is always the other size. A length 4 slots or more
+       from the bench's moves y out of the start's window of 1 LSB, and 8
+       against 1 is 7.
+   * - Run entries
+     - Two blocks of 40 rounds in each partition of four to six cut bursts
+       of one word, the cut burst of a tributary that delivers seven words
+       of an 8-slot packet, a gap of 0 to 3 cycles (one more in the second
+       block) and a 4-slot packet of another tributary. Each of the 40
+       tributaries then takes a packet after a gap of four, whose 16 filler
+       words must all be 0xFFFFFFFF.
+
+``reset_ref`` now ends with ``check_count_high``: the four tributaries of
+``check_long_count`` keep their reference while the count runs to 2^18 plus
+1,000 with every increment at 0, then each takes one packet of a new map
+80 to 500 steps above its reference, which y must show within one step.
+
+Results
+~~~~~~~
+
+Each mutant was applied by hand to a copy of the RTL and run with the
+bench of f3a108c in Verilator, with the sign-off command's flags (top 23
+with that of 8f63652, whose ``reset_ref`` is the same). The sign-off
+runs below drew the same mutants and failed them in the same runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - First failure
+   * - Top 12
+     - ``references``
+     - Cycle 348143: tributary 5, y 293 against 202 to 225 for a packet of
+       a map whose frame base has bit 9 clear (tributaries 85, 165 and 245
+       likewise)
+   * - Top 23
+     - ``reset_ref``
+     - Cycle 1775331: tributary 62, y -254 against 208 to 232 for a transit
+       80 steps above the reference, past count 2^18 (and the other three)
+   * - Partition 30
+     - ``references``
+     - Cycle 365663: tributary 8 plays 33 AIS words and no data for its
+       8-slot packet in round 0 (72, 136 and 200 likewise)
+   * - Partition 107
+     - ``references``
+     - Cycle 382303: tributary 13 plays 32 AIS words and no data for its
+       8-slot packet in round 1 (77, 141 and 205 likewise)
+   * - Partition 31
+     - ``references``
+     - Tributaries 2, 66, 130 and 194 play word 5 of their aborted packet
+       among the gap fillers of the first block (``word 023fa55a, expected
+       packet 1641 word 0``)
+
+The same runs pass on release 2.0's RTL.
+
+``signoff run signoff/desync_part.toml -j 4 --only bench,coverage,mutants``
+on f3a108c, and the same for ``desync_top`` on 8f63652, whose bench
+differs only in the single block of run entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - All
+     - Control
+     - Survivors
+   * - ``desync_part``
+     - 99.08% (648 of 654)
+     - 98.59% (279 of 283)
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``desync_top``
+     - 99.21% (1,255 of 1,265)
+     - 98.68% (523 of 530)
+     - 29 of 30
+     - 18 of 20
+     - 25, control 91 and 94
+
+Both draws are the whole runs' draws. Top 25 and control 91 are proved
+equivalent (Equivalence proofs), and control 94 still needs a zero start
+state. The partition run on 8f63652 gave the same verdicts.
+
+Bench time
+~~~~~~~~~~
+
+The times are those of the sign-off bench check on four cores of a machine
+that other jobs loaded, so they compare only roughly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (9fa411d)
+     - After
+   * - ``reset_ref``
+     - 4 ms simulated, 26.3 s
+     - 14 ms, 98.4 s
+   * - ``reset_axi``, now followed by ``references``
+     - 656 us, 9.6 s
+     - 4 ms, 34.1 s
+   * - ``references`` in the partition's list
+     - none
+     - 3 ms, 25.4 s on 8f63652, 32.2 s with the two blocks of f3a108c
+       (21.4 s alone)
+
+The top's runs took 262 s in all against 178 s, most of the difference in
+``check_count_high``, whose wait runs at about 170 us of simulated time a
+second. The partition's list grows from two runs to three, 51 s in all.
+The mutants check repeats the runs of every mutant that the earlier runs
+do not catch. The partition's took 1,366 s on four cores (1,712 s on
+8f63652), and the top's 3,800 s against 39 minutes on six cores for the
+release 2.0 draw, because each survivor runs ``reset_ref`` to its end.
+
+Weaknesses
+~~~~~~~~~~
+
+- The wait of each waiting run was traced by hand. With one block of
+  rounds, entries 5, 6 and 7 saw waits of one parity only in some
+  partitions. With the second block, entry 0 still does in three
+  partitions, entry 7 in three and entry 6 in one. Every entry sees both
+  parities in some partition, so a mutant like 31 drawn in the partition
+  is caught, but one drawn in a single instance at the top may not be. An
+  idle frame behind the waiting run, to keep the clear schedule independent
+  of its push, was tried, and then no run waited at all.
+- The reference rounds are 13% longer than those at which queues
+  overflowed (1,150 cycles), a margin that a change to the pacer's
+  schedule could use up.
+- ``check_count_high`` costs most of the bench's time, and the mutants
+  check repeats it for each mutant.
