@@ -86,7 +86,6 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_axi +then=references",
-      "+test=reset_ref",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_xfer +then=tributaries",
       "+test=errors +then=buffers",
@@ -94,7 +93,8 @@
       "+test=snapshot +then=multi_commit",
       "+test=grants",
       "+test=cold_start +seeds=1,2,3",
-      "+test=loop_gap +seeds=1,2,3"
+      "+test=loop_gap +seeds=1,2,3",
+      "+test=reset_ref"
     ]
   },
   "spec": "doc/specification.rst",

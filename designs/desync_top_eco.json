@@ -85,7 +85,6 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core +then=reset_axi,references",
-      "+test=reset_ref",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_xfer +then=tributaries",
       "+test=errors +then=buffers",
@@ -94,7 +93,8 @@
       "+test=grants +then=egress_hold,gap_hold",
       "+test=cold_start +seeds=1,2,3",
       "+test=loop_gap +seeds=1,2,3",
-      "+test=cold_start +seeds=4,8,9"
+      "+test=cold_start +seeds=4,8,9",
+      "+test=reset_ref"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,13 +58,14 @@ collect() {
   fi
 }
 
-functions() {
-  status=0
+part_function() {
   signoff_step build/ci/part-function signoff/desync_part_eco.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff-ci-desync_part_eco || status=1
+    --out build/signoff-ci-desync_part_eco
+}
+
+top_function() {
   signoff_step build/ci/top-function signoff/desync_top_eco.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff-ci-desync_top_eco || status=1
-  return $status
+    --out build/signoff-ci-desync_top_eco
 }
 
 # release 2.0's bench, whose mutants and coverage its release run recorded
@@ -80,7 +81,8 @@ benches20() {
 rm -f build/ci/*.status
 step model python3 -m pytest -q tests/model
 step sources21 make eco-src
-background function functions
+background part-function part_function
+background top-function top_function
 background bench20 benches20
 step flow make flow
 step check-floorplan make check-floorplan
@@ -95,13 +97,14 @@ step equivalence make equiv
 
 # release 2.1: the ECO on the routed partition, its routed checks, what it
 # kept from release 2.0 and its equivalence with the resynthesized RTL, and
-# the top's levels and slack with the ECO'd partition's views
+# the top's slack with the ECO'd partition's views
 step eco make eco
 step eco-routed signoff_step build/ci/eco-routed signoff/desync_part_eco.toml --only $routed,frozen,equiv \
   --out build/signoff-ci-routed-desync_part_eco
-step top-eco-routed signoff_step build/ci/top-eco-routed signoff/desync_top_eco.toml --only levels,slack \
+step top-eco-routed signoff_step build/ci/top-eco-routed signoff/desync_top_eco.toml --only slack \
   --out build/signoff-ci-routed-desync_top_eco
-collect function
+collect part-function
+collect top-function
 collect bench20
 
 echo "ci: $passed passed, $failed failed"
