@@ -136,9 +136,10 @@ def step(state, x, settings, tributary_type_t1, pacer_ready=True):
     return new_state, release
 
 
-def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_type_t1, pacer_ready=True):
-    # release 2.0's visit; returns the new state and whether a word is released
+def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_type_t1, pacer_ready=True, queued=0):
+    # release 2.0's or 2.1's visit; returns the new state and whether a word is released
     t1 = 1 if tributary_type_t1 else 0
+    release_2_1 = settings.loop == "2.1"
 
     # commits since the last visit
     new = (write_pointer - state.wp_last) % 32
@@ -193,9 +194,13 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     # the packet's deviation. It does not ripple with the packets nor step
     # with their lengths. A slot being played still counts as used, so a
     # packet always fits below 31 words, and this centres the fill's excursion
-    # for every pattern within 0 to 31 words.
+    # for every pattern within 0 to 31 words. Release 2.1 takes off what the
+    # NCO has given and the pacer has not yet played (the credit as read and
+    # the tributary's requests that wait for their word), so that a held
+    # egress does not read as phase error.
+    owed = state.credit + queued if release_2_1 else 0
     taps_used = settings.taps
-    x = (fill - settings.fill_target) << settings.fill_shift
+    x = saturate((fill - owed - settings.fill_target) << settings.fill_shift, 16)
     taps = [x] + state.taps[:taps_used - 1] + [0] * (MAX_TAPS - taps_used)
     y_fill = prefilter(taps[:taps_used], settings.coef[:taps_used])
     correction = deviation * RATE_SCALE[t1] + age * AGE_SCALE[t1] - ((2 * longest - 1) << 12)
@@ -207,9 +212,12 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     else:
         run = 1 if ok and fill != 0 and -1 <= y <= 1 else 0
 
-    # pi filter
-    integral = saturate(state.integral + y, 32) if run else state.integral
-    proportional = y << settings.kp if fill != 0 else 0
+    # PI filter. With the age at its cap the age term no longer adds back the
+    # words due, so release 2.1 holds the integrator and drops the
+    # proportional term there, or a held egress in a gap would wind them.
+    frozen = release_2_1 and age == AGE_MAX
+    integral = saturate(state.integral + y, 32) if run and not frozen else state.integral
+    proportional = y << settings.kp if fill != 0 and not frozen else 0
     nominal = settings.nom_t1 if t1 else settings.nom_e1
     frequency = min(max(nominal + (integral >> settings.ki) + proportional, 0), (1 << PHASE_BITS) - 1)
     phase, credit, release = nco(state, frequency, pacer_ready)

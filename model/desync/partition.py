@@ -1,3 +1,5 @@
+import random
+from collections import deque
 from dataclasses import dataclass, field
 
 from .loop import LoopState, MAX_TAPS, MIN_TAPS, Transit, latency_deviation, sample, step, transit_step, visit_step
@@ -6,8 +8,15 @@ QUEUE_WORDS = 16
 FILLER_WORD = 0xFFFFFFFF
 TRIBUTARIES = 64
 GAP_RESTART = 8
-LOOPS = ("2.0", "1.1")
+LOOPS = ("2.0", "2.1", "1.1")
 REF_RESTART = 0x0A
+
+# pacer
+REQUEST_DEPTH = 16
+ROOM_ENTRIES = 6
+OUTPUT_DEPTH = 4
+POP_CYCLES = 8
+VISIT_CYCLES = 128
 
 
 @dataclass
@@ -31,9 +40,9 @@ class Settings:
         assert self.loop in LOOPS
         self.coef = [c if i < self.taps else 0 for i, c in enumerate(self.coef)]
         if self.kp is None:
-            self.kp = 11 if self.loop == "2.0" else 4
+            self.kp = 4 if self.loop == "1.1" else 11
         if self.ki is None:
-            self.ki = 5 if self.loop == "2.0" else 10
+            self.ki = 10 if self.loop == "1.1" else 5
 
     def is_t1(self, trib):
         word = self.type_hi if trib >= 32 else self.type_lo
@@ -58,7 +67,7 @@ class Settings:
     def write(self, address, value):
         value &= 0xFFFFFFFF
         fields = self.fields()
-        if address == REF_RESTART and self.loop == "2.0":
+        if address == REF_RESTART and self.loop != "1.1":
             self.epoch ^= 1
         elif address in fields:
             name, mask = fields[address]
@@ -119,9 +128,87 @@ class PartitionCounters:
     aborted: int = 0
 
 
+@dataclass
+class Request:
+    trib: int
+    ais: bool
+    take: bool
+
+
+class RequestQueue:
+    # The pacer's request queue seen from one tributary, stepped over its
+    # visit interval of 128 cycles. The interval's other 63 visits come every
+    # second cycle and add a request (None) while the rest of the partition
+    # has credit and the queue has room. One request pops at a time, every
+    # POP_CYCLES or a cycle later when its payload bank is written, drawn at
+    # random so that the pops do not lock to the order of the visits, into an
+    # output queue of four words that the egress empties a word a cycle unless
+    # it is held.
+
+    def __init__(self, others=0.0, seed=0):
+        self.entries = deque()
+        self.others = others
+        self.waiting = 0.0
+        self.output = 0
+        self.busy = 0
+        self.banks = random.Random(seed)
+
+    def room(self):
+        return len(self.entries) <= ROOM_ENTRIES
+
+    def owed(self, trib):
+        return sum(1 for entry in self.entries if entry is not None and entry.trib == trib and entry.take)
+
+    def push(self, trib, ais, take):
+        assert len(self.entries) < REQUEST_DEPTH
+        self.entries.append(Request(trib, ais, take))
+
+    def advance(self, held=False, full=False):
+        # returns the requests of sourced tributaries popped in the interval
+        # A queue held full stands for a hold long enough to pass the room:
+        # the output queue is full and other requests fill the queue past it.
+        if full:
+            while self.room():
+                self.entries.append(None)
+            self.output = OUTPUT_DEPTH
+        self.waiting += self.others
+
+        # a free egress and few requests: every one pops within the interval
+        if not held and (len(self.entries) + self.waiting) * (POP_CYCLES + 1) + self.busy < VISIT_CYCLES:
+            self.waiting -= int(self.waiting)
+            popped = [entry for entry in self.entries if entry is not None]
+            self.entries.clear()
+            self.output = 0
+            self.busy = 0
+            return popped
+
+        # a held egress with its output queue full and no request to take in
+        if held and self.output == OUTPUT_DEPTH and (self.waiting < 1 or not self.room()):
+            self.busy = max(self.busy - VISIT_CYCLES, 0)
+            return []
+
+        popped = []
+        for cycle in range(VISIT_CYCLES):
+            if cycle and cycle % 2 == 0 and self.waiting >= 1 and self.room():
+                self.entries.append(None)
+                self.waiting -= 1
+            if not held and self.output:
+                self.output -= 1
+            if self.busy:
+                self.busy -= 1
+            if not self.busy and self.entries and self.output < OUTPUT_DEPTH:
+                entry = self.entries.popleft()
+                if entry is not None:
+                    popped.append(entry)
+                self.busy = POP_CYCLES + self.banks.getrandbits(1)
+                self.output += 1
+        return popped
+
+
 class Partition:
-    def __init__(self, settings=None):
+    def __init__(self, settings=None, requests=None):
         self.settings = settings or Settings()
+        self.requests = requests
         self.queues = [TributaryQueue() for _ in range(TRIBUTARIES)]
         self.loops = [LoopState() for _ in range(TRIBUTARIES)]
         self.deviation = [0] * TRIBUTARIES
@@ -157,7 +244,7 @@ class Partition:
         queue.expected = (seq + 1) & 0xFFFF
         queue.started = True
         if not fits:
-            if self.settings.loop == "2.0":
+            if self.settings.loop != "1.1":
                 self.transit[trib].rtog ^= 1
             return False
 
@@ -189,30 +276,53 @@ class Partition:
     def read(self, address):
         return self.settings.read(address)
 
-    def visit(self, trib, pacer_ready=True):
+    def visit(self, trib, pacer_ready=True, queued=None):
+        # Without a request queue a release plays its word at once. With one,
+        # the release waits in it for room and its word for a pop (drain),
+        # and queued, the tributary's requests that wait, defaults to its count.
         settings = self.settings
         queue = self.queues[trib]
         fill = queue.fill()
+        requests = self.requests
+        if requests is not None:
+            pacer_ready = pacer_ready and requests.room()
+            if queued is None:
+                queued = requests.owed(trib)
         if settings.loop == "1.1":
             x = sample(fill, self.deviation[trib], settings.fill_target, settings.fill_shift)
             state, release = step(self.loops[trib], x, settings, settings.is_t1(trib), pacer_ready)
             run = 1
         else:
             state, release = visit_step(self.loops[trib], fill, queue.write, self.transit[trib], settings.epoch,
-                                        settings, settings.is_t1(trib), pacer_ready)
+                                        settings, settings.is_t1(trib), pacer_ready, queued or 0)
             run = state.run
         self.loops[trib] = state
         self.visits[trib] += 1
 
-        # a waiting tributary plays ais, and its queue is read all the same
+        # A waiting tributary plays AIS, and its queue is read all the same if
+        # the visit found it not empty, so that a packet that commits later
+        # keeps its first word for the start.
         if release:
-            if run:
-                word, underflow = queue.play()
-                self.counters.underflow += underflow
+            take = run or fill != 0
+            if requests is None:
+                self.play(trib, not run, take)
             else:
-                if queue.fill():
-                    queue.play()
-                word = FILLER_WORD
-            self.played[trib].append(word)
+                requests.push(trib, not run, take)
         return state.s0_row(), state.s1_row()
+
+    def play(self, trib, ais, take):
+        queue = self.queues[trib]
+        word = FILLER_WORD
+        if take and queue.fill():
+            word, _ = queue.play()
+            if ais:
+                word = FILLER_WORD
+        elif not ais:
+            self.counters.underflow += 1
+        self.played[trib].append(word)
+
+    def drain(self, held=False, full=False):
+        # the pacer over one visit interval
+        for request in self.requests.advance(held, full):
+            self.play(request.trib, request.ais, request.take)
 
