@@ -298,14 +298,17 @@ ci:
 cases:
 	python3 model/gen_cases.py
 
-# The model's loop over the acceptance matrix of release 2.0 from a cold
-# start, on JOBS processes; it fails when any case fails. LOOP=1.1 runs the
-# same matrix on release 1.1's loop. Outside ci, which runs the short set.
+# The model's loop over the acceptance matrix from a cold start, on JOBS
+# processes, and the same matrix with the pacer without room at HOLD of the
+# visits and at 30%, with holds against the queue's headroom and in a gap; it
+# fails when any case fails. LOOP=2.1 and LOOP=1.1 run the other releases'
+# loops. Outside ci, which runs the short set.
 LOOP ?= 2.0
 JOBS ?= 4
+HOLD ?= 0.3
 loop-model-run:
 	@mkdir -p $(BUILD)/loop
-	python3 model/loop_run.py --loop $(LOOP) -j $(JOBS) > $(BUILD)/loop/loop_run_$(LOOP).log 2>&1; \
+	python3 model/loop_run.py --loop $(LOOP) --holds $(HOLD) -j $(JOBS) > $(BUILD)/loop/loop_run_$(LOOP).log 2>&1; \
 	  status=$$?; cat $(BUILD)/loop/loop_run_$(LOOP).log; exit $$status
 
 # the project's own sign-off checks

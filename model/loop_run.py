@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import math
 import multiprocessing
 import random
@@ -10,7 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from desync import REF_RESTART, Partition, Settings  # noqa: E402
+from desync import REF_RESTART, Partition, RequestQueue, Settings  # noqa: E402
 import loop_design  # noqa: E402
 from loop_design import TAPS, VISIT_HZ  # noqa: E402
 
@@ -39,6 +40,13 @@ EVENT_AT = 0.5
 GAP = 0.05
 INVALID = 0.002
 
+# egress holds
+HOLD_FRACTION = 0.3
+GAP_HOLD_US = 2000
+LONG_HOLD_US = 500
+OTHER_TRIBUTARIES = 63
+COLD_FRACTIONS = (0.0, 0.05, 0.1, 0.2, 0.3)
+
 
 @dataclass
 class Case:
@@ -57,6 +65,19 @@ class Case:
     seed: int = None
     judged: tuple = None
     origin_step: int = None
+    hold: float = 0.0
+    hold_us: float = 0.0
+    hold_at: float = None
+    drops: bool = False
+
+    def label(self):
+        # the name without its holds seeds the source, so a case meets the same packets with and without them
+        label = self.name
+        if self.hold_us:
+            label += f", hold {self.hold_us:.0f} us ({self.hold_us * 1e-6 * RATES[self.kind]:.2f} words)"
+        if self.hold:
+            label += f", holds {self.hold:.0%}"
+        return label
 
 
 class Source:
@@ -152,7 +173,11 @@ def window_means(values, window):
 
 
 def simulate(case):
-    rng = random.Random(f"{SEED if case.seed is None else case.seed}:{case.name}:{case.loop}")
+    # release 2.1 meets release 2.0's packets and holds
+    seed = SEED if case.seed is None else case.seed
+    sources = "2.0" if case.loop == "2.1" else case.loop
+    key = f"{seed}:{case.name}:{sources}"
+    rng = random.Random(key)
     source = Source(case, rng)
     source.new_arrival_origin = rng.getrandbits(32)
     settings = Settings(taps=TAPS, loop=case.loop, type_lo=1 if case.kind == "T1" else 0)
@@ -160,14 +185,33 @@ def simulate(case):
         settings.kp = case.kp
     if case.ki is not None:
         settings.ki = case.ki
-    partition = Partition(settings)
+    # random holds stand for the other tributaries' requests themselves
+    others = 0.0 if case.hold else OTHER_TRIBUTARIES * RATES[case.kind] / VISIT_HZ
+    partition = Partition(settings, RequestQueue(others))
     queue = partition.queues[0]
+    requests = partition.requests
     counters = partition.counters
     release_1_1 = case.loop == "1.1"
 
     packets = source.packets()
     arrival, *packet = next(packets)
     deviation = 0.0
+
+    # Random holds leave the pacer without room at the given fraction of the
+    # visits, and a hold of a given length starts at the event or, in a gap
+    # case, at the last packet before the gap.
+    holds = random.Random(f"hold:{seed}:{case.hold}:{case.name}") if case.hold else None
+    hold_visits = round(case.hold_us * 1e-6 * VISIT_HZ)
+    hold_from = None
+    if case.event == "hold":
+        # the hold ends one visit after a packet arrives, the worst phase for the queue's headroom
+        twin_rng = random.Random(key)
+        twin = Source(case, twin_rng)
+        twin.new_arrival_origin = twin_rng.getrandbits(32)
+        start = twin.event_at if case.hold_at is None else case.hold_at
+        due = next(a for a, *_ in twin.packets() if a >= start + case.hold_us * 1e-6)
+        hold_from = math.ceil(due * VISIT_HZ) - hold_visits + 1
+    held_visits = 0
     restart_write = source.event_at + INVALID if case.event == "reference" else math.inf
 
     # the top restarts the references when the timing reference turns valid
@@ -193,13 +237,22 @@ def simulate(case):
                 deviation = words_late
                 commits.append((n, departure))
             arrival, *packet = next(packets)
+            if hold_visits and case.event == "gap" and departure < source.event_at <= packet[0]:
+                hold_from = n
         if t >= restart_write:
             partition.write(REF_RESTART, 0)
             restart_write = math.inf
 
         fill = queue.fill()
         underflow = counters.underflow
+        held_visits += not requests.room()
         partition.visit(0)
+        if holds:
+            held = full = holds.random() < case.hold
+        else:
+            held = hold_from is not None and hold_from <= n < hold_from + hold_visits
+            full = False
+        partition.drain(held, full)
         if counters.underflow != underflow:
             underflows.append(n)
         state = partition.loops[0]
@@ -210,7 +263,11 @@ def simulate(case):
         if n & 0xFFFF == 0:
             partition.played[0].clear()
 
-    return judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commits, underflows, overflows)
+    case, figures, checks = judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commits, underflows,
+                                  overflows, hold_from)
+    if case.hold:
+        figures["no room %"] = held_visits / case.visits * 100
+    return case, figures, checks
 
 
 def tail_figures(source, frequencies, first, last):
@@ -238,7 +295,8 @@ def visit_at(seconds):
     return int(seconds * VISIT_HZ)
 
 
-def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commits, underflows, overflows):
+def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commits, underflows, overflows,
+          hold_from=None):
     visits = case.visits
     scale = visits / VISITS
     tail = max(visit_at(TAIL * scale), WINDOW)
@@ -288,12 +346,15 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
     if case.event == "gap":
         gap_start = max(n for n, departure in commits if departure < source.event_at)
         refill = min(n for n, departure in commits if departure >= source.event_at + GAP)
-        resumed = next(n for n in range(refill, visits) if runs[n])
+        resumed = next((n for n in range(refill, visits) if runs[n]), None)
         settled = sum(frequencies[gap_start - tail:gap_start]) / tail
         during = sum(frequencies[gap_start:refill]) / (refill - gap_start)
         held = frequencies[refill - 1]
         figures["gap rate ppm"] = (during / settled - 1) * 1e6
         figures["held ppm"] = (held / settled - 1) * 1e6
+        figures["resumed ms"] = None if resumed is None else (resumed - refill) / VISIT_HZ * 1e3
+        checks["resumed"] = resumed is not None
+        resumed = visits if resumed is None else resumed
         figures["underflow"] = len([n for n in underflows if not gap_start <= n <= resumed])
         figures["overflow"] = len([n for n in overflows if n >= start])
         figures["waits"] = len([n for n in waits if not gap_start <= n <= resumed])
@@ -363,6 +424,30 @@ def judge(case, source, settings, phases, frequencies, runs, ref_ok, late, commi
         checks["overshoot"] = abs(overshoot - design_overshoot) <= STEP_TOLERANCE * design_overshoot
         checks["settle"] = abs(settle - design_settle) <= STEP_TOLERANCE * design_settle
         checks["b"] = len([n for n in underflows + overflows if n >= start]) == 0 and not waits
+        return case, figures, checks
+
+    if case.event == "hold":
+        # The egress holds the pacer's pops. Under the queue's headroom nothing
+        # may drop and the played rate may not follow the hold; past it the
+        # next packet drops and its event takes the reference anew.
+        window = visit_at(GAP * scale)
+        settled = sum(frequencies[max(hold_from - tail, 0):hold_from]) / min(hold_from, tail)
+        during = sum(frequencies[hold_from:hold_from + window]) / window
+        drops = [n for n in overflows if n >= hold_from]
+        lost = next((n for n in range(hold_from, visits) if not ref_ok[n]), None)
+        taken = None if lost is None else next((n for n in range(lost, visits) if ref_ok[n]), None)
+        figures["hold rate ppm"] = (during / settled - 1) * 1e6
+        figures["first drop us"] = (drops[0] - hold_from) / VISIT_HZ * 1e6 if drops else None
+        figures["re-taken"] = None if taken is None else (taken - hold_from) / VISIT_HZ * 1e3
+        figures["fill"] = fill_band(means, target, visits - tail, visits)
+        checks["settled"] = figures["fill"] <= FILL_BAND
+        if case.drops:
+            # judged as a sequence restart is
+            checks["drop"] = bool(drops) and taken is not None
+        else:
+            checks["b"] = figures["underflow"] == 0 and figures["overflow"] == 0 and not waits
+            checks["hold rate"] = abs(figures["hold rate ppm"]) <= GAP_RATE_PPM
+            checks["c"] = abs(ppm) <= RATE_PPM
         return case, figures, checks
 
     raise ValueError(case.event)
@@ -438,6 +523,97 @@ def origin(loop, kp=None, ki=None):
     return cases
 
 
+def with_hold(cases, fraction=0.0, burst_us=0.0, burst_at=None):
+    # A burst turns a plain case into a hold case and holds a gap case's
+    # egress from the gap's start. Other cases keep no burst.
+    held = []
+    for case in cases:
+        case = dataclasses.replace(case, hold=fraction)
+        if burst_us and case.event in ("", "hold"):
+            case = dataclasses.replace(case, event="hold", hold_us=burst_us, hold_at=burst_at)
+        elif burst_us and case.event == "gap":
+            case = dataclasses.replace(case, hold_us=burst_us)
+        held.append(case)
+    return held
+
+
+def headroom(loop, kp=None, ki=None, fill_target=16):
+    # Holds of the egress against the queue's headroom at deviation 0. The
+    # fill before a longest packet is about 15.5 - L words, and the packet
+    # fits while that fill is at most 32 - 2 L, so a hold of 15.5 - L words
+    # never drops and one of 17 - L drops at every phase of the nco.
+    cases = []
+    for kind, ppm in (("E1", 50), ("T1", -32)):
+        for pattern in ("1", "8"):
+            slots = max(PATTERNS[pattern])
+            lengths = (fill_target - 0.5 - slots - 0.25, fill_target + 1 - slots + 0.25,
+                       LONG_HOLD_US * 1e-6 * RATES[kind])
+            for length in lengths:
+                us = length / RATES[kind] * 1e6
+                name = f"{kind} {ppm:+d} ppm, packets {pattern}, deviation 0"
+                cases.append(Case(name, pattern, kind, ppm, False, "hold", loop=loop, kp=kp, ki=ki, hold_us=us,
+                                  drops=length > fill_target - 0.5 - slots))
+    return cases
+
+
+def holds(loop, fractions, kp=None, ki=None):
+    # the acceptance matrix at each fraction of visits without room, the
+    # headroom's holds and holds that start a 50 ms gap
+    cases = []
+    for fraction in fractions:
+        cases += with_hold(matrix(loop, kp, ki), fraction)
+    cases += headroom(loop, kp, ki)
+    for kind, ppm in (("E1", 50), ("T1", -32)):
+        name = f"{kind} {ppm:+d} ppm, packets 1, deviation 0, 50 ms gap"
+        cases.append(Case(name, "1", kind, ppm, False, "gap", loop=loop, kp=kp, ki=ki, hold_us=GAP_HOLD_US))
+    return cases
+
+
+def cold_start_run(arguments):
+    import gen_cases
+
+    t1, ppm, seed, loop, hold = arguments
+    integrals, outputs = gen_cases.cold_start_run(t1, ppm, 1, 0, seed, loop, hold)
+    return arguments, integrals, outputs
+
+
+def cold_start(loop, fractions, jobs, out=print):
+    # The bench's cold start at each fraction of visits without room: the
+    # bands over the model's 256 source phases and the share of phases whose
+    # last visit lies outside the case file's bands as the bench checks them
+    # (I >>> KI widened by half its band, y as it is).
+    import gen_cases
+
+    kinds = [(0, 50), (0, -50), (1, 32), (1, -32)]
+    bands = {}
+    for line in (gen_cases.CASES / "cold_start.txt").read_text().splitlines():
+        if not line.startswith("#"):
+            t1, ppm, _, _, low, high, y_low, y_high = map(int, line.split())
+            bands[t1, ppm] = (low, high, y_low, y_high)
+    runs = [(t1, ppm, seed, loop, hold) for hold in fractions for t1, ppm in kinds
+            for seed in range(gen_cases.COLD_SEEDS)]
+    results = {}
+    with multiprocessing.Pool(jobs) as pool:
+        for (t1, ppm, seed, _, hold), integrals, outputs in pool.imap(cold_start_run, runs, chunksize=8):
+            results.setdefault((hold, t1, ppm), []).append((integrals, outputs))
+    for hold in fractions:
+        passing = 1.0
+        for t1, ppm in kinds:
+            low, high, y_low, y_high = bands[t1, ppm]
+            slack = (high - low) // 2
+            phases = results[hold, t1, ppm]
+            outside = sum(1 for integrals, outputs in phases
+                          if not low - slack <= integrals[-1] <= high + slack or not y_low <= outputs[-1] <= y_high)
+            share = outside / len(phases)
+            passing *= (1 - share) ** 4
+            out(f"loop {loop}, {'T1' if t1 else 'E1'} {ppm:+d} ppm, holds {hold:.0%}: "
+                f"I >>> KI {min(min(i) for i, _ in phases)} to {max(max(i) for i, _ in phases)}, "
+                f"y {min(min(y) for _, y in phases)} to {max(max(y) for _, y in phases)} "
+                f"(case file {low} to {high}, {y_low} to {y_high}), "
+                f"last visit outside the bench's bands at {share:.1%} of the phases")
+        out(f"loop {loop}, holds {hold:.0%}: a run of 16 tributaries fails at {1 - passing:.0%} of its seeds")
+
+
 def line(case, figures, checks):
     def value(v):
         if v is None:
@@ -449,12 +625,17 @@ def line(case, figures, checks):
     text = ", ".join(f"{key} {value(v)}" for key, v in figures.items())
     failed = [key for key, ok in checks.items() if not ok]
     verdict = "PASS" if not failed else "FAIL (" + " ".join(failed) + ")"
-    return f"{case.name}: {text}: {verdict}", not failed
+    return f"{case.label()}: {text}: {verdict}", not failed
 
 
 def run_case(case):
+    # A case that cannot be judged fails. StopIteration in particular must not
+    # reach the pool, whose iterator it would end without a word.
     began = time.time()
-    case, figures, checks = simulate(case)
+    try:
+        case, figures, checks = simulate(case)
+    except Exception as error:
+        return case, {"error": f"{type(error).__name__} {error}"}, {"judged": False}, time.time() - began
     if case.judged:
         checks = {key: ok for key, ok in checks.items() if key in case.judged}
     return case, figures, checks, time.time() - began
@@ -463,7 +644,7 @@ def run_case(case):
 def main():
     global SEED
     parser = argparse.ArgumentParser()
-    parser.add_argument("--loop", choices=("2.0", "1.1"), default="2.0")
+    parser.add_argument("--loop", choices=("2.0", "2.1", "1.1"), default="2.0")
     parser.add_argument("--short", action="store_true")
     parser.add_argument("--floor", action="store_true", help="cases judged at the detector's noise floor")
     parser.add_argument("--margin", type=int, metavar="SEEDS", help="8 and 7,8,6 slots at random deviation")
@@ -473,9 +654,21 @@ def main():
     parser.add_argument("--kp", type=int)
     parser.add_argument("--ki", type=int)
     parser.add_argument("--only", help="run the cases whose name contains this text")
+    parser.add_argument("--hold", type=float, default=0.0, metavar="FRACTION",
+                        help="pacer without room at this random fraction of the visits")
+    parser.add_argument("--hold-burst", type=float, default=0.0, metavar="US",
+                        help="egress held this long, in plain cases after --hold-at and in gap cases from the gap")
+    parser.add_argument("--hold-at", type=float, metavar="S", help="time after which a held plain case ends its hold")
+    parser.add_argument("--holds", type=float, nargs="?", const=HOLD_FRACTION, metavar="FRACTION",
+                        help="the matrix and its hold cases, at this fraction and at 30%%")
+    parser.add_argument("--cold-start", type=float, nargs="*", metavar="FRACTION",
+                        help="the bench's cold start at these fractions of visits without room")
     arguments = parser.parse_args()
 
     SEED = arguments.seed
+    if arguments.cold_start is not None:
+        cold_start(arguments.loop, arguments.cold_start or COLD_FRACTIONS, arguments.jobs)
+        return 0
     if arguments.margin:
         cases = margin(arguments.loop, arguments.kp, arguments.ki, arguments.margin)
     elif arguments.origin:
@@ -483,8 +676,13 @@ def main():
     else:
         cases = (short if arguments.short else floor if arguments.floor else matrix)(arguments.loop, arguments.kp,
                                                                                      arguments.ki)
+    if arguments.holds is not None:
+        fractions = sorted({arguments.holds, HOLD_FRACTION})
+        cases += holds(arguments.loop, fractions, arguments.kp, arguments.ki)
+    if arguments.hold or arguments.hold_burst:
+        cases = with_hold(cases, arguments.hold, arguments.hold_burst, arguments.hold_at)
     if arguments.only:
-        cases = [case for case in cases if arguments.only in case.name]
+        cases = [case for case in cases if arguments.only in case.label()]
     settings = Settings(taps=TAPS, loop=arguments.loop)
     kp = settings.kp if arguments.kp is None else arguments.kp
     ki = settings.ki if arguments.ki is None else arguments.ki
@@ -492,13 +690,31 @@ def main():
           flush=True)
 
     began = time.time()
-    failures = 0
+    passes = 0
+    verdicts = {}
     with multiprocessing.Pool(arguments.jobs) as pool:
         for case, figures, checks, seconds in pool.imap(run_case, cases):
             text, ok = line(case, figures, checks)
-            failures += not ok
+            passes += ok
+            verdicts[case.label()] = checks
             print(f"{text} [{seconds:.0f} s]", flush=True)
-    print(f"loop {arguments.loop}: {len(cases) - failures} of {len(cases)} cases pass, {failures} fail, "
+
+    # a case with holds passes every criterion that it passes without them
+    lost = 0
+    for case in cases:
+        twin = verdicts.get(case.name)
+        if case.label() == case.name or twin is None:
+            continue
+        checks = verdicts[case.label()]
+        missed = [key for key, ok in checks.items() if key in twin and twin[key] and not ok]
+        if missed:
+            lost += 1
+            print(f"{case.label()}: misses {' '.join(missed)}, which it passes without holds")
+    if lost:
+        print(f"loop {arguments.loop}: {lost} cases with holds miss a criterion that they pass without them")
+
+    failures = len(cases) - passes
+    print(f"loop {arguments.loop}: {passes} of {len(cases)} cases pass, {failures} fail, "
           f"{time.time() - began:.0f} s: {'PASS' if failures == 0 else 'FAIL'}")
     return 1 if failures else 0
 
