@@ -62,11 +62,12 @@ def cold_start_band(t1, ppm, slots, jitter_words, seed):
     return min(integrals), max(integrals), min(outputs), max(outputs)
 
 
-def cold_start_run(t1, ppm, slots, jitter_words, seed, loop="2.0", hold=0.0):
+def cold_start_run(t1, ppm, slots, jitter_words, seed, loop="2.0", hold=0.0, pattern=None):
     # I >>> KI and y over the last quarter; hold leaves the pacer without room
-    # at that random fraction of the visits
+    # at that random fraction of the visits, and pattern at the visits that it
+    # marks with 1
     settings = Settings(taps=TAPS, type_lo=1 if t1 else 0, loop=loop, **COLD_SETTINGS)
-    partition = Partition(settings, RequestQueue() if hold else None)
+    partition = Partition(settings, RequestQueue() if hold or pattern else None)
     holds = random.Random(f"hold:{seed}:{hold}")
     nominal = partition.settings.nom_t1 if t1 else partition.settings.nom_e1
     period = 2 * slots * 128 * 2**28 / nominal / (1 + ppm * 1e-6)
@@ -86,7 +87,10 @@ def cold_start_run(t1, ppm, slots, jitter_words, seed, loop="2.0", hold=0.0):
             arrival += period
             delay = rng.uniform(0, COLD_LATE_CYCLES)
         s0, _ = partition.visit(0)
-        if hold:
+        if pattern:
+            held = visit + 1 < len(pattern) and pattern[visit + 1]
+            partition.drain(held, held)
+        elif hold:
             held = holds.random() < hold
             partition.drain(held, held)
         if visit >= COLD_VISITS * 3 // 4:

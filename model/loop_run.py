@@ -572,17 +572,31 @@ def holds(loop, fractions, kp=None, ki=None):
 def cold_start_run(arguments):
     import gen_cases
 
-    t1, ppm, seed, loop, hold = arguments
-    integrals, outputs = gen_cases.cold_start_run(t1, ppm, 1, 0, seed, loop, hold)
+    t1, ppm, seed, loop, hold, pattern = arguments
+    integrals, outputs = gen_cases.cold_start_run(t1, ppm, 1, 0, seed, loop, hold, pattern)
     return arguments, integrals, outputs
 
 
-def cold_start(loop, fractions, jobs, out=print):
-    # The bench's cold start at each fraction of visits without room: the
-    # bands over the model's 256 source phases and the share of phases whose
-    # last visit lies outside the case file's bands as the bench checks them
-    # (I >>> KI widened by half its band, y as it is).
+def read_pattern(path):
+    # one 0 or 1 a visit, 1 where the pacer had no room
+    pattern = []
+    for line in Path(path).read_text().splitlines():
+        line = line.split("#")[0].strip()
+        if line:
+            pattern.append(int(line) != 0)
+    return pattern
+
+
+def cold_start(loop, fractions, jobs, pattern=None, out=print):
+    # The bench's cold start at each fraction of visits without room, or with
+    # the pattern of held visits that the testbench recorded: the bands over
+    # the model's 256 source phases and the share of phases whose last visit
+    # lies outside the case file's bands as the bench checks them (I >>> KI
+    # widened by half its band, y as it is).
     import gen_cases
+
+    if pattern:
+        fractions = [sum(pattern) / len(pattern)]
 
     kinds = [(0, 50), (0, -50), (1, 32), (1, -32)]
     bands = {}
@@ -590,11 +604,11 @@ def cold_start(loop, fractions, jobs, out=print):
         if not line.startswith("#"):
             t1, ppm, _, _, low, high, y_low, y_high = map(int, line.split())
             bands[t1, ppm] = (low, high, y_low, y_high)
-    runs = [(t1, ppm, seed, loop, hold) for hold in fractions for t1, ppm in kinds
+    runs = [(t1, ppm, seed, loop, hold, pattern) for hold in fractions for t1, ppm in kinds
             for seed in range(gen_cases.COLD_SEEDS)]
     results = {}
     with multiprocessing.Pool(jobs) as pool:
-        for (t1, ppm, seed, _, hold), integrals, outputs in pool.imap(cold_start_run, runs, chunksize=8):
+        for (t1, ppm, seed, _, hold, _), integrals, outputs in pool.imap(cold_start_run, runs, chunksize=8):
             results.setdefault((hold, t1, ppm), []).append((integrals, outputs))
     for hold in fractions:
         passing = 1.0
@@ -606,12 +620,13 @@ def cold_start(loop, fractions, jobs, out=print):
                           if not low - slack <= integrals[-1] <= high + slack or not y_low <= outputs[-1] <= y_high)
             share = outside / len(phases)
             passing *= (1 - share) ** 4
-            out(f"loop {loop}, {'T1' if t1 else 'E1'} {ppm:+d} ppm, holds {hold:.0%}: "
+            out(f"loop {loop}, {'T1' if t1 else 'E1'} {ppm:+d} ppm, holds {hold:.1%}{' replayed' if pattern else ''}: "
                 f"I >>> KI {min(min(i) for i, _ in phases)} to {max(max(i) for i, _ in phases)}, "
                 f"y {min(min(y) for _, y in phases)} to {max(max(y) for _, y in phases)} "
                 f"(case file {low} to {high}, {y_low} to {y_high}), "
                 f"last visit outside the bench's bands at {share:.1%} of the phases")
-        out(f"loop {loop}, holds {hold:.0%}: a run of 16 tributaries fails at {1 - passing:.0%} of its seeds")
+        out(f"loop {loop}, holds {hold:.1%}{' replayed' if pattern else ''}: a run of 16 tributaries fails at "
+            f"{1 - passing:.0%} of its seeds")
 
 
 def line(case, figures, checks):
@@ -663,11 +678,14 @@ def main():
                         help="the matrix and its hold cases, at this fraction and at 30%%")
     parser.add_argument("--cold-start", type=float, nargs="*", metavar="FRACTION",
                         help="the bench's cold start at these fractions of visits without room")
+    parser.add_argument("--hold-file", metavar="FILE",
+                        help="the cold start with the pacer without room at the visits marked 1 in FILE")
     arguments = parser.parse_args()
 
     SEED = arguments.seed
-    if arguments.cold_start is not None:
-        cold_start(arguments.loop, arguments.cold_start or COLD_FRACTIONS, arguments.jobs)
+    if arguments.cold_start is not None or arguments.hold_file:
+        pattern = read_pattern(arguments.hold_file) if arguments.hold_file else None
+        cold_start(arguments.loop, arguments.cold_start or COLD_FRACTIONS, arguments.jobs, pattern)
         return 0
     if arguments.margin:
         cases = margin(arguments.loop, arguments.kp, arguments.ki, arguments.margin)

@@ -165,13 +165,17 @@ class RequestQueue:
 
     def advance(self, held=False, full=False):
         # returns the requests of sourced tributaries popped in the interval
-        # A queue held full stands for a hold long enough to pass the room:
-        # the output queue is full and other requests fill the queue past it.
-        if full:
-            while self.room():
-                self.entries.append(None)
-            self.output = OUTPUT_DEPTH
         self.waiting += self.others
+
+        # A queue held full stands for a hold that passes the room within the
+        # interval: the requests already queued pop, as the testbench sees in
+        # its loop runs, and those of other tributaries then fill the queue
+        # and the output queue.
+        if full:
+            popped = [entry for entry in self.entries if entry is not None]
+            self.entries = deque([None] * (ROOM_ENTRIES + 1))
+            self.output = OUTPUT_DEPTH
+            return popped
 
         # a free egress and few requests: every one pops within the interval
         if not held and (len(self.entries) + self.waiting) * (POP_CYCLES + 1) + self.busy < VISIT_CYCLES:

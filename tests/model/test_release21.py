@@ -160,16 +160,22 @@ def test_other_tributaries_fill_a_held_queue_to_its_room():
     assert requests.room() and requests.output == 0
 
 
-def test_queue_held_full_leaves_no_room_and_pops_nothing():
+def test_queue_held_full_pops_what_waits_and_leaves_no_room():
     partition = fast_partition()
     partition.receive(0, 1, [0] * 2)
     partition.visit(0)
     partition.drain(held=True, full=True)
-    assert not partition.requests.room() and partition.played[0] == []
+    assert not partition.requests.room() and partition.played[0] == [0]
     partition.visit(0)
-    assert partition.loops[0].credit == 1
+    assert partition.loops[0].credit == 1 and partition.requests.owed(0) == 0
+    partition.drain(held=True, full=True)
+    partition.visit(0)
+    assert partition.loops[0].credit == 2 and partition.played[0] == [0]
     partition.drain()
-    assert partition.played[0] == [0] and partition.requests.room()
+    partition.visit(0)
+    assert partition.requests.owed(0) == 1 and partition.loops[0].credit == 2
+    partition.drain()
+    assert partition.played[0] == [0, 0] and partition.requests.room()
 
 
 def test_waiting_request_that_finds_the_queue_empty_plays_ais_without_underflow():
