@@ -463,3 +463,412 @@ the pacer is always ready, so a pacer held by egress was not run. No other
 pair of gains was run on revision C. The RTL was not simulated against the
 model, and it does not yet follow revision C: the bench's cases
 (``tests/cases``) are regenerated from it. The freeze in the gap was not tried. The short set in ``tests/model`` passes on revision C.
+
+Release 2.1
+-----------
+
+Release 2.1's detector takes the NCO's phase instead of the fill. The
+sample is x = sat16((fill - owed - ``FILL_TARGET``) << ``FILL_SHIFT``),
+where owed is the tributary's credit as read from S1 at the visit, before
+the visit's carry and release, plus its releases that wait in the pacer's
+request queue and will take a word. While the age is at its cap of 1,023
+visits the integrator holds and the proportional term is 0. The run and
+wait decisions, the stuck rule and the proportional term's enable keep the
+fill. The model selects this loop with ``Settings(loop="2.1")`` or
+``--loop 2.1``. x saturates to 16 bits in both releases. At release 2.0's
+reset settings x stays within +-256, and at any setting within -8,064 to
++4,096 (fill 0 to 32, target at most 63, shift at most 7), so the
+saturation never acts on release 2.0.
+
+Pacer and holds in the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition given a request queue releases into it and plays a word only
+when the request pops. The queue follows ``playout_pacer``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+   * - Request queue
+     - 16 entries, room while at most 6 wait
+   * - Pops
+     - one in flight, every 8 cycles, or 9 when the payload bank is written
+       (drawn at random, half the time)
+   * - Output queue
+     - 4 words, emptied at a word a cycle unless the egress is held
+   * - Other tributaries
+     - 63 at the nominal rate of the case's type, one request a visit at
+       most, while they have credit and the queue has room
+
+Without holds every request pops before the tributary's next visit, so the
+word is played as before and the 122 cases of the matrix give exactly
+revision C's figures. Release 2.1 meets release 2.0's packets and holds.
+Three patterns hold the egress:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option of ``model/loop_run.py``
+     - Pattern
+   * - ``--hold F``
+     - The pacer has no room at a random fraction F of the visits. The
+       requests already queued pop first, as the testbench sees in its loop
+       runs (a tributary's own request was never still queued at its next
+       visit in cold_start, and at most once in the workload), and other
+       requests then fill the queue past its room.
+   * - ``--hold-burst US``, ``--hold-at S``
+     - The egress is held for US, ending one visit after the first packet
+       that arrives US after S (0.5 s by default), the worst phase for the
+       queue's headroom. The output queue takes four more words, and the
+       other tributaries' requests then fill the queue.
+   * - ``--hold-burst US`` on a gap case
+     - The egress is held for US from the last packet before the gap.
+
+``--holds F`` adds to the matrix the same 122 cases at F and at 30%, twelve
+holds against the queue's headroom and a 2 ms hold at the start of a 50 ms
+gap for E1 and T1. A plain case with a burst is judged on (b), (c) over the
+tail, the fill settled over the tail, and its hold rate, the mean played
+rate over the 50 ms from the hold's start, which must stay within the gap
+rate's 1 ppm of the settled rate. A hold past the headroom must drop a
+packet and take the reference anew, and is judged with the fill settled
+over the tail, as a sequence restart is. The run then compares every case
+with holds with the same case without them and lists each criterion that
+only the held case misses.
+
+Run
+~~~
+
+``make loop-model-run JOBS=5 HOLD=0.05 LOOP=2.0`` and ``LOOP=2.1`` on commit
+``623ce1a`` took 806 s and 824 s on a shared machine (load about 22 on 15
+cores). The testbench's run record "Egress holds in the loop runs" gives
+0.0 to 0.4% of the visits without room over the workload's sustained window
+and 2.5 to 4.7% over its whole run, whose earlier checks hold the egress on
+purpose, so the bench's fraction is taken as 5%.
+
+.. list-table:: The 122 cases of the matrix, pass
+   :header-rows: 1
+
+   * - Cases
+     - 2.0
+     - 2.0, 5%
+     - 2.0, 30%
+     - 2.1
+     - 2.1, 5%
+     - 2.1, 30%
+   * - 36 plain, deviation 0
+     - 35
+     - 33
+     - 27
+     - 35
+     - 35
+     - 35
+   * - 36 plain, deviation random
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 12 gap, deviation 0
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+   * - 12 gap, deviation random
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 6 reference reset and 6 sequence restart, deviation 0
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+   * - 6 and 6, deviation random
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 2 frequency step
+     - 2
+     - 1
+     - 0
+     - 2
+     - 2
+     - 2
+   * - 62 at deviation 0
+     - 61
+     - 58
+     - 51
+     - 61
+     - 61
+     - 61
+   * - Total of 122
+     - 61
+     - 58
+     - 51
+     - 61
+     - 61
+     - 61
+
+.. list-table:: Holds of the egress, deviation 0
+   :header-rows: 1
+
+   * - Case
+     - Release 2.0
+     - Release 2.1
+   * - E1 +50 ppm, 1 slot, hold of 14.25 words (223 us)
+     - no drop, hold rate 1.43 ppm: FAIL
+     - no drop, hold rate -0.60 ppm
+   * - T1 -32 ppm, 1 slot, hold of 14.25 words (295 us)
+     - no drop, hold rate 2.98 ppm: FAIL
+     - no drop, hold rate -0.43 ppm
+   * - E1 and T1, 8 slots, hold of 7.25 words (113, 150 us)
+     - no drop, hold rate 0.22, 0.82 ppm
+     - no drop, hold rate -0.36, -0.11 ppm
+   * - 1 slot, hold of 16.25 words (254, 337 us)
+     - drop at 253, 336 us, reference re-taken after 8.3, 10.9 ms
+     - the same
+   * - 8 slots, hold of 9.25 words (145, 192 us)
+     - drop at 144, 191 us, reference re-taken after 64, 85 ms
+     - the same
+   * - Holds of 500 us
+     - first drop after 249 to 499 us, reference re-taken, settled
+     - the same
+   * - E1 +50 ppm, 1 slot, 50 ms gap, 2 ms hold from its start
+     - gap rate +3,355 ppm, held +1,482 ppm, never runs again: FAIL
+     - gap rate 1.21 ppm, held 0.26 ppm, runs again: FAIL (gap rate)
+   * - T1 -32 ppm, 1 slot, the same
+     - gap rate +3,336 ppm, held +1,474 ppm, never runs again: FAIL
+     - gap rate 1.31 ppm, held 0.27 ppm, runs again: FAIL (gap rate)
+
+Release 2.0 passes 180 of 380 cases and release 2.1 passes 195. Without
+holds release 2.1 gives every figure of release 2.0, so it passes the same
+61 of 122 cases. With holds at 5% and 30% it passes every case that passes
+without them, and 193 of its 244 held cases give the same tail rate as
+without holds, the others within 0.007 ppm. Release 2.0 loses a criterion
+in 26 held cases::
+
+   T1 0 to +32 ppm step, packets 1, deviation 0, holds 5%: misses settle, which it passes without holds
+   E1 +50 ppm, packets 7,8,6, deviation 0, holds 30%: misses c, which it passes without holds
+   E1 +50 ppm, packets 1, deviation 0, 50 ms gap, hold 2000 us (128.00 words): misses settled resumed gap rate, which it passes without holds
+   loop 2.0: 26 cases with holds miss a criterion that they pass without them
+   loop 2.1: 2 cases with holds miss a criterion that they pass without them
+
+Misses
+~~~~~~
+
+Release 2.0 with holds (design review, finding 27). The held words read as
+phase error. At 30% nine plain cases at deviation 0 miss (c) at 0.108 to
+0.234 ppm, one of which misses it without holds, and the frequency steps
+overshoot by 20.2 and 27.5% and settle in 378 and 524 ms against 13.5% and
+134 ms. At 5% three miss (c) at 0.110 to 0.137 ppm, one of which misses it
+without holds, and the T1 step settles in 492 ms. Under the headroom a
+hold pulls the mean rate of the next 50 ms by 1.43 ppm (E1) and 2.98 ppm
+(T1) for single slots.
+
+Release 2.0 with a hold in a gap (finding 29). The tributary keeps running
+on the held queue, the age stops at its cap while the credit still grows,
+and the integrator winds to +1,482 ppm, which holdover plays. When packets
+return, y cannot come within 1 LSB against that integrator, so the
+tributary plays AIS to the end of the run.
+
+Release 2.1 with a hold in a gap. The gap rate is 1.21 ppm (E1) and 1.31 ppm
+(T1) against 1 ppm, while the same gap without a hold gives -0.02 and 0.21
+ppm. The age cap bounds the wind, but until the cap the tributary runs on
+its held queue with y at its value at the last packet, so the proportional
+term and the integrator act on that value for 1,023 visits where a free gap
+acts only while the queue drains, 270 visits (E1) and 358 visits (T1) here.
+In the E1 case the integrator gained 415 over those visits (y about +0.4 LSB
+on average, a phase error of 0.05 word at the last packet), 13 LSB of F or
+0.77 ppm. One LSB of y held for 1,023 visits moves the gap rate by about 4.3
+ppm (E1), so the criterion holds only while y is near 0 at the last packet.
+A hold from the age at one interval of the longest packet (the stuck rule's
+32 L or 40 L visits) would bound it as a free gap does. It was not run.
+
+The remaining misses are those of revision C: (a) at random deviation in
+every plain case, the settled fill of the random-deviation event cases, one
+gap rate at random deviation (E1 +50 ppm, 1,2,3 slots, 1.02 to 1.12 ppm,
+and on release 2.0 at 30% also T1 -32 ppm, 7,8,6 slots, -1.21 ppm), (c) of
+T1 +32 ppm with 7,8,6 slots at deviation 0 (0.187 ppm) and (c) at random
+deviation in 19 cases (20 at 5% and 22 at 30% on release 2.0).
+
+Findings 27 to 31 in the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Release 2.0
+     - Release 2.1
+   * - 27, held words read as phase error
+     - 51 of 62 deviation-0 cases at 30%, 58 at 5%; cold start: see below
+     - 61 of 62 at both fractions, as without holds
+   * - 28, releases queued in the pacer
+     - not separable from 27
+     - a request queued for 112 and 128 visits under a 100 us hold: hold rate
+       -0.59 and -0.60 ppm, -0.45 ppm with the credit alone in owed
+   * - 29, hold in a gap
+     - +1,482 ppm held, the tributary never runs again
+     - 0.26 ppm held, gap rate 1.21 and 1.31 ppm
+   * - 30, headroom
+     - a hold of 15.25 - L words does not drop, 17.25 - L drops the next
+       packet, which restarts the reference
+     - the same
+   * - 31, x at 16 bits
+     - never saturates; the 122 cases are unchanged
+     - fill 0 with 241 credits at ``FILL_SHIFT`` 7 gives -32,768
+
+Finding 28 is small in the model. A request can wait in the queue only
+when the tributary releases after the output queue is full and before the
+queue passes its room, in 2 of 16 phases of a 100 us hold tried for E1 with
+one slot. The loop then corrects the false word through the proportional
+term and the credit within a few visits, so the NCO steps ahead by a word
+and back, and the 50 ms mean moves by 0.15 ppm rather than the 1.5 ppm
+that a word held in y for 100 visits would give. ``tests/model`` checks the
+queued request in the sample.
+
+Finding 30. With the hold ending one visit after a packet arrives, the
+longest tolerated hold is 16.0 words for 1 slot and 9.0 for 8 slots (17 - L
+at that phase), and the first drop of a 500 us hold came 16 to 18 words
+into it. The fill before a longest packet is about 15.5 - L words and a
+packet fits while that fill is at most 32 - 2 L, so a hold may take 16.5 -
+L words, give or take the half word of the integer fill and the words that
+the output queue takes at the hold's start. The stated headroom of 15.5 -
+L words, which keeps the fill within 0 to 31 words, holds at every phase.
+
+Criterion (c) of E1 -50 ppm with 2 slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The miss of 0.447 ppm (seed 20) was traced with seeds, a record of the
+terms of y, and a trial in a scratch copy of the model. Over seeds 20 to 49
+(``model/loop_run.py --seed N --only "E1 -50 ppm, packets 2, deviation
+random"``) the tail rate is 0.142 ppm rms and seed 20 gives the largest of
+the 30. The sibling cases give the same picture, so the offset is not at
+fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - E1, random deviation, seeds 20 to 49
+     - Measured, rms and largest
+     - Derived floor
+     - Floor with the commit spacing
+   * - -50 ppm, 2 slots
+     - 0.142, 0.447 ppm
+     - 0.086 ppm
+     - 0.117 ppm
+   * - 0 ppm, 2 slots
+     - 0.125, 0.319 ppm
+     - 0.086 ppm
+     - 0.117 ppm
+   * - +50 ppm, 2 slots
+     - 0.132, 0.416 ppm
+     - 0.086 ppm
+     - 0.117 ppm
+   * - -50 ppm, 1 slot
+     - 0.099, 0.193 ppm
+     - 0.061 ppm
+     - 0.100 ppm
+   * - -50 ppm, 4 slots
+     - 0.186, 0.481 ppm
+     - 0.121 ppm
+     - 0.141 ppm
+
+In seed 20 the NCO's phase falls 0.0072 words behind the source over the
+tail, half of it in the last 25 ms (1.007 to 1.032 s). Averaged over 16 ms,
+the error of the age term (whole visits since the visit that saw the
+commit, against the time since the packet arrived) moves by -0.0064 words
+over the tail, the deviation term's error by +0.0003, the NCO's fraction,
+which the integer fill does not show, by +0.0002, and y itself by -0.0012.
+The age term does it: in the last 16 ms a run of packets arrived just after
+a visit, each seen up to 0.063 words late. With the age taken from the
+packet's arrival instead of whole visits, seeds 20 to 34 fall from 0.163 to
+0.055 ppm rms and seed 20 from -0.447 to -0.055 ppm. With the deviation
+exact they stay at 0.163 ppm.
+
+The derived floor holds each packet's errors for a packet interval. Under
+the deviation budget the packets bunch, and the errors are held from one
+visit that sees a commit to the next, whose spacing g weighs them by
+E[g^2] / E[g], 1.87 times the packet interval for 2 slots and 2.74 for 1
+slot. That floor is the last column, and seed 20 is 3.8 of its standard
+deviations. The fix would add the commit's position within the visit
+round to the age term, which needs 7 bits a tributary written at the
+commit, where the transit flops have no bit free, so it is not part of
+release 2.1, and the miss stays listed.
+
+Cold start of the testbench with holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/loop_run.py --cold-start`` runs the testbench's cold start (its
+fast gains and rates, 2,000 visits, 256 source phases a type and offset)
+with the pacer without room at 0, 5, 10, 20 and 30% of the visits, and
+``--hold-file`` replays the held visits that the testbench recorded for
+tributary 57 (T1 at -32 ppm, seed 8 of the run at seeds 4, 8 and 9, no room
+at 11.7% of its visits). The testbench compares one snapshot at the end
+with the case file's bands (I >>> ``KI`` widened by half its band, y as it
+is), so the table gives the share of source phases outside them at the
+last visit and the share of runs of 16 sourced tributaries that would fail.
+
+.. list-table:: Cold start, release 2.0
+   :header-rows: 1
+
+   * - No room
+     - T1 -32 ppm, y band
+     - Phases outside, by type and offset
+     - Runs failing
+   * - 0
+     - -33 to 25
+     - 0
+     - 0
+   * - 5%
+     - -33 to 105
+     - 0 to 0.8%
+     - 6%
+   * - 10%
+     - -33 to 89
+     - 2.0 to 4.3%
+     - 41%
+   * - 20%
+     - -36 to 153
+     - 4.7 to 6.6%
+     - 60%
+   * - 30%
+     - -49 to 185
+     - 15.2 to 19.1%
+     - 95%
+   * - Replayed, 11.7%
+     - -33 to 57
+     - 5.5 to 7.0%
+     - 66%
+
+The testbench misses its bands at seeds 4, 8 and 9 of the twelve tried,
+with y of 41 and 44 against bands up to 25 and 28 in the run at those seeds.
+The replayed pattern reaches such values (y up to 57), and the random
+fractions give the testbench's rate of failing runs between 5 and 10%.
+Finding 27 explains those seeds.
+On release 2.1 every fraction and the replayed pattern leave the bands of
+all four types exactly as without holds, and no phase falls outside.
+
+Not run
+~~~~~~~
+
+One tributary runs against a modelled partition, so the other tributaries'
+loops and their own releases after a clear were not run. The held gap
+without the age cap, a hold at random deviation against the headroom (9.5 -
+L words) and other gains on release 2.1 were not run. The RTL of release
+2.1 was not run against the model, and ``scripts/loop_unit_check.py``
+still compares release 2.0's sample. The short set in ``tests/model`` and
+the new tests of the request queue, the 2.1 sample and its saturation, the
+age cap and the hold's judge pass.

@@ -40,6 +40,11 @@ def sample(fill, deviation, fill_target, fill_shift):
     return saturate(((fill - fill_target) << fill_shift) + deviation, 16)
 
 
+def fill_sample(fill, owed, fill_target, fill_shift):
+    # release 2.0's and 2.1's x, with owed 0 for release 2.0
+    return saturate((fill - owed - fill_target) << fill_shift, 16)
+
+
 def transit_step(arrival, rtp):
     return (((arrival - rtp) & 0xFFFFFFFF) >> TRANSIT_SHIFT) & ((1 << TRANSIT_BITS) - 1)
 
@@ -200,7 +205,7 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     # egress does not read as phase error.
     owed = state.credit + queued if release_2_1 else 0
     taps_used = settings.taps
-    x = saturate((fill - owed - settings.fill_target) << settings.fill_shift, 16)
+    x = fill_sample(fill, owed, settings.fill_target, settings.fill_shift)
     taps = [x] + state.taps[:taps_used - 1] + [0] * (MAX_TAPS - taps_used)
     y_fill = prefilter(taps[:taps_used], settings.coef[:taps_used])
     correction = deviation * RATE_SCALE[t1] + age * AGE_SCALE[t1] - ((2 * longest - 1) << 12)

@@ -4,7 +4,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
-from desync import FILLER_WORD, LoopState, Partition, RequestQueue, Settings, Transit, visit_step  # noqa: E402
+from desync import FILLER_WORD, LoopState, Partition, RequestQueue, Settings, Transit, fill_sample, visit_step  # noqa: E402
 import loop_run  # noqa: E402
 
 NOM_E1 = 0x1021C6C
@@ -48,6 +48,11 @@ def test_credit_is_read_before_the_visits_carry_and_release():
     assert new.taps[0] == (20 - 16) << 4 and new.credit == 1 and not release
     new, release = visit_step(new, 20, 0, Transit(), 0, RELEASE_2_1, 0, True, 0)
     assert new.taps[0] == (20 - 1 - 16) << 4 and new.credit == 0 and release
+
+
+def test_fill_sample_is_the_visits_x():
+    assert fill_sample(20, 5, 16, 4) == -16 and fill_sample(0, 241, 16, 7) == -32768
+    assert fill_sample(32, 0, 0, 7) == 4096 and fill_sample(0, 0, 63, 7) == -8064
 
 
 def test_sample_saturates_to_16_bits():
