@@ -195,6 +195,16 @@ def test_waiting_request_that_finds_the_queue_empty_plays_ais_without_underflow(
     assert partition.counters.underflow == 0 and partition.queues[0].fill() == 0
 
 
+def test_waiting_release_from_an_empty_queue_keeps_a_later_packet_whole():
+    partition = fast_partition(run=0)
+    partition.requests.output = 4
+    partition.visit(0)
+    assert [request.take for request in partition.requests.entries] == [False]
+    partition.receive(0, 1, [0x0102030405060708])
+    partition.drain()
+    assert partition.played[0] == [FILLER_WORD] and partition.queues[0].fill() == 2
+
+
 def test_running_request_that_finds_the_queue_empty_counts_an_underflow():
     partition = fast_partition()
     partition.receive(0, 1, [0x0102030405060708])
