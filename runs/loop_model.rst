@@ -693,8 +693,13 @@ In the E1 case the integrator gained 415 over those visits (y about +0.4 LSB
 on average, a phase error of 0.05 word at the last packet), 13 LSB of F or
 0.77 ppm. One LSB of y held for 1,023 visits moves the gap rate by about 4.3
 ppm (E1), so the criterion holds only while y is near 0 at the last packet.
-A hold from the age at one interval of the longest packet (the stuck rule's
-32 L or 40 L visits) would bound it as a free gap does. It was not run.
+In a scratch copy of the model, holding the integrator and dropping the
+proportional term from the age at one interval of the longest packet (the
+stuck rule's 32 L or 40 L visits) passes both held gaps (-0.51 and -0.60
+ppm), but a late packet then stops the loop too: the random-deviation gap
+rates reach -8.3 ppm (E1) and -9.9 ppm (T1) with single slots, and T1 -32
+ppm with 2 slots at deviation 0 misses (c). That hold is not proposed, and
+the two held gaps stay listed misses of release 2.1.
 
 The remaining misses are those of revision C: (a) at random deviation in
 every plain case, the settled fill of the random-deviation event cases, one
@@ -866,8 +871,9 @@ Not run
 
 One tributary runs against a modelled partition, so the other tributaries'
 loops and their own releases after a clear were not run. The held gap
-without the age cap, a hold at random deviation against the headroom (9.5 -
-L words) and other gains on release 2.1 were not run. The RTL of release
+without the age cap (the testbench's record gives that case), a hold at
+random deviation against the headroom (9.5 - L words) and other gains on
+release 2.1 were not run. The RTL of release
 2.1 was not run against the model, and ``scripts/loop_unit_check.py``
 still compares release 2.0's sample. The short set in ``tests/model`` and
 the new tests of the request queue, the 2.1 sample and its saturation, the
