@@ -861,20 +861,20 @@ last visit and the share of runs of 16 sourced tributaries that would fail.
 The testbench misses its bands at seeds 4, 8 and 9 of the twelve tried,
 with y of 41 and 44 against bands up to 25 and 28 in the run at those seeds.
 The replayed pattern reaches such values (y up to 57), and the random
-fractions give the testbench's rate of failing runs between 5 and 10%.
-Finding 27 explains those seeds.
-On release 2.1 every fraction and the replayed pattern leave the bands of
-all four types exactly as without holds, and no phase falls outside.
+fractions give the testbench's rate of failing runs between 5 and 10%, so
+finding 27 explains those seeds. On release 2.1 the y bands stay those
+without holds at every fraction and with the replayed pattern, the
+I >>> ``KI`` bands move by 14 LSB at most, and no phase falls outside the
+testbench's bands.
 
 Not run
 ~~~~~~~
 
 One tributary runs against a modelled partition, so the other tributaries'
 loops and their own releases after a clear were not run. The held gap
-without the age cap (the testbench's record gives that case), a hold at
-random deviation against the headroom (9.5 - L words) and other gains on
-release 2.1 were not run. The RTL of release
+without the age cap, a hold at random deviation against the headroom (9.5 -
+L words) and other gains on release 2.1 were not run. The RTL of release
 2.1 was not run against the model, and ``scripts/loop_unit_check.py``
-still compares release 2.0's sample. The short set in ``tests/model`` and
-the new tests of the request queue, the 2.1 sample and its saturation, the
-age cap and the hold's judge pass.
+still forms release 2.0's sample (the model's ``fill_sample`` gives both).
+The short set in ``tests/model`` and the new tests of the request queue,
+the 2.1 sample and its saturation, the age cap and the hold's judge pass.
