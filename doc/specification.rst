@@ -494,7 +494,9 @@ the fill and owed stop together. Packets keep arriving, so the longest
 hold that the loop tolerates is the queue's headroom: 15.5 - L words at
 deviation 0 (14.5 words or 227 us for 1-slot E1) and 9.5 - L within the
 deviation budget (1.5 words or 23 us for 8 slots), not the credit's 255
-(about 4 ms at E1). A longer hold drops the next packet, whose event
+(about 4 ms at E1). In the model a hold of 15.25 - L words never drops a
+packet at the worst alignment and one of 17.25 - L does, so the stated
+headroom is safe. A longer hold drops the next packet, whose event
 restarts the reference and sends the tributary back to its wait, as in
 release 2.0 (finding 30).
 
@@ -614,8 +616,8 @@ Deviation budget
 Settled, the fill of a stream whose longest packet has L slots is S =
 ``FILL_TARGET`` - 1/2 + L words just after a longest packet and S - 2 L just
 before the next, minus d x r for a packet late by d. A slot that is being
-played still counts as used, so a packet fits while the fill is at most 31
-words. At the target of 16 the excursion is centred in 0 to 31 words: a
+played still counts as used, so a packet of L slots fits while the fill
+before it is at most 32 - 2 L words. At the target of 16 the excursion is centred in 0 to 31 words: a
 packet may be 15.5 - L words late before the queue runs dry and as many
 early before it is full, 7.5 words (117 us E1, 155 us T1) for 8 slots,
 before the reference's error and the loop's phase noise. The model's
