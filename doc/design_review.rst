@@ -536,10 +536,15 @@ and findings 32 to 34 came from the RTL and the bench of release 2.1.
    * - 34
      - A hold that starts in a packet gap leaves the tributary running
        until the age reaches its cap, so for up to 1,023 visits the
-       integrator sums the last packet's y. At the reset gains one LSB of
-       y is about 1.9 ppm for E1 over that span, against the 1 ppm gap
-       rate.
+       integrator and the proportional term act on the last packet's y.
+       One LSB of y held that long moves the gap rate by about 4.3 ppm
+       (E1), and the model's 2 ms hold from the start of a gap misses the 1
+       ppm gap rate at 1.21 ppm (E1) and 1.31 ppm (T1).
      - minor
-     - Listed as a weakness. The bench's gap_hold run passes at its fast
+     - Listed (``signoff/pending``, loop-model-hold-gap). Holding the
+       integrator from one interval of the longest packet passed both held
+       gaps but sent the random-deviation gap cases to -8.3 and -9.9 ppm,
+       so it is not made. The bench's gap_hold run passes at its fast
        gains, where y is pulled to 0 within the hold.
-     - ``+test=gap_hold`` (fast gains only)
+     - ``make loop-model-run`` (the held-gap cases);
+       ``+test=gap_hold`` (fast gains only)
