@@ -76,9 +76,11 @@ signoff:
 	  --verdicts $(foreach config,$(SIGNOFF_CONFIGS),$(CHECKS)/signoff_$(config).log); \
 	exit $$status
 
-# the README's table of targets from the last runs of both
+# the README's table of targets from the last runs of release 2.1, with
+# release 2.0's partition's verdict
 release-table:
-	python3 scripts/release_table.py --build $(BUILD)
+	python3 scripts/release_table.py --build $(BUILD) --part-config desync_part_eco --top-config desync_top_eco \
+	  --part-def $(ECO)/final/desync_part.def --also desync_part
 
 OWN_CHECKS := check-floorplan check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	check-loop-latency check-flat-timing check-views check-spares check-antenna

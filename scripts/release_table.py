@@ -67,27 +67,32 @@ def lines_of(path, pattern):
         return [re.search(pattern, line) for line in handle if re.search(pattern, line)]
 
 
-def rows(build):
+def rows(build, configs, defs, also):
     checks = os.path.join(build, "checks")
-    reports = {level: report_of(build, level) for level in LEVELS}
+    reports = {level: report_of(build, configs[level]) for level in LEVELS}
     table = []
 
     def add(target, required, measured, run):
         table.append((target, required, measured, run))
 
-    for level, report in reports.items():
+    def run_of(level):
+        return f"`signoff run signoff/{configs[level]}.toml`"
+
+    verdicts = [(configs[level], report) for level, report in reports.items()]
+    verdicts += [(config, report_of(build, config)) for config in also]
+    for config, report in verdicts:
         passed = [name for name, c in report["checks"].items() if c.get("status") == "pass"]
         other = [f"{name} {c.get('status')}" for name, c in report["checks"].items() if c.get("status") != "pass"]
-        add(f"Sign-off, `{level}`", "SIGNOFF PASS",
+        add(f"Sign-off, `{config}`", "SIGNOFF PASS",
             f"SIGNOFF {report['verdict']}, {len(passed)} checks pass ({', '.join(other) or 'none other'})",
-            f"`signoff run signoff/{level}.toml`")
+            f"`signoff run signoff/{config}.toml`")
 
     for level, report in reports.items():
         for mode in MODES:
             setup = " / ".join(f"{figure(report, f'setup_slack_{mode}_{c}_ns'):+.3f}" for c in CORNERS)
             hold = " / ".join(f"{figure(report, f'hold_slack_{mode}_{c}_ns'):+.3f}" for c in CORNERS)
             add(f"Slack, `{level}`, {mode} (slow / typical / fast)", "at least 0 ns",
-                f"setup {setup}; hold {hold}", f"`signoff run signoff/{level}.toml`")
+                f"setup {setup}; hold {hold}", run_of(level))
 
     for mode in MODES:
         parts = []
@@ -178,7 +183,7 @@ def rows(build):
     add("Outline with the SRAMs", "at most 6.948 mm2, 1.6:1",
         f"{figure(top, 'die_width_um'):.2f} x {figure(top, 'die_height_um'):.2f} um, "
         f"{figure(top, 'die_area_um2') / 1e6:.3f} mm2, {figure(top, 'die_width_um') / figure(top, 'die_height_um'):.2f}:1",
-        "`signoff run signoff/desync_top.toml`")
+        run_of("desync_top"))
     part_cells = figure(reports["desync_part"], "placed_cells")
     top_cells = figure(top, "placed_cells")
     spares = {level: figures_of(os.path.join(checks, f"spares_{level}.log")) for level in LEVELS}
@@ -193,7 +198,7 @@ def rows(build):
         "`make check-spares`")
     srams = 0
     for level, copies in (("desync_part", 4), ("desync_top", 1)):
-        path = os.path.join(build, level, "final", f"{level}.def")
+        path = defs[level]
         if not os.path.exists(path):
             raise Missing(f"no DEF {path}")
         with open(path) as handle:
@@ -203,12 +208,12 @@ def rows(build):
     for level, report in reports.items():
         add(f"Mutants, `{level}` (all / control)", "85% / 70%",
             f"{figure(report, 'mutants_percent'):.1f}% / {figure(report, 'control_mutants_percent'):.1f}%",
-            f"`signoff run signoff/{level}.toml`")
+            run_of(level))
         add(f"Coverage, `{level}` (lines / branches)", "90% each",
             f"{figure(report, 'lines_percent'):.1f}% / {figure(report, 'branches_percent'):.1f}%",
-            f"`signoff run signoff/{level}.toml`")
+            run_of(level))
         add(f"Power, `{level}`, workload", "reported", f"{figure(report, 'power_mw'):.1f} mW",
-            f"`signoff run signoff/{level}.toml`")
+            run_of(level))
     return table
 
 
@@ -218,12 +223,18 @@ def main():
     parser.add_argument("--readme", default="README.md")
     parser.add_argument("--integration", default="doc/integration.rst", help="notes that take the integration rows")
     parser.add_argument("--commit", help="commit that built the layouts; default HEAD")
+    parser.add_argument("--part-config", default="desync_part", help="sign-off configuration of the partition")
+    parser.add_argument("--top-config", default="desync_top", help="sign-off configuration of the top")
+    parser.add_argument("--part-def", default="build/desync_part/final/desync_part.def")
+    parser.add_argument("--top-def", default="build/desync_top/final/desync_top.def")
+    parser.add_argument("--also", action="append", default=[], help="a further configuration whose verdict is listed")
     arguments = parser.parse_args()
 
     commit = arguments.commit or subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
                                                 text=True, check=True).stdout.strip()
     try:
-        table = rows(arguments.build)
+        table = rows(arguments.build, {"desync_part": arguments.part_config, "desync_top": arguments.top_config},
+                     {"desync_part": arguments.part_def, "desync_top": arguments.top_def}, arguments.also)
     except Missing as error:
         print(f"FAIL {error}")
         return 1
