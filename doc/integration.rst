@@ -330,12 +330,40 @@ merged again with it.
 No metal-only change has been made. A request of release 1.2 to reset
 ``FILL_TARGET`` to 24 and ``KI`` to 11 was stopped before the layout,
 because release 1.1's loop did not settle at those values
-(``runs/eco_reset_values.rst``), and was set aside for release 2.0, whose
-loop was reworked through every layer. The metal-only change of the two
-reset values follows release 2.0 on its spare cells. Its starting point is
-the partition's routed database of release 2.0, ``build/desync_part/final.odb``
-(with ``final/desync_part.def``), which ``make flow`` rebuilds byte for byte
-from the release commit that ``runs/release.rst`` names.
+(``runs/eco_reset_values.rst``), and is withdrawn: release 2.0's model
+passes fewer cases at the other gains it was tried at, and its reset gains
+and target are kept.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a functional ECO on the partition
+(``runs/eco21.rst``). The partition's ports, pin order, outline, SRAMs,
+power grid and clock-tree buffers are those of release 2.0, so the top's
+own layout is unchanged and only the partition's views and GDS are new.
+Its timing views are written again from the ECO'd layout, one session a
+corner, and differ from release 2.0's by the arcs of the registers that the
+repair touched. The top's GDS is release 2.0's with the ECO'd partition
+merged in (``flow/merge_partition.py``). The ECO starts from the
+partition's routed database of release 2.0, ``build/desync_part/final.odb``,
+which ``make flow`` rebuilds byte for byte, and ``make eco`` writes the
+ECO'd partition into ``build/desync_part_eco``.
+
+The loop's arithmetic changes in two places (interface manual, Loop): the
+sample takes the fill less the words that the tributary's NCO has released
+and the pacer has not yet played, saturated to 16 bits, and the integrator
+holds with the proportional term at 0 while a tributary's age is at its
+cap. Without egress back-pressure the two releases differ only at visits
+that follow a carry round in which the pacer refused a release. The
+registers and their reset values are unchanged.
+
+Egress back-pressure no longer moves the recovered clocks. ``egr_ready``
+may be held low for up to the queues' headroom, 15.5 - L words of a
+tributary at deviation 0 and 9.5 - L within the deviation budget (14.5
+words or 227 us for single-slot E1, 1.5 words or 23 us for 8 slots). A
+longer hold drops the next packet of the tributaries whose queues fill,
+and each takes its reference anew (specification, Phase detector of
+release 2.1).
 
 Loop bring-up
 -------------
