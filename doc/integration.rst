@@ -330,9 +330,8 @@ merged again with it.
 No metal-only change has been made. A request of release 1.2 to reset
 ``FILL_TARGET`` to 24 and ``KI`` to 11 was stopped before the layout,
 because release 1.1's loop did not settle at those values
-(``runs/eco_reset_values.rst``), and is withdrawn: release 2.0's model
-passes fewer cases at the other gains it was tried at, and its reset gains
-and target are kept.
+(``runs/eco_reset_values.rst``), and is withdrawn. Release 2.0's reset
+gains and target are kept.
 
 Release 2.1
 -----------
