@@ -40,7 +40,7 @@ flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST
 clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_slew_over_limit_*=0' \
 	--max 'capture_ahead_of_sram_*=0'
 
-.PHONY: signoff release-table own-checks loop-unit check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
+.PHONY: signoff release-table own-checks loop-unit loop-unit-cases check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	floorplan-bounds spare-grid check-loop-latency check-flat-timing check-antenna check-selftest check-spares
 
 # signoff
@@ -215,19 +215,65 @@ check-loop-latency: $(CHECKS)/reset/sim.log
 
 # The partition's RTL against the model's visit step, visit by visit: the
 # transit register, write pointer, sample and T rows as read, the S rows
-# written, the releases and the words played, on fourteen sources that
-# cover both types, several commits between visits, a gap, a sequence
-# restart, a rail, losses, packets dropped after a commit, and an origin
-# change that runs into the stuck rule. Outside ci, about a minute.
+# written, the releases, the pacer's pops and the words played, on fourteen
+# sources that cover both types, several commits between visits, a gap, a
+# sequence restart, a rail, losses, packets dropped after a commit, and an
+# origin change that runs into the stuck rule. The model's request queue
+# replays the bench's out_ready cycle by cycle. Outside ci, about a minute a
+# case.
+#
+# Release 2.1 (make loop-unit-21) adds two cases that keep words owed at the
+# visits: egress holds within every source's headroom with one hold past it,
+# and FILL_SHIFT 7 with a hold long enough for the credits to saturate x.
+# Each fails when too few of its visits cover what it is for.
+# LOOP_RELEASE picks the RTL, LOOP_MODEL the model's loop and LOOP_CASES
+# the cases, so that a release's cases can run on the other.
 LOOP_UNIT := $(CHECKS)/loop_unit
+LOOP_RELEASE ?= 2.0
+LOOP_MODEL ?= $(LOOP_RELEASE)
+LOOP_CASES_2.0 := base
+LOOP_CASES_2.1 := base held saturate
+LOOP_CASES ?= $(LOOP_CASES_$(LOOP_RELEASE))
+
+loop_args_base := +rounds=20000
+loop_args_held := +rounds=20000 +short_holds=1 +hold_start=5000 +hold_rounds=400
+loop_args_saturate := +rounds=10000 +fs=7 +short_holds=1 +hold_start=1500 +hold_rounds=5500
+
+loop_floors_base := --min-visits 1200000
+loop_floors_held := --min-visits 1200000 --min-owed 40000 --min-queued 2000 --min-overflows 320
+loop_floors_saturate := --min-visits 600000 --min-owed 200000 --min-queued 50 --min-saturated 40000
+
+loop_sources_2.0 = $(abspath $(PART_RTL))
+loop_sources_2.1 = $(sort $(wildcard $(abspath $(REL21))/src/rtl/common/*.sv)) \
+	$(sort $(wildcard $(abspath $(REL21))/src/rtl/part/*.sv))
+
+.PHONY: loop-unit-21
 
 loop-unit:
-	@mkdir -p $(LOOP_UNIT)
-	{ ls $(SIM_MODELS) && printf '%s\n' $(abspath $(PART_RTL) scripts/loop_unit_tb.sv); } > $(LOOP_UNIT)/files.f
-	rm -f $(LOOP_UNIT)/log.txt
-	$(call simulate,$(LOOP_UNIT),loop_unit_tb) > $(LOOP_UNIT)/sim.log 2>&1
-	python3 scripts/loop_unit_check.py $(LOOP_UNIT)/log.txt --min-visits 1200000 \
-	  > $(LOOP_UNIT)/check.log 2>&1; status=$$?; tail -4 $(LOOP_UNIT)/check.log; exit $$status
+	$(if $(filter 2.1,$(LOOP_RELEASE)),$(MAKE) --no-print-directory eco-src)
+	$(MAKE) --no-print-directory loop-unit-cases
+
+loop-unit-21:
+	$(MAKE) --no-print-directory loop-unit LOOP_RELEASE=2.1
+
+loop-unit-cases:
+	@status=0; \
+	for case in $(LOOP_CASES); do \
+	  folder=$(LOOP_UNIT)/$(LOOP_RELEASE)/$$case; mkdir -p $$folder; rm -f $$folder/log.txt; \
+	  case $$case in base) args="$(loop_args_base)" ;; held) args="$(loop_args_held)" ;; \
+	    saturate) args="$(loop_args_saturate)" ;; *) echo "no loop unit case $$case"; exit 1 ;; esac; \
+	  case $$case in base) floors="$(loop_floors_base)" ;; held) floors="$(loop_floors_held)" ;; \
+	    saturate) floors="$(loop_floors_saturate)" ;; esac; \
+	  { ls $(SIM_MODELS) && printf '%s\n' $(loop_sources_$(LOOP_RELEASE)) $(abspath scripts/loop_unit_tb.sv) && \
+	    echo "$$args"; } > $$folder/files.f; \
+	  start=$$(date +%s); \
+	  $(call simulate,$$folder,loop_unit_tb) > $$folder/sim.log 2>&1; \
+	  python3 scripts/loop_unit_check.py $$folder/log.txt --loop $(LOOP_MODEL) $$floors > $$folder/check.log 2>&1 \
+	    || status=1; \
+	  echo "loop unit, RTL $(LOOP_RELEASE), model $(LOOP_MODEL), case $$case: $$(( $$(date +%s) - start )) s"; \
+	  grep -E "^FAIL|visits with|overflows|loop_unit_|loop unit check" $$folder/check.log | head -40; \
+	done; \
+	exit $$status
 
 # Each level is held at placement to its floorplan utilization, within the
 # five points that placement repair and the scan swap may add or that the

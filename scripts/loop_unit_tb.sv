@@ -33,6 +33,7 @@ module loop_unit_tb;
   int fs = -1, kp = -1, ki = -1;
   int seed = 1;
   logic epoch_seen = 0;
+  logic ready_seen = 1;
 
   // log, sampled at each edge before the update
   always @(posedge clk) begin
@@ -58,6 +59,41 @@ module loop_unit_tb;
       $fdisplay(fd, "U %0d", edge_count);
     if (out_valid)
       $fdisplay(fd, "O %0d %0d %h", edge_count, out_trib, out_data);
+
+    // pacer, for the model's own request queue
+    ready_seen <= out_ready;
+    if (out_ready !== ready_seen)
+      $fdisplay(fd, "Y %0d %0d", edge_count, out_ready);
+    if (dut.u_pacer.pop_valid)
+      $fdisplay(fd, "Q %0d %0d %0d %0d", edge_count, dut.u_pacer.pop_trib, dut.u_pacer.pop_ais,
+        dut.u_pacer.pop_take);
+    if (dut.u_pacer.word_valid)
+      $fdisplay(fd, "M %0d", edge_count);
+  end
+
+  // Egress holds: short ones of 1 to 40 cycles and longer ones of 200 to
+  // 2,000 cycles at random, within every source's headroom, and one long
+  // hold of whole rounds, which can pass it.
+  int short_holds = 0;
+  int hold_start = -1, hold_rounds = 0;
+  int current_round = -1;
+
+  initial begin
+    int left = 0;
+    void'($value$plusargs("short_holds=%d", short_holds));
+    void'($value$plusargs("hold_start=%d", hold_start));
+    void'($value$plusargs("hold_rounds=%d", hold_rounds));
+    if (short_holds || hold_rounds) begin
+      wait (current_round >= 0);
+      forever begin
+        @(posedge clk);
+        #0.2;
+        if (left > 0) left--;
+        else if (short_holds && $urandom_range(0, 19199) == 0) left = $urandom_range(200, 2000);
+        else if (short_holds && $urandom_range(0, 999) < 3) left = $urandom_range(1, 40);
+        out_ready = !(left > 0 || (current_round >= hold_start && current_round < hold_start + hold_rounds));
+      end
+    end
   end
 
   task automatic tick(int n = 1);
@@ -201,6 +237,7 @@ module loop_unit_tb;
     cfg_rd(8'h02, r); $fdisplay(fd, "F %0d", r);
     for (int round = 0; round < rounds; round++) begin
       automatic longint start = edge_count;
+      current_round = round;
       for (int t = 0; t < ACTIVE; t++) source(t, round);
       if (round == ref_round_1 || round == ref_round_2) cfg_wr(8'h0A, 32'h1);
       while (edge_count - start < 128) tick();
