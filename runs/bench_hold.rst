@@ -221,3 +221,82 @@ egress_hold was not run against release 2.1 without the queued requests in
 the owed count (design review, finding 28): in these runs a tributary's own
 request never waits until its next visit, so the run would not tell the two
 apart.
+
+Loop unit bench on both releases
+--------------------------------
+
+``make loop-unit`` runs the partition's RTL against the model's visit, visit
+by visit, and checks the pacer's pops and words sent cycle by cycle against
+a pacer in the checker that replays the bench's ``out_ready``. ``make
+loop-unit-21`` runs release 2.1's RTL (``build/rel21/src``) against the
+model's loop 2.1 in three cases: base (no hold), held (holds of 1 to 40 and
+200 to 2,000 cycles and one of 51,200 cycles past the headroom) and
+saturate (``FILL_SHIFT`` 7 with a hold of 5,500 rounds). Each case fails
+below its floor of visits with owed words, queued releases or saturated x.
+Runs of commit ``5b58e57``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL / model
+     - Case
+     - Visits
+     - With owed words
+     - With queued releases
+     - Saturated x
+     - Result
+   * - 2.0 / 2.0
+     - base
+     - 1,279,734
+     - 24,798
+     - 0
+     - 0
+     - PASS
+   * - 2.1 / 2.1
+     - base
+     - 1,279,734
+     - 24,798
+     - 0
+     - 0
+     - PASS
+   * - 2.1 / 2.1
+     - held
+     - 1,279,734
+     - 81,105
+     - 3,985
+     - 0
+     - PASS
+   * - 2.1 / 2.1
+     - saturate
+     - 639,734
+     - 400,796
+     - 149
+     - 86,867
+     - PASS
+   * - 2.0 / 2.0
+     - saturate
+     - 639,734
+     - 400,910
+     - 173
+     - 0
+     - FAIL, no visit saturates
+   * - 2.0 / 2.1 and 2.1 / 2.0
+     - every case
+     - 
+     - 
+     - 
+     - 
+     - FAIL, from visit 1,040 on
+
+The held case drops 25 packets more than the base case during its long
+hold, and the tributaries take their references anew. Copies of release
+2.1's RTL without the queued count, without the pop in flight and without
+the saturation each fail (first errors "sample -16, model -32 (fill 15
+credit 0 queued 1)", 30,136 errors from visit 250,122, and "sample 32640,
+model -32768 (fill 0 credit 241 queued 0)").
+
+Only 118 of the held case's visits with owed words are of running
+tributaries, since the bench's sources run in about 3% of the visits, so
+finding 28's effect on a running integrator is covered thinly. The
+checker's pacer repeats the model's play step in two parts and has no unit
+test of its own. No netlist was run, and no gap hold.

@@ -13,6 +13,20 @@ desync_part,setup_slack_ns,0.442349
 desync_part,synth_cells,23804
 desync_part,timed_endpoints,25310
 desync_part,wire_length_um,1.89047e+06
+desync_part_eco,bench_ingress_accept_pct,100
+desync_part_eco,bench_loop_interval_cycles,128
+desync_part_eco,cell_area_um2,634468
+desync_part_eco,core_area_um2,1.38849e+06
+desync_part_eco,die_area_um2,1.41741e+06
+desync_part_eco,excepted_endpoints,0
+desync_part_eco,exceptions,4
+desync_part_eco,hold_slack_ns,0.107803
+desync_part_eco,period_ns,7.692
+desync_part_eco,power_mw,43.135
+desync_part_eco,setup_slack_ns,0.451249
+desync_part_eco,synth_cells,24305
+desync_part_eco,timed_endpoints,25290
+desync_part_eco,wire_length_um,1.95989e+06
 desync_top,bench_ingress_accept_pct,100
 desync_top,bench_loop_interval_cycles,128
 desync_top,bench_source_late_cycles,28
