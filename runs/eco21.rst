@@ -114,3 +114,60 @@ behind ``u_hop_gate_4``, and ``advance_at_sample`` on a leaf of ``clk``.
 The clock tree's own cells are unchanged. The figures above are those of
 the ECO's records on ``build/desync_part_eco`` of commit ``ba22ad3``; the
 slack table below is from the sign-off run named there.
+
+Sign-off of the ECO'd partition
+-------------------------------
+
+``signoff run signoff/desync_part_eco.toml --record`` on the ECO of commit
+``ba22ad3`` (the RTL of the patch that later commits keep) gave SIGNOFF
+PASS, with frozen (ports, pins, pin order, outline, clock tree and
+placement against release 2.0's DEF, the added, removed and moved cells
+listed under except), the goals on the ECO's figures, the equivalence of the
+routed netlist with the resynthesized patched RTL, and the bench, coverage
+and mutants of release 2.1's sources. Release 2.0's figures are from its
+whole run on the same configuration settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns), slow / typical / fast
+     - Release 2.0
+     - Release 2.1 (ECO)
+   * - setup, func
+     - +0.442 / +1.809 / +2.182
+     - +0.451 / +1.781 / +2.159
+   * - hold, func
+     - +0.276 / +0.194 / +0.104
+     - +0.277 / +0.195 / +0.108
+   * - setup, shift
+     - +28.171 / +28.777 / +29.118
+     - +28.028 / +28.689 / +29.067
+   * - hold, shift
+     - +0.276 / +0.194 / +0.104
+     - +0.277 / +0.195 / +0.108
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1 (ECO)
+   * - Cells as placed
+     - 31,988
+     - 32,937
+   * - Synthesized cells (sign-off's count)
+     - 23,804
+     - 24,305
+   * - Mutants, all / control
+     - 93.3% / 95.0%
+     - 100% / 100%
+   * - Coverage, lines / branches
+     - 99.1% / 98.6%
+     - 98.9% / 98.2%
+   * - Power, workload
+     - 43.0 mW
+     - 43.1 mW
+
+The worst setup path of the ECO'd partition runs from ``fill_read_ptr[0]``
+into ``sample[7]``, the queue scan at cycle 1. Not checked in this run: the
+top with the ECO'd views, which the release run signs off.
