@@ -1472,7 +1472,9 @@ release 2.0 adds about 1,400 logic cells, and placement repair and the
 clock tree add buffers that the plan did not count. The top has about 12,000 fewer
 cells and 2,400 fewer flops than planned.
 The block as placed is 145,760 cells, 8.8% over the requirement's about
-134,000, and the corrected planned size is about 146,000 cells.
+134,000, and the corrected planned size is about 146,000 cells. Release
+2.1's ECO adds 2,102 cells to each partition and removes 1,153 (32,937 as
+placed), which brings the block to 149,556 cells.
 
 .. list-table::
    :header-rows: 1
