@@ -9,7 +9,7 @@ ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_SOURCE_FOLDERS := rtl tb tests/cases
 ECO_SOURCES = $(sort $(shell find $(ECO_SOURCE_FOLDERS) -type f))
 
-.PHONY: eco eco-src eco-synth eco-points eco-views eco-frozen
+.PHONY: eco eco-src eco-synth eco-points eco-views eco-frozen eco-picture
 
 eco: $(ECO)/final.odb eco-views
 eco-src: $(REL21)/src/patched
@@ -169,3 +169,8 @@ $(TOP_ECO)/final/desync_top.gds: $(TOP)/final.odb $(ECO)/final.odb flow/merge_pa
 eco-frozen: $(ECO)/final.odb
 	python3 scripts/eco_frozen.py --records $(ECO_RESULTS) --start $(PART)/final/desync_part.def \
 	  --out signoff/desync_part_eco.frozen.toml
+
+# the ECO'd partition, its new cells marked
+eco-picture: $(ECO)/final.odb
+	@mkdir -p $(PICTURES)
+	PICTURE_MARK=eco_ python3 flow/picture.py $(ECO)/final/desync_part.def $(abspath $(PICTURES))/desync_part_eco_route.png

@@ -29,7 +29,9 @@ drawing = db.Layout()
 drawing.dbu = source.dbu
 canvas = drawing.create_cell("view")
 wiring = os.environ.get("PICTURE_WIRES", "").split()
-names = ["die", "cells", "macros", "pins", "spares"] + wiring
+names = ["die", "cells", "macros", "pins", "spares", "marked"] + wiring
+# cells whose names start with this prefix, such as an ECO's, drawn like spares
+marked = os.environ.get("PICTURE_MARK")
 kinds = {name: drawing.layer(index, 0) for index, name in enumerate(names, 1)}
 canvas.shapes(kinds["die"]).insert(top.bbox())
 for instance in top.each_inst():
@@ -42,6 +44,8 @@ for instance in top.each_inst():
     # spare cells, drawn larger so that their clusters show at the picture's scale
     if str(instance.property("name") or "").startswith("spare_"):
         canvas.shapes(kinds["spares"]).insert(box.enlarged(round(4 / source.dbu)))
+    if marked and str(instance.property("name") or "").startswith(marked):
+        canvas.shapes(kinds["marked"]).insert(box.enlarged(round(2 / source.dbu)))
 for layer_index in source.layer_indexes():
     info = source.get_info(layer_index)
     name = info.name or ""
@@ -57,7 +61,7 @@ cellview = view.create_layout(True)
 view.cellview(cellview).layout().assign(drawing)
 view.select_cell(view.cellview(cellview).layout().cell("view").cell_index(), cellview)
 styles = {"die": (0x000000, 1), "cells": (0x9ab8d8, 0), "macros": (0x505050, 2), "pins": (0xd03020, 0),
-          "spares": (0xe65100, 0)}
+          "spares": (0xe65100, 0), "marked": (0xc2185b, 0)}
 palette = [0x2e7d32, 0xf9a825, 0x6a1b9a, 0xc62828, 0x00838f, 0x000000]
 for position, name in enumerate(wiring):
     styles[name] = (palette[position % len(palette)], 1)

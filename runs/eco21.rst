@@ -171,3 +171,12 @@ whole run on the same configuration settings.
 The worst setup path of the ECO'd partition runs from ``fill_read_ptr[0]``
 into ``sample[7]``, the queue scan at cycle 1. Not checked in this run: the
 top with the ECO'd views, which the release run signs off.
+
+.. image:: release21_part_eco.png
+   :width: 420
+
+The ECO'd partition (``make eco-picture``): SRAMs grey, cells blue, the
+ECO's new cells magenta and the spare clusters orange. The block at the
+left is the prefilter's tap 0, whose multiplier cones were taken from the
+2.1 netlist; the group at the right is the phase detector's sample and the
+pacer's queue scan.
