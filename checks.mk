@@ -56,7 +56,7 @@ SIGNOFF_CONFIGS := desync_part desync_part_eco desync_top_eco
 RELEASE_CHECKS = PART_DB=$(ECO)/final.odb PART_DEF=$(ECO)/final/desync_part.def \
 	PART_NETLIST=$(ECO)/final/desync_part.v PART_GDS=$(ECO)/final/desync_part.gds PART_VIEWS=$(ECO)/views \
 	PART_LEF=$(ECO)/views/desync_part.lef TOP_GDS=$(TOP_ECO)/final/desync_top.gds \
-	BENCH_SOURCES=$(REL21)/src ACTIVITY_VCD=$(BUILD)/bench_eco/workload.vcd
+	BENCH_SOURCES=$(REL21)/src ACTIVITY_VCD=$(BUILD)/bench_eco/workload.vcd PART_SPARES_USED=$(ECO_RESULTS)/eco_cells.txt
 
 signoff:
 	$(MAKE) flow eco
@@ -301,7 +301,8 @@ spares = python3 scripts/check_spares.py --min-pct 0.75 --max-pct 1.25
 check-spares:
 	@mkdir -p $(CHECKS)
 	status=0; \
-	$(spares) --netlist $(PART_NETLIST) --level desync_part > $(CHECKS)/spares_desync_part.log 2>&1 || status=1; \
+	$(spares) --netlist $(PART_NETLIST) --level desync_part $(if $(PART_SPARES_USED),--used $(PART_SPARES_USED)) \
+	  > $(CHECKS)/spares_desync_part.log 2>&1 || status=1; \
 	$(spares) --netlist $(TOP_NETLIST) --level desync_top > $(CHECKS)/spares_desync_top.log 2>&1 || status=1; \
 	cat $(CHECKS)/spares_desync_*.log; \
 	exit $$status
@@ -383,6 +384,8 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	$(call refused,loop-latency,$(call simulate,$(SELFTEST)/loop,reset_tb) > $(SELFTEST)/loop/sim.log 2>&1; \
 	  $(figures) $(SELFTEST)/loop/sim.log --max loop_latency_cycles=12 --min loop_visits=64,^FAIL loop_latency,1); \
 	$(call refused,spares,$(spares) --netlist $(BAD)/spares_bad.v --level spares_bad,^FAIL spare_00,4); \
+	$(call refused,spares-used,$(spares) --netlist $(BAD)/spares_bad.v --level spares_bad \
+	  --used $(BAD)/spares_used_bad.txt,^FAIL spare.* taken by the ECO but (still tied|not in the netlist),2); \
 	$(call refused,utilization,$(utilization) --def $(BAD)/utilization_bad.def \
 	  --max $(UTILIZATION_PART),^FAIL utilization .* over,1); \
 	$(call refused,utilization-floor,$(utilization) --def $(BAD)/utilization_bad.def \

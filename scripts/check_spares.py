@@ -34,7 +34,14 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--min-pct", type=float, help="least spare cells in percent of the standard cells")
     parser.add_argument("--max-pct", type=float, help="most spare cells in percent of the standard cells")
+    parser.add_argument("--used", help="an ECO's cell list, whose spare_* lines name the spare cells it took")
     arguments = parser.parse_args()
+
+    # spares that an ECO took must be wired in, and no longer count as spares
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as handle:
+            used = {line.split()[0] for line in handle if line.startswith("spare_")}
 
     instances, ports = read(arguments.netlist)
     drivers = {}
@@ -83,6 +90,12 @@ def main():
         if master in ("sg13g2_tielo", "sg13g2_tiehi"):
             ties += 1
             continue
+        if name in used:
+            tied = [pin for pin, net in pins.items() if pin not in OUTPUTS and tie_of(net)]
+            driven = [pin for pin, net in pins.items() if pin in OUTPUTS and net and loads.get(net)]
+            if tied or not driven:
+                failures.append(f"{name}: taken by the ECO but still tied ({' '.join(tied) or 'output open'})")
+            continue
         spares += 1
         masters[master] = masters.get(master, 0) + 1
         if master.startswith("sg13g2_sdf"):
@@ -109,11 +122,14 @@ def main():
             elif not tie_of(net):
                 failures.append(f"{name}: input {pin} on {net or 'nothing'}, not a spare tie")
 
+    missing = used - set(instances)
+    if missing:
+        failures.append(f"spare cells taken by the ECO but not in the netlist: {' '.join(sorted(missing))}")
     if spares == 0:
         failures.append("no spare cells")
     share = 100.0 * spares / cells if cells else 0.0
     print(f"{arguments.level}: {spares} spare cells in {len(clusters)} clusters ({flops} flops), {ties} tie cells, "
-          f"{share:.2f}% of {cells} standard cells")
+          f"{share:.2f}% of {cells} standard cells" + (f", {len(used)} taken by the ECO" if used else ""))
     print("  " + ", ".join(f"{master[len('sg13g2_'):]} {count}" for master, count in sorted(masters.items())))
     print(f"FIGURE spare_cells_{arguments.level} {spares}")
     print(f"FIGURE spare_pct_{arguments.level} {share:.2f}")
