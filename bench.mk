@@ -2,6 +2,8 @@
 .PHONY: bench-release21 hold-probe
 
 RUN_BENCH := tb/desync_tb_pkg.sv tb/desync_scoreboard_pkg.sv tb/desync_tb.sv
+# the sources of the release that the runs take, such as build/rel21/src
+RUN_SOURCES ?= .
 
 # The runs of tb/release21_runs.txt, each in its own folder, with the verdict
 # and time of each. Fails when one of them fails.
@@ -13,8 +15,9 @@ bench-release21:
 	while read -r args; do \
 	  case "$$args" in ''|'#'*) continue ;; esac; \
 	  number=$$((number + 1)); folder=$(RELEASE21_RUNS)/$$number; mkdir -p $$folder; \
-	  ln -sfn $(abspath tests) $$folder/tests; \
-	  { ls $(SIM_MODELS) && printf '%s\n' $(abspath $(TOP_RTL) $(RUN_BENCH)) && echo "$$args"; } > $$folder/files.f; \
+	  ln -sfn $(abspath $(RUN_SOURCES)/tests) $$folder/tests; \
+	  { ls $(SIM_MODELS) && printf '%s\n' $(abspath $(addprefix $(RUN_SOURCES)/,$(TOP_RTL) $(RUN_BENCH))) && echo "$$args"; } \
+	    > $$folder/files.f; \
 	  start=$$(date +%s); \
 	  $(call simulate,$$folder,desync_tb) > $$folder/sim.log 2>&1; \
 	  verdict=$$(grep -h "^BENCH PASS\|^BENCH FAIL" $$folder/sim.log | tail -1); \

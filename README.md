@@ -71,91 +71,94 @@ Figures of the layouts and runs of commit `e3a3cb3`.
 
 ## Status
 
-Release 2.0 is commit `e3a3cb3`: the RTL, testbench, model, proofs and
-layouts of the loop's revision C, signed off from one `make signoff` in a
-clean clone of it (`runs/release.rst`, Release 2.0). The figures above come
-from that run, whose layouts are those of `3859394` byte for byte; later
-commits change only documents, records and `signoff/pending`. The outline, floorplan, pins and spare-cell scheme are those
-of release 1.1: 3326.40 by 2088.66 um, 6.948 mm2 with the SRAMs, frozen at
-RTL freeze (specification, Outline at RTL freeze). Release 1.1's record
-stays in `runs/release.rst` as it was.
+Release 2.1 is commit `@@COMMIT`: release 2.0 with a functional ECO on its
+routed partition, in which the loop's phase detector takes the NCO's phase,
+so that egress back-pressure no longer pulls the recovered clocks
+(specification, Phase detector of release 2.1; design review, Release
+2.1). It was signed off from one `make signoff` in a clean clone of it
+(`runs/release.rst`, Release 2.1), which rebuilt release 2.0's layouts byte
+for byte, applied the ECO and signed off release 2.0's partition, the ECO'd
+partition and the top on the ECO'd partition, then ran the own checks on
+release 2.1's layouts. The figures above come from that run. The outline,
+floorplan, pins, the top's own layout and the spare-cell scheme are those
+of release 2.0, and the ECO's record is `runs/eco21.rst`. Releases 2.0
+(`e3a3cb3`) and 1.1 keep their records in `runs/release.rst`.
 
-Release 2.0 makes the loop recover each tributary's service clock
-(specification, Clock-recovery loop; design review, Loop revision and
-Release 2.0, first build). The phase error is the fill that the queue held
-just after the last packet, with the words played since then added back at
-the nominal rate and the packet's latency deviation against the
-tributary's own reference, taken against a set point of `FILL_TARGET` less
-half a word plus half the longest packet. A waiting tributary keeps its
-queue read and starts once its reference is taken and its error is within
-1/8 word. The integrator works at full precision, and the reset gains are
-`KP` 11 and `KI` 5. A dropped packet, a sequence restart, `REF_RESTART`
-and a waiting queue that runs dry while far too full each restart the
-reference. Three faults found on the way were fixed in the RTL, each with a
-run that failed first: the grant tracker stamped bursts during a
-`ref_rst_n` reset from the old map, a waiting tributary's discard was
-decided at pop time, and the mean packet length saw only the last of
-several packets committed between two visits.
+The change is a patch, `eco/rel21.patch`, that `make eco-src` applies to a
+copy of release 2.0's RTL and bench in `build/rel21/src`, so release 2.0
+keeps its own sources and sign-off configurations. The sample is
+x = sat16((fill - owed - `FILL_TARGET`) << `FILL_SHIFT`), where owed is the
+tributary's credit as read from S1 at the visit, its releases that wait in
+the pacer's request queue and its pop in flight. While the age is at its
+cap the integrator holds and the proportional term is 0. `make eco` makes
+the ECO on the routed partition in about two minutes: the changed compare
+points between the two releases' netlists, their cones patched into the
+routed netlist and proved equal to the resynthesized RTL, placed with every
+other cell locked, routed incrementally and repaired.
 
-Release 1.2, a metal-only change of two reset values (`FILL_TARGET` 24,
-`KI` 11), was stopped before the layout because release 1.1's loop did not
-settle at either pair (`runs/eco_reset_values.rst`). It follows release
-2.0 on its spare cells, from the partition's routed database of the release
-run (integration notes, Spare cells).
+Closed in release 2.1, each with its run:
 
-Closed in release 2.0, each with its run:
-
-- The loop's model against its acceptance matrix: 61 of 122 cases pass,
-  against 58 for the first 2.0 build and none for release 1.1, and every
-  case passes criteria (b) and (d) and both frequency steps
-  (`make loop-model-run`, `runs/loop_model.rst`). Findings 20 to 25 of the
-  design review are closed with their cases, and finding 26 is listed.
-- The RTL against the model, visit by visit (`make loop-unit`, 1,279,734
-  visits), and the bench: every run passes at both levels, cold_start and
-  loop_gap at seeds 1, 2 and 3, and both fail on release 1.1's RTL
-  (`runs/bench_loop.rst`).
-- SIGNOFF PASS at both levels, whole, in one `make signoff` of a clean
-  clone of `e3a3cb3` (`runs/release.rst`, Release 2.0; figures recorded in
-  `runs/signoff.csv`), with the lock and record checks, mutants (93.3% and
-  95.0% in the partition, 90.0% and 90.0% at the top) and coverage above
-  their bars.
-- Every own check as at release 1.1 but utilization: chip rules all zero;
-  skew, insertion and clock slew at every corner and mode; flat timing and
-  every port budget; IR drop from the 2.0 workload's activity; scan chains
-  of at most 248 flops, and reset; loop latency 11; the spare cells; the
-  strict antenna check on the merged GDS (0 violations); the hand-off views.
-  The floorplan check passes with its band's miss listed. Both routed
-  netlists are equal to the RTL (the sign-off command's equivalence check).
-- The mutant proofs (`make prove-mutants`): top mutants 24 and 91 stay
-  proved on the 2.0 RTL (`runs/mutants.rst`).
+- Release 2.0's open items. cold_start's misses at seeds 4, 8 and 9 are
+  finding 27: the pacer finds no room at 26 to 28% of the releases due in
+  that run (`make hold-probe`, `runs/bench_hold.rst`), and the bench's
+  held visits replayed into the model give y 57 against a band of 25. The
+  seeds are a run that fails on 2.0 and passes on 2.1. Top mutants 12 and
+  23 and partition mutants 30, 31 and 107 are caught by new runs
+  (`references`, and `reset_ref` past count 2^18), each seen failing on
+  its mutant (`runs/mutants.rst`). The specification's cell estimates
+  carry the measured figures and a corrected planned size (Cell area).
+- The model of the change: the pacer's request queue, release 2.1's loop
+  and hold cases (`make loop-model-run`, `runs/loop_model.rst`). Without
+  holds release 2.1 gives release 2.0's results exactly (61 of 122); with
+  holds at 5% (the bench's workload) and 30% of the visits, release 2.1
+  passes 61 of 62 deviation-0 cases as without holds, against 58 and 51 on
+  release 2.0, and every case passes every criterion it passes without
+  holds but the held gaps (listed below).
+- Runs that fail on release 2.0 and pass on 2.1: `+test=cold_start
+  +seeds=4,8,9`, `+test=egress_hold` and `+test=gap_hold`
+  (`make bench-release21`, `runs/bench_hold.rst`), and the loop unit bench
+  with the pacer held and at `FILL_SHIFT` 7 (`make loop-unit-21`, release
+  2.1's RTL against the model on 1,279,734 visits, 81,105 of them with
+  owed words).
+- The ECO: SIGNOFF PASS of `signoff/desync_part_eco.toml`, with its frozen
+  table (ports, pins, pin order, outline, clock tree and placement against
+  release 2.0's DEF), its goals (2,102 cells added, 1,153 removed, 23
+  moved, 3,876 nets routed again) and the routed netlist proved equal to
+  the resynthesized patched RTL; func slack +0.451 / +0.108 ns against
+  release 2.0's +0.442 / +0.104 ns (`runs/eco21.rst`).
+- @@RELEASE
 
 Open, each with its figure and cause in `signoff/pending`, where `make
 signoff` and CI name it (`signoff/own-checks`; `make check-floorplan`
-reads the list itself):
+reads the list itself), or in the run record named:
 
 - Criterion (a) of the model's matrix, the 1-word fill band, in every case
   with random deviation (1.71 to 3.64 words). Its own quantity moves with
   the arrival pattern by more than the band, so no loop meets it.
 - Criterion (c), 0.1 ppm over 0.25 s, in 19 cases with random deviation at
-  the loop's noise floor (0.13 to 0.45 ppm), one of them at 5.2 standard
-  deviations and not traced, and in one case at deviation 0 (0.187 ppm);
-  and the 1 ppm gap rate in one case (1.02 ppm).
+  the loop's noise floor (0.13 to 0.45 ppm), and in one case at deviation 0
+  (0.187 ppm). The worst, E1 -50 ppm with 2 slots, is traced to the age
+  term's quantization to whole visits; an exact age needs 7 bits a
+  tributary, so it is not made. The 1 ppm gap rate is missed in one case
+  (1.02 ppm), and in release 2.1 with a 2 ms egress hold from the start of a
+  gap (1.21 and 1.31 ppm), since the loop acts on the last packet's y until
+  the age reaches its cap (design review, finding 34).
 - The partition's cells: release 2.0 adds 1,414 logic cells (6.7%) against
-  the plan's 2%, so in the outline frozen at RTL freeze the partition
-  places at 68.8% (66.7% by the floorplan check, over its 60% plus 5).
-  The top places at 31.0% against 62%.
-- Global-route overflow at both levels (16 tracks at the top, 1 in the
-  partition), with detailed routing at 0 violations.
-- Surviving mutants above the bars: top 12, 23 and 94, and partition 30,
-  31 and 107 (control), not yet answered with a test or a proof; top 24 and
-  91 are proved equivalent.
-- Cells as placed are 145,760 against the requirement's about 134,000
-  (8.8% over), of which 1,245 are spare cells.
+  the plan's 2% and release 2.1 538 more, so in the outline frozen at RTL
+  freeze the partition places at 68.8% (66.7% by the floorplan check, over
+  its 60% plus 5). The top places at 31.0% against 62%.
+- Global-route overflow at both levels of release 2.0 (16 tracks at the
+  top, 1 in the partition), with detailed routing at 0 violations.
+- Top mutant 94 (control), with its argument; top mutants 24 (drawn as 25)
+  and 91 are proved equivalent (`make prove-mutants`).
+- Cells as placed are @@CELLS against the requirement's about 134,000.
 - Weaknesses: an RTP origin change without a sequence restart goes unseen
-  about half the time and leaves the fill offset until it passes the
-  queue's margin; cold_start fails at its seeds 4, 8 and 9 on its settled
-  bands; the bench's prefilter coefficients are small, so only the runs at
-  the reset coefficients reach the products' upper bits.
+  about half the time; cold_start's band check reads one sample a
+  tributary; the bench's prefilter coefficients are small; the bench
+  exercises owed words of running tributaries thinly (118 visits in the
+  loop unit bench's held case); the top bench's count past 2^18 takes
+  14 ms of simulation and runs last, so the top's mutant check takes
+  about an hour; the gap hold runs at the bench's fast gains only.
 
 ## Building and testing
 
@@ -164,11 +167,15 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the reference model's tests; the sign-off command's lock, design,
-bench, coverage and mutant checks at both levels; the layout flow of both
-levels to GDS; the floorplan check; the sign-off command's early run on both
-placed databases; its constraint, macro, supply, routing, slack and
-electrical checks on both routed levels; and the equivalence proofs of both
-routed netlists. It ends with a line of the form `ci: N passed, N failed`.
+bench, coverage and mutant checks of release 2.1 at both levels, and the
+lock, design and bench checks of release 2.0; the layout flow of both
+levels of release 2.0 to GDS; the floorplan check; the sign-off command's
+early run on both placed databases; its constraint, macro, supply, routing,
+slack and electrical checks on both routed levels; the equivalence proofs
+of both routed netlists; release 2.1's ECO on the routed partition, with
+the same routed checks, its frozen check and its equivalence with the
+resynthesized patched RTL; and the top's slack with the ECO'd partition's
+views. It ends with a line of the form `ci: N passed, N failed`.
 
 Hand-off to chip integration: `make handoff` writes GDS, LEF, Liberty at
 three corners, netlists, SPEF and SDC by mode for both levels into
@@ -179,8 +186,16 @@ writes the chip-rule figures of both levels to `runs/compliance.rst`; and
 `runs/partition_pins.csv`. The views are described in the integration notes.
 
 Other targets: `make flow` (both levels to GDS and the partition's views),
-`make signoff` (the flow, the sign-off command whole on each level, the
-project's own checks and the hand-off views), `make release-table` (the
+`make signoff` (release 2.0's flow and release 2.1's ECO, the sign-off
+command whole on release 2.0's partition, on the ECO'd partition and on the
+top with it, then the project's own checks and the hand-off views on release
+2.1's layouts), `make eco-src` (release 2.1's sources, `eco/rel21.patch` on a
+copy), `make eco` (release 2.1's ECO on the routed partition, its views and
+the top's GDS with it), `make eco-frozen` (the ECO's frozen table, from its
+records), `make eco-picture`, `make bench-release21` (the runs that release
+2.0 misses, `tb/release21_runs.txt`, with `RUN_SOURCES=build/rel21/src` on release 2.1), `make hold-probe` (how often the pacer
+has no room in the loop runs), `make loop-unit-21` (release 2.1's RTL against
+the model, with the pacer held and at `FILL_SHIFT` 7), `make release-table` (the
 table above and the figures of the integration notes, from the last runs),
 `make check-antenna` (the antenna rule on the top's merged GDS, counting a
 diode only from the layer that joins it, run by `make signoff`),
@@ -188,7 +203,8 @@ diode only from the layer that joins it, run by `make signoff`),
 `make signoff`), `make spare-map` (their clusters, into
 `runs/spare_cells.csv`), `make floorplan-bounds` and `make spare-grid`
 (derivations of the specification), `make loop-model-run` (the model's loop
-over release 2.0's acceptance matrix, `LOOP=1.1` for release 1.1's loop,
+over the acceptance matrix with its hold cases, `LOOP=2.1` for release 2.1's
+loop and `LOOP=1.1` for release 1.1's, `HOLD` the hold fraction,
 `runs/loop_model.rst`; `model/loop_run.py` also takes `--floor`, `--margin` and `--origin` for the
 cases of findings 21, 22 and 26), `make loop-unit` (the partition's RTL against the model's
 visit on every visit), `make partition-cells` (the partition's cells by function for
