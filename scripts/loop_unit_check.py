@@ -32,6 +32,26 @@ if not lines['K'] or not lines['I'] or not lines['F']:
     sys.exit('loop unit check: FAIL, the log holds no settings')
 
 errors = 0
+# an integer from the log, or None where the simulator printed x or z
+def value(text, base=10):
+    try:
+        return int(text, base)
+    except ValueError:
+        return None
+
+
+# An x or z from the simulator that a later comparison cannot read ends the
+# check with a failure line rather than a bare traceback.
+def unreadable(kind, error, trace):
+    if issubclass(kind, (ValueError, TypeError)):
+        print(f'FAIL a value of the log is not a number, such as an x or z of the simulator: {error}')
+    else:
+        sys.__excepthook__(kind, error, trace)
+
+
+sys.excepthook = unreadable
+
+
 def fail(msg):
     global errors
     errors += 1
@@ -250,20 +270,20 @@ for i in range(n):
     transit = model.transit[t]
     queue = model.queues[t]
     v = V[i]
-    flops = int(v[1], 16)
+    flops = value(v[1], 16)
     exp_flops = transit.flops() if transit.length else transit.flops() & ~(7 << 11)
     if flops != exp_flops:
         fail(f'visit {i} trib {t} edge {ev}: transit {flops:04x}, model {exp_flops:04x}')
-    if int(v[2]) != queue.write:
+    if value(v[2]) != queue.write:
         fail(f'visit {i} trib {t} edge {ev}: write pointer {v[2]}, model {queue.write}')
     fill = queue.fill()
     queued = pacer.owed(t)
     owed = state.credit + queued
     raw = (fill - (owed if settings.loop == '2.1' else 0) - settings.fill_target) << settings.fill_shift
     x = saturate(raw, 16)
-    if int(v[3]) != x:
+    if value(v[3]) != x:
         fail(f'visit {i} trib {t} edge {ev}: sample {v[3]}, model {x} (fill {fill} credit {state.credit} queued {queued})')
-    if int(v[4]) != (fill == 0):
+    if value(v[4]) != (fill == 0):
         fail(f'visit {i} trib {t} edge {ev}: fill empty {v[4]}, model fill {fill}')
     if owed:
         stats['visits with owed words'] += 1
@@ -276,7 +296,7 @@ for i in range(n):
     if x != raw:
         stats['visits with saturated x'] += 1
     t0, t1 = state.t_rows()
-    if (int(v[5], 16), int(v[6], 16)) != (t0, t1):
+    if (value(v[5], 16), value(v[6], 16)) != (t0, t1):
         fail(f'visit {i} trib {t} edge {ev}: T rows {v[5]} {v[6]}, model {t0:016x} {t1:016x}')
     before = state
     rtog_toggled = transit.rtog != before.rtog_last
@@ -290,10 +310,10 @@ for i in range(n):
     if after.taps[0] != x:
         fail(f'visit {i} trib {t}: model sample {after.taps[0]} against {x} from its fill and owed words')
     w = W[i]
-    if int(w[1]) != t or int(w[2], 16) != s0 or int(w[3], 16) != s1:
+    if value(w[1]) != t or value(w[2], 16) != s0 or value(w[3], 16) != s1:
         fail(f'visit {i} trib {t} edge {ev}: S0 {w[2]} S1 {w[3]}, model {s0:016x} {s1:016x} (y {after.output} run {after.run})')
     release = bool(pacer.pushes) and pacer.pushes[-1][0] == pacer.release_edge and pacer.pushes[-1][1][0] == t
-    if int(w[4]) != int(release) or (release and int(w[5]) != 1 - after.run):
+    if value(w[4]) != int(release) or (release and value(w[5]) != 1 - after.run):
         fail(f'visit {i} trib {t}: release {w[4]} ais {w[5]}, model {int(release)} ais {1 - after.run}')
     if release:
         stats['AIS releases' if after.run == 0 else 'run releases'] += 1
