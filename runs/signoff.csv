@@ -43,3 +43,19 @@ desync_top,setup_slack_ns,0.278442
 desync_top,synth_cells,8411
 desync_top,timed_endpoints,15299
 desync_top,wire_length_um,1.87491e+06
+desync_top_eco,bench_ingress_accept_pct,100
+desync_top_eco,bench_loop_interval_cycles,128
+desync_top_eco,bench_source_late_cycles,28
+desync_top_eco,cell_area_um2,348396
+desync_top_eco,core_area_um2,6.87055e+06
+desync_top_eco,die_area_um2,6.94772e+06
+desync_top_eco,excepted_endpoints,150
+desync_top_eco,exceptions,14
+desync_top_eco,hold_slack_ns,0.165283
+desync_top_eco,max_delays_ns,7.692
+desync_top_eco,period_ns,7.692
+desync_top_eco,power_mw,189.781
+desync_top_eco,setup_slack_ns,0.278442
+desync_top_eco,synth_cells,8411
+desync_top_eco,timed_endpoints,15299
+desync_top_eco,wire_length_um,1.87491e+06
