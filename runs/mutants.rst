@@ -992,3 +992,32 @@ Weaknesses
   schedule could use up.
 - ``check_count_high`` costs most of the bench's time, and the mutants
   check repeats it for each mutant.
+
+Release 2.1
+-----------
+
+The sign-off command draws release 2.1's mutants from the patched sources
+(``build/rel21/src``). In the whole runs of the ECO'd partition and of the
+top on it (``signoff run signoff/desync_part_eco.toml`` and
+``signoff/desync_top_eco.toml`` with ``--record``, sources of ``ba22ad3``'s
+patch with the bench of ``7d2fcb6``), the partition caught 30 of 30 and 20
+of 20, and the top 28 of 30 and 18 of 20. The top's survivors are 25, 91 and
+94, as in release 2.0 (25 is release 2.0's 24, proved; 91 proved; 94
+listed), and a new one in release 2.1's logic:
+
+- Top mutant 1: bit 0 of the constant inverted in ``4'(i) - request_head``
+  of partition 2's pacer (``playout_pacer.sv:128``), so one request entry
+  takes its neighbour's offset and the queue scan counts a wrong entry as
+  waiting. The top bench never holds a tributary's own request in the queue
+  at its next visit (``runs/bench_hold.rst``), so no run of its list sees
+  it. ``make loop-unit-21`` does: its held case keeps requests queued at
+  3,985 visits and compares the sample with the model at every visit. On
+  copies of release 2.1's RTL with the mutation at every entry, at entry 0
+  alone and at entry 7 alone, the held case fails: "sample x, model -128
+  (fill 8 credit 0 queued 0)" at visit 969, "sample -48, model -32 (fill 14
+  credit 0 queued 0)" at visit 215,300, and "sample x, model -256" at visit
+  974. The loop unit bench is not one of the sign-off command's runs, so
+  the mutant stays a survivor of its count, listed with this test.
+
+The top's mutants check took 3,910 s, most of it ``reset_ref``'s count
+past 2^18 in the survivors' runs.
