@@ -258,6 +258,22 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 24 (all with free tracks)
      - 0
      - 6.948
+   * - ``eco21`` (partition, release 2.1's ECO on release 2.0's routed partition, ba22ad3)
+     - ECO placed, routed, repaired and filled, whole sign-off
+     - +0.451
+     - 0.000
+     - +0.108
+     - not reported (incremental)
+     - 0
+     - 1.417
+   * - ``release`` (top on the ECO'd partition, 7d2fcb6, release 2.1, clean ``make signoff``)
+     - release 2.0's routed top, whole sign-off with the ECO'd partition's views
+     - +0.278
+     - 0.000
+     - +0.165
+     - 16 (release 2.0's)
+     - 0
+     - 6.948
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
@@ -273,7 +289,9 @@ model's loop at the reset values that release 1.2 asks for),
 ``loop_model`` (release 2.0's loop against its acceptance matrix in the
 model, and release 1.1's), ``bench_loop`` (the testbench's loop runs at
 several seeds, and its list on release 1.1's RTL and 2.0's) and
-``spare_cells`` (the spare cells' reach and count).
+``spare_cells`` (the spare cells' reach and count), ``bench_hold`` (how
+often the pacer has no room in the loop runs, the runs that release 2.0
+misses, and the loop unit bench on both releases).
 
 Three files here are written by make rather than by hand. ``compliance.rst``
 holds the chip-rule figures of both routed levels (``make compliance``),
