@@ -180,3 +180,16 @@ ECO's new cells magenta and the spare clusters orange. The block at the
 left is the prefilter's tap 0, whose multiplier cones were taken from the
 2.1 netlist; the group at the right is the phase detector's sample and the
 pacer's queue scan.
+
+Clock skew after the ECO
+------------------------
+
+The flat clock check on release 2.1's layouts (``make check-clock`` with
+the ECO'd partition) gives a skew of 0.666 ns at the slow corner across
+both levels, against 0.46 ns on release 2.0 and the limit of 0.7 ns. The
+earliest registers are the new ``u_buffer.advance_at_sample`` of the four
+partitions (2.883 to 2.932 ns against 3.087 ns for release 2.0's earliest),
+which the ECO hung on the nearest leaf of ``clk``, one that also feeds
+clock gates and so arrives early. Hold at those flops passes (the
+partition's worst hold stays +0.108 ns at the fast corner). The margin to
+the skew limit is 34 ps; a later leaf for the new flop was not tried.

@@ -1,6 +1,70 @@
 Release runs
 ============
 
+Release 2.1: commit 7d2fcb6
+---------------------------
+
+Release 2.1 is release 2.0 with a functional ECO on its routed partition,
+in which the loop's phase detector takes the NCO's phase (specification,
+Phase detector of release 2.1; design review, Release 2.1). The RTL and
+bench change is ``eco/rel21.patch``; release 2.0's sources, layouts and
+sign-off configurations are unchanged. The ECO is ``runs/eco21.rst``.
+
+``make signoff`` was run once in a clean clone of ``7d2fcb6``, beside the
+locked limits, with an empty build folder and an empty HOME. It took
+@@TIME: release 2.0's levels to GDS and release 2.1's ECO (13 minutes),
+the sign-off command whole on release 2.0's partition, on the ECO'd
+partition and on the top with the ECO'd partition, then the own checks on
+release 2.1's layouts. Release 2.0's final DEFs are byte for byte those of
+its release (MD5 ``e061b53111a9...`` and ``16316ecb5233...``), and the
+ECO'd partition's DEF is that of the trial run before it (MD5
+``b23a0a28892b...``).
+
+::
+
+   SIGNOFF PASS desync_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS desync_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS desync_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lock check passed against the locked limits beside the clone, and the
+record check against ``signoff.csv`` for all three configurations (16, 16
+and 17 figures). The ECO'd partition's frozen check held ports, pins, pin
+order, outline, clock tree and placement against release 2.0's DEF with
+the ECO's cells under except, its goals held the cells added (2,102),
+removed (1,153) and moved (23) and the nets routed again (3,876), and its
+equivalence check proved the routed netlist equal to the resynthesized
+patched RTL. The top's levels check read the ECO'd partition's run of the
+same clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Mutants, all / control
+     - Survivors
+     - Coverage, lines / branches
+   * - ``desync_part`` (release 2.0)
+     - 100% / 100%
+     - none
+     - 99.1% / 98.6%
+   * - ``desync_part_eco``
+     - 100% / 100%
+     - none
+     - 98.9% / 98.2%
+   * - ``desync_top_eco``
+     - 93.3% / 90.0%
+     - 1, 25, 91, 94
+     - 99.1% / 98.5%
+
+Top survivors 25 and 91 are release 2.0's proved mutants 24 and 91, 94 is
+listed with its argument, and 1, in release 2.1's queue scan, is caught by
+``make loop-unit-21`` (``runs/mutants.rst``, Release 2.1).
+
+@@OWNCHECKS
+
+.. image:: release21_part_eco.png
+   :width: 420
+
 Release 2.0: commit e3a3cb3 (layouts of 3859394)
 -------------------------------------------------
 
