@@ -158,7 +158,10 @@ reads the list itself), or in the run record named:
   exercises owed words of running tributaries thinly (118 visits in the
   loop unit bench's held case); the top bench's count past 2^18 takes
   14 ms of simulation and runs last, so the top's mutant check takes
-  about an hour; the gap hold runs at the bench's fast gains only.
+  about an hour; the gap hold runs at the bench's fast gains only; the
+  ECO's new ungated flop hangs on an early clock leaf, so the skew across
+  both levels rose from 0.46 to 0.67 ns against the 0.7 ns limit
+  (`runs/eco21.rst`).
 
 ## Building and testing
 
