@@ -12,7 +12,7 @@ sign-off configurations are unchanged. The ECO is ``runs/eco21.rst``.
 
 ``make signoff`` was run once in a clean clone of ``7d2fcb6``, beside the
 locked limits, with an empty build folder and an empty HOME. It took
-@@TIME: release 2.0's levels to GDS and release 2.1's ECO (13 minutes),
+107 minutes (``real 107m20.586s``): release 2.0's levels to GDS and release 2.1's ECO (13 minutes),
 the sign-off command whole on release 2.0's partition, on the ECO'd
 partition and on the top with the ECO'd partition, then the own checks on
 release 2.1's layouts. Release 2.0's final DEFs are byte for byte those of
@@ -60,7 +60,29 @@ Top survivors 25 and 91 are release 2.0's proved mutants 24 and 91, 94 is
 listed with its argument, and 1, in release 2.1's queue scan, is caught by
 ``make loop-unit-21`` (``runs/mutants.rst``, Release 2.1).
 
-@@OWNCHECKS
+The own checks ran on release 2.1's layouts (the ECO'd partition and
+release 2.0's top with it merged in): floorplan, scan (24 and 115 chains
+flushed), chip rules (all zero), IR drop from the 2.1 bench's workload on
+the routed netlists (0.105% and 0.108% in the partition, 0.303% and 0.277%
+at the top, 0.408% and 0.385% together, run 932 s), clock (insertion 3.55
+ns, skew 0.666 ns at slow against 0.7 ns, see ``runs/eco21.rst``), reset
+and loop latency (11 cycles), flat timing (func slow setup +0.280 and hold
++0.294 ns, fast hold +0.118 ns, every port budget positive), the hand-off
+views and their check, the spare cells (254 in the partition, 0.77%, ten
+taken by the ECO and checked as wired in) and the strict antenna check on
+the merged top GDS. Utilization misses as on release 2.0 (68.78% placed in
+the partition, 31.03% at the top; 73.8% routed in the partition after the
+ECO) and is listed in ``signoff/pending``.
+
+The strict antenna check read the top's GDS with the ECO'd partition merged
+in: ``markers 0, violations 0, nets 0``. The summary of the run:
+
+::
+
+   own checks: 11 of 12 pass, every miss listed in signoff/pending
+
+``make signoff`` exits with 1 on the listed utilization miss, as at release
+2.0.
 
 .. image:: release21_part_eco.png
    :width: 420
