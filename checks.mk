@@ -365,7 +365,7 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	@status=0; \
 	$(call refused,scan,python3 scripts/scan_bench.py --top desync_part --netlist $(PART_NETLIST) \
 	  --out $(SELFTEST)/scan --cut && $(call simulate,$(SELFTEST)/scan,scan_tb),scan shift: FAIL,1); \
-	$(call refused,chip-rules,python3 scripts/check_chip_rules.py --def tests/cases/chip_rules_bad.def,^FAIL,5); \
+	$(call refused,chip-rules,python3 scripts/check_chip_rules.py --def tests/checks/chip_rules_bad.def,^FAIL,5); \
 	$(call refused,ir,IR_DB=$(PART_DB) CHECK_OUT=$(SELFTEST)/ir IR_ONE_FEED=1 ACTIVITY_ESTIMATE=1 \
 	  $(call layout,scripts/ir_drop.tcl,desync_part,,constraints/desync_part.func.sdc) > $(SELFTEST)/ir_run.log 2>&1; \
 	  $(figures) $(SELFTEST)/ir_run.log --max 'ir_drop_*_pct=1',^FAIL ir_drop,2); \
@@ -398,8 +398,8 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	$(call refused,views-missing,python3 scripts/check_views.py --dir $(SELFTEST)/no_views \
 	  --def $(BAD)/views_bad.def,^FAIL views of views_bad: 0 of,1); \
 	$(call refused,compliance,python3 scripts/compliance.py --out $(SELFTEST)/compliance.rst \
-	  --level chip_rules_bad tests/cases/chip_rules_bad.def,^compliance: FAIL,1); \
-	python3 tests/cases/antenna_bad.py $(SELFTEST)/antenna; \
+	  --level chip_rules_bad tests/checks/chip_rules_bad.def,^compliance: FAIL,1); \
+	python3 tests/checks/antenna_bad.py $(SELFTEST)/antenna; \
 	$(call refused,antenna,python3 scripts/check_antenna.py --gds $(SELFTEST)/antenna/antenna_bad.gds --top antenna_bad \
 	  --def $(SELFTEST)/antenna/antenna_bad.def --out $(SELFTEST)/antenna,^FAIL antenna Ant.b_Metal2 .* net long_net_[01] at u_load_[01]/A,2); \
 	$(call refused,floorplan,python3 scripts/check_floorplan.py --level desync_part --def $(BAD)/floorplan_bad.def \

@@ -84,16 +84,16 @@
     "seconds": 25,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_axi +then=references",
+      "+test=reset_core +then=reset_axi,references",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_xfer +then=tributaries",
       "+test=errors +then=buffers",
       "+test=egress +then=flowtable",
       "+test=snapshot +then=multi_commit",
-      "+test=grants",
+      "+test=grants +then=egress_hold,gap_hold",
       "+test=cold_start +seeds=1,2,3",
       "+test=loop_gap +seeds=1,2,3",
+      "+test=cold_start +seeds=4,8,9",
       "+test=reset_ref"
     ]
   },

@@ -57,7 +57,7 @@ The layouts of 002fe1c were copied from the release build and not rebuilt.
      - 554
      - 65
      - 542.0
-   * - ``antenna_bad`` (``tests/cases/antenna_bad.py``)
+   * - ``antenna_bad`` (``tests/checks/antenna_bad.py``)
      - kit's
      - 0
      - 0
@@ -99,11 +99,11 @@ The kit's deck passes the same GDS, because it counts the buffer's drain.
 A second case gives a missing GDS, and the check exits 2 with
 ``FAIL cannot check: missing file``.
 
-On the real layout, ``tests/cases/antenna_unguarded.py`` writes the top's
+On the real layout, ``tests/checks/antenna_unguarded.py`` writes the top's
 GDS without the 1,495 guard diodes, each matched by its placement in the
 DEF::
 
-    python3 tests/cases/antenna_unguarded.py build/desync_top/final/desync_top.gds \
+    python3 tests/checks/antenna_unguarded.py build/desync_top/final/desync_top.gds \
       build/desync_top/final/desync_top.def build/checks/antenna_unguarded/desync_top.gds
     python3 scripts/check_antenna.py --gds build/checks/antenna_unguarded/desync_top.gds --top desync_top \
       --def build/desync_top/final/desync_top.def --part-def build/desync_part/final/desync_part.def \

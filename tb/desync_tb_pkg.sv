@@ -150,6 +150,17 @@ package desync_tb_pkg;
     logic [27:0] nominal;
   } loop_settings_t;
 
+  // the sample: the fill less the words that the NCO owes, which are the credit
+  // read from S1 and the releases that still wait for their word
+  function automatic int sample_x(int fill, int owed, int target, int shift);
+    longint value = longint'(fill - owed - target) <<< shift;
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return int'(value);
+  endfunction
+
   // y once every tap holds the same sample x, with every coefficient at its reset value
   function automatic int steady_y(int x);
     longint sum = longint'(x) * TAPS * COEF_RESET;

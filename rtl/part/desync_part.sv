@@ -171,6 +171,7 @@ module desync_part #(
   logic        commit_valid;
   logic [5:0]  commit_trib;
   logic [63:0] restart_toggles;
+  logic        fill_advance;
 
   logic buffer_clear_done;
 
@@ -196,6 +197,7 @@ module desync_part #(
     .fill_query_trib(fill_query_trib),
     .fill_words(fill_words),
     .fill_write_ptr(fill_write_ptr),
+    .fill_advance(fill_advance),
     .commit_valid(commit_valid),
     .commit_trib(commit_trib),
     .restart_toggles(restart_toggles),
@@ -209,6 +211,8 @@ module desync_part #(
   logic              visit_valid;
   logic [5:0]        visit_trib;
   logic [15:0]       sample;
+  logic [4:0]        queued_releases;
+  logic [7:0]        visit_credit;
   logic [15:0]       visit_transit;
   logic              visit_epoch;
   logic              visit_type;
@@ -237,7 +241,10 @@ module desync_part #(
     .fill_query_trib(fill_query_trib),
     .fill_words(fill_words),
     .fill_write_ptr(fill_write_ptr),
-    .sample(sample),
+    .queued_releases(queued_releases),
+    .queued_advance(fill_advance),
+    .credit(visit_credit),
+    .phase_sample(sample),
     .visit_transit(visit_transit),
     .visit_epoch(visit_epoch),
     .visit_type(visit_type),
@@ -300,6 +307,8 @@ module desync_part #(
     .wb_s1(wb_s1),
     .wb_round(wb_round)
   );
+
+  assign visit_credit = s1_row[63:56];
 
   logic unused_stages;
 
@@ -398,6 +407,8 @@ module desync_part #(
     .release_ais(release_ais),
     .release_take(release_take),
     .release_room(release_room),
+    .query_trib(fill_query_trib),
+    .queued_releases(queued_releases),
     .pop_valid(pop_valid),
     .pop_trib(pop_trib),
     .pop_ais(pop_ais),

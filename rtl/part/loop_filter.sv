@@ -46,6 +46,8 @@ module loop_filter (
   logic [2:0]               longest_2;
   logic signed [20:0]       correction_4;
   logic signed [13:0]       correction_term_6;
+  logic                     age_capped_4;
+  logic                     age_capped_6;
   logic                     run;
   logic                     keep;
   logic                     may_start;
@@ -145,11 +147,13 @@ module loop_filter (
   always_ff @(posedge hop_clock_4) begin
     carried_4 <= carried_2;
     correction_4 <= correction;
+    age_capped_4 <= age_2 == 10'd1023;
   end
 
   always_ff @(posedge hop_clock_6) begin
     carried_6 <= carried_4;
     correction_term_6 <= 14'((correction_4 >>> 7) >>> (3'd7 - fill_shift));
+    age_capped_6 <= age_capped_4;
   end
 
   always_ff @(posedge stage_clock[8]) begin
@@ -199,10 +203,13 @@ module loop_filter (
   assign run_next = keep_6 || (may_start_6 && error_small);
   assign integral_sum = 33'(integral) + 33'(error_sum);
 
+  // Once the age stops at its cap the age term no longer adds back the words
+  // due, so a hold of the egress in a packet gap would wind the integrator.
+  // The integrator holds and P is 0 until the next commit.
   always_ff @(posedge stage_clock[7]) begin
     error_7 <= error_sum;
     run_7 <= run_next;
-    if (!run_next) begin
+    if (!run_next || age_capped_6) begin
       integral_7 <= integral;
     end else if (integral_sum[32] != integral_sum[31]) begin
       integral_7 <= {integral_sum[32], {31{~integral_sum[32]}}};
@@ -213,7 +220,7 @@ module loop_filter (
 
   // gains
   assign nominal = type_6 ? nom_t1 : nom_e1;
-  assign proportional = fill_nonzero_6 ? 37'(error_7) <<< kp : 37'sd0;
+  assign proportional = (fill_nonzero_6 && !age_capped_6) ? 37'(error_7) <<< kp : 37'sd0;
   assign frequency_sum = 38'(nominal) + 38'(proportional) + 38'(integral_7 >>> ki);
 
   always_ff @(posedge stage_clock[8]) begin

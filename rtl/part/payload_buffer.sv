@@ -23,6 +23,7 @@ module payload_buffer (
   input  logic [5:0]  fill_query_trib,
   output logic [5:0]  fill_words,
   output logic [4:0]  fill_write_ptr,
+  output logic        fill_advance,
 
   output logic        commit_valid,
   output logic [5:0]  commit_trib,
@@ -350,6 +351,19 @@ module payload_buffer (
       advance_read_ptr <= p1_read_ptr + {4'd0, p1_half};
     end
   end
+
+  // A pop of the queried tributary that has left the pacer but not yet
+  // reached the read pointer that the fill was sampled with. The advance in
+  // the sampling cycle itself lands one cycle late, so it is kept.
+  logic advance_at_sample;
+
+  always_ff @(posedge clk) begin
+    advance_at_sample <= advance_valid && advance_trib == fill_query_trib;
+  end
+
+  assign fill_advance = advance_at_sample
+                        || (advance_valid && advance_trib == fill_query_trib)
+                        || (p1_valid && !p1_empty && p1_trib == fill_query_trib);
 
   // payload read request, waits while its bank is written
   logic       read_pending;

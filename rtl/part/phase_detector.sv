@@ -24,7 +24,10 @@ module phase_detector (
   output logic [5:0]         fill_query_trib,
   input  logic [5:0]         fill_words,
   input  logic [4:0]         fill_write_ptr,
-  output logic signed [15:0] sample,
+  input  logic [4:0]         queued_releases,
+  input  logic               queued_advance,
+  input  logic [7:0]         credit,
+  output logic signed [15:0] phase_sample,
 
   output logic [15:0]        visit_transit,
   output logic               visit_epoch,
@@ -127,18 +130,31 @@ module phase_detector (
     end
   end
 
-  // fill sample
-  logic signed [6:0] fill_error;
+  // fill less the words already released, at cycle 1
+  // A release stays owed from the pacer's request queue until the read
+  // pointer that the fill was sampled with has moved past its word, so the
+  // pop in flight is counted too.
+  logic [4:0]        owed_queued;
+  logic signed [7:0] sample;
 
-  assign fill_error = $signed({1'b0, fill_words}) - $signed({1'b0, fill_target});
+  assign owed_queued = queued_releases + {4'd0, queued_advance};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sample <= 16'sd0;
+      sample <= 8'sd0;
     end else if (visit_taken) begin
-      sample <= 16'(fill_error) <<< fill_shift;
+      sample <= 8'(fill_words) - 8'(fill_target) - 8'(owed_queued);
     end
   end
+
+  // credit from S1 as read, at cycle 2
+  logic signed [9:0]  phase_error;
+  logic signed [16:0] phase_scaled;
+
+  assign phase_error  = 10'(sample) - $signed({2'b00, credit});
+  assign phase_scaled = 17'(phase_error) <<< fill_shift;
+  assign phase_sample = (phase_scaled[16] != phase_scaled[15]) ? {phase_scaled[16], {15{~phase_scaled[16]}}}
+                                                                : phase_scaled[15:0];
 
   always_ff @(posedge clk) begin
     if (visit_taken) begin

@@ -7,6 +7,8 @@ module playout_pacer (
   input  logic        release_ais,
   input  logic        release_take,
   output logic        release_room,
+  input  logic [5:0]  query_trib,
+  output logic [4:0]  queued_releases,
 
   output logic        pop_valid,
   output logic [5:0]  pop_trib,
@@ -114,6 +116,24 @@ module playout_pacer (
   always_ff @(posedge clk) begin
     if (request_take) begin
       {pop_take, pop_ais, pop_trib} <= request_entry[request_head];
+    end
+  end
+
+  // releases of the queried tributary that will take a word, waiting or
+  // issued in the last cycle
+  logic [3:0] entry_offset [RequestDepth];
+  logic       entry_match [RequestDepth];
+
+  for (genvar i = 0; i < RequestDepth; i++) begin : g_match
+    assign entry_offset[i] = 4'(i) - request_head;
+    assign entry_match[i]  = {1'b0, entry_offset[i]} < request_count && request_entry[i][7]
+                             && request_entry[i][5:0] == query_trib;
+  end
+
+  always_comb begin
+    queued_releases = {4'd0, pop_valid && pop_take && pop_trib == query_trib};
+    for (int i = 0; i < RequestDepth; i++) begin
+      queued_releases = queued_releases + {4'd0, entry_match[i]};
     end
   end
 
