@@ -323,5 +323,8 @@ include handoff.mk
 # equivalence proofs of surviving mutants, outside CI
 include formal.mk
 
-# release 2.1's ECO on the routed partition
+# recorded releases, built from their commits
+include releases.mk
+
+# ECOs on a routed partition
 include eco.mk

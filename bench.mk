@@ -2,7 +2,7 @@
 .PHONY: bench-release21 hold-probe
 
 RUN_BENCH := tb/desync_tb_pkg.sv tb/desync_scoreboard_pkg.sv tb/desync_tb.sv
-# the sources of the release that the runs take, such as build/rel21/src
+# the sources of the release that the runs take, such as build/eco_src/src
 RUN_SOURCES ?= .
 
 # The runs of tb/release21_runs.txt, each in its own folder, with the verdict

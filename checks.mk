@@ -45,42 +45,37 @@ clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_sle
 
 # signoff
 #
-# Release 2.0's levels to GDS and release 2.1's ECO on its routed partition,
-# the sign-off command whole on release 2.0's partition, on the ECO'd
-# partition and on the top with the ECO'd partition (the partitions first,
-# since the top reads their runs), then the project's own checks on release
-# 2.1's layouts. Every part runs even after one has failed.
+# The latest recorded release, release 2.1: release 2.0's levels to GDS and
+# the ECO on its routed partition, built from the release commit
+# (releases.mk), the sign-off command whole on the ECO'd partition and on the
+# top with it (the partition first, since the top reads its run), then the
+# project's own checks by the release commit's scripts, and the final DEFs
+# against the recorded ones. Every part runs even after one has failed.
 # The summary names the pending row of every own check that fails, and
 # fails when a failing check has none.
-SIGNOFF_CONFIGS := desync_part desync_part_eco desync_top_eco
-RELEASE_CHECKS = PART_DB=$(ECO)/final.odb PART_DEF=$(ECO)/final/desync_part.def \
-	PART_NETLIST=$(ECO)/final/desync_part.v PART_GDS=$(ECO)/final/desync_part.gds PART_VIEWS=$(ECO)/views \
-	PART_LEF=$(ECO)/views/desync_part.lef TOP_GDS=$(TOP_ECO)/final/desync_top.gds \
-	BENCH_SOURCES=$(REL21)/src ACTIVITY_VCD=$(BUILD)/bench_eco/workload.vcd PART_SPARES_USED=$(ECO_RESULTS)/eco_cells.txt
+SIGNOFF_CONFIGS := desync_part_eco desync_top_eco
 
 signoff:
-	$(MAKE) flow eco
+	$(MAKE) release21
 	@mkdir -p $(CHECKS)
-	status=0; rm -f $(CHECKS)/own_results.txt; \
+	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml > $(CHECKS)/signoff_$$config.log 2>&1 || status=1; \
 	  cat $(CHECKS)/signoff_$$config.log; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  { $(MAKE) $$check $(RELEASE_CHECKS); echo $$? > $(CHECKS)/own_$$check.rc; } 2>&1 | tee $(CHECKS)/own_$$check.log; \
-	  result=$$(cat $(CHECKS)/own_$$check.rc); echo "$$check $$result" >> $(CHECKS)/own_results.txt; \
-	  [ $$result -eq 0 ] || status=1; \
-	done; \
+	$(MAKE) release21-checks RELEASE21_RESULTS=$(CHECKS)/own_results.txt; \
+	{ $(MAKE) check-release21; echo $$? > $(CHECKS)/own_check-release21.rc; } 2>&1 | tee $(CHECKS)/own_check-release21.log; \
+	echo "check-release21 $$(cat $(CHECKS)/own_check-release21.rc)" >> $(CHECKS)/own_results.txt; \
+	grep -q " [1-9][0-9]*$$" $(CHECKS)/own_results.txt && status=1; \
 	python3 scripts/signoff_summary.py --results $(CHECKS)/own_results.txt --pending signoff/pending \
 	  --rows signoff/own-checks --logs $(CHECKS) \
 	  --verdicts $(foreach config,$(SIGNOFF_CONFIGS),$(CHECKS)/signoff_$(config).log); \
 	exit $$status
 
-# the README's table of targets from the last runs of release 2.1, with
-# release 2.0's partition's verdict
+# the README's table of targets from the last runs of release 2.1
 release-table:
 	python3 scripts/release_table.py --build $(BUILD) --part-config desync_part_eco --top-config desync_top_eco \
-	  --part-def $(ECO)/final/desync_part.def --also desync_part
+	  --part-def $(RELEASE21_BUILD)/desync_part_eco/final/desync_part.def
 
 OWN_CHECKS := check-floorplan check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	check-loop-latency check-flat-timing check-views check-spares check-antenna
@@ -224,14 +219,14 @@ check-loop-latency: $(CHECKS)/reset/sim.log
 # replays the bench's out_ready cycle by cycle. Outside ci, about a minute a
 # case.
 #
-# Release 2.1 (make loop-unit-21) adds two cases that keep words owed at the
-# visits: egress holds within every source's headroom with one hold past it,
-# and FILL_SHIFT 7 with a hold long enough for the credits to saturate x.
+# Release 2.1 adds two cases that keep words owed at the visits: egress
+# holds within every source's headroom with one hold past it, and FILL_SHIFT 7 with a hold long enough for the credits to saturate x.
 # Each fails when too few of its visits cover what it is for.
 # LOOP_RELEASE picks the RTL, LOOP_MODEL the model's loop and LOOP_CASES
-# the cases, so that a release's cases can run on the other.
+# the cases, so that a release's cases can run on the other. Release 2.0's
+# RTL comes from release 2.1's commit (make loop-unit-20).
 LOOP_UNIT := $(CHECKS)/loop_unit
-LOOP_RELEASE ?= 2.0
+LOOP_RELEASE ?= 2.1
 LOOP_MODEL ?= $(LOOP_RELEASE)
 LOOP_CASES_2.0 := base
 LOOP_CASES_2.1 := base held saturate
@@ -245,18 +240,18 @@ loop_floors_base := --min-visits 1200000
 loop_floors_held := --min-visits 1200000 --min-owed 40000 --min-queued 2000 --min-overflows 320
 loop_floors_saturate := --min-visits 600000 --min-owed 200000 --min-queued 50 --min-saturated 40000
 
-loop_sources_2.0 = $(abspath $(PART_RTL))
-loop_sources_2.1 = $(sort $(wildcard $(abspath $(REL21))/src/rtl/common/*.sv)) \
-	$(sort $(wildcard $(abspath $(REL21))/src/rtl/part/*.sv))
+loop_sources_2.1 = $(abspath $(PART_RTL))
+loop_sources_2.0 = $(sort $(wildcard $(abspath $(RELEASE21))/rtl/common/*.sv)) \
+	$(sort $(wildcard $(abspath $(RELEASE21))/rtl/part/*.sv))
 
-.PHONY: loop-unit-21
+.PHONY: loop-unit-20
 
 loop-unit:
-	$(if $(filter 2.1,$(LOOP_RELEASE)),$(MAKE) --no-print-directory eco-src)
+	$(if $(filter 2.0,$(LOOP_RELEASE)),$(MAKE) --no-print-directory $(BUILD)/release21.tree)
 	$(MAKE) --no-print-directory loop-unit-cases
 
-loop-unit-21:
-	$(MAKE) --no-print-directory loop-unit LOOP_RELEASE=2.1
+loop-unit-20:
+	$(MAKE) --no-print-directory loop-unit LOOP_RELEASE=2.0
 
 loop-unit-cases:
 	@status=0; \

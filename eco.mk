@@ -1,47 +1,52 @@
 ECO := $(BUILD)/desync_part_eco
-REL21 := $(BUILD)/rel21
+ECO_SRC := $(BUILD)/eco_src
 
-# Release 2.1 is made as an ECO on release 2.0's routed partition. The RTL
-# and test changes are patches (patch -p1 from the repository root) applied
-# in name order to a copy of the sources, so that release 2.0 still builds
-# from the same checkout.
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+# An ECO on a routed partition. The RTL and test changes are patches
+# (patch -p1 from the repository root), named in the order they apply to a
+# copy of the sources that the routed partition was built from. By default
+# it is release 2.1's ECO on release 2.0's layouts from release 2.1's commit
+# (releases.mk), made again by this tree's ECO scripts and settings.
+ECO_PATCHES ?= eco/rel21.patch
+ECO_SOURCE_ROOT ?= $(RELEASE21)
+ECO_BASE ?= $(RELEASE21_BUILD)/desync_part
+ECO_TOP_BASE ?= $(RELEASE21_BUILD)/desync_top
 ECO_SOURCE_FOLDERS := rtl tb tests/cases
-ECO_SOURCES = $(sort $(shell find $(ECO_SOURCE_FOLDERS) -type f))
+ECO_SOURCES = $(sort $(shell cd $(ECO_SOURCE_ROOT) 2>/dev/null && find $(ECO_SOURCE_FOLDERS) -type f))
 
 .PHONY: eco eco-src eco-synth eco-points eco-views eco-frozen eco-picture
 
 eco: $(ECO)/final.odb eco-views
-eco-src: $(REL21)/src/patched
+eco-src: $(ECO_SRC)/src/patched
 eco-synth: $(ECO)/synth/desync_part.v
 eco-points: $(ECO)/points/changed.txt
 
 # patched copy of the sources
-$(REL21)/src.hash: FORCE
-	@test -n "$(ECO_PATCHES)" || { echo "no ECO patch in eco/"; exit 1; }
-	$(call hash_inputs,$(ECO_SOURCES) $(ECO_PATCHES),patches=$(ECO_PATCHES))
+$(ECO_SRC)/src.hash: $(if $(filter $(RELEASE21),$(ECO_SOURCE_ROOT)),$(BUILD)/release21.tree) FORCE
+	@test -n "$(ECO_PATCHES)" || { echo "no ECO patch named"; exit 1; }
+	@test -n "$(ECO_SOURCES)" || { echo "no sources in $(ECO_SOURCE_ROOT)"; exit 1; }
+	$(call hash_inputs,$(addprefix $(ECO_SOURCE_ROOT)/,$(ECO_SOURCES)) $(ECO_PATCHES),patches=$(ECO_PATCHES))
 
-$(REL21)/src/patched: $(REL21)/src.hash
-	rm -rf $(REL21)/src
-	mkdir -p $(REL21)/src
-	tar -cf - $(ECO_SOURCE_FOLDERS) | tar -xf - -C $(REL21)/src
+$(ECO_SRC)/src/patched: $(ECO_SRC)/src.hash
+	rm -rf $(ECO_SRC)/src
+	mkdir -p $(ECO_SRC)/src
+	tar -C $(ECO_SOURCE_ROOT) -cf - $(ECO_SOURCE_FOLDERS) | tar -xf - -C $(ECO_SRC)/src
 	for patch in $(abspath $(ECO_PATCHES)); do \
 	  echo "applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(REL21)/src < $$patch || exit 1; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC)/src < $$patch || exit 1; \
 	done
-	@if find $(REL21)/src -name '*.rej' | grep -q .; then echo "ECO patch rejected in part"; exit 1; fi
+	@if find $(ECO_SRC)/src -name '*.rej' | grep -q .; then echo "ECO patch rejected in part"; exit 1; fi
 	touch $@
 
 # synthesis of the patched partition, as the partition's own
-$(ECO)/synth.hash: $(REL21)/src/patched FORCE
-	$(call hash_inputs,$(REL21)/src.hash constraints/desync_part.func.sdc tools/synth.tcl tools/tools.mk,)
+$(ECO)/synth.hash: $(ECO_SRC)/src/patched FORCE
+	$(call hash_inputs,$(ECO_SRC)/src.hash constraints/desync_part.func.sdc tools/synth.tcl tools/tools.mk,)
 
 $(ECO)/synth/desync_part.v: $(ECO)/synth.hash
 	@mkdir -p $(@D)
-	ls $(abspath $(REL21)/src)/rtl/common/*.sv $(abspath $(REL21)/src)/rtl/part/*.sv > $(@D)/files.lst
-	taps=$$(sed -n "s/.*parameter int TAPS = \([0-9]*\).*/\1/p" $(REL21)/src/rtl/part/desync_part.sv); \
+	ls $(abspath $(ECO_SRC)/src)/rtl/common/*.sv $(abspath $(ECO_SRC)/src)/rtl/part/*.sv > $(@D)/files.lst
+	taps=$$(sed -n "s/.*parameter int TAPS = \([0-9]*\).*/\1/p" $(ECO_SRC)/src/rtl/part/desync_part.sv); \
 	  $(call synthesize,desync_part,$(@D),constraints/desync_part.func.sdc,$(@D)/files.lst,param=TAPS=$$taps) > $(@D)/synth.log 2>&1
-	@echo "desync_part 2.1 logic cells: $$($(call count_cells,$(@D)/cells.txt))"
+	@echo "desync_part ECO logic cells: $$($(call count_cells,$(@D)/cells.txt))"
 
 # views for the netlist scripts
 ECO_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -52,10 +57,10 @@ ECO_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 # release alone are cut into ports first). A difference is proved by its
 # counterexample, and the proof of the patched netlist below shows that no
 # other point differs.
-$(ECO)/points/changed.txt: $(ECO)/synth/desync_part.v $(PART)/synth/desync_part.v flow/eco_patch.py tools/equiv_prep.py
+$(ECO)/points/changed.txt: $(ECO)/synth/desync_part.v $(ECO_BASE)/synth/desync_part.v flow/eco_patch.py tools/equiv_prep.py
 	@mkdir -p $(@D)
 	python3 flow/eco_patch.py pair $(addprefix --liberty ,$(ECO_VIEWS)) --map $(@D)/cut.txt \
-	  $(PART)/synth/desync_part.v $(ECO)/synth/desync_part.v $(@D)/release20.v $(@D)/release21.v
+	  $(ECO_BASE)/synth/desync_part.v $(ECO)/synth/desync_part.v $(@D)/release20.v $(@D)/release21.v
 	$(call equiv_netlists,$(@D)/proof,$(@D)/release20.v,$(@D)/release21.v,--paired,0 1)
 	python3 tools/equiv_prep.py points $(@D)/proof/report.json $@
 
@@ -64,9 +69,9 @@ $(ECO)/points/changed.txt: $(ECO)/synth/desync_part.v $(PART)/synth/desync_part.
 # release 2.1's cone down to the registers and ports that it reads
 # (flow/eco_patch.py). The patched netlist must equal the release 2.1
 # netlist before the layout is changed.
-$(ECO)/patch/patch.tcl: $(ECO)/points/changed.txt $(PART)/final.odb flow/eco_patch.py
+$(ECO)/patch/patch.tcl: $(ECO)/points/changed.txt $(ECO_BASE)/final.odb flow/eco_patch.py
 	@mkdir -p $(@D)
-	python3 flow/eco_patch.py patch $(addprefix --liberty ,$(ECO_VIEWS)) --base $(PART)/final/desync_part.v \
+	python3 flow/eco_patch.py patch $(addprefix --liberty ,$(ECO_VIEWS)) --base $(ECO_BASE)/final/desync_part.v \
 	  --new $(ECO)/synth/desync_part.v --points $< --patch $@.new --netlist $(@D)/patched.v
 	mv $@.new $@
 
@@ -90,14 +95,14 @@ ECO_PLACE_DENSITY := 0.8
 # paths under 0.1 ns.
 ECO_PATCH_SETUP_MARGIN := 0.1
 
-$(ECO)/route.hash: $(ECO)/patch/proved FORCE
-	$(call hash_inputs,$(ECO)/patch/patch.tcl $(PART)/final.odb flow/eco_apply.tcl flow/padding.tcl flow/route_layers.tcl \
+$(ECO)/route.hash: $(ECO)/patch/proved $(PART)/outline.mk FORCE
+	$(call hash_inputs,$(ECO)/patch/patch.tcl $(ECO_BASE)/final.odb flow/eco_apply.tcl flow/padding.tcl flow/route_layers.tcl \
 	  constraints/desync_part.func.sdc,reach=$(ECO_SPARE_REACH) density=$(ECO_PLACE_DENSITY))
 
 $(ECO)/route.odb: $(ECO)/route.hash
 	@mkdir -p $(ECO_RESULTS)
-	cp $(PART)/final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(PART)/orfs/results/ihp-sg13g2/desync_part/base/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_BASE)/final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(ECO_BASE)/orfs/results/ihp-sg13g2/desync_part/base/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp constraints/desync_part.func.sdc $(ECO_RESULTS)/eco.sdc
 	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_eco_apply \
 	  ECO_PATCH=$(abspath $(ECO)/patch/patch.tcl) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
@@ -160,15 +165,16 @@ TOP_ECO := $(BUILD)/desync_top_eco
 
 eco: $(TOP_ECO)/final/desync_top.gds
 
-$(TOP_ECO)/final/desync_top.gds: $(TOP)/final.odb $(ECO)/final.odb flow/merge_partition.py
+$(TOP_ECO)/final/desync_top.gds: $(ECO_TOP_BASE)/final.odb $(ECO)/final.odb flow/merge_partition.py
 	@mkdir -p $(@D)
-	python3 flow/merge_partition.py $(TOP)/final/desync_top.gds $(ECO)/final/desync_part.gds $@ desync_part
+	python3 flow/merge_partition.py $(ECO_TOP_BASE)/final/desync_top.gds $(ECO)/final/desync_part.gds $@ desync_part
 
-# The [frozen] table of the ECO's sign-off, from the layout's records. It is
-# committed, and written again after a change of the patch.
+# The [frozen] table of the ECO's sign-off, from the layout's records.
+# Release 2.1's committed table is written by its commit's make eco-frozen.
+ECO_FROZEN ?= $(ECO)/desync_part_eco.frozen.toml
 eco-frozen: $(ECO)/final.odb
-	python3 scripts/eco_frozen.py --records $(ECO_RESULTS) --start $(PART)/final/desync_part.def \
-	  --out signoff/desync_part_eco.frozen.toml
+	python3 scripts/eco_frozen.py --records $(ECO_RESULTS) --start $(ECO_BASE)/final/desync_part.def \
+	  --out $(ECO_FROZEN)
 
 # the ECO'd partition, its new cells marked
 eco-picture: $(ECO)/final.odb

@@ -1,23 +1,23 @@
 {
   "top": "desync_part",
   "files": [
-    "build/rel21/src/rtl/common/clock_gate.sv",
-    "build/rel21/src/rtl/common/sram_512x64.sv",
-    "build/rel21/src/rtl/common/sram_64x64.sv",
-    "build/rel21/src/rtl/part/adder_level.sv",
-    "build/rel21/src/rtl/part/adder_tree.sv",
-    "build/rel21/src/rtl/part/config_field.sv",
-    "build/rel21/src/rtl/part/desync_part.sv",
-    "build/rel21/src/rtl/part/loop_filter.sv",
-    "build/rel21/src/rtl/part/loop_sequencer.sv",
-    "build/rel21/src/rtl/part/loop_snapshot.sv",
-    "build/rel21/src/rtl/part/loop_state.sv",
-    "build/rel21/src/rtl/part/part_regs.sv",
-    "build/rel21/src/rtl/part/payload_buffer.sv",
-    "build/rel21/src/rtl/part/phase_detector.sv",
-    "build/rel21/src/rtl/part/playout_pacer.sv",
-    "build/rel21/src/rtl/part/prefilter.sv",
-    "build/rel21/src/rtl/part/prefilter_mult.sv"
+    "build/release21/build/rel21/src/rtl/common/clock_gate.sv",
+    "build/release21/build/rel21/src/rtl/common/sram_512x64.sv",
+    "build/release21/build/rel21/src/rtl/common/sram_64x64.sv",
+    "build/release21/build/rel21/src/rtl/part/adder_level.sv",
+    "build/release21/build/rel21/src/rtl/part/adder_tree.sv",
+    "build/release21/build/rel21/src/rtl/part/config_field.sv",
+    "build/release21/build/rel21/src/rtl/part/desync_part.sv",
+    "build/release21/build/rel21/src/rtl/part/loop_filter.sv",
+    "build/release21/build/rel21/src/rtl/part/loop_sequencer.sv",
+    "build/release21/build/rel21/src/rtl/part/loop_snapshot.sv",
+    "build/release21/build/rel21/src/rtl/part/loop_state.sv",
+    "build/release21/build/rel21/src/rtl/part/part_regs.sv",
+    "build/release21/build/rel21/src/rtl/part/payload_buffer.sv",
+    "build/release21/build/rel21/src/rtl/part/phase_detector.sv",
+    "build/release21/build/rel21/src/rtl/part/playout_pacer.sv",
+    "build/release21/build/rel21/src/rtl/part/prefilter.sv",
+    "build/release21/build/rel21/src/rtl/part/prefilter_mult.sv"
   ],
   "inc": [],
   "clocks": [
@@ -35,29 +35,29 @@
   "bench": {
     "top": "desync_tb",
     "files": [
-      "build/rel21/src/rtl/common/reset_sync.sv",
-      "build/rel21/src/rtl/common/sram_256x32.sv",
-      "build/rel21/src/rtl/common/sync_2ff.sv",
-      "build/rel21/src/rtl/top/axil_regs.sv",
-      "build/rel21/src/rtl/top/bmap_queue.sv",
-      "build/rel21/src/rtl/top/core_regs.sv",
-      "build/rel21/src/rtl/top/desync_top.sv",
-      "build/rel21/src/rtl/top/distributor.sv",
-      "build/rel21/src/rtl/top/egress_merge.sv",
-      "build/rel21/src/rtl/top/flow_table.sv",
-      "build/rel21/src/rtl/top/grant_tracker.sv",
-      "build/rel21/src/rtl/top/hec_check.sv",
-      "build/rel21/src/rtl/top/ref_counter.sv",
-      "build/rel21/src/rtl/top/reset_pipe.sv",
-      "build/rel21/src/rtl/top/xgem_parser.sv",
-      "build/rel21/src/rtl/top/xgem_realign.sv",
-      "build/rel21/src/tb/desync_tb_pkg.sv",
-      "build/rel21/src/tb/desync_scoreboard_pkg.sv",
-      "build/rel21/src/tb/desync_tb.sv"
+      "build/release21/build/rel21/src/rtl/common/reset_sync.sv",
+      "build/release21/build/rel21/src/rtl/common/sram_256x32.sv",
+      "build/release21/build/rel21/src/rtl/common/sync_2ff.sv",
+      "build/release21/build/rel21/src/rtl/top/axil_regs.sv",
+      "build/release21/build/rel21/src/rtl/top/bmap_queue.sv",
+      "build/release21/build/rel21/src/rtl/top/core_regs.sv",
+      "build/release21/build/rel21/src/rtl/top/desync_top.sv",
+      "build/release21/build/rel21/src/rtl/top/distributor.sv",
+      "build/release21/build/rel21/src/rtl/top/egress_merge.sv",
+      "build/release21/build/rel21/src/rtl/top/flow_table.sv",
+      "build/release21/build/rel21/src/rtl/top/grant_tracker.sv",
+      "build/release21/build/rel21/src/rtl/top/hec_check.sv",
+      "build/release21/build/rel21/src/rtl/top/ref_counter.sv",
+      "build/release21/build/rel21/src/rtl/top/reset_pipe.sv",
+      "build/release21/build/rel21/src/rtl/top/xgem_parser.sv",
+      "build/release21/build/rel21/src/rtl/top/xgem_realign.sv",
+      "build/release21/build/rel21/src/tb/desync_tb_pkg.sv",
+      "build/release21/build/rel21/src/tb/desync_scoreboard_pkg.sv",
+      "build/release21/build/rel21/src/tb/desync_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/rel21/src/tests/cases"
+      "build/release21/build/rel21/src/tests/cases"
     ],
     "instance": "dut.u_part0",
     "plusargs": [

@@ -68,44 +68,23 @@ top_function() {
     --out build/signoff-ci-desync_top_eco
 }
 
-# release 2.0's bench, whose mutants and coverage its release run recorded
-benches20() {
-  status=0
-  signoff_step build/ci/part-bench20 signoff/desync_part.toml --only lock,design,bench \
-    --out build/signoff-ci-desync_part || status=1
-  signoff_step build/ci/top-bench20 signoff/desync_top.toml --only lock,design,bench \
-    --out build/signoff-ci-desync_top || status=1
-  return $status
-}
-
+# Release 2.1 is the latest recorded release: its commit's tree and patched
+# sources, the function checks of both levels on the locked bench beside
+# its layouts, which must equal the recorded ones, and its routed checks.
 rm -f build/ci/*.status
 step model python3 -m pytest -q tests/model
-step sources21 make eco-src
+step sources21 make release21-sources
 background part-function part_function
 background top-function top_function
-background bench20 benches20
-step flow make flow
-step check-floorplan make check-floorplan
-step part-early signoff_step build/ci/part-early signoff/desync_part.toml --early build/desync_part/place.def --out build/signoff-early-desync_part
-step top-early signoff_step build/ci/top-early signoff/desync_top.toml --early build/desync_top/place.def --out build/signoff-early-desync_top
-
-# the routed levels: constraints, macros, supplies, routing and slack
+step release21 make release21
+step layouts21 make check-release21
 routed=constrained,sdc,macros,grid,routing,slack,electrical
-step part-routed signoff_step build/ci/part-routed signoff/desync_part.toml --only $routed --out build/signoff-ci-routed-desync_part
-step top-routed signoff_step build/ci/top-routed signoff/desync_top.toml --only $routed --out build/signoff-ci-routed-desync_top
-step equivalence make equiv
-
-# release 2.1: the ECO on the routed partition, its routed checks, what it
-# kept from release 2.0 and its equivalence with the resynthesized RTL, and
-# the top's slack with the ECO'd partition's views
-step eco make eco
-step eco-routed signoff_step build/ci/eco-routed signoff/desync_part_eco.toml --only $routed,frozen,equiv \
+step part-routed signoff_step build/ci/part-routed signoff/desync_part_eco.toml --only $routed,frozen,equiv \
   --out build/signoff-ci-routed-desync_part_eco
-step top-eco-routed signoff_step build/ci/top-eco-routed signoff/desync_top_eco.toml --only slack \
+step top-routed signoff_step build/ci/top-routed signoff/desync_top_eco.toml --only $routed \
   --out build/signoff-ci-routed-desync_top_eco
 collect part-function
 collect top-function
-collect bench20
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -5,9 +5,9 @@ name = "desync_part_eco"
 design = "designs/desync_part_eco.json"
 
 [files]
-synth = "build/desync_part_eco/synth/desync_part.v"
-def = "build/desync_part_eco/final/desync_part.def"
-gds = "build/desync_part_eco/final/desync_part.gds"
+synth = "build/release21/build/desync_part_eco/synth/desync_part.v"
+def = "build/release21/build/desync_part_eco/final/desync_part.def"
+gds = "build/release21/build/desync_part_eco/final/desync_part.gds"
 
 # ECO bounds. Every cell that moved or left is listed in the [frozen] table,
 # and the bounds hold the patch to its measured size (1,555 new cells and

@@ -6,13 +6,13 @@ name = "desync_top_eco"
 design = "designs/desync_top_eco.json"
 
 [files]
-synth = "build/desync_top/synth/desync_top.v"
-def = "build/desync_top/final/desync_top.def"
-gds = "build/desync_top_eco/final/desync_top.gds"
+synth = "build/release21/build/desync_top/synth/desync_top.v"
+def = "build/release21/build/desync_top/final/desync_top.def"
+gds = "build/release21/build/desync_top_eco/final/desync_top.gds"
 
 [[macro]]
 name = "desync_part"
-lef = "build/desync_part_eco/views/desync_part.lef"
-gds = "build/desync_part_eco/final/desync_part.gds"
+lef = "build/release21/build/desync_part_eco/views/desync_part.lef"
+gds = "build/release21/build/desync_part_eco/final/desync_part.gds"
 report = "build/signoff/desync_part_eco/report.json"
-lib = { slow = "build/desync_part_eco/views/desync_part_slow.lib", typical = "build/desync_part_eco/views/desync_part_typ.lib", fast = "build/desync_part_eco/views/desync_part_fast.lib" }
+lib = { slow = "build/release21/build/desync_part_eco/views/desync_part_slow.lib", typical = "build/release21/build/desync_part_eco/views/desync_part_typ.lib", fast = "build/release21/build/desync_part_eco/views/desync_part_fast.lib" }
