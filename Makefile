@@ -11,7 +11,7 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: all ci cases flow synth outline floorplan place cts route final views pictures check-floorplan early \
+.PHONY: all ci cases flow synth outline floorplan place cts grt route final views pictures check-floorplan early \
 	slack clean-flow taps-sweep loop-model-run partition-cells FORCE
 
 all: flow
@@ -40,6 +40,7 @@ outline: $(TOP)/outline.txt
 floorplan: $(PART)/floorplan.odb $(TOP)/floorplan.odb
 place: $(PART)/place.odb $(TOP)/place.odb
 cts: $(PART)/cts.odb $(TOP)/cts.odb
+grt: $(PART)/grt.odb $(TOP)/grt.odb
 route: $(PART)/route.odb $(TOP)/route.odb
 final: $(PART)/final.odb $(TOP)/final.odb
 views: $(PART)/views/desync_part_fast.lib
@@ -95,7 +96,7 @@ $(TOP)/outline.txt: $(TOP)/synth/desync_top.v $(PART)/outline.mk
 	  --top-netlist $< --out $(BUILD)
 	cp $(BUILD)/outline.txt $@
 
-# layout stages of one level: floorplan, place, cts, route and final, each
+# layout stages of one level: floorplan, place, cts, grt, route and final, each
 # from the saved result of the stage before
 FLOW_SETUP = flow/settings.mk flow/setup.tcl flow/$(1)/config.mk flow/$(1).cfg.tcl tools/tools.mk
 FLOORPLAN_FLOW = flow/tracks.tcl flow/route_layers.tcl flow/pins_$(1).tcl flow/chip_rules.tcl flow/padding.tcl \
@@ -165,11 +166,19 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	cp $(call results,$(1))/4_cts.odb $$@
 	@grep -E "^worst slack|^tns" $(BUILD)/$(1)/cts.log | tail -3
 
-$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/cts.odb FORCE
+$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb FORCE
 	$$(call hash_inputs,$(BUILD)/$(1)/cts.odb $(ROUTE_FLOW),)
 
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash
+	$$(call orfs,$(1)) do-5_1_grt > $(BUILD)/$(1)/grt.log 2>&1
+	cp $(call results,$(1))/5_1_grt.odb $$@
+	@grep -E "^worst slack|^tns" $(BUILD)/$(1)/grt.log | tail -3
+
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.odb FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/grt.odb,)
+
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.hash
-	$$(call orfs,$(1)) do-route > $(BUILD)/$(1)/route.log 2>&1
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/$(1)/route.log 2>&1
 	cp $(call results,$(1))/5_route.odb $$@
 
 # Trunk detours on Metal2 and Metal3 routed again, a round a session from
