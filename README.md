@@ -85,17 +85,30 @@ floorplan, pins, the top's own layout and the spare-cell scheme are those
 of release 2.0, and the ECO's record is `runs/eco21.rst`. Releases 2.0
 (`e3a3cb3`) and 1.1 keep their records in `runs/release.rst`.
 
-The change is a patch, `eco/rel21.patch`, that `make eco-src` applies to a
-copy of release 2.0's RTL and bench in `build/rel21/src`, so release 2.0
-keeps its own sources and sign-off configurations. The sample is
+The change was made as a patch, `eco/rel21.patch`, on a copy of release
+2.0's RTL and bench. The sample is
 x = sat16((fill - owed - `FILL_TARGET`) << `FILL_SHIFT`), where owed is the
 tributary's credit as read from S1 at the visit, its releases that wait in
 the pacer's request queue and its pop in flight. While the age is at its
-cap the integrator holds and the proportional term is 0. `make eco` makes
-the ECO on the routed partition in about two minutes: the changed compare
-points between the two releases' netlists, their cones patched into the
-routed netlist and proved equal to the resynthesized RTL, placed with every
-other cell locked, routed incrementally and repaired.
+cap the integrator holds and the proportional term is 0. The ECO stage
+takes the changed compare points between the two releases' netlists,
+patches their cones into the routed netlist, proves it equal to the
+resynthesized RTL, places the new cells with every other cell locked,
+routes incrementally and repairs, in about two minutes.
+
+Release 3.0, under way, re-implements release 2.1's function at both
+levels to recover the cells and power that the layout stages add. For it,
+`rtl/` and `tb/` hold release 2.1's RTL and bench with the patch folded in,
+and the bench and its data are locked. Release 2.1 itself is rebuilt from
+its commit `7d2fcb6` in `build/release21` (`make release21` runs that
+commit's release 2.0 flow and ECO), so that changes to this tree's flow
+leave its layouts as recorded, and `make check-release21` holds its final
+DEFs to the recorded MD5 sums. Its sign-off configurations
+(`signoff/desync_part_eco.toml`, `signoff/desync_top_eco.toml`) read that
+build. `signoff/desync_part.toml` and `signoff/desync_top.toml` are
+release 3.0's, on the layouts that `make flow` builds from `rtl/` in
+`build/desync_part` and `build/desync_top`. `make signoff` builds and signs
+off release 2.1 until release 3.0 is recorded.
 
 Closed in release 2.1, each with its run:
 
@@ -118,7 +131,7 @@ Closed in release 2.1, each with its run:
 - Runs that fail on release 2.0 and pass on 2.1: `+test=cold_start
   +seeds=4,8,9`, `+test=egress_hold` and `+test=gap_hold`
   (`make bench-release21`, `runs/bench_hold.rst`), and the loop unit bench
-  with the pacer held and at `FILL_SHIFT` 7 (`make loop-unit-21`, release
+  with the pacer held and at `FILL_SHIFT` 7 (`make loop-unit`, release
   2.1's RTL against the model on 1,279,734 visits, 81,105 of them with
   owed words).
 - The ECO: SIGNOFF PASS of `signoff/desync_part_eco.toml`, with its frozen
@@ -180,16 +193,15 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's tests; the sign-off command's lock, design,
-bench, coverage and mutant checks of release 2.1 at both levels, and the
-lock, design and bench checks of release 2.0; the layout flow of both
-levels of release 2.0 to GDS; the floorplan check; the sign-off command's
-early run on both placed databases; its constraint, macro, supply, routing,
-slack and electrical checks on both routed levels; the equivalence proofs
-of both routed netlists; release 2.1's ECO on the routed partition, with
-the same routed checks, its frozen check and its equivalence with the
-resynthesized patched RTL; and the top's slack with the ECO'd partition's
-views. It ends with a line of the form `ci: N passed, N failed`.
+It runs the reference model's tests; extracts release 2.1's commit into
+`build/release21` with its patched sources; the sign-off command's lock,
+design, bench, coverage and mutant checks of release 2.1 at both levels on
+the locked bench; release 2.1's layouts from that commit (release 2.0's
+flow of both levels to GDS, the ECO, views and the merged top), whose final
+DEFs must equal the recorded ones; and the sign-off command's constraint,
+macro, supply, routing, slack and electrical checks of the ECO'd partition,
+with its frozen check and its equivalence with the resynthesized RTL, and
+of the top on it. It ends with a line of the form `ci: N passed, N failed`.
 
 Hand-off to chip integration: `make handoff` writes GDS, LEF, Liberty at
 three corners, netlists, SPEF and SDC by mode for both levels into
@@ -199,17 +211,20 @@ writes the chip-rule figures of both levels to `runs/compliance.rst`; and
 `make pin-order` writes the partition's pin order to
 `runs/partition_pins.csv`. The views are described in the integration notes.
 
-Other targets: `make flow` (both levels to GDS and the partition's views),
-`make signoff` (release 2.0's flow and release 2.1's ECO, the sign-off
-command whole on release 2.0's partition, on the ECO'd partition and on the
-top with it, then the project's own checks and the hand-off views on release
-2.1's layouts), `make eco-src` (release 2.1's sources, `eco/rel21.patch` on a
-copy), `make eco` (release 2.1's ECO on the routed partition, its views and
-the top's GDS with it), `make eco-frozen` (the ECO's frozen table, from its
-records), `make eco-picture`, `make bench-release21` (the runs that release
-2.0 misses, `tb/release21_runs.txt`, with `RUN_SOURCES=build/rel21/src` on release 2.1), `make hold-probe` (how often the pacer
-has no room in the loop runs), `make loop-unit-21` (release 2.1's RTL against
-the model, with the pacer held and at `FILL_SHIFT` 7), `make release-table` (the
+Other targets: `make flow` (release 3.0's levels to GDS and the
+partition's views, with `make place`, `cts` and `grt` to stop at a stage),
+`make signoff` (release 2.1 from its commit, the sign-off command whole on
+the ECO'd partition and on the top with it, then the project's own checks
+by that commit's scripts on its layouts, and `make check-release21`),
+`make release21`, `make release21-sources`, `make release21-frozen` (the
+ECO's frozen table, from release 2.1's records), `make eco` (the ECO stage
+of this tree on release 2.1's base, `eco/rel21.patch` on release 2.0's
+sources, into `build/desync_part_eco`), `make eco-picture`,
+`make bench-release21` (the runs that release 2.0 misses,
+`tb/release21_runs.txt`), `make hold-probe` (how often the pacer
+has no room in the loop runs), `make loop-unit` (release 2.1's RTL against
+the model's visit on every visit, with the pacer held and at `FILL_SHIFT`
+7; `make loop-unit-20` for release 2.0's RTL), `make release-table` (the
 table above and the figures of the integration notes, from the last runs),
 `make check-antenna` (the antenna rule on the top's merged GDS, counting a
 diode only from the layer that joins it, run by `make signoff`),
@@ -220,8 +235,7 @@ diode only from the layer that joins it, run by `make signoff`),
 over the acceptance matrix with its hold cases, `LOOP=2.1` for release 2.1's
 loop and `LOOP=1.1` for release 1.1's, `HOLD` the hold fraction,
 `runs/loop_model.rst`; `model/loop_run.py` also takes `--floor`, `--margin` and `--origin` for the
-cases of findings 21, 22 and 26), `make loop-unit` (the partition's RTL against the model's
-visit on every visit), `make partition-cells` (the partition's cells by function for
+cases of findings 21, 22 and 26), `make partition-cells` (the partition's cells by function for
 releases 1.1 and 2.0, `runs/partition_loop_cells.rst`), `make prove-mutants` (the
 equivalence proofs of surviving mutants with SymbiYosys, about a quarter of
 an hour), `make check-selftest` (each own
