@@ -82,13 +82,17 @@ $(ECO)/patch/proved: $(ECO)/patch/patch.tcl
 # layout of the ECO, in a results folder of its own
 ECO_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/desync_part/base
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/desync_part/config.mk) \
-	WORK_HOME=$(abspath $(ECO)/orfs) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+	WORK_HOME=$(abspath $(ECO)/orfs) LEVEL_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 
 # A spare gate serves a new gate of its master placed within this distance
 # (um, Manhattan). The new cells are spread to this density among the
 # locked ones.
 ECO_SPARE_REACH := 60
 ECO_PLACE_DENSITY := 0.8
+
+# A new register's clock leaf: nearest, as release 2.1 took it, or arrival,
+# a leaf of registers alone near the median arrival of its root.
+ECO_CLOCK_LEAF ?= nearest
 
 # The repair margins on routed wires are release 2.0's, except setup: its
 # 0.5 ns would rework release 2.0 paths of 0.44 ns, so the ECO repairs only
@@ -97,7 +101,7 @@ ECO_PATCH_SETUP_MARGIN := 0.1
 
 $(ECO)/route.hash: $(ECO)/patch/proved $(PART)/outline.mk FORCE
 	$(call hash_inputs,$(ECO)/patch/patch.tcl $(ECO_BASE)/final.odb flow/eco_apply.tcl flow/padding.tcl flow/route_layers.tcl \
-	  constraints/desync_part.func.sdc,reach=$(ECO_SPARE_REACH) density=$(ECO_PLACE_DENSITY))
+	  flow/parasitics.tcl constraints/desync_part.func.sdc,reach=$(ECO_SPARE_REACH) density=$(ECO_PLACE_DENSITY) clock_leaf=$(ECO_CLOCK_LEAF))
 
 $(ECO)/route.odb: $(ECO)/route.hash
 	@mkdir -p $(ECO_RESULTS)
@@ -106,9 +110,9 @@ $(ECO)/route.odb: $(ECO)/route.hash
 	cp constraints/desync_part.func.sdc $(ECO_RESULTS)/eco.sdc
 	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_eco_apply \
 	  ECO_PATCH=$(abspath $(ECO)/patch/patch.tcl) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
-	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) > $(ECO)/route.log 2>&1
+	  ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_CLOCK_LEAF=$(ECO_CLOCK_LEAF) > $(ECO)/route.log 2>&1
 	cp $(ECO_RESULTS)/5_eco_3_route.odb $@
-	@grep -E "^eco|^spare" $(ECO)/route.log
+	@grep -E "^eco|^spare|^clock" $(ECO)/route.log
 
 # repair on routed wires by mode, as release 2.0's, with the cells of
 # release 2.0 held in place and size

@@ -7,6 +7,17 @@ source [file dirname [info script]]/padding.tcl
 source [file dirname [info script]]/route_layers.tcl
 source $::env(ECO_PATCH)
 
+# The leaf choice by arrival times the tree on extracted wires. The
+# extraction refuses a layout with open or shorted nets, so it runs before
+# the patch changes the netlist.
+set clock_leaf $::env(ECO_CLOCK_LEAF)
+if {$clock_leaf ni {nearest arrival}} { error "ECO_CLOCK_LEAF is nearest or arrival, not $clock_leaf" }
+if {$clock_leaf eq "arrival"} {
+  source [file dirname [info script]]/parasitics.tcl
+  read_corner_spefs [extract_by_corner $::env(RCX_RULES) $::env(TECH_LEF) $::env(RESULTS_DIR)/eco_apply.spef]
+  set_propagated_clock [all_clocks]
+}
+
 proc save {stage} {
   write_db $::env(RESULTS_DIR)/$stage.odb
   puts "saved $stage.odb"
@@ -364,10 +375,13 @@ dict for {spare name} $used_spares {
 }
 close $handle
 
-# Clocks of new registers: the leaf net of the root that the new netlist
-# names (the clock port or a clock gate) nearest the register, among those
-# with room under the fanout limit of the clock tree's leaves. The tree's
-# own cells do not change.
+# Clocks of new registers: a leaf net of the root that the new netlist
+# names (the clock port or a clock gate), among those with room under the
+# fanout limit of the clock tree's leaves. The tree's own cells do not
+# change. By default the leaf is the one nearest the register. With
+# ECO_CLOCK_LEAF set to arrival, it is a leaf of registers alone whose
+# registers arrive nearest the median of the root's registers: a leaf that
+# also feeds clock gates is clocked early for them.
 proc clock_root {net} {
   while {1} {
     if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
@@ -384,6 +398,24 @@ proc clock_root {net} {
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} { return "" }
   }
+}
+
+# clock pins of the registers on a leaf, and a count of its other loads
+proc leaf_sinks {net} {
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_antenna* [$master getName]]} continue
+    if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+      incr others
+      continue
+    }
+    lappend registers [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+  }
+  list $registers $others
 }
 
 set leaves {}
@@ -403,22 +435,68 @@ foreach net [$block getNets] {
   dict lappend leaves [clock_root $net] [list $net $sinks [expr {$x / $sinks}] [expr {$y / $sinks}]]
 }
 set clock_fanout 8
+
+# Only the five nearest leaves with room are weighed. Under clk, where 19 of
+# release 2.0's 240 leaves of registers alone have room, they hold one within
+# 10 ps of the median, and the next ones lie 340 um and more from the register.
+set clock_candidates 5
+
 foreach request $clock_requests {
   lassign $request inst pin root
   set root [join $root " "]
   if {![dict exists $leaves $root]} { error "clock of [$inst getName]: no leaf net under $root" }
   lassign [inst_center $inst] x y
-  set best ""
+  if {$clock_leaf eq "nearest"} {
+    set best ""
+    foreach leaf [dict get $leaves $root] {
+      lassign $leaf net sinks lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y) + ($sinks >= $clock_fanout ? 1000000000 : 0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    [$inst findITerm $pin] connect $best
+    puts [format "clock: %s on %s (%s)" [$inst getName] [$best getName] $root]
+    continue
+  }
+
+  # arrival_max_rise is the later of the two corners, the slow one's
+  set arrivals {}
+  set candidates {}
   foreach leaf [dict get $leaves $root] {
     lassign $leaf net sinks lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y) + ($sinks >= $clock_fanout ? 1000000000 : 0)}]
-    if {$best eq "" || $distance < $best_distance} {
+    lassign [leaf_sinks $net] registers others
+    if {![llength $registers]} continue
+    set sum 0.0
+    foreach register $registers {
+      set arrival [get_property $register arrival_max_rise]
+      lappend arrivals $arrival
+      set sum [expr {$sum + $arrival}]
+    }
+    if {$others || [llength $registers] >= $clock_fanout} continue
+    lappend candidates [list [expr {abs($lx - $x) + abs($ly - $y)}] $net [expr {$sum / [llength $registers]}]]
+  }
+  if {![llength $candidates]} { error "clock of [$inst getName]: no leaf of registers alone with room under $root" }
+  set arrivals [lsort -real $arrivals]
+  set middle [expr {[llength $arrivals] / 2}]
+  if {[llength $arrivals] % 2} {
+    set median [lindex $arrivals $middle]
+  } else {
+    set median [expr {([lindex $arrivals [expr {$middle - 1}]] + [lindex $arrivals $middle]) / 2}]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$clock_candidates - 1}]] {
+    lassign $candidate distance net arrival
+    if {$best eq "" || abs($arrival - $median) < abs($best_arrival - $median)} {
       set best $net
+      set best_arrival $arrival
       set best_distance $distance
     }
   }
   [$inst findITerm $pin] connect $best
-  puts [format "clock: %s on %s (%s)" [$inst getName] [$best getName] $root]
+  puts [format "clock: %s on %s (%s), %.0f um away, leaf arrival %.3f ns, median %.3f ns" [$inst getName] \
+    [$best getName] $root [expr {double($best_distance) / $dbu}] $best_arrival $median]
 }
 
 # Scan: a new register goes into the chain of the nearest register of the
