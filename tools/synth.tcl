@@ -1,4 +1,5 @@
 # words: top=NAME out=DIR sdc=FILE files=LIST [threads=N] [param=NAME=VALUE].. [blackbox=MODULE].. [lib=FILE]..
+#        [effort=LEVEL] [goal=GOAL] [power=WEIGHT]
 foreach word $argv {
   set key [lindex [split $word =] 0]
   set value [string range $word [expr {[string length $key] + 1}] end]
@@ -59,7 +60,11 @@ read_sdc -read_dir /opt/signoff [lindex $arg(sdc) 0]
 # An always-enabled clock gate would be dropped without this.
 set_dont_touch [get_cells -hierarchical *u_cell]
 
-synthesize -stages $out/stages
+set build_options {}
+foreach key {effort goal power} {
+  if {[info exists arg($key)]} { lappend build_options -$key [lindex $arg($key) 0] }
+}
+synthesize -stages $out/stages {*}$build_options
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
