@@ -31,7 +31,7 @@ endef
 
 # the flow scripts' make for one level, and its results folder
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
-	WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+	WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) LEVEL_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) $(FLOW_TOOLS)
 results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
 flow: $(PART)/final.odb views $(TOP)/final.odb
@@ -96,6 +96,24 @@ $(TOP)/outline.txt: $(TOP)/synth/desync_top.v $(PART)/outline.mk
 	  --top-netlist $< --out $(BUILD)
 	cp $(BUILD)/outline.txt $@
 
+# Workload activity of the RTL, which placement prices power by: the
+# bench's workload run with a wrapper that dumps the top's nets and those of
+# u_part0 over the sustained window.
+PLACE_ACTIVITY := $(BUILD)/activity/workload.vcd
+PLACE_ACTIVITY_SOURCES = $(TOP_RTL) tb/desync_tb_pkg.sv tb/desync_scoreboard_pkg.sv tb/desync_tb.sv scripts/workload_activity.sv
+
+$(BUILD)/activity.hash: FORCE
+	$(call hash_inputs,$(PLACE_ACTIVITY_SOURCES) $(sort $(wildcard tests/cases/*)),)
+
+$(PLACE_ACTIVITY): $(BUILD)/activity.hash
+	@mkdir -p $(@D)
+	ln -sfn $(abspath tests) $(@D)/tests
+	{ ls $(SIM_MODELS) && printf '%s\n' $(abspath $(PLACE_ACTIVITY_SOURCES)) +test=workload +activity=$(abspath $@); } > $(@D)/files.f
+	rm -f $@
+	$(call simulate,$(@D),workload_activity) > $(@D)/workload.log 2>&1 || { tail -5 $(@D)/workload.log; rm -f $@; exit 1; }
+	grep -q "^BENCH PASS" $(@D)/workload.log || { grep "BENCH" $(@D)/workload.log | tail -5; rm -f $@; exit 1; }
+	grep "^activity dump" $(@D)/workload.log
+
 # layout stages of one level: floorplan, place, cts, grt, route and final, each
 # from the saved result of the stage before
 FLOW_SETUP = flow/settings.mk flow/setup.tcl flow/$(1)/config.mk flow/$(1).cfg.tcl tools/tools.mk
@@ -103,7 +121,7 @@ FLOORPLAN_FLOW = flow/tracks.tcl flow/route_layers.tcl flow/pins_$(1).tcl flow/c
 	flow/scan_swap.tcl flow/macros_$(1).tcl flow/rows.tcl flow/pdn_$(1).tcl flow/partition_straps.tcl \
 	flow/power_straps.tcl flow/rail_stacks.tcl flow/reserved_tracks.tcl flow/ref_corner.tcl flow/axi_reset.tcl \
 	$(addprefix flow/hooks/,floorplan_pins.tcl floorplan_post.tcl macros.tcl rows.tcl pdn.tcl pdn_post.tcl)
-PLACE_FLOW = flow/$(1)/config.mk flow/scan_stitch.tcl flow/sram_captures.tcl flow/spare_cells.tcl flow/padding.tcl flow/place_reports.tcl \
+PLACE_FLOW = flow/$(1)/config.mk tools/power_test.tcl flow/scan_stitch.tcl flow/sram_captures.tcl flow/spare_cells.tcl flow/padding.tcl flow/place_reports.tcl \
 	$(addprefix flow/hooks/,global_place_post.tcl legalize_pre.tcl detail_place_post.tcl)
 CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_layers.tcl \
 	flow/clock_slew.tcl flow/clock_balance.tcl flow/hooks/cts_pre.tcl flow/hooks/cts_post.tcl \
@@ -112,13 +130,16 @@ CTS_FLOW = flow/padding.tcl flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_
 # model (flow/parasitics.tcl), and the margins were set before it did, when
 # the flow's one model with near-zero via resistance put the partition's
 # worst paths 0.3 to 0.4 ns early and the top's trunk hold up to 0.08 ns
-# high. They are kept: with the model matched, the partition's sign-off
-# slack came within 12 ps (setup) and 40 ps (hold) of the repair's figures
-# (runs/rc_model.rst). Slew and capacitance are repaired with 20% to spare.
+# high. With the model matched, the partition's sign-off slack came within
+# 12 ps (setup) and 40 ps (hold) of the repair's figures (runs/rc_model.rst),
+# and the partition's margin is kept. The top's 0.15 ns padded 1,473 scan
+# hops in release 2.1, whose sign-off hold came out 0.015 ns over it; at
+# 0.08 ns, as the partition's, the top's sign-off hold was +0.104 ns (run
+# record Release 3.0). Slew and capacitance are repaired with 20% to spare.
 # The shift mode's session can slow a mission path that its own constraints
 # do not time, so the mission mode is repaired again after it.
 ECO_HOLD_MARGIN_desync_part := 0.08
-ECO_HOLD_MARGIN_desync_top := 0.15
+ECO_HOLD_MARGIN_desync_top := 0.08
 ECO_SETUP_MARGIN := 0.5
 ECO_ELECTRICAL_MARGIN := 20
 # The clock repair on extracted wires aims at this share of the clock-path
@@ -149,8 +170,8 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	$$(call orfs,$(1)) do-1_synth do-floorplan > $(BUILD)/$(1)/floorplan.log 2>&1
 	cp $(call results,$(1))/2_floorplan.odb $$@
 
-$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/floorplan.odb $(call PLACE_FLOW,$(1)) $(3),)
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb $(PLACE_ACTIVITY) FORCE
+	$$(call hash_inputs,$(BUILD)/$(1)/floorplan.odb $(BUILD)/activity.hash $(call PLACE_FLOW,$(1)) $(3),)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 	$$(call orfs,$(1)) do-place > $(BUILD)/$(1)/place.log 2>&1
@@ -249,7 +270,7 @@ $(PART)/views.hash: $(PART)/final.odb FORCE
 $(PART)/views/desync_part_fast.lib: $(PART)/views.hash
 	@rm -rf $(@D) && mkdir -p $(@D)
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,desync_part,,constraints/desync_part.func.sdc) > $(PART)/views_$$corner.log 2>&1 || exit 1; \
+	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,desync_part,,constraints/desync_part.func.sdc,$(PART)) > $(PART)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
 # top synthesis, with the partition as a black box timed by its view

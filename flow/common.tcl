@@ -2,6 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
+set level_build [file dirname $build]
 source [file dirname [info script]]/$level.cfg.tcl
 set_thread_count $::env(THREADS)
 

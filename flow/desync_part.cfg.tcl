@@ -4,7 +4,7 @@ set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 # outline, from the synthesized area by flow/outline.py
 set core_left 4.80
 set core_bottom 7.56
-source [file dirname [info script]]/../build/desync_part/outline.tcl
+source $level_build/desync_part/outline.tcl
 set min_layer Metal2
 set max_layer Metal5
 

@@ -1,12 +1,12 @@
 set design desync_top
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-set partition_views [file dirname [info script]]/../build/desync_part/views
+set partition_views $level_build/desync_part/views
 
 # Outline: four partitions in a row along the north edge over a south band,
 # whose height flow/outline.py derives from the SRAMs and the partition's pins
 set core_left 4.80
 set core_bottom 7.56
-source [file dirname [info script]]/../build/desync_top/outline.tcl
+source $level_build/desync_top/outline.tcl
 set min_layer Metal2
 set max_layer TopMetal1
 

@@ -5,7 +5,9 @@ SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NICKNAME = $(DESIGN_NAME)
-export SYNTH_NETLIST_FILES = $(PROJECT)/build/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
+# the build folder of the levels, which the project's make names
+LEVEL_BUILD ?= $(PROJECT)/build
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
 export SDC_FILE = $(PROJECT)/constraints/$(DESIGN_NAME).func.sdc
 export PROJECT_SDC = $(SDC_FILE)
 
@@ -22,7 +24,7 @@ export ADDITIONAL_GDS += $(foreach name,$(SRAMS),$(firstword $(wildcard $(PLATFO
 export LOAD_ADDITIONAL_FILES = 0
 
 # floorplan
-include $(PROJECT)/build/$(DESIGN_NAME)/outline.mk
+include $(LEVEL_BUILD)/$(DESIGN_NAME)/outline.mk
 export MAKE_TRACKS = $(FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW)/route_layers.tcl
 export FOOTPRINT_TCL = $(HOOKS)/floorplan_pins.tcl
@@ -50,8 +52,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(HOOKS)/cts_post.tcl
 # The estimates take the extraction's model (flow/rc_model.tcl), and the
-# repair on routed wires mends what they miss on the extracted wires.
-export HOLD_SLACK_MARGIN = 0.1
+# repair on routed wires mends what they miss on the extracted wires. Each
+# level sets its hold margin.
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
