@@ -27,7 +27,18 @@ if {$estimate} {
   set_power_activity -input -activity 0.1 -duty 0.5
   puts "power source: ESTIMATE, 0.1 transitions a cycle on every net, no workload activity"
 } else {
-  read_vcd -nets -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_VCD)
+  # The dump ends with every net unknown for the time after the sustained
+  # window, which read whole would cut the data nets' activity by about a
+  # quarter, so only the window that the run's log states is read.
+  set log_file [file join [file dirname $::env(ACTIVITY_VCD)] workload.log]
+  set handle [open $log_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {activity dump from (\d+)} $text -> begin] || ![regexp {activity dump to (\d+)} $text -> end]} {
+    error "no activity window in $log_file"
+  }
+  puts "activity window: $begin to $end ps"
+  read_vcd -nets -scope $::env(ACTIVITY_SCOPE) -begin_time $begin -end_time $end $::env(ACTIVITY_VCD)
   sta::with_output_to_variable annotation { report_activity_annotation }
   set pins 0
   set annotated 0
