@@ -180,7 +180,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 	@grep -E "^worst slack|^tns" $(BUILD)/$(1)/place.log | tail -3
 
 $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.odb FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/place.odb $(CTS_FLOW),)
+	$$(call hash_inputs,$(BUILD)/$(1)/place.odb $(call FLOW_SETUP,$(1)) $(CTS_FLOW),)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	$$(call orfs,$(1)) do-cts > $(BUILD)/$(1)/cts.log 2>&1
@@ -188,7 +188,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
 	@grep -E "^worst slack|^tns" $(BUILD)/$(1)/cts.log | tail -3
 
 $(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.odb FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/cts.odb $(ROUTE_FLOW),)
+	$$(call hash_inputs,$(BUILD)/$(1)/cts.odb $(call FLOW_SETUP,$(1)) $(ROUTE_FLOW),)
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash
 	$$(call orfs,$(1)) do-5_1_grt > $(BUILD)/$(1)/grt.log 2>&1

@@ -7,12 +7,6 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
-# The latencies that the tree was built to stand as skew now, and repair
-# must see the tree's own arrivals at these pins.
-if {[info exists ::clock_latency_pins] && [llength $::clock_latency_pins] > 0} {
-  unset_clock_latency $::clock_latency_pins
-}
-
 # At the top, the SRAMs' clock pins hang on the register taps, which are
 # trunk nets. A pin on the SRAM's edge is reached on Metal2 from a via
 # outside the SRAM, and the grant map's clock pin kept 1.3 um of Metal2 and

@@ -10,7 +10,6 @@ set sram_advance [expr {[info exists ::env(SRAM_CLOCK_ADVANCE)] ? $::env(SRAM_CL
 set sram_lead 0.2
 set capture_latency [expr {max(0.0, $sram_lead - $sram_advance)}]
 set captures 0
-set ::clock_latency_pins {}
 
 # registers whose data pin a net reaches, through the buffers that placement
 # repair put on the SRAM's outputs
@@ -32,9 +31,7 @@ proc data_registers {net} {
 
 foreach inst [$block getInsts] {
   if {$sram_advance > 0 && [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/A_CLK]
-    set_clock_latency [expr {-$sram_advance}] $pin
-    lappend ::clock_latency_pins {*}$pin
+    set_clock_latency [expr {-$sram_advance}] [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/A_CLK]
   }
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
   set pins {}
@@ -45,10 +42,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {[llength $pins] == 0} { error "no capture registers found at [$inst getName]" }
-  if {$capture_latency > 0} {
-    set_clock_latency $capture_latency $pins
-    lappend ::clock_latency_pins {*}$pins
-  }
+  if {$capture_latency > 0} { set_clock_latency $capture_latency $pins }
   incr captures [llength $pins]
   puts "capture registers of [$inst getName]: [llength $pins]"
 }

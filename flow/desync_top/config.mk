@@ -18,3 +18,8 @@ export PLACE_DENSITY = 0.55
 # near the margin, 16 ps at the tree and 15 ps at global route (run record
 # Release 3.0).
 export HOLD_SLACK_MARGIN = 0.065
+
+# The SRAMs are clocked this far (ns) ahead of their registers. The grant
+# map's read leaves 0.34 ns at the slow corner, and its capture registers
+# keep their lead without a latency of their own.
+export SRAM_CLOCK_ADVANCE = 0.2
