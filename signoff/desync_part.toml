@@ -1,3 +1,5 @@
+# Release 3.0: the partition re-implemented from release 2.1's RTL, on the
+# locked bench.
 include = ["signoff/desync_part.limits.toml", "signoff/desync_part.setup.toml"]
 design = "designs/desync_part.json"
 

@@ -1,3 +1,5 @@
+# Release 3.0: the top and its partition re-implemented from release 2.1's
+# RTL, on the locked bench.
 include = ["signoff/desync_top.limits.toml", "signoff/desync_top.setup.toml"]
 design = "designs/desync_top.json"
 
@@ -10,5 +12,6 @@ gds = "build/desync_top/final/desync_top.gds"
 name = "desync_part"
 lef = "build/desync_part/views/desync_part.lef"
 gds = "build/desync_part/final/desync_part.gds"
+report = "build/signoff/desync_part/report.json"
 lib = { slow = "build/desync_part/views/desync_part_slow.lib", typical = "build/desync_part/views/desync_part_typ.lib", fast = "build/desync_part/views/desync_part_fast.lib" }
 
