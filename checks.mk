@@ -40,7 +40,7 @@ flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST
 clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_slew_over_limit_*=0' \
 	--max 'capture_ahead_of_sram_*=0'
 
-.PHONY: signoff release-table own-checks loop-unit loop-unit-cases check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
+.PHONY: signoff signoff30 release-table own-checks loop-unit loop-unit-cases check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	floorplan-bounds spare-grid check-loop-latency check-flat-timing check-antenna check-selftest check-spares
 
 # signoff
@@ -70,6 +70,34 @@ signoff:
 	python3 scripts/signoff_summary.py --results $(CHECKS)/own_results.txt --pending signoff/pending \
 	  --rows signoff/own-checks --logs $(CHECKS) \
 	  --verdicts $(foreach config,$(SIGNOFF_CONFIGS),$(CHECKS)/signoff_$(config).log); \
+	exit $$status
+
+# signoff30
+#
+# Release 3.0, until it is recorded: both levels to GDS from the RTL, the
+# sign-off command whole on the partition and on the top (the partition
+# first, since the top reads its run), then the project's own checks on the
+# routed layouts. Every part
+# runs even after one has failed. The summary names the pending row of
+# every own check that fails, and fails when a failing check has none.
+SIGNOFF30_CONFIGS := desync_part desync_top
+
+signoff30:
+	$(MAKE) flow
+	@mkdir -p $(CHECKS)
+	status=0; rm -f $(CHECKS)/own_results.txt; \
+	for config in $(SIGNOFF30_CONFIGS); do \
+	  signoff run signoff/$$config.toml > $(CHECKS)/signoff_$$config.log 2>&1 || status=1; \
+	  cat $(CHECKS)/signoff_$$config.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  { $(MAKE) $$check; echo $$? > $(CHECKS)/own_$$check.rc; } 2>&1 | tee $(CHECKS)/own_$$check.log; \
+	  result=$$(cat $(CHECKS)/own_$$check.rc); echo "$$check $$result" >> $(CHECKS)/own_results.txt; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
+	python3 scripts/signoff_summary.py --results $(CHECKS)/own_results.txt --pending signoff/pending \
+	  --rows signoff/own-checks --logs $(CHECKS) \
+	  --verdicts $(foreach config,$(SIGNOFF30_CONFIGS),$(CHECKS)/signoff_$(config).log); \
 	exit $$status
 
 # the README's table of targets from the last runs of release 2.1
