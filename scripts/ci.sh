@@ -83,6 +83,21 @@ step part-routed signoff_step build/ci/part-routed signoff/desync_part_eco.toml 
   --out build/signoff-ci-routed-desync_part_eco
 step top-routed signoff_step build/ci/top-routed signoff/desync_top_eco.toml --only $routed \
   --out build/signoff-ci-routed-desync_top_eco
+
+# release 3.0, under way: the flow of both levels to GDS from the RTL, the
+# floorplan check, the early sign-off of both placed databases, the routed
+# checks and the equivalence proofs of both routed netlists
+step flow30 make flow
+step check-floorplan30 make check-floorplan
+step part-early30 signoff_step build/ci/part-early30 signoff/desync_part.toml --early build/desync_part/place.def \
+  --out build/signoff-early-desync_part
+step top-early30 signoff_step build/ci/top-early30 signoff/desync_top.toml --early build/desync_top/place.def \
+  --out build/signoff-early-desync_top
+step part-routed30 signoff_step build/ci/part-routed30 signoff/desync_part.toml --only $routed \
+  --out build/signoff-ci-routed-desync_part
+step top-routed30 signoff_step build/ci/top-routed30 signoff/desync_top.toml --only $routed \
+  --out build/signoff-ci-routed-desync_top
+step equivalence30 make equiv
 collect part-function
 collect top-function
 
