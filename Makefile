@@ -171,7 +171,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	cp $(call results,$(1))/2_floorplan.odb $$@
 
 $(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.odb $(PLACE_ACTIVITY) FORCE
-	$$(call hash_inputs,$(BUILD)/$(1)/floorplan.odb $(BUILD)/activity.hash $(call PLACE_FLOW,$(1)) $(3),)
+	$$(call hash_inputs,$(BUILD)/$(1)/floorplan.odb $(BUILD)/activity.hash $(call FLOW_SETUP,$(1)) $(call PLACE_FLOW,$(1)) $(3),)
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.hash
 	$$(call orfs,$(1)) do-place > $(BUILD)/$(1)/place.log 2>&1

@@ -1423,6 +1423,16 @@ from a cluster, at the east end of the rows between the partition's tiers
 and in the channel west of the grant map. Both distances lie well within
 the reach.
 
+Release 3.0 places fewer cells at the top (about 16,500), and at 180 um the
+top's estimate comes to 203 spare cells, 1.23% of its cells, over the band.
+At 190 um ``make spare-grid`` estimates 196 (1.18%), while 185 um leaves
+the top at 1.27% because fewer grid points fall in the band's rows. The
+partition keeps 180 um: at 190 um it placed 240 spare cells in 20
+clusters, about 0.74% of its cells, below the 0.75% that ``make check-spares``
+holds. From release 3.0 the top's pitch is therefore 190 um and the
+partition's 180 um, and the top still places 189 spare cells in 27
+clusters.
+
 Sizes and margins
 -----------------
 

@@ -227,6 +227,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="functional constraints, for the clock-path slew limit")
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--pitch", type=float, default=180.0)
+    parser.add_argument("--top-pitch", type=float, help="the top's pitch, where it differs")
     parser.add_argument("--period", type=float, default=7.692)
     arguments = parser.parse_args()
 
@@ -279,14 +280,15 @@ def main():
         design = layout_files.load(placed, lefs)
         bands = [place[1] / design.dbu for master, place in design.components.values() if master == "desync_part"]
         ceiling = min(bands) - arguments.halo if bands else None
-        free, points, farthest = grid(design, arguments.halo, arguments.pitch, ceiling)
+        pitch = arguments.top_pitch if level == "desync_top" and arguments.top_pitch else arguments.pitch
+        free, points, farthest = grid(design, arguments.halo, pitch, ceiling)
         _, count, _, _ = placed_cells(layout_files.load(routed, lefs), arguments.halo)
         size = sum(MIXES[level].values())
         weakest = min(set(MIXES[level]) - {FLOP}, key=lambda gate: reaches[("platform", liberty_limit, gate)])
         share = 100 * len(points) * size / count
-        estimate = free / arguments.pitch ** 2
+        estimate = free / pitch ** 2
         slew, delay = drive(cells[weakest], resistance, capacitance * scale, farthest[0])
-        print(f"{level}: logic area {free / 1e6:.4f} mm2" + (f" (below y {ceiling:.2f} um)" if ceiling else "") +
+        print(f"{level}: pitch {pitch:g} um, logic area {free / 1e6:.4f} mm2" + (f" (below y {ceiling:.2f} um)" if ceiling else "") +
               f", {estimate:.1f} points by area ({100 * estimate * size / count:.2f}%), {len(points)} on the grid, "
               f"cluster {size} cells and {TIES} ties, {len(points) * size} spare cells against {count} placed and "
               f"routed ({share:.2f}%), {len(points) * (size + TIES)} with the ties")
