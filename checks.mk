@@ -338,12 +338,13 @@ floorplan-bounds:
 # fails where the spares at this pitch are not within 0.8 to 1.2% of a level's cells
 SPARE_PITCH := 180
 SPARE_PITCH_TOP := 190
+SPARE_PITCH_TOP_X := 240
 spare_grid = python3 scripts/spare_grid.py --halo $(MACRO_HALO) \
 	--part-def $(PART_PLACED_DEF) --top-def $(TOP_PLACED_DEF) --part-routed-def $(PART_DEF) \
 	--top-routed-def $(TOP_DEF) --part-lef $(PART_LEF) --part-spef $(CHECKS)/spef/desync_part.spef \
 	--sdc constraints/desync_part.func.sdc
 spare-grid:
-	$(spare_grid) --pitch $(SPARE_PITCH) --top-pitch $(SPARE_PITCH_TOP)
+	$(spare_grid) --pitch $(SPARE_PITCH) --top-pitch $(SPARE_PITCH_TOP) --top-pitch-x $(SPARE_PITCH_TOP_X)
 
 # both levels flat, every mode at the slow and fast corners
 check-flat-timing: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spef

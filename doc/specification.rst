@@ -1210,8 +1210,9 @@ Spare cells
 -----------
 
 From release 1.1 both levels carry clusters of spare cells for late changes
-to the netlist. The clusters are placed after global placement on a square
-grid over the level's logic area, which is the core less macros, partitions
+to the netlist. The clusters are placed after global placement on a grid over
+the level's logic area (square but for the top's from release 3.0, see
+below), which is the core less macros, partitions
 and halos, and at the top the band alone, since no top cell is placed in
 the channels (see Utilization bounds). The grid starts half a pitch from
 the lower-left corner of that area, and a point that falls in a macro, a
@@ -1423,15 +1424,17 @@ from a cluster, at the east end of the rows between the partition's tiers
 and in the channel west of the grant map. Both distances lie well within
 the reach.
 
-Release 3.0 places fewer cells at the top (about 16,500), and at 180 um the
-top's estimate comes to 203 spare cells, 1.23% of its cells, over the band.
-At 190 um ``make spare-grid`` estimates 196 (1.18%), while 185 um leaves
-the top at 1.27% because fewer grid points fall in the band's rows. The
-partition keeps 180 um: at 190 um it placed 240 spare cells in 20
-clusters, about 0.74% of its cells, below the 0.75% that ``make check-spares``
-holds. From release 3.0 the top's pitch is therefore 190 um and the
-partition's 180 um, and the top still places 189 spare cells in 27
-clusters.
+Release 3.0 places fewer cells at the top (about 16,400, of which 14,850
+are standard cells as ``make check-spares`` counts them, antenna cells
+aside), so its 189 spare cells of release 2.0 come to 1.27% of them, over
+the 1.25% that the check holds. A square grid cannot come nearer 1% at the
+top: the band is 306 um high, so a pitch of 190 um keeps two rows of points
+(27 clusters) and 200 um one row (11 clusters, 0.47%). From release 3.0 the
+top's grid is 240 um along x and 190 um along y, for which ``make
+spare-grid`` estimates 23 clusters, 161 spare cells (0.98% of the cells as
+placed and routed). The partition keeps 180 um: at 190 um it placed 240
+spare cells in 20 clusters, about 0.74% of its cells, below the 0.75% that
+``make check-spares`` holds.
 
 Sizes and margins
 -----------------

@@ -28,4 +28,5 @@ set axi_reset_box_height 60.0
 # spare cells: a cluster at each point of a square grid over the logic area
 # (the specification's spare cells)
 set spare_pitch 190.0
+set spare_pitch_x 240.0
 set spare_mix {sdfrbpq_1 inv_1 nand2_1 nor2_1 nand2b_1 a21oi_1 mux2_1}

@@ -1,5 +1,6 @@
 # Spare cells for metal-only changes after tape-out: one cluster at each
-# point of a square grid over the logic area, its inputs on one tie-low and
+# point of a grid over the logic area (square unless the level sets its own
+# pitch along x), its inputs on one tie-low and
 # one tie-high cell, its outputs open. The gates and ties are dont_touch so
 # that no repair sizes, removes or buffers them. The flop is left free, since
 # the tree builder stops on a dont_touch sink, and joins the scan chains that
@@ -9,6 +10,7 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
+set pitch_x [expr {round(([info exists spare_pitch_x] ? $spare_pitch_x : $spare_pitch) * $dbu)}]
 
 # keep-outs: macros and partitions with their halos, and the regions
 set keepouts {}
@@ -59,7 +61,7 @@ set cluster 0
 set spares 0
 set map {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+  for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x < [$core xMax]} {incr x $pitch_x} {
     set x0 [expr {$x - $cluster_width / 2}]
     set y0 [expr {$row_y0 + (($y - $row_y0) / $site_height) * $site_height}]
     set x1 [expr {$x0 + $cluster_width}]

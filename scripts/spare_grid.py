@@ -176,9 +176,9 @@ def reach(cell, resistance, capacitance, limit):
     return low
 
 
-def grid(design, halo, pitch, ceiling):
-    # cluster points of a square grid over the logic area, those in macros or
-    # halos dropped, and the farthest logic from any of them
+def grid(design, halo, pitch, ceiling, pitch_x=None):
+    # cluster points of a grid over the logic area, those in macros or halos
+    # dropped, and the farthest logic from any of them
     dbu = design.dbu
     core = core_box(design)
     if ceiling is not None:
@@ -187,6 +187,7 @@ def grid(design, halo, pitch, ceiling):
     boxes = [box for _, _, box in macros]
     _, free = free_area(core, boxes)
     step = pitch * dbu
+    step_x = (pitch_x or pitch) * dbu
 
     def blocked(x, y):
         return any(x1 <= x < x2 and y1 <= y < y2 for x1, y1, x2, y2 in boxes)
@@ -194,11 +195,11 @@ def grid(design, halo, pitch, ceiling):
     points = []
     y = core[1] + step / 2
     while y < core[3]:
-        x = core[0] + step / 2
+        x = core[0] + step_x / 2
         while x < core[2]:
             if not blocked(x, y):
                 points.append((x, y))
-            x += step
+            x += step_x
         y += step
     if not points:
         raise InputError("no grid point falls in the logic area")
@@ -228,6 +229,7 @@ def main():
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--pitch", type=float, default=180.0)
     parser.add_argument("--top-pitch", type=float, help="the top's pitch, where it differs")
+    parser.add_argument("--top-pitch-x", type=float, help="the top's pitch along x, where it differs")
     parser.add_argument("--period", type=float, default=7.692)
     arguments = parser.parse_args()
 
@@ -281,14 +283,15 @@ def main():
         bands = [place[1] / design.dbu for master, place in design.components.values() if master == "desync_part"]
         ceiling = min(bands) - arguments.halo if bands else None
         pitch = arguments.top_pitch if level == "desync_top" and arguments.top_pitch else arguments.pitch
-        free, points, farthest = grid(design, arguments.halo, pitch, ceiling)
+        pitch_x = arguments.top_pitch_x if level == "desync_top" and arguments.top_pitch_x else pitch
+        free, points, farthest = grid(design, arguments.halo, pitch, ceiling, pitch_x)
         _, count, _, _ = placed_cells(layout_files.load(routed, lefs), arguments.halo)
         size = sum(MIXES[level].values())
         weakest = min(set(MIXES[level]) - {FLOP}, key=lambda gate: reaches[("platform", liberty_limit, gate)])
         share = 100 * len(points) * size / count
-        estimate = free / pitch ** 2
+        estimate = free / (pitch * pitch_x)
         slew, delay = drive(cells[weakest], resistance, capacitance * scale, farthest[0])
-        print(f"{level}: pitch {pitch:g} um, logic area {free / 1e6:.4f} mm2" + (f" (below y {ceiling:.2f} um)" if ceiling else "") +
+        print(f"{level}: pitch {pitch_x:g} by {pitch:g} um, logic area {free / 1e6:.4f} mm2" + (f" (below y {ceiling:.2f} um)" if ceiling else "") +
               f", {estimate:.1f} points by area ({100 * estimate * size / count:.2f}%), {len(points)} on the grid, "
               f"cluster {size} cells and {TIES} ties, {len(points) * size} spare cells against {count} placed and "
               f"routed ({share:.2f}%), {len(points) * (size + TIES)} with the ties")
