@@ -364,6 +364,24 @@ longer hold drops the next packet of the tributaries whose queues fill,
 and each takes its reference anew (specification, Phase detector of
 release 2.1).
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's function built again at both levels from its
+RTL, to give back cells and power that the layout stages added
+(``runs/recovery30.rst``). The function, registers, ports, pin order,
+outline, floorplan, SRAM places and the top's abstract are those of
+release 2.1, and the bench is the same. Every other view is new: the
+partition's and the top's netlists, Liberty views, SPEF and GDS.
+
+For chip integration, three things change. The block's SRAMs are clocked
+0.2 ns ahead of the registers around them at the slow corner, so the
+registers' clock insertion at the block's clock pin rises, while the skew
+across both levels falls (Measured figures). The hold cells that release
+2.1 put on scan hops and port paths are fewer, since the repair on routed
+wires keeps 0.08 ns of hold at both levels. The cells and power of each
+level are given in the run record.
+
 Loop bring-up
 -------------
 

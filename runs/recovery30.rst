@@ -266,6 +266,325 @@ tree and global route before any detailed route.
      - the spare grid sized at release 2.0's counts
      - a few cells at the top
 
+Trials
+------
+
+Each trial rebuilt the levels from synthesis or from the stage it changed,
+in a build folder of its own (not committed), with the flow of this tree.
+Cells are as placed on the final DEF, hold cells are those named ``hold``,
+and the flow's slack is the routed repair's last report. Power and sign-off
+slack come from ``signoff run --only power,slack`` on the trial's layout.
+The baseline is release 2.1's RTL through the flow as release 2.1 left it.
+
+.. list-table:: Partition trials
+   :header-rows: 1
+
+   * - Trial
+     - Cells
+     - Hold cells
+     - Clock cells
+     - Tree latency (slow, ns)
+     - Flow setup / hold (ns)
+     - Power (mW)
+   * - baseline
+     - 33,201
+     - 1,927
+     - 1,204
+     - 1.233 to 1.703
+     - +0.464 / +0.109
+     - 43.138
+   * - SRAMs clocked 0.35 ns ahead
+     - 32,660
+     - 1,484
+     - 1,179
+     - 1.565 to 2.002
+     - +0.504 / +0.118
+     -
+   * - SRAMs clocked 0.2 ns ahead
+     - 32,978
+     - 1,679
+     - 1,174
+     - 1.609 to 1.887
+     -
+     -
+   * - 0.35 ns ahead, synthesis at high effort
+     - 32,578
+     - 1,770
+     - 1,180
+     - 1.497 to 1.926
+     - +0.401 / +0.112
+     -
+   * - power priced at placement
+     - (to global route)
+     -
+     -
+     - 1.146 to 1.603, clock wire 151.6 mm against 172.5
+     -
+     -
+   * - power priced, 0.35 ns ahead
+     - 33,304
+     - 2,079
+     - 1,494
+     - 1.514 to 1.904
+     - +0.413 / +0.112
+     -
+   * - power priced, 0.2 ns ahead (chosen)
+     - 32,622
+     - 1,373
+     - 1,125
+     - 1.443 to 1.747, clock wire 145.5 mm
+     - +0.378 / +0.123
+     - 42.555 (sign-off slack +0.382 / +0.119)
+   * - chosen, with 0.05 ns hold margin on estimates
+     - 32,948
+     - 1,695
+     - 1,125
+     - as chosen
+     - +0.385 / +0.114
+     -
+   * - chosen, registers into the SRAMs clocked 0.3 or 0.5 ns late in place of the advance
+     - (to global route)
+     - 939 and 878 added by global route
+     -
+     - skew 0.583 and 0.754 ns
+     -
+     -
+   * - chosen, placement price 2
+     - 33,193
+     - 1,516
+     - 1,134
+     - 1.423 to 1.729
+     - +0.363 / +0.115
+     -
+   * - chosen, power priced in the tree and global route too
+     - 32,633
+     - 1,373
+     - 1,125
+     - as chosen
+     - +0.387 / +0.118
+     -
+   * - chosen, routed setup margin 0.3 ns
+     - 32,622
+     - 1,373
+     - 1,125
+     - as chosen
+     - as chosen
+     -
+   * - chosen, tree of inverters only
+     - 33,128
+     - 1,738
+     - 1,196
+     - 1.371 to 1.650
+     - +0.356 / +0.117
+     - 42.150 (sign-off slack +0.339 / +0.109)
+
+The SRAMs' hold cells stay near 1,000 in every trial. They sit on the
+write-data inputs (979 of 1,038 on ``A_DIN``), whose registers hang behind
+the write-data clock gates; the tree leaves gated branches early, and
+neither an advance of the SRAMs' clocks nor a later clock on those
+registers moved them without delaying the whole tree or spreading its
+skew.
+
+.. list-table:: Top trials, on the chosen partition unless stated
+   :header-rows: 1
+
+   * - Trial
+     - Cells
+     - Hold cells
+     - Flat setup / hold (ns)
+   * - baseline (baseline partition)
+     - 17,408
+     - 2,950
+     -
+   * - margins 0.065 ns on estimates, 0.10 ns routed (baseline partition)
+     - 16,757
+     - 2,253
+     -
+   * - margins, power priced, SRAMs 0.2 ns ahead
+     - 16,710
+     - 2,177
+     -
+   * - the same, routed margin 0.08 ns (chosen)
+     - 16,566
+     - 2,042
+     - +0.242 / +0.106 (top's sign-off slack +0.251 / +0.104)
+   * - chosen without the power price
+     - 16,884
+     - 2,398
+     - +0.311 / +0.105
+   * - chosen without the SRAM advance, tree of inverters only
+     - 16,501
+     - 2,046
+     - +0.303 / +0.104
+   * - chosen without the SRAM advance
+     - 16,291
+     - 1,933
+     - +0.144 / +0.062
+
+Without the advance at the top, the grant map's capture registers came out
+level with its clock at the slow corner in one build (capture at 2.948 ns
+early against 3.087 ns late, 0.236 ns of the common path given back), and
+its read, which leaves 0.34 ns, set the flat slack at +0.144 ns. The
+advance gives that read 0.2 ns by the tree itself, so the top keeps it.
+
+The top's spare grid then had to follow its new count. With 189 spare
+cells of release 2.0's 180 um grid it came to 1.27% of its standard cells,
+over the 1.25% of ``make check-spares`` (design review, finding 39), and
+every square pitch up to 190 um keeps 27 clusters in the 306 um band. A
+grid of 240 by 190 um places 22 clusters (154 spares, 1.01%). Each of
+these three top layouts drew the top's tree and routes anew:
+
+.. list-table:: Top layouts with the chosen settings, by spare grid
+   :header-rows: 1
+
+   * - Spare grid
+     - Cells
+     - Spares (share)
+     - Flat setup / hold (ns)
+     - Skew / insertion, slow (ns)
+     - Overflow (tracks)
+   * - 180 um square
+     - 16,570
+     - 189 (1.26%, counted from the DEF)
+     - +0.242 / +0.106
+     - 0.463 / 3.570
+     - 23
+   * - 190 um square
+     - 16,374
+     - 189 (1.27%)
+     - +0.197 / +0.112
+     - 0.459 / 3.436
+     - 41
+   * - 240 by 190 um (release 3.0)
+     - 16,830
+     - 154 (1.01%)
+     - +0.218 / +0.105
+     - 0.511 / 3.381
+     - 27
+   * - 240 by 190 um with the top's SRAMs 0.3 ns ahead
+     - 16,766
+     - 154
+     - flow -0.036 at the routed repair
+     - 0.584 / 3.489
+     - 44
+
+Release 3.0 takes the last: it is the only one whose spares pass, and its
+timing targets are met but the skew, 11 ps over 0.50 ns.
+
+Release 3.0 against release 2.1
+------------------------------
+
+Release 3.0 is the flow of commit 33640a1: placement that prices the
+workload's power at both levels, the SRAMs clocked 0.2 ns ahead at both
+levels, hold margins of 0.1 ns (partition) and 0.065 ns (top) on the
+estimates and 0.08 ns on routed wires, and the top's spare grid of 240 by
+190 um. Its layouts were built and signed off in the working build; the
+release run from a clean clone is still to come.
+
+.. list-table:: Cells as placed by origin (``scripts/cell_origin.py``)
+   :header-rows: 1
+
+   * - Origin
+     - Partition, 2.1
+     - Partition, 3.0
+     - Top, 2.1
+     - Top, 3.0
+   * - synthesized (flops, clock gates, combinational)
+     - 20,947
+     - 22,661
+     - 7,863
+     - 7,869
+   * - scan port buffers
+     - 48
+     - 48
+     - 36
+     - 38
+   * - clock tree
+     - 1,194
+     - 1,189
+     - 776
+     - 788
+   * - electrical repair, with the routed repair's port buffers
+     - 4,144
+     - 4,570
+     - 3,007
+     - 2,839
+   * - setup repair
+     - 886
+     - 409
+     - 404
+     - 471
+   * - hold repair
+     - 1,791
+     - 1,373
+     - 3,135
+     - 2,317
+   * - the ECO's cells
+     - 1,555
+     - 0
+     - 0
+     - 0
+   * - spares, ties, antenna cells
+     - 2,372
+     - 2,372
+     - 2,587
+     - 2,508
+   * - total
+     - 32,937
+     - 32,622
+     - 17,808
+     - 16,830
+
+In the block, 149,556 cells become 147,318. Hold cells fall by 2,490
+(10,299 to 7,809): the scan hops at the top (1,625 to 947) and in the
+partition (506 to 152) and the partition's port paths (176 to 166) by the
+margins and the power-priced placement, while the SRAMs' 1,038 remain.
+Resynthesis of release 2.1's RTL costs 1,714 synthesized cells a partition
+against the ECO's 1,555, which it replaces.
+
+.. list-table:: Workload power by group at sign-off (mW, typical corner, sign-off's activity)
+   :header-rows: 1
+
+   * - Group
+     - Partition, 2.1
+     - Partition, 3.0
+     - Top's own cells, 2.1
+     - Top's own cells, 3.0
+   * - clock buffers and inverters
+     - 6.460
+     - 6.140
+     - 8.078
+     - 8.129
+   * - clock gates
+     - 0.638
+     - 0.637
+     - 0.080
+     - 0.080
+   * - registers
+     - 13.903
+     - 13.864
+     - 7.806
+     - 7.831
+   * - SRAMs
+     - 20.717
+     - 20.717
+     - 0.512
+     - 0.512
+   * - combinational and repair cells
+     - 1.417
+     - 1.195
+     - 0.765
+     - 0.696
+   * - total
+     - 43.135
+     - 42.555
+     - 17.241
+     - 17.247
+
+The partition's cut of 0.58 mW (1.35%) is the clock network's 0.32 mW and
+the repair cells' 0.22 mW; the top's own cells stay where they were, so
+the top's figure moves by four times the partition's.
+
 Weaknesses found
 ----------------
 

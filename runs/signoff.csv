@@ -1,18 +1,18 @@
 name,figure,value
 desync_part,bench_ingress_accept_pct,100
 desync_part,bench_loop_interval_cycles,128
-desync_part,cell_area_um2,624132
+desync_part,cell_area_um2,628294
 desync_part,core_area_um2,1.38849e+06
 desync_part,die_area_um2,1.41741e+06
 desync_part,excepted_endpoints,0
 desync_part,exceptions,4
-desync_part,hold_slack_ns,0.103858
+desync_part,hold_slack_ns,0.118886
 desync_part,period_ns,7.692
-desync_part,power_mw,43.0482
-desync_part,setup_slack_ns,0.442349
-desync_part,synth_cells,23804
-desync_part,timed_endpoints,25310
-desync_part,wire_length_um,1.89047e+06
+desync_part,power_mw,42.5546
+desync_part,setup_slack_ns,0.382318
+desync_part,synth_cells,24305
+desync_part,timed_endpoints,25290
+desync_part,wire_length_um,1.93999e+06
 desync_part_eco,bench_ingress_accept_pct,100
 desync_part_eco,bench_loop_interval_cycles,128
 desync_part_eco,cell_area_um2,634468
