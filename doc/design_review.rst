@@ -548,3 +548,111 @@ and findings 32 to 34 came from the RTL and the bench of release 2.1.
        gains, where y is pulled to 0 within the hold.
      - ``make loop-model-run`` (the held-gap cases);
        ``+test=gap_hold`` (fast gains only)
+
+Release 3.0
+-----------
+
+Finding 35 came from release 2.1's records. Findings 36 to 44 came from
+working the recovery through operation, limits, mode changes and budgets
+before the first trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - The ECO hung its new ungated flop on the nearest leaf of ``clk``,
+       one that also feeds clock gates, so it arrives 0.15 to 0.2 ns ahead
+       of every other register and the skew across both levels rose from
+       0.46 to 0.666 ns.
+     - serious
+     - The ECO stage picks a new register's leaf by arrival behind
+       ``ECO_CLOCK_LEAF`` (``arrival``), with release 2.1's choice
+       (``nearest``) the default. On a copy of release 2.1's ECO the skew
+       is 0.463 ns, and the default gives release 2.1's ECO DEF byte for
+       byte. Release 3.0's tree is built with the register in it.
+     - ``make check-clock`` on the trial (``runs/recovery30.rst``);
+       release 3.0's skew, 0.511 ns
+   * - 36
+     - Release 2.1 stopped rebuilding at the first change of the flow,
+       since its ECO and frozen table read release 2.0's build, which the
+       flow's scripts and settings hash, and the patch was taken by a
+       wildcard.
+     - serious
+     - Release 2.1 is built from its commit in ``build/release21``
+       (``make release21``); release 3.0 has its own build folders,
+       sources and configurations, and the patch is named.
+     - ``make check-release21``: the three final DEFs at their recorded
+       MD5 sums after release 3.0's flow changes (local CI of 4d89abc)
+   * - 37
+     - The partition cannot reach the floorplan's band at placement by
+       layout steps, and moving a repair past the check's snapshot would
+       only lower the figure read.
+     - serious
+     - The band is dropped from release 3.0's targets; the placed figure
+       is reported against release 2.1's and its row stays listed; no
+       repair moves past a snapshot.
+     - ``make check-floorplan`` and ``make check-utilization``: 67.3% at
+       placement by the floorplan check and 69.35% by the utilization check (68.78% in release 2.1), 73.05% routed (73.77%)
+   * - 38
+     - The hold cells come from the margin on estimates at the tree and
+       global route, whose correlation with sign-off had not been
+       measured.
+     - serious
+     - Hold cells counted by stage and path, the estimate measured against
+       sign-off (``scripts/hold_estimate.tcl``), the margin set per level
+       (0.1 ns partition, 0.065 ns top) and the routed margin at the top
+       lowered to 0.08 ns; a lower margin on estimates in the partition
+       gave more cells, since the routed repair mended them at greater
+       cost.
+     - The breakdown and trials in ``runs/recovery30.rst``; sign-off hold
+       +0.119 ns (partition), +0.104 ns (top), +0.105 ns (flat)
+   * - 39
+     - The top's spare check fails above 1.25% of its cells, and release
+       2.0's 189 spares are 1.27% of release 3.0's top.
+     - serious
+     - The top's grid is 240 by 190 um, 154 spares (1.01%); the partition
+       keeps 180 um, since 190 um places 0.74% (specification, Spare
+       cells).
+     - ``make check-spares`` and ``make spare-grid`` on release 3.0
+   * - 40
+     - The SRAMs carry half of the partition's power, so 3% of the total
+       is 6% of the standard cells'.
+     - minor
+     - The target stays at 3%; the breakdown names the clock network as
+       the group that carries the cut, 1.35% in the partition, which
+       misses the target (``signoff/pending``, release30-power).
+     - Power by group before and after (``runs/recovery30.rst``)
+   * - 41
+     - Skew and insertion targets with no tolerance are missed by the
+       tree's noise.
+     - minor
+     - Insertion at most 3.6 ns (3.381 ns); skew at most 0.50 ns, missed
+       at 0.511 ns and listed (release30-skew).
+     - ``make check-clock``
+   * - 42
+     - A re-implemented top changes its Liberty, netlist, SPEF and GDS.
+     - minor
+     - The pins, outline and abstract stay; the timing and physical views
+       are release 3.0's, and the integration notes say what changed.
+     - ``make check-views``; integration notes, Release 3.0
+   * - 43
+     - With the bench locked, a mutant that a power-driven RTL change
+       leaves alive cannot get a better test.
+     - minor
+     - No RTL change was made for release 3.0, so the survivors are
+       release 2.1's.
+     - Mutants of both levels in the sign-off runs of release 3.0
+   * - 44
+     - CI runs release 2.1's flow beside release 3.0's, and the two double
+       the flow part.
+     - minor
+     - Until release 3.0 is recorded, CI runs both flows beside the
+       function checks, within an hour; once it is recorded, release 3.0's
+       flow with release 2.1's bench and lock checks only.
+     - CI's time: 52 minutes on a loaded machine for 4d89abc

@@ -375,12 +375,14 @@ release 2.1, and the bench is the same. Every other view is new: the
 partition's and the top's netlists, Liberty views, SPEF and GDS.
 
 For chip integration, three things change. The block's SRAMs are clocked
-0.2 ns ahead of the registers around them at the slow corner, so the
-registers' clock insertion at the block's clock pin rises, while the skew
-across both levels falls (Measured figures). The hold cells that release
-2.1 put on scan hops and port paths are fewer, since the repair on routed
-wires keeps 0.08 ns of hold at both levels. The cells and power of each
-level are given in the run record.
+0.2 ns ahead of the registers around them at the slow corner; the clock's
+insertion at the slow corner is 3.381 ns (release 2.1: 3.549 ns) and its
+skew across both levels 0.511 ns (0.666 ns), by ``make check-clock`` on the
+layouts of 33640a1. The hold cells that release 2.1 put on scan hops and
+port paths are fewer, since the repair on routed wires keeps 0.08 ns of
+hold at both levels. The spare-cell clusters at the top stand on a grid of
+240 by 190 um, 22 clusters in place of 27 (specification, Spare cells).
+The cells and power of each level are given in the run record.
 
 Loop bring-up
 -------------

@@ -274,12 +274,31 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 16 (release 2.0's)
      - 0
      - 6.948
+   * - ``recovery30`` (partition, 33640a1, release 3.0 in the working build)
+     - routed, whole sign-off
+     - +0.382
+     - 0.000
+     - +0.119
+     - 4 (all with free tracks)
+     - 0
+     - 1.417
+   * - ``recovery30`` (top, 33640a1, release 3.0 in the working build)
+     - routed, whole sign-off (DRC killed for memory, LVS and levels on a rewritten partition GDS)
+     - +0.219
+     - 0.000
+     - +0.104
+     - 27 (23 edges short of tracks)
+     - 0
+     - 6.948
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
 estimates. The ``partition_route`` figures are those of the sign-off's slack
 check on the extracted layout at both corners and in both modes. Overflow
 there is over the global router's adjusted capacity.
+
+The ``recovery30`` record also holds the trials of release 3.0, each built
+through global route or to GDS in a folder of its own.
 
 Records without a row of their own: ``ir_workload`` (IR drop from the
 workload's activity), ``utilization`` (three placement trials of the

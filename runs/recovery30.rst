@@ -585,9 +585,55 @@ The partition's cut of 0.58 mW (1.35%) is the clock network's 0.32 mW and
 the repair cells' 0.22 mW; the top's own cells stay where they were, so
 the top's figure moves by four times the partition's.
 
+Sign-off in the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/desync_part.toml --record`` on the partition of
+33640a1 (its DEF has the MD5 sum 674a34bc)::
+
+    SIGNOFF PASS desync_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... power_mw=42.555 period_ns=7.692 setup_slack_ns=0.38232 hold_slack_ns=0.11889
+
+Mutants 100% at both bars, coverage at its bar, IR drop 0.027%.
+``signoff run signoff/desync_top.toml --record`` on the top then took 98
+minutes beside the session's other runs::
+
+    ERROR lvs          12 of 13 items passed, 810 s
+            error inside/desync_part: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    ERROR drc          2 of 3 items passed, 5859 s
+            error run: klayout exited with -9: no output
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail desync_part: no run of its own has judged this GDS
+    SIGNOFF FAIL desync_top (not signed off): 27 passed; failed: drc, lvs, levels
+
+The DRC process was killed by the kernel for memory (``dmesg``: out of
+memory, 17 GB resident) while the own checks' strict antenna deck and a CI
+trial ran beside it. The partition's GDS had been written again by the
+flow after the partition's run, when the top's spare grid changed; its DEF
+is the same, but the GDS is a new file, so the levels check and the LVS of
+the top found no run that judged it. The top's mutants left release 2.1's
+survivors 1, 25, 91 and 94, and its other 27 checks passed, among them
+slack (+0.219 / +0.104 ns), power, routing, antenna, IR and the bench. Its
+power figure, 17.247 mW, leaves out the partitions because of the levels
+check, so its figures were not recorded. The release run from a clean
+clone makes the partition's run and the top's in order.
+
+``make -k own-checks`` on the same build passed every check but
+utilization (69.35% and 30.91% at placement, listed).
+
 Weaknesses found
 ----------------
 
-- The IR check reads the workload's VCD whole, including the 29.6 us of
-  unknown values at its end, so its activity is low by about a quarter
-  on data nets.
+- Before this release the stages after the floorplan did not hash the
+  level's settings, so a changed setting left those stages as they were;
+  placement, the tree and global routing now hash them.
+- A top layout moves with small changes elsewhere: over the top trials of
+  release 3.0 overflow ranged from 10 to 87 tracks and skew from 0.459 to
+  0.584 ns on the same floorplan.
+- The SRAMs' write-data hold cells, about 1,000 a partition, resisted
+  every attempt made by the layout.
+- A rebuild writes a new GDS for an unchanged DEF, so a top's run needs the
+  partition's run on that same file.
+- The IR check read the workload's VCD whole, including the 29.6 us of
+  unknown values at its end, so its activity was low by about a quarter
+  on data nets. It now reads the window that the run's log states.

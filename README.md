@@ -110,6 +110,40 @@ release 3.0's, on the layouts that `make flow` builds from `rtl/` in
 `build/desync_part` and `build/desync_top`. `make signoff` builds and signs
 off release 2.1 until release 3.0 is recorded.
 
+Release 3.0's layouts of commit `33640a1` were signed off in the working
+build, not yet from a clean clone. The partition's whole run gave SIGNOFF
+PASS (with `--record`, its figures now in `runs/signoff.csv`). The top's
+whole run passed 27 checks and failed three for reasons outside the
+design: its DRC run was killed for memory by this session's concurrent
+runs, and its LVS and levels checks refused the partition's GDS, which the
+flow had written again (same DEF, new file) after the partition's run. Its
+figures are therefore not recorded. Every own check passes on that build
+but utilization, whose misses are listed (`make -k own-checks`). The
+release run, one `make signoff30` of a clean clone, is the next step. The
+breakdown of release 2.1, the plan and every trial are in
+`runs/recovery30.rst`. Against the targets of release 3.0, with release
+2.1's figures:
+
+| Target of release 3.0 | Release 2.1 | Release 3.0 (33640a1) | |
+|---|---|---|---|
+| cells as placed, block, at most 144,000 | 149,556 | 147,318 (4 x 32,622 + 16,830) | open |
+| workload power, partition, at most 41.8 mW | 43.135 mW | 42.555 mW | open |
+| workload power, top, at most 184.1 mW | 189.781 mW | 187.47 mW (its own cells 17.247 and four partitions) | open |
+| clock skew across both levels, slow, at most 0.50 ns | 0.666 ns | 0.511 ns | open |
+| clock insertion, slow, at most 3.6 ns | 3.549 ns | 3.381 ns | met |
+| setup, slow, at least +0.20 ns: partition, top, flat | +0.451, +0.278, +0.280 ns | +0.382, +0.219, +0.218 ns | met |
+| hold, fast, at least +0.05 ns: partition, top, flat | +0.108, +0.165, +0.118 ns | +0.119, +0.104, +0.105 ns | met |
+| global-route overflow, top and partition, not above 16 and 1 | 16, 1 | 27, 4 | open |
+| spare cells, about 1% of each level (make check-spares) | 0.77%, 1.16% | 0.81%, 1.01% | met |
+
+The cells, the power, the skew and the overflow are listed in
+`signoff/pending` (release30-cells, release30-power, release30-skew,
+top-overflow, partition-overflow) with their three attempts and causes.
+The cut in power is the clock network's (6.546 to 6.140 mW in the
+partition), from placement that prices the workload's power at the ports.
+The partition's hold cells on its SRAMs' write-data inputs (about 1,000)
+resisted every attempt and keep the block over its cell target.
+
 Closed in release 2.1, each with its run:
 
 - Release 2.0's open items. cold_start's misses at seeds 4, 8 and 9 are
@@ -198,10 +232,13 @@ It runs the reference model's tests; extracts release 2.1's commit into
 design, bench, coverage and mutant checks of release 2.1 at both levels on
 the locked bench; release 2.1's layouts from that commit (release 2.0's
 flow of both levels to GDS, the ECO, views and the merged top), whose final
-DEFs must equal the recorded ones; and the sign-off command's constraint,
+DEFs must equal the recorded ones; the sign-off command's constraint,
 macro, supply, routing, slack and electrical checks of the ECO'd partition,
 with its frozen check and its equivalence with the resynthesized RTL, and
-of the top on it. It ends with a line of the form `ci: N passed, N failed`.
+of the top on it; then release 3.0's flow of both levels to GDS, its
+floorplan check, the sign-off command's early run on both placed databases
+and its routed checks on both levels, and the equivalence proofs of both
+routed netlists. It ends with a line of the form `ci: N passed, N failed`.
 
 Hand-off to chip integration: `make handoff` writes GDS, LEF, Liberty at
 three corners, netlists, SPEF and SDC by mode for both levels into
@@ -213,6 +250,8 @@ writes the chip-rule figures of both levels to `runs/compliance.rst`; and
 
 Other targets: `make flow` (release 3.0's levels to GDS and the
 partition's views, with `make place`, `cts` and `grt` to stop at a stage),
+`make signoff30` (release 3.0's flow, the sign-off command whole on both
+levels and the own checks, for its release run),
 `make signoff` (release 2.1 from its commit, the sign-off command whole on
 the ECO'd partition and on the top with it, then the project's own checks
 by that commit's scripts on its layouts, and `make check-release21`),
