@@ -119,8 +119,10 @@ runs, and its LVS and levels checks refused the partition's GDS, which the
 flow had written again (same DEF, new file) after the partition's run. Its
 figures are therefore not recorded. Every own check passes on that build
 but utilization, whose misses are listed (`make -k own-checks`). The
-release run, one `make signoff30` of a clean clone, is the next step. The
-breakdown of release 2.1, the plan and every trial are in
+release run, one `make signoff30` of a clean clone, is the next step. CI
+as it now stands (release 2.1's checks beside release 3.0's flow) passed 15
+of 15 steps in 52 minutes on a clean clone of `4d89abc`, on a loaded
+machine. The breakdown of release 2.1, the plan and every trial are in
 `runs/recovery30.rst`. Against the targets of release 3.0, with release
 2.1's figures:
 
