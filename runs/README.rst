@@ -283,7 +283,7 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 0
      - 1.417
    * - ``recovery30`` (top, 33640a1, release 3.0 in the working build)
-     - routed, whole sign-off (DRC killed for memory, LVS and levels on a rewritten partition GDS)
+     - routed, whole sign-off, 27 of 30 passed (DRC killed for memory, LVS and levels on a rewritten partition GDS); those three passed on their own after the partition's second run
      - +0.219
      - 0.000
      - +0.104

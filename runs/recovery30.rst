@@ -618,6 +618,17 @@ power figure, 17.247 mW, leaves out the partitions because of the levels
 check, so its figures were not recorded. The release run from a clean
 clone makes the partition's run and the top's in order.
 
+The partition's whole run was then made again on its current GDS
+(``SIGNOFF PASS desync_part: 30 passed``, the record check's 16 figures
+within 2%), and the top's three checks on their own::
+
+    PASS  lvs          12 of 12 items passed, 453 s
+    PASS  drc          3 of 3 items passed, 1030 s
+    PASS  levels       1 of 1 items passed, 0 s
+
+So every check of the top has passed on the layouts of 33640a1, in two
+runs rather than one, and the top's SIGNOFF PASS waits for the release run.
+
 ``make -k own-checks`` on the same build passed every check but
 utilization (69.35% and 30.91% at placement, listed).
 

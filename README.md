@@ -116,8 +116,11 @@ PASS (with `--record`, its figures now in `runs/signoff.csv`). The top's
 whole run passed 27 checks and failed three for reasons outside the
 design: its DRC run was killed for memory by this session's concurrent
 runs, and its LVS and levels checks refused the partition's GDS, which the
-flow had written again (same DEF, new file) after the partition's run. Its
-figures are therefore not recorded. Every own check passes on that build
+flow had written again (same DEF, new file) after the partition's run.
+After a second whole run of the partition on that GDS (SIGNOFF PASS, its
+record check within 2%), `--only drc,lvs,levels` on the top passed all
+three, so every check of the top has passed, though in two runs and not in
+one. The top's figures are not recorded yet. Every own check passes on that build
 but utilization, whose misses are listed (`make -k own-checks`). The
 release run, one `make signoff30` of a clean clone, is the next step. CI
 as it now stands (release 2.1's checks beside release 3.0's flow) passed 15
