@@ -40,54 +40,26 @@ flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST
 clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_slew_over_limit_*=0' \
 	--max 'capture_ahead_of_sram_*=0'
 
-.PHONY: signoff signoff30 release-table own-checks loop-unit loop-unit-cases check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
+.PHONY: signoff signoff21 release-table release-table21 own-checks loop-unit loop-unit-cases check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	floorplan-bounds spare-grid check-loop-latency check-flat-timing check-antenna check-selftest check-spares
 
 # signoff
 #
-# The latest recorded release, release 2.1: release 2.0's levels to GDS and
-# the ECO on its routed partition, built from the release commit
-# (releases.mk), the sign-off command whole on the ECO'd partition and on the
-# top with it (the partition first, since the top reads its run), then the
-# project's own checks by the release commit's scripts, and the final DEFs
-# against the recorded ones. Every part runs even after one has failed.
-# The summary names the pending row of every own check that fails, and
-# fails when a failing check has none.
-SIGNOFF_CONFIGS := desync_part_eco desync_top_eco
+# Release 3.0: both levels to GDS from the RTL, the sign-off command whole on
+# the partition and on the top (the partition first, since the top reads its
+# run), each writing its figures to runs/signoff.csv (SIGNOFF_RECORD), then
+# the project's own checks on the routed layouts. Every part runs even after
+# one has failed. The summary names the pending row of every own check that
+# fails, and fails when a failing check has none.
+SIGNOFF_CONFIGS := desync_part desync_top
+SIGNOFF_RECORD ?= --record
 
 signoff:
-	$(MAKE) release21
-	@mkdir -p $(CHECKS)
-	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml > $(CHECKS)/signoff_$$config.log 2>&1 || status=1; \
-	  cat $(CHECKS)/signoff_$$config.log; \
-	done; \
-	$(MAKE) release21-checks RELEASE21_RESULTS=$(CHECKS)/own_results.txt; \
-	{ $(MAKE) check-release21; echo $$? > $(CHECKS)/own_check-release21.rc; } 2>&1 | tee $(CHECKS)/own_check-release21.log; \
-	echo "check-release21 $$(cat $(CHECKS)/own_check-release21.rc)" >> $(CHECKS)/own_results.txt; \
-	grep -q " [1-9][0-9]*$$" $(CHECKS)/own_results.txt && status=1; \
-	python3 scripts/signoff_summary.py --results $(CHECKS)/own_results.txt --pending signoff/pending \
-	  --rows signoff/own-checks --logs $(CHECKS) \
-	  --verdicts $(foreach config,$(SIGNOFF_CONFIGS),$(CHECKS)/signoff_$(config).log); \
-	exit $$status
-
-# signoff30
-#
-# Release 3.0, until it is recorded: both levels to GDS from the RTL, the
-# sign-off command whole on the partition and on the top (the partition
-# first, since the top reads its run), then the project's own checks on the
-# routed layouts. Every part
-# runs even after one has failed. The summary names the pending row of
-# every own check that fails, and fails when a failing check has none.
-SIGNOFF30_CONFIGS := desync_part desync_top
-
-signoff30:
 	$(MAKE) flow
 	@mkdir -p $(CHECKS)
 	status=0; rm -f $(CHECKS)/own_results.txt; \
-	for config in $(SIGNOFF30_CONFIGS); do \
-	  signoff run signoff/$$config.toml > $(CHECKS)/signoff_$$config.log 2>&1 || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_RECORD) > $(CHECKS)/signoff_$$config.log 2>&1 || status=1; \
 	  cat $(CHECKS)/signoff_$$config.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \
@@ -97,11 +69,43 @@ signoff30:
 	done; \
 	python3 scripts/signoff_summary.py --results $(CHECKS)/own_results.txt --pending signoff/pending \
 	  --rows signoff/own-checks --logs $(CHECKS) \
-	  --verdicts $(foreach config,$(SIGNOFF30_CONFIGS),$(CHECKS)/signoff_$(config).log); \
+	  --verdicts $(foreach config,$(SIGNOFF_CONFIGS),$(CHECKS)/signoff_$(config).log); \
 	exit $$status
 
-# the README's table of targets from the last runs of release 2.1
+# signoff21
+#
+# Release 2.1, recorded before release 3.0: release 2.0's levels to GDS and
+# the ECO on its routed partition, built from the release commit
+# (releases.mk), the sign-off command whole on the ECO'd partition and on the
+# top with it, then the project's own checks by the release commit's
+# scripts, and the final DEFs against the recorded ones. Its figures are not
+# recorded again.
+SIGNOFF21_CONFIGS := desync_part_eco desync_top_eco
+
+signoff21:
+	$(MAKE) release21
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for config in $(SIGNOFF21_CONFIGS); do \
+	  signoff run signoff/$$config.toml > $(CHECKS)/signoff_$$config.log 2>&1 || status=1; \
+	  cat $(CHECKS)/signoff_$$config.log; \
+	done; \
+	$(MAKE) release21-checks RELEASE21_RESULTS=$(CHECKS)/own_results21.txt; \
+	{ $(MAKE) check-release21; echo $$? > $(CHECKS)/own_check-release21.rc; } 2>&1 | tee $(CHECKS)/own_check-release21.log; \
+	echo "check-release21 $$(cat $(CHECKS)/own_check-release21.rc)" >> $(CHECKS)/own_results21.txt; \
+	grep -q " [1-9][0-9]*$$" $(CHECKS)/own_results21.txt && status=1; \
+	python3 scripts/signoff_summary.py --results $(CHECKS)/own_results21.txt --pending signoff/pending \
+	  --rows signoff/own-checks --logs $(CHECKS) \
+	  --verdicts $(foreach config,$(SIGNOFF21_CONFIGS),$(CHECKS)/signoff_$(config).log); \
+	exit $$status
+
+# the README's table of targets from the last runs of release 3.0
 release-table:
+	python3 scripts/release_table.py --build $(BUILD) --part-config desync_part --top-config desync_top \
+	  --part-def $(PART_DEF)
+
+# the same table from the last runs of release 2.1
+release-table21:
 	python3 scripts/release_table.py --build $(BUILD) --part-config desync_part_eco --top-config desync_top_eco \
 	  --part-def $(RELEASE21_BUILD)/desync_part_eco/final/desync_part.def
 

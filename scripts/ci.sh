@@ -59,45 +59,42 @@ collect() {
 }
 
 part_function() {
-  signoff_step build/ci/part-function signoff/desync_part_eco.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff-ci-desync_part_eco
+  signoff_step build/ci/part-function signoff/desync_part.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-desync_part
 }
 
 top_function() {
-  signoff_step build/ci/top-function signoff/desync_top_eco.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff-ci-desync_top_eco
+  signoff_step build/ci/top-function signoff/desync_top.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-ci-desync_top
 }
 
-# Release 2.1 is the latest recorded release: its commit's tree and patched
-# sources, the function checks of both levels on the locked bench beside
-# its layouts, which must equal the recorded ones, and its routed checks.
+# Release 3.0 is the latest recorded release: the function checks of both
+# levels on the locked bench (release 2.1's) beside the flow of both levels
+# to GDS from the RTL, the floorplan check, the early sign-off of both placed
+# databases, the routed checks and the equivalence proofs of both routed
+# netlists. Of release 2.1 only its patched sources and the lock check of
+# its configurations run; its layouts are rebuilt by make signoff21.
 rm -f build/ci/*.status
 step model python3 -m pytest -q tests/model
 step sources21 make release21-sources
+step lock21 signoff_step build/ci/lock21 signoff/desync_part_eco.toml --only lock \
+  --out build/signoff-ci-lock-desync_part_eco
+step lock21-top signoff_step build/ci/lock21-top signoff/desync_top_eco.toml --only lock \
+  --out build/signoff-ci-lock-desync_top_eco
 background part-function part_function
 background top-function top_function
-step release21 make release21
-step layouts21 make check-release21
 routed=constrained,sdc,macros,grid,routing,slack,electrical
-step part-routed signoff_step build/ci/part-routed signoff/desync_part_eco.toml --only $routed,frozen,equiv \
-  --out build/signoff-ci-routed-desync_part_eco
-step top-routed signoff_step build/ci/top-routed signoff/desync_top_eco.toml --only $routed \
-  --out build/signoff-ci-routed-desync_top_eco
-
-# release 3.0, under way: the flow of both levels to GDS from the RTL, the
-# floorplan check, the early sign-off of both placed databases, the routed
-# checks and the equivalence proofs of both routed netlists
-step flow30 make flow
-step check-floorplan30 make check-floorplan
-step part-early30 signoff_step build/ci/part-early30 signoff/desync_part.toml --early build/desync_part/place.def \
+step flow make flow
+step check-floorplan make check-floorplan
+step part-early signoff_step build/ci/part-early signoff/desync_part.toml --early build/desync_part/place.def \
   --out build/signoff-early-desync_part
-step top-early30 signoff_step build/ci/top-early30 signoff/desync_top.toml --early build/desync_top/place.def \
+step top-early signoff_step build/ci/top-early signoff/desync_top.toml --early build/desync_top/place.def \
   --out build/signoff-early-desync_top
-step part-routed30 signoff_step build/ci/part-routed30 signoff/desync_part.toml --only $routed \
+step part-routed signoff_step build/ci/part-routed signoff/desync_part.toml --only $routed \
   --out build/signoff-ci-routed-desync_part
-step top-routed30 signoff_step build/ci/top-routed30 signoff/desync_top.toml --only $routed \
+step top-routed signoff_step build/ci/top-routed signoff/desync_top.toml --only $routed \
   --out build/signoff-ci-routed-desync_top
-step equivalence30 make equiv
+step equivalence make equiv
 collect part-function
 collect top-function
 

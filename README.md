@@ -108,7 +108,8 @@ DEFs to the recorded MD5 sums. Its sign-off configurations
 build. `signoff/desync_part.toml` and `signoff/desync_top.toml` are
 release 3.0's, on the layouts that `make flow` builds from `rtl/` in
 `build/desync_part` and `build/desync_top`. `make signoff` builds and signs
-off release 2.1 until release 3.0 is recorded.
+off release 3.0, recording its figures; `make signoff21` rebuilds and signs
+off release 2.1.
 
 Release 3.0's layouts of commit `33640a1` were signed off in the working
 build, not yet from a clean clone. The partition's whole run gave SIGNOFF
@@ -122,7 +123,7 @@ record check within 2%), `--only drc,lvs,levels` on the top passed all
 three, so every check of the top has passed, though in two runs and not in
 one. The top's figures are not recorded yet. Every own check passes on that build
 but utilization, whose misses are listed (`make -k own-checks`). The
-release run, one `make signoff30` of a clean clone, is the next step. CI
+release run, one `make signoff` of a clean clone, is the next step. CI
 as it now stands (release 2.1's checks beside release 3.0's flow) passed 15
 of 15 steps in 52 minutes on a clean clone of `4d89abc`, on a loaded
 machine. The breakdown of release 2.1, the plan and every trial are in
@@ -233,17 +234,16 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the reference model's tests; extracts release 2.1's commit into
-`build/release21` with its patched sources; the sign-off command's lock,
-design, bench, coverage and mutant checks of release 2.1 at both levels on
-the locked bench; release 2.1's layouts from that commit (release 2.0's
-flow of both levels to GDS, the ECO, views and the merged top), whose final
-DEFs must equal the recorded ones; the sign-off command's constraint,
-macro, supply, routing, slack and electrical checks of the ECO'd partition,
-with its frozen check and its equivalence with the resynthesized RTL, and
-of the top on it; then release 3.0's flow of both levels to GDS, its
-floorplan check, the sign-off command's early run on both placed databases
-and its routed checks on both levels, and the equivalence proofs of both
-routed netlists. It ends with a line of the form `ci: N passed, N failed`.
+`build/release21` with its patched sources and runs the sign-off command's
+lock check on release 2.1's configurations; the sign-off command's lock,
+design, bench, coverage and mutant checks of release 3.0 at both levels on
+the locked bench (release 2.1's); release 3.0's flow of both levels to GDS,
+its floorplan check, the sign-off command's early run on both placed
+databases and its routed checks (constraints, macros, supplies, routing,
+slack, electrical) on both levels, and the equivalence proofs of both
+routed netlists. Release 2.1's layouts are no longer rebuilt by CI (design
+review, finding 44); `make signoff21` rebuilds and signs them off.
+It ends with a line of the form `ci: N passed, N failed`.
 
 Hand-off to chip integration: `make handoff` writes GDS, LEF, Liberty at
 three corners, netlists, SPEF and SDC by mode for both levels into
@@ -255,12 +255,12 @@ writes the chip-rule figures of both levels to `runs/compliance.rst`; and
 
 Other targets: `make flow` (release 3.0's levels to GDS and the
 partition's views, with `make place`, `cts` and `grt` to stop at a stage),
-`make signoff30` (release 3.0's flow, the sign-off command whole on both
-levels and the own checks, for its release run),
-`make signoff` (release 2.1 from its commit, the sign-off command whole on
-the ECO'd partition and on the top with it, then the project's own checks
-by that commit's scripts on its layouts, and `make check-release21`),
-`make release21`, `make release21-sources`, `make release21-frozen` (the
+`make signoff` (release 3.0's flow, the sign-off command whole on both
+levels with `--record`, which writes `runs/signoff.csv`, and the own
+checks: the release run), `make signoff21` (release 2.1 from its commit,
+the sign-off command whole on the ECO'd partition and on the top with it,
+then the project's own checks by that commit's scripts on its layouts, and
+`make check-release21`; nothing recorded), `make release21`, `make release21-sources`, `make release21-frozen` (the
 ECO's frozen table, from release 2.1's records), `make eco` (the ECO stage
 of this tree on release 2.1's base, `eco/rel21.patch` on release 2.0's
 sources, into `build/desync_part_eco`), `make eco-picture`,
@@ -269,7 +269,8 @@ sources, into `build/desync_part_eco`), `make eco-picture`,
 has no room in the loop runs), `make loop-unit` (release 2.1's RTL against
 the model's visit on every visit, with the pacer held and at `FILL_SHIFT`
 7; `make loop-unit-20` for release 2.0's RTL), `make release-table` (the
-table above and the figures of the integration notes, from the last runs),
+table above and the figures of the integration notes, from the last runs;
+`make release-table21` for release 2.1's),
 `make check-antenna` (the antenna rule on the top's merged GDS, counting a
 diode only from the layer that joins it, run by `make signoff`),
 `make check-spares` (the spare cells of both routed levels, run by
