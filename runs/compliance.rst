@@ -1,11 +1,11 @@
 Chip-rule compliance of the routed layouts
 ==========================================
 
-The chip-rule script was run on the routed databases of both levels at commit ``f290959`` by ``make
+The chip-rule script was run on the routed databases of both levels at commit ``8dd7ad8`` by ``make
 compliance``, which writes this record. Each level was checked with:
 
-    python3 scripts/check_chip_rules.py --def build/desync_part_eco/final/desync_part.def --report
-    python3 scripts/check_chip_rules.py --def build/desync_top/final/desync_top.def --report --lef build/desync_part_eco/views/desync_part.lef
+    python3 scripts/check_chip_rules.py --def build/desync_part/final/desync_part.def --report
+    python3 scripts/check_chip_rules.py --def build/desync_top/final/desync_top.def --report --lef build/desync_part/views/desync_part.lef
 
 .. list-table::
    :header-rows: 1
@@ -15,13 +15,13 @@ compliance``, which writes this record. Each level was checked with:
      - SHA-256
      - Written
    * - ``desync_part``
-     - ``build/desync_part_eco/final/desync_part.def``
-     - ``90eff925f80f``
-     - 2026-12-26 05:33 UTC
+     - ``build/desync_part/final/desync_part.def``
+     - ``1252a9139009``
+     - 2026-12-26 16:29 UTC
    * - ``desync_top``
      - ``build/desync_top/final/desync_top.def``
-     - ``ffd70eb78f65``
-     - 2026-12-26 00:38 UTC
+     - ``c25526692c11``
+     - 2026-12-26 16:31 UTC
 
 Figures
 -------
@@ -64,9 +64,9 @@ Excerpt
 
 ::
 
-    design build/desync_part_eco/final/desync_part.def: 71862 instances, 33317 nets
-    clock trunk nets: 584 (0 unrouted), tree depth clk 11
-    listed masters (six or more LEF pins): 39, instances: 14910
+    design build/desync_part/final/desync_part.def: 71919 instances, 32993 nets
+    clock trunk nets: 575 (0 unrouted), tree depth clk 10
+    listed masters (six or more LEF pins): 39, instances: 14914
     TM2.bR pairs checked among 0 TopMetal2 shapes: no qualifying pair
     ok   clock trunk um off Metal4 and Metal5: 0.0
     ok   unrouted clock trunk nets: 0
@@ -80,9 +80,9 @@ Excerpt
 
 ::
 
-    design build/desync_top/final/desync_top.def: 68864 instances, 16930 nets
-    clock trunk nets: 330 (0 unrouted), tree depth clk 21, aclk 15, ref_clk 2
-    listed masters (six or more LEF pins): 39, instances: 5511
+    design build/desync_top/final/desync_top.def: 68081 instances, 15995 nets
+    clock trunk nets: 341 (0 unrouted), tree depth clk 20, aclk 15, ref_clk 2
+    listed masters (six or more LEF pins): 39, instances: 5519
     TM2.bR pairs checked among 0 TopMetal2 shapes: no qualifying pair
     ok   clock trunk um off Metal4 and Metal5: 0.0
     ok   unrouted clock trunk nets: 0

@@ -30,19 +30,19 @@ desync_part_eco,wire_length_um,1.95989e+06
 desync_top,bench_ingress_accept_pct,100
 desync_top,bench_loop_interval_cycles,128
 desync_top,bench_source_late_cycles,28
-desync_top,cell_area_um2,348396
+desync_top,cell_area_um2,336836
 desync_top,core_area_um2,6.87055e+06
 desync_top,die_area_um2,6.94772e+06
 desync_top,excepted_endpoints,150
 desync_top,exceptions,14
-desync_top,hold_slack_ns,0.165283
+desync_top,hold_slack_ns,0.104339
 desync_top,max_delays_ns,7.692
 desync_top,period_ns,7.692
-desync_top,power_mw,189.664
-desync_top,setup_slack_ns,0.278442
-desync_top,synth_cells,8411
-desync_top,timed_endpoints,15299
-desync_top,wire_length_um,1.87491e+06
+desync_top,power_mw,187.465
+desync_top,setup_slack_ns,0.219098
+desync_top,synth_cells,8399
+desync_top,timed_endpoints,15289
+desync_top,wire_length_um,1.92192e+06
 desync_top_eco,bench_ingress_accept_pct,100
 desync_top_eco,bench_loop_interval_cycles,128
 desync_top_eco,bench_source_late_cycles,28
