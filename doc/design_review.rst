@@ -652,7 +652,11 @@ before the first trial.
      - CI runs release 2.1's flow beside release 3.0's, and the two double
        the flow part.
      - minor
-     - Until release 3.0 is recorded, CI runs both flows beside the
-       function checks, within an hour; once it is recorded, release 3.0's
-       flow with release 2.1's bench and lock checks only.
-     - CI's time: 52 minutes on a loaded machine for 4d89abc
+     - Until release 3.0 was recorded, CI ran both flows beside the
+       function checks, within an hour; from release 3.0's commit on, it
+       runs release 3.0's flow and checks with release 2.1's sources and
+       lock check only, and ``make signoff21`` rebuilds release 2.1.
+     - CI's time: 52 minutes on a loaded machine for 4d89abc; 57 minutes
+       for the release commit 8dd7ad8 beside its release run, 56 of them
+       the top's mutant check on the locked bench, so the 30-minute aim is
+       still missed

@@ -378,12 +378,17 @@ partition's and the top's netlists, Liberty views, SPEF and GDS.
 For chip integration, three things change. The block's SRAMs are clocked
 0.2 ns ahead of the registers around them at the slow corner; the clock's
 insertion at the slow corner is 3.381 ns (release 2.1: 3.549 ns) and its
-skew across both levels 0.511 ns (0.666 ns), by ``make check-clock`` on the
-layouts of 33640a1. The hold cells that release 2.1 put on scan hops and
+skew across both levels 0.511 ns (0.666 ns), by ``make check-clock`` in
+the release run of 8dd7ad8, whose layouts are 33640a1's. The hold cells that release 2.1 put on scan hops and
 port paths are fewer, since the repair on routed wires keeps 0.08 ns of
 hold at both levels. The spare-cell clusters at the top stand on a grid of
 240 by 190 um, 22 clusters in place of 27 (specification, Spare cells).
-The cells and power of each level are given in the run record.
+Each level's workload power is 42.555 mW for a partition and
+187.465 mW for the block (release 2.1: 43.135 and 189.781 mW), and its
+cells as placed 32,622 a partition and 16,830 at the top (release 3.0's
+release run, ``runs/release.rst``). The hand-off views, compliance record,
+pin order and spare map are release 3.0's; the pin order is unchanged but
+for the top's net names.
 
 Loop bring-up
 -------------

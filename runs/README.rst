@@ -290,6 +290,22 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 27 (23 edges short of tracks)
      - 0
      - 6.948
+   * - ``release`` (partition, 8dd7ad8, release 3.0 with the layouts of 33640a1, clean ``make signoff``)
+     - routed, whole sign-off with ``--record``
+     - +0.382
+     - 0.000
+     - +0.119
+     - 4 (all with free tracks)
+     - 0
+     - 1.417
+   * - ``release`` (top, 8dd7ad8, release 3.0 with the layouts of 33640a1, clean ``make signoff``)
+     - routed, whole sign-off with ``--record``, 30 of 30 passed
+     - +0.219
+     - 0.000
+     - +0.104
+     - 27 (23 edges short of tracks)
+     - 0
+     - 6.948
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are

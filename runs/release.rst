@@ -1,6 +1,124 @@
 Release runs
 ============
 
+Release 3.0: commit 8dd7ad8 (layouts of 33640a1)
+-------------------------------------------------
+
+Release 3.0 is release 2.1's function built again at both levels from its
+RTL, with the recovery of cells, power and clock margin recorded in
+``runs/recovery30.rst``: placement that prices the workload's power, the
+SRAMs clocked 0.2 ns ahead at both levels, hold margins by level, the
+ECO's leaf picked by arrival, and the top's spare grid at 240 by 190 um.
+The RTL and bench are release 2.1's, the bench locked. ``8dd7ad8`` makes
+``make signoff`` release 3.0's and changes nothing that the layouts read,
+so its layouts are those of ``33640a1``.
+
+``make signoff`` was run once in a clean clone of ``8dd7ad8``, beside the
+locked limits, with an empty build folder and an empty HOME. It took 125
+minutes (7,519 s): both levels to GDS from the RTL (about 5 minutes), the
+sign-off command whole on the partition (27 minutes) and on the top (about
+67 minutes, its mutant check last), each with ``--record``, then the own
+checks (27 minutes, 14 of them the strict antenna check). A CI trial of
+the same commit ran beside it from its 36th to its 93rd minute. The final DEFs equal the
+working build's of ``33640a1`` byte for byte (MD5 ``674a34bc55aa...`` and
+``ba56d396d236...``).
+
+::
+
+   SIGNOFF PASS desync_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS desync_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The lock check passed against the locked limits beside the clone at both
+levels. ``record`` is not applicable because each run wrote its figures to
+``runs/signoff.csv`` (16 figures a level) rather than comparing them: the
+partition's came out equal to those recorded from the working build, and
+the top's replaced release 2.0's, which the top had kept since release
+2.1 signed off under ``desync_top_eco``. The top's levels check read the
+partition's run of the same clone, and its power counts each partition at
+that run's 42.55 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (7d2fcb6)
+     - Release 3.0 (8dd7ad8)
+   * - Workload power, partition / top
+     - 43.135 / 189.781 mW
+     - 42.555 / 187.465 mW
+   * - Setup, slow, func: partition / top / flat
+     - +0.451 / +0.278 / +0.280 ns
+     - +0.382 / +0.219 / +0.218 ns
+   * - Hold, fast, func: partition / top / flat
+     - +0.108 / +0.165 / +0.118 ns
+     - +0.119 / +0.104 / +0.105 ns
+   * - Clock across both levels, slow: insertion / skew
+     - 3.549 / 0.666 ns
+     - 3.381 / 0.511 ns
+   * - Cells as placed: partition / top / block
+     - 32,937 / 17,808 / 149,556
+     - 32,622 / 16,830 / 147,318
+   * - Spare cells: partition / top
+     - 254 (0.77%) / 189 (1.16%)
+     - 264 (0.81%) / 154 (1.01%)
+   * - Utilization, partition placed / routed; top placed
+     - 68.78% / 73.77%; 31.03%
+     - 69.35% / 73.05%; 30.91%
+   * - Static IR drop, both levels together, VDD / VSS
+     - 0.408% / 0.385%
+     - 0.477% / 0.488%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Mutants, all / control
+     - Survivors
+     - Coverage, lines / branches
+   * - ``desync_part``
+     - 100% / 100%
+     - none
+     - 98.9% / 98.2%
+   * - ``desync_top``
+     - 93.3% / 90.0%
+     - 1, 25, 91, 94
+     - 99.1% / 98.5%
+
+The top's survivors are release 2.1's: 1 in the pacer's queue scan, caught
+by ``make loop-unit-21``; 25 and 91 proved equivalent; 94 listed with its
+argument (``runs/mutants.rst``). The RTL did not change for release 3.0,
+so no survivor is new (design review, finding 43).
+
+The own checks ran on release 3.0's layouts: floorplan (the partition's
+67.3% over its band, listed as partition-floorplan), scan (24 and 115
+chains flushed, longest 248), chip rules (all zero at both levels), IR
+drop from the bench's workload on the routed netlists (0.092% and 0.129%
+in the partition, 0.385% and 0.359% at the top), clock (insertion 3.381
+ns, skew 0.511 ns at slow against 0.7 ns, no clock pin over the slew
+limit, no capture register ahead of its SRAM), reset and loop latency (11
+cycles), flat timing (func slow setup +0.218 and hold +0.273 ns, fast hold
++0.105 ns, every port budget positive), the hand-off views and their
+check, the spare cells (264 in the partition, 0.81%, and 154 at the top,
+1.01%) and the strict antenna check on the merged top GDS (``markers 0,
+violations 0, nets 0``, deck 844 s). Utilization misses (69.35% placed in
+the partition, 30.91% at the top; 73.05% routed in the partition) and is
+listed in ``signoff/pending``. The summary of the run:
+
+::
+
+   own checks: 11 of 12 pass, every miss listed in signoff/pending
+
+``make signoff`` exits with 2 on the listed utilization miss, as at
+releases 2.0 and 2.1. Against release 3.0's own targets, the cells
+(147,318 against 144,000), the power (42.555 and 187.465 mW against 41.8
+and 184.1 mW), the skew (0.511 against 0.50 ns) and the global-route
+overflow (27 and 4 tracks against 16 and 1) are missed and listed with
+their attempts; insertion, slack at every level and flat, routed
+utilization and the spare cells meet theirs (``runs/recovery30.rst``).
+
+.. image:: release30_top_route.png
+   :width: 420
+
 Release 2.1: commit 7d2fcb6
 ---------------------------
 

@@ -10,7 +10,7 @@ words to the PDH mapper. It is built on IHP SG13G2 at 130 MHz as a top
 level, `desync_top`, and four copies of one hardened partition,
 `desync_part`, with 26 SRAMs.
 
-<img src="runs/release20_top_route.png" alt="Routed top level of release 2.0" width="420">
+<img src="runs/release30_top_route.png" alt="Routed top level of release 3.0" width="420">
 
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the review of the plan in `doc/design_review.rst`
@@ -71,83 +71,65 @@ Figures of the layouts and runs of commit `8dd7ad8`.
 
 ## Status
 
-Release 2.1 is commit `7d2fcb6`: release 2.0 with a functional ECO on its
-routed partition, in which the loop's phase detector takes the NCO's phase,
-so that egress back-pressure no longer pulls the recovered clocks
-(specification, Phase detector of release 2.1; design review, Release
-2.1). It was signed off from one `make signoff` in a clean clone of it
-(`runs/release.rst`, Release 2.1), which rebuilt release 2.0's layouts byte
-for byte, applied the ECO and signed off release 2.0's partition, the ECO'd
-partition and the top on the ECO'd partition, then ran the own checks on
-release 2.1's layouts. The figures above come from that run. The outline,
-floorplan, pins, the top's own layout and the spare-cell scheme are those
-of release 2.0, and the ECO's record is `runs/eco21.rst`. Releases 2.0
-(`e3a3cb3`) and 1.1 keep their records in `runs/release.rst`.
+Release 3.0 is commit `8dd7ad8`, whose layouts are those of `33640a1`
+byte for byte: release 2.1's function (its RTL with the patch folded in,
+on release 2.1's locked bench) built again at both levels from the RTL,
+with the cells, power and clock margin that the layout stages had added
+recovered where three attempts could (`runs/recovery30.rst`). It was
+signed off from one `make signoff` in a clean clone of it with an empty
+build folder and HOME (`runs/release.rst`, Release 3.0; 125 minutes):
+SIGNOFF PASS of `desync_part` and of `desync_top` on it, each run writing
+its figures to `runs/signoff.csv`, and every own check passing but
+utilization, whose misses are listed. The table above and the integration
+notes' figures come from that run (`make release-table`). The outline,
+floorplan, pins, pin order, SRAM places and the top's abstract are
+release 2.1's; its netlists, Liberty views, SPEF and GDS are new, and the
+integration notes say what changed (Release 3.0). Release 2.1 (`7d2fcb6`)
+is rebuilt by `make release21` and signed off by `make signoff21`;
+releases 2.1, 2.0 and 1.1 keep their records in `runs/release.rst`.
 
-The change was made as a patch, `eco/rel21.patch`, on a copy of release
-2.0's RTL and bench. The sample is
-x = sat16((fill - owed - `FILL_TARGET`) << `FILL_SHIFT`), where owed is the
-tributary's credit as read from S1 at the visit, its releases that wait in
-the pacer's request queue and its pop in flight. While the age is at its
-cap the integrator holds and the proportional term is 0. The ECO stage
-takes the changed compare points between the two releases' netlists,
-patches their cones into the routed netlist, proves it equal to the
-resynthesized RTL, places the new cells with every other cell locked,
-routes incrementally and repairs, in about two minutes.
+CI on a clean clone of `8dd7ad8` (release 3.0's flow and checks, release
+2.1's sources and lock check, design review finding 44) passed 13 of 13
+steps in 57 minutes, beside the release run; the top's mutant check, on
+the locked bench, takes 56 of them, so CI stays over its 30-minute aim.
 
-Release 3.0, under way, re-implements release 2.1's function at both
-levels to recover the cells and power that the layout stages add. For it,
-`rtl/` and `tb/` hold release 2.1's RTL and bench with the patch folded in,
-and the bench and its data are locked. Release 2.1 itself is rebuilt from
-its commit `7d2fcb6` in `build/release21` (`make release21` runs that
-commit's release 2.0 flow and ECO), so that changes to this tree's flow
-leave its layouts as recorded, and `make check-release21` holds its final
-DEFs to the recorded MD5 sums. Its sign-off configurations
-(`signoff/desync_part_eco.toml`, `signoff/desync_top_eco.toml`) read that
-build. `signoff/desync_part.toml` and `signoff/desync_top.toml` are
-release 3.0's, on the layouts that `make flow` builds from `rtl/` in
-`build/desync_part` and `build/desync_top`. `make signoff` builds and signs
-off release 3.0, recording its figures; `make signoff21` rebuilds and signs
-off release 2.1.
+Against the targets of release 3.0, with release 2.1's figures:
 
-Release 3.0's layouts of commit `33640a1` were signed off in the working
-build, not yet from a clean clone. The partition's whole run gave SIGNOFF
-PASS (with `--record`, its figures now in `runs/signoff.csv`). The top's
-whole run passed 27 checks and failed three for reasons outside the
-design: its DRC run was killed for memory by this session's concurrent
-runs, and its LVS and levels checks refused the partition's GDS, which the
-flow had written again (same DEF, new file) after the partition's run.
-After a second whole run of the partition on that GDS (SIGNOFF PASS, its
-record check within 2%), `--only drc,lvs,levels` on the top passed all
-three, so every check of the top has passed, though in two runs and not in
-one. The top's figures are not recorded yet. Every own check passes on that build
-but utilization, whose misses are listed (`make -k own-checks`). The
-release run, one `make signoff` of a clean clone, is the next step. CI
-as it now stands (release 2.1's checks beside release 3.0's flow) passed 15
-of 15 steps in 52 minutes on a clean clone of `4d89abc`, on a loaded
-machine. The breakdown of release 2.1, the plan and every trial are in
-`runs/recovery30.rst`. Against the targets of release 3.0, with release
-2.1's figures:
-
-| Target of release 3.0 | Release 2.1 | Release 3.0 (33640a1) | |
+| Target of release 3.0 | Release 2.1 (7d2fcb6) | Release 3.0 (8dd7ad8) | |
 |---|---|---|---|
-| cells as placed, block, at most 144,000 | 149,556 | 147,318 (4 x 32,622 + 16,830) | open |
-| workload power, partition, at most 41.8 mW | 43.135 mW | 42.555 mW | open |
-| workload power, top, at most 184.1 mW | 189.781 mW | 187.47 mW (its own cells 17.247 and four partitions) | open |
-| clock skew across both levels, slow, at most 0.50 ns | 0.666 ns | 0.511 ns | open |
+| SIGNOFF PASS, partition and top, lock included | PASS, PASS | PASS, PASS | met |
+| cells as placed, block, at most 144,000 | 149,556 | 147,318 (4 x 32,622 + 16,830) | open, listed |
+| workload power, partition, at most 41.8 mW | 43.135 mW | 42.555 mW | open, listed |
+| workload power, top, at most 184.1 mW | 189.781 mW | 187.465 mW | open, listed |
+| clock skew across both levels, slow, at most 0.50 ns | 0.666 ns | 0.511 ns | open, listed |
 | clock insertion, slow, at most 3.6 ns | 3.549 ns | 3.381 ns | met |
+| clock pins over the slew limit | 0 | 0 | met |
 | setup, slow, at least +0.20 ns: partition, top, flat | +0.451, +0.278, +0.280 ns | +0.382, +0.219, +0.218 ns | met |
 | hold, fast, at least +0.05 ns: partition, top, flat | +0.108, +0.165, +0.118 ns | +0.119, +0.104, +0.105 ns | met |
-| global-route overflow, top and partition, not above 16 and 1 | 16, 1 | 27, 4 | open |
-| spare cells, about 1% of each level (make check-spares) | 0.77%, 1.16% | 0.81%, 1.01% | met |
+| routed utilization, partition, at most 73.8% | 73.77% | 73.05% | met |
+| placed utilization, partition, reported (row kept) | 68.78% | 69.35% | listed |
+| global-route overflow, top and partition, not above 16 and 1 | 16, 1 | 27, 4 | open, listed |
+| detailed-routing violations | 0 | 0 | met |
+| spare cells, about 1% of each level | 0.77%, 1.16% | 0.81%, 1.01% | met |
+| mutants (all / control), partition and top | 100/100%, 93.3/90.0% | 100/100%, 93.3/90.0% | met |
 
-The cells, the power, the skew and the overflow are listed in
-`signoff/pending` (release30-cells, release30-power, release30-skew,
-top-overflow, partition-overflow) with their three attempts and causes.
-The cut in power is the clock network's (6.546 to 6.140 mW in the
-partition), from placement that prices the workload's power at the ports.
-The partition's hold cells on its SRAMs' write-data inputs (about 1,000)
+The slack of both modes at every corner is in the table above. The cells,
+the power, the skew and the overflow are listed in `signoff/pending`
+(release30-cells, release30-power, release30-skew, top-overflow,
+partition-overflow) with their three attempts and causes. The cut in power
+is the clock network's (6.546 to 6.140 mW in the partition), from
+placement that prices the workload's power at the ports. The partition's
+hold cells on its SRAMs' write-data inputs (about 1,000 a partition)
 resisted every attempt and keep the block over its cell target.
+
+Open in release 3.0, beside release 2.1's open items below: the targets
+listed above; the partition's placed utilization (69.35%) and the top's
+(30.91%); the partition's floorplan band (67.3% against 60% plus 5). Weaknesses found in
+release 3.0's work: the top's layout moves with small changes (overflow
+10 to 87 tracks and skew 0.459 to 0.584 ns over trials with the same
+floorplan), so its figures carry that spread; the flow's stage hashes did
+not cover the level's settings before release 3.0 (mended); the IR check
+read the workload's whole VCD before release 3.0 (mended: its window).
 
 Closed in release 2.1, each with its run:
 
@@ -190,9 +172,12 @@ Closed in release 2.1, each with its run:
   a loaded machine, over the 30-minute aim, since the top's mutant check of
   release 2.1 takes about 40 minutes.
 
-Open, each with its figure and cause in `signoff/pending`, where `make
-signoff` and CI name it (`signoff/own-checks`; `make check-floorplan`
-reads the list itself), or in the run record named:
+Open at release 2.1, as recorded then, each with its figure and cause in
+`signoff/pending`, where `make signoff` and CI name it
+(`signoff/own-checks`; `make check-floorplan` reads the list itself), or
+in the run record named. The model's criteria, the top mutants and the
+bench's weaknesses stand unchanged in release 3.0; its cells, utilization,
+overflow and skew are the figures above:
 
 - Criterion (a) of the model's matrix, the 1-word fill band, in every case
   with random deviation (1.71 to 3.64 words). Its own quantity moves with
