@@ -108,6 +108,13 @@ listed in ``signoff/pending``. The summary of the run:
 
    own checks: 11 of 12 pass, every miss listed in signoff/pending
 
+The clock and flat-timing checks read the routed Verilog netlists, which
+leave out the antenna diodes that the layout places (1,524
+``sg13g2_antennanp`` at the top beside the partitions' pins, one in the
+partition), while the SPEF keeps their nodes: their logs warn of each
+(STA-1647, STA-1654), and the diodes' pins, about 1.1 fF each, are not
+counted in those figures. How much that moves them was not measured.
+
 ``make signoff`` exits with 2 on the listed utilization miss, as at
 releases 2.0 and 2.1. Against release 3.0's own targets, the cells
 (147,318 against 144,000), the power (42.555 and 187.465 mW against 41.8

@@ -129,7 +129,13 @@ release 3.0's work: the top's layout moves with small changes (overflow
 10 to 87 tracks and skew 0.459 to 0.584 ns over trials with the same
 floorplan), so its figures carry that spread; the flow's stage hashes did
 not cover the level's settings before release 3.0 (mended); the IR check
-read the workload's whole VCD before release 3.0 (mended: its window).
+read the workload's whole VCD before release 3.0 (mended: its window). The routed Verilog
+netlists leave out the antenna diodes (1,524 `sg13g2_antennanp` at the top
+beside the partitions' pins, one in the partition), so `make check-clock`
+and `make check-flat-timing` read SPEF nodes with no pin there (STA-1647
+and STA-1654 warnings in their logs) and drop about 1.1 fF a diode at the
+slow corner; their effect on those checks' figures was not measured, and
+no figure of theirs is near its limit by less than 0.10 ns.
 
 Closed in release 2.1, each with its run:
 
