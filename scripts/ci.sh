@@ -59,17 +59,19 @@ collect() {
 }
 
 part_function() {
-  signoff_step build/ci/part-function signoff/desync_part.toml --only lock,design,bench,coverage,mutants \
+  signoff_step build/ci/part-function signoff/desync_part.toml --only lock,design,bench,coverage \
     --out build/signoff-ci-desync_part
 }
 
 top_function() {
-  signoff_step build/ci/top-function signoff/desync_top.toml --only lock,design,bench,coverage,mutants \
+  signoff_step build/ci/top-function signoff/desync_top.toml --only lock,design,bench,coverage \
     --out build/signoff-ci-desync_top
 }
 
 # Release 3.0 is the latest recorded release: the function checks of both
-# levels on the locked bench (release 2.1's) beside the flow of both levels
+# levels on the locked bench (release 2.1's), without the mutant check,
+# which takes the top about 56 minutes and runs in make signoff, beside the
+# flow of both levels
 # to GDS from the RTL, the floorplan check, the early sign-off of both placed
 # databases, the routed checks and the equivalence proofs of both routed
 # netlists. Of release 2.1 only its patched sources and the lock check of

@@ -226,8 +226,9 @@ The test command, which CI runs on every landing:
 It runs the reference model's tests; extracts release 2.1's commit into
 `build/release21` with its patched sources and runs the sign-off command's
 lock check on release 2.1's configurations; the sign-off command's lock,
-design, bench, coverage and mutant checks of release 3.0 at both levels on
-the locked bench (release 2.1's); release 3.0's flow of both levels to GDS,
+design, bench and coverage checks of release 3.0 at both levels on the
+locked bench (release 2.1's), whose mutant check, about 56 minutes at the
+top, runs in `make signoff` only; release 3.0's flow of both levels to GDS,
 its floorplan check, the sign-off command's early run on both placed
 databases and its routed checks (constraints, macros, supplies, routing,
 slack, electrical) on both levels, and the equivalence proofs of both
