@@ -655,8 +655,9 @@ before the first trial.
      - Until release 3.0 was recorded, CI ran both flows beside the
        function checks, within an hour; from release 3.0's commit on, it
        runs release 3.0's flow and checks with release 2.1's sources and
-       lock check only, and ``make signoff21`` rebuilds release 2.1.
+       lock check only, the mutant check left to ``make signoff``, and
+       ``make signoff21`` rebuilds release 2.1.
      - CI's time: 52 minutes on a loaded machine for 4d89abc; 57 minutes
        for the release commit 8dd7ad8 beside its release run, 56 of them
-       the top's mutant check on the locked bench, so the 30-minute aim is
-       still missed
+       the top's mutant check on the locked bench; with the mutant check
+       left to ``make signoff`` (81a6183), 11 minutes (652 s), 13 of 13

@@ -90,8 +90,10 @@ releases 2.1, 2.0 and 1.1 keep their records in `runs/release.rst`.
 
 CI on a clean clone of `8dd7ad8` (release 3.0's flow and checks, release
 2.1's sources and lock check, design review finding 44) passed 13 of 13
-steps in 57 minutes, beside the release run; the top's mutant check, on
-the locked bench, takes 56 of them, so CI stays over its 30-minute aim.
+steps in 57 minutes beside the release run, 56 of them the top's mutant
+check on the locked bench. From `81a6183` the mutant check runs in `make
+signoff` only, and CI on a clean clone of it passed 13 of 13 steps in 11
+minutes (652 s) on an idle machine, within its 30-minute aim.
 
 Against the targets of release 3.0, with release 2.1's figures:
 
