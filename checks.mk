@@ -24,6 +24,13 @@ TOP_GDS ?= $(BUILD)/desync_top/final/desync_top.gds
 # its figures as estimates.
 PART_SPEF ?= $(CHECKS)/spef/desync_part_CORNER.spef
 TOP_SPEF ?= $(CHECKS)/spef/desync_top_CORNER.spef
+
+# The flat timing and clock checks read the netlist that the extraction
+# writes from the same database, since the flow's routed netlists leave out
+# the antenna diodes whose pins the parasitics hold (1,524 at the top of
+# release 3.0).
+TIMING_PART_NETLIST ?= $(CHECKS)/spef/desync_part.v
+TIMING_TOP_NETLIST ?= $(CHECKS)/spef/desync_top.v
 REQUIRE_SPEF ?= 1
 
 # utilization targets of the floorplan, in percent
@@ -35,7 +42,7 @@ simulate = $(error tools/tools.mk defines no simulate command)
 endif
 
 figures = python3 scripts/check_figures.py
-flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST=$(PART_NETLIST) \
+flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) TOP_NETLIST=$(TIMING_TOP_NETLIST) PART_NETLIST=$(TIMING_PART_NETLIST) \
 	TOP_SPEF=$(TOP_SPEF) PART_SPEF=$(PART_SPEF) REQUIRE_SPEF=$(REQUIRE_SPEF)
 clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_slew_over_limit_*=0' \
 	--max 'capture_ahead_of_sram_*=0'
@@ -122,7 +129,7 @@ own-checks: $(OWN_CHECKS)
 define extraction
 $(CHECKS)/spef/$(1).spef: FORCE
 	@mkdir -p $$(@D)
-	EXTRACT_DB=$(2) EXTRACT_SPEF=$$@ PART_VIEWS=$(PART_VIEWS) \
+	EXTRACT_DB=$(2) EXTRACT_SPEF=$$@ EXTRACT_NETLIST=$$(@D)/$(1).v PART_VIEWS=$(PART_VIEWS) \
 	  $$(call layout,scripts/extract.tcl,$(1),,) > $$(@D)/$(1).log 2>&1 || { tail -5 $$(@D)/$(1).log; exit 1; }
 endef
 $(eval $(call extraction,desync_part,$(PART_DB)))

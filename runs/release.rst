@@ -113,7 +113,11 @@ leave out the antenna diodes that the layout places (1,524
 ``sg13g2_antennanp`` at the top beside the partitions' pins, one in the
 partition), while the SPEF keeps their nodes: their logs warn of each
 (STA-1647, STA-1654), and the diodes' pins, about 1.1 fF each, are not
-counted in those figures. How much that moves them was not measured.
+counted in those figures. After the release, the extraction writes the
+netlist of the same database beside its SPEF and the two checks read it;
+on the same layouts the skew reads 0.512 ns at the slow corner (0.511
+here), insertion and port budgets move by at most 1 ps, and no flat slack
+moves.
 
 ``make signoff`` exits with 2 on the listed utilization miss, as at
 releases 2.0 and 2.1. Against release 3.0's own targets, the cells

@@ -133,11 +133,15 @@ floorplan), so its figures carry that spread; the flow's stage hashes did
 not cover the level's settings before release 3.0 (mended); the IR check
 read the workload's whole VCD before release 3.0 (mended: its window). The routed Verilog
 netlists leave out the antenna diodes (1,524 `sg13g2_antennanp` at the top
-beside the partitions' pins, one in the partition), so `make check-clock`
-and `make check-flat-timing` read SPEF nodes with no pin there (STA-1647
-and STA-1654 warnings in their logs) and drop about 1.1 fF a diode at the
-slow corner; their effect on those checks' figures was not measured, and
-no figure of theirs is near its limit by less than 0.10 ns.
+beside the partitions' pins, one on a clock net in the partition), so in
+the release run `make check-clock` and `make check-flat-timing` read SPEF
+nodes with no pin there (STA-1647 and STA-1654 warnings in their logs).
+Mended after the release: the extraction writes the netlist of the same
+database beside its SPEF, and those two checks read it (no such warning
+left). On the release's layouts this moves the skew from 0.511 to 0.512 ns
+at the slow corner, insertion and port budgets by at most 1 ps, and no
+flat slack (both checks in the working build of 33640a1's layouts, after
+`1a8ea1c`); the table above keeps the release run's figures.
 
 Closed in release 2.1, each with its run:
 
