@@ -406,6 +406,7 @@ check-selftest: $(CHECKS)/reset/files.f $(CHECKS)/rtl/files.f
 	  $(call layout,scripts/ir_drop.tcl,desync_part,,constraints/desync_part.func.sdc) > $(SELFTEST)/ir_run.log 2>&1; \
 	  $(figures) $(SELFTEST)/ir_run.log --max 'ir_drop_*_pct=1',^FAIL ir_drop,2); \
 	$(call refused,ir-activity,IR_DB=$(PART_DB) CHECK_OUT=$(SELFTEST)/ir_activity ACTIVITY_VCD=$(BAD)/activity_bad.vcd \
+	  ACTIVITY_LOG=$(BAD)/activity_bad.log \
 	  ACTIVITY_SCOPE=$(ACTIVITY_SCOPE)/u_part0 $(call layout,scripts/ir_drop.tcl,desync_part,,constraints/desync_part.func.sdc) \
 	  > $(SELFTEST)/ir_activity_run.log 2>&1; \
 	  $(figures) $(SELFTEST)/ir_activity_run.log --min activity_annotated_pct=$(ACTIVITY_MIN_PCT),^FAIL activity_annotated_pct,1); \

@@ -30,7 +30,12 @@ if {$estimate} {
   # The dump ends with every net unknown for the time after the sustained
   # window, which read whole would cut the data nets' activity by about a
   # quarter, so only the window that the run's log states is read.
-  set log_file [file join [file dirname $::env(ACTIVITY_VCD)] workload.log]
+  # The run's log lies beside the dump unless ACTIVITY_LOG names it.
+  if {[info exists ::env(ACTIVITY_LOG)] && $::env(ACTIVITY_LOG) ne ""} {
+    set log_file $::env(ACTIVITY_LOG)
+  } else {
+    set log_file [file join [file dirname $::env(ACTIVITY_VCD)] workload.log]
+  }
   set handle [open $log_file]
   set text [read $handle]
   close $handle
