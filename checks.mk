@@ -47,7 +47,7 @@ flat = CHECK_MODE=$(1) CHECK_CORNER=$(2) TOP_NETLIST=$(TIMING_TOP_NETLIST) PART_
 clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_slew_over_limit_*=0' \
 	--max 'capture_ahead_of_sram_*=0'
 
-.PHONY: signoff signoff21 release-table release-table21 own-checks loop-unit loop-unit-cases check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
+.PHONY: signoff signoff21 release-table release-table21 clock-arrivals own-checks loop-unit loop-unit-cases check-scan check-chip-rules check-ir check-clock check-reset check-utilization \
 	floorplan-bounds spare-grid check-loop-latency check-flat-timing check-antenna check-selftest check-spares
 
 # signoff
@@ -223,6 +223,14 @@ check-clock: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spef
 	  $(figures) $$log $(clock_limits) || status=1; \
 	done; done; \
 	exit $$status
+
+# the earliest and latest registers of clk at the slow corner, and the clock
+# path ahead of the earliest, outside the check list
+clock-arrivals: $(CHECKS)/spef/desync_part.spef $(CHECKS)/spef/desync_top.spef
+	@mkdir -p $(CHECKS)/clock
+	$(call flat,func,slow_1p08V_125C) $(call layout,scripts/clock_arrivals.tcl,desync_top,,) \
+	  > $(CHECKS)/clock/arrivals.log 2>&1 || { tail -5 $(CHECKS)/clock/arrivals.log; exit 1; }
+	grep -E "^(clk:|early|late|registers within|path)" $(CHECKS)/clock/arrivals.log
 
 # four-state simulation of the routed netlists: no control output unknown after reset
 SIM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog/sg13g2_udp.v \
