@@ -123,6 +123,12 @@ is the clock network's (6.546 to 6.140 mW in the partition), from
 placement that prices the workload's power at the ports. The partition's
 hold cells on its SRAMs' write-data inputs (about 1,000 a partition)
 resisted every attempt and keep the block over its cell target.
+The skew is set by one clock-gate branch of the top's egress merge, whose
+38 registers arrive 30 ps ahead of the next ones (`make clock-arrivals`);
+the routed repair balances the top's taps but not the branches behind a
+tap's clock gates, and about 30 ps ahead of that gate would give about
+0.48 ns. That repair is the next step for the skew, not made in release
+3.0.
 
 Open in release 3.0, beside release 2.1's open items below: the targets
 listed above; the partition's placed utilization (69.35%) and the top's
@@ -268,7 +274,9 @@ the model's visit on every visit, with the pacer held and at `FILL_SHIFT`
 7; `make loop-unit-20` for release 2.0's RTL), `make release-table` (the
 table above and the figures of the integration notes, from the last runs;
 `make release-table21` for release 2.1's),
-`make check-antenna` (the antenna rule on the top's merged GDS, counting a
+`make clock-arrivals` (the earliest and latest
+registers of `clk` across both levels and the clock path ahead of the
+earliest), `make check-antenna` (the antenna rule on the top's merged GDS, counting a
 diode only from the layer that joins it, run by `make signoff`),
 `make check-spares` (the spare cells of both routed levels, run by
 `make signoff`), `make spare-map` (their clusters, into
