@@ -7,15 +7,6 @@ source scripts/flat_load.tcl
 set count [expr {[info exists ::env(ARRIVAL_COUNT)] ? $::env(ARRIVAL_COUNT) : 10}]
 load_flat $::env(CHECK_CORNER) $::env(CHECK_MODE)
 
-proc is_sink {pin} {
-  set cell [get_property $pin instance]
-  if {[string match RM_* [get_property $cell ref_name]]} { return 0 }
-  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-    if {[sta::is_clock $output]} { return 0 }
-  }
-  return 1
-}
-
 set rows {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if {![is_sink $pin]} continue

@@ -13,16 +13,6 @@ regexp {set_max_transition -clock_path ([0-9.]+)} [read $sdc] -> limit
 close $sdc
 if {$limit eq ""} { error "$::flat_sdc sets no set_max_transition -clock_path" }
 
-# Macros and clock gates are no sinks of the tree, and a clock gate is
-# clocked early on purpose.
-proc is_sink {pin} {
-  set cell [get_property $pin instance]
-  if {[string match RM_* [get_property $cell ref_name]]} { return 0 }
-  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-    if {[sta::is_clock $output]} { return 0 }
-  }
-  return 1
-}
 
 # insertion and skew over each clock's registers, both levels
 foreach clock [get_clocks *] {

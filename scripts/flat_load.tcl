@@ -66,3 +66,14 @@ proc load_flat {corner mode} {
   puts "parasitics: [join $read {, }]"
   return 1
 }
+
+# Macros and clock gates are no sinks of the tree, and a clock gate is
+# clocked early on purpose.
+proc is_sink {pin} {
+  set cell [get_property $pin instance]
+  if {[string match RM_* [get_property $cell ref_name]]} { return 0 }
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $output]} { return 0 }
+  }
+  return 1
+}
