@@ -106,6 +106,15 @@ module axil_regs (
     endcase
   end
 
+  // An access goes on only once its handshakes are done, for a write both AW
+  // and W. aresetn clears the readies at once but reaches the state below
+  // two cycles later, so an access that it cut off before its handshake ends
+  // here.
+  logic handshake;
+
+  assign handshake = req_write ? axil_awvalid && axil_awready && axil_wvalid && axil_wready
+                               : axil_arvalid && axil_arready;
+
   // access sequence
   // A new transfer waits until the core is idle, because after an aresetn the
   // core may still be finishing the transfer that the reset cut off.
@@ -119,10 +128,10 @@ module axil_regs (
     rdata = '0;
     case (state)
       ACCEPT: begin
-        if (!core_side) begin
+        if (handshake && !core_side) begin
           respond = 1'b1;
           rdata = local_rdata;
-        end else if (!core_ready) begin
+        end else if (handshake && !core_ready) begin
           respond = 1'b1;
           error = 1'b1;
         end
@@ -154,7 +163,11 @@ module axil_regs (
           end
         end
         ACCEPT: begin
-          state <= respond ? RESPOND : CORE;
+          if (!handshake) begin
+            state <= IDLE;
+          end else begin
+            state <= respond ? RESPOND : CORE;
+          end
         end
         CORE: begin
           if (respond) begin
