@@ -44,12 +44,14 @@ reason = "timing reference reset, released through its own two-stage synchronize
 [[crossing]]
 scheme = "reset"
 from = ["u_pipe_ref.stage[1]"]
+to = ["u_ref_counter.u_sync_reset.stage"]
 modes = ["func"]
 reason = "the ref_clk domain's reset, which clk learns of through a two-stage synchronizer ahead of the Gray-coded count"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ref_counter.*"]
+from = ["u_ref_counter.count_gray"]
+to = ["u_ref_counter.u_sync_count.stage"]
 reason = "Gray-coded reference count into clk through a three-stage synchronizer"
 
 [[inserted]]
