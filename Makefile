@@ -12,7 +12,7 @@ PART_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 TOP_RTL := $(PART_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 .PHONY: all ci cases flow synth outline floorplan place cts grt route final views pictures check-floorplan early \
-	slack clean-flow taps-sweep loop-model-run partition-cells FORCE
+	slack clean-flow loop-model-run partition-cells FORCE
 
 all: flow
 
@@ -54,15 +54,6 @@ $(PART)/synth/desync_part.v: $(PART)/synth.hash
 	printf '%s\n' $(abspath $(PART_RTL)) > $(@D)/files.lst
 	$(call synthesize,desync_part,$(@D),constraints/desync_part.func.sdc,$(@D)/files.lst,param=TAPS=$(PART_TAPS)) > $(@D)/synth.log 2>&1
 	@echo "desync_part logic cells: $$($(call count_cells,$(@D)/cells.txt))"
-
-# taps sweep, for the cell counts in runs/
-taps-sweep: $(PART)/synth.hash
-	@for taps in 4 5 6 7 8 9 10; do \
-	  mkdir -p $(PART)/taps/$$taps; \
-	  printf '%s\n' $(abspath $(PART_RTL)) > $(PART)/taps/$$taps/files.lst; \
-	  $(call synthesize,desync_part,$(PART)/taps/$$taps,constraints/desync_part.func.sdc,$(PART)/taps/$$taps/files.lst,param=TAPS=$$taps) > $(PART)/taps/$$taps/synth.log 2>&1; \
-	  echo "TAPS=$$taps cells=$$($(call count_cells,$(PART)/taps/$$taps/cells.txt))"; \
-	done
 
 # Partition cells by function (scripts/partition_cells.py): the RTL of each
 # release in CELLS_COMPARE (label=commit) is taken from git and synthesized

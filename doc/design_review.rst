@@ -214,8 +214,8 @@ change.
      - minor
      - No hang was found. Each partition answers every read in a fixed 3
        cycles, and its reset follows the core's by one stage, so the RTL
-       is unchanged. The bound of 7 ``aclk`` cycles and its derivation in
-       every reset state are in the specification (Register access).
+       is unchanged. The bound and its derivation in every reset state
+       are in the specification (Register access).
      - read-latency assertion in the testbench, reads through a core
        reset
 
@@ -501,9 +501,9 @@ and findings 32 to 34 came from the RTL and the bench of release 2.1.
      - The longest tolerated hold is the queue's headroom, not the credit's
        255.
      - minor
-     - The specification states the headroom (15.5 - L words at deviation
-       0, 9.5 - L within the budget) and that a longer hold drops the next
-       packet and restarts the reference.
+     - The specification states the hold that never drops a packet and
+       that a longer hold can drop the next packet and restart the
+       reference.
      - the model's cases just under and just over the headroom
    * - 31
      - x overflowed its 16 bits at ``FILL_SHIFT`` 7 with credits built up.

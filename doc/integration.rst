@@ -177,7 +177,9 @@ offset between them at the pins must be bounded.
    * - Skew across the registers of both levels
      - at most 0.7 ns
    * - ``ref_clk``
-     - asynchronous, no phase relation required
+     - asynchronous, no phase relation required. Until it has run through
+       a ``ref_rst_n`` of its minimum length, and while it is stopped,
+       ``STATUS.ref_valid`` and the timestamps are undefined.
 
 The offset is applied in the block's constraints as extra inter-clock
 uncertainty at both corners: 0.5 ns more setup uncertainty from ``aclk`` to
@@ -357,13 +359,11 @@ cap. Without egress back-pressure the two releases differ only at visits
 that follow a carry round in which the pacer refused a release. The
 registers and their reset values are unchanged.
 
-Egress back-pressure no longer moves the recovered clocks. ``egr_ready``
-may be held low for up to the queues' headroom, 15.5 - L words of a
-tributary at deviation 0 and 9.5 - L within the deviation budget (14.5
-words or 227 us for single-slot E1, 1.5 words or 23 us for 8 slots). A
-longer hold drops the next packet of the tributaries whose queues fill,
-and each takes its reference anew (specification, Phase detector of
-release 2.1).
+Egress back-pressure does not move the recovered clocks. ``egr_ready``
+may be held low for up to the hold that never drops a packet, which the
+interface manual gives (Loop) and the specification derives (Phase
+detector of release 2.1). A longer hold can drop the next packet of the
+tributaries whose queues fill, and each takes its reference anew.
 
 Release 3.0
 -----------

@@ -102,6 +102,10 @@ What each reset does alone
    ``STATUS.ref_valid`` rises again, the top writes ``REF_RESTART`` to
    every partition, and each tributary waits, playing AIS, until it has
    taken its latency reference anew from its next packets (see Loop).
+   ``ref_rst_n`` acts only while ``ref_clk`` runs. Until ``ref_clk`` has
+   run through a ``ref_rst_n`` of its minimum length, and whenever
+   ``ref_clk`` is stopped, ``STATUS.ref_valid`` and the timestamps are
+   undefined, because the block does not detect a stopped ``ref_clk``.
 
 XGEM ingress
 ------------
@@ -329,7 +333,9 @@ bits. Address bits 1:0 are ignored. A response is OKAY unless stated.
 
 A read of a partition register or a flow-table row raises ``axil_rvalid``
 at most 7 ``aclk`` cycles after the cycle of its address handshake
-(``axil_arvalid`` and ``axil_arready`` high), with OKAY, or with SLVERR
+(``axil_arvalid`` and ``axil_arready`` high), one more when ``rst_n`` is
+asserted during a flow-table read, and one more when the read meets the
+top's own ``REF_RESTART`` writes (at most 9). It answers OKAY, or SLVERR
 when the core is in reset or initializing. The bound holds in every reset
 state except ``aresetn``, which drops the response. No read waits for a
 timeout, because the core answers every access it takes within a fixed
@@ -735,9 +741,9 @@ word, or 0xFFFFFFFF if the queue is empty (counted in ``UNDERFLOW``) or the
 slot is marked as filler. While ``out_ready`` holds the output back, the
 pacer stops taking requests, and credits build up in S1. In release 2.0 the held
 words read as phase error and move F. In release 2.1 they are owed and
-leave x unchanged, up to the queue's headroom (15.5 - L words at deviation
-0): a longer hold drops the next packet, which restarts the tributary's
-reference.
+leave x unchanged. A hold of up to 15.25 - L words at deviation 0 never
+drops a packet. A longer hold can drop the next packet, which restarts the
+tributary's reference.
 
 Changing gains. ``KI`` rescales the held integrator at once, so a write
 while a tributary runs steps its frequency by (I >>> old) - (I >>> new),
@@ -790,8 +796,12 @@ Requests that meet
    * - A transfer and ``rst_n``
      - An ingress, map or egress transfer is never accepted while the
        core is in reset. A core-side register access in progress when
-       ``rst_n`` is asserted completes with SLVERR; whether its write took
-       effect is free, since the reset clears the register.
+       ``rst_n`` is asserted completes normally (OKAY and its data) if the
+       core had answered it before the reset reached ``core_regs``, 2
+       ``clk`` cycles after the assertion, and with SLVERR otherwise. For
+       an answer in the last of those cycles either outcome is allowed,
+       depending on the phase of ``aclk``. Whether a write took effect is
+       free, since the reset clears the register.
    * - A transfer and ``aresetn``
      - As under What each reset does alone.
    * - A transfer and ``ref_rst_n``

@@ -491,14 +491,19 @@ words a visit.
 During an egress hold the output queue fills and pops stop; at most 7
 requests wait and later releases stay in S1, and x does not move, since
 the fill and owed stop together. Packets keep arriving, so the longest
-hold that the loop tolerates is the queue's headroom: 15.5 - L words at
-deviation 0 (14.5 words or 227 us for 1-slot E1) and 9.5 - L within the
-deviation budget (1.5 words or 23 us for 8 slots), not the credit's 255
-(about 4 ms at E1). In the model a hold of 15.25 - L words never drops a
-packet at the worst alignment and one of 17.25 - L does, so the stated
-headroom is safe. A longer hold drops the next packet, whose event
-restarts the reference and sends the tributary back to its wait, as in
-release 2.0 (finding 30).
+hold that the loop tolerates is set by the queue's headroom, not by the
+credit's 255 (about 4 ms at E1). At deviation 0 the fill before a longest
+packet is about 15.5 - L words, and the packet fits while that fill is at
+most 32 - 2 L, so a hold may take about 16.5 - L words, give or take the
+half word of the integer fill and the words that the output queue takes
+at the hold's start. In the model at the worst alignment a hold of 15.25 - L
+words never drops a packet and one of 17.25 - L does. The hold that never
+drops a packet is therefore 15.25 - L words at deviation 0 (14.25 words or
+223 us for 1-slot E1), as the interface manual gives (Loop). A packet that
+comes d words early shortens it by d, to 9.25 - L words at the 6 words of
+the deviation budget (1.25 words or 20 us for 8 slots), which the model
+did not run. A longer hold can drop the next packet, whose event restarts
+the reference and sends the tributary back to its wait (finding 30).
 
 The path from S1's read data through the subtraction, shift and
 saturation into the first multiplier stage is new. A placement of the
@@ -772,7 +777,7 @@ long as it is.
        synchronizer and both distribution stages, empty the egress merge's
        three-register ready path so that no word is taken twice, and
        outlast the core side of an AXI4-Lite transfer, which must end with
-       SLVERR rather than a half write.
+       SLVERR or its normal answer rather than a half write.
    * - ``aresetn``
      - Clears the AXI4-Lite slave and the request side of the transfer into
        ``clk``. The core keeps running.
@@ -826,15 +831,30 @@ A flow-table read also reaches ``RESPOND`` in cycle 8 (request in cycle 1,
 the access's four states, ``ft_ack`` in cycle 7), and every other core-side
 access in cycle 2. In ``aclk`` the request is raised two cycles after the
 address handshake, the core answers within the next four, and
-``axil_rvalid`` follows one cycle after ``ack`` is seen. That gives the 7
-``aclk`` cycles of the interface manual (AXI4-Lite). The read always
-completes in every reset state:
+``axil_rvalid`` follows one cycle after ``ack`` is seen. That gives 7
+``aclk`` cycles. Two cases add one cycle each, so the bound of the
+interface manual (AXI4-Lite) is 9:
 
-- ``rst_n``: ``core_regs`` and the partitions take the same synchronized
-  reset, the partitions one register stage later. A reset that arrives
-  during a read returns ``core_regs`` to ``IDLE``, ``core_busy`` and
-  ``core_ready`` fall, and ``axil_regs`` answers SLVERR in its next cycle.
-  No read is issued while a partition is in reset or clearing, because
+- The top's own ``REF_RESTART`` write, which ``core_regs`` issues from
+  ``IDLE`` to all four partitions in one ``RESTART`` cycle when
+  ``STATUS.ref_valid`` rises, goes ahead of a request that waits in the
+  same cycle. While it is issued ``core_busy`` is high, so ``axil_regs``
+  raises the request one ``aclk`` cycle later.
+- ``rst_n`` during a flow-table read. The parser and the flow table take
+  the asynchronous core reset at once, but ``core_regs`` takes it through
+  the reset pipeline two ``clk`` cycles later. Until then it waits in
+  ``FLOW`` for an ``ft_ack`` that no longer comes, so SLVERR follows one
+  ``aclk`` cycle later than the 7.
+
+The read always completes in every reset state:
+
+- ``rst_n``: ``core_regs`` takes the synchronized reset two ``clk``
+  cycles after the assertion, and the partitions one register stage
+  later. A read that the core has answered by then can still complete
+  normally (interface manual, Requests that meet). Otherwise the reset
+  returns ``core_regs`` to ``IDLE``, ``core_busy`` and ``core_ready``
+  fall, and ``axil_regs`` answers SLVERR in its next cycle. No read is
+  issued while a partition is in reset or clearing, because
   ``core_ready`` waits for every partition's ``mon_ready``.
 - ``aresetn`` alone: ``req`` falls two ``aclk`` cycles after the
   assertion. The core finishes the access it holds within 8 cycles and

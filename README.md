@@ -19,7 +19,9 @@ and the notes for chip integration in `doc/integration.rst`.
 ## Targets and figures
 
 Every target of the specification against its measured figure and the run
-that made it. The table is written by `make release-table` from the
+that made it. The partition is built with TAPS 4, four prefilter taps (the
+requirement accepts 4 to 10, planned 8), the only value at which the RTL
+elaborates. The table is written by `make release-table` from the
 sign-off reports of both levels and the logs of the project's own checks.
 Timing is at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C) corners with 5% derates and 0.25 ns setup uncertainty.
@@ -290,7 +292,7 @@ releases 1.1 and 2.0, `runs/partition_loop_cells.rst`), `make prove-mutants` (th
 equivalence proofs of surviving mutants with SymbiYosys, about a quarter of
 an hour), `make check-selftest` (each own
 check on a bad input), `make equiv`, `make pictures`, `make early`,
-`make check-floorplan`, `make taps-sweep` and `make cases` (the testbench's
+`make check-floorplan` and `make cases` (the testbench's
 expected results from the model). `build/` should be a link to a folder outside the checkout;
 every stage is redone only when the content of its inputs changes.
 
