@@ -83,14 +83,16 @@ What each reset does alone
    done (``STATUS.core_ready``). Software must then reload the flow table.
    An AXI4-Lite access to a core-side resource while the core is in reset
    or initializing completes with SLVERR and has no effect. The AXI4-Lite
-   channels and the reference counter are not disturbed.
+   channels and the reference counter are not disturbed, and
+   ``STATUS.ref_valid`` and the synchronized reference count are kept.
 ``aresetn``
    Clears the AXI4-Lite slave. While asserted, no channel accepts a
    transfer (``axil_awready``, ``axil_wready``, ``axil_arready`` low) and
-   ``axil_bvalid`` and ``axil_rvalid`` are low. A transfer into ``clk``
-   that had been passed to the core before the reset is completed by the
-   core, and its response is dropped. One that had not been passed is
-   lost. The core keeps running.
+   ``axil_bvalid`` and ``axil_rvalid`` are low. An access whose handshakes
+   (for a write, both AW and W) completed before ``aresetn`` was asserted
+   may or may not take effect, and its response is dropped. One whose
+   handshakes had not completed has no effect, and a flow-table access
+   then takes no ``xgem_ready`` cycle. The core keeps running.
 ``ref_rst_n``
    Restarts the reference counter at 0. The ``clk`` side learns of the
    reset through a two-stage synchronizer before any disturbed count can
@@ -146,7 +148,9 @@ byte 0 of the ``xgem_sob`` word. A frame is an 8-byte header followed by
 PLI bytes of payload, padded to a multiple of 4 bytes. A header can
 therefore start at byte 0 or byte 4 of a word, and straddle two words.
 Frames fill the burst. Bytes after the last whole frame in the ``xgem_eob``
-word are ignored.
+word are ignored. Words with ``xgem_valid`` outside a burst (before an
+``xgem_sob``, after an ``xgem_eob``, or the rest of a burst that ``rst_n``
+cut) are ignored and counted nowhere.
 
 XGEM header (64 bits, first byte in 63:56):
 
@@ -305,7 +309,8 @@ Egress
      - Tributary number: partition in bits 7:6, local number in 5:0.
    * - ``egr_valid``
      - out
-     - Registered.
+     - Registered. Once high, it stays high, and ``egr_data`` and
+       ``egr_trib`` hold, until the word is taken (``rst_n`` apart).
    * - ``egr_ready``
      - in
      - Mapper ready. May be held low for any time; no word is lost or
@@ -407,14 +412,17 @@ Register map
      -
      - p = 0 to 3, a = 0 to 255.
 
-Counters are 32 bits, wrap, and are cleared only by ``rst_n``. Every other
-address in 0x0000 to 0x1FFF and above reads zero and ignores writes, with
-OKAY. Every register except ``ID`` and ``STATUS`` lies in ``clk``, so an
-access to it is a transfer into the core, which answers SLVERR with no
-effect while ``STATUS.core_ready`` is low.
+Counters are 32 bits, wrap, and are cleared only by ``rst_n``. Every
+register except ``ID`` and ``STATUS`` lies in ``clk``, so an access to it
+is a transfer into the core, which answers SLVERR with no effect while
+``STATUS.core_ready`` is low. An unused address in 0x1000 to 0x1FFF
+answers as a partition register (SLVERR while ``STATUS.core_ready`` is
+low). Every other unused address answers OKAY with zero at any time.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
+
+Bits outside a register's field are ignored on write and read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +511,8 @@ Partition registers
      - ``SNAP_ROUND_A``
      - RO
      - 0
-     - Visit number of that visit (visits of the tributary since the
-       clear).
+     - Visit number of that visit: visits of the tributary since the
+       clear, 0 at its first visit after the clear.
    * - 0x27 to 0x2C
      - ``SNAP_*_B``
      - RO
@@ -621,18 +629,21 @@ expected number. For the tributary's first packet after reset the gap is
 gap of 1 to 7 means as many packets were lost: that many times ``in_len``
 slots are marked as filler ahead of the packet, and ``SEQ_GAP`` counts the
 gap. A gap of 8 or more is taken as a restart and inserts nothing. The
-packet, with its filler, is accepted if it fits in the free slots;
-otherwise it is dropped and counted in ``OVERFLOW``. ``SEQ_GAP`` and
-``OVERFLOW`` are counted when the packet ends, and not for a packet that
-is aborted, which counts only in ``ABORTED``. The expected number becomes ``in_seq`` + 1 in every case but an
-abort, a dropped packet included.
+packet, with its filler, is accepted if it fits in the free slots, judged
+at ``in_sop`` against the free slots in that cycle. Otherwise it is
+dropped and counted in ``OVERFLOW``. ``SEQ_GAP`` and ``OVERFLOW`` are
+counted when the packet ends, and not for a packet that is aborted, which
+counts only in ``ABORTED``. The expected number becomes ``in_seq`` + 1 in
+every case but an abort, a dropped packet included.
 
 The packet's words are written from the write pointer on, word k of the
 queue in payload bank k mod 2. At ``in_eop`` without ``in_err`` the write
 pointer is advanced past the packet and its filler, and the phase detector
 takes the packet's timestamps. An abort (``in_eop`` with ``in_err``)
-leaves the write pointer, the expected number and the filler marks as they
-were before the packet, and counts ``ABORTED``.
+leaves the write pointer, the expected number, the filler marks and
+whether the tributary has had a packet as they were before the packet, and
+counts ``ABORTED``. The packet after an aborted first packet is so still
+the tributary's first (gap 0).
 
 Loop
 ~~~~
@@ -778,6 +789,7 @@ Requests that meet
      - The access takes the SRAM in a cycle freed by lowering
        ``xgem_ready`` for one cycle. A header accepted before that cycle
        is looked up in the old row, one accepted after it in the new row.
+       A header counts as accepted with the word that completes it.
    * - Ingress write and pacer read of one payload bank
      - The write goes first. The read waits for the next cycle in which
        its bank is not written, which comes within one cycle, because
@@ -788,8 +800,12 @@ Requests that meet
        reads a setting in or after the cycle the write reaches the
        register uses the new value. Which visit first does is free.
    * - Map entry write and burst lookup in the grant SRAM
-     - The lookup goes first; the entry waits in the input queue. A
-       lookup of a row being written in that cycle reads the old row.
+     - The lookup goes first. The entry waits in the input queue and is
+       written in the next cycle without a lookup.
+   * - ``MAP_DELAY`` write and a new map
+     - A map whose first entry is stored after the write's response
+       (``axil_bvalid``) uses the new value. One whose first entry is
+       stored while the write is in flight uses either.
    * - Snapshot request and capture
      - As under Snapshot. A read of the snapshot registers before
        ``done`` returns the previous values or zero.

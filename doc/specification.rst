@@ -526,9 +526,9 @@ returns, so after a ``ref_rst_n`` reset alone), at a sequence restart
 (gap of 8 or more), when a packet is dropped for lack of room, when d
 reaches a rail, and by the stuck rule below. A sequence restart and a
 dropped packet toggle rtog, once a packet. The rail and the stuck rule
-force d to 0 for the visit, clear ``ref_ok`` and the count, and act like a
-reference event. The sample that triggers the event is the first of the
-new reference.
+force d to 0 for the visit and clear ``ref_ok`` and the count, as a
+reference event does, but keep L, which only an event restarts. The sample
+that triggers the event is the first of the new reference.
 
 A step of the transit within the rails is taken as a latency step, so the
 tributary settles at a fill offset by it. Beyond the queue's margin the
