@@ -445,10 +445,10 @@ frozen outline. Each finding below was shown with a case that failed first.
        the queue's margin an 8-slot tributary then waited for good or
        dropped packets to the end of the run.
      - minor
-     - Listed as a weakness. A dropped packet toggles the restart toggle,
-       and a waiting tributary whose queue runs dry within a packet
-       interval while its last y was above 16 takes its reference anew, so
-       the tributary slips, waits once and settles again.
+     - Listed as a weakness. A dropped packet is a reference event, and a
+       waiting tributary whose queue runs dry within a packet interval
+       while its last y was above 16 takes its reference anew, so the
+       tributary slips, waits once and settles again.
      - ``loop_run.py --origin``; ``make loop-unit`` (the stuck rule, one
        visit a type, and 157 dropped packets)
 

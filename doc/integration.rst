@@ -91,7 +91,7 @@ south band of the block (310.8 um high).
      - South, at the southwest corner (x 8 to 18 um), beside the chip's
        clock unit
    * - ``xgem_*``, ``bmap_*``
-     - South, west end, east of the grant map (from x 830 um)
+     - West
    * - ``egr_*``
      - East
    * - ``axil_*``
@@ -396,7 +396,11 @@ Loop bring-up
 The loop needs no software to run at its reset settings: every tributary
 waits after reset, playing AIS, and starts by itself once its packets have
 given it a latency reference and its phase error is small, 30 to 90 ms
-after its first packet at the reset gains (``runs/loop_model.rst``).
+after its first packet at the reset gains with one packet a burst
+(``runs/loop_model.rst``). The reference takes one sample a visit that
+finds a new packet, so with several packets of a tributary in a burst the
+reference, and with it the start, takes about 256 bursts rather than 256
+packets.
 Software writes, in this order, with the traffic of a tributary not yet
 flowing or the tributary still waiting:
 
@@ -411,7 +415,7 @@ in the queue and a packet may come 15.5 - L words late or early, L being
 the longest packet in slots (specification, Deviation budget). A packet
 dropped for lack of room makes its tributary take its reference anew, as a
 sequence restart does, so each overflow costs the tributary a new
-acquisition of 256 packets.
+acquisition of its reference.
 
 A change of ``KI`` while a tributary runs steps its frequency (interface
 manual, Loop). ``REF_RESTART`` is written by the block itself each time

@@ -476,10 +476,10 @@ Bits outside a register's field are ignored on write and read as zero.
      - ``REF_RESTART``
      - WO
      - none
-     - Any write toggles the partition's reference epoch, so that every
-       tributary takes its latency reference again (see Loop). The top
-       writes it to every partition when ``STATUS.ref_valid`` rises.
-       Reads zero.
+     - Any write is a reference event for all 64 tributaries of the
+       partition, so that every tributary takes its latency reference
+       again (see Loop). The top writes it to every partition when
+       ``STATUS.ref_valid`` rises. Reads zero.
    * - 0x10 + i
      - ``COEF[i]``
      - RW
@@ -659,30 +659,34 @@ reference is taken anew, it waits again with its integrator held.
 Arithmetic is two's complement, ``>>>`` is an arithmetic right shift and
 sat\ :sub:`w` saturation to w bits signed.
 
-Commit. At each committed packet (``in_eop`` without ``in_err``, the packet
-accepted) the phase detector updates the tributary's transit register
-{rtog, tsc, len_m1[2:0], tr[10:0]}, cleared by reset:
+Commit. Each tributary has a transit register {len_m1[2:0], tr[10:0]}, a
+sample flag and an event flag, all cleared by reset. At each committed
+packet (``in_eop`` without ``in_err``, the packet accepted) the phase
+detector updates them:
 
 - len_m1 = ``in_len`` - 1, always;
 - with a valid timestamp, tr = T[15:5] with T = (arr_ts - rtp_ts) mod
-  2^32, a transit step of 32 timestamp units (411.5 ns), and tsc toggles;
+  2^32, a transit step of 32 timestamp units (411.5 ns), and the sample
+  flag is set;
 - when the packet's sequence check found a restart (gap of 8 or more),
-  rtog toggles.
+  the event flag is set.
 
-A packet dropped because it does not fit (counted in ``OVERFLOW``) toggles
-rtog and writes nothing else. rtog toggles once for a dropped packet that
-is also a restart. An aborted packet writes nothing.
+A packet dropped because it does not fit (counted in ``OVERFLOW``) sets the
+event flag and writes nothing else. A write to ``REF_RESTART`` sets the
+event flag of every tributary of the partition. An aborted packet writes
+nothing. A flag stays set until the tributary's next visit takes it, so
+several events, or several samples, between two visits act as one.
 
 Visit. At each visit the loop reads the fill f, the queue's write pointer
-wp, the transit register, the partition's reference epoch E (toggled by
-``REF_RESTART``) and the tributary's state, and computes the following.
-Primed names are written back, and run and y are those read from S0.
+wp, the transit register, the two flags and the tributary's state, and
+computes the following. Primed names are written back, and run and y are
+those read from S0.
 
 1. Packets: new = (wp - wp_last) mod 32, fresh = (new != 0); age' = 0 if
    fresh, else min(age + 1, 1023); wp_last' = wp.
-2. Reference events: event = (E != epoch_last) or (rtog != rtog_last);
-   sample = (tsc != tsc_last); the three last-seen bits take the new
-   values.
+2. Reference events and samples: event is the event flag and sample the
+   sample flag, as read, and the visit clears both. An event or a commit
+   in the cycle of the visit's read is taken by this visit or the next.
 3. Longest packet: lm' = 0 at an event, else lm; when fresh, lm' =
    max(lm', len_m1). L = lm' + 1 slots.
 4. Deviation: d_raw = tr - ref, taken mod 2^11 and read as signed; stuck =
@@ -694,7 +698,9 @@ Primed names are written back, and run and y are those read from S0.
    sample and not ref_ok: with count 0, ref = tr, sum = 0, count = 1;
    otherwise sum = sum + (tr - ref mod 2^11, signed), and at count 255 ref
    = (ref + (sum >>> 8)) mod 2^11, ref_ok = 1, count = 0, sum = 0, else
-   count + 1. The reference is so the mean transit of 256 packets.
+   count + 1. The reference is so the mean transit over 256 visits that
+   find a sample, each the transit of the latest packet with a valid
+   timestamp committed since the visit before.
 6. Sample and prefilter: x = (f - ``FILL_TARGET``) << ``FILL_SHIFT`` in
    release 2.0. In release 2.1, x = sat16((f - o - ``FILL_TARGET``) <<
    ``FILL_SHIFT``), where o is the credit read from S1 at this visit plus
@@ -730,8 +736,8 @@ Primed names are written back, and run and y are those read from S0.
      - Bits
      - Field
    * - T0
-     - 31:0, 36:32, 46:37, 47, 48, 49, 52:50
-     - taps 0 and 1, wp_last, age, epoch_last, tsc_last, rtog_last, lm
+     - 31:0, 36:32, 46:37, 49:47, 52:50
+     - taps 0 and 1, wp_last, age, unused (zero), lm
    * - T1
      - 15:0, 26:16, 45:27, 53:46, 54
      - tap 2, ref, sum, count, ref_ok

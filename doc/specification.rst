@@ -21,14 +21,15 @@ in the interface manual, which this document does not repeat.
 Data flow
 ---------
 
-Ingress words enter on ``xgem_*`` at the west edge. The parser realigns the
-4-byte aligned XGEM frames, checks each header, looks up the Port-ID in the
-flow table and extracts the control word and RTP timestamp of each CES
-packet. At the first word of a burst it asks the grant tracker for the
-timestamp of the burst's allocation, which the tracker reads from the grant
-SRAM by ``xgem_frame`` and ``xgem_alloc``. The tagged TDM words then pass to
-the distributor, which sends each word to the partition given by bits 7:6 of
-its tributary number and strips those bits.
+Ingress words and map entries enter on ``xgem_*`` and ``bmap_*`` at the
+west edge. The parser realigns the 4-byte aligned XGEM frames, checks each
+header, looks up the Port-ID in the flow table and extracts the control
+word and RTP timestamp of each CES packet. At the first word of a burst it
+asks the grant tracker for the timestamp of the burst's allocation, which
+the tracker reads from the grant SRAM by ``xgem_frame`` and ``xgem_alloc``.
+The tagged TDM words then pass to the distributor, which sends each word to
+the partition given by bits 7:6 of its tributary number and strips those
+bits.
 
 Inside a partition, the payload buffer writes each word into the queue of
 its tributary, inserts filler for packets that the sequence number shows to
@@ -420,10 +421,8 @@ modulo 421 us, and one that lands within the rails of a multiple of it is
 missed (one in two for a random new RTP origin without a sequence
 restart); such a tributary settles at a fill offset by the aliased
 deviation. Renewed origins with a sequence restart and a timing-reference
-reset are caught by their events. The 16 flops of a tributary hold tr, the
-packet's length less one and the two toggles, so no flop is added. rtog
-sits beside the tributary's sequence state in the payload buffer, whose
-clock gate opens for every packet that is accepted or dropped.
+reset are caught by their events. The flops of a tributary hold tr, the
+packet's length less one, and its sample and event flags.
 
 Phase detector of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,18 +516,32 @@ Latency reference
 ~~~~~~~~~~~~~~~~~
 
 RTP timestamps start at an arbitrary value in each stream, so a common
-latency target cannot serve. A tributary's reference is the mean transit
-of its first 256 packets with a valid timestamp (tr of the first, plus the
-mean of the others' steps from it). The reference is taken anew, and the
-tributary goes back to its wait, when the partition's reference epoch
-toggles (the top writes ``REF_RESTART`` when ``STATUS.ref_valid``
-returns, so after a ``ref_rst_n`` reset alone), at a sequence restart
-(gap of 8 or more), when a packet is dropped for lack of room, when d
-reaches a rail, and by the stuck rule below. A sequence restart and a
-dropped packet toggle rtog, once a packet. The rail and the stuck rule
-force d to 0 for the visit and clear ``ref_ok`` and the count, as a
-reference event does, but keep L, which only an event restarts. The sample
-that triggers the event is the first of the new reference.
+latency target cannot serve. A commit of a packet with a valid timestamp
+stores its transit step and sets the tributary's sample flag. A visit that
+finds the flag takes one sample, the transit of the latest such packet,
+and clears the flag. A tributary's reference is the mean over the first
+256 visits that find a new sample (tr of the first, plus the mean of the
+others' steps from it). Packets committed between the same two visits
+count as one sample, the latest, so with several packets of a tributary in
+one burst the reference takes about 256 bursts rather than 256 packets.
+
+The reference is taken anew, and the tributary goes back to its wait, at
+a reference event:
+
+- a write to ``REF_RESTART``, which applies to all 64 tributaries of the
+  partition (the top writes it when ``STATUS.ref_valid`` returns, so after
+  a ``ref_rst_n`` reset alone),
+- a sequence restart (gap of 8 or more),
+- a packet dropped for lack of room.
+
+Every event sets the tributary's event flag, and the tributary's next
+visit takes and clears it, however many events occurred since its last
+visit, so several act as one. An event in the visit's own cycle is taken
+by that visit or the next. The reference is also taken anew when d
+reaches a rail and by the stuck rule below. These force d to 0 for the
+visit and clear ``ref_ok`` and the count, as a reference event does, but
+keep L, which only an event restarts. A sample taken at the visit of an
+event or a rail is the first of the new reference.
 
 A step of the transit within the rails is taken as a latency step, so the
 tributary settles at a fill offset by it. Beyond the queue's margin the
@@ -636,11 +649,10 @@ State and cost
 ~~~~~~~~~~~~~~
 
 No SRAM is added. The state lives in the tap rows' free bits at TAPS 4
-(T0 holds 32 spare bits and T1 48), in the free top bit of S0's y field, in
-the 16 per-tributary flops that held the latency deviation, and in one
-epoch bit per partition. T0 bits 63:53 and T1 bits 63:55 stay free. The
-write pointer that the visit compares comes from the payload buffer's own
-pointer array. The interface manual gives the field map (Loop).
+(T0 holds 32 spare bits and T1 48), in the free top bit of S0's y field,
+and in per-tributary flops. T0 bits 63:53 and 49:47 and T1 bits 63:55 stay
+free and are written as zero. The write pointer that the visit compares
+comes from the payload buffer's own pointer array. The interface manual gives the field map (Loop).
 
 .. list-table::
    :header-rows: 1
@@ -649,17 +661,18 @@ pointer array. The interface manual gives the field map (Loop).
      - Bits
      - Where
      - Written
-   * - tr, len_m1, tsc
+   * - tr, len_m1, sample flag
      - 11, 3, 1
      - per-tributary flops (those of the 1.1 deviation)
-     - at an accepted packet's commit
-   * - rtog
+     - at an accepted packet's commit, the flag cleared by the visit that
+       takes it
+   * - event flag
      - 1
-     - per-tributary flop in the payload buffer
-     - at an accepted or dropped packet's commit
-   * - wp_last, age, epoch_last, tsc_last, rtog_last, longest_m1
-     - 5, 10, 1, 1, 1, 3
-     - T0 bits 52:32
+     - per-tributary flop
+     - set at a reference event, cleared by the visit that takes it
+   * - wp_last, age, longest_m1
+     - 5, 10, 3
+     - T0 bits 46:32 and 52:50
      - cycle 3, with the taps
    * - ref, sum, count, ref_ok
      - 11, 19, 8, 1
@@ -669,10 +682,6 @@ pointer array. The interface manual gives the field map (Loop).
      - 1
      - S0 bit 63
      - cycle 11
-   * - E
-     - 1
-     - partition register
-     - ``REF_RESTART``
 
 The packet and reference steps use the T rows captured at cycle 1 and are
 written at cycle 3, so they have one cycle (pointer compare, age, the
@@ -800,12 +809,15 @@ either the old or the new value.
 Register access
 ---------------
 
-``axil_regs`` takes one access at a time and passes it to ``core_regs`` as
-a level ``req``, which it raises only while ``core_busy`` is low. The core
-holds ``ack`` until ``req`` falls. A partition read has no handshake on the
-way back: each partition answers every read on ``mon_valid`` exactly 3
-cycles after its ``cfg_valid``, so ``core_regs`` needs no timeout. The
-flow-table access takes the SRAM in a fixed slot in the same way.
+``axil_regs`` takes one access at a time and passes it to ``core_regs``
+only when its handshakes have completed (for a write, both AW and W), as a
+level ``req``, which it raises only while ``core_busy`` is low. Because
+``aresetn`` clears the readies at once, an access whose handshake it
+prevented is never passed and has no effect. The core holds ``ack`` until
+``req`` falls. A partition read has no handshake on the way back: each
+partition answers every read on ``mon_valid`` exactly 3 cycles after its
+``cfg_valid``, so ``core_regs`` needs no timeout. The flow-table access
+takes the SRAM in a fixed slot in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -983,10 +995,10 @@ Floorplan
 
 The outline is a rectangle at 1.6:1. The four partitions stand in a row
 along the north edge, ``u_part0`` at the west, 20.16 um apart. The top's
-logic and SRAMs fill the south band below them. Data enters at the west end
-of the south edge, goes through the parser and grant tracker there, through
-the distributor, north into the partitions, back south to the egress merge
-at the east end and out on the east edge.
+logic and SRAMs fill the south band below them. Data enters at the west
+end of the band, goes through the parser and grant tracker there, through
+the distributor, north into the partitions, back south to the egress
+merge at the east end and out on the east edge.
 
 The grant map lies flat at the band's west end, under ``u_part0``'s pins,
 with a corridor above it that carries those pins' wires east. The flow table
