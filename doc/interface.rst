@@ -83,14 +83,16 @@ What each reset does alone
    done (``STATUS.core_ready``). Software must then reload the flow table.
    An AXI4-Lite access to a core-side resource while the core is in reset
    or initializing completes with SLVERR and has no effect. The AXI4-Lite
-   channels and the reference counter are not disturbed.
+   channels and the reference counter are not disturbed, and
+   ``STATUS.ref_valid`` and the synchronized reference count are kept.
 ``aresetn``
    Clears the AXI4-Lite slave. While asserted, no channel accepts a
    transfer (``axil_awready``, ``axil_wready``, ``axil_arready`` low) and
-   ``axil_bvalid`` and ``axil_rvalid`` are low. A transfer into ``clk``
-   that had been passed to the core before the reset is completed by the
-   core, and its response is dropped. One that had not been passed is
-   lost. The core keeps running.
+   ``axil_bvalid`` and ``axil_rvalid`` are low. An access whose handshakes
+   (for a write, both AW and W) completed before ``aresetn`` was asserted
+   may or may not take effect, and its response is dropped. One whose
+   handshakes had not completed has no effect, and a flow-table access
+   then takes no ``xgem_ready`` cycle. The core keeps running.
 ``ref_rst_n``
    Restarts the reference counter at 0. The ``clk`` side learns of the
    reset through a two-stage synchronizer before any disturbed count can
@@ -102,6 +104,10 @@ What each reset does alone
    ``STATUS.ref_valid`` rises again, the top writes ``REF_RESTART`` to
    every partition, and each tributary waits, playing AIS, until it has
    taken its latency reference anew from its next packets (see Loop).
+   ``ref_rst_n`` acts only while ``ref_clk`` runs. Until ``ref_clk`` has
+   run through a ``ref_rst_n`` of its minimum length, and whenever
+   ``ref_clk`` is stopped, ``STATUS.ref_valid`` and the timestamps are
+   undefined, because the block does not detect a stopped ``ref_clk``.
 
 XGEM ingress
 ------------
@@ -142,7 +148,9 @@ byte 0 of the ``xgem_sob`` word. A frame is an 8-byte header followed by
 PLI bytes of payload, padded to a multiple of 4 bytes. A header can
 therefore start at byte 0 or byte 4 of a word, and straddle two words.
 Frames fill the burst. Bytes after the last whole frame in the ``xgem_eob``
-word are ignored.
+word are ignored. Words with ``xgem_valid`` outside a burst (before an
+``xgem_sob``, after an ``xgem_eob``, or the rest of a burst that ``rst_n``
+cut) are ignored and counted nowhere.
 
 XGEM header (64 bits, first byte in 63:56):
 
@@ -301,7 +309,8 @@ Egress
      - Tributary number: partition in bits 7:6, local number in 5:0.
    * - ``egr_valid``
      - out
-     - Registered.
+     - Registered. Once high, it stays high, and ``egr_data`` and
+       ``egr_trib`` hold, until the word is taken (``rst_n`` apart).
    * - ``egr_ready``
      - in
      - Mapper ready. May be held low for any time; no word is lost or
@@ -329,7 +338,9 @@ bits. Address bits 1:0 are ignored. A response is OKAY unless stated.
 
 A read of a partition register or a flow-table row raises ``axil_rvalid``
 at most 7 ``aclk`` cycles after the cycle of its address handshake
-(``axil_arvalid`` and ``axil_arready`` high), with OKAY, or with SLVERR
+(``axil_arvalid`` and ``axil_arready`` high), one more when ``rst_n`` is
+asserted during a flow-table read, and one more when the read meets the
+top's own ``REF_RESTART`` writes (at most 9). It answers OKAY, or SLVERR
 when the core is in reset or initializing. The bound holds in every reset
 state except ``aresetn``, which drops the response. No read waits for a
 timeout, because the core answers every access it takes within a fixed
@@ -401,14 +412,17 @@ Register map
      -
      - p = 0 to 3, a = 0 to 255.
 
-Counters are 32 bits, wrap, and are cleared only by ``rst_n``. Every other
-address in 0x0000 to 0x1FFF and above reads zero and ignores writes, with
-OKAY. Every register except ``ID`` and ``STATUS`` lies in ``clk``, so an
-access to it is a transfer into the core, which answers SLVERR with no
-effect while ``STATUS.core_ready`` is low.
+Counters are 32 bits, wrap, and are cleared only by ``rst_n``. Every
+register except ``ID`` and ``STATUS`` lies in ``clk``, so an access to it
+is a transfer into the core, which answers SLVERR with no effect while
+``STATUS.core_ready`` is low. An unused address in 0x1000 to 0x1FFF
+answers as a partition register (SLVERR while ``STATUS.core_ready`` is
+low). Every other unused address answers OKAY with zero at any time.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
+
+Bits outside a register's field are ignored on write and read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -462,10 +476,10 @@ Partition registers
      - ``REF_RESTART``
      - WO
      - none
-     - Any write toggles the partition's reference epoch, so that every
-       tributary takes its latency reference again (see Loop). The top
-       writes it to every partition when ``STATUS.ref_valid`` rises.
-       Reads zero.
+     - Any write is a reference event for all 64 tributaries of the
+       partition, so that every tributary takes its latency reference
+       again (see Loop). The top writes it to every partition when
+       ``STATUS.ref_valid`` rises. Reads zero.
    * - 0x10 + i
      - ``COEF[i]``
      - RW
@@ -497,8 +511,8 @@ Partition registers
      - ``SNAP_ROUND_A``
      - RO
      - 0
-     - Visit number of that visit (visits of the tributary since the
-       clear).
+     - Visit number of that visit: visits of the tributary since the
+       clear, 0 at its first visit after the clear.
    * - 0x27 to 0x2C
      - ``SNAP_*_B``
      - RO
@@ -615,18 +629,21 @@ expected number. For the tributary's first packet after reset the gap is
 gap of 1 to 7 means as many packets were lost: that many times ``in_len``
 slots are marked as filler ahead of the packet, and ``SEQ_GAP`` counts the
 gap. A gap of 8 or more is taken as a restart and inserts nothing. The
-packet, with its filler, is accepted if it fits in the free slots;
-otherwise it is dropped and counted in ``OVERFLOW``. ``SEQ_GAP`` and
-``OVERFLOW`` are counted when the packet ends, and not for a packet that
-is aborted, which counts only in ``ABORTED``. The expected number becomes ``in_seq`` + 1 in every case but an
-abort, a dropped packet included.
+packet, with its filler, is accepted if it fits in the free slots, judged
+at ``in_sop`` against the free slots in that cycle. Otherwise it is
+dropped and counted in ``OVERFLOW``. ``SEQ_GAP`` and ``OVERFLOW`` are
+counted when the packet ends, and not for a packet that is aborted, which
+counts only in ``ABORTED``. The expected number becomes ``in_seq`` + 1 in
+every case but an abort, a dropped packet included.
 
 The packet's words are written from the write pointer on, word k of the
 queue in payload bank k mod 2. At ``in_eop`` without ``in_err`` the write
 pointer is advanced past the packet and its filler, and the phase detector
 takes the packet's timestamps. An abort (``in_eop`` with ``in_err``)
-leaves the write pointer, the expected number and the filler marks as they
-were before the packet, and counts ``ABORTED``.
+leaves the write pointer, the expected number, the filler marks and
+whether the tributary has had a packet as they were before the packet, and
+counts ``ABORTED``. The packet after an aborted first packet is so still
+the tributary's first (gap 0).
 
 Loop
 ~~~~
@@ -642,30 +659,34 @@ reference is taken anew, it waits again with its integrator held.
 Arithmetic is two's complement, ``>>>`` is an arithmetic right shift and
 sat\ :sub:`w` saturation to w bits signed.
 
-Commit. At each committed packet (``in_eop`` without ``in_err``, the packet
-accepted) the phase detector updates the tributary's transit register
-{rtog, tsc, len_m1[2:0], tr[10:0]}, cleared by reset:
+Commit. Each tributary has a transit register {len_m1[2:0], tr[10:0]}, a
+sample flag and an event flag, all cleared by reset. At each committed
+packet (``in_eop`` without ``in_err``, the packet accepted) the phase
+detector updates them:
 
 - len_m1 = ``in_len`` - 1, always;
 - with a valid timestamp, tr = T[15:5] with T = (arr_ts - rtp_ts) mod
-  2^32, a transit step of 32 timestamp units (411.5 ns), and tsc toggles;
+  2^32, a transit step of 32 timestamp units (411.5 ns), and the sample
+  flag is set;
 - when the packet's sequence check found a restart (gap of 8 or more),
-  rtog toggles.
+  the event flag is set.
 
-A packet dropped because it does not fit (counted in ``OVERFLOW``) toggles
-rtog and writes nothing else. rtog toggles once for a dropped packet that
-is also a restart. An aborted packet writes nothing.
+A packet dropped because it does not fit (counted in ``OVERFLOW``) sets the
+event flag and writes nothing else. A write to ``REF_RESTART`` sets the
+event flag of every tributary of the partition. An aborted packet writes
+nothing. A flag stays set until the tributary's next visit takes it, so
+several events, or several samples, between two visits act as one.
 
 Visit. At each visit the loop reads the fill f, the queue's write pointer
-wp, the transit register, the partition's reference epoch E (toggled by
-``REF_RESTART``) and the tributary's state, and computes the following.
-Primed names are written back, and run and y are those read from S0.
+wp, the transit register, the two flags and the tributary's state, and
+computes the following. Primed names are written back, and run and y are
+those read from S0.
 
 1. Packets: new = (wp - wp_last) mod 32, fresh = (new != 0); age' = 0 if
    fresh, else min(age + 1, 1023); wp_last' = wp.
-2. Reference events: event = (E != epoch_last) or (rtog != rtog_last);
-   sample = (tsc != tsc_last); the three last-seen bits take the new
-   values.
+2. Reference events and samples: event is the event flag and sample the
+   sample flag, as read, and the visit clears both. An event or a commit
+   in the cycle of the visit's read is taken by this visit or the next.
 3. Longest packet: lm' = 0 at an event, else lm; when fresh, lm' =
    max(lm', len_m1). L = lm' + 1 slots.
 4. Deviation: d_raw = tr - ref, taken mod 2^11 and read as signed; stuck =
@@ -677,7 +698,9 @@ Primed names are written back, and run and y are those read from S0.
    sample and not ref_ok: with count 0, ref = tr, sum = 0, count = 1;
    otherwise sum = sum + (tr - ref mod 2^11, signed), and at count 255 ref
    = (ref + (sum >>> 8)) mod 2^11, ref_ok = 1, count = 0, sum = 0, else
-   count + 1. The reference is so the mean transit of 256 packets.
+   count + 1. The reference is so the mean transit over 256 visits that
+   find a sample, each the transit of the latest packet with a valid
+   timestamp committed since the visit before.
 6. Sample and prefilter: x = (f - ``FILL_TARGET``) << ``FILL_SHIFT`` in
    release 2.0. In release 2.1, x = sat16((f - o - ``FILL_TARGET``) <<
    ``FILL_SHIFT``), where o is the credit read from S1 at this visit plus
@@ -713,8 +736,8 @@ Primed names are written back, and run and y are those read from S0.
      - Bits
      - Field
    * - T0
-     - 31:0, 36:32, 46:37, 47, 48, 49, 52:50
-     - taps 0 and 1, wp_last, age, epoch_last, tsc_last, rtog_last, lm
+     - 31:0, 36:32, 46:37, 49:47, 52:50
+     - taps 0 and 1, wp_last, age, unused (zero), lm
    * - T1
      - 15:0, 26:16, 45:27, 53:46, 54
      - tap 2, ref, sum, count, ref_ok
@@ -735,9 +758,9 @@ word, or 0xFFFFFFFF if the queue is empty (counted in ``UNDERFLOW``) or the
 slot is marked as filler. While ``out_ready`` holds the output back, the
 pacer stops taking requests, and credits build up in S1. In release 2.0 the held
 words read as phase error and move F. In release 2.1 they are owed and
-leave x unchanged, up to the queue's headroom (15.5 - L words at deviation
-0): a longer hold drops the next packet, which restarts the tributary's
-reference.
+leave x unchanged. A hold of up to 15.25 - L words at deviation 0 never
+drops a packet. A longer hold can drop the next packet, which restarts the
+tributary's reference.
 
 Changing gains. ``KI`` rescales the held integrator at once, so a write
 while a tributary runs steps its frequency by (I >>> old) - (I >>> new),
@@ -772,6 +795,7 @@ Requests that meet
      - The access takes the SRAM in a cycle freed by lowering
        ``xgem_ready`` for one cycle. A header accepted before that cycle
        is looked up in the old row, one accepted after it in the new row.
+       A header counts as accepted with the word that completes it.
    * - Ingress write and pacer read of one payload bank
      - The write goes first. The read waits for the next cycle in which
        its bank is not written, which comes within one cycle, because
@@ -782,16 +806,24 @@ Requests that meet
        reads a setting in or after the cycle the write reaches the
        register uses the new value. Which visit first does is free.
    * - Map entry write and burst lookup in the grant SRAM
-     - The lookup goes first; the entry waits in the input queue. A
-       lookup of a row being written in that cycle reads the old row.
+     - The lookup goes first. The entry waits in the input queue and is
+       written in the next cycle without a lookup.
+   * - ``MAP_DELAY`` write and a new map
+     - A map whose first entry is stored after the write's response
+       (``axil_bvalid``) uses the new value. One whose first entry is
+       stored while the write is in flight uses either.
    * - Snapshot request and capture
      - As under Snapshot. A read of the snapshot registers before
        ``done`` returns the previous values or zero.
    * - A transfer and ``rst_n``
      - An ingress, map or egress transfer is never accepted while the
        core is in reset. A core-side register access in progress when
-       ``rst_n`` is asserted completes with SLVERR; whether its write took
-       effect is free, since the reset clears the register.
+       ``rst_n`` is asserted completes normally (OKAY and its data) if the
+       core had answered it before the reset reached ``core_regs``, 2
+       ``clk`` cycles after the assertion, and with SLVERR otherwise. For
+       an answer in the last of those cycles either outcome is allowed,
+       depending on the phase of ``aclk``. Whether a write took effect is
+       free, since the reset clears the register.
    * - A transfer and ``aresetn``
      - As under What each reset does alone.
    * - A transfer and ``ref_rst_n``
