@@ -110,7 +110,7 @@ $(PLACE_ACTIVITY): $(BUILD)/activity.hash
 FLOW_SETUP = flow/settings.mk flow/setup.tcl flow/$(1)/config.mk flow/$(1).cfg.tcl tools/tools.mk
 FLOORPLAN_FLOW = flow/tracks.tcl flow/route_layers.tcl flow/pins_$(1).tcl flow/chip_rules.tcl flow/padding.tcl \
 	flow/scan_swap.tcl flow/macros_$(1).tcl flow/rows.tcl flow/pdn_$(1).tcl flow/partition_straps.tcl \
-	flow/power_straps.tcl flow/rail_stacks.tcl flow/reserved_tracks.tcl flow/ref_corner.tcl flow/axi_reset.tcl \
+	flow/power_straps.tcl flow/rail_stacks.tcl flow/reserved_tracks.tcl flow/ref_corner.tcl flow/axi_reset.tcl flow/ingress_region.tcl \
 	$(addprefix flow/hooks/,floorplan_pins.tcl floorplan_post.tcl macros.tcl rows.tcl pdn.tcl pdn_post.tcl)
 PLACE_FLOW = flow/$(1)/config.mk tools/power_test.tcl flow/scan_stitch.tcl flow/sram_captures.tcl flow/spare_cells.tcl flow/padding.tcl flow/place_reports.tcl \
 	$(addprefix flow/hooks/,global_place_post.tcl legalize_pre.tcl detail_place_post.tcl)

@@ -22,6 +22,9 @@ set macro_halo 4.8
 set ref_corner_box_y0 210.0
 set ref_corner_box_y1 280.0
 set ref_corner_box_width 200.0
+# width of the region east of the grant map for the cells on the XGEM and
+# bandwidth-map ports (um)
+set ingress_box_width 120.0
 # height of the aclk reset synchronizer's region over the AXI4-Lite ports (um)
 set axi_reset_box_height 60.0
 

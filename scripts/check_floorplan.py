@@ -307,7 +307,7 @@ def main():
                 fault(f"pin {name} is not at the middle of the south edge")
     else:
         band = float(config["partition_bottom"])
-        rules = [(["bmap_*", "xgem_*"], "south"), (["egr_*"], "east"), (["axil_*"], "south"),
+        rules = [(["bmap_*", "xgem_*"], "west"), (["egr_*"], "east"), (["axil_*"], "south"),
                  (["clk", "aclk", "ref_clk", "rst_n", "aresetn", "ref_rst_n"], "south"),
                  (["scan_in?9[6-9]?", "scan_in?1???", "scan_out?9[6-9]?", "scan_out?1???", "scan_en", "test_mode"], "south")]
         for patterns, wanted in rules:

@@ -8,5 +8,6 @@ uplevel #0 {
   if {$level eq "desync_top"} {
     source $flow_dir/ref_corner.tcl
     source $flow_dir/axi_reset.tcl
+    source $flow_dir/ingress_region.tcl
   }
 }
