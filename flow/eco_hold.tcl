@@ -60,6 +60,10 @@ source [file dirname [info script]]/clock_eco.tcl
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $margin -verbose
 
+# The hold repair sizes its buffers for delay alone: one buf_1 before a pin
+# of the grant map ended 9 ps over the SRAM's slew limit on the routed wire.
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+
 # In shift the tester drives the resets, and sign-off times them from its
 # own port model, which put the core reset's removal at its synchronizer
 # 0.2 ns below this session's figure. The repair leaves removal checks
