@@ -102,7 +102,7 @@ module desync_part #(
   logic [27:0]  nom_t1;
   logic [63:0]  trib_type;
   logic [159:0] coef_flat;
-  logic         epoch;
+  logic         ref_restart;
   logic         snap_arm;
   logic [5:0]   snap_sel;
   logic         snap_done;
@@ -139,7 +139,7 @@ module desync_part #(
     .nom_t1(nom_t1),
     .trib_type(trib_type),
     .coef_flat(coef_flat),
-    .epoch(epoch),
+    .ref_restart(ref_restart),
     .snap_arm(snap_arm),
     .snap_sel(snap_sel),
     .snap_done(snap_done),
@@ -170,7 +170,7 @@ module desync_part #(
   logic [4:0]  fill_write_ptr;
   logic        commit_valid;
   logic [5:0]  commit_trib;
-  logic [63:0] restart_toggles;
+  logic        restart_valid;
   logic        fill_advance;
 
   logic buffer_clear_done;
@@ -200,7 +200,7 @@ module desync_part #(
     .fill_advance(fill_advance),
     .commit_valid(commit_valid),
     .commit_trib(commit_trib),
-    .restart_toggles(restart_toggles),
+    .restart_valid(restart_valid),
     .ev_overflow(ev_overflow),
     .ev_seq_gap(ev_seq_gap),
     .ev_aborted(ev_aborted),
@@ -214,7 +214,6 @@ module desync_part #(
   logic [4:0]        queued_releases;
   logic [7:0]        visit_credit;
   logic [15:0]       visit_transit;
-  logic              visit_epoch;
   logic              visit_type;
   logic              visit_fill_empty;
   logic [4:0]        visit_write_ptr;
@@ -231,10 +230,10 @@ module desync_part #(
     .in_ts_valid(ingress_ts_valid),
     .commit_valid(commit_valid),
     .commit_trib(commit_trib),
-    .restart_toggles(restart_toggles),
+    .restart_valid(restart_valid),
     .fill_target(fill_target),
     .fill_shift(fill_shift),
-    .epoch(epoch),
+    .ref_restart(ref_restart),
     .trib_type(trib_type),
     .visit_valid(visit_valid),
     .visit_trib(visit_trib),
@@ -246,7 +245,6 @@ module desync_part #(
     .credit(visit_credit),
     .phase_sample(sample),
     .visit_transit(visit_transit),
-    .visit_epoch(visit_epoch),
     .visit_type(visit_type),
     .visit_fill_empty(visit_fill_empty),
     .visit_write_ptr(visit_write_ptr)
@@ -320,7 +318,6 @@ module desync_part #(
     .t1_row(t1_row),
     .s0_row(s0_row),
     .transit(visit_transit),
-    .epoch(visit_epoch),
     .write_ptr(visit_write_ptr),
     .fill_empty(visit_fill_empty),
     .trib_type(visit_type),

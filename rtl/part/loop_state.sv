@@ -6,7 +6,6 @@ module loop_state (
   input  logic [63:0]        s0_row,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]        transit,
-  input  logic               epoch,
   input  logic [4:0]         write_ptr,
   input  logic               fill_empty,
   input  logic               trib_type,
@@ -23,9 +22,6 @@ module loop_state (
   // fields as read
   logic [4:0]         write_ptr_last;
   logic [9:0]         age;
-  logic               epoch_last;
-  logic               stamp_last;
-  logic               restart_last;
   logic [2:0]         longest_last;
   logic [10:0]        reference;
   logic signed [18:0] sum;
@@ -34,9 +30,6 @@ module loop_state (
 
   assign write_ptr_last = t0_row[36:32];
   assign age            = t0_row[46:37];
-  assign epoch_last     = t0_row[47];
-  assign stamp_last     = t0_row[48];
-  assign restart_last   = t0_row[49];
   assign longest_last   = t0_row[52:50];
   assign reference      = t1_row[26:16];
   assign sum            = t1_row[45:27];
@@ -45,13 +38,13 @@ module loop_state (
 
   logic [10:0] step;
   logic [2:0]  length_less_one;
-  logic        stamp_toggle;
-  logic        restart_toggle;
+  logic        sample_seen;
+  logic        restart_seen;
 
   assign step            = transit[10:0];
   assign length_less_one = transit[13:11];
-  assign stamp_toggle    = transit[14];
-  assign restart_toggle  = transit[15];
+  assign sample_seen     = transit[14];
+  assign restart_seen    = transit[15];
 
   // commits since the last visit
   logic [9:0] age_count;
@@ -61,10 +54,8 @@ module loop_state (
   assign age_next  = fresh ? 10'd0 : age_count;
 
   // longest packet since the last reference event, less one
-  logic       restart_seen;
   logic [2:0] longest_kept;
 
-  assign restart_seen = epoch != epoch_last || restart_toggle != restart_last;
   assign longest_kept = restart_seen ? 3'd0 : longest_last;
   assign longest_next = (fresh && length_less_one > longest_kept) ? length_less_one : longest_kept;
 
@@ -85,11 +76,9 @@ module loop_state (
                             && age_count[9:3] < {1'b0, interval_eighths};
 
   // deviation from the reference as read
-  logic               sample_seen;
   logic signed [10:0] difference;
   logic               rail;
 
-  assign sample_seen  = stamp_toggle != stamp_last;
   assign difference   = step - reference;
   assign rail         = reference_ok && (difference >= 11'sd512 || difference <= -11'sd512);
   assign restart      = restart_seen || rail || stuck;
@@ -145,9 +134,7 @@ module loop_state (
   // rows written back
   assign t0_next[36:32] = write_ptr;
   assign t0_next[46:37] = age_next;
-  assign t0_next[47]    = epoch;
-  assign t0_next[48]    = stamp_toggle;
-  assign t0_next[49]    = restart_toggle;
+  assign t0_next[49:47] = 3'd0;
   assign t0_next[52:50] = longest_next;
   assign t1_next[26:16] = reference_next;
   assign t1_next[45:27] = sum_next;

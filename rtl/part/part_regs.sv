@@ -20,7 +20,7 @@ module part_regs #(
   output logic [27:0]  nom_t1,
   output logic [63:0]  trib_type,
   output logic [159:0] coef_flat,
-  output logic         epoch,
+  output logic         ref_restart,
 
   output logic         snap_arm,
   output logic [5:0]   snap_sel,
@@ -105,14 +105,8 @@ module part_regs #(
     .wdata(cfg_wdata), .value(trib_type[63:32])
   );
 
-  // reference epoch, toggled by any write
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      epoch <= 1'b0;
-    end else if (write_access && cfg_addr == AddrRefRestart) begin
-      epoch <= ~epoch;
-    end
-  end
+  // reference restart, any write
+  assign ref_restart = write_access && cfg_addr == AddrRefRestart;
 
   // prefilter coefficients
   for (genvar i = 0; i < 10; i++) begin : g_coef

@@ -27,7 +27,7 @@ module payload_buffer (
 
   output logic        commit_valid,
   output logic [5:0]  commit_trib,
-  output logic [63:0] restart_toggles,
+  output logic        restart_valid,
 
   output logic        ev_overflow,
   output logic [2:0]  ev_seq_gap,
@@ -218,8 +218,10 @@ module payload_buffer (
     end
   end
 
-  assign commit_valid = apply_accept;
-  assign commit_trib  = apply_trib;
+  // a dropped packet takes the reference anew, as a sequence restart does
+  assign commit_valid  = apply_accept;
+  assign commit_trib   = apply_trib;
+  assign restart_valid = apply_valid && (apply_restart || !apply_accept);
 
   // ingress-owned state, one clock gate per tributary
   for (genvar t = 0; t < 64; t++) begin : g_ingress_state
@@ -235,27 +237,22 @@ module payload_buffer (
     logic [4:0]  write_ptr_q;
     logic [7:0]  expected_q;
     logic        seen_q;
-    logic        restart_toggle_q;
 
-    // the transit's restart toggle, also toggled by a dropped packet
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         write_ptr_q <= 5'd0;
         expected_q  <= 8'd0;
         seen_q      <= 1'b0;
-        restart_toggle_q <= 1'b0;
       end else begin
         write_ptr_q <= apply_write_ptr;
         expected_q  <= apply_expected;
         seen_q      <= 1'b1;
-        restart_toggle_q <= restart_toggle_q ^ (apply_restart || !apply_accept);
       end
     end
 
     assign write_ptr[t]    = write_ptr_q;
     assign expected_seq[t] = expected_q;
     assign seq_seen[t]     = seen_q;
-    assign restart_toggles[t] = restart_toggle_q;
   end
 
   // pacer-owned state, one clock gate per tributary

@@ -12,11 +12,11 @@ module phase_detector (
 
   input  logic               commit_valid,
   input  logic [5:0]         commit_trib,
-  input  logic [63:0]        restart_toggles,
+  input  logic               restart_valid,
 
   input  logic [5:0]         fill_target,
   input  logic [2:0]         fill_shift,
-  input  logic               epoch,
+  input  logic               ref_restart,
   input  logic [63:0]        trib_type,
 
   input  logic               visit_valid,
@@ -30,7 +30,6 @@ module phase_detector (
   output logic signed [15:0] phase_sample,
 
   output logic [15:0]        visit_transit,
-  output logic               visit_epoch,
   output logic               visit_type,
   output logic               visit_fill_empty,
   output logic [4:0]         visit_write_ptr
@@ -56,15 +55,39 @@ module phase_detector (
     end
   end
 
-  // Per-tributary {rtog, tsc, len_m1, tr}. A commit comes three cycles after
-  // the packet's last word, and the next packet's first word no earlier, so
-  // the registers above still hold the committed packet's length and step.
-  // rtog is kept with the sequence state in the payload buffer, whose commit
-  // gate opens for dropped packets too.
+  // Per-tributary {restart, sample, len_m1, tr}. A commit comes three cycles
+  // after the packet's last word, and the next packet's first word no
+  // earlier, so the registers above still hold the committed packet's length
+  // and step.
   logic [15:0] transit_flops [64];
   logic        stamp_write;
 
   assign stamp_write = commit_valid && stamp_valid;
+
+  // Restarts and samples wait in a flag per tributary until its next visit
+  // takes and clears it. An event in the visit's own cycle sets the flag
+  // after the clear, so it is taken by the visit after and never lost.
+  logic [63:0] visit_select;
+  logic [63:0] commit_select;
+  logic [63:0] restart_set;
+  logic [63:0] sample_set;
+  logic [63:0] restart_pending;
+  logic [63:0] sample_pending;
+
+  assign visit_select  = visit_valid ? 64'd1 << visit_trib : 64'd0;
+  assign commit_select = 64'd1 << commit_trib;
+  assign restart_set   = (restart_valid ? commit_select : 64'd0) | {64{ref_restart}};
+  assign sample_set    = stamp_write ? commit_select : 64'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_pending <= 64'd0;
+      sample_pending  <= 64'd0;
+    end else begin
+      restart_pending <= (restart_pending & ~visit_select) | restart_set;
+      sample_pending  <= (sample_pending & ~visit_select) | sample_set;
+    end
+  end
 
   for (genvar t = 0; t < 64; t++) begin : g_transit
     logic commit_clk;
@@ -86,7 +109,6 @@ module phase_detector (
 
     logic [2:0]  length_q;
     logic [10:0] step_q;
-    logic        stamp_toggle_q;
 
     always_ff @(posedge commit_clk) begin
       if (!rst_n) begin
@@ -99,14 +121,12 @@ module phase_detector (
     always_ff @(posedge stamp_clk) begin
       if (!rst_n) begin
         step_q <= 11'd0;
-        stamp_toggle_q <= 1'b0;
       end else begin
         step_q <= transit_step;
-        stamp_toggle_q <= ~stamp_toggle_q;
       end
     end
 
-    assign transit_flops[t] = {restart_toggles[t], stamp_toggle_q, length_q, step_q};
+    assign transit_flops[t] = {restart_pending[t], sample_pending[t], length_q, step_q};
   end
 
   // visit inputs, taken at the state read
@@ -125,7 +145,6 @@ module phase_detector (
   always_ff @(posedge clk) begin
     if (visit_valid) begin
       visit_transit <= transit_flops[visit_trib];
-      visit_epoch <= epoch;
       visit_type <= trib_type[visit_trib];
     end
   end
