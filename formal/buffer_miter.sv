@@ -63,7 +63,7 @@ module buffer_miter (
   logic [4:0]  original_fill_write_ptr;
   logic        original_commit_valid;
   logic [5:0]  original_commit_trib;
-  logic [63:0] original_restart_toggles;
+  logic        original_restart_valid;
   logic        original_ev_overflow;
   logic [2:0]  original_ev_seq_gap;
   logic        original_ev_aborted;
@@ -75,7 +75,7 @@ module buffer_miter (
   logic [4:0]  mutant_fill_write_ptr;
   logic        mutant_commit_valid;
   logic [5:0]  mutant_commit_trib;
-  logic [63:0] mutant_restart_toggles;
+  logic        mutant_restart_valid;
   logic        mutant_ev_overflow;
   logic [2:0]  mutant_ev_seq_gap;
   logic        mutant_ev_aborted;
@@ -105,7 +105,7 @@ module buffer_miter (
     .fill_write_ptr(original_fill_write_ptr),
     .commit_valid(original_commit_valid),
     .commit_trib(original_commit_trib),
-    .restart_toggles(original_restart_toggles),
+    .restart_valid(original_restart_valid),
     .ev_overflow(original_ev_overflow),
     .ev_seq_gap(original_ev_seq_gap),
     .ev_aborted(original_ev_aborted),
@@ -136,7 +136,7 @@ module buffer_miter (
     .fill_write_ptr(mutant_fill_write_ptr),
     .commit_valid(mutant_commit_valid),
     .commit_trib(mutant_commit_trib),
-    .restart_toggles(mutant_restart_toggles),
+    .restart_valid(mutant_restart_valid),
     .ev_overflow(mutant_ev_overflow),
     .ev_seq_gap(mutant_ev_seq_gap),
     .ev_aborted(mutant_ev_aborted),
@@ -354,7 +354,6 @@ module buffer_miter (
       `SAME(g_ingress_state[t].write_ptr_q)
       `SAME(g_ingress_state[t].expected_q)
       `SAME(g_ingress_state[t].seen_q)
-      `SAME(g_ingress_state[t].restart_toggle_q)
       `SAME(g_ingress_state[t].u_gate.u_cell.enable_latch)
       `SAME(g_pacer_state[t].read_ptr_q)
       `SAME(g_pacer_state[t].half_q)
@@ -504,7 +503,7 @@ module buffer_miter (
       assert (original_fill_write_ptr == mutant_fill_write_ptr);
       assert (original_commit_valid == mutant_commit_valid);
       assert (original_commit_trib == mutant_commit_trib);
-      assert (original_restart_toggles == mutant_restart_toggles);
+      assert (original_restart_valid == mutant_restart_valid);
       assert (original_ev_overflow == mutant_ev_overflow);
       assert (original_ev_seq_gap == mutant_ev_seq_gap);
       assert (original_ev_aborted == mutant_ev_aborted);

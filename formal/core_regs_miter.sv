@@ -158,7 +158,7 @@ module core_regs_miter (
   logic [27:0]       original_part_nom_t1;
   logic [63:0]       original_part_trib_type;
   logic [159:0]      original_part_coef_flat;
-  logic              original_part_epoch;
+  logic              original_part_ref_restart;
   logic              original_part_snap_arm;
   logic [5:0]        original_part_snap_sel;
   logic              mutant_part_mon_valid;
@@ -171,7 +171,7 @@ module core_regs_miter (
   logic [27:0]       mutant_part_nom_t1;
   logic [63:0]       mutant_part_trib_type;
   logic [159:0]      mutant_part_coef_flat;
-  logic              mutant_part_epoch;
+  logic              mutant_part_ref_restart;
   logic              mutant_part_snap_arm;
   logic [5:0]        mutant_part_snap_sel;
 
@@ -192,7 +192,7 @@ module core_regs_miter (
     .nom_t1(original_part_nom_t1),
     .trib_type(original_part_trib_type),
     .coef_flat(original_part_coef_flat),
-    .epoch(original_part_epoch),
+    .ref_restart(original_part_ref_restart),
     .snap_arm(original_part_snap_arm),
     .snap_sel(original_part_snap_sel),
     .snap_done(snap_done),
@@ -227,7 +227,7 @@ module core_regs_miter (
     .nom_t1(mutant_part_nom_t1),
     .trib_type(mutant_part_trib_type),
     .coef_flat(mutant_part_coef_flat),
-    .epoch(mutant_part_epoch),
+    .ref_restart(mutant_part_ref_restart),
     .snap_arm(mutant_part_snap_arm),
     .snap_sel(mutant_part_snap_sel),
     .snap_done(snap_done),
@@ -411,7 +411,7 @@ module core_regs_miter (
       assert (original_part_nom_t1 == mutant_part_nom_t1);
       assert (original_part_trib_type == mutant_part_trib_type);
       assert (original_part_coef_flat == mutant_part_coef_flat);
-      assert (original_part_epoch == mutant_part_epoch);
+      assert (original_part_ref_restart == mutant_part_ref_restart);
       assert (original_part_snap_arm == mutant_part_snap_arm);
       assert (original_part_snap_sel == mutant_part_snap_sel);
     end

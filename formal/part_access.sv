@@ -19,7 +19,7 @@ module part_access #(
   output logic [27:0]  nom_t1,
   output logic [63:0]  trib_type,
   output logic [159:0] coef_flat,
-  output logic         epoch,
+  output logic         ref_restart,
   output logic         snap_arm,
   output logic [5:0]   snap_sel,
 
@@ -82,7 +82,7 @@ module part_access #(
     .nom_t1(nom_t1),
     .trib_type(trib_type),
     .coef_flat(coef_flat),
-    .epoch(epoch),
+    .ref_restart(ref_restart),
     .snap_arm(snap_arm),
     .snap_sel(snap_sel),
     .snap_done(snap_done),
