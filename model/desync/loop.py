@@ -51,13 +51,15 @@ def transit_step(arrival, rtp):
 
 @dataclass
 class Transit:
-    rtog: int = 0
-    tsc: int = 0
+    # restart and sample are pending flags, set by their events and cleared
+    # by the tributary's next visit
+    restart: int = 0
+    sample: int = 0
     tr: int = 0
     length: int = 1
 
     def flops(self):
-        return self.rtog << 15 | self.tsc << 14 | (self.length - 1 & 7) << 11 | self.tr
+        return self.restart << 15 | self.sample << 14 | (self.length - 1 & 7) << 11 | self.tr
 
 
 @dataclass
@@ -72,9 +74,6 @@ class LoopState:
     wp_last: int = 0
     len_last: int = 0
     age: int = 0
-    epoch_last: int = 0
-    tsc_last: int = 0
-    rtog_last: int = 0
     ref: int = 0
     sum: int = 0
     count: int = 0
@@ -97,10 +96,10 @@ class LoopState:
         return rows
 
     def t_rows(self):
-        # TAPS 4 only: the three newest taps are stored, two in T0 and one in T1
+        # TAPS 4 only: the three newest taps are stored, two in T0 and one in T1,
+        # and bits 47 to 49 of T0 are written as zero
         t0 = unsigned(self.taps[0], 16) | unsigned(self.taps[1], 16) << 16
-        t0 |= self.wp_last << 32 | self.age << 37 | self.epoch_last << 47 | self.tsc_last << 48
-        t0 |= self.rtog_last << 49 | self.longest_m1 << 50
+        t0 |= self.wp_last << 32 | self.age << 37 | self.longest_m1 << 50
         t1 = unsigned(self.taps[2], 16) | self.ref << 16 | unsigned(self.sum, 19) << 27
         t1 |= self.count << 46 | self.ref_ok << 54
         return t0, t1
@@ -141,8 +140,9 @@ def step(state, x, settings, tributary_type_t1, pacer_ready=True):
     return new_state, release
 
 
-def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_type_t1, pacer_ready=True, queued=0):
-    # release 2.0's or 2.1's visit; returns the new state and whether a word is released
+def visit_step(state, fill, write_pointer, transit, settings, tributary_type_t1, pacer_ready=True, queued=0):
+    # Release 2.0's or 2.1's visit; returns the new state and whether a word
+    # is released. The caller clears the transit's pending flags after it.
     t1 = 1 if tributary_type_t1 else 0
     release_2_1 = settings.loop == "2.1"
 
@@ -150,9 +150,9 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     new = (write_pointer - state.wp_last) % 32
     age = 0 if new else min(state.age + 1, AGE_MAX)
 
-    # reference events
-    event = epoch != state.epoch_last or transit.rtog != state.rtog_last
-    sampled = transit.tsc != state.tsc_last
+    # reference events and a new sample, pending since the last visit
+    event = transit.restart
+    sampled = transit.sample
 
     # deviation, from the reference as read
     deviation = signed(transit.tr - state.ref, TRANSIT_BITS)
@@ -228,5 +228,5 @@ def visit_step(state, fill, write_pointer, transit, epoch, settings, tributary_t
     phase, credit, release = nco(state, frequency, pacer_ready)
 
     new_state = LoopState(taps, integral, y, frequency, phase, credit, run, write_pointer, 0, age,
-                          epoch, transit.tsc, transit.rtog, ref, total, count, ok, 1, longest_m1)
+                          ref, total, count, ok, 1, longest_m1)
     return new_state, release

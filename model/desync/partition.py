@@ -33,7 +33,6 @@ class Settings:
     type_hi: int = 0
     coef: list = field(default_factory=lambda: [0x1000] * MAX_TAPS)
     loop: str = "2.0"
-    epoch: int = 0
 
     def __post_init__(self):
         assert MIN_TAPS <= self.taps <= MAX_TAPS
@@ -67,9 +66,7 @@ class Settings:
     def write(self, address, value):
         value &= 0xFFFFFFFF
         fields = self.fields()
-        if address == REF_RESTART and self.loop != "1.1":
-            self.epoch ^= 1
-        elif address in fields:
+        if address in fields:
             name, mask = fields[address]
             setattr(self, name, value & mask)
         elif 0x10 <= address < 0x10 + self.taps:
@@ -249,7 +246,7 @@ class Partition:
         queue.started = True
         if not fits:
             if self.settings.loop != "1.1":
-                self.transit[trib].rtog ^= 1
+                self.transit[trib].restart = 1
             return False
 
         # commit at eop
@@ -267,14 +264,18 @@ class Partition:
         # transit flops
         transit = self.transit[trib]
         if restart:
-            transit.rtog ^= 1
+            transit.restart = 1
         transit.length = length
         if ts_valid:
             transit.tr = transit_step(arr_ts, rtp_ts)
-            transit.tsc ^= 1
+            transit.sample = 1
         return True
 
     def write(self, address, value):
+        # any write of REF_RESTART restarts the reference of every tributary
+        if address == REF_RESTART and self.settings.loop != "1.1":
+            for transit in self.transit:
+                transit.restart = 1
         self.settings.write(address, value)
 
     def read(self, address):
@@ -297,8 +298,11 @@ class Partition:
             state, release = step(self.loops[trib], x, settings, settings.is_t1(trib), pacer_ready)
             run = 1
         else:
-            state, release = visit_step(self.loops[trib], fill, queue.write, self.transit[trib], settings.epoch,
-                                        settings, settings.is_t1(trib), pacer_ready, queued or 0)
+            transit = self.transit[trib]
+            state, release = visit_step(self.loops[trib], fill, queue.write, transit, settings, settings.is_t1(trib),
+                                        pacer_ready, queued or 0)
+            transit.restart = 0
+            transit.sample = 0
             run = state.run
         self.loops[trib] = state
         self.visits[trib] += 1

@@ -13,7 +13,7 @@ RELEASE_2_1 = Settings(taps=4, loop="2.1")
 
 
 def visit(state, fill=16, write_pointer=0, settings=RELEASE_2_1, queued=0, pacer_ready=True):
-    return visit_step(state, fill, write_pointer, Transit(), 0, settings, 0, pacer_ready, queued)[0]
+    return visit_step(state, fill, write_pointer, Transit(), settings, 0, pacer_ready, queued)[0]
 
 
 def running(**fields):
@@ -44,9 +44,9 @@ def test_sample_takes_off_the_credit_and_the_queued_requests():
 
 def test_credit_is_read_before_the_visits_carry_and_release():
     state = LoopState(credit=0, phase=(1 << 28) - 1)
-    new, release = visit_step(state, 20, 0, Transit(), 0, RELEASE_2_1, 0, False, 0)
+    new, release = visit_step(state, 20, 0, Transit(), RELEASE_2_1, 0, False, 0)
     assert new.taps[0] == (20 - 16) << 4 and new.credit == 1 and not release
-    new, release = visit_step(new, 20, 0, Transit(), 0, RELEASE_2_1, 0, True, 0)
+    new, release = visit_step(new, 20, 0, Transit(), RELEASE_2_1, 0, True, 0)
     assert new.taps[0] == (20 - 1 - 16) << 4 and new.credit == 0 and release
 
 
@@ -74,8 +74,8 @@ def test_without_credit_or_queued_requests_both_releases_agree():
         fill = rng.randrange(0, 33)
         pointer = rng.randrange(32)
         transit = Transit(tr=rng.randrange(60, 140), length=rng.randrange(1, 9))
-        old = visit_step(LoopState(**fields), fill, pointer, transit, 0, RELEASE_2_0, 0)
-        new = visit_step(LoopState(**fields), fill, pointer, transit, 0, RELEASE_2_1, 0)
+        old = visit_step(LoopState(**fields), fill, pointer, transit, RELEASE_2_0, 0)
+        new = visit_step(LoopState(**fields), fill, pointer, transit, RELEASE_2_1, 0)
         assert old == new
 
 

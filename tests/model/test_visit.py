@@ -10,8 +10,8 @@ NOM_T1 = 0x0C2976D
 SETTINGS = Settings(taps=4)
 
 
-def visit(state, fill=16, write_pointer=0, transit=None, epoch=0, settings=SETTINGS, t1=0):
-    return visit_step(state, fill, write_pointer, transit or Transit(), epoch, settings, t1)[0]
+def visit(state, fill=16, write_pointer=0, transit=None, settings=SETTINGS, t1=0):
+    return visit_step(state, fill, write_pointer, transit or Transit(), settings, t1)[0]
 
 
 def fresh(d=0, fill=16, t1=0, fill_shift=4, **fields):
@@ -48,23 +48,29 @@ def test_reset_values_and_register_widths():
     assert release_1_1.read(0x03) == 0x1234
 
 
-def test_ref_restart_toggles_epoch_and_reads_zero():
+def test_ref_restart_sets_every_restart_flag_and_reads_zero():
     partition = Partition()
     partition.write(0x0A, 0)
-    assert partition.settings.epoch == 1 and partition.read(0x0A) == 0
+    assert all(transit.restart for transit in partition.transit) and partition.read(0x0A) == 0
+    # a second write before the visits keeps the flags set
     partition.write(0x0A, 0xFFFFFFFF)
-    assert partition.settings.epoch == 0 and REF_RESTART == 0x0A
+    assert all(transit.restart for transit in partition.transit) and REF_RESTART == 0x0A
+    partition.visit(5)
+    assert partition.transit[5].restart == 0 and partition.transit[4].restart == 1
 
 
 def test_top_restarts_reference_as_ref_valid_rises():
     top = DesyncTop(taps=4)
     top.reference(0)
     top.reference(1)
+    assert all(transit.restart for p in top.partitions for transit in p.transit)
+    for p in top.partitions:
+        p.visit(0)
     top.reference(1)
-    assert [p.settings.epoch for p in top.partitions] == [1] * 4
+    assert [p.transit[0].restart for p in top.partitions] == [0] * 4
     top.reference(0)
     top.reference(1)
-    assert [p.settings.epoch for p in top.partitions] == [0] * 4
+    assert [p.transit[0].restart for p in top.partitions] == [1] * 4
 
 
 # transit register
@@ -81,6 +87,8 @@ def test_transit_written_at_commit():
     commit(partition, 3, 11, 8, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=0)
     assert partition.transit[3].flops() == 0x4000 | 7 << 11 | 0x122
     commit(partition, 3, 12, 1, rtp_ts=0, arr_ts=0x7FFFF, ts_valid=1)
+    assert partition.transit[3].flops() == 0x4000 | 0x07FF
+    partition.visit(3)
     assert partition.transit[3].flops() == 0x07FF
 
 
@@ -93,18 +101,21 @@ def test_length_counts_the_packet_not_the_filler():
     assert partition.transit[0].flops() >> 11 & 7 == 1
 
 
-def test_restart_toggles_rtog_in_the_same_write():
+def test_restart_sets_the_restart_flag_in_the_same_write():
     partition = Partition()
     commit(partition, 0, 100, 1)
     commit(partition, 0, 109, 1, rtp_ts=0, arr_ts=64, ts_valid=1)
     assert partition.transit[0].flops() == 0xC002
     commit(partition, 0, 115, 1)
-    assert partition.transit[0].rtog == 1
+    assert partition.transit[0].restart == 1
+    # a second restart before the visit keeps the flag set
     commit(partition, 0, 3, 4)
-    assert partition.transit[0].flops() == 0x5802
+    assert partition.transit[0].flops() == 0xD802
+    partition.visit(0)
+    assert partition.transit[0].flops() == 0x1802
 
 
-def test_dropped_packet_toggles_rtog_and_aborted_writes_nothing():
+def test_dropped_packet_sets_the_restart_flag_and_aborted_writes_nothing():
     partition = Partition()
     commit(partition, 0, 0, 8)
     commit(partition, 0, 1, 8)
@@ -112,6 +123,9 @@ def test_dropped_packet_toggles_rtog_and_aborted_writes_nothing():
     assert partition.counters.overflow == 1
     assert partition.transit[0].flops() == 0x8000 | 7 << 11
     partition.receive(0, 3, [1], 0, 320, 1, aborted=True)
+    assert partition.transit[0].flops() == 0x8000 | 7 << 11
+    commit(partition, 0, 4, 1)
+    assert partition.counters.overflow == 2
     assert partition.transit[0].flops() == 0x8000 | 7 << 11
 
 
@@ -126,19 +140,17 @@ def place(fields):
 
 
 def test_t_rows_layout():
-    state = LoopState(taps=[1, -2, 3, 4] + [0] * 6, wp_last=21, age=513, epoch_last=1, tsc_last=0, rtog_last=1,
-                      longest_m1=5, ref=0x5A3, sum=-3, count=0x82, ref_ok=1)
+    state = LoopState(taps=[1, -2, 3, 4] + [0] * 6, wp_last=21, age=513, longest_m1=5, ref=0x5A3, sum=-3,
+                      count=0x82, ref_ok=1)
     t0, t1 = state.t_rows()
-    assert t0 == place([(0, 16, 1), (16, 16, 0xFFFE), (32, 5, 21), (37, 10, 513), (47, 1, 1), (48, 1, 0),
-                        (49, 1, 1), (50, 3, 5)])
+    assert t0 == place([(0, 16, 1), (16, 16, 0xFFFE), (32, 5, 21), (37, 10, 513), (47, 3, 0), (50, 3, 5)])
     assert t1 == place([(0, 16, 3), (16, 11, 0x5A3), (27, 19, (1 << 19) - 3), (46, 8, 0x82), (54, 1, 1)])
 
 
 def test_t_rows_leave_top_bits_zero():
-    state = LoopState(taps=[-1] * 10, wp_last=31, age=1023, epoch_last=1, tsc_last=1, rtog_last=1,
-                      longest_m1=7, ref=0x7FF, sum=-1, count=255, ref_ok=1)
+    state = LoopState(taps=[-1] * 10, wp_last=31, age=1023, longest_m1=7, ref=0x7FF, sum=-1, count=255, ref_ok=1)
     t0, t1 = state.t_rows()
-    assert t0 == (1 << 53) - 1
+    assert t0 == (1 << 53) - 1 - (7 << 47)
     assert t1 == (1 << 55) - 1
 
 
@@ -162,8 +174,8 @@ def test_longest_packet_is_kept_at_the_visits_that_see_a_commit():
 
 def test_longest_packet_taken_anew_at_a_reference_event():
     state = LoopState(longest_m1=7, wp_last=4)
-    assert visit(state, write_pointer=5, transit=Transit(rtog=1, length=2)).longest_m1 == 1
-    assert visit(state, write_pointer=4, epoch=1).longest_m1 == 0
+    assert visit(state, write_pointer=5, transit=Transit(restart=1, length=2)).longest_m1 == 1
+    assert visit(state, write_pointer=4, transit=Transit(restart=1)).longest_m1 == 0
 
 
 def test_age_counts_visits_without_commit_and_saturates():
@@ -224,15 +236,15 @@ def test_deviation_not_used_without_reference():
 
 # reference acquisition
 
-def acquire(transits, state=None, epoch=0):
+def acquire(transits, state=None, restart=0):
+    # one sample a visit, restart pending at the first
     state = state or LoopState()
-    tsc = state.tsc_last
     outputs = []
     for tr in transits:
-        tsc ^= 1
         write_pointer = (state.wp_last + 1) % 32
-        state = visit(state, 16, write_pointer, Transit(tsc=tsc, tr=tr & 0x7FF, length=1), epoch)
+        state = visit(state, 16, write_pointer, Transit(restart=restart, sample=1, tr=tr & 0x7FF, length=1))
         outputs.append(state.output)
+        restart = 0
     return state, outputs
 
 
@@ -263,7 +275,7 @@ def test_sum_holds_the_widest_acquisition():
 
 def test_visit_without_new_sample_keeps_count():
     state, _ = acquire([500] * 10)
-    again = visit(state, 16, state.wp_last, Transit(tsc=state.tsc_last, tr=900))
+    again = visit(state, 16, state.wp_last, Transit(tr=900))
     assert (again.count, again.sum, again.ref) == (10, 0, 500)
 
 
@@ -275,32 +287,32 @@ def test_deviation_used_once_reference_taken():
     assert state.ref == 1000 and state.ref_ok
 
 
-def test_epoch_toggle_restarts_acquisition_with_same_visit_sample():
+def test_restart_restarts_acquisition_with_same_visit_sample():
     state, _ = acquire([1000] * 256)
-    state, outputs = acquire([1500], state, epoch=1)
+    state, outputs = acquire([1500], state, restart=1)
     assert outputs == [-4]
-    assert (state.ref_ok, state.count, state.ref, state.epoch_last) == (0, 1, 1500, 1)
+    assert (state.ref_ok, state.count, state.ref) == (0, 1, 1500)
 
 
-def test_epoch_toggle_without_sample_clears_reference():
+def test_restart_without_sample_clears_reference():
     state, _ = acquire([1000] * 256)
-    state = visit(state, 16, state.wp_last, Transit(tsc=state.tsc_last, tr=1000), epoch=1)
+    state = visit(state, 16, state.wp_last, Transit(restart=1, tr=1000))
     assert (state.ref_ok, state.count, state.ref) == (0, 0, 1000)
 
 
 def test_event_during_acquisition_starts_it_again():
     state, _ = acquire([700] * 10)
-    state = visit(state, 16, state.wp_last, Transit(tsc=state.tsc_last, tr=700), epoch=1)
+    state = visit(state, 16, state.wp_last, Transit(restart=1, tr=700))
     assert (state.ref_ok, state.count, state.sum) == (0, 0, 0)
-    state, _ = acquire([1200], state, epoch=1)
+    state, _ = acquire([1200], state)
     assert (state.count, state.ref) == (1, 1200)
 
 
 def test_sequence_restart_restarts_acquisition():
     state, _ = acquire([1000] * 256)
-    transit = Transit(rtog=1, tsc=state.tsc_last ^ 1, tr=1900, length=1)
+    transit = Transit(restart=1, sample=1, tr=1900, length=1)
     state = visit(state, 16, state.wp_last + 1, transit)
-    assert (state.ref_ok, state.count, state.ref, state.rtog_last, state.output) == (0, 1, 1900, 1, -4)
+    assert (state.ref_ok, state.count, state.ref, state.output) == (0, 1, 1900, -4)
 
 
 def test_rail_restarts_acquisition():
@@ -319,6 +331,66 @@ def test_rail_without_sample_clears_reference():
     state = LoopState(ref=0, ref_ok=1)
     state = visit(state, 16, 1, Transit(tr=600, length=1))
     assert (state.ref_ok, state.count, state.output) == (0, 0, -4)
+
+
+# several events between two visits
+
+def referenced_partition():
+    partition = Partition(Settings(taps=4))
+    partition.loops[0] = LoopState(run=1, ref_ok=1, ref=100)
+    return partition
+
+
+def test_two_ref_restart_writes_between_two_visits_restart_the_reference():
+    partition = referenced_partition()
+    partition.write(REF_RESTART, 0)
+    partition.write(REF_RESTART, 0)
+    partition.visit(0)
+    assert (partition.loops[0].ref_ok, partition.loops[0].run) == (0, 0)
+
+
+def test_two_dropped_packets_between_two_visits_restart_the_reference():
+    partition = referenced_partition()
+    commit(partition, 0, 0, 8)
+    commit(partition, 0, 1, 8)
+    commit(partition, 0, 2, 1)
+    commit(partition, 0, 3, 1)
+    assert partition.counters.overflow == 2
+    partition.visit(0)
+    assert partition.loops[0].ref_ok == 0
+
+
+def test_two_sequence_restarts_between_two_visits_restart_the_reference():
+    partition = referenced_partition()
+    commit(partition, 0, 10, 1)
+    commit(partition, 0, 30, 1)
+    commit(partition, 0, 50, 1)
+    partition.visit(0)
+    assert partition.loops[0].ref_ok == 0
+
+
+def test_two_samples_between_two_visits_give_one_sample_of_the_latest_packet():
+    partition = Partition(Settings(taps=4))
+    commit(partition, 0, 0, 1, rtp_ts=0, arr_ts=1000 << 5, ts_valid=1)
+    commit(partition, 0, 1, 1, rtp_ts=0, arr_ts=1010 << 5, ts_valid=1)
+    partition.visit(0)
+    assert (partition.loops[0].count, partition.loops[0].ref) == (1, 1010)
+    partition.visit(0)
+    assert partition.loops[0].count == 1
+
+
+def test_two_packets_a_visit_take_the_reference_at_the_256th_visit():
+    partition = Partition(Settings(taps=4))
+    queue = partition.queues[0]
+    for n in range(256):
+        assert partition.loops[0].ref_ok == 0
+        for k in range(2):
+            commit(partition, 0, 2 * n + k, 1, rtp_ts=0, arr_ts=(1000 + n % 2) << 5, ts_valid=1)
+        partition.visit(0)
+        # the test drains the queue, so that no packet is dropped
+        queue.read, queue.half = queue.write, 0
+    assert partition.counters.overflow == 0
+    assert (partition.loops[0].ref_ok, partition.loops[0].ref) == (1, 1000)
 
 
 # start and running
@@ -347,7 +419,7 @@ def test_no_start_without_reference_or_with_empty_queue():
 
 def test_start_on_the_visit_that_takes_the_reference():
     state, _ = acquire([1000] * 255)
-    transit = Transit(tsc=state.tsc_last ^ 1, tr=1000, length=1)
+    transit = Transit(sample=1, tr=1000, length=1)
     started = visit(state, 18, state.wp_last + 1, transit)
     assert (started.ref_ok, started.run, started.output) == (1, 1, 0)
 
@@ -367,9 +439,7 @@ def test_running_tributary_stays_with_large_error():
 
 
 def test_event_sends_running_tributary_back_to_wait():
-    state = visit(LoopState(run=1, ref_ok=1, ref=100, integral=640), 20, 0, Transit(tr=100), epoch=1)
-    assert (state.run, state.ref_ok, state.integral) == (0, 0, 640)
-    state = visit(LoopState(run=1, ref_ok=1, ref=100, integral=640), 20, 0, Transit(tr=100, rtog=1))
+    state = visit(LoopState(run=1, ref_ok=1, ref=100, integral=640), 20, 0, Transit(tr=100, restart=1))
     assert (state.run, state.ref_ok, state.integral) == (0, 0, 640)
     state = visit(LoopState(run=1, ref_ok=1, ref=100, integral=640), 20, 0, Transit(tr=100 + 600))
     assert (state.run, state.ref_ok, state.integral) == (0, 0, 640)
