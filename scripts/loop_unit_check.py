@@ -169,10 +169,10 @@ for p in lines['P']:
 for t, lst in commits.items():
     if cursor[t] != len(lst):
         fail(f'trib {t}: {len(lst) - cursor[t]} commits match no packet')
-for e in lines['E']:
-    events.append((int(e[0]) - 1, 1, ('E',)))
 for g in lines['G']:
-    if int(g[1], 16) != 0x0A:
+    if int(g[1], 16) == 0x0A:
+        events.append((int(g[0]) + 1, 1, ('E',)))
+    else:
         events.append((int(g[0]) + 1, 1, ('G', int(g[1], 16), int(g[2], 16))))
         warm_up = max(warm_up, int(g[0]) + 4 * 128 + 24)
 events.sort(key=lambda e: (e[0], e[1]))
@@ -183,6 +183,8 @@ stats = Counter()
 k = 0
 since = Counter()
 dropped = Counter()
+samples = Counter()
+restarts = Counter()
 
 # A pop reads the tributary's pointers at its pop edge and moves the read
 # pointer two edges later, which the fill sees from the edge after. A pop
@@ -235,6 +237,8 @@ def apply_events(upto):
         if kind[0] == 'E':
             model.write(0x0A, 1)
             stats['reference restarts'] += 1
+            for trib in range(64):
+                restarts[trib] += 1
         elif kind[0] == 'G':
             model.write(kind[1], kind[2])
         else:
@@ -244,6 +248,7 @@ def apply_events(upto):
                 fail(f'packet trib {pt} seq {seq}: rtl committed {committed}, model {ok}')
             stats['packets committed' if ok else 'packets not committed'] += 1
             since[pt] += bool(ok)
+            samples[pt] += bool(ok) and bool(tsv)
             dropped[pt] += not ok and not err
         k += 1
 
@@ -299,12 +304,12 @@ for i in range(n):
     if (value(v[5], 16), value(v[6], 16)) != (t0, t1):
         fail(f'visit {i} trib {t} edge {ev}: T rows {v[5]} {v[6]}, model {t0:016x} {t1:016x}')
     before = state
-    rtog_toggled = transit.rtog != before.rtog_last
+    restart_taken = transit.restart
     new = (queue.write - before.wp_last) % 32
     age = min(before.age + 1, 1023)
     interval = (before.longest_m1 + 1) * (40 if settings.is_t1(t) else 32)
     stuck = (before.ref_ok and not before.run and queue.fill() == 0 and not new and before.output > 16
-             and age < interval and not rtog_toggled and settings.epoch == before.epoch_last)
+             and age < interval and not restart_taken)
     s0, s1 = model.visit(t)
     after = model.loops[t]
     if after.taps[0] != x:
@@ -330,15 +335,23 @@ for i in range(n):
         stats['age saturated'] += 1
     if new and after.longest_m1 > transit.length - 1:
         stats['longest kept above the last packet'] += 1
-    if new and after.longest_m1 > before.longest_m1 and not rtog_toggled:
+    if new and after.longest_m1 > before.longest_m1 and not restart_taken:
         stats['longest raised'] += 1
     if before.longest_m1 and after.longest_m1 < before.longest_m1:
         stats['longest cleared at a reference event'] += 1
-    if dropped[t] and rtog_toggled:
-        stats['visits after a dropped packet, rtog toggled'] += 1
+    if dropped[t] and restart_taken:
+        stats['visits after a dropped packet, restart taken'] += 1
         if new:
             stats['visits after a dropped packet and a commit'] += 1
+    if dropped[t] >= 2:
+        stats['visits after two or more dropped packets'] += 1
     dropped[t] = 0
+    if restarts[t] >= 2:
+        stats['visits after two or more reference restarts'] += 1
+    restarts[t] = 0
+    if samples[t] >= 2:
+        stats['visits after two or more samples'] += 1
+    samples[t] = 0
     if stuck:
         stats['stuck rule, ' + ('T1' if settings.is_t1(t) else 'E1')] += 1
     if after.run and after.integral != before.integral:

@@ -32,15 +32,11 @@ module loop_unit_tb;
   int rounds = 20000;
   int fs = -1, kp = -1, ki = -1;
   int seed = 1;
-  logic epoch_seen = 0;
   logic ready_seen = 1;
 
   // log, sampled at each edge before the update
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
-    epoch_seen <= dut.epoch;
-    if (rst_n && dut.epoch !== epoch_seen)
-      $fdisplay(fd, "E %0d", edge_count);
     if (dut.u_sequencer.visit_valid)
       $fdisplay(fd, "A %0d %0d", edge_count, dut.u_sequencer.visit_trib);
     if (dut.u_sequencer.stage_valid[2])
@@ -240,6 +236,8 @@ module loop_unit_tb;
       current_round = round;
       for (int t = 0; t < ACTIVE; t++) source(t, round);
       if (round == ref_round_1 || round == ref_round_2) cfg_wr(8'h0A, 32'h1);
+      // a second restart within the same visit interval
+      if (round == ref_round_2) cfg_wr(8'h0A, 32'h1);
       while (edge_count - start < 128) tick();
     end
     $fclose(fd);

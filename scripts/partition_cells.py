@@ -34,6 +34,7 @@ RULES = [
     (r"u_phase\.(deviation_wide|deviation_pending|deviation_valid)$", None, "transit flops", "transit flops"),
     (r"(ingress_rtp_ts|ingress_arr_ts)$", None, "transit flops", "transit flops"),
     (r"u_buffer\.g_ingress_state\[\d+\]\.restart_toggle_q$", None, "transit flops", "transit flops"),
+    (r"u_phase\.(restart_pending|sample_pending)$", None, "transit flops", "transit flops"),
 
     (r"u_phase\.visit_write_ptr$", None, "length and age", "length and age"),
     (r"u_filter\.(age_2|length_mean_2|longest_2)$", None, "length and age", "length and age"),
