@@ -42,7 +42,10 @@ module loop_sequencer #(
   logic                     tap_write;
   logic [5:0]               tap_address;
   logic [54:0]              t1_wdata;
+  // bits 47 to 49 of T0 are unused and written as zero
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [52:0]              t0_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [127:0]             tap_wdata;
   logic [127:0]             tap_rdata;
   logic                     tap_wdata_load;
@@ -129,7 +132,7 @@ module loop_sequencer #(
     end
   end
 
-  assign tap_wdata = {9'd0, t1_wdata, 11'd0, t0_wdata};
+  assign tap_wdata = {9'd0, t1_wdata, 11'd0, t0_wdata[52:50], 3'd0, t0_wdata[46:0]};
 
   assign t0_row = tap_rdata[63:0];
   assign t1_row = tap_rdata[127:64];
