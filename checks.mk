@@ -269,13 +269,12 @@ check-loop-latency: $(CHECKS)/reset/sim.log
 # Release 2.1 adds two cases that keep words owed at the visits: egress
 # holds within every source's headroom with one hold past it, and FILL_SHIFT 7 with a hold long enough for the credits to saturate x.
 # Each fails when too few of its visits cover what it is for.
-# LOOP_RELEASE picks the RTL, LOOP_MODEL the model's loop and LOOP_CASES
-# the cases, so that a release's cases can run on the other. Release 2.0's
-# RTL comes from release 2.1's commit (make loop-unit-20).
+# LOOP_MODEL picks the model's loop and LOOP_CASES the cases. Release 2.0's
+# RTL against its model (make loop-unit-20) runs at commit 171e69c, before
+# the pending flags.
 LOOP_UNIT := $(CHECKS)/loop_unit
 LOOP_RELEASE ?= 2.1
 LOOP_MODEL ?= $(LOOP_RELEASE)
-LOOP_CASES_2.0 := base
 LOOP_CASES_2.1 := base held saturate
 LOOP_CASES ?= $(LOOP_CASES_$(LOOP_RELEASE))
 
@@ -288,17 +287,9 @@ loop_floors_held := --min-visits 1200000 --min-owed 40000 --min-queued 2000 --mi
 loop_floors_saturate := --min-visits 600000 --min-owed 200000 --min-queued 50 --min-saturated 40000
 
 loop_sources_2.1 = $(abspath $(PART_RTL))
-loop_sources_2.0 = $(sort $(wildcard $(abspath $(RELEASE21))/rtl/common/*.sv)) \
-	$(sort $(wildcard $(abspath $(RELEASE21))/rtl/part/*.sv))
-
-.PHONY: loop-unit-20
 
 loop-unit:
-	$(if $(filter 2.0,$(LOOP_RELEASE)),$(MAKE) --no-print-directory $(BUILD)/release21.tree)
 	$(MAKE) --no-print-directory loop-unit-cases
-
-loop-unit-20:
-	$(MAKE) --no-print-directory loop-unit LOOP_RELEASE=2.0
 
 loop-unit-cases:
 	@status=0; \

@@ -271,9 +271,10 @@ of this tree on release 2.1's base, `eco/rel21.patch` on release 2.0's
 sources, into `build/desync_part_eco`), `make eco-picture`,
 `make bench-release21` (the runs that release 2.0 misses,
 `tb/release21_runs.txt`), `make hold-probe` (how often the pacer
-has no room in the loop runs), `make loop-unit` (release 2.1's RTL against
+has no room in the loop runs), `make loop-unit` (the partition's RTL against
 the model's visit on every visit, with the pacer held and at `FILL_SHIFT`
-7; `make loop-unit-20` for release 2.0's RTL), `make release-table` (the
+7; release 2.0's RTL against its model, `make loop-unit-20`, runs at commit
+`171e69c`, before the pending flags), `make release-table` (the
 table above and the figures of the integration notes, from the last runs;
 `make release-table21` for release 2.1's),
 `make clock-arrivals` (the earliest and latest
