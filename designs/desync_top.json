@@ -85,11 +85,11 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core +then=reset_axi,references",
-      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reset_xfer +then=tributaries",
+      "+test=reset_all +then=ref_samples +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_xfer +then=tributaries,aresetn_cut",
       "+test=errors +then=buffers",
       "+test=egress +then=flowtable",
-      "+test=snapshot +then=multi_commit",
+      "+test=snapshot +then=multi_commit,ref_events",
       "+test=grants +then=egress_hold,gap_hold",
       "+test=cold_start +seeds=1,2,3",
       "+test=loop_gap +seeds=1,2,3",

@@ -4812,6 +4812,308 @@ module desync_tb;
     end
   endtask
 
+  // Reference events that meet between two visits. The tributaries run on a
+  // slow NCO with a full queue, so that only a reference event makes them wait,
+  // and two events must act as one: two REF_RESTART writes to partition 0, two
+  // dropped packets in partition 1 and two sequence restarts in partition 2.
+  // The two writes reach the partition about 16 cycles apart, and its locals
+  // are 32 cycles apart in the visit order, so at most one is visited between
+  // them. Each pair of packets goes out in one burst, 200 cycles after the
+  // last pair, to locals whose visits then fall 40 cycles or more apart against
+  // the bursts, so a visit comes between the two commits for one of a group at
+  // most.
+  localparam logic [31:0] SLOW_T1 = 32'h0080_0000;
+
+  task automatic expect_running(int tribs[$], bit running, string when);
+    int chosen[4][$];
+    int rounds = 0;
+    int trib;
+    foreach (tribs[i])
+      chosen[tribs[i] / 64].push_back(tribs[i]);
+    foreach (chosen[p])
+      if (chosen[p].size() > rounds)
+        rounds = chosen[p].size();
+    for (int round = 0; round < rounds; round++) begin
+      for (int p = 0; p < 4; p++)
+        snap_trib[p] = round < chosen[p].size() ? chosen[p][round] % 64 : -1;
+      snapshot_round(1'b1);
+      for (int p = 0; p < 4; p++) begin
+        if (snap_trib[p] < 0)
+          continue;
+        trib = 64 * p + snap_trib[p];
+        if (snap_result[p].s0_a[63] != running || snap_result[p].s0_b[63] != running)
+          fail($sformatf("tributary %0d %s: run bits %0d and %0d at visits %0d and %0d, %0d expected", trib, when,
+                         snap_result[p].s0_a[63], snap_result[p].s0_b[63], snap_result[p].round_a, snap_result[p].round_b, running));
+      end
+    end
+    for (int p = 0; p < 4; p++)
+      snap_trib[p] = -1;
+  endtask
+
+  task automatic test_ref_events();
+    int restarted[$] = '{0, 16, 32, 48};
+    int dropped[$] = '{66, 124, 118};
+    int renumbered[$] = '{130, 188, 182};
+    int tribs[$];
+    int alloc = 0;
+    int sequence_number;
+    logic [31:0] overflow_before;
+    logic [31:0] value;
+    longint start;
+    bit ok;
+    watchdog_end = $realtime + 1ms;
+    tribs = {restarted, dropped, renumbered};
+    bring_up(tribs, 1'b1);
+    foreach (tribs[i])
+      traced[tribs[i]] = 1'b1;
+
+    // a word every 32 visits, and a first packet of 8 slots
+    for (int p = 0; p < 3; p++)
+      write_partition(p, NOM_T1, SLOW_T1);
+    send_map(1'b1, 16, 40, 300, 1'b1, ok);
+    clocks(16);
+    foreach (tribs[i]) begin
+      plan_ces(tribs[i], 8, FATE_DELIVER);
+      if (plan.size() == 5 || i == tribs.size() - 1) begin
+        send_burst(alloc, 1'b1);
+        alloc++;
+      end
+    end
+    // Two slots more leave fewer than 8 free. They follow two visits later,
+    // since a visit takes the longest packet from the last commit only.
+    clocks(128 * 2);
+    foreach (dropped[i]) begin
+      plan_ces(dropped[i], 1, FATE_DELIVER);
+      plan_ces(dropped[i], 1, FATE_DELIVER);
+    end
+    send_burst(alloc, 1'b1);
+    alloc++;
+    clocks(128 * 4);
+    expect_running(tribs, 1'b1, "with its queue full");
+    read_register(partition_address(1, OVERFLOW), overflow_before);
+
+    // dropped pairs
+    start = cycle;
+    foreach (dropped[k]) begin
+      while (cycle < start + 200 * k)
+        @(posedge clk);
+      plan_ces(dropped[k], 8, FATE_DROP);
+      plan_ces(dropped[k], 8, FATE_DROP);
+      send_burst(alloc, 1'b1);
+      alloc++;
+    end
+
+    // restart pairs, each packet 16 numbers on
+    start = cycle;
+    foreach (renumbered[k]) begin
+      while (cycle < start + 200 * k)
+        @(posedge clk);
+      sequence_number = (seq_send[renumbered[k]] + 16) & 16'hFFFF;
+      plan_ces(renumbered[k], 1, FATE_DELIVER, sequence_number);
+      plan_ces(renumbered[k], 1, FATE_DELIVER, (sequence_number + 16) & 16'hFFFF);
+      send_burst(alloc, 1'b1);
+      alloc++;
+    end
+
+    // REF_RESTART pair
+    start = cycle;
+    write_partition(0, REF_RESTART, 32'd1);
+    write_partition(0, REF_RESTART, 32'd1);
+    $display("REF_RESTART written twice in %0d cycles", cycle - start);
+    clocks(128 * 2);
+
+    read_register(partition_address(1, OVERFLOW), value);
+    if (value != overflow_before + 2 * dropped.size())
+      fail($sformatf("partition 1 OVERFLOW reads %0d after %0d packets dropped, %0d before", value, 2 * dropped.size(), overflow_before));
+    expect_register(partition_address(2, OVERFLOW), 32'd0, "partition 2 OVERFLOW after sequence restarts");
+    expect_running(restarted, 1'b0, "after two REF_RESTART writes 16 cycles apart");
+    expect_running(dropped, 1'b0, "after two packets dropped between two visits");
+    expect_running(renumbered, 1'b0, "after two sequence restarts between two visits");
+  endtask
+
+  // Reference samples of E1 tributaries at the reset gains and coefficients,
+  // two of which take one single-slot packet in each burst and two of which
+  // take two, back to back, which commit about 4 cycles apart. Every visit
+  // that finds new packets with timestamps takes one sample, and bursts come
+  // 4.5 visits apart, so each tributary has its reference at the visit after
+  // its 256th burst. It runs at that visit, since with FILL_SHIFT 0,
+  // FILL_TARGET 0 and at most 4 words queued its y is floor(sum of the taps'
+  // fills / 8) - 1 = -1, and its words play in that round. The bound allows
+  // one round more. The paired locals are 8 apart, and the bursts move by 64
+  // cycles a round against the visits, so a visit comes between the two
+  // commits for one of them at most.
+  localparam int SAMPLE_SPACING = 576;
+
+  task automatic test_ref_samples();
+    int single[$] = '{133, 165};
+    int paired[$] = '{141, 149};
+    int tribs[$];
+    int first_round[int];
+    logic [63:0] types = '1;
+    longint start;
+    int alloc = 0;
+    bit ok;
+    tribs = {single, paired};
+    watchdog_end = $realtime + 1ms + (REFERENCE_PACKETS + 1) * SAMPLE_SPACING * period_ns * 1.2ns;
+    start_up();
+    program_tribs(tribs);
+
+    // the four take a word at every visit, the rest of the partition is T1 and stopped
+    foreach (tribs[i])
+      types[tribs[i] % 64] = 1'b0;
+    write_partition(2, TYPE_LO, types[31:0]);
+    write_partition(2, TYPE_HI, types[63:32]);
+    write_partition(2, NOM_T1, 32'd0);
+    write_partition(2, NOM_E1, 32'h0FFF_FFFF);
+    write_partition(2, FILL_TARGET, 32'd0);
+    write_partition(2, FILL_SHIFT, 32'd0);
+    foreach (tribs[i]) begin
+      traced[tribs[i]] = 1'b1;
+      trace[tribs[i]].delete();
+      first_round[tribs[i]] = -1;
+    end
+    send_map(1'b0, 16, 40, 300, 1'b1, ok);
+    clocks(16);
+
+    for (int round = 1; round <= REFERENCE_PACKETS + 1; round++) begin
+      start = cycle;
+      foreach (single[i])
+        plan_ces(single[i], 1, FATE_DELIVER);
+      foreach (paired[i]) begin
+        plan_ces(paired[i], 1, FATE_DELIVER);
+        plan_ces(paired[i], 1, FATE_DELIVER);
+      end
+      send_burst(alloc, 1'b0);
+      alloc = (alloc + 1) % 16;
+      while (cycle < start + SAMPLE_SPACING)
+        @(posedge clk);
+      foreach (tribs[i])
+        if (first_round[tribs[i]] < 0)
+          foreach (trace[tribs[i]][k])
+            if (trace[tribs[i]][k] >= 0)
+              first_round[tribs[i]] = round;
+    end
+
+    foreach (tribs[i]) begin
+      $display("tributary %0d, %0d packets a burst: first data in round %0d", tribs[i], i < single.size() ? 1 : 2, first_round[tribs[i]]);
+      if (first_round[tribs[i]] < 0)
+        fail($sformatf("tributary %0d with %0d packets a burst played no data in %0d bursts", tribs[i], i < single.size() ? 1 : 2,
+                       REFERENCE_PACKETS + 1));
+      else if (i < single.size() && first_round[tribs[i]] < REFERENCE_PACKETS)
+        fail($sformatf("tributary %0d played data in round %0d, before its 256th sample", tribs[i], first_round[tribs[i]]));
+      traced[tribs[i]] = 1'b0;
+      trace[tribs[i]].delete();
+      trace_cycle[tribs[i]].delete();
+    end
+  endtask
+
+  // Accesses that aresetn cuts off before their handshake. The valids rise in
+  // an aclk cycle in which the slave is idle, aresetn falls just after the
+  // edge that ends it and holds for 8 to 11 cycles, and the valids fall with
+  // it. Neither the register nor the flow table may see the access.
+  task automatic cut_access(logic [15:0] address, logic [31:0] data, bit write, int length, output bit handshake);
+    while (axi_busy)
+      @(posedge aclk);
+    axi_busy = 1'b1;
+    @(posedge aclk);
+    @(negedge clk);
+    if (write) begin
+      axil_awaddr = address;
+      axil_awvalid = 1'b1;
+      axil_wdata = data;
+      axil_wstrb = 4'hF;
+      axil_wvalid = 1'b1;
+    end else begin
+      axil_araddr = address;
+      axil_arvalid = 1'b1;
+    end
+    // readies as the edge that ends the cycle sees them
+    @(negedge clk);
+    handshake = write ? (axil_awready || axil_wready) : axil_arready;
+    @(posedge aclk);
+    @(negedge clk);
+    aresetn = 1'b0;
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    repeat (length) @(posedge aclk);
+    @(negedge clk);
+    aresetn = 1'b1;
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic test_aresetn_cut();
+    string names[4] = '{"MAP_DELAY write", "flow row write", "FILL_TARGET write", "flow row read"};
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    int row;
+    int partition;
+    int gaps;
+    int cut = 0;
+    int taken = 0;
+    int wrong[4] = '{0, 0, 0, 0};
+    bit handshake;
+    bit effect;
+    watchdog_end = $realtime + 1ms;
+    start_up();
+    for (int length = 8; length <= 11; length++)
+      for (int k = 0; k < 3; k++)
+        for (int kind = 0; kind < 4; kind++) begin
+          row = 40 + 12 * (length - 8) + 4 * k + kind;
+          partition = (length + k) % 4;
+          case (kind)
+            0: begin
+              address = REG_MAP_DELAY;
+              old_value = 32'h0000_0A00 + 32'(16 * length + k);
+              new_value = old_value ^ 32'h0000_5000;
+            end
+            1, 3: begin
+              address = flow_address(row);
+              old_value = flow_row(16'h2200 + 16'(row), row);
+              new_value = flow_row(16'h3300 + 16'(row), row ^ 1);
+            end
+            default: begin
+              address = partition_address(partition, FILL_TARGET);
+              old_value = 32'(20 + length + k);
+              new_value = 32'(40 + length + k);
+            end
+          endcase
+          if (kind == 2)
+            write_partition(partition, FILL_TARGET, old_value);
+          else
+            write_register(address, old_value);
+          clocks(8);
+          gaps = ready_gaps.size();
+          cut_access(address, new_value, kind != 3, length, handshake);
+          clocks(48);
+          if (handshake)
+            taken++;
+          else
+            cut++;
+          effect = 1'b0;
+          if (ready_gaps.size() > gaps + int'(handshake && kind != 0 && kind != 2)) begin
+            effect = 1'b1;
+            fail($sformatf("%s to %h cut by aresetn of %0d cycles before its handshake: xgem_ready low in %0d cycles", names[kind], address,
+                           length, ready_gaps.size() - gaps));
+          end
+          read_register(address, value);
+          if (value != old_value && (!handshake || value != new_value)) begin
+            effect = 1'b1;
+            fail($sformatf("%s to %h cut by aresetn of %0d cycles before its handshake: reads %h, %h before", names[kind], address, length,
+                           value, old_value));
+          end
+          if (effect)
+            wrong[kind]++;
+        end
+    $display("accesses cut by aresetn: %0d before the handshake, %0d taken in their first cycle", cut, taken);
+    foreach (wrong[kind])
+      $display("%s: %0d of 12 cut accesses took effect", names[kind], wrong[kind]);
+    if (cut == 0)
+      fail("every access was taken in its first cycle, so none was cut before its handshake");
+  endtask
+
   // Every run has its own process, which waits for the dispatcher to start it.
   // The simulator inlines every task into the process that calls it, so a single
   // process calling all runs compiles into a few functions too large to build fast.
@@ -4820,7 +5122,8 @@ module desync_tb;
     RUN_NONE, RUN_WORKLOAD, RUN_RESET_CORE, RUN_RESET_AXI, RUN_RESET_REF,
     RUN_RESET_ALL, RUN_RESET_XFER, RUN_ERRORS, RUN_BUFFERS, RUN_EGRESS,
     RUN_FLOWTABLE, RUN_SNAPSHOT, RUN_GRANTS, RUN_COLD_START, RUN_LOOP_GAP,
-    RUN_HEAD_WORD, RUN_MULTI_COMMIT, RUN_TRIBUTARIES
+    RUN_HEAD_WORD, RUN_MULTI_COMMIT, RUN_TRIBUTARIES, RUN_REF_EVENTS, RUN_REF_SAMPLES,
+    RUN_ARESETN_CUT
   } run_kind;
   run_kind active_run = RUN_NONE;
 
@@ -4842,6 +5145,9 @@ module desync_tb;
   initial forever begin wait (active_run == RUN_HEAD_WORD); test_head_word(); active_run = RUN_NONE; end
   initial forever begin wait (active_run == RUN_MULTI_COMMIT); test_multi_commit(); active_run = RUN_NONE; end
   initial forever begin wait (active_run == RUN_TRIBUTARIES); test_tributaries(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_REF_EVENTS); test_ref_events(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_REF_SAMPLES); test_ref_samples(); active_run = RUN_NONE; end
+  initial forever begin wait (active_run == RUN_ARESETN_CUT); test_aresetn_cut(); active_run = RUN_NONE; end
 
   task automatic run_test(string name);
     case (name)
@@ -4863,6 +5169,9 @@ module desync_tb;
       "head_word": active_run = RUN_HEAD_WORD;
       "multi_commit": active_run = RUN_MULTI_COMMIT;
       "tributaries": active_run = RUN_TRIBUTARIES;
+      "ref_events": active_run = RUN_REF_EVENTS;
+      "ref_samples": active_run = RUN_REF_SAMPLES;
+      "aresetn_cut": active_run = RUN_ARESETN_CUT;
       "egress_hold": active_hold = HOLD_EGRESS;
       "gap_hold": active_hold = HOLD_GAP;
       default: begin
