@@ -3066,7 +3066,7 @@ module desync_tb;
       check_rule(0);
     end
 
-    // a new epoch drops every reference
+    // a REF_RESTART write drops every reference
     write_all_partitions(REF_RESTART, 32'h1);
     clocks(200);
     for (int p = 0; p < 4; p++)
@@ -3994,7 +3994,7 @@ module desync_tb;
   // A gap that empties a queue, then ref_rst_n alone in mid-traffic. Every source
   // starts as in the cold start; the first of each partition stops for 160 visits.
   // In the model a tributary runs again 480 to 680 visits after its packets resume,
-  // and 1360 to 1520 visits after a new reference epoch.
+  // and 1360 to 1520 visits after the REF_RESTART write of the top.
   localparam int GAP_START_VISITS = 1700;
   localparam int GAP_RESUME_VISITS = 900;
   localparam int GAP_RESTART_VISITS = 1700;
