@@ -661,3 +661,71 @@ before the first trial.
        for the release commit 8dd7ad8 beside its release run, 56 of them
        the top's mutant check on the locked bench; with the mutant check
        left to ``make signoff`` (81a6183), 11 minutes (652 s), 13 of 13
+
+Release 3.1
+-----------
+
+Findings 45 to 48 came from simulation of release 3.0 at the top level's
+ports, and findings 49 and 50 from writing the tests for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - Reference events and samples were single bits that toggled and
+       were compared with a copy in the tributary's T0 row at its next
+       visit, so two between two visits cancelled: two ``REF_RESTART``
+       writes, two dropped packets or two sequence restarts left a
+       tributary on its old reference, and two packets a burst gave
+       almost no samples.
+     - serious
+     - Per-tributary pending flags, set by the event or the commit and
+       taken and cleared by the visit; the reference counts one sample a
+       visit (specification, Latency reference).
+     - ``+test=ref_events``, ``+test=ref_samples``; model tests of the
+       visit
+   * - 46
+     - A write or flow-table read that ``aresetn`` cut off before its
+       handshake still reached the core, since the slave's state machine
+       learns of the reset two cycles late.
+     - serious
+     - The slave passes an access on only once its handshakes are done.
+     - ``+test=aresetn_cut``
+   * - 47
+     - The XGEM and bandwidth-map ports were on the south edge, and the
+       floorplan check had been changed to pass them there.
+     - minor
+     - The ports lie on the west edge beside the grant map on Metal5,
+       their cells in a region east of it, and the check asks for the
+       west edge again (``runs/west_ports.rst``).
+     - ``make check-floorplan``
+   * - 48
+     - Two crossing waivers at the top named no destination, so they
+       would pass a later unsynchronized path from the reference
+       counter's binary count or from the ``ref_clk`` reset stage.
+     - minor
+     - Each names its synchronizer's first stage.
+     - The sign-off crossings check
+   * - 49
+     - L, the longest packet since the last reference event, is taken
+       from the latest packet that a visit finds, so a longer packet
+       committed before a shorter one between the same two visits is not
+       counted.
+     - minor
+     - Not mended in release 3.1, which takes no other change; listed
+       in the README.
+     - None; ``+test=ref_events`` spaces its packets two visits apart
+   * - 50
+     - The testbench holds every read to 7 ``aclk`` cycles, where the
+       interface manual allows one more when ``rst_n`` meets a flow-table
+       read and one more when a read meets the top's ``REF_RESTART``
+       writes.
+     - minor
+     - Not mended; no run meets either case, so no run fails on it.
+     - None
