@@ -79,14 +79,38 @@ module phase_detector (
   assign restart_set   = (restart_valid ? commit_select : 64'd0) | {64{ref_restart}};
   assign sample_set    = stamp_write ? commit_select : 64'd0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      restart_pending <= 64'd0;
-      sample_pending  <= 64'd0;
-    end else begin
-      restart_pending <= (restart_pending & ~visit_select) | restart_set;
-      sample_pending  <= (sample_pending & ~visit_select) | sample_set;
+  // flags of eight tributaries behind one clock gate
+  for (genvar g = 0; g < 8; g++) begin : g_pending
+    logic       pending_clk;
+    logic [7:0] visit_group;
+    logic [7:0] restart_group;
+    logic [7:0] sample_group;
+    logic [7:0] restart_q;
+    logic [7:0] sample_q;
+
+    assign visit_group   = visit_select[8*g +: 8];
+    assign restart_group = restart_set[8*g +: 8];
+    assign sample_group  = sample_set[8*g +: 8];
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n || |{visit_group, restart_group, sample_group}),
+      .scan_en(scan_en),
+      .gclk(pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      if (!rst_n) begin
+        restart_q <= 8'd0;
+        sample_q  <= 8'd0;
+      end else begin
+        restart_q <= (restart_q & ~visit_group) | restart_group;
+        sample_q  <= (sample_q & ~visit_group) | sample_group;
+      end
     end
+
+    assign restart_pending[8*g +: 8] = restart_q;
+    assign sample_pending[8*g +: 8]  = sample_q;
   end
 
   for (genvar t = 0; t < 64; t++) begin : g_transit
