@@ -1,7 +1,7 @@
 Chip-rule compliance of the routed layouts
 ==========================================
 
-The chip-rule script was run on the routed databases of both levels at commit ``8dd7ad8`` by ``make
+The chip-rule script was run on the routed databases of both levels at commit ``649e99b`` by ``make
 compliance``, which writes this record. Each level was checked with:
 
     python3 scripts/check_chip_rules.py --def build/desync_part/final/desync_part.def --report
@@ -16,12 +16,12 @@ compliance``, which writes this record. Each level was checked with:
      - Written
    * - ``desync_part``
      - ``build/desync_part/final/desync_part.def``
-     - ``1252a9139009``
-     - 2026-12-26 16:29 UTC
+     - ``074bc60c804d``
+     - 2026-12-27 05:23 UTC
    * - ``desync_top``
      - ``build/desync_top/final/desync_top.def``
-     - ``c25526692c11``
-     - 2026-12-26 16:31 UTC
+     - ``863c53fe4bf7``
+     - 2026-12-27 05:32 UTC
 
 Figures
 -------
@@ -64,9 +64,9 @@ Excerpt
 
 ::
 
-    design build/desync_part/final/desync_part.def: 71919 instances, 32993 nets
-    clock trunk nets: 575 (0 unrouted), tree depth clk 10
-    listed masters (six or more LEF pins): 39, instances: 14914
+    design build/desync_part/final/desync_part.def: 72843 instances, 34209 nets
+    clock trunk nets: 831 (0 unrouted), tree depth clk 14
+    listed masters (six or more LEF pins): 39, instances: 14960
     TM2.bR pairs checked among 0 TopMetal2 shapes: no qualifying pair
     ok   clock trunk um off Metal4 and Metal5: 0.0
     ok   unrouted clock trunk nets: 0
@@ -80,9 +80,9 @@ Excerpt
 
 ::
 
-    design build/desync_top/final/desync_top.def: 68081 instances, 15995 nets
-    clock trunk nets: 341 (0 unrouted), tree depth clk 20, aclk 15, ref_clk 2
-    listed masters (six or more LEF pins): 39, instances: 5519
+    design build/desync_top/final/desync_top.def: 68273 instances, 16084 nets
+    clock trunk nets: 354 (0 unrouted), tree depth clk 18, aclk 16, ref_clk 2
+    listed masters (six or more LEF pins): 39, instances: 5513
     TM2.bR pairs checked among 0 TopMetal2 shapes: no qualifying pair
     ok   clock trunk um off Metal4 and Metal5: 0.0
     ok   unrouted clock trunk nets: 0
