@@ -633,7 +633,7 @@ before the first trial.
        tree's noise.
      - minor
      - Insertion at most 3.6 ns (3.381 ns); skew at most 0.50 ns, missed
-       at 0.511 ns and listed (release30-skew).
+       at 0.511 ns in release 3.0 and met at 0.490 ns in release 3.1.
      - ``make check-clock``
    * - 42
      - A re-implemented top changes its Liberty, netlist, SPEF and GDS.
