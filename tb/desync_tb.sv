@@ -4565,6 +4565,29 @@ module desync_tb;
     check_top_counters();
     check_partition_counters();
 
+    // A local that its partition did not choose has had no packet since the core
+    // reset and more than 1,023 visits, so its age is at the cap. With the E1
+    // increment still at zero, FILL_TARGET 0 and an empty queue every sample is 0,
+    // and y is the age term alone, which steps by 4 LSB a visit at FILL_SHIFT 7.
+    write_all_partitions(FILL_TARGET, 0);
+    write_all_partitions(FILL_SHIFT, 7);
+    clocks(128 * 2);
+    for (int p = 0; p < 4; p++)
+      for (int t = 63; t >= 0; t--)
+        if (tributary_partition(t) != p)
+          snap_trib[p] = t;
+    snapshot_round(1'b1);
+    for (int p = 0; p < 4; p++) begin
+      if (snap_result[p].round_a < AGE_LIMIT - 1)
+        fail($sformatf("bench: partition %0d tributary %0d reached visit %0d only, before its age cap", p, snap_trib[p], snap_result[p].round_a));
+      else if (signed_y(p) != idle_term(snap_result[p].round_a, 1'b0, 7) || signed_y_b(p) != signed_y(p))
+        fail($sformatf("partition %0d tributary %0d: y %0d and %0d at visits %0d and %0d with no packet since the core reset, %0d expected at the age cap",
+                       p, snap_trib[p], signed_y(p), signed_y_b(p), snap_result[p].round_a, snap_result[p].round_b,
+                       idle_term(snap_result[p].round_a, 1'b0, 7)));
+      expect_no_credit(p);
+      check_rule(p, MODE_HELD);
+    end
+
     // A core reset while egress is held clears UNDERFLOW too
     foreach (tribs[i]) begin
       traced[tribs[i]] = 1'b0;
