@@ -4720,11 +4720,17 @@ module desync_tb;
     end
     clocks(128 * 16);
 
+    // A round is 18 visits, so a sample counted at every visit would take the
+    // reference in round 14. No word may play before the last round's packet.
     foreach (tribs[i]) begin
       ok = 1'b0;
       foreach (trace[tribs[i]][k])
-        if (trace[tribs[i]][k] >= 0)
+        if (trace[tribs[i]][k] >= 0 && !ok) begin
           ok = 1'b1;
+          if (trace_cycle[tribs[i]][k] < start)
+            fail($sformatf("tributary %0d played data at cycle %0d, before its packet of round %0d at cycle %0d", tribs[i],
+                           trace_cycle[tribs[i]][k], REFERENCE_PACKETS - 1, start));
+        end
       if (!ok)
         missing.push_back(tribs[i]);
       trace[tribs[i]].delete();
