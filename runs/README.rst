@@ -306,6 +306,38 @@ count of tracks over the adjusted capacity. Area is the outline.
      - 27 (23 edges short of tracks)
      - 0
      - 6.948
+   * - ``west_ports`` (top, t1 and t2, ports on the west edge placed freely, release 3.0's partition)
+     - global route failed (640 nets across 521 tracks out of the corridor)
+     -
+     -
+     -
+     - failed
+     -
+     - 6.948
+   * - ``west_ports`` (top, t4, ports on Metal5, their cells in a region east of the grant map)
+     - routed, routed repair; sign-off crossings, slack, electrical (17 of 19)
+     - +0.236
+     - 0.000
+     - +0.106
+     - 298 (195 edges)
+     - 0
+     - 6.948
+   * - ``release`` (partition, 649e99b, release 3.1, clean ``make signoff``)
+     - routed, whole sign-off with ``--record``, 29 of 29 passed
+     - +0.367
+     - 0.000
+     - +0.118
+     - 6 (all with free tracks)
+     - 0
+     - 1.417
+   * - ``release`` (top, 649e99b, release 3.1, clean ``make signoff``)
+     - routed, whole sign-off with ``--record``, 30 of 30 passed
+     - +0.270
+     - 0.000
+     - +0.078
+     - 412 (103 edges short of tracks)
+     - 0
+     - 6.948
 
 The placed figures rest on the partition's views written from its placed
 database, and on typical-only wire estimates before extraction, so they are
@@ -323,7 +355,9 @@ mutants), ``compliance`` (the chip-rule figures), ``eco_reset_values`` (the
 model's loop at the reset values that release 1.2 asks for),
 ``loop_model`` (release 2.0's loop against its acceptance matrix in the
 model, and release 1.1's), ``bench_loop`` (the testbench's loop runs at
-several seeds, and its list on release 1.1's RTL and 2.0's) and
+several seeds, and its list on release 1.1's RTL and 2.0's),
+``bench_release31`` (the runs that release 3.0 fails and release 3.1
+passes) and
 ``spare_cells`` (the spare cells' reach and count), ``bench_hold`` (how
 often the pacer has no room in the loop runs, the runs that release 2.0
 misses, and the loop unit bench on both releases).

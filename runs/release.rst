@@ -1,6 +1,172 @@
 Release runs
 ============
 
+Release 3.1: commit 649e99b
+---------------------------
+
+Release 3.1 mends four faults of release 3.0 and is laid out anew at both
+levels. Reference events and transit samples wait in per-tributary flags
+until the tributary's next visit, behind eight clock gates (design review,
+finding 45); the AXI4-Lite slave passes an access on only once its
+handshakes are done (finding 46); the XGEM and bandwidth-map ports lie on
+the west edge (finding 47, ``runs/west_ports.rst``); and the top's two
+crossing waivers name their synchronizers (finding 48). The testbench has
+three new runs, ``ref_events``, ``ref_samples`` and ``aresetn_cut``, each
+failing on release 3.0 and passing on release 3.1
+(``runs/bench_release31.rst``).
+
+``make signoff`` was run once in a clean clone of ``649e99b``, beside the
+locked limits, with an empty build folder and an empty HOME. It took
+93 minutes (5,551 s): both levels to GDS from the RTL (7 minutes), the
+sign-off command whole on the partition (21 minutes) and on the top (31
+minutes, its mutant check last), each with ``--record``, then the own
+checks (33 minutes, 15 of them the strict antenna check). An earlier
+release run of ``826d14b``, whose pending flags were not yet clock-gated,
+gave SIGNOFF PASS at both levels too and was stopped in its own checks;
+its partition's power breakdown is quoted below. A CI trial of
+``649e99b`` ran beside the release run. The
+final DEFs equal the working build's of the same commit byte for byte (MD5
+``2a67fa7335eb...`` and ``d5dc67018392...``).
+
+::
+
+   SIGNOFF PASS desync_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS desync_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The lock check passed at both levels. ``record`` is not applicable because
+each run wrote its figures to ``runs/signoff.csv``. The top's levels check
+read the partition's run of the same clone, and its power counts each
+partition at that run's 43.72 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (8dd7ad8)
+     - Release 3.1 (649e99b)
+   * - Workload power, partition / top
+     - 42.555 / 187.465 mW
+     - 43.720 / 192.334 mW
+   * - Setup, slow, func: partition / top / flat
+     - +0.382 / +0.219 / +0.218 ns
+     - +0.367 / +0.270 / +0.244 ns
+   * - Hold, fast, func: partition / top / flat
+     - +0.119 / +0.104 / +0.105 ns
+     - +0.118 / +0.078 / +0.078 ns
+   * - Clock across both levels, slow: insertion / skew
+     - 3.381 / 0.511 ns
+     - 3.430 / 0.490 ns
+   * - Cells as placed: partition / top / block
+     - 32,622 / 16,830 / 147,318
+     - 33,845 / 16,975 / 152,355
+   * - Spare cells: partition / top
+     - 264 (0.81%) / 154 (1.01%)
+     - 264 (0.78%) / 154 (1.00%)
+   * - Utilization, partition placed / routed; top placed
+     - 69.35% / 73.05%; 30.91%
+     - 69.63% / 74.18%; 31.11%
+   * - Global-route overflow, top / partition (tracks)
+     - 27 / 4
+     - 412 / 6
+   * - Static IR drop, both levels together, VDD / VSS
+     - 0.477% / 0.488%
+     - 0.423% / 0.477%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Mutants, all / control
+     - Survivors
+     - Coverage, lines / branches
+   * - ``desync_part``
+     - 93.3% / 100%
+     - 11, 19
+     - 98.9% / 98.3%
+   * - ``desync_top``
+     - 93.3% / 90.0%
+     - 1, 25, 91, 94
+     - 99.1% / 98.5%
+
+The top's survivors are the same four as at release 3.0 (``runs/mutants.rst``).
+The partition's two are new, since the mutants are drawn from the changed
+RTL: 11 makes the age of a tributary saturate at 1022 visits, and 19 keeps
+one tributary's sample flag from being cleared by its visit
+After the release run, a check in the ``tributaries`` run (y at
+``FILL_SHIFT`` 7 after more than 1,023 visits without a packet) and one in
+the ``references`` run (no tributary plays before its last reference
+round) were seen to fail on each mutant and pass on the design
+(``runs/mutants.rst``, Release 3.1); no whole mutant run has been made
+with them.
+
+The cells by origin (``scripts/cell_origin.py`` on the working build of
+the same commit, whose DEFs are the release run's) show where the
+partition's 1,223 cells more than release 3.0 come from. Synthesis gives
+the same count; the clock tree, the setup repair and the hold repair on
+the SRAMs' write-data inputs give more, the electrical repair fewer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin, partition
+     - Release 3.0
+     - Release 3.1
+   * - synthesized (flops, clock gates, combinational)
+     - 22,661
+     - 22,657
+   * - clock tree
+     - 1,189
+     - 1,524
+   * - electrical repair, with port buffers
+     - 4,570
+     - 4,074
+   * - setup repair
+     - 409
+     - 957
+   * - hold repair
+     - 1,373
+     - 2,209
+   * - spares, ties, antenna cells
+     - 2,372
+     - 2,376
+
+The partition's power moves with its clock tree: its clock cells take
+7.15 mW against 6.55 mW in the run of the commit before, whose flags were
+ungated (0.716 mW for the flags, 0.081 mW gated). The top's own share,
+17.45 mW, is 0.21 mW over release 3.0's; the rest is four partitions at
+43.72 mW.
+
+The own checks ran on release 3.1's layouts: floorplan (the XGEM and
+bandwidth-map ports on the west edge; the partition's 67.6% over its band,
+listed as partition-floorplan), scan (24 and 115 chains flushed, longest
+247), chip rules (all zero at both levels), IR drop from the bench's
+workload on the routed netlists (0.112% and 0.167% in the partition,
+0.311% and 0.310% at the top, 0.423% and 0.477% together), clock
+(insertion 3.430 ns, skew 0.490 ns at slow against 0.7 ns, no clock pin
+over the slew limit, no capture register ahead of its SRAM), reset and
+loop latency (11 cycles), flat timing (func slow setup +0.244 and hold
++0.319 ns, fast hold +0.078 ns, every port budget positive), the hand-off
+views and their check, the spare cells (264 in the partition, 0.78%, and
+154 at the top, 1.00%) and the strict antenna check on the merged top GDS
+(``markers 0, violations 0, nets 0``, deck 926 s). Utilization misses
+(69.63% placed and 74.18% routed in the partition, 31.11% placed at the
+top) and is listed in ``signoff/pending``. The summary of the run:
+
+::
+
+   own checks: 11 of 12 pass, every miss listed in signoff/pending
+
+``make signoff`` exits with 2 on the listed utilization miss, as at
+releases 2.0 to 3.0. Against release 3.0's targets, the skew (0.490 ns),
+insertion, slack at every level and flat, and the spare cells are met; the
+cells (152,355 against 144,000), the power (43.720 and 192.334 mW against
+41.8 and 184.1 mW), the partition's routed utilization (74.18% against
+73.8%) and the global-route overflow (412 and 6 tracks against 16 and 1)
+are missed and listed.
+
+.. image:: release31_top_route.png
+   :width: 420
+
 Release 3.0: commit 8dd7ad8 (layouts of 33640a1)
 -------------------------------------------------
 
