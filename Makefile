@@ -310,8 +310,8 @@ clean-flow:
 # checks
 #
 # ci runs what every landing must pass (scripts/ci.sh): the model's tests,
-# release 2.1's sources and lock check, the function checks of both levels
-# on the locked bench, the flow of both levels to GDS, the floorplan check,
+# release 2.1's sources and lock check, the function checks of both levels,
+# the flow of both levels to GDS, the floorplan check,
 # the early sign-off of both placed databases, the routed checks and the
 # equivalence proofs.
 ci:

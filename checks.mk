@@ -52,7 +52,7 @@ clock_limits = --max 'insertion_*_ns=5.1' --max 'skew_*_ns=0.7' --max 'clock_sle
 
 # signoff
 #
-# Release 3.0: both levels to GDS from the RTL, the sign-off command whole on
+# The current release: both levels to GDS from the RTL, the sign-off command whole on
 # the partition and on the top (the partition first, since the top reads its
 # run), each writing its figures to runs/signoff.csv (SIGNOFF_RECORD), then
 # the project's own checks on the routed layouts. Every part runs even after
@@ -106,7 +106,7 @@ signoff21:
 	  --verdicts $(foreach config,$(SIGNOFF21_CONFIGS),$(CHECKS)/signoff_$(config).log); \
 	exit $$status
 
-# the README's table of targets from the last runs of release 3.0
+# the README's table of targets from the last runs of the current release
 release-table:
 	python3 scripts/release_table.py --build $(BUILD) --part-config desync_part --top-config desync_top \
 	  --part-def $(PART_DEF)

@@ -68,10 +68,9 @@ top_function() {
     --out build/signoff-ci-desync_top
 }
 
-# Release 3.0 is the latest recorded release: the function checks of both
-# levels on the locked bench (release 2.1's), without the mutant check,
-# which takes the top about 56 minutes and runs in make signoff, beside the
-# flow of both levels
+# The current release: the function checks of both levels, without the
+# mutant check, which takes the top about 40 minutes and runs in make
+# signoff, beside the flow of both levels
 # to GDS from the RTL, the floorplan check, the early sign-off of both placed
 # databases, the routed checks and the equivalence proofs of both routed
 # netlists. Of release 2.1 only its patched sources and the lock check of

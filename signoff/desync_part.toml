@@ -1,5 +1,5 @@
-# Release 3.0: the partition re-implemented from release 2.1's RTL, on the
-# locked bench.
+# Release 3.1: the partition with its reference events and samples held
+# until the next visit, laid out anew.
 include = ["signoff/desync_part.limits.toml", "signoff/desync_part.setup.toml"]
 design = "designs/desync_part.json"
 

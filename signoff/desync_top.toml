@@ -1,5 +1,5 @@
-# Release 3.0: the top and its partition re-implemented from release 2.1's
-# RTL, on the locked bench.
+# Release 3.1: the top with the west ports and the AXI4-Lite handshake
+# mend, and its partition, laid out anew.
 include = ["signoff/desync_top.limits.toml", "signoff/desync_top.setup.toml"]
 design = "designs/desync_top.json"
 

@@ -261,9 +261,9 @@ writes the chip-rule figures of both levels to `runs/compliance.rst`; and
 `make pin-order` writes the partition's pin order to
 `runs/partition_pins.csv`. The views are described in the integration notes.
 
-Other targets: `make flow` (release 3.0's levels to GDS and the
+Other targets: `make flow` (release 3.1's levels to GDS and the
 partition's views, with `make place`, `cts` and `grt` to stop at a stage),
-`make signoff` (release 3.0's flow, the sign-off command whole on both
+`make signoff` (release 3.1's flow, the sign-off command whole on both
 levels with `--record`, which writes `runs/signoff.csv`, and the own
 checks: the release run), `make signoff21` (release 2.1 from its commit,
 the sign-off command whole on the ECO'd partition and on the top with it,
