@@ -98,7 +98,9 @@ is rebuilt by a `make signoff` at its commit, release 2.1 (`7d2fcb6`) by
 `runs/release.rst`.
 
 CI on a clean clone of `649e99b` passed 13 of 13 steps in 19 minutes
-(1,125 s) beside the release run, within its 30-minute aim.
+(1,125 s) beside the release run, and on a clean clone of `36944fe`, with
+the bench checks added after the release run, in 14 minutes (850 s), both
+within its 30-minute aim.
 
 Against the targets of release 3.0, which release 3.1 keeps:
 
