@@ -96,8 +96,9 @@ After the release run, a check in the ``tributaries`` run (y at
 ``FILL_SHIFT`` 7 after more than 1,023 visits without a packet) and one in
 the ``references`` run (no tributary plays before its last reference
 round) were seen to fail on each mutant and pass on the design
-(``runs/mutants.rst``, Release 3.1); no whole mutant run has been made
-with them.
+(``runs/mutants.rst``, Release 3.1). The mutant check alone at
+``1883445``, with both checks, caught every partition mutant (100% of all
+and of control) and left the top's four survivors as they were.
 
 The cells by origin (``scripts/cell_origin.py`` on the working build of
 the same commit, whose DEFs are the release run's) show where the

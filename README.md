@@ -142,9 +142,11 @@ Open in release 3.1, beside release 2.1's open items below: the targets
 listed above; the partition's placed utilization and the top's; the
 partition's floorplan band. Partition mutants 11 (the age's cap) and 19 (a
 tributary's sample flag never cleared) survive the release run, the bars
-met; checks added to the `tributaries` and `references` runs after the
-release run fail on each mutant and pass on the design (`runs/mutants.rst`),
-and no whole mutant run has been made with them. Weaknesses found in release 3.1's work: L, the
+met. Checks added to the `tributaries` and `references` runs after the
+release run fail on each mutant and pass on the design, and the mutant
+check alone at `1883445` caught every partition mutant (100% of all and of
+control) and left the top's survivors 1, 25, 91 and 94 as they were
+(`runs/mutants.rst`). Weaknesses found in release 3.1's work: L, the
 longest packet since a reference event, is taken from the latest packet a
 visit finds, so a longer packet before a shorter one between two visits is
 not counted (finding 49, not mended); the testbench holds every read to 7
